@@ -1,0 +1,516 @@
+KELLS-FRA microarchitecture
+===========================
+
+This document fixes the contracts between the units: port lists, word
+formats, the ring frame, the register maps and the internal handshakes of
+the slice. The plan (``doc/plan.rst``) gives the reasons and the budgets.
+Where the two differ, this document is the newer one and the plan is
+corrected.
+
+Conventions
+-----------
+
+* Byte 0 of an AXI4-Stream beat is ``tdata[7:0]`` and is first on the wire.
+  ``tkeep[i]`` qualifies byte ``i``. Only the last beat of a frame may have
+  ``tkeep`` other than all ones, and it is then a contiguous run from bit 0.
+* Multi-byte packet fields are big-endian on the wire, as in IPv4.
+* Ring data words are little-endian: the first data byte of a frame is
+  bits 7:0.
+* Every register in the core domain resets synchronously on ``rst``. Every
+  register in the ring domain resets synchronously on ``ring_rst``.
+* Offsets and the contiguous count are in 8-byte units. Lengths are in bytes.
+* ``N`` is the slice count (parameter ``SLICES`` of ``kells_fra``).
+
+Top ports (``kells_fra``)
+-------------------------
+
+======================  =====  ==========  ==============================================
+Port                    Dir    Clock       Meaning
+======================  =====  ==========  ==============================================
+clk                     in     ---         core clock, 1.0 GHz
+ring_clk                in     ---         register ring clock, 100 MHz, asynchronous
+rst_n                   in     async       block reset, active low
+igP_tdata[127:0]        in     clk         ingress port P (P = 0..3), AXI4-Stream
+igP_tkeep[15:0]         in     clk
+igP_tlast               in     clk
+igP_tvalid              in     clk
+igP_tready              out    clk
+egP_tdata[127:0]        out    clk         egress port P (P = 0..3), AXI4-Stream
+egP_tkeep[15:0]         out    clk
+egP_tlast               out    clk
+egP_tvalid              out    clk
+egP_tready              in     clk
+ring_in[7:0]            in     ring_clk    ring bytes into the block
+ring_in_frame           in     ring_clk    high on the bytes of a frame
+ring_out[7:0]           out    ring_clk    ring bytes out of the block
+ring_out_frame          out    ring_clk
+scan_en                 in     ---         scan shift enable
+scan_in[8:0]            in     ---         scan chain inputs
+scan_out[8:0]           out    ---         scan chain outputs (tied low in RTL)
+======================  =====  ==========  ==============================================
+
+Slice ports (``kells_slice``)
+-----------------------------
+
+All signal pins are on the north edge. Every input is registered at the
+pin; every output is driven by a flop.
+
+======================  =====  ==========  ==============================================
+Port                    Dir    Clock       Meaning
+======================  =====  ==========  ==============================================
+clk                     in     ---
+ring_clk                in     ---
+rst                     in     clk         synchronous core reset, active high
+ring_rst                in     ring_clk    synchronous ring reset, active high
+slice_id[2:0]           in     static      tied at the top; ring station = slice_id + 1
+d_valid                 in     clk         one dispatch beat
+d_sof                   in     clk         first beat of a frame; ``d_meta`` valid
+d_eof                   in     clk         last beat of a frame
+d_data[127:0]           in     clk         frame bytes, outer headers included
+d_keep[15:0]            in     clk
+d_meta[135:0]           in     clk         fragment header, see below
+d_credit                out    clk         one pulse per input FIFO entry freed
+x_req                   out    clk         the reader asks for egress port ``x_port``
+x_grant                 in     clk         one-cycle pulse: port granted for one frame
+x_release               out    clk         one-cycle pulse: grant returned unused
+x_valid                 out    clk         one egress beat
+x_sof                   out    clk
+x_eof                   out    clk
+x_data[127:0]           out    clk
+x_keep[15:0]            out    clk
+x_port[1:0]             out    clk         egress port of the request and the frame
+x_credit                in     clk         one pulse per egress beat allowed
+ring_in[7:0]            in     ring_clk
+ring_in_frame           in     ring_clk
+ring_out[7:0]           out    ring_clk
+ring_out_frame          out    ring_clk
+scan_en                 in     ---
+scan_in[1:0]            in     ---         chain 0 on clk, chain 1 on ring_clk
+scan_out[1:0]           out    ---         tied low in RTL
+======================  =====  ==========  ==============================================
+
+Dispatch metadata ``d_meta``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Valid with ``d_sof``. Don't-care on other beats.
+
+==========  =====  ========================================================
+Bits        Width  Field
+==========  =====  ========================================================
+87:0        88     key: {source[31:0], destination[31:0], protocol[7:0], id[15:0]}
+95:88       8      set (hash bits 7:0)
+108:96      13     fragment offset, 8-byte units
+109         1      MF
+125:110     16     payload length in bytes (IPv4 total length - 4 x IHL)
+132:126     7      payload start in the frame, bytes (14 + 4 x IHL, 34..74)
+134:133     2      ingress port
+135         1      bypass (MF = 0 and offset = 0)
+==========  =====  ========================================================
+
+Dispatch protocol
+~~~~~~~~~~~~~~~~~
+
+* The top holds a credit counter per slice, reset to 0. A beat is sent only
+  against a credit.
+* After reset, once the slice's context table is cleared (256 cycles), the
+  slice pulses ``d_credit`` once for each input FIFO entry (16 entries).
+  Afterwards it pulses once for each entry it frees.
+* A frame's beats arrive in order, ``d_sof`` on the first, ``d_eof`` on the
+  last, with gaps allowed. Beats of two frames never interleave.
+* The slice never refuses a beat. Fragments that can't be stored are
+  consumed and counted.
+
+Egress protocol
+~~~~~~~~~~~~~~~
+
+* The slice raises ``x_req`` with ``x_port`` for the frame its reader sends
+  next. It may raise it early, at the compare stage of a fragment that
+  completes its datagram in order, and may withdraw it.
+* The egress arbiter of port ``x_port`` answers with a one-cycle
+  ``x_grant``. From the grant the slice owns the port until it sends the
+  beat with ``x_eof``, or pulses ``x_release``. Every grant gets exactly
+  one of these answers, including a grant that crosses a withdrawal.
+* ``x_req`` falls in the cycle after the grant is seen, and may rise again
+  for the next frame once the current one has ended.
+* ``x_credit`` pulses while a grant is held allow one beat each. The slice
+  ignores credits outside a grant and forgets unused credits at the end of
+  the frame. The egress unit reclaims what it issued but received no beat for.
+* ``x_port`` is stable from ``x_req`` to the end of the frame.
+
+Ring
+----
+
+The ring is a byte-wide daisy chain on ``ring_clk``. Each station delays
+the stream by one cycle. Station 0 is the top (first and last), station
+``k + 1`` is slice ``k``. The order is the top, the bottom row west to east
+(slices 0 to 3), the top row east to west (slices 4 to 7), and back to the
+top.
+
+A frame is exactly ten bytes with ``ring_in_frame`` high; frames may follow
+each other with no gap.
+
+====  ===========================================================
+Byte  Content
+====  ===========================================================
+0     bits 7:4 station (15 = every station, writes only),
+      bit 1 done (set by the station that served the frame),
+      bit 0 write (1) or read (0); bits 3:2 zero
+1     register address
+2..5  write data, little-endian
+6..9  read data, little-endian, filled by the addressed station
+====  ===========================================================
+
+A station serves a frame addressed to it: it writes the register when
+byte 5 passes, or puts the register's value into bytes 6 to 9, and sets
+the done bit as byte 0 passes. A frame for another station passes
+unchanged. Reads and writes of unknown addresses set done and return zero.
+
+The station's frame logic runs on ``ring_clk``. Registers live on ``clk``.
+A toggle request crosses to ``clk`` through a two-flop synchroniser with the
+address and write data held, the core side answers with a toggle and a held
+read word, and the answer crosses back the same way. The round trip fits in
+the four ring cycles between byte 1 and byte 6.
+
+Slice registers (station ``slice_id + 1``)
+------------------------------------------
+
+=======  ======  ===========  =============================================
+Address  Access  Reset        Register
+=======  ======  ===========  =============================================
+0x00     RO      0x4B53_0001  identifier
+0x01     RW      1,000,000    tick period in clk cycles; values below 4,096
+                              act and read back as 4,096
+0x02     RW      100          timeout in ticks, 1 to 126 (0 acts as 1,
+                              127 and more as 126)
+0x03     RW      0x1          bit 0 scanner enable
+0x10     RO      0            fragments accepted
+0x11     RO      0            frames sent
+0x12     RO      0            drops (datagrams not delivered, counted once)
+0x13     RO      0            timeouts
+0x14     RO      0            unfragmented frames bypassed
+0x15     RO      0            fragments refused (no buffer, no descriptor,
+                              over 16,384 B, set full, short frame)
+0x16     RO      ---          bits 8:0 free blocks, bits 24:16 free descriptors
+=======  ======  ===========  =============================================
+
+Counters are 32 bits and wrap.
+
+Top registers (station 0)
+-------------------------
+
+=======  ======  ===========  =============================================
+Address  Access  Reset        Register
+=======  ======  ===========  =============================================
+0x00     RO      0x4B46_0001  identifier
+0x01     RO      N            slice count
+0x02     RW      0x0000_FFFF  hash seed, bits 15:0 (write only while idle)
+0x10+P   RO      0            port P frames accepted
+0x14+P   RO      0            port P frames dropped as malformed
+0x18+P   RO      0            port P frames sent
+=======  ======  ===========  =============================================
+
+Parser checks and hash
+----------------------
+
+The parser reads the outer Ethernet header (14 bytes, no VLAN tag) and the
+IPv4 header that follows it. A frame is malformed, dropped whole and
+counted in its port's malformed counter, when any of these holds:
+
+* ethertype is not 0x0800, version is not 4, or IHL is below 5;
+* protocol is neither 17 nor 47;
+* the frame ends before byte 14 + 4 x IHL;
+* total length is not above 4 x IHL (no payload);
+* MF is set and the payload length is not a multiple of 8;
+* 8 x offset + payload length is above 65,535.
+
+The key is {source, destination, protocol, id}, 88 bits. The hash is
+CRC-16 with polynomial 0x1021 over the 88 key bits, most significant bit of
+the source first, starting from the hash seed register, with no reflection
+and no final XOR. The set is CRC bits 7:0 and the slice is
+floor(CRC[15:8] x N / 256). A frame with MF clear and offset 0 is tagged
+bypass. Bytes past 14 + total length (Ethernet padding) are carried to the
+slice and ignored there.
+
+The egress port of a datagram is the ingress port of the first of its
+fragments that the slice placed; a bypass frame leaves on its own ingress
+port.
+
+Slice internals
+---------------
+
+Memories
+~~~~~~~~
+
+Each macro sits behind a wrapper of the same ports (``kells_sram_256x128``,
+``kells_sram_256x64``): ``addr[7:0]``, ``ce``, ``we``, ``wdata``, ``rdata``.
+A read with ``ce`` high returns the word one cycle later. A write replaces
+the whole word. The read data of a write cycle, and of a cycle after
+``ce`` low, are unknown and never used.
+
+======================  ==========  ===========================================
+Instance                Macro       Use
+======================  ==========  ===========================================
+u_ctx.u_way0, u_way1    256 x 128   context ways, indexed by set
+u_order.u_pool          256 x 64    descriptors
+u_bufwr.u_bank0..3      256 x 128   buffer words; bank b holds word b of each block
+======================  ==========  ===========================================
+
+Context entry (128 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  =====  =========================================================
+Bits        Width  Field
+==========  =====  =========================================================
+87:0        88     key
+88          1      valid
+89          1      gap: descriptors exist beyond the contiguous count
+90          1      discard
+97:91       7      timestamp (tick count modulo 128)
+105:98      8      head descriptor
+113:106     8      tail descriptor
+125:114     12     contiguous count, 8-byte units (0 to 2,048)
+127:126     2      egress port (ingress port of the first fragment seen)
+==========  =====  =========================================================
+
+Descriptor (64 bits)
+~~~~~~~~~~~~~~~~~~~~
+
+==========  =====  =========================================================
+Bits        Width  Field
+==========  =====  =========================================================
+12:0        13     offset, 8-byte units
+27:13       15     length in bytes (0 to 16,384; 0 after a full overlap)
+35:28       8      first block of the fragment's chain
+46:36       11     skip: 8-byte units of the chain before this piece's data
+54:47       8      link: next descriptor (meaningless at the tail)
+55          1      MF
+56          1      own: this piece frees the chain (0 on the second piece
+                   of a split)
+63:57       7      zero
+==========  =====  =========================================================
+
+Block chain
+~~~~~~~~~~~
+
+* 256 blocks of 64 bytes; block ``k`` is row ``k`` of all four banks.
+* The next-block table (256 x 8 flops) links each fragment's blocks. The
+  free list is threaded through the same table: ``free_head``, ``free_count``.
+* At a fragment's header the writer checks ``free_count >= ceil(len / 64)``,
+  a free descriptor, and ``8 x offset + len <= 16,384``; if all hold it
+  subtracts the blocks from ``free_count`` and takes the descriptor. The
+  blocks are popped from the free list as the words are written, so the
+  chain is the free list's own order. After the last pop the writer writes
+  ``next[last] = last``, which ends the chain.
+* Freeing a chain walks it from its first block to the self-linked block
+  and pushes each block onto the free list, one block a cycle.
+
+Slice operation
+~~~~~~~~~~~~~~~
+
+1. ``d_`` inputs are registered, then written into ``u_infifo`` (16 beats;
+   metadata kept once per frame).
+2. ``u_bufwr`` takes the head beat each cycle. At ``d_sof`` it allocates
+   (or refuses) and hands the header with ``{desc, first block, refused,
+   seq}`` to ``u_ctx`` (or, for bypass, straight to ``u_reader``'s queue).
+   It strips ``payload start`` bytes, realigns the payload to byte 0 of word
+   0 and writes one word a cycle into bank ``w mod 4``, row = block of word
+   ``w``. Words past the payload length (Ethernet padding) are not written.
+   A frame that ends before its payload length is short: the writer sets
+   ``short[first block]`` and reports it.
+3. ``u_ctx`` runs address, read, compare, update and write-back. The read
+   is issued when the header is at the pipeline head and the write-back slot
+   three cycles later is reserved at once; headers are issued at least four
+   cycles apart. Ordering-engine result writes, scanner reads, scanner
+   evictions and the post-reset clearing take the other cycles. Writes in
+   flight are forwarded by set to the compare stage. A set with an open walk
+   or eviction is pending; a header or scanner visit to it waits.
+4. In order (hit, ``offset = count``, gap clear): ``u_ctx`` sends an append
+   command to ``u_order`` and updates count and tail itself. With MF = 0 the
+   datagram is complete: the entry is written invalid and a completion is
+   sent to ``u_reader``; the egress request is raised at this stage.
+   Out of order or a new context with offset above 0: ``u_ctx`` writes the
+   entry, marks the set pending and sends a walk command; ``u_order``
+   returns the new head, tail, count, gap, completion and overlap as one
+   context write, which clears pending.
+5. ``u_order`` executes commands in arrival order over ``u_pool``. An
+   append takes three accesses (tail read, descriptor write, tail write).
+   A walk reads one descriptor a cycle from the head, trims overlapped
+   older pieces (base: the new fragment's bytes win; a piece inside the new
+   fragment is kept at length 0; a new fragment inside an older piece splits
+   it, taking a second descriptor or, if none is free, discarding), links
+   the fragment and carries on over contiguous successors.
+6. ``u_reader`` takes completed datagrams and bypass frames in order. It
+   reads each descriptor through ``u_order``'s reader port, reads the chain
+   words (the writer wins a bank clash), parses the tunnel from the first
+   bytes of the offset-0 fragment, strips it and emits the inner frame. It
+   never reads a word of the fragment being written before the writer has
+   written it. After the MF = 0 descriptor it follows the list to the tail
+   without sending, and frees every descriptor and every owned chain.
+7. ``u_tscan`` visits one set in each free context slot, a full sweep of 256
+   sets within one tick. An expired valid entry is written invalid, and an
+   eviction command (head, tail, the last accepted fragment's ``seq``) is
+   queued in ``u_order``; it frees the list once the writer has finished
+   that fragment.
+8. Drops are counted once per datagram, when it is finally disposed of:
+   at timeout, or when the reader frees a completed datagram that is
+   discarded, has no known tunnel, or was found short.
+
+Tunnels stripped
+~~~~~~~~~~~~~~~~
+
+The writer has already removed the outer Ethernet and IPv4 headers, so the
+payload starts with the tunnel header.
+
+============  ===========================================================
+Outer proto   Header removed
+============  ===========================================================
+47 (GRE)      GRE version 0 with R clear: 4 bytes + 4 for each of C, K,
+              S; protocol type 0x88BE
+              (ERSPAN II, 8 more bytes) or 0x22EB (ERSPAN III, 12 more
+              bytes, and 8 more when its O bit, bit 0 of its byte 11,
+              is set)
+17 (UDP)      destination port 4789 and VXLAN flags with I set: 16 bytes
+other         unknown tunnel: the datagram is freed and counted as a drop
+============  ===========================================================
+
+Internal interfaces of the slice
+--------------------------------
+
+Signal names below are the port names of the units. All are on ``clk``,
+active high, and registered at the driving unit unless marked (comb).
+``seq`` is an 8-bit fragment number given by ``u_bufwr`` at each header,
+wrapping; comparisons use modulo-256 distance.
+
+Input FIFO to writer (``u_infifo`` to ``u_bufwr``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ff_valid``, ``ff_sof``, ``ff_eof``, ``ff_data[127:0]``, ``ff_keep[15:0]``,
+``ff_meta[135:0]`` (valid with ``ff_sof``), and ``ff_pop`` back (comb).
+``u_infifo`` pulses ``d_credit`` for each pop, and sends its 16 initial
+credits once ``init_done`` from ``u_ctx`` is high.
+
+Header (``u_bufwr`` to ``u_ctx``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hdr_valid``, ``hdr_ready`` (comb, from ``u_ctx``; low when its 4-entry
+header queue is full, which stalls the writer at the next header),
+``hdr_key[87:0]``, ``hdr_set[7:0]``, ``hdr_offset[12:0]``, ``hdr_mf``,
+``hdr_len[15:0]``, ``hdr_port[1:0]``, ``hdr_desc[7:0]``, ``hdr_blk[7:0]``,
+``hdr_refused``, ``hdr_seq[7:0]``. Bypass frames are not sent here.
+A refused header still goes to ``u_ctx``, which marks the context
+discard (or creates it marked) and stores nothing.
+
+Descriptor allocation (``u_order`` to ``u_bufwr``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_order`` keeps the 256-bit descriptor free map and offers
+``da_avail`` and ``da_idx[7:0]`` (a free descriptor, prefetched).
+``u_bufwr`` pulses ``da_take`` (comb) to take it; the next offer comes
+the cycle after. ``da_free_count[8:0]`` is for the status register.
+
+Writer state (``u_bufwr`` to ``u_order``, ``u_reader``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``wr_busy`` (a fragment is being written), ``wr_blk[7:0]`` (its first
+block), ``wr_words[10:0]`` (words written of it so far), ``wr_done_seq[7:0]``
+(``seq`` of the last fragment completely written) and ``wr_done_any`` (at
+least one written since reset). ``short_query_blk[7:0]`` in and
+``short_hit`` out (comb): the chain that starts at that block ended short.
+
+Commands (``u_ctx`` to ``u_order``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``oc_valid``, ``oc_ready`` (comb, queue of 8), ``oc_type[1:0]`` (0 append,
+1 walk, 2 evict, 3 drop), ``oc_set[7:0]``, ``oc_way``, ``oc_entry[127:0]``
+(the context entry as written back by ``u_ctx``), ``oc_desc[7:0]``,
+``oc_offset[12:0]``, ``oc_len[15:0]``, ``oc_blk[7:0]``, ``oc_mf``,
+``oc_seq[7:0]``. ``oc_idx[7:0]`` (out of ``u_order``) is the index the
+next accepted command gets; ``oc_done_idx[7:0]`` is the index of the
+last finished one.
+
+* append: write descriptor ``oc_desc`` and rewrite the entry's old tail
+  (``oc_entry`` holds the tail before the append) with its link to it.
+* walk: insert the fragment into the list of ``oc_entry``, write the
+  result entry back through the result port, clear pending.
+* evict: free the list from head to tail of ``oc_entry`` once
+  ``wr_done_seq`` has reached ``oc_seq``.
+* drop: free descriptor ``oc_desc`` and the chain at ``oc_blk`` once
+  ``wr_done_seq`` has reached ``oc_seq`` (a fragment that ``u_ctx`` could
+  not place).
+
+Result write (``u_order`` to ``u_ctx``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``or_valid``, ``or_ready`` (comb; ``u_ctx`` takes it in a free slot),
+``or_set[7:0]``, ``or_way``, ``or_entry[127:0]`` (written verbatim; valid
+clear when the walk completed the datagram).
+
+Completions (to ``u_reader``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three sources, each a one-cycle pulse that ``u_reader`` always accepts
+into its queue of 8. ``u_reader`` drives ``rq_space`` high while at least
+three entries are free; while it is low, ``u_ctx`` issues no header,
+``u_order`` starts no walk and ``u_bufwr`` starts no bypass frame.
+
+* ``cc_`` from ``u_ctx``, in-order completion at the update stage:
+  ``cc_valid``, ``cc_head[7:0]``, ``cc_old_tail[7:0]``, ``cc_last[7:0]``,
+  ``cc_last_word[63:0]`` (the descriptor being appended), ``cc_bytes[14:0]``
+  (datagram length), ``cc_port[1:0]``, ``cc_proto[7:0]``, ``cc_discard``,
+  ``cc_prior_idx[7:0]``. The append of ``cc_last`` may not have reached the
+  pool yet: ``u_reader`` takes the last descriptor from ``cc_last_word`` and
+  goes from ``cc_old_tail`` to ``cc_last`` without reading the link, and it
+  reads the pool only after ``oc_done_idx`` has reached ``cc_prior_idx``
+  (every command before the append).
+* ``wc_`` from ``u_order``, completion by a walk: ``wc_valid``,
+  ``wc_head[7:0]``, ``wc_tail[7:0]``, ``wc_bytes[14:0]``, ``wc_port[1:0]``,
+  ``wc_proto[7:0]``, ``wc_discard``.
+* ``bp_`` from ``u_bufwr``, bypass frame at its header: ``bp_valid``,
+  ``bp_blk[7:0]``, ``bp_bytes[14:0]``, ``bp_port[1:0]``, ``bp_proto[7:0]``.
+  A refused bypass frame is not sent; it is counted as a refusal and a drop.
+
+Descriptor reads (``u_reader`` to ``u_order``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pr_req``, ``pr_idx[7:0]``, ``pr_gnt`` (comb, accepted this cycle),
+``pr_rvalid`` and ``pr_rdata[63:0]`` one cycle after the grant.
+
+Frees
+~~~~~
+
+* ``fd_valid``, ``fd_idx[7:0]`` from ``u_reader`` to ``u_order``: free one
+  descriptor (always accepted).
+* ``fc_valid``, ``fc_blk[7:0]``, ``fc_ready`` (comb) from ``u_reader`` and
+  ``ec_valid``, ``ec_blk[7:0]``, ``ec_ready`` (comb) from ``u_order`` to
+  ``u_bufwr``: free the chain that starts at that block. ``u_bufwr`` clears
+  ``short`` for the chain.
+
+Scanner (``u_tscan`` to ``u_ctx``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_tscan`` keeps the tick counter and the sweep. It offers ``sv_valid``,
+``sv_set[7:0]``; ``u_ctx`` pulses ``sv_take`` (comb) when it issues the
+visit. ``u_ctx`` compares each valid way's age, ``(now_ts - ts) mod 128``,
+with ``timeout``, and evicts. ``now_ts[6:0]`` and ``tick`` come from
+``u_tscan``. ``u_tscan`` raises ``sweep_late`` for a sweep not finished
+within its tick (an assertion and a status bit).
+
+Events for the counters
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One-cycle pulses to ``u_regs``: ``ev_accepted`` (``u_ctx``, a header
+placed), ``ev_sent`` (``u_reader``, a frame's last beat), ``ev_drop_ctx``
+(``u_ctx``, an eviction or a set-full refusal), ``ev_drop_rd``
+(``u_reader``, a completed datagram freed unsent or truncated),
+``ev_timeout`` (``u_ctx``), ``ev_bypass`` (``u_bufwr``), ``ev_refused``
+(``u_bufwr`` or ``u_ctx``; both may pulse in one cycle, and each counts).
+
+Ring station (``kells_ring``, both levels)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ports: ``ring_clk``, ``ring_rst``, ``clk``, ``rst``, ``station[3:0]``
+(static), ``ring_in[7:0]``, ``ring_in_frame``, ``ring_out[7:0]``,
+``ring_out_frame``, and on ``clk``: ``reg_wr``, ``reg_rd`` (pulses),
+``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]`` (sampled the
+cycle after ``reg_rd``). A register file (``kells_slice_regs``,
+``kells_top_regs``) sits on that bus.
