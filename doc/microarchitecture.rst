@@ -3,7 +3,8 @@ KELLS-FRA microarchitecture
 
 This document fixes the contracts between the units: port lists, word
 formats, the ring frame, the register maps and the internal handshakes of
-the slice. The plan (``doc/plan.rst``) gives the reasons and the budgets.
+the slice. The KELLS-FRA specification and plan gives the reasons and the
+budgets.
 Where the two differ, this document is the newer one and the plan is
 corrected.
 
@@ -124,7 +125,8 @@ Egress protocol
 ~~~~~~~~~~~~~~~
 
 * The slice raises ``x_req`` with ``x_port`` for the frame its reader sends
-  next. It may raise it early, at the compare stage of a fragment that
+  next. It may raise it early, from the registered compare result of a
+  fragment that
   completes its datagram in order, and may withdraw it.
 * The egress arbiter of port ``x_port`` answers with a one-cycle
   ``x_grant``. From the grant the slice owns the port until it sends the

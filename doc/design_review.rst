@@ -1,0 +1,294 @@
+KELLS-FRA design review
+=======================
+
+The plan was reviewed twice before design work, by reading, against the
+requirements. Each review worked concrete cases through the plan and kept
+only the faults it could show. DR-1 to DR-12 come from the first review.
+DR-13 to DR-18 are the cases of the second review that held. The fixes are
+in *KELLS-FRA specification and plan*, *KELLS-FRA interface* and
+*KELLS-FRA microarchitecture*.
+
+A row's state is ``open`` until a run of the named test or check shows the
+fault fixed. No test or check has run yet, so every row is open.
+
+Severity:
+
+* high: wrong or lost data, a hang, lost capacity, or a target of the
+  specification missed in normal operation;
+* medium: a target put at risk, or a wrong outcome only under error
+  traffic or in a configuration other than the planned one;
+* low: a counter or a document that misleads, with no effect on data.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 7 27 8 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - State
+   * - DR-1
+     - Fragments [0, 1480), [1480, 2960), [2960, 3460) arrive 0, 2, 1;
+       the middle one is appended behind the last, the count stops at
+       2,960 B and the datagram times out.
+     - high
+     - In order means offset equal to the count with no gap open. Every
+       other arrival walks the list, carries on over contiguous
+       successors and returns count, gap and completion as one context
+       write, with the set pending meanwhile.
+     - ``kells_fra_tb +test=orders``, ``kells_slice_tb +test=orders``
+     - open
+   * - DR-2
+     - An eviction of set 17 writes at cycle 104 after a fragment of that
+       context read it at 103; the fragment rewrites the entry valid over
+       freed descriptors. Fragments 4 cycles apart put a read and a write
+       on one port in one cycle.
+     - high
+     - Reserved write-back slot 3 cycles after each read; other writes in
+       the free slots; every write in flight forwarded by set to the
+       compare stage; a set with an open walk is pending.
+     - ``kells_slice_tb +test=hazards``; RTL assertions in ``u_ctx`` (one
+       requester per macro slot, every read returns the last write to its
+       set)
+     - open
+   * - DR-3
+     - The second fragment of a VXLAN datagram has no UDP header and is
+       dropped as non-tunnel; a first fragment with IHL 6 is dropped while
+       its later fragments hold blocks.
+     - high
+     - The parser checks only fields that every fragment carries and takes
+       IHL 5 to 15. The reader judges the tunnel on the offset-0 piece.
+     - ``kells_fra_tb +test=tunnels``
+     - open
+   * - DR-4
+     - Two 9,016 B datagrams in one slice need 294 of 256 blocks; the
+       writer stalls, credits stop, and every port stops at its next
+       fragment for that slice.
+     - high
+     - Blocks chained in a next-block table. The writer reserves every
+       block and a descriptor at the header or refuses the fragment,
+       consumes it at line rate and never stalls on allocation.
+     - ``kells_fra_tb +test=exhaust``
+     - open
+   * - DR-5
+     - A tick edge evicts a context while the writer still writes its
+       fragment's 93 beats; its blocks are handed out again under the
+       writer. A datagram held by egress backpressure is evicted under the
+       reader.
+     - high
+     - An eviction is a command queued behind every accepted fragment of
+       the context and frees only after they are written. A completed
+       datagram leaves the table and belongs to the reader.
+     - ``kells_fra_tb +test=timeout``, ``kells_slice_tb +test=evict``
+     - open
+   * - DR-6
+     - A 7-bit timestamp with a 128-tick sweep sees every orphan at the
+       same age and never expires it. A tick sent over the ring stops when
+       the ring clock stops.
+     - high
+     - Each slice counts its own tick on ``clk``; one sweep of 256 sets per
+       tick; timeout at most 126 ticks.
+     - ``kells_fra_tb +test=timeout`` (wrap case, ``ring_clk`` stopped
+       after configuration); idle window of ``kells_fra_tb
+       +test=workload`` with an orphan present, which the bench plan does
+       not have yet
+     - open
+   * - DR-7
+     - A last fragment to the west-most slice reaches egress after 23 to
+       25 cycles with the egress arbiters at the east end.
+     - high
+     - Egress arbiters at the spine's midpoint, one cycle each way;
+       request at the compare stage of the completing fragment; at most
+       one spine register between any slice and either end.
+     - ``kells_fra_tb +test=latency``; a count of spine registers per
+       column in the placed netlist, for which no check exists yet
+     - open
+   * - DR-8
+     - ``u_pool`` faced a 2 to 4 um back-to-back gap with 139 pins: 96 to
+       194 tracks for 139 nets and their hold buffers.
+     - medium
+     - The band is reordered so that every pin edge faces a channel of at
+       least 10 um.
+     - the floorplan check of the CI run, which fails on a pin edge facing
+       less than 10 um; the global-route overflow map at ``u_pool``
+     - open
+   * - DR-9
+     - In-order 4-beat fragments every 4 cycles with the reader draining
+       fill 4 of 4 pool accesses; a free list in the pool makes 6 of 4.
+     - high
+     - Descriptor free list as a 256-bit map in flops; an append takes
+       three pool accesses and the fourth serves reader, walks and
+       evictions.
+     - ``kells_slice_tb +test=throughput``
+     - open
+   * - DR-10
+     - A tree balanced to the slice ``clk`` pins clocks the top's
+       registers about 250 ps before the slices' registers.
+     - high
+     - The top's registers are balanced to the slices' mean register
+       arrival; skew split 60 + 25 + 15 ps.
+     - the flat clock script at SS and FF over all nine designs; flat hold
+       at FF on the ``d_`` and ``x_`` paths
+     - open
+   * - DR-11
+     - Ports 0 and 1 start 95-beat fragments to one slice in one cycle;
+       port 1 stops for 95 cycles. Random keys saturate at about 3.3 beats
+       a cycle.
+     - medium
+     - Not fixed. A second dispatch input per slice exceeds the slice's
+       one-beat input, and per-port buffers of one largest fragment exceed
+       the top's cell estimate. The balanced figure is the target, and the
+       random-key figure is reported beside it.
+     - ``kells_fra_tb +test=workload``, ``kells_fra_tb +test=random``
+     - open
+   * - DR-12
+     - With 7 slices and a 3-bit slice field, one slice takes 2/8 of the
+       fragments.
+     - medium
+     - slice = floor(h x N / 256) from 8 hash bits apart from the set
+       bits.
+     - a hash spread run over 10^6 random keys at N = 6, 7 and 8, largest
+       share at most 1/N + 0.5%, for which no test exists yet
+     - open
+   * - DR-13
+     - A stale piece [1600, 2400) stays linked behind the MF-clear piece
+       of a datagram that reuses its ID; the reader stops at MF clear and
+       one descriptor and 13 blocks leak each time.
+     - high
+     - After the MF-clear piece the reader follows the list to its tail
+       and frees every descriptor and every chain without sending.
+     - ``kells_fra_tb +test=review``; 256 blocks and 256 descriptors free
+       after the drain
+     - open
+   * - DR-14
+     - A final fragment says 1,500 B but ends after 64 B; the reader waits
+       for bytes that never come and holds its egress port. An earlier
+       short fragment sends up to 1,450 stale bytes.
+     - high
+     - The writer marks a chain short when its frame ends early. The
+       reader frees the datagram unsent, or cuts the frame at the short
+       piece, and counts a drop.
+     - ``kells_fra_tb +test=review``
+     - open
+   * - DR-15
+     - A granted port waits for a frame that the reader, finding no known
+       tunnel, never sends. Slices A and B each hold one port and wait for
+       the other's.
+     - high
+     - A slice requests only for the frame that its reader sends next and
+       answers every grant with a frame or ``x_release``.
+     - ``kells_fra_tb +test=review`` (grant then no frame, crossed
+       requests)
+     - open
+   * - DR-16
+     - Reset leaves valid contexts in the way macros; the scanner later
+       evicts one and frees descriptors and blocks that a new datagram
+       uses.
+     - high
+     - After every reset each slice writes both ways invalid in all 256
+       sets, and gives no credit until then; ``igP_tready`` stays low until
+       every slice has given its first credit.
+     - ``kells_fra_tb +test=review``, ``kells_fra_tb +test=reset``,
+       ``kells_slice_tb +test=reset``, each also from a random start state
+       in the four-state simulator
+     - open
+   * - DR-17
+     - In ``base``, [256, 512) arrives inside [0, 1024); one descriptor per
+       fragment and trimming lose bytes 512 to 1023 or repeat bytes.
+     - high
+     - The older piece is split into two pieces on one chain, with a
+       second descriptor and a skip into the chain; only the owning piece
+       frees the chain. With no descriptor free the datagram is discarded.
+     - ``kells_slice_tb +test=overlap``, ``kells_fra_tb +test=review``
+     - open
+   * - DR-18
+     - Slice and top each sign off at 3% IR drop; a cell can see 4 to 6%.
+     - medium
+     - Shares of 1.8% in the slice and 1.2% from the bumps to the slice
+       supply pins, set as each level's sign-off limit.
+     - the IR-drop checks of both levels' sign-off runs
+     - open
+
+Points found while writing the specification
+--------------------------------------------
+
+These came from working the plan's sizes and the interface's cases through
+by hand. Nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - State
+   * - DR-19
+     - The contracts imply about 12,200 flops per slice, about 5,600 um2
+       of cells against the first estimate of 3,400 um2; at 52% the
+       outline of 190 x 127 um would be too small.
+     - medium
+     - The outline follows the first synthesis by the plan's rule; the top
+       die follows the slice.
+     - the first synthesis and placement of the slice
+     - open
+   * - DR-20
+     - With the input FIFO's storage ungated, about 34% of the slice's
+       flops clock at idle, about 17% of full load before trunk and
+       leakage.
+     - medium
+     - A fourth root gate, ``u_cg_in``, on the FIFO's storage, enabled by
+       the registered ``d_valid``.
+     - the idle and load windows of ``kells_fra_tb +test=workload`` through
+       the project's idle-power script
+     - open
+   * - DR-21
+     - A frame cut at a short piece leaves the egress port looking whole:
+       the ports carry no error flag.
+     - medium
+     - Not fixed. The ports have no error signal in the requirements. The
+       frame is a true prefix and counts a drop.
+     - ``kells_fra_tb +test=review`` (short earlier fragment)
+     - open
+   * - DR-22
+     - A ring reset or a core reset alone in mid-handshake leaves a toggle
+       in a synchronizer without reset; the other side then sees a
+       request or an answer that was never made.
+     - high
+     - Each side, while in reset, takes the other side's synchronized
+       toggle as its reference. A station serves no frame while its
+       ``clk`` domain is in reset. A write in flight is applied once or not
+       at all.
+     - ``kells_fra_tb +test=reset`` (reset in each cycle of a ring
+       transfer), ``kells_slice_tb +test=reset``
+     - open
+   * - DR-23
+     - The chip carries two blocks. On one ring both would serve every
+       frame, because the 4-bit station field has no room for 18 stations.
+     - medium
+     - Not fixed in the block. Each block gets a ring of its own
+       (integration notes).
+     - none in the block
+     - open
+   * - DR-24
+     - Backpressure on one egress port fills a slice's queue of 8 frames,
+       the slice stops taking fragments, and every ingress port that sends
+       to it waits.
+     - medium
+     - Not fixed. It follows from one reader per slice and whole-fragment
+       dispatch. The interface states it.
+     - ``kells_fra_tb +test=timeout`` (egress backpressure longer than the
+       timeout)
+     - open
+   * - DR-25
+     - A set-full refusal counts a drop per fragment, and a fragment after
+       completion opens a datagram that times out; the drop counter then
+       overstates lost datagrams.
+     - low
+     - Not fixed. The interface states the counting.
+     - no test yet
+     - open
