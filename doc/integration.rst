@@ -110,7 +110,7 @@ Ring
 
 The ring enters at ``ring_in`` and leaves at ``ring_out``, with a fixed
 delay of at most N + 3 ring_clk cycles. The block holds stations 0 (top)
-and 1 to N (slices). Station 15 writes every station at once. The frame
+and 1 to N (slices). Station 15 writes every slice at once; the top ignores it. The frame
 format and the register maps are in *KELLS-FRA interface*, section
 "Register ring".
 

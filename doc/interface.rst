@@ -435,7 +435,9 @@ The ring is a byte-wide daisy chain on ``ring_clk`` through one station
 at the top and one in each slice.
 
 * Station 0 is the top. Station ``k + 1`` is slice ``k``.
-* Station 15 addresses every station, for writes only.
+* Station 15 addresses every slice station, for writes only. The top's
+  station 0 ignores it, since its hash seed shares address 0x02 with the
+  slices' timeout.
 * Stations 9 to 14, and the stations of slices beyond ``N``, don't exist.
 
 The ring's order is the top, the bottom row of slices west to east (slices

@@ -154,7 +154,7 @@ each other with no gap.
 ====  ===========================================================
 Byte  Content
 ====  ===========================================================
-0     bits 7:4 station (15 = every station, writes only),
+0     bits 7:4 station (15 = every slice, writes only),
       bit 1 done (set by the station that served the frame),
       bit 0 write (1) or read (0); bits 3:2 zero
 1     register address
