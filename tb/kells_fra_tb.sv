@@ -1,0 +1,274 @@
+`timescale 1ns/1ps
+// Self-checking bench of kells_fra at its ports
+module kells_fra_tb;
+
+    reg clk = 1'b0;
+    reg ring_clk = 1'b0;
+    reg rst_n = 1'b0;
+
+    reg [127:0] ig_tdata [0:3] = '{default: '0};
+    reg [15:0] ig_tkeep [0:3] = '{default: '0};
+    reg [3:0] ig_tlast = 4'd0;
+    reg [3:0] ig_tvalid = 4'd0;
+    wire [3:0] ig_tready;
+
+    wire [127:0] eg_tdata [0:3];
+    wire [15:0] eg_tkeep [0:3];
+    wire [3:0] eg_tlast;
+    wire [3:0] eg_tvalid;
+    reg [3:0] eg_tready = 4'd0;
+
+    wire [7:0] ring_out;
+    wire ring_out_frame;
+    wire [8:0] scan_out;
+
+    // frame order is checked where one source feeds the bench's egress
+    localparam bit ORDER_CHECK = 1'b0;
+    localparam integer RING_DELAY_MAX = 11;
+
+    `include "tb/kells_tb_common.svh"
+
+    // Design
+
+    kells_fra dut (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .rst_n          (rst_n),
+        .ig0_tdata      (ig_tdata[0]),
+        .ig0_tkeep      (ig_tkeep[0]),
+        .ig0_tlast      (ig_tlast[0]),
+        .ig0_tvalid     (ig_tvalid[0]),
+        .ig0_tready     (ig_tready[0]),
+        .ig1_tdata      (ig_tdata[1]),
+        .ig1_tkeep      (ig_tkeep[1]),
+        .ig1_tlast      (ig_tlast[1]),
+        .ig1_tvalid     (ig_tvalid[1]),
+        .ig1_tready     (ig_tready[1]),
+        .ig2_tdata      (ig_tdata[2]),
+        .ig2_tkeep      (ig_tkeep[2]),
+        .ig2_tlast      (ig_tlast[2]),
+        .ig2_tvalid     (ig_tvalid[2]),
+        .ig2_tready     (ig_tready[2]),
+        .ig3_tdata      (ig_tdata[3]),
+        .ig3_tkeep      (ig_tkeep[3]),
+        .ig3_tlast      (ig_tlast[3]),
+        .ig3_tvalid     (ig_tvalid[3]),
+        .ig3_tready     (ig_tready[3]),
+        .eg0_tdata      (eg_tdata[0]),
+        .eg0_tkeep      (eg_tkeep[0]),
+        .eg0_tlast      (eg_tlast[0]),
+        .eg0_tvalid     (eg_tvalid[0]),
+        .eg0_tready     (eg_tready[0]),
+        .eg1_tdata      (eg_tdata[1]),
+        .eg1_tkeep      (eg_tkeep[1]),
+        .eg1_tlast      (eg_tlast[1]),
+        .eg1_tvalid     (eg_tvalid[1]),
+        .eg1_tready     (eg_tready[1]),
+        .eg2_tdata      (eg_tdata[2]),
+        .eg2_tkeep      (eg_tkeep[2]),
+        .eg2_tlast      (eg_tlast[2]),
+        .eg2_tvalid     (eg_tvalid[2]),
+        .eg2_tready     (eg_tready[2]),
+        .eg3_tdata      (eg_tdata[3]),
+        .eg3_tkeep      (eg_tkeep[3]),
+        .eg3_tlast      (eg_tlast[3]),
+        .eg3_tvalid     (eg_tvalid[3]),
+        .eg3_tready     (eg_tready[3]),
+        .ring_in        (ring_drive),
+        .ring_in_frame  (ring_drive_frame),
+        .ring_out       (ring_out),
+        .ring_out_frame (ring_out_frame),
+        .scan_en        (1'b0),
+        .scan_in        (9'd0),
+        .scan_out       (scan_out)
+    );
+
+    // Clocks
+
+    initial begin
+        #1;
+        forever begin
+            #(period_ns / 2.0);
+            clk = ~clk;
+        end
+    end
+
+    // ring_clk is asynchronous to clk: an odd phase keeps its edges off clk's
+    initial begin
+        #1.37;
+        forever begin
+            #(ring_period_ns / 2.0);
+            if (ring_run || ring_clk) begin
+                ring_clk = ~ring_clk;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (cycle > CYCLE_LIMIT) begin
+            bench_fail("watchdog: cycle limit reached");
+        end
+    end
+
+    // Reset
+
+    reg reset_request = 1'b1;
+    longint reset_assert_cycle = 0;
+
+    always @(posedge clk) begin
+        rst_n <= !reset_request;
+    end
+
+    task automatic bench_reset_on(input [31:0] arg);
+        core_reset = 1'b1;
+        reset_request = 1'b1;
+        reset_assert_cycle = cycle + 1;
+        if (arg[2]) begin
+            flush_queues();
+        end
+        ring_reset_begins();
+    endtask
+
+    // frames cut by the reset are dropped from the receive buffers at release
+    task automatic bench_reset_off(input [31:0] arg);
+        integer p;
+        core_reset = 1'b0;
+        reset_request = 1'b0;
+        reset_release_cycle = cycle + 1;
+        ring_release_cycle = cycle + 1;
+        for (p = 0; p < 4; p = p + 1) begin
+            rx_count[p] = 0;
+        end
+    endtask
+
+    // Ingress drivers
+
+    integer driven_index [0:3];
+
+    // Under Verilator 5.046 the NBAs to bits of one vector from this loop kept
+    // only the last port, so each vector's next value is built and assigned once
+    always @(posedge clk) begin : ingress
+        integer p;
+        integer index;
+        reg [167:0] word;
+        reg [3:0] next_valid;
+        reg [3:0] next_last;
+        next_valid = 4'd0;
+        next_last = ig_tlast;
+        for (p = 0; p < 4; p = p + 1) begin
+            if (ig_tvalid[p] && ig_tready[p] === 1'b1) begin
+                // the ports stop within 8 cycles of rst_n falling
+                if (!rst_n && cycle - reset_assert_cycle > 8) begin
+                    report_error($sformatf("ingress port %0d accepted a beat in reset", p));
+                end
+                if (queue_head[p] != queue_tail[p]
+                    && queue[p][queue_head[p] % QUEUE_DEPTH] == driven_index[p]) begin
+                    mark_accepted(p, driven_index[p]);
+                    queue_head[p] = queue_head[p] + 1;
+                end
+            end
+            // ready falls within 8 cycles of rst_n falling and stays low 256 cycles past its rise
+            if (ig_tready[p] === 1'b1 && !rst_n && cycle - reset_assert_cycle > 8) begin
+                report_error($sformatf("ingress port %0d ready in reset", p));
+            end
+            if (ig_tready[p] === 1'b1 && rst_n && cycle - reset_release_cycle < 256) begin
+                report_error($sformatf("ingress port %0d ready within 256 cycles of reset", p));
+            end
+            if (rst_n && cycle - reset_release_cycle > 8 && $isunknown(ig_tready[p])) begin
+                report_error($sformatf("ingress port %0d: tready unknown", p));
+            end
+
+            if (queue_head[p] != queue_tail[p]) begin
+                index = queue[p][queue_head[p] % QUEUE_DEPTH];
+                word = command[index];
+                if (word[167:160] == OP_GAP) begin
+                    queue_head[p] = queue_head[p] + 1;
+                    driven_index[p] = -1;
+                end else begin
+                    next_valid[p] = 1'b1;
+                    ig_tdata[p] <= word[127:0];
+                    ig_tkeep[p] <= word[147:132];
+                    next_last[p] = word[130];
+                    driven_index[p] = index;
+                end
+            end else begin
+                driven_index[p] = -1;
+            end
+        end
+        ig_tvalid <= next_valid;
+        ig_tlast <= next_last;
+    end
+
+    // Egress monitors
+
+    reg [3:0] held = 4'd0;
+    reg [127:0] held_data [0:3] = '{default: '0};
+    reg [15:0] held_keep [0:3] = '{default: '0};
+    reg [3:0] held_last = 4'd0;
+
+    always @(posedge clk) begin : egress
+        integer p;
+        reg [31:0] random_bits;
+        reg [3:0] next_held;
+        reg [3:0] next_ready;
+        next_held = 4'd0;
+        if (rst_n && cycle - reset_release_cycle > 8) begin
+            for (p = 0; p < 4; p = p + 1) begin
+                if ($isunknown(eg_tvalid[p])) begin
+                    report_error($sformatf("egress port %0d: tvalid unknown", p));
+                end
+                if (held[p] && (eg_tvalid[p] !== 1'b1 || eg_tdata[p] !== held_data[p]
+                                || eg_tkeep[p] !== held_keep[p] || eg_tlast[p] !== held_last[p])) begin
+                    report_error($sformatf("egress port %0d: beat changed while tready was low", p));
+                end
+                if (eg_tvalid[p] && eg_tready[p]) begin
+                    egress_beat(p, eg_tdata[p], eg_tkeep[p], eg_tlast[p]);
+                end
+                next_held[p] = eg_tvalid[p] && !eg_tready[p];
+                held_data[p] <= eg_tdata[p];
+                held_keep[p] <= eg_tkeep[p];
+            end
+            held_last <= eg_tlast;
+        end
+        held <= next_held;
+
+        lfsr = next_lfsr(lfsr);
+        random_bits = lfsr;
+        for (p = 0; p < 4; p = p + 1) begin
+            case (ready_mode[p])
+                2'd0: next_ready[p] = 1'b1;
+                2'd1: next_ready[p] = 1'b0;
+                default: next_ready[p] = random_bits[3 * p];
+            endcase
+        end
+        eg_tready <= next_ready;
+    end
+
+    // Ring master
+
+    always @(posedge ring_clk) begin
+        ring_send_step();
+        if (!core_reset) begin
+            ring_receive_step(ring_out_frame === 1'b1, ring_out);
+        end else begin
+            ring_rx_count = 0;
+        end
+    end
+
+    // Script
+
+    initial begin : main
+        integer p;
+        init_common();
+        core_reset = 1'b1;
+        // rst_n resets both domains; core_reset stands for both here
+        ring_reset = 1'b0;
+        for (p = 0; p < 4; p = p + 1) begin
+            driven_index[p] = -1;
+        end
+        load_files("fra");
+        run_script();
+    end
+
+endmodule

@@ -1,0 +1,358 @@
+`timescale 1ns/1ps
+// Self-checking bench of one kells_slice, driven as the top drives it
+module kells_slice_tb;
+
+    localparam [2:0] SLICE_ID = 3'd5;
+    localparam integer INPUT_CREDITS = 16;
+    localparam integer EGRESS_CREDITS = 4;
+
+    reg clk = 1'b0;
+    reg ring_clk = 1'b0;
+    reg rst = 1'b1;
+    reg ring_rst = 1'b1;
+
+    reg d_valid = 1'b0;
+    reg d_sof = 1'b0;
+    reg d_eof = 1'b0;
+    reg [127:0] d_data = 128'd0;
+    reg [15:0] d_keep = 16'd0;
+    reg [135:0] d_meta = 136'd0;
+    wire d_credit;
+
+    wire x_req;
+    reg x_grant = 1'b0;
+    wire x_release;
+    wire x_valid;
+    wire x_sof;
+    wire x_eof;
+    wire [127:0] x_data;
+    wire [15:0] x_keep;
+    wire [1:0] x_port;
+    reg x_credit = 1'b0;
+
+    wire [7:0] ring_out;
+    wire ring_out_frame;
+    wire [1:0] scan_out;
+
+    // frame order is checked where one source feeds the bench's egress
+    localparam bit ORDER_CHECK = 1'b1;
+    localparam integer RING_DELAY_MAX = 1;
+
+    `include "tb/kells_tb_common.svh"
+
+    // Design
+
+    kells_slice dut (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .rst            (rst),
+        .ring_rst       (ring_rst),
+        .slice_id       (SLICE_ID),
+        .d_valid        (d_valid),
+        .d_sof          (d_sof),
+        .d_eof          (d_eof),
+        .d_data         (d_data),
+        .d_keep         (d_keep),
+        .d_meta         (d_meta),
+        .d_credit       (d_credit),
+        .x_req          (x_req),
+        .x_grant        (x_grant),
+        .x_release      (x_release),
+        .x_valid        (x_valid),
+        .x_sof          (x_sof),
+        .x_eof          (x_eof),
+        .x_data         (x_data),
+        .x_keep         (x_keep),
+        .x_port         (x_port),
+        .x_credit       (x_credit),
+        .ring_in        (ring_drive),
+        .ring_in_frame  (ring_drive_frame),
+        .ring_out       (ring_out),
+        .ring_out_frame (ring_out_frame),
+        .scan_en        (1'b0),
+        .scan_in        (2'd0),
+        .scan_out       (scan_out)
+    );
+
+    // Clocks
+
+    initial begin
+        #1;
+        forever begin
+            #(period_ns / 2.0);
+            clk = ~clk;
+        end
+    end
+
+    // ring_clk is asynchronous to clk: an odd phase keeps its edges off clk's
+    initial begin
+        #1.37;
+        forever begin
+            #(ring_period_ns / 2.0);
+            if (ring_run || ring_clk) begin
+                ring_clk = ~ring_clk;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (cycle > CYCLE_LIMIT) begin
+            bench_fail("watchdog: cycle limit reached");
+        end
+    end
+
+    // Resets: rst on clk, ring_rst on ring_clk, both synchronous
+
+    reg core_reset_request = 1'b1;
+    reg ring_reset_request = 1'b1;
+    longint reset_assert_cycle = 0;
+
+    always @(posedge clk) begin
+        rst <= core_reset_request;
+    end
+
+    always @(posedge ring_clk) begin
+        ring_rst <= ring_reset_request;
+    end
+
+    task automatic bench_reset_on(input [31:0] arg);
+        if (arg[0]) begin
+            core_reset = 1'b1;
+            core_reset_request = 1'b1;
+            reset_assert_cycle = cycle + 1;
+        end
+        if (arg[1]) begin
+            ring_reset = 1'b1;
+            ring_reset_request = 1'b1;
+        end
+        if (arg[2]) begin
+            flush_queues();
+        end
+        ring_reset_begins();
+    endtask
+
+    // frames cut by a core reset are dropped from the receive buffers at release
+    task automatic bench_reset_off(input [31:0] arg);
+        integer p;
+        if (arg[0]) begin
+            core_reset = 1'b0;
+            core_reset_request = 1'b0;
+            reset_release_cycle = cycle + 1;
+            for (p = 0; p < 4; p = p + 1) begin
+                rx_count[p] = 0;
+            end
+        end
+        if (arg[1]) begin
+            ring_reset = 1'b0;
+            ring_reset_request = 1'b0;
+        end
+        ring_release_cycle = cycle + 1;
+    endtask
+
+    // Dispatch side: beats only against credits
+
+    integer input_credits;
+    reg [135:0] pending_meta;
+    reg meta_loaded;
+
+    always @(posedge clk) begin : dispatch
+        integer index;
+        reg [167:0] word;
+        bit sent;
+        if (rst) begin
+            input_credits = 0;
+            d_valid <= 1'b0;
+            // outputs settle once rst has passed the pin register
+            if (d_credit === 1'b1 && cycle - reset_assert_cycle > 4) begin
+                report_error("d_credit pulsed in reset");
+            end
+        end else begin
+            if (d_credit === 1'b1) begin
+                if (cycle - reset_release_cycle < 256) begin
+                    report_error("d_credit within 256 cycles of reset");
+                end
+                input_credits = input_credits + 1;
+                if (input_credits > INPUT_CREDITS) begin
+                    report_error($sformatf("%0d dispatch credits, more than the %0d FIFO entries",
+                                           input_credits, INPUT_CREDITS));
+                end
+            end else if (cycle - reset_release_cycle > 8 && $isunknown(d_credit)) begin
+                report_error("d_credit unknown");
+            end
+
+            sent = 1'b0;
+            while (!sent && queue_head[0] != queue_tail[0]) begin
+                index = queue[0][queue_head[0] % QUEUE_DEPTH];
+                word = command[index];
+                if (word[167:160] == OP_META) begin
+                    pending_meta = {word[135:128], word[127:0]};
+                    meta_loaded = 1'b1;
+                    queue_head[0] = queue_head[0] + 1;
+                end else if (word[167:160] == OP_GAP) begin
+                    queue_head[0] = queue_head[0] + 1;
+                    sent = 1'b1;
+                    d_valid <= 1'b0;
+                end else if (input_credits > 0) begin
+                    if (word[131] && !meta_loaded) begin
+                        bench_fail("first beat of a frame without its metadata");
+                    end
+                    d_valid <= 1'b1;
+                    d_sof <= word[131];
+                    d_eof <= word[130];
+                    d_data <= word[127:0];
+                    d_keep <= word[147:132];
+                    d_meta <= word[131] ? pending_meta : 136'd0;
+                    if (word[131]) begin
+                        meta_loaded = 1'b0;
+                    end
+                    input_credits = input_credits - 1;
+                    mark_accepted(0, index);
+                    queue_head[0] = queue_head[0] + 1;
+                    sent = 1'b1;
+                end else begin
+                    d_valid <= 1'b0;
+                    sent = 1'b1;
+                end
+            end
+            if (!sent) begin
+                d_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Egress side: the arbiter and the credit source of the top
+
+    localparam integer EGRESS_IDLE = 0;
+    localparam integer EGRESS_DELAY = 1;
+    localparam integer EGRESS_GRANTED = 2;
+
+    integer egress_state;
+    integer grant_delay;
+    reg [1:0] grant_port;
+    integer credits_issued;
+    integer frame_beats_sent;
+    longint grant_cycle;
+
+    always @(posedge clk) begin : egress
+        reg [31:0] random_bits;
+        bit port_ready;
+        x_grant <= 1'b0;
+        x_credit <= 1'b0;
+        lfsr = next_lfsr(lfsr);
+        random_bits = lfsr;
+        if (rst) begin
+            egress_state = EGRESS_IDLE;
+            if ((x_valid === 1'b1 || x_release === 1'b1 || x_req === 1'b1)
+                && cycle - reset_assert_cycle > 4) begin
+                report_error("egress activity in reset");
+            end
+        end else begin
+            if (cycle - reset_release_cycle > 8
+                && ($isunknown(x_valid) || $isunknown(x_req) || $isunknown(x_release))) begin
+                report_error("egress control unknown");
+            end
+
+            // slice outputs of the cycle that ends here
+            if (x_valid === 1'b1) begin
+                if (egress_state != EGRESS_GRANTED) begin
+                    report_error("x_valid without a grant");
+                end else begin
+                    if (frame_beats_sent >= credits_issued) begin
+                        report_error("x_valid without a credit");
+                    end
+                    if (x_port !== grant_port) begin
+                        report_error($sformatf("x_port %0d during a grant of port %0d", x_port, grant_port));
+                    end
+                    if (x_sof !== (frame_beats_sent == 0)) begin
+                        report_error("x_sof not on the first beat of the frame");
+                    end
+                end
+                egress_beat(int'(x_port), x_data, x_keep, x_eof === 1'b1);
+                frame_beats_sent = frame_beats_sent + 1;
+                if (x_eof === 1'b1) begin
+                    egress_state = EGRESS_IDLE;
+                end
+            end
+            if (x_release === 1'b1) begin
+                if (egress_state != EGRESS_GRANTED || frame_beats_sent != 0) begin
+                    report_error("x_release without an unused grant");
+                end
+                egress_state = EGRESS_IDLE;
+            end
+            // the grant passes the slice's pin register before x_req can fall
+            if (egress_state == EGRESS_GRANTED && cycle - grant_cycle >= 3 && x_req === 1'b1) begin
+                report_error("x_req still high during a grant");
+            end
+
+            case (ready_mode[grant_port])
+                2'd0: port_ready = 1'b1;
+                2'd1: port_ready = 1'b0;
+                default: port_ready = random_bits[5];
+            endcase
+
+            // arbiter: grant three cycles after the request, even if withdrawn meanwhile
+            case (egress_state)
+                EGRESS_IDLE: begin
+                    if (x_req === 1'b1) begin
+                        egress_state = EGRESS_DELAY;
+                        grant_delay = 1;
+                        grant_port = x_port;
+                    end
+                end
+                EGRESS_DELAY: begin
+                    if (grant_delay == 0) begin
+                        x_grant <= 1'b1;
+                        egress_state = EGRESS_GRANTED;
+                        grant_cycle = cycle;
+                        credits_issued = 0;
+                        frame_beats_sent = 0;
+                        if (port_ready) begin
+                            x_credit <= 1'b1;
+                            credits_issued = 1;
+                        end
+                    end else begin
+                        grant_delay = grant_delay - 1;
+                    end
+                end
+                default: begin
+                    if (port_ready && credits_issued - frame_beats_sent < EGRESS_CREDITS) begin
+                        x_credit <= 1'b1;
+                        credits_issued = credits_issued + 1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Ring master
+
+    always @(posedge ring_clk) begin
+        ring_send_step();
+        if (!ring_rst) begin
+            ring_receive_step(ring_out_frame === 1'b1, ring_out);
+        end else begin
+            ring_rx_count = 0;
+        end
+    end
+
+    // Script
+
+    initial begin : main
+        init_common();
+        core_reset = 1'b1;
+        ring_reset = 1'b1;
+        input_credits = 0;
+        pending_meta = 136'd0;
+        meta_loaded = 1'b0;
+        egress_state = EGRESS_IDLE;
+        grant_delay = 0;
+        grant_port = 2'd0;
+        credits_issued = 0;
+        frame_beats_sent = 0;
+        grant_cycle = 0;
+        load_files("slice");
+        run_script();
+    end
+
+endmodule

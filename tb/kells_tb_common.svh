@@ -1,0 +1,844 @@
+// Bench machinery shared by kells_slice_tb and kells_fra_tb
+
+// Command words: [167:160] op, [159:128] argument, [127:0] data
+localparam [7:0] OP_BEAT   = 8'h01;
+localparam [7:0] OP_META   = 8'h02;
+localparam [7:0] OP_GAP    = 8'h03;
+localparam [7:0] OP_WAIT   = 8'h10;
+localparam [7:0] OP_IDLE   = 8'h11;
+localparam [7:0] OP_DRAIN  = 8'h12;
+localparam [7:0] OP_RING   = 8'h20;
+localparam [7:0] OP_RSYNC  = 8'h21;
+localparam [7:0] OP_RST_ON = 8'h30;
+localparam [7:0] OP_READY  = 8'h31;
+localparam [7:0] OP_RCLK   = 8'h32;
+localparam [7:0] OP_RST_OFF = 8'h33;
+localparam [7:0] OP_WSTART = 8'h40;
+localparam [7:0] OP_WEND   = 8'h41;
+localparam [7:0] OP_TIME   = 8'h42;
+localparam [7:0] OP_LATMAX = 8'h43;
+localparam [7:0] OP_CHECK  = 8'h50;
+localparam [7:0] OP_END    = 8'hFF;
+
+localparam integer CMD_DEPTH = 65536;
+localparam integer EXP_DEPTH = 65536;
+localparam integer QUEUE_DEPTH = 65536;
+localparam integer FRAMES = 8192;
+localparam integer RX_BEATS = 1100;
+localparam integer RING_DEPTH = 1024;
+localparam integer TAGS = 16;
+localparam integer IDLE_LIMIT = 100000;
+localparam integer CYCLE_LIMIT = 2000000;
+localparam integer ERROR_LIMIT = 8;
+
+reg [167:0] command [0:CMD_DEPTH-1];
+reg [167:0] expect_word [0:EXP_DEPTH-1];
+
+string test_name;
+string command_file;
+string expect_file;
+real period_ns;
+real ring_period_ns;
+integer errors;
+longint cycle = 0;
+reg bench_done;
+
+// ingress queues of command indices, one per port
+integer queue [0:3][0:QUEUE_DEPTH-1];
+integer queue_head [0:3];
+integer queue_tail [0:3];
+longint accepted_beats [0:3];
+
+// expected frames
+integer frame_count;
+integer frame_start [0:FRAMES-1];
+integer frame_beats [0:FRAMES-1];
+reg [1:0] frame_port [0:FRAMES-1];
+reg frame_optional [0:FRAMES-1];
+reg frame_any_port [0:FRAMES-1];
+reg frame_prefix [0:FRAMES-1];
+reg frame_ordered [0:FRAMES-1];
+reg [3:0] frame_station [0:FRAMES-1];
+reg [3:0] frame_tag [0:FRAMES-1];
+reg [31:0] frame_hash [0:FRAMES-1];
+reg frame_matched [0:FRAMES-1];
+integer frames_received;
+
+// received frames, one buffer per egress port
+reg [127:0] rx_data [0:3][0:RX_BEATS-1];
+reg [15:0] rx_keep [0:3][0:RX_BEATS-1];
+integer rx_count [0:3];
+reg [31:0] rx_hash [0:3];
+longint rx_first_cycle [0:3];
+longint last_egress_cycle;
+
+// latency marks
+longint tag_start_cycle [0:TAGS-1];
+integer latency_limit;
+integer latency_worst;
+
+// windows
+longint window_cycle;
+longint window_beats [0:3];
+
+// ring master
+reg ring_run;
+reg [7:0] ring_drive = 8'd0;
+reg ring_drive_frame = 1'b0;
+integer ring_queue [0:RING_DEPTH-1];
+integer ring_queue_head;
+integer ring_queue_tail;
+integer ring_wait [0:RING_DEPTH-1];
+longint ring_wait_sent [0:RING_DEPTH-1];
+longint ring_cycle = 0;
+longint ring_rx_start;
+reg [31:0] ring_wait_tag [0:RING_DEPTH-1];
+reg ring_wait_lossable [0:RING_DEPTH-1];
+integer ring_wait_head;
+integer ring_wait_tail;
+reg [7:0] ring_frame_bytes [0:9];
+integer ring_bytes_left;
+reg [7:0] ring_rx_bytes [0:9];
+integer ring_rx_count;
+reg [15:0] ring_sequence;
+reg ring_loss_window;
+integer ring_frames_lost;
+// ring frames that start this long after a reset ends are served normally
+localparam integer RING_SERVE_CYCLES = 170;
+localparam integer RING_LOSS_CYCLES = 400;
+
+// bench-side reset state
+reg core_reset;
+reg ring_reset;
+longint reset_release_cycle;
+longint ring_release_cycle;
+
+// egress ready patterns: 0 ready, 1 stalled, 2 random
+reg [1:0] ready_mode [0:3];
+reg [31:0] lfsr;
+
+// $finish ends the run at the end of the time step: hold the caller until then
+task automatic stop_bench();
+    bench_done = 1'b1;
+    $finish;
+    forever #1000;
+endtask
+
+task automatic report_error(input string message);
+    if (bench_done) begin
+        return;
+    end
+    errors = errors + 1;
+    $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+        $display("BENCH FAIL %s: %0d errors", test_name, errors);
+        stop_bench();
+    end
+endtask
+
+task automatic bench_fail(input string message);
+    $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cycle, message);
+    $display("BENCH FAIL %s", test_name);
+    stop_bench();
+endtask
+
+function automatic [31:0] fold_beat(input [127:0] data, input [15:0] keep);
+    reg [127:0] masked;
+    integer i;
+    begin
+        masked = 128'd0;
+        for (i = 0; i < 16; i = i + 1) begin
+            if (keep[i]) begin
+                masked[8*i +: 8] = data[8*i +: 8];
+            end
+        end
+        fold_beat = masked[31:0] ^ masked[63:32] ^ masked[95:64] ^ masked[127:96] ^ {16'd0, keep};
+    end
+endfunction
+
+function automatic [31:0] next_hash(input [31:0] hash, input [127:0] data, input [15:0] keep);
+    next_hash = {hash[26:0], hash[31:27]} ^ (hash * 32'd33) ^ fold_beat(data, keep);
+endfunction
+
+function automatic [31:0] next_lfsr(input [31:0] value);
+    next_lfsr = {value[30:0], value[31] ^ value[21] ^ value[1] ^ value[0]};
+endfunction
+
+// Files and tables
+
+task automatic init_common();
+    integer p;
+    integer i;
+    errors = 0;
+    bench_done = 1'b0;
+    frames_received = 0;
+    last_egress_cycle = 0;
+    latency_limit = 0;
+    latency_worst = 0;
+    window_cycle = 0;
+    ring_run = 1'b1;
+    ring_queue_head = 0;
+    ring_queue_tail = 0;
+    ring_wait_head = 0;
+    ring_wait_tail = 0;
+    ring_bytes_left = 0;
+    ring_rx_count = 0;
+    ring_sequence = 16'd0;
+    ring_loss_window = 1'b0;
+    ring_frames_lost = 0;
+    reset_release_cycle = 0;
+    ring_release_cycle = 0;
+    lfsr = 32'h1D2C_3B4A;
+    for (p = 0; p < 4; p = p + 1) begin
+        queue_head[p] = 0;
+        queue_tail[p] = 0;
+        accepted_beats[p] = 0;
+        window_beats[p] = 0;
+        rx_count[p] = 0;
+        rx_hash[p] = 32'd0;
+        rx_first_cycle[p] = 0;
+        ready_mode[p] = 2'd0;
+    end
+    for (i = 0; i < TAGS; i = i + 1) begin
+        tag_start_cycle[i] = -1;
+    end
+    for (i = 0; i < 10; i = i + 1) begin
+        ring_frame_bytes[i] = 8'd0;
+        ring_rx_bytes[i] = 8'd0;
+    end
+    // gate-level runs start variables at random: mark every entry unused first
+    for (i = 0; i < CMD_DEPTH; i = i + 1) begin
+        command[i] = {8'hFF, 160'd0};
+    end
+    for (i = 0; i < EXP_DEPTH; i = i + 1) begin
+        expect_word[i] = {8'hFF, 160'd0};
+    end
+
+    test_name = "";
+    if (!$value$plusargs("test=%s", test_name)) begin
+        bench_fail("no +test= given");
+    end
+    period_ns = 1.0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+        period_ns = 1.0;
+    end
+    ring_period_ns = 10.0;
+endtask
+
+task automatic load_files(input string prefix);
+    integer i;
+    integer f;
+    integer beat;
+    integer fd;
+    reg [31:0] hash;
+    command_file = {"tests/cases/", prefix, "_", test_name, "_cmd.hex"};
+    expect_file = {"tests/cases/", prefix, "_", test_name, "_exp.hex"};
+    fd = $fopen(command_file, "r");
+    if (fd == 0) begin
+        bench_fail({"missing file ", command_file});
+    end
+    $fclose(fd);
+    fd = $fopen(expect_file, "r");
+    if (fd == 0) begin
+        bench_fail({"missing file ", expect_file});
+    end
+    $fclose(fd);
+    $readmemh(command_file, command);
+    $readmemh(expect_file, expect_word);
+
+    // frame table
+    frame_count = 0;
+    beat = 0;
+    i = 0;
+    hash = 32'd0;
+    while (i < EXP_DEPTH && expect_word[i][167:160] == 8'h01) begin
+        if (beat == 0) begin
+            if (frame_count >= FRAMES) begin
+                bench_fail("too many expected frames");
+            end
+            frame_start[frame_count] = i;
+            frame_port[frame_count] = expect_word[i][146:145];
+            frame_optional[frame_count] = expect_word[i][147];
+            frame_any_port[frame_count] = expect_word[i][148];
+            frame_prefix[frame_count] = expect_word[i][149];
+            frame_ordered[frame_count] = expect_word[i][150];
+            frame_station[frame_count] = expect_word[i][155:152];
+            frame_tag[frame_count] = expect_word[i][159:156];
+            frame_matched[frame_count] = 1'b0;
+            hash = 32'd0;
+        end
+        hash = next_hash(hash, expect_word[i][127:0], expect_word[i][143:128]);
+        beat = beat + 1;
+        if (expect_word[i][144]) begin
+            frame_beats[frame_count] = beat;
+            frame_hash[frame_count] = hash;
+            frame_count = frame_count + 1;
+            beat = 0;
+        end
+        i = i + 1;
+    end
+    if (i >= EXP_DEPTH || expect_word[i][167:160] != 8'hFF || beat != 0) begin
+        bench_fail({"expectation file not parsed to its end marker: ", expect_file});
+    end
+    f = 0;
+    while (f < CMD_DEPTH && command[f][167:160] != OP_END) begin
+        f = f + 1;
+    end
+    if (f >= CMD_DEPTH) begin
+        bench_fail({"command file has no end marker: ", command_file});
+    end
+    $display("bench %s: %0d commands, %0d expected frames", test_name, f, frame_count);
+endtask
+
+// Ingress queues and egress frames
+
+function automatic bit queues_empty();
+    integer p;
+    queues_empty = 1'b1;
+    for (p = 0; p < 4; p = p + 1) begin
+        if (queue_head[p] != queue_tail[p]) begin
+            queues_empty = 1'b0;
+        end
+    end
+endfunction
+
+task automatic push_queue(input integer port, input integer index);
+    if (queue_tail[port] - queue_head[port] >= QUEUE_DEPTH) begin
+        bench_fail("ingress queue overflow");
+    end
+    queue[port][queue_tail[port] % QUEUE_DEPTH] = index;
+    queue_tail[port] = queue_tail[port] + 1;
+endtask
+
+// frames partly received stay until the reset ends, when the bench drops them
+task automatic flush_queues();
+    integer p;
+    for (p = 0; p < 4; p = p + 1) begin
+        queue_head[p] = queue_tail[p];
+    end
+endtask
+
+task automatic mark_accepted(input integer port, input integer index);
+    reg [3:0] tag;
+    accepted_beats[port] = accepted_beats[port] + 1;
+    tag = command[index][151:148];
+    if (tag != 4'd0) begin
+        tag_start_cycle[tag] = cycle;
+    end
+endtask
+
+// One beat seen at an egress port
+task automatic egress_beat(input integer port, input [127:0] data, input [15:0] keep, input bit last);
+    integer k;
+    if (rx_count[port] >= RX_BEATS) begin
+        report_error($sformatf("port %0d: frame longer than %0d beats", port, RX_BEATS));
+        rx_count[port] = 0;
+    end
+    if (rx_count[port] == 0) begin
+        rx_first_cycle[port] = cycle;
+        rx_hash[port] = 32'd0;
+    end
+    if (!last && keep != 16'hFFFF) begin
+        report_error($sformatf("port %0d: tkeep %h on a beat before the last", port, keep));
+    end
+    if (last) begin
+        for (k = 1; k < 16; k = k + 1) begin
+            if (keep[k] && !keep[k-1]) begin
+                report_error($sformatf("port %0d: last tkeep %h not contiguous from byte 0", port, keep));
+            end
+        end
+        if (keep == 16'd0) begin
+            report_error($sformatf("port %0d: last beat with no byte", port));
+        end
+    end
+    rx_data[port][rx_count[port]] = data;
+    rx_keep[port][rx_count[port]] = keep;
+    rx_hash[port] = next_hash(rx_hash[port], data, keep);
+    rx_count[port] = rx_count[port] + 1;
+    last_egress_cycle = cycle;
+    if (last) begin
+        match_frame(port);
+        rx_count[port] = 0;
+    end
+endtask
+
+function automatic bit beat_equal(input [127:0] a, input [15:0] a_keep, input [127:0] b, input [15:0] b_keep);
+    integer i;
+    beat_equal = (a_keep === b_keep);
+    for (i = 0; i < 16; i = i + 1) begin
+        if (b_keep[i] && a[8*i +: 8] !== b[8*i +: 8]) begin
+            beat_equal = 1'b0;
+        end
+    end
+endfunction
+
+task automatic match_frame(input integer port);
+    integer f;
+    integer b;
+    integer found;
+    integer count;
+    bit same;
+    integer latency;
+    found = -1;
+    count = rx_count[port];
+    for (f = 0; f < frame_count && found < 0; f = f + 1) begin
+        if (!frame_matched[f] && (frame_port[f] == port[1:0] || frame_any_port[f])) begin
+            if (frame_prefix[f] && count < frame_beats[f]) begin
+                // a truncated frame: every beat but the last as expected
+                same = 1'b1;
+                for (b = 0; b + 1 < count; b = b + 1) begin
+                    if (!beat_equal(rx_data[port][b], rx_keep[port][b],
+                                    expect_word[frame_start[f] + b][127:0],
+                                    expect_word[frame_start[f] + b][143:128])) begin
+                        same = 1'b0;
+                    end
+                end
+                if (same) begin
+                    found = f;
+                end
+            end else if (count == frame_beats[f] && rx_hash[port] == frame_hash[f]) begin
+                same = 1'b1;
+                for (b = 0; b < count; b = b + 1) begin
+                    if (!beat_equal(rx_data[port][b], rx_keep[port][b],
+                                    expect_word[frame_start[f] + b][127:0],
+                                    expect_word[frame_start[f] + b][143:128])) begin
+                        same = 1'b0;
+                    end
+                end
+                if (same) begin
+                    found = f;
+                end
+            end
+        end
+    end
+    if (found < 0) begin
+        report_error($sformatf("port %0d: unexpected frame of %0d beats, first beat %h keep %h",
+                               port, count, rx_data[port][0], rx_keep[port][0]));
+        for (b = 0; b < count && b < 4; b = b + 1) begin
+            $display("  beat %0d: %h %h", b, rx_data[port][b], rx_keep[port][b]);
+        end
+        return;
+    end
+    // one source in order: every earlier required frame of this port is out already
+    if (ORDER_CHECK && frame_ordered[found]) begin
+        for (f = 0; f < found; f = f + 1) begin
+            if (!frame_matched[f] && !frame_optional[f] && frame_ordered[f] && frame_port[f] == port[1:0]) begin
+                report_error($sformatf("port %0d: expected frame %0d out before frame %0d", port, found, f));
+                f = found;
+            end
+        end
+    end
+    frame_matched[found] = 1'b1;
+    frames_received = frames_received + 1;
+    if (frame_tag[found] != 4'd0) begin
+        if (tag_start_cycle[frame_tag[found]] < 0) begin
+            report_error($sformatf("latency tag %0d: frame out before its last fragment went in", frame_tag[found]));
+        end else begin
+            latency = int'(rx_first_cycle[port] - tag_start_cycle[frame_tag[found]]);
+            $display("FIGURE last_fragment_latency_cycles %0d", latency);
+            if (latency > latency_worst) begin
+                latency_worst = latency;
+            end
+            if (latency_limit > 0 && latency > latency_limit) begin
+                report_error($sformatf("latency %0d cycles over the limit of %0d", latency, latency_limit));
+            end
+        end
+    end
+endtask
+
+// Required frames among the first 'limit' all seen
+task automatic check_frames(input integer limit);
+    integer f;
+    integer missing;
+    missing = 0;
+    for (f = 0; f < frame_count && f < limit; f = f + 1) begin
+        if (!frame_matched[f] && !frame_optional[f]) begin
+            missing = missing + 1;
+            if (missing <= 4) begin
+                report_error($sformatf("expected frame %0d (port %0d, %0d beats) not received",
+                                       f, frame_port[f], frame_beats[f]));
+            end
+        end
+    end
+endtask
+
+function automatic integer optional_count(input [3:0] station, input bit matched);
+    integer f;
+    optional_count = 0;
+    for (f = 0; f < frame_count; f = f + 1) begin
+        if (frame_optional[f] && frame_station[f] == station && frame_matched[f] == matched) begin
+            optional_count = optional_count + 1;
+        end
+    end
+endfunction
+
+// Ring master, on ring_clk
+
+task automatic ring_load_frame();
+    integer index;
+    reg [159:0] word;
+    reg [31:0] payload;
+    index = ring_queue[ring_queue_head % RING_DEPTH];
+    ring_queue_head = ring_queue_head + 1;
+    word = command[index][159:0];
+    if (word[136]) begin
+        payload = word[31:0];
+    end else begin
+        ring_sequence = ring_sequence + 16'd1;
+        payload = {16'hA5C3, ring_sequence};
+    end
+    ring_frame_bytes[0] = word[143:136];
+    ring_frame_bytes[1] = word[135:128];
+    ring_frame_bytes[2] = payload[7:0];
+    ring_frame_bytes[3] = payload[15:8];
+    ring_frame_bytes[4] = payload[23:16];
+    ring_frame_bytes[5] = payload[31:24];
+    ring_frame_bytes[6] = 8'd0;
+    ring_frame_bytes[7] = 8'd0;
+    ring_frame_bytes[8] = 8'd0;
+    ring_frame_bytes[9] = 8'd0;
+    if (ring_wait_tail - ring_wait_head >= RING_DEPTH) begin
+        bench_fail("ring answer queue overflow");
+    end
+    ring_wait[ring_wait_tail % RING_DEPTH] = index;
+    ring_wait_tag[ring_wait_tail % RING_DEPTH] = payload;
+    ring_wait_sent[ring_wait_tail % RING_DEPTH] = ring_cycle;
+    ring_wait_lossable[ring_wait_tail % RING_DEPTH] = word[145] || core_reset || ring_reset
+                                                      || cycle < ring_release_cycle + RING_SERVE_CYCLES;
+    ring_wait_tail = ring_wait_tail + 1;
+    ring_bytes_left = 10;
+endtask
+
+task automatic ring_send_step();
+    ring_cycle = ring_cycle + 1;
+    if (ring_bytes_left == 0 && ring_queue_head != ring_queue_tail) begin
+        ring_load_frame();
+    end
+    if (ring_bytes_left > 0) begin
+        ring_drive <= ring_frame_bytes[10 - ring_bytes_left];
+        ring_drive_frame <= 1'b1;
+        ring_bytes_left = ring_bytes_left - 1;
+    end else begin
+        ring_drive <= 8'd0;
+        ring_drive_frame <= 1'b0;
+    end
+endtask
+
+// a request that a reset may cut and that has not come back by now never will
+localparam integer RING_LOST_CYCLES = 48;
+
+task automatic ring_receive_step(input bit frame, input [7:0] data);
+    while (ring_wait_head != ring_wait_tail && ring_wait_lossable[ring_wait_head % RING_DEPTH]
+           && ring_cycle - ring_wait_sent[ring_wait_head % RING_DEPTH] > RING_LOST_CYCLES) begin
+        ring_frames_lost = ring_frames_lost + 1;
+        ring_wait_head = ring_wait_head + 1;
+    end
+    if (frame) begin
+        if (^data === 1'bx) begin
+            report_error("ring_out carries an unknown byte in a frame");
+        end
+        if (ring_rx_count == 0) begin
+            ring_rx_start = ring_cycle;
+        end
+        ring_rx_bytes[ring_rx_count] = data;
+        ring_rx_count = ring_rx_count + 1;
+        if (ring_rx_count == 10) begin
+            ring_answer();
+            ring_rx_count = 0;
+        end
+    end else if (ring_rx_count != 0) begin
+        if (!ring_loss_window) begin
+            report_error($sformatf("ring frame of %0d bytes", ring_rx_count));
+        end
+        ring_rx_count = 0;
+    end
+endtask
+
+task automatic ring_answer();
+    integer index;
+    reg [159:0] word;
+    reg [31:0] tag;
+    reg [31:0] value;
+    reg [31:0] expected;
+    reg [31:0] mask;
+    bit found;
+    integer adjust;
+    found = 1'b0;
+    tag = {ring_rx_bytes[5], ring_rx_bytes[4], ring_rx_bytes[3], ring_rx_bytes[2]};
+    value = {ring_rx_bytes[9], ring_rx_bytes[8], ring_rx_bytes[7], ring_rx_bytes[6]};
+    while (!found && ring_wait_head != ring_wait_tail) begin
+        index = ring_wait[ring_wait_head % RING_DEPTH];
+        word = command[index][159:0];
+        if (ring_rx_bytes[1] == word[135:128] && (ring_rx_bytes[0] & 8'hFD) == word[143:136]
+            && tag == ring_wait_tag[ring_wait_head % RING_DEPTH]) begin
+            found = 1'b1;
+        end else if (ring_wait_lossable[ring_wait_head % RING_DEPTH]) begin
+            ring_frames_lost = ring_frames_lost + 1;
+            ring_wait_head = ring_wait_head + 1;
+        end else begin
+            report_error($sformatf("ring frame %h %h %h %h does not answer the oldest request (station byte %h, address %h)",
+                                   ring_rx_bytes[0], ring_rx_bytes[1], tag, value, word[143:136], word[135:128]));
+            ring_wait_head = ring_wait_head + 1;
+            return;
+        end
+    end
+    if (!found) begin
+        if (!ring_loss_window) begin
+            report_error($sformatf("ring frame %h %h with no request outstanding", ring_rx_bytes[0], ring_rx_bytes[1]));
+        end
+        return;
+    end
+    ring_wait_head = ring_wait_head + 1;
+
+    // driven after one edge, sampled by the first station at the next
+    if (!ring_wait_lossable[(ring_wait_head - 1) % RING_DEPTH]
+        && ring_rx_start - ring_wait_sent[(ring_wait_head - 1) % RING_DEPTH] - 1 > RING_DELAY_MAX) begin
+        report_error($sformatf("ring delay of %0d ring_clk cycles, more than %0d",
+                               ring_rx_start - ring_wait_sent[(ring_wait_head - 1) % RING_DEPTH] - 1,
+                               RING_DELAY_MAX));
+    end
+
+    // a request that a reset may cut is judged only if it was served
+    if (ring_wait_lossable[(ring_wait_head - 1) % RING_DEPTH]) begin
+        // a request cut by a reset: served or not, a read may return its reset value or zero
+        return;
+    end
+    if (ring_rx_bytes[0][1] != word[64]) begin
+        report_error($sformatf("ring station byte %h address %h: done %0d, expected %0d",
+                               word[143:136], word[135:128], ring_rx_bytes[0][1], word[64]));
+        return;
+    end
+    if (word[65]) begin
+        mask = word[63:32];
+        adjust = int'(word[77:76]) * optional_count(word[75:72], 1'b1)
+               + int'(word[79:78]) * optional_count(word[75:72], 1'b0);
+        expected = word[31:0] + adjust;
+        if ((value & mask) !== (expected & mask)) begin
+            report_error($sformatf("ring read station %0d address %h: %h, expected %h under mask %h",
+                                   word[143:140], word[135:128], value, expected, mask));
+        end
+    end
+endtask
+
+// Figures
+
+task automatic print_time_figure(input integer id);
+    case (id)
+        10: $display("FIGURE load_start_ns %0.1f", $realtime);
+        11: $display("FIGURE load_end_ns %0.1f", $realtime);
+        12: $display("FIGURE idle_start_ns %0.1f", $realtime);
+        13: $display("FIGURE idle_end_ns %0.1f", $realtime);
+        default: ;
+    endcase
+endtask
+
+task automatic window_end(input [127:0] data);
+    longint beats;
+    longint cycles;
+    real rate;
+    integer p;
+    string name;
+    beats = 0;
+    for (p = 0; p < 4; p = p + 1) begin
+        if (data[24 + p]) begin
+            beats = beats + (accepted_beats[p] - window_beats[p]);
+        end
+    end
+    for (p = 0; p < 4; p = p + 1) begin
+        if (data[24 + p] && queue_head[p] == queue_tail[p]) begin
+            report_error($sformatf("port %0d ran out of traffic inside the window", p));
+        end
+    end
+    cycles = cycle - window_cycle;
+    if (cycles <= 0) begin
+        bench_fail("empty measurement window");
+    end
+    rate = real'(beats) / real'(cycles);
+    case (data[7:0])
+        8'd1: name = "ingress_beats_per_cycle";
+        8'd2: name = "random_key_beats_per_cycle";
+        8'd3: name = "slice_beats_per_cycle";
+        8'd4: name = "other_port_beats_per_cycle";
+        8'd5: name = "slice_swapped_beats_per_cycle";
+        default: name = "beats_per_cycle";
+    endcase
+    $display("FIGURE %s %0.3f", name, rate);
+    $display("window %s: %0d beats in %0d cycles; by port %0d %0d %0d %0d", name, beats, cycles,
+             accepted_beats[0] - window_beats[0], accepted_beats[1] - window_beats[1],
+             accepted_beats[2] - window_beats[2], accepted_beats[3] - window_beats[3]);
+    print_time_figure(int'(data[23:16]));
+    if (data[63:32] != 32'd0 && rate * 1000.0 < real'(data[63:32])) begin
+        report_error($sformatf("%s %0.3f below %0.3f", name, rate, real'(data[63:32]) / 1000.0));
+    end
+endtask
+
+task automatic window_start(input [127:0] data);
+    integer p;
+    window_cycle = cycle;
+    for (p = 0; p < 4; p = p + 1) begin
+        window_beats[p] = accepted_beats[p];
+    end
+    print_time_figure(int'(data[15:8]));
+endtask
+
+// Waits
+
+task automatic wait_idle(input integer quiet);
+    longint start;
+    longint drained;
+    start = cycle;
+    while (!queues_empty()) begin
+        @(posedge clk);
+        if (cycle - start > IDLE_LIMIT) begin
+            bench_fail("ingress queues not drained within the idle limit");
+        end
+    end
+    // quiet counts from the later of the drain and the last egress beat
+    drained = cycle;
+    while (cycle - (last_egress_cycle > drained ? last_egress_cycle : drained) < quiet
+           || ring_wait_head != ring_wait_tail || ring_queue_head != ring_queue_tail) begin
+        @(posedge clk);
+        if (cycle - start > IDLE_LIMIT) begin
+            bench_fail("egress or ring not quiet within the idle limit");
+        end
+    end
+endtask
+
+// In flight at a reset: every outstanding request may be lost
+task automatic ring_reset_begins();
+    integer i;
+    for (i = ring_wait_head; i < ring_wait_tail; i = i + 1) begin
+        ring_wait_lossable[i % RING_DEPTH] = 1'b1;
+    end
+    ring_loss_window = 1'b1;
+endtask
+
+always @(posedge clk) begin
+    if (ring_loss_window && !core_reset && !ring_reset
+        && cycle > ring_release_cycle + RING_LOSS_CYCLES) begin
+        ring_loss_window = 1'b0;
+    end
+end
+
+task automatic wait_ring();
+    longint start;
+    start = cycle;
+    while (ring_wait_head != ring_wait_tail || ring_queue_head != ring_queue_tail) begin
+        @(posedge clk);
+        if (cycle - start > IDLE_LIMIT) begin
+            bench_fail($sformatf("%0d ring requests unanswered", ring_wait_tail - ring_wait_head));
+        end
+    end
+endtask
+
+task automatic final_checks();
+    integer p;
+    check_frames(frame_count);
+    if (ring_wait_head != ring_wait_tail) begin
+        report_error("ring requests unanswered at the end");
+    end
+    for (p = 0; p < 4; p = p + 1) begin
+        if (rx_count[p] != 0) begin
+            report_error($sformatf("port %0d: frame unfinished at the end", p));
+        end
+    end
+    $display("bench %s: %0d frames received, %0d cycles, %0d ring frames lost to resets",
+             test_name, frames_received, cycle, ring_frames_lost);
+    if (errors != 0) begin
+        $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end else begin
+        $display("BENCH PASS");
+    end
+    stop_bench();
+endtask
+
+// Command interpreter
+
+task automatic run_script();
+    integer pc;
+    reg [167:0] word;
+    reg [7:0] op;
+    reg [31:0] arg;
+    reg [127:0] data;
+    longint start;
+    pc = 0;
+    forever begin
+        word = command[pc];
+        op = word[167:160];
+        arg = word[159:128];
+        data = word[127:0];
+        case (op)
+            OP_BEAT, OP_GAP, OP_META: begin
+                push_queue(int'(arg[1:0]), pc);
+            end
+            OP_WAIT: begin
+                repeat (arg) @(posedge clk);
+            end
+            OP_IDLE: begin
+                wait_idle(int'(arg));
+            end
+            OP_DRAIN: begin
+                start = cycle;
+                while (!queues_empty()) begin
+                    @(posedge clk);
+                    if (cycle - start > IDLE_LIMIT) begin
+                        bench_fail("ingress queues not drained within the idle limit");
+                    end
+                end
+            end
+            OP_RING: begin
+                if (ring_queue_tail - ring_queue_head >= RING_DEPTH) begin
+                    bench_fail("ring request queue overflow");
+                end
+                ring_queue[ring_queue_tail % RING_DEPTH] = pc;
+                ring_queue_tail = ring_queue_tail + 1;
+            end
+            OP_RSYNC: begin
+                wait_ring();
+            end
+            OP_RST_ON: begin
+                bench_reset_on(arg);
+            end
+            OP_RST_OFF: begin
+                bench_reset_off(arg);
+            end
+            OP_READY: begin
+                bench_ready(arg);
+            end
+            OP_RCLK: begin
+                ring_run = arg[0];
+            end
+            OP_WSTART: begin
+                window_start(data);
+            end
+            OP_WEND: begin
+                window_end(data);
+            end
+            OP_TIME: begin
+                print_time_figure(int'(arg));
+            end
+            OP_LATMAX: begin
+                latency_limit = int'(arg);
+            end
+            OP_CHECK: begin
+                check_frames(int'(arg));
+            end
+            OP_END: begin
+                final_checks();
+            end
+            default: begin
+                bench_fail($sformatf("unknown command %h at line %0d", op, pc));
+            end
+        endcase
+        pc = pc + 1;
+    end
+endtask
+
+task automatic bench_ready(input [31:0] arg);
+    integer p;
+    for (p = 0; p < 4; p = p + 1) begin
+        if (arg[p]) begin
+            ready_mode[p] = arg[5:4];
+        end
+    end
+endtask
