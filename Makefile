@@ -1,0 +1,221 @@
+# KELLS-FRA build: synthesis, layout stages, checks and sign-off runs for both levels.
+# A stage reruns only when the content of one of its inputs changes (see fingerprint below).
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+FLOW_HOME ?= /opt/orfs/flow
+include flow/kit.mk
+include tools/tools.mk
+
+BUILD := build/flow
+
+# The stand-in slice (STANDIN=1) is a throwaway netlist with the real ports and macros, for
+# floorplan work before the RTL reads cleanly; it lives under build/ and is never committed.
+ifeq ($(STANDIN),1)
+SLICE_OUT := $(BUILD)/standin/kells_slice
+SLICE_FILES := $(sort $(wildcard rtl/common/*.v)) $(BUILD)/standin/kells_slice_standin.v
+SLICE_CELL_AREA := 3400
+else
+SLICE_OUT := $(BUILD)/kells_slice
+SLICE_FILES = $(shell python3 scripts/design_files.py designs/kells_slice.json)
+endif
+TOP_OUT := $(BUILD)/kells_fra
+TOP_FILES = $(shell python3 scripts/design_files.py designs/kells_fra.json)
+
+FLOW_LIBS := $(wildcard flow/lib/*.tcl)
+
+# $(call fingerprint,FILES): rewrite $@ only when the checksums of FILES change, so that a rebuilt
+# input with the same content reruns nothing
+define fingerprint
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@echo "$(LAYOUT_THREADS) $(SYNTH_THREADS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Environment of every layout session
+layout_env = FLOW_PLATFORM=$(PLATFORM_DIR) \
+	FLOW_TECH_LEF=$(KIT_TECH_LEF) \
+	FLOW_CELL_LEFS="$(KIT_CELL_LEFS)" \
+	FLOW_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
+	FLOW_LIBS_SS="$(KIT_LIBS_SS)" \
+	FLOW_LIBS_FF="$(KIT_LIBS_FF)" \
+	FLOW_LIBS_TT="$(KIT_LIBS_TT)" \
+	FLOW_MACRO_LIBS="$(KIT_MACRO_LIBS)" \
+	FLOW_DONT_USE="$(DONT_USE_CELLS)"
+
+.PHONY: all slice top ci congestion early early-slice early-top check-floorplan equivalence pictures clean signoff-design-slice signoff-design-top FORCE
+FORCE:
+
+all: slice top
+
+# ---------------------------------------------------------------- slice
+
+slice: $(SLICE_OUT)/3_place.odb
+
+$(SLICE_OUT)/synth.inputs: FORCE
+	$(call fingerprint,$(SLICE_FILES) constraints/kells_slice_func.sdc tools/synth.tcl flow/kit.mk)
+
+$(SLICE_OUT)/synth/synth.v: $(SLICE_OUT)/synth.inputs
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SLICE_FILES) > $(SLICE_OUT)/files.f
+	@echo "synthesis: $@"
+	@$(call synthesize,kells_slice,$(SLICE_OUT)/files.f,constraints/kells_slice_func.sdc,$(@D),,)
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+$(SLICE_OUT)/floorplan.inputs: $(SLICE_OUT)/synth/synth.v FORCE
+	$(call fingerprint,$< constraints/kells_slice_func.sdc $(FLOW_LIBS) flow/kells_slice/setup.tcl flow/kells_slice/floorplan.tcl)
+
+$(SLICE_OUT)/2_floorplan.odb: $(SLICE_OUT)/floorplan.inputs
+	@echo "layout: $@"
+	@$(layout_env) FLOW_OUT=$(SLICE_OUT) FLOW_BLOCK_DIR=flow/kells_slice FLOW_NETLIST=$(SLICE_OUT)/synth/synth.v \
+	FLOW_SDC=constraints/kells_slice_func.sdc $(if $(SLICE_CELL_AREA),FLOW_CELL_AREA=$(SLICE_CELL_AREA)) \
+	$(call layout,flow/kells_slice/floorplan.tcl,$(SLICE_OUT)/2_floorplan.log)
+
+$(SLICE_OUT)/place.inputs: $(SLICE_OUT)/2_floorplan.odb FORCE
+	$(call fingerprint,$< constraints/kells_slice_func.sdc $(FLOW_LIBS) flow/kells_slice/setup.tcl flow/place.tcl)
+
+$(SLICE_OUT)/3_place.odb: $(SLICE_OUT)/place.inputs
+	@echo "layout: $@"
+	@$(layout_env) FLOW_OUT=$(SLICE_OUT) FLOW_BLOCK_DIR=flow/kells_slice \
+	FLOW_SDC=constraints/kells_slice_func.sdc \
+	$(call layout,flow/place.tcl,$(SLICE_OUT)/3_place.log)
+
+$(SLICE_OUT)/clock.inputs: $(SLICE_OUT)/3_place.odb FORCE
+	$(call fingerprint,$< constraints/kells_slice_func.sdc $(FLOW_LIBS) flow/kells_slice/setup.tcl flow/kells_slice/clock.tcl)
+
+$(SLICE_OUT)/4_cts.odb: $(SLICE_OUT)/clock.inputs
+	@echo "layout: $@"
+	@$(layout_env) FLOW_OUT=$(SLICE_OUT) FLOW_BLOCK_DIR=flow/kells_slice \
+	FLOW_SDC=constraints/kells_slice_func.sdc \
+	$(call layout,flow/kells_slice/clock.tcl,$(SLICE_OUT)/4_cts.log)
+
+# Abstract of the placed slice for the top: LEF and one timing view per corner, each written in a
+# session of its own
+$(SLICE_OUT)/abstract.inputs: $(SLICE_OUT)/3_place.odb FORCE
+	$(call fingerprint,$< constraints/kells_slice_func.sdc $(FLOW_LIBS) flow/kells_slice/setup.tcl flow/abstract.tcl)
+
+$(SLICE_OUT)/abstract/kells_slice.lef: $(SLICE_OUT)/abstract.inputs
+	@mkdir -p $(@D)
+	@for corner in ss tt ff; do \
+	echo "layout: abstract $$corner"; \
+	$(layout_env) FLOW_OUT=$(SLICE_OUT) FLOW_BLOCK_DIR=flow/kells_slice FLOW_STAGE=3_place FLOW_CORNER=$$corner \
+	FLOW_SDC=constraints/kells_slice_func.sdc \
+	$(call layout,flow/abstract.tcl,$(SLICE_OUT)/abstract/$$corner.log) || exit 1; \
+	done
+
+# ---------------------------------------------------------------- top
+
+SLICE_ABSTRACT := $(SLICE_OUT)/abstract/kells_slice.lef
+SLICE_VIEWS_SS := $(SLICE_OUT)/abstract/kells_slice_ss.lib
+SLICE_VIEWS_TT := $(SLICE_OUT)/abstract/kells_slice_tt.lib
+SLICE_VIEWS_FF := $(SLICE_OUT)/abstract/kells_slice_ff.lib
+
+top: $(TOP_OUT)/3_place.odb
+
+$(TOP_OUT)/synth.inputs: $(SLICE_ABSTRACT) FORCE
+	$(call fingerprint,$(TOP_FILES) $(SLICE_VIEWS_SS) constraints/kells_fra_func.sdc tools/synth.tcl flow/kit.mk)
+
+$(TOP_OUT)/synth/synth.v: $(TOP_OUT)/synth.inputs
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TOP_FILES) > $(TOP_OUT)/files.f
+	@echo "synthesis: $@"
+	@$(call synthesize,kells_fra,$(TOP_OUT)/files.f,constraints/kells_fra_func.sdc,$(@D),kells_slice,$(SLICE_VIEWS_SS))
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+top_env = FLOW_BLOCK_LEFS=$(SLICE_ABSTRACT) FLOW_BLOCK_LIBS_SS=$(SLICE_VIEWS_SS) FLOW_BLOCK_LIBS_FF=$(SLICE_VIEWS_FF) \
+	FLOW_BLOCK_LIBS_TT=$(SLICE_VIEWS_TT)
+
+$(TOP_OUT)/floorplan.inputs: $(TOP_OUT)/synth/synth.v FORCE
+	$(call fingerprint,$< $(SLICE_ABSTRACT) constraints/kells_fra_func.sdc $(FLOW_LIBS) flow/kells_fra/setup.tcl flow/kells_fra/floorplan.tcl)
+
+$(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/floorplan.inputs
+	@echo "layout: $@"
+	@$(layout_env) $(top_env) FLOW_OUT=$(TOP_OUT) FLOW_BLOCK_DIR=flow/kells_fra FLOW_NETLIST=$(TOP_OUT)/synth/synth.v \
+	FLOW_SDC=constraints/kells_fra_func.sdc \
+	$(call layout,flow/kells_fra/floorplan.tcl,$(TOP_OUT)/2_floorplan.log)
+
+$(TOP_OUT)/place.inputs: $(TOP_OUT)/2_floorplan.odb FORCE
+	$(call fingerprint,$< $(SLICE_VIEWS_SS) $(SLICE_VIEWS_FF) constraints/kells_fra_func.sdc $(FLOW_LIBS) flow/kells_fra/setup.tcl flow/place.tcl)
+
+$(TOP_OUT)/3_place.odb: $(TOP_OUT)/place.inputs
+	@echo "layout: $@"
+	@$(layout_env) $(top_env) FLOW_OUT=$(TOP_OUT) FLOW_BLOCK_DIR=flow/kells_fra \
+	FLOW_SDC=constraints/kells_fra_func.sdc \
+	$(call layout,flow/place.tcl,$(TOP_OUT)/3_place.log)
+
+# ---------------------------------------------------------------- checks
+
+# Floorplan and scan targets of the placed slice
+check-floorplan: $(SLICE_OUT)/3_place.odb
+	@for stage in 2_floorplan 3_place; do \
+	echo "check_floorplan: $$stage"; \
+	$(layout_env) FLOW_OUT=$(SLICE_OUT) FLOW_BLOCK_DIR=flow/kells_slice FLOW_STAGE=$$stage \
+	FLOW_SDC=constraints/kells_slice_func.sdc \
+	$(call layout,scripts/check_floorplan.tcl,$(SLICE_OUT)/check_$$stage.log) || exit 1; \
+	grep -h "^check" $(SLICE_OUT)/check_$$stage.log; \
+	done
+
+# Equivalence of the placed slice netlist with the RTL
+equivalence: $(SLICE_OUT)/3_place.odb
+	@$(call prove_equal,kells_slice,$(SLICE_OUT),$(SLICE_OUT)/3_place.proof.v,$(SLICE_OUT)/files.f)
+
+# Global route of the placed levels, for congestion figures
+congestion: $(SLICE_OUT)/3_place.odb $(TOP_OUT)/3_place.odb
+	@$(layout_env) FLOW_OUT=$(SLICE_OUT) FLOW_BLOCK_DIR=flow/kells_slice FLOW_STAGE=3_place \
+	FLOW_SDC=constraints/kells_slice_func.sdc \
+	$(call layout,flow/congestion.tcl,$(SLICE_OUT)/congestion.log)
+	@$(layout_env) $(top_env) FLOW_OUT=$(TOP_OUT) FLOW_BLOCK_DIR=flow/kells_fra FLOW_STAGE=3_place \
+	FLOW_SDC=constraints/kells_fra_func.sdc \
+	$(call layout,flow/congestion.tcl,$(TOP_OUT)/congestion.log)
+	@grep -h "GRT-9010\|overflow\|^flow" $(SLICE_OUT)/congestion.log $(TOP_OUT)/congestion.log
+
+# Sign-off runs in early mode on the placed databases
+early: early-slice early-top
+
+early-slice: $(SLICE_OUT)/3_place.odb
+	signoff run signoff/kells_slice.toml --early $(SLICE_OUT)/3_place.def --out build/signoff/kells_slice.early
+
+early-top: $(TOP_OUT)/3_place.odb
+	signoff run signoff/kells_fra.toml --early $(TOP_OUT)/3_place.def --out build/signoff/kells_fra.early
+
+# Layout pictures of the placed levels
+pictures: $(SLICE_OUT)/3_place.png $(TOP_OUT)/3_place.png
+
+$(SLICE_OUT)/%.png: $(SLICE_OUT)/%.def
+	@echo "picture: $@"
+	@$(layout_env) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.1 \
+	$(call picture,flow/picture.tcl,$(SLICE_OUT)/$*.picture.log)
+
+$(TOP_OUT)/%.png: $(TOP_OUT)/%.def
+	@echo "picture: $@"
+	@$(layout_env) $(top_env) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.2 \
+	$(call picture,flow/picture.tcl,$(TOP_OUT)/$*.picture.log)
+
+%.def: %.odb
+	@test -f $@
+
+# What CI runs. Every step runs even after one fails, and the last line counts them.
+CI_STEPS := signoff-design-slice signoff-design-top slice equivalence check-floorplan top early-slice early-top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-design-slice:
+	signoff run signoff/kells_slice.toml --only lock,design,bench
+
+signoff-design-top:
+	signoff run signoff/kells_fra.toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)/kells_slice $(BUILD)/kells_fra

@@ -1,0 +1,24 @@
+# Abstract of a hardened block for its parent: the LEF and the timing view of one corner.
+# Each corner's view is written in a session of its own, since with several corners loaded every
+# view would take the slow corner's clock-to-output.
+
+source [file join $::env(FLOW_BLOCK_DIR) setup.tcl]
+source [file join [file dirname [info script]] lib common.tcl]
+
+set corner [flow_env FLOW_CORNER]
+set stage [flow_env FLOW_STAGE]
+flow_read_views [list $corner]
+read_db [flow_out $stage.odb]
+
+# Without port drivers, which the view would count into every arc
+set ::sdc_no_drivers 1
+read_sdc [flow_env FLOW_SDC]
+flow_parasitics_setup
+estimate_parasitics -placement
+
+set folder [flow_out abstract]
+file mkdir $folder
+write_timing_model -corner $corner -library_name ${design_top}_$corner $folder/${design_top}_$corner.lib
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $folder/$design_top.lef
+}

@@ -1,0 +1,42 @@
+# kells_slice clock tree: one tree per clock from its pin, with the SRAMs on the register tree,
+# then port budgets against the built tree and timing repair in functional mode
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib common.tcl]
+
+flow_load 3_place
+estimate_parasitics -placement
+
+# SRAM clock pins
+# The tree builder would give the SRAMs a tree of their own, clocked far earlier than the flops
+# around them, so their clock pins leave the net while the trees are built and join the nearest
+# leaf of their own gated clock afterwards.
+set sram_clocks [detach_macro_clocks]
+
+# Trees
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+attach_macro_clocks $sram_clocks
+set_propagated_clock [all_clocks]
+
+# Port budgets now count from the mean register arrival of the built tree
+set ::clock_tree_built 1
+read_sdc [flow_env FLOW_SDC]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+flow_report_clocks 4_cts_tree
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+check_constraints 4_cts
+check_supplies
+estimate_parasitics -placement
+flow_report_timing 4_cts
+flow_report_clocks 4_cts
+flow_report_area 4_cts
+flow_save 4_cts

@@ -1,0 +1,77 @@
+# kells_slice: settings of every stage
+
+set design_top kells_slice
+
+# Outline (architecture, "Floorplans")
+set utilization 0.52
+set aspect 1.5
+# Height in pairs of rows and width on the site, M5 and M7 grids, so that mirrored copies stay on track
+set height_step 0.54
+set width_step 1.728
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# South band, west to east. Each SRAM's pins lie on its west edge (M4), or on its east edge when
+# mirrored (MY), and face a channel; back-to-back pairs stand 2.16 um apart, which the row halo covers.
+# Channels share out the width left over in proportion.
+set macro_row {
+    {macro *u_ctx.u_way0.* MY}
+    {channel 18}
+    {macro *u_ctx.u_way1.* R0}
+    {gap 2.16}
+    {macro *u_order.u_pool.* MY}
+    {channel 12}
+    {macro *u_bufwr.u_bank0.* R0}
+    {gap 2.16}
+    {macro *u_bufwr.u_bank1.* MY}
+    {channel 18}
+    {macro *u_bufwr.u_bank2.* R0}
+    {gap 2.16}
+    {macro *u_bufwr.u_bank3.* MY}
+    {channel 10}
+}
+set macro_halo 1.08
+set min_pin_channel 10.0
+set back_to_back {2.0 4.0}
+
+# Pins, all on the north (spine) edge, as shares of its length: ring, reset and scan over the
+# context ways, dispatch over the input FIFO and writer, egress over the reader.
+# clk sits at the middle of the edge.
+set pin_groups {
+    {top 0.02 0.15 {ring_clk rst ring_rst slice_id* ring_in* ring_out* scan_*}}
+    {top 0.16 0.49 {d_*}}
+    {top 0.51 0.98 {x_*}}
+}
+set clock_pin clk
+set pin_layer_across M5
+set pin_layer_along M4
+
+# Supply straps
+set m5_strap_pitch 5.4
+set m6_strap_pitch 5.4
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Scan chains: {scan in, scan out, clock}
+set scan_chains {
+    {scan_in[0] scan_out[0] clk}
+    {scan_in[1] scan_out[1] ring_clk}
+}
+set scan_band 10.0
+
+# Placement
+set place_density 0.60
+set max_fanout 32
+
+# Clock trees: SLVT buffers keep the slice's insertion within its 250 ps share
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 40
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+
+# Repair after the tree
+set setup_margin 10
+set hold_margin 10

@@ -1,0 +1,140 @@
+# Session set-up shared by every stage of both levels
+
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $flow_root lib floorplan.tcl]
+source [file join $flow_root lib power.tcl]
+source [file join $flow_root lib scan.tcl]
+source [file join $flow_root lib checks.tcl]
+source [file join $flow_root lib clock.tcl]
+
+proc flow_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "flow: $name is not set"
+    }
+    return $::env($name)
+}
+
+proc flow_out {name} {
+    return [file join [flow_env FLOW_OUT] $name]
+}
+
+# Kit and views
+# Setup is timed at SS and hold at FF; the SRAM macros and a hardened block bring one view to each corner.
+proc flow_read_views {{corners {ss ff}}} {
+    read_lef [flow_env FLOW_TECH_LEF]
+    foreach lef [flow_env FLOW_CELL_LEFS] {
+        read_lef $lef
+    }
+    foreach lef [flow_env FLOW_MACRO_LEFS] {
+        read_lef $lef
+    }
+    if {[info exists ::env(FLOW_BLOCK_LEFS)]} {
+        foreach lef $::env(FLOW_BLOCK_LEFS) {
+            read_lef $lef
+        }
+    }
+
+    define_corners {*}$corners
+    foreach corner $corners {
+        set key [string toupper $corner]
+        foreach lib [flow_env FLOW_LIBS_$key] {
+            read_liberty -corner $corner $lib
+        }
+        foreach lib [flow_env FLOW_MACRO_LIBS] {
+            read_liberty -corner $corner $lib
+        }
+        if {[info exists ::env(FLOW_BLOCK_LIBS_$key)]} {
+            foreach lib $::env(FLOW_BLOCK_LIBS_$key) {
+                read_liberty -corner $corner $lib
+            }
+        }
+    }
+}
+
+proc flow_read_netlist {netlist top} {
+    read_verilog $netlist
+    link_design $top
+}
+
+# Constraints of the functional mode; hold in shift mode is repaired after the clock tree
+proc flow_read_constraints {} {
+    read_sdc [flow_env FLOW_SDC]
+    flow_parasitics_setup
+}
+
+proc flow_parasitics_setup {} {
+    source [file join [flow_env FLOW_PLATFORM] setRC.tcl]
+    # Clock nets run on M5 and M6, whose resistance is far below the kit's blended clock figure.
+    set_wire_rc -clock -layer M5
+    set_dont_use [flow_env FLOW_DONT_USE]
+}
+
+proc flow_load {stage} {
+    flow_read_views
+    read_db [flow_out $stage.odb]
+    flow_read_constraints
+}
+
+proc flow_save {stage} {
+    write_db [flow_out $stage.odb]
+    write_def [flow_out $stage.def]
+    write_verilog [flow_out $stage.v]
+}
+
+# Reports
+proc flow_report_timing {stage} {
+    set file [flow_out reports/$stage.timing.rpt]
+    file mkdir [file dirname $file]
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file
+    report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
+    report_tns -digits 1 >> $file
+    report_wns -digits 1 >> $file
+    report_worst_slack -max -digits 1 >> $file
+    report_worst_slack -min -digits 1 >> $file
+    puts "flow: $stage worst setup slack [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps"
+}
+
+proc flow_report_area {stage} {
+    set file [flow_out reports/$stage.area.rpt]
+    file mkdir [file dirname $file]
+    report_design_area > $file
+    set counts [flow_cell_counts]
+    set handle [open $file a]
+    dict for {key value} $counts {
+        puts $handle "$key $value"
+    }
+    close $handle
+    puts "flow: $stage [dict get $counts cells] cells, [dict get $counts registers] registers, [dict get $counts slvt] SLVT"
+}
+
+# Counts by kind: all cells without taps and fill, registers, SLVT cells
+proc flow_cell_counts {} {
+    set cells 0
+    set registers 0
+    set slvt 0
+    set macros 0
+    set taps 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            incr macros
+            continue
+        }
+        set type [$master getType]
+        if {$type eq "CORE_WELLTAP" || $type eq "ENDCAP" || [string match "TAPCELL*" [$master getName]]} {
+            incr taps
+            continue
+        }
+        if {[string match "FILLER*" [$master getName]] || [string match "DECAP*" [$master getName]]} {
+            continue
+        }
+        incr cells
+        if {[$master isSequential]} {
+            incr registers
+        }
+        if {[string match "*_ASAP7_75t_SL" [$master getName]]} {
+            incr slvt
+        }
+    }
+    return [dict create cells $cells registers $registers slvt $slvt macros $macros taps $taps]
+}

@@ -1,0 +1,297 @@
+# Scan insertion by database edits: flops are swapped for scan flops after the floorplan, and
+# chains are stitched by location after a first global placement.
+
+# DFFHQNxN_ASAP7_75t_V has the scan twin SDFHxN_ASAP7_75t_V; both give QN only.
+proc scan_twin_name {master_name} {
+    if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|SL|R)$} $master_name -> size vt]} {
+        return "SDFHx${size}_ASAP7_75t_$vt"
+    }
+    return ""
+}
+
+proc iterm_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        error "scan: [$inst getName] has no pin $pin"
+    }
+    return $iterm
+}
+
+# Replace every plain flop by its scan twin, keeping the name, place and nets, with SE on scan_en.
+# SI stays open until the chains are stitched.
+proc scan_swap_flops {scan_enable_port} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [[$block findBTerm $scan_enable_port] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set twin [scan_twin_name [[$inst getMaster] getName]]
+        if {$twin eq ""} {
+            continue
+        }
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[iterm_of $inst $pin] getNet]
+        }
+        set status [$inst getPlacementStatus]
+        set location [$inst getLocation]
+        odb::dbInst_destroy $inst
+
+        set scan [odb::dbInst_create $block [$db findMaster $twin] $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} {
+                [iterm_of $scan $pin] connect $net
+            }
+        }
+        [iterm_of $scan SE] connect $enable
+        if {$status ne "NONE"} {
+            $scan setLocation {*}$location
+            $scan setPlacementStatus $status
+        }
+        incr swapped
+    }
+    global_connect
+    puts "scan: $swapped flops swapped for scan flops"
+    return $swapped
+}
+
+# The port whose clock reaches a pin, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set next ""
+        foreach pin {CLK A} {
+            set input [$inst findITerm $pin]
+            if {$input ne "NULL" && $input ne ""} {
+                set next [$input getNet]
+                break
+            }
+        }
+        if {$next eq ""} {
+            return ""
+        }
+        set net $next
+    }
+    return ""
+}
+
+proc scan_flops {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# First stage of a synchroniser: its D comes straight from a flop of another clock or from a port
+proc scan_first_stage {inst clock} {
+    set net [[iterm_of $inst D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        if {![[$driver getMaster] isSequential]} {
+            return 0
+        }
+        set other [clock_source [iterm_of $driver CLK]]
+        return [expr {$other ne $clock}]
+    }
+    return 0
+}
+
+# Flops in snake order: bands of band um from south to north, west to east in even bands
+proc scan_order {insts band} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {int([um $y] / $band)}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+# Join the elements in order from the scan-in port to the scan-out port. An element is a flop
+# (SI in, QN out) or {instance input output} for a hardened block's own chain. The scan-out
+# port's tie cell from synthesis is removed.
+proc scan_link {elements scan_in_port scan_out_port} {
+    set block [ord::get_db_block]
+    set previous [[$block findBTerm $scan_in_port] getNet]
+    foreach element $elements {
+        if {[llength $element] == 3} {
+            lassign $element inst input output
+        } else {
+            set inst $element
+            set input SI
+            set output QN
+        }
+        set in [iterm_of $inst $input]
+        if {[$in getNet] ne "NULL"} {
+            $in disconnect
+        }
+        $in connect $previous
+        set out [iterm_of $inst $output]
+        set previous [$out getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$block makeNewNetName]]
+            $out connect $previous
+        }
+    }
+    scan_drive_port $scan_out_port $previous
+}
+
+# Put an output port on a net, removing the tie cell that held it
+proc scan_drive_port {port net} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set old [$bterm getNet]
+    $bterm disconnect
+    if {$old ne "NULL"} {
+        foreach iterm [$old getITerms] {
+            set inst [$iterm getInst]
+            if {[string match "TIE*" [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+            odb::dbNet_destroy $old
+        }
+    }
+    $bterm connect $net
+}
+
+# One chain per clock port: {scan_in_port scan_out_port clock_port}. No chain may end on a
+# synchroniser's first stage, since the scan-out port would then read a metastable flop.
+proc scan_stitch {chains band} {
+    set by_clock {}
+    foreach inst [scan_flops] {
+        dict lappend by_clock [clock_source [iterm_of $inst CLK]] $inst
+    }
+    set stitched 0
+    foreach chain $chains {
+        lassign $chain scan_in scan_out clock
+        if {![dict exists $by_clock $clock]} {
+            error "scan: no flop on $clock for $scan_in"
+        }
+        set ordered [scan_order [dict get $by_clock $clock] $band]
+        set last [expr {[llength $ordered] - 1}]
+        while {$last > 0 && [scan_first_stage [lindex $ordered $last] $clock]} {
+            incr last -1
+        }
+        if {$last != [llength $ordered] - 1} {
+            set moved [lrange $ordered $last+1 end]
+            set ordered [concat [lrange $ordered 0 $last-1] $moved [list [lindex $ordered $last]]]
+        }
+        scan_link $ordered $scan_in $scan_out
+        puts "scan: chain $scan_in -> $scan_out on $clock, [llength $ordered] flops"
+        incr stitched [llength $ordered]
+        dict unset by_clock $clock
+    }
+    dict for {clock left} $by_clock {
+        error "scan: [llength $left] flops on '$clock' are on no chain"
+    }
+    return $stitched
+}
+
+# Flops in order, with none of the chain's end on a synchroniser's first stage
+proc scan_order_chain {insts clock band} {
+    set ordered [scan_order $insts $band]
+    set last [expr {[llength $ordered] - 1}]
+    while {$last > 0 && [scan_first_stage [lindex $ordered $last] $clock]} {
+        incr last -1
+    }
+    if {$last != [llength $ordered] - 1} {
+        set ordered [concat [lrange $ordered 0 $last-1] [lrange $ordered $last+1 end] [list [lindex $ordered $last]]]
+    }
+    return $ordered
+}
+
+# Top chains. Chain k on clk runs through the top's flops nearest slice k, then slice k's chain 0;
+# the ring_clk chain runs through the top's ring flops, then every slice's chain 1 in ring order.
+# Slices are found by their master and numbered by the instance name's last digits.
+proc scan_stitch_top {block_master clock ring_clock ring_chain band} {
+    set block [ord::get_db_block]
+    set slices {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $block_master && [regexp {u_slice([0-9]+)$} [$inst getName] -> index]} {
+            dict set slices $index $inst
+        }
+    }
+    set count [dict size $slices]
+    set by_clock {}
+    foreach inst [scan_flops] {
+        dict lappend by_clock [clock_source [iterm_of $inst CLK]] $inst
+    }
+
+    # Each top flop on clk joins the chain of the slice whose scan-in pin lies nearest
+    set groups {}
+    foreach inst [dict get $by_clock $clock] {
+        lassign [$inst getLocation] x y
+        set best ""
+        set distance 0
+        dict for {index slice} $slices {
+            set pin [[iterm_of $slice "scan_in\[0\]"] getBBox]
+            set d [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+            if {$best eq "" || $d < $distance} {
+                set best $index
+                set distance $d
+            }
+        }
+        dict lappend groups $best $inst
+    }
+    set stitched 0
+    for {set index 0} {$index < $count} {incr index} {
+        set slice [dict get $slices $index]
+        set flops {}
+        if {[dict exists $groups $index]} {
+            set flops [scan_order_chain [dict get $groups $index] $clock $band]
+        }
+        set elements [concat $flops [list [list $slice "scan_in\[0\]" "scan_out\[0\]"]]]
+        scan_link $elements "scan_in\[$index\]" "scan_out\[$index\]"
+        puts "scan: chain $index on $clock, [llength $flops] top flops, then [$slice getName]"
+        incr stitched [llength $flops]
+    }
+
+    set flops [scan_order_chain [dict get $by_clock $ring_clock] $ring_clock $band]
+    set elements $flops
+    for {set index 0} {$index < $count} {incr index} {
+        lappend elements [list [dict get $slices $index] "scan_in\[1\]" "scan_out\[1\]"]
+    }
+    scan_link $elements "scan_in\[$ring_chain\]" "scan_out\[$ring_chain\]"
+    puts "scan: chain $ring_chain on $ring_clock, [llength $flops] top flops, then chain 1 of $count slices"
+    incr stitched [llength $flops]
+
+    dict for {other left} $by_clock {
+        if {$other ne $clock && $other ne $ring_clock} {
+            error "scan: [llength $left] flops on '$other' are on no chain"
+        }
+    }
+    return $stitched
+}

@@ -1,0 +1,44 @@
+# Placement: a first global placement, scan stitching by location, global placement again with the
+# chains, electrical repair and detailed placement
+
+source [file join $::env(FLOW_BLOCK_DIR) setup.tcl]
+source [file join [file dirname [info script]] lib common.tcl]
+
+flow_load 2_floorplan
+
+# First global placement, to order the chains
+global_placement -density $place_density -skip_io -random_seed 1
+
+# Scan chains
+if {[info exists scan_chains]} {
+    scan_stitch $scan_chains $scan_band
+} else {
+    scan_stitch_top $block_master clk ring_clk $scan_clock_chains $scan_band
+}
+
+# Global placement with the chains
+global_placement -density $place_density -timing_driven -routability_driven -random_seed 1
+
+# Electrical repair
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design
+
+# Detailed placement
+detailed_placement
+check_placement
+
+check_constraints 3_place
+check_supplies
+estimate_parasitics -placement
+flow_report_timing 3_place
+flow_report_area 3_place
+flow_save 3_place
+
+# Netlist for the equivalence proof, without taps and without the scan outputs, which the RTL ties low
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match "scan_out*" [$bterm getName]]} {
+        odb::dbBTerm_destroy $bterm
+    }
+}
+write_verilog -remove_cells [list $tap_master] [flow_out 3_place.proof.v]

@@ -1,0 +1,76 @@
+# kells_slice: the implementation's part of the sign-off configuration
+include = "signoff/kells_slice.limits.toml"
+design = "designs/kells_slice.json"
+
+# The locked limits set ir_drop_pct to the specification's 3% per rail, and an included value can't
+# be set again, so the level's share is held as a goal on the same figure.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.8                      # this level's share of 3%; the top keeps 1.2
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kells_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kells_slice_shift.sdc"]
+
+# Port budgets of the slice, which are the project's: every input is registered at its pin and
+# every output driven from a flop, and the slice keeps 300 ps of each clk cycle and 3 ns of each
+# ring_clk cycle. The port environment is the top's.
+[[timing.port]]
+name = "ring*"
+modes = ["func"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*[1]"
+modes = ["func"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[files]
+synth = "build/flow/kells_slice/synth/synth.v"
+def = "build/flow/kells_slice/6_final.def"
+gds = "build/flow/kells_slice/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "station number, tied at the top and never changed"
