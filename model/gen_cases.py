@@ -172,6 +172,11 @@ class Script:
 
 # Datagram construction
 
+
+def port_slices(port):
+    # balanced traffic: each slice serves one ingress port only
+    return [index for index in range(km.SLICES) if index % 4 == port]
+
 def inner_frame(rng, length):
     return bytes(rng.getrandbits(8) for _ in range(length))
 
@@ -467,7 +472,8 @@ def fra_workload(rng):
         beats_queued = 0
         turn = 0
         while beats_queued < beats_needed:
-            slice_index = 2 * port + (turn & 1)
+            own_slices = port_slices(port)
+            slice_index = own_slices[turn % len(own_slices)]
             turn += 1
             datagram = random_datagram(rng, harness.keys, length_range=(400, 1400),
                                        slice_index=slice_index, source=0x0A000100 + port)
@@ -518,7 +524,7 @@ def fra_latency(rng):
     script = harness.script
     harness.prologue()
     script.latency_limit(LATENCY_LIMIT)
-    for slice_index in range(8):
+    for slice_index in range(km.SLICES):
         port = slice_index % 4
         datagram = random_datagram(rng, harness.keys, kinds=("vxlan",), length_range=(200, 300),
                                    slice_index=slice_index)
@@ -626,7 +632,8 @@ def fra_exhaust(rng):
         beats_queued = 0
         turn = 0
         while beats_queued < 2600:
-            slice_index = 2 * port + (turn & 1)
+            own_slices = port_slices(port)
+            slice_index = own_slices[turn % len(own_slices)]
             turn += 1
             datagram = random_datagram(rng, keys, length_range=(400, 1400), slice_index=slice_index,
                                        source=0x0A000300 + port)
@@ -676,7 +683,7 @@ def fra_timeout(rng):
     race = []
     delays = race_delays(timeout)
     for index, delay in enumerate(delays):
-        slice_index = (index // 2) % 8
+        slice_index = (index // 2) % km.SLICES
         if index % 2 == 0:
             datagram = random_datagram(rng, keys, kinds=("vxlan",), length_range=(200, 400),
                                        slice_index=slice_index)
@@ -715,7 +722,7 @@ def fra_timeout(rng):
     # so that orphans are born at every timestamp value, 127 included
     for index in range(130):
         datagram = random_datagram(rng, keys, kinds=("vxlan",), length_range=(100, 200),
-                                   slice_index=index % 8)
+                                   slice_index=index % km.SLICES)
         harness.send(index % 4, datagram.frame(*cut(datagram.data, [64])[0]))
         script.wait(TICK_MIN)
     harness.expire(timeout)
@@ -816,7 +823,7 @@ def fra_review(rng):
     harness.configure_timeout(3)
     script.wait(5 * TICK_MIN)
     open_sets = []
-    for slice_index in range(8):
+    for slice_index in range(km.SLICES):
         datagram = random_datagram(rng, keys, kinds=("vxlan",), length_range=(600, 900),
                                    slice_index=slice_index)
         harness.send(slice_index % 4, datagram.frame(*cut(datagram.data, [256])[0]))
@@ -868,10 +875,10 @@ def fra_reset(rng):
 
     # a reset in each ring cycle of a register read
     for ring_cycle in range(12):
-        script.ring_read(1 + ring_cycle % 8, km.REG_ID, km.SLICE_ID_VALUE, lossable=True)
+        script.ring_read(1 + ring_cycle % km.SLICES, km.REG_ID, km.SLICE_ID_VALUE, lossable=True)
         script.wait(ring_cycle * 10 + 3)
         harness.reset()
-        script.ring_read(1 + ring_cycle % 8, km.REG_ID, km.SLICE_ID_VALUE)
+        script.ring_read(1 + ring_cycle % km.SLICES, km.REG_ID, km.SLICE_ID_VALUE)
         script.ring_read(0, km.TOP_ID, km.TOP_ID_VALUE)
         script.rsync()
 
@@ -901,7 +908,7 @@ def fra_ring(rng):
         script.ring_write(0, address, 0xFFFFFFFF)
 
     # slice stations
-    for station in range(1, 9):
+    for station in range(1, km.SLICES + 1):
         script.ring_read(station, km.REG_ID, km.SLICE_ID_VALUE)
         script.ring_read(station, km.REG_TICK, 1000000)
         script.ring_read(station, km.REG_TIMEOUT, 100)
@@ -917,7 +924,7 @@ def fra_ring(rng):
         for address in (0x04, 0x0F, 0x17, 0x80, 0xFF):
             script.ring_read(station, address, 0)
             script.ring_write(station, address, 0xFFFFFFFF)
-    for station in range(1, 9):
+    for station in range(1, km.SLICES + 1):
         script.ring_read(station, km.REG_TICK, 5000 + station)
         script.ring_read(station, km.REG_TIMEOUT, 10 + station)
         script.ring_read(station, km.REG_SCAN, 0)
@@ -941,8 +948,8 @@ def fra_ring(rng):
     script.ring_write(3, km.REG_TIMEOUT, 0xFFFF)
     script.ring_read(3, km.REG_TIMEOUT, 126)
 
-    # no station answers 9 to 14
-    for station in range(9, 15):
+    # stations past the last slice do not answer
+    for station in range(km.SLICES + 1, 15):
         script.ring_read(station, km.REG_ID, 0, done=False, compare=False)
         script.ring_write(station, km.REG_TICK, 9999, done=False)
 
@@ -950,7 +957,7 @@ def fra_ring(rng):
     script.ring_write(BROADCAST, km.REG_TICK, 1000000)
     script.ring_write(BROADCAST, km.REG_TIMEOUT, 100)
     script.ring_write(BROADCAST, km.REG_SCAN, 1)
-    for station in range(1, 9):
+    for station in range(1, km.SLICES + 1):
         script.ring_read(station, km.REG_TICK, 1000000)
         script.ring_read(station, km.REG_TIMEOUT, 100)
         script.ring_read(station, km.REG_SCAN, 1)
@@ -967,7 +974,7 @@ def fra_ring(rng):
     harness.model = km.BlockModel(seed=seed)
     harness.keys = KeySource(rng, seed)
     for port in range(4):
-        for slice_index in (port, port + 4):
+        for slice_index in port_slices(port):
             datagram = random_datagram(rng, harness.keys, length_range=(200, 500), slice_index=slice_index)
             harness.send_datagram(port, datagram, cut(datagram.data, [128]))
     harness.finish(full=True)

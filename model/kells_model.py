@@ -1,6 +1,6 @@
 # Reference model of KELLS-FRA: fragment frames in, inner frames and counters out
 
-SLICES = 8
+SLICES = 6
 SETS = 256
 WAYS = 2
 BLOCKS = 256

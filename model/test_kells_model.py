@@ -42,9 +42,9 @@ def test_slice_index_range():
         key = km.make_key(SOURCE, DESTINATION, 17, ident)
         set_index, slice_index = km.hash_key(key)
         assert 0 <= set_index < 256
-        assert 0 <= slice_index < 8
+        assert 0 <= slice_index < km.SLICES
         crc = km.crc16(key)
-        assert slice_index == (crc >> 8) * 8 // 256
+        assert slice_index == (crc >> 8) * km.SLICES // 256
 
 
 def test_meta_fields():

@@ -4,7 +4,7 @@
 // to the four egress ports. The ring enters at the top's station, passes the
 // slices in order and leaves through the top again.
 module kells_fra #(
-    parameter integer SLICES = 8
+    parameter integer SLICES = 6
 ) (
     input  wire         clk,
     input  wire         ring_clk,
