@@ -1,0 +1,601 @@
+// Buffer writer and byte realigner.
+// At each frame header the writer reserves the fragment's blocks and a
+// descriptor, or refuses the fragment and consumes it at line rate. Stored
+// payload is realigned to byte 0 and written one word a cycle into bank
+// (w mod 4). The first block is popped from the free list at the header and
+// the others as their words are written, so a fragment's chain is the list's
+// own order. Chains freed by the reader wait on a deferred list until the
+// reader releases its datagram.
+module kells_bufwr (
+    input  wire         clk,
+    input  wire         rst,
+
+    // input FIFO
+    input  wire         ff_valid,
+    input  wire         ff_sof,
+    input  wire         ff_eof,
+    input  wire [127:0] ff_data,
+    input  wire [4:0]   ff_bytes,
+    input  wire [135:0] ff_meta,
+    output wire         ff_pop,
+
+    // descriptor allocation
+    input  wire         da_avail,
+    input  wire [7:0]   da_idx,
+    output wire         da_take,
+
+    // header to the context pipeline
+    output reg          hdr_valid,
+    input  wire         hdr_ready,
+    output reg  [87:0]  hdr_key,
+    output reg  [7:0]   hdr_set,
+    output reg  [12:0]  hdr_offset,
+    output reg          hdr_mf,
+    output reg  [15:0]  hdr_len,
+    output reg  [1:0]   hdr_port,
+    output reg  [7:0]   hdr_desc,
+    output reg  [7:0]   hdr_blk,
+    output reg          hdr_refused,
+    output reg  [7:0]   hdr_seq,
+
+    // bypass frames to the reader
+    input  wire         rq_space,
+    output reg          bp_valid,
+    output reg  [7:0]   bp_blk,
+    output reg  [14:0]  bp_bytes,
+    output reg  [1:0]   bp_port,
+    output reg  [7:0]   bp_proto,
+
+    // writer state
+    output reg          wr_busy,
+    output reg  [7:0]   wr_blk,
+    output wire [10:0]  wr_words,
+    output reg  [7:0]   wr_done_seq,
+    output reg          wr_done_any,
+    input  wire [7:0]   short_query_blk,
+    output wire         short_hit,
+
+    // chain frees
+    input  wire         fc_valid,
+    input  wire [7:0]   fc_blk,
+    input  wire         fc_release,
+    output wire         fc_ready,
+    input  wire         ec_valid,
+    input  wire [7:0]   ec_blk,
+    output wire         ec_ready,
+
+    // reader word port
+    input  wire         rd_req,
+    input  wire [1:0]   rd_bank,
+    input  wire [7:0]   rd_row,
+    output wire         rd_gnt,
+    output reg  [127:0] rd_data,
+
+    // reader chain port
+    input  wire         nx_req,
+    input  wire [7:0]   nx_blk,
+    output wire [7:0]   nx_next,
+
+    // first words of the last offset-0 fragment, and the last-fragment hint
+    output wire         sn_valid,
+    output reg  [7:0]   sn_desc,
+    output reg  [127:0] sn_word0,
+    output reg  [127:0] sn_word1,
+    output reg  [127:0] sn_word2,
+    input  wire         sn_hold,
+    output reg          lh_valid,
+    output reg  [1:0]   lh_port,
+
+    output reg  [8:0]   free_blocks,
+    output reg          init_done,
+    output wire         busy,
+    output reg          ev_bypass,
+    output reg          ev_refused,
+    output reg          ev_short,
+    output reg          ev_drop
+);
+
+    localparam [16:0] MAX_END = 17'd16384;
+
+    // metadata fields
+    wire [87:0] meta_key     = ff_meta[87:0];
+    wire [7:0]  meta_set     = ff_meta[95:88];
+    wire [12:0] meta_offset  = ff_meta[108:96];
+    wire        meta_mf      = ff_meta[109];
+    wire [15:0] meta_len     = ff_meta[125:110];
+    wire [6:0]  meta_start   = ff_meta[132:126];
+    wire [1:0]  meta_port    = ff_meta[134:133];
+    wire        meta_bypass  = ff_meta[135];
+
+    // next-block table and free list
+    reg  [7:0]  next_blk [0:255];
+    reg  [7:0]  list_head;
+    reg  [7:0]  list_tail;
+    reg  [8:0]  list_count;
+    reg  [255:0] short_map;
+    reg         pop_owed;
+    reg  [7:0]  defer_head;
+    reg  [7:0]  defer_tail;
+    reg  [8:0]  defer_count;
+    reg         free_defer;
+
+    // frame state
+    reg         in_frame;
+    reg         frame_stored;
+    reg  [3:0]  frame_shift;
+    reg  [2:0]  frame_start_beat;
+    reg  [14:0] payload_end;
+    reg  [14:0] frame_len;
+    reg  [10:0] frame_words;
+    reg  [7:0]  frame_first;
+    reg  [11:0] beat_count;
+    reg  [10:0] word_count;
+    reg  [7:0]  word_row;
+    reg  [127:0] prev_beat;
+
+    // fragment end, processed the cycle after the last beat
+    reg         tail_pending;
+    reg         tail_stored;
+    reg         tail_flush;
+    reg         tail_short;
+    reg         tail_has_seq;
+
+    reg  [7:0]  seq_count;
+
+    // write stage
+    reg         write_we;
+    reg  [1:0]  write_bank;
+    reg  [7:0]  write_row;
+    reg  [127:0] write_data;
+    reg         write_last;
+    reg         write_done;
+    reg  [7:0]  write_seq;
+    reg  [7:0]  tail_seq;
+
+    // chain-free engine
+    reg         free_busy;
+    reg  [7:0]  free_cur;
+    reg  [8:0]  init_count;
+
+
+    // header decision
+    wire [10:0] blocks_needed = meta_len[15:6] + {10'd0, meta_len[5:0] != 6'd0};
+    wire [16:0] end_bytes     = {1'b0, meta_offset, 3'b000} + {1'b0, meta_len};
+    wire        over_end      = end_bytes > MAX_END;
+    wire        short_blocks  = blocks_needed > {2'b00, free_blocks};
+    wire        refuse        = short_blocks | over_end | (~meta_bypass & ~da_avail);
+
+    wire        header_beat   = ff_valid & ff_sof;
+    wire        header_room   = ~pop_owed & (meta_bypass ? (rq_space & ~bp_valid) : (~hdr_valid | hdr_ready));
+    wire        header_accept = header_beat & header_room;
+    wire        body_accept   = ff_valid & ~ff_sof;
+
+    assign ff_pop  = header_accept | body_accept;
+    assign da_take = header_accept & ~meta_bypass & ~refuse;
+
+    // word from the current beat
+    wire [255:0] beat_pair     = {ff_data, prev_beat};
+    wire [127:0] realigned     = beat_pair[{1'b0, frame_shift, 3'b000} +: 128];
+    wire [11:0]  word_beat     = {9'd0, frame_start_beat} + {11'd0, frame_shift != 4'd0};
+    wire [8:0]   frame_blocks  = frame_len[14:6] + {8'd0, frame_len[5:0] != 6'd0};
+    wire         body_word     = body_accept & frame_stored & (beat_count >= word_beat)
+                                 & (word_count < frame_words);
+    wire [10:0]  words_after   = word_count + {10'd0, body_word};
+
+    // fragment length check at the last beat
+    wire [16:0] frame_bytes   = {1'b0, beat_count, 4'b0000} + {12'd0, ff_bytes};
+    wire [16:0] next_word_at  = {10'd0, frame_start_beat, frame_shift} + {2'b00, words_after, 4'b0000};
+    wire        eof_short     = frame_bytes < {2'b00, payload_end};
+    wire        eof_flush     = frame_stored & (frame_shift != 4'd0) & (words_after < frame_words)
+                                & (beat_count >= {9'd0, frame_start_beat})
+                                & (frame_bytes > next_word_at);
+
+    // pops: the first block at the header, a new block at every fourth word after it
+    wire        word_new      = body_word | (tail_pending & tail_flush);
+    wire        block_word    = (word_count[1:0] == 2'b00) & (word_count != 11'd0);
+    wire        header_pop    = header_accept & ~refuse;
+    wire        body_pop      = body_word & block_word;
+    wire        tail_pop      = tail_pending & tail_flush & block_word;
+    wire [1:0]  pops          = {1'b0, header_pop} + {1'b0, body_pop} + {1'b0, tail_pop};
+    wire [7:0]  head_next     = next_blk[list_head];
+    // The previous fragment's flush word and a header can pop in one cycle;
+    // the header then takes the second block and the head catches up a cycle later.
+    wire [7:0]  first_block   = tail_pop ? head_next : list_head;
+
+    // block return at the fragment end
+    wire [10:0] tail_words    = word_count + {10'd0, tail_flush};
+    wire [8:0]  popped_sum    = tail_words[10:2] + {8'd0, tail_words[1:0] != 2'b00};
+    wire [8:0]  tail_popped   = (popped_sum == 9'd0) ? 9'd1 : popped_sum;
+    wire [8:0]  tail_return   = (tail_pending & tail_stored) ? (frame_blocks - tail_popped) : 9'd0;
+
+    // chain-free engine and initial list
+    wire        free_start_ok = ~tail_pending & ~write_last & init_done;
+    assign ec_ready = free_start_ok & ~free_busy;
+    assign fc_ready = free_start_ok & ~free_busy & ~ec_valid;
+    wire        free_accept   = (ec_valid & ec_ready) | (fc_valid & fc_ready & ~fc_release);
+    wire        splice        = fc_valid & fc_ready & fc_release & (defer_count != 9'd0);
+    wire [7:0]  free_first    = ec_valid ? ec_blk : fc_blk;
+
+    wire [7:0]  port_sel      = nx_req ? nx_blk : free_cur;
+    wire [7:0]  port_next     = next_blk[port_sel];
+    assign nx_next = port_next;
+
+    // the chain end written after a fragment takes the table's write port, and a free step waits
+    wire        free_step     = free_busy & ~nx_req & ~write_last;
+    wire        defer_step    = free_step & free_defer;
+    wire        init_step     = ~init_done;
+    wire        push          = (free_step & ~free_defer) | init_step | splice;
+    wire [7:0]  push_blk      = splice ? defer_head : (init_done ? free_cur : init_count[7:0]);
+    wire [7:0]  push_last     = splice ? defer_tail : push_blk;
+    wire [8:0]  push_count    = splice ? defer_count : 9'd1;
+    wire [8:0]  count_popped  = list_count - {7'd0, pops};
+    wire        reserve       = header_accept & ~refuse;
+    wire [8:0]  reserve_count = reserve ? blocks_needed[8:0] : 9'd0;
+
+    // Copy of the first three words of the last stored offset-0 fragment. Its
+    // head piece stays as written until a later fragment of the same key
+    // overlaps it or its descriptor is taken again, and either drops the copy.
+    reg         snoop_live;
+    reg         snoop_current;
+    reg         snoop_done;
+    reg  [1:0]  snoop_have;
+    reg  [87:0] snoop_key;
+    reg  [15:0] snoop_len;
+    reg  [1:0]  snoop_port;
+
+    wire        key_match    = meta_key == snoop_key;
+    wire        stored_frag  = header_accept & ~meta_bypass & ~refuse;
+    wire        first_frag   = stored_frag & (meta_offset == 13'd0);
+    wire        snoop_hit    = snoop_live & stored_frag & (meta_offset != 13'd0)
+                               & ((key_match & ({meta_offset, 3'b000} < snoop_len)) | (da_idx == sn_desc));
+    wire        snoop_word   = snoop_current & word_new & (word_count < 11'd3);
+
+    assign sn_valid = snoop_live & snoop_done & (snoop_have == 2'd3) & (snoop_len > 16'd48);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            snoop_live    <= 1'b0;
+            snoop_current <= 1'b0;
+            snoop_done    <= 1'b0;
+            snoop_have    <= 2'd0;
+            lh_valid      <= 1'b0;
+        end else begin
+            lh_valid <= stored_frag & ~meta_mf & (meta_offset != 13'd0);
+            lh_port  <= (snoop_live & key_match) ? snoop_port : meta_port;
+
+            if (snoop_word) begin
+                snoop_have <= word_count[1:0] + 2'd1;
+                case (word_count[1:0])
+                    2'd0:    sn_word0 <= realigned;
+                    2'd1:    sn_word1 <= realigned;
+                    default: sn_word2 <= realigned;
+                endcase
+            end
+            if (tail_pending & snoop_current) begin
+                snoop_current <= 1'b0;
+                snoop_done    <= 1'b1;
+                if (tail_short) begin
+                    snoop_live <= 1'b0;
+                end
+            end
+
+            // a new offset-0 fragment replaces the copy unless the reader is using it
+            if (first_frag & ~sn_hold) begin
+                snoop_live    <= 1'b1;
+                snoop_current <= 1'b1;
+                snoop_done    <= 1'b0;
+                snoop_have    <= 2'd0;
+                snoop_key     <= meta_key;
+                snoop_len     <= meta_len;
+                snoop_port    <= meta_port;
+                sn_desc       <= da_idx;
+            end else if ((first_frag & sn_hold) | snoop_hit) begin
+                snoop_live    <= 1'b0;
+                snoop_current <= 1'b0;
+            end
+        end
+    end
+
+    assign short_hit = short_map[short_query_blk];
+    assign wr_words  = word_count;
+
+    // reader word port: the writer wins a bank clash
+    assign rd_gnt = rd_req & ~(write_we & (write_bank == rd_bank));
+
+    assign busy = ff_valid | in_frame | tail_pending | write_we | write_last | write_done
+                  | hdr_valid | bp_valid | free_busy | ~init_done | fc_valid | ec_valid
+                  | rd_req | ev_bypass | ev_refused | ev_short | ev_drop | lh_valid | pop_owed;
+
+    // free list, deferred list and table, one write port
+    wire        link_write = write_last | (push & (count_popped != 9'd0)) | (defer_step & (defer_count != 9'd0));
+    wire [7:0]  link_addr  = write_last ? write_row : (defer_step ? defer_tail : list_tail);
+    wire [7:0]  link_data  = write_last ? write_row : (defer_step ? free_cur : push_blk);
+
+    always @(posedge clk) begin
+        if (link_write) begin
+            next_blk[link_addr] <= link_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            list_head   <= 8'd0;
+            list_tail   <= 8'd0;
+            list_count  <= 9'd0;
+            free_blocks <= 9'd0;
+            init_count  <= 9'd0;
+            init_done   <= 1'b0;
+            free_busy   <= 1'b0;
+            free_defer  <= 1'b0;
+            pop_owed    <= 1'b0;
+            defer_count <= 9'd0;
+        end else begin
+            pop_owed <= 1'b0;
+            if (push) begin
+                list_tail <= push_last;
+            end
+            if (push & (count_popped == 9'd0)) begin
+                list_head <= push_blk;
+            end else if (pop_owed | (pops != 2'd0)) begin
+                list_head <= head_next;
+                pop_owed  <= (pops == 2'd2) & (count_popped != 9'd0);
+            end
+            list_count  <= count_popped + (push ? push_count : 9'd0);
+            free_blocks <= free_blocks - reserve_count + tail_return + (push ? push_count : 9'd0);
+
+            if (defer_step) begin
+                defer_tail <= free_cur;
+                if (defer_count == 9'd0) begin
+                    defer_head <= free_cur;
+                end
+            end
+            if (splice) begin
+                defer_count <= 9'd0;
+            end else begin
+                defer_count <= defer_count + {8'd0, defer_step};
+            end
+
+            if (init_step) begin
+                init_count <= init_count + 9'd1;
+                if (init_count == 9'd255) begin
+                    init_done <= 1'b1;
+                end
+            end
+
+            if (free_accept) begin
+                free_busy  <= 1'b1;
+                free_cur   <= free_first;
+                free_defer <= ~ec_valid;
+            end else if (free_step) begin
+                if (port_next == free_cur) begin
+                    free_busy <= 1'b0;
+                end else begin
+                    free_cur <= port_next;
+                end
+            end
+        end
+    end
+
+    // short map: set at a short fragment's end, cleared when its chain is freed
+    always @(posedge clk) begin
+        if (init_step) begin
+            short_map[init_count[7:0]] <= 1'b0;
+        end
+        if (free_accept) begin
+            short_map[free_first] <= 1'b0;
+        end
+        if (tail_pending & tail_stored & tail_short) begin
+            short_map[frame_first] <= 1'b1;
+        end
+    end
+
+    // frame processing
+    always @(posedge clk) begin
+        if (rst) begin
+            in_frame      <= 1'b0;
+            frame_stored  <= 1'b0;
+            tail_pending  <= 1'b0;
+            tail_stored   <= 1'b0;
+            tail_flush    <= 1'b0;
+            tail_short    <= 1'b0;
+            tail_has_seq <= 1'b0;
+            hdr_valid     <= 1'b0;
+            bp_valid      <= 1'b0;
+            seq_count     <= 8'd0;
+            wr_busy       <= 1'b0;
+            ev_bypass     <= 1'b0;
+            ev_refused    <= 1'b0;
+            ev_short      <= 1'b0;
+            ev_drop       <= 1'b0;
+        end else begin
+            ev_bypass  <= 1'b0;
+            ev_refused <= 1'b0;
+            ev_drop    <= 1'b0;
+            ev_short   <= tail_pending & tail_stored & tail_short;
+            bp_valid   <= 1'b0;
+            if (hdr_ready) begin
+                hdr_valid <= 1'b0;
+            end
+
+            // fragment end
+            if (tail_pending) begin
+                tail_pending <= 1'b0;
+                word_count   <= tail_words;
+                wr_busy      <= 1'b0;
+            end
+
+            // header
+            if (header_accept) begin
+                in_frame         <= 1'b1;
+                frame_stored     <= ~refuse;
+                frame_shift      <= meta_start[3:0];
+                frame_start_beat <= meta_start[6:4];
+                payload_end      <= {8'd0, meta_start} + meta_len[14:0];
+                frame_len        <= meta_len[14:0];
+                frame_words      <= meta_len[14:4] + {10'd0, meta_len[3:0] != 4'd0};
+                frame_first      <= first_block;
+                beat_count       <= 12'd1;
+                word_count       <= 11'd0;
+                prev_beat        <= ff_data;
+                word_row         <= first_block;
+                ev_refused       <= refuse;
+                if (~refuse) begin
+                    wr_busy <= 1'b1;
+                    wr_blk  <= first_block;
+                end
+                if (meta_bypass) begin
+                    bp_valid   <= ~refuse;
+                    bp_blk     <= first_block;
+                    bp_bytes   <= meta_len[14:0];
+                    bp_port    <= meta_port;
+                    bp_proto   <= meta_key[23:16];
+                    ev_bypass  <= ~refuse;
+                    ev_drop    <= refuse;
+                end else begin
+                    hdr_valid   <= 1'b1;
+                    hdr_key     <= meta_key;
+                    hdr_set     <= meta_set;
+                    hdr_offset  <= meta_offset;
+                    hdr_mf      <= meta_mf;
+                    hdr_len     <= meta_len;
+                    hdr_port    <= meta_port;
+                    hdr_desc    <= da_idx;
+                    hdr_blk     <= first_block;
+                    hdr_refused <= refuse;
+                    hdr_seq     <= seq_count;
+                    seq_count   <= seq_count + 8'd1;
+                end
+                tail_has_seq <= ~meta_bypass;
+                if (ff_eof) begin
+                    in_frame     <= 1'b0;
+                    tail_pending <= 1'b1;
+                    tail_stored  <= ~refuse;
+                    tail_flush   <= 1'b0;
+                    tail_short   <= 1'b1;
+                end
+            end
+
+            // body beats
+            if (body_accept) begin
+                prev_beat  <= ff_data;
+                word_count <= words_after;
+                if (beat_count != 12'hFFF) begin
+                    beat_count <= beat_count + 12'd1;
+                end
+                if (body_pop) begin
+                    word_row <= list_head;
+                end
+                if (ff_eof) begin
+                    in_frame     <= 1'b0;
+                    tail_pending <= 1'b1;
+                    tail_stored  <= frame_stored;
+                    tail_flush   <= eof_flush;
+                    tail_short   <= eof_short;
+                end
+            end
+        end
+    end
+
+    // write stage
+    always @(posedge clk) begin
+        if (rst) begin
+            write_we    <= 1'b0;
+            write_last  <= 1'b0;
+            write_done  <= 1'b0;
+            wr_done_seq <= 8'hFF;
+            wr_done_any <= 1'b0;
+            tail_seq    <= 8'd0;
+        end else begin
+            write_we   <= 1'b0;
+            write_last <= 1'b0;
+            write_done <= 1'b0;
+            if (header_accept & ~meta_bypass) begin
+                tail_seq <= seq_count;
+            end
+
+            if (body_word) begin
+                write_we   <= 1'b1;
+                write_bank <= word_count[1:0];
+                write_row  <= body_pop ? list_head : word_row;
+                write_data <= realigned;
+            end
+
+            if (tail_pending) begin
+                write_we   <= tail_flush;
+                write_bank <= word_count[1:0];
+                write_row  <= tail_pop ? list_head : word_row;
+                // the flush word takes the last beat's bytes; the rest lies past the payload
+                write_data <= realigned;
+                write_last <= tail_stored;
+                write_done <= tail_has_seq;
+                write_seq  <= tail_seq;
+            end
+
+            if (write_done) begin
+                wr_done_seq <= write_seq;
+                wr_done_any <= 1'b1;
+            end
+        end
+    end
+
+    // banks
+    wire [3:0]   bank_write;
+    wire [3:0]   bank_read;
+    wire [127:0] bank_rdata [0:3];
+    reg  [1:0]   read_bank_q;
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_sel
+            assign bank_write[b] = write_we & (write_bank == b);
+            assign bank_read[b]  = rd_gnt & (rd_bank == b);
+        end
+    endgenerate
+
+    kells_sram_256x128 u_bank0 (
+        .clk   (clk),
+        .ce    (bank_write[0] | bank_read[0]),
+        .we    (bank_write[0]),
+        .addr  (bank_write[0] ? write_row : rd_row),
+        .wdata (write_data),
+        .rdata (bank_rdata[0])
+    );
+
+    kells_sram_256x128 u_bank1 (
+        .clk   (clk),
+        .ce    (bank_write[1] | bank_read[1]),
+        .we    (bank_write[1]),
+        .addr  (bank_write[1] ? write_row : rd_row),
+        .wdata (write_data),
+        .rdata (bank_rdata[1])
+    );
+
+    kells_sram_256x128 u_bank2 (
+        .clk   (clk),
+        .ce    (bank_write[2] | bank_read[2]),
+        .we    (bank_write[2]),
+        .addr  (bank_write[2] ? write_row : rd_row),
+        .wdata (write_data),
+        .rdata (bank_rdata[2])
+    );
+
+    kells_sram_256x128 u_bank3 (
+        .clk   (clk),
+        .ce    (bank_write[3] | bank_read[3]),
+        .we    (bank_write[3]),
+        .addr  (bank_write[3] ? write_row : rd_row),
+        .wdata (write_data),
+        .rdata (bank_rdata[3])
+    );
+
+    always @(posedge clk) begin
+        if (rd_gnt) begin
+            read_bank_q <= rd_bank;
+        end
+    end
+
+    always @(*) begin
+        rd_data = bank_rdata[read_bank_q];
+    end
+
+endmodule

@@ -1,0 +1,842 @@
+// Ordering engine over the descriptor pool. Commands from the context pipeline
+// run one at a time in arrival order: an append writes the new descriptor and
+// relinks the old tail, a walk follows a list from its head at one descriptor
+// a cycle, trims or splits the older pieces that the new fragment overlaps,
+// links it in and returns the new entry as one context write, and evictions
+// and drops free their descriptors and chains once the writer has finished.
+// The descriptor free map sits in flops with a prefetched allocation offer.
+module kells_order (
+    input  wire         clk,
+    input  wire         rst,
+
+    // commands from the context pipeline
+    input  wire         oc_valid,
+    output wire         oc_ready,
+    input  wire [1:0]   oc_type,
+    input  wire [7:0]   oc_set,
+    input  wire         oc_way,
+    input  wire [127:0] oc_entry,
+    input  wire [7:0]   oc_desc,
+    input  wire [12:0]  oc_offset,
+    input  wire [15:0]  oc_len,
+    input  wire [7:0]   oc_blk,
+    input  wire         oc_mf,
+    input  wire [7:0]   oc_seq,
+    output reg  [7:0]   oc_idx,
+    output reg  [7:0]   oc_done_idx,
+
+    // result writes to the context pipeline
+    output reg          or_valid,
+    input  wire         or_ready,
+    output reg  [7:0]   or_set,
+    output reg          or_way,
+    output reg  [127:0] or_entry,
+
+    // walk completions to the reader
+    output reg          wc_valid,
+    output reg  [7:0]   wc_head,
+    output reg  [7:0]   wc_tail,
+    output reg  [14:0]  wc_bytes,
+    output reg  [1:0]   wc_port,
+    output reg  [7:0]   wc_proto,
+    output reg          wc_discard,
+    input  wire         rq_space,
+
+    // descriptor allocation
+    output wire         da_avail,
+    output wire [7:0]   da_idx,
+    input  wire         da_take,
+    output reg  [8:0]   da_free_count,
+
+    // writer state
+    input  wire [7:0]   wr_done_seq,
+    input  wire         wr_done_any,
+
+    // descriptor reads and frees from the reader
+    input  wire         pr_req,
+    input  wire [7:0]   pr_idx,
+    output wire         pr_gnt,
+    output reg          pr_rvalid,
+    output wire [63:0]  pr_rdata,
+    input  wire         fd_valid,
+    input  wire [7:0]   fd_idx,
+
+    // chain frees to the writer
+    output reg          ec_valid,
+    output reg  [7:0]   ec_blk,
+    input  wire         ec_ready,
+
+    output wire         busy
+);
+
+    // command types
+    localparam [1:0] CMD_APPEND = 2'd0;
+    localparam [1:0] CMD_WALK = 2'd1;
+    localparam [1:0] CMD_EVICT = 2'd2;
+    localparam [1:0] CMD_DROP = 2'd3;
+
+    // sequencer states
+    localparam [2:0] ST_IDLE = 3'd0;
+    localparam [2:0] ST_APPEND = 3'd1;
+    localparam [2:0] ST_WAIT = 3'd2;
+    localparam [2:0] ST_EVICT = 3'd3;
+    localparam [2:0] ST_WALK = 3'd4;
+
+    // command queue word
+    localparam integer CQ_TYPE = 0;
+    localparam integer CQ_SET = 2;
+    localparam integer CQ_WAY = 10;
+    localparam integer CQ_ENTRY = 11;
+    localparam integer CQ_DESC = 139;
+    localparam integer CQ_OFFSET = 147;
+    localparam integer CQ_LEN = 160;
+    localparam integer CQ_BLK = 176;
+    localparam integer CQ_MF = 184;
+    localparam integer CQ_SEQ = 185;
+    localparam integer CQ_WIDTH = 193;
+
+    // command queue
+    reg  [CQ_WIDTH-1:0] command [0:7];
+    reg  [2:0]          write_ptr;
+    reg  [2:0]          read_ptr;
+    reg  [3:0]          command_count;
+    wire                start;
+
+    // An empty queue passes a new command straight to the sequencer.
+    wire [CQ_WIDTH-1:0] incoming = {oc_seq, oc_mf, oc_blk, oc_len, oc_offset, oc_desc, oc_entry,
+                                    oc_way, oc_set, oc_type};
+    wire                queue_empty = (command_count == 4'd0);
+
+    // Ready while three entries are free: the context pipeline may have that
+    // many commands on their way when it sees ready.
+    assign oc_ready = ~rst & (command_count <= 4'd5);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            write_ptr <= 3'd0;
+            read_ptr <= 3'd0;
+            command_count <= 4'd0;
+            oc_idx <= 8'd0;
+        end else begin
+            if (oc_valid) begin
+                write_ptr <= write_ptr + 3'd1;
+                oc_idx <= oc_idx + 8'd1;
+            end
+            if (start) begin
+                read_ptr <= read_ptr + 3'd1;
+            end
+            command_count <= command_count + {3'd0, oc_valid} - {3'd0, start};
+        end
+        if (oc_valid) begin
+            command[write_ptr] <= incoming;
+        end
+    end
+
+    wire [CQ_WIDTH-1:0] next_command = queue_empty ? incoming : command[read_ptr];
+    wire [1:0]          next_type = next_command[CQ_TYPE +: 2];
+    wire                next_empty = (next_command[CQ_ENTRY + 114 +: 12] == 12'd0)
+                                     & ~next_command[CQ_ENTRY + 89];
+
+    // current command
+    reg  [2:0]   state;
+    reg  [1:0]   cur_type;
+    reg  [7:0]   cur_set;
+    reg          cur_way;
+    reg  [127:0] cur_entry;
+    reg  [7:0]   cur_desc;
+    reg  [12:0]  cur_offset;
+    reg  [14:0]  cur_len;
+    reg  [7:0]   cur_blk;
+    reg          cur_mf;
+    reg  [7:0]   cur_seq;
+    reg  [15:0]  frag_end;
+
+    wire [7:0]   cur_head = cur_entry[105:98];
+    wire [7:0]   cur_tail = cur_entry[113:106];
+    wire         cur_empty = (cur_entry[125:114] == 12'd0) & ~cur_entry[89];
+    wire [15:0]  frag_start = {cur_offset, 3'd0};
+    wire [63:0]  frag_word = {7'd0, 1'b1, cur_mf, 8'd0, 11'd0, cur_blk, cur_len, cur_offset};
+
+    // A walk completes into the reader queue, so it starts only with room there.
+    wire         finish;
+    wire         ready_for_next = (state == ST_IDLE) | finish;
+    assign start = ready_for_next & (~queue_empty | oc_valid)
+                   & ((next_type != CMD_WALK) | rq_space);
+
+    // writer progress
+    wire [7:0]   seq_distance = wr_done_seq - cur_seq;
+    wire         writer_past = wr_done_any & (seq_distance < 8'd128);
+
+    // pool port
+    reg          seq_req;
+    reg          seq_we;
+    reg  [7:0]   seq_addr;
+    reg  [63:0]  seq_wdata;
+    reg          reader_turn;
+    wire [63:0]  pool_rdata;
+
+    assign pr_gnt = pr_req & ~rst & (~seq_req | reader_turn);
+    wire         seq_gnt = seq_req & ~pr_gnt;
+
+    wire         pool_ce = pr_gnt | seq_gnt;
+    wire         pool_we = seq_gnt & seq_we;
+    wire [7:0]   pool_addr = pr_gnt ? pr_idx : seq_addr;
+
+    kells_sram_256x64 u_pool (
+        .clk   (clk),
+        .ce    (pool_ce),
+        .we    (pool_we),
+        .addr  (pool_addr),
+        .wdata (seq_wdata),
+        .rdata (pool_rdata)
+    );
+
+    assign pr_rdata = pool_rdata;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pr_rvalid <= 1'b0;
+            reader_turn <= 1'b0;
+        end else begin
+            pr_rvalid <= pr_gnt;
+            reader_turn <= pr_req & seq_gnt;
+        end
+    end
+
+    // append: tail read, descriptor write, tail write
+    reg  [1:0]   append_step;
+    reg          append_capture;
+    reg  [63:0]  tail_word;
+
+    localparam [1:0] STEP_TAIL_READ = 2'd0;
+    localparam [1:0] STEP_DESC_WRITE = 2'd1;
+    localparam [1:0] STEP_TAIL_WRITE = 2'd2;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            append_capture <= 1'b0;
+        end else begin
+            append_capture <= (state == ST_APPEND) & (append_step == STEP_TAIL_READ) & seq_gnt;
+        end
+        if (append_capture) begin
+            tail_word <= {pool_rdata[63:55], cur_desc, pool_rdata[46:0]};
+        end
+    end
+
+    // eviction chase
+    // A chase read is issued only while the chain-free output can take the
+    // descriptor's chain, so the data is always used in the cycle it returns.
+    reg  [7:0]   chase_idx;
+    reg          chase_wait;
+
+    wire         ec_free = ~ec_valid | ec_ready;
+    wire         chase_data = (state == ST_EVICT) & chase_wait;
+    wire         chase_last = (chase_idx == cur_tail);
+
+    // descriptor frees by this unit
+    wire         drop_free = (state == ST_WAIT) & (cur_type == CMD_DROP) & writer_past & ec_free;
+    wire         own_free = chase_data | drop_free;
+    wire [7:0]   own_free_idx = chase_data ? chase_idx : cur_desc;
+
+    // walk
+    // The fetch follows the original list from the head and keeps up to three
+    // descriptors queued ahead of the evaluation. The evaluation emits the new
+    // list one element a cycle (older pieces, the new fragment, the second
+    // piece of a split) and rewrites an element only when it changed or when
+    // its successor did.
+    reg  [7:0]   fetch_next;
+    reg          fetch_more;
+    reg          fetch_wait;
+    reg  [7:0]   fetch_wait_idx;
+
+    reg  [63:0]  queue_word [0:2];
+    reg  [7:0]   queue_idx [0:2];
+    reg  [15:0]  queue_end [0:2];
+    reg          queue_before [0:2];
+    reg          queue_after [0:2];
+    reg  [15:0]  queue_front_len [0:2];
+    reg  [12:0]  queue_skip_delta [0:2];
+    reg  [1:0]   queue_count;
+
+    reg  [7:0]   write_idx [0:1];
+    reg  [63:0]  write_word [0:1];
+    reg  [1:0]   write_count;
+
+    reg          inserted;
+    reg          split_pending;
+    reg  [7:0]   split_idx;
+    reg  [63:0]  split_word;
+    reg  [15:0]  split_end;
+    reg          last_was_frag;
+    reg          clear_of_frag;
+    reg          contiguous;
+    reg          complete;
+    reg  [15:0]  run_end;
+    reg  [14:0]  total_bytes;
+    reg          prev_valid;
+    reg  [7:0]   prev_idx;
+    reg  [63:0]  prev_word;
+    reg          prev_dirty;
+    reg  [7:0]   new_head;
+    reg          discard_add;
+    reg          walk_done;
+
+    wire         walking = (state == ST_WALK) & ~walk_done;
+    wire         fetch_more_now = fetch_wait ? (fetch_wait_idx != cur_tail) : fetch_more;
+    wire [7:0]   fetch_addr = fetch_wait ? pool_rdata[54:47] : fetch_next;
+    wire         fetch_room = ({1'b0, queue_count} + {2'd0, fetch_wait}) <= 3'd2;
+    wire         fetch_req = walking & fetch_more_now & fetch_room;
+    wire         fetch_issue = (state == ST_WALK) & (write_count == 2'd0) & fetch_req & seq_gnt;
+    wire         exhausted = ~fetch_more & ~fetch_wait & (queue_count == 2'd0);
+    wire         have_piece = (queue_count != 2'd0);
+
+    // head of the fetch queue
+    wire [63:0]  piece = queue_word[0];
+    wire [7:0]   piece_idx = queue_idx[0];
+    wire [12:0]  piece_offset = piece[12:0];
+    wire [14:0]  piece_len = piece[27:13];
+    wire [10:0]  piece_skip = piece[46:36];
+    wire         piece_mf = piece[55];
+    wire [15:0]  piece_start = {piece_offset, 3'd0};
+    wire [15:0]  piece_end = queue_end[0];
+
+    // offset compare
+    // Every overlap between an older piece and the new fragment is found here.
+    wire         piece_empty = (piece_len == 15'd0);
+    wire         piece_before = queue_before[0];
+    wire         piece_after = queue_after[0];
+    wire         piece_reaches = (piece_end > frag_start);
+    wire         piece_passes = (piece_end > frag_end);
+    wire         overlap_front = piece_before & piece_reaches & ~piece_passes & ~piece_empty;
+    wire         overlap_encloses = piece_before & piece_passes & ~piece_empty;
+    wire         overlap_covered = ~piece_before & ~piece_after & ~piece_passes & ~piece_empty;
+    wire         overlap_back = ~piece_before & ~piece_after & piece_passes & ~piece_empty;
+
+    // trimmed words
+    wire [14:0]  back_len = piece_end[14:0] - frag_end[14:0];
+    wire [10:0]  back_skip = piece_skip + queue_skip_delta[0][10:0];
+    wire [63:0]  front_word = {piece[63:56], 1'b1, piece[54:28], queue_front_len[0][14:0], piece[12:0]};
+    wire [63:0]  back_word = {piece[63:47], back_skip, piece[35:28], back_len, frag_end[15:3]};
+    wire [63:0]  covered_word = {piece[63:28], 15'd0, piece[12:0]};
+    wire [63:0]  second_word = {back_word[63:57], 1'b0, back_word[55:0]};
+
+    // spare descriptor for a split
+    // The free count follows the takes and frees one cycle late, to keep the
+    // writer's take off the counter's carry chain.
+    reg          take_late;
+    reg  [1:0]   free_late;
+    wire         spare_ready = da_avail & ~da_take;
+    wire         spare_none = (da_free_count == 9'd0) & (free_late == 2'd0);
+
+    // element choice
+    wire         stop = inserted & ~split_pending
+                        & (exhausted | (complete & ~last_was_frag) | (clear_of_frag & ~contiguous));
+    wire         emit_frag = ~stop & ~inserted & (split_pending | exhausted | (have_piece & ~piece_before));
+    wire         emit_second = ~stop & inserted & split_pending;
+    wire         piece_turn = ~stop & ~emit_frag & ~emit_second & have_piece;
+    wire         split_wait = piece_turn & ~inserted & overlap_encloses & ~spare_ready & ~spare_none;
+    wire         emit_piece = piece_turn & ~split_wait;
+    wire         eval = walking & (write_count != 2'd2);
+    wire         do_split = eval & emit_piece & ~inserted & overlap_encloses & spare_ready;
+    wire         no_split = emit_piece & ~inserted & overlap_encloses & ~spare_ready;
+    wire         emit = eval & (emit_frag | emit_second | emit_piece);
+
+    // emitted element
+    reg  [63:0]  element_word;
+    reg  [7:0]   element_idx;
+    reg          element_dirty;
+    reg  [15:0]  element_start;
+    reg  [15:0]  element_end;
+    reg          element_nonzero;
+    reg          element_mf;
+
+    always @(*) begin
+        element_word = piece;
+        element_idx = piece_idx;
+        element_dirty = 1'b0;
+        element_start = piece_start;
+        element_end = piece_end;
+        element_nonzero = ~piece_empty;
+        element_mf = piece_mf;
+        if (emit_frag) begin
+            element_word = frag_word;
+            element_idx = cur_desc;
+            element_dirty = 1'b1;
+            element_start = frag_start;
+            element_end = frag_end;
+            element_nonzero = 1'b1;
+            element_mf = cur_mf;
+        end else if (emit_second) begin
+            element_word = split_word;
+            element_idx = split_idx;
+            element_dirty = 1'b1;
+            element_start = frag_end;
+            element_end = split_end;
+            element_nonzero = 1'b1;
+            element_mf = split_word[55];
+        end else if (~inserted) begin
+            if (overlap_front | (overlap_encloses & ~no_split)) begin
+                element_word = front_word;
+                element_dirty = 1'b1;
+                element_end = frag_start;
+                element_mf = 1'b1;
+            end
+        end else begin
+            if (overlap_covered) begin
+                element_word = covered_word;
+                element_dirty = 1'b1;
+                element_nonzero = 1'b0;
+            end else if (overlap_back) begin
+                element_word = back_word;
+                element_dirty = 1'b1;
+                element_start = frag_end;
+            end
+        end
+    end
+
+    // contiguity
+    wire         joins = (element_start <= run_end);
+    wire [15:0]  run_next = (element_end > run_end) ? element_end : run_end;
+    wire         counts = contiguous & ~complete & element_nonzero;
+
+    // write queue entry for the previous element
+    wire         write_prev = emit & prev_valid & (prev_dirty | emit_frag);
+    wire         write_last = eval & stop & prev_dirty;
+    wire         write_push = write_prev | write_last;
+    wire [63:0]  write_push_word = write_last ? prev_word
+                                   : {prev_word[63:55], element_idx, prev_word[46:0]};
+    wire         write_pop = (state == ST_WALK) & seq_gnt & seq_we;
+    wire [1:0]   write_slot = write_count - {1'b0, write_pop};
+
+    // walk result
+    wire [7:0]   result_tail = exhausted ? prev_idx : cur_tail;
+    wire         walk_finish = (state == ST_WALK) & walk_done & (write_count == 2'd0) & ~fetch_wait
+                               & (~or_valid | or_ready);
+
+    integer k;
+    always @(posedge clk) begin
+        if (rst) begin
+            queue_count <= 2'd0;
+            write_count <= 2'd0;
+            fetch_wait <= 1'b0;
+            walk_done <= 1'b0;
+        end else begin
+            fetch_wait <= fetch_issue;
+
+            // fetch queue
+            if (emit & emit_piece) begin
+                for (k = 0; k < 2; k = k + 1) begin
+                    queue_word[k] <= queue_word[k + 1];
+                    queue_idx[k] <= queue_idx[k + 1];
+                    queue_end[k] <= queue_end[k + 1];
+                    queue_before[k] <= queue_before[k + 1];
+                    queue_after[k] <= queue_after[k + 1];
+                    queue_front_len[k] <= queue_front_len[k + 1];
+                    queue_skip_delta[k] <= queue_skip_delta[k + 1];
+                end
+            end
+            if (fetch_wait & walking) begin
+                queue_word[queue_count - {1'b0, emit & emit_piece}] <= pool_rdata;
+                queue_idx[queue_count - {1'b0, emit & emit_piece}] <= fetch_wait_idx;
+                queue_end[queue_count - {1'b0, emit & emit_piece}] <=
+                    {pool_rdata[12:0], 3'd0} + {1'b0, pool_rdata[27:13]};
+                queue_before[queue_count - {1'b0, emit & emit_piece}] <= (pool_rdata[12:0] < cur_offset);
+                queue_after[queue_count - {1'b0, emit & emit_piece}] <= ({pool_rdata[12:0], 3'd0} >= frag_end);
+                queue_front_len[queue_count - {1'b0, emit & emit_piece}] <= {cur_offset - pool_rdata[12:0], 3'd0};
+                queue_skip_delta[queue_count - {1'b0, emit & emit_piece}] <= frag_end[15:3] - pool_rdata[12:0];
+            end
+            if (state != ST_WALK) begin
+                queue_count <= 2'd0;
+            end else begin
+                queue_count <= queue_count + {1'b0, fetch_wait & walking} - {1'b0, emit & emit_piece};
+            end
+
+            // write queue
+            if (write_pop) begin
+                write_idx[0] <= write_idx[1];
+                write_word[0] <= write_word[1];
+            end
+            if (write_push) begin
+                write_idx[write_slot[0]] <= prev_idx;
+                write_word[write_slot[0]] <= write_push_word;
+            end
+            write_count <= write_count + {1'b0, write_push} - {1'b0, write_pop};
+
+            if (start) begin
+                walk_done <= 1'b0;
+            end else if (eval & stop) begin
+                walk_done <= 1'b1;
+            end
+        end
+
+        if (fetch_issue) begin
+            fetch_wait_idx <= fetch_addr;
+        end
+
+        // walk state
+        if (start) begin
+            fetch_next <= next_command[CQ_ENTRY + 98 +: 8];
+            fetch_more <= ~next_empty;
+            inserted <= 1'b0;
+            split_pending <= 1'b0;
+            last_was_frag <= 1'b0;
+            clear_of_frag <= 1'b0;
+            contiguous <= 1'b1;
+            complete <= 1'b0;
+            run_end <= 16'd0;
+            total_bytes <= 15'd0;
+            prev_valid <= 1'b0;
+            prev_dirty <= 1'b0;
+            new_head <= next_command[CQ_ENTRY + 98 +: 8];
+            discard_add <= 1'b0;
+        end else if (state == ST_WALK) begin
+            // The address of a granted read is used up; the next one comes
+            // with its data.
+            if (fetch_issue) begin
+                fetch_more <= 1'b0;
+            end else if (fetch_wait) begin
+                fetch_next <= pool_rdata[54:47];
+                fetch_more <= (fetch_wait_idx != cur_tail);
+            end
+            if (eval & stop) begin
+                fetch_more <= 1'b0;
+            end
+
+            if (emit) begin
+                prev_valid <= 1'b1;
+                prev_idx <= element_idx;
+                prev_word <= element_word;
+                prev_dirty <= element_dirty;
+                last_was_frag <= emit_frag;
+                if (emit_frag & ~prev_valid) begin
+                    new_head <= cur_desc;
+                end
+                if (emit_frag) begin
+                    inserted <= 1'b1;
+                end
+                if (emit_second) begin
+                    split_pending <= 1'b0;
+                    clear_of_frag <= 1'b1;
+                end
+                if (emit_piece & inserted) begin
+                    clear_of_frag <= piece_after;
+                end
+                if (do_split) begin
+                    split_pending <= 1'b1;
+                    split_idx <= da_idx;
+                    split_word <= second_word;
+                    split_end <= piece_end;
+                end
+                if (no_split) begin
+                    discard_add <= 1'b1;
+                end
+                if (counts) begin
+                    if (joins) begin
+                        run_end <= run_next;
+                        if (~element_mf) begin
+                            complete <= 1'b1;
+                            total_bytes <= run_next[14:0];
+                        end
+                    end else begin
+                        contiguous <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    // sequencer
+    assign finish = ((state == ST_APPEND) & seq_gnt
+                     & ((append_step == STEP_TAIL_WRITE) | ((append_step == STEP_DESC_WRITE) & cur_empty)))
+                    | drop_free
+                    | ((state == ST_WAIT) & (cur_type == CMD_EVICT) & cur_empty)
+                    | (chase_data & chase_last)
+                    | walk_finish;
+
+    always @(*) begin
+        seq_req = 1'b0;
+        seq_we = 1'b0;
+        seq_addr = cur_tail;
+        seq_wdata = frag_word;
+        case (state)
+            ST_APPEND: begin
+                seq_req = 1'b1;
+                seq_we = (append_step != STEP_TAIL_READ);
+                seq_addr = (append_step == STEP_DESC_WRITE) ? cur_desc : cur_tail;
+                seq_wdata = (append_step == STEP_DESC_WRITE) ? frag_word : tail_word;
+            end
+            ST_EVICT: begin
+                seq_req = ~chase_wait & ec_free;
+                seq_addr = chase_idx;
+            end
+            ST_WALK: begin
+                if (write_count != 2'd0) begin
+                    seq_req = 1'b1;
+                    seq_we = 1'b1;
+                    seq_addr = write_idx[0];
+                    seq_wdata = write_word[0];
+                end else begin
+                    seq_req = fetch_req;
+                    seq_addr = fetch_addr;
+                end
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            state <= ST_IDLE;
+            oc_done_idx <= 8'hff;
+            or_valid <= 1'b0;
+            wc_valid <= 1'b0;
+            ec_valid <= 1'b0;
+            chase_wait <= 1'b0;
+            append_step <= STEP_TAIL_READ;
+        end else begin
+            wc_valid <= 1'b0;
+            if (ec_valid & ec_ready) begin
+                ec_valid <= 1'b0;
+            end
+            if (finish) begin
+                oc_done_idx <= oc_done_idx + 8'd1;
+                state <= ST_IDLE;
+            end
+
+            case (state)
+                ST_APPEND: begin
+                    if (seq_gnt) begin
+                        append_step <= append_step + 2'd1;
+                    end
+                end
+                ST_WAIT: begin
+                    if (drop_free) begin
+                        ec_valid <= 1'b1;
+                        ec_blk <= cur_blk;
+                    end
+                    if ((cur_type == CMD_EVICT) & ~cur_empty & writer_past) begin
+                        state <= ST_EVICT;
+                        chase_idx <= cur_head;
+                    end
+                end
+                ST_EVICT: begin
+                    if (seq_gnt) begin
+                        chase_wait <= 1'b1;
+                    end
+                    if (chase_data) begin
+                        chase_wait <= 1'b0;
+                        chase_idx <= pool_rdata[54:47];
+                        if (pool_rdata[56]) begin
+                            ec_valid <= 1'b1;
+                            ec_blk <= pool_rdata[35:28];
+                        end
+                    end
+                end
+                ST_WALK: begin
+                    // The result goes to the context pipeline as soon as the walk
+                    // stops; the completion waits until the pool writes are done.
+                    if (or_valid & or_ready) begin
+                        or_valid <= 1'b0;
+                    end
+                    if (walk_finish) begin
+                        wc_valid <= complete;
+                    end
+                    if (eval & stop) begin
+                        or_valid <= 1'b1;
+                        or_set <= cur_set;
+                        or_way <= cur_way;
+                        or_entry <= {cur_entry[127:126], run_end[14:3], result_tail, new_head,
+                                     cur_entry[97:91], cur_entry[90] | discard_add,
+                                     ~contiguous, ~complete, cur_entry[87:0]};
+                        wc_head <= new_head;
+                        wc_tail <= result_tail;
+                        wc_bytes <= total_bytes;
+                        wc_port <= cur_entry[127:126];
+                        wc_proto <= cur_entry[23:16];
+                        wc_discard <= cur_entry[90] | discard_add;
+                    end
+                end
+                default: begin
+                end
+            endcase
+
+            if (start) begin
+                append_step <= next_empty ? STEP_DESC_WRITE : STEP_TAIL_READ;
+                chase_wait <= 1'b0;
+                case (next_type)
+                    CMD_APPEND: state <= ST_APPEND;
+                    CMD_WALK: state <= ST_WALK;
+                    CMD_EVICT: state <= ST_WAIT;
+                    default: state <= ST_WAIT;
+                endcase
+            end
+        end
+
+        if (start) begin
+            cur_type <= next_type;
+            cur_set <= next_command[CQ_SET +: 8];
+            cur_way <= next_command[CQ_WAY];
+            cur_entry <= next_command[CQ_ENTRY +: 128];
+            cur_desc <= next_command[CQ_DESC +: 8];
+            cur_offset <= next_command[CQ_OFFSET +: 13];
+            cur_len <= next_command[CQ_LEN +: 15];
+            cur_blk <= next_command[CQ_BLK +: 8];
+            cur_mf <= next_command[CQ_MF];
+            cur_seq <= next_command[CQ_SEQ +: 8];
+            frag_end <= {next_command[CQ_OFFSET +: 13], 3'd0} + next_command[CQ_LEN +: 16];
+        end
+    end
+
+    // one-hot set decode; an unknown index with valid low decodes to zero
+    function [255:0] decode;
+        input       valid;
+        input [7:0] index;
+        integer n;
+        begin
+            for (n = 0; n < 256; n = n + 1) begin
+                decode[n] = valid & (index == n[7:0]);
+            end
+        end
+    endfunction
+
+    // descriptor free map and allocation offer
+    // The first free descriptor is found in two registered steps: any and first
+    // per group of 16, then the first group. A found descriptor leaves the map
+    // at once and waits in a two-entry offer queue; a search starts only when
+    // the previous one has left the map, so no descriptor is offered twice.
+    reg  [255:0] free_map;
+    reg          offer_valid;
+    reg  [7:0]   offer_idx;
+    reg          spare_valid;
+    reg  [7:0]   spare_idx;
+    reg          search_busy;
+    reg          search_hold;
+    reg  [15:0]  group_any;
+    reg  [63:0]  group_first;
+
+    wire         split_take = do_split;
+    wire         take = (da_take | split_take) & offer_valid;
+    wire         launch = ~search_busy & ~search_hold & ~(offer_valid & spare_valid);
+
+    reg  [3:0]   found_group;
+    reg          found;
+    integer pick;
+    always @(*) begin
+        found = 1'b0;
+        found_group = 4'd0;
+        for (pick = 15; pick >= 0; pick = pick - 1) begin
+            if (group_any[pick]) begin
+                found = 1'b1;
+                found_group = pick[3:0];
+            end
+        end
+    end
+    wire [7:0]   found_idx = {found_group, group_first[found_group * 4 +: 4]};
+    wire         push_found = search_busy & found;
+
+    reg  [15:0]  scan_any;
+    reg  [63:0]  scan_first;
+    integer group;
+    integer bit_index;
+    always @(*) begin
+        scan_any = 16'd0;
+        scan_first = 64'd0;
+        for (group = 0; group < 16; group = group + 1) begin
+            scan_any[group] = |free_map[group * 16 +: 16];
+            for (bit_index = 15; bit_index >= 0; bit_index = bit_index - 1) begin
+                if (free_map[group * 16 + bit_index]) begin
+                    scan_first[group * 4 +: 4] = bit_index[3:0];
+                end
+            end
+        end
+    end
+
+    wire [255:0] free_set_reader = decode(fd_valid, fd_idx);
+    wire [255:0] free_set_own = decode(own_free, own_free_idx);
+    wire [255:0] free_clear = decode(push_found, found_idx);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            free_map <= {256{1'b1}};
+            da_free_count <= 9'd256;
+            take_late <= 1'b0;
+            free_late <= 2'd0;
+            offer_valid <= 1'b0;
+            spare_valid <= 1'b0;
+            search_busy <= 1'b0;
+            search_hold <= 1'b0;
+        end else begin
+            free_map <= (free_map & ~free_clear) | free_set_reader | free_set_own;
+            take_late <= take;
+            free_late <= {1'b0, fd_valid} + {1'b0, own_free};
+            da_free_count <= da_free_count + {7'd0, free_late} - {8'd0, take_late};
+            search_busy <= launch;
+            if (fd_valid | own_free) begin
+                search_hold <= 1'b0;
+            end else if (search_busy & ~found) begin
+                search_hold <= 1'b1;
+            end
+
+            // offer queue
+            if (take) begin
+                offer_valid <= spare_valid | push_found;
+                offer_idx <= spare_valid ? spare_idx : found_idx;
+                spare_valid <= spare_valid & push_found;
+                spare_idx <= found_idx;
+            end else if (push_found) begin
+                if (offer_valid) begin
+                    spare_valid <= 1'b1;
+                    spare_idx <= found_idx;
+                end else begin
+                    offer_valid <= 1'b1;
+                    offer_idx <= found_idx;
+                end
+            end
+        end
+        if (launch) begin
+            group_any <= scan_any;
+            group_first <= scan_first;
+        end
+    end
+
+    assign da_avail = offer_valid & ~rst;
+    assign da_idx = offer_idx;
+
+    assign busy = (command_count != 4'd0) | (state != ST_IDLE) | or_valid | wc_valid | ec_valid
+                  | pr_rvalid | search_busy | (launch & (da_free_count != 9'd0))
+                  | take_late | (free_late != 2'd0);
+
+    // assertions
+    reg [8:0] walk_steps;
+
+    always @(posedge clk) begin
+        if (start) begin
+            walk_steps <= 9'd0;
+        end else if (emit) begin
+            walk_steps <= walk_steps + 9'd1;
+        end
+
+        if (!rst) begin
+            assert (!(oc_valid & (command_count == 4'd8)))
+                else $error("command queue overflow");
+            assert (!(write_push & write_slot[1]))
+                else $error("walk write queue overflow");
+            assert (!(da_take & ~offer_valid))
+                else $error("descriptor taken with none offered");
+            assert (!(fd_valid & free_map[fd_idx]))
+                else $error("reader freed descriptor %0d, which is free", fd_idx);
+            assert (!(own_free & free_map[own_free_idx]))
+                else $error("ordering engine freed descriptor %0d, which is free", own_free_idx);
+            assert (!(fd_valid & own_free & (fd_idx == own_free_idx)))
+                else $error("descriptor %0d freed twice in one cycle", fd_idx);
+            assert (!(pr_gnt & seq_gnt))
+                else $error("two requesters granted one pool port slot");
+            assert (!((state == ST_WALK) & ~cur_entry[88]))
+                else $error("walk on an invalid entry in set %0d", cur_set);
+            assert (!((state == ST_WALK) & (walk_steps > 9'd300)))
+                else $error("walk of set %0d does not reach its tail", cur_set);
+        end
+    end
+
+endmodule

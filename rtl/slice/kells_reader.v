@@ -1,0 +1,1196 @@
+// Reader and stripper.
+// Completed datagrams and bypass frames are taken in order from an 8-entry
+// queue. A walker reads the descriptor list in offset order and hands pieces
+// to a fetch stage, which reads the chain words (never ahead of the writer).
+// Descriptors are freed as they are read, but for the last two of an in-order
+// completion, which wait until its append has run. Owned chains go to the
+// writer's deferred list, which is released once the whole list is fetched. The words are packed into aligned
+// datagram words, the tunnel header is parsed from the first 32 bytes and
+// stripped, and the inner frame is sent in 16-byte beats against egress
+// grants and credits. When the head piece is the offset-0 fragment whose
+// first three words the writer kept, those words enter the packer at once
+// and the fetch starts at word 3.
+module kells_reader (
+    input  wire         clk,
+    input  wire         rst,
+
+    // in-order completions
+    input  wire         cc_valid,
+    input  wire [7:0]   cc_head,
+    input  wire [7:0]   cc_old_tail,
+    input  wire [7:0]   cc_last,
+    input  wire [63:0]  cc_last_word,
+    input  wire [14:0]  cc_bytes,
+    input  wire [1:0]   cc_port,
+    input  wire [7:0]   cc_proto,
+    input  wire         cc_discard,
+    input  wire [7:0]   cc_prior_idx,
+
+    // completions by a walk
+    input  wire         wc_valid,
+    input  wire [7:0]   wc_head,
+    input  wire [7:0]   wc_tail,
+    input  wire [14:0]  wc_bytes,
+    input  wire [1:0]   wc_port,
+    input  wire [7:0]   wc_proto,
+    input  wire         wc_discard,
+
+    // bypass frames
+    input  wire         bp_valid,
+    input  wire [7:0]   bp_blk,
+    input  wire [14:0]  bp_bytes,
+    input  wire [1:0]   bp_port,
+    input  wire [7:0]   bp_proto,
+
+    output reg          rq_space,
+    input  wire [7:0]   oc_done_idx,
+
+    // descriptor reads and frees
+    output wire         pr_req,
+    output wire [7:0]   pr_idx,
+    input  wire         pr_gnt,
+    input  wire         pr_rvalid,
+    input  wire [63:0]  pr_rdata,
+    output reg          fd_valid,
+    output reg  [7:0]   fd_idx,
+    output wire         fc_valid,
+    output wire [7:0]   fc_blk,
+    output wire         fc_release,
+    input  wire         fc_ready,
+
+    // writer state
+    input  wire         wr_busy,
+    input  wire [7:0]   wr_blk,
+    input  wire [10:0]  wr_words,
+    output wire [7:0]   short_query_blk,
+    input  wire         short_hit,
+
+    // first words of the last offset-0 fragment, and the last-fragment hint
+    input  wire         sn_valid,
+    input  wire [7:0]   sn_desc,
+    input  wire [127:0] sn_word0,
+    input  wire [127:0] sn_word1,
+    input  wire [127:0] sn_word2,
+    output wire         sn_hold,
+    input  wire         lh_valid,
+    input  wire [1:0]   lh_port,
+
+    // buffer ports
+    output wire         rd_req,
+    output wire [1:0]   rd_bank,
+    output wire [7:0]   rd_row,
+    input  wire         rd_gnt,
+    input  wire [127:0] rd_data,
+    output wire         nx_req,
+    output wire [7:0]   nx_blk,
+    input  wire [7:0]   nx_next,
+
+    // egress; inputs registered at the slice pins, outputs registered there
+    input  wire         grant_in,
+    input  wire         credit_in,
+    output reg          out_req,
+    output reg  [1:0]   out_port,
+    output wire         out_release,
+    output wire         out_valid,
+    output wire         out_sof,
+    output wire         out_eof,
+    output wire [127:0] out_data,
+    output wire [15:0]  out_keep,
+
+    output reg          ev_sent,
+    output reg          ev_drop,
+    output wire         busy
+);
+
+    localparam [1:0] KIND_CC = 2'd0;
+    localparam [1:0] KIND_WC = 2'd1;
+    localparam [1:0] KIND_BP = 2'd2;
+
+    localparam [1:0] TUNNEL_NONE = 2'd0;
+    localparam [1:0] TUNNEL_GRE  = 2'd1;
+    localparam [1:0] TUNNEL_UDP  = 2'd2;
+
+    integer i;
+
+    function [1:0] tunnel_of;
+        input [7:0] proto;
+        begin
+            if (proto == 8'd47) begin
+                tunnel_of = TUNNEL_GRE;
+            end else if (proto == 8'd17) begin
+                tunnel_of = TUNNEL_UDP;
+            end else begin
+                tunnel_of = TUNNEL_NONE;
+            end
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // completion queue; an empty queue shows the arriving entry at its head
+
+    reg  [1:0]  queue_kind    [0:7];
+    reg  [7:0]  queue_head    [0:7];
+    reg  [7:0]  queue_tail    [0:7];
+    reg  [7:0]  queue_last    [0:7];
+    reg  [22:0] queue_word    [0:7];
+    reg  [14:0] queue_bytes   [0:7];
+    reg  [1:0]  queue_port    [0:7];
+    reg  [1:0]  queue_tunnel  [0:7];
+    reg         queue_discard [0:7];
+    reg  [7:0]  queue_prior   [0:7];
+    reg  [2:0]  queue_write;
+    reg  [2:0]  queue_read;
+    reg  [3:0]  queue_count;
+
+    wire [2:0]  slot_wc = queue_write + {2'd0, cc_valid};
+    wire [2:0]  slot_bp = slot_wc + {2'd0, wc_valid};
+    wire [1:0]  queue_adds = {1'b0, cc_valid} + {1'b0, wc_valid} + {1'b0, bp_valid};
+    wire        queue_pop;
+    wire [3:0]  queue_count_next = queue_count + {2'd0, queue_adds} - {3'd0, queue_pop};
+    wire        queue_empty = queue_count == 4'd0;
+
+    always @(posedge clk) begin
+        if (cc_valid) begin
+            queue_kind[queue_write]    <= KIND_CC;
+            queue_head[queue_write]    <= cc_head;
+            queue_tail[queue_write]    <= cc_old_tail;
+            queue_last[queue_write]    <= cc_last;
+            queue_word[queue_write]    <= cc_last_word[35:13];
+            queue_bytes[queue_write]   <= cc_bytes;
+            queue_port[queue_write]    <= cc_port;
+            queue_tunnel[queue_write]  <= tunnel_of(cc_proto);
+            queue_discard[queue_write] <= cc_discard;
+            queue_prior[queue_write]   <= cc_prior_idx;
+        end
+        if (wc_valid) begin
+            queue_kind[slot_wc]    <= KIND_WC;
+            queue_head[slot_wc]    <= wc_head;
+            queue_tail[slot_wc]    <= wc_tail;
+            queue_bytes[slot_wc]   <= wc_bytes;
+            queue_port[slot_wc]    <= wc_port;
+            queue_tunnel[slot_wc]  <= tunnel_of(wc_proto);
+            queue_discard[slot_wc] <= wc_discard;
+        end
+        if (bp_valid) begin
+            queue_kind[slot_bp]    <= KIND_BP;
+            queue_head[slot_bp]    <= bp_blk;
+            queue_bytes[slot_bp]   <= bp_bytes;
+            queue_port[slot_bp]    <= bp_port;
+            queue_tunnel[slot_bp]  <= tunnel_of(bp_proto);
+            queue_discard[slot_bp] <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            queue_write <= 3'd0;
+            queue_read  <= 3'd0;
+            queue_count <= 4'd0;
+            rq_space    <= 1'b1;
+        end else begin
+            queue_write <= queue_write + {1'b0, queue_adds};
+            if (queue_pop) begin
+                queue_read <= queue_read + 3'd1;
+            end
+            queue_count <= queue_count_next;
+            rq_space    <= queue_count_next <= 4'd5;
+        end
+    end
+
+    reg  [1:0]  next_kind;
+    reg  [7:0]  next_head;
+    reg  [7:0]  next_tail;
+    reg  [7:0]  next_last;
+    reg  [22:0] next_word;
+    reg  [14:0] next_bytes;
+    reg  [1:0]  next_port;
+    reg  [1:0]  next_tunnel;
+    reg         next_discard;
+    reg  [7:0]  next_prior;
+
+    always @(*) begin
+        next_kind    = queue_kind[queue_read];
+        next_head    = queue_head[queue_read];
+        next_tail    = queue_tail[queue_read];
+        next_last    = queue_last[queue_read];
+        next_word    = queue_word[queue_read];
+        next_bytes   = queue_bytes[queue_read];
+        next_port    = queue_port[queue_read];
+        next_tunnel  = queue_tunnel[queue_read];
+        next_discard = queue_discard[queue_read];
+        next_prior   = queue_prior[queue_read];
+        if (queue_empty) begin
+            if (cc_valid) begin
+                next_kind    = KIND_CC;
+                next_head    = cc_head;
+                next_tail    = cc_old_tail;
+                next_last    = cc_last;
+                next_word    = cc_last_word[35:13];
+                next_bytes   = cc_bytes;
+                next_port    = cc_port;
+                next_tunnel  = tunnel_of(cc_proto);
+                next_discard = cc_discard;
+                next_prior   = cc_prior_idx;
+            end else if (wc_valid) begin
+                next_kind    = KIND_WC;
+                next_head    = wc_head;
+                next_tail    = wc_tail;
+                next_bytes   = wc_bytes;
+                next_port    = wc_port;
+                next_tunnel  = tunnel_of(wc_proto);
+                next_discard = wc_discard;
+            end else begin
+                next_kind    = KIND_BP;
+                next_head    = bp_blk;
+                next_bytes   = bp_bytes;
+                next_port    = bp_port;
+                next_tunnel  = tunnel_of(bp_proto);
+                next_discard = 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // walker: descriptor list to pieces
+
+    localparam [2:0] W_IDLE  = 3'd0;
+    localparam [2:0] W_READ  = 3'd1;
+    localparam [2:0] W_WAIT  = 3'd2;
+    localparam [2:0] W_LAST  = 3'd3;
+    localparam [2:0] W_FINAL = 3'd4;
+
+    reg  [2:0]  walk_state;
+    reg  [1:0]  job_kind;
+    reg  [7:0]  job_cur;
+    reg  [7:0]  job_tail;
+    reg  [7:0]  job_last;
+    // the last piece: block and length; a fragment's own descriptor has skip 0 and owns its chain
+    reg  [22:0] job_word;
+    reg  [14:0] job_bytes;
+    reg  [1:0]  job_tunnel;
+    reg         job_discard;
+    reg  [7:0]  job_prior;
+    reg         job_tail_free;
+    reg         free_tail_next;
+    reg         job_after_end;
+    reg         job_fast;
+    reg         walk_drop;
+
+    // piece FIFO, two entries; an empty FIFO shows the arriving piece at its head
+    reg         piece_final   [0:1];
+    reg         piece_send    [0:1];
+    reg         piece_own     [0:1];
+    reg         piece_fast    [0:1];
+    reg  [7:0]  piece_blk     [0:1];
+    reg  [10:0] piece_skip    [0:1];
+    reg  [14:0] piece_len     [0:1];
+    reg  [14:0] piece_bytes   [0:1];
+    reg  [1:0]  piece_tunnel  [0:1];
+    reg         piece_write;
+    reg         piece_read;
+    reg  [1:0]  piece_count;
+    wire        piece_pop;
+
+    // frame records for egress, four entries
+    reg  [1:0]  frame_port [0:3];
+    reg  [1:0]  frame_write;
+    reg  [1:0]  frame_read;
+    reg  [2:0]  frame_count;
+    wire        frame_pop;
+
+    // fast start: the head piece's first three words are the writer's copy
+    reg  [1:0]  inject_count;
+    reg  [14:0] inject_bytes;
+    reg  [1:0]  inject_tunnel;
+    wire        path_idle;
+
+    wire        piece_room   = piece_count != 2'd2;
+    wire        job_ready    = ~queue_empty | cc_valid | wc_valid | bp_valid;
+    wire        frame_room   = frame_count != 3'd4;
+    wire        walk_free    = (walk_state == W_IDLE) | ((walk_state == W_FINAL) & piece_room);
+    wire        job_start    = walk_free & job_ready & (frame_room | next_discard);
+    assign queue_pop = job_start;
+
+    wire [7:0]  prior_distance = oc_done_idx - job_prior;
+    wire        prior_reached  = ~prior_distance[7] | (job_kind != KIND_CC);
+    // the append itself has run: its index is one past cc_prior_idx
+    wire [7:0]  append_distance = oc_done_idx - job_prior - 8'd1;
+    wire        append_reached  = ~append_distance[7] | (job_kind != KIND_CC);
+    wire [7:0]  start_distance = oc_done_idx - next_prior;
+    wire        start_reached  = ~start_distance[7] | (next_kind != KIND_CC);
+    wire        start_needs    = (next_kind == KIND_WC) | ((next_kind == KIND_CC) & (next_head != next_last));
+    wire        start_read     = job_start & start_needs & start_reached & (walk_state == W_IDLE) & piece_room;
+    wire        start_fast     = job_start & ~next_discard & start_needs & sn_valid
+                                 & (sn_desc == next_head) & path_idle & (walk_state == W_IDLE);
+
+    assign pr_req = start_read | ((walk_state == W_READ) & prior_reached & piece_room);
+    assign pr_idx = (walk_state == W_READ) ? job_cur : next_head;
+
+    // descriptor fields
+    wire [14:0] desc_len  = pr_rdata[27:13];
+    wire [7:0]  desc_blk  = pr_rdata[35:28];
+    wire [10:0] desc_skip = pr_rdata[46:36];
+    wire [7:0]  desc_link = pr_rdata[54:47];
+    wire        desc_mf   = pr_rdata[55];
+    wire        desc_own  = pr_rdata[56];
+
+    wire [14:0] last_len  = job_word[14:0];
+    wire [7:0]  last_blk  = job_word[22:15];
+    wire [10:0] last_skip = 11'd0;
+    wire        last_own  = 1'b1;
+    wire        unused_fields = &{pr_rdata[63:57], pr_rdata[12:0], cc_last_word[63:36],
+                                  cc_last_word[12:0], prior_distance[6:0],
+                                  start_distance[6:0], append_distance[6:0]};
+
+    wire        push_desc  = (walk_state == W_WAIT) & pr_rvalid;
+    wire        push_last  = (walk_state == W_LAST) & piece_room & append_reached;
+    wire        push_final = (walk_state == W_FINAL) & piece_room & ~job_discard;
+    wire        piece_push = push_desc | push_last | push_final;
+
+    wire        push_send  = ~job_discard & ~job_after_end;
+    wire        push_own   = push_desc ? desc_own : last_own;
+    wire        push_fast  = push_desc & job_fast;
+    wire [7:0]  push_blk   = push_desc ? desc_blk : last_blk;
+    wire [10:0] push_skip  = push_desc ? desc_skip : last_skip;
+    wire [14:0] push_len   = push_desc ? desc_len : last_len;
+
+    always @(posedge clk) begin
+        if (piece_push) begin
+            piece_final[piece_write]  <= push_final;
+            piece_send[piece_write]   <= push_send;
+            piece_own[piece_write]    <= push_own;
+            piece_fast[piece_write]   <= push_fast;
+            piece_blk[piece_write]    <= push_blk;
+            piece_skip[piece_write]   <= push_skip;
+            piece_len[piece_write]    <= push_len;
+            piece_bytes[piece_write]  <= job_bytes;
+            piece_tunnel[piece_write] <= job_tunnel;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            walk_state    <= W_IDLE;
+            piece_write   <= 1'b0;
+            piece_read    <= 1'b0;
+            piece_count   <= 2'd0;
+            frame_write   <= 2'd0;
+            frame_read    <= 2'd0;
+            frame_count   <= 3'd0;
+            fd_valid      <= 1'b0;
+            fd_idx        <= 8'd0;
+            free_tail_next <= 1'b0;
+            walk_drop     <= 1'b0;
+            job_after_end <= 1'b0;
+            job_fast      <= 1'b0;
+        end else begin
+            fd_valid       <= 1'b0;
+            walk_drop      <= 1'b0;
+            free_tail_next <= 1'b0;
+            if (free_tail_next) begin
+                fd_valid <= 1'b1;
+                fd_idx   <= job_tail;
+            end
+
+            if (piece_push) begin
+                piece_write <= ~piece_write;
+            end
+            if (piece_pop) begin
+                piece_read <= ~piece_read;
+            end
+            piece_count <= piece_count + {1'b0, piece_push} - {1'b0, piece_pop};
+
+            if (job_start & ~next_discard) begin
+                frame_port[frame_write] <= next_port;
+                frame_write <= frame_write + 2'd1;
+            end
+            if (frame_pop) begin
+                frame_read <= frame_read + 2'd1;
+            end
+            frame_count <= frame_count + {2'd0, job_start & ~next_discard} - {2'd0, frame_pop};
+
+            case (walk_state)
+                W_READ: begin
+                    if (pr_req & pr_gnt) begin
+                        walk_state <= W_WAIT;
+                    end
+                end
+
+                W_WAIT: begin
+                    if (pr_rvalid) begin
+                        // an in-order completion's old tail is freed after its append
+                        fd_valid <= ~((job_kind == KIND_CC) & (job_cur == job_tail));
+                        fd_idx   <= job_cur;
+                        job_fast <= 1'b0;
+                        if (~desc_mf) begin
+                            job_after_end <= 1'b1;
+                        end
+                        if (job_cur == job_tail) begin
+                            walk_state <= (job_kind == KIND_CC) ? W_LAST : W_FINAL;
+                        end else begin
+                            job_cur    <= desc_link;
+                            walk_state <= W_READ;
+                        end
+                    end
+                end
+
+                W_LAST: begin
+                    if (push_last) begin
+                        if (job_kind == KIND_CC) begin
+                            fd_valid       <= 1'b1;
+                            fd_idx         <= job_last;
+                            free_tail_next <= job_tail_free;
+                        end
+                        walk_state <= W_FINAL;
+                    end
+                end
+
+                W_FINAL: begin
+                    if (piece_room) begin
+                        walk_drop  <= job_discard;
+                        walk_state <= W_IDLE;
+                    end
+                end
+
+                default: ;
+            endcase
+
+            // job load, also in the cycle the previous job's final record goes out
+            if (job_start) begin
+                job_kind      <= next_kind;
+                job_cur       <= next_head;
+                job_tail      <= next_tail;
+                job_last      <= next_last;
+                job_bytes     <= next_bytes;
+                job_tunnel    <= next_tunnel;
+                job_discard   <= next_discard;
+                job_prior     <= next_prior;
+                job_tail_free <= (next_kind == KIND_CC) & start_needs;
+                job_after_end <= 1'b0;
+                job_fast      <= start_fast;
+                job_word      <= next_word;
+                if (next_kind == KIND_BP) begin
+                    // a bypass frame is one owned piece at the start of its chain
+                    job_word   <= {next_head, next_bytes};
+                    walk_state <= W_LAST;
+                end else if (~start_needs) begin
+                    walk_state <= W_LAST;
+                end else if (start_read & pr_gnt) begin
+                    walk_state <= W_WAIT;
+                end else begin
+                    walk_state <= W_READ;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // fetch: chain words of each piece
+
+    localparam [1:0] F_IDLE  = 2'd0;
+    localparam [1:0] F_SKIP  = 2'd1;
+    localparam [1:0] F_WORDS = 2'd2;
+
+    reg  [1:0]  fetch_state;
+    reg  [7:0]  chain_first;
+    reg  [7:0]  chain_block;
+    reg  [10:0] chain_word;
+    reg  [11:0] halves_left;
+    reg         word_first;
+    reg         skip_odd;
+    reg         piece_owned;
+    reg  [7:0]  blocks_to_skip;
+    reg  [14:0] fetch_bytes;
+    reg  [1:0]  fetch_tunnel;
+    reg         fetch_cut;
+    reg  [3:0]  out_count;
+
+    // chains to free and datagram releases, four entries
+    reg  [7:0]  free_blk [0:3];
+    reg         free_rel [0:3];
+    reg  [1:0]  free_write;
+    reg  [1:0]  free_read;
+    reg  [2:0]  free_count;
+
+    wire        piece_empty = piece_count == 2'd0;
+    wire        head_final  = piece_empty ? push_final : piece_final[piece_read];
+    wire        head_send   = piece_empty ? push_send : piece_send[piece_read];
+    wire        head_own    = piece_empty ? push_own : piece_own[piece_read];
+    wire        head_fast   = piece_empty ? push_fast : piece_fast[piece_read];
+    wire [7:0]  head_blk    = piece_empty ? push_blk : piece_blk[piece_read];
+    wire [10:0] head_skip   = piece_empty ? push_skip : piece_skip[piece_read];
+    wire [14:0] head_len    = piece_empty ? push_len : piece_len[piece_read];
+    wire [14:0] head_bytes  = piece_empty ? job_bytes : piece_bytes[piece_read];
+    wire [1:0]  head_tunnel = piece_empty ? job_tunnel : piece_tunnel[piece_read];
+    wire        piece_ready = ~piece_empty | piece_push;
+    wire        out_room    = out_count <= 4'd2;
+    wire        free_room   = free_count != 3'd4;
+
+    // halves of the head piece; a fast piece starts after the copied 48 bytes
+    wire [11:0] head_halves = head_len[14:3] + {11'd0, head_len[2:0] != 3'd0};
+    wire [11:0] load_halves = head_fast ? (head_halves - 12'd6) : head_halves;
+
+    wire        writer_on_chain = wr_busy & (wr_blk == chain_first);
+    wire        word_written    = ~writer_on_chain | (chain_word < wr_words);
+    wire        in_words        = fetch_state == F_WORDS;
+    wire        chain_short     = in_words & word_written & short_hit & free_room;
+    wire        word_lo         = ~(word_first & skip_odd);
+    wire        word_hi         = (word_first & skip_odd) | (halves_left >= 12'd2);
+    wire [11:0] word_halves     = {11'd0, word_lo} + {11'd0, word_hi};
+    wire        block_end       = chain_word[1:0] == 2'b11;
+
+    assign rd_req  = in_words & word_written & ~short_hit & out_room & free_room;
+    assign rd_bank = chain_word[1:0];
+    assign rd_row  = chain_block;
+    wire   word_read = rd_req & rd_gnt;
+    wire   piece_end  = (word_read & (halves_left <= word_halves)) | chain_short;
+
+    assign nx_req = (fetch_state == F_SKIP) | (in_words & block_end);
+    assign nx_blk = chain_block;
+
+    assign short_query_blk = chain_first;
+
+    // piece loads: any piece when idle, a data piece also in the cycle the last one ends
+    wire        cut_now     = fetch_cut | chain_short;
+    wire        head_data   = ~head_final & head_send & ~cut_now & (head_len != 15'd0);
+    wire        load_idle   = (fetch_state == F_IDLE) & piece_ready
+                              & (head_final ? (out_room & free_room) : (head_data | ~head_own | free_room));
+    wire        load_next   = piece_end & piece_ready & head_data;
+    wire        fetch_load  = load_idle | load_next;
+    assign piece_pop = fetch_load;
+
+    // the final record releases the datagram's chains, after every piece has been read
+    wire        free_push = (piece_end & piece_owned) | (load_idle & head_final)
+                            | (load_idle & ~head_final & ~head_data & head_own);
+    wire [7:0]  free_push_blk = piece_end ? chain_first : head_blk;
+    wire        free_push_rel = load_idle & head_final;
+    wire [7:0]  free_head = free_blk[free_read];
+    wire        free_head_rel = free_rel[free_read];
+
+    // a chain is freed only once the writer has finished it
+    assign fc_valid   = (free_count != 3'd0) & (free_head_rel | ~(wr_busy & (wr_blk == free_head)));
+    assign fc_blk     = free_head;
+    assign fc_release = free_head_rel;
+    wire   free_pop = fc_valid & fc_ready;
+
+    always @(posedge clk) begin
+        if (free_push) begin
+            free_blk[free_write] <= free_push_blk;
+            free_rel[free_write] <= free_push_rel;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            free_write <= 2'd0;
+            free_read  <= 2'd0;
+            free_count <= 3'd0;
+        end else begin
+            if (free_push) begin
+                free_write <= free_write + 2'd1;
+            end
+            if (free_pop) begin
+                free_read <= free_read + 2'd1;
+            end
+            free_count <= free_count + {2'd0, free_push} - {2'd0, free_pop};
+        end
+    end
+
+    // tokens toward the data path
+    reg         token_word;
+    reg         token_lo;
+    reg         token_hi;
+    reg         token_final;
+    reg         token_cut;
+    reg  [14:0] token_bytes;
+    reg  [1:0]  token_tunnel;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fetch_state <= F_IDLE;
+            fetch_cut   <= 1'b0;
+            token_word  <= 1'b0;
+            token_final <= 1'b0;
+            token_cut   <= 1'b0;
+        end else begin
+            token_word  <= word_read;
+            token_lo    <= word_lo;
+            token_hi    <= word_hi;
+            token_final <= load_idle & head_final;
+            token_cut   <= chain_short & ~fetch_cut;
+
+            if (word_read | chain_short) begin
+                token_bytes  <= fetch_bytes;
+                token_tunnel <= fetch_tunnel;
+            end
+            if (chain_short) begin
+                fetch_cut <= 1'b1;
+            end
+
+            if (in_words & word_read) begin
+                chain_word  <= chain_word + 11'd1;
+                word_first  <= 1'b0;
+                halves_left <= halves_left - word_halves;
+                if (block_end) begin
+                    chain_block <= nx_next;
+                end
+            end
+
+            if (fetch_state == F_SKIP) begin
+                chain_block    <= nx_next;
+                blocks_to_skip <= blocks_to_skip - 8'd1;
+                if (blocks_to_skip == 8'd1) begin
+                    fetch_state <= F_WORDS;
+                end
+            end
+
+            if (piece_end) begin
+                fetch_state <= F_IDLE;
+            end
+
+            if (fetch_load) begin
+                chain_first    <= head_blk;
+                chain_block    <= head_blk;
+                chain_word     <= head_fast ? 11'd3 : {1'b0, head_skip[10:1]};
+                blocks_to_skip <= head_skip[10:3];
+                halves_left    <= load_halves;
+                word_first     <= ~head_fast;
+                skip_odd       <= head_skip[0];
+                piece_owned    <= head_own;
+                fetch_bytes    <= head_bytes;
+                fetch_tunnel   <= head_tunnel;
+                if (head_final) begin
+                    token_bytes  <= head_bytes;
+                    token_tunnel <= head_tunnel;
+                    fetch_cut    <= 1'b0;
+                end else if (head_data) begin
+                    fetch_state <= (head_skip[10:3] != 8'd0) ? F_SKIP : F_WORDS;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // gather: halves into aligned datagram words
+
+    reg          gather_valid;
+    reg  [127:0] gather_data;
+    reg          gather_final;
+    reg          gather_cut;
+    reg  [14:0]  gather_bytes;
+    reg  [1:0]   gather_tunnel;
+    reg          half_valid;
+    reg  [63:0]  half_data;
+    reg          final_hold;
+
+    wire [63:0]  word_low   = rd_data[63:0];
+    wire [63:0]  word_high  = rd_data[127:64];
+    wire [63:0]  first_half = token_lo ? word_low : word_high;
+    wire         injecting  = inject_count != 2'd0;
+    reg  [127:0] inject_word;
+
+    always @(*) begin
+        case (inject_count)
+            2'd2:    inject_word = sn_word1;
+            default: inject_word = sn_word2;
+        endcase
+    end
+
+    // the writer keeps its copy while it is injected
+    assign sn_hold = start_fast | injecting;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            gather_valid <= 1'b0;
+            gather_final <= 1'b0;
+            gather_cut   <= 1'b0;
+            half_valid   <= 1'b0;
+            final_hold   <= 1'b0;
+            inject_count <= 2'd0;
+        end else begin
+            gather_valid <= 1'b0;
+            gather_final <= 1'b0;
+            gather_cut   <= 1'b0;
+
+            // copied words enter in the start cycle and the two after it; the
+            // fetch's first token reaches this stage one cycle later at the earliest
+            if (start_fast) begin
+                inject_count  <= 2'd2;
+                inject_bytes  <= next_bytes;
+                inject_tunnel <= next_tunnel;
+                gather_valid  <= 1'b1;
+                gather_data   <= sn_word0;
+                gather_bytes  <= next_bytes;
+                gather_tunnel <= next_tunnel;
+            end
+            if (injecting) begin
+                inject_count  <= inject_count - 2'd1;
+                gather_valid  <= 1'b1;
+                gather_data   <= inject_word;
+                gather_bytes  <= inject_bytes;
+                gather_tunnel <= inject_tunnel;
+            end
+
+            if (token_word) begin
+                gather_bytes  <= token_bytes;
+                gather_tunnel <= token_tunnel;
+                if (token_lo & token_hi) begin
+                    gather_valid <= 1'b1;
+                    if (half_valid) begin
+                        gather_data <= {word_low, half_data};
+                        half_data   <= word_high;
+                    end else begin
+                        gather_data <= rd_data;
+                    end
+                end else if (half_valid) begin
+                    gather_valid <= 1'b1;
+                    gather_data  <= {first_half, half_data};
+                    half_valid   <= 1'b0;
+                end else begin
+                    half_valid <= 1'b1;
+                    half_data  <= first_half;
+                end
+            end
+
+            // the fetch leaves a cycle free after each final token
+            if (token_final) begin
+                gather_bytes  <= token_bytes;
+                gather_tunnel <= token_tunnel;
+                if (half_valid) begin
+                    gather_valid <= 1'b1;
+                    gather_data  <= {64'd0, half_data};
+                    half_valid   <= 1'b0;
+                    final_hold   <= 1'b1;
+                end else begin
+                    gather_final <= 1'b1;
+                end
+            end
+            if (final_hold) begin
+                final_hold   <= 1'b0;
+                gather_final <= 1'b1;
+            end
+
+            if (token_cut) begin
+                gather_cut <= 1'b1;
+                half_valid <= 1'b0;
+            end
+        end
+    end
+
+    assign path_idle = (fetch_state == F_IDLE) & piece_empty & ~token_word & ~token_final
+                       & ~token_cut & ~half_valid & ~final_hold & ~injecting;
+
+    // ------------------------------------------------------------------
+    // tunnel parse: the header length from word 0, corrected by word 1 for
+    // an ERSPAN III header behind GRE options, whose O bit lies in word 1
+
+    reg  [1:0]   gather_index;
+    reg  [5:0]   strip_len;
+    reg          strip_ok;
+    reg          parse_erspan3;
+    reg  [1:0]   parse_options;
+
+    wire [7:0]   gre_flags   = gather_data[7:0];
+    wire [7:0]   gre_version = gather_data[15:8];
+    wire [15:0]  gre_type    = {gather_data[23:16], gather_data[31:24]};
+    wire [1:0]   gre_options = {1'b0, gre_flags[7]} + {1'b0, gre_flags[5]} + {1'b0, gre_flags[4]};
+    wire [5:0]   gre_len     = 6'd4 + {2'd0, gre_options, 2'b00};
+    wire         gre_base_ok = ~gre_flags[6] & (gre_version[2:0] == 3'd0);
+    wire [15:0]  udp_port    = {gather_data[23:16], gather_data[31:24]};
+    wire [7:0]   vxlan_flag  = gather_data[71:64];
+    wire         unused_parse = &{gre_flags[3:0], gre_version[7:3], vxlan_flag[7:4], vxlan_flag[2:0]};
+
+    reg  [5:0]   first_len;
+    reg          first_ok;
+    reg          first_erspan3;
+
+    always @(*) begin
+        first_len     = 6'd0;
+        first_ok      = 1'b0;
+        first_erspan3 = 1'b0;
+        if (gather_tunnel == TUNNEL_GRE) begin
+            if (gre_base_ok & (gre_type == 16'h88BE)) begin
+                first_len = gre_len + 6'd8;
+                first_ok  = 1'b1;
+            end else if (gre_base_ok & (gre_type == 16'h22EB)) begin
+                // with no options the O bit is byte 15 of word 0
+                first_len     = gre_len + 6'd12 + ((gre_options == 2'd0) & gather_data[120] ? 6'd8 : 6'd0);
+                first_ok      = 1'b1;
+                first_erspan3 = gre_options != 2'd0;
+            end
+        end else if (gather_tunnel == TUNNEL_UDP) begin
+            if ((udp_port == 16'd4789) & vxlan_flag[3]) begin
+                first_len = 6'd16;
+                first_ok  = 1'b1;
+            end
+        end
+    end
+
+    // O bit at byte 19, 23 or 27 of the datagram
+    reg          second_o;
+
+    always @(*) begin
+        case (parse_options)
+            2'd1:    second_o = gather_data[24];
+            2'd2:    second_o = gather_data[56];
+            default: second_o = gather_data[88];
+        endcase
+    end
+
+    wire         parse_first  = gather_valid & (gather_index == 2'd0);
+    wire         parse_second = gather_valid & (gather_index == 2'd1) & parse_erspan3 & second_o;
+    wire [15:0]  first_frame  = {1'b0, gather_bytes} - {10'd0, first_len};
+    wire [15:0]  second_frame = {1'b0, gather_bytes} - {10'd0, strip_len} - 16'd8;
+
+    // frame length behind the header: its last beat's bytes and its beat count
+    reg  [3:0]   frame_rem;
+    reg          frame_bad;
+    reg  [10:0]  frame_beats;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            gather_index  <= 2'd0;
+            strip_len     <= 6'd0;
+            strip_ok      <= 1'b0;
+            parse_erspan3 <= 1'b0;
+            parse_options <= 2'd0;
+            frame_rem     <= 4'd0;
+            frame_bad     <= 1'b1;
+            frame_beats   <= 11'd0;
+        end else begin
+            if (gather_valid & (gather_index != 2'd3)) begin
+                gather_index <= gather_index + 2'd1;
+            end
+            if (parse_first) begin
+                strip_len     <= first_len;
+                strip_ok      <= first_ok;
+                parse_erspan3 <= first_erspan3;
+                parse_options <= gre_options;
+                frame_rem     <= first_frame[3:0];
+                frame_bad     <= ~first_ok | first_frame[15] | (first_frame == 16'd0);
+                frame_beats   <= first_frame[14:4] + {10'd0, first_frame[3:0] != 4'd0};
+            end
+            if (parse_second) begin
+                strip_len   <= strip_len + 6'd8;
+                frame_rem   <= second_frame[3:0];
+                frame_bad   <= ~strip_ok | second_frame[15] | (second_frame == 16'd0);
+                frame_beats <= second_frame[14:4] + {10'd0, second_frame[3:0] != 4'd0};
+            end
+            if (gather_final | gather_cut) begin
+                gather_index <= 2'd0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // strip and realign into beats
+
+    reg  [10:0]  strip_index;
+    reg  [127:0] strip_prev;
+    reg  [10:0]  beat_count;
+    reg          frame_started;
+    reg          frame_over;
+
+    wire [1:0]   skip_words   = strip_len[5:4];
+    wire [3:0]   shift        = strip_len[3:0];
+    wire [255:0] pair         = {gather_data, strip_prev};
+    wire [127:0] pair_shifted = pair[{1'b0, shift, 3'b000} +: 128];
+    wire [255:0] tail_pair    = {128'd0, strip_prev};
+    wire [127:0] tail_shifted = tail_pair[{1'b0, shift, 3'b000} +: 128];
+    wire         beat_last    = beat_count == (frame_beats - 11'd1);
+    reg  [15:0]  last_keep;
+
+    always @(*) begin
+        for (i = 0; i < 16; i = i + 1) begin
+            last_keep[i] = (frame_rem == 4'd0) | (i < frame_rem);
+        end
+    end
+
+    wire        word_beat  = (shift == 4'd0) ? (strip_index >= {9'd0, skip_words})
+                                             : (strip_index > {9'd0, skip_words});
+    wire        data_case  = gather_valid & ~frame_over & (strip_index != 11'd0);
+    wire        data_bad   = data_case & frame_bad;
+    wire        data_beat  = data_case & ~frame_bad & word_beat & (beat_count < frame_beats);
+    wire        final_case = gather_final & ~frame_over;
+    wire        final_none = frame_bad | (strip_index == 11'd0);
+    wire        final_beat = final_case & ~final_none & (shift != 4'd0) & (beat_count < frame_beats);
+    wire        final_miss = final_case & ~final_beat & (final_none | (beat_count < frame_beats));
+    wire        cut_case   = gather_cut & ~frame_over;
+
+    reg         push_valid;
+    reg         push_abort;
+    reg         push_eof;
+    reg  [15:0] push_keep;
+    reg  [127:0] push_data;
+    reg         strip_drop;
+
+    always @(*) begin
+        push_valid = 1'b0;
+        push_abort = 1'b0;
+        push_eof   = 1'b0;
+        push_keep  = 16'hFFFF;
+        push_data  = (shift == 4'd0) ? gather_data : pair_shifted;
+        strip_drop = 1'b0;
+        if (data_bad) begin
+            push_valid = 1'b1;
+            push_abort = 1'b1;
+            strip_drop = 1'b1;
+        end else if (data_beat) begin
+            push_valid = 1'b1;
+            push_eof   = beat_last;
+            push_keep  = beat_last ? last_keep : 16'hFFFF;
+        end else if (final_beat) begin
+            push_valid = 1'b1;
+            push_eof   = 1'b1;
+            push_keep  = beat_last ? last_keep : 16'hFFFF;
+            push_data  = tail_shifted;
+            strip_drop = ~beat_last;
+        end else if (final_miss | cut_case) begin
+            // a missing or short piece ends the frame with an empty last beat,
+            // or drops it whole before its first beat
+            push_valid = 1'b1;
+            push_abort = ~frame_started;
+            push_eof   = frame_started;
+            push_keep  = 16'h0000;
+            push_data  = 128'd0;
+            strip_drop = 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            strip_index   <= 11'd0;
+            beat_count    <= 11'd0;
+            frame_started <= 1'b0;
+            frame_over    <= 1'b0;
+        end else begin
+            if (gather_valid) begin
+                strip_prev  <= gather_data;
+                strip_index <= strip_index + 11'd1;
+            end
+            if (push_valid) begin
+                beat_count    <= beat_count + 11'd1;
+                frame_started <= 1'b1;
+                if (push_eof | push_abort) begin
+                    frame_over <= 1'b1;
+                end
+            end
+            if (gather_final) begin
+                strip_index   <= 11'd0;
+                beat_count    <= 11'd0;
+                frame_started <= 1'b0;
+                frame_over    <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // output FIFO, eight entries; an empty FIFO passes the new beat through
+
+    reg  [127:0] out_data_mem  [0:7];
+    reg  [15:0]  out_keep_mem  [0:7];
+    reg          out_eof_mem   [0:7];
+    reg          out_abort_mem [0:7];
+    reg  [2:0]   out_write;
+    reg  [2:0]   out_read;
+    wire         out_pop;
+    wire         out_empty = out_count == 4'd0;
+
+    always @(posedge clk) begin
+        if (push_valid) begin
+            out_data_mem[out_write]  <= push_data;
+            out_keep_mem[out_write]  <= push_keep;
+            out_eof_mem[out_write]   <= push_eof;
+            out_abort_mem[out_write] <= push_abort;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            out_write <= 3'd0;
+            out_read  <= 3'd0;
+            out_count <= 4'd0;
+        end else begin
+            if (push_valid) begin
+                out_write <= out_write + 3'd1;
+            end
+            if (out_pop) begin
+                out_read <= out_read + 3'd1;
+            end
+            out_count <= out_count + {3'd0, push_valid} - {3'd0, out_pop};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // egress: request, grant, credits, release
+
+    localparam [1:0] E_IDLE = 2'd0;
+    localparam [1:0] E_REQ  = 2'd1;
+    localparam [1:0] E_SEND = 2'd2;
+
+    // a grant can still arrive this long after a withdrawn request
+    localparam [3:0] GUARD_CYCLES = 4'd8;
+
+    // a request on a last-fragment hint waits this long for its datagram
+    localparam [4:0] HINT_CYCLES = 5'd16;
+
+    reg  [1:0]  egress_state;
+    reg  [5:0]  credits;
+    reg  [3:0]  guard;
+    reg         first_beat;
+    reg         hinted;
+    reg  [4:0]  hint_left;
+    reg         req_state;
+    reg  [1:0]  port_state;
+
+    wire        out_head    = ~out_empty | push_valid;
+    wire        head_abort  = out_empty ? push_abort : out_abort_mem[out_read];
+    wire        head_eof    = out_empty ? push_eof : out_eof_mem[out_read];
+    wire        frame_empty = frame_count == 3'd0;
+    wire        frame_ready = ~frame_empty | (job_start & ~next_discard);
+    wire [1:0]  frame_next  = frame_empty ? next_port : frame_port[frame_read];
+    wire        have_credit = credits != 6'd0;
+    wire        credit_full = credits == 6'd63;
+
+    // a hinted request ends when its datagram is not next or not on that port
+    wire        hint_wrong  = hinted & (frame_ready ? (frame_next != port_state) : (hint_left == 5'd0));
+    wire        hint_right  = hinted & frame_ready & (frame_next == port_state);
+    wire        reader_idle = queue_empty & (walk_state == W_IDLE) & frame_empty & out_empty
+                              & ~job_ready;
+
+    wire        send_beat   = (egress_state == E_SEND) & ~hinted & out_head & ~head_abort & have_credit;
+    wire        send_abort  = (egress_state == E_SEND) & ~hinted & out_head & head_abort;
+    wire        withdraw    = (egress_state == E_REQ) & ~grant_in
+                              & ((~hinted & out_head & head_abort) | hint_wrong);
+    wire        hint_drop   = (egress_state == E_SEND) & hint_wrong;
+    wire        idle_abort  = (egress_state == E_IDLE) & frame_ready & out_head & head_abort;
+    wire        stray_grant = grant_in & (egress_state != E_REQ);
+    wire        idle_request = (egress_state == E_IDLE) & (guard == 4'd0) & ~idle_abort;
+    wire        frame_request = idle_request & frame_ready;
+    wire        hint_request  = idle_request & ~frame_ready & lh_valid & reader_idle;
+
+    assign out_pop     = send_beat | send_abort | withdraw & ~hinted | idle_abort;
+    assign frame_pop   = (send_beat & head_eof) | send_abort | (withdraw & ~hinted) | idle_abort;
+    assign out_release = send_abort | stray_grant | hint_drop;
+    assign out_valid   = send_beat;
+    assign out_sof     = first_beat;
+    assign out_eof     = head_eof;
+    assign out_data    = out_empty ? push_data : out_data_mem[out_read];
+    assign out_keep    = out_empty ? push_keep : out_keep_mem[out_read];
+
+    // request and port go to the pin flops as next-state values
+    always @(*) begin
+        out_req  = req_state;
+        out_port = port_state;
+        if (frame_request) begin
+            out_req  = 1'b1;
+            out_port = frame_next;
+        end else if (hint_request) begin
+            out_req  = 1'b1;
+            out_port = lh_port;
+        end else if ((egress_state == E_REQ) & (grant_in | withdraw)) begin
+            out_req = 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            egress_state <= E_IDLE;
+            req_state    <= 1'b0;
+            port_state   <= 2'd0;
+            credits      <= 6'd0;
+            guard        <= 4'd0;
+            first_beat   <= 1'b1;
+            hinted       <= 1'b0;
+            hint_left    <= 5'd0;
+        end else begin
+            req_state  <= out_req;
+            port_state <= out_port;
+            if (guard != 4'd0) begin
+                guard <= guard - 4'd1;
+            end
+            if (hint_left != 5'd0) begin
+                hint_left <= hint_left - 5'd1;
+            end
+            if (hint_right) begin
+                hinted <= 1'b0;
+            end
+
+            case (egress_state)
+                E_IDLE: begin
+                    credits <= 6'd0;
+                    if (frame_request | hint_request) begin
+                        hinted       <= hint_request;
+                        hint_left    <= HINT_CYCLES;
+                        egress_state <= E_REQ;
+                    end
+                end
+
+                E_REQ: begin
+                    if (grant_in) begin
+                        credits      <= {5'd0, credit_in};
+                        first_beat   <= 1'b1;
+                        egress_state <= E_SEND;
+                    end else if (withdraw) begin
+                        hinted       <= 1'b0;
+                        guard        <= GUARD_CYCLES;
+                        egress_state <= E_IDLE;
+                    end
+                end
+
+                default: begin
+                    credits <= credits + {5'd0, credit_in & ~credit_full} - {5'd0, send_beat};
+                    if (send_beat) begin
+                        first_beat <= 1'b0;
+                    end
+                    if ((send_beat & head_eof) | send_abort | hint_drop) begin
+                        hinted       <= 1'b0;
+                        egress_state <= E_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // events
+
+    reg walk_drop_wait;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ev_sent        <= 1'b0;
+            ev_drop        <= 1'b0;
+            walk_drop_wait <= 1'b0;
+        end else begin
+            ev_sent <= send_beat & head_eof;
+            // the walker's drop waits one cycle when the strip stage counts one
+            ev_drop        <= strip_drop | walk_drop | walk_drop_wait;
+            walk_drop_wait <= strip_drop & (walk_drop | walk_drop_wait);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // checks
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(injecting & token_word))
+                else $error("kells_reader: fetched word met a copied word");
+            assert (!(push_valid & (out_count == 4'd8)))
+                else $error("kells_reader: output FIFO overflow");
+            assert (!(hinted & (egress_state == E_SEND) & ~out_empty))
+                else $error("kells_reader: beats queued behind a hinted grant");
+            assert (!(out_valid & (out_keep == 16'd0) & ~out_eof))
+                else $error("kells_reader: empty beat without eof");
+        end
+    end
+
+    assign busy = ~queue_empty | (walk_state != W_IDLE) | ~piece_empty
+                  | (fetch_state != F_IDLE) | (free_count != 3'd0) | token_word | token_final
+                  | token_cut | gather_valid | gather_final | gather_cut | final_hold | half_valid
+                  | injecting | ~out_empty | ~frame_empty | (egress_state != E_IDLE)
+                  | (guard != 4'd0) | req_state | fd_valid | free_tail_next | ev_sent | ev_drop
+                  | walk_drop | walk_drop_wait;
+
+endmodule
