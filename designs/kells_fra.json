@@ -23,23 +23,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "kells_fra_tb",
-    "files": ["tb/kells_fra_tb.sv"],
-    "inc": [],
-    "data": [],
+    "files": [
+      "tb/kells_fra_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 20,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=latency",
+      "+test=orders",
+      "+test=tunnels",
+      "+test=exhaust",
+      "+test=timeout",
+      "+test=review",
+      "+test=reset",
+      "+test=ring"
+    ]
   },
-  "spec": "doc/microarchitecture.rst",
-  "model": null,
-  "macros": ["fakeram_256x128", "fakeram_256x64", "kells_slice"],
+  "spec": "doc/interface.rst",
+  "model": "model/kells_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "kells_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/kells_fra_func.sdc"]},
-  "goal": {"figure": "bench_ingress_beats_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/kells_fra_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -17,26 +17,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst", "active": "high", "sync": true}
+    {
+      "port": "ring_rst",
+      "active": "high",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "kells_slice_tb",
-    "files": ["tb/kells_slice_tb.sv"],
-    "inc": [],
-    "data": [],
+    "files": [
+      "tb/kells_slice_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 20,
-    "plusargs": ["+test=throughput"]
+    "plusargs": [
+      "+test=throughput",
+      "+test=hazards",
+      "+test=orders",
+      "+test=overlap",
+      "+test=evict",
+      "+test=reset",
+      "+test=ring"
+    ]
   },
-  "spec": "doc/microarchitecture.rst",
-  "model": null,
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "spec": "doc/interface.rst",
+  "model": "model/kells_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/kells_slice_func.sdc"]},
-  "goal": {"figure": "bench_slice_beats_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/kells_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slice_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
