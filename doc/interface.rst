@@ -357,8 +357,10 @@ fragments, and the ingress ports that send to it then wait.
 A frame cut short at a short piece (see below) is a prefix of the inner
 frame. Every byte that it carries is the inner frame's byte at that
 position, and it ends with ``egP_tlast`` no later than the last byte that
-was received. The receiver can't tell it from a whole frame, except by the
-inner frame's own length fields.
+was received. Its last beat may carry no byte (``egP_tkeep`` zero with
+``egP_tlast``), when the cut is found after the beat before it has left.
+The receiver can't tell it from a whole frame, except by the inner frame's
+own length fields.
 
 Drops and counters
 ------------------

@@ -347,9 +347,7 @@ task automatic egress_beat(input integer port, input [127:0] data, input [15:0] 
                 report_error($sformatf("port %0d: last tkeep %h not contiguous from byte 0", port, keep));
             end
         end
-        if (keep == 16'd0) begin
-            report_error($sformatf("port %0d: last beat with no byte", port));
-        end
+        // a frame cut at a short piece may end with a beat of no byte (interface, egress frames)
     end
     rx_data[port][rx_count[port]] = data;
     rx_keep[port][rx_count[port]] = keep;

@@ -43,7 +43,7 @@ module kells_top_regs #(
                 malformed[port] <= 32'd0;
                 sent[port]      <= 32'd0;
             end else begin
-                if (ev_accepted[port]) begin
+                if (ev_accepted[port] || ev_malformed[port]) begin
                     accepted[port] <= accepted[port] + 32'd1;
                 end
                 if (ev_malformed[port]) begin
