@@ -177,6 +177,7 @@ def port_slices(port):
     # balanced traffic: each slice serves one ingress port only
     return [index for index in range(km.SLICES) if index % 4 == port]
 
+
 def inner_frame(rng, length):
     return bytes(rng.getrandbits(8) for _ in range(length))
 
@@ -627,7 +628,7 @@ def fra_exhaust(rng):
     harness.configure_timeout(2)
     keys = harness.keys
 
-    # traffic for ports 1 to 3, each to its own two slices among 2..7
+    # traffic for ports 1 to 3, each to its own slices (slice index mod 4 = port)
     for port in (1, 2, 3):
         beats_queued = 0
         turn = 0
@@ -642,14 +643,14 @@ def fra_exhaust(rng):
             for offset, payload, _mf in pieces:
                 beats_queued += -(-(34 + len(payload)) // 16)
 
-    # port 0: two 9,016 B datagrams interleaved into slice 0, 20,000 B into slice 1,
-    # and a fragment ending past 65,535 B
+    # port 0: two 9,016 B datagrams interleaved into its first slice, 20,000 B into
+    # its last, and a fragment ending past 65,535 B
     jumbo = []
     for _ in range(2):
         protocol, data = tunnel_datagram(rng, "vxlan", 9016 - 16)
-        jumbo.append((keys.next(protocol, data, slice_index=0), even_cut(data, 1480)))
+        jumbo.append((keys.next(protocol, data, slice_index=port_slices(0)[0]), even_cut(data, 1480)))
     protocol, data = tunnel_datagram(rng, "erspan3", 20000 - 16)
-    large = (keys.next(protocol, data, slice_index=1), even_cut(data, 1480))
+    large = (keys.next(protocol, data, slice_index=port_slices(0)[-1]), even_cut(data, 1480))
     for index in range(max(len(jumbo[0][1]), len(large[1]))):
         for datagram, pieces in jumbo + [large]:
             if index < len(pieces):

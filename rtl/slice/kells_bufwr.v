@@ -17,6 +17,8 @@ module kells_bufwr (
     input  wire [127:0] ff_data,
     input  wire [4:0]   ff_bytes,
     input  wire [135:0] ff_meta,
+    input  wire [8:0]   ff_blocks,
+    input  wire         ff_over_end,
     output wire         ff_pop,
 
     // descriptor allocation
@@ -95,7 +97,6 @@ module kells_bufwr (
     output reg          ev_drop
 );
 
-    localparam [16:0] MAX_END = 17'd16384;
 
     // metadata fields
     wire [87:0] meta_key     = ff_meta[87:0];
@@ -114,6 +115,7 @@ module kells_bufwr (
     reg  [8:0]  list_count;
     reg  [255:0] short_map;
     reg         pop_owed;
+    reg  [8:0]  return_count;
     reg  [7:0]  defer_head;
     reg  [7:0]  defer_tail;
     reg  [8:0]  defer_count;
@@ -159,10 +161,13 @@ module kells_bufwr (
 
 
     // header decision
-    wire [10:0] blocks_needed = meta_len[15:6] + {10'd0, meta_len[5:0] != 6'd0};
-    wire [16:0] end_bytes     = {1'b0, meta_offset, 3'b000} + {1'b0, meta_len};
-    wire        over_end      = end_bytes > MAX_END;
-    wire        short_blocks  = blocks_needed > {2'b00, free_blocks};
+    wire [8:0]  blocks_needed = ff_blocks;
+    wire        over_end      = ff_over_end;
+    // blocks_needed > free_blocks without the rounding carry: ceil(len / 64) > n
+    // holds when len / 64 >= n with a remainder, or len / 64 > n without one
+    wire [9:0]  whole_blocks  = meta_len[15:6];
+    wire        short_blocks  = (meta_len[5:0] != 6'd0) ? ({1'b0, whole_blocks} >= {2'b00, free_blocks})
+                                                        : ({1'b0, whole_blocks} > {2'b00, free_blocks});
     wire        refuse        = short_blocks | over_end | (~meta_bypass & ~da_avail);
 
     wire        header_beat   = ff_valid & ff_sof;
@@ -184,11 +189,13 @@ module kells_bufwr (
 
     // fragment length check at the last beat
     wire [16:0] frame_bytes   = {1'b0, beat_count, 4'b0000} + {12'd0, ff_bytes};
-    wire [16:0] next_word_at  = {10'd0, frame_start_beat, frame_shift} + {2'b00, words_after, 4'b0000};
     wire        eof_short     = frame_bytes < {2'b00, payload_end};
+    // From the payload's first beat on, every beat has produced one word until the
+    // last is written, so the last beat needs a flush word exactly when it holds
+    // bytes past the shift.
     wire        eof_flush     = frame_stored & (frame_shift != 4'd0) & (words_after < frame_words)
                                 & (beat_count >= {9'd0, frame_start_beat})
-                                & (frame_bytes > next_word_at);
+                                & (ff_bytes > {1'b0, frame_shift});
 
     // pops: the first block at the header, a new block at every fourth word after it
     wire        word_new      = body_word | (tail_pending & tail_flush);
@@ -230,7 +237,9 @@ module kells_bufwr (
     wire [8:0]  push_count    = splice ? defer_count : 9'd1;
     wire [8:0]  count_popped  = list_count - {7'd0, pops};
     wire        reserve       = header_accept & ~refuse;
-    wire [8:0]  reserve_count = reserve ? blocks_needed[8:0] : 9'd0;
+    // both outcomes of the header are summed ahead of its decision
+    wire [8:0]  free_kept     = free_blocks + return_count + (push ? push_count : 9'd0);
+    wire [8:0]  free_taken    = free_kept - blocks_needed;
 
     // Copy of the first three words of the last stored offset-0 fragment. Its
     // head piece stays as written until a later fragment of the same key
@@ -304,7 +313,8 @@ module kells_bufwr (
 
     assign busy = ff_valid | in_frame | tail_pending | write_we | write_last | write_done
                   | hdr_valid | bp_valid | free_busy | ~init_done | fc_valid | ec_valid
-                  | rd_req | ev_bypass | ev_refused | ev_short | ev_drop | lh_valid | pop_owed;
+                  | rd_req | ev_bypass | ev_refused | ev_short | ev_drop | lh_valid | pop_owed
+                  | (return_count != 9'd0);
 
     // free list, deferred list and table, one write port
     wire        link_write = write_last | (push & (count_popped != 9'd0)) | (defer_step & (defer_count != 9'd0));
@@ -323,6 +333,7 @@ module kells_bufwr (
             list_tail   <= 8'd0;
             list_count  <= 9'd0;
             free_blocks <= 9'd0;
+            return_count <= 9'd0;
             init_count  <= 9'd0;
             init_done   <= 1'b0;
             free_busy   <= 1'b0;
@@ -341,7 +352,9 @@ module kells_bufwr (
                 pop_owed  <= (pops == 2'd2) & (count_popped != 9'd0);
             end
             list_count  <= count_popped + (push ? push_count : 9'd0);
-            free_blocks <= free_blocks - reserve_count + tail_return + (push ? push_count : 9'd0);
+            // blocks reserved but not used by a short fragment come back a cycle after its end
+            return_count <= tail_return;
+            free_blocks  <= reserve ? free_taken : free_kept;
 
             if (defer_step) begin
                 defer_tail <= free_cur;

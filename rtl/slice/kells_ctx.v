@@ -1,10 +1,10 @@
-// Context pipeline over the two ways of the context table. A header reads
-// both ways of its set, compares both keys in the cycle the data returns,
-// computes the new entry and writes it back in the slot three cycles after
-// its read, which no other requester ever takes. Evictions, result writes and
-// scanner reads use the slots that headers leave free. A scanner eviction that
-// lands after a header's read is forwarded to that header's compare, and a
-// header write still in flight masks the scanner's age check on its way.
+// Context pipeline over the two ways of the context table. Headers issue from
+// a four-slot queue, oldest eligible first, so that headers of other sets pass
+// one whose set waits for a walk. A header reads both ways of its set,
+// compares both keys in the cycle the data returns, computes the new entry and
+// writes it back in the slot three cycles after its read, which no other
+// requester ever takes. Evictions, result writes and scanner reads use the
+// slots that headers leave free.
 module kells_ctx (
     input  wire         clk,
     input  wire         rst,
@@ -29,7 +29,7 @@ module kells_ctx (
     output reg  [1:0]   oc_type,
     output reg  [7:0]   oc_set,
     output reg          oc_way,
-    output reg  [127:0] oc_entry,
+    output wire [127:0] oc_entry,
     output reg  [7:0]   oc_desc,
     output reg  [12:0]  oc_offset,
     output reg  [15:0]  oc_len,
@@ -50,7 +50,7 @@ module kells_ctx (
     output reg  [7:0]   cc_head,
     output reg  [7:0]   cc_old_tail,
     output reg  [7:0]   cc_last,
-    output reg  [63:0]  cc_last_word,
+    output wire [63:0]  cc_last_word,
     output reg  [14:0]  cc_bytes,
     output reg  [1:0]   cc_port,
     output reg  [7:0]   cc_proto,
@@ -96,45 +96,35 @@ module kells_ctx (
     localparam integer HQ_WIDTH = 153;
 
     // timeout limits from the slice register map
+    // An entry expires at an age above the timeout. The largest timeout, 126,
+    // expires at age 127, the last tick before the 7-bit age wraps to 0; one
+    // sweep visits every set within each tick, so that tick always sees it.
     wire [6:0] timeout_used = (timeout == 7'd0) ? 7'd1 :
                               (timeout == 7'd127) ? 7'd126 : timeout;
 
     // header queue
-    // A circular buffer, so that an issue moves two pointers and not the
-    // whole queue.
-    reg  [HQ_WIDTH-1:0] queue [0:3];
-    reg  [2:0]          queue_count;
-    reg  [1:0]          queue_write;
-    reg  [1:0]          queue_read;
+    // Four slots with an age matrix; a header never moves once written. The
+    // oldest slot that may go is issued: its set is not pending, no older
+    // slot holds the same set, and a slot that passes an older one has MF
+    // set, so that no in-order completion overtakes an earlier fragment.
+    reg  [HQ_WIDTH-1:0] slot [0:3];
+    reg  [3:0]          slot_valid;
+    reg  [3:0]          slot_pending;
+    reg  [3:0]          older [0:3];
+    reg  [3:0]          same_set [0:3];
     wire                queue_push;
     wire                hdr_issue;
 
     wire [HQ_WIDTH-1:0] hdr_word = {hdr_seq, hdr_refused, hdr_blk, hdr_desc, hdr_port,
                                     hdr_len, hdr_mf, hdr_offset, hdr_set, hdr_key};
-    wire [HQ_WIDTH-1:0] head = queue[queue_read];
-    wire [7:0]          head_set = head[HQ_SET +: 8];
 
-    assign hdr_ready = init_done & ~rst & (queue_count != 3'd4);
+    assign hdr_ready = init_done & ~rst & ~(&slot_valid);
     assign queue_push = hdr_valid & hdr_ready;
 
-    always @(posedge clk) begin
-        if (rst) begin
-            queue_count <= 3'd0;
-            queue_write <= 2'd0;
-            queue_read <= 2'd0;
-        end else begin
-            queue_count <= queue_count + {2'd0, queue_push} - {2'd0, hdr_issue};
-            if (queue_push) begin
-                queue_write <= queue_write + 2'd1;
-            end
-            if (hdr_issue) begin
-                queue_read <= queue_read + 2'd1;
-            end
-        end
-        if (queue_push) begin
-            queue[queue_write] <= hdr_word;
-        end
-    end
+    // free slot for the next header
+    wire [3:0] free_slot = ~slot_valid[0] ? 4'b0001 :
+                           ~slot_valid[1] ? 4'b0010 :
+                           ~slot_valid[2] ? 4'b0100 : 4'b1000;
 
     // post-reset clearing
     reg [7:0] clear_set;
@@ -152,53 +142,6 @@ module kells_ctx (
     end
 
     wire clearing = ~init_done;
-
-    // one-hot set decode; an unknown index with valid low decodes to zero
-    function [255:0] decode;
-        input       valid;
-        input [7:0] index;
-        integer n;
-        begin
-            for (n = 0; n < 256; n = n + 1) begin
-                decode[n] = valid & (index == n[7:0]);
-            end
-        end
-    endfunction
-
-    // pending sets (open walks)
-    reg  [255:0] pending;
-    wire [255:0] pending_next;
-    wire         walk_start;
-    reg  [7:0]   u_set;
-    wire         or_write;
-
-    assign pending_next = (pending | decode(walk_start, u_set)) & ~decode(or_write, or_set);
-
-    always @(posedge clk) begin
-        if (rst) begin
-            pending <= 256'd0;
-        end else begin
-            pending <= pending_next;
-        end
-    end
-
-    // The pending bit of the queue head and of the scanner's set is looked up
-    // one cycle ahead and tagged with its set, to keep the 256:1 lookup out of
-    // the issue path. A new head waits one cycle for its lookup.
-    wire [7:0] head_lookup = (queue_count == 3'd0) ? hdr_set : head_set;
-    reg        head_pending;
-    reg  [7:0] head_pending_set;
-    reg        scan_pending;
-    reg  [7:0] scan_pending_set;
-
-    always @(posedge clk) begin
-        head_pending <= (pending[head_lookup] | (walk_start & (u_set == head_lookup)))
-                        & ~(or_write & (or_set == head_lookup));
-        head_pending_set <= head_lookup;
-        scan_pending <= (pending[sv_set] | (walk_start & (u_set == sv_set)))
-                        & ~(or_write & (or_set == sv_set));
-        scan_pending_set <= sv_set;
-    end
 
     // pipeline stage registers
     reg                 c_valid;
@@ -234,12 +177,178 @@ module kells_ctx (
     reg  [28:0]         evict_list1;
     wire                evict_busy = evict_write | (evict_command != 2'd0);
 
+    // open walks
+    // At most four walks are open, and their results come back in walk
+    // order. Each open walk keeps its set, key and timestamp here: the set is
+    // pending while the walk is open, and the key and timestamp are merged
+    // into the result write, since the ordering engine gets and returns only
+    // the entry fields that a walk changes. A header issues only while a
+    // place is free, since it may open a walk.
+    wire         walk_start;
+    reg  [7:0]   u_set;
+    wire         or_write;
+    reg  [4:0]   walks_started;
+    reg  [4:0]   walks_done;
+    reg  [3:0]   walk_valid;
+    reg  [7:0]   walk_set [0:3];
+    reg  [94:0]  walk_key [0:3];
+    wire [4:0]   walks_now = walks_started + {4'd0, walk_start};
+    wire [4:0]   walks_open = walks_started - walks_done;
+    wire         walk_room = (walks_open[4:2] == 3'd0);
+    wire [3:0]   walk_add = {3'd0, walk_start} << walks_started[1:0];
+    wire [3:0]   walk_remove = {3'd0, or_write} << walks_done[1:0];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            walks_started <= 5'd0;
+            walks_done <= 5'd0;
+            walk_valid <= 4'd0;
+        end else begin
+            walks_started <= walks_now;
+            walks_done <= walks_done + {4'd0, or_write};
+            walk_valid <= (walk_valid | walk_add) & ~walk_remove;
+        end
+        if (walk_start) begin
+            walk_set[walks_started[1:0]] <= u_set;
+            walk_key[walks_started[1:0]] <= {now_ts, u_hdr[HQ_KEY +: 88]};
+        end
+    end
+
+    wire [94:0]  result_key = walk_key[walks_done[1:0]];
+    wire [127:0] or_merged = {or_entry[127:98], result_key[94:88], or_entry[90:88], result_key[87:0]};
+
+    // pending lookups
+    // A set is pending from the end of its walk's update cycle to the end of
+    // its result write. Each slot looks its set up when the header is
+    // written and then follows walk starts and result writes. The scanner's
+    // bit is looked up one cycle ahead and tagged with its set.
+    function set_pending;
+        input [3:0]  valid;
+        input [31:0] sets;
+        input [7:0]  index;
+        integer k;
+        begin
+            set_pending = 1'b0;
+            for (k = 0; k < 4; k = k + 1) begin
+                if (valid[k] & (sets[k * 8 +: 8] == index)) begin
+                    set_pending = 1'b1;
+                end
+            end
+        end
+    endfunction
+
+    wire [31:0] walk_sets = {walk_set[3], walk_set[2], walk_set[1], walk_set[0]};
+    wire        push_pending = (set_pending(walk_valid, walk_sets, hdr_set) | (walk_start & (u_set == hdr_set)))
+                               & ~(or_write & (or_set == hdr_set));
+    reg         scan_pending;
+    reg  [7:0]  scan_pending_set;
+
+    always @(posedge clk) begin
+        scan_pending <= (set_pending(walk_valid, walk_sets, sv_set) | (walk_start & (u_set == sv_set)))
+                        & ~(or_write & (or_set == sv_set));
+        scan_pending_set <= sv_set;
+    end
+
+    // walks opened by older headers
+    // A header with MF clear can complete its datagram at once, so it waits
+    // until every walk of a header that arrived before it has written its
+    // result; that walk's completion then reaches the reader first. A slot
+    // keeps the number of the newest such walk and a flag, set when that
+    // walk's result is written, so the issue path reads only the flag.
+    reg  [4:0] slot_need [0:3];
+    reg  [3:0] older_walks_done;
+    reg  [3:0] c_older;
+    reg  [3:0] u_older;
+
     // header issue
     reg  [1:0] since_issue;
     wire       spacing_ok = (since_issue == 2'd3);
-    wire       head_ready = (queue_count != 3'd0) & (head_pending_set == head_set) & ~head_pending;
 
-    assign hdr_issue = init_done & head_ready & spacing_ok & rq_space & oc_ready;
+    wire [7:0] slot_set [0:3];
+    reg  [3:0] same_older;
+    reg  [3:0] any_older;
+    reg  [3:0] eligible;
+    reg  [3:0] pick;
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : slot_fields
+            assign slot_set[g] = slot[g][HQ_SET +: 8];
+        end
+    endgenerate
+
+    always @(*) begin : issue_choice
+        integer i;
+        integer j;
+        for (j = 0; j < 4; j = j + 1) begin
+            same_older[j] = 1'b0;
+            any_older[j] = 1'b0;
+            for (i = 0; i < 4; i = i + 1) begin
+                if (slot_valid[i] & older[i][j]) begin
+                    any_older[j] = 1'b1;
+                    if (same_set[i][j]) begin
+                        same_older[j] = 1'b1;
+                    end
+                end
+            end
+            eligible[j] = slot_valid[j] & ~slot_pending[j] & ~same_older[j]
+                          & (~any_older[j] | slot[j][HQ_MF])
+                          & (slot[j][HQ_MF] | older_walks_done[j]);
+        end
+        for (j = 0; j < 4; j = j + 1) begin
+            pick[j] = eligible[j];
+            for (i = 0; i < 4; i = i + 1) begin
+                if (eligible[i] & older[i][j]) begin
+                    pick[j] = 1'b0;
+                end
+            end
+        end
+    end
+
+    wire [HQ_WIDTH-1:0] head = ({HQ_WIDTH{pick[0]}} & slot[0]) | ({HQ_WIDTH{pick[1]}} & slot[1])
+                               | ({HQ_WIDTH{pick[2]}} & slot[2]) | ({HQ_WIDTH{pick[3]}} & slot[3]);
+    wire [7:0]          head_set = head[HQ_SET +: 8];
+
+    assign hdr_issue = init_done & (|pick) & spacing_ok & rq_space & oc_ready & walk_room;
+    wire [3:0] issued = pick & {4{hdr_issue}};
+
+    // slots, ages and pending bits
+    always @(posedge clk) begin : slot_update
+        integer i;
+        integer j;
+        if (rst) begin
+            slot_valid <= 4'd0;
+        end else begin
+            slot_valid <= (slot_valid & ~issued) | (free_slot & {4{queue_push}});
+        end
+        for (j = 0; j < 4; j = j + 1) begin
+            if (queue_push & free_slot[j]) begin
+                slot[j] <= hdr_word;
+                slot_pending[j] <= push_pending;
+                slot_need[j] <= walks_now;
+                older_walks_done[j] <= ~walk_start & ((walks_open == 5'd0)
+                                                      | ((walks_open == 5'd1) & or_write));
+                older[j] <= 4'd0;
+            end else begin
+                slot_pending[j] <= (slot_pending[j] | (walk_start & (u_set == slot_set[j])))
+                                   & ~(or_write & (or_set == slot_set[j]));
+                if (walk_start & u_older[j]) begin
+                    slot_need[j] <= walks_now;
+                    older_walks_done[j] <= 1'b0;
+                end else if (or_write & (walks_done + 5'd1 == slot_need[j])) begin
+                    older_walks_done[j] <= 1'b1;
+                end
+            end
+            // set matches are kept from the write, off the issue path
+            for (i = 0; i < 4; i = i + 1) begin
+                if (queue_push & free_slot[j] & (i != j)) begin
+                    older[i][j] <= slot_valid[i] & ~issued[i];
+                    same_set[i][j] <= (slot_set[i] == hdr_set);
+                    same_set[j][i] <= (slot_set[i] == hdr_set);
+                end
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -249,6 +358,25 @@ module kells_ctx (
         end else if (!spacing_ok) begin
             since_issue <= since_issue + 2'd1;
         end
+    end
+
+    // which slots the headers in compare and update arrived before
+    wire [3:0] push_mask = free_slot & {4{queue_push}};
+    reg  [3:0] issued_row;
+
+    always @(*) begin : issued_older
+        integer i;
+        issued_row = 4'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (pick[i]) begin
+                issued_row = issued_row | older[i];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        c_older <= issued_row | push_mask;
+        u_older <= c_older | push_mask;
     end
 
     // port slot
@@ -272,13 +400,15 @@ module kells_ctx (
     wire         way1_ce = clearing | hdr_issue | sv_take | (w_valid & w_write & w_way)
                            | (evict_now & evict_mask[1]) | (or_write & or_way);
     wire         port_write = clearing | w_valid | evict_now | or_write;
-    wire [7:0]   port_addr = clearing ? clear_set :
-                             w_valid ? w_set :
-                             hdr_issue ? head_set :
-                             evict_now ? evict_set :
-                             or_write ? or_set : sv_set;
+    // A header never issues during clearing or a write-back, so its address
+    // is selected last, off the longer path through the other requesters.
+    wire [7:0]   other_addr = clearing ? clear_set :
+                              w_valid ? w_set :
+                              evict_write ? evict_set :
+                              or_valid ? or_set : sv_set;
+    wire [7:0]   port_addr = hdr_issue ? head_set : other_addr;
     wire [127:0] port_data = (w_valid & ~clearing) ? w_data :
-                             or_write ? or_entry : 128'd0;
+                             or_write ? or_merged : 128'd0;
     wire [127:0] rdata0;
     wire [127:0] rdata1;
 
@@ -355,6 +485,16 @@ module kells_ctx (
         u_entry1 <= rdata1;
     end
 
+    // The completion's last descriptor word and the command's entry carry
+    // only the fields that are not constant; the entry fields sit in their
+    // context entry positions, and the key's other bits and the timestamp
+    // are zero.
+    reg  [35:0] cc_last_fields;
+    reg  [40:0] oc_fields;
+
+    assign cc_last_word = {7'd0, 1'b1, 1'b0, 8'd0, 11'd0, cc_last_fields};
+    assign oc_entry = {oc_fields[29:0], 7'd0, oc_fields[32:30], 64'd0, oc_fields[40:33], 16'd0};
+
     // in-order completion, one cycle ahead of the append command
     // No command is loaded while a header is in compare or update, so the
     // append gets index oc_idx + oc_valid.
@@ -372,7 +512,7 @@ module kells_ctx (
         cc_head <= c_head;
         cc_old_tail <= c_tail;
         cc_last <= c_hdr[HQ_DESC +: 8];
-        cc_last_word <= {7'd0, 1'b1, 1'b0, 8'd0, 11'd0, c_hdr[HQ_BLK +: 8], c_len, c_offset};
+        cc_last_fields <= {c_hdr[HQ_BLK +: 8], c_len, c_offset};
         cc_bytes <= {c_offset[11:0], 3'd0} + c_len;
         cc_port <= c_port;
         cc_proto <= c_key[23:16];
@@ -392,8 +532,8 @@ module kells_ctx (
                         | (w_valid & w_write & (w_set == c_set) & w_way);
     wire [6:0]  age0 = now_ts - rdata0[97:91];
     wire [6:0]  age1 = now_ts - rdata1[97:91];
-    wire        expired0 = c_visit & rdata0[88] & (age0 >= timeout_used) & ~keep0;
-    wire        expired1 = c_visit & rdata1[88] & (age1 >= timeout_used) & ~keep1;
+    wire        expired0 = c_visit & rdata0[88] & (age0 > timeout_used) & ~keep0;
+    wire        expired1 = c_visit & rdata1[88] & (age1 > timeout_used) & ~keep1;
 
     // update stage
     wire [87:0]  u_key = u_hdr[HQ_KEY +: 88];
@@ -408,10 +548,14 @@ module kells_ctx (
 
     wire         u_hit = u_hit0 | u_hit1;
     wire         u_full = u_valid0 & u_valid1;
-    wire [127:0] u_old = u_hit1 ? u_entry1 : u_entry0;
-    wire [127:0] u_base = u_hit ? u_old : {u_port, 12'd0, 8'd0, 8'd0, 7'd0, 1'b0, 1'b0, 1'b1, u_key};
-    wire         u_gap = u_base[89];
-    wire [11:0]  u_count = u_base[125:114];
+    // fields of the hit entry, or of a new one; the key and timestamp come
+    // from the header and the tick
+    wire [29:0]  u_old_upper = u_hit1 ? u_entry1[127:98] : u_entry0[127:98];
+    wire [1:0]   u_old_flags = u_hit1 ? u_entry1[90:89] : u_entry0[90:89];
+    wire [29:0]  u_base_upper = u_hit ? u_old_upper : {u_port, 28'd0};
+    wire [1:0]   u_base_flags = u_hit ? u_old_flags : 2'b00;
+    wire         u_gap = u_base_flags[0];
+    wire [11:0]  u_count = u_base_upper[27:16];
     wire         u_empty = (u_count == 12'd0) & ~u_gap;
     wire         u_equal = u_hit ? (u_hit1 ? u_equal1 : u_equal0) : (u_offset == 13'd0);
     wire         u_beyond = u_hit ? (u_hit1 ? u_beyond1 : u_beyond0) : 1'b1;
@@ -427,11 +571,11 @@ module kells_ctx (
     assign walk_start = u_valid & u_walk;
 
     wire [11:0]  u_count_new = (u_append & u_equal) ? u_count + u_len[14:3] : u_count;
-    wire [7:0]   u_head_new = (u_append & u_empty) ? u_desc : u_base[105:98];
-    wire [7:0]   u_tail_new = u_append ? u_desc : u_base[113:106];
+    wire [7:0]   u_head_new = (u_append & u_empty) ? u_desc : u_base_upper[7:0];
+    wire [7:0]   u_tail_new = u_append ? u_desc : u_base_upper[15:8];
     wire         u_gap_new = u_append ? (u_gap | ~u_equal) : u_gap;
-    wire [127:0] u_entry_new = {u_base[127:126], u_count_new, u_tail_new, u_head_new, now_ts,
-                                u_base[90] | u_refused, u_gap_new, ~u_complete, u_key};
+    wire [127:0] u_entry_new = {u_base_upper[29:28], u_count_new, u_tail_new, u_head_new, now_ts,
+                                u_base_flags[1] | u_refused, u_gap_new, ~u_complete, u_key};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -450,6 +594,8 @@ module kells_ctx (
     // oc_ready, which the ordering engine holds low with fewer than three free
     // entries. Evictions load only while no header is in compare or update.
     reg  [7:0]  last_seq;
+    wire [7:0]  seq_behind = last_seq - u_seq;
+    wire        seq_passed = (seq_behind[7:2] == 6'd0) & (seq_behind[1:0] != 2'd0);
     wire        evict_load = (evict_command != 2'd0) & ~evict_write & oc_ready
                              & ~c_header & ~u_valid;
     wire [1:0]  evict_pick = evict_command[0] ? 2'b01 : 2'b10;
@@ -497,7 +643,9 @@ module kells_ctx (
             ev_drop_ctx <= (u_valid & ~u_write) | evict_load;
             ev_timeout <= evict_load;
             ev_refused <= u_valid & u_drop;
-            if (u_valid & (u_append | u_walk)) begin
+            // A header may pass up to three older ones of other sets, so
+            // an older one taken later leaves the newest seq in place.
+            if (u_valid & (u_append | u_walk) & ~seq_passed) begin
                 last_seq <= u_seq;
             end
         end
@@ -506,7 +654,9 @@ module kells_ctx (
             oc_type <= u_walk ? CMD_WALK : u_drop ? CMD_DROP : CMD_APPEND;
             oc_set <= u_set;
             oc_way <= u_way;
-            oc_entry <= u_walk ? u_entry_new : u_base;
+            // entry fields that the ordering engine reads
+            oc_fields <= u_walk ? {u_key[23:16], u_entry_new[90:88], u_entry_new[127:98]}
+                                : {u_key[23:16], u_base_flags, 1'b1, u_base_upper};
             oc_desc <= u_desc;
             oc_offset <= u_offset;
             oc_len <= u_len;
@@ -517,7 +667,7 @@ module kells_ctx (
             oc_type <= CMD_EVICT;
             oc_set <= evict_set;
             oc_way <= evict_pick[1];
-            oc_entry <= {2'd0, evict_list[28:1], 7'd0, 1'b0, evict_list[0], 1'b1, 88'd0};
+            oc_fields <= {8'd0, 1'b0, evict_list[0], 1'b1, 2'd0, evict_list[28:1]};
             oc_desc <= 8'd0;
             oc_offset <= 13'd0;
             oc_len <= 16'd0;
@@ -527,7 +677,7 @@ module kells_ctx (
         end
     end
 
-    assign busy = clearing | (queue_count != 3'd0) | c_valid | u_valid | w_valid | evict_busy
+    assign busy = clearing | (|slot_valid) | c_valid | u_valid | w_valid | evict_busy
                   | oc_valid | cc_valid | ev_accepted | ev_drop_ctx | ev_timeout | ev_refused;
 
     // assertions
@@ -557,8 +707,8 @@ module kells_ctx (
     endfunction
 
     wire [5:0]   slot_grants = {clearing, w_valid, hdr_issue, evict_now, or_write, sv_take};
-    wire [127:0] u_view0 = {u_entry0[127:89], u_valid0, u_entry0[87:0]};
-    wire [127:0] u_view1 = {u_entry1[127:89], u_valid1, u_entry1[87:0]};
+    wire [127:0] u_view0 = {u_entry0[127:89], u_valid0 & u_entry0[88], u_entry0[87:0]};
+    wire [127:0] u_view1 = {u_entry1[127:89], u_valid1 & u_entry1[88], u_entry1[87:0]};
 
     // A header accepted into an empty queue, at least two cycles after the
     // previous header's read and to a set that is not pending, must issue in
@@ -566,12 +716,16 @@ module kells_ctx (
     // write-back is then four cycles after its acceptance.
     reg        fast_candidate;
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : checks
+        integer i;
+        integer j;
         if (rst) begin
             fast_candidate <= 1'b0;
         end else begin
-            fast_candidate <= queue_push & (queue_count == 3'd0) & since_issue[1]
-                              & ~pending_next[hdr_set];
+            fast_candidate <= queue_push & ~(|slot_valid) & since_issue[1]
+                              & ~push_pending
+                              & (hdr_mf | ((walks_open == 5'd0) & ~walk_start)
+                                 | ((walks_open == 5'd1) & or_write & ~walk_start));
         end
         if (hdr_issue) begin
             c_fast <= fast_candidate;
@@ -601,9 +755,9 @@ module kells_ctx (
         end
         if (or_write) begin
             if (or_way) begin
-                shadow1[or_set] <= signature(or_entry);
+                shadow1[or_set] <= signature(or_merged);
             end else begin
-                shadow0[or_set] <= signature(or_entry);
+                shadow0[or_set] <= signature(or_merged);
             end
         end
 
@@ -616,13 +770,28 @@ module kells_ctx (
                 else $error("key found in both ways of set %0d", c_set);
             assert (!(queue_push & (hdr_offset == 13'd0) & ~hdr_mf))
                 else $error("unfragmented header sent to the context pipeline");
-            assert (!(or_write & ~pending[or_set]))
-                else $error("result write to set %0d, which is not pending", or_set);
+            assert (!(or_write & ~(walk_valid[walks_done[1:0]] & (walk_set[walks_done[1:0]] == or_set))))
+                else $error("result write to set %0d, which is not the oldest open walk", or_set);
+            assert (!((walks_open == 5'd4) & walk_start))
+                else $error("walk opened with no key store free");
+            for (j = 0; j < 4; j = j + 1) begin
+                assert (!(slot_valid[j] & (older_walks_done[j] != ((walks_done - slot_need[j]) < 5'd16))))
+                    else $error("slot %0d older-walk flag disagrees with the walk count", j);
+                for (i = 0; i < 4; i = i + 1) begin
+                    assert (!((i != j) & slot_valid[i] & slot_valid[j]
+                              & (same_set[i][j] != (slot_set[i] == slot_set[j]))))
+                        else $error("slots %0d and %0d: set match disagrees with the sets", i, j);
+                end
+            end
+            assert (!((walks_open == 5'd0) & or_write))
+                else $error("result write with no walk open");
+            assert (!(or_write & ((|or_entry[97:91]) | (|or_entry[87:0]))))
+                else $error("result entry carries key or timestamp bits");
             assert (!(sv_take & ~init_done))
                 else $error("scanner visit before the table is cleared");
             assert (!(w_valid & w_fast & (w_age != 3'd4)))
                 else $error("header took %0d cycles from acceptance to write-back", w_age);
-            assert (!(fast_candidate & rq_space & oc_ready & ~hdr_issue))
+            assert (!(fast_candidate & rq_space & oc_ready & walk_room & ~hdr_issue))
                 else $error("unobstructed header not issued in the cycle after acceptance");
             if (u_valid) begin
                 assert (signature(u_view0) == shadow0[u_set])

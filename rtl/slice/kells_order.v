@@ -30,7 +30,7 @@ module kells_order (
     input  wire         or_ready,
     output reg  [7:0]   or_set,
     output reg          or_way,
-    output reg  [127:0] or_entry,
+    output wire [127:0] or_entry,
 
     // walk completions to the reader
     output reg          wc_valid,
@@ -83,17 +83,29 @@ module kells_order (
     localparam [2:0] ST_WALK = 3'd4;
 
     // command queue word
+    // Only the entry fields that this unit reads are queued: head, tail,
+    // count, port, valid, gap, discard and the protocol byte of the key.
     localparam integer CQ_TYPE = 0;
     localparam integer CQ_SET = 2;
     localparam integer CQ_WAY = 10;
     localparam integer CQ_ENTRY = 11;
-    localparam integer CQ_DESC = 139;
-    localparam integer CQ_OFFSET = 147;
-    localparam integer CQ_LEN = 160;
-    localparam integer CQ_BLK = 176;
-    localparam integer CQ_MF = 184;
-    localparam integer CQ_SEQ = 185;
-    localparam integer CQ_WIDTH = 193;
+    localparam integer CQ_DESC = 52;
+    localparam integer CQ_OFFSET = 60;
+    localparam integer CQ_LEN = 73;
+    localparam integer CQ_BLK = 88;
+    localparam integer CQ_MF = 96;
+    localparam integer CQ_SEQ = 97;
+    localparam integer CQ_WIDTH = 105;
+
+    // queued entry fields
+    localparam integer EF_HEAD = 0;
+    localparam integer EF_TAIL = 8;
+    localparam integer EF_COUNT = 16;
+    localparam integer EF_PORT = 28;
+    localparam integer EF_VALID = 30;
+    localparam integer EF_GAP = 31;
+    localparam integer EF_DISCARD = 32;
+    localparam integer EF_PROTO = 33;
 
     // command queue
     reg  [CQ_WIDTH-1:0] command [0:7];
@@ -103,7 +115,8 @@ module kells_order (
     wire                start;
 
     // An empty queue passes a new command straight to the sequencer.
-    wire [CQ_WIDTH-1:0] incoming = {oc_seq, oc_mf, oc_blk, oc_len, oc_offset, oc_desc, oc_entry,
+    wire [CQ_WIDTH-1:0] incoming = {oc_seq, oc_mf, oc_blk, oc_len[14:0], oc_offset, oc_desc,
+                                    oc_entry[23:16], oc_entry[90:88], oc_entry[127:98],
                                     oc_way, oc_set, oc_type};
     wire                queue_empty = (command_count == 4'd0);
 
@@ -134,27 +147,30 @@ module kells_order (
 
     wire [CQ_WIDTH-1:0] next_command = queue_empty ? incoming : command[read_ptr];
     wire [1:0]          next_type = next_command[CQ_TYPE +: 2];
-    wire                next_empty = (next_command[CQ_ENTRY + 114 +: 12] == 12'd0)
-                                     & ~next_command[CQ_ENTRY + 89];
+    wire [7:0]          next_head = next_command[CQ_ENTRY + EF_HEAD +: 8];
+    wire                next_empty = (next_command[CQ_ENTRY + EF_COUNT +: 12] == 12'd0)
+                                     & ~next_command[CQ_ENTRY + EF_GAP];
 
     // current command
     reg  [2:0]   state;
     reg  [1:0]   cur_type;
     reg  [7:0]   cur_set;
     reg          cur_way;
-    reg  [127:0] cur_entry;
+    reg  [40:0]  cur_fields;
     reg  [7:0]   cur_desc;
     reg  [12:0]  cur_offset;
     reg  [14:0]  cur_len;
     reg  [7:0]   cur_blk;
     reg          cur_mf;
     reg  [7:0]   cur_seq;
-    reg  [15:0]  frag_end;
 
-    wire [7:0]   cur_head = cur_entry[105:98];
-    wire [7:0]   cur_tail = cur_entry[113:106];
-    wire         cur_empty = (cur_entry[125:114] == 12'd0) & ~cur_entry[89];
+    wire [7:0]   cur_head = cur_fields[EF_HEAD +: 8];
+    wire [7:0]   cur_tail = cur_fields[EF_TAIL +: 8];
+    wire [1:0]   cur_port = cur_fields[EF_PORT +: 2];
+    wire         cur_discard = cur_fields[EF_DISCARD];
+    wire         cur_empty = (cur_fields[EF_COUNT +: 12] == 12'd0) & ~cur_fields[EF_GAP];
     wire [15:0]  frag_start = {cur_offset, 3'd0};
+    reg  [15:0]  frag_end;
     wire [63:0]  frag_word = {7'd0, 1'b1, cur_mf, 8'd0, 11'd0, cur_blk, cur_len, cur_offset};
 
     // A walk completes into the reader queue, so it starts only with room there.
@@ -271,6 +287,13 @@ module kells_order (
     reg          clear_of_frag;
     reg          contiguous;
     reg          complete;
+    reg          result_complete;
+
+    // result entry
+    // The context pipeline adds the key and the timestamp, so those bits are zero.
+    reg  [32:0]  or_fields;
+
+    assign or_entry = {or_fields[32:3], 7'd0, or_fields[2:0], 88'd0};
     reg  [15:0]  run_end;
     reg  [14:0]  total_bytes;
     reg          prev_valid;
@@ -336,7 +359,9 @@ module kells_order (
     wire         piece_turn = ~stop & ~emit_frag & ~emit_second & have_piece;
     wire         split_wait = piece_turn & ~inserted & overlap_encloses & ~spare_ready & ~spare_none;
     wire         emit_piece = piece_turn & ~split_wait;
-    wire         eval = walking & (write_count != 2'd2);
+    // A walk evaluates only once the previous result has been taken, since
+    // its stop loads the result registers.
+    wire         eval = walking & (write_count != 2'd2) & ~or_valid;
     wire         do_split = eval & emit_piece & ~inserted & overlap_encloses & spare_ready;
     wire         no_split = emit_piece & ~inserted & overlap_encloses & ~spare_ready;
     wire         emit = eval & (emit_frag | emit_second | emit_piece);
@@ -410,8 +435,7 @@ module kells_order (
 
     // walk result
     wire [7:0]   result_tail = exhausted ? prev_idx : cur_tail;
-    wire         walk_finish = (state == ST_WALK) & walk_done & (write_count == 2'd0) & ~fetch_wait
-                               & (~or_valid | or_ready);
+    wire         walk_finish = (state == ST_WALK) & walk_done & (write_count == 2'd0) & ~fetch_wait;
 
     integer k;
     always @(posedge clk) begin
@@ -445,7 +469,9 @@ module kells_order (
                 queue_front_len[queue_count - {1'b0, emit & emit_piece}] <= {cur_offset - pool_rdata[12:0], 3'd0};
                 queue_skip_delta[queue_count - {1'b0, emit & emit_piece}] <= frag_end[15:3] - pool_rdata[12:0];
             end
-            if (state != ST_WALK) begin
+            // A walk may stop with pieces still queued, and the next walk can
+            // start in the same cycle, so the queue is emptied at every start.
+            if (start | (state != ST_WALK)) begin
                 queue_count <= 2'd0;
             end else begin
                 queue_count <= queue_count + {1'b0, fetch_wait & walking} - {1'b0, emit & emit_piece};
@@ -475,7 +501,7 @@ module kells_order (
 
         // walk state
         if (start) begin
-            fetch_next <= next_command[CQ_ENTRY + 98 +: 8];
+            fetch_next <= next_head;
             fetch_more <= ~next_empty;
             inserted <= 1'b0;
             split_pending <= 1'b0;
@@ -487,7 +513,7 @@ module kells_order (
             total_bytes <= 15'd0;
             prev_valid <= 1'b0;
             prev_dirty <= 1'b0;
-            new_head <= next_command[CQ_ENTRY + 98 +: 8];
+            new_head <= next_head;
             discard_add <= 1'b0;
         end else if (state == ST_WALK) begin
             // The address of a granted read is used up; the next one comes
@@ -595,7 +621,12 @@ module kells_order (
             chase_wait <= 1'b0;
             append_step <= STEP_TAIL_READ;
         end else begin
-            wc_valid <= 1'b0;
+            // The completion follows in the cycle after the result is taken,
+            // so that a header issued after the result completes later.
+            wc_valid <= or_valid & or_ready & result_complete;
+            if (or_valid & or_ready) begin
+                or_valid <= 1'b0;
+            end
             if (ec_valid & ec_ready) begin
                 ec_valid <= 1'b0;
             end
@@ -634,27 +665,23 @@ module kells_order (
                     end
                 end
                 ST_WALK: begin
-                    // The result goes to the context pipeline as soon as the walk
-                    // stops; the completion waits until the pool writes are done.
-                    if (or_valid & or_ready) begin
-                        or_valid <= 1'b0;
-                    end
+                    // The result is offered once the pool writes are done, and
+                    // the sequencer goes on to the next command meanwhile.
                     if (walk_finish) begin
-                        wc_valid <= complete;
+                        or_valid <= 1'b1;
+                        result_complete <= complete;
                     end
                     if (eval & stop) begin
-                        or_valid <= 1'b1;
                         or_set <= cur_set;
                         or_way <= cur_way;
-                        or_entry <= {cur_entry[127:126], run_end[14:3], result_tail, new_head,
-                                     cur_entry[97:91], cur_entry[90] | discard_add,
-                                     ~contiguous, ~complete, cur_entry[87:0]};
+                        or_fields <= {cur_port, run_end[14:3], result_tail, new_head,
+                                      cur_discard | discard_add, ~contiguous, ~complete};
                         wc_head <= new_head;
                         wc_tail <= result_tail;
                         wc_bytes <= total_bytes;
-                        wc_port <= cur_entry[127:126];
-                        wc_proto <= cur_entry[23:16];
-                        wc_discard <= cur_entry[90] | discard_add;
+                        wc_port <= cur_port;
+                        wc_proto <= cur_fields[EF_PROTO +: 8];
+                        wc_discard <= cur_discard | discard_add;
                     end
                 end
                 default: begin
@@ -673,18 +700,22 @@ module kells_order (
             end
         end
 
+        // The fragment's end follows one cycle after the command starts; a
+        // walk first compares with it when its first descriptor returns, two
+        // cycles after the start.
+        frag_end <= frag_start + {1'b0, cur_len};
+
         if (start) begin
             cur_type <= next_type;
             cur_set <= next_command[CQ_SET +: 8];
             cur_way <= next_command[CQ_WAY];
-            cur_entry <= next_command[CQ_ENTRY +: 128];
+            cur_fields <= next_command[CQ_ENTRY +: 41];
             cur_desc <= next_command[CQ_DESC +: 8];
             cur_offset <= next_command[CQ_OFFSET +: 13];
             cur_len <= next_command[CQ_LEN +: 15];
             cur_blk <= next_command[CQ_BLK +: 8];
             cur_mf <= next_command[CQ_MF];
             cur_seq <= next_command[CQ_SEQ +: 8];
-            frag_end <= {next_command[CQ_OFFSET +: 13], 3'd0} + next_command[CQ_LEN +: 16];
         end
     end
 
@@ -822,6 +853,10 @@ module kells_order (
                 else $error("command queue overflow");
             assert (!(write_push & write_slot[1]))
                 else $error("walk write queue overflow");
+            assert (!(oc_valid & ((|oc_entry[97:91]) | (|oc_entry[87:24]) | (|oc_entry[15:0]))))
+                else $error("command entry carries key or timestamp bits");
+            assert (!(oc_valid & oc_len[15]))
+                else $error("command length above 32,767 bytes");
             assert (!(da_take & ~offer_valid))
                 else $error("descriptor taken with none offered");
             assert (!(fd_valid & free_map[fd_idx]))
@@ -832,7 +867,9 @@ module kells_order (
                 else $error("descriptor %0d freed twice in one cycle", fd_idx);
             assert (!(pr_gnt & seq_gnt))
                 else $error("two requesters granted one pool port slot");
-            assert (!((state == ST_WALK) & ~cur_entry[88]))
+            assert (!(walking & (fetch_wait | have_piece | exhausted) & (frag_end != frag_start + {1'b0, cur_len})))
+                else $error("walk used the fragment end before it was ready");
+            assert (!((state == ST_WALK) & ~cur_fields[EF_VALID]))
                 else $error("walk on an invalid entry in set %0d", cur_set);
             assert (!((state == ST_WALK) & (walk_steps > 9'd300)))
                 else $error("walk of set %0d does not reach its tail", cur_set);

@@ -2,14 +2,14 @@
 // Completed datagrams and bypass frames are taken in order from an 8-entry
 // queue. A walker reads the descriptor list in offset order and hands pieces
 // to a fetch stage, which reads the chain words (never ahead of the writer).
+// The words are packed into aligned datagram words, the tunnel header is
+// parsed from the first 32 bytes and stripped, and the inner frame is sent in
+// 16-byte beats against egress grants and credits. When the head piece is the
+// offset-0 fragment whose first three words the writer kept, those words enter
+// the packer at once and the fetch starts at word 3.
 // Descriptors are freed as they are read, but for the last two of an in-order
 // completion, which wait until its append has run. Owned chains go to the
-// writer's deferred list, which is released once the whole list is fetched. The words are packed into aligned
-// datagram words, the tunnel header is parsed from the first 32 bytes and
-// stripped, and the inner frame is sent in 16-byte beats against egress
-// grants and credits. When the head piece is the offset-0 fragment whose
-// first three words the writer kept, those words enter the packer at once
-// and the fetch starts at word 3.
+// writer's deferred list, which is released once the whole list is fetched.
 module kells_reader (
     input  wire         clk,
     input  wire         rst,
@@ -283,7 +283,7 @@ module kells_reader (
     reg         piece_fast    [0:1];
     reg  [7:0]  piece_blk     [0:1];
     reg  [10:0] piece_skip    [0:1];
-    reg  [14:0] piece_len     [0:1];
+    reg  [11:0] piece_halves  [0:1];
     reg  [14:0] piece_bytes   [0:1];
     reg  [1:0]  piece_tunnel  [0:1];
     reg         piece_write;
@@ -316,15 +316,14 @@ module kells_reader (
     // the append itself has run: its index is one past cc_prior_idx
     wire [7:0]  append_distance = oc_done_idx - job_prior - 8'd1;
     wire        append_reached  = ~append_distance[7] | (job_kind != KIND_CC);
-    wire [7:0]  start_distance = oc_done_idx - next_prior;
-    wire        start_reached  = ~start_distance[7] | (next_kind != KIND_CC);
     wire        start_needs    = (next_kind == KIND_WC) | ((next_kind == KIND_CC) & (next_head != next_last));
-    wire        start_read     = job_start & start_needs & start_reached & (walk_state == W_IDLE) & piece_room;
     wire        start_fast     = job_start & ~next_discard & start_needs & sn_valid
                                  & (sn_desc == next_head) & path_idle & (walk_state == W_IDLE);
 
-    assign pr_req = start_read | ((walk_state == W_READ) & prior_reached & piece_room);
-    assign pr_idx = (walk_state == W_READ) ? job_cur : next_head;
+    // the first descriptor read waits a cycle after the job load, so that the
+    // queue head does not reach the pool's address
+    assign pr_req = (walk_state == W_READ) & prior_reached & piece_room;
+    assign pr_idx = job_cur;
 
     // descriptor fields
     wire [14:0] desc_len  = pr_rdata[27:13];
@@ -340,7 +339,7 @@ module kells_reader (
     wire        last_own  = 1'b1;
     wire        unused_fields = &{pr_rdata[63:57], pr_rdata[12:0], cc_last_word[63:36],
                                   cc_last_word[12:0], prior_distance[6:0],
-                                  start_distance[6:0], append_distance[6:0]};
+                                  append_distance[6:0]};
 
     wire        push_desc  = (walk_state == W_WAIT) & pr_rvalid;
     wire        push_last  = (walk_state == W_LAST) & piece_room & append_reached;
@@ -352,7 +351,10 @@ module kells_reader (
     wire        push_fast  = push_desc & job_fast;
     wire [7:0]  push_blk   = push_desc ? desc_blk : last_blk;
     wire [10:0] push_skip  = push_desc ? desc_skip : last_skip;
-    wire [14:0] push_len   = push_desc ? desc_len : last_len;
+    // a piece's length in 8-byte halves, counted before the FIFO and its bypass
+    wire [11:0] desc_halves = desc_len[14:3] + {11'd0, desc_len[2:0] != 3'd0};
+    wire [11:0] last_halves = last_len[14:3] + {11'd0, last_len[2:0] != 3'd0};
+    wire [11:0] push_halves = push_desc ? desc_halves : last_halves;
 
     always @(posedge clk) begin
         if (piece_push) begin
@@ -362,7 +364,7 @@ module kells_reader (
             piece_fast[piece_write]   <= push_fast;
             piece_blk[piece_write]    <= push_blk;
             piece_skip[piece_write]   <= push_skip;
-            piece_len[piece_write]    <= push_len;
+            piece_halves[piece_write] <= push_halves;
             piece_bytes[piece_write]  <= job_bytes;
             piece_tunnel[piece_write] <= job_tunnel;
         end
@@ -475,8 +477,6 @@ module kells_reader (
                     walk_state <= W_LAST;
                 end else if (~start_needs) begin
                     walk_state <= W_LAST;
-                end else if (start_read & pr_gnt) begin
-                    walk_state <= W_WAIT;
                 end else begin
                     walk_state <= W_READ;
                 end
@@ -519,7 +519,7 @@ module kells_reader (
     wire        head_fast   = piece_empty ? push_fast : piece_fast[piece_read];
     wire [7:0]  head_blk    = piece_empty ? push_blk : piece_blk[piece_read];
     wire [10:0] head_skip   = piece_empty ? push_skip : piece_skip[piece_read];
-    wire [14:0] head_len    = piece_empty ? push_len : piece_len[piece_read];
+    wire [11:0] head_halves = piece_empty ? push_halves : piece_halves[piece_read];
     wire [14:0] head_bytes  = piece_empty ? job_bytes : piece_bytes[piece_read];
     wire [1:0]  head_tunnel = piece_empty ? job_tunnel : piece_tunnel[piece_read];
     wire        piece_ready = ~piece_empty | piece_push;
@@ -527,7 +527,6 @@ module kells_reader (
     wire        free_room   = free_count != 3'd4;
 
     // halves of the head piece; a fast piece starts after the copied 48 bytes
-    wire [11:0] head_halves = head_len[14:3] + {11'd0, head_len[2:0] != 3'd0};
     wire [11:0] load_halves = head_fast ? (head_halves - 12'd6) : head_halves;
 
     wire        writer_on_chain = wr_busy & (wr_blk == chain_first);
@@ -552,7 +551,7 @@ module kells_reader (
 
     // piece loads: any piece when idle, a data piece also in the cycle the last one ends
     wire        cut_now     = fetch_cut | chain_short;
-    wire        head_data   = ~head_final & head_send & ~cut_now & (head_len != 15'd0);
+    wire        head_data   = ~head_final & head_send & ~cut_now & (head_halves != 12'd0);
     wire        load_idle   = (fetch_state == F_IDLE) & piece_ready
                               & (head_final ? (out_room & free_room) : (head_data | ~head_own | free_room));
     wire        load_next   = piece_end & piece_ready & head_data;

@@ -110,6 +110,8 @@ module kells_slice (
     wire [127:0] ff_data;
     wire [4:0]   ff_bytes;
     wire [135:0] ff_meta;
+    wire [8:0]   ff_blocks;
+    wire         ff_over_end;
     wire         ff_pop;
 
     // header
@@ -295,6 +297,8 @@ module kells_slice (
         .ff_data   (ff_data),
         .ff_bytes  (ff_bytes),
         .ff_meta   (ff_meta),
+        .ff_blocks   (ff_blocks),
+        .ff_over_end (ff_over_end),
         .ff_pop    (ff_pop),
         .d_credit  (d_credit)
     );
@@ -308,6 +312,8 @@ module kells_slice (
         .ff_data         (ff_data),
         .ff_bytes        (ff_bytes),
         .ff_meta         (ff_meta),
+        .ff_blocks       (ff_blocks),
+        .ff_over_end     (ff_over_end),
         .ff_pop          (ff_pop),
         .da_avail        (da_avail),
         .da_idx          (da_idx),
