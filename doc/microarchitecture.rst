@@ -319,43 +319,83 @@ Slice operation
    ``w``. Words past the payload length (Ethernet padding) are not written.
    A frame that ends before its payload length is short: the writer sets
    ``short[first block]`` and reports it.
-3. ``u_ctx`` runs address, read, compare, update and write-back. The read
-   is issued when the header is at the pipeline head and the write-back slot
-   three cycles later is reserved at once; headers are issued at least four
-   cycles apart. Ordering-engine result writes, scanner reads, scanner
-   evictions and the post-reset clearing take the other cycles. Writes in
-   flight are forwarded by set to the compare stage. A set with an open walk
-   or eviction is pending; a header or scanner visit to it waits.
-4. In order (hit, ``offset = count``, gap clear): ``u_ctx`` sends an append
-   command to ``u_order`` and updates count and tail itself. With MF = 0 the
-   datagram is complete: the entry is written invalid and a completion is
-   sent to ``u_reader``; the egress request is raised at this stage.
-   Out of order or a new context with offset above 0: ``u_ctx`` writes the
-   entry, marks the set pending and sends a walk command; ``u_order``
-   returns the new head, tail, count, gap, completion and overlap as one
-   context write, which clears pending.
-5. ``u_order`` executes commands in arrival order over ``u_pool``. An
-   append takes three accesses (tail read, descriptor write, tail write).
-   A walk reads one descriptor a cycle from the head, trims overlapped
-   older pieces (base: the new fragment's bytes win; a piece inside the new
-   fragment is kept at length 0; a new fragment inside an older piece splits
-   it, taking a second descriptor or, if none is free, discarding), links
-   the fragment and carries on over contiguous successors.
-6. ``u_reader`` takes completed datagrams and bypass frames in order. It
+3. ``u_ctx`` runs address, read, compare, update and write-back. A header
+   is issued from a queue of four slots. Its write-back slot, three cycles
+   after the read, is reserved at once, and headers are issued at least four
+   cycles apart, so no header reads a set before the previous header's
+   write-back. The other cycles go, in this order, to the post-reset
+   clearing, a scanner eviction write, an ordering-engine result write and a
+   scanner read. A scanner eviction waits in one register, which the compare
+   stage forwards by set; no other write is forwarded.
+4. A set with an open walk is pending. No header or scanner visit to it
+   issues. The oldest slot that may go is issued. A slot may go when its set
+   is not pending and no older slot holds its set. It passes an older slot
+   only if its MF is set. With MF clear it also waits until every walk
+   opened by an older header has written its result. Commands for one
+   context therefore execute in arrival order, and an in-order completion
+   never reaches ``u_reader`` before that of a walk opened by an earlier
+   fragment. A header with MF set that passes an older one and completes its
+   datagram by a walk can still complete ahead of the older one; this needs
+   two interleaved datagrams, and their frames may then leave in either
+   order.
+5. At most four walks are open. A header issues only while fewer than four
+   are open, since it may open one. ``u_ctx`` keeps the set, key and
+   timestamp of each open walk, in walk order, and merges the key and
+   timestamp into the walk's result write.
+6. A header whose key hits with the gap clear and the offset at or above the
+   count, or a header that creates its context (any offset), appends:
+   ``u_ctx`` sends an append command to ``u_order`` and writes the new tail
+   itself. At ``offset = count`` it adds the length to the count. Above the
+   count it sets the gap. At ``offset = count`` with MF = 0 the datagram is
+   complete: the entry is written invalid and a completion is sent to
+   ``u_reader``; the egress request is raised at this stage. A hit with the
+   gap set or the offset below the count walks: ``u_ctx`` writes the entry,
+   marks the set pending and sends a walk command. A refused header marks
+   its context discard (or creates it marked) and sends no command. A header
+   whose set is full is dropped on its own with a drop command.
+7. ``u_order`` executes commands in arrival order over ``u_pool``. An
+   append takes three accesses (tail read, descriptor write, tail write),
+   or one (descriptor write) to an empty list. The reader's descriptor reads
+   and the sequencer alternate when both want the port.
+8. A walk reads the list from the head, one descriptor a cycle, up to three
+   ahead. It places the new fragment before the first piece whose offset is
+   at or above the fragment's. Older pieces that the fragment overlaps are
+   trimmed (base: the new fragment's bytes win). A piece inside the new
+   fragment is kept at length 0. A new fragment inside an older piece splits
+   it with a second descriptor; if none is free the context is marked
+   discard and the older piece is kept whole. A trimmed or split
+   front piece takes MF = 1; the back piece of a split keeps the MF bit and
+   has ``own`` clear. The walk rewrites only the descriptors that changed
+   or whose successor changed. It carries on over the successors until the
+   list ends, the run from offset 0 breaks past the fragment, or an MF = 0
+   piece joins the run. The result is the new head and tail, the count (the
+   run from offset 0, in 8-byte units), the gap (pieces beyond the run),
+   valid clear when the datagram is complete, and discard. It is offered
+   once the walk's pool writes are done; the engine goes on to the next
+   command while it waits. The completion ``wc_`` follows in the cycle after
+   the result write, and the result write clears pending.
+9. ``u_reader`` takes completed datagrams and bypass frames in order. It
    reads each descriptor through ``u_order``'s reader port, reads the chain
    words (the writer wins a bank clash), parses the tunnel from the first
    bytes of the offset-0 fragment, strips it and emits the inner frame. It
    never reads a word of the fragment being written before the writer has
    written it. After the MF = 0 descriptor it follows the list to the tail
    without sending, and frees every descriptor and every owned chain.
-7. ``u_tscan`` visits one set in each free context slot, a full sweep of 256
-   sets within one tick. An expired valid entry is written invalid, and an
-   eviction command (head, tail, the last accepted fragment's ``seq``) is
-   queued in ``u_order``; it frees the list once the writer has finished
-   that fragment.
-8. Drops are counted once per datagram, when it is finally disposed of:
-   at timeout, or when the reader frees a completed datagram that is
-   discarded, has no known tunnel, or was found short.
+10. ``u_tscan`` offers one set a cycle, a full sweep of 256 sets within
+    one tick; ``u_ctx`` takes a visit in a free port cycle. A valid way
+    expires when its age, ``(now_ts - ts) mod 128``, is above the timeout.
+    A datagram whose last fragment was written at cycle t is evicted no
+    earlier than t + timeout x period and no later than
+    t + (timeout + 2) x period + 64. The largest timeout, 126, expires at age
+    127, in the last tick before the age wraps, and that tick's sweep visits
+    every set. A way that a header in update or write-back is writing is
+    left alone, since the header refreshes it. An expired way is written
+    invalid through the eviction register, and an eviction command is
+    queued in ``u_order``. It frees the list once the writer has finished
+    the newest fragment that ``u_ctx`` had taken.
+11. Drops are counted once per datagram, when it is finally disposed of:
+    at timeout, or when the reader frees a completed datagram that is
+    discarded, has no known tunnel, or was found short.
 
 Tunnels stripped
 ~~~~~~~~~~~~~~~~
@@ -409,6 +449,11 @@ Descriptor allocation (``u_order`` to ``u_bufwr``)
 ``da_avail`` and ``da_idx[7:0]`` (a free descriptor, prefetched).
 ``u_bufwr`` pulses ``da_take`` (comb) to take it; the next offer comes
 the cycle after. ``da_free_count[8:0]`` is for the status register.
+Offers wait in a queue of two, filled by a search of the map in two
+registered steps (first free descriptor of each group of 16, then the
+first group). A found descriptor leaves the map at once, so the one on
+offer is never taken twice. A walk that splits a piece takes the offer in
+a cycle in which ``u_bufwr`` does not.
 
 Writer state (``u_bufwr`` to ``u_order``, ``u_reader``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,13 +467,24 @@ least one written since reset). ``short_query_blk[7:0]`` in and
 Commands (``u_ctx`` to ``u_order``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``oc_valid``, ``oc_ready`` (comb, queue of 8), ``oc_type[1:0]`` (0 append,
-1 walk, 2 evict, 3 drop), ``oc_set[7:0]``, ``oc_way``, ``oc_entry[127:0]``
-(the context entry as written back by ``u_ctx``), ``oc_desc[7:0]``,
-``oc_offset[12:0]``, ``oc_len[15:0]``, ``oc_blk[7:0]``, ``oc_mf``,
-``oc_seq[7:0]``. ``oc_idx[7:0]`` (out of ``u_order``) is the index the
-next accepted command gets; ``oc_done_idx[7:0]`` is the index of the
-last finished one.
+``oc_valid``, ``oc_ready`` (comb, queue of 8; high while at least three
+entries are free, since up to three commands can be on their way when
+``u_ctx`` issues a header), ``oc_type[1:0]`` (0 append, 1 walk, 2 evict,
+3 drop), ``oc_set[7:0]``, ``oc_way``, ``oc_entry[127:0]``, ``oc_desc[7:0]``,
+``oc_offset[12:0]``, ``oc_len[15:0]`` (below 32,768), ``oc_blk[7:0]``,
+``oc_mf``, ``oc_seq[7:0]``. ``oc_idx[7:0]`` (out of ``u_order``) is the
+index the next accepted command gets; ``oc_done_idx[7:0]`` is the index of
+the last finished one.
+
+``oc_entry`` carries only the fields that ``u_order`` reads, in their
+context entry positions: head, tail, count, egress port, valid, gap,
+discard and the protocol byte of the key (bits 23:16). The timestamp and
+the other key bits are zero. An append carries the entry before the append,
+a walk the entry as written back by ``u_ctx``, an eviction the evicted
+entry's head, tail, count and gap. ``oc_seq`` is the fragment's own
+``seq`` for an append, walk or drop, and for an eviction the newest
+``seq`` that ``u_ctx`` has taken (headers of different sets may pass each
+other, so it is the newest, not the last).
 
 * append: write descriptor ``oc_desc`` and rewrite the entry's old tail
   (``oc_entry`` holds the tail before the append) with its link to it.
@@ -444,8 +500,12 @@ Result write (``u_order`` to ``u_ctx``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``or_valid``, ``or_ready`` (comb; ``u_ctx`` takes it in a free slot),
-``or_set[7:0]``, ``or_way``, ``or_entry[127:0]`` (written verbatim; valid
-clear when the walk completed the datagram).
+``or_set[7:0]``, ``or_way``, ``or_entry[127:0]``: head, tail, count, egress
+port, discard, gap and valid (clear when the walk completed the datagram)
+in their entry positions; the timestamp and key bits are zero. ``u_ctx``
+writes these fields with the key and timestamp it kept for the walk.
+Results come in walk order. ``or_valid`` rises once the walk's pool writes
+are done; the next walk's evaluation waits until the result is taken.
 
 Completions (to ``u_reader``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,7 +515,10 @@ into its queue of 8. ``u_reader`` drives ``rq_space`` high while at least
 three entries are free; while it is low, ``u_ctx`` issues no header,
 ``u_order`` starts no walk and ``u_bufwr`` starts no bypass frame.
 
-* ``cc_`` from ``u_ctx``, in-order completion at the update stage:
+* ``cc_`` from ``u_ctx``, in-order completion in the header's update cycle,
+  one cycle before its append command reaches ``u_order``. No eviction
+  command is loaded while a header is in compare or update, so the append
+  gets index ``cc_prior_idx + 1``:
   ``cc_valid``, ``cc_head[7:0]``, ``cc_old_tail[7:0]``, ``cc_last[7:0]``,
   ``cc_last_word[63:0]`` (the descriptor being appended), ``cc_bytes[14:0]``
   (datagram length), ``cc_port[1:0]``, ``cc_proto[7:0]``, ``cc_discard``,
@@ -464,9 +527,10 @@ three entries are free; while it is low, ``u_ctx`` issues no header,
   goes from ``cc_old_tail`` to ``cc_last`` without reading the link, and it
   reads the pool only after ``oc_done_idx`` has reached ``cc_prior_idx``
   (every command before the append).
-* ``wc_`` from ``u_order``, completion by a walk: ``wc_valid``,
-  ``wc_head[7:0]``, ``wc_tail[7:0]``, ``wc_bytes[14:0]``, ``wc_port[1:0]``,
-  ``wc_proto[7:0]``, ``wc_discard``.
+* ``wc_`` from ``u_order``, completion by a walk, in the cycle after its
+  result write: ``wc_valid``, ``wc_head[7:0]``, ``wc_tail[7:0]``,
+  ``wc_bytes[14:0]``, ``wc_port[1:0]``, ``wc_proto[7:0]``, ``wc_discard``.
+  The walk's pool writes are done by then.
 * ``bp_`` from ``u_bufwr``, bypass frame at its header: ``bp_valid``,
   ``bp_blk[7:0]``, ``bp_bytes[14:0]``, ``bp_port[1:0]``, ``bp_proto[7:0]``.
   A refused bypass frame is not sent; it is counted as a refusal and a drop.
@@ -490,12 +554,16 @@ Frees
 Scanner (``u_tscan`` to ``u_ctx``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``u_tscan`` keeps the tick counter and the sweep. It offers ``sv_valid``,
-``sv_set[7:0]``; ``u_ctx`` pulses ``sv_take`` (comb) when it issues the
-visit. ``u_ctx`` compares each valid way's age, ``(now_ts - ts) mod 128``,
-with ``timeout``, and evicts. ``now_ts[6:0]`` and ``tick`` come from
-``u_tscan``. ``u_tscan`` raises ``sweep_late`` for a sweep not finished
-within its tick (an assertion and a status bit).
+``u_tscan`` keeps the tick counter and the sweep, from ``tick_period``,
+``scan_enable`` (registers 0x01 and 0x03) and ``init_done``; a period below
+4,096 acts as 4,096. A sweep starts at each tick while the scanner is
+enabled. It offers ``sv_valid``, ``sv_set[7:0]``; ``u_ctx`` pulses
+``sv_take`` (comb) when it issues the visit, and takes none to a pending set,
+while the eviction register is full or while a visit is at compare.
+``u_ctx`` evicts a valid way whose age, ``(now_ts - ts) mod 128``, is above
+``timeout`` (register 0x02; 0 acts as 1, 127 as 126). ``now_ts[6:0]`` and
+``tick`` come from ``u_tscan``. ``u_tscan`` raises ``sweep_late`` for a
+sweep not finished within its tick (an assertion and a status bit).
 
 Events for the counters
 ~~~~~~~~~~~~~~~~~~~~~~~
