@@ -8,8 +8,12 @@ DR-13 to DR-18 are the cases of the second review that held. The fixes are
 in *KELLS-FRA specification and plan*, *KELLS-FRA interface* and
 *KELLS-FRA microarchitecture*.
 
-A row's state is ``open`` until a run of the named test or check shows the
-fault fixed. No test or check has run yet, so every row is open.
+A row's state is ``pass`` where a run of the named test or check passed,
+and names the commit of that run. It is ``open`` where no run shows the
+fault fixed, and ``open, not fixed`` where the design keeps the fault and
+the documents state it. The bench runs are Verilator runs of
+``kells_slice_tb`` (7 runs) and ``kells_fra_tb`` (10 runs) at commit
+ba82249, all of which pass.
 
 Severity:
 
@@ -39,7 +43,7 @@ Severity:
        successors and returns count, gap and completion as one context
        write, with the set pending meanwhile.
      - ``kells_fra_tb +test=orders``, ``kells_slice_tb +test=orders``
-     - open
+     - pass at commit ba82249
    * - DR-2
      - An eviction of set 17 writes at cycle 104 after a fragment of that
        context read it at 103; the fragment rewrites the entry valid over
@@ -51,8 +55,8 @@ Severity:
        compare stage; a set with an open walk is pending.
      - ``kells_slice_tb +test=hazards``; RTL assertions in ``u_ctx`` (one
        requester per macro slot, every read returns the last write to its
-       set)
-     - open
+       set), compiled into every bench run
+     - pass at commit ba82249
    * - DR-3
      - The second fragment of a VXLAN datagram has no UDP header and is
        dropped as non-tunnel; a first fragment with IHL 6 is dropped while
@@ -61,7 +65,7 @@ Severity:
      - The parser checks only fields that every fragment carries and takes
        IHL 5 to 15. The reader judges the tunnel on the offset-0 piece.
      - ``kells_fra_tb +test=tunnels``
-     - open
+     - pass at commit ba82249
    * - DR-4
      - Two 9,016 B datagrams in one slice need 294 of 256 blocks; the
        writer stalls, credits stop, and every port stops at its next
@@ -70,8 +74,10 @@ Severity:
      - Blocks chained in a next-block table. The writer reserves every
        block and a descriptor at the header or refuses the fragment,
        consumes it at line rate and never stalls on allocation.
-     - ``kells_fra_tb +test=exhaust``
-     - open
+     - ``kells_fra_tb +test=exhaust``: the other ports keep 3.000 beats a
+       cycle (``other_port_beats_per_cycle``); free blocks and descriptors
+       read against the reference model after the drain
+     - pass at commit ba82249
    * - DR-5
      - A tick edge evicts a context while the writer still writes its
        fragment's 93 beats; its blocks are handed out again under the
@@ -82,7 +88,7 @@ Severity:
        the context and frees only after they are written. A completed
        datagram leaves the table and belongs to the reader.
      - ``kells_fra_tb +test=timeout``, ``kells_slice_tb +test=evict``
-     - open
+     - pass at commit ba82249
    * - DR-6
      - A 7-bit timestamp with a 128-tick sweep sees every orphan at the
        same age and never expires it. A tick sent over the ring stops when
@@ -90,11 +96,12 @@ Severity:
      - high
      - Each slice counts its own tick on ``clk``; one sweep of 256 sets per
        tick; timeout at most 126 ticks.
-     - ``kells_fra_tb +test=timeout`` (wrap case, ``ring_clk`` stopped
-       after configuration); idle window of ``kells_fra_tb
-       +test=workload`` with an orphan present, which the bench plan does
-       not have yet
-     - open
+     - ``kells_fra_tb +test=timeout`` and ``kells_slice_tb +test=evict``
+       (wrap case, ``ring_clk`` stopped after configuration); the idle
+       window with an orphan present, for which no idle-power script
+       exists
+     - pass at commit ba82249 for the timeout runs; the idle
+       window is open
    * - DR-7
      - A last fragment to the west-most slice reaches egress after 23 to
        25 cycles with the egress arbiters at the east end.
@@ -102,18 +109,23 @@ Severity:
      - Egress arbiters at the spine's midpoint, one cycle each way;
        request at the compare stage of the completing fragment; at most
        one spine register between any slice and either end.
-     - ``kells_fra_tb +test=latency``; a count of spine registers per
-       column in the placed netlist, for which no check exists yet
-     - open
+     - ``kells_fra_tb +test=latency``: 15 cycles at every slice
+       position; a count of spine registers per column in the placed
+       netlist, for which no check exists
+     - pass at commit ba82249 for the
+       latency; the register count is open
    * - DR-8
      - ``u_pool`` faced a 2 to 4 um back-to-back gap with 139 pins: 96 to
        194 tracks for 139 nets and their hold buffers.
      - medium
      - The band is reordered so that every pin edge faces a channel of at
        least 10 um.
-     - the floorplan check of the CI run, which fails on a pin edge facing
-       less than 10 um; the global-route overflow map at ``u_pool``
-     - open
+     - the floorplan check of the slice flow, which fails on a pin edge
+       facing less than 10 um: narrowest 17.95 um in the slice's
+       floorplan run (RTL of commit ba82249); the global-route overflow
+       map at ``u_pool``, not examined
+     - pass for the channel check; the
+       overflow map is open
    * - DR-9
      - In-order 4-beat fragments every 4 cycles with the reader draining
        fill 4 of 4 pool accesses; a free list in the pool makes 6 of 4.
@@ -121,16 +133,17 @@ Severity:
      - Descriptor free list as a 256-bit map in flops; an append takes
        three pool accesses and the fourth serves reader, walks and
        evictions.
-     - ``kells_slice_tb +test=throughput``
-     - open
+     - ``kells_slice_tb +test=throughput``: ``slice_beats_per_cycle``
+       1.000, and 1.000 with one swapped pair
+     - pass at commit ba82249
    * - DR-10
      - A tree balanced to the slice ``clk`` pins clocks the top's
        registers about 250 ps before the slices' registers.
      - high
      - The top's registers are balanced to the slices' mean register
        arrival; skew split 60 + 25 + 15 ps.
-     - the flat clock script at SS and FF over all nine designs; flat hold
-       at FF on the ``d_`` and ``x_`` paths
+     - the flat clock script at SS and FF over all seven designs; flat
+       hold at FF on the ``d_`` and ``x_`` paths; neither exists yet
      - open
    * - DR-11
      - Ports 0 and 1 start 95-beat fragments to one slice in one cycle;
@@ -141,8 +154,10 @@ Severity:
        one-beat input, and per-port buffers of one largest fragment exceed
        the top's cell estimate. The balanced figure is the target, and the
        random-key figure is reported beside it.
-     - ``kells_fra_tb +test=workload``, ``kells_fra_tb +test=random``
-     - open
+     - ``kells_fra_tb +test=workload`` (4.000), ``kells_fra_tb
+       +test=random`` (2.735)
+     - open, not fixed; the balanced target
+       passes at commit ba82249
    * - DR-12
      - With 7 slices and a 3-bit slice field, one slice takes 2/8 of the
        fragments.
@@ -150,7 +165,7 @@ Severity:
      - slice = floor(h x N / 256) from 8 hash bits apart from the set
        bits.
      - a hash spread run over 10^6 random keys at N = 6, 7 and 8, largest
-       share at most 1/N + 0.5%, for which no test exists yet
+       share at most 1/N + 0.5%, for which no test exists
      - open
    * - DR-13
      - A stale piece [1600, 2400) stays linked behind the MF-clear piece
@@ -159,9 +174,9 @@ Severity:
      - high
      - After the MF-clear piece the reader follows the list to its tail
        and frees every descriptor and every chain without sending.
-     - ``kells_fra_tb +test=review``; 256 blocks and 256 descriptors free
-       after the drain
-     - open
+     - ``kells_fra_tb +test=review`` (stale fragment beyond the final
+       one); 256 blocks and 256 descriptors free after the drain
+     - pass at commit ba82249
    * - DR-14
      - A final fragment says 1,500 B but ends after 64 B; the reader waits
        for bytes that never come and holds its egress port. An earlier
@@ -170,8 +185,9 @@ Severity:
      - The writer marks a chain short when its frame ends early. The
        reader frees the datagram unsent, or cuts the frame at the short
        piece, and counts a drop.
-     - ``kells_fra_tb +test=review``
-     - open
+     - ``kells_fra_tb +test=review`` (short earlier fragment, short
+       final fragment)
+     - pass at commit ba82249
    * - DR-15
      - A granted port waits for a frame that the reader, finding no known
        tunnel, never sends. Slices A and B each hold one port and wait for
@@ -181,7 +197,7 @@ Severity:
        answers every grant with a frame or ``x_release``.
      - ``kells_fra_tb +test=review`` (grant then no frame, crossed
        requests)
-     - open
+     - pass at commit ba82249
    * - DR-16
      - Reset leaves valid contexts in the way macros; the scanner later
        evicts one and frees descriptors and blocks that a new datagram
@@ -191,9 +207,11 @@ Severity:
        sets, and gives no credit until then; ``igP_tready`` stays low until
        every slice has given its first credit.
      - ``kells_fra_tb +test=review``, ``kells_fra_tb +test=reset``,
-       ``kells_slice_tb +test=reset``, each also from a random start state
-       in the four-state simulator
-     - open
+       ``kells_slice_tb +test=reset`` (stale contexts across a reset);
+       the same from a random start state in the four-state simulator,
+       not run
+     - pass at commit ba82249 in Verilator; the random start
+       state is open
    * - DR-17
      - In ``base``, [256, 512) arrives inside [0, 1024); one descriptor per
        fragment and trimming lose bytes 512 to 1023 or repeat bytes.
@@ -201,21 +219,23 @@ Severity:
      - The older piece is split into two pieces on one chain, with a
        second descriptor and a skip into the chain; only the owning piece
        frees the chain. With no descriptor free the datagram is discarded.
-     - ``kells_slice_tb +test=overlap``, ``kells_fra_tb +test=review``
-     - open
+     - ``kells_slice_tb +test=overlap`` (split, and split with no
+       descriptor left), ``kells_fra_tb +test=review``
+     - pass at commit ba82249
    * - DR-18
      - Slice and top each sign off at 3% IR drop; a cell can see 4 to 6%.
      - medium
      - Shares of 1.8% in the slice and 1.2% from the bumps to the slice
        supply pins, set as each level's sign-off limit.
-     - the IR-drop checks of both levels' sign-off runs
+     - the IR-drop checks of both levels' sign-off runs, with the shares
+       held as goals; no IR-drop run yet
      - open
 
 Points found while writing the specification
 --------------------------------------------
 
 These came from working the plan's sizes and the interface's cases through
-by hand. Nothing was run.
+by hand, before any run.
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +254,9 @@ by hand. Nothing was run.
      - medium
      - The outline follows the first synthesis by the plan's rule; the top
        die follows the slice.
-     - the first synthesis and placement of the slice
-     - open
+     - the slice's floorplan run (RTL of commit ba82249): 8,347 um2 of
+       cells, outline 226.368 x 150.66 um at 51.6%
+     - pass at the RTL of commit ba82249
    * - DR-20
      - With the input FIFO's storage ungated, about 34% of the slice's
        flops clock at idle, about 17% of full load before trunk and
@@ -243,17 +264,20 @@ by hand. Nothing was run.
      - medium
      - A fourth root gate, ``u_cg_in``, on the FIFO's storage, enabled by
        the registered ``d_valid``.
-     - the idle and load windows of ``kells_fra_tb +test=workload`` through
-       the project's idle-power script
-     - open
+     - the idle and load windows of ``kells_fra_tb +test=workload``
+       through an idle-power script, which does not exist
+     - open; the gate
+       on the FIFO is not built
    * - DR-21
      - A frame cut at a short piece leaves the egress port looking whole:
        the ports carry no error flag.
      - medium
      - Not fixed. The ports have no error signal in the requirements. The
        frame is a true prefix and counts a drop.
-     - ``kells_fra_tb +test=review`` (short earlier fragment)
-     - open
+     - ``kells_fra_tb +test=review`` (short final fragment, cut frame
+       checked as a prefix)
+     - open, not fixed; the stated behaviour
+       passes at commit ba82249
    * - DR-22
      - A ring reset or a core reset alone in mid-handshake leaves a toggle
        in a synchronizer without reset; the other side then sees a
@@ -264,8 +288,9 @@ by hand. Nothing was run.
        ``clk`` domain is in reset. A write in flight is applied once or not
        at all.
      - ``kells_fra_tb +test=reset`` (reset in each cycle of a ring
-       transfer), ``kells_slice_tb +test=reset``
-     - open
+       read), ``kells_slice_tb +test=reset`` (each reset alone and
+       together, in each ring cycle of a read)
+     - pass at commit ba82249
    * - DR-23
      - The chip carries two blocks. On one ring both would serve every
        frame, because the 4-bit station field has no room for 18 stations.
@@ -273,7 +298,7 @@ by hand. Nothing was run.
      - Not fixed in the block. Each block gets a ring of its own
        (integration notes).
      - none in the block
-     - open
+     - open, not fixed
    * - DR-24
      - Backpressure on one egress port fills a slice's queue of 8 frames,
        the slice stops taking fragments, and every ingress port that sends
@@ -281,14 +306,81 @@ by hand. Nothing was run.
      - medium
      - Not fixed. It follows from one reader per slice and whole-fragment
        dispatch. The interface states it.
-     - ``kells_fra_tb +test=timeout`` (egress backpressure longer than the
-       timeout)
-     - open
+     - ``kells_fra_tb +test=timeout``, ``kells_slice_tb +test=evict``
+       (egress backpressure longer than the timeout)
+     - open, not fixed; the
+       stated behaviour passes at commit ba82249
    * - DR-25
      - A set-full refusal counts a drop per fragment, and a fragment after
        completion opens a datagram that times out; the drop counter then
        overstates lost datagrams.
      - low
      - Not fixed. The interface states the counting.
-     - no test yet
+     - none
+     - open, not fixed
+
+Points found after the first runs
+---------------------------------
+
+These came from reading the RTL against the specification and from the
+synthesis and bench runs at commits 81083d9 and ba82249.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - State
+   * - DR-26
+     - In ``base``, a fragment with MF set covers the MF-clear piece whole.
+       The walk keeps the covered piece at length 0, and a piece of length
+       0 ends no datagram, so the RTL never completes the datagram. The
+       reference model completes it at the covered piece's end.
+     - medium
+     - The interface specifies the RTL's outcome: the covered piece ends
+       nothing, and the datagram waits for another MF-clear fragment or
+       times out. The reference model is not changed yet, so the two
+       disagree.
+     - none; found by reasoning
+     - open
+   * - DR-27
+     - A header with MF set passes an older header of another set and
+       completes its datagram by a walk; its completion can reach the
+       reader before the older datagram's. Two datagrams of one slice then
+       leave out of completion order.
+     - low
+     - The interface makes the order of frames of different datagrams
+       free. The issue rules keep commands of one context in arrival order.
+     - ``kells_slice_tb +test=orders`` holds interleaved datagrams to no
+       completion order; no run shows the overtaking itself
+     - open
+   * - DR-28
+     - A bypass frame enters the reader's queue at its header and can
+       overtake a fragmented datagram that completes at about the same
+       time.
+     - low
+     - The same rule: the order of frames of different datagrams is free.
+     - none
+     - open
+   * - DR-29
+     - The slice synthesizes to 48,906 cells at commit ba82249 against an
+       estimate of 26,000. The top's own logic is 41,062 cells at the first
+       synthesis and 38,496 in the flow's synthesis at ba82249, against an
+       estimate of 17,000 and a ceiling of 34,000. At N = 6 the block is
+       about 334,900 cells against about 225,000.
+     - high
+     - Not fixed. N = 6 is the smallest allowed count. The slice is inside
+       its ceiling of 52,000, the top is not.
+     - the synthesis runs at commits 81083d9 and ba82249
+     - open
+   * - DR-30
+     - The counterexample traces of the context protocol models have no
+       slice bench case of their own, so the bench does not replay them.
+     - low
+     - None yet. Each model fails without its rule.
+     - none
      - open

@@ -1,8 +1,8 @@
 KELLS-FRA integration notes
 ===========================
 
-``kells_fra`` is a hard block of about 800 x 320 um at the first outline
-estimate. It sits between the mirror-port classifier, which is adjacent on
+``kells_fra`` is a hard block of 699.84 x 366.12 um with six slices, as
+placed by the top's floorplan run on the RTL of commit ba82249. It sits between the mirror-port classifier, which is adjacent on
 its west side, and the replication engine, which is across the die from
 its east side. The chip carries two of these blocks. Each is delivered as
 a routed database with the views listed under `Hand-off views`_, in two
@@ -109,9 +109,9 @@ Ring
 ----
 
 The ring enters at ``ring_in`` and leaves at ``ring_out``, with a fixed
-delay of at most N + 3 ring_clk cycles. The block holds stations 0 (top)
-and 1 to N (slices). Station 15 writes every slice at once; the top ignores it. The frame
-format and the register maps are in *KELLS-FRA interface*, section
+delay of at most N + 3 = 9 ring_clk cycles. The block holds stations 0
+(top) and 1 to 6 (slices). Station 15 writes every slice at once, and the
+top's station ignores it. The frame format and the register maps are in *KELLS-FRA interface*, section
 "Register ring".
 
 Each block needs a ring of its own. The station field has 4 bits and every
@@ -184,12 +184,14 @@ Power
 The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid has
 straps up to M9. M8 and M9 carry power only, and the block routes signals
 up to M7. The block is fed only at the bump sites listed in *KELLS-FRA
-specification and plan*, section "Static IR drop": 16 sites for each net
+specification and plan*, section "Static IR drop": 14 sites for each net
 on a 100 um checkerboard.
 
 The block's static IR-drop limit is 3% per rail from those sites to every
 cell: 1.2% from the bumps to the slices' supply pins and 1.8% inside each
-slice. Drop outside the bumps, in the package and the chip's bump
+slice. Each level's sign-off configuration holds its share as a goal
+beside the locked 3% limit. No IR-drop run of either level has been made
+yet. Drop outside the bumps, in the package and the chip's bump
 connection, is not part of this budget. If the chip's bump map can't place
 a bump at every site, the block's IR-drop run must be repeated with the
 sites that the chip has.
@@ -198,10 +200,14 @@ Scan
 ----
 
 ``scan_en`` high selects shift, with both clocks at 10.0 ns. Chains 0 to 7
-run on ``clk``, each through part of the top's flops and then one slice's
-``clk`` chain. Chain 8 runs on ``ring_clk`` through the top's ring flops
-and every slice's ring chain. The ``clk`` chains are about 13,000 flops
-long each, so one load takes about 130 us at 100 MHz (estimate).
+run on ``clk``. Chains 0 to 5 each run through part of the top's flops
+and then one slice's ``clk`` chain. Chains 6 and 7 hold top flops only.
+Chain 8 runs on ``ring_clk`` through the top's ring flops and every
+slice's ring chain. In the flow's placement run of the slice (RTL of
+commit ba82249) the slice's ``clk`` chain holds 12,516 flops and its
+``ring_clk`` chain 126. With a share of the top's 10,408 registers, chains
+0 to 5 are about 14,000 flops long, so one load takes about 140 us at
+100 MHz (estimate).
 ``scan_en`` must be low in functional operation. The clock gates take
 ``scan_en`` as their test enable, so shift clocks every flop.
 

@@ -22,8 +22,8 @@ Conventions
 * Ring data words are little-endian: the first data byte of a frame holds
   bits 7:0.
 * Offsets are in 8-byte units and lengths in bytes.
-* ``N`` is the slice count, the parameter ``SLICES`` (8 planned, 6 to 8
-  allowed). ``P`` is a port number, 0 to 3.
+* ``N`` is the slice count, the parameter ``SLICES``. The block is built
+  with ``N`` = 6 (6 to 8 allowed). ``P`` is a port number, 0 to 3.
 * A cycle is a ``clk`` cycle unless a line says ``ring_clk``.
 
 Block ports
@@ -113,7 +113,7 @@ Block ports
      - in
      - ---
      - scan chain inputs; chains 0 to 7 on ``clk``, chain 8 on
-       ``ring_clk``
+       ``ring_clk``; at ``N`` = 6 chains 6 and 7 hold top flops only
    * - ``scan_out[8:0]``
      - out
      - ---
@@ -241,7 +241,7 @@ CCITT-FALSE, whose check value over the ASCII string ``123456789`` is
 Worked example, seed 0xFFFF: source 10.0.0.1, destination 10.0.0.2,
 protocol 47, identification 0x1234. The key bytes are
 ``0A 00 00 01 0A 00 00 02 2F 12 34``, the CRC is 0x36F6, the set is 0xF6
-and the slice for N = 8 is floor(0x36 x 8 / 256) = 1.
+and the slice for N = 6 is floor(0x36 x 6 / 256) = 1.
 
 Reassembly
 ----------
@@ -253,8 +253,8 @@ limits that the drop causes below refer to.
 A fragment joins the datagram in progress with its key in the slice. If
 there is none, it opens one, in a free way of its set. A datagram is
 complete when its stored pieces, in offset order, cover every byte from 0
-to the end of a piece whose fragment had MF clear. The inner frame is built
-from the pieces at that moment. Pieces that lie beyond that end are freed
+to the end of a piece whose fragment had MF clear and that still holds at
+least one byte. The inner frame is built from the pieces at that moment. Pieces that lie beyond that end are freed
 without being sent. A fragment of the same key that arrives after
 completion opens a new datagram.
 
@@ -278,6 +278,14 @@ which the dispatch crossbar delivers them.
 
 A datagram marked for discard is still collected. It is freed without a
 frame when it completes or times out, and counts one drop.
+
+In ``base`` a piece that a newer fragment covers whole keeps no bytes, and
+with them it loses its end: a covered MF-clear piece no longer ends the
+datagram. If the covering fragment has MF set, the datagram completes only
+when a later MF-clear fragment ends it, and otherwise times out. The
+reference model completes such a datagram at the covered piece's end, so
+the two disagree here. No bench case covers it, and the case is open
+(*KELLS-FRA design review*, DR-26).
 
 Timeout
 ~~~~~~~
@@ -345,9 +353,12 @@ to the end of the datagram. Nothing is added.
   ``egP_tlast`` hold until ``egP_tready`` is high.
 * ``egP_tvalid`` may fall between beats of a frame.
 * Frames on one egress port never interleave.
-* Frames of one slice to one port leave in the order in which their
-  datagrams completed in that slice. Bypass frames take their place in
-  that order at their header.
+* The order of frames of different datagrams is free, for frames of one
+  slice as for frames of different slices. A datagram that completes by a
+  walk can pass one that completed in order in the same slice, and a bypass
+  frame can pass a fragmented datagram that completes at about the same
+  time.
+* Each datagram leaves as one frame, once.
 
 Frames to different ports are independent. Backpressure on one egress port
 holds that port's frames. A slice whose next frame waits for its port holds
@@ -440,10 +451,10 @@ at the top and one in each slice.
 * Station 15 addresses every slice station, for writes only. The top's
   station 0 ignores it, since its hash seed shares address 0x02 with the
   slices' timeout.
-* Stations 9 to 14, and the stations of slices beyond ``N``, don't exist.
+* Stations ``N + 1`` to 14 don't exist: stations 7 to 14 at ``N`` = 6.
 
 The ring's order is the top, the bottom row of slices west to east (slices
-0 to 3), the top row east to west (slices 4 to 7), and the top again, to
+0 to 2), the top row east to west (slices 3 to 5), and the top again, to
 ``ring_out``. The delay from ``ring_in`` to ``ring_out`` is fixed and at
 most N + 3 ring_clk cycles. The top's station serves a frame once.
 
@@ -667,8 +678,11 @@ Where requests meet
        and lose no beat.
    * - two or more slices send frames to one egress port
      - The port is granted to one slice for a whole frame, round robin
-       among the slices. Frames don't interleave. The order between slices
-       is free, and each slice keeps its own order.
+       among the slices. Frames don't interleave. The order of the frames
+       is free.
+   * - two datagrams of one slice complete close together, or a bypass
+       frame and a datagram
+     - Each leaves as one whole frame, in an order that is free.
    * - two frames of one datagram arrive on different ports
      - Both go to the datagram's slice, in an order that is free. The
        egress port is the ingress port of the one placed first, so either
@@ -682,8 +696,13 @@ Where requests meet
        split, the datagram is discarded and counts one drop.
    * - fragments that disagree on the datagram's end
      - The datagram completes at the end of the first MF-clear piece that
-       the covered bytes reach. Which piece that is follows the arrival
-       order. Pieces beyond it are freed unsent.
+       the covered bytes reach and that holds at least one byte. Which
+       piece that is follows the arrival order. Pieces beyond it are freed
+       unsent.
+   * - in ``base``, a fragment with MF set that covers the MF-clear piece
+       whole
+     - The covered piece ends nothing. The datagram waits for another
+       MF-clear fragment, or times out (see `Overlapping fragments`_).
    * - a fragment and a timeout on one datagram
      - The one that reaches the set first wins, and the order is free. If
        the fragment is first, it renews the timestamp and nothing is
@@ -771,7 +790,7 @@ registered at the pin and every output is driven by a flop.
    * - ``d_credit``
      - out
      - clk
-     - one pulse per input FIFO entry given
+     - one pulse per input FIFO entry given; 7 entries
    * - ``x_req``
      - out
      - clk
@@ -872,14 +891,18 @@ Dispatch protocol
 * The sender holds a credit counter for the slice, reset to 0, and sends a
   beat only against a credit.
 * After reset the slice clears its context table (256 cycles) and then
-  pulses ``d_credit`` once for each of its 16 FIFO entries. Afterwards it
-  pulses once for each entry that it frees.
+  pulses ``d_credit`` once for each of its 7 FIFO entries, in 7
+  consecutive cycles. Afterwards it pulses in the cycle after each beat
+  leaves the FIFO.
+* The FIFO holds 7 beats and the headers of 3 frames. Every frame is at
+  least 3 beats (34 bytes) long, which the parser ensures, so the header
+  entries never run out before the beats.
 * A frame's beats come in order, ``d_sof`` on the first and ``d_eof`` on
   the last, with gaps allowed. Beats of two frames never interleave.
 * The slice never refuses a beat. Fragments that can't be stored are
   consumed and counted.
-* A beat that arrives while ``rst`` is high or during the clearing is
-  ignored. A reset of the slice alone needs a reset of the sender's credit
+* A beat that arrives while ``rst`` is high, in the cycle after it falls,
+  or during the clearing is ignored. A reset of the slice alone needs a reset of the sender's credit
   counter with it.
 
 Egress protocol
@@ -898,9 +921,12 @@ Egress protocol
   ignores credits outside a grant and forgets unused credits at the end of
   the frame. The egress unit reclaims what it issued and got no beat for.
 * ``x_port`` is stable from ``x_req`` to the end of the frame.
-* ``x_req``, ``x_valid`` and ``x_release`` are low while ``rst`` is high.
-  A frame in progress when ``rst`` rises ends without ``x_eof``, so the
-  egress unit resets with the slice.
+* ``rst`` is registered at the pin like every other input, so the slice
+  enters and leaves reset one cycle after ``rst`` does. ``x_req``,
+  ``x_valid`` and ``x_release`` are low from the second cycle after
+  ``rst`` rises until the reset ends. A frame in progress when ``rst``
+  rises ends without ``x_eof``, so the egress unit resets with the
+  slice.
 
 In the slice testbench, the sender answers ``x_req`` with ``x_grant`` 3
 cycles after ``x_req`` rises when the port is free, and gives credits from
@@ -920,8 +946,10 @@ The slice has a reset pin per domain, so each can be applied alone.
      - Effect
    * - ``rst``
      - 32 clk cycles
-     - the ``clk`` domain as in `Reset`_; the ring station keeps running
-       and passes frames for this slice unserved while ``rst`` is high
+     - the ``clk`` domain as in `Reset`_, one cycle behind ``rst``
+       because of the pin register; the ring station keeps running and
+       passes frames for this slice unserved while the slice is in
+       reset
    * - ``ring_rst``
      - 4 ring_clk cycles
      - the ring station's frame logic returns to idle; frames passing

@@ -8,12 +8,16 @@ headers and the tunnel header, and sends the inner frame to one of four
 egress ports. Tunnels are GRE with ERSPAN II or III, and UDP with VXLAN.
 The chip carries two of these blocks.
 
-The block runs at 1.0 GHz in ASAP7. It is planned at about 225,000 cells
-and 56 SRAM macros: a dispatch top of about 17,000 cells and eight
-identical slices of about 26,000 cells and seven macros each. The target
-figures quoted here are the requirements' unless a line says otherwise.
-Figures marked as estimates come from arithmetic in this document, not from
-a run. No run of the design exists yet.
+The block runs at 1.0 GHz in ASAP7. The requirements plan it at about
+225,000 cells and 56 SRAM macros: a dispatch top of about 17,000 cells and
+eight identical slices of about 26,000 cells and seven macros each, with
+six to eight slices accepted after trial synthesis. The first synthesis set
+the slice count to six (see `Slice count and cell counts`_). The block
+therefore holds six slices, 42 macros and 3,072 contexts.
+
+The target figures quoted here are the requirements' unless a line says
+otherwise. A figure marked as an estimate comes from arithmetic in this
+document. A measured figure names the run that made it.
 
 This document gives the design, its sizes and its budgets, and the reasons
 for them. The unit contracts (port lists, word formats, internal
@@ -26,19 +30,20 @@ Levels and units
 
 The design has two levels, both hardened.
 
-* ``kells_slice`` is laid out once and placed eight times.
+* ``kells_slice`` is laid out once and placed six times.
 * ``kells_fra`` is the top. It holds its own logic and the slice instances
-  ``u_slice0`` to ``u_slice7``.
+  ``u_slice0`` to ``u_slice5``.
 
 The kit is ASAP7. Timing is signed off at SS (0.63 V, 100 C) for setup and
 at FF (0.77 V, 0 C) for hold; power and IR drop use TT (0.70 V, 25 C).
 Cells are LVT and SLVT, with SLVT at most 35% of the cells, counted by the
 project's own script.
 
-The slice count ``N`` is the parameter ``SLICES`` of ``kells_fra``. Eight
-are planned and six to eight are accepted. ``N`` is set once, after the
-first synthesis, to bring the placed total nearest 225,000 cells. The slice
-hash spreads evenly for any ``N`` from 6 to 8 (see `Hash spread`_).
+The slice count ``N`` is the parameter ``SLICES`` of ``kells_fra``. The
+requirements plan eight and accept six to eight. ``N`` = 6, set after the
+first synthesis as the count that brings the total nearest 225,000 cells.
+The slice hash spreads evenly for any ``N`` from 6 to 8 (see
+`Hash spread`_).
 
 .. list-table:: Units
    :header-rows: 1
@@ -54,21 +59,22 @@ hash spreads evenly for any ``N`` from 6 to 8 (see `Hash spread`_).
        for bypass
    * - ``u_dispatch``
      - ``kells_dispatch``
-     - 4x8 crossbar: central arbiter at the spine's west end, per-slice
-       credit counters, broadcast spine, a 4:1 tap per slice
+     - 4 x N crossbar (4 x 6): central arbiter at the spine's west end,
+       per-slice credit counters, broadcast spine, a 4:1 tap per slice
    * - ``u_egress``
      - ``kells_egress``
-     - 8x4 crossbar: four arbiters at the spine's midpoint, egress
-       registers and FIFOs at the east end, credits from ``eg*_tready``
+     - N x 4 crossbar (6 x 4): four arbiters at the spine's midpoint,
+       egress registers and FIFOs at the east end, credits from
+       ``eg*_tready``
    * - ``u_ring``
      - ``kells_ring``
      - the top's ring station (station 0) and the top's registers
-   * - ``u_slice0..7``
+   * - ``u_slice0..5``
      - ``kells_slice``
      - one slice each, below
    * - ``u_infifo``
      - ``kells_infifo``
-     - slice input FIFO, 16 beats
+     - slice input FIFO, 7 beats and 3 headers
    * - ``u_bufwr``
      - ``kells_bufwr``
      - buffer writer and byte realigner over ``u_bank0..3``, block
@@ -114,8 +120,8 @@ A fragment takes this path in normal operation.
    The reader asks for the egress port, parses the tunnel header of the
    offset-0 piece, strips it and streams the inner frame to the egress
    crossbar.
-8. The egress crossbar sends the frame to its port. The blocks and
-   descriptors are freed behind the reader.
+8. The egress crossbar sends the frame to its port. The reader frees the
+   datagram's descriptors and blocks once it has read the whole list.
 
 Unfragmented frames skip step 6. The writer hands them straight to the
 reader's queue.
@@ -139,9 +145,18 @@ Main sizes
    * - offset
      - 13 bits, 8-byte units
      - the IPv4 field
+   * - slices
+     - 6
+     - the first synthesis, see `Slice count and cell counts`_
    * - contexts per slice
      - 512 (256 sets x 2 ways)
      - the requirements; one 256x128 macro per way
+   * - contexts per block
+     - 3,072
+     - 6 x 512
+   * - macros per block
+     - 42
+     - 6 x 7
    * - descriptors per slice
      - 256
      - one 256x64 macro
@@ -152,7 +167,7 @@ Main sizes
      - 16,384 B of payload
      - the buffer size; a larger one is refused
    * - input FIFO
-     - 16 beats
+     - 7 beats, 3 headers
      - see `Input FIFO depth`_
    * - timestamp
      - 7 bits (tick count modulo 128)
@@ -170,12 +185,34 @@ Input FIFO depth
 ~~~~~~~~~~~~~~~~
 
 The FIFO must hold every beat that the top can send on credits already
-issued. The credit loop is the slice's ``d_credit`` flop, the credit wire
-to the top's counter (1 cycle), the counter and arbiter (1 cycle), the
-dispatch spine (1 cycle), the slice's pin register (1 cycle) and the FIFO
-write (1 cycle). That is 5 to 6 cycles, so 8 entries would sustain one
-beat a cycle. The FIFO has 16 so that a stall of the writer at a header
-(a full header queue in ``u_ctx``) does not stop the port at once.
+issued. The credit loop, from the cycle t in which the writer pops a beat:
+
+.. list-table:: Credit loop
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Event
+   * - t
+     - the writer pops a beat
+   * - t + 1
+     - ``d_credit`` pulses at the slice pin
+   * - t + 6
+     - the top's credit counter, arbiter and dispatch spine have put the
+       next beat on the ``d_`` pins
+   * - t + 7
+     - the pin register presents that beat to the FIFO
+
+Seven entries therefore sustain one beat a cycle, and the slice gives 7
+credits after reset. An empty FIFO hands the registered input beat to the
+writer directly. Every frame that reaches a slice is at least 3 beats long,
+because the parser drops a frame that ends inside its IPv4 header, so 3
+header entries serve 7 beats. A stall of the writer at a header (a full
+header queue in ``u_ctx``) stops the port within 7 beats.
+
+The slice bench's ``throughput`` run and the block bench's ``workload`` run
+at commit ba82249 sustain 1.000 beats a cycle per slice and 4.000 at the
+block with this depth (see `Throughput`_).
 
 Timeout time base
 ~~~~~~~~~~~~~~~~~
@@ -184,61 +221,126 @@ Each slice counts its own tick on ``clk`` from the tick-period register,
 so a stopped or quiet ring stops no timeout (DR-6). The scanner visits
 all 256 sets within one tick, so every context is seen at every age. An
 age is taken modulo 128, so a timeout of 127 ticks or more would alias an
-orphan to a young age. The timeout register therefore stops at 126.
+orphan to a young age. The timeout register therefore stops at 126. A
+datagram expires when its age is above the timeout. The largest timeout,
+126, expires at age 127, in the last tick before the age wraps, and that
+tick's sweep visits every set. The eviction bounds are in *KELLS-FRA
+interface*, section "Timeout".
 
-Cell estimates
---------------
+Slice count and cell counts
+---------------------------
 
 The requirements plan 17,000 cells for the top and 26,000 per slice:
-17,000 + 8 x 26,000 = 225,000 cells. The signoff ceilings are twice these
-(34,000 and 52,000).
+17,000 + 8 x 26,000 = 225,000 cells. The sign-off ceilings are twice these
+(34,000 and 52,000 synthesized cells).
 
-We counted the flops that the unit contracts imply. This census is an
-estimate. Every flop is a scan flop after the scan swap (``SDFHx1``,
-0.3645 um2).
+The first synthesis (commit 81083d9, gatesyn, the top with the slices as
+black boxes) gave 61,092 cells per slice and 41,062 for the top's own
+logic. The totals for each allowed slice count:
 
-.. list-table:: Slice flop census (estimate)
+.. list-table:: Slice count from the first synthesis
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - N
+     - Slices (61,092 cells each)
+     - Top's own logic
+     - Total
+   * - 6
+     - 366,552
+     - 41,062
+     - 407,614
+   * - 7
+     - 427,644
+     - 41,062
+     - 468,706
+   * - 8
+     - 488,736
+     - 41,062
+     - 529,798
+
+Six comes nearest 225,000, so ``N`` = 6. Every allowed count is far above
+the requirements' total.
+
+.. list-table:: Cell counts by run
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Run
+     - Slice cells
+     - Slice registers
+     - Top's own cells
+     - Total at N = 6
+   * - first synthesis, commit 81083d9
+     - 61,092
+     - ---
+     - 41,062
+     - 407,614
+   * - synthesis of the slice at commit ba82249
+     - 48,906
+     - 12,626
+     - ---
+     - ---
+   * - the flow's synthesis of both levels, RTL of commit ba82249
+     - 49,403
+     - 12,642
+     - 38,496
+     - 334,914
+
+The slice is inside its ceiling and about 1.9 times its estimate. The top's
+own logic is above its ceiling of 34,000. The block is about 1.5 times the
+requirements' total (DR-29). ASAP7 has no flop with an enable, so every
+enabled flop also costs a multiplexer, and about 36,000 of the slice's cells
+are logic beside its 12,600 flops.
+
+Before the RTL, a census of the flops that the unit contracts imply came to
+about 12,200 per slice (estimate, with a FIFO of 16 beats). The flow's
+synthesis of the RTL of commit ba82249 places them as follows.
+
+.. list-table:: Slice registers by unit (flow synthesis, RTL of commit ba82249)
    :header-rows: 1
    :widths: 30 14 56
 
    * - Unit
-     - Flops
+     - Registers
      - Main contents
-   * - pin registers
-     - 435
-     - ``d_`` inputs 283, ``x_`` outputs 151, ``d_credit``
+   * - pin registers and ``rst``
+     - 437
+     - ``d_`` inputs 283, ``x_`` outputs 151, ``x_grant``, ``x_credit``,
+       ``rst``
    * - ``u_infifo``
-     - 3,170
-     - 16 beats x 146 bits, metadata for up to 6 frames x 136 bits
+     - 1,407
+     - 7 beats, 3 headers with their allocation figures, credits
    * - ``u_bufwr``
-     - 2,730
+     - 3,497
      - next-block table 256 x 8, short map 256, realigner, header
    * - ``u_ctx``
-     - 1,900
-     - five stages of two 128-bit entries and the header, header
-       queue of 4, pending sets
+     - 1,910
+     - pipeline stages, header queue of 4, four open walks, pending sets
    * - ``u_order``
-     - 2,150
-     - command queue 8 x 193 bits, descriptor free map 256, walk state
+     - 2,246
+     - command queue of 8, descriptor free map 256, walk state
    * - ``u_reader``
-     - 1,400
-     - completion queue 8 x 130 bits, realigner, tunnel parse
-   * - ``u_tscan``, ``u_regs``, ``u_ring``
-     - 460
-     - tick counter, 7 counters of 32 bits, configuration, ring station
+     - 2,593
+     - completion queue of 8, realigner, tunnel parse
+   * - ``u_tscan``
+     - 81
+     - tick counter and sweep
+   * - ``u_regs``, ``u_ring``
+     - 471
+     - 7 counters of 32 bits, configuration, ring station
    * - total
-     - about 12,200
-     - 4,460 um2 of flops
+     - 12,642
+     -
 
-With about 14,000 other cells at 0.08 um2 on average, the slice's cell area
-comes to about 5,600 um2, against the architecture's first estimate of
-3,400 um2. The cell count stays near 26,000. The slice outline follows the
-cell area, so it is set from the first synthesis by the rule of
-`Slice floorplan`_. Both outlines are given there.
+The flow's floorplan run of the slice (RTL of commit ba82249) counts
+8,347 um2 of standard cells after the scan swap, against the
+architecture's first estimate of 3,400 um2 and the census's 5,600 um2
+(estimate). The outline follows from it by the rule of `Slice floorplan`_.
 
-The top's census, with an 8-entry FIFO per egress port, is about 11,000
-flops and 19,000 cells (estimate): parsers 2,800 flops, dispatch spine
-2,300, egress spine and FIFOs 5,300, ring and registers 550.
+The top's egress FIFO holds 7 entries per port: the output register and 6
+more. The flow's synthesis of the top (RTL of commit ba82249) has 10,408
+registers.
 
 Slice floorplan
 ---------------
@@ -274,37 +376,36 @@ Outline
 ~~~~~~~
 
 The outline is a 3:2 rectangle, wider than high, at 52% utilization.
-Utilization counts standard cells with taps plus macros over the core
-area.
+Utilization counts standard cells after the scan swap, taps and macros over
+the core area. The flow sizes the outline from the synthesized netlist.
 
-* Core area = (cell area + 9,129.1 um2) / 0.52.
-* Width = sqrt(1.5 x core area), rounded to a multiple of 1.728 um. That is
-  the common multiple of the M5 and M7 pitches (0.048 and 0.064 um, grid
+* Core area = (cell area + 9,129.1 um2 + tap area) / 0.52, with one tap per
+  25 um of every row, settled in a few rounds since the taps follow the
+  outline.
+* Height = sqrt(core area / 1.5), rounded up to a multiple of 0.54 um (two
+  rows), so that the top row of slices, mirrored about x, keeps its rails
+  in step.
+* Width = 1.5 x height, rounded up to a multiple of 1.728 um. That is the
+  common multiple of the M5 and M7 pitches (0.048 and 0.064 um, grid
   0.192 um) and of the placement site (0.054 um), so mirrored copies stay
   on the track grid.
-* Height = width / 1.5, rounded to a multiple of 0.54 um (two rows), so
-  that the top row of slices, mirrored about x, keeps its rails in step.
 
-.. list-table:: Slice outline (estimates)
+.. list-table:: Slice outline
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Cell area
      - Width x height (um)
      - Utilization
-     - Top die (um)
-   * - 3,400 um2 (architecture)
-     - 190.08 x 126.90
-     - 51.9%
-     - 798.34 x 320.22
-   * - 4,500 um2
-     - 198.72 x 132.30
-     - 51.8%
-     - 832.90 x 331.02
-   * - 5,600 um2 (census)
-     - 205.63 x 137.16
-     - 52.2%
-     - 860.54 x 340.74
+     - Source
+   * - 8,347 um2 after the scan swap
+     - 226.368 x 150.66
+     - 51.6%
+     - the flow's floorplan run of the slice, RTL of commit ba82249
+
+The earlier estimates of 3,400 um2 (architecture) and 5,600 um2 (flop
+census) gave outlines of about 190 x 127 um and 206 x 137 um; the
+synthesized slice is larger than both.
 
 The slice's die equals its core, with no margin, so that the top's
 channels come out exact. Routing uses M1 to M6, and the supply
@@ -316,76 +417,98 @@ South band
 The seven macros stand upright in one band along the core's south edge,
 flush to it, since rows shorter than 14 um beside a macro get no tap. Every
 pin edge faces a channel of at least 10 um (DR-8). Macros that stand back
-to back are 2 to 4 um apart. From west to east:
+to back are 2 to 4 um apart. From west to east, with the widths as placed
+by the slice's floorplan run (RTL of commit ba82249):
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 54
+   :widths: 28 14 14 44
 
    * - Item
-     - Width (um)
+     - Least width (um)
+     - Placed (um)
      - Use
    * - ``u_way0`` (mirrored)
+     - 16.72
      - 16.72
      - pins east
    * - channel
      - 18
+     - 31.88
      - key compares and context update, fed by both ways
    * - ``u_way1``
+     - 16.72
      - 16.72
      - pins west
    * - gap
      - 2 to 4
+     - 2.13
      - back to back
    * - ``u_pool`` (mirrored, 42 um high)
+     - 16.72
      - 16.72
      - pins east; 42 um of logic space above it
    * - channel
      - 12
+     - 21.24
      - ordering engine
    * - ``u_bank0``
+     - 16.72
      - 16.72
      - pins west
    * - gap
      - 2 to 4
+     - 2.13
      - back to back
    * - ``u_bank1`` (mirrored)
+     - 16.72
      - 16.72
      - pins east
    * - channel
      - 18
+     - 31.88
      - writer and realigner, feeding ``u_bank1`` and ``u_bank2``
    * - ``u_bank2``
+     - 16.72
      - 16.72
      - pins west
    * - gap
      - 2 to 4
+     - 2.13
      - back to back
    * - ``u_bank3`` (mirrored)
+     - 16.72
      - 16.72
      - pins east
    * - channel
      - 10
+     - 17.95
      - reader, at the east edge
 
-Band width: 7 x 16.72 + 58 + 3 x 2 to 4 = 181 to 187 um, inside every
-outline above. The extra width of a larger outline goes to the channels,
-the ways' channel first, since the two 88-bit compares are the densest cone.
+Least band width: 7 x 16.72 + 58 + 3 x 2 to 4 = 181 to 187 um. The outline
+is 226.368 um wide, and the width left over is shared out among the
+channels in proportion to their least widths. The floorplan fails when a
+pin edge faces less than 10 um or a back-to-back gap is outside 2 to 4 um.
+The narrowest pin channel as placed is 17.95 um.
 
 North band and pins
 ~~~~~~~~~~~~~~~~~~~
 
-The band above the macros is 127 - 84 = 43 um high at the first outline. It
+The band above the macros is 150.66 - 84 = 66.66 um high. It
 holds the pin registers, the input FIFO, ordering control, the reader's
 output stage, the scanner, the registers, the ring station and the three
 root clock gates. The channels open into it.
 
 Every signal pin lies on the north edge, which faces the top's spine, with
-``clk`` at its middle. The slice has 468 signal pins: ``d_`` 283,
-``d_credit`` 1, ``x_`` 154, ring 18, clocks, resets and ``slice_id`` 7,
-scan 5. At the first outline's 190 um that is one pin per 0.41 um, or one
-per 8.5 M5 tracks. Every input is registered within 60 um of its pin, and
-every output is driven by a flop.
+``clk`` at its middle. The slice has 467 signal pins: ``d_`` 283,
+``d_credit`` 1, ``x_`` 153, ring 18, clocks, resets and ``slice_id`` 7,
+scan 5. The synthesis at commit ba82249 reports the same 467 port bits.
+The pins stand in three groups along the 226.368 um edge: ring, resets and
+scan over the context ways (2% to 15% of the edge), ``d_`` over the input
+FIFO and the writer (16% to 49%), ``x_`` over the reader (51% to 98%). The
+``d_`` group has 284 pins in 74.7 um, one per 0.26 um or about 5.5 M5
+tracks. Every input, ``rst`` included, is registered within 60 um of its
+pin, and every output is driven by a flop.
 
 About 10% of the sites near ``u_ctx`` and ``u_order`` stay free for the
 ECO, with spare clock-leaf capacity there.
@@ -393,29 +516,36 @@ ECO, with spare clock-leaf capacity there.
 Top floorplan
 -------------
 
-The slices stand in two rows of ``N / 2``. The bottom row holds
-``u_slice0`` to ``u_slice3`` from west to east. The top row holds
-``u_slice4`` to ``u_slice7`` and is mirrored about x. Both rows' north
-edges, with all their pins, face a central horizontal spine.
+The slices stand in two rows, ceil(N / 2) below and floor(N / 2) above,
+three and three at N = 6. The bottom row holds ``u_slice0`` to
+``u_slice2`` from west to east. The top row holds ``u_slice3`` to
+``u_slice5`` from east to west and is mirrored about x, so ``u_slice3``
+stands over ``u_slice2``. Both rows' north edges, with all their pins,
+face a central horizontal spine.
 
-* Die width = 4 x slice width + 3 channels of 10.368 um + 2 margins of
-  3.456 um. Plain channels are at most 12 um.
-* Die height = 2 x slice height + spine 64.26 um + 2 margins of 1.08 um.
-* At the first outline this gives 798.34 x 320.22 um.
+* Die width = 3 x slice width + 2 channels of 10.368 um. Plain channels
+  are at most 12 um. The slices reach the die's west and east edges.
+* Die height = 2 x slice height + spine 64.8 um. The slices reach the
+  die's south and north edges.
+* With the slice outline of 226.368 x 150.66 um this gives
+  3 x 226.368 + 2 x 10.368 = 699.84 um by 2 x 150.66 + 64.8 = 366.12 um.
+  The flow's floorplan run of the top (RTL of commit ba82249) places the
+  slices at exactly these positions.
 
 Spine
 ~~~~~
 
-The spine is 64.26 um high (238 rows). It holds the parsers and the
-dispatch arbiter at its west end, the egress arbiters at its midpoint, the
-egress registers and FIFOs at its east end, and the spine pipelines in
-between. Its height is set by wiring, not by cells: the top's cells fill
-about 9% of it (estimate).
+The spine is 64.8 um high (240 rows). It holds the parsers and the
+dispatch arbiter at its west end (0% to 20% of the die width), the egress
+arbiters at its midpoint (42% to 58%), the egress registers and FIFOs at
+its east end (80% to 100%), and the spine pipelines and the ring station
+in between. Its height is set by wiring, not by cells. The top's cells at
+its floorplan run take about 6,100 um2, 13% of the spine's 45,350 um2.
 
-Horizontal wiring in the spine uses M2, M4 and M6. In 64.26 um these give
-1,785 + 1,338 + 1,004 = 4,127 tracks. The widest cross-section carries the
+Horizontal wiring in the spine uses M2, M4 and M6. In 64.8 um these give
+1,800 + 1,350 + 1,012 = 4,162 tracks. The widest cross-section carries the
 dispatch broadcast, 4 streams x 283 wires = 1,132, and the egress streams.
-Eight separate slice streams of 151 wires make 1,208, or four port buses
+Six separate slice streams of 151 wires make 906, or four port buses
 merged column by column make 588. The budget is 2,400 wires across the
 spine, 58% of its tracks, which both choices meet. Vertical wiring uses
 M3, M5 and M7, and M7 also runs over the slices. M8 and M9 carry power
@@ -441,12 +571,15 @@ Pins
        egress registers
    * - south
      - ``clk``, ``ring_clk``, ``rst_n``, ring 18, scan 19
-     - centre of the edge, below the channel between ``u_slice1`` and
-       ``u_slice2``
+     - ``clk``, ``ring_clk`` and ``rst_n`` at the centre of the edge, ring
+       and scan on each side of them, on M7 at 0.64 um pitch, below
+       ``u_slice1``
 
-The clock, reset and ring wires rise through that middle channel to the
-spine. The ring runs from ``u_ring`` through the bottom row west to east,
-the top row east to west, and back to ``u_ring``.
+The clock, reset and ring wires rise on M7 over ``u_slice1`` to the spine,
+since M7 belongs to the top. The ring runs from ``u_ring`` through the
+bottom row west to east (``u_slice0`` to ``u_slice2``), the top row east to
+west (``u_slice3`` to ``u_slice5``), and back to ``u_ring``, so the ring
+order is the slice order.
 
 Clocking, modes and reset
 -------------------------
@@ -472,8 +605,9 @@ clocks run at 10.0 ns. Setup uncertainty is 30 ps and hold uncertainty
 timing figures are therefore estimates.
 
 Scan chains are built per clock domain. The slice has chain 0 on ``clk``
-and chain 1 on ``ring_clk``. The top's chains 0 to 7 run on ``clk``, each
-through part of the top's flops and then slice ``k``'s chain 0. Chain 8
+and chain 1 on ``ring_clk``. The top's chains 0 to 7 run on ``clk``.
+Chain ``k`` of the first ``N`` runs through part of the top's flops and
+then slice ``k``'s chain 0. Chains 6 and 7 take top flops only. Chain 8
 runs on ``ring_clk`` through the top's ring flops and every slice's
 chain 1. No chain ends on the first stage of a synchronizer.
 
@@ -505,20 +639,18 @@ test enable on ``scan_en``, so shift clocks every flop.
    * - ``u_cg_ctx``
      - ``u_ctx``
      - a header waiting, a scanner visit, or pipeline busy
-   * - ``u_cg_in``
-     - ``u_infifo`` storage
-     - the registered ``d_valid``
    * - top, one per parser and per crossbar pipeline
      - ``u_parser0..3``, ``u_dispatch``, ``u_egress`` pipelines
      - the stage's input valid, or the stage busy
 
-The tick counter, the scanner's control, the ring station and the pin
-registers stay ungated. ``u_cg_in`` is this plan's addition to the
-architecture's three slice gates. The FIFO's storage is about 3,170 flops,
-a quarter of the slice's flops (estimate), and its clock alone would use
-more than the idle budget (see `Power plan`_). Its enable is the pin register's
-valid, which is ready one cycle before the FIFO write, so the gate adds no
-latency.
+Each slice gate's enable is also high while the slice is in reset, so
+that the gated flops take their reset. The tick counter, the scanner's
+control, the registers, the ring station, the pin registers and the input
+FIFO stay ungated. A fourth slice gate on the FIFO's storage, enabled by
+the registered ``d_valid``, was planned for a 16-beat FIFO of about 3,170
+flops. It is not built. The FIFO was cut to 7 beats (1,407 registers in the
+flow's synthesis, RTL of commit ba82249), and its storage clocks at idle
+(see `Idle power`_, DR-20).
 
 Reset
 ~~~~~
@@ -528,13 +660,16 @@ pin. The top synchronizes it into each domain with three flops without
 reset and pipelines the result to the slices as the synchronous resets
 ``rst`` (``clk``) and ``ring_rst`` (``ring_clk``). Every other register
 resets synchronously, because ASAP7 scan flops have no asynchronous reset.
-The top's own logic leaves reset from the same pipeline stage as the
-slices. The minimum length, the effect in each domain and the order of
+The top's own logic takes its reset from the same pipeline stage as the
+slices. Each slice registers ``rst`` at its pin like every other input, so
+the slice's ``clk`` domain enters and leaves reset one cycle after the
+top's. ``ring_rst`` goes to the slice's ring station without a pin
+register. The minimum length, the effect in each domain and the order of
 release are specified in *KELLS-FRA interface*, section "Reset".
 
 After every reset each slice writes both ways invalid in all 256 sets
 (256 cycles), since reset clears flops and not the macros' valid bits.
-Only then does it give its 16 dispatch credits (DR-16).
+Only then does it give its 7 dispatch credits, one a cycle (DR-16).
 
 Timing budgets
 --------------
@@ -586,8 +721,9 @@ inputs need 55 ps of setup.
 Across the slice boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every ``d_`` input is registered within 60 um of its pin. Every ``x_``
-output and ``d_credit`` leaves a flop. The period is split at the slice
+Every ``d_`` input, ``x_grant``, ``x_credit`` and ``rst`` is registered
+within 60 um of its pin. Every ``x_`` output and ``d_credit`` leaves a
+flop. The period is split at the slice
 pin.
 
 .. list-table:: Slice boundary budget
@@ -672,6 +808,9 @@ clock edge at which that header beat is accepted at ``igP``.
      - 18
      -
 
+The block bench's ``latency`` run at commit ba82249 measures 15 cycles at
+every slice position.
+
 The slice's share is the 9 cycles from its ``d_`` pins to its ``x_`` pins.
 The slice may use one of the spare cycles, so its own budget is 10 cycles
 and the block's is 17. The egress grant comes back during the reader's
@@ -714,15 +853,20 @@ context write-back in at most 6 cycles.
      - 1
      - 6
 
-An RTL assertion in ``u_ctx`` checks this bound on every in-order header.
+Assertions in ``u_ctx`` check the slice's part of this bound: a header
+that meets no obstruction is issued in the cycle after ``u_ctx`` accepts
+it and is written back 4 cycles after acceptance. They are compiled into
+the slice and block bench runs at commit ba82249, which report no
+assertion failure.
 
 Context-port schedule
 ~~~~~~~~~~~~~~~~~~~~~
 
-A fragment's read is issued as soon as its header is at the pipeline head,
-and its write-back slot three cycles later is reserved at once. Headers
-come at most one every 4 cycles, so within each 4-cycle window two slots
-are the fragment's and two are free.
+Headers wait in a queue of four slots in ``u_ctx``. A header's read is
+issued when its slot may go, and its write-back slot three cycles later is
+reserved at once. Headers are issued at least 4 cycles apart, so within
+each 4-cycle window two slots are the fragment's and two are free, and no
+header reads a set before the previous header's write-back.
 
 .. list-table::
    :header-rows: 1
@@ -733,8 +877,8 @@ are the fragment's and two are free.
    * - t
      - read for fragment F (both ways, one set)
    * - t + 1
-     - free: ordering-engine result write, scanner read or eviction,
-       post-reset clearing
+     - free, in this order: post-reset clearing, scanner eviction write,
+       ordering-engine result write, scanner read
    * - t + 2
      - free, as t + 1
    * - t + 3
@@ -742,16 +886,88 @@ are the fragment's and two are free.
    * - t + 4
      - read for the next fragment
 
-No macro sees a read and a write in one cycle. Every write in flight
-(update stage, write-back stage, ordering-engine result) is compared by set
-with the read at the compare stage and forwarded. A set with an open walk
-or eviction is pending, and a header or scanner visit to it waits (DR-2).
+No macro sees a read and a write in one cycle. A scanner eviction waits in
+one register, which the compare stage forwards by set. No other write
+needs forwarding, because headers are 4 cycles apart and a set with an
+open walk is pending: no header or scanner visit to it issues until the
+walk's result write (DR-2).
+
+A slot may go when its set is not pending and no older slot holds its set.
+The oldest slot that may go is issued. A header with MF set may pass an
+older slot. A header with MF clear also waits until every walk opened by
+an older header has written its result. Commands for one context
+therefore execute in arrival order, and an in-order completion never
+reaches the reader before a walk completion opened by an earlier fragment.
+A header with MF set that passes an older one and completes its datagram by
+a walk can still complete ahead of the older one, so the order of frames of
+different datagrams is free (DR-27). At most four walks are open, and a
+header issues only while fewer than four are open. With other sets'
+headers passing one that waits on an open walk, the slice bench's
+``throughput`` run keeps 1.000 beats a cycle with one swapped pair per
+datagram (commit ba82249).
 
 The descriptor pool has one port. An append takes three accesses (tail
 read, descriptor write, tail rewrite). The fourth access of every 4 cycles,
 and every access that a longer fragment leaves free, serves the reader,
 walks and evictions. The descriptor free list is a 256-bit map in flops, so
 allocation and freeing take no pool access (DR-9).
+
+Context protocol rules
+----------------------
+
+The slice's context protocol was model-checked before its RTL was written,
+with two Murphi models: one of the messages between the context table, the
+writer, the ordering engine, the reader and the scanner, and one of the
+context pipeline cycle by cycle (*Context protocol models*). The rules
+below came out of them and are part of this specification. For each rule
+in the first list, the model fails when the rule is set back to the
+earlier contract text (*Context protocol models*, section "Rules the
+models needed"). The rules in the second list are fixed in the models and
+not switched.
+
+Rules that each model fails without:
+
+* The writer pops a fragment's first block from the block list at the
+  header and names it in the header to ``u_ctx``. Otherwise a chain freed
+  between the header and the first word moves the list head, and the
+  fragment's chain starts at another block than its descriptor's.
+* For an in-order completion the reader frees the last descriptors only
+  after the append itself has executed, not only the commands before it.
+* The reader frees descriptors and owned chains only after it has read the
+  whole list, so the back piece of a split never reads a chain that its
+  front piece freed.
+* After every reset both ways of every set are written invalid before the
+  first credit.
+* A scanner visit that reaches the compare stage while its set is pending
+  writes nothing.
+* A walk result is not written before the write-back of the header that
+  opened the walk.
+
+Rules fixed in the models:
+
+* An append to an empty list (count 0, gap clear) sets head and tail to
+  the new descriptor and rewrites no old tail.
+* A trimmed or split front piece takes MF = 1. A piece of length 0 ends no
+  datagram.
+* The descriptor on offer to the writer is already out of the free map, so
+  a split never takes it.
+* An eviction waits for the newest fragment that ``u_ctx`` had taken, of
+  any context, and the writer's done count also advances for refused
+  fragments.
+* The eviction of an empty list frees nothing.
+* A scanner eviction write waits in one register, which the compare stage
+  forwards. The scanner issues no read while that register is full or while
+  a scanner visit is in compare or update.
+
+The order between a waiting eviction write and a result write in a free
+cycle is free: the pipeline model finds no error with either order.
+
+The models leave out short frames, bypass frames, set-full refusal, the
+16,384 B limit, timestamps, the ring and egress. The message model checks
+stuck states only; its liveness form (every state can reach the drain) did
+not finish in 300 s and is not run. The pipeline model bounds a walk
+result to 2 cycles. The counterexample traces have no slice bench case of
+their own yet (DR-30).
 
 Throughput
 ----------
@@ -767,37 +983,42 @@ these figures, each on a line ``FIGURE name value``.
 
    * - Figure
      - Definition
-     - Target
+     - Target, and measured at commit ba82249
    * - ``ingress_beats_per_cycle``
      - top bench, ``workload`` run: beats accepted on all four ingress
        ports (``tvalid`` and ``tready`` high at a ``clk`` edge) over a
        window of at least 2,000 cycles in which every port's ``tvalid`` is
        held high and the keys are spread so that no slice is offered more
        than one beat a cycle, divided by the window's cycles
-     - at least 4.0
+     - at least 4.0; measured 4.000
    * - ``random_key_beats_per_cycle``
      - top bench, ``random`` run: the same measure with every port's
        ``tvalid`` held high and each fragment's key drawn uniformly at
        random
-     - none; reported beside the balanced figure
+     - none, reported beside the balanced figure; measured 2.735
    * - ``slice_beats_per_cycle``
      - slice bench, ``throughput`` run: beats accepted at the slice's
        ``d_`` pins over a window of at least 2,000 cycles, with a 4-beat
        fragment sent whenever a credit allows and the reader draining,
-       divided by the window's cycles
-     - at least 1.0
+       divided by the window's cycles; the run also prints
+       ``slice_swapped_beats_per_cycle`` with one swapped pair per datagram
+     - at least 1.0; measured 1.000 in order and 1.000 with one swapped
+       pair
    * - ``last_fragment_latency_cycles``
      - top bench, ``latency`` run, one datagram into each slice position
        with no other traffic and ``egP_tready`` held high: cycles from the
        edge that accepts the first beat of the datagram's last fragment at
        ``igP`` to the first edge at which ``egP_tvalid`` is high with the
        frame's first beat; one line per datagram
-     - at most 18, worst over the run
+     - at most 18, worst over the run; measured 15 at every slice position
 
 Whole-fragment dispatch serializes each port. With random keys two ports
-often want one slice: four heads over eight slices reach
-8 x (1 - (7/8)^4) = 3.31 distinct slices on average, so saturation with
-random keys is about 3.3 beats a cycle (estimate). A second dispatch input
+often want one slice. Four independent heads over six slices reach
+6 x (1 - (5/6)^4) = 3.11 distinct slices on average (estimate). That is an
+upper bound on the rate, because a head that waits keeps its slice into the
+next draw, so heads collide more often than independent draws would. The
+``random`` run at commit ba82249 measures 2.735 beats a cycle. A second
+dispatch input
 per slice, or a per-port buffer of one largest fragment, would remove the
 limit, but the first exceeds the slice's one-beat input and the second the
 top's cell estimate. This is a known limit (DR-11).
@@ -809,14 +1030,15 @@ The set is CRC bits 7:0 and the slice is floor(CRC[15:8] x N / 256), from
 eight bits apart from the set bits. The 256 values of CRC[15:8] fall into
 slices of 43 or 42 values for N = 6, 37 or 36 for N = 7 and 32 for N = 8.
 The largest share is then 16.80%, 14.45% and 12.50%, within 1/N + 0.5% if
-the CRC's upper byte is uniform over the keys (DR-12).
+the CRC's upper byte is uniform over the keys (DR-12). No run has measured
+the spread over random keys yet.
 
 Clock tree
 ----------
 
 Targets: insertion delay at most 595 ps from the top's ``clk`` pin to any
-slice flop, and skew at most 100 ps, both over every flop of all nine
-designs, measured on the flat layout at every corner by the project's
+slice flop, and skew at most 100 ps, both over every flop of all seven
+designs (the top and six slices), measured on the flat layout at every corner by the project's
 script.
 
 .. list-table:: Insertion budget
@@ -828,14 +1050,14 @@ script.
      - Path
    * - top tree
      - 300
-     - south pin up the middle channel to the spine's centre, then an
-       H-tree along the spine to the eight slice ``clk`` pins, within
-       25 ps of each other
+     - south pin on M7 over ``u_slice1`` to the spine's centre, then an
+       H-tree along the spine to the six slice ``clk`` pins, within 25 ps
+       of each other
    * - slice tree
      - 250
      - ``clk`` pin at the middle of the north edge, root gates, to the
        farthest flop at the south-west or south-east corner (about
-       220 um of Manhattan distance)
+       113 + 151 = 264 um of Manhattan distance)
    * - margin
      - 45
      -
@@ -848,7 +1070,7 @@ script.
      - Budget (ps)
    * - inside one slice, gated and free branches together
      - 60
-   * - between the eight slice ``clk`` pins
+   * - between the six slice ``clk`` pins
      - 25
    * - between the top's registers and the slices' mean register arrival
      - 15
@@ -874,15 +1096,16 @@ of the same run with no traffic and a quiet ring, with the scanner
 running. The project's script takes both windows from the run's activity.
 
 At idle only the clock trunk up to the root gates, the ungated flops, the
-scanner's visits and leakage draw power. The ungated flops per slice are
-the pin registers (435), the tick counter and scanner (80), the registers
-(260) and the ring station (120), about 900 of 12,200 (estimate). If the
-FIFO's storage were ungated too, about 4,100 of 12,200 flops (34%) would
-clock at idle. With the flops' clock pins taking about half of the load
-power (estimate), that alone would be about 17% of full load. Hence the
-gate ``u_cg_in``. With it, the ungated flops are about 7% of the flops,
-about 4% of full load, and the trunk and leakage take the rest of the
-budget.
+scanner's visits and leakage draw power. The ungated registers per slice,
+from the flow's synthesis of the RTL of commit ba82249, are the pin
+registers (437), the input FIFO (1,407), the tick counter and scanner (81),
+the registers (264) and the ring station (207): 2,396 of 12,642, or 19%.
+With the flops' clock pins taking about half of the load power
+(estimate), they alone draw about 9.5% of full load, which leaves about
+5.5% for the trunk and leakage (estimate). The planned gate on the FIFO's
+storage would take about 5.5% of full load off that (estimate), and it is
+not built. The project has no idle-power script yet, so the figure is open
+(DR-20).
 
 A scanner visit takes one context-port slot, once per set per tick. At the
 default tick of 1,000,000 cycles that is one visit every 3,906 cycles.
@@ -911,34 +1134,56 @@ budget is shared out.
      - 3.0%
      - 21.0 mV
 
-Each level's sign-off configuration sets its share as its IR-drop limit
-(DR-18). The power analysis counts 1.5 mW for each 256x128 macro
-and 0.8 mW for each 256x64 macro, 9.8 mW per slice and 78.4 mW for the
-block.
+The locked limit of each level's sign-off configuration is the
+requirements' 3%. Each configuration holds its level's share as a goal on
+the same figure (DR-18). The power analysis counts 1.5 mW for each
+256x128 macro and 0.8 mW for each 256x64 macro, 9.8 mW per slice and
+58.8 mW for the block's six slices.
 
 The slice's grid ends in straps on M6, which are its supply pins. The top
 adds straps on M7 over the slices, and M8 and M9 as a mesh over the whole
 die. The top is fed only at the bump sites below, each a point on its own
-net's M9 strap nearest to the site.
+net's M9 strap nearest to the site. The M9 straps run north and south on a
+20 um pitch (``VSS`` centred at x = 2.0 + 20 k um, ``VDD`` at
+x = 4.6 + 20 k um), so that each site lies on a strap of its net. A site
+feeds its strap at three points within its 16 um pad: the site and 6 um
+north and south of it.
 
-.. list-table:: Bump sites (block coordinates, um)
+.. list-table:: Bump sites at six slices (block coordinates, um)
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 22 22 22 22
 
-   * - Net
-     - Sites
-   * - ``VDD``
-     - (50, 40), (250, 40), (450, 40), (650, 40), (150, 120), (350, 120),
-       (550, 120), (750, 120), (50, 200), (250, 200), (450, 200),
-       (650, 200), (150, 280), (350, 280), (550, 280), (750, 280)
-   * - ``VSS``
-     - (150, 40), (350, 40), (550, 40), (750, 40), (50, 120), (250, 120),
-       (450, 120), (650, 120), (150, 200), (350, 200), (550, 200),
-       (750, 200), (50, 280), (250, 280), (450, 280), (650, 280)
+   * - Row (y)
+     - Column 1 to 2
+     - Column 3 to 4
+     - Column 5 to 6
+     - Column 7
+   * - A (35)
+     - ``VDD_A1`` (44.6), ``VSS_A2`` (142.0)
+     - ``VDD_A3`` (244.6), ``VSS_A4`` (342.0)
+     - ``VDD_A5`` (444.6), ``VSS_A6`` (542.0)
+     - ``VDD_A7`` (644.6)
+   * - B (135)
+     - ``VSS_B1`` (42.0), ``VDD_B2`` (144.6)
+     - ``VSS_B3`` (242.0), ``VDD_B4`` (344.6)
+     - ``VSS_B5`` (442.0), ``VDD_B6`` (544.6)
+     - ``VSS_B7`` (642.0)
+   * - C (235)
+     - ``VDD_C1`` (44.6), ``VSS_C2`` (142.0)
+     - ``VDD_C3`` (244.6), ``VSS_C4`` (342.0)
+     - ``VDD_C5`` (444.6), ``VSS_C6`` (542.0)
+     - ``VDD_C7`` (644.6)
+   * - D (335)
+     - ``VSS_D1`` (42.0), ``VDD_D2`` (144.6)
+     - ``VSS_D3`` (242.0), ``VDD_D4`` (344.6)
+     - ``VSS_D5`` (442.0), ``VDD_D6`` (544.6)
+     - ``VSS_D7`` (642.0)
 
-The sites form a checkerboard of 100 um pitch, 16 for each net. Every slice
-has two sites of each net over it or at its edge. The coordinates are
-those of the first outline. For a larger outline they scale with the die.
+The sites form a checkerboard of 100 um pitch, four rows of seven, 14 for
+each net, over the six-slice die of about 700 x 366 um. Every slice has two
+sites of each net over it or at its edge. The top's floorplan fails when a
+feed point is not on an M9 strap of its net, and the top's sign-off
+configuration lists the same points as its power sources.
 
 ECO
 ---
@@ -966,7 +1211,7 @@ one flop to hold the overlap seen during a walk (estimate).
 Frozen are the macros, the clock tree and all other placement. At most
 150 cells may be added and 300 moved. New flops join existing clock leaves
 and scan chains. The ECO is proved equivalent to the patched RTL and signed
-off in all eight instances and at the top.
+off in all six instances and at the top.
 
 The ``base`` RTL and scripts stay as they are, so that make rebuilds the
 base database. The ECO is a scripted stage on the routed slice database,
