@@ -53,7 +53,9 @@ scan_out[8:0]           out    ---         scan chain outputs (tied low in RTL)
 Slice ports (``kells_slice``)
 -----------------------------
 
-All signal pins are on the north edge. Every input is registered at the
+All signal pins are on the north edge. ``rst`` is registered at the pin,
+so the units enter and leave reset one cycle after it. Every input is
+registered at the
 pin; every output is driven by a flop.
 
 ======================  =====  ==========  ==============================================
@@ -114,8 +116,9 @@ Dispatch protocol
 * The top holds a credit counter per slice, reset to 0. A beat is sent only
   against a credit.
 * After reset, once the slice's context table is cleared (256 cycles), the
-  slice pulses ``d_credit`` once for each input FIFO entry (16 entries).
-  Afterwards it pulses once for each entry it frees.
+  slice pulses ``d_credit`` once for each input FIFO entry (7 entries),
+  in consecutive cycles. Afterwards it pulses once for each entry it frees,
+  in the cycle after the pop.
 * A frame's beats arrive in order, ``d_sof`` on the first, ``d_eof`` on the
   last, with gaps allowed. Beats of two frames never interleave.
 * The slice never refuses a beat. Fragments that can't be stored are
@@ -145,8 +148,8 @@ Ring
 The ring is a byte-wide daisy chain on ``ring_clk``. Each station delays
 the stream by one cycle. Station 0 is the top (first and last), station
 ``k + 1`` is slice ``k``. The order is the top, the bottom row west to east
-(slices 0 to 3), the top row east to west (slices 4 to 7), and back to the
-top.
+(slices 0 to 2 at N = 6), the top row east to west (slices 3 to 5), and
+back to the top.
 
 A frame is exactly ten bytes with ``ring_in_frame`` high; frames may follow
 each other with no gap.
@@ -300,8 +303,10 @@ Block chain
 * At a fragment's header the writer checks ``free_count >= ceil(len / 64)``,
   a free descriptor, and ``8 x offset + len <= 16,384``; if all hold it
   subtracts the blocks from ``free_count`` and takes the descriptor. The
-  blocks are popped from the free list as the words are written, so the
-  chain is the free list's own order. After the last pop the writer writes
+  first block is popped at the header and sent as ``hdr_blk`` or ``bp_blk``,
+  so a chain freed between the header and the first word can't move it.
+  The other blocks are popped as the words are written, so the chain is
+  the free list's own order. After the last pop the writer writes
   ``next[last] = last``, which ends the chain.
 * Freeing a chain walks it from its first block to the self-linked block
   and pushes each block onto the free list, one block a cycle.
@@ -309,8 +314,8 @@ Block chain
 Slice operation
 ~~~~~~~~~~~~~~~
 
-1. ``d_`` inputs are registered, then written into ``u_infifo`` (16 beats;
-   metadata kept once per frame).
+1. ``d_`` inputs are registered, then written into ``u_infifo`` (7 beats
+   and 3 headers; a frame is at least 3 beats long).
 2. ``u_bufwr`` takes the head beat each cycle. At ``d_sof`` it allocates
    (or refuses) and hands the header with ``{desc, first block, refused,
    seq}`` to ``u_ctx`` (or, for bypass, straight to ``u_reader``'s queue).
@@ -426,10 +431,12 @@ wrapping; comparisons use modulo-256 distance.
 Input FIFO to writer (``u_infifo`` to ``u_bufwr``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ff_valid``, ``ff_sof``, ``ff_eof``, ``ff_data[127:0]``, ``ff_keep[15:0]``,
-``ff_meta[135:0]`` (valid with ``ff_sof``), and ``ff_pop`` back (comb).
-``u_infifo`` pulses ``d_credit`` for each pop, and sends its 16 initial
-credits once ``init_done`` from ``u_ctx`` is high.
+``ff_valid``, ``ff_sof``, ``ff_eof``, ``ff_data[127:0]``, ``ff_bytes[4:0]``
+(bytes in the beat), ``ff_meta[135:0]``, ``ff_blocks[8:0]`` and
+``ff_over_end`` (valid with ``ff_sof``), and ``ff_pop`` back (comb).
+``u_infifo`` pulses ``d_credit`` in the cycle after each pop, and sends its
+7 initial credits once ``init_done`` from ``u_ctx`` and the writer's block
+list are ready.
 
 Header (``u_bufwr`` to ``u_ctx``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -549,7 +556,14 @@ Frees
 * ``fc_valid``, ``fc_blk[7:0]``, ``fc_ready`` (comb) from ``u_reader`` and
   ``ec_valid``, ``ec_blk[7:0]``, ``ec_ready`` (comb) from ``u_order`` to
   ``u_bufwr``: free the chain that starts at that block. ``u_bufwr`` clears
-  ``short`` for the chain.
+  ``short`` for the chain. A chain from ``u_order`` goes straight to the
+  free list. A chain from ``u_reader`` waits on a deferred list, linked
+  through the next-block table, until ``u_reader`` pulses ``fc_release``
+  after the datagram's last piece; the whole deferred list then joins the
+  free list. A split's back piece can so never read a freed block.
+* ``u_reader`` frees the old tail and the last descriptor of an in-order
+  completion only once ``oc_done_idx`` has passed the append itself
+  (``cc_prior_idx + 1``).
 
 Scanner (``u_tscan`` to ``u_ctx``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -573,7 +587,9 @@ placed), ``ev_sent`` (``u_reader``, a frame's last beat), ``ev_drop_ctx``
 (``u_ctx``, an eviction or a set-full refusal), ``ev_drop_rd``
 (``u_reader``, a completed datagram freed unsent or truncated),
 ``ev_timeout`` (``u_ctx``), ``ev_bypass`` (``u_bufwr``), ``ev_refused``
-(``u_bufwr`` or ``u_ctx``; both may pulse in one cycle, and each counts).
+(``u_bufwr`` or ``u_ctx``; both may pulse in one cycle, and each counts),
+``ev_short`` (``u_bufwr``, a frame that ended before its payload length;
+counted as refused) and ``ev_drop`` (``u_bufwr``, a refused bypass frame).
 
 Ring station (``kells_ring``, both levels)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
