@@ -44,6 +44,9 @@ RANDOM_READY = 2
 BROADCAST = 15
 SLICE_STATION = 6          # kells_slice_tb ties slice_id to 5
 LATENCY_LIMIT = 18         # cycles, the specification's limit
+# The slice's own budget is 10 cycles from d_ pins to x_ pins; the slice bench
+# counts from the edge that drives d_ to the edge that samples x_, one more.
+SLICE_LATENCY_LIMIT = 11
 TICK_MIN = 4096            # shortest tick period in clk cycles
 RESET_CLK_CYCLES = 170     # top rst_n low: 16 ring_clk cycles and a margin
 RESET_SETTLE = 200         # ring frames 16 ring_clk cycles after rst_n rises are served
@@ -66,10 +69,13 @@ class Script:
 
     # stimulus
 
-    def frame(self, port, frame, tag=0, meta=None):
+    def frame(self, port, frame, tag=0, meta=None, gaps=None):
+        """gaps: {beat index: idle cycles before that beat}"""
         if meta is not None:
             self.command(OP_META, (meta >> 128) & 0xFF, meta & ((1 << 128) - 1))
         for index, (data, keep, last) in enumerate(km.beats(frame)):
+            if gaps and index in gaps:
+                self.gap(port, gaps[index])
             arg = port | (int(last) << 2) | (int(index == 0) << 3) | (keep << 4)
             if tag and index == 0:
                 arg |= tag << 20
@@ -188,10 +194,16 @@ def tunnel_datagram(rng, kind, inner_length):
         return 17, km.vxlan_header(vni=rng.getrandbits(24)) + inner
     if kind == "erspan2":
         return 47, km.gre_header(0x88BE, sequence=True) + inner
+    if kind == "erspan2_bare":
+        return 47, km.gre_header(0x88BE) + inner
     if kind == "erspan3":
         return 47, km.gre_header(0x22EB) + inner
     if kind == "erspan3o":
         return 47, km.gre_header(0x22EB, key=True, erspan_o=True) + inner
+    if kind == "erspan3o_ks":
+        return 47, km.gre_header(0x22EB, key=True, sequence=True, erspan_o=True) + inner
+    if kind == "erspan3o_cks":
+        return 47, km.gre_header(0x22EB, checksum=True, key=True, sequence=True, erspan_o=True) + inner
     if kind == "gre_cks":
         return 47, km.gre_header(0x88BE, checksum=True, key=True, sequence=True) + inner
     if kind == "udp53":
@@ -372,16 +384,31 @@ class SliceHarness:
         self.script = Script("slice")
         self.model = km.SliceModel(SLICE_STATION)
         self.keys = KeySource(rng)
+        self.cut_frames = False
 
-    def send(self, port, frame, tag=0, set_index=None, optional=False, prefix=False, ordered=True):
+    def send(self, port, frame, tag=0, set_index=None, optional=False, prefix=False, ordered=True,
+             gaps=None):
         fragment = km.parse_frame(frame, port)
         assert fragment is not None, "malformed frames never reach a slice"
         if set_index is not None:
             fragment.set_index = set_index
-        self.script.frame(0, frame, tag, meta=fragment.meta())
+        self.script.frame(0, frame, tag, meta=fragment.meta(), gaps=gaps)
         self.model.fragment(fragment, tag)
         self.take_outputs(optional, prefix, ordered)
         return fragment
+
+    def send_cut(self, port, frame, whole):
+        """A short fragment that completes its datagram, or a short bypass frame:
+        the frame may start and is then cut. The model takes the whole frame, and
+        from here on the bench adds each cut frame it sees to the frames sent."""
+        fragment = km.parse_frame(whole, port)
+        self.script.frame(0, frame, meta=fragment.meta())
+        self.model.fragment(fragment)
+        self.model.counters[km.REG_SENT] -= len(self.model.outputs)
+        self.model.counters[km.REG_DROPS] += len(self.model.outputs)
+        self.model.counters[km.REG_REFUSED] += 1
+        self.take_outputs(optional=True, prefix=True)
+        self.cut_frames = True
 
     def take_outputs(self, optional=False, prefix=False, ordered=True):
         for output in self.model.outputs:
@@ -426,7 +453,9 @@ class SliceHarness:
         self.model.expire_all()
 
     def counters(self, full=True, adjust=None, free=True):
-        adjust = adjust or {}
+        adjust = dict(adjust or {})
+        if self.cut_frames:
+            adjust[km.REG_SENT] = (1, 0)
         registers = [km.REG_ACCEPTED, km.REG_SENT, km.REG_DROPS, km.REG_TIMEOUTS,
                      km.REG_BYPASS, km.REG_REFUSED]
         if not full:
@@ -565,6 +594,36 @@ def fra_orders(rng):
             pieces = even_cut(data, 24)
             harness.send_datagram(0, datagram, pieces, order, ports=pairs[pair], any_port=True)
             pair = (pair + 1) % len(pairs)
+    harness.sync()
+
+    # into every slice, with egress credits at random: overlaps, and each tunnel
+    # header length in order and reversed; then every context left open times out
+    harness.configure_timeout(1)
+    script.ready(0xF, RANDOM_READY)
+    for slice_index in range(km.SLICES):
+        for layout in OVERLAP_LAYOUTS + OVERLAP_LAYOUTS_MORE:
+            kind = rng.choice(("vxlan", "erspan3"))
+            protocol, data = tunnel_datagram(rng, kind, 400 - 16)
+            datagram = harness.keys.next(protocol, data, slice_index=slice_index)
+            send_overlap_case(harness, rng, datagram, layout, port=slice_index % 4)
+        for kind in ("vxlan", "erspan2_bare", "erspan3o", "gre_cks"):
+            for length in range(96 + slice_index, 112, 3):
+                for order in ((0, 1), (1, 0)):
+                    protocol, data = sized_datagram(rng, kind, length)
+                    datagram = harness.keys.next(protocol, data, slice_index=slice_index)
+                    harness.send_datagram(rng.randrange(4), datagram, cut(data, [48]), order)
+
+    # the back piece of a split starts at an odd 8-byte unit of its chain and
+    # ends on the first half of a word
+    for slice_index in range(km.SLICES):
+        for older_end in (328, 344):
+            protocol, data = tunnel_datagram(rng, "vxlan", 400 - 16)
+            datagram = harness.keys.next(protocol, data, slice_index=slice_index)
+            send_overlap_case(harness, rng, datagram, [(0, older_end), (72, 136), (older_end, 400)],
+                              port=slice_index % 4)
+    harness.sync()
+    script.ready(0xF, READY)
+    harness.expire(1)
     harness.finish(full=True, top=False)
     return script
 
@@ -663,6 +722,50 @@ def fra_exhaust(rng):
     script.window_start()
     script.wait(1500)
     script.window_end(FIG_OTHER_PORTS, ports=0xE, minimum=2.7)
+    harness.sync()
+    harness.expire(2)
+    harness.counters(full=True)
+
+    # every descriptor of every slice held: 16 datagrams of 15 fragments each wait
+    # for their final fragments, which then use the last 16 descriptors
+    held = []
+    for slice_index in range(km.SLICES):
+        for _ in range(16):
+            protocol, data = tunnel_datagram(rng, "vxlan", 24 + 14 * 8 + 40 - 16)
+            datagram = keys.next(protocol, data, slice_index=slice_index)
+            pieces = cut(data, [24] + [8] * 14)
+            held.append((slice_index % 4, datagram, pieces))
+            harness.send_datagram(slice_index % 4, datagram, pieces[:-1])
+    harness.sync()
+    harness.counters(full=False, top=False)
+    for port, datagram, pieces in held:
+        harness.send(port, datagram.frame(*pieces[-1]))
+    harness.sync()
+    harness.counters(full=False, top=False)
+
+    # a set's neighbours are other sets: two orphans in one set, and one in each
+    # set that differs from it in one bit
+    full_sets = []
+    for slice_index in range(km.SLICES):
+        base = rng.randrange(256)
+        full_sets.append(base)
+        for set_index in [base, base] + [base ^ (1 << bit) for bit in range(8)]:
+            protocol, data = tunnel_datagram(rng, "vxlan", 300)
+            datagram = keys.next(protocol, data, slice_index=slice_index, set_index=set_index)
+            harness.send(slice_index % 4, datagram.frame(*cut(data, [128])[0]))
+    harness.sync()
+
+    # set-full drops, whose chains the ordering engine frees, between datagrams
+    # whose chains the reader frees
+    for step in range(24):
+        for slice_index in range(km.SLICES):
+            protocol, data = tunnel_datagram(rng, "vxlan", rng.randrange(100, 400))
+            datagram = keys.next(protocol, data, slice_index=slice_index,
+                                 set_index=full_sets[slice_index])
+            harness.send(slice_index % 4, datagram.frame(*cut(data, [64 * (1 + step % 4)])[0]))
+            datagram = random_datagram(rng, keys, kinds=("vxlan",), length_range=(100, 400),
+                                       slice_index=slice_index)
+            harness.send_datagram(slice_index % 4, datagram, cut(datagram.data, [64]))
     harness.sync()
     harness.expire(2)
     harness.counters(full=True)
@@ -1065,6 +1168,19 @@ def slice_throughput(rng):
     script.window_start()
     script.wait(1000)
     script.window_end(FIG_SLICE_SWAPPED, ports=0x1)
+    harness.sync()
+
+    # last fragment in order on an idle slice, with the offset-0 fragment's first
+    # words still in the writer's copy
+    script.latency_limit(SLICE_LATENCY_LIMIT)
+    for index, kind in enumerate(("vxlan", "erspan3", "erspan2_bare", "gre_cks")):
+        protocol, data = tunnel_datagram(rng, kind, rng.randrange(200, 300))
+        datagram = harness.keys.next(protocol, data, apart=False)
+        pieces = cut(data, [128])
+        harness.send(index % 4, datagram.frame(*pieces[0]))
+        harness.sync()
+        harness.send(index % 4, datagram.frame(*pieces[1]), tag=index + 1)
+        harness.sync()
     harness.finish()
     return script
 
@@ -1100,6 +1216,22 @@ def slice_hazards(rng):
         datagram = slice_datagram(rng, keys, length_range=(100, 140))
         pieces = cut(datagram.data, [24] + [8] * ((len(datagram.data) - 25) // 8))
         harness.send_datagram(gap, datagram, pieces, set_index=40 + gap, gap=gap)
+    harness.sync()
+
+    # idle cycles inside frames, with junk on the d_ bus: after the header beat,
+    # inside the payload and before the last beat
+    for index in range(32):
+        kind = ("vxlan", "erspan2_bare", "erspan3o", "gre_cks")[index % 4]
+        protocol, data = tunnel_datagram(rng, kind, rng.randrange(150, 400))
+        datagram = keys.next(protocol, data, apart=False)
+        pieces = [(0, data, 0)] if index % 3 == 0 else cut(data, [128])
+        if index % 3 == 2:
+            pieces.reverse()
+        for offset, payload, mf in pieces:
+            beat_count = -(-(34 + len(payload)) // 16)
+            positions = rng.sample(range(1, beat_count), min(3, beat_count - 1))
+            gaps = {position: rng.randrange(1, 4) for position in positions}
+            harness.send(index % 4, datagram.frame(offset, payload, mf), ordered=False, gaps=gaps)
     harness.sync()
 
     # a third key in a full set is refused
@@ -1171,8 +1303,86 @@ def slice_orders(rng):
         datagram = keys.next(protocol, data, apart=False)
         pieces = even_cut(data, 1480)
         harness.send_datagram(1, datagram, pieces, list(reversed(range(len(pieces)))))
+    harness.sync()
+
+    # every tunnel header length against every datagram length modulo 16, as a
+    # bypass frame, in order (also with the final fragment well after the first)
+    # and reversed, with egress credits at random. A bypass frame may pass a walk's
+    # completion, so frame order is not checked here.
+    script.ready(0xF, RANDOM_READY)
+    for kind in ("vxlan", "erspan2_bare", "erspan3o", "gre_cks"):
+        for length in range(96, 112):
+            for order in ("bypass", "apart", (0, 1), (1, 0)):
+                protocol, data = sized_datagram(rng, kind, length)
+                datagram = keys.next(protocol, data, apart=False)
+                port = rng.randrange(4)
+                pieces = cut(data, [48])
+                if order == "bypass":
+                    harness.send(port, datagram.frame(0, data, 0), ordered=False)
+                    continue
+                if order == "apart":
+                    harness.send(port, datagram.frame(*pieces[0]), ordered=False)
+                    script.gap(0, 12)
+                    harness.send(port, datagram.frame(*pieces[1]), ordered=False)
+                    continue
+                for index in order:
+                    harness.send(port, datagram.frame(*pieces[index]), ordered=False)
+    harness.sync()
+    script.ready(0xF, READY)
+
+    # ERSPAN III behind two and three GRE options; unknown tunnels and a tunnel
+    # header with nothing behind it, each one drop
+    for kind in ("erspan3o_ks", "erspan3o_cks", "udp53", "gre_other"):
+        for order in ("bypass", (0, 1), (1, 0)):
+            protocol, data = tunnel_datagram(rng, kind, rng.randrange(100, 300))
+            datagram = keys.next(protocol, data, apart=False)
+            if order == "bypass":
+                harness.send(3, datagram.frame(0, data, 0), ordered=False)
+            else:
+                harness.send_datagram(3, datagram, cut(data, [64]), order)
+    protocol, data = tunnel_datagram(rng, "vxlan", 0)
+    harness.send(2, keys.next(protocol, data, apart=False).frame(0, data, 0))
     harness.finish()
     return script
+
+
+# Overlap layouts: (start, end) byte ranges in arrival order; the final piece ends the datagram
+OVERLAP_LAYOUTS = [
+    # newer fragment overlapping the tail of an older one
+    [(0, 200), (128, 400)],
+    # newer fragment overlapping the head of an older one
+    [(128, 400), (0, 200)],
+    # newer fragment covering an older one whole
+    [(64, 128), (0, 256), (256, 400)],
+    # older fragment covering a newer one: split
+    [(0, 320), (64, 128), (320, 400)],
+    # exact duplicate
+    [(0, 200), (0, 200), (200, 400)],
+    # three layers
+    [(0, 256), (64, 192), (128, 320), (96, 160), (320, 400)],
+    # overlap of the final fragment's head
+    [(0, 200), (192, 400), (0, 200)],
+]
+
+# More layouts, used in every slice of the block: splits at odd 8-byte units of
+# the older chain, and one fragment over several older pieces
+OVERLAP_LAYOUTS_MORE = [
+    [(0, 320), (72, 136), (320, 400)],
+    [(0, 320), (200, 264), (136, 144), (320, 400)],
+    [(64, 96), (128, 160), (192, 224), (40, 248), (0, 64), (248, 400)],
+    [(256, 400), (96, 136), (160, 200), (8, 264), (0, 32)],
+]
+
+
+def send_overlap_case(harness, rng, datagram, layout, port=None):
+    """Bytes below 64 come from the datagram, so that its tunnel header is intact."""
+    for start, end in layout:
+        if start < 64:
+            payload = datagram.data[start:end]
+        else:
+            payload = inner_frame(rng, end - start)
+        mf = int(end < len(datagram.data))
+        harness.send(rng.randrange(4) if port is None else port, datagram.frame(start, payload, mf))
 
 
 def slice_overlap(rng):
@@ -1181,32 +1391,77 @@ def slice_overlap(rng):
     harness.prologue()
     keys = harness.keys
 
-    def overlap_case(layout, kind="vxlan", length=400):
-        """layout: (start, end) byte ranges in arrival order; the final piece ends the datagram."""
-        protocol, data = tunnel_datagram(rng, kind, length - (16 if kind == "vxlan" else 12))
-        datagram = keys.next(protocol, data, apart=False)
-        for start, end in layout:
-            if start < 64:
-                payload = data[start:end]
-            else:
-                payload = inner_frame(rng, end - start)
-            mf = int(end < len(data))
-            harness.send(rng.randrange(4), datagram.frame(start, payload, mf))
+    for layout in OVERLAP_LAYOUTS:
+        protocol, data = tunnel_datagram(rng, "vxlan", 400 - 16)
+        send_overlap_case(harness, rng, keys.next(protocol, data, apart=False), layout)
+    harness.sync()
+    harness.counters()
 
-    # newer fragment overlapping the tail of an older one
-    overlap_case([(0, 200), (128, 400)])
-    # newer fragment overlapping the head of an older one
-    overlap_case([(128, 400), (0, 200)])
-    # newer fragment covering an older one whole
-    overlap_case([(64, 128), (0, 256), (256, 400)])
-    # older fragment covering a newer one: split
-    overlap_case([(0, 320), (64, 128), (320, 400)])
-    # exact duplicate
-    overlap_case([(0, 200), (0, 200), (200, 400)])
-    # three layers
-    overlap_case([(0, 256), (64, 192), (128, 320), (96, 160), (320, 400)])
-    # overlap of the final fragment's head
-    overlap_case([(0, 200), (192, 400), (0, 200)])
+    # short frames. A short offset-0 fragment: no frame. A short middle fragment
+    # that completes by a walk, a short final fragment in order and a short bypass
+    # frame: the frame may start and is then cut. Each short frame counts one
+    # refusal and its datagram one drop.
+    protocol, data = tunnel_datagram(rng, "vxlan", 600)
+    datagram = keys.next(protocol, data, apart=False)
+    harness.send(0, datagram.frame(0, data[:256], 1, truncate=64))
+    harness.sync()
+    harness.send(1, datagram.frame(256, data[256:], 0))
+    harness.sync()
+    protocol, data = tunnel_datagram(rng, "erspan2_bare", 600)
+    datagram = keys.next(protocol, data, apart=False)
+    pieces = cut(data, [128, 256])
+    harness.send(2, datagram.frame(*pieces[0]))
+    harness.send(2, datagram.frame(*pieces[2]))
+    harness.send_cut(2, datagram.frame(*pieces[1], truncate=34 + 100), datagram.frame(*pieces[1]))
+    harness.sync()
+    protocol, data = tunnel_datagram(rng, "gre_cks", 300)
+    datagram = keys.next(protocol, data, apart=False)
+    harness.send_cut(3, datagram.frame(0, data, 0, truncate=34 + 200), datagram.frame(0, data, 0))
+    harness.sync()
+    protocol, data = tunnel_datagram(rng, "vxlan", 700)
+    datagram = keys.next(protocol, data, apart=False)
+    harness.send(0, datagram.frame(0, data[:512], 1))
+    harness.sync()
+    harness.send_cut(0, datagram.frame(512, data[512:], 0, truncate=64),
+                     datagram.frame(512, data[512:], 0))
+    harness.sync()
+
+    # frames of one beat, cut inside the outer headers: a bypass frame, and a
+    # fragment whose datagram completes by a walk
+    protocol, data = tunnel_datagram(rng, "vxlan", 300)
+    datagram = keys.next(protocol, data, apart=False)
+    harness.send_cut(1, datagram.frame(0, data, 0, truncate=16), datagram.frame(0, data, 0))
+    protocol, data = tunnel_datagram(rng, "vxlan", 300)
+    datagram = keys.next(protocol, data, apart=False)
+    pieces = cut(data, [128])
+    harness.send(1, datagram.frame(*pieces[1]))
+    harness.send_cut(1, datagram.frame(*pieces[0], truncate=16), datagram.frame(*pieces[0]))
+    harness.sync()
+
+    # the longest fragment the parser passes, 4,097 beats, is refused and consumed
+    protocol, data = tunnel_datagram(rng, "vxlan", 300)
+    datagram = keys.next(protocol, data, apart=False)
+    harness.send(0, datagram.frame(0, inner_frame(rng, 65512), 1))
+    harness.sync()
+    harness.counters()
+
+    # datagrams discarded on completion, in order and by a walk, then normal traffic
+    protocol, data = tunnel_datagram(rng, "vxlan", 300)
+    datagram = keys.next(protocol, data, apart=False)
+    harness.send(0, datagram.frame(0, data[:128], 1))
+    harness.send(0, datagram.frame(16384, inner_frame(rng, 64), 1))
+    harness.send(0, datagram.frame(128, data[128:], 0))
+    for _ in range(3):
+        datagram = slice_datagram(rng, keys)
+        harness.send_datagram(1, datagram, cut(datagram.data, [128]))
+    protocol, data = tunnel_datagram(rng, "erspan3", 300)
+    datagram = keys.next(protocol, data, apart=False)
+    harness.send(0, datagram.frame(128, data[128:], 0))
+    harness.send(0, datagram.frame(8192, inner_frame(rng, 16384 - 8192 + 64), 1))
+    harness.send(0, datagram.frame(0, data[:128], 1))
+    for _ in range(3):
+        datagram = slice_datagram(rng, keys)
+        harness.send_datagram(2, datagram, cut(datagram.data, [128]), (1, 0))
     harness.sync()
     harness.counters()
 
@@ -1223,8 +1478,25 @@ def slice_overlap(rng):
     harness.send(0, datagram.frame(0, datagram.data[:64], 1), set_index=110)
     harness.send(0, datagram.frame(16, inner_frame(rng, 16), 1), set_index=110)
     harness.send(0, datagram.frame(64, datagram.data[64:], 0), set_index=110)
+    for _ in range(2):
+        datagram = slice_datagram(rng, keys)
+        harness.send_datagram(3, datagram, cut(datagram.data, [128]))
     harness.sync()
     harness.expire(1)
+    harness.counters()
+
+    # every descriptor and block held, twice over: the evictions must return all of them
+    for _ in range(2):
+        for set_index in range(256):
+            datagram = slice_datagram(rng, keys, length_range=(200, 300))
+            harness.send(0, datagram.frame(0, datagram.data[:64], 1), set_index=set_index)
+        harness.sync()
+        script.ring_read(SLICE_STATION, km.REG_FREE, harness.model.status_word(), mask=0x01FF01FF)
+        datagram = slice_datagram(rng, keys, length_range=(200, 300))
+        harness.send(0, datagram.frame(0, datagram.data[:64], 1), set_index=7)
+        harness.sync()
+        harness.counters()
+        harness.expire(1)
     harness.finish()
     return script
 
@@ -1321,6 +1593,13 @@ def slice_reset(rng):
     script.wait(150)
     harness.reset(core=True, ring=False)
     script.ring_read(SLICE_STATION, km.REG_ID, km.SLICE_ID_VALUE)
+
+    # the reader's first datagram after the reset has a short offset-0 fragment: no frame
+    protocol, data = tunnel_datagram(rng, "vxlan", 400)
+    datagram = keys.next(protocol, data, apart=False)
+    harness.send(0, datagram.frame(0, data[:256], 1, truncate=64))
+    harness.sync()
+    harness.send(0, datagram.frame(256, data[256:], 0))
     traffic()
     harness.sync()
     harness.counters()

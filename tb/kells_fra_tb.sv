@@ -145,6 +145,7 @@ module kells_fra_tb;
     // Ingress drivers
 
     integer driven_index [0:3];
+    reg [31:0] junk = 32'h3C91_7E25;
 
     // Under Verilator 5.046 the NBAs to bits of one vector from this loop kept
     // only the last port, so each vector's next value is built and assigned once
@@ -179,6 +180,8 @@ module kells_fra_tb;
                 report_error($sformatf("ingress port %0d: tready unknown", p));
             end
 
+            // tdata, tkeep and tlast are don't-care while tvalid is low: junk on them
+            junk = next_lfsr(junk);
             if (queue_head[p] != queue_tail[p]) begin
                 index = queue[p][queue_head[p] % QUEUE_DEPTH];
                 word = command[index];
@@ -194,6 +197,11 @@ module kells_fra_tb;
                 end
             end else begin
                 driven_index[p] = -1;
+            end
+            if (!next_valid[p]) begin
+                ig_tdata[p] <= {junk, ~junk, {junk[15:0], junk[31:16]}, junk ^ 32'hA5A5_5A5A};
+                ig_tkeep[p] <= junk[31:16];
+                next_last[p] = junk[0];
             end
         end
         ig_tvalid <= next_valid;
@@ -247,12 +255,19 @@ module kells_fra_tb;
 
     // Ring master
 
+    longint ring_reset_cycle = 0;
+
     always @(posedge ring_clk) begin
         ring_send_step();
         if (!core_reset) begin
             ring_receive_step(ring_out_frame === 1'b1, ring_out);
+            ring_reset_cycle = ring_cycle;
         end else begin
             ring_rx_count = 0;
+            // ring_out_frame is low from at most 8 ring_clk cycles after rst_n falls
+            if (ring_cycle - ring_reset_cycle > 8 && ring_out_frame !== 1'b0) begin
+                report_error("ring_out_frame not low in reset");
+            end
         end
     end
 

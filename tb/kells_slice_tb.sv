@@ -155,6 +155,18 @@ module kells_slice_tb;
     integer input_credits;
     reg [135:0] pending_meta;
     reg meta_loaded;
+    reg [31:0] junk = 32'h6B8F_12C5;
+
+    // the d_ bus is don't-care while d_valid is low: drive junk on it
+    task automatic dispatch_idle();
+        junk = next_lfsr(junk);
+        d_valid <= 1'b0;
+        d_sof <= junk[0];
+        d_eof <= junk[1];
+        d_keep <= junk[31:16];
+        d_data <= {junk, ~junk, {junk[15:0], junk[31:16]}, junk ^ 32'h5A5A_A5A5};
+        d_meta <= {junk[7:0], ~junk, junk, {junk[15:0], junk[31:16]}, ~junk};
+    endtask
 
     always @(posedge clk) begin : dispatch
         integer index;
@@ -162,7 +174,7 @@ module kells_slice_tb;
         bit sent;
         if (rst) begin
             input_credits = 0;
-            d_valid <= 1'b0;
+            dispatch_idle();
             // outputs settle once rst has passed the pin register
             if (d_credit === 1'b1 && cycle - reset_assert_cycle > 4) begin
                 report_error("d_credit pulsed in reset");
@@ -192,7 +204,7 @@ module kells_slice_tb;
                 end else if (word[167:160] == OP_GAP) begin
                     queue_head[0] = queue_head[0] + 1;
                     sent = 1'b1;
-                    d_valid <= 1'b0;
+                    dispatch_idle();
                 end else if (input_credits > 0) begin
                     if (word[131] && !meta_loaded) begin
                         bench_fail("first beat of a frame without its metadata");
@@ -202,7 +214,9 @@ module kells_slice_tb;
                     d_eof <= word[130];
                     d_data <= word[127:0];
                     d_keep <= word[147:132];
-                    d_meta <= word[131] ? pending_meta : 136'd0;
+                    // d_meta is don't-care past the first beat
+                    junk = next_lfsr(junk);
+                    d_meta <= word[131] ? pending_meta : {junk[7:0], junk, ~junk, junk, ~junk};
                     if (word[131]) begin
                         meta_loaded = 1'b0;
                     end
@@ -211,12 +225,12 @@ module kells_slice_tb;
                     queue_head[0] = queue_head[0] + 1;
                     sent = 1'b1;
                 end else begin
-                    d_valid <= 1'b0;
+                    dispatch_idle();
                     sent = 1'b1;
                 end
             end
             if (!sent) begin
-                d_valid <= 1'b0;
+                dispatch_idle();
             end
         end
     end
