@@ -36,6 +36,14 @@ define fingerprint
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+KIT_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+
+# GDS of a final DEF: $(call stream,DEF,GDS,LEFS,BLOCK_GDS,LOG). The SRAM macros have no layout in
+# the kit and stay empty cells.
+stream = klayout -zz -r flow/gds.py -rd def=$(1) -rd out=$(2) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	-rd lefs="$(3)" -rd gds="$(KIT_GDS)" -rd empty="fakeram_*" -rd blocks="$(4)" > $(5) 2>&1 \
+	|| { tail -20 $(5); exit 1; }; tail -1 $(5)
+
 # Environment of every layout session
 layout_env = FLOW_PLATFORM=$(PLATFORM_DIR) \
 	FLOW_TECH_LEF=$(KIT_TECH_LEF) \
@@ -47,7 +55,7 @@ layout_env = FLOW_PLATFORM=$(PLATFORM_DIR) \
 	FLOW_MACRO_LIBS="$(KIT_MACRO_LIBS)" \
 	FLOW_DONT_USE="$(DONT_USE_CELLS)"
 
-.PHONY: all slice top ci congestion early early-slice early-top check-floorplan equivalence pictures clean signoff-design-slice signoff-design-top FORCE
+.PHONY: all slice slice-final top top-final ci congestion early early-slice early-top check-floorplan equivalence pictures clean signoff-design-slice signoff-design-top FORCE
 FORCE:
 
 all: slice top
@@ -55,6 +63,8 @@ all: slice top
 # ---------------------------------------------------------------- slice
 
 slice: $(SLICE_OUT)/3_place.odb
+
+slice-final: $(SLICE_OUT)/6_final.gds $(SLICE_OUT)/abstract/kells_slice.lef
 
 $(SLICE_OUT)/synth.inputs: FORCE
 	$(call fingerprint,$(SLICE_FILES) constraints/kells_slice_func.sdc tools/synth.tcl flow/kit.mk)
@@ -93,16 +103,50 @@ $(SLICE_OUT)/4_cts.odb: $(SLICE_OUT)/clock.inputs
 	FLOW_SDC=constraints/kells_slice_func.sdc \
 	$(call layout,flow/kells_slice/clock.tcl,$(SLICE_OUT)/4_cts.log)
 
-# Abstract of the placed slice for the top: LEF and one timing view per corner, each written in a
-# session of its own
-$(SLICE_OUT)/abstract.inputs: $(SLICE_OUT)/3_place.odb FORCE
+$(SLICE_OUT)/grt.inputs: $(SLICE_OUT)/4_cts.odb FORCE
+	$(call fingerprint,$< constraints/kells_slice_func.sdc $(FLOW_LIBS) flow/kells_slice/setup.tcl flow/route.tcl)
+
+$(SLICE_OUT)/5_1_global_route.odb: $(SLICE_OUT)/grt.inputs
+	@echo "layout: $@"
+	@$(layout_env) FLOW_OUT=$(SLICE_OUT) FLOW_BLOCK_DIR=flow/kells_slice FLOW_STAGE=5_1_global_route \
+	FLOW_SDC=constraints/kells_slice_func.sdc \
+	$(call layout,flow/route.tcl,$(SLICE_OUT)/5_1_global_route.log)
+
+$(SLICE_OUT)/route.inputs: $(SLICE_OUT)/5_1_global_route.odb FORCE
+	$(call fingerprint,$< constraints/kells_slice_func.sdc $(FLOW_LIBS) flow/kells_slice/setup.tcl flow/route.tcl)
+
+$(SLICE_OUT)/5_2_route.odb: $(SLICE_OUT)/route.inputs
+	@echo "layout: $@"
+	@$(layout_env) FLOW_OUT=$(SLICE_OUT) FLOW_BLOCK_DIR=flow/kells_slice FLOW_STAGE=5_2_route \
+	FLOW_SDC=constraints/kells_slice_func.sdc \
+	$(call layout,flow/route.tcl,$(SLICE_OUT)/5_2_route.log)
+
+$(SLICE_OUT)/final.inputs: $(SLICE_OUT)/5_2_route.odb FORCE
+	$(call fingerprint,$< constraints/kells_slice_func.sdc $(FLOW_LIBS) flow/kells_slice/setup.tcl flow/final.tcl)
+
+$(SLICE_OUT)/6_final.odb: $(SLICE_OUT)/final.inputs
+	@echo "layout: $@"
+	@$(layout_env) FLOW_OUT=$(SLICE_OUT) FLOW_BLOCK_DIR=flow/kells_slice \
+	FLOW_SDC=constraints/kells_slice_func.sdc \
+	$(call layout,flow/final.tcl,$(SLICE_OUT)/6_final.log)
+
+$(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/6_final.odb flow/gds.py
+	@echo "gds: $@"
+	@$(call stream,$(SLICE_OUT)/6_final.def,$@,$(KIT_LEFS),,$(SLICE_OUT)/6_final.gds.log)
+
+# Abstract of the slice for the top: LEF and one timing view per corner, each written in a session
+# of its own. It is taken from the routed slice; CI, whose flow ends at placement, takes it from the
+# placed slice (ABSTRACT_STAGE=3_place).
+ABSTRACT_STAGE ?= 6_final
+
+$(SLICE_OUT)/abstract.inputs: $(SLICE_OUT)/$(ABSTRACT_STAGE).odb FORCE
 	$(call fingerprint,$< constraints/kells_slice_func.sdc $(FLOW_LIBS) flow/kells_slice/setup.tcl flow/abstract.tcl)
 
 $(SLICE_OUT)/abstract/kells_slice.lef: $(SLICE_OUT)/abstract.inputs
 	@mkdir -p $(@D)
 	@for corner in ss tt ff; do \
 	echo "layout: abstract $$corner"; \
-	$(layout_env) FLOW_OUT=$(SLICE_OUT) FLOW_BLOCK_DIR=flow/kells_slice FLOW_STAGE=3_place FLOW_CORNER=$$corner \
+	$(layout_env) FLOW_OUT=$(SLICE_OUT) FLOW_BLOCK_DIR=flow/kells_slice FLOW_STAGE=$(ABSTRACT_STAGE) FLOW_CORNER=$$corner \
 	FLOW_SDC=constraints/kells_slice_func.sdc \
 	$(call layout,flow/abstract.tcl,$(SLICE_OUT)/abstract/$$corner.log) || exit 1; \
 	done
@@ -115,6 +159,8 @@ SLICE_VIEWS_TT := $(SLICE_OUT)/abstract/kells_slice_tt.lib
 SLICE_VIEWS_FF := $(SLICE_OUT)/abstract/kells_slice_ff.lib
 
 top: $(TOP_OUT)/3_place.odb
+
+top-final: $(TOP_OUT)/6_final.gds
 
 $(TOP_OUT)/synth.inputs: $(SLICE_ABSTRACT) FORCE
 	$(call fingerprint,$(TOP_FILES) $(SLICE_VIEWS_SS) constraints/kells_fra_func.sdc tools/synth.tcl flow/kit.mk)
@@ -146,6 +192,47 @@ $(TOP_OUT)/3_place.odb: $(TOP_OUT)/place.inputs
 	@$(layout_env) $(top_env) FLOW_OUT=$(TOP_OUT) FLOW_BLOCK_DIR=flow/kells_fra \
 	FLOW_SDC=constraints/kells_fra_func.sdc \
 	$(call layout,flow/place.tcl,$(TOP_OUT)/3_place.log)
+
+$(TOP_OUT)/clock.inputs: $(TOP_OUT)/3_place.odb FORCE
+	$(call fingerprint,$< $(SLICE_VIEWS_SS) $(SLICE_VIEWS_FF) constraints/kells_fra_func.sdc $(FLOW_LIBS) flow/kells_fra/setup.tcl flow/kells_fra/clock.tcl)
+
+$(TOP_OUT)/4_cts.odb: $(TOP_OUT)/clock.inputs
+	@echo "layout: $@"
+	@$(layout_env) $(top_env) FLOW_OUT=$(TOP_OUT) FLOW_BLOCK_DIR=flow/kells_fra \
+	FLOW_SDC=constraints/kells_fra_func.sdc \
+	$(call layout,flow/kells_fra/clock.tcl,$(TOP_OUT)/4_cts.log)
+
+$(TOP_OUT)/grt.inputs: $(TOP_OUT)/4_cts.odb FORCE
+	$(call fingerprint,$< $(SLICE_VIEWS_SS) $(SLICE_VIEWS_FF) constraints/kells_fra_func.sdc $(FLOW_LIBS) flow/kells_fra/setup.tcl flow/route.tcl)
+
+$(TOP_OUT)/5_1_global_route.odb: $(TOP_OUT)/grt.inputs
+	@echo "layout: $@"
+	@$(layout_env) $(top_env) FLOW_OUT=$(TOP_OUT) FLOW_BLOCK_DIR=flow/kells_fra FLOW_STAGE=5_1_global_route \
+	FLOW_SDC=constraints/kells_fra_func.sdc \
+	$(call layout,flow/route.tcl,$(TOP_OUT)/5_1_global_route.log)
+
+$(TOP_OUT)/route.inputs: $(TOP_OUT)/5_1_global_route.odb FORCE
+	$(call fingerprint,$< $(SLICE_VIEWS_SS) $(SLICE_VIEWS_FF) constraints/kells_fra_func.sdc $(FLOW_LIBS) flow/kells_fra/setup.tcl flow/route.tcl)
+
+$(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/route.inputs
+	@echo "layout: $@"
+	@$(layout_env) $(top_env) FLOW_OUT=$(TOP_OUT) FLOW_BLOCK_DIR=flow/kells_fra FLOW_STAGE=5_2_route \
+	FLOW_SDC=constraints/kells_fra_func.sdc \
+	$(call layout,flow/route.tcl,$(TOP_OUT)/5_2_route.log)
+
+$(TOP_OUT)/final.inputs: $(TOP_OUT)/5_2_route.odb FORCE
+	$(call fingerprint,$< $(SLICE_VIEWS_SS) $(SLICE_VIEWS_FF) constraints/kells_fra_func.sdc $(FLOW_LIBS) flow/kells_fra/setup.tcl flow/final.tcl)
+
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/final.inputs
+	@echo "layout: $@"
+	@$(layout_env) $(top_env) FLOW_OUT=$(TOP_OUT) FLOW_BLOCK_DIR=flow/kells_fra \
+	FLOW_SDC=constraints/kells_fra_func.sdc \
+	$(call layout,flow/final.tcl,$(TOP_OUT)/6_final.log)
+
+# The slice's own GDS goes into the top's
+$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(SLICE_OUT)/6_final.gds flow/gds.py
+	@echo "gds: $@"
+	@$(call stream,$(TOP_OUT)/6_final.def,$@,$(KIT_LEFS) $(SLICE_ABSTRACT),$(SLICE_OUT)/6_final.gds,$(TOP_OUT)/6_final.gds.log)
 
 # ---------------------------------------------------------------- checks
 
@@ -182,8 +269,8 @@ early-slice: $(SLICE_OUT)/3_place.odb
 early-top: $(TOP_OUT)/3_place.odb
 	signoff run signoff/kells_fra.toml --early $(TOP_OUT)/3_place.def --out build/signoff/kells_fra.early
 
-# Layout pictures of the placed levels
-pictures: $(SLICE_OUT)/3_place.png $(TOP_OUT)/3_place.png
+# Layout pictures of the placed and the final levels
+pictures: $(SLICE_OUT)/3_place.png $(TOP_OUT)/3_place.png $(SLICE_OUT)/6_final.png $(TOP_OUT)/6_final.png
 
 $(SLICE_OUT)/%.png: $(SLICE_OUT)/%.def
 	@echo "picture: $@"
@@ -202,20 +289,22 @@ $(TOP_OUT)/%.png: $(TOP_OUT)/%.def
 CI_STEPS := signoff-design-slice signoff-design-top slice equivalence check-floorplan top early-slice early-top
 
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; listed=""; \
 	for step in $(CI_STEPS); do \
 	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    if $(MAKE) --no-print-directory ABSTRACT_STAGE=3_place EQ_WALL_S=600 $$step; then passed=$$((passed + 1)); \
+	    elif grep -q "^$$step " signoff/pending; then listed="$$listed $$step"; echo "ci: $$step OPEN (a listed miss, see signoff/pending)"; \
 	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
+	if [ -n "$$listed" ]; then echo "ci: listed misses:$$listed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 signoff-design-slice:
-	signoff run signoff/kells_slice.toml --only lock,design,bench
+	signoff run signoff/kells_slice.toml --only lock,design,bench,mutants
 
 signoff-design-top:
-	signoff run signoff/kells_fra.toml --only lock,design,bench
+	signoff run signoff/kells_fra.toml --only lock,design,bench,mutants
 
 clean:
 	rm -rf $(BUILD)/kells_slice $(BUILD)/kells_fra

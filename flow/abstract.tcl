@@ -10,15 +10,30 @@ set stage [flow_env FLOW_STAGE]
 flow_read_views [list $corner]
 read_db [flow_out $stage.odb]
 
-# Without port drivers, which the view would count into every arc
+# Without port drivers, which the view would count into every arc. From the routed block, with its
+# clock tree built and its wires extracted, the view's clock tree paths carry the block's own
+# insertion delay. The placed block (CI's flow, which stops at placement) gives a view with ideal
+# clocks and estimated wires.
 set ::sdc_no_drivers 1
+if {$stage eq "6_final"} {
+    set ::clock_tree_built 1
+}
 read_sdc [flow_env FLOW_SDC]
 flow_parasitics_setup
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -for_timing -ext_model_file [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
+    foreach line [register_arrivals] {
+        puts "flow: abstract $corner $line"
+    }
+} else {
+    estimate_parasitics -placement
+}
 
 set folder [flow_out abstract]
 file mkdir $folder
 write_timing_model -corner $corner -library_name ${design_top}_$corner $folder/${design_top}_$corner.lib
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $folder/$design_top.lef
+    open_pin_band $folder/$design_top.lef $pin_band $pin_layer_across $pin_band_cover $pin_band_clearance
 }

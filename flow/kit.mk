@@ -9,6 +9,8 @@ KIT_CELL_LEFS := $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 KIT_MACRO_LEFS := $(KIT_LEF_DIR)/fakeram_256x128.lef \
                   $(KIT_LEF_DIR)/fakeram_256x64.lef
+KIT_GDS       := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 KIT_MACRO_LIBS := $(KIT_LIB_DIR)/fakeram_256x128.lib \
                   $(KIT_LIB_DIR)/fakeram_256x64.lib
 

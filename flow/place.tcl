@@ -16,6 +16,11 @@ if {[info exists scan_chains]} {
     scan_stitch_top $block_master clk ring_clk $scan_clock_chains $scan_band
 }
 
+# Input buffers: each input port that switches drives one buffer at its pin, not logic. Later
+# repairs keep them, since they would otherwise take out a buffer that gains no time.
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs
+
 # Global placement with the chains
 global_placement -density $place_density -timing_driven -routability_driven -random_seed 1
 
@@ -27,6 +32,11 @@ repair_design
 # Detailed placement
 detailed_placement
 check_placement
+
+# Placement regions have done their work once the cells stand. They are taken off here, since clock
+# tree and repair cells join no region and would otherwise be kept out of them, far from the cells
+# they serve.
+release_regions
 
 check_constraints 3_place
 check_supplies

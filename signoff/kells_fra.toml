@@ -42,6 +42,43 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# Power feed: the bump sites of the specification's power plan ("Static IR drop"), each on the
+# nearest M9 strap of its own net, fed at three points within its 16 um pad. The floorplan checks
+# that every point lies on its strap (the same list stands in the top's flow settings).
+[power]
+sources.VDD = [
+    ["M9", 44.6, 29.0], ["M9", 44.6, 35.0], ["M9", 44.6, 41.0],   # VDD_A1
+    ["M9", 244.6, 29.0], ["M9", 244.6, 35.0], ["M9", 244.6, 41.0],   # VDD_A3
+    ["M9", 444.6, 29.0], ["M9", 444.6, 35.0], ["M9", 444.6, 41.0],   # VDD_A5
+    ["M9", 644.6, 29.0], ["M9", 644.6, 35.0], ["M9", 644.6, 41.0],   # VDD_A7
+    ["M9", 144.6, 129.0], ["M9", 144.6, 135.0], ["M9", 144.6, 141.0],   # VDD_B2
+    ["M9", 344.6, 129.0], ["M9", 344.6, 135.0], ["M9", 344.6, 141.0],   # VDD_B4
+    ["M9", 544.6, 129.0], ["M9", 544.6, 135.0], ["M9", 544.6, 141.0],   # VDD_B6
+    ["M9", 44.6, 229.0], ["M9", 44.6, 235.0], ["M9", 44.6, 241.0],   # VDD_C1
+    ["M9", 244.6, 229.0], ["M9", 244.6, 235.0], ["M9", 244.6, 241.0],   # VDD_C3
+    ["M9", 444.6, 229.0], ["M9", 444.6, 235.0], ["M9", 444.6, 241.0],   # VDD_C5
+    ["M9", 644.6, 229.0], ["M9", 644.6, 235.0], ["M9", 644.6, 241.0],   # VDD_C7
+    ["M9", 144.6, 329.0], ["M9", 144.6, 335.0], ["M9", 144.6, 341.0],   # VDD_D2
+    ["M9", 344.6, 329.0], ["M9", 344.6, 335.0], ["M9", 344.6, 341.0],   # VDD_D4
+    ["M9", 544.6, 329.0], ["M9", 544.6, 335.0], ["M9", 544.6, 341.0],   # VDD_D6
+]
+sources.VSS = [
+    ["M9", 142.0, 29.0], ["M9", 142.0, 35.0], ["M9", 142.0, 41.0],   # VSS_A2
+    ["M9", 342.0, 29.0], ["M9", 342.0, 35.0], ["M9", 342.0, 41.0],   # VSS_A4
+    ["M9", 542.0, 29.0], ["M9", 542.0, 35.0], ["M9", 542.0, 41.0],   # VSS_A6
+    ["M9", 42.0, 129.0], ["M9", 42.0, 135.0], ["M9", 42.0, 141.0],   # VSS_B1
+    ["M9", 242.0, 129.0], ["M9", 242.0, 135.0], ["M9", 242.0, 141.0],   # VSS_B3
+    ["M9", 442.0, 129.0], ["M9", 442.0, 135.0], ["M9", 442.0, 141.0],   # VSS_B5
+    ["M9", 642.0, 129.0], ["M9", 642.0, 135.0], ["M9", 642.0, 141.0],   # VSS_B7
+    ["M9", 142.0, 229.0], ["M9", 142.0, 235.0], ["M9", 142.0, 241.0],   # VSS_C2
+    ["M9", 342.0, 229.0], ["M9", 342.0, 235.0], ["M9", 342.0, 241.0],   # VSS_C4
+    ["M9", 542.0, 229.0], ["M9", 542.0, 235.0], ["M9", 542.0, 241.0],   # VSS_C6
+    ["M9", 42.0, 329.0], ["M9", 42.0, 335.0], ["M9", 42.0, 341.0],   # VSS_D1
+    ["M9", 242.0, 329.0], ["M9", 242.0, 335.0], ["M9", 242.0, 341.0],   # VSS_D3
+    ["M9", 442.0, 329.0], ["M9", 442.0, 335.0], ["M9", 442.0, 341.0],   # VSS_D5
+    ["M9", 642.0, 329.0], ["M9", 642.0, 335.0], ["M9", 642.0, 341.0],   # VSS_D7
+]
+
 [files]
 synth = "build/flow/kells_fra/synth/synth.v"
 def = "build/flow/kells_fra/6_final.def"

@@ -74,3 +74,27 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 scheme = "static"
 from = ["slice_id"]
 reason = "station number, tied at the top and never changed"
+
+# Register access of the ring station (kells_ring): a request toggle on ring_clk and an acknowledge
+# toggle on clk, each through a two-stage synchroniser, with the words held on their own side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_toggle", "u_ring.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the ring station's register access, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring.ring_reset_seen"]
+reason = "ring reset as registered on ring_clk, told to the clk side through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold_addr", "u_ring.hold_wdata", "u_ring.hold_write"]
+to = ["u_ring.reg_addr", "u_ring.reg_wdata", "u_ring.reg_rd", "u_ring.reg_wr"]
+reason = "address, write data and direction held on ring_clk from the request toggle to the acknowledge, taken on clk after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold_rdata"]
+to = ["u_ring.read_word"]
+reason = "read word held on clk from the acknowledge toggle to the next request, taken on ring_clk after the synchronised acknowledge"

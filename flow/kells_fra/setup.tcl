@@ -2,8 +2,9 @@
 
 set design_top kells_fra
 
-# Outline (architecture, "Floorplans"): two rows of four slices round a horizontal spine. The die
-# follows from the slice's size, with nothing outside the slices, channels and spine.
+# Outline (architecture, "Floorplans"): two rows of slices round a horizontal spine, ceil(N/2)
+# below and floor(N/2) above, with N found from the netlist. The die follows from the slice's size,
+# with nothing outside the slices, channels and spine.
 set block_master kells_slice
 set slice_channel 10.368
 set spine_height 64.8
@@ -11,42 +12,92 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set block_halo 1.08
 
-# Slices by index: row 0 (south, upright) west to east, row 1 (north, mirrored about x so that its
-# pins face the spine) east to west, in ring order
-set slice_places {
-    0 {0 0 R0}
-    1 {0 1 R0}
-    2 {0 2 R0}
-    3 {0 3 R0}
-    4 {1 3 MX}
-    5 {1 2 MX}
-    6 {1 1 MX}
-    7 {1 0 MX}
+# Regions of the spine, as shares of the die width, each taking the registers whose names match.
+# Parsers and the dispatch arbiter at the west end, the egress arbiters at the midpoint, the egress
+# FIFOs and registers at the east end. The spine pipelines and the ring station stay free, so that
+# the placer puts them between. Combinational cells follow their registers.
+set spine_regions {
+    {west 0.0 0.20 {u_parser* u_dispatch.credit_* u_dispatch.credited* u_dispatch.owner_valid* u_dispatch.priority_port* u_dispatch.dispatch_ready*}}
+    {middle 0.42 0.58 {u_egress.request* u_egress.owner* u_egress.priority_slice* u_egress.x_grant* u_egress.busy* u_egress.outstanding* u_egress.space* u_egress.x_credit*}}
+    {east 0.80 1.0 {u_egress.fifo* u_egress.out_beat* u_egress.out_valid* u_egress.freed* u_egress.ev_sent*}}
 }
 
 # Pins: ingress on the west and egress on the east edge, both within the spine's height since no
-# horizontal layer crosses a slice; ring, clocks, reset and scan in the middle channel of the south edge
+# horizontal layer crosses a slice. clk, ring_clk and rst_n at the centre of the south edge, with
+# the ring and scan ports on each side of them, all on M7, which crosses the middle slice to the spine.
 set pin_groups {
     {left spine {ig*}}
     {right spine {eg*}}
-    {bottom middle {clk ring_clk rst_n ring_in* ring_out* scan_*}}
 }
+set south_centre {clk ring_clk rst_n}
+set south_sides {ring_in* ring_out* scan_*}
+set south_layer M7
+set south_pitch 0.64
 set pin_layers_across {M5 M7}
 set pin_layers_along {M4 M6}
 
-# Supply
+# Supply. M9 straps are vertical on a 20 um pitch (VSS centred at 2.0 + 20 k um, VDD at
+# 4.6 + 20 k um), so that every bump site below lies on a strap of its own net.
 set m5_strap_pitch 5.4
 set m6_strap_pitch 5.4
+set m7_strap_pitch 10.8
+set m8_strap_pitch 21.6
+set m9_strap_pitch 20.0
+
+# Bump sites of the power plan (specification, "Static IR drop"): a checkerboard of 100 um pitch,
+# each site on the nearest M9 strap of its own net, named by row (A to D, south to north) and
+# column (1 to 7, west to east). Each site feeds its strap at three points within a 16 um pad.
+# The sign-off configuration's power sources list the same points.
+set bump_layer M9
+set bump_reach 6.0
+set bump_sites {
+    {VDD_A1 VDD 44.6 35} {VSS_A2 VSS 142.0 35} {VDD_A3 VDD 244.6 35} {VSS_A4 VSS 342.0 35}
+    {VDD_A5 VDD 444.6 35} {VSS_A6 VSS 542.0 35} {VDD_A7 VDD 644.6 35}
+    {VSS_B1 VSS 42.0 135} {VDD_B2 VDD 144.6 135} {VSS_B3 VSS 242.0 135} {VDD_B4 VDD 344.6 135}
+    {VSS_B5 VSS 442.0 135} {VDD_B6 VDD 544.6 135} {VSS_B7 VSS 642.0 135}
+    {VDD_C1 VDD 44.6 235} {VSS_C2 VSS 142.0 235} {VDD_C3 VDD 244.6 235} {VSS_C4 VSS 342.0 235}
+    {VDD_C5 VDD 444.6 235} {VSS_C6 VSS 542.0 235} {VDD_C7 VDD 644.6 235}
+    {VSS_D1 VSS 42.0 335} {VDD_D2 VDD 144.6 335} {VSS_D3 VSS 242.0 335} {VDD_D4 VDD 344.6 335}
+    {VSS_D5 VSS 442.0 335} {VDD_D6 VDD 544.6 335} {VSS_D7 VSS 642.0 335}
+}
+
 
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# Scan chains: chain k (clk) runs through a share of the top's flops, then slice k's chain 0;
-# chain 8 (ring_clk) runs through the top's ring flops and every slice's chain 1, in ring order
+# Scan chains: chains 0 to 7 on clk and chain 8 on ring_clk, as the ports give. Chain k (clk) runs
+# through a share of the top's flops, then slice k's chain 0, for each of the N slices; chains N to 7
+# take top flops only. Chain 8 runs through the top's ring flops and every slice's chain 1, in ring
+# order.
 set scan_clock_chains 8
 set scan_band 10.0
 
 # Placement
 set place_density 0.50
 set max_fanout 32
+
+# Clock trees: the slices are sinks whose timing view carries their own insertion delay, so the
+# tree places the top's registers at the slices' register arrival, not at their clock pins
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 40
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set balance_budget 15
+set clock_block_delay_buffer BUFx4_ASAP7_75t_SL
+# The SDC's late OCV derate, which the slices' un-derated clock tree paths take at the top
+set late_derate 1.05
+
+# Repair after the tree and after the global route
+set setup_margin 10
+set hold_margin 10
+
+# Global and detailed route
+set route_adjustment 0.25
+set route_iterations 64
+set route_time_limit 2400
+
+# Fillers after the route: plain fillers only, since decap cells placed over routed wires can break
+# their spacing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -9,14 +9,14 @@ estimate_parasitics -placement
 
 # SRAM clock pins
 # The tree builder would give the SRAMs a tree of their own, clocked far earlier than the flops
-# around them, so their clock pins leave the net while the trees are built and join the nearest
-# leaf of their own gated clock afterwards.
+# around them, so their clock pins leave the net while the trees are built and join their own
+# gated clock's register tree afterwards, each through a buffer at leaf depth.
 set sram_clocks [detach_macro_clocks]
 
 # Trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
-attach_macro_clocks $sram_clocks
+attach_macro_clocks $sram_clocks $clock_sram_buffer
 set_propagated_clock [all_clocks]
 
 # Port budgets now count from the mean register arrival of the built tree

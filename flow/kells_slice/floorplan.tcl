@@ -41,6 +41,10 @@ place_pin -pin_name $clock_pin -layer $pin_layer_across -location [list [snap_do
 place_pin_groups $pin_groups $width $height
 place_pins -hor_layers $pin_layer_along -ver_layers $pin_layer_across -exclude left:* -exclude right:* -exclude bottom:*
 
+# Pin-access band: the slice's own wires keep out of a narrow band along the north edge, save the
+# pins, so that the top's router reaches the pins from the spine
+block_pin_band $pin_band $pin_layer_across $pin_band_cover $pin_band_clearance
+
 # Scan flops
 scan_swap_flops scan_en
 puts "flow: utilization [format %.1f [expr {100 * [core_utilization]}]] % with taps and scan flops"

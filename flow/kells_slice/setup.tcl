@@ -45,6 +45,9 @@ set pin_groups {
 set clock_pin clk
 set pin_layer_across M5
 set pin_layer_along M4
+set pin_band 0.3
+set pin_band_cover {M6}
+set pin_band_clearance 0.1
 
 # Supply straps
 set m5_strap_pitch 5.4
@@ -71,7 +74,17 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 40
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+set clock_sram_buffer BUFx4_ASAP7_75t_SL
 
-# Repair after the tree
+# Repair after the tree and after the global route
 set setup_margin 10
 set hold_margin 10
+
+# Global and detailed route
+set route_adjustment 0.25
+set route_iterations 64
+set route_time_limit 2400
+
+# Fillers after the route: plain fillers only, since decap cells placed over routed wires can break
+# their spacing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

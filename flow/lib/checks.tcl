@@ -146,3 +146,14 @@ proc check_constraints {stage} {
         error "flow: the constraints leave gaps, see $file"
     }
 }
+
+# Markers in a router violation report; a missing report is an error, not a clean route
+proc count_violations {file} {
+    if {![file exists $file]} {
+        error "flow: no violation report $file"
+    }
+    set handle [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    return $count
+}

@@ -69,10 +69,18 @@ proc flow_parasitics_setup {} {
     set_dont_use [flow_env FLOW_DONT_USE]
 }
 
-proc flow_load {stage} {
+# Stages after the clock tree time propagated clocks, and the port budgets then count from the
+# built tree's mean register arrival (the SDC reads clock_tree_built)
+proc flow_load {stage {clocks ideal}} {
     flow_read_views
     read_db [flow_out $stage.odb]
+    if {$clocks eq "propagated"} {
+        set ::clock_tree_built 1
+    }
     flow_read_constraints
+    if {$clocks eq "propagated"} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 proc flow_save {stage} {
@@ -92,6 +100,23 @@ proc flow_report_timing {stage} {
     report_worst_slack -max -digits 1 >> $file
     report_worst_slack -min -digits 1 >> $file
     puts "flow: $stage worst setup slack [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps"
+    foreach corner [flow_corners] {
+        set line [format "flow: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
+            [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+            [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+        puts $line
+        set handle [open $file a]
+        puts $handle $line
+        close $handle
+    }
+}
+
+proc flow_corners {} {
+    set names {}
+    foreach corner [sta::corners] {
+        lappend names [$corner name]
+    }
+    return $names
 }
 
 proc flow_report_area {stage} {

@@ -171,3 +171,267 @@ proc core_utilization {} {
     }
     return [expr {$used / $core_area}]
 }
+
+# Placement regions over boxes of the core, each holding the registers whose instance names match
+# its patterns and the combinational cells of their fan-in cones. Only register names survive
+# synthesis, so a register's cone stands for its module's logic; a cell in the cones of two regions
+# stays free, as do all other cells. Every pattern must match a register.
+# Each region is {name x0 y0 x1 y1 patterns}, in um.
+proc place_regions {regions} {
+    set block [ord::get_db_block]
+    set owner [dict create]
+    set registers [dict create]
+    foreach region $regions {
+        lassign $region name x0 y0 x1 y1 patterns
+        set matched [dict create]
+        set found {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![$master isSequential] || [$master isBlock]} {
+                continue
+            }
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    lappend found $inst
+                    dict incr matched $pattern
+                    break
+                }
+            }
+        }
+        foreach pattern $patterns {
+            if {![dict exists $matched $pattern]} {
+                error "floorplan: region $name: no register matches $pattern"
+            }
+        }
+        dict set registers $name $found
+        foreach inst [fanin_cone $found] {
+            set key [$inst getName]
+            if {[dict exists $owner $key] && [lindex [dict get $owner $key] 0] ne $name} {
+                dict set owner $key [list shared $inst]
+            } else {
+                dict set owner $key [list $name $inst]
+            }
+        }
+    }
+
+    set counts [dict create]
+    foreach region $regions {
+        lassign $region name x0 y0 x1 y1 patterns
+        set box [odb::dbRegion_create $block $name]
+        odb::dbBox_create $box [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+        set group [odb::dbGroup_create $box $name]
+        dict set counts $name [list [llength [dict get $registers $name]] 0]
+        foreach inst [dict get $registers $name] {
+            $group addInst $inst
+        }
+        dict set groups $name $group
+    }
+    dict for {key item} $owner {
+        lassign $item name inst
+        if {$name eq "shared"} {
+            continue
+        }
+        [dict get $groups $name] addInst $inst
+        lassign [dict get $counts $name] held cells
+        dict set counts $name [list $held [expr {$cells + 1}]]
+    }
+    return $counts
+}
+
+# Combinational cells that feed the given registers' inputs, back to registers, blocks and ports
+proc fanin_cone {registers} {
+    set seen [dict create]
+    set cone {}
+    set work {}
+    foreach inst $registers {
+        lappend work $inst
+    }
+    while {[llength $work]} {
+        set inst [lindex $work end]
+        set work [lrange $work 0 end-1]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm isClocked]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || $driver eq ""} {
+                continue
+            }
+            set source [$driver getInst]
+            set master [$source getMaster]
+            if {[$master isSequential] || [$master isBlock] || [dict exists $seen [$source getName]]} {
+                continue
+            }
+            dict set seen [$source getName] 1
+            lappend cone $source
+            lappend work $source
+        }
+    }
+    return $cone
+}
+
+# Spans {x0 x1} in dbu of the supply wires on a vertical layer
+proc supply_spans {layer} {
+    set spans {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+                    lappend spans [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+    return $spans
+}
+
+# Whether x, widened by margin on each side, stays clear of every span
+proc span_free {spans x margin} {
+    foreach span $spans {
+        lassign $span x0 x1
+        if {$x + $margin > $x0 && $x - $margin < $x1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Removes every placement region and its group; the cells keep their places
+proc release_regions {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+        incr count
+    }
+    if {$count} {
+        puts "flow: $count placement regions released"
+    }
+}
+
+# Spans {x0 x1} in dbu along the north edge that the pin layer keeps free for the parent's access
+# to the pins there, each pin widened by the clearance
+proc north_pin_spans {pin_layer clearance} {
+    set block [ord::get_db_block]
+    set top [[$block getDieArea] yMax]
+    set spans {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $pin_layer && [$box yMax] == $top} {
+                    lappend spans [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+                }
+            }
+        }
+    }
+    return [lsort -integer -index 0 $spans]
+}
+
+# Boxes {x0 y0 x1 y1} in dbu of the pin-access band along the north edge: the whole band on each
+# cover layer, and on the pin layer the band less the pins and their clearance
+proc pin_band_boxes {band pin_layer cover_layers clearance} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set y0 [expr {[$die yMax] - $band}]
+    set y1 [$die yMax]
+    set boxes {}
+    foreach layer $cover_layers {
+        lappend boxes [list $layer [$die xMin] $y0 [$die xMax] $y1]
+    }
+    set x [$die xMin]
+    foreach span [north_pin_spans $pin_layer $clearance] {
+        lassign $span from to
+        if {$from > $x} {
+            lappend boxes [list $pin_layer $x $y0 $from $y1]
+        }
+        set x [expr {max($x, $to)}]
+    }
+    if {$x < [$die xMax]} {
+        lappend boxes [list $pin_layer $x $y0 [$die xMax] $y1]
+    }
+    return $boxes
+}
+
+# Routing obstructions over the pin-access band, so that the block's own wires keep out of it and
+# its abstract can leave it open to the parent
+proc block_pin_band {band pin_layer cover_layers clearance} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set count 0
+    foreach box [pin_band_boxes [dbu $band] $pin_layer $cover_layers [dbu $clearance]] {
+        lassign $box layer x0 y0 x1 y1
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        incr count
+    }
+    puts "flow: pin-access band of $band um along the north edge, $count obstructions"
+}
+
+# Rewrites the obstructions of an abstract LEF: each is clipped to the die, and the pin-access band
+# that the block keeps free (block_pin_band) is opened on the pin and cover layers, less the
+# obstructions between the pins. The writer blocks whole layers a little past the die, which left
+# the parent's router no way onto pins that lie on the edge.
+proc open_pin_band {lef band pin_layer cover_layers clearance} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set top [um [$die yMax]]
+    set band_bottom [expr {$top - $band}]
+    set extra [dict create]
+    foreach box [pin_band_boxes [dbu $band] $pin_layer $cover_layers [dbu $clearance]] {
+        lassign $box layer x0 y0 x1 y1
+        if {$layer eq $pin_layer} {
+            dict lappend extra $layer [list [um $x0] [um $y0] [um $x1] [um $y1]]
+        }
+    }
+
+    set handle [open $lef]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set out {}
+    set in_obs 0
+    set layer ""
+    set rects 0
+    foreach line $lines {
+        set text [string trim $line]
+        if {$text eq "OBS"} {
+            set in_obs 1
+        } elseif {$in_obs && $text eq "END"} {
+            set in_obs 0
+        } elseif {$in_obs && [regexp {^LAYER (\S+) ;} $text -> layer]} {
+            lappend out $line
+            if {[dict exists $extra $layer]} {
+                foreach rect [dict get $extra $layer] {
+                    lappend out [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$rect]
+                    incr rects
+                }
+            }
+            continue
+        } elseif {$in_obs && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $text -> x0 y0 x1 y1]} {
+            set x0 [expr {max($x0, [um [$die xMin]])}]
+            set y0 [expr {max($y0, [um [$die yMin]])}]
+            set x1 [expr {min($x1, [um [$die xMax]])}]
+            set y1 [expr {min($y1, $top)}]
+            if {$layer eq $pin_layer || $layer in $cover_layers} {
+                set y1 [expr {min($y1, $band_bottom)}]
+            }
+            if {$x1 > $x0 && $y1 > $y0} {
+                lappend out [format "     RECT  %.3f %.3f %.3f %.3f ;" $x0 $y0 $x1 $y1]
+            }
+            continue
+        }
+        lappend out $line
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle [join $out "\n"]
+    close $handle
+    puts "flow: abstract obstructions clipped to the die, pin-access band of $band um opened, $rects obstructions between pins"
+}

@@ -81,3 +81,36 @@ proc top_power_grid {block_master m5_pitch m6_pitch m7_pitch m8_pitch m9_pitch} 
 
     pdngen
 }
+
+# Every bump site's feed points (the site and reach um north and south of it) lie on a supply wire
+# of the site's own net on the bump layer
+proc check_bump_sites {sites layer reach} {
+    set block [ord::get_db_block]
+    set faults 0
+    foreach site $sites {
+        lassign $site name net_name x y
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            error "flow: bump site $name names no net $net_name"
+        }
+        foreach dy [list [expr {-$reach}] 0 $reach] {
+            set px [dbu $x]
+            set py [dbu [expr {$y + $dy}]]
+            set found 0
+            foreach wire [$net getSWires] {
+                foreach box [$wire getWires] {
+                    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer
+                        && [$box xMin] <= $px && $px <= [$box xMax] && [$box yMin] <= $py && $py <= [$box yMax]} {
+                        set found 1
+                    }
+                }
+            }
+            if {!$found} {
+                puts "flow: bump site $name: ($x, [expr {$y + $dy}]) is on no $layer wire of $net_name"
+                incr faults
+            }
+        }
+    }
+    puts "flow: [llength $sites] bump sites, $faults feed points off their straps"
+    return $faults
+}

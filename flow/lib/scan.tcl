@@ -233,9 +233,12 @@ proc scan_order_chain {insts clock band} {
     return $ordered
 }
 
-# Top chains. Chain k on clk runs through the top's flops nearest slice k, then slice k's chain 0;
-# the ring_clk chain runs through the top's ring flops, then every slice's chain 1 in ring order.
-# Slices are found by their master and numbered by the instance name's last digits.
+# Top chains. Chains 0 to ring_chain - 1 are on clk and chain ring_chain on ring_clk. Chain k on clk
+# runs through the top's flops nearest slice k, then slice k's chain 0; with fewer slices than clk
+# chains, each chain left over takes half of the largest group of top flops, ordered, and ends at
+# its own scan-out port. The ring_clk chain runs through the top's ring flops, then every slice's
+# chain 1 in ring order. Slices are found by their master and numbered by the instance name's last
+# digits.
 proc scan_stitch_top {block_master clock ring_clock ring_chain band} {
     set block [ord::get_db_block]
     set slices {}
@@ -245,6 +248,9 @@ proc scan_stitch_top {block_master clock ring_clock ring_chain band} {
         }
     }
     set count [dict size $slices]
+    if {$count > $ring_chain} {
+        error "scan: $count slices for $ring_chain chains on $clock"
+    }
     set by_clock {}
     foreach inst [scan_flops] {
         dict lappend by_clock [clock_source [iterm_of $inst CLK]] $inst
@@ -266,16 +272,40 @@ proc scan_stitch_top {block_master clock ring_clock ring_chain band} {
         }
         dict lappend groups $best $inst
     }
+
+    # Chains without a slice take half of the largest group
+    for {set index $count} {$index < $ring_chain} {incr index} {
+        set largest ""
+        dict for {key flops} $groups {
+            if {$largest eq "" || [llength $flops] > [llength [dict get $groups $largest]]} {
+                set largest $key
+            }
+        }
+        set ordered [scan_order [dict get $groups $largest] $band]
+        set half [expr {[llength $ordered] / 2}]
+        if {!$half} {
+            error "scan: too few top flops on $clock for $ring_chain chains"
+        }
+        dict set groups $index [lrange $ordered 0 $half-1]
+        dict set groups $largest [lrange $ordered $half end]
+    }
+
     set stitched 0
-    for {set index 0} {$index < $count} {incr index} {
-        set slice [dict get $slices $index]
+    for {set index 0} {$index < $ring_chain} {incr index} {
         set flops {}
         if {[dict exists $groups $index]} {
             set flops [scan_order_chain [dict get $groups $index] $clock $band]
         }
-        set elements [concat $flops [list [list $slice "scan_in\[0\]" "scan_out\[0\]"]]]
+        if {$index < $count} {
+            set slice [dict get $slices $index]
+            set elements [concat $flops [list [list $slice "scan_in\[0\]" "scan_out\[0\]"]]]
+            set tail "then [$slice getName]"
+        } else {
+            set elements $flops
+            set tail "only"
+        }
         scan_link $elements "scan_in\[$index\]" "scan_out\[$index\]"
-        puts "scan: chain $index on $clock, [llength $flops] top flops, then [$slice getName]"
+        puts "scan: chain $index on $clock, [llength $flops] top flops $tail"
         incr stitched [llength $flops]
     }
 
