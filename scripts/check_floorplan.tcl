@@ -117,7 +117,12 @@ verdict [expr {$clock_x ne "" && abs($clock_x - $width / 2) <= 1.0}] clock_pin "
 # the buffers and inverters that repair puts on the nets between them
 proc is_repeater {inst} {
     set master [[$inst getMaster] getName]
-    return [expr {[string match "BUF*" $master] || [string match "INV*" $master] || [string match "HB*" $master]}]
+    foreach pattern {BUF* INV* HB* CKINV* CKBUF*} {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # SI pins and output ports reached from a net through repeaters
