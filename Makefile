@@ -55,7 +55,7 @@ layout_env = FLOW_PLATFORM=$(PLATFORM_DIR) \
 	FLOW_MACRO_LIBS="$(KIT_MACRO_LIBS)" \
 	FLOW_DONT_USE="$(DONT_USE_CELLS)"
 
-.PHONY: all slice slice-final top top-final ci congestion early early-slice early-top check-floorplan equivalence pictures clean signoff-design-slice signoff-design-top FORCE
+.PHONY: runs-pictures all slice slice-final top top-final ci congestion early early-slice early-top check-floorplan equivalence pictures clean signoff-design-slice signoff-design-top FORCE
 FORCE:
 
 all: slice top
@@ -281,6 +281,17 @@ $(TOP_OUT)/%.png: $(TOP_OUT)/%.def
 	@echo "picture: $@"
 	@$(layout_env) $(top_env) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.2 \
 	$(call picture,flow/picture.tcl,$(TOP_OUT)/$*.picture.log)
+
+# Small pictures of the final levels for runs/ and the README
+runs-pictures: $(SLICE_OUT)/3_place.def $(TOP_OUT)/3_place.def $(SLICE_OUT)/6_final.def $(TOP_OUT)/6_final.def
+	@$(layout_env) PICTURE_DEF=$(SLICE_OUT)/3_place.def PICTURE_FILE=runs/kells_slice_place.png PICTURE_RESOLUTION=0.4 \
+	$(call picture,flow/picture.tcl,$(SLICE_OUT)/runs_picture.log)
+	@$(layout_env) $(top_env) PICTURE_DEF=$(TOP_OUT)/3_place.def PICTURE_FILE=runs/kells_fra_place.png PICTURE_RESOLUTION=1.0 \
+	$(call picture,flow/picture.tcl,$(TOP_OUT)/runs_picture.log)
+	@$(layout_env) PICTURE_DEF=$(SLICE_OUT)/6_final.def PICTURE_FILE=runs/kells_slice_final.png PICTURE_RESOLUTION=0.4 \
+	$(call picture,flow/picture.tcl,$(SLICE_OUT)/runs_picture.log)
+	@$(layout_env) $(top_env) PICTURE_DEF=$(TOP_OUT)/6_final.def PICTURE_FILE=runs/kells_fra_final.png PICTURE_RESOLUTION=1.0 \
+	$(call picture,flow/picture.tcl,$(TOP_OUT)/runs_picture.log)
 
 %.def: %.odb
 	@test -f $@
