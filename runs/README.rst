@@ -78,6 +78,10 @@ R4: benches, mutants and coverage
   last_fragment_latency_cycles    15 (every slice position)
   ==============================  ===========
 
+S2: slice signed off
+  The whole sign-off of the routed slice at commit 04203ca, with the stale
+  pending row removed: SIGNOFF PASS, 29 checks passed (runs/excerpts.rst).
+
 Not run yet: flat timing across the levels, the top's whole sign-off,
 IR drop from the top's bump sites, the project's own clock, Vt and idle
 power scripts.

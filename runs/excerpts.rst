@@ -1,0 +1,89 @@
+Report excerpts
+===============
+
+Short excerpts of the runs named in the run table (runs/README.rst).
+
+S1: whole sign-off of the routed slice
+--------------------------------------
+
+``signoff run signoff/kells_slice.toml --record``, on the layout of commit
+eeafd38. The one failure is the pending row for the record, which this run
+then wrote; the row is removed since.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  structure    6 of 6 items passed, 45 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        11 of 11 items passed, 69 s
+    PASS  design       14 of 14 items passed, 104 s
+    PASS  placement    4 of 4 items passed, 104 s
+    PASS  crossings    7 of 7 items passed, 123 s
+    PASS  coverage     3 of 3 items passed, 141 s
+    PASS  equiv        6 of 6 items passed, 148 s
+    PASS  grid         7 of 7 items passed, 154 s
+    PASS  lvs          7 of 7 items passed, 294 s
+    PASS  electrical   13 of 13 items passed, 321 s
+    PASS  parasitics   3 of 3 items passed, 324 s
+    PASS  corners      11 of 11 items passed, 325 s
+    PASS  slack        36 of 36 items passed, 326 s
+    PASS  rtl          6 of 6 items passed, 392 s
+    PASS  macros       11 of 11 items passed, 401 s
+    PASS  gatesim      14 of 14 items passed, 498 s
+    PASS  mutants      2 of 2 items passed, 499 s
+    PASS  power        4 of 4 items passed, 602 s
+    PASS  routing      6 of 6 items passed, 629 s
+    PASS  drc          3 of 3 items passed, 669 s
+    PASS  constrained  19 of 19 items passed, 844 s
+    PASS  clocks       16 of 16 items passed, 844 s
+    PASS  exceptions   3 of 3 items passed, 844 s
+    PASS  sdc          23 of 23 items passed, 844 s
+    PASS  ir           2 of 2 items passed, 881 s
+    N/A   levels       no macro is a hardened block with a gds a
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL kells_slice (not signed off): 28 passed; failed: record
+
+S2, the same run at commit 04203ca with that row removed::
+
+    SIGNOFF PASS kells_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Worst setup path, func mode, SS (a port path: 700 ps outside budget, hold
+buffers in series)::
+
+    Startpoint: d_meta[126] (input port clocked by clk)
+    Endpoint: in_meta[126]$_DFF_P_
+      0.1997  launch clock at the budget's reference register
+      0.8997  input external delay
+      1.0455  data arrival (input buffer and four hold buffers)
+      1.1265  data required (capture clock 1.1716, uncertainty 30 ps, setup 15 ps)
+      0.0810  slack (MET)
+
+Worst hold slack, func mode, FF: 9.5 ps (MET).
+Clock at SS: latency 185.6 ps, skew 13.9 ps, clock-pin slew 27.6 ps (TT).
+Static IR drop 0.39 % (2.7 mV), power 44.6 mW on the workload.
+
+Congestion
+----------
+
+Global route markers over the reduced capacity (5_1_global_route congestion
+reports of L1): slice 14, top 861; every marked edge has raw tracks left,
+and detailed routing ended with 0 violations at both levels.
+
+Top, final stage (L1)
+---------------------
+
+::
+
+    flow: 6_final ss setup WNS 10.8 ps TNS 0.0 ps, hold WNS 38.0 ps TNS 0.0 ps
+    flow: 6_final ff setup WNS 211.2 ps TNS 0.0 ps, hold WNS 13.8 ps TNS 0.0 ps
+    flow: 6_final clock clk 10279 pins: late arrival least 399.7 mean 410.0 most 421.0 skew 21.3 ps
+    flow: 6_final balance: top registers' mean 405.9 ps, slices' register mean 419.3 ps, offset -13.4 ps (budget 15), slice clock pins within 7.3 ps
+
+Electrical, ``--only slack,electrical,routing,clocks`` on the final top:
+two pins over the 320 ps slew limit at SS, ``wire33629/A`` 516 ps and
+``load_slew33615/A`` 344 ps.

@@ -14,14 +14,15 @@ The block is a dispatch top (`kells_fra`) over six identical hardened slices
 
 The design is not signed off.
 Both levels are routed to GDS with no router violation, in the base revision.
-The slice's whole sign-off passed every check but a stale row of the pending list, which is removed.
+The slice is signed off in the base revision: its whole sign-off (S2) gives SIGNOFF PASS.
 The top's whole sign-off has not been run; its own run of slack, electrical, routing and clocks fails on two slew pins.
 The ECO revision is not started.
 Runs named in the table:
 
 - B1: benches, mutants and coverage at commit dd816d7.
 - L1: layouts built by `make slice-final top-final` from commit eeafd38 (RTL unchanged since ba82249); figures from the final stage logs.
-- S1: `signoff run signoff/kells_slice.toml --record` on L1's slice.
+- S1: `signoff run signoff/kells_slice.toml --record` on L1's slice (failed only on the pending row for the record, which it wrote).
+- S2: `signoff run signoff/kells_slice.toml` on L1's slice at commit 04203ca: SIGNOFF PASS.
 
 runs/README.rst keeps the run table and the records; runs/signoff.csv the recorded figures.
 
@@ -29,7 +30,7 @@ runs/README.rst keeps the run table and the records; runs/signoff.csv the record
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 1.000 ns | slice setup +81.0 ps, hold +9.5 ps (FF) | slice sign-off S1 |
 | | | top setup +10.8 ps, hold +13.8 ps (FF) | top final stage log L1 |
-| Slice sign-off | SIGNOFF PASS | 28 checks passed; failed only on a stale pending row, since removed (rerun S2 open) | S1 |
+| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | S2 |
 | Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | bench B1, workload |
 | Random keys (known limit) | reported | 2.735 beats per cycle | bench B1, random |
 | Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | bench B1, slice throughput |
