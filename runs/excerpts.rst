@@ -87,3 +87,24 @@ Top, final stage (L1)
 Electrical, ``--only slack,electrical,routing,clocks`` on the final top:
 two pins over the 320 ps slew limit at SS, ``wire33629/A`` 516 ps and
 ``load_slew33615/A`` 344 ps.
+
+Early sign-off in CI
+--------------------
+
+``make ci`` on a clean clone of commit ba6d174 (26 min, 7 passed, 0 failed,
+one listed miss: equivalence)::
+
+    ci: early-slice
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 9 s
+    PASS  constrained  19 of 19 items passed, 136 s
+    PASS  exceptions   3 of 3 items passed, 136 s
+    PASS  sdc          23 of 23 items passed, 136 s
+    SIGNOFF PARTIAL kells_slice (not signed off): 5 passed; not run: design, bench, coverage, mutants, g
+    ci: early-top
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 9 s
+    PASS  constrained  19 of 19 items passed, 93 s
+    PASS  exceptions   3 of 3 items passed, 93 s
+    PASS  sdc          23 of 23 items passed, 94 s
+    SIGNOFF PARTIAL kells_fra (not signed off): 5 passed; not run: design, bench, coverage, mutants, gat
