@@ -266,8 +266,8 @@ by hand, before any run.
        the registered ``d_valid``.
      - the idle and load windows of ``kells_fra_tb +test=workload``
        through an idle-power script, which does not exist
-     - open; the gate
-       on the FIFO is not built
+     - fixed in the RTL (``u_cg_in``); the idle figure is open until the
+       script runs
    * - DR-21
      - A frame cut at a short piece leaves the egress port looking whole:
        the ports carry no error flag.

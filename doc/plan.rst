@@ -630,6 +630,9 @@ test enable on ``scan_en``, so shift clocks every flop.
    * - Gate
      - Clocks
      - Enable
+   * - ``u_cg_in``
+     - storage of ``u_infifo`` (7 beats and 3 metadata entries)
+     - ``in_valid``, the registered ``d_valid``
    * - ``u_cg_wr``
      - ``u_bufwr``, ``u_order``
      - FIFO not empty, or either unit busy
@@ -643,14 +646,13 @@ test enable on ``scan_en``, so shift clocks every flop.
      - ``u_parser0..3``, ``u_dispatch``, ``u_egress`` pipelines
      - the stage's input valid, or the stage busy
 
-Each slice gate's enable is also high while the slice is in reset, so
-that the gated flops take their reset. The tick counter, the scanner's
-control, the registers, the ring station, the pin registers and the input
-FIFO stay ungated. A fourth slice gate on the FIFO's storage, enabled by
-the registered ``d_valid``, was planned for a 16-beat FIFO of about 3,170
-flops. It is not built. The FIFO was cut to 7 beats (1,407 registers in the
-flow's synthesis, RTL of commit ba82249), and its storage clocks at idle
-(see `Idle power`_, DR-20).
+The writer, reader and context gates' enables are also high while the
+slice is in reset, so that the gated flops take their reset. The FIFO's
+storage has no reset. The tick counter, the scanner's control, the
+registers, the ring station, the pin registers and the FIFO's pointers and
+credit logic stay ungated: about 890 flops of the slice's 12,640 in the
+flow's synthesis of commit ba82249, after the FIFO's 1,383 storage flops
+moved behind ``u_cg_in`` (DR-20).
 
 Reset
 ~~~~~

@@ -5,9 +5,11 @@
 // empty FIFO presents the registered input beat directly. Frames are at least
 // three beats long, so three metadata entries serve seven beats. The writer's
 // allocation figures (blocks needed, end past 16,384 B) are derived here, off
-// the path from the FIFO head to the allocation.
+// the path from the FIFO head to the allocation. The storage runs on its own
+// gated clock, which is enabled whenever a beat is presented.
 module kells_infifo (
     input  wire         clk,
+    input  wire         store_clk,
     input  wire         rst,
     input  wire         init_done,
 
@@ -101,7 +103,7 @@ module kells_infifo (
     wire [2:0] count_next      = count + {2'd0, take_input} - {2'd0, take_head};
 
     // storage, no reset
-    always @(posedge clk) begin
+    always @(posedge store_clk) begin
         if (take_input) begin
             beat_mem[write_ptr] <= {in_sof, in_eof, in_bytes, in_data};
         end

@@ -1,7 +1,8 @@
 // Reassembly slice: pin registers, input FIFO, writer, context pipeline,
-// ordering engine, reader, timeout scanner and ring station. Three root clock
-// gates cover the writer with the ordering engine, the reader and the context
-// pipeline; the input FIFO, scanner, register file and ring stay ungated.
+// ordering engine, reader, timeout scanner and ring station. Four root clock
+// gates cover the input FIFO's storage, the writer with the ordering engine,
+// the reader and the context pipeline; the pin registers, FIFO control,
+// scanner, register file and ring stay ungated.
 module kells_slice (
     input  wire         clk,
     input  wire         ring_clk,
@@ -75,12 +76,21 @@ module kells_slice (
     end
 
     // gated clocks
+    wire gclk_in;
     wire gclk_wr;
     wire gclk_rd;
     wire gclk_ctx;
     wire enable_wr;
     wire enable_rd;
     wire enable_ctx;
+
+    // the FIFO's storage takes a beat only in a cycle with in_valid set
+    kells_icg u_cg_in (
+        .clk     (clk),
+        .en      (in_valid),
+        .test_en (scan_en),
+        .gclk    (gclk_in)
+    );
 
     kells_icg u_cg_wr (
         .clk     (clk),
@@ -283,6 +293,7 @@ module kells_slice (
 
     kells_infifo u_infifo (
         .clk       (clk),
+        .store_clk (gclk_in),
         .rst       (core_rst),
         .init_done (init_done & buffer_ready),
         .in_valid  (in_valid),

@@ -342,8 +342,9 @@ module kells_egress #(
     generate
         for (port = 0; port < 4; port = port + 1) begin : g_port
             assign eg_tdata[port*128 +: 128] = out_beat[port][127:0];
-            assign eg_tkeep[port*16 +: 16]   = out_beat[port][143:128];
-            assign eg_tlast[port]            = out_beat[port][BEAT-1];
+            // the beat register has no reset, so keep and last are held low without valid
+            assign eg_tkeep[port*16 +: 16]   = {16{out_valid[port]}} & out_beat[port][143:128];
+            assign eg_tlast[port]            = out_valid[port] & out_beat[port][BEAT-1];
             assign eg_tvalid[port]           = out_valid[port];
         end
     endgenerate
