@@ -10,6 +10,10 @@ FLOW_HOME ?= /opt/orfs/flow
 include flow/kit.mk
 include tools/tools.mk
 
+# Rules and tool macros of the project's own checks
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+include $(wildcard scripts/*.mk)
+
 BUILD := build/flow
 
 # The stand-in slice (STANDIN=1) is a throwaway netlist with the real ports and macros, for

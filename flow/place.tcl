@@ -24,6 +24,12 @@ buffer_ports -inputs
 # Global placement with the chains
 global_placement -density $place_density -timing_driven -routability_driven -random_seed 1
 
+# South port buffers of the top into the spine above their pins
+if {[info exists south_buffer_row]} {
+    set spine_low [um [[[ord::get_db] findMaster $block_master] getHeight]]
+    place_south_port_buffers [expr {$spine_low + $south_buffer_row}] $south_buffer_master
+}
+
 # Electrical repair
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
@@ -48,6 +54,10 @@ flow_save 3_place
 # Netlist for the equivalence proof, without taps and without the scan outputs, which the RTL ties low
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[string match "scan_out*" [$bterm getName]]} {
+        set net [$bterm getNet]
+        if {$net ne "NULL"} {
+            $net setDoNotTouch 0
+        }
         odb::dbBTerm_destroy $bterm
     }
 }

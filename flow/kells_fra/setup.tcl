@@ -34,6 +34,9 @@ set south_sides {ring_in* ring_out* scan_*}
 set south_layer M7
 set south_pitch 0.64
 set pin_layers_across {M5 M7}
+# Their input buffers stand in the spine's first rows, straight above each pin (place stage)
+set south_buffer_row 1.08
+set south_buffer_master BUFx4f_ASAP7_75t_L
 set pin_layers_along {M4 M6}
 
 # Supply. M9 straps are vertical on a 20 um pitch (VSS centred at 2.0 + 20 k um, VDD at

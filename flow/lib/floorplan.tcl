@@ -435,3 +435,59 @@ proc open_pin_band {lef band pin_layer cover_layers clearance} {
     close $handle
     puts "flow: abstract obstructions clipped to the die, pin-access band of $band um opened, $rects obstructions between pins"
 }
+
+# Buffers of the south edge's ports, in the spine straight above their pins. The pins lie under
+# the middle slice of the bottom row, where no cell can stand, so the placer puts an input's buffer
+# or an output's last driver in the nearest channel, and a long wire along the edge then breaks the
+# slew limit. Straight above the pin the wire is one run of the crossing layer over the slice. An
+# input's buffer is the one that buffer_ports made; an output gets a buffer here. The port nets are
+# kept from repair from here on.
+proc place_south_port_buffers {row_y buffer_master} {
+    set block [ord::get_db_block]
+    set die_low [[$block getDieArea] yMin]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [$bterm getBBox]
+        if {[$box yMin] != $die_low} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set direction [$bterm getIoType]
+        if {$direction eq "INPUT"} {
+            set loads [$net getITerms]
+            if {[llength $loads] != 1} {
+                continue
+            }
+            set inst [[lindex $loads 0] getInst]
+            if {![string match "BUF*" [[$inst getMaster] getName]]} {
+                continue
+            }
+        } elseif {$direction eq "OUTPUT"} {
+            set name [string map {[ _ ] _} [$bterm getName]]
+            set inst [odb::dbInst_create $block $master "port_buffer_$name"]
+            set port_net [odb::dbNet_create $block "port_net_$name"]
+            $bterm disconnect
+            $bterm connect $port_net
+            [$inst findITerm A] connect $net
+            [$inst findITerm Y] connect $port_net
+            set net $port_net
+        } else {
+            continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+        $inst setLocation $x [dbu $row_y]
+        $inst setPlacementStatus PLACED
+        set_dont_touch [get_nets [$net getName]]
+        incr moved
+    }
+    global_connect
+    puts "flow: $moved south port buffers in the spine at y $row_y um"
+    return $moved
+}

@@ -113,7 +113,8 @@ proc scan_first_stage {inst clock} {
             continue
         }
         set driver [$iterm getInst]
-        if {![[$driver getMaster] isSequential]} {
+        # A slice's outputs come from its own flops on the clock of the flop they feed
+        if {[[$driver getMaster] isBlock] || ![[$driver getMaster] isSequential]} {
             return 0
         }
         set other [clock_source [iterm_of $driver CLK]]
