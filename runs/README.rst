@@ -22,6 +22,16 @@ R3     top         placement    -158.8     -11.3 ns  +15.4     ---        ---   
 R3     top         clock tree   +27.9      0         +10.0     ---        ---    ---
 R3     top         global rt.   -100.2     -0.70 ns  +10.0     740        ---    ---
 R3     top         final        +10.8      0         +13.8     ---        0      64,810
+R5     slice       synthesis    est. -24   ---       ---       ---        ---    50,573
+R5     slice       placement    +11.9      0         -4.9      ---        ---    54,129
+R5     slice       clock tree   +31.1      0         +10.1     ---        ---    57,768
+R5     slice       global rt.   +71.5      0         +10.0     0          ---    58,972
+R5     slice       final        +80.5      0         +11.3     ---        0      60,415
+R5     top         synthesis    est. +10   ---       ---       ---        ---    38,493
+R5     top         placement    -382.6     -13.2 ns  +15.2     ---        ---    52,024
+R5     top         clock tree   +19.5      0         +10.0     ---        ---    52,333
+R5     top         global rt.   +27.6      0         +10.0     0          ---    64,865
+R5     top         final        +45.9      0         +13.2     ---        0      66,207
 =====  ==========  ===========  =========  ========  ========  =========  =====  ===========
 
 Records
@@ -78,10 +88,68 @@ R4: benches, mutants and coverage
   last_fragment_latency_cycles    15 (every slice position)
   ==============================  ===========
 
+R5: both levels to GDS after the FIFO clock gate and the south port buffers
+  RTL of commit bf028d3, flow of commit b169424 (layout L2). The slice
+  gained ``u_cg_in`` on the input FIFO's storage; the egress outputs hold
+  keep and last low without valid. At the top, each south port's buffer
+  now stands in the spine's first row straight above its pin, with the
+  port net kept from repair. In L1 two of these nets ran along the south
+  edge to a buffer in a channel::
+
+      wire33629/A     ring_in[0]  320 ps limit  512.7 ps  (L1, 5_2_route limits report)
+      load_slew33615/A scan_en    320 ps limit  338.7 ps
+
+  In L2 the route stage's limits report lists no pin over a slew or load
+  limit. The top's placed WNS of -382.6 ps is an estimate with ideal
+  clocks on the scan-out ports, whose 150 um port nets over the middle
+  slice are not repaired; the clock tree stage meets at +19.5 ps and the
+  final stage at +45.9 ps.
+  Each layout stage takes under a minute at 8 threads; the slice from
+  synthesis to its abstract took 2 min 5 s.
+
+  ==========================  ==============  ==============
+  Figure (final stage)        Slice           Top
+  ==========================  ==============  ==============
+  Setup WNS, SS               +80.5 ps        +45.9 ps
+  Hold WNS, FF                +11.3 ps        +13.2 ps
+  Clock, late arrival         201 to 242 ps   395 to 429 ps
+  Skew, own registers         41.1 ps         33.3 ps
+  Cells                       60,415          66,207
+  SLVT cells                  1,149           7,836
+  Router violations           0               0
+  ==========================  ==============  ==============
+
 S2: slice signed off
   The whole sign-off of the routed slice at commit 04203ca, with the stale
   pending row removed: SIGNOFF PASS, 29 checks passed (runs/excerpts.rst).
 
-Not run yet: flat timing across the levels, the top's whole sign-off,
-IR drop from the top's bump sites, the project's own clock, Vt and idle
-power scripts.
+S3: slice signed off on L2
+  ``signoff run signoff/kells_slice.toml --record`` on L2's slice
+  (27 min): SIGNOFF PASS, 28 checks passed, the record written to
+  runs/signoff.csv. Setup +89.6 ps (SS), hold +8.5 ps (FF), clock
+  latency 199.5 ps, skew 17.8 ps, IR drop 0.37 %, power 43.8 mW
+  (macros 23.5 mW, estimate from typical-only views).
+
+R6: the top's slack, electrical, routing and clocks on L2
+  ``signoff run signoff/kells_fra.toml --only slack,electrical,routing,clocks``:
+  slack 36 of 36 items, electrical 13 of 14, where the one failure is the
+  pending row of L1's two slew pins, with nothing left under it. The row
+  was removed.
+
+R7: flat timing on L2
+  ``make flat-timing``: the top's netlist with the six slice netlists,
+  each level's SPEF from its final database, one corner a session.
+
+  ==================================  ==========  ==========
+  Figure                              SS          FF
+  ==================================  ==========  ==========
+  Setup WNS                           +35.2 ps    +222.7 ps
+  Hold WNS                            +34.5 ps    +6.2 ps
+  Insertion, top clk pin to any flop  442.1 ps    287.5 ps
+  Skew over all flops                 46.7 ps     31.2 ps
+  ==================================  ==========  ==========
+
+  Limits 595 ps and 100 ps (specification). Hold at FF is 7 ps lower
+  flat than in the top's own run, since the port budgets count from the
+  mean register arrival of every flop of the flat design.
+
