@@ -133,6 +133,7 @@ module kells_fra_tb;
     // frames cut by the reset are dropped from the receive buffers at release
     task automatic bench_reset_off(input [31:0] arg);
         integer p;
+        $asserton(0);
         core_reset = 1'b0;
         reset_request = 1'b0;
         reset_release_cycle = cycle + 1;
@@ -275,6 +276,8 @@ module kells_fra_tb;
 
     initial begin : main
         integer p;
+        // the design's assertions judge nothing before the first reset has acted
+        $assertoff(0);
         init_common();
         core_reset = 1'b1;
         // rst_n resets both domains; core_reset stands for both here

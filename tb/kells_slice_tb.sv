@@ -135,6 +135,7 @@ module kells_slice_tb;
     // frames cut by a core reset are dropped from the receive buffers at release
     task automatic bench_reset_off(input [31:0] arg);
         integer p;
+        $asserton(0);
         if (arg[0]) begin
             core_reset = 1'b0;
             core_reset_request = 1'b0;
@@ -353,6 +354,8 @@ module kells_slice_tb;
     // Script
 
     initial begin : main
+        // the design's assertions judge nothing before the first reset has acted
+        $assertoff(0);
         init_common();
         core_reset = 1'b1;
         ring_reset = 1'b1;
