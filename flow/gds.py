@@ -3,6 +3,7 @@
 # klayout -zz -r flow/gds.py -rd def=DEF -rd out=GDS -rd tech=LYT -rd lefs="LEF ..." -rd gds="GDS ..."
 #     -rd empty="PATTERN ..." [-rd blocks="GDS ..."]
 import fnmatch
+import re
 import sys
 
 import pya
@@ -55,10 +56,67 @@ if missing:
     print(f"gds: no layout for {len(missing)} cells: {' '.join(missing[:20])}")
     sys.exit(1)
 
+# The DEF reader leaves a mirrored block one block height off: it mirrors about the DEF location
+# instead of about the block's outline. Each block instance is moved so that its outline, taken
+# from the block's LEF size, starts at the location that the DEF gives.
+block_names = set()
+for path in block_gds:
+    block_layout = pya.Layout()
+    block_layout.read(path)
+    for cell in block_layout.top_cells():
+        block_names.add(cell.name)
+sizes = {}
+for path in lefs:
+    with open(path) as handle:
+        text = handle.read()
+    for name in block_names:
+        match = re.search(r"MACRO\s+" + re.escape(name) + r"\b.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", text, re.S)
+        if match:
+            sizes[name] = (float(match.group(1)), float(match.group(2)))
+moved = 0
+for inst in top.each_inst():
+    name = inst.cell.name
+    if name not in block_names:
+        continue
+    if name not in sizes:
+        print(f"gds: no LEF size for block {name}")
+        sys.exit(1)
+    width, height = sizes[name]
+    location = inst.dcplx_trans.disp
+    turn = pya.DCplxTrans(1.0, inst.dcplx_trans.angle, inst.dcplx_trans.is_mirror(), 0.0, 0.0)
+    outline = pya.DBox(0.0, 0.0, width, height).transformed(turn)
+    corrected = pya.DCplxTrans(pya.DVector(location.x - outline.left, location.y - outline.bottom)) * turn
+    if corrected != inst.dcplx_trans:
+        inst.dcplx_trans = corrected
+        moved += 1
+print(f"gds: {moved} mirrored block instances moved to their DEF outline")
+
+# Every block's outline must now start at a DEF location of that block, one to one
+with open(design_def) as handle:
+    def_text = handle.read()
+units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+([0-9]+)", def_text).group(1))
+wanted = []
+for match in re.finditer(r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)", def_text):
+    if match.group(1) in block_names:
+        wanted.append((match.group(1), round(int(match.group(2)) / units, 3), round(int(match.group(3)) / units, 3)))
+found = []
+for inst in top.each_inst():
+    name = inst.cell.name
+    if name in block_names:
+        width, height = sizes[name]
+        outline = pya.DBox(0.0, 0.0, width, height).transformed(inst.dcplx_trans)
+        found.append((name, round(outline.left, 3), round(outline.bottom, 3)))
+if sorted(wanted) != sorted(found):
+    print(f"gds: block outlines {sorted(found)} differ from the DEF's {sorted(wanted)}")
+    sys.exit(1)
+
 # Cells that no instance uses come from the libraries; only the design's tree is written
 unused = [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
 for index in unused:
     layout.prune_cell(index, -1)
 
-layout.write(out)
+# No time stamps in the stream, so that the same layout gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"gds: wrote {out}, top cell {top.name}, {layout.cells()} cells")
