@@ -99,12 +99,36 @@ gds = "build/flow/kells_slice/6_final.gds"
 lib = { slow = "build/flow/kells_slice/abstract/kells_slice_ss.lib", typical = "build/flow/kells_slice/abstract/kells_slice_tt.lib", fast = "build/flow/kells_slice/abstract/kells_slice_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; each slice's scan inputs, tied low in the RTL, join a top chain there and act only with scan_en high"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 reason = "block reset pin, asynchronous at the pin, synchronised into each domain"
+
+# Register access of the top's ring station: the same station as in every slice (kells_ring).
+# The top loads its read word in every cycle, so reg_rd is unused there and removed.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_toggle", "u_ring.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the ring station's register access, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring.ring_reset_seen"]
+reason = "ring reset as registered on ring_clk, told to the clk side through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold_addr", "u_ring.hold_wdata", "u_ring.hold_write"]
+to = ["u_ring.reg_addr", "u_ring.reg_wdata", "u_ring.reg_wr"]
+reason = "address, write data and direction held on ring_clk from the request toggle to the acknowledge, taken on clk after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold_rdata"]
+to = ["u_ring.read_word"]
+reason = "read word held on clk from the acknowledge toggle to the next request, taken on ring_clk after the synchronised acknowledge"
