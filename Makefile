@@ -316,10 +316,33 @@ ci:
 	test $$failed -eq 0
 
 signoff-design-slice:
-	signoff run signoff/kells_slice.toml --only lock,design,bench,mutants
+	signoff run signoff/kells_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/kells_slice.design
 
 signoff-design-top:
-	signoff run signoff/kells_fra.toml --only lock,design,bench,mutants
+	signoff run signoff/kells_fra.toml --only lock,design,bench,coverage,mutants --out build/signoff/kells_fra.design
+
+# The whole sign-off: both levels from this checkout to GDS, the sign-off command on each (the
+# slice first, since the top's levels check reads the slice's run), then the project's own checks.
+# Every step runs even after one fails; the last line counts them.
+SIGNOFF_STEPS := slice-final top-final signoff-slice signoff-top flat-timing scan-flush idle-power \
+	vt-share utilization fourstate
+
+.PHONY: signoff signoff-slice signoff-top
+signoff:
+	@passed=0; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed="$$failed $$step"; echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+signoff-slice:
+	signoff run signoff/kells_slice.toml
+
+signoff-top:
+	signoff run signoff/kells_fra.toml
 
 clean:
 	rm -rf $(BUILD)/kells_slice $(BUILD)/kells_fra

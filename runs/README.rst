@@ -153,3 +153,79 @@ R7: flat timing on L2
   flat than in the top's own run, since the port budgets count from the
   mean register arrival of every flop of the flat design.
 
+R8: the slice's sign-off after the bench and stream changes
+  The top's first whole run failed its gate-level check on the slices'
+  RTL assertions from a random start, and its layout-to-GDS check on the
+  mirrored slices (rows R9 and R10). Both fixes touched the slice's
+  inputs to sign-off (the bench, and the GDS bytes, which carried a time
+  stamp), so the slice ran again.
+
+S4: slice signed off on L2
+  ``signoff run signoff/kells_slice.toml`` at commit ac277fc (29 min):
+  SIGNOFF PASS, 29 checks passed, the record within its bounds.
+
+R9: the top's gate-level runs from a random start
+  All 20 runs failed at the first clock edges::
+
+      %Error: kells_tscan.v:92: Assertion failed in kells_fra_tb.dut.u_u_slice0.u_tscan:
+      scanner sweep not finished within one tick
+
+  The slices' reset passes the top's synchronizers and the slices' pin
+  registers, so it is itself random for the first cycles, and the RTL
+  assertions judged random state. The benches now switch assertions off
+  at time 0 and on at the first reset release (commit 3044fd4). Both
+  benches then pass every run from random starts (Verilator with random
+  reset, three seeds for the slice, two for the block), and the top's
+  gate-level check passes 20 of 20 runs.
+
+R10: mirrored slices in the top's GDS
+  Sign-off's lvs found the three top-row slices one slice height low in
+  the GDS::
+
+      fail gds/cells: 6 cells differ between the GDS and the database:
+      u_slice3 (kells_slice) is not at its place in the GDS, ...
+      only the GDS has a kells_slice at 473.472 215.460 um
+
+  KLayout's DEF reader mirrored each slice about its DEF location. The
+  stream now moves each block instance so that its outline starts at its
+  DEF location, and stops if any block outline differs from the DEF's
+  (commit bff0c26). The stream also stopped writing time stamps.
+
+R11: the top's sign-off configuration
+  The same run failed its crossings check on the top's ring station,
+  which had no entries (the slice's four were copied), and its equiv and
+  rtl checks on the twelve slice scan inputs, which the RTL ties low and
+  the layout joins to the top's chains. equiv now holds them low, as it
+  holds scan_en (commit ac277fc): crossings 7 of 7 and equiv 6 of 6 in
+  runs of their own.
+  A second whole run was killed by the kernel's out-of-memory handler
+  (14.7 GB) while the slice's run and other jobs shared the machine; it
+  had passed size, design, structure, equiv, bench, coverage, crossings,
+  rtl and gatesim.
+
+P2, C2, V2: the project's own checks on L2
+
+  ==============================  ===================================
+  Check                           Result
+  ==============================  ===================================
+  ``make idle-power``             PASS, 9.88 % (16.59 of 167.92 mW)
+  ``make scan-flush``             PASS, slice 2 chains, top 9 chains
+  ``make vt-share``               PASS, 3.44 % SLVT
+  ``make utilization``            PASS, 51.67 % floorplan, 54.21 % final
+  ``make fourstate``              PASS (RTL of commit bf028d3)
+  ==============================  ===================================
+
+  Idle power by level, standard cells at TT, mW:
+
+  ==========  ==========  ==========
+  Level       Full load   Idle
+  ==========  ==========  ==========
+  Top         44.15       4.98
+  Slice       18.0-25.1   1.93 each
+  Block       167.92      16.59
+  ==========  ==========  ==========
+
+  Before the FIFO's clock gate (L1) the ratio was 16.91 %. At idle the
+  slice's 437 pin registers and its register file still clock; at the
+  top the ingress logic before the first registers draws 2.8 mW, since
+  the bench drives random data with tvalid low.
