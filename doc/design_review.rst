@@ -258,16 +258,14 @@ by hand, before any run.
        cells, outline 226.368 x 150.66 um at 51.6%
      - pass at the RTL of commit ba82249
    * - DR-20
-     - With the input FIFO's storage ungated, about 34% of the slice's
-       flops clock at idle, about 17% of full load before trunk and
-       leakage.
+     - With the input FIFO's storage ungated, 19% of the slice's flops
+       clock at idle, and idle power is 16.9% of full load (layout L1).
      - medium
      - A fourth root gate, ``u_cg_in``, on the FIFO's storage, enabled by
        the registered ``d_valid``.
      - the idle and load windows of ``kells_fra_tb +test=workload``
-       through an idle-power script, which does not exist
-     - fixed in the RTL (``u_cg_in``); the idle figure is open until the
-       script runs
+       through ``make idle-power``
+     - pass: 9.9% on layout L2 (16.9% on L1, before the gate)
    * - DR-21
      - A frame cut at a short piece leaves the egress port looking whole:
        the ports carry no error flag.

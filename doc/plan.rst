@@ -1098,16 +1098,18 @@ of the same run with no traffic and a quiet ring, with the scanner
 running. The project's script takes both windows from the run's activity.
 
 At idle only the clock trunk up to the root gates, the ungated flops, the
-scanner's visits and leakage draw power. The ungated registers per slice,
-from the flow's synthesis of the RTL of commit ba82249, are the pin
-registers (437), the input FIFO (1,407), the tick counter and scanner (81),
-the registers (264) and the ring station (207): 2,396 of 12,642, or 19%.
-With the flops' clock pins taking about half of the load power
-(estimate), they alone draw about 9.5% of full load, which leaves about
-5.5% for the trunk and leakage (estimate). The planned gate on the FIFO's
-storage would take about 5.5% of full load off that (estimate), and it is
-not built. The project has no idle-power script yet, so the figure is open
-(DR-20).
+scanner's visits and leakage draw power. The input FIFO's storage is gated
+by ``u_cg_in``, so the registers that still clock at idle per slice are the
+pin registers (437), the FIFO's pointers and credit logic (24), the tick
+counter and scanner (81), the registers (264) and the ring station (207),
+about 1,010 of 12,642. At the top they are the register file (432), the
+ring station (174), the reset synchronizers (20) and the crossbars' control
+(185), 820 of 10,408.
+
+``make idle-power`` runs the workload on the final netlists of both levels
+and reports standard-cell power at TT for each window. On layout L2 the
+block draws 167.9 mW at full load and 16.6 mW at idle, 9.9% (runs/,
+record P2). Without the FIFO's gate (layout L1) it was 16.9%.
 
 A scanner visit takes one context-port slot, once per set per tick. At the
 default tick of 1,000,000 cycles that is one visit every 3,906 cycles.
