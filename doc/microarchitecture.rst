@@ -600,3 +600,22 @@ Ports: ``ring_clk``, ``ring_rst``, ``clk``, ``rst``, ``station[3:0]``
 ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]`` (sampled the
 cycle after ``reg_rd``). A register file (``kells_slice_regs``,
 ``kells_top_regs``) sits on that bus.
+
+ECO revision
+------------
+
+The ECO revision (patches in ``eco/``) changes two units and no interface.
+
+* ``kells_order``: in a walk, every older piece of nonzero length that the
+  new fragment overlaps sets the walk's discard bit, which the result
+  write carries into the context entry. An in-order append never
+  overlaps, so ``kells_ctx`` writes the bit as it does today and is not
+  changed.
+* ``kells_reader``: a discarded datagram has no final record. After a
+  piece that is owned and not sent, the reader pushes a release-only entry
+  on its free queue in the first cycle with room and no other push. One
+  flop, ``release_owed``, holds the debt; it resets on ``rst`` and counts
+  in the reader's busy signal. This is safe only in the ECO revision,
+  where pieces share a chain only after a split, and a split marks the
+  datagram for discard, so no delivered datagram has a chain that is
+  released early.

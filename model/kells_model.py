@@ -13,6 +13,8 @@ DATAGRAM_LIMIT = 16384
 PENDING_MARGIN = 4096
 END_LIMIT = 65535
 HASH_SEED = 0xFFFF
+# base: the newest fragment's bytes win an overlap; eco: an overlap discards the datagram
+REVISIONS = ("base", "eco")
 
 # slice register addresses
 REG_ID = 0x00
@@ -291,9 +293,19 @@ def covered(pieces, end):
     return position >= end
 
 
+def overlaps(pieces, start, end):
+    """True if [start, end) meets a byte that the pieces hold."""
+    for piece_start, piece_end, _mf in pieces:
+        if piece_start < piece_end and piece_start < end and piece_end > start:
+            return True
+    return False
+
+
 class SliceModel:
-    def __init__(self, station):
+    def __init__(self, station, revision="base"):
+        assert revision in REVISIONS
         self.station = station
+        self.revision = revision
         self.sets = [[None] * WAYS for _ in range(SETS)]
         self.free_blocks = BLOCKS
         self.free_descriptors = DESCRIPTORS
@@ -444,6 +456,8 @@ class SliceModel:
             context.short = True
 
         start = 8 * fragment.offset
+        if self.revision == "eco" and overlaps(context.pieces, start, end):
+            context.discard = True
         self._insert(context, start, end, fragment.mf)
         if len(context.data) < end:
             context.data.extend(bytes(end - len(context.data)))
@@ -505,10 +519,11 @@ class SliceModel:
 # Block
 
 class BlockModel:
-    def __init__(self, slices=SLICES, seed=HASH_SEED):
+    def __init__(self, slices=SLICES, seed=HASH_SEED, revision="base"):
         self.slice_count = slices
         self.seed = seed
-        self.slices = [SliceModel(index + 1) for index in range(slices)]
+        self.revision = revision
+        self.slices = [SliceModel(index + 1, revision) for index in range(slices)]
         self.accepted = [0] * 4
         self.malformed = [0] * 4
         self.sent = [0] * 4

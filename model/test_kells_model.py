@@ -271,3 +271,47 @@ def test_block_counters():
     assert block.sent[2] == 1
     assert outputs[0].data == bytes(100)
     assert sum(s.counters[km.REG_BYPASS] for s in block.slices) == 1
+
+
+# eco revision: an overlap discards the datagram
+
+def test_eco_overlap_discards_once():
+    datagram, _inner = vxlan_datagram(400 - 16)
+    for order in ([(0, 200), (128, 400)], [(128, 400), (0, 136)], [(0, 200), (0, 200), (200, 400)]):
+        slice_model = km.SliceModel(1, "eco")
+        for start, end in order:
+            slice_model.fragment(fragment(1, start, datagram[start:end], int(end < 400)))
+        assert slice_model.outputs == []
+        assert slice_model.counters[km.REG_DROPS] == 1
+        assert slice_model.open_contexts() == 0
+        slice_model.sync()
+        assert slice_model.status_word() == (256 << 16) | 256
+
+
+def test_eco_touching_pieces_kept():
+    datagram, inner = vxlan_datagram(400 - 16)
+    for order in ([(256, 400), (0, 128), (128, 256)], [(0, 128), (256, 400), (128, 256)]):
+        slice_model = km.SliceModel(1, "eco")
+        for start, end in order:
+            slice_model.fragment(fragment(1, start, datagram[start:end], int(end < 400)))
+        assert [output.data for output in slice_model.outputs] == [inner]
+        assert slice_model.counters[km.REG_DROPS] == 0
+
+
+def test_eco_discarded_datagram_times_out_once():
+    datagram, _inner = vxlan_datagram(400 - 16)
+    slice_model = km.SliceModel(1, "eco")
+    slice_model.fragment(fragment(1, 0, datagram[0:200], 1))
+    slice_model.fragment(fragment(1, 128, datagram[128:264], 1))
+    slice_model.expire_all()
+    assert slice_model.counters[km.REG_DROPS] == 1
+    assert slice_model.counters[km.REG_TIMEOUTS] == 1
+    assert slice_model.status_word() == (256 << 16) | 256
+
+
+def test_base_overlap_unchanged():
+    datagram, inner = vxlan_datagram(400 - 16)
+    slice_model = km.SliceModel(1)
+    for start, end in [(0, 200), (128, 400)]:
+        slice_model.fragment(fragment(1, start, datagram[start:end], int(end < 400)))
+    assert [output.data for output in slice_model.outputs] == [inner]
