@@ -1,0 +1,32 @@
+# ECO revision of the slice: the commands of its steps, 4 threads each
+
+ECO_THREADS := 4
+
+# Layout session: $(call eco_layout,SCRIPT,LOG)
+eco_layout = laypnr -threads $(ECO_THREADS) -exit $(1) > $(2) 2>&1 \
+	|| { tail -40 $(2); exit 1; }; \
+	tools/check_log.sh $(2) tools/layout_errors.txt
+
+# One bench run in the four-state simulator, from the root of a source tree:
+# $(call eco_simulate,TREE,BENCH,RUN,LOG)
+eco_simulate = (cd $(1) && poppy sim -f tb/$(2).f --top $(2) --seed 1 +test=$(3)) > $(4) 2>&1
+
+# Netlist against netlist with every register paired by name, the scan outputs taken off both and
+# scan_en held low: $(call eco_pair,WORK_DIR,GOLDEN,CANDIDATE,SEARCH)
+# SEARCH "all" proves; "points" lists every compare point that differs in work/points.txt.
+eco_pair = rm -rf $(1) && mkdir -p $(1)/in \
+	&& gatesyn ref --top kells_slice $(foreach lib,$(ECO_PROOF_LIBS),--lib $(lib)) --remove-port scan_out \
+	   -o $(1)/in/golden.v $(2) > $(1)/golden.log 2>&1 \
+	&& gatesyn ref --top kells_slice $(foreach lib,$(ECO_PROOF_LIBS),--lib $(lib)) --remove-port scan_out \
+	   -o $(1)/in/candidate.v $(3) > $(1)/candidate.log 2>&1 \
+	&& printf '%s\n' "input_paths:" "  - ['in/golden.v', 'in/golden.v.boxes']" "  - ['in/candidate.v', 'in/golden.v.boxes']" \
+	   "verilog_design1_top: 'kells_slice'" "verilog_design2_top: 'kells_slice'" \
+	   "liberty_files: [$(subst $(eco_space),$(eco_comma) ,$(foreach lib,$(ECO_PROOF_LIBS),'$(lib)'))]" \
+	   "registers: paired" "clock: ['clk', 'ring_clk']" "constants: {scan_en: 0}" "control_rule: off" "search: $(4)" \
+	   "max_reported_differences: 100000" "report_json: 'report.json'" "log_file: 'eqcheck.log'" \
+	   "threads: $(ECO_THREADS)" "budget_wall_s: 1500" > $(1)/job.yaml \
+	&& (cd $(1) && eqcheck --config job.yaml > run.log 2>&1; echo $$? > status)
+
+ECO_PROOF_LIBS = $(SYNTH_LIB_FILES) $(call kit_libs,SLVT,SS) $(KIT_MACRO_LIBS)
+eco_space := $(subst ,, )
+eco_comma := ,
