@@ -382,3 +382,29 @@ synthesis and bench runs at commits 81083d9 and ba82249.
      - None yet. Each model fails without its rule.
      - none
      - open
+   * - DR-31
+     - In ``base``, a datagram marked for discard has no final record, so
+       the chains of its unsent pieces wait on the reader's deferred list
+       until a later delivered datagram releases them. After a drain with
+       a discarded datagram last, 5 blocks were still held (the free-count
+       read gave 0x010000fb against 0x01000100).
+     - medium
+     - Not fixed in ``base``, whose RTL is frozen. The ECO revision
+       releases them with one flop (``release_owed``) in the reader, since
+       the ECO makes discards common.
+     - the ECO revision's overlap run (``kells_slice_tb +test=overlap``
+       with the patch) checks the free counts after the drain
+     - open in ``base``, fixed in ``eco``
+   * - DR-32
+     - The top's power grid with 1.6 um M8 and M9 straps on a 20 um pitch
+       dropped 8.05% (VSS) from the bump sites to the slices' pins, against
+       1.2% for the top's share.
+     - high
+     - M8 and M9 carry power only and are now covered with 2 um straps at
+       a 6 um pitch for each net, and each bump feeds the three straps of
+       its net under its pad: 2.29% at the top. The shares are split
+       again from the measured structure: slice 0.6% (measured 0.37%),
+       top 2.4%.
+     - the top's sign-off ir check
+     - pass at 2.29% in a run of the ir check on the new grid; the whole
+       run is in the README

@@ -1118,7 +1118,10 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The drop is at most 3% per rail, and the two levels' drops add, so the
-budget is shared out.
+budget is shared out. The first split gave the slice 1.8% and the top
+1.2%. The slice then measured 0.37% and the top, with its first grid,
+8.05%, so the split follows the measured structure: the slice keeps 0.6%
+and the top 2.4% (DR-32).
 
 .. list-table::
    :header-rows: 1
@@ -1128,12 +1131,12 @@ budget is shared out.
      - Limit
      - At TT, 0.70 V
    * - slice: from its M6 supply pins to its worst cell
-     - 1.8%
-     - 12.6 mV
+     - 0.6%
+     - 4.2 mV
    * - top: from the bump sites to the slice supply pins, and to the top's
        own cells
-     - 1.2%
-     - 8.4 mV
+     - 2.4%
+     - 16.8 mV
    * - total
      - 3.0%
      - 21.0 mV
@@ -1146,12 +1149,14 @@ the same figure (DR-18). The power analysis counts 1.5 mW for each
 
 The slice's grid ends in straps on M6, which are its supply pins. The top
 adds straps on M7 over the slices, and M8 and M9 as a mesh over the whole
-die. The top is fed only at the bump sites below, each a point on its own
-net's M9 strap nearest to the site. The M9 straps run north and south on a
-20 um pitch (``VSS`` centred at x = 2.0 + 20 k um, ``VDD`` at
-x = 4.6 + 20 k um), so that each site lies on a strap of its net. A site
-feeds its strap at three points within its 16 um pad: the site and 6 um
-north and south of it.
+die. M8 and M9 carry power only, so each is covered with straps of the
+kit's widest wire on those layers (2 um) at a 6 um pitch for each net,
+a third of the layer for each net. On M9, ``VSS`` covers x = 1 to 3 um and
+``VDD`` x = 4 to 6 um, + 6 k um. The top is fed only at the bump sites
+below, each centred on an M9 strap of its own net. A site's 16 um pad
+feeds the three straps of its net under it, at nine points: the site's
+strap and the straps 6 um east and west, each at the site's row and 6 um
+north and south.
 
 .. list-table:: Bump sites at six slices (block coordinates, um)
    :header-rows: 1
@@ -1163,27 +1168,27 @@ north and south of it.
      - Column 5 to 6
      - Column 7
    * - A (35)
-     - ``VDD_A1`` (44.6), ``VSS_A2`` (142.0)
-     - ``VDD_A3`` (244.6), ``VSS_A4`` (342.0)
-     - ``VDD_A5`` (444.6), ``VSS_A6`` (542.0)
-     - ``VDD_A7`` (644.6)
+     - ``VDD_A1`` (53.0), ``VSS_A2`` (146.0)
+     - ``VDD_A3`` (257.0), ``VSS_A4`` (344.0)
+     - ``VDD_A5`` (455.0), ``VSS_A6`` (548.0)
+     - ``VDD_A7`` (653.0)
    * - B (135)
-     - ``VSS_B1`` (42.0), ``VDD_B2`` (144.6)
-     - ``VSS_B3`` (242.0), ``VDD_B4`` (344.6)
-     - ``VSS_B5`` (442.0), ``VDD_B6`` (544.6)
-     - ``VSS_B7`` (642.0)
+     - ``VSS_B1`` (44.0), ``VDD_B2`` (155.0)
+     - ``VSS_B3`` (248.0), ``VDD_B4`` (353.0)
+     - ``VSS_B5`` (446.0), ``VDD_B6`` (557.0)
+     - ``VSS_B7`` (644.0)
    * - C (235)
-     - ``VDD_C1`` (44.6), ``VSS_C2`` (142.0)
-     - ``VDD_C3`` (244.6), ``VSS_C4`` (342.0)
-     - ``VDD_C5`` (444.6), ``VSS_C6`` (542.0)
-     - ``VDD_C7`` (644.6)
+     - ``VDD_C1`` (53.0), ``VSS_C2`` (146.0)
+     - ``VDD_C3`` (257.0), ``VSS_C4`` (344.0)
+     - ``VDD_C5`` (455.0), ``VSS_C6`` (548.0)
+     - ``VDD_C7`` (653.0)
    * - D (335)
-     - ``VSS_D1`` (42.0), ``VDD_D2`` (144.6)
-     - ``VSS_D3`` (242.0), ``VDD_D4`` (344.6)
-     - ``VSS_D5`` (442.0), ``VDD_D6`` (544.6)
-     - ``VSS_D7`` (642.0)
+     - ``VSS_D1`` (44.0), ``VDD_D2`` (155.0)
+     - ``VSS_D3`` (248.0), ``VDD_D4`` (353.0)
+     - ``VSS_D5`` (446.0), ``VDD_D6`` (557.0)
+     - ``VSS_D7`` (644.0)
 
-The sites form a checkerboard of 100 um pitch, four rows of seven, 14 for
+The sites form a checkerboard of about 100 um pitch, four rows of seven, 14 for
 each net, over the six-slice die of about 700 x 366 um. Every slice has two
 sites of each net over it or at its edge. The top's floorplan fails when a
 feed point is not on an M9 strap of its net, and the top's sign-off

@@ -6,7 +6,7 @@ design = "designs/kells_fra.json"
 # be set again, so the level's share is held as a goal on the same figure.
 [[goal]]
 figure = "ir_drop_pct"
-max = 1.2                      # this level's share of 3%; the slice keeps 1.8
+max = 2.4                      # this level's share of 3%; the slice keeps 0.6 (plan, "Static IR drop")
 
 [[mode]]
 name = "func"
@@ -42,41 +42,43 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Power feed: the bump sites of the specification's power plan ("Static IR drop"), each on the
-# nearest M9 strap of its own net, fed at three points within its 16 um pad. The floorplan checks
-# that every point lies on its strap (the same list stands in the top's flow settings).
+# Power feed: the bump sites of the specification's power plan ("Static IR drop"), each centred on
+# an M9 strap of its own net. Its 16 um pad feeds the three straps of its net under it, at nine
+# points (the site's strap and the straps 6 um east and west, each at the site's row and 6 um north
+# and south). The floorplan checks that every point lies on a strap of its net (the same list
+# stands in the top's flow settings).
 [power]
 sources.VDD = [
-    ["M9", 44.6, 29.0], ["M9", 44.6, 35.0], ["M9", 44.6, 41.0],   # VDD_A1
-    ["M9", 244.6, 29.0], ["M9", 244.6, 35.0], ["M9", 244.6, 41.0],   # VDD_A3
-    ["M9", 444.6, 29.0], ["M9", 444.6, 35.0], ["M9", 444.6, 41.0],   # VDD_A5
-    ["M9", 644.6, 29.0], ["M9", 644.6, 35.0], ["M9", 644.6, 41.0],   # VDD_A7
-    ["M9", 144.6, 129.0], ["M9", 144.6, 135.0], ["M9", 144.6, 141.0],   # VDD_B2
-    ["M9", 344.6, 129.0], ["M9", 344.6, 135.0], ["M9", 344.6, 141.0],   # VDD_B4
-    ["M9", 544.6, 129.0], ["M9", 544.6, 135.0], ["M9", 544.6, 141.0],   # VDD_B6
-    ["M9", 44.6, 229.0], ["M9", 44.6, 235.0], ["M9", 44.6, 241.0],   # VDD_C1
-    ["M9", 244.6, 229.0], ["M9", 244.6, 235.0], ["M9", 244.6, 241.0],   # VDD_C3
-    ["M9", 444.6, 229.0], ["M9", 444.6, 235.0], ["M9", 444.6, 241.0],   # VDD_C5
-    ["M9", 644.6, 229.0], ["M9", 644.6, 235.0], ["M9", 644.6, 241.0],   # VDD_C7
-    ["M9", 144.6, 329.0], ["M9", 144.6, 335.0], ["M9", 144.6, 341.0],   # VDD_D2
-    ["M9", 344.6, 329.0], ["M9", 344.6, 335.0], ["M9", 344.6, 341.0],   # VDD_D4
-    ["M9", 544.6, 329.0], ["M9", 544.6, 335.0], ["M9", 544.6, 341.0],   # VDD_D6
+    ["M9", 47.0, 29.0], ["M9", 47.0, 35.0], ["M9", 47.0, 41.0], ["M9", 53.0, 29.0], ["M9", 53.0, 35.0], ["M9", 53.0, 41.0], ["M9", 59.0, 29.0], ["M9", 59.0, 35.0], ["M9", 59.0, 41.0],   # VDD_A1
+    ["M9", 251.0, 29.0], ["M9", 251.0, 35.0], ["M9", 251.0, 41.0], ["M9", 257.0, 29.0], ["M9", 257.0, 35.0], ["M9", 257.0, 41.0], ["M9", 263.0, 29.0], ["M9", 263.0, 35.0], ["M9", 263.0, 41.0],   # VDD_A3
+    ["M9", 449.0, 29.0], ["M9", 449.0, 35.0], ["M9", 449.0, 41.0], ["M9", 455.0, 29.0], ["M9", 455.0, 35.0], ["M9", 455.0, 41.0], ["M9", 461.0, 29.0], ["M9", 461.0, 35.0], ["M9", 461.0, 41.0],   # VDD_A5
+    ["M9", 647.0, 29.0], ["M9", 647.0, 35.0], ["M9", 647.0, 41.0], ["M9", 653.0, 29.0], ["M9", 653.0, 35.0], ["M9", 653.0, 41.0], ["M9", 659.0, 29.0], ["M9", 659.0, 35.0], ["M9", 659.0, 41.0],   # VDD_A7
+    ["M9", 149.0, 129.0], ["M9", 149.0, 135.0], ["M9", 149.0, 141.0], ["M9", 155.0, 129.0], ["M9", 155.0, 135.0], ["M9", 155.0, 141.0], ["M9", 161.0, 129.0], ["M9", 161.0, 135.0], ["M9", 161.0, 141.0],   # VDD_B2
+    ["M9", 347.0, 129.0], ["M9", 347.0, 135.0], ["M9", 347.0, 141.0], ["M9", 353.0, 129.0], ["M9", 353.0, 135.0], ["M9", 353.0, 141.0], ["M9", 359.0, 129.0], ["M9", 359.0, 135.0], ["M9", 359.0, 141.0],   # VDD_B4
+    ["M9", 551.0, 129.0], ["M9", 551.0, 135.0], ["M9", 551.0, 141.0], ["M9", 557.0, 129.0], ["M9", 557.0, 135.0], ["M9", 557.0, 141.0], ["M9", 563.0, 129.0], ["M9", 563.0, 135.0], ["M9", 563.0, 141.0],   # VDD_B6
+    ["M9", 47.0, 229.0], ["M9", 47.0, 235.0], ["M9", 47.0, 241.0], ["M9", 53.0, 229.0], ["M9", 53.0, 235.0], ["M9", 53.0, 241.0], ["M9", 59.0, 229.0], ["M9", 59.0, 235.0], ["M9", 59.0, 241.0],   # VDD_C1
+    ["M9", 251.0, 229.0], ["M9", 251.0, 235.0], ["M9", 251.0, 241.0], ["M9", 257.0, 229.0], ["M9", 257.0, 235.0], ["M9", 257.0, 241.0], ["M9", 263.0, 229.0], ["M9", 263.0, 235.0], ["M9", 263.0, 241.0],   # VDD_C3
+    ["M9", 449.0, 229.0], ["M9", 449.0, 235.0], ["M9", 449.0, 241.0], ["M9", 455.0, 229.0], ["M9", 455.0, 235.0], ["M9", 455.0, 241.0], ["M9", 461.0, 229.0], ["M9", 461.0, 235.0], ["M9", 461.0, 241.0],   # VDD_C5
+    ["M9", 647.0, 229.0], ["M9", 647.0, 235.0], ["M9", 647.0, 241.0], ["M9", 653.0, 229.0], ["M9", 653.0, 235.0], ["M9", 653.0, 241.0], ["M9", 659.0, 229.0], ["M9", 659.0, 235.0], ["M9", 659.0, 241.0],   # VDD_C7
+    ["M9", 149.0, 329.0], ["M9", 149.0, 335.0], ["M9", 149.0, 341.0], ["M9", 155.0, 329.0], ["M9", 155.0, 335.0], ["M9", 155.0, 341.0], ["M9", 161.0, 329.0], ["M9", 161.0, 335.0], ["M9", 161.0, 341.0],   # VDD_D2
+    ["M9", 347.0, 329.0], ["M9", 347.0, 335.0], ["M9", 347.0, 341.0], ["M9", 353.0, 329.0], ["M9", 353.0, 335.0], ["M9", 353.0, 341.0], ["M9", 359.0, 329.0], ["M9", 359.0, 335.0], ["M9", 359.0, 341.0],   # VDD_D4
+    ["M9", 551.0, 329.0], ["M9", 551.0, 335.0], ["M9", 551.0, 341.0], ["M9", 557.0, 329.0], ["M9", 557.0, 335.0], ["M9", 557.0, 341.0], ["M9", 563.0, 329.0], ["M9", 563.0, 335.0], ["M9", 563.0, 341.0],   # VDD_D6
 ]
 sources.VSS = [
-    ["M9", 142.0, 29.0], ["M9", 142.0, 35.0], ["M9", 142.0, 41.0],   # VSS_A2
-    ["M9", 342.0, 29.0], ["M9", 342.0, 35.0], ["M9", 342.0, 41.0],   # VSS_A4
-    ["M9", 542.0, 29.0], ["M9", 542.0, 35.0], ["M9", 542.0, 41.0],   # VSS_A6
-    ["M9", 42.0, 129.0], ["M9", 42.0, 135.0], ["M9", 42.0, 141.0],   # VSS_B1
-    ["M9", 242.0, 129.0], ["M9", 242.0, 135.0], ["M9", 242.0, 141.0],   # VSS_B3
-    ["M9", 442.0, 129.0], ["M9", 442.0, 135.0], ["M9", 442.0, 141.0],   # VSS_B5
-    ["M9", 642.0, 129.0], ["M9", 642.0, 135.0], ["M9", 642.0, 141.0],   # VSS_B7
-    ["M9", 142.0, 229.0], ["M9", 142.0, 235.0], ["M9", 142.0, 241.0],   # VSS_C2
-    ["M9", 342.0, 229.0], ["M9", 342.0, 235.0], ["M9", 342.0, 241.0],   # VSS_C4
-    ["M9", 542.0, 229.0], ["M9", 542.0, 235.0], ["M9", 542.0, 241.0],   # VSS_C6
-    ["M9", 42.0, 329.0], ["M9", 42.0, 335.0], ["M9", 42.0, 341.0],   # VSS_D1
-    ["M9", 242.0, 329.0], ["M9", 242.0, 335.0], ["M9", 242.0, 341.0],   # VSS_D3
-    ["M9", 442.0, 329.0], ["M9", 442.0, 335.0], ["M9", 442.0, 341.0],   # VSS_D5
-    ["M9", 642.0, 329.0], ["M9", 642.0, 335.0], ["M9", 642.0, 341.0],   # VSS_D7
+    ["M9", 140.0, 29.0], ["M9", 140.0, 35.0], ["M9", 140.0, 41.0], ["M9", 146.0, 29.0], ["M9", 146.0, 35.0], ["M9", 146.0, 41.0], ["M9", 152.0, 29.0], ["M9", 152.0, 35.0], ["M9", 152.0, 41.0],   # VSS_A2
+    ["M9", 338.0, 29.0], ["M9", 338.0, 35.0], ["M9", 338.0, 41.0], ["M9", 344.0, 29.0], ["M9", 344.0, 35.0], ["M9", 344.0, 41.0], ["M9", 350.0, 29.0], ["M9", 350.0, 35.0], ["M9", 350.0, 41.0],   # VSS_A4
+    ["M9", 542.0, 29.0], ["M9", 542.0, 35.0], ["M9", 542.0, 41.0], ["M9", 548.0, 29.0], ["M9", 548.0, 35.0], ["M9", 548.0, 41.0], ["M9", 554.0, 29.0], ["M9", 554.0, 35.0], ["M9", 554.0, 41.0],   # VSS_A6
+    ["M9", 38.0, 129.0], ["M9", 38.0, 135.0], ["M9", 38.0, 141.0], ["M9", 44.0, 129.0], ["M9", 44.0, 135.0], ["M9", 44.0, 141.0], ["M9", 50.0, 129.0], ["M9", 50.0, 135.0], ["M9", 50.0, 141.0],   # VSS_B1
+    ["M9", 242.0, 129.0], ["M9", 242.0, 135.0], ["M9", 242.0, 141.0], ["M9", 248.0, 129.0], ["M9", 248.0, 135.0], ["M9", 248.0, 141.0], ["M9", 254.0, 129.0], ["M9", 254.0, 135.0], ["M9", 254.0, 141.0],   # VSS_B3
+    ["M9", 440.0, 129.0], ["M9", 440.0, 135.0], ["M9", 440.0, 141.0], ["M9", 446.0, 129.0], ["M9", 446.0, 135.0], ["M9", 446.0, 141.0], ["M9", 452.0, 129.0], ["M9", 452.0, 135.0], ["M9", 452.0, 141.0],   # VSS_B5
+    ["M9", 638.0, 129.0], ["M9", 638.0, 135.0], ["M9", 638.0, 141.0], ["M9", 644.0, 129.0], ["M9", 644.0, 135.0], ["M9", 644.0, 141.0], ["M9", 650.0, 129.0], ["M9", 650.0, 135.0], ["M9", 650.0, 141.0],   # VSS_B7
+    ["M9", 140.0, 229.0], ["M9", 140.0, 235.0], ["M9", 140.0, 241.0], ["M9", 146.0, 229.0], ["M9", 146.0, 235.0], ["M9", 146.0, 241.0], ["M9", 152.0, 229.0], ["M9", 152.0, 235.0], ["M9", 152.0, 241.0],   # VSS_C2
+    ["M9", 338.0, 229.0], ["M9", 338.0, 235.0], ["M9", 338.0, 241.0], ["M9", 344.0, 229.0], ["M9", 344.0, 235.0], ["M9", 344.0, 241.0], ["M9", 350.0, 229.0], ["M9", 350.0, 235.0], ["M9", 350.0, 241.0],   # VSS_C4
+    ["M9", 542.0, 229.0], ["M9", 542.0, 235.0], ["M9", 542.0, 241.0], ["M9", 548.0, 229.0], ["M9", 548.0, 235.0], ["M9", 548.0, 241.0], ["M9", 554.0, 229.0], ["M9", 554.0, 235.0], ["M9", 554.0, 241.0],   # VSS_C6
+    ["M9", 38.0, 329.0], ["M9", 38.0, 335.0], ["M9", 38.0, 341.0], ["M9", 44.0, 329.0], ["M9", 44.0, 335.0], ["M9", 44.0, 341.0], ["M9", 50.0, 329.0], ["M9", 50.0, 335.0], ["M9", 50.0, 341.0],   # VSS_D1
+    ["M9", 242.0, 329.0], ["M9", 242.0, 335.0], ["M9", 242.0, 341.0], ["M9", 248.0, 329.0], ["M9", 248.0, 335.0], ["M9", 248.0, 341.0], ["M9", 254.0, 329.0], ["M9", 254.0, 335.0], ["M9", 254.0, 341.0],   # VSS_D3
+    ["M9", 440.0, 329.0], ["M9", 440.0, 335.0], ["M9", 440.0, 341.0], ["M9", 446.0, 329.0], ["M9", 446.0, 335.0], ["M9", 446.0, 341.0], ["M9", 452.0, 329.0], ["M9", 452.0, 335.0], ["M9", 452.0, 341.0],   # VSS_D5
+    ["M9", 638.0, 329.0], ["M9", 638.0, 335.0], ["M9", 638.0, 341.0], ["M9", 644.0, 329.0], ["M9", 644.0, 335.0], ["M9", 644.0, 341.0], ["M9", 650.0, 329.0], ["M9", 650.0, 335.0], ["M9", 650.0, 341.0],   # VSS_D7
 ]
 
 [files]

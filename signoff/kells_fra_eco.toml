@@ -8,7 +8,7 @@ design = "designs/kells_fra_eco.json"
 # be set again, so the level's share is held as a goal on the same figure.
 [[goal]]
 figure = "ir_drop_pct"
-max = 1.2                      # this level's share of 3%; the slice keeps 1.8
+max = 2.4                      # this level's share of 3%; the slice keeps 0.6 (plan, "Static IR drop")
 
 [[mode]]
 name = "func"

@@ -6,7 +6,7 @@ design = "designs/kells_slice.json"
 # be set again, so the level's share is held as a goal on the same figure.
 [[goal]]
 figure = "ir_drop_pct"
-max = 1.8                      # this level's share of 3%; the top keeps 1.2
+max = 0.6                      # this level's share of 3%; the top keeps 2.4 (plan, "Static IR drop")
 
 [[mode]]
 name = "func"

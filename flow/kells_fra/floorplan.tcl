@@ -60,8 +60,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x $block_halo -halo_width_y $block_halo
 
 # Supply
-top_power_grid $block_master $m5_strap_pitch $m6_strap_pitch $m7_strap_pitch $m8_strap_pitch $m9_strap_pitch
-flow_fail_on [check_bump_sites $bump_sites $bump_layer $bump_reach] "bump sites"
+top_power_grid $block_master $m5_strap_pitch $m6_strap_pitch $m7_strap_pitch $m8_straps $m9_straps
+flow_fail_on [check_bump_sites $bump_sites $bump_layer $bump_reach_x $bump_reach_y] "bump sites"
 
 # Pins
 set_routing_layers -signal $signal_layers -clock $clock_layers

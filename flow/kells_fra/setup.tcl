@@ -39,31 +39,35 @@ set south_buffer_row 1.08
 set south_buffer_master BUFx4f_ASAP7_75t_L
 set pin_layers_along {M4 M6}
 
-# Supply. M9 straps are vertical on a 20 um pitch (VSS centred at 2.0 + 20 k um, VDD at
-# 4.6 + 20 k um), so that every bump site below lies on a strap of its own net.
+# Supply. M8 and M9 carry power only, so they are covered with straps of the kit's widest M8 and
+# M9 wire (2 um) at the spacing that such wires need (1 um): a third of each layer for each net.
+# {width spacing pitch offset} in um. The first strap of each pair is VSS: on M9, VSS covers
+# x = 1 to 3 and VDD x = 4 to 6, + 6 k um, so that every bump's feed points below lie on straps of
+# its own net.
 set m5_strap_pitch 5.4
 set m6_strap_pitch 5.4
 set m7_strap_pitch 10.8
-set m8_strap_pitch 21.6
-set m9_strap_pitch 20.0
+set m8_straps {2.0 1.0 6.0 1.0}
+set m9_straps {2.0 1.0 6.0 1.0}
 
-# Bump sites of the power plan (specification, "Static IR drop"): a checkerboard of 100 um pitch,
-# each site on the nearest M9 strap of its own net, named by row (A to D, south to north) and
-# column (1 to 7, west to east). Each site feeds its strap at three points within a 16 um pad.
-# The sign-off configuration's power sources list the same points.
+# Bump sites of the power plan (specification, "Static IR drop"): a checkerboard of about 100 um
+# pitch, each site centred on an M9 strap of its own net, named by row (A to D, south to north)
+# and column (1 to 7, west to east). Its 16 um pad feeds the three straps of its net under it, at
+# nine points: the site's strap and the straps 6 um east and west, each at the site's row and 6 um
+# north and south. The sign-off configuration's power sources list the same points.
 set bump_layer M9
-set bump_reach 6.0
+set bump_reach_x 6.0
+set bump_reach_y 6.0
 set bump_sites {
-    {VDD_A1 VDD 44.6 35} {VSS_A2 VSS 142.0 35} {VDD_A3 VDD 244.6 35} {VSS_A4 VSS 342.0 35}
-    {VDD_A5 VDD 444.6 35} {VSS_A6 VSS 542.0 35} {VDD_A7 VDD 644.6 35}
-    {VSS_B1 VSS 42.0 135} {VDD_B2 VDD 144.6 135} {VSS_B3 VSS 242.0 135} {VDD_B4 VDD 344.6 135}
-    {VSS_B5 VSS 442.0 135} {VDD_B6 VDD 544.6 135} {VSS_B7 VSS 642.0 135}
-    {VDD_C1 VDD 44.6 235} {VSS_C2 VSS 142.0 235} {VDD_C3 VDD 244.6 235} {VSS_C4 VSS 342.0 235}
-    {VDD_C5 VDD 444.6 235} {VSS_C6 VSS 542.0 235} {VDD_C7 VDD 644.6 235}
-    {VSS_D1 VSS 42.0 335} {VDD_D2 VDD 144.6 335} {VSS_D3 VSS 242.0 335} {VDD_D4 VDD 344.6 335}
-    {VSS_D5 VSS 442.0 335} {VDD_D6 VDD 544.6 335} {VSS_D7 VSS 642.0 335}
+    {VDD_A1 VDD 53.0 35} {VSS_A2 VSS 146.0 35} {VDD_A3 VDD 257.0 35} {VSS_A4 VSS 344.0 35}
+    {VDD_A5 VDD 455.0 35} {VSS_A6 VSS 548.0 35} {VDD_A7 VDD 653.0 35}
+    {VSS_B1 VSS 44.0 135} {VDD_B2 VDD 155.0 135} {VSS_B3 VSS 248.0 135} {VDD_B4 VDD 353.0 135}
+    {VSS_B5 VSS 446.0 135} {VDD_B6 VDD 557.0 135} {VSS_B7 VSS 644.0 135}
+    {VDD_C1 VDD 53.0 235} {VSS_C2 VSS 146.0 235} {VDD_C3 VDD 257.0 235} {VSS_C4 VSS 344.0 235}
+    {VDD_C5 VDD 455.0 235} {VSS_C6 VSS 548.0 235} {VDD_C7 VDD 653.0 235}
+    {VSS_D1 VSS 44.0 335} {VDD_D2 VDD 155.0 335} {VSS_D3 VSS 248.0 335} {VDD_D4 VDD 353.0 335}
+    {VSS_D5 VSS 446.0 335} {VDD_D6 VDD 557.0 335} {VSS_D7 VSS 644.0 335}
 }
-
 
 # Routing
 set signal_layers M2-M7

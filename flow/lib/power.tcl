@@ -55,9 +55,10 @@ proc check_supplies {} {
 
 # Top grid: M1 and M2 rails with M5 and M6 straps over the top's own rows, M7 straps across the
 # whole die (joining each slice's M6 supply pins), then M8 and M9 for the feed from the bumps.
+# M8 and M9 carry nothing else, so they take dense straps: each is {width spacing pitch offset}.
 # Via arrays between M6 and M7 and between M8 and M9 take wider cut pitches, since the kit's
 # spacing rules refuse pdngen's default arrays there.
-proc top_power_grid {block_master m5_pitch m6_pitch m7_pitch m8_pitch m9_pitch} {
+proc top_power_grid {block_master m5_pitch m6_pitch m7_pitch m8_straps m9_straps} {
     connect_supplies
     set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -67,14 +68,16 @@ proc top_power_grid {block_master m5_pitch m6_pitch m7_pitch m8_pitch m9_pitch} 
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.300
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset 1.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $m8_pitch -offset 2.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $m9_pitch -offset 2.0
+    lassign $m8_straps width spacing pitch offset
+    add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
+    lassign $m9_straps width spacing pitch offset
+    add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
     add_pdn_connect -grid core -layers {M7 M8}
-    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.5 0.5}
 
     define_pdn_grid -name slice -voltage_domains CORE -macro -cells $block_master -halo {0 0 0 0}
     add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
@@ -82,9 +85,9 @@ proc top_power_grid {block_master m5_pitch m6_pitch m7_pitch m8_pitch m9_pitch} 
     pdngen
 }
 
-# Every bump site's feed points (the site and reach um north and south of it) lie on a supply wire
-# of the site's own net on the bump layer
-proc check_bump_sites {sites layer reach} {
+# Every bump site's feed points (the site, and reach_x um east and west and reach_y um north and
+# south of it) lie on a supply wire of the site's own net on the bump layer
+proc check_bump_sites {sites layer reach_x reach_y} {
     set block [ord::get_db_block]
     set faults 0
     foreach site $sites {
@@ -93,8 +96,8 @@ proc check_bump_sites {sites layer reach} {
         if {$net eq "NULL"} {
             error "flow: bump site $name names no net $net_name"
         }
-        foreach dy [list [expr {-$reach}] 0 $reach] {
-            set px [dbu $x]
+        foreach {dx dy} [bump_feed_offsets $reach_x $reach_y] {
+            set px [dbu [expr {$x + $dx}]]
             set py [dbu [expr {$y + $dy}]]
             set found 0
             foreach wire [$net getSWires] {
@@ -106,11 +109,22 @@ proc check_bump_sites {sites layer reach} {
                 }
             }
             if {!$found} {
-                puts "flow: bump site $name: ($x, [expr {$y + $dy}]) is on no $layer wire of $net_name"
+                puts "flow: bump site $name: ([expr {$x + $dx}], [expr {$y + $dy}]) is on no $layer wire of $net_name"
                 incr faults
             }
         }
     }
     puts "flow: [llength $sites] bump sites, $faults feed points off their straps"
     return $faults
+}
+
+# A bump's feed points: three columns by three rows within its pad
+proc bump_feed_offsets {reach_x reach_y} {
+    set offsets {}
+    foreach dx [list [expr {-$reach_x}] 0 $reach_x] {
+        foreach dy [list [expr {-$reach_y}] 0 $reach_y] {
+            lappend offsets $dx $dy
+        }
+    }
+    return $offsets
 }
