@@ -301,7 +301,8 @@ runs-pictures: $(SLICE_OUT)/3_place.def $(TOP_OUT)/3_place.def $(SLICE_OUT)/6_fi
 	@test -f $@
 
 # What CI runs. Every step runs even after one fails, and the last line counts them.
-CI_STEPS := signoff-design-slice signoff-design-top slice equivalence check-floorplan top early-slice early-top
+CI_STEPS := signoff-design-slice signoff-design-top signoff-design-eco slice equivalence check-floorplan top early-slice \
+	early-top
 
 ci:
 	@passed=0; failed=0; listed=""; \
@@ -321,13 +322,19 @@ signoff-design-slice:
 signoff-design-top:
 	signoff run signoff/kells_fra.toml --only lock,design,bench,coverage,mutants --out build/signoff/kells_fra.design
 
+# The ECO revision's benches, on the patched copy of the sources
+signoff-design-eco: eco-src
+	signoff run signoff/kells_slice_eco.toml --only lock,design,bench --out build/signoff/kells_slice_eco.design
+	signoff run signoff/kells_fra_eco.toml --only lock,design,bench --out build/signoff/kells_fra_eco.design
+
 # The whole sign-off: both levels from this checkout to GDS, the sign-off command on each (the
 # slice first, since the top's levels check reads the slice's run), then the project's own checks.
 # Every step runs even after one fails; the last line counts them.
 SIGNOFF_STEPS := slice-final top-final signoff-slice signoff-top flat-timing scan-flush idle-power \
-	vt-share utilization fourstate
+	vt-share utilization fourstate eco-layout eco-netlist-proof eco-gds eco-abstract eco-top-gds \
+	signoff-slice-eco signoff-top-eco eco-equivalence
 
-.PHONY: signoff signoff-slice signoff-top
+.PHONY: signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco signoff-design-eco
 signoff:
 	@passed=0; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -343,6 +350,13 @@ signoff-slice:
 
 signoff-top:
 	signoff run signoff/kells_fra.toml
+
+# The ECO revision: the slice first, since the top's levels check reads the slice's run
+signoff-slice-eco:
+	signoff run signoff/kells_slice_eco.toml
+
+signoff-top-eco:
+	signoff run signoff/kells_fra_eco.toml
 
 clean:
 	rm -rf $(BUILD)/kells_slice $(BUILD)/kells_fra

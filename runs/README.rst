@@ -229,3 +229,58 @@ P2, C2, V2: the project's own checks on L2
   slice's 437 pin registers and its register file still clock; at the
   top the ingress logic before the first registers draws 2.8 mW, since
   the bench drives random data with tvalid low.
+
+S5: the top's first whole sign-off, on L2
+  ``signoff run signoff/kells_fra.toml --record`` at commit 64253d0
+  (55 min, run alone): SIGNOFF FAIL, 27 checks passed, failed ir and
+  goals::
+
+      FAIL  ir     fail drop/VDD: 7.9721 % (at most 3), 55.8 mV at u_slice0 (153.64, 86.862)
+                   fail drop/VSS: 8.0541 % (at most 3), 56.4 mV at u_slice5 (152.197, 281.627)
+      PASS  levels 1 of 1 items passed
+      FAIL  goals  fail ir_drop_pct: 8.0541 (at most 1.2)
+
+  Every other check passed, lvs and drc of the top with the slices' GDS
+  among them. Top power on the workload: 279.9 mW with the six slices.
+
+R12: the top's power grid (layout L3)
+  The drop in S5 was 30 mV even next to the bumps and up to 52 mV in the
+  spine's west end. Each bump fed three points on one 1.6 um M9 strap,
+  and the current spread over 1.6 um M8 and M9 straps 20 um apart (a
+  twelfth of each layer for each net). M8 and M9 carry power only, so
+  they now hold 2 um straps (the kit's widest there; 8.64 um was refused
+  with PDN-0107) at a 6 um pitch for each net, and each bump's pad feeds
+  the three straps of its net under it at nine points (commit 010545c).
+  The slice's layout is unchanged (same DEF and GDS bytes).
+
+  ``--only ir`` on the new grid::
+
+      PASS  ir  2 of 2 items passed
+      ir_drop_pct 2.29 % (16.0 mV); worst at the slices' supply nodes and
+      in the spine's west end
+
+  The slice measured 0.37 %, so the 3 % is now shared 0.6 % slice and
+  2.4 % top.
+
+E1: the ECO stage on the routed slice
+  ``make eco-layout eco-netlist-proof eco-gds eco-abstract eco-top-gds``
+  on L2's slice (the base of L3):
+
+  ============================  ==============
+  Figure                        Value
+  ============================  ==============
+  Registers whose input changed 11
+  Registers added               1 (``u_reader.release_owed``)
+  Cells added                   105 (limit 150)
+  Cells moved                   0 (limit 300)
+  Cells removed                 0; 10 dead gates cut and left placed
+  Nets routed anew              200
+  Router violations             0
+  Setup WNS, SS                 +16.6 ps
+  Hold WNS, FF                  +11.3 ps
+  ECO netlist against the
+  patched synthesis (eqcheck)   equivalent
+  ============================  ==============
+
+  The ECO costs 64 ps of setup slack: the new overlap test sits in the
+  ordering engine's compare path.
