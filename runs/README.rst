@@ -284,3 +284,16 @@ E1: the ECO stage on the routed slice
 
   The ECO costs 64 ps of setup slack: the new overlap test sits in the
   ordering engine's compare path.
+
+S6: the top signed off on L3
+  ``signoff run signoff/kells_fra.toml --record`` at commit 010545c
+  (56 min): SIGNOFF PASS, 29 checks passed, levels among them (the
+  slice's run S4 on the same GDS and RTL). Setup +50.2 ps (SS), hold
+  +12.6 ps (FF), IR drop 2.29 %. Excerpts in runs/excerpts.rst.
+
+S7: the ECO slice signed off
+  ``signoff run signoff/kells_slice_eco.toml --record`` on E1 at commit
+  010545c (17 min): SIGNOFF PASS, 29 checks passed, frozen among them
+  (105 cells added, 0 moved). A first run of the ECO top beside the base
+  top's S6 was killed by the out-of-memory handler; it is run alone
+  (S8).

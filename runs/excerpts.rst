@@ -108,3 +108,99 @@ one listed miss: equivalence)::
     PASS  exceptions   3 of 3 items passed, 93 s
     PASS  sdc          23 of 23 items passed, 94 s
     SIGNOFF PARTIAL kells_fra (not signed off): 5 passed; not run: design, bench, coverage, mutants, gat
+
+S6: whole sign-off of the routed top (layout L3)
+-------------------------------------------------
+
+``signoff run signoff/kells_fra.toml --record`` at commit 010545c, 56 min,
+run with the ECO slice's run beside it::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 46 s
+    PASS  structure    6 of 6 items passed, 50 s
+    PASS  design       14 of 14 items passed, 58 s
+    PASS  bench        14 of 14 items passed, 88 s
+    PASS  equiv        6 of 6 items passed, 111 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 180 s
+    PASS  crossings    7 of 7 items passed, 247 s
+    PASS  rtl          6 of 6 items passed, 269 s
+    PASS  gatesim      20 of 20 items passed, 339 s
+    PASS  placement    4 of 4 items passed, 1001 s
+    PASS  mutants      2 of 2 items passed, 1068 s
+    PASS  power        4 of 4 items passed, 1347 s
+    PASS  grid         7 of 7 items passed, 1486 s
+    PASS  parasitics   3 of 3 items passed, 1526 s
+    PASS  electrical   13 of 13 items passed, 1526 s
+    PASS  corners      11 of 11 items passed, 1528 s
+    PASS  slack        36 of 36 items passed, 1528 s
+    PASS  lvs          7 of 7 items passed, 1690 s
+    PASS  macros       7 of 7 items passed, 1844 s
+    PASS  drc          3 of 3 items passed, 2571 s
+    PASS  clocks       16 of 16 items passed, 2899 s
+    PASS  constrained  19 of 19 items passed, 2899 s
+    PASS  exceptions   3 of 3 items passed, 2899 s
+    PASS  sdc          23 of 23 items passed, 2899 s
+    PASS  ir           2 of 2 items passed, 2964 s
+    PASS  routing      6 of 6 items passed, 3350 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kells_fra: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Worst setup path, func mode, SS: an egress port path, eg1_tready (500 ps
+outside the block) through the egress credit logic into
+``u_egress.out_beat[1][139]``; slack +50.2 ps. Worst hold at FF +12.6 ps.
+Top registers: clock latency 410.9 ps, skew 22.9 ps. Static IR drop
+2.29 % (16.0 mV) from the 28 bump sites; 279.9 mW on the workload, of
+which the six slices 262.8 mW by their own runs.
+
+S7: whole sign-off of the ECO slice (E1)
+----------------------------------------
+
+``signoff run signoff/kells_slice_eco.toml --record`` at commit 010545c,
+the [frozen] start being the base slice's routed DEF::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    6 of 6 items passed, 42 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        11 of 11 items passed, 70 s
+    PASS  equiv        6 of 6 items passed, 145 s
+    PASS  design       14 of 14 items passed, 158 s
+    PASS  coverage     3 of 3 items passed, 180 s
+    PASS  parasitics   3 of 3 items passed, 203 s
+    PASS  electrical   13 of 13 items passed, 204 s
+    PASS  placement    4 of 4 items passed, 212 s
+    PASS  slack        36 of 36 items passed, 213 s
+    PASS  corners      11 of 11 items passed, 215 s
+    PASS  frozen       7 of 7 items passed, 229 s
+    PASS  mutants      2 of 2 items passed, 229 s
+    PASS  grid         7 of 7 items passed, 232 s
+    PASS  rtl          6 of 6 items passed, 233 s
+    PASS  crossings    7 of 7 items passed, 238 s
+    PASS  macros       11 of 11 items passed, 261 s
+    PASS  lvs          7 of 7 items passed, 324 s
+    PASS  gatesim      14 of 14 items passed, 433 s
+    PASS  routing      6 of 6 items passed, 642 s
+    PASS  drc          3 of 3 items passed, 713 s
+    PASS  constrained  19 of 19 items passed, 736 s
+    PASS  clocks       16 of 16 items passed, 736 s
+    PASS  exceptions   3 of 3 items passed, 737 s
+    PASS  sdc          23 of 23 items passed, 737 s
+    PASS  power        4 of 4 items passed, 758 s
+    PASS  ir           2 of 2 items passed, 1015 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kells_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Frozen figures: 105 cells added, 0 removed, 0 resized, 0 moved, 373 nets
+rerouted. Setup +36.1 ps (SS), hold +8.5 ps (FF), IR drop 0.37 %.
+Mutants 28 of 30 and 18 of 20; one survivor lies in the ECO's new
+release logic (``u_reader.load_idle`` inverted in ``unsent_free``).
