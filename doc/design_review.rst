@@ -406,5 +406,5 @@ synthesis and bench runs at commits 81083d9 and ba82249.
        again from the measured structure: slice 0.6% (measured 0.37%),
        top 2.4%.
      - the top's sign-off ir check
-     - pass at 2.29% in a run of the ir check on the new grid; the whole
-       run is in the README
+     - pass at 2.29% in the top's whole sign-off on the new grid (run
+       S6)

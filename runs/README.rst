@@ -297,3 +297,16 @@ S7: the ECO slice signed off
   (105 cells added, 0 moved). A first run of the ECO top beside the base
   top's S6 was killed by the out-of-memory handler; it is run alone
   (S8).
+
+S8: the ECO top
+  ``signoff run signoff/kells_fra_eco.toml --record`` on L3's top with
+  E1's slice at commit ab44438 (55 min, alone): SIGNOFF FAIL, 28 checks
+  passed (levels, lvs, drc, slack, ir among them); mutants failed::
+
+      FAIL  mutants  fail control: 65 % (at least 70), 13 of 20 caught
+      survivors: kells_reader word_first, kells_order piece_passes,
+      kells_bufwr ec_valid, a clock gate's test enable
+
+  The draw follows each expression's text, so the patched sources draw
+  other mutants than the base, whose top catches 15 of 20. The row stands
+  in the pending list until the ECO revision's benches catch them.

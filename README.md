@@ -12,11 +12,11 @@ The block is a dispatch top (`kells_fra`) over six identical hardened slices
 
 ## State
 
-The design is not signed off: the ECO revision's top has no finished whole sign-off yet, `make signoff` has not run in one piece from a clean checkout, and CI's eqcheck proofs are listed misses.
+The design is not signed off: the ECO revision's top fails its mutant bar (S8), `make signoff` has not run in one piece from a clean checkout, and CI's eqcheck proofs are listed misses.
 The base revision passes its whole sign-off at both levels (S4 and S6: SIGNOFF PASS).
 Both levels are routed to GDS with no router violation in both revisions.
 Base revision: the slice (S4) and the top (S6) each give SIGNOFF PASS.
-ECO revision (an overlapping fragment marks the datagram for discard): the physical ECO adds 105 cells to the routed slice and moves none; the ECO slice passes its whole sign-off (S7, SIGNOFF PASS); the top around it is S8.
+ECO revision (an overlapping fragment marks the datagram for discard): the physical ECO adds 105 cells to the routed slice and moves none; the ECO slice passes its whole sign-off (S7, SIGNOFF PASS); the top around it passes every check but mutants (S8).
 The project's own checks pass on the base layouts: flat timing with clock insertion and skew, scan flush, idle power, SLVT share, utilization, four-state control outputs.
 
 RTL freeze: the RTL of commit bf028d3 is frozen for the base revision.
@@ -34,7 +34,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 - S6: `signoff run signoff/kells_fra.toml --record` on L3's top at commit 010545c: SIGNOFF PASS.
 - E1: the ECO stage (`make eco-layout eco-netlist-proof eco-gds eco-abstract eco-top-gds`) on L3's slice at commit 010545c.
 - S7: `signoff run signoff/kells_slice_eco.toml --record` on E1 at commit 010545c: SIGNOFF PASS.
-- S8: `signoff run signoff/kells_fra_eco.toml --record` on L3's top with E1's slice at commit 010545c.
+- S8: `signoff run signoff/kells_fra_eco.toml --record` on L3's top with E1's slice at commit ab44438: SIGNOFF FAIL on mutants, 28 checks passed.
 - F2: `make flat-timing` on L2 (top netlist with the six slice netlists and their SPEF).
 - P2: `make idle-power` on L2.
 - C2: `make scan-flush` on L2 (four-state run).
@@ -49,7 +49,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 | Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | S4 |
 | Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels among them) | S6 |
 | Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen among them) | S7 |
-| Top sign-off, ECO revision | SIGNOFF PASS | ECO_TOP_RESULT | S8 |
+| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF FAIL on mutants only: control mutants 65 % (13 of 20) against 70 %; 28 checks passed, levels among them (pending list) | S8 |
 | ECO cells added, moved | at most 150, 300 | 105, 0 | S7 |
 | Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | B2, workload |
 | Random keys (known limit) | reported | 2.735 beats per cycle | B2, random |
@@ -75,7 +75,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 
 ## Open items
 
-- ECO revision, top: the whole sign-off S8 ECO_TOP_OPEN.
+- ECO revision, top: the whole sign-off S8 fails only on mutants, 13 of 20 control mutants caught in the ECO revision's draw against 70 % (pending list); the survivors need tests in the ECO revision's benches.
 - `make signoff` has not run in one piece from a clean checkout; its steps ran one by one (S4, S6, S7, S8, F2, P2, C2, V2, E1).
 - Equivalence by eqcheck in CI: the placed slice against the RTL, and the ECO slice against the patched RTL, end with no answer (listed misses `equivalence` and `eco-equivalence`). Sign-off's own equiv and rtl checks pass on the routed slices of both revisions.
 - Cell count: 428,697 cells as placed against about 225,000 at N = 6, the smallest allowed count; the slice is about 2.3 times and the top's own logic about 3.9 times the specification's estimates (DR-29, see Slice count).
