@@ -66,7 +66,7 @@ all: slice top
 
 # ---------------------------------------------------------------- slice
 
-slice: $(SLICE_OUT)/3_place.odb
+slice: $(SLICE_OUT)/3_place.odb $(SLICE_OUT)/reports/3_place.shift.timing.rpt
 
 slice-final: $(SLICE_OUT)/6_final.gds $(SLICE_OUT)/abstract/kells_slice.lef
 
@@ -97,6 +97,13 @@ $(SLICE_OUT)/3_place.odb: $(SLICE_OUT)/place.inputs
 	@$(layout_env) FLOW_OUT=$(SLICE_OUT) FLOW_BLOCK_DIR=flow/kells_slice \
 	FLOW_SDC=constraints/kells_slice_func.sdc \
 	$(call layout,flow/place.tcl,$(SLICE_OUT)/3_place.log)
+
+# Placed timing in shift mode, in a session of its own
+$(SLICE_OUT)/reports/3_place.shift.timing.rpt: $(SLICE_OUT)/3_place.odb constraints/kells_slice_shift.sdc flow/report_mode.tcl
+	@echo "layout: $@"
+	@$(layout_env) FLOW_OUT=$(SLICE_OUT) FLOW_BLOCK_DIR=flow/kells_slice FLOW_STAGE=3_place FLOW_MODE=shift \
+	FLOW_SDC=constraints/kells_slice_func.sdc FLOW_MODE_SDC=constraints/kells_slice_shift.sdc \
+	$(call layout,flow/report_mode.tcl,$(SLICE_OUT)/3_place.shift.log)
 
 $(SLICE_OUT)/clock.inputs: $(SLICE_OUT)/3_place.odb FORCE
 	$(call fingerprint,$< constraints/kells_slice_func.sdc $(FLOW_LIBS) flow/kells_slice/setup.tcl flow/kells_slice/clock.tcl)
@@ -162,7 +169,7 @@ SLICE_VIEWS_SS := $(SLICE_OUT)/abstract/kells_slice_ss.lib
 SLICE_VIEWS_TT := $(SLICE_OUT)/abstract/kells_slice_tt.lib
 SLICE_VIEWS_FF := $(SLICE_OUT)/abstract/kells_slice_ff.lib
 
-top: $(TOP_OUT)/3_place.odb
+top: $(TOP_OUT)/3_place.odb $(TOP_OUT)/reports/3_place.shift.timing.rpt
 
 top-final: $(TOP_OUT)/6_final.gds
 
@@ -196,6 +203,13 @@ $(TOP_OUT)/3_place.odb: $(TOP_OUT)/place.inputs
 	@$(layout_env) $(top_env) FLOW_OUT=$(TOP_OUT) FLOW_BLOCK_DIR=flow/kells_fra \
 	FLOW_SDC=constraints/kells_fra_func.sdc \
 	$(call layout,flow/place.tcl,$(TOP_OUT)/3_place.log)
+
+# Placed timing in shift mode, in a session of its own
+$(TOP_OUT)/reports/3_place.shift.timing.rpt: $(TOP_OUT)/3_place.odb constraints/kells_fra_shift.sdc flow/report_mode.tcl
+	@echo "layout: $@"
+	@$(layout_env) $(top_env) FLOW_OUT=$(TOP_OUT) FLOW_BLOCK_DIR=flow/kells_fra FLOW_STAGE=3_place FLOW_MODE=shift \
+	FLOW_SDC=constraints/kells_fra_func.sdc FLOW_MODE_SDC=constraints/kells_fra_shift.sdc \
+	$(call layout,flow/report_mode.tcl,$(TOP_OUT)/3_place.shift.log)
 
 $(TOP_OUT)/clock.inputs: $(TOP_OUT)/3_place.odb FORCE
 	$(call fingerprint,$< $(SLICE_VIEWS_SS) $(SLICE_VIEWS_FF) constraints/kells_fra_func.sdc $(FLOW_LIBS) flow/kells_fra/setup.tcl flow/kells_fra/clock.tcl)
@@ -267,10 +281,10 @@ congestion: $(SLICE_OUT)/3_place.odb $(TOP_OUT)/3_place.odb
 # Sign-off runs in early mode on the placed databases
 early: early-slice early-top
 
-early-slice: $(SLICE_OUT)/3_place.odb
+early-slice: $(SLICE_OUT)/3_place.odb $(SLICE_OUT)/reports/3_place.shift.timing.rpt
 	signoff run signoff/kells_slice.toml --early $(SLICE_OUT)/3_place.def --out build/signoff/kells_slice.early
 
-early-top: $(TOP_OUT)/3_place.odb
+early-top: $(TOP_OUT)/3_place.odb $(TOP_OUT)/reports/3_place.shift.timing.rpt
 	signoff run signoff/kells_fra.toml --early $(TOP_OUT)/3_place.def --out build/signoff/kells_fra.early
 
 # Layout pictures of the placed and the final levels
