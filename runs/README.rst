@@ -32,6 +32,10 @@ R5     top         placement    -382.6     -13.2 ns  +15.2     ---        ---   
 R5     top         clock tree   +19.5      0         +10.0     ---        ---    52,333
 R5     top         global rt.   +27.6      0         +10.0     0          ---    64,865
 R5     top         final        +45.9      0         +13.2     ---        0      66,207
+R13    top         placement    +27.2      0         +15.2     ---        ---    50,269
+R13    top         clock tree   +53.0      0         +10.0     ---        ---    51,477
+R13    top         global rt.   +12.4      0         +9.9      0          ---    64,788
+R13    top         final        +40.9      0         +13.6     ---        0      66,217
 =====  ==========  ===========  =========  ========  ========  =========  =====  ===========
 
 Records
@@ -310,3 +314,33 @@ S8: the ECO top
   The draw follows each expression's text, so the patched sources draw
   other mutants than the base, whose top catches 15 of 20. The row stands
   in the pending list until the ECO revision's benches catch them.
+
+R13: setup repair in the top's placement (layout L4)
+  The top's placement stage ran electrical repair only, so its placed
+  WNS was -382.6 ps with ideal clocks (R5). The worst paths were the
+  scan-out chains from the slices to the south port buffers and the
+  ``eg*_tready`` fan-out to the egress registers::
+
+      u_slice0/scan_out[0] -> scan_out[0]   -382.6 ps  (L3, 3_place, SS)
+      eg2_tready -> u_egress.out_beat[2][103] -122.9 ps
+
+  The stage now legalises, runs setup repair on the legal placement and
+  legalises again (commit 0be4044). A first trial that repaired before
+  the first legalisation met at +84.8 ps inside the repair and ended at
+  -88.4 ps after legalisation moved cells up to 245.6 um in the spine's
+  west end. The worst placed path of L4 is now a parser input
+  (``ig1_tkeep[3]`` into ``u_parser1.stage[0]``), +27.2 ps.
+  Placed timing in shift mode is written by a session of its own
+  (``reports/3_place.shift.timing.rpt``): slice +768.6 ps, top +471.4 ps
+  at SS.
+
+  The global route of L4 has 6,876 gcell edges over the reduced capacity
+  (216 in L3), all with free tracks, almost all at x 100 to 150 um
+  over the spine's west end, where the repair upsized the parsers' cells.
+  Detailed routing ended with 0 violations. The slice's layout is
+  unchanged.
+
+  ``signoff run signoff/kells_fra.toml --only slack,electrical`` on L4
+  (11 min): slack 36 of 36 and electrical 13 of 13 items pass, setup
+  +36.3 ps SS, hold +13.3 ps FF.
+

@@ -204,3 +204,31 @@ Frozen figures: 105 cells added, 0 removed, 0 resized, 0 moved, 373 nets
 rerouted. Setup +36.1 ps (SS), hold +8.5 ps (FF), IR drop 0.37 %.
 Mutants 28 of 30 and 18 of 20; one survivor lies in the ECO's new
 release logic (``u_reader.load_idle`` inverted in ``unsent_free``).
+
+R13: the top's placement with setup repair (layout L4)
+------------------------------------------------------
+
+``reports/3_place.timing.rpt``, worst setup path, func mode, SS, ideal
+clocks (a parser input: 400 ps outside budget)::
+
+    Startpoint: ig3_tkeep[3] (input port clocked by clk)
+    Endpoint: u_parser3.stage[0][130]$_DFFE_PP_
+                          400.0  400.0 v input external delay
+         2   27.5   16.1   20.5  566.4 v input580/Y (BUFx12f_ASAP7_75t_SL)
+         1    0.6   12.8   21.5  920.0 v _55111_/Y (AO21x1_ASAP7_75t_SL)
+                                 947.2   data required time
+                                  27.2   slack (MET)
+
+    flow: 3_place ss setup WNS 27.2 ps TNS 0.0 ps, hold WNS 40.7 ps TNS 0.0 ps
+    flow: 3_place ff setup WNS 175.9 ps TNS 0.0 ps, hold WNS 15.2 ps TNS 0.0 ps
+
+``reports/3_place.shift.timing.rpt`` (shift mode, 10 ns)::
+
+    flow: 3_place shift ss setup WNS 471.4 ps TNS 0.0 ps, hold WNS 40.7 ps TNS 0.0 ps
+    slice: flow: 3_place shift ss setup WNS 768.6 ps TNS 0.0 ps, hold WNS 11.0 ps TNS 0.0 ps
+
+Sign-off ``--only slack,electrical`` on the routed top::
+
+    PASS  electrical   13 of 13 items passed, 685 s
+    PASS  slack        36 of 36 items passed, 686 s
+    figures: period_ns=1 setup_slack_ns=0.036314 hold_slack_ns=0.013283
