@@ -37,30 +37,32 @@ flat_spef = if [ $(1)/6_final.spef -nt $(1)/6_final.odb ]; then \
 	    echo $(FLAT_OUT)/$(2).spef > $(FLAT_OUT)/$(2).spef.path; \
 	fi
 
-# One session a corner: SS, then FF. Both run, and the target fails if either verdict does.
+# One session a mode and corner: func and shift, each at SS and then FF. All run, and the target
+# fails if any verdict does.
 flat-timing:
 	@$(call flat_need,$(SLICE_OUT)/6_final.odb $(TOP_OUT)/6_final.odb $(SLICE_OUT)/6_final.v $(TOP_OUT)/6_final.v)
 	@mkdir -p $(FLAT_OUT)
 	@$(call flat_spef,$(SLICE_OUT),kells_slice)
 	@$(call flat_spef,$(TOP_OUT),kells_fra)
 	@failed=0; \
-	for corner in ss ff; do \
-	    echo "flat: timing at $$corner"; \
-	    $(layout_env) FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_OUT)/flat_$$corner.rpt \
+	for run in func:ss func:ff shift:ss shift:ff; do \
+	    mode=$${run%:*}; corner=$${run#*:}; name=$${mode}_$$corner; \
+	    echo "flat: timing of $$mode at $$corner"; \
+	    $(layout_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_OUT)/flat_$$name.rpt \
 	    FLAT_TOP_NETLIST=$(TOP_OUT)/6_final.v FLAT_SLICE_NETLIST=$(SLICE_OUT)/6_final.v \
 	    FLAT_TOP_SPEF=$$(cat $(FLAT_OUT)/kells_fra.spef.path) FLAT_SLICE_SPEF=$$(cat $(FLAT_OUT)/kells_slice.spef.path) \
-	    FLAT_SDC=constraints/kells_fra_func.sdc FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) \
+	    FLAT_SDC=constraints/kells_fra_$$mode.sdc FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) \
 	    FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
-	    $(call flat_session,scripts/flat_timing.tcl,$(FLAT_OUT)/flat_$$corner.log) || failed=1; \
-	    if ! grep -q "^flat: [A-Z]* \(PASS\|FAIL\)" $(FLAT_OUT)/flat_$$corner.log; then \
-	        tail -20 $(FLAT_OUT)/flat_$$corner.log; echo "flat: $$corner session ended without a verdict"; failed=1; \
+	    $(call flat_session,scripts/flat_timing.tcl,$(FLAT_OUT)/flat_$$name.log) || failed=1; \
+	    if ! grep -q "^flat: [A-Z]* \(PASS\|FAIL\)" $(FLAT_OUT)/flat_$$name.log; then \
+	        tail -20 $(FLAT_OUT)/flat_$$name.log; echo "flat: $$name session ended without a verdict"; failed=1; \
 	    fi; \
-	    grep "^flat: [A-Z]* \(PASS\|FAIL\)" $(FLAT_OUT)/flat_$$corner.log; \
-	    other=$$($(call flat_other_messages,$(FLAT_OUT)/flat_$$corner.log)); \
+	    grep "^flat: [A-Z]* \(PASS\|FAIL\)" $(FLAT_OUT)/flat_$$name.log; \
+	    other=$$($(call flat_other_messages,$(FLAT_OUT)/flat_$$name.log)); \
 	    if [ -n "$$other" ]; then \
-	        echo "$$other" | head -5; echo "flat: $$corner session gave unexpected messages"; failed=1; \
+	        echo "$$other" | head -5; echo "flat: $$name session gave unexpected messages"; failed=1; \
 	    fi; \
-	    echo "flat: $$corner session $$(cat $(FLAT_OUT)/flat_$$corner.log.time | tail -1)"; \
+	    echo "flat: $$name session $$(cat $(FLAT_OUT)/flat_$$name.log.time | tail -1)"; \
 	done; \
 	echo "flat: reports in $(FLAT_OUT)"; \
 	test $$failed -eq 0

@@ -8,6 +8,7 @@ set insertion_limit [flow_env FLAT_INSERTION_LIMIT]
 set skew_limit [flow_env FLAT_SKEW_LIMIT]
 set unannotated_limit [flow_env FLAT_UNANNOTATED_LIMIT]
 set path_count 10
+set mode [flow_env FLAT_MODE]
 set label [string toupper $corner]
 
 set lines {}
@@ -83,7 +84,7 @@ read_verilog [flow_env FLAT_TOP_NETLIST]
 read_verilog [flow_env FLAT_SLICE_NETLIST]
 link_design kells_fra
 
-line "Flat timing of kells_fra, corner $label"
+line "Flat timing of kells_fra, mode $mode, corner $label"
 line "top netlist  [flow_env FLAT_TOP_NETLIST]"
 line "slice netlist [flow_env FLAT_SLICE_NETLIST]"
 line "top SPEF     [flow_env FLAT_TOP_SPEF]"
@@ -379,7 +380,7 @@ if {[info exists setup] && [info exists hold]} {
     lappend figures "setup [signed $setup] ps" "hold [signed $hold] ps"
 }
 set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
-set summary "flat: $label $verdict [join $figures {, }]"
+set summary "flat: $label $verdict $mode: [join $figures {, }]"
 if {[llength $faults]} {
     append summary "; [llength $faults] faults: [join $faults {; }]"
 }

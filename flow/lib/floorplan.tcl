@@ -441,7 +441,8 @@ proc open_pin_band {lef band pin_layer cover_layers clearance} {
 # or an output's last driver in the nearest channel, and a long wire along the edge then breaks the
 # slew limit. Straight above the pin the wire is one run of the crossing layer over the slice. An
 # input's buffer is the one that buffer_ports made; an output gets a buffer here. The port nets are
-# kept from repair from here on.
+# kept from repair from here on. An output's former port net, now inside the design, is renamed,
+# since a net named like a port bit is taken for the port by readers of the netlist and SPEF.
 proc place_south_port_buffers {row_y buffer_master} {
     set block [ord::get_db_block]
     set die_low [[$block getDieArea] yMin]
@@ -475,6 +476,7 @@ proc place_south_port_buffers {row_y buffer_master} {
             set port_net [odb::dbNet_create $block "port_net_$name"]
             $bterm disconnect
             $bterm connect $port_net
+            $net rename "port_drive_$name"
             [$inst findITerm A] connect $net
             [$inst findITerm Y] connect $port_net
             set net $port_net
