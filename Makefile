@@ -13,6 +13,7 @@ include tools/tools.mk
 # Rules and tool macros of the project's own checks
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 include $(wildcard scripts/*.mk)
+include model/model.mk
 
 BUILD := build/flow
 

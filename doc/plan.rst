@@ -940,8 +940,9 @@ Rules that each model fails without:
   front piece freed.
 * After every reset both ways of every set are written invalid before the
   first credit.
-* A scanner visit that reaches the compare stage while its set is pending
-  writes nothing.
+* A scanner visit leaves alone a way that a header in update or write-back
+  writes. Checking pending only when the visit issues misses a header read
+  in the cycle before the visit's read.
 * A walk result is not written before the write-back of the header that
   opened the walk.
 
@@ -958,18 +959,35 @@ Rules fixed in the models:
   fragments.
 * The eviction of an empty list frees nothing.
 * A scanner eviction write waits in one register, which the compare stage
-  forwards. The scanner issues no read while that register is full or while
-  a scanner visit is in compare or update.
+  forwards. The scanner issues no read while that register is full, while
+  a scanner visit is at compare or while a result waits.
 
 The order between a waiting eviction write and a result write in a free
 cycle is free: the pipeline model finds no error with either order.
 
+The pipeline model issues headers in the RTL's order. The oldest queue
+slot that may go is read. A slot may go when its set is not pending and no
+older slot holds its set. It passes an older slot only with MF set, and
+with MF clear it waits until every walk of an older header has written its
+result. A header of a pending set waits in its slot. A set is pending from
+the end of its walk header's update cycle to the result write. Results
+come back in walk order across sets.
+
 The models leave out short frames, bypass frames, set-full refusal, the
 16,384 B limit, timestamps, the ring and egress. The message model checks
 stuck states only; its liveness form (every state can reach the drain) did
-not finish in 300 s and is not run. The pipeline model bounds a walk
-result to 2 cycles. The counterexample traces have no slice bench case of
-their own yet (DR-30).
+not finish in 300 s and is not run. The pipeline model runs 2 sets and 2
+of the RTL's 4 queue slots, with walk results 4 or 5 cycles after the walk
+starts; a second size has 3 slots and results 0 or 1 cycles after the
+start. Two sets open at most two of the RTL's 4 walks. A third size with
+one walk place shows a header held for the walk limit; 2 places held full
+need 3 sets, and that size did not finish in 300 s. The three sizes
+checked 6,202,792, 3,725,240 and 1,600,344 states in 139 s, 82 s and 33 s
+with no error found, 4 threads (*Context protocol models*, section
+"Results"). The pipeline model leaves out the reader-queue and
+command-queue stalls of header issue, the scanner's sweep order and the
+completion order to the reader. The counterexample traces have no slice
+bench case of their own yet (DR-30).
 
 Throughput
 ----------

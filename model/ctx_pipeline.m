@@ -1,21 +1,28 @@
 -- Context pipeline, one rule firing per clock cycle
 --
 -- Left out to stay under five minutes: entry fields other than valid, key and
--- a 2-bit write version; the ordering engine's walk (a result returns 1 to 3
--- cycles after its compare cycle); the post-reset clearing; the header queue
--- behind the head; set-full refusal. Two sets, two ways, two keys per set.
+-- a 1-bit write version; the walk itself (its result rises 4 or 5 cycles after
+-- the walk starts); the post-reset clearing; set-full refusal; the reader-queue
+-- and command-queue stalls; the scanner's wait for its eviction command.
+-- Two sets, two ways, two keys per set, two queue slots (the RTL has four) and
+-- the RTL's four walk places, of which two sets use two. model.mk also runs
+-- three queue slots with walks of 0 or 1 cycles, and one walk place.
 -- The write version is 1 bit, so a stale read exactly two writes old is missed.
 
 const
   SETS: 2;
   WAYS: 2;
   KEYS: 2;
+  QUEUE_SLOTS: 2;
+  WALK_SLOTS: 4;
   HEADER_SPACING: 4;
-  WALK_LIMIT: 1;
-  WAIT_LIMIT: 12;
+  ARRIVAL_SPACING: 3;
+  RESULT_EARLIEST: 4;
+  RESULT_LIMIT: 5;
+  WAIT_LIMIT: 16;
 
   -- Rules the contracts leave open (Context protocol models, Rules the models needed); false is the text as written
-  SCAN_DROPS_PENDING_SET: true;
+  SCAN_KEEPS_WRITTEN_WAY: true;
   RESULT_AFTER_WRITEBACK: true;
 
   -- order of a waiting eviction write and a result write; both settings pass
@@ -24,9 +31,12 @@ const
 type
   Set: scalarset(SETS);
   Way: 0..WAYS-1;
-  Key: scalarset(KEYS);
+  Key: 0..KEYS-1;
+  Target: 0..WAYS;
+  Choice: 0..4*WAYS;
   Version: 0..1;
-  Action: enum { APPEND, COMPLETE, WALK };
+  Slot: 0..QUEUE_SLOTS-1;
+  Action: enum { APPEND, COMPLETE, WALK, WALK_COMPLETE };
   Kind: enum { EMPTY, HEADER, SCAN };
 
   Value: record
@@ -37,52 +47,66 @@ type
 
   Row: array [Way] of Value;
 
-  Operation: record
+  Header: record
+    set: Set;
+    mf: boolean;
+    -- open walks, from the oldest, that were opened by older headers
+    need: 0..WALK_SLOTS;
+  end;
+
+  Stage: record
     kind: Kind;
     set: Set;
-    key: Key;
-    action: Action;
-    evict: 0..WAYS;
-    data: Row;
+    mf: boolean;
+    -- queue slots at and behind this index arrived after the header
+    younger: 0..QUEUE_SLOTS;
+    walk: boolean;
     writes: boolean;
     way: Way;
     value: Value;
   end;
 
+  Eviction: record
+    full: boolean;
+    set: Set;
+    evict: array [Way] of boolean;
+    value: Row;
+  end;
+
   Walk: record
-    open: boolean;
+    set: Set;
     way: Way;
     value: Value;
-    age: 0..WALK_LIMIT;
+    -- the set is pending from the end of the walk header's update cycle
+    started: boolean;
   end;
 
 var
   macro: array [Set] of Row;
   shadow: array [Set] of Row;
-  pending: array [Set] of boolean;
 
-  head_valid: boolean;
-  head: Operation;
-  head_wait: 0..WAIT_LIMIT;
+  queue: array [Slot] of Header;
+  queue_count: 0..QUEUE_SLOTS;
   since_header: 0..HEADER_SPACING;
+  since_arrival: 0..ARRIVAL_SPACING;
+  oldest_wait: 0..WAIT_LIMIT;
 
-  compare_stage: Operation;
-  update_stage: Operation;
-  writeback_stage: Operation;
-  eviction: Operation;
+  compare_stage: Stage;
+  update_stage: Stage;
+  writeback_stage: Stage;
+  eviction: Eviction;
 
-  walks: array [Set] of Walk;
+  walks: array [0..WALK_SLOTS-1] of Walk;
+  walk_count: 0..WALK_SLOTS;
   result_valid: boolean;
-  result_set: Set;
-
-  sweep: Set;
+  result_age: 0..RESULT_LIMIT;
 
 -- common procedures
 
-procedure Empty(var op: Operation);
+procedure Empty(var stage: Stage);
 begin
-  undefine op;
-  op.kind := EMPTY;
+  undefine stage;
+  stage.kind := EMPTY;
 end;
 
 function Next(v: Version): Version;
@@ -90,12 +114,427 @@ begin
   return 1 - v;
 end;
 
-procedure Forward(var data: Row; s: Set; op: Operation);
+function Pending(s: Set): boolean;
 begin
-  if op.kind != EMPTY & op.writes & op.set = s then
-    data[op.way] := op.value;
+  for i: 0..WALK_SLOTS-1 do
+    if i < walk_count then
+      if walks[i].set = s & walks[i].started then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- a slot may go when its set is not pending, no older slot holds its set,
+-- it passes older slots only with MF set, and with MF clear every walk of
+-- an older header has written its result
+function Eligible(i: Slot): boolean;
+begin
+  if i >= queue_count then
+    return false;
+  endif;
+  if Pending(queue[i].set) then
+    return false;
+  endif;
+  for j: Slot do
+    if j < i then
+      if queue[j].set = queue[i].set then
+        return false;
+      endif;
+    endif;
+  endfor;
+  if i > 0 & !queue[i].mf then
+    return false;
+  endif;
+  if !queue[i].mf & queue[i].need > 0 then
+    return false;
+  endif;
+  return true;
+end;
+
+-- oldest slot that may go, or QUEUE_SLOTS for none; the spacing and the walk limit hold every slot
+function Pick(): 0..QUEUE_SLOTS;
+begin
+  if since_header < HEADER_SPACING | walk_count >= WALK_SLOTS then
+    return QUEUE_SLOTS;
+  endif;
+  for i: Slot do
+    if Eligible(i) then
+      return i;
+    endif;
+  endfor;
+  return QUEUE_SLOTS;
+end;
+
+-- a way that a header in update or write-back writes
+function Kept(s: Set; w: Way): boolean;
+begin
+  if !SCAN_KEEPS_WRITTEN_WAY then
+    return false;
+  endif;
+  if update_stage.kind = HEADER & update_stage.writes & update_stage.set = s & update_stage.way = w then
+    return true;
+  endif;
+  if writeback_stage.kind = HEADER & writeback_stage.writes & writeback_stage.set = s & writeback_stage.way = w then
+    return true;
+  endif;
+  return false;
+end;
+
+-- the port slot left to the scanner after write-back, header, eviction and result
+function ScanSlot(): boolean;
+begin
+  return writeback_stage.kind = EMPTY & Pick() = QUEUE_SLOTS & !eviction.full & !result_valid
+    & compare_stage.kind != SCAN;
+end;
+
+-- the oldest walk's result may rise at the end of this cycle
+function ResultMay(): boolean;
+begin
+  if result_valid | walk_count = 0 then
+    return false;
+  endif;
+  return walks[0].started | !RESULT_AFTER_WRITEBACK;
+end;
+
+-- read data of the header at compare, with the eviction register forwarded;
+-- it is the one write that the compare stage forwards
+function HeaderData(): Row;
+var data: Row;
+begin
+  data := macro[compare_stage.set];
+  if eviction.full & eviction.set = compare_stage.set then
+    for v: Way do
+      if eviction.evict[v] then
+        data[v] := eviction.value[v];
+      endif;
+    endfor;
+  endif;
+  return data;
+end;
+
+function FreeWay(data: Row): Target;
+begin
+  for v: Way do
+    if !data[v].valid then
+      return v;
+    endif;
+  endfor;
+  return WAYS;
+end;
+
+-- lowest key that no valid way of the set holds
+function NewKey(data: Row): Key;
+var used: boolean;
+begin
+  for k: Key do
+    used := false;
+    for v: Way do
+      if data[v].valid then
+        if data[v].key = k then
+          used := true;
+        endif;
+      endif;
+    endfor;
+    if !used then
+      return k;
+    endif;
+  endfor;
+  error "no key left for a new context";
+end;
+
+-- one cycle
+
+procedure Cycle(arrive: boolean; arrival: Header; scan: boolean; scan_set: Set;
+                target: Target; action: Action; expire: 0..3; ready: boolean);
+var
+  operations: 0..4;
+  pick: 0..QUEUE_SLOTS;
+  header_read: boolean;
+  result_write: boolean;
+  eviction_write: boolean;
+  scan_read: boolean;
+  data: Row;
+  hit: Way;
+  key: Key;
+  s: Set;
+  w: Way;
+  found: 0..WALK_SLOTS;
+  loaded: boolean;
+  issued: Stage;
+begin
+  -- context port: the write-back slot is reserved, then the header read, then the cycles left
+  operations := 0;
+  if writeback_stage.kind != EMPTY then
+    operations := operations + 1;
+  endif;
+
+  pick := Pick();
+  header_read := pick < QUEUE_SLOTS;
+  -- reached only with two walk places or more
+  cover "header passes an older header of a pending set" WALK_SLOTS = 1
+    | (header_read & pick > 0 & Pending(queue[0].set));
+  cover "header issues while a walk of another set is open" WALK_SLOTS = 1 | (header_read & walk_count > 0);
+  -- reached only with two walk places or more and walks of 4 cycles or more
+  cover "two walks started" WALK_SLOTS = 1 | RESULT_LIMIT < 4
+    | (walk_count > 1 & walks[0].started & walks[1].started);
+  cover "header with MF clear waits for an older walk" queue_count > 0 & !queue[0].mf & queue[0].need > 0
+    & !Pending(queue[0].set);
+  cover "scanner evicts a way" compare_stage.kind = SCAN & expire != 0;
+  -- reached only with fewer walk places than sets
+  cover "header waits for a walk place" WALK_SLOTS >= SETS
+    | (since_header >= HEADER_SPACING & walk_count = WALK_SLOTS & exists i: Slot do Eligible(i) endexists);
+  if header_read then
+    operations := operations + 1;
+  endif;
+
+  result_write := false;
+  eviction_write := false;
+  if !header_read & writeback_stage.kind = EMPTY then
+    if eviction.full & (EVICTION_BEFORE_RESULT | !result_valid) then
+      eviction_write := true;
+    elsif result_valid then
+      result_write := true;
+    endif;
+  endif;
+  if result_write | eviction_write then
+    operations := operations + 1;
+  endif;
+
+  scan_read := scan;
+  if scan_read then
+    assert ScanSlot() & !Pending(scan_set) "scanner read without a free slot";
+    operations := operations + 1;
+  endif;
+
+  assert operations <= 1 "two operations on the context port in one cycle";
+
+  -- compare; the read data is the macro as it stands, since the port's operation in the read cycle was the read
+  if compare_stage.kind = HEADER then
+    s := compare_stage.set;
+    data := HeaderData();
+    for v: Way do
+      assert data[v].valid = shadow[s][v].valid & data[v].version = shadow[s][v].version
+        & (data[v].valid -> data[v].key = shadow[s][v].key)
+        "compare sees a value other than the last one written to its set";
+    endfor;
+
+    -- the header's key hits the target way, or creates its context in the first free way
+    if target < WAYS then
+      hit := target;
+      key := data[hit].key;
+    else
+      hit := FreeWay(data);
+      key := NewKey(data);
+    endif;
+
+    compare_stage.writes := true;
+    compare_stage.way := hit;
+    compare_stage.value.valid := action != COMPLETE;
+    compare_stage.value.key := key;
+    if action = COMPLETE then
+      undefine compare_stage.value.key;
+    endif;
+    compare_stage.value.version := Next(data[hit].version);
+    shadow[s][hit] := compare_stage.value;
+
+    compare_stage.walk := action = WALK | action = WALK_COMPLETE;
+    if compare_stage.walk then
+      for i: 0..WALK_SLOTS-1 do
+        if i < walk_count then
+          assert walks[i].set != s "second walk on one set";
+        endif;
+      endfor;
+      assert walk_count < WALK_SLOTS "walk opened with no place free";
+      walks[walk_count].set := s;
+      walks[walk_count].way := hit;
+      walks[walk_count].value.valid := action = WALK;
+      walks[walk_count].value.key := key;
+      if action = WALK_COMPLETE then
+        undefine walks[walk_count].value.key;
+      endif;
+      walks[walk_count].value.version := Next(compare_stage.value.version);
+      walks[walk_count].started := false;
+      walk_count := walk_count + 1;
+    endif;
+  endif;
+
+  if compare_stage.kind = SCAN then
+    s := compare_stage.set;
+    data := macro[s];
+    loaded := false;
+    for v: Way do
+      if !Kept(s, v) then
+        assert data[v].valid = shadow[s][v].valid & data[v].version = shadow[s][v].version
+          & (data[v].valid -> data[v].key = shadow[s][v].key)
+          "scanner sees a value other than the last one written to its set";
+      endif;
+      if expire / (v + 1) % 2 = 1 then
+        assert data[v].valid & !Kept(s, v) "expiry input on a way that cannot expire";
+        if !loaded then
+          assert !eviction.full "second eviction while one waits";
+          undefine eviction;
+          eviction.full := true;
+          eviction.set := s;
+          for u: Way do
+            eviction.evict[u] := false;
+          endfor;
+          loaded := true;
+        endif;
+        eviction.evict[v] := true;
+        eviction.value[v].valid := false;
+        eviction.value[v].version := Next(data[v].version);
+        shadow[s][v] := eviction.value[v];
+      endif;
+    endfor;
+  endif;
+
+  -- macro writes of this cycle
+  if writeback_stage.kind = HEADER then
+    macro[writeback_stage.set][writeback_stage.way] := writeback_stage.value;
+  endif;
+  if eviction_write then
+    for v: Way do
+      if eviction.evict[v] then
+        macro[eviction.set][v] := eviction.value[v];
+      endif;
+    endfor;
+    undefine eviction;
+    eviction.full := false;
+  endif;
+  if result_write then
+    -- results come back in walk order
+    cover "result written with a walk of another set open" WALK_SLOTS = 1 | walk_count > 1;
+    s := walks[0].set;
+    w := walks[0].way;
+    assert Next(shadow[s][w].version) = walks[0].value.version
+      "walk result overwrites a newer entry";
+    macro[s][w] := walks[0].value;
+    shadow[s][w] := walks[0].value;
+    for i: 0..WALK_SLOTS-1 do
+      if i + 1 < WALK_SLOTS then
+        walks[i] := walks[i + 1];
+      endif;
+    endfor;
+    undefine walks[WALK_SLOTS - 1];
+    walk_count := walk_count - 1;
+    for j: Slot do
+      if j < queue_count & !queue[j].mf then
+        if queue[j].need > 0 then
+          queue[j].need := queue[j].need - 1;
+        endif;
+      endif;
+    endfor;
+    result_valid := false;
+    result_age := 0;
+  endif;
+
+  -- advance the stages
+  if update_stage.kind = HEADER & update_stage.walk then
+    -- the walk starts: its set is pending, and every younger slot waits for it
+    found := WALK_SLOTS;
+    for i: 0..WALK_SLOTS-1 do
+      if i < walk_count then
+        if walks[i].set = update_stage.set then
+          found := i;
+        endif;
+      endif;
+    endfor;
+    if found < WALK_SLOTS then
+      walks[found].started := true;
+      for j: Slot do
+        if j < queue_count & j >= update_stage.younger & !queue[j].mf then
+          queue[j].need := found + 1;
+        endif;
+      endfor;
+    endif;
+  endif;
+  writeback_stage := update_stage;
+  if writeback_stage.kind = HEADER then
+    undefine writeback_stage.younger;
+    undefine writeback_stage.walk;
+  endif;
+
+  -- fields that the later stages do not use are dropped to keep the state small
+  if compare_stage.kind = HEADER then
+    update_stage := compare_stage;
+    undefine update_stage.mf;
+    if !update_stage.walk then
+      undefine update_stage.younger;
+    endif;
+  else
+    Empty(update_stage);
+  endif;
+  Empty(compare_stage);
+
+  -- read issue; the data reaches the compare stage in the next cycle
+  if header_read then
+    issued.kind := HEADER;
+    issued.set := queue[pick].set;
+    issued.mf := queue[pick].mf;
+    issued.younger := pick;
+    compare_stage := issued;
+    for j: Slot do
+      if j >= pick & j < QUEUE_SLOTS - 1 then
+        queue[j] := queue[j + 1];
+      endif;
+    endfor;
+    undefine queue[QUEUE_SLOTS - 1];
+    queue_count := queue_count - 1;
+    if pick = 0 then
+      oldest_wait := 0;
+    endif;
+    since_header := 1;
+  elsif since_header < HEADER_SPACING then
+    since_header := since_header + 1;
+  endif;
+
+  if scan_read then
+    compare_stage.kind := SCAN;
+    compare_stage.set := scan_set;
+  endif;
+
+  -- ordering engine: the oldest walk's result rises within RESULT_LIMIT cycles once it may
+  if ResultMay() then
+    if ready | result_age = RESULT_LIMIT then
+      result_valid := true;
+      result_age := 0;
+    else
+      result_age := result_age + 1;
+    endif;
+  endif;
+
+  -- the oldest header in the queue
+  if queue_count > 0 & !(header_read & pick = 0) then
+    assert oldest_wait < WAIT_LIMIT "header waits as the oldest in the queue";
+    oldest_wait := oldest_wait + 1;
+  endif;
+
+  -- next header from the writer; a frame is at least 3 beats long
+  if arrive then
+    queue[queue_count] := arrival;
+    if arrival.mf then
+      undefine queue[queue_count].need;
+    else
+      queue[queue_count].need := walk_count;
+    endif;
+    if queue_count = 0 then
+      oldest_wait := 0;
+    endif;
+    queue_count := queue_count + 1;
+    since_arrival := 1;
+  elsif since_arrival < ARRIVAL_SPACING then
+    since_arrival := since_arrival + 1;
   endif;
 end;
+
+-- no context is held twice
+invariant "key valid in both ways of a set"
+  forall s: Set do
+    !(macro[s][0].valid & macro[s][1].valid & macro[s][0].key = macro[s][1].key)
+    & !(shadow[s][0].valid & shadow[s][1].valid & shadow[s][0].key = shadow[s][1].key)
+  endforall;
 
 startstate
 begin
@@ -105,252 +544,156 @@ begin
       undefine macro[s][w].key;
       macro[s][w].version := 0;
     endfor;
-    pending[s] := false;
-    undefine walks[s];
-    walks[s].open := false;
   endfor;
   shadow := macro;
-  head_valid := false;
-  undefine head;
-  head_wait := 0;
+  undefine queue;
+  queue_count := 0;
   since_header := HEADER_SPACING;
+  since_arrival := ARRIVAL_SPACING;
+  oldest_wait := 0;
   Empty(compare_stage);
   Empty(update_stage);
   Empty(writeback_stage);
-  Empty(eviction);
+  undefine eviction;
+  eviction.full := false;
+  undefine walks;
+  walk_count := 0;
   result_valid := false;
-  undefine result_set;
-  for t: Set do
-    sweep := t;
-  endfor;
+  result_age := 0;
 end;
 
--- one cycle; the rulesets are the inputs of the cycle
+-- inputs of the cycle; an input that the cycle does not use is pinned, so
+-- that each cycle fires once per distinct input
 
-ruleset arrive: boolean; arrive_set: Set; arrive_key: Key; arrive_action: Action;
-        scan: boolean; expire: 0..WAYS; ready: boolean do
-  -- inputs that the cycle ignores are pinned so that each cycle fires once per distinct input
-  rule "cycle"
-    (arrive | (arrive_action = APPEND & forall t: Set do arrive_set = t | sweep = t endforall))
-    & (scan | expire = 0)
-    & (ready -> exists t: Set do walks[t].open endexists)
+function ExpireOk(expire: 0..3): boolean;
+begin
+  for v: Way do
+    if expire / (v + 1) % 2 = 1 then
+      if !macro[compare_stage.set][v].valid | Kept(compare_stage.set, v) then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- As the contract text was written, a walk's result may rise at the end of
+-- its compare cycle, before the input of this cycle sees the walk open.
+function ReadyOk(ready: boolean): boolean;
+begin
+  if !RESULT_AFTER_WRITEBACK & compare_stage.kind = HEADER & walk_count = 0 then
+    return true;
+  endif;
+  return !ready | (result_age < RESULT_LIMIT & ResultMay() & (result_age >= RESULT_EARLIEST | !walks[0].started));
+end;
+
+function TargetOf(choice: Choice): Target;
+begin
+  if compare_stage.kind != HEADER | choice = 0 then
+    return WAYS;
+  endif;
+  return (choice - 1) / 4;
+end;
+
+function ActionOf(choice: Choice): Action;
+var n: 0..3;
+begin
+  if compare_stage.kind != HEADER | choice = 0 then
+    return APPEND;
+  endif;
+  n := (choice - 1) % 4;
+  switch n
+    case 0: return APPEND;
+    case 1: return COMPLETE;
+    case 2: return WALK;
+  else
+    return WALK_COMPLETE;
+  endswitch;
+end;
+
+function ExpireOf(choice: Choice): 0..3;
+begin
+  if compare_stage.kind != SCAN then
+    return 0;
+  endif;
+  return choice;
+end;
+
+-- The stage at compare takes one input: for a header, the way its key hits
+-- (or WAYS for a new context) and its action; for a scanner visit, the ways
+-- that have expired (bit w for way w). Choice 0 is also the idle input.
+function ChoiceOk(choice: Choice): boolean;
+var data: Row;
+begin
+  if compare_stage.kind = EMPTY then
+    return choice = 0;
+  endif;
+  if compare_stage.kind = SCAN then
+    if choice >= 4 then
+      return false;
+    endif;
+    return ExpireOk(choice);
+  endif;
+  if choice = 0 then
+    return FreeWay(HeaderData()) < WAYS;
+  endif;
+  data := HeaderData();
+  return data[(choice - 1) / 4].valid & (ActionOf(choice) = COMPLETE -> !compare_stage.mf);
+end;
+
+function ArrivalOk(): boolean;
+begin
+  return queue_count < QUEUE_SLOTS & since_arrival >= ARRIVAL_SPACING;
+end;
+
+ruleset arrive_set: Set; arrive_mf: boolean; scan_set: Set; choice: Choice; ready: boolean do
+  rule "header and scanner read"
+    ReadyOk(ready) & ChoiceOk(choice) & ArrivalOk() & ScanSlot() & !Pending(scan_set)
   ==>
-  var operations: 0..4;
-  var header_read: boolean;
-  var result_write: boolean;
-  var eviction_write: boolean;
-  var scan_read: boolean;
-  var data: Row;
-  var op: Operation;
-  var hit: 0..WAYS;
-  var free: 0..WAYS;
-  var s: Set;
-  var other: Set;
+  var arrival: Header;
   begin
-    -- context port: reserved write-back first, then the header read, then the cycles left
-    operations := 0;
-    if writeback_stage.kind != EMPTY & writeback_stage.writes then
-      operations := operations + 1;
-    endif;
+    undefine arrival;
+    arrival.set := arrive_set;
+    arrival.mf := arrive_mf;
+    Cycle(true, arrival, true, scan_set, TargetOf(choice), ActionOf(choice), ExpireOf(choice), ready);
+  endrule;
+endruleset;
 
-    header_read := head_valid & since_header >= HEADER_SPACING & !pending[head.set];
-    if header_read then
-      operations := operations + 1;
-    endif;
+ruleset arrive_set: Set; arrive_mf: boolean; choice: Choice; ready: boolean do
+  rule "header"
+    ReadyOk(ready) & ChoiceOk(choice) & ArrivalOk()
+  ==>
+  var arrival: Header;
+  var none: Set;
+  begin
+    undefine arrival;
+    undefine none;
+    arrival.set := arrive_set;
+    arrival.mf := arrive_mf;
+    Cycle(true, arrival, false, none, TargetOf(choice), ActionOf(choice), ExpireOf(choice), ready);
+  endrule;
+endruleset;
 
-    result_write := false;
-    eviction_write := false;
-    if operations = 0 then
-      if eviction.kind != EMPTY & (EVICTION_BEFORE_RESULT | !result_valid) then
-        eviction_write := true;
-      elsif result_valid then
-        result_write := true;
-      endif;
-    endif;
-    if result_write | eviction_write then
-      operations := operations + 1;
-    endif;
+ruleset scan_set: Set; choice: Choice; ready: boolean do
+  rule "scanner read"
+    ReadyOk(ready) & ChoiceOk(choice) & ScanSlot() & !Pending(scan_set)
+  ==>
+  var arrival: Header;
+  begin
+    undefine arrival;
+    Cycle(false, arrival, true, scan_set, TargetOf(choice), ActionOf(choice), ExpireOf(choice), ready);
+  endrule;
+endruleset;
 
-    scan_read := scan & operations = 0 & !pending[sweep] & eviction.kind = EMPTY
-      & compare_stage.kind != SCAN & update_stage.kind != SCAN;
-    if scan_read then
-      operations := operations + 1;
-    endif;
-
-    assert operations <= 1 "two operations on the context port in one cycle";
-
-    -- compare: read data with every write still in flight forwarded
-    if compare_stage.kind != EMPTY then
-      s := compare_stage.set;
-      data := compare_stage.data;
-      if eviction.kind != EMPTY then
-        Forward(data, s, eviction);
-      endif;
-      if result_valid & result_set = s then
-        data[walks[s].way] := walks[s].value;
-      endif;
-      Forward(data, s, writeback_stage);
-      Forward(data, s, update_stage);
-      for w: Way do
-        assert data[w].valid = shadow[s][w].valid & data[w].version = shadow[s][w].version
-          & (data[w].valid -> data[w].key = shadow[s][w].key)
-          "compare sees a value other than the last one written to its set";
-      endfor;
-
-      if compare_stage.kind = HEADER then
-        hit := WAYS;
-        free := WAYS;
-        for w: Way do
-          if data[w].valid & data[w].key = compare_stage.key then
-            hit := w;
-          endif;
-          if !data[w].valid & free = WAYS then
-            free := w;
-          endif;
-        endfor;
-        if hit = WAYS then
-          hit := free;
-        endif;
-        if hit = WAYS then
-          -- set full: the fragment is refused and the entry is left alone
-          compare_stage.writes := false;
-        else
-          compare_stage.writes := true;
-          compare_stage.way := hit;
-          compare_stage.value.valid := compare_stage.action != COMPLETE;
-          compare_stage.value.key := compare_stage.key;
-          if compare_stage.action = COMPLETE then
-            undefine compare_stage.value.key;
-          endif;
-          compare_stage.value.version := Next(data[hit].version);
-          shadow[s][hit] := compare_stage.value;
-          if compare_stage.action = WALK then
-            assert !walks[s].open "second walk on one set";
-            pending[s] := true;
-            walks[s].open := true;
-            walks[s].way := hit;
-            walks[s].value.valid := true;
-            walks[s].value.key := compare_stage.key;
-            walks[s].value.version := Next(compare_stage.value.version);
-            walks[s].age := 0;
-          endif;
-        endif;
-      else
-        compare_stage.writes := false;
-        if compare_stage.evict != WAYS & !(SCAN_DROPS_PENDING_SET & pending[s]) then
-          if data[compare_stage.evict].valid then
-            compare_stage.writes := true;
-            compare_stage.way := compare_stage.evict;
-            compare_stage.value.valid := false;
-            undefine compare_stage.value.key;
-            compare_stage.value.version := Next(data[compare_stage.evict].version);
-            shadow[s][compare_stage.evict] := compare_stage.value;
-          endif;
-        endif;
-      endif;
-    endif;
-
-    -- macro writes of this cycle
-    if writeback_stage.kind != EMPTY & writeback_stage.writes then
-      macro[writeback_stage.set][writeback_stage.way] := writeback_stage.value;
-    endif;
-    if eviction_write then
-      macro[eviction.set][eviction.way] := eviction.value;
-      Empty(eviction);
-    endif;
-    if result_write then
-      s := result_set;
-      assert Next(shadow[s][walks[s].way].version) = walks[s].value.version
-        "walk result overwrites a newer entry";
-      macro[s][walks[s].way] := walks[s].value;
-      shadow[s][walks[s].way] := walks[s].value;
-      pending[s] := false;
-      walks[s].open := false;
-      undefine walks[s].way;
-      undefine walks[s].value;
-      undefine walks[s].age;
-      result_valid := false;
-      undefine result_set;
-    endif;
-
-    -- advance the stages; a scanner eviction leaves for the eviction register
-    if update_stage.kind = SCAN then
-      if update_stage.writes then
-        assert eviction.kind = EMPTY "second eviction while one waits";
-        eviction := update_stage;
-      endif;
-      Empty(writeback_stage);
-    else
-      writeback_stage := update_stage;
-    endif;
-    -- fields that the later stages do not use are dropped to keep the state small
-    update_stage := compare_stage;
-    if update_stage.kind != EMPTY then
-      undefine update_stage.data;
-      undefine update_stage.key;
-      undefine update_stage.action;
-      undefine update_stage.evict;
-      if !update_stage.writes then
-        undefine update_stage.way;
-        undefine update_stage.value;
-      endif;
-    endif;
-    Empty(compare_stage);
-
-    if header_read then
-      -- read data arrives at the compare stage in the next cycle
-      compare_stage := head;
-      compare_stage.data := macro[head.set];
-      head_valid := false;
-      undefine head;
-      head_wait := 0;
-      since_header := 1;
-    elsif since_header < HEADER_SPACING then
-      since_header := since_header + 1;
-    endif;
-
-    if scan_read then
-      compare_stage.kind := SCAN;
-      compare_stage.set := sweep;
-      compare_stage.evict := expire;
-      compare_stage.data := macro[sweep];
-      -- two sets: the sweep alternates
-      for t: Set do
-        if t != sweep then
-          other := t;
-        endif;
-      endfor;
-      sweep := other;
-    endif;
-
-    -- ordering engine: a walk result comes back within WALK_LIMIT cycles
-    if !result_valid then
-      for t: Set do
-        if !result_valid & walks[t].open & (ready | walks[t].age = WALK_LIMIT)
-           & !(RESULT_AFTER_WRITEBACK & update_stage.kind = HEADER & update_stage.set = t) then
-          result_valid := true;
-          result_set := t;
-        endif;
-      endfor;
-    endif;
-    for t: Set do
-      if walks[t].open & walks[t].age < WALK_LIMIT then
-        walks[t].age := walks[t].age + 1;
-      endif;
-    endfor;
-
-    -- next header at the pipeline head
-    if head_valid then
-      assert head_wait < WAIT_LIMIT "header waits at the pipeline head";
-      head_wait := head_wait + 1;
-    elsif arrive then
-      head_valid := true;
-      head.kind := HEADER;
-      head.set := arrive_set;
-      head.key := arrive_key;
-      head.action := arrive_action;
-      head.evict := WAYS;
-      head_wait := 0;
-    endif;
+ruleset choice: Choice; ready: boolean do
+  rule "no input"
+    ReadyOk(ready) & ChoiceOk(choice)
+  ==>
+  var arrival: Header;
+  var none: Set;
+  begin
+    undefine arrival;
+    undefine none;
+    Cycle(false, arrival, false, none, TargetOf(choice), ActionOf(choice), ExpireOf(choice), ready);
   endrule;
 endruleset;

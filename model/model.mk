@@ -4,7 +4,11 @@ MODEL_DIR := model
 MODEL_BUILD := build/model
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT := 300
-MODEL_NAMES := fragments ctx_pipeline
+MODEL_NAMES := fragments ctx_pipeline ctx_pipeline_queue ctx_pipeline_limit
+
+# further sizes of the pipeline model, as constant=value
+MODEL_SIZES_ctx_pipeline_queue := QUEUE_SLOTS=3 RESULT_EARLIEST=0 RESULT_LIMIT=1
+MODEL_SIZES_ctx_pipeline_limit := WALK_SLOTS=1
 
 # switches that turn a model back to the contract text as written; each run must fail
 MODEL_MUTANTS := \
@@ -12,7 +16,7 @@ MODEL_MUTANTS := \
 	fragments:FREE_CHAINS_AFTER_LIST \
 	fragments:FREE_AFTER_APPEND \
 	fragments:CLEAR_TABLE_AT_RESET \
-	ctx_pipeline:SCAN_DROPS_PENDING_SET \
+	ctx_pipeline:SCAN_KEEPS_WRITTEN_WAY \
 	ctx_pipeline:RESULT_AFTER_WRITEBACK
 
 .PHONY: model model-mutants
@@ -23,6 +27,21 @@ $(MODEL_BUILD)/%: $(MODEL_DIR)/%.m
 	@mkdir -p $(MODEL_BUILD)
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@.c $<
 	cc -O2 -mcx16 -o $@ $@.c -lpthread
+
+$(MODEL_BUILD)/%: $(MODEL_BUILD)/%.m
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@.c $<
+	cc -O2 -mcx16 -o $@ $@.c -lpthread
+
+# a size whose constant is not found fails
+.SECONDARY: $(MODEL_BUILD)/ctx_pipeline_queue.m $(MODEL_BUILD)/ctx_pipeline_limit.m
+$(MODEL_BUILD)/ctx_pipeline_%.m: $(MODEL_DIR)/ctx_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	@cp $< $@
+	@for size in $(MODEL_SIZES_ctx_pipeline_$*); do \
+	  constant=$${size%%=*}; value=$${size##*=}; \
+	  sed -i "s/^  $$constant: .*;/  $$constant: $$value;/" $@; \
+	  if ! grep -q "^  $$constant: $$value;" $@; then echo "size $$size: constant not found"; rm -f $@; exit 1; fi; \
+	done
 
 # a time-out or any verifier error fails the target
 model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
