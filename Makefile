@@ -43,12 +43,6 @@ endef
 
 KIT_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
-# Obstructions of a hardened block's own metal in its pin-access band (flow/kells_slice/setup.tcl:
-# pin_band, pin_layer_across, pin_band_cover), on ASAP7's GDS layers of M5 and M6:
-# $(call band_obstructions,GDS,LEF,LOG)
-band_obstructions = klayout -zz -r flow/band_obstructions.py -rd gds=$(1) -rd lef=$(2) -rd band=0.3 \
-	-rd layers="M5:50 M6:60" > $(3) 2>&1 || { cat $(3); exit 1; }; cat $(3)
-
 # GDS of a final DEF: $(call stream,DEF,GDS,LEFS,BLOCK_GDS,LOG). The SRAM macros have no layout in
 # the kit and stay empty cells.
 stream = klayout -zz -r flow/gds.py -rd def=$(1) -rd out=$(2) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -157,12 +151,8 @@ $(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/6_final.odb flow/gds.py
 # placed slice (ABSTRACT_STAGE=3_place).
 ABSTRACT_STAGE ?= 6_final
 
-# The routed slice's own metal in the pin-access band joins the abstract's obstructions, from its GDS
-ABSTRACT_GDS := $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(SLICE_OUT)/6_final.gds)
-
-$(SLICE_OUT)/abstract.inputs: $(SLICE_OUT)/$(ABSTRACT_STAGE).odb $(ABSTRACT_GDS) FORCE
-	$(call fingerprint,$< $(ABSTRACT_GDS) constraints/kells_slice_func.sdc $(FLOW_LIBS) flow/kells_slice/setup.tcl \
-	flow/abstract.tcl flow/band_obstructions.py)
+$(SLICE_OUT)/abstract.inputs: $(SLICE_OUT)/$(ABSTRACT_STAGE).odb FORCE
+	$(call fingerprint,$< constraints/kells_slice_func.sdc $(FLOW_LIBS) flow/kells_slice/setup.tcl flow/abstract.tcl)
 
 $(SLICE_OUT)/abstract/kells_slice.lef: $(SLICE_OUT)/abstract.inputs
 	@mkdir -p $(@D)
@@ -172,7 +162,6 @@ $(SLICE_OUT)/abstract/kells_slice.lef: $(SLICE_OUT)/abstract.inputs
 	FLOW_SDC=constraints/kells_slice_func.sdc \
 	$(call layout,flow/abstract.tcl,$(SLICE_OUT)/abstract/$$corner.log) || exit 1; \
 	done
-	$(if $(ABSTRACT_GDS),@$(call band_obstructions,$(ABSTRACT_GDS),$@,$(SLICE_OUT)/abstract/band.log))
 
 # ---------------------------------------------------------------- top
 
