@@ -37,15 +37,6 @@ repair_design
 
 # Detailed placement
 detailed_placement
-
-# Setup repair where a level asks for it, on the legal placement. The top's spine, port and chain
-# wires run up to 400 um between the slices' pins, the port buffers and the spine's registers, and
-# only buffering along them brings the placed design within the clock.
-if {[info exists place_setup_repair] && $place_setup_repair} {
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin $setup_margin
-    detailed_placement
-}
 check_placement
 
 # Placement regions have done their work once the cells stand. They are taken off here, since clock

@@ -83,7 +83,6 @@ set scan_band 10.0
 # Placement
 set place_density 0.50
 set max_fanout 32
-set place_setup_repair 1
 
 # Clock trees: the slices are sinks whose timing view carries their own insertion delay, so the
 # tree places the top's registers at the slices' register arrival, not at their clock pins
