@@ -293,6 +293,12 @@ def covered(pieces, end):
     return position >= end
 
 
+def final_end(pieces):
+    """End of the first piece that holds a byte and whose fragment had MF clear, or None."""
+    ends = [stop for start, stop, mf in pieces if not mf and stop > start]
+    return min(ends) if ends else None
+
+
 def overlaps(pieces, start, end):
     """True if [start, end) meets a byte that the pieces hold."""
     for piece_start, piece_end, _mf in pieces:
@@ -462,9 +468,7 @@ class SliceModel:
         if len(context.data) < end:
             context.data.extend(bytes(end - len(context.data)))
         context.data[start:start + len(fragment.payload)] = fragment.payload
-        if not fragment.mf:
-            if context.final_end is None or end < context.final_end:
-                context.final_end = end
+        context.final_end = final_end(context.pieces)
 
         if context.final_end is not None and covered(context.pieces, context.final_end):
             self.sets[fragment.set_index][way] = None
@@ -490,16 +494,14 @@ class SliceModel:
             elif piece_start < start and piece_end > end:
                 if self._allocate(0, 1):
                     context.descriptors += 1
-                    kept.append((piece_start, start, piece_mf))
-                    kept.append((end, piece_end, piece_mf))
                 else:
                     context.discard = True
-                    kept.append((piece_start, start, piece_mf))
-                    kept.append((end, piece_end, piece_mf))
+                kept.append((piece_start, start, 1))
+                kept.append((end, piece_end, piece_mf))
             elif piece_start >= start and piece_end <= end:
                 kept.append((piece_start, piece_start, piece_mf))
             elif piece_start < start:
-                kept.append((piece_start, start, piece_mf))
+                kept.append((piece_start, start, 1))
             else:
                 kept.append((end, piece_end, piece_mf))
         kept.append((start, end, mf))

@@ -166,6 +166,34 @@ def test_stale_fragment_beyond_final():
     assert slice_model.status_word() == (256 << 16) | 256
 
 
+def test_covered_final_piece_ends_nothing():
+    # [800,1000) MF=0, then [800,1200) MF=1 over it, then [0,800): no end, so no frame
+    datagram, _inner = vxlan_datagram(1200 - 16)
+    for revision in km.REVISIONS:
+        slice_model = km.SliceModel(1, revision)
+        slice_model.fragment(fragment(1, 800, datagram[800:1000], 0))
+        slice_model.fragment(fragment(1, 800, datagram[800:1200], 1))
+        slice_model.fragment(fragment(1, 0, datagram[0:800], 1))
+        assert slice_model.outputs == []
+        assert slice_model.open_contexts() == 1
+        slice_model.expire_all()
+        assert slice_model.counters[km.REG_DROPS] == 1
+        assert slice_model.counters[km.REG_TIMEOUTS] == 1
+        assert slice_model.status_word() == (256 << 16) | 256
+
+
+def test_trimmed_final_piece_loses_its_end():
+    # the back of the MF-clear piece [128,400) is overwritten by [256,512) MF=1
+    datagram, inner = vxlan_datagram(640 - 16)
+    slice_model = km.SliceModel(1)
+    slice_model.fragment(fragment(1, 128, datagram[128:400], 0))
+    slice_model.fragment(fragment(1, 256, datagram[256:512], 1))
+    slice_model.fragment(fragment(1, 0, datagram[0:128], 1))
+    assert slice_model.outputs == []
+    slice_model.fragment(fragment(1, 512, datagram[512:], 0))
+    assert [output.data for output in slice_model.outputs] == [inner]
+
+
 def test_exhaust_two_jumbo_datagrams():
     # two 9,016 B datagrams in 1,480 B fragments (24 blocks each, 3 for the last)
     # need 2 x 147 blocks; interleaved, the sixth fragment of each is refused

@@ -17,6 +17,7 @@ localparam [7:0] OP_WSTART = 8'h40;
 localparam [7:0] OP_WEND   = 8'h41;
 localparam [7:0] OP_TIME   = 8'h42;
 localparam [7:0] OP_LATMAX = 8'h43;
+localparam [7:0] OP_LATBOUND = 8'h44;
 localparam [7:0] OP_CHECK  = 8'h50;
 localparam [7:0] OP_END    = 8'hFF;
 
@@ -76,6 +77,8 @@ longint last_egress_cycle;
 longint tag_start_cycle [0:TAGS-1];
 integer latency_limit;
 integer latency_worst;
+// bounds on single tags, judged without a figure
+integer tag_bound [0:TAGS-1];
 
 // windows
 longint window_cycle;
@@ -201,6 +204,7 @@ task automatic init_common();
     end
     for (i = 0; i < TAGS; i = i + 1) begin
         tag_start_cycle[i] = -1;
+        tag_bound[i] = 0;
     end
     for (i = 0; i < 10; i = i + 1) begin
         ring_frame_bytes[i] = 8'd0;
@@ -433,6 +437,15 @@ task automatic match_frame(input integer port);
             report_error($sformatf("latency tag %0d: frame out before its last fragment went in", frame_tag[found]));
         end else begin
             latency = int'(rx_first_cycle[port] - tag_start_cycle[frame_tag[found]]);
+            if (tag_bound[frame_tag[found]] > 0) begin
+                $display("latency tag %0d: %0d cycles, bound %0d", frame_tag[found], latency,
+                         tag_bound[frame_tag[found]]);
+                if (latency > tag_bound[frame_tag[found]]) begin
+                    report_error($sformatf("latency tag %0d: %0d cycles over its bound of %0d",
+                                           frame_tag[found], latency, tag_bound[frame_tag[found]]));
+                end
+                return;
+            end
             $display("FIGURE last_fragment_latency_cycles %0d", latency);
             if (latency > latency_worst) begin
                 latency_worst = latency;
@@ -817,6 +830,9 @@ task automatic run_script();
             end
             OP_LATMAX: begin
                 latency_limit = int'(arg);
+            end
+            OP_LATBOUND: begin
+                tag_bound[arg[19:16]] = int'(arg[15:0]);
             end
             OP_CHECK: begin
                 check_frames(int'(arg));
