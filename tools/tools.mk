@@ -24,5 +24,5 @@ picture = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1) > $(2) 2>&1 \
 
 
 # $(call prove_equal,TOP,OUT_DIR,NETLIST,FILE_LIST)
-prove_equal = EQ_LIBS="$(SYNTH_LIB_FILES) $(call kit_libs,SLVT,SS) $(KIT_MACRO_LIBS)" EQ_CLOCKS="clk ring_clk" \
-	EQ_THREADS=$(LAYOUT_THREADS) tools/eqcheck.sh $(1) $(2)/eqcheck $(3) $(2)/synth/stages $(4)
+# eq_env is in tools/equivalence.mk
+prove_equal = $(eq_env) tools/eqcheck.sh $(1) $(2)/eqcheck $(3) $(2)/synth/stages $(4)
