@@ -60,7 +60,7 @@ layout_env = FLOW_PLATFORM=$(PLATFORM_DIR) \
 	FLOW_MACRO_LIBS="$(KIT_MACRO_LIBS)" \
 	FLOW_DONT_USE="$(DONT_USE_CELLS)"
 
-.PHONY: runs-pictures all slice slice-final top top-final ci congestion early early-slice early-top check-floorplan equivalence pictures clean signoff-design-slice signoff-design-top FORCE
+.PHONY: runs-pictures all slice slice-final top top-final ci congestion early early-slice early-top check-floorplan equivalence equivalence-mutant pictures clean signoff-design-slice signoff-design-top FORCE
 FORCE:
 
 all: slice top
@@ -269,6 +269,10 @@ check-floorplan: $(SLICE_OUT)/3_place.odb
 equivalence: $(SLICE_OUT)/3_place.odb
 	@$(call prove_equal,kells_slice,$(SLICE_OUT),$(SLICE_OUT)/3_place.proof.v,$(SLICE_OUT)/files.f)
 
+# The same proof finds one changed gate in a copy of the placed slice netlist
+equivalence-mutant: $(SLICE_OUT)/3_place.odb
+	@$(call prove_mutant,kells_slice,$(SLICE_OUT),$(SLICE_OUT)/3_place.proof.v,$(SLICE_OUT)/files.f)
+
 # Global route of the placed levels, for congestion figures
 congestion: $(SLICE_OUT)/3_place.odb $(TOP_OUT)/3_place.odb
 	@$(layout_env) FLOW_OUT=$(SLICE_OUT) FLOW_BLOCK_DIR=flow/kells_slice FLOW_STAGE=3_place \
@@ -316,8 +320,8 @@ runs-pictures: $(SLICE_OUT)/3_place.def $(TOP_OUT)/3_place.def $(SLICE_OUT)/6_fi
 	@test -f $@
 
 # What CI runs. Every step runs even after one fails, and the last line counts them.
-CI_STEPS := signoff-design-slice signoff-design-top signoff-design-eco slice equivalence check-floorplan top early-slice \
-	early-top
+CI_STEPS := signoff-design-slice signoff-design-top signoff-design-eco slice equivalence equivalence-mutant check-floorplan \
+	top early-slice early-top
 
 ci:
 	@passed=0; failed=0; listed=""; \
@@ -347,7 +351,7 @@ signoff-design-eco: eco-src
 # Every step runs even after one fails; the last line counts them.
 SIGNOFF_STEPS := slice-final top-final signoff-slice signoff-top flat-timing scan-flush idle-power \
 	vt-share utilization fourstate eco-layout eco-netlist-proof eco-gds eco-abstract eco-top-gds \
-	signoff-slice-eco signoff-top-eco eco-equivalence
+	signoff-slice-eco signoff-top-eco eco-equivalence eco-equivalence-mutant
 
 .PHONY: signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco signoff-design-eco
 signoff:

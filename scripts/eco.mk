@@ -3,7 +3,7 @@
 # This file is read ahead of BUILD's setting, so every path that follows BUILD is used in recipes
 # only, and the layout files are checked there rather than named as prerequisites.
 
-.PHONY: eco eco-src eco-synth eco-changes eco-layout eco-netlist-proof eco-gds eco-abstract eco-equivalence eco-top-gds \
+.PHONY: eco eco-equivalence-mutant eco-src eco-synth eco-changes eco-layout eco-netlist-proof eco-gds eco-abstract eco-equivalence eco-top-gds \
 	eco-cases eco-benches
 
 # The eco design descriptions name the patched files by path, and signoff reads them as written,
@@ -116,6 +116,12 @@ eco-equivalence: LAYOUT_THREADS = $(ECO_THREADS)
 eco-equivalence:
 	@test -f $(ECO_SLICE)/6_final.proof.v || { echo "eco-equivalence: $(ECO_SLICE)/6_final.proof.v is missing; run eco-layout first"; exit 1; }
 	@$(call prove_equal,kells_slice,$(ECO_SLICE),$(ECO_SLICE)/6_final.proof.v,$(ECO_SLICE)/files.f)
+
+# The same proof finds one changed gate in a copy of the ECO netlist
+eco-equivalence-mutant: LAYOUT_THREADS = $(ECO_THREADS)
+eco-equivalence-mutant:
+	@test -f $(ECO_SLICE)/6_final.proof.v || { echo "eco-equivalence-mutant: $(ECO_SLICE)/6_final.proof.v is missing; run eco-layout first"; exit 1; }
+	@$(call prove_mutant,kells_slice,$(ECO_SLICE),$(ECO_SLICE)/6_final.proof.v,$(ECO_SLICE)/files.f)
 
 # ---------------------------------------------------------------- top
 
