@@ -341,10 +341,10 @@ synthesis and bench runs at commits 81083d9 and ba82249.
      - medium
      - The interface specifies the RTL's outcome: the covered piece ends
        nothing, and the datagram waits for another MF-clear fragment or
-       times out. The reference model is not changed yet, so the two
-       disagree.
-     - none; found by reasoning
-     - open
+       times out. The reference model follows the same rule.
+     - top testbench, ``review`` run (an MF-set fragment over the MF-clear
+       piece, in both revisions)
+     - closed
    * - DR-27
      - A header with MF set passes an older header of another set and
        completes its datagram by a walk; its completion can reach the
@@ -408,3 +408,31 @@ synthesis and bench runs at commits 81083d9 and ba82249.
      - the top's sign-off ir check
      - pass at 2.29% in the top's whole sign-off on the new grid (run
        S6)
+   * - DR-33
+     - ``u_ctx`` reads ``same_set[i][i]``, the diagonal of its same-set
+       matrix, which nothing drives. Synthesis takes the bit as a free
+       value (WIR-001), and the equivalence proof against the RTL had no
+       answer while the reference's open values had to match for every
+       value.
+     - low
+     - Not changed in ``base``, whose RTL is frozen. The proof takes open
+       values of the RTL as don't care; the read can be guarded by
+       ``i != j`` at the next RTL change.
+     - CI's equivalence step (placed slice against the RTL, 16 s), and
+       its mutant step, which must find one changed gate
+     - open in the RTL, the proof passes
+   * - DR-34
+     - The slice's abstract leaves a 0.3 um band along its north edge
+       open on M5 and M6, where the slice's own M5 straps end and its pin
+       wires run. On a top layout with setup repair at placement (L4) the
+       top's router used the band and made 3 shorts between slice pins
+       and 2 M5 spacing markers.
+     - high
+     - The top's flow keeps L3's placement, whose crowding leaves the
+       band unused: lvs passes. Written as obstructions into the abstract,
+       the band's metal broke end-of-line keep-out rules at 7,767 pins;
+       closed to the top by blockages, it left the west spine unroutable
+       (893 violations).
+     - sign-off's lvs and drc checks of the top (drc samples a fifth of
+       the windows)
+     - open: the abstract still shows the band as free

@@ -283,9 +283,8 @@ In ``base`` a piece that a newer fragment covers whole keeps no bytes, and
 with them it loses its end: a covered MF-clear piece no longer ends the
 datagram. If the covering fragment has MF set, the datagram completes only
 when a later MF-clear fragment ends it, and otherwise times out. The
-reference model completes such a datagram at the covered piece's end, so
-the two disagree here. No bench case covers it, and the case is open
-(*KELLS-FRA design review*, DR-26).
+reference model follows this rule, and the top testbench's ``review`` run
+covers it (*KELLS-FRA design review*, DR-26).
 
 Timeout
 ~~~~~~~

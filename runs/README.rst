@@ -344,3 +344,65 @@ R13: setup repair in the top's placement (layout L4)
   (11 min): slack 36 of 36 and electrical 13 of 13 items pass, setup
   +36.3 ps SS, hold +13.3 ps FF.
 
+
+R14: the slices' pin-access band on L4, and the way back to L3
+  ``make signoff`` from a clean checkout of commit d6e81e5 (L4) gave the
+  slice SIGNOFF PASS and the top two failures::
+
+      FAIL  lvs  fail shorts: 3 shorts: _10433_ to _10546_, _10802_ to _10872_,
+                 net2944 to net32135
+      FAIL  drc  fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm'
+                 at (108.49, 150.45) in kells_fra, (108.49, 150.41)
+
+  Each short joins two pins of one slice (``u_slice5`` ``x_data[18]`` and
+  ``x_keep[3]``, for one). The slice's abstract leaves a 0.3 um band along
+  its north edge open on M5 and M6, where the slice's M5 straps end
+  (y 150.413) and its own pin wires and via landings run. L4's repaired
+  parser cells crowded the spine's west end (6,876 gcell edges over the
+  reduced capacity), and the top's router then ran wires through the band.
+
+  Two fixes were tried:
+
+  =======================================  ================================
+  Fix                                      Result
+  =======================================  ================================
+  Band metal as obstructions in the        lvs, drc, slack, electrical pass;
+  abstract LEF (585 rectangles on M5)      routing fails, 7,767 M5
+                                           end-of-line keep-out faults at
+                                           the pins' own wiring (run
+                                           fra_rec)
+  Band closed by the top's blockages,      893 router violations (M5
+  only each pin's track open               spacing to the blockages, west
+                                           spine); also with a west region
+                                           of 26 % of the die
+  =======================================  ================================
+
+  The top's placement is back to L3's (commit 07db9e0); its DEF and GDS
+  are byte for byte L3's, which passed lvs and drc in S6. The placed WNS
+  with ideal clocks is again -382.6 ps (DR-34 in the review table).
+
+R15: equivalence by eqcheck decides
+  The proof of the placed slice against the RTL had no answer because
+  the reference holds one undriven bit (``u_ctx.same_set[i][i]``, DR-33)
+  and the job asked the netlist to match it for every value. With
+  ``golden_x: dont_care`` the proof passes (16 s, 6 threads); the ECO
+  slice against the patched RTL passes too (21 s). A copy of each netlist
+  with one AND2 made an OR2 ends NOT-EQUIVALENT (exit 1, 148 s and
+  100 s). The pending rows ``equivalence`` and ``eco-equivalence`` were
+  removed.
+
+R16: the ECO top's mutants
+  New review cases, in both revisions, reach five of the seven control
+  survivors of S8 by hand-applied mutation. ``signoff run
+  signoff/kells_fra_eco.toml --only lock,design,bench,mutants`` at commit
+  6de5cfe (run fra_eco_mut): bench 14 of 14, mutants 80 % control (16 of
+  20) and 93.3 % in all (28 of 30). Survivors without a test: 91 (the
+  reader's odd start, which in ``eco`` only a discarded datagram has), 93
+  (a reset condition that every header overrides), 99 (one walk slot's
+  compare), 109 (a sequence count bit). The pending row was removed.
+
+R17: the context pipeline model on the RTL's issue order
+  ``make model``: the message model 6,201,477 states in 84 s, the
+  pipeline model in three sizes 6,202,792, 3,725,240 and 1,600,344
+  states in 139, 82 and 33 s, no error found (4 threads). ``make
+  model-mutants``: each of the six rule switches fails.
