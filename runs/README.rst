@@ -406,3 +406,36 @@ R17: the context pipeline model on the RTL's issue order
   pipeline model in three sizes 6,202,792, 3,725,240 and 1,600,344
   states in 139, 82 and 33 s, no error found (4 threads). ``make
   model-mutants``: each of the six rule switches fails.
+
+M1: make signoff in one piece
+  ``make signoff`` from a clean checkout of commit f2e2744, alone on the
+  machine but for CI's trial run in its first 22 minutes (168 min).
+  The layouts of both levels came out byte for byte as L3's.
+
+  ==========================  ==========================================
+  Step                        Result
+  ==========================  ==========================================
+  slice sign-off              SIGNOFF PASS, 29 checks; setup +89.6 ps,
+                              hold +8.5 ps, IR 0.37 %, mutants 29/30
+                              and 18/20
+  top sign-off                SIGNOFF PASS, 30 checks (levels, record);
+                              setup +50.2 ps, hold +12.6 ps, IR 2.29 %,
+                              mutants 28/30 and 18/20
+  flat timing                 PASS in func and shift at SS and FF:
+                              insertion 452.5 ps, skew 40.9 ps (SS);
+                              hold +6.7 ps (FF); shift setup +533.6 ps
+  scan flush                  PASS, 2 slice and 9 top chains, four-state
+                              and two-state
+  idle power                  PASS, 9.89 % (16.61 of 168.05 mW)
+  SLVT share                  PASS, 3.44 % of 428,749 cells
+  utilization                 PASS, 51.67 % floorplan, 54.21 % final
+  four-state control          PASS
+  ECO stage                   105 cells added, 0 moved, 0 removed,
+                              0 router violations; netlist equal to the
+                              patched synthesis
+  ECO slice sign-off          SIGNOFF PASS, 30 checks (frozen); setup
+                              +36.1 ps, hold +8.5 ps, IR 0.37 %,
+                              mutants 28/30 and 18/20
+  ECO top sign-off            SIGNOFF PASS, 30 checks; setup +50.2 ps, hold +12.6 ps, power 280.1 mW, mutants pass
+  ECO equivalence             equivalent in 24 s; a netlist with one gate changed fails
+  ==========================  ==========================================

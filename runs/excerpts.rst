@@ -232,3 +232,49 @@ Sign-off ``--only slack,electrical`` on the routed top::
     PASS  electrical   13 of 13 items passed, 685 s
     PASS  slack        36 of 36 items passed, 686 s
     figures: period_ns=1 setup_slack_ns=0.036314 hold_slack_ns=0.013283
+
+M1: make signoff from a clean checkout (commit f2e2744)
+------------------------------------------------------
+
+Slice::
+
+    PASS  slack        36 of 36 items passed, 354 s
+    PASS  ir           2 of 2 items passed, 789 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... setup_slack_ns=0.089638 hold_slack_ns=0.008471 power_mw=43.802
+    SIGNOFF PASS kells_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top::
+
+    PASS  mutants      2 of 2 items passed, 946 s
+    PASS  lvs          7 of 7 items passed, 1401 s
+    PASS  drc          3 of 3 items passed, 2104 s
+    PASS  ir           2 of 2 items passed, 2662 s
+    PASS  routing      6 of 6 items passed, 3192 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    figures: ... wire_length_um=1.2507e+06 power_mw=279.88 setup_slack_ns=0.050239 hold_slack_ns=0.012569
+    SIGNOFF PASS kells_fra: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Flat timing::
+
+    flat: SS PASS func: insertion 452.5 ps (limit 595), skew 40.9 ps (limit 100), setup +37.1 ps, hold +34.5 ps
+    flat: FF PASS func: insertion 294.2 ps (limit 595), skew 28.1 ps (limit 100), setup +214.3 ps, hold +6.7 ps
+    flat: SS PASS shift: insertion 452.5 ps (limit 595), skew 40.9 ps (limit 100), setup +533.6 ps, hold +34.5 ps
+    flat: FF PASS shift: insertion 294.2 ps (limit 595), skew 28.1 ps (limit 100), setup +716.1 ps, hold +6.7 ps
+
+ECO slice::
+
+    cells added 105, cells removed 0, cells moved 0, router violations 0
+    PASS  frozen       7 of 7 items passed, 248 s
+    SIGNOFF PASS kells_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+ECO top and the end of the run::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS kells_fra_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    eqcheck: kells_slice took 24 s
+    eqcheck: kells_slice equivalent
+    eqcheck_mutant: kells_slice mutant found (exit 1)
+    signoff: 19 passed, failed: none

@@ -12,12 +12,12 @@ The block is a dispatch top (`kells_fra`) over six identical hardened slices
 
 ## State
 
-The design is not signed off: the ECO revision's top fails its mutant bar (S8), `make signoff` has not run in one piece from a clean checkout, and CI's eqcheck proofs are listed misses.
-The base revision passes its whole sign-off at both levels (S4 and S6: SIGNOFF PASS).
-Both levels are routed to GDS with no router violation in both revisions.
-Base revision: the slice (S4) and the top (S6) each give SIGNOFF PASS.
-ECO revision (an overlapping fragment marks the datagram for discard): the physical ECO adds 105 cells to the routed slice and moves none; the ECO slice passes its whole sign-off (S7, SIGNOFF PASS); the top around it passes every check but mutants (S8).
-The project's own checks pass on the base layouts: flat timing with clock insertion and skew, scan flush, idle power, SLVT share, utilization, four-state control outputs.
+The design is signed off at both levels in both revisions: one run of `make signoff` from a clean checkout (M1) gave SIGNOFF PASS for the slice and the top of the base and the ECO revision, and every project check passed (19 of 19 steps).
+Run M1 is `make signoff` from a clean checkout of commit f2e2744: both levels of both revisions laid out to GDS, the sign-off command on each, and the project's own checks, in one piece (168 min).
+Base revision: the slice and the top each give SIGNOFF PASS (M1).
+ECO revision (an overlapping fragment marks the datagram for discard): the physical ECO adds 105 cells to the routed slice and moves none; the ECO slice (SIGNOFF PASS, 30 checks, frozen among them) and the top around it (SIGNOFF PASS, 30 checks) pass their whole sign-off, and eqcheck proves the ECO slice equal to the patched RTL.
+The project's own checks pass on the same layouts: flat timing in both modes with clock insertion and skew, scan flush, idle power, SLVT share, utilization, four-state control outputs.
+CI (`make ci`) on a clean clone of commit f2e2744: 10 passed, 0 failed, 22 min.
 
 RTL freeze: the RTL of commit bf028d3 is frozen for the base revision.
 Later RTL changes need a reason from a report, a review or a failing test, and go into the ECO revision as patches in `eco/`.
@@ -27,66 +27,58 @@ At 52 % these give a core of 35,556 um2, a 3:2 outline of about 230.9 x 153.9 um
 Runs named in the table (runs/README.rst keeps the run table and the records; runs/signoff.csv the recorded figures):
 
 - B2: `signoff run --only lock,design,bench` of both levels at commit 3044fd4.
-- L2: layouts by `make slice-final top-final` from commit b169424 (RTL of bf028d3), GDS by the stream of commit bff0c26.
-- L3: as L2 with the top's power grid of commit 010545c; the slice's DEF and GDS are byte for byte L2's.
-- S4: `signoff run signoff/kells_slice.toml` on L2's slice at commit ac277fc: SIGNOFF PASS.
-- S5: `signoff run signoff/kells_fra.toml --record` on L2's top at commit 64253d0: SIGNOFF FAIL on ir and goals (8.05 %).
-- S6: `signoff run signoff/kells_fra.toml --record` on L3's top at commit 010545c: SIGNOFF PASS.
-- E1: the ECO stage (`make eco-layout eco-netlist-proof eco-gds eco-abstract eco-top-gds`) on L3's slice at commit 010545c.
-- S7: `signoff run signoff/kells_slice_eco.toml --record` on E1 at commit 010545c: SIGNOFF PASS.
-- S8: `signoff run signoff/kells_fra_eco.toml --record` on L3's top with E1's slice at commit ab44438: SIGNOFF FAIL on mutants, 28 checks passed.
-- F2: `make flat-timing` on L2 (top netlist with the six slice netlists and their SPEF).
-- P2: `make idle-power` on L2.
-- C2: `make scan-flush` on L2 (four-state run).
-- V2: `make vt-share utilization` on L2.
+- L3: the layouts of both levels that M1 rebuilds: slice of commit b169424 (RTL of bf028d3), top with the power grid of commit 010545c. M1's DEF and GDS of both levels are byte for byte the same as L3's.
+- E1: the ECO stage on L3's slice (`make eco-layout eco-netlist-proof eco-gds eco-abstract eco-top-gds`), rebuilt by M1.
+- M1: `make signoff` at commit f2e2744 from a clean checkout: slice (29 checks), top (30 checks), ECO slice, ECO top, flat timing, scan flush, idle power, SLVT share, utilization, four-state check, equivalence of the ECO slice.
+- R16: `signoff run signoff/kells_fra_eco.toml --only lock,design,bench,mutants` at commit 6de5cfe.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.000 ns | slice setup +89.6 ps, hold +8.5 ps (FF) | S4 |
-| | | top setup +50.2 ps, hold +12.6 ps (FF) | S6 |
-| | | flat: setup +35.2 ps, hold +6.2 ps (FF) | F2 |
-| | | ECO slice setup +36.1 ps, hold +8.5 ps (FF) | S7 |
-| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | S4 |
-| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels among them) | S6 |
-| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen among them) | S7 |
-| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF FAIL on mutants only: control mutants 65 % (13 of 20) against 70 %; 28 checks passed, levels among them (pending list) | S8 |
-| ECO cells added, moved | at most 150, 300 | 105, 0 | S7 |
-| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | B2, workload |
-| Random keys (known limit) | reported | 2.735 beats per cycle | B2, random |
-| Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | B2, slice throughput |
-| Last fragment to first stripped beat | at most 18 cycles | 15 at every slice position | B2, latency |
-| In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run | B2 |
-| Cells as placed, whole block | about 225,000 | 428,697 (6 x 60,415 + 66,207) | V2 |
-| SRAM macros | 56 | 42 (6 slices) | V2 |
-| Slice utilization | 52 % | 51.7 % at the floorplan, 54.2 % final | V2 |
-| Slice outline | 3:2 | 226.368 x 150.66 um (1.502) | L2 |
-| Top die | about 800 x 320 um | 699.84 x 366.12 um | L2 |
-| Clock insertion, top pin to any flop | at most 595 ps | 442.1 ps (SS), 287.5 ps (FF) | F2 |
-| Clock skew over all flops | at most 100 ps | 46.7 ps (SS), 31.2 ps (FF) | F2 |
-| SLVT share | at most 35 % of cells | 3.44 % (14,730 of 428,697) | V2 |
-| Static IR drop, slice share | 0.6 % of 3 % | 0.37 % (ECO slice 0.37 %) | S4, S7 |
-| Static IR drop, top share | 2.4 % of 3 % | 2.29 % (16.0 mV, VDD and VSS) | S6 |
-| Idle power, standard cells | at most 15 % of full load | 9.88 % (16.59 mW of 167.92 mW) | P2 |
-| Block power, workload | --- | 279.9 mW at TT (six slices 262.8 mW by their own runs, top 17.1 mW) | S6 |
-| Mutants caught | 85 % of 30, 70 % of 20 | slice 29/30, 18/20; top 27/30, 15/20 | S4, S6 |
-| Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.1 %, 98.5 % | S4, S6 |
-| Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,260 flops), all pass | C2 |
-| Control outputs after reset | never unknown | block and slice pass from an unknown start | `make fourstate` at commit 3044fd4 |
+| Core clock, SS 0.63 V 100 C | 1.000 ns | slice setup +89.6 ps, hold +8.5 ps (FF) | M1 |
+| | | top setup +50.2 ps, hold +12.6 ps (FF) | M1 |
+| | | flat: setup +37.1 ps, hold +6.7 ps (FF); shift mode setup +533.6 ps | M1 |
+| | | ECO slice setup +36.1 ps, hold +8.5 ps (FF) | M1 |
+| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | M1 |
+| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (levels among them) | M1 |
+| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen among them) | M1 |
+| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (levels among them) | M1 |
+| ECO cells added, moved | at most 150, 300 | 105, 0 | M1 |
+| ECO proved equal to the patched RTL | eqcheck exit 0 | equivalent in 24 s; a netlist with one gate changed fails | M1 |
+| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | M1, workload |
+| Random keys (known limit) | reported | 2.735 beats per cycle | M1, random |
+| Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | M1, slice throughput |
+| Last fragment to first stripped beat | at most 18 cycles | 15 at every slice position | M1, latency |
+| In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run | M1 |
+| Cells as placed, whole block | about 225,000 | 428,749 (6 x 60,415 + 66,259) | M1 |
+| SRAM macros | 56 | 42 (6 slices) | M1 |
+| Slice utilization | 52 % | 51.7 % at the floorplan, 54.2 % final | M1 |
+| Slice outline | 3:2 | 226.368 x 150.66 um (1.502) | L3 |
+| Top die | about 800 x 320 um | 699.84 x 366.12 um | L3 |
+| Clock insertion, top pin to any flop | at most 595 ps | 452.5 ps (SS), 294.2 ps (FF) | M1, flat |
+| Clock skew over all flops | at most 100 ps | 40.9 ps (SS), 28.1 ps (FF) | M1, flat |
+| SLVT share | at most 35 % of cells | 3.44 % (14,730 of 428,749) | M1 |
+| Static IR drop, slice share | 0.6 % of 3 % | 0.37 % (ECO slice 0.37 %) | M1 |
+| Static IR drop, top share | 2.4 % of 3 % | 2.29 % (16.0 mV, VDD and VSS) | M1 |
+| Idle power, standard cells | at most 15 % of full load | 9.89 % (16.61 mW of 168.05 mW) | M1 |
+| Block power, workload | --- | 279.9 mW at TT (six slices 262.8 mW by their own runs, top 17.1 mW) | M1 |
+| Mutants caught | 85 % of 30, 70 % of 20 | slice 29/30, 18/20; top 28/30, 18/20; ECO top 28/30, 16/20 | M1, R16 |
+| Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.1 %, 98.5 % | M1 |
+| Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,260 flops), four-state and two-state runs pass | M1 |
+| Control outputs after reset | never unknown | block and slice pass from an unknown start | M1 |
+| Equivalence, placed slice to RTL | eqcheck exit 0 | equivalent in 23 s; a netlist with one gate changed fails | CI |
 
 ## Open items
 
-- ECO revision, top: the whole sign-off S8 fails only on mutants, 13 of 20 control mutants caught in the ECO revision's draw against 70 % (pending list); the survivors need tests in the ECO revision's benches.
-- `make signoff` has not run in one piece from a clean checkout; its steps ran one by one (S4, S6, S7, S8, F2, P2, C2, V2, E1).
-- Equivalence by eqcheck in CI: the placed slice against the RTL, and the ECO slice against the patched RTL, end with no answer (listed misses `equivalence` and `eco-equivalence`). Sign-off's own equiv and rtl checks pass on the routed slices of both revisions.
-- Cell count: 428,697 cells as placed against about 225,000 at N = 6, the smallest allowed count; the slice is about 2.3 times and the top's own logic about 3.9 times the specification's estimates (DR-29, see Slice count).
+- Top placed WNS with ideal clocks is -382.6 ps on the scan-out ports and the egress ready fan-out; the clock tree and final stages meet (+19.5 ps, +45.8 ps). Setup repair at placement met at +27.2 ps (L4), but the crowded west spine then routed through the slices' open pin-access band and shorted slice pins (R14); the flow keeps L3's placement.
+- The slice's abstract shows its 0.3 um pin-access band as free while the slice's straps end and its pin wires run there (DR-34). L3 does not use the band (lvs passes); a denser top would.
+- Cell count: 428,749 cells as placed against about 225,000 at N = 6, the smallest allowed count; the slice is about 2.3 times and the top's own logic about 3.9 times the specification's estimates (DR-29, see Slice count).
 - SRAM macros: 42 at six slices, against the requirements' 56 at eight.
 - IR shares: the split was changed after measurement from 1.8 % slice and 1.2 % top to 0.6 % and 2.4 % (DR-32); the top measures 2.29 % and the slice 0.37 %, 2.66 % together against 3 %.
 - Base revision: a discarded datagram's chains wait on the reader's deferred list until a later datagram is delivered (DR-31); the ECO revision fixes it, the frozen base does not.
-- Surviving mutants: in the ECO slice, an inversion of `load_idle` in the new release logic (`kells_reader.v`, `unsent_free`) survives; no test was added for it yet.
-- The reference model and the RTL differ when an MF = 1 fragment covers the whole MF = 0 piece (DR-26).
-- Flat timing covers functional mode at SS and FF only; shift mode and TT were not run flat.
-- Murphi models: not rerun after the header issue order changed (four open walks).
-- Top placed WNS with ideal clocks is -382.6 ps on the scan-out ports; the clock tree and final stages meet (+19.5 ps, +45.8 ps).
+- The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
+- Surviving mutants without a test: in the ECO top four control mutants (R16: the reader's odd start, a reset condition that every header overrides, one walk slot's compare, a sequence count bit); in the ECO slice an inversion of `load_idle` in the new release logic.
+- The pipeline model covers 2 sets; 3 sets, which two full walk places need, did not finish in 300 s (R17).
+- Sign-off's drc check samples about a fifth of the top's windows in each run.
 
 ## Slice count
 
@@ -134,9 +126,10 @@ for pictures, Verilator, Python 3 and the ASAP7 platform under
 
 It runs the design, bench, coverage and mutant checks of both levels, the ECO
 revision's design and bench checks, the slice through placement, equivalence of
-the placed slice netlist with the RTL, the floorplan and scan check, the top
-through placement, and the early sign-off of both levels.
+the placed slice netlist with the RTL, the same proof on a copy with one gate
+changed (which must fail), the floorplan and scan check, the top through
+placement, and the early sign-off of both levels.
 `make signoff` rebuilds both levels and the ECO from this checkout to GDS and
 runs the sign-off command on each level of both revisions and the project's own
-checks (outside CI, about three hours).
+checks (outside CI, about three hours; M1 took 168 min).
 `make model` runs the Murphi models (outside CI).
