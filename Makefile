@@ -49,6 +49,9 @@ stream = klayout -zz -r flow/gds.py -rd def=$(1) -rd out=$(2) -rd tech=$(PLATFOR
 	-rd lefs="$(3)" -rd gds="$(KIT_GDS)" -rd empty="fakeram_*" -rd blocks="$(4)" > $(5) 2>&1 \
 	|| { tail -20 $(5); exit 1; }; tail -1 $(5)
 
+# A routed block's own metal in its pin-access band, into its abstract: $(call band_metal,GDS,LEF)
+band_metal = klayout -zz -r flow/band_metal.py -rd gds=$(1) -rd lef=$(2) -rd setup=flow/kells_slice/setup.tcl
+
 # Environment of every layout session
 layout_env = FLOW_PLATFORM=$(PLATFORM_DIR) \
 	FLOW_TECH_LEF=$(KIT_TECH_LEF) \
@@ -151,8 +154,13 @@ $(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/6_final.odb flow/gds.py
 # placed slice (ABSTRACT_STAGE=3_place).
 ABSTRACT_STAGE ?= 6_final
 
-$(SLICE_OUT)/abstract.inputs: $(SLICE_OUT)/$(ABSTRACT_STAGE).odb FORCE
-	$(call fingerprint,$< constraints/kells_slice_func.sdc $(FLOW_LIBS) flow/kells_slice/setup.tcl flow/abstract.tcl)
+# The routed slice's metal in the pin-access band goes into the LEF from its GDS (band_metal); a
+# placed slice has none.
+ABSTRACT_BAND_GDS = $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(SLICE_OUT)/6_final.gds)
+
+$(SLICE_OUT)/abstract.inputs: $(SLICE_OUT)/$(ABSTRACT_STAGE).odb $(ABSTRACT_BAND_GDS) FORCE
+	$(call fingerprint,$< constraints/kells_slice_func.sdc $(FLOW_LIBS) flow/kells_slice/setup.tcl flow/abstract.tcl \
+	$(if $(ABSTRACT_BAND_GDS),flow/band_metal.py))
 
 $(SLICE_OUT)/abstract/kells_slice.lef: $(SLICE_OUT)/abstract.inputs
 	@mkdir -p $(@D)
@@ -162,6 +170,7 @@ $(SLICE_OUT)/abstract/kells_slice.lef: $(SLICE_OUT)/abstract.inputs
 	FLOW_SDC=constraints/kells_slice_func.sdc \
 	$(call layout,flow/abstract.tcl,$(SLICE_OUT)/abstract/$$corner.log) || exit 1; \
 	done
+	$(if $(ABSTRACT_BAND_GDS),@$(call band_metal,$(ABSTRACT_BAND_GDS),$@))
 
 # ---------------------------------------------------------------- top
 

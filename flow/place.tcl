@@ -21,14 +21,15 @@ if {[info exists scan_chains]} {
 set_opt_config -keep_port_buffers 1
 buffer_ports -inputs
 
-# Global placement with the chains
-global_placement -density $place_density -timing_driven -routability_driven -random_seed 1
-
-# South port buffers of the top into the spine above their pins
+# South port buffers of the top into the spine above their pins, fixed ahead of the placement
+# that buffers and sizes for timing
 if {[info exists south_buffer_row]} {
     set spine_low [um [[[ord::get_db] findMaster $block_master] getHeight]]
     place_south_port_buffers [expr {$spine_low + $south_buffer_row}] $south_buffer_master
 }
+
+# Global placement with the chains
+global_placement -density $place_density -timing_driven -routability_driven -random_seed 1
 
 # Electrical repair
 set_max_fanout $max_fanout [current_design]
@@ -37,6 +38,15 @@ repair_design
 
 # Detailed placement
 detailed_placement
+
+# Setup repair where a level asks for it, on the legal placement. At the top, the input and output
+# ports' budgets leave half a cycle or less inside, and the egress ready fans out to every bit of
+# its port's output register: only sizing and buffering bring the placed design within the clock.
+if {[info exists place_setup_repair]} {
+    estimate_parasitics -placement
+    repair_timing -setup {*}$place_setup_repair
+    detailed_placement
+}
 check_placement
 
 # Placement regions have done their work once the cells stand. They are taken off here, since clock

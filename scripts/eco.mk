@@ -102,6 +102,8 @@ eco-abstract:
 	    FLOW_SDC=constraints/kells_slice_func.sdc \
 	    $(call eco_layout,flow/abstract.tcl,$(ECO_SLICE)/abstract/$$corner.log) || exit 1; \
 	done
+	@test -f $(ECO_SLICE)/6_final.gds || { echo "eco-abstract: $(ECO_SLICE)/6_final.gds is missing; run eco-gds first"; exit 1; }
+	@$(call band_metal,$(ECO_SLICE)/6_final.gds,$(ECO_SLICE)/abstract/kells_slice.lef)
 
 # The ECO's final netlist against the new synthesized netlist, register by register; only a proof passes
 eco-netlist-proof:

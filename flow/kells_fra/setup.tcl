@@ -83,6 +83,10 @@ set scan_band 10.0
 # Placement
 set place_density 0.50
 set max_fanout 32
+# Setup repair after legalisation: no copies of gates and no cell moves, so that the spine's west
+# end, where the parsers stand between the slices' pins, gets no more cells than the repaired paths
+# need (layout L4 crowded it, and the router then used the slices' pin-access band)
+set place_setup_repair {-setup_margin 0 -skip_gate_cloning -skip_cell_moves}
 
 # Clock trees: the slices are sinks whose timing view carries their own insertion delay, so the
 # tree places the top's registers at the slices' register arrival, not at their clock pins

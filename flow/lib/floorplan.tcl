@@ -443,11 +443,40 @@ proc open_pin_band {lef band pin_layer cover_layers clearance} {
 # input's buffer is the one that buffer_ports made; an output gets a buffer here. The port nets are
 # kept from repair from here on. An output's former port net, now inside the design, is renamed,
 # since a net named like a port bit is taken for the port by readers of the netlist and SPEF.
+# The buffers stand legal on the row's sites, clear of fixed cells and of each other, and FIRM: the
+# timing-driven placement that follows then buffers each chain towards its port buffer, not towards
+# the pin under the slice, and legalisation leaves them where they are.
 proc place_south_port_buffers {row_y buffer_master} {
     set block [ord::get_db_block]
     set die_low [[$block getDieArea] yMin]
     set master [[ord::get_db] findMaster $buffer_master]
-    set moved 0
+    set y [dbu $row_y]
+
+    # Rows at the buffers' height: a buffer stands in the one under its pin
+    set rows {}
+    foreach candidate [$block getRows] {
+        if {[[$candidate getBBox] yMin] == $y} {
+            lappend rows $candidate
+        }
+    }
+    if {$rows eq ""} {
+        error "place_south_port_buffers: no row starts at y $row_y um"
+    }
+
+    # Fixed cells in that row (taps), as spans {x0 x1}
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMin] < $y + [$master getHeight] && [$box yMax] > $y} {
+            lappend taken [list [$box xMin] [$box xMax]]
+        }
+    }
+
+    # Port buffers by the x of their pins
+    set wanted {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] ne "SIGNAL"} {
             continue
@@ -483,13 +512,54 @@ proc place_south_port_buffers {row_y buffer_master} {
         } else {
             continue
         }
-        set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
-        $inst setLocation $x [dbu $row_y]
-        $inst setPlacementStatus PLACED
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend wanted [list $centre $inst $net]
+    }
+
+    set moved 0
+    set next 0
+    foreach entry [lsort -integer -index 0 $wanted] {
+        lassign $entry centre inst net
+        set width [[$inst getMaster] getWidth]
+        set row ""
+        foreach candidate $rows {
+            set box [$candidate getBBox]
+            if {$centre >= [$box xMin] && $centre < [$box xMax]} {
+                set row $candidate
+            }
+        }
+        if {$row eq ""} {
+            error "place_south_port_buffers: no row above the pin of [$inst getName]"
+        }
+        set row_x [[$row getBBox] xMin]
+        set row_end [[$row getBBox] xMax]
+        set step [$row getSpacing]
+        set orient [$row getOrient]
+        set x [expr {$row_x + round(double($centre - $width / 2 - $row_x) / $step) * $step}]
+        set x [expr {max($x, $next)}]
+        # Step past any fixed cell that the buffer would overlap
+        set clear 0
+        while {!$clear} {
+            set clear 1
+            foreach span $taken {
+                lassign $span x0 x1
+                if {$x < $x1 && $x + $width > $x0} {
+                    set x [expr {$row_x + int(ceil(double($x1 - $row_x) / $step)) * $step}]
+                    set clear 0
+                }
+            }
+        }
+        if {$x + $width > $row_end} {
+            error "place_south_port_buffers: no room in the row for [$inst getName]"
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set next [expr {$x + $width}]
         set_dont_touch [get_nets [$net getName]]
         incr moved
     }
     global_connect
-    puts "flow: $moved south port buffers in the spine at y $row_y um"
+    puts "flow: $moved south port buffers in the spine at y $row_y um, fixed in place"
     return $moved
 }
