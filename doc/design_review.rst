@@ -428,11 +428,24 @@ synthesis and bench runs at commits 81083d9 and ba82249.
        top's router used the band and made 3 shorts between slice pins
        and 2 M5 spacing markers.
      - high
-     - The top's flow keeps L3's placement, whose crowding leaves the
-       band unused: lvs passes. Written as obstructions into the abstract,
-       the band's metal broke end-of-line keep-out rules at 7,767 pins;
-       closed to the top by blockages, it left the west spine unroutable
-       (893 violations).
-     - sign-off's lvs and drc checks of the top (drc samples a fifth of
-       the windows)
-     - open: the abstract still shows the band as free
+     - The abstract now carries the slice's own metal in the band, read
+       from the slice's GDS: each piece on M5 that touches a pin joins
+       that pin's port (467 rectangles), every other piece is an
+       obstruction (118). The parent's router connects to a pin's stub
+       and keeps other nets off it. Written as obstructions, the pins'
+       own stubs had broken end-of-line rules at 7,767 pins (R14).
+     - sign-off's lvs and drc checks of the top on L5, whose placement
+       is repaired for setup (drc samples a fifth of the windows)
+     - closed: lvs and drc pass on L5 (R18)
+   * - DR-35
+     - The top's south port buffers were moved into the spine after the
+       timing-driven placement, which had already buffered each scan-out
+       chain towards its pin under the middle slice: slice 0's chain ran
+       down a channel to the south edge and back up to its buffer (13
+       buffers, -382.6 ps placed).
+     - medium
+     - The buffers stand legal and fixed in the spine above their pins
+       before the timing-driven placement; setup repair follows
+       legalisation, without gate copies or cell moves.
+     - the top's placed timing report (``reports/3_place.timing.rpt``)
+     - closed: top placed -17.3 ps func, +805.8 ps shift (R18)

@@ -229,7 +229,10 @@ levels under ``build/views/REV/``, one folder per design.
      - merged with the standard cells and the SRAM macros
    * - abstract
      - ``DESIGN.lef``
-     - pins, obstructions, supply pins
+     - pins, obstructions, supply pins; along the north edge a 0.3 um
+       pin-access band open on M5 at each pin and on M6, where the
+       block's own metal stands as the touching pin's port shapes or as
+       obstructions
    * - timing
      - ``DESIGN_ss.lib``, ``DESIGN_tt.lib``, ``DESIGN_ff.lib``
      - one Liberty per corner: SS 0.63 V 100 C, TT 0.70 V 25 C, FF

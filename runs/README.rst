@@ -36,6 +36,10 @@ R13    top         placement    +27.2      0         +15.2     ---        ---   
 R13    top         clock tree   +53.0      0         +10.0     ---        ---    51,477
 R13    top         global rt.   +12.4      0         +9.9      0          ---    64,788
 R13    top         final        +40.9      0         +13.6     ---        0      66,217
+R18    top         placement    -17.3      -22.6     +15.2     ---        ---    51,326
+R18    top         clock tree   +52.9      0         +10.0     ---        ---    51,092
+R18    top         global rt.   +46.6      0         +10.0     0          ---    64,285
+R18    top         final        +17.5      0         +13.7     ---        0      65,809
 =====  ==========  ===========  =========  ========  ========  =========  =====  ===========
 
 Records
@@ -406,6 +410,62 @@ R17: the context pipeline model on the RTL's issue order
   pipeline model in three sizes 6,202,792, 3,725,240 and 1,600,344
   states in 139, 82 and 33 s, no error found (4 threads). ``make
   model-mutants``: each of the six rule switches fails.
+
+R18: the top's south port buffers and the slice's band metal (layout L5)
+  Flow of commit fadd739; the slice's DEF and GDS, base and ECO, are byte
+  for byte L3's and E1's (slice floorplan and placement rerun and
+  compared too).
+
+  The top's placed WNS of -382.6 ps (R5) was a flow fault: the south port
+  buffers were put into the spine after the timing-driven placement,
+  which had buffered each scan-out chain towards its pin under the middle
+  slice. Slice 0's chain then ran from its pins east along the spine,
+  down the channel at x 464 um to the south edge and back up to its port
+  buffer at x 406 um: 13 buffers, 1,262 um of wire over 485 um of
+  distance. The port buffers now stand legal and FIRM in the spine's row
+  above their pins before that placement (37 buffers). Setup repair after
+  legalisation follows, with no gate copies and no cell moves.
+
+  Placed, ideal clocks, SS: func -17.3 ps (TNS -22.6 ps, two parser
+  inputs), shift +805.8 ps. Placement's global route (``make
+  congestion``): 1,194 gcell edges short of free tracks, against 3,547 for
+  L3's placement (rerun on the same tool: L3's committed figure of 2,903
+  was older). The stage's global route ends with 3,701 edges over the
+  reduced capacity, all with free tracks (L3: 363); detailed routing ends
+  with 0 router violations.
+
+  The slice's abstract now carries its own metal in the pin-access band
+  (``flow/band_metal.py``, from the slice's GDS): 467 rectangles on M5
+  join the pins they touch, as port shapes, and 118 (strap ends, other
+  nets' via landings) are obstructions. Global routing of L3's placement
+  gave the same figures with and without them. The top's lvs and drc pass
+  on L5 (DR-34).
+
+  Runs on L5, in build/flow:
+
+  ==========================  ==========================================
+  Step                        Result
+  ==========================  ==========================================
+  top sign-off (S9)           ``signoff run signoff/kells_fra.toml
+                              --record``: SIGNOFF PASS, 29 checks (record
+                              written); setup +34.9 ps, hold +13.4 ps,
+                              IR 2.29 %, power 280.35 mW, mutants 28/30
+                              and 18/20, drc on 518 of 2,590 windows;
+                              58 min
+  flat timing                 PASS in func and shift at SS and FF:
+                              insertion 420.6 ps, skew 46.9 ps (SS);
+                              setup +17.5 ps (SS), hold +6.7 ps (FF);
+                              shift setup +816.4 ps
+  scan flush                  PASS, 2 slice and 9 top chains, four-state
+                              and two-state
+  idle power                  PASS, 10.15 % (17.11 of 168.62 mW)
+  SLVT share                  PASS, 4.33 % (18,563 of 428,299 cells)
+  utilization                 PASS, 51.67 % floorplan, 54.21 % final
+  four-state control          PASS
+  ECO stage (``make eco``)    DEF and GDS of the ECO slice byte for byte
+                              E1's; netlist equal to the patched
+                              synthesis; eqcheck equivalent in 20 s
+  ==========================  ==========================================
 
 M1: make signoff in one piece
   ``make signoff`` from a clean checkout of commit f2e2744, alone on the

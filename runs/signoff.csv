@@ -7,19 +7,19 @@ kells_fra,bench_load_end_ns,3370.5
 kells_fra,bench_load_start_ns,970.5
 kells_fra,bench_other_port_beats_per_cycle,3
 kells_fra,bench_random_key_beats_per_cycle,2.735
-kells_fra,cell_area_um2,9173.79
+kells_fra,cell_area_um2,9130.62
 kells_fra,core_area_um2,256225
 kells_fra,die_area_um2,256225
 kells_fra,excepted_endpoints,252
 kells_fra,exceptions,14
-kells_fra,hold_slack_ns,0.012569
+kells_fra,hold_slack_ns,0.013436
 kells_fra,max_delays_ns,1
 kells_fra,period_ns,1
-kells_fra,power_mw,279.876
-kells_fra,setup_slack_ns,0.050239
+kells_fra,power_mw,280.346
+kells_fra,setup_slack_ns,0.034864
 kells_fra,synth_cells,38567
 kells_fra,timed_endpoints,46424
-kells_fra,wire_length_um,1.25066e+06
+kells_fra,wire_length_um,1.29257e+06
 kells_fra_eco,bench_idle_end_ns,6175.5
 kells_fra_eco,bench_idle_start_ns,4175.5
 kells_fra_eco,bench_ingress_beats_per_cycle,4
