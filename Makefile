@@ -63,7 +63,7 @@ layout_env = FLOW_PLATFORM=$(PLATFORM_DIR) \
 	FLOW_MACRO_LIBS="$(KIT_MACRO_LIBS)" \
 	FLOW_DONT_USE="$(DONT_USE_CELLS)"
 
-.PHONY: runs-pictures all slice slice-final top top-final ci congestion early early-slice early-top check-floorplan equivalence equivalence-mutant pictures clean signoff-design-slice signoff-design-top FORCE
+.PHONY: runs-pictures runs-congestion all slice slice-final top top-final ci congestion early early-slice early-top check-floorplan equivalence equivalence-mutant pictures clean signoff-design-slice signoff-design-top FORCE
 FORCE:
 
 all: slice top
@@ -290,7 +290,14 @@ congestion: $(SLICE_OUT)/3_place.odb $(TOP_OUT)/3_place.odb
 	@$(layout_env) $(top_env) FLOW_OUT=$(TOP_OUT) FLOW_BLOCK_DIR=flow/kells_fra FLOW_STAGE=3_place \
 	FLOW_SDC=constraints/kells_fra_func.sdc \
 	$(call layout,flow/congestion.tcl,$(TOP_OUT)/congestion.log)
-	@grep -h "GRT-9010\|overflow\|^flow" $(SLICE_OUT)/congestion.log $(TOP_OUT)/congestion.log
+	@grep -h "GRT-9010\|GRT-9012\|overflow\|^flow" $(SLICE_OUT)/congestion.log $(TOP_OUT)/congestion.log
+
+# Congestion maps of the placed levels for runs/, from the reports that 'congestion' writes
+runs-congestion: congestion
+	@python3 scripts/congestion_map.py --def $(SLICE_OUT)/3_place.def --lef $(KIT_MACRO_LEFS) \
+	    --report $(SLICE_OUT)/reports/3_place.congestion.rpt --out runs/kells_slice_congestion.png --scale 3
+	@python3 scripts/congestion_map.py --def $(TOP_OUT)/3_place.def --lef $(KIT_MACRO_LEFS) --lef $(SLICE_ABSTRACT) \
+	    --report $(TOP_OUT)/reports/3_place.congestion.rpt --out runs/kells_fra_congestion.png --scale 1
 
 # Sign-off runs in early mode on the placed databases
 early: early-slice early-top

@@ -432,7 +432,11 @@ R18: the top's south port buffers and the slice's band metal (layout L5)
   L3's placement (rerun on the same tool: L3's committed figure of 2,903
   was older). The stage's global route ends with 3,701 edges over the
   reduced capacity, all with free tracks (L3: 363); detailed routing ends
-  with 0 router violations.
+  with 0 router violations. ``make runs-congestion`` draws the placement's
+  congestion maps (``runs/kells_slice_congestion.png``: 4 gcell edges of 1
+  track; ``runs/kells_fra_congestion.png``: 10,012 edges, 7,798 of them 4
+  tracks or more over, all in the spine's west end between x 85 and 145 um,
+  where the parsers stand).
 
   The slice's abstract now carries its own metal in the pin-access band
   (``flow/band_metal.py``, from the slice's GDS): 467 rectangles on M5
