@@ -469,6 +469,23 @@ R18: the top's south port buffers and the slice's band metal (layout L5)
   ECO stage (``make eco``)    DEF and GDS of the ECO slice byte for byte
                               E1's; netlist equal to the patched
                               synthesis; eqcheck equivalent in 20 s
+  slice sign-off (S10)        ``signoff run signoff/kells_slice.toml`` at
+                              commit 3eeb45c: SIGNOFF PASS, 29 checks
+                              (record compared); setup +89.6 ps, hold
+                              +8.5 ps, IR 0.37 %, mutants 29/30 and
+                              18/20; 20 min. A first start beside the
+                              ECO slice's run and CI's trial was killed
+                              for memory (47 GB) and is not counted.
+  ECO slice sign-off (S11)    ``signoff run signoff/kells_slice_eco.toml``
+                              at commit 3eeb45c: SIGNOFF PASS, 30 checks
+                              (frozen: 0 placement changes; record
+                              compared); setup +36.1 ps, hold +8.5 ps,
+                              IR 0.37 %, mutants 28/30 and 18/20; 26 min
+  ECO top sign-off (S12)      ``signoff run signoff/kells_fra_eco.toml
+                              --record``: SIGNOFF PASS, 29 checks (record
+                              written; levels reads S11); setup +34.9 ps,
+                              hold +13.4 ps, IR 2.29 %, power 280.53 mW,
+                              mutants 28/30 and 17/20; 60 min
   ==========================  ==========================================
 
 M1: make signoff in one piece

@@ -278,3 +278,76 @@ ECO top and the end of the run::
     eqcheck: kells_slice equivalent
     eqcheck_mutant: kells_slice mutant found (exit 1)
     signoff: 19 passed, failed: none
+
+R18: the top on layout L5
+-------------------------
+
+``reports/3_place.timing.rpt``, worst setup path, func mode, SS, ideal
+clocks (a parser input: 400 ps outside budget)::
+
+    Startpoint: ig2_tkeep[6] (input port clocked by clk)
+    Endpoint: u_parser2.stage[0][129]$_DFFE_PP_
+                          400.0  400.0 v input external delay
+         3   28.0   16.2   20.7  580.1 v rebuffer14864/Y (BUFx12f_ASAP7_75t_SL)
+         1    1.3   29.9  132.9  713.0 v _54645_/Y (OA331x1_ASAP7_75t_SL)
+                   13.7    0.0  959.0 ^ u_parser2.stage[0][129]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                941.7   data required time
+                                -17.3   slack (VIOLATED)
+
+    flow: 3_place ss setup WNS -17.3 ps TNS -22.6 ps, hold WNS 40.5 ps TNS 0.0 ps
+    flow: 3_place ff setup WNS 165.9 ps TNS 0.0 ps, hold WNS 15.2 ps TNS 0.0 ps
+    flow: 3_place shift ss setup WNS 805.8 ps TNS 0.0 ps, hold WNS 40.5 ps TNS 0.0 ps
+    slice: flow: 3_place ss setup WNS 11.9 ps TNS 0.0 ps, hold WNS 11.0 ps TNS 0.0 ps
+    slice: flow: 3_place shift ss setup WNS 768.6 ps TNS 0.0 ps, hold WNS 11.0 ps TNS 0.0 ps
+
+The same report on L3 (R5), for the scan-out chain that the port buffers'
+order made::
+
+    Startpoint: u_slice0 (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: scan_out[0] (output port clocked by clk)
+         1   43.5  101.7  184.5 1115.2 ^ port_buffer_scan_out_0_/Y (BUFx4f_ASAP7_75t_L)
+                  429.7  137.3 1252.6 ^ scan_out[0] (out)
+                               -382.6   slack (VIOLATED)
+
+Congestion of placement's global route (``make congestion``)::
+
+    L5: [WARNING GRT-9012] 2% of the die asks for more than detailed routing can fill, up to 145%
+        near (134.5, 149.3) um. With 25499 tracks over 115% and 1194 gcell edges short of free tracks
+    L3: [WARNING GRT-9012] 1% of the die asks for more than detailed routing can fill, up to 141%
+        near (135.7, 152.8) um. With 25559 tracks over 115% and 3547 gcell edges short of free tracks
+
+Abstract of the slice::
+
+    band_metal: 467 rectangles added to 467 pin ports, 118 obstruction rectangles in the 0.300 um band
+
+Top sign-off (S9), ``signoff run signoff/kells_fra.toml --record``::
+
+    PASS  mutants      2 of 2 items passed, 932 s
+    PASS  lvs          7 of 7 items passed, 1119 s
+    PASS  slack        36 of 36 items passed, 1484 s
+    PASS  ir           2 of 2 items passed, 1754 s
+    PASS  drc          3 of 3 items passed, 2444 s
+            note: the deck ran on 518 of the die's 2590 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 3450 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    figures: ... wire_length_um=1.2926e+06 power_mw=280.35 setup_slack_ns=0.034864 hold_slack_ns=0.013436
+    SIGNOFF PASS kells_fra: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing::
+
+    flat: SS PASS func: insertion 420.6 ps (limit 595), skew 46.9 ps (limit 100), setup +17.5 ps, hold +28.2 ps
+    flat: FF PASS func: insertion 277.4 ps (limit 595), skew 34.8 ps (limit 100), setup +241.6 ps, hold +6.7 ps
+    flat: SS PASS shift: insertion 420.6 ps (limit 595), skew 46.9 ps (limit 100), setup +816.4 ps, hold +28.2 ps
+    flat: FF PASS shift: insertion 277.4 ps (limit 595), skew 34.8 ps (limit 100), setup +908.3 ps, hold +6.7 ps
+
+Slice (S10), ECO slice (S11) and ECO top (S12) on L5::
+
+    SIGNOFF PASS kells_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 441 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kells_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 2663 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=280.53 period_ns=1 setup_slack_ns=0.034864 hold_slack_ns=0.013436
+    SIGNOFF PASS kells_fra_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

@@ -28,19 +28,19 @@ kells_fra_eco,bench_load_end_ns,3370.5
 kells_fra_eco,bench_load_start_ns,970.5
 kells_fra_eco,bench_other_port_beats_per_cycle,3
 kells_fra_eco,bench_random_key_beats_per_cycle,2.735
-kells_fra_eco,cell_area_um2,9173.79
+kells_fra_eco,cell_area_um2,9130.62
 kells_fra_eco,core_area_um2,256225
 kells_fra_eco,die_area_um2,256225
 kells_fra_eco,excepted_endpoints,252
 kells_fra_eco,exceptions,14
-kells_fra_eco,hold_slack_ns,0.012569
+kells_fra_eco,hold_slack_ns,0.013436
 kells_fra_eco,max_delays_ns,1
 kells_fra_eco,period_ns,1
-kells_fra_eco,power_mw,280.062
-kells_fra_eco,setup_slack_ns,0.050239
+kells_fra_eco,power_mw,280.532
+kells_fra_eco,setup_slack_ns,0.034864
 kells_fra_eco,synth_cells,38567
 kells_fra_eco,timed_endpoints,46424
-kells_fra_eco,wire_length_um,1.25066e+06
+kells_fra_eco,wire_length_um,1.29257e+06
 kells_slice,bench_last_fragment_latency_cycles,10
 kells_slice,bench_slice_beats_per_cycle,1
 kells_slice,bench_slice_swapped_beats_per_cycle,1

@@ -10,14 +10,18 @@ The block is a dispatch top (`kells_fra`) over six identical hardened slices
 
 ![Routed top with six slices](runs/kells_fra_final.png)
 
+Congestion of the top's placement (global route, gcell edges over the reduced capacity; red is 4 tracks or more, L5): all of it lies in the spine's west end, where the parsers stand.
+
+![Placed top's congestion map](runs/kells_fra_congestion.png)
+
 ## State
 
-The design is signed off at both levels in both revisions: one run of `make signoff` from a clean checkout (M1) gave SIGNOFF PASS for the slice and the top of the base and the ECO revision, and every project check passed (19 of 19 steps).
-Run M1 is `make signoff` from a clean checkout of commit f2e2744: both levels of both revisions laid out to GDS, the sign-off command on each, and the project's own checks, in one piece (168 min).
-Base revision: the slice and the top each give SIGNOFF PASS (M1).
-ECO revision (an overlapping fragment marks the datagram for discard): the physical ECO adds 105 cells to the routed slice and moves none; the ECO slice (SIGNOFF PASS, 30 checks, frozen among them) and the top around it (SIGNOFF PASS, 30 checks) pass their whole sign-off, and eqcheck proves the ECO slice equal to the patched RTL.
-The project's own checks pass on the same layouts: flat timing in both modes with clock insertion and skew, scan flush, idle power, SLVT share, utilization, four-state control outputs.
-CI (`make ci`) on a clean clone of commit f2e2744: 10 passed, 0 failed, 22 min.
+The design is signed off at both levels in both revisions on layout L5 (top of commit fadd739): the top (S9), the ECO slice (S11) and the ECO top (S12) each give SIGNOFF PASS at commit 3eeb45c or later, and the slice's layout is byte for byte the one signed off in M1 (SIGNOFF PASS again in S10).
+L5 changes only the top: its south port buffers stand fixed in the spine before the timing-driven placement, setup repair follows legalisation, and the slice's abstract carries the slice's own metal in its pin-access band.
+The project's own checks pass on L5: flat timing in both modes with clock insertion and skew, scan flush, idle power, SLVT share, utilization, four-state control outputs, ECO stage and its equivalence proof.
+Placed timing at SS with ideal clocks is within 50 ps of the clock at both levels in both modes: slice +11.9 ps (func) and +768.6 ps (shift), top -17.3 ps (func) and +805.8 ps (shift), L5.
+`make signoff` from a clean checkout (M1, 168 min, 19 of 19 steps) ran on L3, the layout before L5; it has not been run in one piece on L5.
+CI (`make ci`) on a clean clone of commit 3eeb45c: 10 passed, 0 failed, 31 min (beside two sign-off runs).
 
 RTL freeze: the RTL of commit bf028d3 is frozen for the base revision.
 Later RTL changes need a reason from a report, a review or a failing test, and go into the ECO revision as patches in `eco/`.
@@ -26,59 +30,64 @@ At 52 % these give a core of 35,556 um2, a 3:2 outline of about 230.9 x 153.9 um
 
 Runs named in the table (runs/README.rst keeps the run table and the records; runs/signoff.csv the recorded figures):
 
-- B2: `signoff run --only lock,design,bench` of both levels at commit 3044fd4.
-- L3: the layouts of both levels that M1 rebuilds: slice of commit b169424 (RTL of bf028d3), top with the power grid of commit 010545c. M1's DEF and GDS of both levels are byte for byte the same as L3's.
-- E1: the ECO stage on L3's slice (`make eco-layout eco-netlist-proof eco-gds eco-abstract eco-top-gds`), rebuilt by M1.
-- M1: `make signoff` at commit f2e2744 from a clean checkout: slice (29 checks), top (30 checks), ECO slice, ECO top, flat timing, scan flush, idle power, SLVT share, utilization, four-state check, equivalence of the ECO slice.
+- L3: the slice of commit b169424 (RTL of bf028d3), byte for byte the slice of L5; the top of commit 010545c.
+- M1: `make signoff` at commit f2e2744 from a clean checkout, on L3: slice (29 checks), top (30 checks), ECO slice, ECO top, and the project's own checks.
+- L5: the top of commit fadd739 (`make slice-final top-final`, 8 threads), with the slice of L3; the ECO stage on it (`make eco`, run R18).
+- S9: `signoff run signoff/kells_fra.toml --record` on L5 (58 min).
+- S10, S11: `signoff run signoff/kells_slice.toml` and `signoff/kells_slice_eco.toml` at commit 3eeb45c.
+- S12: `signoff run signoff/kells_fra_eco.toml --record` on L5 with the ECO slice.
+- R18: the project's own checks on L5 (`make flat-timing scan-flush idle-power vt-share utilization fourstate`).
 - R16: `signoff run signoff/kells_fra_eco.toml --only lock,design,bench,mutants` at commit 6de5cfe.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.000 ns | slice setup +89.6 ps, hold +8.5 ps (FF) | M1 |
-| | | top setup +50.2 ps, hold +12.6 ps (FF) | M1 |
-| | | flat: setup +37.1 ps, hold +6.7 ps (FF); shift mode setup +533.6 ps | M1 |
-| | | ECO slice setup +36.1 ps, hold +8.5 ps (FF) | M1 |
-| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | M1 |
-| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (levels among them) | M1 |
-| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen among them) | M1 |
-| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (levels among them) | M1 |
-| ECO cells added, moved | at most 150, 300 | 105, 0 | M1 |
-| ECO proved equal to the patched RTL | eqcheck exit 0 | equivalent in 24 s; a netlist with one gate changed fails | M1 |
-| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | M1, workload |
-| Random keys (known limit) | reported | 2.735 beats per cycle | M1, random |
-| Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | M1, slice throughput |
-| Last fragment to first stripped beat | at most 18 cycles | 15 at every slice position | M1, latency |
+| Core clock, SS 0.63 V 100 C | 1.000 ns | slice setup +89.6 ps, hold +8.5 ps (FF) | M1, S10 |
+| | | top setup +34.9 ps, hold +13.4 ps (FF) | S9 |
+| | | flat: setup +17.5 ps, hold +6.7 ps (FF); shift mode setup +816.4 ps | R18 |
+| | | ECO slice setup +36.1 ps, hold +8.5 ps (FF) | S11 |
+| | | ECO top setup +34.9 ps, hold +13.4 ps (FF) | S12 |
+| Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | slice +11.9 ps func, +768.6 ps shift; top -17.3 ps func, +805.8 ps shift | L5 |
+| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | M1, S10 |
+| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels among them; record written) | S9 |
+| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen among them) | S11 |
+| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels among them; record written) | S12 |
+| ECO cells added, moved | at most 150, 300 | 105, 0 (frozen check: 0 placement changes) | R18, S11 |
+| ECO proved equal to the patched RTL | eqcheck exit 0 | equivalent in 20 s; a netlist with one gate changed fails | R18, M1 |
+| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | S9, workload |
+| Random keys (known limit) | reported | 2.735 beats per cycle | S9, random |
+| Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | S10, slice throughput |
+| Last fragment to first stripped beat | at most 18 cycles | 15 at every slice position | S9, latency |
 | In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run | M1 |
-| Cells as placed, whole block | about 225,000 | 428,749 (6 x 60,415 + 66,259) | M1 |
-| SRAM macros | 56 | 42 (6 slices) | M1 |
-| Slice utilization | 52 % | 51.7 % at the floorplan, 54.2 % final | M1 |
+| Cells as placed, whole block | about 225,000 | 428,299 (6 x 60,415 + 65,809) | R18 |
+| SRAM macros | 56 | 42 (6 slices) | R18 |
+| Slice utilization | 52 % | 51.7 % at the floorplan, 54.2 % final | R18 |
 | Slice outline | 3:2 | 226.368 x 150.66 um (1.502) | L3 |
-| Top die | about 800 x 320 um | 699.84 x 366.12 um | L3 |
-| Clock insertion, top pin to any flop | at most 595 ps | 452.5 ps (SS), 294.2 ps (FF) | M1, flat |
-| Clock skew over all flops | at most 100 ps | 40.9 ps (SS), 28.1 ps (FF) | M1, flat |
-| SLVT share | at most 35 % of cells | 3.44 % (14,730 of 428,749) | M1 |
-| Static IR drop, slice share | 0.6 % of 3 % | 0.37 % (ECO slice 0.37 %) | M1 |
-| Static IR drop, top share | 2.4 % of 3 % | 2.29 % (16.0 mV, VDD and VSS) | M1 |
-| Idle power, standard cells | at most 15 % of full load | 9.89 % (16.61 mW of 168.05 mW) | M1 |
-| Block power, workload | --- | 279.9 mW at TT (six slices 262.8 mW by their own runs, top 17.1 mW) | M1 |
-| Mutants caught | 85 % of 30, 70 % of 20 | slice 29/30, 18/20; top 28/30, 18/20; ECO top 28/30, 16/20 | M1, R16 |
-| Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.1 %, 98.5 % | M1 |
-| Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,260 flops), four-state and two-state runs pass | M1 |
-| Control outputs after reset | never unknown | block and slice pass from an unknown start | M1 |
-| Equivalence, placed slice to RTL | eqcheck exit 0 | equivalent in 23 s; a netlist with one gate changed fails | CI |
+| Top die | about 800 x 320 um | 699.84 x 366.12 um | L5 |
+| Clock insertion, top pin to any flop | at most 595 ps | 420.6 ps (SS), 277.4 ps (FF) | R18, flat |
+| Clock skew over all flops | at most 100 ps | 46.9 ps (SS), 34.8 ps (FF) | R18, flat |
+| SLVT share | at most 35 % of cells | 4.33 % (18,563 of 428,299) | R18 |
+| Static IR drop, slice share | 0.6 % of 3 % | 0.37 % (ECO slice 0.37 %) | M1, S11 |
+| Static IR drop, top share | 2.4 % of 3 % | 2.29 % (16.0 mV, VDD; VSS 2.23 %) | S9 |
+| Idle power, standard cells | at most 15 % of full load | 10.15 % (17.11 mW of 168.62 mW) | R18 |
+| Block power, workload | --- | 280.35 mW at TT (each slice 43.8 mW by its own run) | S9 |
+| Mutants caught | 85 % of 30, 70 % of 20 | slice 29/30, 18/20; top 28/30, 18/20; ECO slice 28/30, 18/20; ECO top 28/30, 17/20 | S10, S9, S11, S12 |
+| Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.1 %, 98.5 % | S10, S9 |
+| Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,260 flops), four-state and two-state runs pass | R18 |
+| Control outputs after reset | never unknown | block and slice pass from an unknown start | R18 |
+| Equivalence, placed slice to RTL | eqcheck exit 0 | equivalent; a netlist with one gate changed fails | CI |
 
 ## Open items
 
-- Top placed WNS with ideal clocks is -382.6 ps on the scan-out ports and the egress ready fan-out; the clock tree and final stages meet (+19.5 ps, +45.8 ps). Setup repair at placement met at +27.2 ps (L4), but the crowded west spine then routed through the slices' open pin-access band and shorted slice pins (R14); the flow keeps L3's placement.
-- The slice's abstract shows its 0.3 um pin-access band as free while the slice's straps end and its pin wires run there (DR-34). L3 does not use the band (lvs passes); a denser top would.
-- Cell count: 428,749 cells as placed against about 225,000 at N = 6, the smallest allowed count; the slice is about 2.3 times and the top's own logic about 3.9 times the specification's estimates (DR-29, see Slice count).
+- Cell count: 428,299 cells as placed against about 225,000 at N = 6, the smallest allowed count; the slice is about 2.3 times and the top's own logic about 3.9 times the specification's estimates (DR-29, see Slice count).
 - SRAM macros: 42 at six slices, against the requirements' 56 at eight.
 - IR shares: the split was changed after measurement from 1.8 % slice and 1.2 % top to 0.6 % and 2.4 % (DR-32); the top measures 2.29 % and the slice 0.37 %, 2.66 % together against 3 %.
 - Base revision: a discarded datagram's chains wait on the reader's deferred list until a later datagram is delivered (DR-31); the ECO revision fixes it, the frozen base does not.
 - The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
-- Surviving mutants without a test: in the ECO top four control mutants (R16: the reader's odd start, a reset condition that every header overrides, one walk slot's compare, a sequence count bit); in the ECO slice an inversion of `load_idle` in the new release logic.
+- Surviving mutants without a test: in the top two control mutants (S9: a reset of the writer's `frame_shift` that every header overrides, bit 5 of `seq_count` held at 1); in the ECO top three (S12: the reader's odd start and the same two); in the ECO slice an inversion of `load_idle` in the new release logic (S11). R16 lists one more ECO top survivor in its draw, a walk slot's compare.
 - The pipeline model covers 2 sets; 3 sets, which two full walk places need, did not finish in 300 s (R17).
-- Sign-off's drc check samples about a fifth of the top's windows in each run.
+- Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in S9).
+- `make signoff` in one piece from a clean checkout was last run on L3 (M1), not on L5.
+- The top's stage global route on L5 has 3,701 gcell edges over the reduced capacity, all with free tracks (L3: 363); detailed routing ends with 0 violations.
 
 ## Slice count
 
@@ -111,7 +120,7 @@ With six slices the block holds 42 macros, not 56, and 3,072 contexts.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `doc/` | specification and plan, microarchitecture, interface, integration notes, review table |
-| `runs/` | run table, run records, layout pictures, report excerpts |
+| `runs/` | run table, run records, layout pictures, congestion maps of the placed levels, report excerpts |
 
 ## Tools
 
