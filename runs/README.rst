@@ -468,7 +468,10 @@ R18: the top's south port buffers and the slice's band metal (layout L5)
   four-state control          PASS
   ECO stage (``make eco``)    DEF and GDS of the ECO slice byte for byte
                               E1's; netlist equal to the patched
-                              synthesis; eqcheck equivalent in 20 s
+                              synthesis; eqcheck equivalent in 20 s;
+                              ``make eco-equivalence-mutant``: the copy
+                              with one gate changed is not equivalent
+                              (exit 1, 102 s)
   slice sign-off (S10)        ``signoff run signoff/kells_slice.toml`` at
                               commit 3eeb45c: SIGNOFF PASS, 29 checks
                               (record compared); setup +89.6 ps, hold

@@ -52,7 +52,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 | Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen among them) | S11 |
 | Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels among them; record written) | S12 |
 | ECO cells added, moved | at most 150, 300 | 105, 0 (frozen check: 0 placement changes) | R18, S11 |
-| ECO proved equal to the patched RTL | eqcheck exit 0 | equivalent in 20 s; a netlist with one gate changed fails | R18, M1 |
+| ECO proved equal to the patched RTL | eqcheck exit 0 | equivalent in 20 s; a netlist with one gate changed fails | R18 |
 | Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | S9, workload |
 | Random keys (known limit) | reported | 2.735 beats per cycle | S9, random |
 | Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | S10, slice throughput |
