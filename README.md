@@ -21,7 +21,7 @@ L5 changes only the top: its south port buffers stand fixed in the spine before 
 The project's own checks pass on L5: flat timing in both modes with clock insertion and skew, scan flush, idle power, SLVT share, utilization, four-state control outputs, ECO stage and its equivalence proof.
 Placed timing at SS with ideal clocks is within 50 ps of the clock at both levels in both modes: slice +11.9 ps (func) and +768.6 ps (shift), top -17.3 ps (func) and +805.8 ps (shift), L5.
 `make signoff` from a clean checkout (M1, 168 min, 19 of 19 steps) ran on L3, the layout before L5; it has not been run in one piece on L5.
-CI (`make ci`) on a clean clone of commit 3eeb45c: 10 passed, 0 failed, 31 min (beside two sign-off runs).
+CI (`make ci`) on a clean clone of commit 7edc4f6: 10 passed, 0 failed, 22 min.
 
 RTL freeze: the RTL of commit bf028d3 is frozen for the base revision.
 Later RTL changes need a reason from a report, a review or a failing test, and go into the ECO revision as patches in `eco/`.
