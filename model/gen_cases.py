@@ -635,9 +635,45 @@ def fra_orders(rng):
                               port=slice_index % 4)
     harness.sync()
     script.ready(0xF, READY)
+
+    # walks back to back that trim their second piece, among other headers
+    for newer_start in (40, 32):
+        for slice_index in range(km.SLICES):
+            front_overlaps_behind_headers(harness, rng, slice_index, newer_start)
+        harness.sync()
     harness.expire(1)
     harness.finish(full=True, top=False)
     return script
+
+
+def front_overlaps_behind_headers(harness, rng, slice_index, newer_start, count=24):
+    """Walks back to back, each of which trims the second piece of its list, among the
+    headers of new datagrams. A walk's result then can wait on the context port's
+    write-backs and header reads while the next walk fetches, and the trimmed piece
+    reaches the compare through a shift of the fetch queue. Each target datagram holds
+    three 24-byte pieces; its newer fragment of 24 bytes starts at newer_start, inside
+    the second piece. Two fragments of a filler datagram, from the next port, follow
+    each newer fragment."""
+    targets = []
+    fillers = []
+    for _ in range(count):
+        protocol, data = tunnel_datagram(rng, "vxlan", 160 - 16)
+        targets.append(harness.keys.next(protocol, data, slice_index=slice_index))
+        protocol, data = tunnel_datagram(rng, "vxlan", 160 - 16)
+        fillers.append(harness.keys.next(protocol, data, slice_index=slice_index))
+    for target in targets:
+        for start in (0, 24, 48):
+            send_overlap_case(harness, rng, target, [(start, start + 24)], port=slice_index % 4)
+    # every first fragment has arrived before the newer ones, which come from all ports
+    harness.sync()
+    for index in range(count):
+        send_overlap_case(harness, rng, targets[index], [(newer_start, newer_start + 24)],
+                          port=index % 4)
+        for piece in ((0, 24), (24, 48)):
+            send_overlap_case(harness, rng, fillers[index], [piece], port=(index + 1) % 4)
+    for index in range(count):
+        send_overlap_case(harness, rng, targets[index], [(72, 160)], port=index % 4)
+        send_overlap_case(harness, rng, fillers[index], [(48, 160)], port=(index + 1) % 4)
 
 
 def fra_tunnels(rng):
