@@ -523,3 +523,82 @@ M1: make signoff in one piece
   ECO top sign-off            SIGNOFF PASS, 30 checks; setup +50.2 ps, hold +12.6 ps, power 280.1 mW, mutants pass
   ECO equivalence             equivalent in 24 s; a netlist with one gate changed fails
   ==========================  ==========================================
+
+R19: the sign-off's surviving mutants
+  Survivors of the mutant draws of S9 (top), S10 (slice), S11 (ECO slice)
+  and S12 (ECO top), with the reason each has no test. "By reading" means
+  the RTL was read and no run or proof shows it; the sign-off's own proof
+  did not decide any of them within its time.
+
+  One survivor got a test. Mutant 22 of the top (S9 and S12) drops the
+  first step of the fetch queue's shift for ``queue_front_len`` in slice
+  4's ordering engine: after a shift from two queued pieces, the head keeps
+  the emitted piece's front length. Before the new fragment is placed, the
+  queue holds two pieces only when a walk's first compare waits on the
+  previous walk's result, and that result waits only while the context
+  port serves a write-back and a header read in a row. The orders run now
+  sends, in each slice and twice, 24 datagrams whose newer fragment trims
+  the second of three pieces, among fragments of 24 new datagrams from
+  the next port (``front_overlaps_behind_headers`` in the case generator).
+  ``signoff run signoff/kells_fra.toml --only
+  lock,design,bench,coverage,mutants`` at commit 4e535cf: bench 14 of 14,
+  coverage passes, mutants 29 of 30 and 18 of 20 (22 caught by the orders
+  run; 14, 93 and 108 survive). The same run of
+  ``signoff/kells_fra_eco.toml`` (without coverage) gives 28 of 30 and 17
+  of 20, as S12: survivors 14, 22, 91, 93 and 109.
+
+  ====  ============  ====================================================
+  No.   Draw          Reason
+  ====  ============  ====================================================
+  9     slice, all    The writer's clock gate enable held at 1. By
+                      reading: every register behind the gate keeps its
+                      value in a cycle where the enable is low, so only
+                      the clock's activity changes.
+  90    slice,        ``bp_valid`` held at 1 in the reader gate's enable.
+        control       By reading: the same, for the reader's gate.
+  94    slice,        ``ff_eof`` held at 1 where it clears ``in_frame``.
+        control       By reading: ``in_frame`` drives only the writer's
+                      busy flag, which only holds the writer's gate open;
+                      a beat that arrives later opens it by ``ff_valid``.
+  14    top, all      The test enable at slice 0's writer gate held at 1.
+                      By reading: as mutant 9.
+  93    top,          ``frame_shift`` loads during reset. By reading:
+        control       ``in_frame`` is 0 after reset, and the next header
+                      loads ``frame_shift`` before any beat reads it.
+  108   top,          Bit 5 of the writer's ``seq_count`` held at 1 in
+        control       every cycle without a header (109 in the ECO top),
+                      in slice 2: the count skips 32 values once in every
+                      32 headers. Order between headers and the writer
+                      holds while fewer than 128 values are in flight.
+                      By reading, one difference remains: a header that
+                      passes an older one of another set across a skip
+                      leaves the context unit's eviction sequence
+                      (``last_seq``) at the older header's value, so a
+                      timeout eviction issued then waits only for the
+                      older fragment. Only an eviction of the passing
+                      fragment's own context, decided at a scanner visit
+                      in the same cycles as its header, frees a chain
+                      that the writer still writes; no bench builds that
+                      three-way coincidence.
+  22    ECO top, all  Mutant 22 above. In the ECO revision every
+                      overlapping fragment discards its datagram, whose
+                      pieces are freed unread, so the trimmed length is
+                      never read.
+  91    ECO top,      ``word_first`` inverted in the reader's ``word_hi``.
+        control       It changes only a piece whose chain skip is odd.
+                      Only the back piece of an overlap has a skip, and
+                      in the ECO revision its datagram is discarded and
+                      never read. The base top catches it (orders run).
+  28    ECO slice,    ``load_idle`` inverted in ``unsent_free``. By
+        all           reading: the mutated term sets ``release_owed`` in
+                      any cycle in which an unsent owned piece waits at
+                      the head, or the piece queue is empty while the
+                      discarded job is still loaded. A discarded job's
+                      last descriptor is followed by a cycle in the walk's
+                      final state before the next job loads, and in it or
+                      before it the piece waits or the queue is empty.
+                      A release therefore follows the job's last piece in
+                      both designs; the mutant's may come some cycles
+                      later, which no figure or output of the bench
+                      sees.
+  ====  ============  ====================================================
