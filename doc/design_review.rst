@@ -87,8 +87,11 @@ Severity:
      - An eviction is a command queued behind every accepted fragment of
        the context and frees only after they are written. A completed
        datagram leaves the table and belongs to the reader.
-     - ``kells_fra_tb +test=timeout``, ``kells_slice_tb +test=evict``
-     - pass at commit ba82249
+     - ``kells_fra_tb +test=timeout``, ``kells_slice_tb +test=evict``;
+       the block run also evicts a context while the writer still writes
+       a fragment that arrives over two ticks and whose header passed an
+       older one, and reads the free counts before and after its end
+     - pass at commit ba82249; the slow-fragment case passes in R19
    * - DR-6
      - A 7-bit timestamp with a 128-tick sweep sees every orphan at the
        same age and never expires it. A tick sent over the ring stops when

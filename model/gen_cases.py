@@ -306,8 +306,8 @@ class TopHarness:
         self.model = km.BlockModel(revision=REVISION)
         self.keys = KeySource(rng)
 
-    def send(self, port, frame, tag=0, optional=False, any_port=False, prefix=False):
-        self.script.frame(port, frame, tag)
+    def send(self, port, frame, tag=0, optional=False, any_port=False, prefix=False, gaps=None):
+        self.script.frame(port, frame, tag, gaps=gaps)
         fragment = self.model.ingress(port, frame, tag)
         self.take_outputs(optional, any_port, prefix)
         return fragment
@@ -879,8 +879,52 @@ def fra_timeout(rng):
         script.wait(TICK_MIN)
     harness.expire(timeout)
     harness.counters(full=False, adjust=adjust, top=False)
+
+    slow_fragment_evicted(harness, rng, timeout)
     script.end()
     return script
+
+
+def slow_fragment_evicted(harness, rng, timeout, slice_index=2, set_older=3, set_walks=40):
+    """A timeout eviction decided while the writer still writes the context's newest
+    fragment waits for that fragment, also when its header passed an older one.
+
+    After a reset the slice takes the first fragment of datagram C, then 31
+    fragments of datagram S in order without S's first, each of which walks S's
+    whole list. The last of them waits behind the walk of the one before, and C's
+    second fragment, of another set, passes it. That fragment arrives over more
+    than two ticks and a sweep, so the sweep that evicts C and S comes while the
+    writer still writes it. The eviction waits for the writer, so the free counts
+    read before the fragment's end are those with every fragment held."""
+    script = harness.script
+    keys = harness.keys
+    harness.sync()
+    harness.reset()
+    harness.configure_timeout(timeout)
+    port = slice_index % 4
+    slice_model = harness.model.slices[slice_index]
+    protocol, data = tunnel_datagram(rng, "vxlan", SLOW_LENGTH)
+    older = keys.next(protocol, data, slice_index=slice_index, set_index=set_older)
+    older_pieces = cut(data, [256, SLOW_FRAGMENT])
+    protocol, data = sized_datagram(rng, "vxlan", 24 + 8 * 32)
+    walked = keys.next(protocol, data, slice_index=slice_index, set_index=set_walks)
+    walked_pieces = cut(data, [24] + [8] * 31)
+    harness.send(port, older.frame(*older_pieces[0]))
+    for piece in walked_pieces[1:32]:
+        harness.send(port, walked.frame(*piece))
+    # the slow fragment follows the last of them at once
+    script.drain()
+    frame = older.frame(*older_pieces[1])
+    beats = len(km.beats(frame))
+    harness.send(port, frame, gaps={index: SLOW_GAP for index in range(1, beats)})
+    # past the sweep that evicts both datagrams, before the slow fragment's end
+    script.wait(SLOW_READ)
+    script.ring_read(slice_model.station, km.REG_FREE, slice_model.status_word(), mask=0x01FF01FF)
+    script.rsync()
+    harness.sync()
+    slice_model.expire_key(older.key, set_older)
+    slice_model.expire_key(walked.key, set_walks)
+    harness.counters(full=False, top=False)
 
 
 def fra_review(rng):
@@ -1551,6 +1595,16 @@ OVERLAP_LAYOUTS_MORE = [
     [(64, 96), (128, 160), (192, 224), (40, 248), (0, 64), (248, 400)],
     [(256, 400), (96, 136), (160, 200), (8, 264), (0, 32)],
 ]
+
+# slow_fragment_evicted: C's length; the payload of its second fragment, which
+# takes 88 ingress beats; the idle cycles before each of that fragment's beats
+# after the first, so that it arrives over 11,310 cycles; and the cycles from its
+# first beat to the free-count read. The sweep that evicts C comes 4,096 to 8,192
+# cycles after the fragment's header, and its visit of C's set a few cycles in.
+SLOW_LENGTH = 2000
+SLOW_FRAGMENT = 1376
+SLOW_GAP = 130
+SLOW_READ = 9000
 
 
 # Overlap edges of the eco revision. Pieces that only touch are kept; an overlap

@@ -526,26 +526,43 @@ M1: make signoff in one piece
 
 R19: the sign-off's surviving mutants
   Survivors of the mutant draws of S9 (top), S10 (slice), S11 (ECO slice)
-  and S12 (ECO top), with the reason each has no test. "By reading" means
-  the RTL was read and no run or proof shows it; the sign-off's own proof
-  did not decide any of them within its time.
+  and S12 (ECO top). Two of them got a test; each other one is listed
+  with the reason it has none. "By reading" means the RTL was read and no
+  run or proof shows it; the sign-off's own proof did not decide any of
+  them within its time.
 
-  One survivor got a test. Mutant 22 of the top (S9 and S12) drops the
-  first step of the fetch queue's shift for ``queue_front_len`` in slice
-  4's ordering engine: after a shift from two queued pieces, the head keeps
-  the emitted piece's front length. Before the new fragment is placed, the
-  queue holds two pieces only when a walk's first compare waits on the
-  previous walk's result, and that result waits only while the context
-  port serves a write-back and a header read in a row. The orders run now
-  sends, in each slice and twice, 24 datagrams whose newer fragment trims
-  the second of three pieces, among fragments of 24 new datagrams from
-  the next port (``front_overlaps_behind_headers`` in the case generator).
+  Mutant 22 of the top (S9 and S12) drops the first step of the fetch
+  queue's shift for ``queue_front_len`` in slice 4's ordering engine:
+  after a shift from two queued pieces, the head keeps the emitted
+  piece's front length. Before the new fragment is placed, the queue
+  holds two pieces only when a walk's first compare waits on the previous
+  walk's result, and that result waits only while the context port serves
+  a write-back and a header read in a row. The orders run now sends, in
+  each slice and twice, 24 datagrams whose newer fragment trims the second
+  of three pieces, among fragments of 24 new datagrams from the next port
+  (``front_overlaps_behind_headers`` in the case generator).
+
+  Mutant 108 of the top (109 of the ECO top) holds bit 5 of the writer's
+  ``seq_count`` at 1 in every cycle without a header, in slice 2: the
+  count skips 32 values after the 32nd header from reset. A header that
+  passes an older one of another set across the skip leaves the context
+  unit's eviction sequence (``last_seq``) at the older header's value, so
+  a timeout eviction then waits only for the older fragment. The timeout
+  run now builds that case in slice 2 (``slow_fragment_evicted``): after a
+  reset, the first fragment of datagram C, 31 fragments of datagram S that
+  each walk S's list, and C's second fragment, which passes the last of
+  them and arrives over 11,310 cycles. The sweep evicts C and S while the
+  writer still writes that fragment; the free counts are read before its
+  end and after it. With the mutant, the eviction walks the unfinished
+  chain into the free list: both reads differ (0x00e201cc against
+  0x00df00c7, then 0x010001e1 against 0x01000100).
+
   ``signoff run signoff/kells_fra.toml --only
-  lock,design,bench,coverage,mutants`` at commit 4e535cf: bench 14 of 14,
-  coverage passes, mutants 29 of 30 and 18 of 20 (22 caught by the orders
-  run; 14, 93 and 108 survive). The same run of
-  ``signoff/kells_fra_eco.toml`` (without coverage) gives 28 of 30 and 17
-  of 20, as S12: survivors 14, 22, 91, 93 and 109.
+  lock,design,bench,coverage,mutants`` on the new cases: bench 14 of 14,
+  coverage passes, mutants 29 of 30 and 19 of 20 (survivors 14 and 93).
+  The same run of ``signoff/kells_fra_eco.toml`` (without coverage): 28
+  of 30 and 18 of 20 (survivors 14, 22, 91 and 93). Before the new cases
+  (S9, S12): 28 of 30 and 18 of 20; 28 of 30 and 17 of 20.
 
   ====  ============  ====================================================
   No.   Draw          Reason
@@ -565,21 +582,6 @@ R19: the sign-off's surviving mutants
   93    top,          ``frame_shift`` loads during reset. By reading:
         control       ``in_frame`` is 0 after reset, and the next header
                       loads ``frame_shift`` before any beat reads it.
-  108   top,          Bit 5 of the writer's ``seq_count`` held at 1 in
-        control       every cycle without a header (109 in the ECO top),
-                      in slice 2: the count skips 32 values once in every
-                      32 headers. Order between headers and the writer
-                      holds while fewer than 128 values are in flight.
-                      By reading, one difference remains: a header that
-                      passes an older one of another set across a skip
-                      leaves the context unit's eviction sequence
-                      (``last_seq``) at the older header's value, so a
-                      timeout eviction issued then waits only for the
-                      older fragment. Only an eviction of the passing
-                      fragment's own context, decided at a scanner visit
-                      in the same cycles as its header, frees a chain
-                      that the writer still writes; no bench builds that
-                      three-way coincidence.
   22    ECO top, all  Mutant 22 above. In the ECO revision every
                       overlapping fragment discards its datagram, whose
                       pieces are freed unread, so the trimmed length is

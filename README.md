@@ -38,7 +38,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 - S12: `signoff run signoff/kells_fra_eco.toml --record` on L5 with the ECO slice.
 - R18: the project's own checks on L5 (`make flat-timing scan-flush idle-power vt-share utilization fourstate`).
 - R16: `signoff run signoff/kells_fra_eco.toml --only lock,design,bench,mutants` at commit 6de5cfe.
-- R19: `signoff run signoff/kells_fra.toml --only lock,design,bench,coverage,mutants` at commit 4e535cf (new orders cases), and the same for the ECO top without coverage.
+- R19: `signoff run signoff/kells_fra.toml --only lock,design,bench,coverage,mutants` on the new orders and timeout cases, and the same for the ECO top without coverage.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,7 +71,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 | Static IR drop, top share | 2.4 % of 3 % | 2.29 % (16.0 mV, VDD; VSS 2.23 %) | S9 |
 | Idle power, standard cells | at most 15 % of full load | 10.15 % (17.11 mW of 168.62 mW) | R18 |
 | Block power, workload | --- | 280.35 mW at TT (each slice 43.8 mW by its own run) | S9 |
-| Mutants caught | 85 % of 30, 70 % of 20 | slice 29/30, 18/20; top 29/30, 18/20; ECO slice 28/30, 18/20; ECO top 28/30, 17/20 | S10, R19, S11, S12 |
+| Mutants caught | 85 % of 30, 70 % of 20 | slice 29/30, 18/20; top 29/30, 19/20; ECO slice 28/30, 18/20; ECO top 28/30, 18/20 | S10, R19, S11, R19 |
 | Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.1 %, 98.5 % | S10, S9 |
 | Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,260 flops), four-state and two-state runs pass | R18 |
 | Control outputs after reset | never unknown | block and slice pass from an unknown start | R18 |
@@ -84,7 +84,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 - IR shares: the split was changed after measurement from 1.8 % slice and 1.2 % top to 0.6 % and 2.4 % (DR-32); the top measures 2.29 % and the slice 0.37 %, 2.66 % together against 3 %.
 - Base revision: a discarded datagram's chains wait on the reader's deferred list until a later datagram is delivered (DR-31); the ECO revision fixes it, the frozen base does not.
 - The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
-- Surviving mutants without a test (R19 gives each one's reason): slice 9, 90, 94 (clock gate enables); top 14 (a clock gate's test enable), 93 (a reset that every header overrides), 108 (bit 5 of the writer's sequence count); ECO top 14, 22, 91, 93, 109; ECO slice 9, 28, 90, 94. Only 108 (109 in the ECO top) changes an output, and only in a three-way race that no bench builds; the others are read as changing no output, which no proof has shown.
+- Surviving mutants without a test (R19 gives each one's reason): slice 9, 90, 94 (clock gate enables); top 14 (a clock gate's test enable) and 93 (a reset that every header overrides); ECO top 14, 22, 91, 93; ECO slice 9, 28, 90, 94. Each is read as changing no output of its revision; no proof has shown it.
 - The pipeline model covers 2 sets; 3 sets, which two full walk places need, did not finish in 300 s (R17).
 - Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in S9).
 - `make signoff` in one piece from a clean checkout was last run on L3 (M1), not on L5.
