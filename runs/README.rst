@@ -604,3 +604,53 @@ R19: the sign-off's surviving mutants
                       later, which no figure or output of the bench
                       sees.
   ====  ============  ====================================================
+
+R20: the top's drc on another draw of windows
+  Sign-off's drc check runs the deck on 518 of the top's 2,590 windows of
+  10 um, drawn by the seed. ``signoff run signoff/kells_fra.toml --only
+  drc --seed 2 -j 4`` on L5 (81 min): PASS, 3 of 3 items, on another draw
+  of 518 windows; 527,202 markers in 13 rules that stock blocks break too,
+  not judged. The run draws its windows anew and does not report which;
+  the overlap with the default draw of S9 is not known.
+
+M2: make signoff in one piece on L5
+  ``make signoff`` from a clean checkout of commit fc24ecc (165 min; CI's
+  trial ran beside it in its first 55 minutes): 19 of 19 steps passed.
+  Both levels came out byte for byte as L5 (DEF and GDS of the slice and
+  the top).
+
+  ==========================  ==========================================
+  Step                        Result
+  ==========================  ==========================================
+  slice sign-off              SIGNOFF PASS, 29 checks; setup +89.6 ps,
+                              hold +8.5 ps, IR 0.37 %, power 43.8 mW,
+                              mutants 29/30 and 18/20, coverage 99.6 %
+                              of lines and 99.1 % of branches
+  top sign-off                SIGNOFF PASS, 30 checks (levels, record);
+                              setup +34.9 ps, hold +13.4 ps, IR 2.29 %,
+                              power 280.35 mW, mutants 29/30 and 19/20,
+                              coverage 99.2 % of lines and 98.6 % of
+                              branches, drc on 518 of 2,590 windows
+  flat timing                 PASS in func and shift at SS and FF:
+                              insertion 420.6 ps, skew 46.9 ps (SS);
+                              setup +17.5 ps (SS), hold +6.7 ps (FF);
+                              shift setup +816.4 ps
+  scan flush                  PASS, 2 slice and 9 top chains (86,260
+                              flops), four-state and two-state
+  idle power                  PASS, 10.15 % (17.11 mW idle)
+  SLVT share                  PASS, 4.33 % (18,563 of 428,299 cells)
+  utilization                 PASS, 51.67 % floorplan, 54.21 % final
+  four-state control          PASS
+  ECO stage                   105 cells added, 0 removed, 0 moved,
+                              0 router violations; netlist equivalent to
+                              the patched synthesis (eqcheck)
+  ECO slice sign-off          SIGNOFF PASS, 30 checks (frozen); setup
+                              +36.1 ps, hold +8.5 ps, IR 0.37 %,
+                              mutants 28/30 and 18/20
+  ECO top sign-off            SIGNOFF PASS, 30 checks (levels, record);
+                              setup +34.9 ps, hold +13.4 ps, IR 2.29 %,
+                              power 280.53 mW, mutants 28/30 and 18/20
+  ECO equivalence             equivalent in 17 s; the netlist with one
+                              gate changed is not equivalent (exit 1,
+                              75 s)
+  ==========================  ==========================================

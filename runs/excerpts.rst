@@ -351,3 +351,53 @@ Slice (S10), ECO slice (S11) and ECO top (S12) on L5::
     PASS  levels       1 of 1 items passed, 0 s
     figures: ... power_mw=280.53 period_ns=1 setup_slack_ns=0.034864 hold_slack_ns=0.013436
     SIGNOFF PASS kells_fra_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+M2: whole sign-off of the top in make signoff (layout L5)
+----------------------------------------------------------
+
+``make signoff`` from a clean checkout of commit fc24ecc; the top's step,
+``signoff run signoff/kells_fra.toml``::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  structure    6 of 6 items passed, 60 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  bench        14 of 14 items passed, 88 s
+    PASS  equiv        6 of 6 items passed, 123 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    7 of 7 items passed, 186 s
+    PASS  coverage     3 of 3 items passed, 187 s
+    PASS  rtl          6 of 6 items passed, 283 s
+    PASS  gatesim      20 of 20 items passed, 348 s
+    PASS  mutants      2 of 2 items passed, 848 s
+    PASS  lvs          7 of 7 items passed, 1127 s
+    PASS  grid         7 of 7 items passed, 1338 s
+    PASS  electrical   13 of 13 items passed, 1351 s
+    PASS  parasitics   3 of 3 items passed, 1356 s
+    PASS  corners      11 of 11 items passed, 1359 s
+    PASS  slack        36 of 36 items passed, 1360 s
+    PASS  macros       7 of 7 items passed, 1380 s
+    PASS  placement    4 of 4 items passed, 1381 s
+    PASS  power        4 of 4 items passed, 1532 s
+    PASS  drc          3 of 3 items passed, 2363 s
+    PASS  constrained  19 of 19 items passed, 2490 s
+    PASS  exceptions   3 of 3 items passed, 2490 s
+    PASS  clocks       16 of 16 items passed, 2490 s
+    PASS  sdc          23 of 23 items passed, 2492 s
+    PASS  ir           2 of 2 items passed, 2863 s
+    PASS  routing      6 of 6 items passed, 3306 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS kells_fra: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Worst setup path, func mode, SS: a counter of the top's register block,
+``u_top_regs.accepted[0][0]`` to ``u_top_regs.accepted[0][30]`` (carry
+chain of OR3 and OR4 cells, SLVT); slack +34.9 ps. Worst hold at FF,
+func mode: ``u_reset_sync.slice_ring_rst[3]`` to ``slice_ring_rst[4]`` on
+ring_clk, +13.4 ps; on clk, ``u_parser3.stage[2][82]`` to
+``u_parser3.stage[3][101]``, +14.0 ps. The ECO top's step gives the same
+setup and hold slack (SIGNOFF PASS, 30 checks).

@@ -16,12 +16,12 @@ Congestion of the top's placement (global route, gcell edges over the reduced ca
 
 ## State
 
-The design is signed off at both levels in both revisions on layout L5 (top of commit fadd739): the top (S9), the ECO slice (S11) and the ECO top (S12) each give SIGNOFF PASS at commit 3eeb45c or later, and the slice's layout is byte for byte the one signed off in M1 (SIGNOFF PASS again in S10).
-L5 changes only the top: its south port buffers stand fixed in the spine before the timing-driven placement, setup repair follows legalisation, and the slice's abstract carries the slice's own metal in its pin-access band.
+The design is signed off at both levels in both revisions on layout L5 (top of commit fadd739, slice of L3).
+M2, `make signoff` from a clean checkout of commit fc24ecc (165 min, 19 of 19 steps), rebuilt both levels byte for byte as L5 and gave SIGNOFF PASS for the slice (29 checks), the top (30 checks), the ECO slice (30 checks) and the ECO top (30 checks); the project's own checks and the ECO stage's equivalence proof pass in the same run.
+L5 changes only the top against L3: its south port buffers stand fixed in the spine before the timing-driven placement, setup repair follows legalisation, and the slice's abstract carries the slice's own metal in its pin-access band.
 The project's own checks pass on L5: flat timing in both modes with clock insertion and skew, scan flush, idle power, SLVT share, utilization, four-state control outputs, ECO stage and its equivalence proof.
 Placed timing at SS with ideal clocks is within 50 ps of the clock at both levels in both modes: slice +11.9 ps (func) and +768.6 ps (shift), top -17.3 ps (func) and +805.8 ps (shift), L5.
-`make signoff` from a clean checkout (M1, 168 min, 19 of 19 steps) ran on L3, the layout before L5; it has not been run in one piece on L5.
-CI (`make ci`) on a clean clone of commit 7edc4f6: 10 passed, 0 failed, 22 min.
+CI (`make ci`) on a clean clone of commit fc24ecc: 10 passed, 0 failed, 23 min.
 
 RTL freeze: the RTL of commit bf028d3 is frozen for the base revision.
 Later RTL changes need a reason from a report, a review or a failing test, and go into the ECO revision as patches in `eco/`.
@@ -32,49 +32,49 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 
 - L3: the slice of commit b169424 (RTL of bf028d3), byte for byte the slice of L5; the top of commit 010545c.
 - M1: `make signoff` at commit f2e2744 from a clean checkout, on L3: slice (29 checks), top (30 checks), ECO slice, ECO top, and the project's own checks.
+- M2: `make signoff` at commit fc24ecc from a clean checkout, on L5: every sign-off and own check below that names M2.
 - L5: the top of commit fadd739 (`make slice-final top-final`, 8 threads), with the slice of L3; the ECO stage on it (`make eco`, run R18).
 - S9: `signoff run signoff/kells_fra.toml --record` on L5 (58 min).
-- S10, S11: `signoff run signoff/kells_slice.toml` and `signoff/kells_slice_eco.toml` at commit 3eeb45c.
-- S12: `signoff run signoff/kells_fra_eco.toml --record` on L5 with the ECO slice.
 - R18: the project's own checks on L5 (`make flat-timing scan-flush idle-power vt-share utilization fourstate`).
-- R16: `signoff run signoff/kells_fra_eco.toml --only lock,design,bench,mutants` at commit 6de5cfe.
-- R19: `signoff run signoff/kells_fra.toml --only lock,design,bench,coverage,mutants` on the new orders and timeout cases, and the same for the ECO top without coverage.
+- R19: `signoff run signoff/kells_fra.toml --only lock,design,bench,coverage,mutants` on the new orders and timeout cases, and the same for the ECO top without coverage; the surviving mutants and their reasons.
+- R20: `signoff run signoff/kells_fra.toml --only drc --seed 2` on L5.
+- R17: `make model`, the Murphi models of the context protocol.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.000 ns | slice setup +89.6 ps, hold +8.5 ps (FF) | M1, S10 |
-| | | top setup +34.9 ps, hold +13.4 ps (FF) | S9 |
-| | | flat: setup +17.5 ps, hold +6.7 ps (FF); shift mode setup +816.4 ps | R18 |
-| | | ECO slice setup +36.1 ps, hold +8.5 ps (FF) | S11 |
-| | | ECO top setup +34.9 ps, hold +13.4 ps (FF) | S12 |
+| Core clock, SS 0.63 V 100 C | 1.000 ns | slice setup +89.6 ps, hold +8.5 ps (FF) | M2 |
+| | | top setup +34.9 ps, hold +13.4 ps (FF) | M2 |
+| | | flat: setup +17.5 ps, hold +6.7 ps (FF); shift mode setup +816.4 ps | M2 |
+| | | ECO slice setup +36.1 ps, hold +8.5 ps (FF) | M2 |
+| | | ECO top setup +34.9 ps, hold +13.4 ps (FF) | M2 |
 | Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | slice +11.9 ps func, +768.6 ps shift; top -17.3 ps func, +805.8 ps shift | L5 |
-| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | M1, S10 |
-| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels among them; record written) | S9 |
-| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen among them) | S11 |
-| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels among them; record written) | S12 |
-| ECO cells added, moved | at most 150, 300 | 105, 0 (frozen check: 0 placement changes) | R18, S11 |
-| ECO proved equal to the patched RTL | eqcheck exit 0 | equivalent in 20 s; a netlist with one gate changed fails | R18 |
-| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | S9, workload |
-| Random keys (known limit) | reported | 2.735 beats per cycle | S9, random |
-| Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | S10, slice throughput |
-| Last fragment to first stripped beat | at most 18 cycles | 15 at every slice position | S9, latency |
+| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | M2 |
+| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (levels and record among them) | M2 |
+| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen among them) | M2 |
+| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (levels and record among them) | M2 |
+| ECO cells added, moved | at most 150, 300 | 105, 0 (frozen check passes) | M2 |
+| ECO proved equal to the patched RTL | eqcheck exit 0 | equivalent in 17 s; a netlist with one gate changed fails | M2 |
+| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | M2, workload |
+| Random keys (known limit) | reported | 2.735 beats per cycle | M2, random |
+| Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | M2, slice throughput |
+| Last fragment to first stripped beat | at most 18 cycles | 15 at every slice position | M2, latency |
 | In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run | M1 |
-| Cells as placed, whole block | about 225,000 | 428,299 (6 x 60,415 + 65,809) | R18 |
-| SRAM macros | 56 | 42 (6 slices) | R18 |
-| Slice utilization | 52 % | 51.7 % at the floorplan, 54.2 % final | R18 |
+| Cells as placed, whole block | about 225,000 | 428,299 (6 x 60,415 + 65,809) | M2 |
+| SRAM macros | 56 | 42 (6 slices) | M2 |
+| Slice utilization | 52 % | 51.7 % at the floorplan, 54.2 % final | M2 |
 | Slice outline | 3:2 | 226.368 x 150.66 um (1.502) | L3 |
 | Top die | about 800 x 320 um | 699.84 x 366.12 um | L5 |
-| Clock insertion, top pin to any flop | at most 595 ps | 420.6 ps (SS), 277.4 ps (FF) | R18, flat |
-| Clock skew over all flops | at most 100 ps | 46.9 ps (SS), 34.8 ps (FF) | R18, flat |
-| SLVT share | at most 35 % of cells | 4.33 % (18,563 of 428,299) | R18 |
-| Static IR drop, slice share | 0.6 % of 3 % | 0.37 % (ECO slice 0.37 %) | M1, S11 |
-| Static IR drop, top share | 2.4 % of 3 % | 2.29 % (16.0 mV, VDD; VSS 2.23 %) | S9 |
-| Idle power, standard cells | at most 15 % of full load | 10.15 % (17.11 mW of 168.62 mW) | R18 |
-| Block power, workload | --- | 280.35 mW at TT (each slice 43.8 mW by its own run) | S9 |
-| Mutants caught | 85 % of 30, 70 % of 20 | slice 29/30, 18/20; top 29/30, 19/20; ECO slice 28/30, 18/20; ECO top 28/30, 18/20 | S10, R19, S11, R19 |
-| Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.1 %, 98.5 % | S10, S9 |
-| Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,260 flops), four-state and two-state runs pass | R18 |
-| Control outputs after reset | never unknown | block and slice pass from an unknown start | R18 |
+| Clock insertion, top pin to any flop | at most 595 ps | 420.6 ps (SS), 277.4 ps (FF) | M2, flat |
+| Clock skew over all flops | at most 100 ps | 46.9 ps (SS), 34.8 ps (FF) | M2, flat |
+| SLVT share | at most 35 % of cells | 4.33 % (18,563 of 428,299) | M2 |
+| Static IR drop, slice share | 0.6 % of 3 % | 0.37 % (ECO slice 0.37 %) | M2 |
+| Static IR drop, top share | 2.4 % of 3 % | 2.29 % (16.0 mV, VDD; VSS 2.23 %) | M2 |
+| Idle power, standard cells | at most 15 % of full load | 10.15 % (17.11 mW of 168.62 mW) | M2 |
+| Block power, workload | --- | 280.35 mW at TT (each slice 43.8 mW by its own run) | M2 |
+| Mutants caught | 85 % of 30, 70 % of 20 | slice 29/30, 18/20; top 29/30, 19/20; ECO slice 28/30, 18/20; ECO top 28/30, 18/20 | M2 |
+| Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.2 %, 98.6 % | M2 |
+| Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,260 flops), four-state and two-state runs pass | M2 |
+| Control outputs after reset | never unknown | block and slice pass from an unknown start | M2 |
 | Equivalence, placed slice to RTL | eqcheck exit 0 | equivalent; a netlist with one gate changed fails | CI |
 
 ## Open items
@@ -86,8 +86,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 - The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
 - Surviving mutants without a test (R19 gives each one's reason): slice 9, 90, 94 (clock gate enables); top 14 (a clock gate's test enable) and 93 (a reset that every header overrides); ECO top 14, 22, 91, 93; ECO slice 9, 28, 90, 94. Each is read as changing no output of its revision; no proof has shown it.
 - The pipeline model covers 2 sets; 3 sets, which two full walk places need, did not finish in 300 s (R17).
-- Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in S9).
-- `make signoff` in one piece from a clean checkout was last run on L3 (M1), not on L5.
+- Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in S9); another draw of 518 (`--seed 2`, R20) passes too, with an unknown overlap.
 - The top's stage global route on L5 has 3,701 gcell edges over the reduced capacity, all with free tracks (L3: 363); detailed routing ends with 0 violations.
 
 ## Slice count
