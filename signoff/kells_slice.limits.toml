@@ -38,3 +38,7 @@ fakeram_256x64 = 0.8
 [[goal]]
 figure = "bench_slice_beats_per_cycle"   # from the slice bench's 'FIGURE slice_beats_per_cycle'
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"                  # outline at RTL freeze: the 3:2 rectangle at 52% utilization, 226.368 x 150.66 um
+max = 34110
