@@ -369,7 +369,7 @@ SIGNOFF_STEPS := slice-final top-final signoff-slice signoff-top flat-timing sca
 	vt-share utilization fourstate eco-layout eco-netlist-proof eco-gds eco-abstract eco-top-gds \
 	signoff-slice-eco signoff-top-eco eco-equivalence eco-equivalence-mutant
 
-.PHONY: signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco signoff-design-eco
+.PHONY: signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco signoff-design-eco release
 signoff:
 	@passed=0; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -380,18 +380,30 @@ signoff:
 	echo "signoff: $$passed passed, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
+# Options of the four sign-off runs; make release gives --release
+SIGNOFF_RUN_FLAGS ?=
+
 signoff-slice:
-	signoff run signoff/kells_slice.toml
+	signoff run signoff/kells_slice.toml $(SIGNOFF_RUN_FLAGS)
 
 signoff-top:
-	signoff run signoff/kells_fra.toml
+	signoff run signoff/kells_fra.toml $(SIGNOFF_RUN_FLAGS)
 
 # The ECO revision: the slice first, since the top's levels check reads the slice's run
 signoff-slice-eco:
-	signoff run signoff/kells_slice_eco.toml
+	signoff run signoff/kells_slice_eco.toml $(SIGNOFF_RUN_FLAGS)
 
 signoff-top-eco:
-	signoff run signoff/kells_fra_eco.toml
+	signoff run signoff/kells_fra_eco.toml $(SIGNOFF_RUN_FLAGS)
+
+# The release: the whole sign-off with the release bars on each of the four runs, then the hand-off
+# (flow/handoff.mk), whose manifest then needs each covering run to have passed at release
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_RUN_FLAGS=--release
+	@$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1
 
 clean:
 	rm -rf $(BUILD)/kells_slice $(BUILD)/kells_fra
+
+# Hand-off views of both levels in both revisions (make handoff)
+include flow/handoff.mk
