@@ -501,6 +501,30 @@ unchanged.
   nothing until ``ring_in_frame`` has been low for a cycle. It passes what
   it skips unchanged, including frames that follow with no gap.
 
+Access and revisions
+~~~~~~~~~~~~~~~~~~~~
+
+* RO: read only. A write sets done and changes nothing.
+* RW: read and written. Where the table gives a range, a written value
+  outside it acts and reads back as the nearest limit.
+* No register clears on a read or on a write of ones. A counter clears
+  only at reset, counts every event, is 32 bits wide and wraps.
+* The reset value is the value after ``rst_n`` (see `Reset`_) or, in a
+  slice, after the slice's ``rst``. A reset of the ``ring_clk`` domain
+  alone changes no register.
+* Bits that a register does not define read 0 and ignore writes. An
+  address that the table does not list reads 0.
+* ``base`` and ``eco`` have the same registers, addresses, access and
+  reset values. The ECO changes no register file. It changes what the
+  slice's drop counter 0x12 counts: in ``eco`` a datagram that an
+  overlapping fragment marks for discard counts one drop in 0x12 when it is
+  freed, and one timeout in 0x13 as well when it is evicted at timeout (see
+  `Overlapping fragments`_ and `Drops and counters`_). In ``base`` an
+  overlap marks a datagram for discard only where a split finds no free
+  descriptor.
+* The identifiers read the same in both revisions. The ring does not tell
+  ``base`` from ``eco``.
+
 Top registers (station 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -518,24 +542,24 @@ Top registers (station 0)
      - identifier
    * - 0x01
      - RO
-     - N
+     - N (0x0000_0006)
      - slice count
    * - 0x02
      - RW
      - 0x0000_FFFF
-     - hash seed, bits 15:0
+     - hash seed, bits 15:0; bits 31:16 read 0
    * - 0x10 + P
      - RO
-     - 0
-     - port P frames accepted
+     - 0x0000_0000
+     - counter: port P frames accepted, malformed frames included
    * - 0x14 + P
      - RO
-     - 0
-     - port P frames dropped as malformed
+     - 0x0000_0000
+     - counter: port P frames dropped as malformed
    * - 0x18 + P
      - RO
-     - 0
-     - port P frames sent
+     - 0x0000_0000
+     - counter: port P frames sent
 
 The hash seed is written only while the block is idle: no frame in
 progress at any port and no datagram in progress in any slice. The block
@@ -560,50 +584,51 @@ Slice registers (station slice_id + 1)
      - identifier
    * - 0x01
      - RW
-     - 1,000,000
-     - tick period in ``clk`` cycles; a value below 4,096 acts and reads
-       back as 4,096
+     - 0x000F_4240 (1,000,000)
+     - tick period in ``clk`` cycles, bits 31:0; a value below 4,096 acts
+       and reads back as 4,096
    * - 0x02
      - RW
-     - 100
-     - timeout in ticks, 1 to 126; 0 acts and reads back as 1, 127 and
-       above as 126
+     - 0x0000_0064 (100)
+     - timeout in ticks, bits 6:0, 1 to 126; 0 acts and reads back as 1,
+       127 and above as 126
    * - 0x03
      - RW
-     - 0x1
+     - 0x0000_0001
      - bit 0 scanner enable
    * - 0x10
      - RO
-     - 0
-     - fragments accepted
+     - 0x0000_0000
+     - counter: fragments accepted
    * - 0x11
      - RO
-     - 0
-     - frames sent
+     - 0x0000_0000
+     - counter: frames sent
    * - 0x12
      - RO
-     - 0
-     - drops
+     - 0x0000_0000
+     - counter: drops; in ``eco`` overlap discards too
    * - 0x13
      - RO
-     - 0
-     - timeouts
+     - 0x0000_0000
+     - counter: timeouts
    * - 0x14
      - RO
-     - 0
-     - unfragmented frames bypassed
+     - 0x0000_0000
+     - counter: unfragmented frames bypassed
    * - 0x15
      - RO
-     - 0
-     - fragments refused
+     - 0x0000_0000
+     - counter: fragments refused
    * - 0x16
      - RO
-     - ---
-     - bits 8:0 free blocks, bits 24:16 free descriptors
+     - 0x0100_0000, then 0x0100_0100
+     - bits 8:0 free blocks, bits 24:16 free descriptors; the free blocks
+       count from 0 to 256 in the 256 cycles after reset
 
-Counters are 32 bits and wrap. A new tick period or timeout applies within
-one tick of the write. With no traffic, and once every frame has left,
-register 0x16 reads 256 free blocks and 256 free descriptors.
+A new tick period or timeout applies within one tick of the write. With no
+traffic, and once every frame has left, register 0x16 reads 256 free
+blocks and 256 free descriptors (0x0100_0100).
 
 Reset
 -----
