@@ -1,129 +1,82 @@
 KELLS-FRA integration notes
 ===========================
 
-``kells_fra`` is a hard block of 699.84 x 366.12 um with six slices, as
-placed by the top's floorplan run on the RTL of commit ba82249. It sits between the mirror-port classifier, which is adjacent on
-its west side, and the replication engine, which is across the die from
-its east side. The chip carries two of these blocks. Each is delivered as
-a routed database with the views listed under `Hand-off views`_, in two
-revisions, ``base`` and ``eco``.
+``kells_fra`` is a hard block of 699.84 x 366.12 um with six slices
+(layout L5: the top of commit fadd739 with the slice of L3). It sits
+between the mirror-port classifier, which is adjacent on its west side,
+and the replication engine, which is across the die from its east side.
+The chip carries two of these blocks. Each is delivered in two revisions,
+``base`` and ``eco``, as the views listed under `Hand-off views`_.
 
-The behaviour at the ports is specified in *KELLS-FRA interface*. The
-floorplan, clock and power plans are in *KELLS-FRA specification and
-plan*.
+The behaviour at the ports and the registers is specified in *KELLS-FRA
+interface*. The floorplan, clock and power plans are in *KELLS-FRA
+specification and plan*. Run names (L5, E1, S3, M2, S9, R18, R19, R20, H1) are
+those of *Runs*, section "Records". A figure names the run that made it.
 
 Ports
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 12 14 38
+   :widths: 22 12 10 10 14 32
 
    * - Interface
      - Pins
      - Edge
+     - Layers
      - Clock
      - Protocol
    * - ingress ``ig0..3_*``
      - 4 x 147
      - west
+     - M4, M6
      - ``clk``
      - AXI4-Stream, 128 bits, ``tkeep`` and ``tlast``; frames of outer
        Ethernet, IPv4 and payload
    * - egress ``eg0..3_*``
      - 4 x 147
      - east
+     - M4, M6
      - ``clk``
      - AXI4-Stream, 128 bits, ``tkeep`` and ``tlast``; inner frames
    * - ring ``ring_in*``, ``ring_out*``
      - 18
      - south
+     - M7
      - ``ring_clk``
      - byte-wide register ring, 10-byte frames
    * - clocks and reset ``clk``, ``ring_clk``, ``rst_n``
      - 3
-     - south, centre
+     - south
+     - M7
      - ---
-     - see `Clocks`_ and `Reset sequence`_
+     - see `Clocks`_ and `Resets`_
    * - scan ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - 19
      - south
+     - M7
      - ``shift`` mode
      - 9 chains, see `Scan`_
 
-The signal pins of the west and east edges lie within the height of the
-central spine, alternating M4 and M6. The south pins sit at the centre of
-the edge.
+Pin positions, from the top's abstract (H1):
 
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 16 16 52
-
-   * - Clock
-     - ``func``
-     - ``shift``
-     - Notes
-   * - ``clk``
-     - 1.000 ns
-     - 10.0 ns
-     - every port but the ring and scan; the block's internal insertion
-       delay from the pin to any flop is at most 595 ps
-   * - ``ring_clk``
-     - 10.0 ns
-     - 10.0 ns
-     - ring only
-
-The two clocks are asynchronous. No phase or frequency relation is needed
-between them, in either mode. ``ring_clk`` may stop between ring frames,
-with ``ring_in_frame`` low, and resume without a reset. Timeouts keep
-running while it is stopped, because each slice counts its tick on
-``clk``. ``clk`` must run whenever traffic is offered.
-
-The port budgets count from the mean arrival of ``clk`` at the block's own
-port registers. The block's Liberty views give that arrival as the clock
-pin's insertion delay, so the chip's tree balances the classifier's and
-the replication engine's registers to it.
-
-Reset sequence
---------------
-
-1. Start ``clk`` and ``ring_clk``.
-2. Hold ``rst_n`` low for at least 16 ring_clk cycles (160 ns).
-3. Release ``rst_n``. It is synchronized inside the block, so it may rise
-   at any time.
-4. Wait 16 ring_clk cycles before sending the first ring frame.
-5. Configure the slices' tick period, timeout and scanner enable, and the
-   hash seed, over the ring.
-6. Offer traffic. ``igP_tready`` rises within 320 ``clk`` cycles of
-   ``rst_n`` rising, and a beat offered earlier simply waits.
-
-A reset in mid-traffic drops ``egP_tvalid`` in the middle of a frame,
-without ``tlast``. The replication engine's receiver must be reset with
-the block, or discard a frame that is cut this way. The hash seed is
-written only while the block is idle.
-
-Ring
-----
-
-The ring enters at ``ring_in`` and leaves at ``ring_out``, with a fixed
-delay of at most N + 3 = 9 ring_clk cycles. The block holds stations 0
-(top) and 1 to 6 (slices). Station 15 writes every slice at once, and the
-top's station ignores it. The frame format and the register maps are in *KELLS-FRA interface*, section
-"Register ring".
-
-Each block needs a ring of its own. The station field has 4 bits and every
-block numbers its stations from 0, so two blocks on one ring would both
-serve every frame.
+* West edge: 588 pins at y = 155.136 to 209.568 um, 363 on M4 and 225 on
+  M6, within the spine (y = 150.66 to 215.46 um).
+* East edge: 588 pins at y = 156.416 to 209.664 um, 361 on M4 and 227 on
+  M6.
+* South edge: 40 pins on M7 at 0.64 um pitch, x = 337.088 to 365.632 um,
+  below ``u_slice1``. ``clk`` at x = 350.4 um, ``ring_clk`` at 351.04 um,
+  ``rst_n`` at 351.68 um; the ring pins west of them, the scan pins east.
+* No pin on the north edge.
+* Every input goes to a flop near its pin and every output leaves a flop
+  near its pin. No path runs from an input pin to an output pin.
 
 Port timing
------------
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 16 16 42
+   :widths: 30 16 16 38
 
    * - Ports
      - Outside the block
@@ -145,120 +98,307 @@ Port timing
      - 500 ps
      - 470 ps
      -
-   * - ``ring_in*`` in, ``ring_out*`` out
+   * - ``ring_in*`` in, ``ring_out*`` out, ``scan_in[8]``,
+       ``scan_out[8]``
      - 4.5 ns
      - 5.47 ns
      - on ``ring_clk``
+   * - ``scan_in[7:0]``, ``scan_out[7:0]`` in ``func``
+     - 100 ps
+     - 870 ps
+     - read by the tester in ``shift`` only
    * - every port in ``shift``
      - 4.5 ns
      - 5.47 ns
      - scan at 100 MHz
 
 The inside figure is the period less the outside budget and 30 ps of setup
-uncertainty. Every input goes to a flop near its pin and every output
-leaves a flop near its pin. No path runs from an input pin to an output
-pin.
+uncertainty. Each budget counts from the mean clock arrival at the block's
+own registers (see `Clocks`_).
 
 Loads and drivers
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Pins
-     - Environment assumed by the block's sign-off
-   * - every input
+     - Environment of the block's sign-off and of its SDC files
+   * - every input, clocks included
      - driven by ``BUFx4_ASAP7_75t_L`` (LVT)
    * - ``igP_tready``
      - 4 fF load
-   * - ``egP_*``, ``ring_out*``, ``scan_out*``
+   * - every other output
      - 10 fF load
 
-A chip net that loads an output more, or drives an input more weakly, must
-be buffered outside the block.
+A chip net that loads an output more, or drives an input more weakly, is
+buffered outside the block. The Liberty views carry no input driver: the
+chip's timing adds its own.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Use
+   * - ``clk``
+     - 1.000 ns
+     - 10.0 ns
+     - every port but the ring and scan chain 8
+   * - ``ring_clk``
+     - 10.0 ns
+     - 10.0 ns
+     - ring ports and scan chain 8
+
+* The two clocks are asynchronous. No phase or frequency relation is
+  needed between them, in either mode.
+* ``ring_clk`` may stop between ring frames, with ``ring_in_frame`` low,
+  and resume without a reset. Timeouts keep running while it is stopped,
+  since each slice counts its tick on ``clk``.
+* ``clk`` runs whenever traffic is offered.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The block's clock tree paths, from its ``clk`` and ``ring_clk`` pins, as
+the base revision's Liberty views give them at 20 ps input slew, without
+a driver at the pin (H1). The middle of the minimum and maximum is the
+block's mean register arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 24 22
+
+   * - Pin
+     - Corner
+     - Minimum to maximum
+     - Middle
+     - ``eco`` middle
+   * - ``clk``
+     - SS
+     - 318.3 to 372.5 ps
+     - 345.4 ps
+     - 345.9 ps
+   * - ``clk``
+     - TT
+     - 251.8 to 294.8 ps
+     - 273.3 ps
+     - 273.7 ps
+   * - ``clk``
+     - FF
+     - 215.3 to 253.1 ps
+     - 234.2 ps
+     - 234.5 ps
+   * - ``ring_clk``
+     - SS
+     - 192.8 to 221.5 ps
+     - 207.2 ps
+     - 207.2 ps
+   * - ``ring_clk``
+     - TT
+     - 153.2 to 182.2 ps
+     - 167.7 ps
+     - 167.7 ps
+   * - ``ring_clk``
+     - FF
+     - 132.6 to 162.0 ps
+     - 147.3 ps
+     - 147.3 ps
+
+* Insertion from the top's ``clk`` pin to any flop of the flat layout:
+  420.6 ps at SS and 277.4 ps at FF, against the specification's 595 ps;
+  skew over all flops 46.9 ps at SS and 34.8 ps at FF, against 100 ps
+  (M2, flat timing).
+* With the SDC's ``BUFx4_ASAP7_75t_L`` at the ``clk`` pin, the port
+  budgets' reference register clocks at 385.7 ps (SS) and 254.1 ps (FF),
+  and the mean register arrival is 379.3 ps and 250.2 ps (H1, header
+  of each SDC file).
+
+Balancing:
+
+* The chip's tree takes the block's ``clk`` pin as a sink whose insertion
+  delay is the middle of the view's clock tree paths at each corner,
+  scaled by the chip's late derate, as the top's own flow takes each
+  slice's.
+* The classifier's and the replication engine's registers that meet the
+  ``ig*`` and ``eg*`` ports are balanced to the block's mean register
+  arrival, not to its ``clk`` pin. Balanced to the pin, they clock about
+  345 ps (SS) early against the block's registers.
+* ``ring_clk`` has no insertion target inside the block: its crossings
+  are bounded with ``-ignore_clock_latency``. The ring ports' 4.5 ns
+  budget counts from the block's ``ring_clk`` registers, 207.2 ps (SS)
+  after the pin.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum length
+     - Use
+   * - ``rst_n``
+     - 16 ``ring_clk`` cycles (160 ns), both clocks running
+     - the block's one reset pin, active low, asynchronous at the pin,
+       synchronized into each domain inside the block
+   * - slice ``rst``
+     - 32 ``clk`` cycles
+     - inside the block only; driven by the top's synchronizers
+   * - slice ``ring_rst``
+     - 4 ``ring_clk`` cycles
+     - inside the block only; driven by the top's synchronizers
+
+Sequence:
+
+1. Start ``clk`` and ``ring_clk``.
+2. Hold ``rst_n`` low for at least 160 ns.
+3. Release ``rst_n``. It may rise at any time.
+4. Wait 16 ``ring_clk`` cycles before sending the first ring frame.
+5. Configure the slices' tick period, timeout and scanner enable, and the
+   hash seed, over the ring.
+6. Offer traffic. ``igP_tready`` rises within 320 ``clk`` cycles of
+   ``rst_n`` rising. A beat offered earlier waits.
+
+A reset in mid-traffic drops ``egP_tvalid`` in the middle of a frame,
+without ``tlast``. The replication engine's receiver is reset with the
+block, or discards a frame that is cut this way. The hash seed is written
+only while the block is idle. The reset's effects are in *KELLS-FRA
+interface*, section "Reset".
+
+Ring
+----
+
+* The ring enters at ``ring_in`` and leaves at ``ring_out``, with a fixed
+  delay of at most N + 3 = 9 ``ring_clk`` cycles.
+* Stations: 0 (top) and 1 to 6 (slices 0 to 5). Station 15 writes every
+  slice at once; the top's station ignores it. Stations 7 to 14 don't
+  exist.
+* The frame format is in *KELLS-FRA interface*, section "Frame". The
+  register map of both revisions, with access and reset values, is in
+  *KELLS-FRA interface*, sections "Access and revisions", "Top registers
+  (station 0)" and "Slice registers (station slice_id + 1)".
+* Each block needs a ring of its own. The station field has 4 bits and
+  every block numbers its stations from 0, so two blocks on one ring would
+  both serve every frame.
+* The registers do not tell ``base`` from ``eco``: the identifiers read
+  the same in both.
 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid has
-straps up to M9. M8 and M9 carry power only, and the block routes signals
-up to M7. The block is fed only at the bump sites listed in *KELLS-FRA
-specification and plan*, section "Static IR drop": 14 sites for each net
-on a 100 um checkerboard.
+* One supply, ``VDD``, and one ground, ``VSS``. The block's grid has straps
+  up to M9. M8 and M9 carry power only; the block routes signals up to M7.
+* The block is fed only at its 28 bump sites: 14 for each net on a
+  checkerboard of about 100 um pitch (*KELLS-FRA specification and plan*,
+  section "Static IR drop"). Each site's 16 um pad feeds the three M9
+  straps of its net under it.
+* The top's abstract gives each supply pin as 14 ports of class BUMP on
+  M9, one for each site: the pad's footprint on the three straps of the
+  net, 3 rectangles of 2 x 16 um each (H1). The rest of M8 and M9 is
+  obstructed. The chip connects its bumps at these ports only.
+* As built (top's final DEF, L5): M9 straps of ``VDD`` at x = 3 to 5 um
+  + 6k um, of ``VSS`` at x = 0 to 2 um + 6k um; M8 straps of ``VDD`` at
+  y = 3 to 5 um + 6k um, of ``VSS`` at y = 0 to 2 um + 6k um. The
+  specification states ``VSS`` at x = 1 to 3 um and ``VDD`` at 4 to 6 um;
+  the straps lie 1 um west of that, and each site's x lies on the east
+  edge of its net's strap. The top's floorplan check and the IR-drop run
+  take the feed points as they are.
 
-The block's static IR-drop limit is 3% per rail from those sites to every
-cell: 1.2% from the bumps to the slices' supply pins and 1.8% inside each
-slice. Each level's sign-off configuration holds its share as a goal
-beside the locked 3% limit. No IR-drop run of either level has been made
-yet. Drop outside the bumps, in the package and the chip's bump
-connection, is not part of this budget. If the chip's bump map can't place
-a bump at every site, the block's IR-drop run must be repeated with the
-sites that the chip has.
+Static IR drop
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Share of the 3 % per rail
+     - Limit
+     - Measured
+     - Run
+   * - slice: from its M6 supply pins to its worst cell
+     - 0.6 %
+     - 0.37 % (``eco`` 0.37 %)
+     - M2
+   * - top: from the bump sites to the slices' supply pins and to the
+       top's own cells
+     - 2.4 %
+     - 2.29 % (16.0 mV, ``VDD``; ``VSS`` 2.23 %)
+     - M2
+   * - block: from the bump sites to every cell
+     - 3.0 % (21.0 mV at TT)
+     - 2.66 %, the sum of the two
+     - M2
+
+* The block takes the whole 3 % per rail, from the bump sites inward. The
+  chip delivers the corner's full supply at every bump site: 0.63 V at SS,
+  0.70 V at TT, 0.77 V at FF. Drop in the package and the bumps is the
+  chip's, outside this budget.
+* Block power on the workload: 280.35 mW at TT (M2), 0.40 A at 0.70 V, or
+  29 mA per ``VDD`` site on average (estimate, by division).
+* The top's figures change with the closure work on the top; the
+  integrator takes them from the next whole sign-off run.
+* If the chip's bump map can't place a bump at every site, the block's
+  IR-drop run is repeated with the sites that the chip has.
 
 Scan
 ----
 
-``scan_en`` high selects shift, with both clocks at 10.0 ns. Chains 0 to 7
-run on ``clk``. Chains 0 to 5 each run through part of the top's flops
-and then one slice's ``clk`` chain. Chains 6 and 7 hold top flops only.
-Chain 8 runs on ``ring_clk`` through the top's ring flops and every
-slice's ring chain. In the flow's placement run of the slice (RTL of
-commit ba82249) the slice's ``clk`` chain holds 12,516 flops and its
-``ring_clk`` chain 126. With a share of the top's 10,408 registers, chains
-0 to 5 are about 14,000 flops long, so one load takes about 140 us at
-100 MHz (estimate).
-``scan_en`` must be low in functional operation. The clock gates take
-``scan_en`` as their test enable, so shift clocks every flop.
-
-Hand-off views
---------------
-
-``make views REV=base`` and ``make views REV=eco`` write the views of both
-levels under ``build/views/REV/``, one folder per design.
+* ``scan_en`` high selects ``shift``, with both clocks at 10.0 ns.
+  ``scan_en`` is low in functional operation. The clock gates take
+  ``scan_en`` as their test enable, so shift clocks every flop.
+* 9 chains, 86,260 flops in all (M2, scan flush). Chain lengths from the
+  scan flush on L5 (R18):
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 36
+   :widths: 16 16 20 48
 
-   * - View
-     - File
-     - Notes
-   * - layout
-     - ``DESIGN.gds``
-     - merged with the standard cells and the SRAM macros
-   * - abstract
-     - ``DESIGN.lef``
-     - pins, obstructions, supply pins; along the north edge a 0.3 um
-       pin-access band open on M5 at each pin and on M6, where the
-       block's own metal stands as the touching pin's port shapes or as
-       obstructions
-   * - timing
-     - ``DESIGN_ss.lib``, ``DESIGN_tt.lib``, ``DESIGN_ff.lib``
-     - one Liberty per corner: SS 0.63 V 100 C, TT 0.70 V 25 C, FF
-       0.77 V 0 C; each written with that corner loaded alone
-   * - netlist
-     - ``DESIGN.v``
-     - routed netlist, scan included
-   * - parasitics
-     - ``DESIGN_ss.spef``, ``DESIGN_tt.spef``, ``DESIGN_ff.spef``
-     - extracted from the routed layout
-   * - constraints
-     - ``DESIGN_func.sdc``, ``DESIGN_shift.sdc``
-     - the block's own constraints per mode
+   * - Chain
+     - Clock
+     - Flops
+     - Path
+   * - 0 to 5
+     - ``clk``
+     - 14,259, 13,892, 13,727, 13,569, 13,564, 14,102
+     - part of the top's flops, then slice ``k``'s ``clk`` chain
+       (12,516 flops)
+   * - 6, 7
+     - ``clk``
+     - 1,210, 1,052
+     - top flops only
+   * - 8
+     - ``ring_clk``
+     - 885
+     - the top's ring flops, then every slice's ``ring_clk`` chain
+       (126 flops each)
 
-``DESIGN`` is ``kells_fra`` or ``kells_slice``. The chip needs only the
-``kells_fra`` views. The slice's views are used by the top's own flow and
-are included for flat timing. The hand-off also carries the ring register
-map, which is *KELLS-FRA interface*, section "Register ring". These views
-are build outputs and are not kept in the repository.
+* One load or unload takes 14,259 shift cycles, 142.6 us at 100 MHz
+  (estimate, by multiplication).
+* Ports: ``scan_in[k]`` and ``scan_out[k]`` for chain ``k``, on the south
+  edge. ``scan_out`` is tied low in the RTL and driven once the chains are
+  stitched in the layout.
+* ``shift`` mode constraints (the ``shift`` SDC): ``scan_en`` held at 1;
+  both clocks at 10.0 ns; 30 ps setup and 8 ps hold uncertainty; 5 %
+  derate on cells and nets, 10 % on the SRAMs; 4.5 ns outside budget on
+  every input and output, the ring and chain 8 on ``ring_clk``, the rest
+  on ``clk``; ``rst_n`` and the crossings between the clocks bounded at
+  1 ns. Setup slack in ``shift``: +816.4 ps at SS (M2, flat timing).
+* The chains are flushed in four-state and two-state simulation of the
+  final netlists (M2). No ATPG pattern set is part of the hand-off.
 
 Revisions
 ---------
 
 Both revisions ship, because the ECO awaits the customer's security
-review. They have the same pins, the same outline, the same bump sites and
-the same floorplan.
+review. The chip takes one of the two view sets whole.
 
 .. list-table::
    :header-rows: 1
@@ -272,8 +412,173 @@ the same floorplan.
      - an overlap marks the datagram for discard; it is freed on
        completion or timeout and counted in the slice's drop counter
 
-The ``eco`` revision is a change to the routed slice database: at most
-150 cells added and 300 moved, with macros, clock tree and all other
-placement frozen. The top is the same database with the ``eco`` slice's
-views. Each revision has its own sign-off runs, and the chip takes one of
-the two views sets whole.
+How each is built:
+
+* ``base``: the flow builds both levels from the frozen RTL (``make
+  slice-final top-final``).
+* ``eco``: the ECO stage (``make eco``) patches a copy of the RTL,
+  synthesizes it, and puts the changed cones into the routed ``base``
+  slice: 105 cells added, 0 moved, macros, clock tree and all other
+  placement frozen (M2). The ECO netlist is proved equivalent to the
+  patched RTL (M2). The top is the ``base`` top's database with the
+  ``eco`` slice's GDS and views.
+* ``make handoff`` builds both revisions' views (see `Hand-off views`_).
+
+How they differ:
+
+* Ports, pins, outline, bump sites and floorplan: the same. The top's and
+  the slice's abstracts are the same bytes in both revisions (H1).
+* Registers: the same map, access and reset values. In ``eco`` the slice
+  register 0x12 (drops) also counts each datagram discarded for an
+  overlap, and 0x13 (timeouts) too when it is evicted at timeout.
+* Top: the same database, netlists, SPEF and SDC files. The GDS holds the
+  ``eco`` slice, and the Liberty views differ by the slice's arcs (clock
+  tree path middle at SS 345.9 ps against 345.4 ps, H1).
+* Slice timing: ``base`` setup +89.6 ps, ``eco`` +36.1 ps, hold +8.5 ps
+  in both (M2). The ECO's overlap test lies in the ordering engine's
+  compare path (E1).
+* ``base`` keeps DR-31 (below); ``eco`` fixes it.
+
+Known limits and listed misses
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Figure
+     - Run
+   * - random-key throughput (known limit, DR-11)
+     - 2.735 beats per cycle with random keys, against 4.000 with
+       balanced keys; whole-fragment dispatch serializes each port
+     - M2, ``random`` and ``workload``
+   * - DR-31, ``base`` only
+     - a datagram marked for discard keeps the chains of its unsent
+       pieces on the reader's deferred list until a later delivered
+       datagram releases them; after a drain with a discarded datagram
+       last, 5 blocks stayed held (0x010000fb against 0x01000100 in
+       register 0x16)
+     - DR-31, the ECO revision's overlap run
+   * - DR-33
+     - the context unit reads an undriven bit, the diagonal of its
+       same-set matrix; the equivalence proof takes open values of the RTL
+       as don't care
+     - CI's equivalence step
+   * - cells against the estimate (DR-29)
+     - 428,299 cells as placed (6 x 60,415 + 65,809) against about
+       225,000; the slice about 2.3 times its estimate of 26,000, the
+       top's own logic about 3.9 times its 17,000
+     - M2
+   * - SRAM macros
+     - 42 at six slices, against 56 at eight
+     - M2
+   * - drc window sampling
+     - sign-off's drc check runs the deck on 518 of the top's 2,590
+       windows of 10 um in each run; a second draw of 518 (seed 2) passes
+       too; the overlap of the two draws is not known, so at most 1,036
+       windows have been checked
+     - S9, R20
+   * - surviving mutants without a test
+     - slice 9, 90, 94; top 14, 93; ``eco`` top 14, 22, 91, 93; ``eco``
+       slice 9, 28, 90, 94; each read as changing no output, none proved
+     - R19
+   * - top setup and hold
+     - setup +34.9 ps at SS, hold +13.4 ps at FF (both revisions); the
+       flow's own final report gives +17.5 ps and +13.7 ps
+     - M2; H1
+   * - IR shares
+     - the split was set after measurement, 0.6 % slice and 2.4 % top
+       (DR-32); top 2.29 %, slice 0.37 %
+     - M2
+
+The figures for the top's IR share and IR drop, the top's setup and hold,
+and the cell counts follow the current closure work. The integrator takes
+them from the next whole sign-off run.
+
+Estimates from the SRAMs' typical view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's SRAMs (``fakeram_256x128``, ``fakeram_256x64``) have a typical
+view only (0.7 V, 25 C). So:
+
+* Every setup and hold figure at SS and FF on a path through an SRAM is an
+  estimate: the SRAM's typical delays with a 10 % derate (*KELLS-FRA
+  specification and plan*, section "Clocking, modes and reset").
+* The block's and the slice's power (280.35 mW and 43.8 mW, M2; the
+  slice's SRAMs 23.5 mW of it, S3) and the IR drop that follows from it are
+  estimates in their SRAM share. The power plan counts 1.5 mW for each
+  256x128 and 0.8 mW for each 256x64 macro (*KELLS-FRA specification and
+  plan*, section "Static IR drop").
+* The Liberty views' port arcs run through no SRAM, since every port is
+  registered at its pin.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels in both revisions under
+``build/handoff/REVISION/DESIGN/`` (``REVISION`` is ``base`` or ``eco``,
+``DESIGN`` is ``kells_fra`` or ``kells_slice``), and
+``build/handoff/manifest.tsv``. ``make release`` runs the whole sign-off
+with the release bars on each of its four runs, then ``make handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - View
+     - File
+     - Notes
+   * - routed database
+     - ``DESIGN.odb``, ``DESIGN.def``
+     - the final stage's database; the DEF is the same layout for tools
+       that can't read the layout tool's database
+   * - layout
+     - ``DESIGN.gds``
+     - standard cells merged in; the SRAM macros stay empty cells, as the
+       kit has no layout for them; the top's holds the revision's slice
+   * - abstract
+     - ``DESIGN.lef``
+     - the top: signal pins on the west, east and south edges, supply
+       pins as bump ports on M9, every layer obstructed elsewhere within
+       the die; the slice: pins on its north edge on M5, with a 0.3 um
+       pin-access band in which the slice's own metal stands as the
+       touching pin's port or as obstructions, supply pins on its M6
+       straps (with the rails' and straps' ends on M1, M2 and M5 at its
+       edges)
+   * - timing
+     - ``DESIGN_ss.lib``, ``DESIGN_tt.lib``, ``DESIGN_ff.lib``
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C; each written in a
+       session with that corner alone, from the ``func`` SDC without
+       input drivers, with the clock tree paths of the routed layout
+   * - netlist
+     - ``DESIGN.v``, ``DESIGN.pwr.v``
+     - the final netlist, scan included; the second with every cell's and
+       block's ``VDD`` and ``VSS`` connected, for LVS of the GDS
+   * - parasitics
+     - ``DESIGN_ss.spef``, ``DESIGN_tt.spef``, ``DESIGN_ff.spef``
+     - extracted from the routed layout; the kit has one set of extraction
+       rules, so the three files hold the same parasitics
+   * - constraints
+     - ``DESIGN_func.sdc``, ``DESIGN_shift.sdc``
+     - one per mode, written from the final database; standalone: no file
+       is sourced, and each port budget names the register pin that the
+       layout gives as its clock reference; the first line names the
+       constraint file and the commit it came from, the next lines the
+       reference pins' clock arrival at SS and FF
+   * - manifest
+     - ``manifest.tsv``, one for the tree
+     - each file's size and sha256, the commit, and the sign-off run that
+       covers it: its configuration, its verdict file and the verdict
+
+* The chip needs only the ``kells_fra`` views. The ``kells_slice`` views
+  serve the top's own flow and flat timing.
+* Each SDC was read back on its final database: at SS and FF the same
+  setup and hold WNS and TNS as the constraint file it came from, the same
+  slack summed over every endpoint, and, in ``func`` mode, the same
+  figures as the final stage's own report, at both levels in both
+  revisions (H1).
+* The written SDC files keep the constraints, not the constraint files'
+  comments; the reasons for each exception stand in the constraint files
+  that the first line names.
+* The views are build outputs and are not kept in the repository.

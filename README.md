@@ -142,3 +142,16 @@ placement, and the early sign-off of both levels.
 runs the sign-off command on each level of both revisions and the project's own
 checks (outside CI, about three hours; M1 took 168 min).
 `make model` runs the Murphi models (outside CI).
+`make handoff` writes the hand-off views of both levels in both revisions from the built stages; after `make signoff` it adds only the views (*KELLS-FRA integration notes*, section "Hand-off views").
+`make release` runs `make signoff` with `--release` on each of its four sign-off runs, then `make handoff`, whose manifest then needs each covering run to have passed at release.
+
+The hand-off tree, a build output that is never committed:
+
+    build/handoff/manifest.tsv                  each file's size, sha256, commit and covering sign-off run
+    build/handoff/REVISION/DESIGN/              REVISION base or eco, DESIGN kells_fra or kells_slice
+        DESIGN.odb, DESIGN.def                  routed database
+        DESIGN.gds, DESIGN.lef                  layout and abstract
+        DESIGN_ss.lib, _tt.lib, _ff.lib         timing views, one session per corner
+        DESIGN.v, DESIGN.pwr.v                  final netlist, and with supply connections
+        DESIGN_ss.spef, _tt.spef, _ff.spef      parasitics
+        DESIGN_func.sdc, DESIGN_shift.sdc       standalone constraints per mode
