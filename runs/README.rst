@@ -654,3 +654,91 @@ M2: make signoff in one piece on L5
                               gate changed is not equivalent (exit 1,
                               75 s)
   ==========================  ==========================================
+
+H1: the hand-off views on L5
+  ``make handoff`` at commit 43b1c9e on the build of L5 (the layout stages,
+  abstracts and GDS of L5, the ECO stage as M2 left it), 4 threads a session.
+  No sign-off run folder was in that build, so the manifest's verdict column
+  reads ``no run`` for the four configurations.
+
+  The first full run on that build, with the rules of commit 75c3c18
+  (6 min 22 s), streamed the slice's and the top's GDS again (``flow/gds.py`` was newer than both)
+  and ran the ECO stage once (no record yet, and its inputs newer than its
+  outputs): the same bytes for every GDS, the ECO slice's database, DEF and
+  abstract; 105 cells added, 0 moved, netlist proof equivalent. The layout
+  stages' 15 fingerprints matched, and no layout stage ran.
+
+  With the stages built and every view removed, ``make handoff`` took
+  3 min 36 s and wrote only the views: 33 layout sessions and 3 extractions.
+  The ECO stage was found current (every output newer than every input,
+  netlist proof passed) and its record written. 56 files, 4.91 GB, each of
+  the same size and sha256 as the first run's.
+
+  ==========================  ==========================================
+  Check                       Result
+  ==========================  ==========================================
+  checks' own test            30 cases: 7 sound inputs pass, 23 bad ones
+                              fail (``scripts/handoff_test.py``)
+  top's LEF                   588 pins west (363 M4, 225 M6), 588 east
+                              (361 M4, 227 M6), 40 south (M7); VDD and
+                              VSS 14 BUMP ports each on M9, 42
+                              rectangles each; both revisions the same
+                              bytes
+  slice's LEF                 467 pins on the north edge (M5), supply on
+                              M6; both revisions the same bytes
+  Liberty, largest clock-to-  top 996.4, 728.6, 579.5 ps; slice 310.8,
+  output at SS, TT, FF        229.3, 185.5 ps (base)
+  SPEF                        one extraction per database, written for
+                              the three corners
+  ==========================  ==========================================
+
+  Clock tree paths of the views at 20 ps input slew, minimum to maximum:
+
+  ==========  ========  ==================  ==================
+  View        Pin       base                eco
+  ==========  ========  ==================  ==================
+  top, SS     clk       318.3 to 372.5 ps   318.8 to 372.9 ps
+  top, TT     clk       251.8 to 294.8 ps   252.3 to 295.0 ps
+  top, FF     clk       215.3 to 253.1 ps   215.6 to 253.3 ps
+  top, SS     ring_clk  192.8 to 221.5 ps   192.8 to 221.5 ps
+  top, TT     ring_clk  153.2 to 182.2 ps   153.2 to 182.2 ps
+  top, FF     ring_clk  132.6 to 162.0 ps   132.6 to 162.0 ps
+  slice, SS   clk       169.4 to 215.5 ps   169.9 to 215.8 ps
+  slice, TT   clk       130.5 to 165.4 ps   131.0 to 165.6 ps
+  slice, FF   clk       108.5 to 137.8 ps   108.9 to 138.0 ps
+  ==========  ========  ==================  ==================
+
+  SDC read-back: each written SDC read on its final database in laypnr as a
+  plain SDC, against the constraint file it came from read with the
+  sign-off helper, both as the final stage reads them (SS and FF, extracted
+  wires, propagated clocks). Setup and hold WNS and TNS at each corner, and
+  the timed and unconstrained endpoints and their slack summed, are equal
+  in every case; TNS is 0 throughout. In ``func`` mode the figures also
+  equal the final stage's own report to its 0.1 ps.
+
+  ============  =====  ==========  =================  ==================
+  Level         Mode   Corner      Setup, hold WNS    Final stage report
+  ============  =====  ==========  =================  ==================
+  slice         func   SS          +80.459, +30.379   +80.5, +30.4
+  slice         func   FF          +173.718, +11.291  +173.7, +11.3
+  slice         shift  SS          +795.044, +30.379  ---
+  slice         shift  FF          +884.625, +11.291  ---
+  top           func   SS          +17.498, +37.628   +17.5, +37.6
+  top           func   FF          +228.778, +13.696  +228.8, +13.7
+  top           shift  SS          +816.381, +37.628  ---
+  top           shift  FF          +908.268, +13.696  ---
+  ECO slice     func   SS          +16.592, +30.379   +16.6, +30.4
+  ECO slice     func   FF          +173.050, +11.293  +173.0, +11.3
+  ECO slice     shift  SS          +795.044, +30.379  ---
+  ECO slice     shift  FF          +884.625, +11.293  ---
+  ECO top       both               as the top         none of its own
+  ============  =====  ==========  =================  ==================
+
+  In OpenSTA (``sta``), the netlist with the hand-off SPEF and the written
+  ``func`` SDC read without error. The slice gave setup +84.976 ps (SS),
+  +174.980 ps (FF), hold +30.399 ps (SS), +6.933 ps (FF); with the
+  constraint file and the helper in the same session +84.976, +174.724,
+  +30.466 and +6.933 ps, since the helper there picks its reference pins by
+  that timer's arrivals. The top gave setup +17.508 ps (SS), +234.826 ps
+  (FF), hold +37.634 ps (SS), +12.831 ps (FF). The timers differ by up to
+  6 ps from laypnr's figures; no sta figure is a sign-off figure.
