@@ -679,8 +679,10 @@ H1: the hand-off views on L5
   ==========================  ==========================================
   checks' own test            30 cases: 7 sound inputs pass, 23 bad ones
                               fail (``scripts/handoff_test.py``)
-  top's LEF                   588 pins west (363 M4, 225 M6), 588 east
-                              (361 M4, 227 M6), 40 south (M7); VDD and
+  top's LEF                   588 pins west (363 M4, 225 M6) at y 155.136
+                              to 209.568 um, 588 east (361 M4, 227 M6)
+                              at y 156.416 to 209.664 um, 40 south (M7)
+                              at x 337.088 to 365.632 um; VDD and
                               VSS 14 BUMP ports each on M9, 42
                               rectangles each; both revisions the same
                               bytes
@@ -690,6 +692,11 @@ H1: the hand-off views on L5
   output at SS, TT, FF        229.3, 185.5 ps (base)
   SPEF                        one extraction per database, written for
                               the three corners
+  top's SDC references        clk from ``u_parser2.beat_index[0]``,
+                              385.7 ps (SS) and 254.1 ps (FF) with the
+                              SDC's driver at the pin, mean register
+                              arrival 379.3 and 250.2 ps; ring_clk from
+                              ``u_ring.hold_addr[5]``, 231.6 and 154.5 ps
   ==========================  ==========================================
 
   Clock tree paths of the views at 20 ps input slew, minimum to maximum:
