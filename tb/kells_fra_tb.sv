@@ -289,4 +289,37 @@ module kells_fra_tb;
         run_script();
     end
 
+`ifdef KELLS_GATE_CHECKS
+    // Root clock gate checks of every slice and of the top's own gates. They read
+    // the gates inside the design, so only the sign-off's extra bench builds them
+    // (KELLS-FRA microarchitecture, section "Root clock gates"). The slices' pins
+    // lie inside the design too, so the window is judged from its start.
+    wire [31:0] gate_slice_errors;
+    wire [31:0] gate_top_errors;
+    integer gate_errors_seen = 0;
+
+    kells_gate_window #(.NAME("the slices"), .FIRST(0), .COUNT(24)) u_gate_slices (
+        .clk         (clk),
+        .scan_en     (1'b0),
+        .idle_window (gate_idle_window),
+        .quiet       (-64'sd1),
+        .errors      (gate_slice_errors)
+    );
+
+    kells_gate_window #(.NAME("the top"), .FIRST(32), .COUNT(6)) u_gate_top (
+        .clk         (clk),
+        .scan_en     (1'b0),
+        .idle_window (gate_idle_window),
+        .quiet       (-64'sd1),
+        .errors      (gate_top_errors)
+    );
+
+    always @(posedge clk) begin
+        if (gate_slice_errors + gate_top_errors != gate_errors_seen) begin
+            gate_errors_seen = gate_slice_errors + gate_top_errors;
+            report_error("root clock gate check failed (line above)");
+        end
+    end
+`endif
+
 endmodule

@@ -372,4 +372,47 @@ module kells_slice_tb;
         run_script();
     end
 
+`ifdef KELLS_GATE_CHECKS
+    // Root clock gate checks. They read the gates inside the slice, so only the
+    // sign-off's extra bench builds them (KELLS-FRA microarchitecture, section
+    // "Root clock gates").
+    wire [31:0] gate_pin_errors;
+    wire [31:0] gate_window_errors;
+    longint gate_quiet;
+    integer gate_errors_seen = 0;
+
+    kells_gate_pins #(.NAME("kells_slice"), .FIRST(0)) u_gate_pins (
+        .clk       (clk),
+        .rst       (rst),
+        .d_valid   (d_valid),
+        .d_sof     (d_sof),
+        .d_eof     (d_eof),
+        .d_bypass  (d_meta[135]),
+        .d_credit  (d_credit),
+        .x_req     (x_req),
+        .x_grant   (x_grant),
+        .x_credit  (x_credit),
+        .x_valid   (x_valid),
+        .x_eof     (x_eof),
+        .x_release (x_release),
+        .quiet     (gate_quiet),
+        .errors    (gate_pin_errors)
+    );
+
+    kells_gate_window #(.NAME("kells_slice"), .FIRST(0), .COUNT(4)) u_gate_window (
+        .clk         (clk),
+        .scan_en     (1'b0),
+        .idle_window (gate_idle_window),
+        .quiet       (gate_quiet),
+        .errors      (gate_window_errors)
+    );
+
+    always @(posedge clk) begin
+        if (gate_pin_errors + gate_window_errors != gate_errors_seen) begin
+            gate_errors_seen = gate_pin_errors + gate_window_errors;
+            report_error("root clock gate check failed (line above)");
+        end
+    end
+`endif
+
 endmodule

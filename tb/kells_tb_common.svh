@@ -18,6 +18,7 @@ localparam [7:0] OP_WEND   = 8'h41;
 localparam [7:0] OP_TIME   = 8'h42;
 localparam [7:0] OP_LATMAX = 8'h43;
 localparam [7:0] OP_LATBOUND = 8'h44;
+localparam [7:0] OP_GATES  = 8'h45;
 localparam [7:0] OP_CHECK  = 8'h50;
 localparam [7:0] OP_END    = 8'hFF;
 
@@ -834,6 +835,9 @@ task automatic run_script();
             OP_LATBOUND: begin
                 tag_bound[arg[19:16]] = int'(arg[15:0]);
             end
+            OP_GATES: begin
+                gate_window(arg);
+            end
             OP_CHECK: begin
                 check_frames(int'(arg));
             end
@@ -855,4 +859,14 @@ task automatic bench_ready(input [31:0] arg);
             ready_mode[p] = arg[5:4];
         end
     end
+endtask
+
+// Idle window of the root clock gates: no traffic in flight, no datagram held,
+// no scanner sweep. Only the gate checks read it (KELLS-FRA microarchitecture, section
+// "Root clock gates"); they run in the benches built with KELLS_GATE_CHECKS.
+reg gate_idle_window = 1'b0;
+
+task automatic gate_window(input [31:0] arg);
+    gate_idle_window = arg[0];
+    $display("gate idle window %s at cycle %0d", arg[0] ? "opens" : "closes", cycle);
 endtask
