@@ -86,6 +86,17 @@ synth = "build/flow/kells_fra/synth/synth.v"
 def = "build/flow/kells_fra/6_final.def"
 gds = "build/flow/kells_fra/6_final.gds"
 
+# The root clock gate checks (microarchitecture, "Root clock gates"): the design's bench with a
+# spy on the kit's clock-gate cell, which reaches inside the design, so it stands here as an extra
+# bench on the RTL and not in the design's own bench, whose gate-level runs stay at the pins. Its
+# catches count for the mutants check but not at a release.
+[[extra_bench]]
+top = "kells_fra_tb"
+files = ["tb/kells_gate_check.sv", "tb/kells_fra_tb.sv"]
+inc = ["tb"]
+defines = ["KELLS_GATE_CHECKS"]
+plusargs = ["+test=workload"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]

@@ -53,6 +53,17 @@ output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# The root clock gate checks (microarchitecture, "Root clock gates"): the design's bench with a
+# spy on the kit's clock-gate cell, which reaches inside the design, so it stands here as an extra
+# bench on the RTL and not in the design's own bench, whose gate-level runs stay at the pins. Its
+# catches count for the mutants check but not at a release.
+[[extra_bench]]
+top = "kells_slice_tb"
+files = ["build/eco/src/tb/kells_gate_check.sv", "build/eco/src/tb/kells_slice_tb.sv"]
+inc = ["build/eco/src"]
+defines = ["KELLS_GATE_CHECKS"]
+plusargs = ["+test=throughput", "+test=hazards", "+test=eco_overlap"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
