@@ -54,6 +54,17 @@ package kells_gate_pkg;
         if (has(path, "u_egress")) slot_of = TOP_SLOT + 5;
     endfunction
 
+    // a slot's gate, for the messages
+    function automatic string slot_name(input integer slot);
+        string gates [0:3] = '{"u_cg_in", "u_cg_wr", "u_cg_rd", "u_cg_ctx"};
+        string tops [0:5] = '{"u_parser0", "u_parser1", "u_parser2", "u_parser3", "u_dispatch", "u_egress"};
+        if (slot >= TOP_SLOT) begin
+            slot_name = {tops[slot - TOP_SLOT], ".u_icg"};
+        end else begin
+            slot_name = $sformatf("slice %0d %s", slot / 4, gates[slot % 4]);
+        end
+    endfunction
+
 endpackage
 
 // Copies one clock-gate cell's pins into kells_gate_pkg
@@ -145,7 +156,7 @@ module kells_gate_window #(
             end
             for (int g = 0; g < COUNT; g++) begin
                 if (!kells_gate_pkg::present[FIRST + g]) begin
-                    fail($sformatf("gate slot %0d not found in the design", FIRST + g));
+                    fail($sformatf("gate %s not found in the design", kells_gate_pkg::slot_name(FIRST + g)));
                 end
             end
         end
@@ -156,18 +167,25 @@ module kells_gate_window #(
             // nothing is judged before the enables have been sampled once
             if (cycle > 2) begin
                 if (kells_gate_pkg::se[slot] !== scan_en) begin
-                    fail($sformatf("slot %0d test enable %b with scan_en %b", slot,
+                    fail($sformatf("%s test enable %b with scan_en %b", kells_gate_pkg::slot_name(slot),
                                    kells_gate_pkg::se[slot], scan_en));
                 end
-                if (!scan_en && rose != enable_before[g]) begin
-                    fail($sformatf("slot %0d clock %s at an edge with its enable %b", slot,
-                                   rose ? "rose" : "stayed low", enable_before[g]));
+                if (!scan_en && rose && !enable_before[g]) begin
+                    fail($sformatf("%s clock rose at an edge with its enable low", kells_gate_pkg::slot_name(slot)));
+                end
+                if (!scan_en && !rose && enable_before[g]) begin
+                    fail($sformatf("%s clock did not rise at an edge with its enable high",
+                                   kells_gate_pkg::slot_name(slot)));
                 end
             end
             if (idle_window && (quiet < 0 || quiet >= QUIET_CYCLES)
                 && kells_gate_pkg::ena[slot] !== 1'b0) begin
-                fail($sformatf("slot %0d open in the idle window (%0d cycles after the last pin event)",
-                               slot, quiet));
+                if (quiet < 0) begin
+                    fail($sformatf("%s open in the idle window", kells_gate_pkg::slot_name(slot)));
+                end else begin
+                    fail($sformatf("%s open in the idle window, %0d cycles after the last pin event",
+                                   kells_gate_pkg::slot_name(slot), quiet));
+                end
             end
             enable_before[g] = kells_gate_pkg::ena[slot];
         end
