@@ -601,6 +601,101 @@ Ports: ``ring_clk``, ``ring_rst``, ``clk``, ``rst``, ``station[3:0]``
 cycle after ``reg_rd``). A register file (``kells_slice_regs``,
 ``kells_top_regs``) sits on that bus.
 
+Root clock gates
+----------------
+
+*KELLS-FRA specification and plan*, section "Clock gating", places the gates
+and section "Idle power" sets the target that rests on them. This section is
+their contract. A cycle ``t`` is the ``clk`` cycle in which a pin holds a
+value; a gate is open in ``t`` when its enable is high in ``t``, and its clock
+then rises at the edge that ends ``t``.
+
+================  =================================================================
+Gate              Enable
+================  =================================================================
+``u_cg_in``       ``in_valid``, the pin register of ``d_valid``
+``u_cg_wr``       ``core_rst | ff_valid | writer_busy | order_busy | oc_valid |
+                  pr_req | fd_valid | fc_valid | rd_req``
+``u_cg_rd``       ``core_rst | cc_valid | wc_valid | bp_valid | lh_valid |
+                  reader_busy | grant_in | credit_in``
+``u_cg_ctx``      ``core_rst | hdr_valid | or_valid | sv_valid | ctx_busy``
+top, 6 gates      each parser's, the dispatch spine's and the egress spine's: the
+                  stage's input valid, or the stage busy
+================  =================================================================
+
+1. Every gate's test enable is ``scan_en``. With ``scan_en`` low, a gate's
+   clock rises exactly at the edges that end the cycles in which its enable
+   is high.
+2. Opening, with ``rst`` low from ``t - 1`` to ``t + 1`` (``rst`` reaches the
+   units one cycle late, through its pin register):
+
+   * ``u_cg_in`` is open in ``t + 1`` exactly when a beat is at ``d_`` in
+     ``t``.
+   * ``u_cg_wr`` is open in every cycle from ``t_s + 1`` to ``t_e + 1``,
+     where ``t_s`` and ``t_e`` are the cycles of a frame's first and last
+     beat at ``d_``, gaps included. A beat holds ``ff_valid`` from ``t + 1``
+     until the writer takes it, since an empty FIFO presents the registered
+     beat; from the header to the last beat the writer's ``in_frame`` holds
+     ``writer_busy``.
+   * ``u_cg_rd`` is open in ``t + 1`` after ``x_grant`` or ``x_credit`` in
+     ``t`` (``grant_in``, ``credit_in``).
+   * ``u_cg_ctx`` is open in ``t + 2`` after a fragment's first beat in ``t``
+     at a slice whose four gates are closed in ``t``. A closed ``u_cg_wr``
+     means an empty header register and no block owed, so the writer takes
+     the header in ``t + 1`` and ``hdr_valid`` is high in ``t + 2``. A bypass
+     frame goes to the reader instead (``bp_valid``).
+
+3. Closing. A gate's enable is low in every cycle in which its units hold no
+   work and nothing arrives for them. The slice's events are: a beat or a
+   credit at ``d_``; ``x_req``, ``x_grant``, ``x_credit``, ``x_valid`` or
+   ``x_release`` high; a grant held, from ``x_grant`` to the beat with
+   ``x_eof`` or to ``x_release``; ``rst`` high and the context clearing after
+   it, up to the first ``d_credit``; a scanner sweep. Every root gate of the
+   slice is closed from 16,384 cycles after its last event until its next.
+   The bound is the work that the slice's queues can hold at its last event,
+   each unit's steps taken one after another:
+
+   =====================================================  ========  =============
+   Work left at the last event                            Most      Cycles
+   =====================================================  ========  =============
+   commands: header register 1, context queue 4,          16        16 each, 256
+   context pipeline 2, ordering queue 8, current 1
+   walks among them: 4 open and 7 not yet issued, each    11 x 256  4 each, 11,264
+   reading at most 256 descriptors (a read and a write,
+   each port cycle shared with the reader)
+   descriptors read by the reader for discarded           256       4 each, 1,024
+   datagrams and by eviction chases; no descriptor is
+   taken after the last credit, so each is freed once
+   reader jobs: queue 8 and current 1                     9         16 each, 144
+   blocks freed by the chain-free engine                  256       1 each, 256
+   chains freed                                           256       2 each, 512
+   writer's last fragment: write stage, chain end                   16
+   sum                                                              13,472
+   =====================================================  ========  =============
+
+4. Idle after delivery. At the last event of a slice whose datagrams have all
+   been delivered, what is left is the chain frees of its last frames: at
+   most ``B + 2 Q + 16`` cycles, with ``Q`` at most 4 entries in the reader's
+   free queue and ``B`` at most 256 blocks in their chains, so at most 280
+   cycles. The workload's datagrams have at most 1,415 bytes in at most 4
+   pieces sent in order, so ``B`` is at most 27 and the bound 51 cycles. Its
+   idle window opens once the ingress ports are drained and 200 cycles after
+   the last egress beat, so every slice gate is closed through it. The top's
+   six gates close once their stages are empty; no bound is derived for them
+   here, and the top bench checks them closed through the window.
+
+The sign-off's extra benches check these rules on the RTL: the design's
+benches built with ``KELLS_GATE_CHECKS``. A spy on the kit's clock-gate cell
+reads each gate's pins, so the checks reach inside the design and stay out of
+the design's own benches, whose gate-level runs see the pins only. The top
+bench's workload run checks rule 1 at the 30 gates of the block and every
+gate closed through the idle window (rule 4). The slice bench checks rules 1
+and 2 in each of its extra runs (throughput and hazards; eco overlap in the
+eco revision), and rule 3 in idle windows of 17,384 cycles that the case
+generator places at the end of the throughput run and, in the eco revision,
+after the discarded datagrams of the overlap run, with the scanner off. The
+window's gates are judged from 16,384 cycles after the slice's last event.
+
 ECO revision
 ------------
 
@@ -619,3 +714,22 @@ The ECO revision (patches in ``eco/``) changes two units and no interface.
   where pieces share a chain only after a split, and a split marks the
   datagram for discard, so no delivered datagram has a chain that is
   released early.
+
+Release of a discarded datagram's chains, ECO revision. ``release_owed`` is
+set in the cycle after the reader loads an owned piece that it does not send,
+and clears in the first later cycle in which the free queue has room and the
+reader pushes no other entry; that cycle pushes the release entry. With no
+other work in the slice meanwhile (no job behind the discarded datagram, no
+fragment, no eviction), the entry follows its last unsent piece
+within ``b + 3`` cycles, where ``b`` (at most 256) is the number of blocks of
+the chain that the writer's chain-free engine walks then, and the writer
+joins the deferred list to the free list when the entry reaches the queue's
+head, within ``B + 2 Q + 3`` cycles of that piece (``B`` at most 256 blocks
+in the ``Q`` at most 4 entries ahead of it): 267 cycles at most. Then
+``release_owed`` is low and the free queue empty, and ``u_cg_rd`` and
+``u_cg_wr`` close by rule 3 of `Root clock gates`_. ``x_release`` does not
+take part: it returns an egress grant, a discarded datagram raises no request
+of its own, and a request raised on its last fragment's hint returns its
+grant as in the base revision. The slice bench's eco overlap run judges both
+gates closed in an idle window after the discarded datagrams of its overlap
+edge layouts.

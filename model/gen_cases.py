@@ -59,7 +59,7 @@ QUIET = 200                # cycles with no egress beat that end a drain
 ORPHAN_WAIT = 4000         # cycles from the first fragments to the orphan's, in tick 1
 VISIT_STREAM_WAIT = 7000   # cycles from the first fragments to the stream before tick 2
 BOUND_WALK_STOP = 60       # cycles, last fragment to first beat of a walk completion
-# Root clock gates (microarchitecture, "Root clock gates"): every gate of a slice is
+# Root clock gates (KELLS-FRA microarchitecture, section "Root clock gates"): every gate of a slice is
 # closed from this many cycles after its last pin event; the slice bench's idle
 # windows run this long and then some more cycles in which the gates are judged.
 GATE_QUIET = 16384
@@ -164,7 +164,7 @@ class Script:
 
     def gates_idle(self, cycles):
         """An idle window of the root clock gates, which the gate checks judge
-        (microarchitecture, "Root clock gates"): only where no traffic is in
+        (KELLS-FRA microarchitecture, section "Root clock gates"): only where no traffic is in
         flight, no slice holds a datagram and no scanner sweep falls."""
         self.command(OP_GATES, 1)
         self.wait(cycles)

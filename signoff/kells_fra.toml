@@ -86,7 +86,7 @@ synth = "build/flow/kells_fra/synth/synth.v"
 def = "build/flow/kells_fra/6_final.def"
 gds = "build/flow/kells_fra/6_final.gds"
 
-# The root clock gate checks (microarchitecture, "Root clock gates"): the design's bench with a
+# The root clock gate checks (KELLS-FRA microarchitecture, section "Root clock gates"): the design's bench with a
 # spy on the kit's clock-gate cell, which reaches inside the design, so it stands here as an extra
 # bench on the RTL and not in the design's own bench, whose gate-level runs stay at the pins. Its
 # catches count for the mutants check but not at a release.

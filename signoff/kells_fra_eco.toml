@@ -94,7 +94,7 @@ synth = "$top/synth/synth.v"
 def = "$top/6_final.def"
 gds = "$eco_top/6_final.gds"
 
-# The root clock gate checks (microarchitecture, "Root clock gates"): the design's bench with a
+# The root clock gate checks (KELLS-FRA microarchitecture, section "Root clock gates"): the design's bench with a
 # spy on the kit's clock-gate cell, which reaches inside the design, so it stands here as an extra
 # bench on the RTL and not in the design's own bench, whose gate-level runs stay at the pins. Its
 # catches count for the mutants check but not at a release.

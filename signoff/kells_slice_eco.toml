@@ -53,7 +53,7 @@ output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# The root clock gate checks (microarchitecture, "Root clock gates"): the design's bench with a
+# The root clock gate checks (KELLS-FRA microarchitecture, section "Root clock gates"): the design's bench with a
 # spy on the kit's clock-gate cell, which reaches inside the design, so it stands here as an extra
 # bench on the RTL and not in the design's own bench, whose gate-level runs stay at the pins. Its
 # catches count for the mutants check but not at a release.
