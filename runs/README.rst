@@ -654,3 +654,64 @@ M2: make signoff in one piece on L5
                               gate changed is not equivalent (exit 1,
                               75 s)
   ==========================  ==========================================
+
+R21: root clock gate checks; the clock gate survivors of R19
+  The sign-off's extra bench of each configuration (the design's bench built
+  with ``KELLS_GATE_CHECKS``) checks the root clock gates against *KELLS-FRA
+  microarchitecture*, section "Root clock gates". ``signoff run CONFIG
+  --only lock,design,bench,mutants -j 4`` (slice and top with coverage, as
+  CI runs them) at commit 2eb0a6b, and the same for the slice, the top and
+  the ECO slice at commit e17dbc3 before it. The ECO top was not run before;
+  R19 gives 28 of 30 and 18 of 20 for it.
+
+  ==========  ===============  ===============  ===============================
+  Config      e17dbc3          2eb0a6b          Caught, run and check
+  ==========  ===============  ===============  ===============================
+  slice       29/30, 18/20     30/30, 20/20     9 and 90: throughput, idle
+                                                window; 94: hazards, u_cg_wr
+                                                open through a frame
+  top         29/30, 19/20     30/30, 19/20     14: workload, test enable equal
+                                                to scan_en; 93 survives
+  ECO slice   28/30, 18/20     30/30, 20/20     9, 90, 94 as the slice; 28:
+                                                eco_overlap, idle window after
+                                                the discarded datagrams
+  ECO top     not run          29/30, 18/20     14 as the top; 22, 91, 93
+                                                survive
+  ==========  ===============  ===============  ===============================
+
+  By the design's own bench alone, which binds at a release, the figures
+  stay those of e17dbc3 (ECO top 28/30, 18/20): the checks read the gates
+  inside the design and stand only in the extra bench. Top 93 and ECO top
+  22, 91 and 93 keep R19's reasons.
+
+  Mutant 28 of the ECO slice changes no ``x_release``. In an analysis build
+  outside the sign-off, the ECO sources with the mutation made by hand ran
+  eco_overlap beside the unmutated sources: the same 17 ``x_release``
+  pulses in the same cycles; ``release_owed`` high in 84,360 of 86,495
+  cycles (unmutated 46) and ``u_cg_rd``'s enable in 84,834 (868). The
+  mutant keeps the release debt while a discarded job stays loaded, so the
+  reader pushes a release every few cycles and both ``u_cg_rd`` and
+  ``u_cg_wr`` stay open; the idle window sees both.
+
+  Each new check failed once on a bad input. Those not named above ran in
+  the same analysis builds, on copies edited by hand and not committed:
+  a clock edge with the enable low, on a clock-gate model whose clock
+  ignores its enable; a missing edge, on one whose clock is tied low;
+  ``u_cg_in`` one cycle after a beat, with its enable tied high;
+  ``u_cg_rd`` after ``x_grant`` or ``x_credit``, with those terms taken
+  out of its enable; ``u_cg_ctx`` after a fragment's first beat, with
+  ``hdr_valid`` taken out; the top's idle window, with the egress spine's
+  enable tied high; a window that judges nothing, with the throughput
+  window cut to 1,000 cycles; an unknown gate and a missing one, with
+  ``u_cg_ctx`` renamed.
+
+  Time: slice 3 min 2 s before and 2 min 28 s after, top 11 min 5 s and
+  10 min 47 s, ECO slice 2 min 43 s and 2 min 1 s, ECO top 11 min 30 s
+  after, on the shared machine; the differences lie within its variation.
+  The extra bench adds builds beside the design bench's (slice 31 s and
+  20 s, top 53 s and 24 s, for the mutants and the coverage check) and
+  runs of 0.1 to 0.3 s each. The slice's throughput run and the ECO
+  slice's eco_overlap run are 17,384 cycles longer: the bench check's runs
+  took 1.5 s and 2.0 s (slice), 1.4 s and 1.5 s (ECO slice). Coverage is
+  unchanged: slice 99.6 % of lines and 99.1 % of branches, top 99.2 % and
+  98.6 %.

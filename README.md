@@ -38,6 +38,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 - R18: the project's own checks on L5 (`make flat-timing scan-flush idle-power vt-share utilization fourstate`).
 - R19: `signoff run signoff/kells_fra.toml --only lock,design,bench,coverage,mutants` on the new orders and timeout cases, and the same for the ECO top without coverage; the surviving mutants and their reasons.
 - R20: `signoff run signoff/kells_fra.toml --only drc --seed 2` on L5.
+- R21: `signoff run CONFIG --only lock,design,bench,mutants` for all four configurations (slice and top with coverage) at commit 2eb0a6b, and for the slice, top and ECO slice at commit e17dbc3 before it: the root clock gate checks of the sign-off's extra benches.
 - R17: `make model`, the Murphi models of the context protocol.
 
 | Target (specification) | Limit | Measured | Run |
@@ -71,7 +72,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 | Static IR drop, top share | 2.4 % of 3 % | 2.29 % (16.0 mV, VDD; VSS 2.23 %) | M2 |
 | Idle power, standard cells | at most 15 % of full load | 10.15 % (17.11 mW of 168.62 mW) | M2 |
 | Block power, workload | --- | 280.35 mW at TT (each slice 43.8 mW by its own run) | M2 |
-| Mutants caught | 85 % of 30, 70 % of 20 | slice 29/30, 18/20; top 29/30, 19/20; ECO slice 28/30, 18/20; ECO top 28/30, 18/20 | M2 |
+| Mutants caught | 85 % of 30, 70 % of 20 | slice 30/30, 20/20; top 30/30, 19/20; ECO slice 30/30, 20/20; ECO top 29/30, 18/20 (design's own bench alone, which binds at a release: slice 29/30, 18/20; top 29/30, 19/20; ECO slice 28/30, 18/20; ECO top 28/30, 18/20) | R21 |
 | Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.2 %, 98.6 % | M2 |
 | Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,260 flops), four-state and two-state runs pass | M2 |
 | Control outputs after reset | never unknown | block and slice pass from an unknown start | M2 |
@@ -84,7 +85,8 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 - IR shares: the split was changed after measurement from 1.8 % slice and 1.2 % top to 0.6 % and 2.4 % (DR-32); the top measures 2.29 % and the slice 0.37 %, 2.66 % together against 3 %.
 - Base revision: a discarded datagram's chains wait on the reader's deferred list until a later datagram is delivered (DR-31); the ECO revision fixes it, the frozen base does not.
 - The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
-- Surviving mutants without a test (R19 gives each one's reason): slice 9, 90, 94 (clock gate enables); top 14 (a clock gate's test enable) and 93 (a reset that every header overrides); ECO top 14, 22, 91, 93; ECO slice 9, 28, 90, 94. Each is read as changing no output of its revision; no proof has shown it.
+- Surviving mutants without a test (R19 gives each one's reason): top 93 (a reset that every header overrides); ECO top 22, 91, 93. Each is read as changing no output of its revision; no proof has shown it.
+- The clock gate survivors of R19 (slice 9, 90, 94; top 14; ECO slice 9, 28, 90, 94; ECO top 14) are caught by the root clock gate checks (R21). The checks read the gates inside the design, so they stand in the sign-off's extra benches, which do not count at a release; there these mutants still survive.
 - The pipeline model covers 2 sets; 3 sets, which two full walk places need, did not finish in 300 s (R17).
 - Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in S9); another draw of 518 (`--seed 2`, R20) passes too, with an unknown overlap.
 - The top's stage global route on L5 has 3,701 gcell edges over the reduced capacity, all with free tracks (L3: 363); detailed routing ends with 0 violations.
