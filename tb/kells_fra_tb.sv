@@ -25,6 +25,16 @@ module kells_fra_tb;
     // frame order is checked where one source feeds the bench's egress
     localparam bit ORDER_CHECK = 1'b0;
     localparam integer RING_DELAY_MAX = 11;
+    // a byte driven at one ring_clk edge is at ring_out for the bench nine edges later:
+    // the top's station, six slices, the top's output flop and the bench's sample
+    localparam integer RING_LOG_DELAY = 9;
+    // minimum rst_n low time (interface, "Reset"): 16 ring_clk cycles, 160 clk cycles
+    localparam integer RST_N_MIN_RING_CYCLES = 16;
+    localparam integer RST_N_MIN_CLK_CYCLES = 160;
+    // igP_tready rises no earlier than 256 and the ports accept beats no later than 320
+    // cycles after rst_n rises (interface, "Reset")
+    localparam integer READY_FIRST = 256;
+    localparam integer ACCEPT_LAST = 320;
 
     `include "tb/kells_tb_common.svh"
 
@@ -93,12 +103,17 @@ module kells_fra_tb;
         end
     end
 
-    // ring_clk is asynchronous to clk: an odd phase keeps its edges off clk's
+    // ring_clk is asynchronous to clk: an odd phase keeps its edges off clk's.
+    // OP_RPHASE stretches one low phase, which moves ring_clk against clk for the rest of the run.
     initial begin
         #1.37;
         forever begin
             #(ring_period_ns / 2.0);
             if (ring_run || ring_clk) begin
+                if (!ring_clk && ring_shift_ns > 0.0) begin
+                    #(ring_shift_ns);
+                    ring_shift_ns = 0.0;
+                end
                 ring_clk = ~ring_clk;
             end
         end
@@ -120,7 +135,67 @@ module kells_fra_tb;
         rst_n <= !reset_request;
     end
 
+    // rst_n low time, and the edges of each clock that sample it low. A reset that the
+    // script marks as minimal must be exactly the interface's minimum.
+    realtime rst_n_fall_ns = 0.0;
+    realtime rst_n_rise_ns = 0.0;
+    integer rst_n_clk_samples = 0;
+    integer rst_n_ring_samples = 0;
+    reg rst_n_minimum = 1'b0;
+    reg rst_n_seen = 1'b0;
+
+    always @(negedge rst_n) begin
+        rst_n_fall_ns = $realtime;
+        rst_n_clk_samples = 0;
+        rst_n_ring_samples = 0;
+    end
+
+    always @(posedge rst_n) begin
+        rst_n_rise_ns = $realtime;
+        rst_n_seen = 1'b1;
+        // frames that begin at ring_in within 16 ring_clk cycles of the rise may be cut
+        ring_serve_from_ns = $realtime + RING_SERVE_NS;
+        if (ring_strict || rst_n_minimum) begin
+            $display("reset: rst_n low for %0.3f ns, %0d clk and %0d ring_clk edges, rises at %0.3f ns",
+                     rst_n_rise_ns - rst_n_fall_ns, rst_n_clk_samples, rst_n_ring_samples, rst_n_rise_ns);
+        end
+        if (rst_n_minimum && (rst_n_clk_samples != RST_N_MIN_CLK_CYCLES
+                              || rst_n_ring_samples != RST_N_MIN_RING_CYCLES)) begin
+            report_error($sformatf("rst_n low for %0d clk and %0d ring_clk cycles, not the minimum of %0d and %0d",
+                                   rst_n_clk_samples, rst_n_ring_samples,
+                                   RST_N_MIN_CLK_CYCLES, RST_N_MIN_RING_CYCLES));
+        end
+        rst_n_minimum = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rst_n_clk_samples = rst_n_clk_samples + 1;
+        end
+    end
+
+    always @(posedge ring_clk) begin
+        if (!rst_n) begin
+            rst_n_ring_samples = rst_n_ring_samples + 1;
+        end
+    end
+
+    // whole clk cycles from the last rise of rst_n to this edge (the cast rounds to the nearest)
+    function automatic integer cycles_since_rise();
+        cycles_since_rise = int'(($realtime - rst_n_rise_ns) / period_ns);
+    endfunction
+
+    function automatic integer cycles_since_fall();
+        cycles_since_fall = int'(($realtime - rst_n_fall_ns) / period_ns);
+    endfunction
+
+    task automatic bench_strict(input [31:0] arg);
+    endtask
+
+    // The script runs at a clk edge, where the reset flops also sample the request: the
+    // request changes 0.1 ns later, so the reset starts and ends at the next edge in any simulator.
     task automatic bench_reset_on(input [31:0] arg);
+        #0.1;
         core_reset = 1'b1;
         reset_request = 1'b1;
         reset_assert_cycle = cycle + 1;
@@ -133,11 +208,13 @@ module kells_fra_tb;
     // frames cut by the reset are dropped from the receive buffers at release
     task automatic bench_reset_off(input [31:0] arg);
         integer p;
+        #0.1;
         $asserton(0);
         core_reset = 1'b0;
         reset_request = 1'b0;
         reset_release_cycle = cycle + 1;
         ring_release_cycle = cycle + 1;
+        rst_n_minimum = arg[8];
         for (p = 0; p < 4; p = p + 1) begin
             rx_count[p] = 0;
         end
@@ -146,6 +223,18 @@ module kells_fra_tb;
     // Ingress drivers
 
     integer driven_index [0:3];
+    // a beat accepted since the last rise of rst_n, per port, and when one was first offered
+    reg [3:0] accepted_since_rise = 4'd0;
+    integer first_offer [0:3];
+
+    always @(posedge rst_n) begin
+        integer p;
+        accepted_since_rise = 4'd0;
+        for (p = 0; p < 4; p = p + 1) begin
+            first_offer[p] = -1;
+        end
+    end
+
     reg [31:0] junk = 32'h3C91_7E25;
 
     // Under Verilator 5.046 the NBAs to bits of one vector from this loop kept
@@ -159,10 +248,24 @@ module kells_fra_tb;
         next_valid = 4'd0;
         next_last = ig_tlast;
         for (p = 0; p < 4; p = p + 1) begin
+            if (rst_n && rst_n_seen && ig_tvalid[p] && first_offer[p] < 0) begin
+                first_offer[p] = cycles_since_rise();
+            end
             if (ig_tvalid[p] && ig_tready[p] === 1'b1) begin
                 // the ports stop within 8 cycles of rst_n falling
                 if (!rst_n && cycle - reset_assert_cycle > 8) begin
                     report_error($sformatf("ingress port %0d accepted a beat in reset", p));
+                end
+                if (rst_n && rst_n_seen && !accepted_since_rise[p]) begin
+                    accepted_since_rise[p] = 1'b1;
+                    if (ring_strict && first_offer[p] <= ACCEPT_LAST) begin
+                        $display("reset: port %0d takes its first beat %0d cycles after rst_n rises (offered from cycle %0d)",
+                                 p, cycles_since_rise(), first_offer[p]);
+                    end
+                    if (cycles_since_rise() < READY_FIRST) begin
+                        report_error($sformatf("ingress port %0d took a beat %0d cycles after rst_n rose", p,
+                                               cycles_since_rise()));
+                    end
                 end
                 if (queue_head[p] != queue_tail[p]
                     && queue[p][queue_head[p] % QUEUE_DEPTH] == driven_index[p]) begin
@@ -179,6 +282,12 @@ module kells_fra_tb;
             end
             if (rst_n && cycle - reset_release_cycle > 8 && $isunknown(ig_tready[p])) begin
                 report_error($sformatf("ingress port %0d: tready unknown", p));
+            end
+            // a beat offered since rst_n rose is taken no later than 320 cycles after the rise
+            if (rst_n && rst_n_seen && cycles_since_rise() == ACCEPT_LAST && ig_tvalid[p]
+                && !accepted_since_rise[p] && ig_tready[p] !== 1'b1) begin
+                report_error($sformatf("ingress port %0d: a beat offered and not taken %0d cycles after rst_n rose",
+                                       p, ACCEPT_LAST));
             end
 
             // tdata, tkeep and tlast are don't-care while tvalid is low: junk on them
@@ -222,6 +331,15 @@ module kells_fra_tb;
         reg [3:0] next_held;
         reg [3:0] next_ready;
         next_held = 4'd0;
+        // egP_tvalid is low from at most 8 cycles after rst_n falls
+        if (!rst_n && rst_n_fall_ns > 0.0 && cycles_since_fall() > 8) begin
+            for (p = 0; p < 4; p = p + 1) begin
+                if (eg_tvalid[p] !== 1'b0) begin
+                    report_error($sformatf("egress port %0d: tvalid %b %0d cycles after rst_n fell", p, eg_tvalid[p],
+                                           cycles_since_fall()));
+                end
+            end
+        end
         if (rst_n && cycle - reset_release_cycle > 8) begin
             for (p = 0; p < 4; p = p + 1) begin
                 if ($isunknown(eg_tvalid[p])) begin
@@ -260,8 +378,13 @@ module kells_fra_tb;
 
     always @(posedge ring_clk) begin
         ring_send_step();
+        if (ring_strict) begin
+            ring_strict_step(!$isunknown(ring_out_frame), ring_out_frame === 1'b1, ring_out);
+        end
         if (!core_reset) begin
-            ring_receive_step(ring_out_frame === 1'b1, ring_out);
+            if (!ring_strict) begin
+                ring_receive_step(ring_out_frame === 1'b1, ring_out);
+            end
             ring_reset_cycle = ring_cycle;
         end else begin
             ring_rx_count = 0;

@@ -3,7 +3,8 @@
 module kells_slice_tb;
 
     localparam [2:0] SLICE_ID = 3'd5;
-    localparam integer INPUT_CREDITS = 16;
+    // dispatch credits the slice may have out: one per input FIFO entry (interface, "Dispatch protocol")
+    localparam integer INPUT_CREDITS = 7;
     localparam integer EGRESS_CREDITS = 4;
 
     reg clk = 1'b0;
@@ -37,6 +38,15 @@ module kells_slice_tb;
     // frame order is checked where one source feeds the bench's egress
     localparam bit ORDER_CHECK = 1'b1;
     localparam integer RING_DELAY_MAX = 1;
+    // a byte driven at one ring_clk edge is at ring_out for the bench two edges later
+    localparam integer RING_LOG_DELAY = 2;
+    // minimum reset lengths (interface, "Slice resets")
+    localparam integer RST_MIN_CYCLES = 32;
+    localparam integer RING_RST_MIN_CYCLES = 4;
+    // a station passes frames unserved once its clk domain has been in reset this long (interface, "Reset")
+    localparam real UNSERVED_AFTER_NS = 30.0;
+    // junk dispatch beats after rst falls, inside the 256-cycle clearing (interface, "Dispatch protocol")
+    localparam integer JUNK_AFTER_RESET = 200;
 
     `include "tb/kells_tb_common.svh"
 
@@ -84,12 +94,17 @@ module kells_slice_tb;
         end
     end
 
-    // ring_clk is asynchronous to clk: an odd phase keeps its edges off clk's
+    // ring_clk is asynchronous to clk: an odd phase keeps its edges off clk's.
+    // OP_RPHASE stretches one low phase, which moves ring_clk against clk for the rest of the run.
     initial begin
         #1.37;
         forever begin
             #(ring_period_ns / 2.0);
             if (ring_run || ring_clk) begin
+                if (!ring_clk && ring_shift_ns > 0.0) begin
+                    #(ring_shift_ns);
+                    ring_shift_ns = 0.0;
+                end
                 ring_clk = ~ring_clk;
             end
         end
@@ -116,7 +131,88 @@ module kells_slice_tb;
         ring_rst <= ring_reset_request;
     end
 
+    // Reset lengths as the slice samples them, in cycles of each reset's clock. A reset that
+    // the script marks as minimal must be exactly the interface's minimum.
+    integer rst_samples = 0;
+    integer ring_rst_samples = 0;
+    reg rst_minimum = 1'b0;
+    reg ring_rst_minimum = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            rst_samples = rst_samples + 1;
+        end else if (rst_samples != 0) begin
+            if (ring_strict || rst_minimum) begin
+                $display("reset: rst high for %0d clk cycles, ends at %0.3f ns", rst_samples, $realtime);
+            end
+            if (rst_minimum && rst_samples != RST_MIN_CYCLES) begin
+                report_error($sformatf("rst high for %0d clk cycles, not the minimum of %0d", rst_samples, RST_MIN_CYCLES));
+            end
+            rst_samples = 0;
+            rst_minimum = 1'b0;
+        end
+    end
+
+    always @(posedge ring_clk) begin
+        if (ring_rst) begin
+            ring_rst_samples = ring_rst_samples + 1;
+        end else if (ring_rst_samples != 0) begin
+            if (ring_strict || ring_rst_minimum) begin
+                $display("reset: ring_rst high for %0d ring_clk cycles, ends at %0.3f ns", ring_rst_samples, $realtime);
+            end
+            if (ring_rst_minimum && ring_rst_samples != RING_RST_MIN_CYCLES) begin
+                report_error($sformatf("ring_rst high for %0d ring_clk cycles, not the minimum of %0d",
+                                       ring_rst_samples, RING_RST_MIN_CYCLES));
+            end
+            ring_rst_samples = 0;
+            ring_rst_minimum = 1'b0;
+        end
+    end
+
+    // The slice's clk domain is in reset one cycle behind rst (its pin register); the bench
+    // keeps the same flop to know when that reset began.
+    reg core_in_reset = 1'b1;
+    realtime core_reset_since = 0.0;
+
+    always @(posedge clk) begin
+        if (rst && !core_in_reset) begin
+            core_reset_since = $realtime;
+        end
+        core_in_reset <= rst;
+    end
+
+    // ring_out_frame is low while ring_rst is high: from the edge that takes ring_rst on
+    reg ring_rst_taken = 1'b0;
+
+    always @(posedge ring_clk) begin
+        if (ring_rst_taken && !$isunknown(ring_out_frame) && ring_out_frame !== 1'b0) begin
+            report_error("ring_out_frame high while ring_rst is high");
+        end
+        ring_rst_taken <= ring_rst;
+    end
+
+    // strict mode: junk dispatch beats with d_valid high while rst is high and in the cycle
+    // after it falls (junk_in_reset), and in the clearing after that (junk_in_clearing)
+    reg junk_in_reset = 1'b0;
+    reg junk_in_clearing = 1'b0;
+    longint junk_until = 0;
+    // strict mode: the first credits after a reset come 7 in 7 consecutive cycles
+    integer credit_burst = -1;
+    realtime rst_fall_ns = 0.0;
+
+    always @(negedge rst) begin
+        rst_fall_ns = $realtime;
+    end
+
+    task automatic bench_strict(input [31:0] arg);
+        junk_in_reset = arg[1] || arg[2];
+        junk_in_clearing = arg[2];
+    endtask
+
+    // The script runs at a clk edge, where the reset flops also sample the request: the
+    // request changes 0.1 ns later, so the reset starts and ends at the next edge in any simulator.
     task automatic bench_reset_on(input [31:0] arg);
+        #0.1;
         if (arg[0]) begin
             core_reset = 1'b1;
             core_reset_request = 1'b1;
@@ -135,11 +231,15 @@ module kells_slice_tb;
     // frames cut by a core reset are dropped from the receive buffers at release
     task automatic bench_reset_off(input [31:0] arg);
         integer p;
+        #0.1;
         $asserton(0);
         if (arg[0]) begin
             core_reset = 1'b0;
             core_reset_request = 1'b0;
             reset_release_cycle = cycle + 1;
+            junk_until = cycle + 1 + JUNK_AFTER_RESET;
+            credit_burst = 0;
+            rst_minimum = arg[8];
             for (p = 0; p < 4; p = p + 1) begin
                 rx_count[p] = 0;
             end
@@ -147,8 +247,11 @@ module kells_slice_tb;
         if (arg[1]) begin
             ring_reset = 1'b0;
             ring_reset_request = 1'b0;
+            ring_rst_minimum = arg[8];
         end
         ring_release_cycle = cycle + 1;
+        // frames that begin at ring_in within 16 ring_clk cycles of the reset's end may be cut
+        ring_serve_from_ns = $realtime + RING_SERVE_NS;
     endtask
 
     // Dispatch side: beats only against credits
@@ -157,6 +260,17 @@ module kells_slice_tb;
     reg [135:0] pending_meta;
     reg meta_loaded;
     reg [31:0] junk = 32'h6B8F_12C5;
+
+    // a beat with d_valid high and junk on every other d_ pin
+    task automatic dispatch_junk();
+        junk = next_lfsr(junk);
+        d_valid <= 1'b1;
+        d_sof <= junk[3];
+        d_eof <= junk[5];
+        d_keep <= junk[31:16];
+        d_data <= {junk, ~junk, junk ^ 32'h0F0F_F0F0, {junk[15:0], junk[31:16]}};
+        d_meta <= {junk[7:0], junk, ~junk, {junk[15:0], junk[31:16]}, junk};
+    endtask
 
     // the d_ bus is don't-care while d_valid is low: drive junk on it
     task automatic dispatch_idle();
@@ -176,11 +290,30 @@ module kells_slice_tb;
         if (rst) begin
             input_credits = 0;
             dispatch_idle();
+            if (junk_in_reset) begin
+                dispatch_junk();
+            end
             // outputs settle once rst has passed the pin register
             if (d_credit === 1'b1 && cycle - reset_assert_cycle > 4) begin
                 report_error("d_credit pulsed in reset");
             end
         end else begin
+            if (ring_strict && credit_burst >= 0) begin
+                // the first 7 credits after a reset, in 7 consecutive cycles
+                if (d_credit === 1'b1) begin
+                    credit_burst = credit_burst + 1;
+                end else if (credit_burst > 0) begin
+                    report_error($sformatf("%0d credits in a row after reset, not %0d", credit_burst, INPUT_CREDITS));
+                    credit_burst = -1;
+                end
+                if (credit_burst == 1) begin
+                    $display("reset: first credit sampled %0d clk edges after rst falls",
+                             int'(($realtime - rst_fall_ns) / period_ns));
+                end
+                if (credit_burst == INPUT_CREDITS) begin
+                    credit_burst = -1;
+                end
+            end
             if (d_credit === 1'b1) begin
                 if (cycle - reset_release_cycle < 256) begin
                     report_error("d_credit within 256 cycles of reset");
@@ -232,6 +365,12 @@ module kells_slice_tb;
             end
             if (!sent) begin
                 dispatch_idle();
+            end
+            // junk beats in the clearing, which the slice ignores; the rst branch above drives
+            // them up to the edge at which rst falls, so the slice takes the last one in the
+            // cycle after it falls
+            if (junk_in_clearing && cycle < junk_until && input_credits == 0) begin
+                dispatch_junk();
             end
         end
     end
@@ -343,8 +482,20 @@ module kells_slice_tb;
     // Ring master
 
     always @(posedge ring_clk) begin
+        integer index;
+        if (ring_strict) begin
+            // byte 0 driven at the last edge reaches the station at this one: a station whose clk
+            // domain has been in reset for 3 ring_clk cycles passes the frame unserved
+            index = int'(ring_cycle % RING_LOG);
+            if (ring_log_frame[index] && ring_log_pos[index] == 0 && !ring_rst && core_in_reset
+                && $realtime - core_reset_since >= UNSERVED_AFTER_NS) begin
+                ring_wait_unserved[ring_log_slot[index] % RING_DEPTH] = 1'b1;
+            end
+        end
         ring_send_step();
-        if (!ring_rst) begin
+        if (ring_strict) begin
+            ring_strict_step(!$isunknown(ring_out_frame), ring_out_frame === 1'b1, ring_out);
+        end else if (!ring_rst) begin
             ring_receive_step(ring_out_frame === 1'b1, ring_out);
         end else begin
             ring_rx_count = 0;

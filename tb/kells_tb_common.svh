@@ -9,6 +9,9 @@ localparam [7:0] OP_IDLE   = 8'h11;
 localparam [7:0] OP_DRAIN  = 8'h12;
 localparam [7:0] OP_RING   = 8'h20;
 localparam [7:0] OP_RSYNC  = 8'h21;
+localparam [7:0] OP_RALIGN = 8'h22;
+localparam [7:0] OP_RPHASE = 8'h23;
+localparam [7:0] OP_STRICT = 8'h24;
 localparam [7:0] OP_RST_ON = 8'h30;
 localparam [7:0] OP_READY  = 8'h31;
 localparam [7:0] OP_RCLK   = 8'h32;
@@ -31,6 +34,8 @@ localparam integer TAGS = 16;
 localparam integer IDLE_LIMIT = 100000;
 localparam integer CYCLE_LIMIT = 2000000;
 localparam integer ERROR_LIMIT = 8;
+// +error_limit=N lets a run go on past ERROR_LIMIT errors, to list every failing case
+integer error_limit;
 
 reg [167:0] command [0:CMD_DEPTH-1];
 reg [167:0] expect_word [0:EXP_DEPTH-1];
@@ -97,6 +102,14 @@ longint ring_cycle = 0;
 longint ring_rx_start;
 reg [31:0] ring_wait_tag [0:RING_DEPTH-1];
 reg ring_wait_lossable [0:RING_DEPTH-1];
+// judged although lossable: a read returns its value, its reset value or zero, or passes unserved
+reg ring_wait_judged [0:RING_DEPTH-1];
+// a read whose value is either of two (a register written while a reset began)
+reg ring_wait_either [0:RING_DEPTH-1];
+// a frame that reached its station in a clk-domain reset of 3 ring_clk cycles: passes unserved
+reg ring_wait_unserved [0:RING_DEPTH-1];
+// frame that the ring master sends in this ring_clk cycle
+integer ring_send_slot;
 integer ring_wait_head;
 integer ring_wait_tail;
 reg [7:0] ring_frame_bytes [0:9];
@@ -109,6 +122,29 @@ integer ring_frames_lost;
 // ring frames that start this long after a reset ends are served normally
 localparam integer RING_SERVE_CYCLES = 170;
 localparam integer RING_LOSS_CYCLES = 400;
+
+// Strict ring checks (OP_STRICT): every byte at ring_out is compared with the byte
+// that the master sent RING_LOG_DELAY ring_clk edges earlier, the delay being fixed
+// (interface, "Register ring"). A frame comes back whole, cut, or not at all.
+localparam integer RING_LOG = 64;
+reg ring_strict;
+reg [7:0] ring_log_byte [0:RING_LOG-1];
+reg ring_log_frame [0:RING_LOG-1];
+integer ring_log_pos [0:RING_LOG-1];
+integer ring_log_slot [0:RING_LOG-1];
+reg [7:0] strict_bytes [0:9];
+reg [9:0] strict_seen;
+integer strict_slot;
+integer ring_frames_cut;
+// whole frames back from a reset's loss window: done set, done clear
+integer ring_frames_kept_served;
+integer ring_frames_kept_unserved;
+// ring frames that begin at ring_in this long after the reset ends are served normally
+// (interface, "Reset": 16 ring_clk cycles after rst_n rises)
+localparam real RING_SERVE_NS = 160.0;
+realtime ring_serve_from_ns;
+// extra delay of the next rising ring_clk edge (OP_RPHASE), which moves ring_clk's phase against clk
+real ring_shift_ns;
 
 // bench-side reset state
 reg core_reset;
@@ -133,7 +169,7 @@ task automatic report_error(input string message);
     end
     errors = errors + 1;
     $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cycle, message);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors >= error_limit) begin
         $display("BENCH FAIL %s: %0d errors", test_name, errors);
         stop_bench();
     end
@@ -173,6 +209,9 @@ task automatic init_common();
     integer p;
     integer i;
     errors = 0;
+    if (!$value$plusargs("error_limit=%d", error_limit)) begin
+        error_limit = ERROR_LIMIT;
+    end
     bench_done = 1'b0;
     frames_received = 0;
     last_egress_cycle = 0;
@@ -189,6 +228,21 @@ task automatic init_common();
     ring_sequence = 16'd0;
     ring_loss_window = 1'b0;
     ring_frames_lost = 0;
+    ring_frames_cut = 0;
+    ring_frames_kept_served = 0;
+    ring_frames_kept_unserved = 0;
+    ring_strict = 1'b0;
+    ring_send_slot = -1;
+    ring_shift_ns = 0.0;
+    ring_serve_from_ns = 0.0;
+    strict_seen = 10'd0;
+    strict_slot = -1;
+    for (i = 0; i < RING_LOG; i = i + 1) begin
+        ring_log_byte[i] = 8'd0;
+        ring_log_frame[i] = 1'b0;
+        ring_log_pos[i] = 0;
+        ring_log_slot[i] = -1;
+    end
     reset_release_cycle = 0;
     ring_release_cycle = 0;
     lfsr = 32'h1D2C_3B4A;
@@ -514,8 +568,18 @@ task automatic ring_load_frame();
     ring_wait[ring_wait_tail % RING_DEPTH] = index;
     ring_wait_tag[ring_wait_tail % RING_DEPTH] = payload;
     ring_wait_sent[ring_wait_tail % RING_DEPTH] = ring_cycle;
-    ring_wait_lossable[ring_wait_tail % RING_DEPTH] = word[145] || core_reset || ring_reset
-                                                      || cycle < ring_release_cycle + RING_SERVE_CYCLES;
+    if (ring_strict) begin
+        // the frame begins at ring_in at this edge
+        ring_wait_lossable[ring_wait_tail % RING_DEPTH] = word[145] || core_reset || ring_reset
+                                                          || $realtime < ring_serve_from_ns;
+    end else begin
+        ring_wait_lossable[ring_wait_tail % RING_DEPTH] = word[145] || core_reset || ring_reset
+                                                          || cycle < ring_release_cycle + RING_SERVE_CYCLES;
+    end
+    ring_wait_judged[ring_wait_tail % RING_DEPTH] = word[146];
+    ring_wait_either[ring_wait_tail % RING_DEPTH] = word[147];
+    ring_wait_unserved[ring_wait_tail % RING_DEPTH] = 1'b0;
+    ring_send_slot = ring_wait_tail;
     ring_wait_tail = ring_wait_tail + 1;
     ring_bytes_left = 10;
 endtask
@@ -528,10 +592,109 @@ task automatic ring_send_step();
     if (ring_bytes_left > 0) begin
         ring_drive <= ring_frame_bytes[10 - ring_bytes_left];
         ring_drive_frame <= 1'b1;
+        ring_log_byte[ring_cycle % RING_LOG] = ring_frame_bytes[10 - ring_bytes_left];
+        ring_log_frame[ring_cycle % RING_LOG] = 1'b1;
+        ring_log_pos[ring_cycle % RING_LOG] = 10 - ring_bytes_left;
+        ring_log_slot[ring_cycle % RING_LOG] = ring_send_slot;
         ring_bytes_left = ring_bytes_left - 1;
     end else begin
         ring_drive <= 8'd0;
         ring_drive_frame <= 1'b0;
+        ring_log_byte[ring_cycle % RING_LOG] = 8'd0;
+        ring_log_frame[ring_cycle % RING_LOG] = 1'b0;
+        ring_log_pos[ring_cycle % RING_LOG] = 0;
+        ring_log_slot[ring_cycle % RING_LOG] = -1;
+    end
+endtask
+
+// Strict ring checks, one ring_clk edge: the byte at ring_out is the one sent
+// RING_LOG_DELAY edges earlier. Only done in byte 0 and the read data in bytes 6
+// to 9 of a read may differ; a byte may be missing only in a reset's loss window.
+task automatic ring_strict_step(input bit frame_known, input bit frame, input [7:0] data);
+    longint source;
+    integer index;
+    integer position;
+    integer slot;
+    reg [159:0] word;
+    bit same;
+    if (!frame_known) begin
+        report_error("ring_out_frame unknown");
+    end
+    source = ring_cycle - RING_LOG_DELAY;
+    if (source < 1) begin
+        return;
+    end
+    index = int'(source % RING_LOG);
+    if (!ring_log_frame[index]) begin
+        if (frame) begin
+            report_error($sformatf("ring_out_frame high with byte %h where no frame byte was sent", data));
+        end
+        return;
+    end
+    position = ring_log_pos[index];
+    slot = ring_log_slot[index];
+    word = command[ring_wait[slot % RING_DEPTH]][159:0];
+    if (position == 0) begin
+        strict_seen = 10'd0;
+        strict_slot = slot;
+    end
+    if (frame) begin
+        if (^data === 1'bx) begin
+            report_error("ring_out carries an unknown byte in a frame");
+        end
+        strict_bytes[position] = data;
+        strict_seen[position] = 1'b1;
+        if (position == 0) begin
+            same = (data & 8'hFD) == ring_log_byte[index];
+        end else if (position < 6 || word[136]) begin
+            same = data == ring_log_byte[index];
+        end else begin
+            same = 1'b1;
+        end
+        if (!same) begin
+            report_error($sformatf("ring byte %0d of the frame to station byte %h address %h came back as %h, sent %h",
+                                   position, word[143:136], word[135:128], data, ring_log_byte[index]));
+        end
+    end else if (!ring_loss_window) begin
+        report_error($sformatf("ring byte %0d of the frame to station byte %h address %h lost outside a reset",
+                               position, word[143:136], word[135:128]));
+    end
+    if (position == 9) begin
+        ring_strict_frame_end();
+    end
+endtask
+
+// The frame whose byte 9 was due at ring_out in this cycle: whole, cut or lost
+task automatic ring_strict_frame_end();
+    integer slot;
+    integer i;
+    bit lossable;
+    if (strict_slot != ring_wait_head) begin
+        bench_fail($sformatf("strict ring check: frame %0d ends while %0d is the oldest", strict_slot, ring_wait_head));
+    end
+    slot = strict_slot % RING_DEPTH;
+    lossable = ring_wait_lossable[slot];
+    if (strict_seen == 10'h3FF) begin
+        for (i = 0; i < 10; i = i + 1) begin
+            ring_rx_bytes[i] = strict_bytes[i];
+        end
+        ring_rx_start = ring_cycle - 9;
+        ring_wait_head = ring_wait_head + 1;
+        ring_judge(slot);
+    end else begin
+        ring_wait_head = ring_wait_head + 1;
+        if (ring_wait_unserved[slot] && !lossable) begin
+            report_error($sformatf("ring frame %0d (station byte %h) to pass unserved came back with %0d of 10 bytes",
+                                   strict_slot, command[ring_wait[slot]][143:136], $countones(strict_seen)));
+        end else if (!lossable) begin
+            report_error($sformatf("ring frame %0d (station byte %h address %h) came back with %0d of 10 bytes",
+                                   strict_slot, command[ring_wait[slot]][143:136], command[ring_wait[slot]][135:128],
+                                   $countones(strict_seen)));
+        end else if (strict_seen == 10'd0) begin
+            ring_frames_lost = ring_frames_lost + 1;
+        end else begin
+            ring_frames_cut = ring_frames_cut + 1;
+        end
     end
 endtask
 
@@ -600,18 +763,62 @@ task automatic ring_answer();
         return;
     end
     ring_wait_head = ring_wait_head + 1;
+    ring_judge((ring_wait_head - 1) % RING_DEPTH);
+endtask
+
+// A whole frame back at ring_out (ring_rx_bytes), the answer to wait entry 'slot'
+task automatic ring_judge(input integer slot);
+    reg [159:0] word;
+    reg [31:0] value;
+    reg [31:0] expected;
+    reg [31:0] other;
+    reg [31:0] mask;
+    integer adjust;
+    word = command[ring_wait[slot]][159:0];
+    value = {ring_rx_bytes[9], ring_rx_bytes[8], ring_rx_bytes[7], ring_rx_bytes[6]};
+    mask = word[63:32];
+    other = word[111:80];
 
     // driven after one edge, sampled by the first station at the next
-    if (!ring_wait_lossable[(ring_wait_head - 1) % RING_DEPTH]
-        && ring_rx_start - ring_wait_sent[(ring_wait_head - 1) % RING_DEPTH] - 1 > RING_DELAY_MAX) begin
+    if (!ring_wait_lossable[slot]
+        && ring_rx_start - ring_wait_sent[slot] - 1 > RING_DELAY_MAX) begin
         report_error($sformatf("ring delay of %0d ring_clk cycles, more than %0d",
-                               ring_rx_start - ring_wait_sent[(ring_wait_head - 1) % RING_DEPTH] - 1,
+                               ring_rx_start - ring_wait_sent[slot] - 1,
                                RING_DELAY_MAX));
     end
 
+    // a station in a clk-domain reset passes the frame unserved: done clear, bytes unchanged
+    if (ring_wait_unserved[slot]) begin
+        if (ring_rx_bytes[0][1] || (!word[136] && value != 32'd0)) begin
+            report_error($sformatf("ring station byte %h address %h: served (done %0d, read data %h), but byte 0 reached the station in its clk-domain reset of 3 ring_clk cycles or more",
+                                   word[143:136], word[135:128], ring_rx_bytes[0][1], value));
+        end
+        return;
+    end
+
     // a request that a reset may cut is judged only if it was served
-    if (ring_wait_lossable[(ring_wait_head - 1) % RING_DEPTH]) begin
-        // a request cut by a reset: served or not, a read may return its reset value or zero
+    if (ring_wait_lossable[slot]) begin
+        if (ring_rx_bytes[0][1]) begin
+            ring_frames_kept_served = ring_frames_kept_served + 1;
+        end else begin
+            ring_frames_kept_unserved = ring_frames_kept_unserved + 1;
+        end
+        if (!ring_wait_judged[slot] || word[136]) begin
+            // a request cut by a reset: served or not, a read may return its reset value or zero
+            // (a write in flight is judged by the reads after it)
+            return;
+        end
+        if (!ring_rx_bytes[0][1]) begin
+            // passed unserved: the read data bytes are as sent
+            if (value != 32'd0) begin
+                report_error($sformatf("ring read station %0d address %h in flight at a reset: done clear with data %h",
+                                       word[143:140], word[135:128], value));
+            end
+        end else if (word[65] && (value & mask) !== (word[31:0] & mask) && (value & mask) !== (other & mask)
+                     && (value & mask) !== 32'd0) begin
+            report_error($sformatf("ring read station %0d address %h in flight at a reset: %h, expected %h, %h or 0 under mask %h",
+                                   word[143:140], word[135:128], value, word[31:0], other, mask));
+        end
         return;
     end
     if (ring_rx_bytes[0][1] != word[64]) begin
@@ -620,11 +827,16 @@ task automatic ring_answer();
         return;
     end
     if (word[65]) begin
-        mask = word[63:32];
         adjust = int'(word[77:76]) * optional_count(word[75:72], 1'b1)
                + int'(word[79:78]) * optional_count(word[75:72], 1'b0);
         expected = word[31:0] + adjust;
-        if ((value & mask) !== (expected & mask)) begin
+        if (ring_wait_either[slot]) begin
+            // a register written while a reset began: the write applied or not
+            if ((value & mask) !== (expected & mask) && (value & mask) !== (other & mask)) begin
+                report_error($sformatf("ring read station %0d address %h: %h, expected %h or %h under mask %h",
+                                       word[143:140], word[135:128], value, expected, other, mask));
+            end
+        end else if ((value & mask) !== (expected & mask)) begin
             report_error($sformatf("ring read station %0d address %h: %h, expected %h under mask %h",
                                    word[143:140], word[135:128], value, expected, mask));
         end
@@ -755,6 +967,10 @@ task automatic final_checks();
     end
     $display("bench %s: %0d frames received, %0d cycles, %0d ring frames lost to resets",
              test_name, frames_received, cycle, ring_frames_lost);
+    if (ring_strict) begin
+        $display("bench %s: ring frames that a reset could cut: %0d back whole and served, %0d whole and unserved, %0d cut, %0d lost",
+                 test_name, ring_frames_kept_served, ring_frames_kept_unserved, ring_frames_cut, ring_frames_lost);
+    end
     if (errors != 0) begin
         $display("BENCH FAIL %s: %0d errors", test_name, errors);
     end else begin
@@ -806,6 +1022,19 @@ task automatic run_script();
             end
             OP_RSYNC: begin
                 wait_ring();
+            end
+            OP_RALIGN: begin
+                // the first clk edge after a ring_clk edge; where the edges meet, the next one
+                @(posedge ring_clk);
+                #0.001;
+                @(posedge clk);
+            end
+            OP_RPHASE: begin
+                ring_shift_ns = real'(arg) / 1000.0;
+            end
+            OP_STRICT: begin
+                ring_strict = arg[0];
+                bench_strict(arg);
             end
             OP_RST_ON: begin
                 bench_reset_on(arg);
