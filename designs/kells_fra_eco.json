@@ -61,7 +61,8 @@
       "+test=timeout",
       "+test=eco_review",
       "+test=reset",
-      "+test=ring"
+      "+test=ring",
+      "+verilator+rand+reset+2 +test=reset_min"
     ]
   },
   "spec": "doc/interface.rst",

@@ -59,7 +59,8 @@
       "+test=overlap",
       "+test=evict",
       "+test=reset",
-      "+test=ring"
+      "+test=ring",
+      "+verilator+rand+reset+2 +test=reset_min"
     ]
   },
   "spec": "doc/interface.rst",

@@ -16,6 +16,9 @@ OP_IDLE = 0x11
 OP_DRAIN = 0x12
 OP_RING = 0x20
 OP_RSYNC = 0x21
+OP_RALIGN = 0x22
+OP_RPHASE = 0x23
+OP_STRICT = 0x24
 OP_RST_ON = 0x30
 OP_READY = 0x31
 OP_RCLK = 0x32
@@ -104,9 +107,13 @@ class Script:
         self.command(OP_DRAIN)
 
     def ring(self, station, address, value=0, write=False, mask=0xFFFFFFFF, done=True,
-             compare=True, lossable=False, optional_station=0, k_matched=0, k_unmatched=0):
+             compare=True, lossable=False, optional_station=0, k_matched=0, k_unmatched=0,
+             judged=False, either=False, other=0):
+        """judged: a read that a reset may cut still returns value, other (its reset value) or
+        zero, or passes unserved; either: a read that returns value or other."""
         byte0 = (station << 4) | int(write)
         arg = address | (byte0 << 8) | (int(lossable) << 17)
+        arg |= (int(judged) << 18) | (int(either) << 19)
         data = value & 0xFFFFFFFF
         data |= (mask & 0xFFFFFFFF) << 32
         data |= int(done) << 64
@@ -114,10 +121,24 @@ class Script:
         data |= optional_station << 72
         data |= k_matched << 76
         data |= k_unmatched << 78
+        data |= (other & 0xFFFFFFFF) << 80
         self.command(OP_RING, arg, data)
 
     def ring_write(self, station, address, value, done=True, lossable=False):
         self.ring(station, address, value, write=True, done=done, lossable=lossable)
+
+    def ralign(self):
+        """Waits for a ring_clk edge and then the first clk edge after it."""
+        self.command(OP_RALIGN)
+
+    def ring_phase(self, picoseconds):
+        """Delays the next rising ring_clk edge, which moves ring_clk against clk."""
+        self.command(OP_RPHASE, picoseconds)
+
+    def strict(self, on=True, junk=False, junk_clearing=False):
+        """Strict ring checks. junk: dispatch beats with d_valid high while a slice's rst is
+        high and in the cycle after it falls; junk_clearing: also in the clearing after it."""
+        self.command(OP_STRICT, int(on) | (int(junk) << 1) | (int(junk_clearing) << 2))
 
     def ring_read(self, station, address, value, **extra):
         self.ring(station, address, value, **extra)
@@ -128,8 +149,9 @@ class Script:
     def reset_on(self, core=True, ring=True, flush=True):
         self.command(OP_RST_ON, int(core) | (int(ring) << 1) | (int(flush) << 2))
 
-    def reset_off(self, core=True, ring=True):
-        self.command(OP_RST_OFF, int(core) | (int(ring) << 1))
+    def reset_off(self, core=True, ring=True, minimum=False):
+        """minimum: the bench checks that the reset was exactly the interface's minimum length."""
+        self.command(OP_RST_OFF, int(core) | (int(ring) << 1) | (int(minimum) << 8))
 
     def ready(self, ports, mode):
         self.command(OP_READY, ports | (mode << 4))
@@ -1986,6 +2008,510 @@ def slice_ring(rng):
     return script
 
 
+# Resets at the minimum lengths (interface, "Reset" and "Slice resets")
+#
+# The bench changes a reset request 0.1 ns after the clk edge at which the script runs, so a
+# request held for N clk cycles gives a reset that both clocks sample at exactly N clk edges
+# and the ring_clk edges inside N ns. A reset marked minimal is checked against the
+# interface's minimum by the bench. OP_RALIGN puts the script at the first clk edge after a
+# ring_clk edge T; the offsets below count clk cycles from that point, which lies 'lead' ns
+# after T.
+
+RST_N_MIN_CYCLES = 160          # rst_n low: 16 ring_clk cycles, 160 ns
+SLICE_RST_MIN_CYCLES = 32       # slice rst: 32 clk cycles
+SLICE_RING_RST_HOLD = 40        # clk cycles of ring_rst request: 4 ring_clk edges at any phase
+SERVE_AFTER_RESET = 161         # clk cycles from the release command to a frame that must be served
+RING_FRAME_CYCLES = 100         # one 10-byte ring frame
+# ring_clk phases against clk: the bench's ring_clk leads clk by 0.13 ns; 130 ps more puts its
+# edges on clk's edges; 500 ps more puts them half a clk cycle after clk's.
+RING_PHASES = (("leads", 0, 0.13), ("meets", 130, 1.0), ("half", 500, 0.5))
+TICK_WRITTEN = 0x00012000       # 73,728 cycles
+SEED_WRITTEN = 0x2A5C
+
+
+class RingRegister:
+    """A RW register: station, address, reset value, a written value whose bytes no station
+    takes for a frame header."""
+
+    def __init__(self, station, address, reset, written):
+        self.station = station
+        self.address = address
+        self.reset = reset
+        self.written = written
+
+
+def top_rw_registers():
+    registers = [RingRegister(0, km.TOP_SEED, km.HASH_SEED, SEED_WRITTEN)]
+    for station in range(1, km.SLICES + 1):
+        registers.append(RingRegister(station, km.REG_TICK, 1000000, TICK_WRITTEN + station))
+        registers.append(RingRegister(station, km.REG_TIMEOUT, 100, 9 + station))
+        registers.append(RingRegister(station, km.REG_SCAN, 1, 0))
+    return registers
+
+
+def slice_rw_registers():
+    return [RingRegister(SLICE_STATION, km.REG_TICK, 1000000, TICK_WRITTEN),
+            RingRegister(SLICE_STATION, km.REG_TIMEOUT, 100, 9),
+            RingRegister(SLICE_STATION, km.REG_SCAN, 1, 0)]
+
+
+class Timeline:
+    """Commands at clk offsets from an OP_RALIGN point, emitted in order with waits between."""
+
+    def __init__(self, script):
+        self.script = script
+        self.events = []
+
+    def at(self, offset, action):
+        self.events.append((offset, len(self.events), action))
+
+    def emit(self):
+        script = self.script
+        script.ralign()
+        now = 0
+        for offset, _order, action in sorted(self.events, key=lambda event: event[:2]):
+            if offset > now:
+                script.wait(offset - now)
+                now = offset
+            action()
+        return now
+
+
+def in_flight_frame(script, register, read, value_before):
+    """The ring frame that a reset meets: a read of the register (judged: its value, its
+    reset value or zero) or a write of its written value (judged by the reads after it)."""
+    if read:
+        script.ring_read(register.station, register.address, value_before, judged=True,
+                         other=register.reset)
+    else:
+        script.ring(register.station, register.address, register.written, write=True, judged=True)
+
+
+def check_after_reset(script, register, read, other_register, keeps, value_before):
+    """Reads served normally after a reset: the register that the frame in flight used holds
+    the written value or the value it had (a write applied once or not at all), and another
+    register is unchanged; then the register goes back to its reset value. Every register
+    is at its reset value before the case. keeps: the reset left register values alone
+    (ring_rst alone)."""
+    if read:
+        script.ring_read(register.station, register.address, value_before if keeps else register.reset)
+    else:
+        script.ring_read(register.station, register.address, register.written, either=True,
+                         other=register.reset)
+    script.ring_read(other_register.station, other_register.address, other_register.reset)
+    if keeps or not read:
+        script.ring_write(register.station, register.address, register.reset)
+
+
+def fra_reset_min(rng):
+    harness = TopHarness(rng)
+    script = harness.script
+    keys = harness.keys
+    registers = top_rw_registers()
+
+    # From a random start (the run's plusargs start every flop and memory word at random):
+    # rst_n is low from time 0, so the first clk edge before the wait ends samples it too.
+    script.reset_on()
+    script.wait(RST_N_MIN_CYCLES - 1)
+    script.reset_off(minimum=True)
+    harness.model = km.BlockModel(revision=REVISION)
+    script.wait(SERVE_AFTER_RESET)
+    script.strict()
+    for register in registers:
+        script.ring_read(register.station, register.address, register.reset)
+    script.rsync()
+    harness.sync()
+    harness.counters(full=True, top_full=True)
+
+    # Mid-traffic: RW registers away from their reset values, frames in flight at every
+    # ingress port, datagrams buffered, frames leaving at egress and one held by a stalled port
+    for register in registers:
+        script.ring_write(register.station, register.address, register.written)
+    script.rsync()
+    harness.model = km.BlockModel(seed=SEED_WRITTEN, revision=REVISION)
+    buffered = []
+    for port in range(4):
+        for _ in range(3):
+            datagram = random_datagram(rng, keys, length_range=(600, 1400))
+            harness.send_datagram(port, datagram, cut(datagram.data, [256, 256]), optional=True)
+        datagram = random_datagram(rng, keys, length_range=(400, 800))
+        pieces = cut(datagram.data, [256])
+        harness.send(port, datagram.frame(*pieces[0]), optional=True)
+        buffered.append((port, datagram, pieces))
+    script.ready(0x2, STALLED)
+    script.ready(0xD, RANDOM_READY)
+    script.wait(500)
+    # a ring read and a ring write in flight as rst_n falls
+    script.ring_read(3, km.REG_ID, km.SLICE_ID_VALUE, judged=True, other=km.SLICE_ID_VALUE)
+    script.ring(4, km.REG_TIMEOUT, 7, write=True, judged=True)
+    script.wait(25)
+    script.reset_on()
+    # beats offered during the reset, past the 8 cycles in which the ports may still take one
+    script.wait(10)
+    harness.model = km.BlockModel(revision=REVISION)
+    script.ready(0xF, READY)
+    for port in (0, 1):
+        datagram = random_datagram(rng, keys, length_range=(300, 700))
+        harness.send_datagram(port, datagram, cut(datagram.data, [128]))
+    script.wait(RST_N_MIN_CYCLES - 10)
+    script.reset_off(minimum=True)
+    # beats offered in the first cycle after rst_n rises; a buffered datagram sent again whole,
+    # its later fragment first: the reset left nothing of it
+    for port in (2, 3):
+        datagram = random_datagram(rng, keys, length_range=(300, 700))
+        harness.send_datagram(port, datagram, cut(datagram.data, [128]))
+    port, datagram, pieces = buffered[0]
+    harness.send_datagram(port, datagram, pieces, order=(1, 0))
+    script.wait(SERVE_AFTER_RESET)
+    for register in registers:
+        if (register.station, register.address) == (4, km.REG_TIMEOUT):
+            script.ring_read(4, km.REG_TIMEOUT, 7, either=True, other=100)
+            script.ring_write(4, km.REG_TIMEOUT, 100)
+        else:
+            script.ring_read(register.station, register.address, register.reset)
+    script.rsync()
+    harness.sync()
+    harness.counters(full=True, top_full=True)
+
+    # rst_n falls in each clk cycle of a ring frame's transfer, from 10 cycles before its
+    # byte 0 reaches ring_in to its byte 9, at each ring_clk phase. The frame is a read or a
+    # write of a RW register; after the reset a beat is offered in the first cycle, and
+    # frames that begin 16 ring_clk cycles after the rise must be served.
+    turn = 0
+    for name, shift, lead in RING_PHASES[:2]:
+        if shift:
+            script.ring_phase(shift)
+        for start in range(0, 110):
+            register = registers[turn % len(registers)]
+            other_register = registers[(turn * 7 + 3) % len(registers)]
+            if other_register is register:
+                other_register = registers[(turn * 7 + 4) % len(registers)]
+            read = turn % 2 == 1
+            turn += 1
+            if read:
+                script.ring_write(register.station, register.address, register.written)
+                script.rsync()
+            value_before = register.written if read else register.reset
+            port = start % 4
+            datagram = random_datagram(rng, keys, kinds=("vxlan",), length_range=(60, 160))
+            timeline = Timeline(script)
+            timeline.at(0, lambda: in_flight_frame(script, register, read, value_before))
+            timeline.at(start, lambda: script.reset_on(flush=False))
+            release = start + RST_N_MIN_CYCLES
+            timeline.at(release, lambda: script.reset_off(minimum=True))
+            timeline.emit()
+            harness.model = km.BlockModel(revision=REVISION)
+            harness.send(port, datagram.frame(0, datagram.data, 0))
+            script.wait(SERVE_AFTER_RESET)
+            check_after_reset(script, register, read, other_register, False, value_before)
+            script.rsync()
+            script.idle(60)
+            harness.model.sync()
+
+    # traffic after the last reset, reassembled against the reference model
+    for port in range(4):
+        for _ in range(2):
+            datagram = random_datagram(rng, keys, length_range=(300, 900))
+            harness.send_datagram(port, datagram, cut(datagram.data, [256]))
+    harness.finish(full=True, top_full=True)
+    return script
+
+
+def fra_reset_release(rng):
+    """Ring frames that meet a station's release from a minimum rst_n. A station that
+    leaves reset while ring_in_frame is high serves nothing until ring_in_frame has been low
+    for a cycle, and passes what it skips unchanged (interface, "Register ring"). Three reads
+    follow each other with no gap, the first beginning at each ring_clk edge from 2 before
+    to 8 after rst_n rises: each comes back whole and served, whole and unserved, cut or
+    not at all, with no byte changed but done and the read data; no register changes."""
+    harness = TopHarness(rng)
+    script = harness.script
+    registers = top_rw_registers()
+    script.reset_on()
+    script.wait(RST_N_MIN_CYCLES - 1)
+    script.reset_off(minimum=True)
+    script.wait(SERVE_AFTER_RESET)
+    script.strict()
+    for name, shift, lead in RING_PHASES[:2]:
+        if shift:
+            script.ring_phase(shift)
+        for begin in range(15, 26):
+            timeline = Timeline(script)
+            timeline.at(0, lambda: script.reset_on(flush=False))
+            timeline.at(RST_N_MIN_CYCLES, lambda: script.reset_off(minimum=True))
+
+            # the first read begins at the ring_clk edge 'begin' after the aligned edge
+            def reads():
+                for station in (0, 1, 2):
+                    value = km.TOP_ID_VALUE if station == 0 else km.SLICE_ID_VALUE
+                    script.ring_read(station, km.REG_ID, value, lossable=True, judged=True, other=value)
+            timeline.at(10 * begin - 5, reads)
+            timeline.emit()
+            script.rsync()
+            for register in registers:
+                script.ring_read(register.station, register.address, register.reset)
+            # back to the reset values, so that a register changed here fails this case only
+            for register in registers:
+                script.ring_write(register.station, register.address, register.reset)
+            script.rsync()
+    harness.finish(full=True, top_full=True)
+    return script
+
+
+def slice_reset_min(rng):
+    harness = SliceHarness(rng)
+    script = harness.script
+    keys = harness.keys
+    registers = slice_rw_registers()
+
+    def bypass(port=None):
+        datagram = slice_datagram(rng, keys, length_range=(60, 160))
+        harness.send(rng.randrange(4) if port is None else port, datagram.frame(0, datagram.data, 0))
+
+    def traffic(count, optional=False):
+        for _ in range(count):
+            datagram = slice_datagram(rng, keys, length_range=(300, 900))
+            harness.send_datagram(rng.randrange(4), datagram, cut(datagram.data, [128, 128]),
+                                  optional=optional)
+
+    def write_all():
+        for register in registers:
+            script.ring_write(register.station, register.address, register.written)
+        script.rsync()
+
+    def read_all(written=False):
+        for register in registers:
+            script.ring_read(register.station, register.address,
+                             register.written if written else register.reset)
+
+    def restore_all():
+        for register in registers:
+            script.ring_write(register.station, register.address, register.reset)
+
+    # From a random start: rst and ring_rst high from time 0, so the first clk edge before
+    # the wait ends samples rst too; ring_rst falls at the fourth ring_clk edge.
+    script.reset_on(core=True, ring=True)
+    script.wait(SLICE_RST_MIN_CYCLES - 1)
+    script.reset_off(core=True, ring=True, minimum=True)
+    harness.model = km.SliceModel(SLICE_STATION, REVISION)
+    script.strict(junk=True)
+    script.wait(SERVE_AFTER_RESET)
+    script.ring_read(SLICE_STATION, km.REG_ID, km.SLICE_ID_VALUE)
+    read_all()
+    harness.counters()
+
+    # rst alone in mid-traffic: beats in flight at dispatch, datagrams buffered, a frame
+    # leaving at egress and frames held behind a stalled port; a read and a write in flight
+    write_all()
+    traffic(6, optional=True)
+    buffered = []
+    for _ in range(2):
+        datagram = slice_datagram(rng, keys, length_range=(400, 700))
+        pieces = cut(datagram.data, [256])
+        harness.send(rng.randrange(4), datagram.frame(*pieces[0]), optional=True)
+        buffered.append(datagram)
+    script.ready(0x4, STALLED)
+    script.ready(0xB, RANDOM_READY)
+    script.wait(350)
+    script.ring_read(SLICE_STATION, km.REG_TICK, TICK_WRITTEN, judged=True, other=1000000)
+    script.ring(SLICE_STATION, km.REG_TIMEOUT, 7, write=True, judged=True)
+    script.wait(120)
+    script.reset_on(core=True, ring=False)
+    script.wait(SLICE_RST_MIN_CYCLES)
+    script.reset_off(core=True, ring=False, minimum=True)
+    harness.model = km.SliceModel(SLICE_STATION, REVISION)
+    script.ready(0xF, READY)
+    # offered in the first cycle after the reset: they wait for the first credits
+    traffic(3)
+    for datagram in buffered:
+        harness.send_datagram(0, datagram, cut(datagram.data, [256]), order=(1, 0))
+    script.wait(SERVE_AFTER_RESET)
+    script.ring_read(SLICE_STATION, km.REG_TICK, 1000000)
+    script.ring_read(SLICE_STATION, km.REG_TIMEOUT, 7, either=True, other=100)
+    script.ring_read(SLICE_STATION, km.REG_SCAN, 1)
+    script.ring_write(SLICE_STATION, km.REG_TIMEOUT, 100)
+    script.rsync()
+    harness.sync()
+    harness.counters()
+
+    # ring_rst alone in mid-traffic: register values and traffic are not touched
+    write_all()
+    traffic(8)
+    script.ready(0x4, RANDOM_READY)
+    script.wait(200)
+    script.ring_read(SLICE_STATION, km.REG_TICK, TICK_WRITTEN, judged=True, other=1000000)
+    script.ring(SLICE_STATION, km.REG_TIMEOUT, 7, write=True, judged=True)
+    script.wait(115)
+    script.reset_on(core=False, ring=True, flush=False)
+    script.wait(SLICE_RING_RST_HOLD)
+    script.reset_off(core=False, ring=True, minimum=True)
+    script.wait(SERVE_AFTER_RESET)
+    script.ring_read(SLICE_STATION, km.REG_TICK, TICK_WRITTEN)
+    script.ring_read(SLICE_STATION, km.REG_TIMEOUT, 7, either=True, other=9)
+    script.ring_read(SLICE_STATION, km.REG_SCAN, 0)
+    restore_all()
+    script.ready(0xF, READY)
+    script.rsync()
+    harness.sync()
+    harness.counters()
+
+    # both at once, and ring_rst inside rst, in mid-traffic
+    for ring_start in (0, 12):
+        write_all()
+        traffic(6, optional=True)
+        script.wait(300)
+        script.ring_read(SLICE_STATION, km.REG_SCAN, 0, judged=True, other=1)
+        timeline = Timeline(script)
+        timeline.at(0, lambda: script.reset_on(core=True, ring=ring_start == 0))
+        if ring_start:
+            timeline.at(ring_start, lambda: script.reset_on(core=False, ring=True, flush=False))
+        timeline.at(SLICE_RST_MIN_CYCLES, lambda: script.reset_off(core=True, ring=False, minimum=True))
+        timeline.at(ring_start + SLICE_RING_RST_HOLD,
+                    lambda: script.reset_off(core=False, ring=True, minimum=True))
+        timeline.emit()
+        harness.model = km.SliceModel(SLICE_STATION, REVISION)
+        traffic(2)
+        script.wait(SERVE_AFTER_RESET)
+        read_all()
+        script.rsync()
+        harness.sync()
+        harness.counters()
+
+    # Each reset beginning in each cycle of a ring frame's transfer. The frame, a read or a
+    # write of a RW register, is queued at the aligned point and reaches ring_in at the next
+    # ring_clk edge. After each core reset a frame is offered at once; it waits for credits.
+    turn = [0]
+
+    def sweep_case(resets, phase_lead, offered_during=False):
+        """resets: (start offset, core, ring) of each reset request, held for its minimum."""
+        register = registers[turn[0] % len(registers)]
+        other_register = registers[(turn[0] + 1) % len(registers)]
+        read = turn[0] % 2 == 1
+        turn[0] += 1
+        if read:
+            script.ring_write(register.station, register.address, register.written)
+            script.rsync()
+        value_before = register.written if read else register.reset
+        keeps = not any(core for _start, core, _ring in resets)
+        timeline = Timeline(script)
+        timeline.at(0, lambda: in_flight_frame(script, register, read, value_before))
+        for start, core, ring in resets:
+            timeline.at(start, lambda core=core, ring=ring: script.reset_on(core=core, ring=ring, flush=False))
+            if core:
+                timeline.at(start + SLICE_RST_MIN_CYCLES,
+                            lambda: script.reset_off(core=True, ring=False, minimum=True))
+            if ring:
+                timeline.at(start + SLICE_RING_RST_HOLD,
+                            lambda: script.reset_off(core=False, ring=True, minimum=True))
+        if offered_during:
+            timeline.at(1, lambda: bypass())
+        timeline.emit()
+        if not keeps:
+            harness.model = km.SliceModel(SLICE_STATION, REVISION)
+        bypass()
+        script.wait(SERVE_AFTER_RESET)
+        check_after_reset(script, register, read, other_register, keeps, value_before)
+        script.rsync()
+        script.idle(60)
+        harness.model.sync()
+
+    for name, shift, lead in RING_PHASES:
+        if shift:
+            script.ring_phase(shift)
+        if name != "half":
+            # rst alone, from 8 cycles before the frame's byte 0 reaches ring_in to its byte 9
+            for start in range(0, 110):
+                sweep_case([(start, True, False)], lead)
+            # both at once: requested together, ring_rst starts at the next ring_clk edge
+            for start in range(0, 110):
+                sweep_case([(start, True, True)], lead)
+        # ring_rst alone, beginning as the station takes byte b (0 to 9) of the frame;
+        # traffic goes on through it
+        for byte in range(10):
+            sweep_case([(10 * byte + 5, False, True)], lead, offered_during=True)
+
+    # ring_rst beginning from 45 clk cycles before rst to 35 after, the frame in flight
+    for delay in range(-45, 36):
+        sweep_case([(50, True, False), (50 + delay, False, True)], RING_PHASES[2][2])
+
+    # traffic after the last reset, reassembled against the reference model
+    traffic(6)
+    harness.finish()
+    return script
+
+
+# Tick period values whose bytes 2 to 5, met by the station from byte j on after its ring
+# reset, make a write frame for station 6 that another register would take
+STATION_HEADER_VALUES = {2: 0x00050261, 3: 0x05026100, 4: 0x03610000, 5: 0x61000000}
+
+
+def slice_reset_release(rng):
+    """The slice station's reset rules at the minimum lengths (interface, "Reset" and
+    "Register ring"). rst alone: a frame whose byte 0 reaches the station after 28 to 33
+    clk cycles of the core reset; from 3 ring_clk cycles (30 clk cycles) on it passes
+    unserved. ring_rst alone: a write frame in flight whose bytes from the station's
+    release on form a frame for this station: the station serves nothing until
+    ring_in_frame has been low for a cycle, so no other register changes."""
+    harness = SliceHarness(rng)
+    script = harness.script
+    script.reset_on(core=True, ring=True)
+    script.wait(SLICE_RST_MIN_CYCLES - 1)
+    script.reset_off(core=True, ring=True, minimum=True)
+    script.strict()
+    script.wait(SERVE_AFTER_RESET)
+    for name, shift, lead in RING_PHASES[:2]:
+        if shift:
+            script.ring_phase(shift)
+        # the read begins at ring_in at the third ring_clk edge after the aligned one and
+        # reaches the station at the fourth, 40 ns after it
+        for start in range(2, 10):
+            timeline = Timeline(script)
+            timeline.at(start, lambda: script.reset_on(core=True, ring=False, flush=False))
+            timeline.at(start + SLICE_RST_MIN_CYCLES,
+                        lambda: script.reset_off(core=True, ring=False, minimum=True))
+            timeline.at(25, lambda: script.ring_read(SLICE_STATION, km.REG_ID, km.SLICE_ID_VALUE,
+                                                     lossable=True, judged=True,
+                                                     other=km.SLICE_ID_VALUE))
+            timeline.emit()
+            harness.model = km.SliceModel(SLICE_STATION, REVISION)
+            script.wait(SERVE_AFTER_RESET)
+            script.ring_read(SLICE_STATION, km.REG_ID, km.SLICE_ID_VALUE)
+            script.rsync()
+        # ring_rst begins as the station takes byte b of a tick period write (b below 0: before
+        # the frame reaches it); the station leaves reset at byte b + 4
+        for byte in range(-2, 10):
+            value = STATION_HEADER_VALUES.get(byte + 4, TICK_WRITTEN)
+            start = 10 * byte + 25
+            timeline = Timeline(script)
+            timeline.at(25, lambda value=value: script.ring(SLICE_STATION, km.REG_TICK, value, write=True,
+                                                            judged=True))
+            timeline.at(start, lambda: script.reset_on(core=False, ring=True, flush=False))
+            timeline.at(start + SLICE_RING_RST_HOLD,
+                        lambda: script.reset_off(core=False, ring=True, minimum=True))
+            timeline.emit()
+            script.wait(SERVE_AFTER_RESET)
+            script.ring_read(SLICE_STATION, km.REG_TICK, value, either=True, other=1000000)
+            script.ring_read(SLICE_STATION, km.REG_TIMEOUT, 100)
+            script.ring_read(SLICE_STATION, km.REG_SCAN, 1)
+            # back to the reset values, so that a register changed here fails this case only
+            for register in slice_rw_registers():
+                script.ring_write(register.station, register.address, register.reset)
+            script.rsync()
+
+    # beats with d_valid high in the 200 cycles after rst falls, inside the clearing: the
+    # slice ignores them, and gives its 7 credits no earlier than 256 cycles after the reset
+    script.strict(junk_clearing=True)
+    script.reset_on(core=True, ring=False)
+    script.wait(SLICE_RST_MIN_CYCLES)
+    script.reset_off(core=True, ring=False, minimum=True)
+    harness.model = km.SliceModel(SLICE_STATION, REVISION)
+    for _ in range(4):
+        datagram = slice_datagram(rng, harness.keys, length_range=(300, 600))
+        harness.send_datagram(rng.randrange(4), datagram, cut(datagram.data, [128]))
+    harness.finish()
+    return script
+
+
 FRA_RUNS = {
     "workload": fra_workload,
     "random": fra_random,
@@ -1997,6 +2523,8 @@ FRA_RUNS = {
     "review": fra_review,
     "reset": fra_reset,
     "ring": fra_ring,
+    "reset_min": fra_reset_min,
+    "reset_release": fra_reset_release,
 }
 
 SLICE_RUNS = {
@@ -2007,6 +2535,8 @@ SLICE_RUNS = {
     "evict": slice_evict,
     "reset": slice_reset,
     "ring": slice_ring,
+    "reset_min": slice_reset_min,
+    "reset_release": slice_reset_release,
 }
 
 
