@@ -1,0 +1,27 @@
+# Bench runs outside the design descriptions: runs that fail on the frozen RTL. Each stands in
+# signoff/pending as a listed miss, so CI runs it and reports it open. A run in a design
+# description that fails would stop the sign-off's mutant check, which needs every run to pass.
+
+.PHONY: reset-release
+
+# The resets' release at their minimum lengths: ring frames across a station's release, a frame
+# that reaches a station late in a slice's core reset, dispatch beats in the slice's clearing
+RESET_RELEASE_RUNS := kells_slice_tb:reset_release kells_fra_tb:reset_release
+
+reset-release:
+	@rm -rf $(BUILD)/checks/reset_release
+	@mkdir -p $(BUILD)/checks/reset_release
+	@failed=0; \
+	for item in $(RESET_RELEASE_RUNS); do \
+	    bench=$${item%%:*}; run=$${item##*:}; \
+	    log=$(BUILD)/checks/reset_release/$${bench}_$$run.log; \
+	    $(call bench_simulate,$$bench,$$run,$$log); \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "reset-release: $$bench $$run PASS"; \
+	    else \
+	        failed=$$((failed + 1)); echo "reset-release: $$bench $$run FAIL, see $$log"; \
+	        grep -h "ERROR" $$log | head -4; \
+	    fi; \
+	done; \
+	echo "reset-release: $$failed of $(words $(RESET_RELEASE_RUNS)) runs failed"; \
+	test $$failed -eq 0
