@@ -211,10 +211,13 @@ Severity:
        every slice has given its first credit.
      - ``kells_fra_tb +test=review``, ``kells_fra_tb +test=reset``,
        ``kells_slice_tb +test=reset`` (stale contexts across a reset);
-       the same from a random start state in the four-state simulator,
-       not run
-     - pass at commit ba82249 in Verilator; the random start
-       state is open
+       ``kells_fra_tb`` and ``kells_slice_tb +test=reset_min`` start
+       every flop and memory word at random (Verilator's random reset,
+       named in the run's plusargs), reset at the minimum length,
+       and reassemble traffic to free counts of 256 and 256
+     - pass at commit ba82249 in Verilator; the random start passes in
+       R21 (Verilator, and the four-state simulator from X and from
+       three two-state random starts)
    * - DR-17
      - In ``base``, [256, 512) arrives inside [0, 1024); one descriptor per
        fragment and trimming lose bytes 512 to 1023 or repeat bytes.
@@ -290,8 +293,15 @@ by hand, before any run.
        at all.
      - ``kells_fra_tb +test=reset`` (reset in each cycle of a ring
        read), ``kells_slice_tb +test=reset`` (each reset alone and
-       together, in each ring cycle of a read)
-     - pass at commit ba82249
+       together, in each ring cycle of a read); ``kells_fra_tb`` and
+       ``kells_slice_tb +test=reset_min`` (each reset at its minimum
+       length, beginning in each clk cycle of a read or a write of a RW
+       register, at two or three ring_clk phases; the register read back
+       after it); ``+test=reset_release`` of both benches (frames at the
+       station's release, DR-36 and DR-37)
+     - pass at commit ba82249 for the handshake; reset_min passes in
+       R21; a station serves frames in its ``clk`` domain's reset
+       (DR-37)
    * - DR-23
      - The chip carries two blocks. On one ring both would serve every
        frame, because the 4-bit station field has no room for 18 stations.
@@ -452,3 +462,92 @@ synthesis and bench runs at commits 81083d9 and ba82249.
        legalisation, without gate copies or cell moves.
      - the top's placed timing report (``reports/3_place.timing.rpt``)
      - closed: top placed -17.3 ps func, +805.8 ps shift (R18)
+
+Points found by the minimum-length reset runs
+---------------------------------------------
+
+These came from the slice and block benches' runs of each reset at exactly
+its minimum length (*KELLS-FRA interface*, sections "Reset" and "Slice
+resets"), run R21. The base RTL is frozen, so none is fixed there. The
+``reset_release`` runs that show them stand outside the design
+descriptions, as CI's step ``reset-release``, a listed miss in the pending
+list: a failing run in a design description stops the sign-off's mutant
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - State
+   * - DR-36
+     - ``rst_n`` low for 160 ns (160 clk and 16 ring_clk cycles). Three
+       reads follow each other with no gap, the first beginning at
+       ``ring_in`` 8.9, 18.9 or 28.9 ns after ``rst_n`` rises (8, 18 or
+       28 ns with ring_clk's edges on clk's). The ring domain leaves
+       reset with the first read at its byte 3, 2 or 1, and each station
+       takes the byte it meets first as byte 0: stations set done in data
+       bytes and write read data over bytes of the following reads; all
+       three come back changed, the third beginning 209 ns after the
+       rise. In one case slice 2's tick period became 0x0000A5C3, which
+       no frame wrote. Slice ``ring_rst`` for 4 ring_clk cycles, beginning 2
+       bytes before to 1 byte after byte 0 of a tick period write: the
+       station takes the write's bytes 2 to 5 as a frame; timeout became
+       5, scanner enable 0, or done was set in byte 5.
+     - medium
+     - Not fixed: the base RTL is frozen. ``kells_ring`` clears
+       ``position`` in reset and takes the first byte with
+       ``ring_in_frame`` high as byte 0. The interface asks it to serve
+       nothing until ``ring_in_frame`` has been low for a cycle, and to
+       pass what it skips unchanged. The minimum length is not the
+       cause: the ring domain leaves reset 4 to 5 ring_clk cycles after
+       ``rst_n`` rises at any length. The interface's rule that a frame
+       beginning 16 ring_clk cycles after the rise is served disagrees
+       with the skip rule for frames that follow a cut frame with no
+       gap; the run accepts either outcome for them. By reading, a ring
+       master that sends nothing from ``rst_n`` falling until 16
+       ring_clk cycles after it rises never meets the case.
+     - ``kells_fra_tb +test=reset_release``, ``kells_slice_tb
+       +test=reset_release`` (CI step ``reset-release``)
+     - open, not fixed; fails in R21
+   * - DR-37
+     - Slice ``rst`` high for 32 clk cycles. A read whose byte 0 reaches
+       the station after 30.9 or 31.9 ns of the slice's core reset
+       (30, 31 or 32 ns with the edges met) comes back with done set and
+       the identifier read. The interface asks a station whose ``clk``
+       domain has been in reset for 3 ring_clk cycles to pass the frame
+       unserved. With a reset of 80 clk cycles (a scratch run) such a
+       read comes back with done set and data zero.
+     - medium
+     - Not fixed: the base RTL is frozen. The station's ring side has no
+       copy of its ``clk`` domain's reset; it sets done at byte 0 and the
+       ``clk`` side answers a request in reset with zero. The minimum is
+       not the cause: at 32 clk cycles only byte 0 positions 30 to 32
+       clk cycles into the reset meet the rule, and every length shows
+       it. Either the station takes the ``clk`` reset through a
+       synchronizer, or the interface states the RTL's outcome.
+     - ``kells_slice_tb +test=reset_release`` (CI step
+       ``reset-release``)
+     - open, not fixed; fails in R21
+   * - DR-38
+     - Slice ``rst`` high for 32 clk cycles, then dispatch beats with
+       ``d_valid`` high in the 200 cycles after it falls, inside the
+       256-cycle clearing. The input FIFO takes every beat from the one
+       that the slice samples two clk edges after ``rst`` falls:
+       ``d_credit`` pulses from 3 cycles after the fall, and the FIFO's
+       assertion reports a metadata overflow 22 cycles after it. The
+       interface says that such a beat is ignored and that the first
+       credit comes after the clearing. A beat while ``rst`` is high or
+       in the cycle after it falls is ignored.
+     - low
+     - Not fixed: the base RTL is frozen. The FIFO takes ``in_valid``
+       without ``init_done``. In the block no beat reaches a slice in its
+       clearing: the top's dispatch resets with the slice and sends only
+       against credits.
+     - ``kells_slice_tb +test=reset_release`` (CI step
+       ``reset-release``)
+     - open, not fixed; fails in R21

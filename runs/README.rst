@@ -654,3 +654,137 @@ M2: make signoff in one piece on L5
                               gate changed is not equivalent (exit 1,
                               75 s)
   ==========================  ==========================================
+
+R21: resets at the minimum lengths
+  Benches of commit 2879d43, cases of commits ecbfcac and 0d693df (case
+  generator), RTL of bf028d3. Each reset at exactly the interface's
+  minimum, which the benches measure and check: ``rst_n`` low 160 clk and
+  16 ring_clk edges, slice ``rst`` high 32 clk edges, ``ring_rst`` high 4
+  ring_clk edges. ring_clk phases against clk: 0.13 ns ahead of clk's
+  edges ("leads"), on them ("meets"), 0.5 ns after them ("half"). By
+  reasoning, in a simulator without delays the first and third give the
+  same order of events.
+
+  ========================  ===================================================
+  Run                       Covers
+  ========================  ===================================================
+  kells_fra_tb reset_min    random start (every flop and memory word); mid-
+                            traffic (RW registers written, frames at all four
+                            ports, datagrams buffered, frames leaving and one
+                            held at egress, a read and a write in flight);
+                            beats offered during the reset and in the first
+                            cycle after it; ``rst_n`` falling in each of 110
+                            clk cycles of a read or write of each RW register,
+                            leads and meets (220 resets); then counters, RW
+                            registers, free counts and traffic against the
+                            reference model
+  kells_slice_tb reset_min  random start; ``rst`` alone, ``ring_rst`` alone,
+                            both at once and ``ring_rst`` inside ``rst`` in
+                            mid-traffic; ``rst`` alone and both at once in
+                            each of 110 clk cycles of a read or write, leads
+                            and meets (440 resets); ``ring_rst`` alone at each
+                            byte of the frame, all three phases (30);
+                            ``ring_rst`` from 45 cycles before to 35 after
+                            ``rst`` (81); dispatch beats with ``d_valid`` high
+                            while ``rst`` is high and in the cycle after it
+                            falls
+  kells_fra_tb              three reads with no gap, the first beginning at
+  reset_release             each ring_clk edge from 2 before to 8 after
+                            ``rst_n`` rises, leads and meets (22 resets)
+  kells_slice_tb            a read whose byte 0 reaches the station 28 to
+  reset_release             36 ns after the core reset begins; a tick
+                            period write whose bytes 2 to 5
+                            form a frame for the station, with ``ring_rst``
+                            beginning 2 bytes before to 9 after its byte 0;
+                            leads and meets; dispatch beats in the clearing
+  ========================  ===================================================
+
+  ==========================  ==========================================
+  Run                         Result
+  ==========================  ==========================================
+  kells_fra_tb reset_min      BENCH PASS, 217,305 cycles, 3.3 s
+                              (Verilator, the sign-off's bench check);
+                              every port takes its first beat 268
+                              cycles after ``rst_n`` rises, offered from
+                              the first cycle after the rise; of the
+                              ring frames a reset could cut, 123 cut
+                              and 99 lost; 111 writes in flight read
+                              back at the reset value (a scratch count)
+  kells_slice_tb reset_min    BENCH PASS, 369,746 cycles, 0.9 s; first
+                              credit 260 clk edges after ``rst`` falls,
+                              7 in a row, at every reset; 243 frames
+                              back whole and served, 1 whole and
+                              unserved, 313 cut; of 278 writes in flight
+                              45 applied, 233 not (a scratch count)
+  reset_min, other starts     BENCH PASS in the four-state simulator
+                              from X, and from two-state random starts
+                              1, 2 and 3, both benches
+  kells_fra_tb reset_release  BENCH FAIL (run with
+                              +error_limit=100000): 29 errors in 6 of
+                              22 resets:
+                              the first read beginning 8.9, 18.9 and
+                              28.9 ns after the rise (leads), 8, 18 and
+                              28 ns (meets); DR-36
+  kells_slice_tb              BENCH FAIL: ``rst`` with byte 0 at 30.9
+  reset_release               and 31.9 ns (leads), 30, 31 and 32 ns
+                              (meets), DR-37; ``ring_rst`` beginning 2
+                              bytes before to 1 after byte 0, both
+                              phases, DR-36; ``d_credit`` high in 14
+                              cycles from 3 after ``rst`` falls, then the
+                              input FIFO's metadata overflow assertion,
+                              DR-38
+  ==========================  ==========================================
+
+  ``signoff run signoff/kells_slice.toml`` and ``kells_fra.toml --only
+  lock,design,bench,coverage,mutants -j 4``: slice bench 8 of 8 runs,
+  lines 99.6 %, branches 99.1 %, mutants 29 of 30 and 18 of 20
+  (survivors 9, 90, 94); top bench 11 of 11 runs, lines 99.8 % (1,972 of
+  1,976), branches 99.3 % (939 of 946), mutants 29 of 30 and 19 of 20
+  (survivors 14, 93). ``make signoff-design-eco``: bench 8 of 8 and 11 of
+  11 runs.
+
+  Time of CI's steps on 4 cores, before (commit e17dbc3, in a copy) and
+  after: ``signoff-design-slice`` 168.6 s and 179.0 s (188.4 s in a
+  second run), ``signoff-design-top`` 673.5 s and 680.4 s,
+  ``signoff-design-eco`` 34.4 s and 34.6 s, ``reset-release`` 0.4 s:
+  about 18 to 28 s added.
+
+  Each new check failed once, in a scratch copy (a change of the RTL, the
+  bench or the generator, never committed):
+
+  ==========================================  ===========================================
+  Change                                      Check that failed
+  ==========================================  ===========================================
+  ``rst_n`` 159 cycles, ``rst`` 31 cycles,    reset length: "not the minimum"
+  ``ring_rst`` request 30 cycles (3 edges)
+  egress ``out_valid`` without reset          egP_tvalid 9 cycles after ``rst_n`` fell
+  bench: accept by 267, ready from 270        port not taken by 267; took a beat at 268
+  input FIFO with 6 initial credits           "6 credits in a row after reset, not 7"
+  ``ring_out_frame`` kept in ``ring_rst``     ring_out_frame high while ring_rst is high;
+                                              bytes changed
+  top ``ring_out_frame`` high in reset        "where no frame byte was sent"
+  slice timeout register without reset        RW register read after the reset
+  top hash seed without reset                 RW register read after the reset
+  slice sent counter without reset            counter against the reference model
+  ``in_valid`` taken in ``rst``               credits within 256 cycles, more than 7
+  wrong value and reset value of in-flight    "in flight at a reset: ..., expected"
+  reads
+  wrong values of a read after a write in     "expected ... or ..."
+  flight
+  bench: in-flight frames not lossable        "came back with 0 of 10 bytes"
+  bench: no loss window                       "lost outside a reset"
+  ``u_ctx.clear_set`` without reset           fails from the random start (the context
+                                              unit's stale-entry assertion), passes from
+                                              zeros: the random start is needed
+  ==========================================  ===========================================
+
+  The byte checks, the unserved rule and the credit checks also fail on
+  the unchanged RTL (the reset_release runs, DR-36 to DR-38).
+
+  Shorter resets, scratch runs of reset_min with the bench's minimum set
+  to match: ``rst_n`` of 140, 120, 100, 80, 40 and 20 ns fail as in DR-36,
+  with a frame still at ``ring_in`` as the ring domain leaves reset (at
+  140 ns the mid-traffic write, which begins in the reset); at 160 ns no
+  frame of the run is. Slice ``rst``
+  of 16, 8 and 2 cycles passes every other check; ``ring_rst`` of 3 cycles
+  passes, of 2 and 1 cycles fails as in DR-36.

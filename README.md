@@ -39,6 +39,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 - R19: `signoff run signoff/kells_fra.toml --only lock,design,bench,coverage,mutants` on the new orders and timeout cases, and the same for the ECO top without coverage; the surviving mutants and their reasons.
 - R20: `signoff run signoff/kells_fra.toml --only drc --seed 2` on L5.
 - R17: `make model`, the Murphi models of the context protocol.
+- R21: the benches' runs of each reset at its minimum length (`reset_min`, `reset_release`), and `signoff run ... --only lock,design,bench,coverage,mutants -j 4` of both levels on them.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -72,7 +73,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 | Idle power, standard cells | at most 15 % of full load | 10.15 % (17.11 mW of 168.62 mW) | M2 |
 | Block power, workload | --- | 280.35 mW at TT (each slice 43.8 mW by its own run) | M2 |
 | Mutants caught | 85 % of 30, 70 % of 20 | slice 29/30, 18/20; top 29/30, 19/20; ECO slice 28/30, 18/20; ECO top 28/30, 18/20 | M2 |
-| Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.2 %, 98.6 % | M2 |
+| Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.8 %, 99.3 % | R21 |
 | Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,260 flops), four-state and two-state runs pass | M2 |
 | Control outputs after reset | never unknown | block and slice pass from an unknown start | M2 |
 | Equivalence, placed slice to RTL | eqcheck exit 0 | equivalent; a netlist with one gate changed fails | CI |
@@ -88,6 +89,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 - The pipeline model covers 2 sets; 3 sets, which two full walk places need, did not finish in 300 s (R17).
 - Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in S9); another draw of 518 (`--seed 2`, R20) passes too, with an unknown overlap.
 - The top's stage global route on L5 has 3,701 gcell edges over the reduced capacity, all with free tracks (L3: 363); detailed routing ends with 0 violations.
+- Resets at the minimum lengths (R21, *KELLS-FRA interface*, sections "Reset" and "Slice resets"): the promises that the `reset_min` runs check hold; three fail in the `reset_release` runs, which CI runs as the listed miss `reset-release` (signoff/pending). At the top no frame in flight came back whole, so the value check of an in-flight read judged nothing there. A ring station that leaves reset while `ring_in_frame` is high takes that byte as byte 0, changes frames and can write a register (DR-36); a slice station serves a frame that reaches it after 3 ring_clk cycles of its core reset (DR-37); the slice takes dispatch beats in its clearing (DR-38). The base RTL is frozen; none is fixed.
 
 ## Slice count
 
@@ -134,7 +136,9 @@ for pictures, Verilator, Python 3 and the ASAP7 platform under
     make ci
 
 It runs the design, bench, coverage and mutant checks of both levels, the ECO
-revision's design and bench checks, the slice through placement, equivalence of
+revision's design and bench checks, the bench runs that fail on the frozen RTL
+(`make reset-release`, reported open as a listed miss of signoff/pending), the
+slice through placement, equivalence of
 the placed slice netlist with the RTL, the same proof on a copy with one gate
 changed (which must fail), the floorplan and scan check, the top through
 placement, and the early sign-off of both levels.
