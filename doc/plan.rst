@@ -1141,6 +1141,33 @@ budget is shared out. The first split gave the slice 1.8% and the top
 8.05%, so the split follows the measured structure: the slice keeps 0.6%
 and the top 2.4% (DR-32).
 
+The reasons for the split:
+
+* The top's grid carries the whole block's current, 0.40 A at 282 mW,
+  from 28 bump sites about 100 um apart to the six slices' M6 straps and
+  to its own cells. The slice's grid carries one slice's 63 mA over at
+  most 150 um. The top's path is the longer and the more loaded, so it
+  takes four fifths of the budget.
+* Each level keeps about a quarter of its share in hand for the power of
+  a later revision and for the analysis' estimates (the SRAMs have one
+  typical view).
+
+Each grid is sized to its share:
+
+* The slice: M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch. It
+  measures 0.37% (run M2), 62% of its share.
+* The top: M7 straps at a 5.4 um pitch for each net (10.8 um before
+  layout L6), M8 and M9 meshes as below. Sign-off's IR report of layout
+  L5 put a quarter of the grid's I^2 R power in the vias from the top's
+  M7 onto the slices' and the spine's M6 straps, with M8 (23%), M6 (21%)
+  and M9 (17%) next (``scripts/ir_layers.py``, which reads the report's
+  branch currents). M8 and M9 already carry a third of each layer for
+  each net with the kit's widest wire, and M6 is the spine's horizontal
+  signal layer, so the M7 straps were doubled: twice the M6-to-M7 vias
+  and half the M7 run to each. The top then measures 1.83% (12.8 mV,
+  run L6), 76% of its share, against 2.29% (16.0 mV) on L5.
+* Sum: 0.37% + 1.83% = 2.2% of the 3%.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 20 30

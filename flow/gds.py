@@ -56,9 +56,12 @@ if missing:
     print(f"gds: no layout for {len(missing)} cells: {' '.join(missing[:20])}")
     sys.exit(1)
 
-# The DEF reader leaves a mirrored block one block height off: it mirrors about the DEF location
-# instead of about the block's outline. Each block instance is moved so that its outline, taken
-# from the block's LEF size, starts at the location that the DEF gives.
+# Block instances at their DEF place. The DEF reader leaves a block mirrored about x one block
+# height off: it mirrors about the DEF location instead of about the block's outline. A block
+# flipped in x (MY, R180) it places right in x. So each block instance whose outline, taken from the
+# block's LEF size, does not start at a DEF location of that block is moved so that it starts at the
+# location that the reader gave it; and every block's outline must then start at a DEF location of
+# that block, one to one.
 block_names = set()
 for path in block_gds:
     block_layout = pya.Layout()
@@ -73,6 +76,21 @@ for path in lefs:
         match = re.search(r"MACRO\s+" + re.escape(name) + r"\b.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", text, re.S)
         if match:
             sizes[name] = (float(match.group(1)), float(match.group(2)))
+with open(design_def) as handle:
+    def_text = handle.read()
+units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+([0-9]+)", def_text).group(1))
+wanted = []
+for match in re.finditer(r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)", def_text):
+    if match.group(1) in block_names:
+        wanted.append((match.group(1), round(int(match.group(2)) / units, 3), round(int(match.group(3)) / units, 3)))
+
+
+def outline_start(name, trans):
+    width, height = sizes[name]
+    outline = pya.DBox(0.0, 0.0, width, height).transformed(trans)
+    return (name, round(outline.left, 3), round(outline.bottom, 3))
+
+
 moved = 0
 for inst in top.each_inst():
     name = inst.cell.name
@@ -81,31 +99,21 @@ for inst in top.each_inst():
     if name not in sizes:
         print(f"gds: no LEF size for block {name}")
         sys.exit(1)
+    if outline_start(name, inst.dcplx_trans) in wanted:
+        continue
     width, height = sizes[name]
     location = inst.dcplx_trans.disp
     turn = pya.DCplxTrans(1.0, inst.dcplx_trans.angle, inst.dcplx_trans.is_mirror(), 0.0, 0.0)
     outline = pya.DBox(0.0, 0.0, width, height).transformed(turn)
-    corrected = pya.DCplxTrans(pya.DVector(location.x - outline.left, location.y - outline.bottom)) * turn
-    if corrected != inst.dcplx_trans:
-        inst.dcplx_trans = corrected
-        moved += 1
-print(f"gds: {moved} mirrored block instances moved to their DEF outline")
+    inst.dcplx_trans = pya.DCplxTrans(pya.DVector(location.x - outline.left, location.y - outline.bottom)) * turn
+    moved += 1
+print(f"gds: {moved} block instances moved to their DEF outline")
 
-# Every block's outline must now start at a DEF location of that block, one to one
-with open(design_def) as handle:
-    def_text = handle.read()
-units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+([0-9]+)", def_text).group(1))
-wanted = []
-for match in re.finditer(r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)", def_text):
-    if match.group(1) in block_names:
-        wanted.append((match.group(1), round(int(match.group(2)) / units, 3), round(int(match.group(3)) / units, 3)))
 found = []
 for inst in top.each_inst():
     name = inst.cell.name
     if name in block_names:
-        width, height = sizes[name]
-        outline = pya.DBox(0.0, 0.0, width, height).transformed(inst.dcplx_trans)
-        found.append((name, round(outline.left, 3), round(outline.bottom, 3)))
+        found.append(outline_start(name, inst.dcplx_trans))
 if sorted(wanted) != sorted(found):
     print(f"gds: block outlines {sorted(found)} differ from the DEF's {sorted(wanted)}")
     sys.exit(1)

@@ -20,6 +20,11 @@ if {[info exists scan_chains]} {
 # repairs keep them, since they would otherwise take out a buffer that gains no time.
 set_opt_config -keep_port_buffers 1
 buffer_ports -inputs
+# Output ports of a level that names them get a buffer of their own between their logic and the pin
+if {[info exists output_port_buffers]} {
+    lassign $output_port_buffers patterns master
+    buffer_output_ports $patterns $master
+}
 
 # South port buffers of the top into the spine above their pins, fixed ahead of the placement
 # that buffers and sizes for timing
@@ -34,7 +39,7 @@ global_placement -density $place_density -timing_driven -routability_driven -ran
 # Electrical repair
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
-repair_design
+flow_repair_design
 
 # Detailed placement
 detailed_placement
@@ -46,6 +51,22 @@ if {[info exists place_setup_repair]} {
     estimate_parasitics -placement
     repair_timing -setup {*}$place_setup_repair
     detailed_placement
+}
+
+# Repair on a global route of the placement, where a level asks for it: long nets get their
+# repeaters from the wires and layers that routing gives them, not from the placement's estimate,
+# so that placed timing holds at the stage's global route
+if {[info exists place_route_repair] && $place_route_repair} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    flow_report_timing 3_place.routed_before_repair
+    flow_repair_design
+    repair_timing -setup {*}$place_setup_repair
+    detailed_placement
+    estimate_parasitics -global_routing
+    flow_report_timing 3_place.routed
 }
 check_placement
 

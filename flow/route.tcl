@@ -19,7 +19,7 @@ if {$stage eq "5_1_global_route"} {
 
     # Repair on the global route's parasitics
     global_route -start_incremental
-    repair_design
+    flow_repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement

@@ -30,15 +30,34 @@ if {$offset > $balance_budget} {
     report_block_balance 4_cts_delayed $block_master [flow_env FLOW_BLOCK_LIBS_SS] $late_derate $balance_budget
 }
 
-# Repair
-repair_design
+# Repair, on a global route of the tree and the placement where the level asks for it (as in the
+# place stage), so that the sizes and repeaters that it chooses hold at the stage's global route
+if {[info exists place_route_repair] && $place_route_repair} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    flow_report_timing 4_cts.routed_before_repair
+}
+flow_repair_design
 repair_timing -setup -setup_margin $setup_margin
+# Hold on the placement's estimate: the clock nets' routes of this global route, before the
+# stage's own, put the west end's registers up to 36 ps later at the fast corner than the stage's
+# global route does (layout L6 trial), and hold repair on them added 3,416 buffers, most at the
+# ingress ports, which the stage's global route did not need. The stage's global route repairs
+# hold on its own routes.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
 check_constraints 4_cts
 check_supplies
+if {[info exists place_route_repair] && $place_route_repair} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    flow_report_timing 4_cts.routed
+}
 estimate_parasitics -placement
 flow_report_timing 4_cts
 flow_report_clocks 4_cts

@@ -7,27 +7,52 @@ set design_top kells_fra
 # with nothing outside the slices, channels and spine.
 set block_master kells_slice
 set slice_channel 10.368
+# Orientations of the west column's slices, bottom and top row. Flipped in x, their dispatch inputs
+# (d_*, at x 36 to 111 um of the slice) face east, away from the parsers at the spine's west end,
+# so the four port streams run east from the parsers only and never back over them.
+set west_column_orientations {MY R180}
 set spine_height 64.8
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set block_halo 1.08
 
-# Regions of the spine, as shares of the die width, each taking the registers whose names match.
-# Parsers and the dispatch arbiter at the west end, the egress arbiters at the midpoint, the egress
-# FIFOs and registers at the east end. The spine pipelines and the ring station stay free, so that
-# the placer puts them between. Combinational cells follow their registers.
+# Regions of the spine: {name x0 x1 y0 y1 patterns}, x in shares of the die width, y in shares of
+# the spine's height from its south edge, each region taking the registers whose names match and
+# their fan-in cones.
+# Each parser has a band of its own at the west end, in a row with its ingress pins, so that its
+# pipeline runs west to east inside the band and only the four port streams leave the west end (layout L5 mixed the four parsers over x 0 to 140 um, and 3,000
+# nets crossed x = 120 um, 980 of them ingress data). The dispatch arbiter and credits stand east of
+# the bands, the egress arbiters at the midpoint, the egress FIFOs and registers at the east end.
+# The spine's outer 5.4 um on each side are left to the tap strips below. Combinational cells follow
+# their registers.
 set spine_regions {
-    {west 0.0 0.20 {u_parser* u_dispatch.credit_* u_dispatch.credited* u_dispatch.owner_valid* u_dispatch.priority_port* u_dispatch.dispatch_ready*}}
-    {middle 0.42 0.58 {u_egress.request* u_egress.owner* u_egress.priority_slice* u_egress.x_grant* u_egress.busy* u_egress.outstanding* u_egress.space* u_egress.x_credit*}}
-    {east 0.80 1.0 {u_egress.fifo* u_egress.out_beat* u_egress.out_valid* u_egress.freed* u_egress.ev_sent*}}
+    {parser0 0.0 0.18 0.0833 0.2917 {u_parser0.*}}
+    {parser1 0.0 0.18 0.2917 0.5000 {u_parser1.*}}
+    {parser2 0.0 0.18 0.5000 0.7083 {u_parser2.*}}
+    {parser3 0.0 0.18 0.7083 0.9167 {u_parser3.*}}
+    {dispatch 0.18 0.21 0.0 1.0 {u_dispatch.credit_* u_dispatch.credited* u_dispatch.owner_valid* u_dispatch.priority_port* u_dispatch.dispatch_ready* u_top_regs.seed*}}
+    {middle 0.42 0.58 0.0833 0.9167 {u_egress.request* u_egress.owner* u_egress.priority_slice* u_egress.x_grant* u_egress.busy* u_egress.outstanding* u_egress.space* u_egress.x_credit*}}
+    {east 0.80 1.0 0.0833 0.9167 {u_egress.fifo* u_egress.out_beat* u_egress.out_valid* u_egress.freed* u_egress.ev_sent*}}
 }
 
-# Pins: ingress on the west and egress on the east edge, both within the spine's height since no
-# horizontal layer crosses a slice. clk, ring_clk and rst_n at the centre of the south edge, with
-# the ring and scan ports on each side of them, all on M7, which crosses the middle slice to the spine.
+# Tap strips: the AND-OR taps that drive a slice's dispatch inputs (d_*) from the four port streams
+# stand in a strip of tap_strip um along the spine edge that the slice faces, over the span of those
+# pins widened by tap_margin, so that each stream runs once along the spine and its taps reach the
+# pins straight
+set tap_pins d_*
+set tap_strip 5.4
+set tap_margin 2.0
+
+# Pins: ingress on the west edge, each port in its parser's band, and egress on the east edge, both
+# within the spine's height since no horizontal layer crosses a slice. clk, ring_clk and rst_n at the
+# centre of the south edge, with the ring and scan ports on each side of them, all on M7, which
+# crosses the middle slice to the spine. Bands are shares of the spine's height.
 set pin_groups {
-    {left spine {ig*}}
-    {right spine {eg*}}
+    {left {0.0833 0.2917} {ig0*}}
+    {left {0.2917 0.5000} {ig1*}}
+    {left {0.5000 0.7083} {ig2*}}
+    {left {0.7083 0.9167} {ig3*}}
+    {right {0.0 1.0} {eg*}}
 }
 set south_centre {clk ring_clk rst_n}
 set south_sides {ring_in* ring_out* scan_*}
@@ -46,7 +71,7 @@ set pin_layers_along {M4 M6}
 # its own net.
 set m5_strap_pitch 5.4
 set m6_strap_pitch 5.4
-set m7_strap_pitch 10.8
+set m7_strap_pitch 5.4
 set m8_straps {2.0 1.0 6.0 1.0}
 set m9_straps {2.0 1.0 6.0 1.0}
 
@@ -87,18 +112,34 @@ set max_fanout 32
 # end, where the parsers stand between the slices' pins, gets no more cells than the repaired paths
 # need (layout L4 crowded it, and the router then used the slices' pin-access band)
 set place_setup_repair {-setup_margin 0 -skip_gate_cloning -skip_cell_moves}
+# The same repairs again on a global route of the placement (place stage)
+set place_route_repair 1
 
 # Clock trees: the slices are sinks whose timing view carries their own insertion delay, so the
 # tree places the top's registers at the slices' register arrival, not at their clock pins
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_max_skew 40
+set clock_max_skew 20
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set balance_budget 15
 set clock_block_delay_buffer BUFx4_ASAP7_75t_SL
 # The SDC's late OCV derate, which the slices' un-derated clock tree paths take at the top
 set late_derate 1.05
+
+# No crosstalk cures (flow_repair_settings): at the global route of layout L5 they added 12,268
+# buffers on 10,659 spine nets, which no limit asks for, and with them 3,701 gcell edges over the
+# reduced capacity. Slew, load and fanout limits are repaired as before.
+set noise_cures 0
+# The scan enable is a port under case analysis in the functional mode, which repair_design leaves
+# unbuffered unless told; layout L5 had its buffer tree only from the crosstalk cures
+set repair_design_options {-case_ports}
+# Its slew is repaired with the port freed from the case analysis (flow_repair_design)
+set repair_free_ports {scan_en}
+# Each egress output gets a port buffer: the tkeep and tlast outputs come from gates (held low
+# without valid), and the sign-off's electrical check wants a buffer or pad at each port that
+# switches; layout L5 had them only from the crosstalk cures
+set output_port_buffers {{eg*} BUFx4f_ASAP7_75t_L}
 
 # Repair after the tree and after the global route
 set setup_margin 10

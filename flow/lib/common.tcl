@@ -69,11 +69,47 @@ proc flow_parasitics_setup {} {
     set_dont_use [flow_env FLOW_DONT_USE]
 }
 
+# Repair settings of a level, kept in the database too
+proc flow_repair_settings {} {
+    # laypnr's repairs buffer nets into and among hardened blocks against switching neighbours
+    # (crosstalk cures), which no limit of the sign-off asks for; a level that sets noise_cures 0
+    # turns them off
+    if {[info exists ::noise_cures]} {
+        set_signoff_parts -noise_cures $::noise_cures
+    }
+}
+
+# Options of repair_design that a level asks for (repair_design_options in its setup)
+proc flow_repair_design_flags {} {
+    if {[info exists ::repair_design_options]} {
+        return $::repair_design_options
+    }
+    return {}
+}
+
+# repair_design with the level's options. Ports that the level names in repair_free_ports (the scan
+# enable, held by case analysis in the functional mode, in which constant nets show no slew) are
+# freed for the repair, so that their nets' slew is repaired too, and held again after it.
+proc flow_repair_design {} {
+    set freed {}
+    if {[info exists ::repair_free_ports]} {
+        foreach name $::repair_free_ports {
+            unset_case_analysis [get_ports $name]
+            lappend freed $name
+        }
+    }
+    repair_design {*}[flow_repair_design_flags]
+    foreach name $freed {
+        set_case_analysis 0 [get_ports $name]
+    }
+}
+
 # Stages after the clock tree time propagated clocks, and the port budgets then count from the
 # built tree's mean register arrival (the SDC reads clock_tree_built)
 proc flow_load {stage {clocks ideal}} {
     flow_read_views
     read_db [flow_out $stage.odb]
+    flow_repair_settings
     if {$clocks eq "propagated"} {
         set ::clock_tree_built 1
     }

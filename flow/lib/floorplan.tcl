@@ -172,10 +172,67 @@ proc core_utilization {} {
     return [expr {$used / $core_area}]
 }
 
+# A buffer of its own on each output port whose name matches, between the port's logic and its
+# pin, named port_buffer_PORT; the placement and later repairs keep it (set_opt_config
+# -keep_port_buffers)
+proc buffer_output_ports {patterns master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL" || $master eq ""} {
+        error "buffer_output_ports: no cell $master_name"
+    }
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                set matched 1
+            }
+        }
+        set net [$bterm getNet]
+        if {!$matched || $net eq "NULL"} {
+            continue
+        }
+        set name [string map {[ _ ] _} [$bterm getName]]
+        set inst [odb::dbInst_create $block $master "port_buffer_$name"]
+        set port_net [odb::dbNet_create $block "port_net_$name"]
+        $bterm disconnect
+        $bterm connect $port_net
+        # The logic's net may bear the port's name, which a netlist written from the DEF would join
+        # to the port again: it is renamed
+        $net rename "port_drive_$name"
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $port_net
+        incr count
+    }
+    puts "flow: $count output port buffers of $master_name"
+    return $count
+}
+
+# Shift in um that puts a block flipped in x back on the vertical tracks of a layer
+proc flip_shift {width layer_name} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL" || $grid eq ""} {
+        error "flip_shift: no track grid on $layer_name"
+    }
+    lassign [$grid getGridPatternX 0] origin count step
+    set left [expr {(2 * $origin - [dbu $width]) % $step}]
+    if {$left < 0} {
+        incr left $step
+    }
+    return [um $left]
+}
+
 # Placement regions over boxes of the core, each holding the registers whose instance names match
 # its patterns and the combinational cells of their fan-in cones. Only register names survive
 # synthesis, so a register's cone stands for its module's logic; a cell in the cones of two regions
-# stays free, as do all other cells. Every pattern must match a register.
+# stays free, as do all other cells. Every pattern must match a register, or be
+# "pins:INSTANCE:PINS": the cells that drive those input pins of a hardened block, back to registers.
 # Each region is {name x0 y0 x1 y1 patterns}, in um.
 proc place_regions {regions} {
     set block [ord::get_db_block]
@@ -185,6 +242,24 @@ proc place_regions {regions} {
         lassign $region name x0 y0 x1 y1 patterns
         set matched [dict create]
         set found {}
+        set seeds {}
+        # A pattern "pins:INSTANCE:PINS" takes no registers but the cells that drive those pins of a
+        # hardened block
+        foreach pattern $patterns {
+            if {[string match "pins:*" $pattern]} {
+                lassign [split $pattern :] - inst_name pin_pattern
+                set inst [$block findInst $inst_name]
+                if {$inst eq "NULL" || $inst eq ""} {
+                    error "floorplan: region $name: no instance $inst_name"
+                }
+                foreach iterm [$inst getITerms] {
+                    if {[string match $pin_pattern [[$iterm getMTerm] getName]] && [$iterm isInputSignal]} {
+                        lappend seeds $iterm
+                        dict incr matched $pattern
+                    }
+                }
+            }
+        }
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {![$master isSequential] || [$master isBlock]} {
@@ -204,7 +279,7 @@ proc place_regions {regions} {
             }
         }
         dict set registers $name $found
-        foreach inst [fanin_cone $found] {
+        foreach inst [fanin_cone $found $seeds] {
             set key [$inst getName]
             if {[dict exists $owner $key] && [lindex [dict get $owner $key] 0] ne $name} {
                 dict set owner $key [list shared $inst]
@@ -238,18 +313,27 @@ proc place_regions {regions} {
     return $counts
 }
 
-# Combinational cells that feed the given registers' inputs, back to registers, blocks and ports
-proc fanin_cone {registers} {
+# Combinational cells that feed the given registers' inputs, and the given input pins of other
+# instances, back to registers, blocks and ports
+proc fanin_cone {registers {seeds {}}} {
     set seen [dict create]
     set cone {}
     set work {}
     foreach inst $registers {
         lappend work $inst
     }
+    if {[llength $seeds]} {
+        lappend work [list pins $seeds]
+    }
     while {[llength $work]} {
         set inst [lindex $work end]
         set work [lrange $work 0 end-1]
-        foreach iterm [$inst getITerms] {
+        if {[lindex $inst 0] eq "pins"} {
+            set iterms [lindex $inst 1]
+        } else {
+            set iterms [$inst getITerms]
+        }
+        foreach iterm $iterms {
             if {![$iterm isInputSignal] || [$iterm isClocked]} {
                 continue
             }

@@ -221,9 +221,38 @@ proc scan_stitch {chains band} {
     return $stitched
 }
 
-# Flops in order, with none of the chain's end on a synchroniser's first stage
-proc scan_order_chain {insts clock band} {
-    set ordered [scan_order $insts $band]
+# Flops grouped by the net on their clock pin (the root clock or one clock gate's output), groups
+# from west to east by their mean x, each group in snake order. A chain then steps from one clock
+# gate's flops to another's only once per group: neighbours in the chain sit on one gated branch of
+# the tree, whose skew at the fast corner stays within a flop's clock-to-output, so the shift paths
+# need no hold buffers (layout L5: 2,676 of the top's 3,306 hold buffers sat on scan-in pins of a
+# chain in plain snake order, which stepped between the parsers' four gated clocks).
+proc scan_order_gated {insts band} {
+    set groups [dict create]
+    foreach inst $insts {
+        set net [[iterm_of $inst CLK] getNet]
+        set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+        dict lappend groups $key $inst
+    }
+    set keyed {}
+    dict for {key members} $groups {
+        set sum 0.0
+        foreach inst $members {
+            set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
+        }
+        lappend keyed [list [expr {$sum / [llength $members]}] $key]
+    }
+    set ordered {}
+    foreach item [lsort -real -index 0 $keyed] {
+        set ordered [concat $ordered [scan_order [dict get $groups [lindex $item 1]] $band]]
+    }
+    return $ordered
+}
+
+# Flops of a chain grouped by clock gate, with none of the chain's end on a synchroniser's first
+# stage
+proc scan_order_chain_gated {insts clock band} {
+    set ordered [scan_order_gated $insts $band]
     set last [expr {[llength $ordered] - 1}]
     while {$last > 0 && [scan_first_stage [lindex $ordered $last] $clock]} {
         incr last -1
@@ -295,7 +324,7 @@ proc scan_stitch_top {block_master clock ring_clock ring_chain band} {
     for {set index 0} {$index < $ring_chain} {incr index} {
         set flops {}
         if {[dict exists $groups $index]} {
-            set flops [scan_order_chain [dict get $groups $index] $clock $band]
+            set flops [scan_order_chain_gated [dict get $groups $index] $clock $band]
         }
         if {$index < $count} {
             set slice [dict get $slices $index]
@@ -310,7 +339,7 @@ proc scan_stitch_top {block_master clock ring_clock ring_chain band} {
         incr stitched [llength $flops]
     }
 
-    set flops [scan_order_chain [dict get $by_clock $ring_clock] $ring_clock $band]
+    set flops [scan_order_chain_gated [dict get $by_clock $ring_clock] $ring_clock $band]
     set elements $flops
     for {set index 0} {$index < $count} {incr index} {
         lappend elements [list [dict get $slices $index] "scan_in\[1\]" "scan_out\[1\]"]
