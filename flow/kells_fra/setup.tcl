@@ -20,9 +20,11 @@ set block_halo 1.08
 # the spine's height from its south edge, each region taking the registers whose names match and
 # their fan-in cones.
 # Each parser has a band of its own at the west end, in a row with its ingress pins, so that its
-# pipeline runs west to east inside the band and only the four port streams leave the west end (layout L5 mixed the four parsers over x 0 to 140 um, and 3,000
-# nets crossed x = 120 um, 980 of them ingress data). The dispatch arbiter and credits stand east of
-# the bands, the egress arbiters at the midpoint, the egress FIFOs and registers at the east end.
+# pipeline runs west to east inside the band and only the four port streams leave the west end
+# (layout L5 mixed the four parsers over x 0 to 140 um, and 3,000 nets crossed x = 120 um, 980 of
+# them ingress data). The dispatch credits and the hash seed stand east of the bands; the spine
+# registers and the tap selects stay free, so that the placer puts them between the parsers and the
+# taps. The egress arbiters stand at the midpoint, the egress FIFOs and registers at the east end.
 # The spine's outer 5.4 um on each side are left to the tap strips below. Combinational cells follow
 # their registers.
 set spine_regions {
