@@ -417,10 +417,14 @@ synthesis and bench runs at commits 81083d9 and ba82249.
        a 6 um pitch for each net, and each bump feeds the three straps of
        its net under its pad: 2.29% at the top. The shares are split
        again from the measured structure: slice 0.6% (measured 0.37%),
-       top 2.4%.
+       top 2.4%. The specification states the reasons for the split and
+       each grid's sizing; the top's M7 straps went from 10.8 to 5.4 um for
+       each net, where the drop's largest share accrued (the vias onto the
+       M6 straps).
      - the top's sign-off ir check
      - pass at 2.29% in the top's whole sign-off on the new grid (run
-       S6)
+       S6); 1.83% with the M7 straps doubled, each slice at 43.8 mW
+       (run R23)
    * - DR-33
      - ``u_ctx`` reads ``same_set[i][i]``, the diagonal of its same-set
        matrix, which nothing drives. Synthesis takes the bit as a free

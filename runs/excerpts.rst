@@ -401,3 +401,59 @@ func mode: ``u_reset_sync.slice_ring_rst[3]`` to ``slice_ring_rst[4]`` on
 ring_clk, +13.4 ps; on clk, ``u_parser3.stage[2][82]`` to
 ``u_parser3.stage[3][101]``, +14.0 ps. The ECO top's step gives the same
 setup and hold slack (SIGNOFF PASS, 30 checks).
+
+M3: whole sign-off of the top in make signoff (layout L6)
+----------------------------------------------------------
+
+``make signoff SIGNOFF_RUN_FLAGS=--record`` from a clean checkout of commit
+6d74ec5; the top's step, ``signoff run signoff/kells_fra.toml --record``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 45 s
+    PASS  structure    6 of 6 items passed, 47 s
+    PASS  design       14 of 14 items passed, 54 s
+    PASS  bench        15 of 15 items passed, 77 s
+    PASS  equiv        6 of 6 items passed, 102 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 135 s
+    PASS  crossings    7 of 7 items passed, 155 s
+    PASS  rtl          6 of 6 items passed, 239 s
+    PASS  gatesim      22 of 22 items passed, 328 s
+    PASS  grid         7 of 7 items passed, 499 s
+    PASS  placement    4 of 4 items passed, 514 s
+    PASS  macros       7 of 7 items passed, 522 s
+    PASS  mutants      2 of 2 items passed, 770 s
+    PASS  lvs          7 of 7 items passed, 1122 s
+    PASS  electrical   13 of 13 items passed, 2034 s
+    PASS  parasitics   3 of 3 items passed, 2034 s
+    PASS  slack        36 of 36 items passed, 2036 s
+    PASS  corners      11 of 11 items passed, 2036 s
+    PASS  drc          3 of 3 items passed, 2225 s
+    PASS  clocks       16 of 16 items passed, 3672 s
+    PASS  exceptions   3 of 3 items passed, 3672 s
+    PASS  constrained  19 of 19 items passed, 3672 s
+    PASS  sdc          23 of 23 items passed, 3673 s
+    PASS  power        4 of 4 items passed, 3839 s
+    PASS  ir           2 of 2 items passed, 4257 s
+    PASS  routing      6 of 6 items passed, 4540 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    figures: bench_load_start_ns=970.5 bench_ingress_beats_per_cycle=4 bench_load_end_ns=3370.5 bench_idle_start_ns=4176.5 bench_idle_end_ns=6176.5 bench_random_key_beats_per_cycle=2.735 bench_last_fr
+    SIGNOFF PASS kells_fra: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Worst setup path, func mode, SS: an ingress port path, ``ig0_tkeep[3]`` to
+``u_parser0.skid[131]`` (400 ps input budget), +18.9 ps. Worst hold at FF,
+func mode: into a scan input, ``u_parser0.skid[50]`` to ``u_parser0.skid[55]/SI``,
++10.9 ps. Shift mode setup at SS +840.1 ps. IR drop 1.28 % (8.98 mV) and
+power 166.59 mW with each slice counted at its own M3 run's 24.42 mW.
+
+Flat timing::
+
+    flat: SS PASS func: insertion 464.0 ps (limit 595), skew 28.3 ps (limit 100), setup +11.1 ps, hold +34.5 ps
+    flat: FF PASS func: insertion 301.5 ps (limit 595), skew 20.9 ps (limit 100), setup +216.6 ps, hold +11.3 ps
+    flat: SS PASS shift: insertion 464.0 ps (limit 595), skew 28.3 ps (limit 100), setup +828.5 ps, hold +34.5 ps
+    flat: FF PASS shift: insertion 301.5 ps (limit 595), skew 20.9 ps (limit 100), setup +895.1 ps, hold +11.3 ps

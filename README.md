@@ -8,20 +8,19 @@ port of the datagram's first fragment.
 The block is a dispatch top (`kells_fra`) over six identical hardened slices
 (`kells_slice`, seven SRAM macros each), in ASAP7 at 1.0 GHz.
 
-![Routed top with six slices](runs/kells_fra_final.png)
+![Routed top with six slices, layout L6](runs/kells_fra_final.png)
 
-Congestion of the top's placement (global route, gcell edges over the reduced capacity; red is 4 tracks or more, L5): all of it lies in the spine's west end, where the parsers stand.
-
-![Placed top's congestion map](runs/kells_fra_congestion.png)
+The congestion maps of the top's placement, L5 and L6, stand in runs/README.rst (record R23).
 
 ## State
 
-The design is signed off at both levels in both revisions on layout L5 (top of commit fadd739, slice of L3).
-M2, `make signoff` from a clean checkout of commit fc24ecc (165 min, 19 of 19 steps), rebuilt both levels byte for byte as L5 and gave SIGNOFF PASS for the slice (29 checks), the top (30 checks), the ECO slice (30 checks) and the ECO top (30 checks); the project's own checks and the ECO stage's equivalence proof pass in the same run.
-L5 changes only the top against L3: its south port buffers stand fixed in the spine before the timing-driven placement, setup repair follows legalisation, and the slice's abstract carries the slice's own metal in its pin-access band.
-The project's own checks pass on L5: flat timing in both modes with clock insertion and skew, scan flush, idle power, SLVT share, utilization, four-state control outputs, ECO stage and its equivalence proof.
-Placed timing at SS with ideal clocks is within 50 ps of the clock at both levels in both modes: slice +11.9 ps (func) and +768.6 ps (shift), top -17.3 ps (func) and +805.8 ps (shift), L5.
-CI (`make ci`) on a clean clone of commit fc24ecc: 10 passed, 0 failed, 23 min.
+Layout L6 (top of commit 6d74ec5, slice of L3) is the release candidate; it replaces L5.
+M3, `make signoff` from a clean checkout of commit 6d74ec5 with `--record`, rebuilt the top byte for byte as the L6 trial and the slice byte for byte as L3, and gave SIGNOFF PASS for the slice (28 checks) and the top (29 checks); ECO_STATE
+L6 changes only the top against L5: each parser has a band of its own at the spine's west end, the taps that drive each slice's dispatch inputs stand in a strip over those pins, the west column's slices are flipped in x, placement repairs on a global route of the placement, crosstalk cures are off, the top's scan chains run through one clock gate's flops at a time, and the M7 straps are twice as dense (record R23).
+The project's own checks pass on L6 in M3: flat timing in both modes with clock insertion and skew, scan flush, idle power, SLVT share, utilization, four-state control outputs.
+Placed timing at SS with ideal clocks is within 50 ps of the clock at both levels in both modes: slice +11.9 ps (func) and +768.6 ps (shift), L3; top +77.7 ps (func) and +813.2 ps (shift), L6.
+The power and IR figures of M3 count each slice at 24.42 mW: the slice's power workload, the throughput run, now ends with a 17.4 us idle window for the clock gate checks (R21), which halves its mean power against M2's 43.8 mW. At 43.8 mW a slice, the L6 trial measured the top at 282.88 mW and 1.83 % IR drop (R23). This is an open item.
+CI (`make ci`) on a clean clone of commit 6d74ec5: 10 passed, 0 failed, one listed miss (`reset-release`), 27 min.
 
 RTL freeze: the RTL of commit bf028d3 is frozen for the base revision.
 Later RTL changes need a reason from a report, a review or a failing test, and go into the ECO revision as patches in `eco/`.
@@ -30,6 +29,9 @@ At 52 % these give a core of 35,556 um2, a 3:2 outline of about 230.9 x 153.9 um
 
 Runs named in the table (runs/README.rst keeps the run table and the records; runs/signoff.csv the recorded figures):
 
+- L6: the top of commit 6d74ec5 (8 threads), with the slice of L3; the release candidate.
+- M3: `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit 6d74ec5, on L6: every sign-off and own check below that names M3.
+- R23: the trials that led to L6, their figures, the repair load by class and the grid's IR breakdown.
 - L3: the slice of commit b169424 (RTL of bf028d3), byte for byte the slice of L5; the top of commit 010545c.
 - M1: `make signoff` at commit f2e2744 from a clean checkout, on L3: slice (29 checks), top (30 checks), ECO slice, ECO top, and the project's own checks.
 - M2: `make signoff` at commit fc24ecc from a clean checkout, on L5: every sign-off and own check below that names M2.
@@ -44,53 +46,55 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.000 ns | slice setup +89.6 ps, hold +8.5 ps (FF) | M2 |
-| | | top setup +34.9 ps, hold +13.4 ps (FF) | M2 |
-| | | flat: setup +17.5 ps, hold +6.7 ps (FF); shift mode setup +816.4 ps | M2 |
-| | | ECO slice setup +36.1 ps, hold +8.5 ps (FF) | M2 |
+| Core clock, SS 0.63 V 100 C | 1.000 ns | slice setup +89.6 ps, hold +8.5 ps (FF) | M3 |
+| | | top setup +18.9 ps, hold +10.9 ps (FF); shift mode setup +840.1 ps | M3 |
+| | | flat: setup +11.1 ps, hold +11.3 ps (FF); shift mode setup +828.5 ps | M3, flat |
+| | | ECO slice setup +36.1 ps, hold +8.5 ps (FF) | M3 |
 | | | ECO top setup +34.9 ps, hold +13.4 ps (FF) | M2 |
-| Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | slice +11.9 ps func, +768.6 ps shift; top -17.3 ps func, +805.8 ps shift | L5 |
-| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | M2 |
-| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (levels and record among them) | M2 |
-| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen among them) | M2 |
+| Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | slice +11.9 ps func, +768.6 ps shift (L3); top +77.7 ps func, +813.2 ps shift (L6) | L3, L6 |
+| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (record written) | M3 |
+| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels among them; record written) | M3 |
+| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen and the outline goal among them; record written) | M3 |
 | Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (levels and record among them) | M2 |
-| ECO cells added, moved | at most 150, 300 | 105, 0 (frozen check passes) | M2 |
+| ECO cells added, moved | at most 150, 300 | 105, 0 (frozen check passes) | M3 |
 | ECO proved equal to the patched RTL | eqcheck exit 0 | equivalent in 17 s; a netlist with one gate changed fails | M2 |
-| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | M2, workload |
-| Random keys (known limit) | reported | 2.735 beats per cycle | M2, random |
-| Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | M2, slice throughput |
-| Last fragment to first stripped beat | at most 18 cycles | 15 at every slice position | M2, latency |
+| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | M3, workload |
+| Random keys (known limit) | reported | 2.735 beats per cycle | M3, random |
+| Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | M3, slice throughput |
+| Last fragment to first stripped beat | at most 18 cycles | 15 at every slice position | M3, latency |
 | In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run | M1 |
-| Cells as placed, whole block | about 225,000 | 428,299 (6 x 60,415 + 65,809) | M2 |
-| SRAM macros | 56 | 42 (6 slices) | M2 |
-| Slice utilization | 52 % | 51.7 % at the floorplan, 54.2 % final | M2 |
+| Cells as placed, whole block | about 225,000 | 427,380 (6 x 60,415 + 64,890) | M3 |
+| SRAM macros | 56 | 42 (6 slices) | M3 |
+| Slice utilization | 52 % | 51.7 % at the floorplan, 54.2 % final | M3 |
 | Slice outline | 3:2 | 226.368 x 150.66 um (1.502) | L3 |
-| Top die | about 800 x 320 um | 699.84 x 366.12 um | L5 |
-| Clock insertion, top pin to any flop | at most 595 ps | 420.6 ps (SS), 277.4 ps (FF) | M2, flat |
-| Clock skew over all flops | at most 100 ps | 46.9 ps (SS), 34.8 ps (FF) | M2, flat |
-| SLVT share | at most 35 % of cells | 4.33 % (18,563 of 428,299) | M2 |
-| Static IR drop, slice share | 0.6 % of 3 % | 0.37 % (ECO slice 0.37 %) | M2 |
-| Static IR drop, top share | 2.4 % of 3 % | 2.29 % (16.0 mV, VDD; VSS 2.23 %) | M2 |
-| Idle power, standard cells | at most 15 % of full load | 10.15 % (17.11 mW of 168.62 mW) | M2 |
-| Block power, workload | --- | 280.35 mW at TT (each slice 43.8 mW by its own run) | M2 |
+| Top die | about 800 x 320 um | 699.84 x 366.12 um | L6 |
+| Clock insertion, top pin to any flop | at most 595 ps | 464.0 ps (SS), 301.5 ps (FF) | M3, flat |
+| Clock skew over all flops | at most 100 ps | 28.3 ps (SS), 20.9 ps (FF) | M3, flat |
+| SLVT share | at most 35 % of cells | 5.30 % (22,663 of 427,380) | M3 |
+| Static IR drop, slice share | 0.6 % of 3 % | 0.40 % at the slice's M3 power of 24.42 mW; 0.37 % at 43.8 mW (M2) | M3, M2 |
+| Static IR drop, top share | 2.4 % of 3 % | 1.83 % (12.8 mV, VDD; VSS 1.82 %) with each slice at 43.8 mW (R23); 1.28 % with each slice at 24.42 mW (M3) | R23, M3 |
+| Idle power, standard cells | at most 15 % of full load | 9.77 % (17.26 mW idle) | M3 |
+| Block power, workload | --- | 282.88 mW at TT with each slice at 43.8 mW (R23); 166.59 mW with each slice at 24.42 mW (M3) | R23, M3 |
 | Mutants caught | 85 % of 30, 70 % of 20 | slice 30/30, 20/20; top 30/30, 19/20; ECO slice 30/30, 20/20; ECO top 29/30, 18/20 (design's own bench alone, which binds at a release: slice 29/30, 18/20; top 29/30, 19/20; ECO slice 28/30, 18/20; ECO top 28/30, 18/20) | R21 |
-| Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.8 %, 99.3 % | R22 |
-| Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,260 flops), four-state and two-state runs pass | M2 |
+| Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.8 %, 99.3 % | M3 |
+| Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,260 flops), four-state and two-state runs pass | M3 |
 | Control outputs after reset | never unknown | block and slice pass from an unknown start | M2 |
 | Equivalence, placed slice to RTL | eqcheck exit 0 | equivalent; a netlist with one gate changed fails | CI |
 
 ## Open items
 
-- Cell count: 428,299 cells as placed against about 225,000 at N = 6, the smallest allowed count; the slice is about 2.3 times and the top's own logic about 3.9 times the specification's estimates (DR-29, see Slice count).
+- Cell count: 427,380 cells as placed (M3) against about 225,000 at N = 6, the smallest allowed count; the slice is about 2.3 times and the top's own logic about 3.9 times the specification's estimates (DR-29, see Slice count).
 - SRAM macros: 42 at six slices, against the requirements' 56 at eight.
-- IR shares: the split was changed after measurement from 1.8 % slice and 1.2 % top to 0.6 % and 2.4 % (DR-32); the top measures 2.29 % and the slice 0.37 %, 2.66 % together against 3 %.
+- IR shares: the split was changed after measurement from 1.8 % slice and 1.2 % top to 0.6 % and 2.4 % (DR-32); the specification now gives the reasons and each grid's sizing (section "Static IR drop"). At full slice load the top measures 1.83 % (R23) and the slice 0.37 % (M2), 2.2 % together against 3 %.
+- Slice power window: the slice's power workload (the throughput run) ends with the 17.4 us idle window of the clock gate checks (R21), so M3 counts each slice at 24.42 mW instead of 43.8 mW, and the top's M3 power (166.59 mW) and IR drop (1.28 %) are not full-load figures. The window is to be moved out of the power workload.
 - Base revision: a discarded datagram's chains wait on the reader's deferred list until a later datagram is delivered (DR-31); the ECO revision fixes it, the frozen base does not.
 - The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
 - Surviving mutants without a test (R19 gives each one's reason): top 93 (a reset that every header overrides); ECO top 22, 91, 93. Each is read as changing no output of its revision; no proof has shown it.
 - The clock gate survivors of R19 (slice 9, 90, 94; top 14; ECO slice 9, 28, 90, 94; ECO top 14) are caught by the root clock gate checks (R21). The checks read the gates inside the design, so they stand in the sign-off's extra benches, which do not count at a release; there these mutants still survive.
 - The pipeline model covers 2 sets; 3 sets, which two full walk places need, did not finish in 300 s (R17).
 - Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in S9); another draw of 518 (`--seed 2`, R20) passes too, with an unknown overlap.
-- The top's stage global route on L5 has 3,701 gcell edges over the reduced capacity, all with free tracks (L3: 363); detailed routing ends with 0 violations.
+- The top's stage global route on L6 has 220 gcell edges over the reduced capacity, each by 1 to 3 tracks, all with free tracks, along the dispatch region's east edge (L5: 3,701); the goal of none is not met. Detailed routing ends with 0 violations (R23).
+- The top's hold buffers: 5,711 on L6 (L5: 3,306), about 3,100 of them at the ingress ports, whose minimum input delay of 0 meets the parsers' clocks up to 20 ps after the registers' mean arrival over paths of about 20 ps now that the parsers stand at their pins (R23). The cause is not fixed.
 - Resets at the minimum lengths (R22, *KELLS-FRA interface*, sections "Reset" and "Slice resets"): the promises that the `reset_min` runs check hold; three fail in the `reset_release` runs, which CI runs as the listed miss `reset-release` (signoff/pending). At the top no frame in flight came back whole, so the value check of an in-flight read judged nothing there. A ring station that leaves reset while `ring_in_frame` is high takes that byte as byte 0, changes frames and can write a register (DR-36); a slice station serves a frame that reaches it after 3 ring_clk cycles of its core reset (DR-37); the slice takes dispatch beats in its clearing (DR-38). The base RTL is frozen; none is fixed.
 
 ## Slice count
