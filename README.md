@@ -15,7 +15,7 @@ The congestion maps of the top's placement, L5 and L6, stand in runs/README.rst 
 ## State
 
 Layout L6 (top of commit 6d74ec5, slice of L3) is the release candidate; it replaces L5.
-M3, `make signoff` from a clean checkout of commit 6d74ec5 with `--record`, rebuilt the top byte for byte as the L6 trial and the slice byte for byte as L3, and gave SIGNOFF PASS for the slice (28 checks) and the top (29 checks); ECO_STATE
+M3, `make signoff` from a clean checkout of commit 6d74ec5 with `--record`, rebuilt the top byte for byte as the L6 trial and the slice byte for byte as L3, and gave SIGNOFF PASS for the slice (28 checks), the top (29 checks), the ECO slice (29 checks) and the ECO top (29 checks), 19 of 19 steps in 204 min; the project's own checks and the ECO stage's equivalence proof pass in the same run, and runs/signoff.csv holds M3's recorded figures.
 L6 changes only the top against L5: each parser has a band of its own at the spine's west end, the taps that drive each slice's dispatch inputs stand in a strip over those pins, the west column's slices are flipped in x, placement repairs on a global route of the placement, crosstalk cures are off, the top's scan chains run through one clock gate's flops at a time, and the M7 straps are twice as dense (record R23).
 The project's own checks pass on L6 in M3: flat timing in both modes with clock insertion and skew, scan flush, idle power, SLVT share, utilization, four-state control outputs.
 Placed timing at SS with ideal clocks is within 50 ps of the clock at both levels in both modes: slice +11.9 ps (func) and +768.6 ps (shift), L3; top +77.7 ps (func) and +813.2 ps (shift), L6.
@@ -50,14 +50,14 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 | | | top setup +18.9 ps, hold +10.9 ps (FF); shift mode setup +840.1 ps | M3 |
 | | | flat: setup +11.1 ps, hold +11.3 ps (FF); shift mode setup +828.5 ps | M3, flat |
 | | | ECO slice setup +36.1 ps, hold +8.5 ps (FF) | M3 |
-| | | ECO top setup +34.9 ps, hold +13.4 ps (FF) | M2 |
+| | | ECO top setup +18.9 ps, hold +10.9 ps (FF) | M3 |
 | Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | slice +11.9 ps func, +768.6 ps shift (L3); top +77.7 ps func, +813.2 ps shift (L6) | L3, L6 |
 | Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (record written) | M3 |
 | Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels among them; record written) | M3 |
 | Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen and the outline goal among them; record written) | M3 |
-| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (levels and record among them) | M2 |
+| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels among them; record written) | M3 |
 | ECO cells added, moved | at most 150, 300 | 105, 0 (frozen check passes) | M3 |
-| ECO proved equal to the patched RTL | eqcheck exit 0 | equivalent in 17 s; a netlist with one gate changed fails | M2 |
+| ECO proved equal to the patched RTL | eqcheck exit 0 | equivalent; a netlist with one gate changed fails (exit 1) | M3 |
 | Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | M3, workload |
 | Random keys (known limit) | reported | 2.735 beats per cycle | M3, random |
 | Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | M3, slice throughput |
@@ -75,7 +75,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 | Static IR drop, top share | 2.4 % of 3 % | 1.83 % (12.8 mV, VDD; VSS 1.82 %) with each slice at 43.8 mW (R23); 1.28 % with each slice at 24.42 mW (M3) | R23, M3 |
 | Idle power, standard cells | at most 15 % of full load | 9.77 % (17.26 mW idle) | M3 |
 | Block power, workload | --- | 282.88 mW at TT with each slice at 43.8 mW (R23); 166.59 mW with each slice at 24.42 mW (M3) | R23, M3 |
-| Mutants caught | 85 % of 30, 70 % of 20 | slice 30/30, 20/20; top 30/30, 19/20; ECO slice 30/30, 20/20; ECO top 29/30, 18/20 (design's own bench alone, which binds at a release: slice 29/30, 18/20; top 29/30, 19/20; ECO slice 28/30, 18/20; ECO top 28/30, 18/20) | R21 |
+| Mutants caught | 85 % of 30, 70 % of 20 | slice 30/30, 20/20; top 30/30, 19/20; ECO slice 30/30, 20/20; ECO top 29/30, 18/20, with the extra benches' clock gate checks (design's own bench alone, which binds at a release: slice 29/30, 18/20; top 29/30, 19/20; ECO slice 28/30, 18/20; ECO top 28/30, 18/20, R21) | M3, R21 |
 | Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.8 %, 99.3 % | M3 |
 | Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,260 flops), four-state and two-state runs pass | M3 |
 | Control outputs after reset | never unknown | block and slice pass from an unknown start | M2 |
