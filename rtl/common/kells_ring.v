@@ -26,6 +26,7 @@ module kells_ring (
 
     // Ring side state
     reg  [3:0]  position;
+    reg         frame_skip;
     reg         frame_match;
     reg         frame_write;
     reg  [7:0]  frame_addr;
@@ -68,12 +69,15 @@ module kells_ring (
     );
 
     // Frame decode
+    // A station that leaves reset inside a frame can't tell that frame's bytes from byte 0, so
+    // it serves nothing until ring_in_frame has been low for a cycle and passes the bytes unchanged.
+    wire       in_frame     = ring_in_frame && !frame_skip;
     wire [3:0] in_station   = ring_in[7:4];
     wire       in_write     = ring_in[0];
-    wire       at_byte0     = ring_in_frame && (position == 4'd0);
-    wire       at_byte1     = ring_in_frame && (position == 4'd1);
-    wire       at_byte5     = ring_in_frame && (position == 4'd5);
-    wire       at_read_data = ring_in_frame && (position >= 4'd6);
+    wire       at_byte0     = in_frame && (position == 4'd0);
+    wire       at_byte1     = in_frame && (position == 4'd1);
+    wire       at_byte5     = in_frame && (position == 4'd5);
+    wire       at_read_data = in_frame && (position >= 4'd6);
     wire       byte0_match  = (in_station == station) || ((in_station == BROADCAST) && in_write && (station != 4'd0));
     wire       request_idle = (request_toggle == acknowledge_sync);
     wire       served_read  = frame_match && !frame_write;
@@ -109,6 +113,7 @@ module kells_ring (
         ring_reset_seen <= ring_rst;
         if (ring_rst) begin
             position       <= 4'd0;
+            frame_skip     <= 1'b1;
             frame_match    <= 1'b0;
             frame_write    <= 1'b0;
             read_wait      <= 1'b0;
@@ -128,6 +133,10 @@ module kells_ring (
                 position <= 4'd0;
             end else begin
                 position <= position + 4'd1;
+            end
+
+            if (!ring_in_frame) begin
+                frame_skip <= 1'b0;
             end
 
             if (at_byte0) begin

@@ -35,9 +35,13 @@ module kells_reset_sync #(
         slice_rst <= {SLICES{core_request}};
     end
 
+    // Each slice's ring reset is one cycle behind the station before it on the ring, as the
+    // bytes are. Every station then leaves reset on the same byte of the stream, so a frame
+    // that the reset cut is skipped at all of them; released together, a slice would take
+    // the idle output of the station before it, still in reset, as the gap before a frame.
     always @(posedge ring_clk) begin
         ring_rst       <= ring_request;
-        slice_ring_rst <= {SLICES{ring_request}};
+        slice_ring_rst <= {slice_ring_rst[SLICES-2:0], ring_rst};
     end
 
 endmodule
