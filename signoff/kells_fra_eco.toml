@@ -144,6 +144,11 @@ from = ["u_ring.ring_reset_seen"]
 reason = "ring reset as registered on ring_clk, told to the clk side through a two-stage synchroniser"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_ring.core_reset_seen"]
+reason = "core reset as registered on clk, told to the ring side through a two-stage synchroniser, so that the station passes frames unserved in its clk domain's reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.hold_addr", "u_ring.hold_wdata", "u_ring.hold_write"]
 to = ["u_ring.reg_addr", "u_ring.reg_wdata", "u_ring.reg_wr"]

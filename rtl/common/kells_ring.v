@@ -41,12 +41,14 @@ module kells_ring (
     reg  [31:0] read_word;
 
     // Core side state
+    reg         core_reset_seen;
     reg         acknowledge_toggle;
     reg  [1:0]  access_step;
     reg  [31:0] hold_rdata;
 
     wire        request_sync;
     wire        ring_reset_sync;
+    wire        core_reset_sync;
     wire        acknowledge_sync;
 
     // Crossings
@@ -60,6 +62,12 @@ module kells_ring (
         .clk (clk),
         .d   (ring_reset_seen),
         .q   (ring_reset_sync)
+    );
+
+    kells_sync #(.STAGES(2)) u_core_reset_sync (
+        .clk (ring_clk),
+        .d   (core_reset_seen),
+        .q   (core_reset_sync)
     );
 
     kells_sync #(.STAGES(2)) u_acknowledge_sync (
@@ -78,7 +86,10 @@ module kells_ring (
     wire       at_byte1     = in_frame && (position == 4'd1);
     wire       at_byte5     = in_frame && (position == 4'd5);
     wire       at_read_data = in_frame && (position >= 4'd6);
-    wire       byte0_match  = (in_station == station) || ((in_station == BROADCAST) && in_write && (station != 4'd0));
+    // A frame whose byte 0 meets the clk domain in reset passes unserved. The reset gets here
+    // through one clk flop and the synchronizer, within 3 ring_clk cycles of its start.
+    wire       byte0_match  = ((in_station == station) || ((in_station == BROADCAST) && in_write && (station != 4'd0)))
+                              && !core_reset_sync;
     wire       request_idle = (request_toggle == acknowledge_sync);
     wire       served_read  = frame_match && !frame_write;
     wire       issue_read   = at_byte1 && served_read && request_idle;
@@ -195,6 +206,7 @@ module kells_ring (
     wire request_new = (request_sync != acknowledge_toggle) && (access_step == 2'd0);
 
     always @(posedge clk) begin
+        core_reset_seen <= rst;
         if (rst || ring_reset_sync) begin
             // Requests seen in either reset are answered without an access.
             acknowledge_toggle <= request_sync;
