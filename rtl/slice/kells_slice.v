@@ -58,13 +58,19 @@ module kells_slice (
         core_rst <= rst;
     end
 
+    // context table cleared and writer's block list built after reset
+    wire        init_done;
+    wire        buffer_ready;
+
+    // Dispatch beats are ignored until the context clearing after reset is over and the
+    // writer's block list is built, since the first credit follows both.
     always @(posedge clk) begin
         if (core_rst) begin
             in_valid  <= 1'b0;
             grant_in  <= 1'b0;
             credit_in <= 1'b0;
         end else begin
-            in_valid  <= d_valid;
+            in_valid  <= d_valid & init_done & buffer_ready;
             grant_in  <= x_grant;
             credit_in <= x_credit;
         end
@@ -254,8 +260,6 @@ module kells_slice (
     wire         scan_enable;
 
     // status and events
-    wire         init_done;
-    wire         buffer_ready;
     wire [8:0]   free_blocks;
     wire         writer_busy;
     wire         order_busy;
