@@ -77,8 +77,9 @@ module kells_ring (
     );
 
     // Frame decode
-    // A station that leaves reset inside a frame can't tell that frame's bytes from byte 0, so
-    // it serves nothing until ring_in_frame has been low for a cycle and passes the bytes unchanged.
+    // A station that leaves reset inside a frame (ring_in_frame high in its last cycle in reset)
+    // can't find byte 0 of the frames that follow, so it serves nothing until ring_in_frame has
+    // been low for a cycle and passes the bytes unchanged.
     wire       in_frame     = ring_in_frame && !frame_skip;
     wire [3:0] in_station   = ring_in[7:4];
     wire       in_write     = ring_in[0];
@@ -124,7 +125,7 @@ module kells_ring (
         ring_reset_seen <= ring_rst;
         if (ring_rst) begin
             position       <= 4'd0;
-            frame_skip     <= 1'b1;
+            frame_skip     <= ring_in_frame;
             frame_match    <= 1'b0;
             frame_write    <= 1'b0;
             read_wait      <= 1'b0;

@@ -35,13 +35,16 @@ module kells_reset_sync #(
         slice_rst <= {SLICES{core_request}};
     end
 
-    // Each slice's ring reset is one cycle behind the station before it on the ring, as the
-    // bytes are. Every station then leaves reset on the same byte of the stream, so a frame
-    // that the reset cut is skipped at all of them; released together, a slice would take
-    // the idle output of the station before it, still in reset, as the gap before a frame.
+    // Each slice's ring reset ends 2 cycles after that of the station before it on the ring. A
+    // station takes the frame flag in its last cycle in reset to tell whether it leaves reset
+    // inside a frame; 2 cycles put there a byte that the station before it passed, and not its
+    // idle output in reset, which would look like the gap before a frame.
+    reg [SLICES-1:0] slice_ring_delay;
+
     always @(posedge ring_clk) begin
-        ring_rst       <= ring_request;
-        slice_ring_rst <= {slice_ring_rst[SLICES-2:0], ring_rst};
+        ring_rst         <= ring_request;
+        slice_ring_delay <= {slice_ring_rst[SLICES-2:0], ring_rst};
+        slice_ring_rst   <= slice_ring_delay;
     end
 
 endmodule
