@@ -1826,6 +1826,9 @@ def slice_evict(rng):
     harness.prologue()
     keys = harness.keys
     timeout = 2
+    # A ring frame that begins within 16 ring_clk cycles of the reset's end may pass unserved
+    # (interface, "Reset"), and the run needs its configuration applied.
+    script.wait(SERVE_AFTER_RESET)
     harness.configure_timeout(timeout)
 
     # an orphan holds its blocks for the timeout and is freed within timeout plus one tick
