@@ -62,7 +62,8 @@
       "+test=review",
       "+test=reset",
       "+test=ring",
-      "+verilator+rand+reset+2 +test=reset_min"
+      "+verilator+rand+reset+2 +test=reset_min",
+      "+test=reset_release"
     ]
   },
   "spec": "doc/interface.rst",

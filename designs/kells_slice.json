@@ -60,7 +60,8 @@
       "+test=evict",
       "+test=reset",
       "+test=ring",
-      "+verilator+rand+reset+2 +test=reset_min"
+      "+verilator+rand+reset+2 +test=reset_min",
+      "+test=reset_release"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,5 @@
-# Bench runs outside the design descriptions: runs that fail on the frozen RTL. Each stands in
-# signoff/pending as a listed miss, so CI runs it and reports it open. A run in a design
-# description that fails would stop the sign-off's mutant check, which needs every run to pass.
+# The reset release runs in the four-state simulator, from an unknown start. The design
+# descriptions hold the same runs for the sign-off's bench, which is two-state.
 
 .PHONY: reset-release
 
