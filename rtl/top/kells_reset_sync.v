@@ -35,16 +35,17 @@ module kells_reset_sync #(
         slice_rst <= {SLICES{core_request}};
     end
 
-    // Each slice's ring reset ends 2 cycles after that of the station before it on the ring. A
-    // station takes the frame flag in its last cycle in reset to tell whether it leaves reset
-    // inside a frame; 2 cycles put there a byte that the station before it passed, and not its
-    // idle output in reset, which would look like the gap before a frame.
+    // The slices' ring resets begin with the top's and end in ring order, each 2 cycles after
+    // that of the station before it. A station takes the frame flag in its last cycle in reset
+    // to tell whether it leaves reset inside a frame; 2 cycles put there a byte that the
+    // station before it passed, and not its idle output in reset, which would look like the
+    // gap before a frame.
     reg [SLICES-1:0] slice_ring_delay;
 
     always @(posedge ring_clk) begin
         ring_rst         <= ring_request;
         slice_ring_delay <= {slice_ring_rst[SLICES-2:0], ring_rst};
-        slice_ring_rst   <= slice_ring_delay;
+        slice_ring_rst   <= slice_ring_delay | {SLICES{ring_request}};
     end
 
 endmodule
