@@ -300,8 +300,8 @@ by hand, before any run.
        after it); ``+test=reset_release`` of both benches (frames at the
        station's release, DR-36 and DR-37)
      - pass at commit ba82249 for the handshake; reset_min passes in
-       R22; a station serves frames in its ``clk`` domain's reset
-       (DR-37)
+       R22; a station passes frames unserved in its ``clk`` domain's
+       reset from commit 29a6800 (DR-37, R24)
    * - DR-23
      - The chip carries two blocks. On one ring both would serve every
        frame, because the 4-bit station field has no room for 18 stations.
@@ -472,11 +472,11 @@ Points found by the minimum-length reset runs
 
 These came from the slice and block benches' runs of each reset at exactly
 its minimum length (*KELLS-FRA interface*, sections "Reset" and "Slice
-resets"), run R22. The base RTL is frozen, so none is fixed there. The
-``reset_release`` runs that show them stand outside the design
-descriptions, as CI's step ``reset-release``, a listed miss in the pending
-list: a failing run in a design description stops the sign-off's mutant
-check.
+resets"), run R22. The failing ``reset_release`` runs were the reason for
+the RTL changes of R24, which fix all three in the base RTL, and so in the
+ECO revision built from it. The ``reset_release`` runs now stand in the
+design descriptions with the other runs, and CI's step ``reset-release``
+runs them in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -503,21 +503,22 @@ check.
        station takes the write's bytes 2 to 5 as a frame; timeout became
        5, scanner enable 0, or done was set in byte 5.
      - medium
-     - Not fixed: the base RTL is frozen. ``kells_ring`` clears
-       ``position`` in reset and takes the first byte with
-       ``ring_in_frame`` high as byte 0. The interface asks it to serve
-       nothing until ``ring_in_frame`` has been low for a cycle, and to
-       pass what it skips unchanged. The minimum length is not the
-       cause: the ring domain leaves reset 4 to 5 ring_clk cycles after
-       ``rst_n`` rises at any length. The interface's rule that a frame
-       beginning 16 ring_clk cycles after the rise is served disagrees
-       with the skip rule for frames that follow a cut frame with no
-       gap; the run accepts either outcome for them. By reading, a ring
-       master that sends nothing from ``rst_n`` falling until 16
-       ring_clk cycles after it rises never meets the case.
+     - Cause: ``kells_ring`` cleared ``position`` in reset and took the
+       first byte with ``ring_in_frame`` high as byte 0. Fix: a new flop,
+       ``frame_skip``, takes ``ring_in_frame`` in ring reset and clears in
+       the first cycle with ``ring_in_frame`` low; while it is set the
+       station serves nothing and passes every byte. At the top a second
+       cause: all stations left ring reset in the same cycle, so a slice
+       saw its neighbour's idle output in reset as the gap before a
+       frame. ``kells_reset_sync`` now ends each slice's ring reset 2
+       ring_clk cycles after that of the station before it
+       (``slice_ring_delay``, one flop and one OR per slice); the
+       resets still begin together. The interface now states that
+       frames which follow such a frame with no gap pass unserved, also
+       16 ring_clk cycles or more after the rise.
      - ``kells_fra_tb +test=reset_release``, ``kells_slice_tb
-       +test=reset_release`` (CI step ``reset-release``)
-     - open, not fixed; fails in R22
+       +test=reset_release`` (design descriptions, both revisions)
+     - pass at commit 29a6800 (R24)
    * - DR-37
      - Slice ``rst`` high for 32 clk cycles. A read whose byte 0 reaches
        the station after 30.9 or 31.9 ns of the slice's core reset
@@ -527,16 +528,21 @@ check.
        unserved. With a reset of 80 clk cycles (a scratch run) such a
        read comes back with done set and data zero.
      - medium
-     - Not fixed: the base RTL is frozen. The station's ring side has no
-       copy of its ``clk`` domain's reset; it sets done at byte 0 and the
-       ``clk`` side answers a request in reset with zero. The minimum is
-       not the cause: at 32 clk cycles only byte 0 positions 30 to 32
-       clk cycles into the reset meet the rule, and every length shows
-       it. Either the station takes the ``clk`` reset through a
-       synchronizer, or the interface states the RTL's outcome.
-     - ``kells_slice_tb +test=reset_release`` (CI step
-       ``reset-release``)
-     - open, not fixed; fails in R22
+     - Cause: the station's ring side had no copy of its ``clk``
+       domain's reset; it set done at byte 0 and the ``clk`` side
+       answered a request in reset with zero. Fix: ``kells_ring``
+       registers the ``clk`` reset (``core_reset_seen``) and takes it to
+       ``ring_clk`` through ``kells_sync`` (``u_core_reset_sync``, 2
+       stages); the byte 0 match is low while it is high. The crossing
+       is listed in the four sign-off configurations (scheme
+       ``reset``). The synchronizer also holds the reset up to 3 ring_clk
+       cycles past its end, so a frame that begins at a reset's release
+       passes unserved, as the interface allows; the slice evict run
+       wrote its configuration with such frames and now waits 16
+       ring_clk cycles after its first reset.
+     - ``kells_slice_tb +test=reset_release`` (design descriptions,
+       both revisions)
+     - pass at commit 29a6800 (R24)
    * - DR-38
      - Slice ``rst`` high for 32 clk cycles, then dispatch beats with
        ``d_valid`` high in the 200 cycles after it falls, inside the
@@ -548,10 +554,13 @@ check.
        credit comes after the clearing. A beat while ``rst`` is high or
        in the cycle after it falls is ignored.
      - low
-     - Not fixed: the base RTL is frozen. The FIFO takes ``in_valid``
-       without ``init_done``. In the block no beat reaches a slice in its
-       clearing: the top's dispatch resets with the slice and sends only
-       against credits.
-     - ``kells_slice_tb +test=reset_release`` (CI step
-       ``reset-release``)
-     - open, not fixed; fails in R22
+     - Cause: the ``d_valid`` pin register took every beat once the
+       reset had passed it, without ``init_done``. Fix: ``kells_slice``
+       takes ``d_valid`` into ``in_valid`` only with ``init_done`` and
+       ``buffer_ready`` high, the condition of the first credit, so a
+       beat in the clearing reaches neither the FIFO nor its clock gate.
+       In the block no beat reaches a slice in its clearing: the top's
+       dispatch resets with the slice and sends only against credits.
+     - ``kells_slice_tb +test=reset_release`` (design descriptions,
+       both revisions)
+     - pass at commit 29a6800 (R24)

@@ -497,9 +497,10 @@ unchanged.
   value, even with no gap between the frames.
 * A read of a counter returns a value that the counter held in some
   ``clk`` cycle while the frame passed the station.
-* A station that leaves reset while ``ring_in_frame`` is high serves
-  nothing until ``ring_in_frame`` has been low for a cycle. It passes what
-  it skips unchanged, including frames that follow with no gap.
+* A station that leaves reset while ``ring_in_frame`` is high (in the last
+  ring_clk cycle of its reset) serves nothing until ``ring_in_frame`` has
+  been low for a cycle. It passes what it skips unchanged, including frames
+  that follow with no gap.
 
 Access and revisions
 ~~~~~~~~~~~~~~~~~~~~
@@ -643,6 +644,11 @@ domain, and applies it to every register of the top and the slices.
   sampling) and the pipeline to the slices (up to 4 flops) in the slower
   domain, and leaves the other domain in reset for at least 2 cycles of its
   clock after that, so that the ring's handshake synchronizers are flushed.
+* In the ``ring_clk`` domain every station enters reset in the same cycle.
+  The slices leave it in ring order, slice ``k`` 2 x (``k`` + 1) ring_clk
+  cycles after the top's station (12 cycles for the last slice at ``N`` =
+  6), so that each station leaves reset on a byte that the station before
+  it has passed.
 
 .. list-table:: What a reset does
    :header-rows: 1
@@ -672,8 +678,11 @@ After ``rst_n`` rises:
   cycles after ``rst_n`` rises. A beat offered earlier waits with
   ``igP_tvalid`` high and is not lost.
 * A ring frame that begins at ``ring_in`` 16 ring_clk cycles or more after
-  ``rst_n`` rises is served normally. An earlier frame is either lost
-  whole, or passes unserved with done clear, or is served normally.
+  ``rst_n`` rises is served normally, unless it follows with no gap a frame
+  that was at a station as the station left reset: such frames pass
+  unserved until ``ring_in_frame`` has been low for a cycle (see `Register
+  ring`_). An earlier frame is either lost whole, or passes unserved with
+  done clear, or is served normally.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -972,12 +981,14 @@ The slice has a reset pin per domain, so each can be applied alone.
      - 32 clk cycles
      - the ``clk`` domain as in `Reset`_, one cycle behind ``rst``
        because of the pin register; the ring station keeps running and
-       passes frames for this slice unserved while the slice is in
-       reset
+       passes a frame for this slice unserved when its byte 0 reaches
+       the station 3 ring_clk cycles or more into the reset, as in
+       `Reset`_
    * - ``ring_rst``
      - 4 ring_clk cycles
      - the ring station's frame logic returns to idle; frames passing
        through it are lost; ``ring_out_frame`` is low while ``ring_rst`` is
-       high; register values and traffic are not touched
+       high; register values and traffic are not touched; a station that
+       leaves this reset inside a frame skips as in `Register ring`_
 
 The rules on frames in flight at the end of `Reset`_ apply to both.

@@ -123,6 +123,11 @@ Dispatch protocol
   last, with gaps allowed. Beats of two frames never interleave.
 * The slice never refuses a beat. Fragments that can't be stored are
   consumed and counted.
+* The ``d_valid`` pin register takes no beat in reset, in the cycle after
+  ``rst`` falls, or before the clearing is over and the writer's block list
+  is built (``init_done`` of ``u_ctx`` and of ``u_bufwr``). The first credit
+  waits for the same two signals, so a sender that keeps the protocol never
+  meets this.
 
 Egress protocol
 ~~~~~~~~~~~~~~~
@@ -175,6 +180,31 @@ A toggle request crosses to ``clk`` through a two-flop synchroniser with the
 address and write data held, the core side answers with a toggle and a held
 read word, and the answer crosses back the same way. The round trip fits in
 the four ring cycles between byte 1 and byte 6.
+
+Each side learns of the other's reset through a two-flop synchroniser. The
+ring reset, registered on ``ring_clk`` (``ring_reset_seen``), makes the
+``clk`` side answer requests without an access. The ``clk`` reset,
+registered on ``clk`` (``core_reset_seen``), clears the byte 0 match, so a
+frame whose byte 0 meets it passes unserved. It reaches the match within 3
+ring cycles of the reset's start and leaves it up to 3 ring cycles after
+the reset's end. A frame in that last window passes unserved too; the
+interface allows this for a frame that begins within 16 ring cycles of a
+reset.
+
+The frame position restarts at 0 in ring reset. A station whose input
+carries a frame byte in its last cycle in ring reset sets ``frame_skip``:
+it can't find byte 0 of that frame or of frames that follow with no gap.
+While ``frame_skip`` is set the decode sees no frame, so the station serves
+nothing and passes every byte unchanged. The first cycle with
+``ring_in_frame`` low clears it.
+
+At the top all ring stations enter ring reset together, and the slices
+leave it in ring order (``kells_reset_sync``): ``slice_ring_rst[k]`` falls 2
+ring cycles after that of the station before it (``ring_rst`` for slice
+0), through ``slice_ring_delay[k]``. A slice's last cycle in reset then
+sees a byte that the station before it passed. Released together, a slice
+would see the idle output of its neighbour still in reset, take it for the
+gap before a frame, and serve the rest of a frame that the top skips.
 
 Slice registers (station ``slice_id + 1``)
 ------------------------------------------
@@ -613,7 +643,8 @@ then rises at the edge that ends ``t``.
 ================  =================================================================
 Gate              Enable
 ================  =================================================================
-``u_cg_in``       ``in_valid``, the pin register of ``d_valid``
+``u_cg_in``       ``in_valid``, the pin register of ``d_valid`` (no beat in the
+                  clearing after reset)
 ``u_cg_wr``       ``core_rst | ff_valid | writer_busy | order_busy | oc_valid |
                   pr_req | fd_valid | fc_valid | rd_req``
 ``u_cg_rd``       ``core_rst | cc_valid | wc_valid | bp_valid | lh_valid |
@@ -630,7 +661,7 @@ top, 6 gates      each parser's, the dispatch spine's and the egress spine's: th
    units one cycle late, through its pin register):
 
    * ``u_cg_in`` is open in ``t + 1`` exactly when a beat is at ``d_`` in
-     ``t``.
+     ``t`` after the clearing (the pin register takes none before).
    * ``u_cg_wr`` is open in every cycle from ``t_s + 1`` to ``t_e + 1``,
      where ``t_s`` and ``t_e`` are the cycles of a frame's first and last
      beat at ``d_``, gaps included. A beat holds ``ff_valid`` from ``t + 1``

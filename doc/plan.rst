@@ -663,7 +663,9 @@ reset and pipelines the result to the slices as the synchronous resets
 ``rst`` (``clk``) and ``ring_rst`` (``ring_clk``). Every other register
 resets synchronously, because ASAP7 scan flops have no asynchronous reset.
 The top's own logic takes its reset from the same pipeline stage as the
-slices. Each slice registers ``rst`` at its pin like every other input, so
+slices. The slices' ring resets begin there too and end in ring order, 2
+``ring_clk`` cycles apart (*KELLS-FRA microarchitecture*, section "Ring").
+Each slice registers ``rst`` at its pin like every other input, so
 the slice's ``clk`` domain enters and leaves reset one cycle after the
 top's. ``ring_rst`` goes to the slice's ring station without a pin
 register. The minimum length, the effect in each domain and the order of

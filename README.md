@@ -43,6 +43,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 - R21: `signoff run CONFIG --only lock,design,bench,mutants` for all four configurations (slice and top with coverage) at commit 2eb0a6b, and for the slice, top and ECO slice at commit e17dbc3 before it: the root clock gate checks of the sign-off's extra benches.
 - R17: `make model`, the Murphi models of the context protocol.
 - R22: the benches' runs of each reset at its minimum length (`reset_min`, `reset_release`), and `signoff run ... --only lock,design,bench,coverage,mutants -j 4` of both levels on them.
+- R24: the RTL fixes of DR-36 to DR-38; the benches, coverage and mutants of both levels, and a synthesis of both, on them.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -95,7 +96,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 - Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in S9); another draw of 518 (`--seed 2`, R20) passes too, with an unknown overlap.
 - The top's stage global route on L6 has 220 gcell edges over the reduced capacity, each by 1 to 3 tracks, all with free tracks, along the dispatch region's east edge (L5: 3,701); the goal of none is not met. Detailed routing ends with 0 violations (R23).
 - The top's hold buffers: 5,711 on L6 (L5: 3,306), about 3,100 of them at the ingress ports, whose minimum input delay of 0 meets the parsers' clocks up to 20 ps after the registers' mean arrival over paths of about 20 ps now that the parsers stand at their pins (R23). The cause is not fixed.
-- Resets at the minimum lengths (R22, *KELLS-FRA interface*, sections "Reset" and "Slice resets"): the promises that the `reset_min` runs check hold; three fail in the `reset_release` runs, which CI runs as the listed miss `reset-release` (signoff/pending). At the top no frame in flight came back whole, so the value check of an in-flight read judged nothing there. A ring station that leaves reset while `ring_in_frame` is high takes that byte as byte 0, changes frames and can write a register (DR-36); a slice station serves a frame that reaches it after 3 ring_clk cycles of its core reset (DR-37); the slice takes dispatch beats in its clearing (DR-38). The base RTL is frozen; none is fixed.
+- Resets at the minimum lengths (R22, R24, *KELLS-FRA interface*, sections "Reset" and "Slice resets"): the three faults that the `reset_release` runs showed are fixed in the RTL after its freeze, with those runs as the reason (R24, commit 29a6800): a ring station that leaves reset inside a frame skips it, and the slices' ring resets end in ring order (DR-36); a slice station passes frames unserved in its core reset, through a new synchronizer (DR-37); the slice ignores dispatch beats in its clearing (DR-38). Both benches' `reset_release` runs pass in both revisions and stand in the design descriptions; signoff/pending lists nothing.
 
 ## Slice count
 
@@ -142,8 +143,8 @@ for pictures, Verilator, Python 3 and the ASAP7 platform under
     make ci
 
 It runs the design, bench, coverage and mutant checks of both levels, the ECO
-revision's design and bench checks, the bench runs that fail on the frozen RTL
-(`make reset-release`, reported open as a listed miss of signoff/pending), the
+revision's design and bench checks, the reset release runs of both benches in
+the four-state simulator (`make reset-release`), the
 slice through placement, equivalence of
 the placed slice netlist with the RTL, the same proof on a copy with one gate
 changed (which must fail), the floorplan and scan check, the top through
