@@ -1440,6 +1440,8 @@ def slice_throughput(rng):
         harness.sync()
         harness.send(index % 4, datagram.frame(*pieces[1]), tag=index + 1)
         harness.sync()
+    # end of the traffic: the power workload's window ends here, ahead of the idle window
+    script.time(FIG_LOAD_END)
     slice_gates_idle(harness)
     harness.finish()
     return script

@@ -47,7 +47,10 @@ load_ff = 10
 # points (the site's strap and the straps 6 um east and west, each at the site's row and 6 um north
 # and south). The floorplan checks that every point lies on a strap of its net (the same list
 # stands in the top's flow settings).
+# The power workload is the workload run up to the end of its load window ('FIGURE load_end_ns'),
+# without the idle window that follows it.
 [power]
+to_ns = "load_end_ns"
 sources.VDD = [
     ["M9", 47.0, 29.0], ["M9", 47.0, 35.0], ["M9", 47.0, 41.0], ["M9", 53.0, 29.0], ["M9", 53.0, 35.0], ["M9", 53.0, 41.0], ["M9", 59.0, 29.0], ["M9", 59.0, 35.0], ["M9", 59.0, 41.0],   # VDD_A1
     ["M9", 251.0, 29.0], ["M9", 251.0, 35.0], ["M9", 251.0, 41.0], ["M9", 257.0, 29.0], ["M9", 257.0, 35.0], ["M9", 257.0, 41.0], ["M9", 263.0, 29.0], ["M9", 263.0, 35.0], ["M9", 263.0, 41.0],   # VDD_A3

@@ -56,6 +56,11 @@ synth = "build/flow/kells_slice/synth/synth.v"
 def = "build/flow/kells_slice/6_final.def"
 gds = "build/flow/kells_slice/6_final.gds"
 
+# The power workload is the throughput run up to the end of its traffic ('FIGURE load_end_ns'),
+# without the idle window of the root clock gate checks that closes the run.
+[power]
+to_ns = "load_end_ns"
+
 # The root clock gate checks (KELLS-FRA microarchitecture, section "Root clock gates"): the design's bench with a
 # spy on the kit's clock-gate cell, which reaches inside the design, so it stands here as an extra
 # bench on the RTL and not in the design's own bench, whose gate-level runs stay at the pins. Its

@@ -53,6 +53,11 @@ output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# The power workload is the throughput run up to the end of its traffic ('FIGURE load_end_ns'),
+# without the idle window of the root clock gate checks that closes the run.
+[power]
+to_ns = "load_end_ns"
+
 # The root clock gate checks (KELLS-FRA microarchitecture, section "Root clock gates"): the design's bench with a
 # spy on the kit's clock-gate cell, which reaches inside the design, so it stands here as an extra
 # bench on the RTL and not in the design's own bench, whose gate-level runs stay at the pins. Its
