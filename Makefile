@@ -397,9 +397,11 @@ signoff-top-eco:
 	signoff run signoff/kells_fra_eco.toml $(SIGNOFF_RUN_FLAGS)
 
 # The release: the whole sign-off with the release bars on each of the four runs, then the hand-off
-# (flow/handoff.mk), whose manifest then needs each covering run to have passed at release
+# (flow/handoff.mk), whose manifest then needs each covering run to have passed at release.
+# RELEASE_RUN_FLAGS adds options to the four runs, such as --record after a change that moves figures.
+RELEASE_RUN_FLAGS ?=
 release:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_RUN_FLAGS=--release
+	@$(MAKE) --no-print-directory signoff SIGNOFF_RUN_FLAGS="--release $(RELEASE_RUN_FLAGS)"
 	@$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1
 
 clean:
