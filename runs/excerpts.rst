@@ -234,7 +234,7 @@ Sign-off ``--only slack,electrical`` on the routed top::
     figures: period_ns=1 setup_slack_ns=0.036314 hold_slack_ns=0.013283
 
 M1: make signoff from a clean checkout (commit f2e2744)
-------------------------------------------------------
+-------------------------------------------------------
 
 Slice::
 
