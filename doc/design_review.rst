@@ -301,7 +301,7 @@ by hand, before any run.
        station's release, DR-36 and DR-37)
      - pass at commit ba82249 for the handshake; reset_min passes in
        R22; a station passes frames unserved in its ``clk`` domain's
-       reset from commit 29a6800 (DR-37, R24)
+       reset from commit 5cff02d (DR-37, R24)
    * - DR-23
      - The chip carries two blocks. On one ring both would serve every
        frame, because the 4-bit station field has no room for 18 stations.
@@ -518,7 +518,7 @@ runs them in the four-state simulator.
        16 ring_clk cycles or more after the rise.
      - ``kells_fra_tb +test=reset_release``, ``kells_slice_tb
        +test=reset_release`` (design descriptions, both revisions)
-     - pass at commit 29a6800 (R24)
+     - pass at commit 5cff02d (R24)
    * - DR-37
      - Slice ``rst`` high for 32 clk cycles. A read whose byte 0 reaches
        the station after 30.9 or 31.9 ns of the slice's core reset
@@ -542,7 +542,7 @@ runs them in the four-state simulator.
        ring_clk cycles after its first reset.
      - ``kells_slice_tb +test=reset_release`` (design descriptions,
        both revisions)
-     - pass at commit 29a6800 (R24)
+     - pass at commit 5cff02d (R24)
    * - DR-38
      - Slice ``rst`` high for 32 clk cycles, then dispatch beats with
        ``d_valid`` high in the 200 cycles after it falls, inside the
@@ -563,4 +563,4 @@ runs them in the four-state simulator.
        dispatch resets with the slice and sends only against credits.
      - ``kells_slice_tb +test=reset_release`` (design descriptions,
        both revisions)
-     - pass at commit 29a6800 (R24)
+     - pass at commit 5cff02d (R24)

@@ -96,7 +96,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 - Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in S9); another draw of 518 (`--seed 2`, R20) passes too, with an unknown overlap.
 - The top's stage global route on L6 has 220 gcell edges over the reduced capacity, each by 1 to 3 tracks, all with free tracks, along the dispatch region's east edge (L5: 3,701); the goal of none is not met. Detailed routing ends with 0 violations (R23).
 - The top's hold buffers: 5,711 on L6 (L5: 3,306), about 3,100 of them at the ingress ports, whose minimum input delay of 0 meets the parsers' clocks up to 20 ps after the registers' mean arrival over paths of about 20 ps now that the parsers stand at their pins (R23). The cause is not fixed.
-- Resets at the minimum lengths (R22, R24, *KELLS-FRA interface*, sections "Reset" and "Slice resets"): the three faults that the `reset_release` runs showed are fixed in the RTL after its freeze, with those runs as the reason (R24, commit 29a6800): a ring station that leaves reset inside a frame skips it, and the slices' ring resets end in ring order (DR-36); a slice station passes frames unserved in its core reset, through a new synchronizer (DR-37); the slice ignores dispatch beats in its clearing (DR-38). Both benches' `reset_release` runs pass in both revisions and stand in the design descriptions; signoff/pending lists nothing.
+- Resets at the minimum lengths (R22, R24, *KELLS-FRA interface*, sections "Reset" and "Slice resets"): the three faults that the `reset_release` runs showed are fixed in the RTL after its freeze, with those runs as the reason (R24, commit 5cff02d): a ring station that leaves reset inside a frame skips it, and the slices' ring resets end in ring order (DR-36); a slice station passes frames unserved in its core reset, through a new synchronizer (DR-37); the slice ignores dispatch beats in its clearing (DR-38). Both benches' `reset_release` runs pass in both revisions and stand in the design descriptions; signoff/pending lists nothing.
 
 ## Slice count
 
