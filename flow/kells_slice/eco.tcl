@@ -30,8 +30,10 @@ global_route -start_incremental
 
 # Places of the base's cells, to count what the ECO moves or removes
 set base_places [dict create]
+set base_masters [dict create]
 foreach inst [$block getInsts] {
     dict set base_places [$inst getName] [$inst getLocation]
+    dict set base_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # ---------------------------------------------------------------- cell models
@@ -1086,6 +1088,72 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Second round, only where the first leaves setup short of its margin: the cells of the paths that
+# miss it, new and held alike, swapped in place to the SLVT cell of the same function and footprint.
+# Nothing moves and no wire changes. Registers, macros, taps and the clock tree's cells stay as they
+# are, since the frozen layout keeps the clock tree and its sinks. (repair_timing, held to the same
+# moves, judged the gain not worth the leakage and made no change.)
+proc swap_fixed {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
+        return 1
+    }
+    # the tree's buffers and gates, by their names and by their nets
+    if {[string match "clk*" [$inst getName]] || [string match "ICG*" [$master getName]]} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+extract_parasitics -for_timing -ext_model_file $rules
+set first_round_slack [worst_slack -max]
+puts [format "eco: setup after the new cells' repair %.1f ps" $first_round_slack]
+set swapped {}
+set swap_rounds 0
+while {[worst_slack -max] < $setup_margin && $swap_rounds < 10} {
+    incr swap_rounds
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $setup_margin] {
+        foreach point [get_property $path_end points] {
+            set cells [get_cells -quiet -of_objects [get_property $point pin]]
+            if {[llength $cells] != 1} {
+                continue
+            }
+            set inst [$block findInst [get_full_name $cells]]
+            if {$inst eq "NULL" || [swap_fixed $inst] || $inst in $candidates} {
+                continue
+            }
+            set master [$inst getMaster]
+            if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> function vt]} {
+                continue
+            }
+            set faster [$db findMaster "${function}_ASAP7_75t_SL"]
+            if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} {
+                continue
+            }
+            lappend candidates $inst
+        }
+    }
+    if {[llength $candidates] == 0} {
+        break
+    }
+    foreach inst $candidates {
+        set master [$inst getMaster]
+        regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> function vt
+        $inst swapMaster [$db findMaster "${function}_ASAP7_75t_SL"]
+        lappend swapped [$inst getName]
+    }
+    extract_parasitics -for_timing -ext_model_file $rules
+    puts [format "eco: threshold voltage round %d: %d cells to SLVT, setup %.1f ps, hold %.1f ps" \
+        $swap_rounds [llength $candidates] [worst_slack -max] [worst_slack -min]]
+}
+
 file delete $check
 detailed_route -check_only -output_drc $check
 set violations [count_violations $check]
@@ -1113,6 +1181,15 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $base_places] - $kept}]
 
+# Held cells whose master changed in either repair round
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_masters $name] && [[$inst getMaster] getName] ne [dict get $base_masters $name]} {
+        lappend resized $name
+    }
+}
+
 extract_parasitics -for_timing -ext_model_file $rules
 flow_report_timing 6_final
 flow_report_clocks 6_final
@@ -1126,6 +1203,8 @@ foreach line [list \
     "cells removed $removed" \
     "dead gates cut and left in place [llength $dead_cells]" \
     "cells moved $moved" \
+    "cells resized [llength $resized]" \
+    "cells swapped to SLVT [llength $swapped]" \
     "pins connected anew $rewired" \
     "nets routed anew $rerouted" \
     "router violations $violations" \
