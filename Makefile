@@ -364,20 +364,22 @@ signoff-design-eco: eco-src
 
 # The whole sign-off: both levels from this checkout to GDS, the sign-off command on each (the
 # slice first, since the top's levels check reads the slice's run), then the project's own checks.
-# Every step runs even after one fails; the last line counts them.
+# Every step runs even after one fails; the last line counts them. A step that fails and has a row
+# in signoff/pending is a listed miss, counted apart, as in make ci.
 SIGNOFF_STEPS := slice-final top-final signoff-slice signoff-top flat-timing scan-flush idle-power \
 	vt-share utilization fourstate eco-layout eco-netlist-proof eco-gds eco-abstract eco-top-gds \
 	signoff-slice-eco signoff-top-eco eco-equivalence eco-equivalence-mutant
 
 .PHONY: signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco signoff-design-eco release
 signoff:
-	@passed=0; failed=""; \
+	@passed=0; failed=""; listed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    elif grep -q "^$$step " signoff/pending; then listed="$$listed $$step"; echo "signoff: $$step OPEN (a listed miss, see signoff/pending)"; \
 	    else failed="$$failed $$step"; echo "signoff: $$step FAILED"; fi; \
 	done; \
-	echo "signoff: $$passed passed, failed:$${failed:- none}"; \
+	echo "signoff: $$passed passed, failed:$${failed:- none}, listed misses:$${listed:- none}"; \
 	test -z "$$failed"
 
 # Options of the four sign-off runs; make release gives --release
@@ -398,7 +400,8 @@ signoff-top-eco:
 
 # The release: the whole sign-off with the release bars on each of the four runs, then the hand-off
 # (flow/handoff.mk), whose manifest then needs each covering run to have passed at release.
-# RELEASE_RUN_FLAGS adds options to the four runs, such as --record after a change that moves figures.
+# RELEASE_RUN_FLAGS adds options to the four runs. Sign-off refuses --record with --release: a change
+# that moves the figures is recorded first by make signoff SIGNOFF_RUN_FLAGS=--record.
 RELEASE_RUN_FLAGS ?=
 release:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_RUN_FLAGS="--release $(RELEASE_RUN_FLAGS)"

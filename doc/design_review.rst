@@ -424,7 +424,8 @@ synthesis and bench runs at commits 81083d9 and ba82249.
      - the top's sign-off ir check
      - pass at 2.29% in the top's whole sign-off on the new grid (run
        S6); 1.83% with the M7 straps doubled, each slice at 43.8 mW
-       (run R23)
+       (run R23); 2.398% on layout L7, each slice at 47.10 mW and the
+       top's workload counted to the end of its load (run M4)
    * - DR-33
      - ``u_ctx`` reads ``same_set[i][i]``, the diagonal of its same-set
        matrix, which nothing drives. Synthesis takes the bit as a free
@@ -518,7 +519,8 @@ runs them in the four-state simulator.
        16 ring_clk cycles or more after the rise.
      - ``kells_fra_tb +test=reset_release``, ``kells_slice_tb
        +test=reset_release`` (design descriptions, both revisions)
-     - pass at commit 5cff02d (R24)
+     - pass at commit 5cff02d (R24); on the RTL and on both netlists of
+       layout L7 (run M4)
    * - DR-37
      - Slice ``rst`` high for 32 clk cycles. A read whose byte 0 reaches
        the station after 30.9 or 31.9 ns of the slice's core reset
@@ -542,7 +544,8 @@ runs them in the four-state simulator.
        ring_clk cycles after its first reset.
      - ``kells_slice_tb +test=reset_release`` (design descriptions,
        both revisions)
-     - pass at commit 5cff02d (R24)
+     - pass at commit 5cff02d (R24); on the RTL and on both netlists of
+       layout L7 (run M4)
    * - DR-38
      - Slice ``rst`` high for 32 clk cycles, then dispatch beats with
        ``d_valid`` high in the 200 cycles after it falls, inside the
@@ -563,4 +566,5 @@ runs them in the four-state simulator.
        dispatch resets with the slice and sends only against credits.
      - ``kells_slice_tb +test=reset_release`` (design descriptions,
        both revisions)
-     - pass at commit 5cff02d (R24)
+     - pass at commit 5cff02d (R24); on the RTL and on both netlists of
+       layout L7 (run M4)

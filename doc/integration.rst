@@ -2,7 +2,7 @@ KELLS-FRA integration notes
 ===========================
 
 ``kells_fra`` is a hard block of 699.84 x 366.12 um with six slices
-(layout L5: the top of commit fadd739 with the slice of L3). It sits
+(layout L7: both levels of commit 909870e). It sits
 between the mirror-port classifier, which is adjacent on its west side,
 and the replication engine, which is across the die from its east side.
 The chip carries two of these blocks. Each is delivered in two revisions,
@@ -10,7 +10,7 @@ The chip carries two of these blocks. Each is delivered in two revisions,
 
 The behaviour at the ports and the registers is specified in *KELLS-FRA
 interface*. The floorplan, clock and power plans are in *KELLS-FRA
-specification and plan*. Run names (L5, E1, S3, M2, S9, R18, R19, R20, H1) are
+specification and plan*. Run names (L7, M4, R25, R26, H2, and older ones) are
 those of *Runs*, section "Records". A figure names the run that made it.
 
 Ports
@@ -58,15 +58,19 @@ Ports
      - ``shift`` mode
      - 9 chains, see `Scan`_
 
-Pin positions, from the top's abstract (H1):
+Pin positions, from the top's abstract (H2):
 
-* West edge: 588 pins at y = 155.136 to 209.568 um, 363 on M4 and 225 on
-  M6, within the spine (y = 150.66 to 215.46 um).
-* East edge: 588 pins at y = 156.416 to 209.664 um, 361 on M4 and 227 on
+* West edge: 588 pins at y = 157.952 to 209.112 um, 370 on M4 and 218 on
+  M6, within the spine (y = 150.66 to 215.46 um). Each ingress port's 147
+  pins lie in a band of their own, ``ig0`` lowest: y = 157.968 to
+  169.548, 169.616 to 183.056, 183.084 to 196.524 and 196.62 to
+  209.1 um (pin centres, L7's DEF).
+* East edge: 588 pins at y = 156.288 to 210.08 um, 366 on M4 and 222 on
   M6.
-* South edge: 40 pins on M7 at 0.64 um pitch, x = 337.088 to 365.632 um,
-  below ``u_slice1``. ``clk`` at x = 350.4 um, ``ring_clk`` at 351.04 um,
-  ``rst_n`` at 351.68 um; the ring pins west of them, the scan pins east.
+* South edge: 40 pins on M7 at 0.64 um pitch, in groups, x = 337.088 to
+  371.36 um, below ``u_slice1``. ``clk`` at x = 353.232 um, ``ring_clk``
+  at 353.872 um, ``rst_n`` at 354.512 um (centres); the ring pins west of
+  them, the scan pins east.
 * No pin on the north edge.
 * Every input goes to a flop near its pin and every output leaves a flop
   near its pin. No path runs from an input pin to an output pin.
@@ -168,7 +172,7 @@ Insertion delay
 
 The block's clock tree paths, from its ``clk`` and ``ring_clk`` pins, as
 the base revision's Liberty views give them at 20 ps input slew, without
-a driver at the pin (H1). The middle of the minimum and maximum is the
+a driver at the pin (H2). The middle of the minimum and maximum is the
 block's mean register arrival.
 
 .. list-table::
@@ -182,43 +186,44 @@ block's mean register arrival.
      - ``eco`` middle
    * - ``clk``
      - SS
-     - 318.3 to 372.5 ps
-     - 345.4 ps
-     - 345.9 ps
+     - 366.2 to 425.7 ps
+     - 395.9 ps
+     - 395.9 ps
    * - ``clk``
      - TT
-     - 251.8 to 294.8 ps
-     - 273.3 ps
-     - 273.7 ps
+     - 287.2 to 333.0 ps
+     - 310.1 ps
+     - 310.1 ps
    * - ``clk``
      - FF
-     - 215.3 to 253.1 ps
-     - 234.2 ps
-     - 234.5 ps
+     - 244.2 to 283.3 ps
+     - 263.8 ps
+     - 263.8 ps
    * - ``ring_clk``
      - SS
-     - 192.8 to 221.5 ps
-     - 207.2 ps
-     - 207.2 ps
+     - 201.3 to 216.9 ps
+     - 209.1 ps
+     - 209.1 ps
    * - ``ring_clk``
      - TT
-     - 153.2 to 182.2 ps
-     - 167.7 ps
-     - 167.7 ps
+     - 162.2 to 173.7 ps
+     - 167.9 ps
+     - 167.9 ps
    * - ``ring_clk``
      - FF
-     - 132.6 to 162.0 ps
-     - 147.3 ps
-     - 147.3 ps
+     - 141.8 to 151.1 ps
+     - 146.4 ps
+     - 146.4 ps
 
 * Insertion from the top's ``clk`` pin to any flop of the flat layout:
-  420.6 ps at SS and 277.4 ps at FF, against the specification's 595 ps;
-  skew over all flops 46.9 ps at SS and 34.8 ps at FF, against 100 ps
-  (M2, flat timing).
+  456.7 ps at SS and 299.6 ps at FF, against the specification's 595 ps;
+  skew over all flops 27.6 ps at SS and 24.2 ps at FF, against 100 ps
+  (M4, flat timing).
 * With the SDC's ``BUFx4_ASAP7_75t_L`` at the ``clk`` pin, the port
-  budgets' reference register clocks at 385.7 ps (SS) and 254.1 ps (FF),
-  and the mean register arrival is 379.3 ps and 250.2 ps (H1, header
-  of each SDC file).
+  budgets' reference register clocks at 409.2 ps (SS) and 264.6 ps (FF),
+  and the mean register arrival is 406.0 ps and 264.1 ps; at the
+  ``ring_clk`` pin 238.9 ps and 158.1 ps, mean 239.1 ps and 158.5 ps (H2,
+  header of each SDC file).
 
 Balancing:
 
@@ -302,9 +307,9 @@ Power
   straps of its net under it.
 * The top's abstract gives each supply pin as 14 ports of class BUMP on
   M9, one for each site: the pad's footprint on the three straps of the
-  net, 3 rectangles of 2 x 16 um each (H1). The rest of M8 and M9 is
+  net, 3 rectangles of 2 x 16 um each (H2). The rest of M8 and M9 is
   obstructed. The chip connects its bumps at these ports only.
-* As built (top's final DEF, L5): M9 straps of ``VDD`` at x = 3 to 5 um
+* As built (top's final DEF, L7): M9 straps of ``VDD`` at x = 3 to 5 um
   + 6k um, of ``VSS`` at x = 0 to 2 um + 6k um; M8 straps of ``VDD`` at
   y = 3 to 5 um + 6k um, of ``VSS`` at y = 0 to 2 um + 6k um. The
   specification states ``VSS`` at x = 1 to 3 um and ``VDD`` at 4 to 6 um;
@@ -325,26 +330,30 @@ Static IR drop
      - Run
    * - slice: from its M6 supply pins to its worst cell
      - 0.6 %
-     - 0.37 % (``eco`` 0.37 %)
-     - M2
+     - 0.42 % (``eco`` 0.42 %)
+     - M4
    * - top: from the bump sites to the slices' supply pins and to the
        top's own cells
      - 2.4 %
-     - 2.29 % (16.0 mV, ``VDD``; ``VSS`` 2.23 %)
-     - M2
+     - 2.398 % (16.8 mV, ``VDD``; ``VSS`` 2.20 %)
+     - M4
    * - block: from the bump sites to every cell
      - 3.0 % (21.0 mV at TT)
-     - 2.66 %, the sum of the two
-     - M2
+     - 2.82 %, the sum of the two
+     - M4
 
 * The block takes the whole 3 % per rail, from the bump sites inward. The
   chip delivers the corner's full supply at every bump site: 0.63 V at SS,
   0.70 V at TT, 0.77 V at FF. Drop in the package and the bumps is the
   chip's, outside this budget.
-* Block power on the workload: 280.35 mW at TT (M2), 0.40 A at 0.70 V, or
-  29 mA per ``VDD`` site on average (estimate, by division).
-* The top's figures change with the closure work on the top; the
-  integrator takes them from the next whole sign-off run.
+* Block power on the workload: 329.90 mW at TT (M4), 0.47 A at 0.70 V, or
+  34 mA per ``VDD`` site on average (estimate, by division). The figure
+  counts each slice at its own run's 47.10 mW, one beat a cycle into one
+  slice; in the block's workload the slices' standard cells draw 18.0 to
+  25.1 mW each (M4, idle power check), so the block's own figure is lower.
+* The top's drop leaves 0.002 % of its share. Its worst node is a clock
+  leaf buffer at the die's west edge (x 2.5 um, y 173.1 um), among the
+  parsers, which the ingress ports feed.
 * If the chip's bump map can't place a bump at every site, the block's
   IR-drop run is repeated with the sites that the chip has.
 
@@ -354,8 +363,8 @@ Scan
 * ``scan_en`` high selects ``shift``, with both clocks at 10.0 ns.
   ``scan_en`` is low in functional operation. The clock gates take
   ``scan_en`` as their test enable, so shift clocks every flop.
-* 9 chains, 86,260 flops in all (M2, scan flush). Chain lengths from the
-  scan flush on L5 (R18):
+* 9 chains, 86,294 flops in all (M4, scan flush). Chain lengths from the
+  scan flush on L7 (M4):
 
 .. list-table::
    :header-rows: 1
@@ -367,20 +376,20 @@ Scan
      - Path
    * - 0 to 5
      - ``clk``
-     - 14,259, 13,892, 13,727, 13,569, 13,564, 14,102
-     - part of the top's flops, then slice ``k``'s ``clk`` chain
-       (12,516 flops)
+     - 14,022, 12,521, 14,795, 14,763, 12,518, 13,888
+     - part of the top's flops (1,505, 4, 2,278, 2,246, 1, 1,371), then
+       slice ``k``'s ``clk`` chain (12,517 flops)
    * - 6, 7
      - ``clk``
-     - 1,210, 1,052
+     - 1,504, 1,371
      - top flops only
    * - 8
      - ``ring_clk``
-     - 885
-     - the top's ring flops, then every slice's ``ring_clk`` chain
-       (126 flops each)
+     - 912
+     - the top's 138 ring flops, then every slice's ``ring_clk`` chain
+       (129 flops each)
 
-* One load or unload takes 14,259 shift cycles, 142.6 us at 100 MHz
+* One load or unload takes 14,795 shift cycles, 147.95 us at 100 MHz
   (estimate, by multiplication).
 * Ports: ``scan_in[k]`` and ``scan_out[k]`` for chain ``k``, on the south
   edge. ``scan_out`` is tied low in the RTL and driven once the chains are
@@ -390,9 +399,9 @@ Scan
   derate on cells and nets, 10 % on the SRAMs; 4.5 ns outside budget on
   every input and output, the ring and chain 8 on ``ring_clk``, the rest
   on ``clk``; ``rst_n`` and the crossings between the clocks bounded at
-  1 ns. Setup slack in ``shift``: +816.4 ps at SS (M2, flat timing).
+  1 ns. Setup slack in ``shift``: +769.7 ps at SS (M4, flat timing).
 * The chains are flushed in four-state and two-state simulation of the
-  final netlists (M2). No ATPG pattern set is part of the hand-off.
+  final netlists (M4). No ATPG pattern set is part of the hand-off.
 
 Revisions
 ---------
@@ -418,25 +427,27 @@ How each is built:
   slice-final top-final``).
 * ``eco``: the ECO stage (``make eco``) patches a copy of the RTL,
   synthesizes it, and puts the changed cones into the routed ``base``
-  slice: 105 cells added, 0 moved, macros, clock tree and all other
-  placement frozen (M2). The ECO netlist is proved equivalent to the
-  patched RTL (M2). The top is the ``base`` top's database with the
+  slice: 63 cells added, 0 moved, macros, clock tree and all other
+  placement frozen; where its setup margin is not met, the cells of the
+  missing paths go to SLVT in place (12 cells, one of them a ``base``
+  cell, on L7). The ECO netlist is proved equivalent to the patched RTL
+  (M4). The top is the ``base`` top's database with the
   ``eco`` slice's GDS and views.
 * ``make handoff`` builds both revisions' views (see `Hand-off views`_).
 
 How they differ:
 
 * Ports, pins, outline, bump sites and floorplan: the same. The top's and
-  the slice's abstracts are the same bytes in both revisions (H1).
+  the slice's abstracts are the same bytes in both revisions (H2).
 * Registers: the same map, access and reset values. In ``eco`` the slice
   register 0x12 (drops) also counts each datagram discarded for an
   overlap, and 0x13 (timeouts) too when it is evicted at timeout.
 * Top: the same database, netlists, SPEF and SDC files. The GDS holds the
-  ``eco`` slice, and the Liberty views differ by the slice's arcs (clock
-  tree path middle at SS 345.9 ps against 345.4 ps, H1).
-* Slice timing: ``base`` setup +89.6 ps, ``eco`` +36.1 ps, hold +8.5 ps
-  in both (M2). The ECO's overlap test lies in the ordering engine's
-  compare path (E1).
+  ``eco`` slice, and the Liberty views differ only by the slice's arcs
+  (the clock tree path middles are the same to 0.1 ps, H2).
+* Slice timing: ``base`` setup +83.5 ps, hold +4.1 ps; ``eco`` +66.0 ps,
+  +4.5 ps (M4). The ECO's new logic lies on a path from the order pool's
+  SRAM to the reader's free count (M4).
 * ``base`` keeps DR-31 (below); ``eco`` fixes it.
 
 Known limits and listed misses
@@ -452,7 +463,7 @@ Known limits and listed misses
    * - random-key throughput (known limit, DR-11)
      - 2.735 beats per cycle with random keys, against 4.000 with
        balanced keys; whole-fragment dispatch serializes each port
-     - M2, ``random`` and ``workload``
+     - M4, ``random`` and ``workload``
    * - DR-31, ``base`` only
      - a datagram marked for discard keeps the chains of its unsent
        pieces on the reader's deferred list until a later delivered
@@ -466,35 +477,39 @@ Known limits and listed misses
        as don't care
      - CI's equivalence step
    * - cells against the estimate (DR-29)
-     - 428,299 cells as placed (6 x 60,415 + 65,809) against about
-       225,000; the slice about 2.3 times its estimate of 26,000, the
+     - 406,951 cells as placed (6 x 56,893 + 65,593) against about
+       225,000; the slice about 2.2 times its estimate of 26,000, the
        top's own logic about 3.9 times its 17,000
-     - M2
+     - M4
    * - SRAM macros
      - 42 at six slices, against 56 at eight
-     - M2
+     - M4
+   * - equivalence check's own test (listed miss ``equivalence-mutant``)
+     - the proof of the placed slice netlist with one AND2 cell changed to
+       OR2 ends with no answer on L7's slice (600 s and 1,500 s, also with
+       the resets named); the proof of the unchanged netlist passes
+     - R26
    * - drc window sampling
      - sign-off's drc check runs the deck on 518 of the top's 2,590
-       windows of 10 um in each run; a second draw of 518 (seed 2) passes
-       too; the overlap of the two draws is not known, so at most 1,036
-       windows have been checked
-     - S9, R20
+       windows of 10 um in each run; on L5 a second draw of 518 (seed 2)
+       passed too; the overlap of the two draws is not known
+     - M4; S9, R20
    * - surviving mutants without a test
      - slice 9, 90, 94; top 14, 93; ``eco`` top 14, 22, 91, 93; ``eco``
        slice 9, 28, 90, 94; each read as changing no output, none proved
      - R19
    * - top setup and hold
-     - setup +34.9 ps at SS, hold +13.4 ps at FF (both revisions); the
-       flow's own final report gives +17.5 ps and +13.7 ps
-     - M2; H1
+     - setup +40.7 ps at SS, hold +12.5 ps at FF (``base``); the flow's own
+       final report gives +33.1 ps and +12.5 ps
+     - M4; R25
    * - IR shares
      - the split was set after measurement, 0.6 % slice and 2.4 % top
-       (DR-32); top 2.29 %, slice 0.37 %
-     - M2
-
-The figures for the top's IR share and IR drop, the top's setup and hold,
-and the cell counts follow the current closure work. The integrator takes
-them from the next whole sign-off run.
+       (DR-32); top 2.398 %, slice 0.42 %
+     - M4
+   * - the top's stage global route
+     - 900 gcell edges over the reduced capacity, all with free tracks;
+       detailed routing ends with 0 violations
+     - R25
 
 Estimates from the SRAMs' typical view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -505,8 +520,9 @@ view only (0.7 V, 25 C). So:
 * Every setup and hold figure at SS and FF on a path through an SRAM is an
   estimate: the SRAM's typical delays with a 10 % derate (*KELLS-FRA
   specification and plan*, section "Clocking, modes and reset").
-* The block's and the slice's power (280.35 mW and 43.8 mW, M2; the
-  slice's SRAMs 23.5 mW of it, S3) and the IR drop that follows from it are
+* The block's and the slice's power (329.90 mW and 47.10 mW, M4; on
+  layout L3 the slice's SRAMs drew 23.5 mW of its 43.8 mW, S3) and the IR
+  drop that follows from it are
   estimates in their SRAM share. The power plan counts 1.5 mW for each
   256x128 and 0.8 mW for each 256x64 macro (*KELLS-FRA specification and
   plan*, section "Static IR drop").
@@ -577,7 +593,7 @@ with the release bars on each of its four runs, then ``make handoff``.
   setup and hold WNS and TNS as the constraint file it came from, the same
   slack summed over every endpoint, and, in ``func`` mode, the same
   figures as the final stage's own report, at both levels in both
-  revisions (H1).
+  revisions (H2).
 * The written SDC files keep the constraints, not the constraint files'
   comments; the reasons for each exception stand in the constraint files
   that the first line names.

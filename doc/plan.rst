@@ -1145,10 +1145,10 @@ and the top 2.4% (DR-32).
 
 The reasons for the split:
 
-* The top's grid carries the whole block's current, 0.40 A at 282 mW,
+* The top's grid carries the whole block's current, 0.47 A at 330 mW,
   from 28 bump sites about 100 um apart to the six slices' M6 straps and
   to its own cells. The slice's grid carries one slice's 63 mA over at
-  most 150 um. The top's path is the longer and the more loaded, so it
+  most 150 um (67 mA at 47.10 mW). The top's path is the longer and the more loaded, so it
   takes four fifths of the budget.
 * Each level keeps about a quarter of its share in hand for the power of
   a later revision and for the analysis' estimates (the SRAMs have one
@@ -1157,7 +1157,7 @@ The reasons for the split:
 Each grid is sized to its share:
 
 * The slice: M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch. It
-  measures 0.37% (run M2), 62% of its share.
+  measures 0.42% (run M4), 70% of its share.
 * The top: M7 straps at a 5.4 um pitch for each net (10.8 um before
   layout L6), M8 and M9 meshes as below. Sign-off's IR report of layout
   L5 put a quarter of the grid's I^2 R power in the vias from the top's
@@ -1168,7 +1168,13 @@ Each grid is sized to its share:
   signal layer, so the M7 straps were doubled: twice the M6-to-M7 vias
   and half the M7 run to each. The top then measures 1.83% (12.8 mV,
   run L6), 76% of its share, against 2.29% (16.0 mV) on L5.
-* Sum: 0.37% + 1.83% = 2.2% of the 3%.
+* Layout L7 counts the power workloads to the end of their traffic: each
+  slice at its own run's 47.10 mW (24.42 mW with the idle window of the
+  clock gate checks, 43.8 mW on L3) and the top's own logic over its load
+  window. The top then measures 2.398% (16.8 mV, run M4), all of its
+  share; the quarter in hand is gone. Its worst node is a clock leaf
+  buffer at the spine's west end, at the die's edge, among the parsers.
+* Sum: 0.42% + 2.398% = 2.82% of the 3%.
 
 .. list-table::
    :header-rows: 1

@@ -457,3 +457,52 @@ Flat timing::
     flat: FF PASS func: insertion 301.5 ps (limit 595), skew 20.9 ps (limit 100), setup +216.6 ps, hold +11.3 ps
     flat: SS PASS shift: insertion 464.0 ps (limit 595), skew 28.3 ps (limit 100), setup +828.5 ps, hold +34.5 ps
     flat: FF PASS shift: insertion 301.5 ps (limit 595), skew 20.9 ps (limit 100), setup +895.1 ps, hold +11.3 ps
+
+
+M4: make signoff on L7 (commit 909870e, ECO steps at 843537c)
+-------------------------------------------------------------
+
+Verdict lines of the four runs, with ``--record``::
+
+    SIGNOFF PASS kells_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kells_fra: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL kells_slice_eco (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kells_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kells_fra_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The failing ECO slice run, before the ECO stage's threshold voltage round::
+
+    FAIL  slack        35 of 36 items passed, 305 s
+            fail setup/func/SS: -0.000431 ns (at least 0), u_order.u_pool.u_macro/rd_out[16] to u_reader.free_count[1]$_DFF_P_/D; 1 of 26200 endpoints miss, by 0.000431 ns in all
+
+Worst paths, func mode (slack items of the reports)::
+
+    kells_slice setup/func/SS 0.083466 ns, u_bufwr.tail_flush$_DFFE_PP_/QN to u_bufwr.return_count[8]$_DFF_P_/D
+    kells_slice hold/func/FF  0.004123 ns, u_bufwr.write_data[66]$_DFFE_PP_/QN to u_bufwr.u_bank1.u_macro/wd_in[66]
+    kells_fra   setup/func/SS 0.040726 ns, u_top_regs.seed[8]$_DFFE_PP_/QN to u_parser1.crc_partial[6]$_DFF_P_/D
+    kells_fra   hold/func/FF  0.012548 ns, u_parser0.skid[70]$_DFFE_PP_/QN to u_parser0.skid[69]$_DFFE_PP_/SI
+    kells_slice_eco setup/func/SS 0.065969 ns; hold/func/FF 0.004489 ns
+
+The top's worst setup path runs from the hash seed register through the
+XX
+clock arrives at 435.7 ps at SS.
+
+IR drop and power::
+
+    kells_slice ir drop/VDD pass 0.41614 % (at most 3), 2.91 mV at input53 (105.435, 150.39)
+    kells_fra   ir drop/VDD pass 2.3981 % (at most 3), 16.8 mV at clkbuf_leaf_0__11399_ (2.538, 173.07)
+    kells_fra   ir drop/VSS pass 2.2024 % (at most 3), 15.4 mV at clkbuf_leaf_0__11398_ (2.808, 186.84)
+    kells_fra   power: activity is counted from 0 to 3370.5 ns of the run's 11666.5; each kells_slice counts with the 47.1 mW of its own run
+
+Congestion of the top (flow logs and ``make runs-congestion``)::
+
+    3_place:          [INFO GRT-9010] 352 gcell edges exceed the adjusted capacity by 353 tracks; all have free tracks.
+    5_1_global_route: [INFO GRT-9010] 900 gcell edges exceed the adjusted capacity by 959 tracks; all have free tracks.
+    congestion_map: runs/kells_fra_congestion.png, 700 x 366 px, 6 blocks, 661 entries: 368 of 1 track (yellow), 191 of 2 to 3 (orange), 102 of 4 and more (red)
+
+Flat timing::
+
+    flat: SS PASS func: insertion 456.7 ps (limit 595), skew 27.6 ps (limit 100), setup +30.8 ps, hold +24.2 ps
+    flat: FF PASS func: insertion 299.6 ps (limit 595), skew 24.2 ps (limit 100), setup +201.7 ps, hold +5.1 ps
+    flat: SS PASS shift: insertion 456.7 ps (limit 595), skew 27.6 ps (limit 100), setup +769.7 ps, hold +24.2 ps
+    flat: FF PASS shift: insertion 299.6 ps (limit 595), skew 24.2 ps (limit 100), setup +871.4 ps, hold +5.1 ps
