@@ -484,7 +484,7 @@ Worst paths, func mode (slack items of the reports)::
     kells_slice_eco setup/func/SS 0.065969 ns; hold/func/FF 0.004489 ns
 
 The top's worst setup path runs from the hash seed register through the
-XX
+parser's CRC, 21 cells, most of them XOR and XNOR; the seed register's
 clock arrives at 435.7 ps at SS.
 
 IR drop and power::
