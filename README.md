@@ -8,95 +8,101 @@ port of the datagram's first fragment.
 The block is a dispatch top (`kells_fra`) over six identical hardened slices
 (`kells_slice`, seven SRAM macros each), in ASAP7 at 1.0 GHz.
 
-![Routed top with six slices, layout L6](runs/kells_fra_final.png)
+![Routed top with six slices, layout L7](runs/kells_fra_final.png)
 
-The congestion maps of the top's placement, L5 and L6, stand in runs/README.rst (record R23).
+The congestion maps of the top's placement (L5, L6, L7) stand in runs/README.rst (records R23 and R25).
 
 ## State
 
-Layout L6 (top of commit 6d74ec5, slice of L3) is the release candidate; it replaces L5.
-M3, `make signoff` from a clean checkout of commit 6d74ec5 with `--record`, rebuilt the top byte for byte as the L6 trial and the slice byte for byte as L3, and gave SIGNOFF PASS for the slice (28 checks), the top (29 checks), the ECO slice (29 checks) and the ECO top (29 checks), 19 of 19 steps in 204 min; the project's own checks and the ECO stage's equivalence proof pass in the same run, and runs/signoff.csv holds M3's recorded figures.
-L6 changes only the top against L5: each parser has a band of its own at the spine's west end, the taps that drive each slice's dispatch inputs stand in a strip over those pins, the west column's slices are flipped in x, placement repairs on a global route of the placement, crosstalk cures are off, the top's scan chains run through one clock gate's flops at a time, and the M7 straps are twice as dense (record R23).
-The project's own checks pass on L6 in M3: flat timing in both modes with clock insertion and skew, scan flush, idle power, SLVT share, utilization, four-state control outputs.
-Placed timing at SS with ideal clocks is within 50 ps of the clock at both levels in both modes: slice +11.9 ps (func) and +768.6 ps (shift), L3; top +77.7 ps (func) and +813.2 ps (shift), L6.
-The power and IR figures of M3 count each slice at 24.42 mW: the slice's power workload, the throughput run, now ends with a 17.4 us idle window for the clock gate checks (R21), which halves its mean power against M2's 43.8 mW. At 43.8 mW a slice, the L6 trial measured the top at 282.88 mW and 1.83 % IR drop (R23). This is an open item.
-CI (`make ci`) on a clean clone of commit 6d74ec5: 10 passed, 0 failed, one listed miss (`reset-release`), 27 min.
+Layout L7 (both levels of commit 909870e) is the release candidate.
+It is the first layout of the RTL with the reset fixes of DR-36 to DR-38 (commit 5cff02d, R24), and of the power workloads that end at the end of their traffic (R25).
+M4 ran `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit 909870e (after a `make release` that built the layouts and stopped at sign-off, which refuses `--record` with `--release`): SIGNOFF PASS for the slice (28 checks) and the top (29 checks), and the project's own checks pass.
+In M4 the ECO slice missed setup by 0.43 ps (SIGNOFF FAIL, slack) on L7's slice: the ECO's new logic lies on a path from the order pool's SRAM to the reader's free count.
+The ECO stage now swaps the cells of such paths to SLVT in place (commit eaba62f).
+The ECO steps of `make signoff` then ran again in the same checkout, pulled to commit 843537c, whose other changes are documents, pictures and signoff/pending: the ECO stage added 63 cells, moved none and swapped 12 cells to SLVT; SIGNOFF PASS for the ECO slice (29 checks) and the ECO top (29 checks); the ECO netlist is proved equivalent to the patched RTL; the proof of its mutant netlist ends with no answer, now the listed miss `eco-equivalence-mutant` (8 of 9 steps, 90 min).
+runs/signoff.csv holds M4's recorded figures.
+A whole `make signoff` of one commit from a clean checkout on L7 has not been run; `make release` is to be that run.
+Release 1.0 is not made.
+CI (`make ci`) on a clean clone of commit ec1a1da: 10 passed, 0 failed, one listed miss (`equivalence-mutant`), 25 min.
 
-RTL freeze: the RTL of commit bf028d3 is frozen for the base revision.
-Later RTL changes need a reason from a report, a review or a failing test, and go into the ECO revision as patches in `eco/`.
-The slice's measured standard-cell area is 9,228.5 um2 after layout (8,361.3 um2 at synthesis), with 131.3 um2 of taps and 9,129.1 um2 of macros.
-At 52 % these give a core of 35,556 um2, a 3:2 outline of about 230.9 x 153.9 um; the synthesized area gives 33,888 um2, the 226.368 x 150.66 um outline that the flow builds.
+RTL freeze: the RTL of commit bf028d3 was frozen for the base revision.
+The reset fixes of DR-36 to DR-38 (commit 5cff02d) changed the base RTL after the freeze, with the failing `reset_release` runs of R22 as the reason; both levels were laid out again (L7).
+Other RTL changes go into the ECO revision as patches in `eco/`.
+The slice's measured standard-cell area is 9,120.7 um2 after layout (8,348.5 um2 at synthesis), with 131.3 um2 of taps and 9,129.1 um2 of macros (M4).
+The outline that the flow builds, 226.368 x 150.66 um, is the locked one; the slice fills it to 51.63 % at the floorplan and 53.90 % after layout (M4).
 
 Runs named in the table (runs/README.rst keeps the run table and the records; runs/signoff.csv the recorded figures):
 
-- L6: the top of commit 6d74ec5 (8 threads), with the slice of L3; the release candidate.
-- M3: `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit 6d74ec5, on L6: every sign-off and own check below that names M3.
-- R23: the trials that led to L6, their figures, the repair load by class and the grid's IR breakdown.
-- L3: the slice of commit b169424 (RTL of bf028d3), byte for byte the slice of L5; the top of commit 010545c.
-- M1: `make signoff` at commit f2e2744 from a clean checkout, on L3: slice (29 checks), top (30 checks), ECO slice, ECO top, and the project's own checks.
-- M2: `make signoff` at commit fc24ecc from a clean checkout, on L5: every sign-off and own check below that names M2.
-- L5: the top of commit fadd739 (`make slice-final top-final`, 8 threads), with the slice of L3; the ECO stage on it (`make eco`, run R18).
-- S9: `signoff run signoff/kells_fra.toml --record` on L5 (58 min).
-- R18: the project's own checks on L5 (`make flat-timing scan-flush idle-power vt-share utilization fourstate`).
-- R19: `signoff run signoff/kells_fra.toml --only lock,design,bench,coverage,mutants` on the new orders and timeout cases, and the same for the ECO top without coverage; the surviving mutants and their reasons.
-- R20: `signoff run signoff/kells_fra.toml --only drc --seed 2` on L5.
-- R21: `signoff run CONFIG --only lock,design,bench,mutants` for all four configurations (slice and top with coverage) at commit 2eb0a6b, and for the slice, top and ECO slice at commit e17dbc3 before it: the root clock gate checks of the sign-off's extra benches.
-- R17: `make model`, the Murphi models of the context protocol.
-- R22: the benches' runs of each reset at its minimum length (`reset_min`, `reset_release`), and `signoff run ... --only lock,design,bench,coverage,mutants -j 4` of both levels on them.
+- L7: both levels of commit 909870e (8 threads), RTL of commit 5cff02d; the release candidate.
+- M4: `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit 909870e, on L7, and its ECO steps again at commit 843537c in the same checkout.
+- R25: layout L7, its repair load and congestion, and the power workloads' windows.
 - R24: the RTL fixes of DR-36 to DR-38; the benches, coverage and mutants of both levels, and a synthesis of both, on them.
+- R26: the equivalence check's mutant netlist on L7, and the pipeline model at 3 sets.
+- H2: `make handoff` on M4's build: the views of both levels and revisions, and the figures that the integration notes quote.
+- M3, L6, R23: the previous candidate, its `make signoff` from a clean checkout of commit 6d74ec5, and the trials that led to it.
+- R17: `make model`, the Murphi models of the context protocol.
+- R19, R21: the surviving mutants and the root clock gate checks.
+- R20: `signoff run signoff/kells_fra.toml --only drc --seed 2` on L5.
+- R22: the benches' runs of each reset at its minimum length.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.000 ns | slice setup +89.6 ps, hold +8.5 ps (FF) | M3 |
-| | | top setup +18.9 ps, hold +10.9 ps (FF); shift mode setup +840.1 ps | M3 |
-| | | flat: setup +11.1 ps, hold +11.3 ps (FF); shift mode setup +828.5 ps | M3, flat |
-| | | ECO slice setup +36.1 ps, hold +8.5 ps (FF) | M3 |
-| | | ECO top setup +18.9 ps, hold +10.9 ps (FF) | M3 |
-| Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | slice +11.9 ps func, +768.6 ps shift (L3); top +77.7 ps func, +813.2 ps shift (L6) | L3, L6 |
-| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (record written) | M3 |
-| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels among them; record written) | M3 |
-| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen and the outline goal among them; record written) | M3 |
-| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels among them; record written) | M3 |
-| ECO cells added, moved | at most 150, 300 | 105, 0 (frozen check passes) | M3 |
-| ECO proved equal to the patched RTL | eqcheck exit 0 | equivalent; a netlist with one gate changed fails (exit 1) | M3 |
-| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | M3, workload |
-| Random keys (known limit) | reported | 2.735 beats per cycle | M3, random |
-| Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | M3, slice throughput |
-| Last fragment to first stripped beat | at most 18 cycles | 15 at every slice position | M3, latency |
-| In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run | M1 |
-| Cells as placed, whole block | about 225,000 | 427,380 (6 x 60,415 + 64,890) | M3 |
-| SRAM macros | 56 | 42 (6 slices) | M3 |
-| Slice utilization | 52 % | 51.7 % at the floorplan, 54.2 % final | M3 |
-| Slice outline | 3:2 | 226.368 x 150.66 um (1.502) | L3 |
-| Top die | about 800 x 320 um | 699.84 x 366.12 um | L6 |
-| Clock insertion, top pin to any flop | at most 595 ps | 464.0 ps (SS), 301.5 ps (FF) | M3, flat |
-| Clock skew over all flops | at most 100 ps | 28.3 ps (SS), 20.9 ps (FF) | M3, flat |
-| SLVT share | at most 35 % of cells | 5.30 % (22,663 of 427,380) | M3 |
-| Static IR drop, slice share | 0.6 % of 3 % | 0.40 % at the slice's M3 power of 24.42 mW; 0.37 % at 43.8 mW (M2) | M3, M2 |
-| Static IR drop, top share | 2.4 % of 3 % | 1.83 % (12.8 mV, VDD; VSS 1.82 %) with each slice at 43.8 mW (R23); 1.28 % with each slice at 24.42 mW (M3) | R23, M3 |
-| Idle power, standard cells | at most 15 % of full load | 9.77 % (17.26 mW idle) | M3 |
-| Block power, workload | --- | 282.88 mW at TT with each slice at 43.8 mW (R23); 166.59 mW with each slice at 24.42 mW (M3) | R23, M3 |
-| Mutants caught | 85 % of 30, 70 % of 20 | slice 30/30, 20/20; top 30/30, 19/20; ECO slice 30/30, 20/20; ECO top 29/30, 18/20, with the extra benches' clock gate checks (design's own bench alone, which binds at a release: slice 29/30, 18/20; top 29/30, 19/20; ECO slice 28/30, 18/20; ECO top 28/30, 18/20, R21) | M3, R21 |
-| Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.8 %, 99.3 % | M3 |
-| Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,260 flops), four-state and two-state runs pass | M3 |
-| Control outputs after reset | never unknown | block and slice pass from an unknown start | M2 |
-| Equivalence, placed slice to RTL | eqcheck exit 0 | equivalent; a netlist with one gate changed fails | CI |
+| Core clock, SS 0.63 V 100 C | 1.000 ns | slice setup +83.5 ps, hold +4.1 ps (FF); shift mode setup +781.7 ps | M4 |
+| | | top setup +40.7 ps, hold +12.5 ps (FF); shift mode setup +775.0 ps | M4 |
+| | | flat: setup +30.8 ps, hold +5.1 ps (FF); shift mode setup +769.7 ps | M4, flat |
+| | | ECO slice setup +66.0 ps, hold +4.5 ps (FF) | M4 |
+| | | ECO top setup +40.7 ps, hold +12.5 ps (FF) | M4 |
+| Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | slice +33.0 ps, top +26.1 ps (func) | L7 |
+| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (record written) | M4 |
+| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels among them; record written) | M4 |
+| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen, the outline and ECO goals among them; record written) | M4 |
+| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (levels among them; record written) | M4 |
+| ECO cells added, moved | at most 150, 300 | 63, 0 (frozen check passes); 1 held cell resized, 12 cells to SLVT in place | M4 |
+| ECO proved equal to the patched RTL | eqcheck exit 0 | equivalent; the mutant netlist gives no answer (listed miss `eco-equivalence-mutant`) | M4 |
+| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | M4, workload |
+| Random keys (known limit) | reported | 2.735 beats per cycle | M4, random |
+| Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | M4, slice throughput |
+| Last fragment to first stripped beat | at most 18 cycles | 15 at every slice position | M4, latency |
+| In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run | M4 |
+| Cells as placed, whole block | about 225,000 | 406,951 (6 x 56,893 + 65,593) | M4 |
+| SRAM macros | 56 | 42 (6 slices) | M4 |
+| Slice utilization | 52 % | 51.63 % at the floorplan, 53.90 % final | M4 |
+| Slice outline | 3:2, locked at 34,110 um2 at most | 226.368 x 150.66 um (1.502), 34,105 um2 | M4 |
+| Top die | about 800 x 320 um | 699.84 x 366.12 um | L7 |
+| Clock insertion, top pin to any flop | at most 595 ps | 456.7 ps (SS), 299.6 ps (FF) | M4, flat |
+| Clock skew over all flops | at most 100 ps | 27.6 ps (SS), 24.2 ps (FF) | M4, flat |
+| SLVT share | at most 35 % of cells | 6.09 % (24,802 of 406,951) | M4 |
+| Static IR drop, slice share | 0.6 % of 3 % | 0.42 % (VDD; VSS 0.39 %) at 47.10 mW | M4 |
+| Static IR drop, top share | 2.4 % of 3 % | 2.40 % (2.398 %, 16.8 mV, VDD; VSS 2.20 %) with each slice at 47.10 mW | M4 |
+| Idle power, standard cells | at most 15 % of full load | 9.61 % (16.90 mW idle, 175.86 mW load) | M4 |
+| Block power, workload | --- | 329.90 mW at TT, each slice at its own run's 47.10 mW | M4 |
+| Mutants caught | 85 % of 30, 70 % of 20 | slice 30/30, 20/20; top 30/30, 19/20; ECO slice 30/30, 20/20; ECO top 29/30, 18/20; with the extra benches' clock gate checks (design's own bench alone, which binds at a release: slice 29/30, 18/20; top 29/30, 19/20; ECO slice 28/30, 18/20; ECO top 28/30, 18/20) | M4 |
+| Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.8 %, 99.2 % | M4 |
+| Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,294 flops), four-state and two-state runs pass | M4 |
+| Control outputs after reset | never unknown | block and slice pass from an unknown start | M4 |
+| Equivalence, placed slice to RTL | eqcheck exit 0 | equivalent (16 s); the mutant netlist gives no answer (listed miss `equivalence-mutant`) | CI |
 
 ## Open items
 
-- Cell count: 427,380 cells as placed (M3) against about 225,000 at N = 6, the smallest allowed count; the slice is about 2.3 times and the top's own logic about 3.9 times the specification's estimates (DR-29, see Slice count).
+- Release 1.0 is not made: `make release` from a clean checkout has not been run on L7.
+- The whole `make signoff` of one commit from a clean checkout has not been run on L7: M4's base steps ran at commit 909870e and its ECO steps at commit 843537c, in one checkout.
+- The top's IR drop is 2.398 % against its 2.4 % share (M4), with each slice counted at its own run's 47.10 mW; in the top's workload the slices' standard cells draw 18.0 to 25.1 mW each (M4, idle power). The worst node is a clock leaf buffer at the die's west edge.
+- The top's stage global route on L7 has 900 gcell edges over the reduced capacity by 959 tracks, all with free tracks (L6: 220); the goal of none is not met. Detailed routing ends with 0 violations (R25).
+- The top's hold buffers: 3,960 on L7 (L6: 5,711); the ingress ports' share has the cause of R23 (0 ps minimum input delay against the registers' mean clock arrival, parsers at their pins), not fixed.
+- Cell count: 406,951 cells as placed (M4) against about 225,000 at N = 6, the smallest allowed count; the slice is about 2.2 times and the top's own logic about 3.9 times the specification's estimates (DR-29, see Slice count).
 - SRAM macros: 42 at six slices, against the requirements' 56 at eight.
-- IR shares: the split was changed after measurement from 1.8 % slice and 1.2 % top to 0.6 % and 2.4 % (DR-32); the specification now gives the reasons and each grid's sizing (section "Static IR drop"). At full slice load the top measures 1.83 % (R23) and the slice 0.37 % (M2), 2.2 % together against 3 %.
-- Slice power window: the slice's power workload (the throughput run) ends with the 17.4 us idle window of the clock gate checks (R21), so M3 counts each slice at 24.42 mW instead of 43.8 mW, and the top's M3 power (166.59 mW) and IR drop (1.28 %) are not full-load figures. The window is to be moved out of the power workload.
-- Base revision: a discarded datagram's chains wait on the reader's deferred list until a later datagram is delivered (DR-31); the ECO revision fixes it, the frozen base does not.
+- Listed misses `equivalence-mutant` (CI) and `eco-equivalence-mutant` (`make signoff`), in signoff/pending: the proof of the placed slice netlist, and of the ECO slice netlist, with one AND2 changed to OR2 ends with no answer on L7's slice (R26). The proofs of the unchanged netlists pass.
+- Base revision: a discarded datagram's chains wait on the reader's deferred list until a later datagram is delivered (DR-31); the ECO revision fixes it.
 - The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
 - Surviving mutants without a test (R19 gives each one's reason): top 93 (a reset that every header overrides); ECO top 22, 91, 93. Each is read as changing no output of its revision; no proof has shown it.
 - The clock gate survivors of R19 (slice 9, 90, 94; top 14; ECO slice 9, 28, 90, 94; ECO top 14) are caught by the root clock gate checks (R21). The checks read the gates inside the design, so they stand in the sign-off's extra benches, which do not count at a release; there these mutants still survive.
-- The pipeline model covers 2 sets; 3 sets, which two full walk places need, did not finish in 300 s (R17).
-- Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in S9); another draw of 518 (`--seed 2`, R20) passes too, with an unknown overlap.
-- The top's stage global route on L6 has 220 gcell edges over the reduced capacity, each by 1 to 3 tracks, all with free tracks, along the dispatch region's east edge (L5: 3,701); the goal of none is not met. Detailed routing ends with 0 violations (R23).
-- The top's hold buffers: 5,711 on L6 (L5: 3,306), about 3,100 of them at the ingress ports, whose minimum input delay of 0 meets the parsers' clocks up to 20 ps after the registers' mean arrival over paths of about 20 ps now that the parsers stand at their pins (R23). The cause is not fixed.
-- Resets at the minimum lengths (R22, R24, *KELLS-FRA interface*, sections "Reset" and "Slice resets"): the three faults that the `reset_release` runs showed are fixed in the RTL after its freeze, with those runs as the reason (R24, commit 5cff02d): a ring station that leaves reset inside a frame skips it, and the slices' ring resets end in ring order (DR-36); a slice station passes frames unserved in its core reset, through a new synchronizer (DR-37); the slice ignores dispatch beats in its clearing (DR-38). Both benches' `reset_release` runs pass in both revisions and stand in the design descriptions; signoff/pending lists nothing.
+- The pipeline model covers 2 sets; 3 sets did not finish: stopped at 300 s (R17), and in a run of 9,042 s that exited with status 1 and no message after 201.3 million states, 3.9 million queued (R26).
+- Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in M4); another draw of 518 (`--seed 2`, R20, on L5) passes too, with an unknown overlap.
+
+Closed since M3:
+
+- Resets at the minimum lengths (R22, R24, *KELLS-FRA interface*, sections "Reset" and "Slice resets"): the three faults that the `reset_release` runs showed are fixed in the RTL, with those runs as the reason (commit 5cff02d): a ring station that leaves reset inside a frame skips it, and the slices' ring resets end in ring order (DR-36); a slice station passes frames unserved in its core reset, through a new synchronizer (DR-37); the slice ignores dispatch beats in its clearing (DR-38). Both benches' `reset_release` runs pass in both revisions and on both netlists (M4, gatesim).
+- Slice power window: the power workloads end at the end of their traffic; each slice counts at 47.10 mW, the top at 329.90 mW (M4; M3: 24.42 mW and 166.59 mW).
 
 ## Slice count
 
@@ -147,14 +153,14 @@ revision's design and bench checks, the reset release runs of both benches in
 the four-state simulator (`make reset-release`), the
 slice through placement, equivalence of
 the placed slice netlist with the RTL, the same proof on a copy with one gate
-changed (which must fail), the floorplan and scan check, the top through
+changed (which must fail; a listed miss on L7, see Open items), the floorplan and scan check, the top through
 placement, and the early sign-off of both levels.
 `make signoff` rebuilds both levels and the ECO from this checkout to GDS and
 runs the sign-off command on each level of both revisions and the project's own
-checks (outside CI, about three hours; M1 took 168 min).
+checks (outside CI, about three hours; M3 took 204 min).
 `make model` runs the Murphi models (outside CI).
 `make handoff` writes the hand-off views of both levels in both revisions from the built stages; after `make signoff` it adds only the views (*KELLS-FRA integration notes*, section "Hand-off views").
-`make release` runs `make signoff` with `--release` on each of its four sign-off runs, then `make handoff`, whose manifest then needs each covering run to have passed at release.
+`make release` runs `make signoff` with `--release` on each of its four sign-off runs, then `make handoff`, whose manifest then needs each covering run to have passed at release. A release run compares its figures with runs/signoff.csv; sign-off refuses `--record` with `--release`, so a change that moves the figures is recorded first by `make signoff SIGNOFF_RUN_FLAGS=--record`.
 
 The hand-off tree, a build output that is never committed:
 
