@@ -10,8 +10,15 @@ The chip carries two of these blocks. Each is delivered in two revisions,
 
 The behaviour at the ports and the registers is specified in *KELLS-FRA
 interface*. The floorplan, clock and power plans are in *KELLS-FRA
-specification and plan*. Run names (L7, M4, R25, R26, H2, and older ones) are
+specification and plan*. Run names (L7, M4, M5, R25, R26, H2, and older ones) are
 those of *Runs*, section "Records". A figure names the run that made it.
+
+Release 1.0 is commit ab31e54. Its run M5 (``make release`` from a clean
+checkout) rebuilt layout L7 byte for byte, passed the four sign-off runs at
+release and wrote the same 56 hand-off files as H2, with the same sha256
+each: the release's views are the files that H2 measured. The slack, IR
+drop, power, clock insertion, skew and scan chain figures quoted here from
+M4 are the same in M5 to the digits printed.
 
 Ports
 -----

@@ -506,3 +506,49 @@ Flat timing::
     flat: FF PASS func: insertion 299.6 ps (limit 595), skew 24.2 ps (limit 100), setup +201.7 ps, hold +5.1 ps
     flat: SS PASS shift: insertion 456.7 ps (limit 595), skew 27.6 ps (limit 100), setup +769.7 ps, hold +24.2 ps
     flat: FF PASS shift: insertion 299.6 ps (limit 595), skew 24.2 ps (limit 100), setup +871.4 ps, hold +5.1 ps
+
+
+M5: make release from a clean checkout of commit ab31e54 (Release 1.0)
+------------------------------------------------------------------------
+
+Verdict lines of the four runs, with ``--release``::
+
+    SIGNOFF PASS kells_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kells_fra: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS kells_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS kells_fra_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Worst paths, func mode (slack items of the reports)::
+
+    kells_slice     setup/func/SS 0.083466 ns, u_bufwr.tail_flush$_DFFE_PP_/QN to u_bufwr.return_count[8]$_DFF_P_/D
+    kells_slice     hold/func/FF  0.004123 ns, u_bufwr.write_data[66]$_DFFE_PP_/QN to u_bufwr.u_bank1.u_macro/wd_in[66]
+    kells_fra       setup/func/SS 0.040726 ns, u_top_regs.seed[8]$_DFFE_PP_/QN to u_parser1.crc_partial[6]$_DFF_P_/D
+    kells_fra       hold/func/FF  0.012548 ns, u_parser0.skid[70]$_DFFE_PP_/QN to u_parser0.skid[69]$_DFFE_PP_/SI
+    kells_slice_eco setup/func/SS 0.065969 ns, u_order.u_pool.u_macro/rd_out[14] to u_reader.free_count[1]$_DFF_P_/D
+    kells_slice_eco hold/func/FF  0.004489 ns, u_bufwr.write_data[66]$_DFFE_PP_/QN to u_bufwr.u_bank1.u_macro/wd_in[66]
+    kells_fra_eco   setup/func/SS 0.040726 ns; hold/func/FF 0.012548 ns (the same paths as kells_fra)
+
+Mutants at the release (the design's own bench alone)::
+
+    kells_slice     all 29 of 30 caught (3 others proved equivalent); control 18 of 20 caught (2 others proved equivalent)
+    kells_fra       all 29 of 30 caught (1 others proved equivalent); control 19 of 20 caught (1 others proved equivalent)
+    kells_slice_eco all 28 of 30 caught (2 others proved equivalent); control 18 of 20 caught (2 others proved equivalent)
+    kells_fra_eco   all 28 of 30 caught (1 others proved equivalent); control 18 of 20 caught (1 others proved equivalent)
+
+IR drop::
+
+    kells_slice   drop/VDD 0.41614 % (at most 3), 2.91 mV at input53 (105.435, 150.39)
+    kells_fra     drop/VDD 2.3981 % (at most 3), 16.8 mV at clkbuf_leaf_0__11399_ (2.538, 173.07)
+    kells_fra     drop/VSS 2.2024 % (at most 3), 15.4 mV at clkbuf_leaf_0__11398_ (2.808, 186.84)
+    kells_fra_eco drop/VDD 2.3987 % (at most 3), 16.8 mV at clkbuf_leaf_0__11399_ (2.538, 173.07)
+
+The end of ``make signoff`` and of ``make handoff``::
+
+    eqcheck_mutant: kells_slice mutant not found (exit 2)
+    signoff: eco-equivalence-mutant OPEN (a listed miss, see signoff/pending)
+    signoff: 18 passed, failed: none, listed misses: eco-equivalence-mutant
+    handoff manifest: build/handoff/manifest.tsv: 56 files, 5.08 GB
+    handoff manifest: signoff/kells_fra.toml: build/signoff/kells_fra/report.json: PASS, release
+    handoff manifest: signoff/kells_fra_eco.toml: build/signoff/kells_fra_eco/report.json: PASS, release
+    handoff manifest: signoff/kells_slice.toml: build/signoff/kells_slice/report.json: PASS, release
+    handoff manifest: signoff/kells_slice_eco.toml: build/signoff/kells_slice_eco/report.json: PASS, release
