@@ -63,7 +63,7 @@ layout_env = FLOW_PLATFORM=$(PLATFORM_DIR) \
 	FLOW_MACRO_LIBS="$(KIT_MACRO_LIBS)" \
 	FLOW_DONT_USE="$(DONT_USE_CELLS)"
 
-.PHONY: runs-pictures runs-congestion all slice slice-final top top-final ci congestion early early-slice early-top check-floorplan equivalence equivalence-mutant pictures clean signoff-design-slice signoff-design-top FORCE
+.PHONY: runs-pictures runs-congestion all slice slice-final top top-final ci congestion early early-slice early-top check-floorplan check-floorplan-top equivalence equivalence-mutant pictures clean signoff-design-slice signoff-design-top FORCE
 FORCE:
 
 all: slice top
@@ -275,6 +275,13 @@ check-floorplan: $(SLICE_OUT)/3_place.odb
 	done
 
 # Equivalence of the placed slice netlist with the RTL
+# Floorplan targets of the placed top
+check-floorplan-top: $(TOP_OUT)/3_place.odb
+	@$(layout_env) $(top_env) FLOW_OUT=$(TOP_OUT) FLOW_BLOCK_DIR=flow/kells_fra FLOW_STAGE=3_place \
+	FLOW_SDC=constraints/kells_fra_func.sdc \
+	$(call layout,scripts/check_floorplan_top.tcl,$(TOP_OUT)/check_top_3_place.log) || exit 1; \
+	grep -h "^check" $(TOP_OUT)/check_top_3_place.log
+
 equivalence: $(SLICE_OUT)/3_place.odb
 	@$(call prove_equal,kells_slice,$(SLICE_OUT),$(SLICE_OUT)/3_place.proof.v,$(SLICE_OUT)/files.f)
 
@@ -337,7 +344,7 @@ runs-pictures: $(SLICE_OUT)/3_place.def $(TOP_OUT)/3_place.def $(SLICE_OUT)/6_fi
 
 # What CI runs. Every step runs even after one fails, and the last line counts them.
 CI_STEPS := signoff-design-slice signoff-design-top signoff-design-eco reset-release slice equivalence equivalence-mutant check-floorplan \
-	top early-slice early-top
+	top check-floorplan-top early-slice early-top
 
 ci:
 	@passed=0; failed=0; listed=""; \
