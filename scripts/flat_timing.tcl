@@ -211,6 +211,52 @@ section "Slack" {
 
 # Paths across the slice boundary: through every slice input but the clocks, and through every
 # slice output
+# Worst slack of the paths that start or end at each group of ports, against its I/O delays
+proc port_slack {ports end delay} {
+    if {$end eq "from"} {
+        set paths [find_timing_paths -from $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+    } else {
+        set paths [find_timing_paths -to $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+    }
+    set worst ""
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+section "Ports" {
+    line "group                       setup     hold   (ps)"
+    foreach {port_group port_end port_pattern} {
+        "ingress inputs"  from {ig*}
+        "ingress outputs" to   {ig*}
+        "egress inputs"   from {eg*}
+        "egress outputs"  to   {eg*}
+        "ring inputs"     from {ring_in*}
+        "ring outputs"    to   {ring_out*}
+    } {
+        if {$port_end eq "from"} {
+            set port_list [get_ports -quiet $port_pattern -filter "direction == input"]
+        } else {
+            set port_list [get_ports -quiet $port_pattern -filter "direction == output"]
+        }
+        if {![llength $port_list]} {
+            fault "no $port_group match $port_pattern"
+            continue
+        }
+        set port_setup [port_slack $port_list $port_end max]
+        set port_hold [port_slack $port_list $port_end min]
+        if {$port_setup eq "" || $port_hold eq ""} {
+            fault "no timed path at the $port_group"
+            continue
+        }
+        line [format "%-24s %8s %8s   %d ports" $port_group [signed $port_setup] [signed $port_hold] [llength $port_list]]
+    }
+}
+
 section "Paths across the slice boundary" {
     set into {}
     set out_of {}
