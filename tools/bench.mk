@@ -1,3 +1,19 @@
 # One bench run in the four-state simulator, from the project's root, every register and
 # memory word starting at X: $(call bench_simulate,BENCH,RUN,LOG)
 bench_simulate = poppy sim -f tb/$(1).f --top $(1) --seed 1 +test=$(2) > $(3) 2>&1
+
+# Gate-level bench runs: zero-delay cell models from the kit's Liberty (as the scan flush makes
+# them, tools/scan.mk) and one run in the four-state simulator, every register and memory word
+# starting at X, specify blocks off. A run ends after BENCH_TIME_LIMIT seconds.
+BENCH_THREADS ?= 4
+BENCH_TIME_LIMIT ?= 1800
+
+# $(call bench_netlist_simulate,FILE_LIST,BENCH,ARGS,LOG)
+bench_netlist_simulate = timeout $(BENCH_TIME_LIMIT) poppy sim -f $(1) --top $(2) --seed 1 --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
+	-nospecify $(3) < /dev/null > $(4) 2>&1
+
+# Copy of a netlist with one AND2x2 made an OR2x2 by a rule of mutant_netlist.py, the scan outputs
+# off the rule as off the equivalence proof: $(call bench_mutant_netlist,RULE,NETLIST,OUT,LOG)
+bench_mutant_netlist = python3 tools/mutant_netlist.py --rule $(1) --netlist $(2) --out $(3) \
+	$(foreach lib,$(KIT_LIBS_SS) $(KIT_MACRO_LIBS),--lib $(lib)) --ignore-port 'scan_out*' > $(4) 2>&1 \
+	|| { cat $(4); exit 1; }; cat $(4)
