@@ -24,3 +24,63 @@ reset-release:
 	done; \
 	echo "reset-release: $$failed of $(words $(RESET_RELEASE_RUNS)) runs failed"; \
 	test $$failed -eq 0
+
+# The slice bench on a gate-level netlist (make bench-netlist), and on a copy of that netlist with
+# one AND2x2 made an OR2x2 (make bench-mutant). Every run that the design description lists runs,
+# from the project's root, with the cell models of tools/bench.mk; the results go to BENCH_OUT.
+# A run passes on 'BENCH PASS' as its last line with no 'BENCH FAIL', and fails on a 'BENCH FAIL'
+# line; a run with neither (a crash, a time-out) fails the target in both modes.
+# bench-netlist passes when every run passes; bench-mutant passes when at least one run fails,
+# that is when the bench sees the change at the slice's ports.
+#   BENCH_NETLIST  flat netlist of kells_slice; taps and fillers are taken out
+#   BENCH_DESIGN   design description whose bench, include folders and runs are used; the ECO
+#                  revision's (designs/kells_slice_eco.json) needs make eco-src first
+#   BENCH_MUTANT   rule that picks the cell (tools/mutant_netlist.py): first, the equivalence
+#                  check's mutant (the first AND2x2 in netlist order), or port-cone
+BENCH_NETLIST ?= $(SLICE_OUT)/3_place.v
+BENCH_DESIGN ?= designs/kells_slice.json
+BENCH_MUTANT ?= first
+BENCH_OUT ?= $(BUILD)/checks/bench_netlist
+BENCH_MODELS := $(sort $(wildcard tb/models/*.v))
+
+.PHONY: bench-netlist bench-mutant
+
+bench-netlist: BENCH_RUN_DIR = $(BENCH_OUT)/netlist
+bench-netlist: BENCH_RULE =
+bench-mutant: BENCH_RUN_DIR = $(BENCH_OUT)/mutant_$(BENCH_MUTANT)
+bench-mutant: BENCH_RULE = $(BENCH_MUTANT)
+
+bench-netlist bench-mutant:
+	@test -f $(BENCH_NETLIST) || { echo "$@: $(BENCH_NETLIST) is missing"; exit 1; }
+	@rm -rf $(BENCH_RUN_DIR)
+	@mkdir -p $(BENCH_RUN_DIR)
+	@echo "$@: $(BENCH_NETLIST), bench of $(BENCH_DESIGN)"
+	@$(call scan_cell_models,$(KIT_LIBS_SS),$(BENCH_RUN_DIR)/cells.v)
+	@grep -vE '^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\);\s*$$' $(BENCH_NETLIST) > $(BENCH_RUN_DIR)/netlist.v
+	$(if $(BENCH_RULE),@$(call bench_mutant_netlist,$(BENCH_RULE),$(BENCH_RUN_DIR)/netlist.v,$(BENCH_RUN_DIR)/mutant.v,$(BENCH_RUN_DIR)/mutant.log))
+	@python3 -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; \
+	    print("\n".join(["+incdir+."] + ["+incdir+" + folder for folder in bench["inc"]] + sys.argv[2:] + bench["files"]))' \
+	    $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_RUN_DIR)/cells.v $(BENCH_RUN_DIR)/$(if $(BENCH_RULE),mutant.v,netlist.v) \
+	    > $(BENCH_RUN_DIR)/files.f
+	@python3 -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; print(bench["top"]); print("\n".join(bench["plusargs"]))' \
+	    $(BENCH_DESIGN) > $(BENCH_RUN_DIR)/runs.txt
+	@passed=0; failed=0; unjudged=0; \
+	{ read -r top; while read -r args; do \
+	    run=$$(echo "$$args" | sed -n 's/.*+test=\([A-Za-z0-9_]*\).*/\1/p'); \
+	    log=$(BENCH_RUN_DIR)/$$run.log; \
+	    start=$$SECONDS; status=0; \
+	    $(call bench_netlist_simulate,$(BENCH_RUN_DIR)/files.f,$$top,$$args,$$log) || status=$$?; \
+	    took=$$((SECONDS - start)); \
+	    if [ $$status -le 1 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        passed=$$((passed + 1)); echo "$@: $$run PASS ($$took s)"; \
+	    elif [ $$status -le 1 ] && grep -q "^BENCH FAIL" $$log; then \
+	        failed=$$((failed + 1)); echo "$@: $$run FAIL ($$took s): $$(grep -m1 '^ERROR' $$log || echo 'no ERROR line')"; \
+	    else \
+	        unjudged=$$((unjudged + 1)); echo "$@: $$run NO VERDICT (exit $$status, $$took s), see $$log"; \
+	    fi; \
+	done; } < $(BENCH_RUN_DIR)/runs.txt; \
+	echo "$@: $$passed passed, $$failed failed, $$unjudged without a verdict"; \
+	test $$unjudged -eq 0 || exit 1; \
+	if [ -z "$(BENCH_RULE)" ]; then test $$failed -eq 0; \
+	elif [ $$failed -gt 0 ]; then echo "$@: the mutant is caught by $$failed of $$((passed + failed)) runs"; \
+	else echo "$@: the mutant is not caught"; exit 1; fi
