@@ -278,7 +278,8 @@ check-floorplan: $(SLICE_OUT)/3_place.odb
 equivalence: $(SLICE_OUT)/3_place.odb
 	@$(call prove_equal,kells_slice,$(SLICE_OUT),$(SLICE_OUT)/3_place.proof.v,$(SLICE_OUT)/files.f)
 
-# The same proof finds one changed gate in a copy of the placed slice netlist
+# The same proof on a copy of the placed slice netlist with its first AND2x2 made an OR2x2; passes
+# only on NOT-EQUIVALENT. make bench-mutant runs the slice bench on the same change.
 equivalence-mutant: $(SLICE_OUT)/3_place.odb
 	@$(call prove_mutant,kells_slice,$(SLICE_OUT),$(SLICE_OUT)/3_place.proof.v,$(SLICE_OUT)/files.f)
 

@@ -119,7 +119,8 @@ eco-equivalence:
 	@test -f $(ECO_SLICE)/6_final.proof.v || { echo "eco-equivalence: $(ECO_SLICE)/6_final.proof.v is missing; run eco-layout first"; exit 1; }
 	@$(call prove_equal,kells_slice,$(ECO_SLICE),$(ECO_SLICE)/6_final.proof.v,$(ECO_SLICE)/files.f)
 
-# The same proof finds one changed gate in a copy of the ECO netlist
+# The same proof on a copy of the ECO netlist with its first AND2x2 made an OR2x2; passes only on
+# NOT-EQUIVALENT. make bench-mutant with the ECO's netlist and bench runs the bench on the same change.
 eco-equivalence-mutant: LAYOUT_THREADS = $(ECO_THREADS)
 eco-equivalence-mutant:
 	@test -f $(ECO_SLICE)/6_final.proof.v || { echo "eco-equivalence-mutant: $(ECO_SLICE)/6_final.proof.v is missing; run eco-layout first"; exit 1; }
