@@ -30,7 +30,7 @@ endif
 TOP_OUT := $(BUILD)/kells_fra
 TOP_FILES = $(shell python3 scripts/design_files.py designs/kells_fra.json)
 
-FLOW_LIBS := $(wildcard flow/lib/*.tcl)
+FLOW_LIBS := $(wildcard flow/lib/*.tcl) $(LAYOUT_HOOKS)
 
 # $(call fingerprint,FILES): rewrite $@ only when the checksums of FILES change, so that a rebuilt
 # input with the same content reruns nothing
@@ -82,7 +82,7 @@ $(SLICE_OUT)/synth/synth.v: $(SLICE_OUT)/synth.inputs
 	@printf '%s\n' $(SLICE_FILES) > $(SLICE_OUT)/files.f
 	@echo "synthesis: $@"
 	@$(call synthesize,kells_slice,$(SLICE_OUT)/files.f,constraints/kells_slice_func.sdc,$(@D),,)
-	@grep -h "FLOW-040" $(@D)/synth.log
+	@$(call synth_summary,$(@D)/synth.log)
 
 $(SLICE_OUT)/floorplan.inputs: $(SLICE_OUT)/synth/synth.v FORCE
 	$(call fingerprint,$< constraints/kells_slice_func.sdc $(FLOW_LIBS) flow/kells_slice/setup.tcl flow/kells_slice/floorplan.tcl)
@@ -191,7 +191,7 @@ $(TOP_OUT)/synth/synth.v: $(TOP_OUT)/synth.inputs
 	@printf '%s\n' $(TOP_FILES) > $(TOP_OUT)/files.f
 	@echo "synthesis: $@"
 	@$(call synthesize,kells_fra,$(TOP_OUT)/files.f,constraints/kells_fra_func.sdc,$(@D),kells_slice,$(SLICE_VIEWS_SS))
-	@grep -h "FLOW-040" $(@D)/synth.log
+	@$(call synth_summary,$(@D)/synth.log)
 
 top_env = FLOW_BLOCK_LEFS=$(SLICE_ABSTRACT) FLOW_BLOCK_LIBS_SS=$(SLICE_VIEWS_SS) FLOW_BLOCK_LIBS_FF=$(SLICE_VIEWS_FF) \
 	FLOW_BLOCK_LIBS_TT=$(SLICE_VIEWS_TT)
@@ -290,7 +290,7 @@ congestion: $(SLICE_OUT)/3_place.odb $(TOP_OUT)/3_place.odb
 	@$(layout_env) $(top_env) FLOW_OUT=$(TOP_OUT) FLOW_BLOCK_DIR=flow/kells_fra FLOW_STAGE=3_place \
 	FLOW_SDC=constraints/kells_fra_func.sdc \
 	$(call layout,flow/congestion.tcl,$(TOP_OUT)/congestion.log)
-	@grep -h "GRT-9010\|GRT-9012\|overflow\|^flow" $(SLICE_OUT)/congestion.log $(TOP_OUT)/congestion.log
+	@$(call congestion_lines,$(SLICE_OUT)/congestion.log $(TOP_OUT)/congestion.log)
 
 # Congestion maps of the placed levels for runs/, from the reports that 'congestion' writes
 runs-congestion: congestion

@@ -22,7 +22,7 @@ read_sdc [flow_env FLOW_SDC]
 flow_parasitics_setup
 if {$stage eq "6_final"} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -for_timing -ext_model_file [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
+    flow_extract_parasitics [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
     foreach line [register_arrivals] {
         puts "flow: abstract $corner $line"
     }

@@ -13,7 +13,7 @@ global_connect
 check_placement
 
 # Timing on extracted parasitics
-extract_parasitics -for_timing -ext_model_file [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
+flow_extract_parasitics [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
 flow_report_timing 6_final
 flow_report_clocks 6_final
 if {[info exists block_master]} {

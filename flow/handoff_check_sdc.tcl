@@ -27,7 +27,7 @@ flow_parasitics_setup
 if {$kind eq "source"} {
     set_propagated_clock [all_clocks]
 }
-extract_parasitics -for_timing -ext_model_file [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
+flow_extract_parasitics [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
 
 file mkdir [file dirname $out]
 set handle [open $out w]

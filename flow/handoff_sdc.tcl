@@ -17,7 +17,7 @@ set ::clock_tree_built 1
 read_sdc $source_sdc
 flow_parasitics_setup
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
+flow_extract_parasitics [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
 
 file mkdir [file dirname $out]
 write_sdc -digits 4 $out.body

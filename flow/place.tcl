@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] lib common.tcl]
 flow_load 2_floorplan
 
 # First global placement, to order the chains
-global_placement -density $place_density -skip_io -random_seed 1
+flow_global_placement -density $place_density -skip_io
 
 # Scan chains
 if {[info exists scan_chains]} {
@@ -18,7 +18,7 @@ if {[info exists scan_chains]} {
 
 # Input buffers: each input port that switches drives one buffer at its pin, not logic. Later
 # repairs keep them, since they would otherwise take out a buffer that gains no time.
-set_opt_config -keep_port_buffers 1
+flow_keep_port_buffers
 buffer_ports -inputs
 # Output ports of a level that names them get a buffer of their own between their logic and the pin
 if {[info exists output_port_buffers]} {
@@ -34,7 +34,7 @@ if {[info exists south_buffer_row]} {
 }
 
 # Global placement with the chains
-global_placement -density $place_density -timing_driven -routability_driven -random_seed 1
+flow_global_placement -density $place_density -timing_driven -routability_driven
 
 # Electrical repair
 set_max_fanout $max_fanout [current_design]
@@ -49,7 +49,7 @@ detailed_placement
 # its port's output register: only sizing and buffering bring the placed design within the clock.
 if {[info exists place_setup_repair]} {
     estimate_parasitics -placement
-    repair_timing -setup {*}$place_setup_repair
+    flow_repair_setup_in_place $place_setup_repair
     detailed_placement
 }
 
@@ -63,7 +63,7 @@ if {[info exists place_route_repair] && $place_route_repair} {
     estimate_parasitics -global_routing
     flow_report_timing 3_place.routed_before_repair
     flow_repair_design
-    repair_timing -setup {*}$place_setup_repair
+    flow_repair_setup_in_place $place_setup_repair
     detailed_placement
     estimate_parasitics -global_routing
     flow_report_timing 3_place.routed

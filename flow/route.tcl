@@ -43,13 +43,12 @@ if {$stage eq "5_2_route"} {
     # Detailed route
     # A route that has not closed after route_time_limit seconds is stopped and the stage fails on
     # what is left, since more of the same rarely closes it.
-    detailed_route -output_drc [flow_out reports/$stage.drc.rpt] -droute_end_iter $route_iterations \
-        -droute_time_limit $route_time_limit -verbose 1
+    flow_detailed_route [flow_out reports/$stage.drc.rpt] $route_iterations $route_time_limit
     set check [flow_out reports/$stage.check.rpt]
     file delete $check
-    detailed_route -check_only -output_drc $check
+    flow_route_check $check
     set left [count_violations $check]
-    set faults [check_wiring]
+    set faults [flow_wiring_faults]
     puts "flow: $stage $left router violations, $faults wiring faults"
     if {$left || $faults} {
         write_db [flow_out $stage.failed.odb]
@@ -59,12 +58,11 @@ if {$stage eq "5_2_route"} {
     # Repair on extracted parasitics: slew and load limits, then setup and hold, each round routed
     # and extracted again
     set rules [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
-        -route_args [list -droute_time_limit $route_time_limit]
+    flow_repair_routed $setup_margin $hold_margin $rules $route_time_limit
     file delete $check
-    detailed_route -check_only -output_drc $check
+    flow_route_check $check
     set left [count_violations $check]
-    set faults [check_wiring]
+    set faults [flow_wiring_faults]
     puts "flow: $stage after repair $left router violations, $faults wiring faults"
     if {$left || $faults} {
         write_db [flow_out $stage.failed.odb]
@@ -72,7 +70,7 @@ if {$stage eq "5_2_route"} {
     }
 
     # Timing on extracted parasitics
-    extract_parasitics -for_timing -ext_model_file $rules
+    flow_extract_parasitics $rules
     set limits [flow_out reports/$stage.limits.rpt]
     report_check_types -max_slew -max_capacitance -violators > $limits
     set handle [open $limits]

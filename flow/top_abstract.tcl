@@ -18,7 +18,7 @@ set ::clock_tree_built 1
 read_sdc [flow_env FLOW_SDC]
 flow_parasitics_setup
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
+flow_extract_parasitics [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
 foreach line [register_arrivals] {
     puts "flow: top abstract $corner $line"
 }

@@ -51,7 +51,7 @@ eco-synth: eco-src
 	    printf '%s\n' $(ECO_SLICE_FILES) > $(ECO_SLICE)/files.f; \
 	    echo "synthesis: $(ECO_SLICE)/synth/synth.v"; \
 	    $(call synthesize,kells_slice,$(ECO_SLICE)/files.f,constraints/kells_slice_func.sdc,$(ECO_SLICE)/synth,,); \
-	    grep -h "FLOW-040" $(ECO_SLICE)/synth/synth.log; \
+	    $(call synth_summary,$(ECO_SLICE)/synth/synth.log); \
 	    mv $(ECO_SLICE)/synth.inputs.new $(ECO_SLICE)/synth.inputs; \
 	fi
 
@@ -64,12 +64,7 @@ eco-changes: eco-synth
 	@test -f $(ECO_START)/synth/synth.v || { echo "eco-changes: $(ECO_START)/synth/synth.v is missing; build the base slice first"; exit 1; }
 	@echo "eco-changes: $(ECO_SLICE)/changes/points.txt"
 	@$(call eco_pair,$(ECO_SLICE)/changes,$(ECO_SLICE)/synth/synth.v,$(ECO_START)/synth/synth.v,points)
-	@status=$$(cat $(ECO_SLICE)/changes/status); \
-	if [ "$$status" -gt 2 ]; then tail -5 $(ECO_SLICE)/changes/run.log; echo "eco-changes: the check could not run (exit $$status)"; exit 1; fi
-	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1]))["diagnosis"]; \
-	    sys.exit("eco-changes: points left open") if d["open"] or d["undecided"] else None; \
-	    print("\n".join(point["golden"] for point in d["failing"]))' \
-	    $(ECO_SLICE)/changes/report.json > $(ECO_SLICE)/changes/points.txt
+	@$(call eco_pair_points,$(ECO_SLICE)/changes,$(ECO_SLICE)/changes/points.txt)
 	@echo "eco-changes: $$(wc -l < $(ECO_SLICE)/changes/points.txt) points differ"
 
 # The ECO stage on the routed base slice: the changed cones of the patched RTL go into a copy of its

@@ -46,7 +46,7 @@ flow_parasitics_setup
 set_propagated_clock [all_clocks]
 
 # Parasitics of the routed metal
-extract_parasitics -for_timing -ext_model_file [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
+flow_extract_parasitics [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
 
 # Standard cells; fillers and taps have no pins and draw nothing
 set standard_cells {}

@@ -3,7 +3,6 @@
 
 SCAN_CHECK = $(BUILD)/checks/scan
 SCAN_MODELS := tb/models/ICGx2_ASAP7_75t_L.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
-SCAN_SIMULATORS ?= poppy verilator
 
 .PHONY: scan-flush
 
@@ -13,7 +12,7 @@ scan-flush:
 	@for netlist in $(SLICE_OUT)/6_final.v $(TOP_OUT)/6_final.v; do \
 	    test -f $$netlist || { echo "scan_flush: FAIL $$netlist is missing; the final layout of that level comes first"; exit 1; }; \
 	done
-	@test -n "$(filter poppy verilator,$(SCAN_SIMULATORS))" || { echo "scan_flush: FAIL no simulator in SCAN_SIMULATORS"; exit 1; }
+	@test -n "$(filter four-state two-state,$(SCAN_RUNS))" || { echo "scan_flush: FAIL no run in SCAN_RUNS"; exit 1; }
 	@mkdir -p $(SCAN_CHECK)/kells_slice $(SCAN_CHECK)/kells_fra
 	@rm -f $(SCAN_CHECK)/summary.txt
 
@@ -30,15 +29,15 @@ scan-flush:
 
 	@for design in kells_slice kells_fra; do \
 	    run=$(SCAN_CHECK)/$$design; \
-	    if [ -n "$(filter poppy,$(SCAN_SIMULATORS))" ]; then \
+	    if [ -n "$(filter four-state,$(SCAN_RUNS))" ]; then \
 	        echo "scan_flush: $$design, four-state run from an unknown start"; \
-	        $(call scan_poppy,$$run/files.f,$$run/poppy.log); \
+	        $(call scan_four_state,$$run/files.f,$$run/four_state.log); \
 	        status=$$?; \
 	        python3 scripts/scan_flush.py check --label "$$design four-state" --chains $$run/chains.json \
-	            --log $$run/poppy.log --exit $$status --time $$run/poppy.log.time \
+	            --log $$run/four_state.log --exit $$status --time $$run/four_state.log.time \
 	            | tee -a $(SCAN_CHECK)/summary.txt || exit 1; \
 	    fi; \
-	    if [ -n "$(filter verilator,$(SCAN_SIMULATORS))" ]; then \
+	    if [ -n "$(filter two-state,$(SCAN_RUNS))" ]; then \
 	        echo "scan_flush: $$design, two-state build and run from a random start"; \
 	        $(call scan_verilate,$$run/files.f,$$run/verilator,$$run/verilator_build.log); \
 	        $(call scan_verilator_run,$$run/verilator,$$run/verilator.log); \

@@ -8,7 +8,7 @@ flow_load 3_place
 estimate_parasitics -placement
 
 # Trees
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+flow_clock_tree_synthesis $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # Port budgets now count from the mean register arrival of the built tree

@@ -110,10 +110,11 @@ set scan_band 10.0
 # Placement
 set place_density 0.50
 set max_fanout 32
-# Setup repair after legalisation: no copies of gates and no cell moves, so that the spine's west
-# end, where the parsers stand between the slices' pins, gets no more cells than the repaired paths
-# need (layout L4 crowded it, and the router then used the slices' pin-access band)
-set place_setup_repair {-setup_margin 0 -skip_gate_cloning -skip_cell_moves}
+# Setup repair after legalisation: no copies of gates and no cell moves (flow_repair_setup_in_place),
+# so that the spine's west end, where the parsers stand between the slices' pins, gets no more cells
+# than the repaired paths need (layout L4 crowded it, and the router then used the slices' pin-access
+# band)
+set place_setup_repair {-setup_margin 0 -skip_gate_cloning}
 # The same repairs again on a global route of the placement (place stage)
 set place_route_repair 1
 
@@ -129,18 +130,18 @@ set clock_block_delay_buffer BUFx4_ASAP7_75t_SL
 # The SDC's late OCV derate, which the slices' un-derated clock tree paths take at the top
 set late_derate 1.05
 
-# No crosstalk cures (flow_repair_settings): at the global route of layout L5 they added 12,268
+# No crosstalk repair (flow_repair_settings): at the global route of layout L5 it added 12,268
 # buffers on 10,659 spine nets, which no limit asks for, and with them 3,701 gcell edges over the
 # reduced capacity. Slew, load and fanout limits are repaired as before.
-set noise_cures 0
+set crosstalk_repair 0
 # The scan enable is a port under case analysis in the functional mode, which repair_design leaves
-# unbuffered unless told; layout L5 had its buffer tree only from the crosstalk cures
-set repair_design_options {-case_ports}
+# unbuffered unless told; layout L5 had its buffer tree only from the crosstalk repair
+set repair_case_ports 1
 # Its slew is repaired with the port freed from the case analysis (flow_repair_design)
 set repair_free_ports {scan_en}
 # Each egress output gets a port buffer: the tkeep and tlast outputs come from gates (held low
 # without valid), and the sign-off's electrical check wants a buffer or pad at each port that
-# switches; layout L5 had them only from the crosstalk cures
+# switches; layout L5 had them only from the crosstalk repair
 set output_port_buffers {{eg*} BUFx4f_ASAP7_75t_L}
 
 # Repair after the tree and after the global route

@@ -14,7 +14,7 @@ estimate_parasitics -placement
 set sram_clocks [detach_macro_clocks]
 
 # Trees
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+flow_clock_tree_synthesis $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 attach_macro_clocks $sram_clocks $clock_sram_buffer
 set_propagated_clock [all_clocks]

@@ -1050,10 +1050,10 @@ foreach name [array names touched] {
 global_route -end_incremental -congestion_report_file [flow_out reports/eco.congestion.rpt]
 
 set drc [flow_out reports/eco.drc.rpt]
-detailed_route -output_drc $drc -droute_end_iter $route_iterations -droute_time_limit $route_time_limit -verbose 1
+flow_detailed_route $drc $route_iterations $route_time_limit
 set check [flow_out reports/eco.check.rpt]
 file delete $check
-detailed_route -check_only -output_drc $check
+flow_route_check $check
 
 # Timing repair of the new cells alone, on extracted parasitics: every other cell is held in size
 # and place. The repair moves nothing, removes no buffer and leaves the clock tree alone; hold and
@@ -1070,9 +1070,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-repair_routed_timing -setup_margin $setup_margin -skip_hold -skip_design -skip_layers \
-    -extract_args [list -ext_model_file $rules] -route_args [list -droute_time_limit $route_time_limit] \
-    -repair_args {-skip_cell_moves -skip_last_gasp -skip_placing_again -skip_buffer_removal -skip_gate_cloning -skip_remap}
+flow_repair_routed_setup_only $setup_margin $rules $route_time_limit
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $held $name]} {
@@ -1111,7 +1109,7 @@ proc swap_fixed {inst} {
     return 0
 }
 
-extract_parasitics -for_timing -ext_model_file $rules
+flow_extract_parasitics $rules
 set first_round_slack [worst_slack -max]
 puts [format "eco: setup after the new cells' repair %.1f ps" $first_round_slack]
 set swapped {}
@@ -1149,15 +1147,15 @@ while {[worst_slack -max] < $setup_margin && $swap_rounds < 10} {
         $inst swapMaster [$db findMaster "${function}_ASAP7_75t_SL"]
         lappend swapped [$inst getName]
     }
-    extract_parasitics -for_timing -ext_model_file $rules
+    flow_extract_parasitics $rules
     puts [format "eco: threshold voltage round %d: %d cells to SLVT, setup %.1f ps, hold %.1f ps" \
         $swap_rounds [llength $candidates] [worst_slack -max] [worst_slack -min]]
 }
 
 file delete $check
-detailed_route -check_only -output_drc $check
+flow_route_check $check
 set violations [count_violations $check]
-set faults [check_wiring]
+set faults [flow_wiring_faults]
 
 # Fillers and supplies, as in the base's final stage
 filler_placement $fill_cells
@@ -1190,7 +1188,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-extract_parasitics -for_timing -ext_model_file $rules
+flow_extract_parasitics $rules
 flow_report_timing 6_final
 flow_report_clocks 6_final
 flow_report_area 6_final

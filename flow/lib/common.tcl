@@ -7,6 +7,9 @@ source [file join $flow_root lib scan.tcl]
 source [file join $flow_root lib checks.tcl]
 source [file join $flow_root lib clock.tcl]
 
+# The router's own commands (flow_repair_settings, flow_detailed_route and the other hooks)
+source [file join $flow_root .. tools layout.tcl]
+
 proc flow_env {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "flow: $name is not set"
@@ -67,24 +70,6 @@ proc flow_parasitics_setup {} {
     # Clock nets run on M5 and M6, whose resistance is far below the kit's blended clock figure.
     set_wire_rc -clock -layer M5
     set_dont_use [flow_env FLOW_DONT_USE]
-}
-
-# Repair settings of a level, kept in the database too
-proc flow_repair_settings {} {
-    # laypnr's repairs buffer nets into and among hardened blocks against switching neighbours
-    # (crosstalk cures), which no limit of the sign-off asks for; a level that sets noise_cures 0
-    # turns them off
-    if {[info exists ::noise_cures]} {
-        set_signoff_parts -noise_cures $::noise_cures
-    }
-}
-
-# Options of repair_design that a level asks for (repair_design_options in its setup)
-proc flow_repair_design_flags {} {
-    if {[info exists ::repair_design_options]} {
-        return $::repair_design_options
-    }
-    return {}
 }
 
 # repair_design with the level's options. Ports that the level names in repair_free_ports (the scan

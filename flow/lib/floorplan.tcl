@@ -173,8 +173,7 @@ proc core_utilization {} {
 }
 
 # A buffer of its own on each output port whose name matches, between the port's logic and its
-# pin, named port_buffer_PORT; the placement and later repairs keep it (set_opt_config
-# -keep_port_buffers)
+# pin, named port_buffer_PORT; the placement and later repairs keep it (flow_keep_port_buffers)
 proc buffer_output_ports {patterns master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
