@@ -428,10 +428,10 @@ synthesis and bench runs at commits 81083d9 and ba82249.
        top's workload counted to the end of its load (run M4)
    * - DR-33
      - ``u_ctx`` reads ``same_set[i][i]``, the diagonal of its same-set
-       matrix, which nothing drives. Synthesis takes the bit as a free
-       value (WIR-001), and the equivalence proof against the RTL had no
-       answer while the reference's open values had to match for every
-       value.
+       matrix, which nothing drives. Synthesis warns of the undriven bit
+       and takes it as a free value, and the equivalence proof against
+       the RTL had no answer while the reference's open values had to
+       match for every value.
      - low
      - Not changed in ``base``, whose RTL is frozen. The proof takes open
        values of the RTL as don't care; the read can be guarded by

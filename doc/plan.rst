@@ -234,8 +234,8 @@ The requirements plan 17,000 cells for the top and 26,000 per slice:
 17,000 + 8 x 26,000 = 225,000 cells. The sign-off ceilings are twice these
 (34,000 and 52,000 synthesized cells).
 
-The first synthesis (commit 81083d9, gatesyn, the top with the slices as
-black boxes) gave 61,092 cells per slice and 41,062 for the top's own
+The first synthesis (commit 81083d9, the top with the slices as black
+boxes) gave 61,092 cells per slice and 41,062 for the top's own
 logic. The totals for each allowed slice count:
 
 .. list-table:: Slice count from the first synthesis

@@ -274,10 +274,11 @@ ECO top and the end of the run::
     PASS  levels       1 of 1 items passed, 0 s
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS kells_fra_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    eqcheck: kells_slice took 24 s
-    eqcheck: kells_slice equivalent
-    eqcheck_mutant: kells_slice mutant found (exit 1)
     signoff: 19 passed, failed: none
+
+The ECO equivalence step proved the ECO slice equal to the patched RTL in
+24 s. Its mutant step found the changed gate (exit 1). The log lines stand
+in the tools' log excerpts (*Tool log excerpts*, section "M1").
 
 R18: the top on layout L5
 -------------------------
@@ -309,12 +310,18 @@ order made::
                   429.7  137.3 1252.6 ^ scan_out[0] (out)
                                -382.6   slack (VIOLATED)
 
-Congestion of placement's global route (``make congestion``)::
+Congestion of placement's global route (``make congestion``), from the
+global router's summary (log lines in *Tool log excerpts*, section "R18"):
 
-    L5: [WARNING GRT-9012] 2% of the die asks for more than detailed routing can fill, up to 145%
-        near (134.5, 149.3) um. With 25499 tracks over 115% and 1194 gcell edges short of free tracks
-    L3: [WARNING GRT-9012] 1% of the die asks for more than detailed routing can fill, up to 141%
-        near (135.7, 152.8) um. With 25559 tracks over 115% and 3547 gcell edges short of free tracks
+======  ==============================  ====================  ===============  ==========================
+Layout  Demand over detailed routing    Worst, at             Tracks over      Gcell edges short of
+        capacity                                              115 %            free tracks
+======  ==============================  ====================  ===============  ==========================
+L5      2 % of the die                  145 %, (134.5,        25,499           1,194
+                                        149.3) um
+L3      1 % of the die                  141 %, (135.7,        25,559           3,547
+                                        152.8) um
+======  ==============================  ====================  ===============  ==========================
 
 Abstract of the slice::
 
@@ -494,10 +501,12 @@ IR drop and power::
     kells_fra   ir drop/VSS pass 2.2024 % (at most 3), 15.4 mV at clkbuf_leaf_0__11398_ (2.808, 186.84)
     kells_fra   power: activity is counted from 0 to 3370.5 ns of the run's 11666.5; each kells_slice counts with the 47.1 mW of its own run
 
-Congestion of the top (flow logs and ``make runs-congestion``)::
+Congestion of the top, from the global router's summaries in the layout
+logs (log lines in *Tool log excerpts*, section "M4"): at placement
+(3_place), 352 gcell edges over the reduced capacity by 353 tracks in all;
+at the stage global route (5_1_global_route), 900 edges by 959 tracks. Every
+one of these edges has free tracks left. ``make runs-congestion``::
 
-    3_place:          [INFO GRT-9010] 352 gcell edges exceed the adjusted capacity by 353 tracks; all have free tracks.
-    5_1_global_route: [INFO GRT-9010] 900 gcell edges exceed the adjusted capacity by 959 tracks; all have free tracks.
     congestion_map: runs/kells_fra_congestion.png, 700 x 366 px, 6 blocks, 661 entries: 368 of 1 track (yellow), 191 of 2 to 3 (orange), 102 of 4 and more (red)
 
 Flat timing::
@@ -542,9 +551,10 @@ IR drop::
     kells_fra     drop/VSS 2.2024 % (at most 3), 15.4 mV at clkbuf_leaf_0__11398_ (2.808, 186.84)
     kells_fra_eco drop/VDD 2.3987 % (at most 3), 16.8 mV at clkbuf_leaf_0__11399_ (2.538, 173.07)
 
-The end of ``make signoff`` and of ``make handoff``::
+The ECO equivalence mutant step found no difference: the check gave no
+answer (exit 2; log line in *Tool log excerpts*, section "M5"). The end of
+``make signoff`` and of ``make handoff``::
 
-    eqcheck_mutant: kells_slice mutant not found (exit 2)
     signoff: eco-equivalence-mutant OPEN (a listed miss, see signoff/pending)
     signoff: 18 passed, failed: none, listed misses: eco-equivalence-mutant
     handoff manifest: build/handoff/manifest.tsv: 56 files, 5.08 GB

@@ -30,7 +30,7 @@ The ECO equivalence proof's mutant netlist gave no answer, the listed miss `eco-
 `make handoff` then wrote the hand-off views, with each covering run's release verdict in the manifest (M5).
 M5 took 166 min (9,930 s), sign-off and hand-off together.
 CI (`make ci`) on a clean clone of commit ab31e54: 10 passed, 0 failed, one listed miss (`equivalence-mutant`), 27 min.
-Commits after ab31e54 change documents and run records only.
+Commits after ab31e54 change documents and run records, and move the design tools' own commands, options and message matches into `tools/`; M5's figures come from ab31e54.
 
 RTL freeze: the RTL of commit bf028d3 was frozen for the base revision.
 The reset fixes of DR-36 to DR-38 (commit 5cff02d) changed the base RTL after the freeze, with the failing `reset_release` runs of R22 as the reason; both levels were laid out again (L7).
@@ -66,7 +66,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 | Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS at release, 30 checks (frozen, the outline and ECO goals among them) | M5 |
 | Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS at release, 30 checks (levels among them) | M5 |
 | ECO cells added, moved | at most 150, 300 | 63, 0 (frozen check passes); 1 held cell resized, 12 cells to SLVT in place | M5 |
-| ECO proved equal to the patched RTL | eqcheck exit 0 | equivalent (17 s); the mutant netlist gives no answer (listed miss `eco-equivalence-mutant`) | M5 |
+| ECO proved equal to the patched RTL | equivalence check exit 0 | equivalent (17 s); the mutant netlist gives no answer (listed miss `eco-equivalence-mutant`) | M5 |
 | Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | M5, workload |
 | Random keys (known limit) | reported | 2.735 beats per cycle | M5, random |
 | Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | M5, slice throughput |
@@ -89,7 +89,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 | Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.8 %, 99.2 % | M5 |
 | Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,294 flops), four-state and two-state runs pass | M5 |
 | Control outputs after reset | never unknown | block and slice pass from an unknown start | M5 |
-| Equivalence, placed slice to RTL | eqcheck exit 0 | equivalent; the mutant netlist gives no answer (listed miss `equivalence-mutant`) | CI trial of ab31e54 |
+| Equivalence, placed slice to RTL | equivalence check exit 0 | equivalent; the mutant netlist gives no answer (listed miss `equivalence-mutant`) | CI trial of ab31e54 |
 
 ## Closed
 
@@ -108,7 +108,7 @@ The release is signed off with the items below open; none is a failing sign-off 
 - The top's hold buffers: 3,960 on L7 (L6: 5,711); the ingress ports' share has the cause of R23 (0 ps minimum input delay against the registers' mean clock arrival, parsers at their pins), not fixed.
 - Cell count: 406,951 cells as placed (M5) against about 225,000 at N = 6, the smallest allowed count; the slice is about 2.2 times and the top's own logic about 3.9 times the specification's estimates (DR-29, see Slice count).
 - SRAM macros: 42 at six slices, against the requirements' 56 at eight.
-- Listed misses `equivalence-mutant` (CI) and `eco-equivalence-mutant` (`make signoff`), in signoff/pending: the proof of the placed slice netlist, and of the ECO slice netlist, with one AND2 changed to OR2 ends with no answer on L7's slice (R26; in M5 eqcheck gave no answer at 609 s). The proofs of the unchanged netlists pass.
+- Listed misses `equivalence-mutant` (CI) and `eco-equivalence-mutant` (`make signoff`), in signoff/pending: the proof of the placed slice netlist, and of the ECO slice netlist, with one AND2 changed to OR2 ends with no answer on L7's slice (R26; in M5 the equivalence check gave no answer at 609 s). The proofs of the unchanged netlists pass.
 - Base revision: a discarded datagram's chains wait on the reader's deferred list until a later datagram is delivered (DR-31); the ECO revision fixes it.
 - The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
 - Surviving mutants without a test (R19 gives each one's reason): top 93 (a reset that every header overrides); ECO top 22, 91, 93. Each is read as changing no output of its revision; no proof has shown it.
