@@ -129,13 +129,13 @@ handoff_sdc = for mode in func shift; do \
 	    out=$(4)/$(2)_$$mode.sdc; \
 	    git diff --quiet HEAD -- $$source \
 	    || { echo "handoff: $$source differs from the last commit; commit it before the hand-off"; exit 1; }; \
-	    commit=$$(git log -1 --format=%h -- $$source); \
-	    test -n "$$commit" || { echo "handoff: $$source is in no commit"; exit 1; }; \
+	    changed=$$(git log -1 --abbrev=12 --format=%h -- $$source); \
+	    test -n "$$changed" || { echo "handoff: $$source is in no commit"; exit 1; }; \
 	    echo "layout: SDC $$out"; \
 	    $(layout_env) $(3) FLOW_OUT=$(1) FLOW_BLOCK_DIR=flow/$(2) FLOW_MODE_SDC=$$source FLOW_SDC_OUT=$$out \
-	    FLOW_SDC_HEADER="$(2) $$mode mode: from $$source at commit $$commit" \
+	    FLOW_SDC_HEADER="$(2) $$mode mode: built from commit $(handoff_commit); $$source last changed in commit $$changed" \
 	    $(call handoff_session,flow/handoff_sdc.tcl,$(4)/$$mode.log) || exit 1; \
-	    python3 scripts/handoff.py sdc $$out --source $$source || exit 1; \
+	    python3 scripts/handoff.py sdc $$out --source $$source --commit "$(handoff_commit)" || exit 1; \
 	    for kind in source written; do \
 	        sdc=$$source; \
 	        if [ $$kind = written ]; then sdc=$$out; fi; \
@@ -149,23 +149,34 @@ handoff_sdc = for mode in func shift; do \
 	    | tee $(4)/$$mode.readback.txt || exit 1; \
 	done
 
-SDC_FILES = /opt/signoff/sdc.tcl $(FLOW_LIBS) flow/handoff_sdc.tcl flow/handoff_check_sdc.tcl scripts/handoff.py
+# The built commit, as the manifest names it, in a file that is rewritten only when it changes. Each
+# SDC's header names it, so the SDCs' fingerprints read it and the SDCs are written again at a new
+# commit.
+HANDOFF_COMMIT_FILE = $(BUILD)/handoff.commit
 
-$(SLICE_OUT)/handoff/sdc.inputs: $(SLICE_OUT)/6_final.odb FORCE
+$(HANDOFF_COMMIT_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo "$(handoff_commit)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+SDC_FILES = /opt/signoff/sdc.tcl $(FLOW_LIBS) flow/handoff_sdc.tcl flow/handoff_check_sdc.tcl scripts/handoff.py \
+	$(HANDOFF_COMMIT_FILE)
+
+$(SLICE_OUT)/handoff/sdc.inputs: $(SLICE_OUT)/6_final.odb $(HANDOFF_COMMIT_FILE) FORCE
 	$(call fingerprint,$< $(SLICE_OUT)/6_final.log constraints/kells_slice_func.sdc constraints/kells_slice_shift.sdc \
 	flow/kells_slice/setup.tcl $(SDC_FILES))
 
 $(SLICE_OUT)/handoff/kells_slice_func.sdc: $(SLICE_OUT)/handoff/sdc.inputs
 	@$(call handoff_sdc,$(SLICE_OUT),kells_slice,,$(@D),$(SLICE_OUT)/6_final.log)
 
-$(TOP_OUT)/handoff/sdc.inputs: $(TOP_OUT)/6_final.odb $(SLICE_ABSTRACT) FORCE
+$(TOP_OUT)/handoff/sdc.inputs: $(TOP_OUT)/6_final.odb $(SLICE_ABSTRACT) $(HANDOFF_COMMIT_FILE) FORCE
 	$(call fingerprint,$< $(TOP_OUT)/6_final.log $(SLICE_ABSTRACT) $(SLICE_VIEWS_SS) $(SLICE_VIEWS_FF) \
 	constraints/kells_fra_func.sdc constraints/kells_fra_shift.sdc flow/kells_fra/setup.tcl $(SDC_FILES))
 
 $(TOP_OUT)/handoff/kells_fra_func.sdc: $(TOP_OUT)/handoff/sdc.inputs
 	@$(call handoff_sdc,$(TOP_OUT),kells_fra,$(top_env),$(@D),$(TOP_OUT)/6_final.log)
 
-$(ECO_SLICE)/handoff/sdc.inputs: $(ECO_SLICE)/6_final.odb FORCE
+$(ECO_SLICE)/handoff/sdc.inputs: $(ECO_SLICE)/6_final.odb $(HANDOFF_COMMIT_FILE) FORCE
 	$(call fingerprint,$< $(ECO_SLICE)/6_final.log constraints/kells_slice_func.sdc constraints/kells_slice_shift.sdc \
 	flow/kells_slice/setup.tcl $(SDC_FILES))
 
@@ -174,7 +185,7 @@ $(ECO_SLICE)/handoff/kells_slice_func.sdc: $(ECO_SLICE)/handoff/sdc.inputs
 
 # The eco top has no final stage of its own: its database is the base top's. Its SDC is read back
 # against the constraint file only.
-$(ECO_TOP)/handoff/sdc.inputs: $(TOP_OUT)/6_final.odb $(ECO_SLICE_ABSTRACT) FORCE
+$(ECO_TOP)/handoff/sdc.inputs: $(TOP_OUT)/6_final.odb $(ECO_SLICE_ABSTRACT) $(HANDOFF_COMMIT_FILE) FORCE
 	$(call fingerprint,$< $(ECO_SLICE_ABSTRACT) $(ECO_SLICE)/abstract/kells_slice_ss.lib $(ECO_SLICE)/abstract/kells_slice_ff.lib \
 	constraints/kells_fra_func.sdc constraints/kells_fra_shift.sdc flow/kells_fra/setup.tcl $(SDC_FILES))
 

@@ -1,8 +1,9 @@
 # One mode's constraints as a standalone SDC, written from a level's final database: the mode's SDC
 # read as the final stage reads it (both corners, the built tree, propagated clocks), then written
 # by write_sdc. The port budgets' clock references (at_mean_arrival) come out as the register pins
-# that they chose on this layout, so the file needs no helper. Its first line names the constraint
-# file and the commit it came from; comment lines below it give the reference pins' arrivals.
+# that they chose on this layout, so the file needs no helper. Its first line (FLOW_SDC_HEADER) names
+# the built commit, the constraint file and the commit in which that file last changed; comment
+# lines below it give the reference pins' arrivals.
 
 source [file join $::env(FLOW_BLOCK_DIR) setup.tcl]
 source [file join [file dirname [info script]] lib common.tcl]

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Checks of the hand-off views, and their manifest.
 
-    handoff.py sdc FILE --source CONSTRAINTS
-        a written SDC is standalone: its first line names CONSTRAINTS and a commit, and no line
-        sources a file or calls the sign-off helper
+    handoff.py sdc FILE --source CONSTRAINTS [--commit TEXT]
+        a written SDC is standalone: its first line names the built commit (TEXT, where given),
+        CONSTRAINTS and the commit in which CONSTRAINTS last changed, and no line sources a file or
+        calls the sign-off helper
     handoff.py slack --source FILE --written FILE [--flow-log LOG]
         the read-back of a written SDC gives the slack of the constraint file it came from, at each
         corner and summed over the endpoints, and, with --flow-log, the final stage's own figures
@@ -44,7 +45,9 @@ def read_text(path):
 
 # ---------------------------------------------------------------- SDC
 
-HEADER = re.compile(r"^# (\S+) (\S+) mode: from (\S+) at commit ([0-9a-f]{7,40})\b")
+# The built commit carries +modified where the checkout differs from it, as in the manifest
+HEADER = re.compile(r"^# (\S+) (\S+) mode: built from commit ([0-9a-f]{7,40}(?:\+modified)?); "
+                    r"(\S+) last changed in commit ([0-9a-f]{7,40})$")
 # What only the sign-off helper, or a file that an SDC sources, would give
 HELPER_WORDS = ("/opt/signoff", "at_mean_arrival", "mean_clock_arrival", "clock_arrival::", "clock_tree_built")
 
@@ -55,9 +58,12 @@ def check_sdc(args):
     faults = []
     match = HEADER.match(lines[0])
     if not match:
-        faults.append(f"first line does not name the constraint file and commit: {lines[0][:120]!r}")
-    elif match.group(3) != args.source:
-        faults.append(f"first line names {match.group(3)}, not {args.source}")
+        faults.append(f"first line does not name the built commit, the constraint file and its commit: {lines[0][:120]!r}")
+    else:
+        if match.group(4) != args.source:
+            faults.append(f"first line names {match.group(4)}, not {args.source}")
+        if args.commit is not None and match.group(3) != args.commit:
+            faults.append(f"first line names the built commit {match.group(3)}, not {args.commit}")
     for number, line in enumerate(lines, 1):
         code = line.split("#", 1)[0].strip()
         if not code:
@@ -75,7 +81,7 @@ def check_sdc(args):
             print(f"handoff sdc: {args.file}: {fault}")
         raise Fault(f"{args.file}: {len(faults)} faults")
     print(f"handoff sdc: {args.file}: standalone, {len(lines)} lines, {references} port delays with a reference pin, "
-          f"from {match.group(3)} at commit {match.group(4)}")
+          f"built from commit {match.group(3)}, {match.group(4)} last changed in commit {match.group(5)}")
 
 
 # ---------------------------------------------------------------- slack read-back
@@ -455,6 +461,7 @@ def main():
     sdc = commands.add_parser("sdc")
     sdc.add_argument("file")
     sdc.add_argument("--source", required=True)
+    sdc.add_argument("--commit")
 
     slack = commands.add_parser("slack")
     slack.add_argument("--source", required=True)

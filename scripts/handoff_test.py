@@ -12,7 +12,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 TOOL = [sys.executable, os.path.join(HERE, "handoff.py")]
 
 GOOD_SDC = """\
-# kells_slice func mode: from constraints/kells_slice_func.sdc at commit 0123abc
+# kells_slice func mode: built from commit 4567def89abc; constraints/kells_slice_func.sdc last changed in commit 0123abc
 # clk budgets count from u_a/CLK: 199.3 ps at ss (mean register arrival 199.0 ps)
 current_design kells_slice
 create_clock -name clk -period 1000.0000 [get_ports {clk}]
@@ -152,6 +152,20 @@ def main():
                        "--source", source]))
         cases.append(("sdc: no header line", False,
                       ["sdc", write(folder, "header.sdc", "\n".join(GOOD_SDC.splitlines()[1:]) + "\n"), "--source", source]))
+        cases.append(("sdc: built commit given", True,
+                      ["sdc", write(folder, "built.sdc", GOOD_SDC), "--source", source, "--commit", "4567def89abc"]))
+        cases.append(("sdc: built commit of a modified checkout", True,
+                      ["sdc", write(folder, "modified.sdc", GOOD_SDC.replace("4567def89abc;", "4567def89abc+modified;")),
+                       "--source", source, "--commit", "4567def89abc+modified"]))
+        cases.append(("sdc: header names another built commit", False,
+                      ["sdc", write(folder, "commit.sdc", GOOD_SDC), "--source", source, "--commit", "89abc4567def"]))
+        cases.append(("sdc: header without the built commit", False,
+                      ["sdc", write(folder, "old.sdc", GOOD_SDC.replace(
+                          "built from commit 4567def89abc; constraints/kells_slice_func.sdc last changed in commit 0123abc",
+                          "from constraints/kells_slice_func.sdc at commit 0123abc")), "--source", source]))
+        cases.append(("sdc: header without the constraint file's commit", False,
+                      ["sdc", write(folder, "nochange.sdc", GOOD_SDC.replace(" last changed in commit 0123abc", "")),
+                       "--source", source]))
         cases.append(("sdc: header names another file", False,
                       ["sdc", write(folder, "other.sdc", GOOD_SDC.replace("kells_slice_func", "kells_slice_shift", 1)),
                        "--source", source]))
