@@ -587,8 +587,10 @@ with the release bars on each of its four runs, then ``make handoff``.
      - one per mode, written from the final database; standalone: no file
        is sourced, and each port budget names the register pin that the
        layout gives as its clock reference; the first line names the
-       constraint file and the commit it came from, the next lines the
-       reference pins' clock arrival at SS and FF
+       built commit (with ``+modified`` where the checkout differed from
+       it, as in the manifest), the constraint file and the commit in
+       which that file last changed, the next lines the reference pins'
+       clock arrival at SS and FF
    * - manifest
      - ``manifest.tsv``, one for the tree
      - each file's size and sha256, the commit, and the sign-off run that
@@ -601,6 +603,8 @@ with the release bars on each of its four runs, then ``make handoff``.
   slack summed over every endpoint, and, in ``func`` mode, the same
   figures as the final stage's own report, at both levels in both
   revisions (H2).
+* The SDC files of M5's hand-off tree (Release 1.0) have an earlier first
+  line, which names the constraint file and its last commit alone.
 * The written SDC files keep the constraints, not the constraint files'
   comments; the reasons for each exception stand in the constraint files
   that the first line names.

@@ -97,6 +97,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 - The whole `make signoff` of one commit from a clean checkout on L7: M5 is that run, with `--release`.
 - Locked slice outline: 34,105 um2 against at most 34,110 um2, in the slice's runs of both revisions (M5).
 - Resets at the minimum lengths (R22, R24, *KELLS-FRA interface*, sections "Reset" and "Slice resets"): the three faults that the `reset_release` runs showed are fixed in the RTL, with those runs as the reason (commit 5cff02d): a ring station that leaves reset inside a frame skips it, and the slices' ring resets end in ring order (DR-36); a slice station passes frames unserved in its core reset, through a new synchronizer (DR-37); the slice ignores dispatch beats in its clearing (DR-38). Both benches' `reset_release` runs pass in both revisions and on both netlists (M5, gatesim).
+- Hand-off SDC header: the first line names the built commit and the commit in which the constraint file last changed (*KELLS-FRA integration notes*, section "Hand-off views"). M5's hand-off tree has the earlier header, which names the constraint file's commit alone.
 - Slice power window: the power workloads end at the end of their traffic; each slice counts at 47.10 mW, the top at 329.90 mW (M5; M3: 24.42 mW and 166.59 mW).
 
 ## Open items
@@ -115,7 +116,6 @@ The release is signed off with the items below open; none is a failing sign-off 
 - The clock gate survivors of R19 (slice 9, 90, 94; top 14; ECO slice 9, 28, 90, 94; ECO top 14) are caught by the root clock gate checks (R21). The checks read the gates inside the design, so they stand in the sign-off's extra benches, which do not count at a release; in M5's release runs these mutants survive, within the bars.
 - The pipeline model covers 2 sets; 3 sets did not finish: stopped at 300 s (R17), and in a run of 9,042 s that exited with status 1 and no message after 201.3 million states, 3.9 million queued (R26).
 - Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in M5); another draw of 518 (`--seed 2`, R20, on L5) passes too, with an unknown overlap.
-- The hand-off SDC header names the commit in which its constraint file last changed, not the build's commit.
 
 ## Slice count
 
