@@ -30,7 +30,7 @@ The ECO equivalence proof's mutant netlist gave no answer, the listed miss `eco-
 `make handoff` then wrote the hand-off views, with each covering run's release verdict in the manifest (M5).
 M5 took 166 min (9,930 s), sign-off and hand-off together.
 CI (`make ci`) on a clean clone of commit ab31e54: 10 passed, 0 failed, one listed miss (`equivalence-mutant`), 27 min.
-Commits after ab31e54 change documents and run records, and move the design tools' own commands, options and message matches into `tools/`; M5's figures come from ab31e54.
+Commits after ab31e54 change documents and run records, move the design tools' own commands, options and message matches into `tools/`, and add the built commit to the hand-off SDC's first line; M5's figures come from ab31e54.
 
 RTL freeze: the RTL of commit bf028d3 was frozen for the base revision.
 The reset fixes of DR-36 to DR-38 (commit 5cff02d) changed the base RTL after the freeze, with the failing `reset_release` runs of R22 as the reason; both levels were laid out again (L7).
