@@ -1,8 +1,9 @@
 # One mode's constraints as a standalone SDC, written from a level's final database: the mode's SDC
 # read as the final stage reads it (both corners, the built tree, propagated clocks), then written
 # by write_sdc. The port budgets' clock references (at_mean_arrival) come out as the register pins
-# that they chose on this layout, so the file needs no helper. Its first line names the constraint
-# file and the commit it came from; comment lines below it give the reference pins' arrivals.
+# that they chose on this layout, so the file needs no helper. Its first line (FLOW_SDC_HEADER) names
+# the built commit, the constraint file and the commit in which that file last changed; comment
+# lines below it give the reference pins' arrivals.
 
 source [file join $::env(FLOW_BLOCK_DIR) setup.tcl]
 source [file join [file dirname [info script]] lib common.tcl]
@@ -17,7 +18,7 @@ set ::clock_tree_built 1
 read_sdc $source_sdc
 flow_parasitics_setup
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
+flow_extract_parasitics [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
 
 file mkdir [file dirname $out]
 write_sdc -digits 4 $out.body

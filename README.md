@@ -30,7 +30,7 @@ The ECO equivalence proof's mutant netlist gave no answer, the listed miss `eco-
 `make handoff` then wrote the hand-off views, with each covering run's release verdict in the manifest (M5).
 M5 took 166 min (9,930 s), sign-off and hand-off together.
 CI (`make ci`) on a clean clone of commit ab31e54: 10 passed, 0 failed, one listed miss (`equivalence-mutant`), 27 min.
-Commits after ab31e54 change documents and run records only.
+Commits after ab31e54 change documents and run records, move the design tools' own commands, options and message matches into `tools/`, and add the built commit to the hand-off SDC's first line; M5's figures come from ab31e54.
 
 RTL freeze: the RTL of commit bf028d3 was frozen for the base revision.
 The reset fixes of DR-36 to DR-38 (commit 5cff02d) changed the base RTL after the freeze, with the failing `reset_release` runs of R22 as the reason; both levels were laid out again (L7).
@@ -66,7 +66,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 | Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS at release, 30 checks (frozen, the outline and ECO goals among them) | M5 |
 | Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS at release, 30 checks (levels among them) | M5 |
 | ECO cells added, moved | at most 150, 300 | 63, 0 (frozen check passes); 1 held cell resized, 12 cells to SLVT in place | M5 |
-| ECO proved equal to the patched RTL | eqcheck exit 0 | equivalent (17 s); the mutant netlist gives no answer (listed miss `eco-equivalence-mutant`) | M5 |
+| ECO proved equal to the patched RTL | equivalence check exit 0 | equivalent (17 s); the mutant netlist gives no answer (listed miss `eco-equivalence-mutant`) | M5 |
 | Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | M5, workload |
 | Random keys (known limit) | reported | 2.735 beats per cycle | M5, random |
 | Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | M5, slice throughput |
@@ -89,7 +89,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 | Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.8 %, 99.2 % | M5 |
 | Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,294 flops), four-state and two-state runs pass | M5 |
 | Control outputs after reset | never unknown | block and slice pass from an unknown start | M5 |
-| Equivalence, placed slice to RTL | eqcheck exit 0 | equivalent; the mutant netlist gives no answer (listed miss `equivalence-mutant`) | CI trial of ab31e54 |
+| Equivalence, placed slice to RTL | equivalence check exit 0 | equivalent; the mutant netlist gives no answer (listed miss `equivalence-mutant`) | CI trial of ab31e54 |
 
 ## Closed
 
@@ -97,6 +97,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 - The whole `make signoff` of one commit from a clean checkout on L7: M5 is that run, with `--release`.
 - Locked slice outline: 34,105 um2 against at most 34,110 um2, in the slice's runs of both revisions (M5).
 - Resets at the minimum lengths (R22, R24, *KELLS-FRA interface*, sections "Reset" and "Slice resets"): the three faults that the `reset_release` runs showed are fixed in the RTL, with those runs as the reason (commit 5cff02d): a ring station that leaves reset inside a frame skips it, and the slices' ring resets end in ring order (DR-36); a slice station passes frames unserved in its core reset, through a new synchronizer (DR-37); the slice ignores dispatch beats in its clearing (DR-38). Both benches' `reset_release` runs pass in both revisions and on both netlists (M5, gatesim).
+- Hand-off SDC header: the first line names the built commit and the commit in which the constraint file last changed (*KELLS-FRA integration notes*, section "Hand-off views"). M5's hand-off tree has the earlier header, which names the constraint file's commit alone.
 - Slice power window: the power workloads end at the end of their traffic; each slice counts at 47.10 mW, the top at 329.90 mW (M5; M3: 24.42 mW and 166.59 mW).
 
 ## Open items
@@ -108,14 +109,13 @@ The release is signed off with the items below open; none is a failing sign-off 
 - The top's hold buffers: 3,960 on L7 (L6: 5,711); the ingress ports' share has the cause of R23 (0 ps minimum input delay against the registers' mean clock arrival, parsers at their pins), not fixed.
 - Cell count: 406,951 cells as placed (M5) against about 225,000 at N = 6, the smallest allowed count; the slice is about 2.2 times and the top's own logic about 3.9 times the specification's estimates (DR-29, see Slice count).
 - SRAM macros: 42 at six slices, against the requirements' 56 at eight.
-- Listed misses `equivalence-mutant` (CI) and `eco-equivalence-mutant` (`make signoff`), in signoff/pending: the proof of the placed slice netlist, and of the ECO slice netlist, with one AND2 changed to OR2 ends with no answer on L7's slice (R26; in M5 eqcheck gave no answer at 609 s). The proofs of the unchanged netlists pass.
+- Listed misses `equivalence-mutant` (CI) and `eco-equivalence-mutant` (`make signoff`), in signoff/pending: the proof of the placed slice netlist, and of the ECO slice netlist, with one AND2 changed to OR2 ends with no answer on L7's slice (R26; in M5 the equivalence check gave no answer at 609 s). The proofs of the unchanged netlists pass.
 - Base revision: a discarded datagram's chains wait on the reader's deferred list until a later datagram is delivered (DR-31); the ECO revision fixes it.
 - The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
 - Surviving mutants without a test (R19 gives each one's reason): top 93 (a reset that every header overrides); ECO top 22, 91, 93. Each is read as changing no output of its revision; no proof has shown it.
 - The clock gate survivors of R19 (slice 9, 90, 94; top 14; ECO slice 9, 28, 90, 94; ECO top 14) are caught by the root clock gate checks (R21). The checks read the gates inside the design, so they stand in the sign-off's extra benches, which do not count at a release; in M5's release runs these mutants survive, within the bars.
 - The pipeline model covers 2 sets; 3 sets did not finish: stopped at 300 s (R17), and in a run of 9,042 s that exited with status 1 and no message after 201.3 million states, 3.9 million queued (R26).
 - Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in M5); another draw of 518 (`--seed 2`, R20, on L5) passes too, with an unknown overlap.
-- The hand-off SDC header names the commit in which its constraint file last changed, not the build's commit.
 
 ## Slice count
 
