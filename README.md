@@ -41,6 +41,8 @@ The outline that the flow builds, 226.368 x 150.66 um, is the locked one; the sl
 Runs named in the table (runs/README.rst keeps the run table and the records; runs/signoff.csv the recorded figures):
 
 - M5: `make release` from a clean checkout of commit ab31e54; Release 1.0.
+- R27: the equivalence check's mutant netlist in the slice bench, on L7 and on the ECO slice.
+- R28: the top's floorplan check and the flat timing's port groups, on L7 (M5's build).
 - L7: both levels of commit 909870e (8 threads), RTL of commit 5cff02d; M5 rebuilt it byte for byte.
 - M4: `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit 909870e, on L7, and its ECO steps again at commit 843537c; runs/signoff.csv holds its figures, which M5's release runs compared with.
 - R25: layout L7, its repair load and congestion, and the power workloads' windows.
@@ -60,13 +62,20 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 | | | flat: setup +30.8 ps, hold +5.1 ps (FF); shift mode setup +769.7 ps | M5, flat |
 | | | ECO slice setup +66.0 ps, hold +4.5 ps (FF) | M5 |
 | | | ECO top setup +40.7 ps, hold +12.5 ps (FF) | M5 |
+| Modes | functional and scan shift | both timed at SS, TT and FF at both levels and flat; every mode's constraints pass sign-off's constraint check | M5 |
+| Clock uncertainty | 30 ps setup, 8 ps hold | on every clock of both levels in both modes; sign-off's constraint check holds it at 3 corners | M5 |
+| Ring clock | 100 MHz, asynchronous to the core clock | 10.0 ns in both modes and in the benches' runs; 63 crossings at the top and 84 in the slice, each through a synchronizer, a held word or a static input (crossings check) | M5 |
+| Scan shift | 100 MHz | 10.0 ns; setup +781.7 ps (slice), +775.0 ps (top) | M5 |
+| Ingress I/O delay | 400 ps, input and output | worst at the ingress ports: inputs setup +49.8 ps (SS), hold +24.2 ps (FF); outputs setup +338.9 ps, hold +35.1 ps | R28, flat |
+| Egress I/O delay | 500 ps, input and output | worst at the egress ports: outputs setup +132.0 ps (SS), hold +16.4 ps (FF); inputs setup +30.8 ps, hold +38.2 ps | R28, flat |
+| Ring I/O delay | 4.5 ns, input and output | worst at the ring ports: inputs setup +4,749.4 ps (SS), hold +92.3 ps (FF); outputs setup +4,997.6 ps, hold +131.3 ps | R28, flat |
 | Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | slice +33.0 ps, top +26.1 ps (func) | L7 |
 | Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS at release, 29 checks | M5 |
 | Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS at release, 30 checks (levels among them) | M5 |
 | Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS at release, 30 checks (frozen, the outline and ECO goals among them) | M5 |
 | Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS at release, 30 checks (levels among them) | M5 |
 | ECO cells added, moved | at most 150, 300 | 63, 0 (frozen check passes); 1 held cell resized, 12 cells to SLVT in place | M5 |
-| ECO proved equal to the patched RTL | equivalence check exit 0 | equivalent (17 s); the mutant netlist gives no answer (listed miss `eco-equivalence-mutant`) | M5 |
+| ECO proved equal to the patched RTL | equivalence check exit 0 | equivalent (17 s); the mutant netlist gives no answer (listed miss `eco-equivalence-mutant`); the ECO bench fails 5 of 9 runs on the same mutant netlist | M5, R27 |
 | Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | M5, workload |
 | Random keys (known limit) | reported | 2.735 beats per cycle | M5, random |
 | Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | M5, slice throughput |
@@ -76,7 +85,12 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 | SRAM macros | 56 | 42 (6 slices) | M5 |
 | Slice utilization | 52 % | 51.63 % at the floorplan, 53.90 % final | M5 |
 | Slice outline | 3:2, locked at 34,110 um2 at most | 226.368 x 150.66 um (1.502), 34,105 um2 | M5 |
-| Top die | about 800 x 320 um | 699.84 x 366.12 um | L7 |
+| Slice routing layers | M1 to M6 | 0 nets above M6, supply included (routing check) | M5 |
+| Top routing layers | signals to M7, M8 and M9 for power | 0 signal nets above M7, 0 nets above M9 (routing check); no signal pin above M7; straps on M8 (61 VDD, 61 VSS) and M9 (116 VDD, 117 VSS) | M5, R28 |
+| Top floorplan: rows | two rows of slices, flipped so that their crossbar and ring pins face the spine | 6 slices, 3 in each row (N = 6); each slice's 467 signal pins on its side facing the 64.8 um spine, none away; MY, R0, R0 (south), MX, MX, R180 (north) | R28 |
+| Top floorplan: channels | plain channels at most 12 um | 10.368 um in both rows | R28 |
+| Top floorplan: pin sides | ingress west, egress east, ring south | 588 ingress pins on the west edge, 588 egress pins on the east edge, 19 ring pins on the south edge; none off its edge | R28 |
+| Top die | --- (not stated) | 699.84 x 366.12 um: three slices and two channels wide, two slices and the spine high | L7 |
 | Clock insertion, top pin to any flop | at most 595 ps | 456.7 ps (SS), 299.6 ps (FF) | M5, flat |
 | Clock skew over all flops | at most 100 ps | 27.6 ps (SS), 24.2 ps (FF) | M5, flat |
 | SLVT share | at most 35 % of cells | 6.09 % (24,802 of 406,951) | M5 |
@@ -89,7 +103,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 | Coverage, lines and branches | 90 % | slice 99.6 %, 99.1 %; top 99.8 %, 99.2 % | M5 |
 | Scan chains | every chain shifts | slice 2 chains, top 9 chains (86,294 flops), four-state and two-state runs pass | M5 |
 | Control outputs after reset | never unknown | block and slice pass from an unknown start | M5 |
-| Equivalence, placed slice to RTL | equivalence check exit 0 | equivalent; the mutant netlist gives no answer (listed miss `equivalence-mutant`) | CI trial of ab31e54 |
+| Equivalence, placed slice to RTL | equivalence check exit 0 | equivalent; the mutant netlist gives no answer (listed miss `equivalence-mutant`); the slice bench fails 5 of 9 runs on the same mutant netlist | CI trial of ab31e54, R27 |
 
 ## Closed
 
@@ -109,7 +123,9 @@ The release is signed off with the items below open; none is a failing sign-off 
 - The top's hold buffers: 3,960 on L7 (L6: 5,711); the ingress ports' share has the cause of R23 (0 ps minimum input delay against the registers' mean clock arrival, parsers at their pins), not fixed.
 - Cell count: 406,951 cells as placed (M5) against about 225,000 at N = 6, the smallest allowed count; the slice is about 2.2 times and the top's own logic about 3.9 times the specification's estimates (DR-29, see Slice count).
 - SRAM macros: 42 at six slices, against the requirements' 56 at eight.
-- Listed misses `equivalence-mutant` (CI) and `eco-equivalence-mutant` (`make signoff`), in signoff/pending: the proof of the placed slice netlist, and of the ECO slice netlist, with one AND2 changed to OR2 ends with no answer on L7's slice (R26; in M5 the equivalence check gave no answer at 609 s). The proofs of the unchanged netlists pass.
+- Listed misses `equivalence-mutant` (CI) and `eco-equivalence-mutant` (`make signoff`), in signoff/pending: the proof of the placed slice netlist, and of the ECO slice netlist, with the first AND2x2 (`_049121_`, a carry of the context unit's walk counter) changed to OR2x2 ends with no answer (R26; M5: 609 s). The change reaches the ports: the slice bench fails 5 of 9 runs on each mutant netlist, first "ingress queues not drained within the idle limit", more than 256 cycles after reset, beyond the 40 cycles that the proof searches from reset. The missing answer is the equivalence check's limit (R27). The proofs of the unchanged netlists pass.
+- A netlist mutant that the slice bench does not catch: `_049400_` (`rq_space & ~bp_valid`, in the cone of `d_credit`) changed to OR2x2 passes all 9 runs on L7 and on the ECO slice; the equivalence check finds it NOT-EQUIVALENT (exit 1, 86 s) from a start state of its choosing. No run from reset shows the difference (R27).
+- `make bench-netlist` and `make bench-mutant` (the slice bench on a netlist, R27) are in no CI or sign-off step.
 - Base revision: a discarded datagram's chains wait on the reader's deferred list until a later datagram is delivered (DR-31); the ECO revision fixes it.
 - The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
 - Surviving mutants without a test (R19 gives each one's reason): top 93 (a reset that every header overrides); ECO top 22, 91, 93. Each is read as changing no output of its revision; no proof has shown it.
@@ -166,8 +182,8 @@ revision's design and bench checks, the reset release runs of both benches in
 the four-state simulator (`make reset-release`), the
 slice through placement, equivalence of
 the placed slice netlist with the RTL, the same proof on a copy with one gate
-changed (which must fail; a listed miss on L7, see Open items), the floorplan and scan check, the top through
-placement, and the early sign-off of both levels.
+changed (which must fail; a listed miss on L7, see Open items), the slice's floorplan and scan check, the top through
+placement, the top's floorplan check, and the early sign-off of both levels.
 `make signoff` rebuilds both levels and the ECO from this checkout to GDS and
 runs the sign-off command on each level of both revisions and the project's own
 checks (outside CI, about three hours; M3 took 204 min). `make release` took 166 min in M5.
