@@ -90,7 +90,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 | Top floorplan: rows | two rows of slices, flipped so that their crossbar and ring pins face the spine | 6 slices, 3 in each row (N = 6); each slice's 467 signal pins on its side facing the 64.8 um spine, none away; MY, R0, R0 (south), MX, MX, R180 (north) | R28 |
 | Top floorplan: channels | plain channels at most 12 um | 10.368 um in both rows | R28 |
 | Top floorplan: pin sides | ingress west, egress east, ring south | 588 ingress pins on the west edge, 588 egress pins on the east edge, 19 ring pins on the south edge; none off its edge | R28 |
-| Top die | --- (not stated) | 699.84 x 366.12 um: three slices and two channels wide, two slices and the spine high | L7 |
+| Top die | no limit in the specification; the architecture's floorplan gives about 800 x 320 um for eight slices | 699.84 x 366.12 um: three slices and two channels wide, two slices and the spine high | L7 |
 | Clock insertion, top pin to any flop | at most 595 ps | 456.7 ps (SS), 299.6 ps (FF) | M5, flat |
 | Clock skew over all flops | at most 100 ps | 27.6 ps (SS), 24.2 ps (FF) | M5, flat |
 | SLVT share | at most 35 % of cells | 6.09 % (24,802 of 406,951) | M5 |
