@@ -1247,6 +1247,673 @@ sites of each net over it or at its edge. The top's floorplan fails when a
 feed point is not on an M9 strap of its net, and the top's sign-off
 configuration lists the same points as its power sources.
 
+Power and area census
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 recovers power and area at their cause. This census splits
+each level's sign-off power into its causes and counts the cells that
+serve them. Census run C1 is ``make power-census`` on the release build of
+layout L7 (run M5). It reads each level's routed database, the kit's TT
+views, sign-off's TT parasitics and sign-off's power-workload activity, as
+the sign-off power run does. It reproduces that run's totals: 47.10 mW for
+the slice and 329.90 mW for the block. Counters bound into the slice
+bench's ``throughput`` run on the RTL give the macro accesses and the bank
+writes, from 0 to the end of the traffic (8,129 cycles). Every figure in
+this section is from L7, census run C1, at TT.
+
+.. list-table:: Slice power by group (mW; L7, census run C1)
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Group
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+     - Cells
+   * - macros, Liberty views
+     - 14.13
+     - 0.15
+     - 0.90
+     - 15.18
+     - 7
+   * - macros, the specification's power
+     - ---
+     - ---
+     - ---
+     - 9.80
+     - ---
+   * - register clock pins
+     - 11.50
+     - 0
+     - 0
+     - 11.50
+     - 12,646
+   * - registers, other pins
+     - 0.62
+     - 0.45
+     - 0.03
+     - 1.11
+     - (same)
+   * - clock tree buffers and clock gates
+     - 2.06
+     - 3.52
+     - 0.01
+     - 5.59
+     - 703
+   * - other logic
+     - 1.44
+     - 2.45
+     - 0.05
+     - 3.93
+     - 43,544
+   * - of which feedback multiplexers and their own inverters
+     - 0.08
+     - 0.03
+     - 0.01
+     - 0.12
+     - 14,394
+   * - total
+     -
+     -
+     -
+     - 47.10
+     - 56,900
+
+.. list-table:: Top power by group (mW; L7, census run C1)
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Group
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+     - Cells
+   * - slices, each at the slice's 47.10 mW
+     - ---
+     - ---
+     - ---
+     - 282.62
+     - 6
+   * - register clock pins
+     - 11.43
+     - 0
+     - 0
+     - 11.43
+     - 10,418
+   * - registers, other pins
+     - 2.55
+     - 1.17
+     - 0.03
+     - 3.74
+     - (same)
+   * - clock tree buffers and clock gates
+     - 2.73
+     - 3.86
+     - 0.02
+     - 6.61
+     - 624
+   * - other logic
+     - 6.69
+     - 18.57
+     - 0.24
+     - 25.50
+     - 54,551
+   * - of which feedback multiplexers and their own inverters
+     - 0.60
+     - 0.22
+     - 0.01
+     - 0.83
+     - 8,505
+   * - total
+     -
+     -
+     -
+     - 329.90
+     - 65,599
+
+The top's own logic draws 47.28 mW. A register's clock-pin power is its
+internal power with only the clock pin toggling. The cells column counts
+the level's own placed cells, macros and slices included, fillers and taps
+apart. Sign-off counts each slice at its own run's total, so the top's
+table does too.
+
+The macros' Liberty power is their clock pins': 14.09 of the 14.13 mW of
+internal power. Each clock pin takes 1.345 pJ at every edge, rising and
+falling, whether or not ``ce`` is asserted. The specification's 9.8 mW
+comes on top and does not depend on the access rate.
+
+Macro accesses
+^^^^^^^^^^^^^^
+
+The macros sit on their unit's root-gated clock (``u_cg_wr`` for the
+writer's banks and the pool, ``u_cg_ctx`` for the ways). The rates are per
+``clk`` cycle of the window. A read is a cycle with ``ce`` and without
+``we``.
+
+.. list-table:: Macro accesses in the slice's power workload (L7, census run C1)
+   :header-rows: 1
+   :widths: 22 14 12 12 12 14
+
+   * - Macro
+     - Clock edges
+     - ``ce`` cycles
+     - Writes per cycle
+     - Reads per cycle
+     - Clock pin (mW)
+   * - ``u_bufwr.u_bank0``
+     - 6,131
+     - 2,836
+     - 0.175
+     - 0.174
+     - 2.03
+   * - ``u_bufwr.u_bank1``
+     - 6,131
+     - 2,834
+     - 0.175
+     - 0.174
+     - 2.03
+   * - ``u_bufwr.u_bank2``
+     - 6,131
+     - 30
+     - 0.002
+     - 0.002
+     - 2.03
+   * - ``u_bufwr.u_bank3``
+     - 6,131
+     - 32
+     - 0.002
+     - 0.002
+     - 2.03
+   * - ``u_ctx.u_way0``
+     - 5,970
+     - 3,267
+     - 0.229
+     - 0.173
+     - 1.97
+   * - ``u_ctx.u_way1``
+     - 5,970
+     - 1,709
+     - 0.037
+     - 0.173
+     - 1.97
+   * - ``u_order.u_pool``
+     - 6,131
+     - 4,720
+     - 0.303
+     - 0.278
+     - 2.03
+
+``ce`` is asserted in 0.349, 0.349, 0.004, 0.004, 0.402, 0.210 and 0.581
+of the cycles. The workload's fragments fill banks 0 and 1 and rarely
+reach banks 2 and 3. Way 1 takes a new entry only when way 0 of its set
+is taken. The counted ``ce`` rates agree with the activity that the
+power was computed with to within 0.003.
+
+Register banks
+^^^^^^^^^^^^^^
+
+A bank is an RTL array or a group of registers written on one condition.
+A word is the part of a bank written on one condition. The feedback
+multiplexer of a register is the cell behind D that takes the register's
+own QN, directly or through an inverter. Synthesis gave one to 10,519 of
+the slice's 10,795 registers with an enable, and 3,875 of them have an
+inverter of their own. The other 276 have their hold term merged into
+other logic. The write rates are writes per ``clk`` cycle of the window.
+
+.. list-table:: Slice register banks (L7, census run C1)
+   :header-rows: 1
+   :widths: 20 9 7 22 9 9 8 8 8
+
+   * - Bank (RTL arrays)
+     - Words x bits
+     - Flops
+     - Written on
+     - Per word, mean
+     - Per word, most
+     - Bank
+     - Feedback muxes (own inverters)
+     - Clock pins (mW)
+   * - ``u_bufwr.next_blk``
+     - 256 x 8
+     - 2,048
+     - ``link_write`` at ``link_addr``
+     - 0.0015
+     - 0.0016
+     - 0.379
+     - 2,047 (1,266)
+     - 1.92
+   * - ``u_bufwr.short_map``
+     - 256 x 1
+     - 256
+     - ``init_step``, ``free_accept`` or a short fragment's end, at its
+       block
+     - 0.0008
+     - 0.0064
+     - 0.210
+     - 254 (5)
+     - 0.24
+   * - ``u_order.free_map``
+     - 256 x 1
+     - 256
+     - ``rst``, or a descriptor freed or taken
+     - 0.0070
+     - 0.0455
+     - 1.795
+     - none
+     - 0.24
+   * - ``u_ctx.shadow0``, ``shadow1``
+     - 2 x 256 x 8
+     - 0
+     - clearing, update, expiry or result write to the way
+     - 0.0009, 0.0001
+     - 0.0057
+     - 0.229, 0.037
+     - none
+     - 0
+   * - ``u_order.command``
+     - 8 x 104
+     - 832
+     - ``oc_valid`` at ``write_ptr``
+     - 0.0217
+     - 0.0217
+     - 0.173
+     - 832 (729)
+     - 0.76
+   * - ``u_order`` fetch queue (``queue_word``, ``queue_idx``,
+       ``queue_end``, ``queue_before``, ``queue_after``,
+       ``queue_front_len``, ``queue_skip_delta``)
+     - 3 x 116
+     - 348
+     - a shift, or a fetched word at the queue's end
+     - 0.0309
+     - 0.0558
+     - 0.093
+     - 339 (56)
+     - 0.33
+   * - ``u_order`` write queue (``write_idx``, ``write_word``)
+     - 2 x 72
+     - 144
+     - ``write_push`` at ``write_slot``, or ``write_pop`` into entry 0
+     - 0.0277
+     - 0.0554
+     - 0.055
+     - 144 (3)
+     - 0.14
+   * - ``u_reader`` completion queue, all kinds (``queue_kind``,
+       ``queue_head``, ``queue_bytes``, ``queue_port``,
+       ``queue_tunnel``, ``queue_discard``)
+     - 8 x 30
+     - 240
+     - ``cc_valid``, ``wc_valid`` or ``bp_valid`` at its slot
+     - 0.0054
+     - 0.0055
+     - 0.044
+     - 240 (48)
+     - 0.21
+   * - ``u_reader.queue_tail``
+     - 8 x 8
+     - 64
+     - ``cc_valid`` or ``wc_valid`` at its slot
+     - 0.0054
+     - 0.0055
+     - 0.044
+     - 64 (64)
+     - 0.05
+   * - ``u_reader`` completion queue, in-order fields (``queue_last``,
+       ``queue_word``, ``queue_prior``)
+     - 8 x 39
+     - 312
+     - ``cc_valid`` at ``queue_write``
+     - 0.0054
+     - 0.0055
+     - 0.044
+     - 312 (181)
+     - 0.27
+   * - ``u_reader`` output buffer (``out_data_mem``, ``out_keep_mem``,
+       ``out_eof_mem``, ``out_abort_mem``)
+     - 8 x 146
+     - 1,168
+     - ``push_valid`` at ``out_write``
+     - 0.0333
+     - 0.0333
+     - 0.267
+     - 1,168 (685)
+     - 0.96
+   * - ``u_reader`` chain frees (``free_blk``, ``free_rel``)
+     - 4 x 9
+     - 36
+     - ``free_push`` at ``free_write``
+     - 0.0542
+     - 0.0543
+     - 0.217
+     - 36 (36)
+     - 0.03
+   * - ``u_infifo.beat_mem``
+     - 7 x 135
+     - 945
+     - ``take_input`` at ``write_ptr``
+     - 0
+     - 0
+     - 0
+     - 945 (210)
+     - 0.83
+   * - ``u_infifo.meta_mem``
+     - 3 x 146
+     - 438
+     - ``take_input`` with ``in_sof`` at ``meta_write_ptr``
+     - 0
+     - 0
+     - 0
+     - 438 (18)
+     - 0.38
+   * - ``u_ctx.slot``
+     - 4 x 152
+     - 608
+     - ``queue_push`` at ``free_slot``
+     - 0.0433
+     - 0.1127
+     - 0.173
+     - 608 (28)
+     - 0.54
+   * - ``u_ctx`` open walks (``walk_key``, ``walk_set``)
+     - 4 x 103
+     - 412
+     - ``walk_start`` at ``walks_started``
+     - 0.0046
+     - 0.0047
+     - 0.018
+     - 412 (97)
+     - 0.36
+   * - ``u_bufwr`` first words (``sn_word0..2``)
+     - 3 x 128
+     - 384
+     - ``snoop_word``, by ``word_count``
+     - 0.0292
+     - 0.0435
+     - 0.088
+     - 384 (126)
+     - 0.35
+   * - ``u_bufwr`` copy tag (``snoop_key``, ``snoop_len``,
+       ``snoop_port``, ``sn_desc``)
+     - 1 x 114
+     - 114
+     - ``first_frag`` without ``sn_hold``
+     - 0.0435
+     - 0.0435
+     - 0.044
+     - 114 (14)
+     - 0.10
+
+These banks hold 8,605 of the slice's 12,646 flops and 8,337 of its
+10,519 feedback multiplexers. Notes on the table:
+
+* ``shadow0`` and ``shadow1`` are read by assertions only. Synthesis
+  removes them, so they have no flops and cost nothing.
+* ``free_map`` has no enable. Its next state is set and clear logic, with
+  no feedback multiplexer. Reset writes every bit: 46 reset cycles give
+  11,776 of its 14,592 writes.
+* ``beat_mem`` and ``meta_mem`` take no write in this workload. An empty
+  FIFO hands the input beat straight to the writer, which never stalls
+  here. Their clock, ``u_cg_in``, still rises 5,693 times.
+
+The top's own cells
+^^^^^^^^^^^^^^^^^^^
+
+Registers are counted by their RTL names. A logic cell of the synthesis
+goes to the unit of the nearest register whose D input it feeds, or to
+the slices' inputs or the output ports. Buffers that the layout added are
+counted by their name prefix.
+
+.. list-table:: Top's own cells by group (L7, census run C1)
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Group
+     - Cells
+     - Power (mW)
+   * - repair buffers (``rebuffer``, ``load_slew``, ``fanout``)
+     - 21,076
+     - 17.59
+   * - ingress parsers ``u_parser0..3``: registers
+     - 4,012
+     - 6.36
+   * - ingress parsers: feedback multiplexers
+     - 3,691
+     - 0.54
+   * - ingress parsers: other logic
+     - 5,841
+     - 0.61
+   * - ``u_egress``: registers
+     - 4,522
+     - 6.29
+   * - ``u_egress``: feedback multiplexers
+     - 3,817
+     - 0.28
+   * - ``u_egress``: other logic
+     - 5,428
+     - 1.10
+   * - ``u_dispatch``: registers, feedback multiplexers, other logic
+     - 1,239, 58, 1,758
+     - 1.87, 0.00, 1.13
+   * - logic into the slices' inputs
+     - 5,118
+     - 0.91
+   * - register file ``u_top_regs``: registers, feedback multiplexers,
+       other logic
+     - 432, 341, 1,474
+     - 0.54, 0.00, 0.00
+   * - ring station ``u_ring``: registers, feedback multiplexers, other
+       logic
+     - 178, 151, 271
+     - 0.10, 0.00, 0.00
+   * - reset synchronizers: registers, other logic
+     - 26, 17
+     - 0.01, 0.00
+   * - ring output pin registers and their logic
+     - 18
+     - 0.00
+   * - logic into the output ports
+     - 267
+     - 0.09
+   * - logic not attributed
+     - 43
+     - 0.00
+   * - hold buffers
+     - 3,960
+     - 1.17
+   * - port buffers (``input``, ``port_buffer``)
+     - 1,209
+     - 2.10
+   * - clock tree buffers, clock gates
+     - 618, 6
+     - 6.60, 0.02
+   * - tie cells
+     - 22
+     - 0.00
+   * - total
+     - 65,593
+     - 47.28
+
+The ingress port logic (the four parsers) holds 13,544 cells and draws
+7.51 mW. The repair buffers are the top's largest group: 32% of its cells
+and 37% of its own power.
+
+Expected savings
+^^^^^^^^^^^^^^^^
+
+Two changes are priced on C1's cells and counts:
+
+* (a) A clock gate on each macro's clock, enabled exactly when ``ce`` is
+  asserted. The macro's clock pin and its own clock buffer then toggle
+  only in the cycles with ``ce``.
+* (b) Each seldom-written bank written through clock gates, one per word,
+  with the word's write condition as the enable, in place of the feedback
+  multiplexers. A word's registers then clock only when the word is
+  written.
+
+Each gate is the kit's ``ICGx2``, through the clock-gate wrapper. It draws
+0.430 uW closed and 1.346 uW open with its clock at 1 GHz (the slice's
+``u_cg_ctx`` cell with its clock and enable set so). Its clock pin loads
+the leaf net with 2.21 fF, against 0.49 fF for a register. A gated word
+saves its registers' clock-pin power and its share of the leaf net's
+switching power, both in the cycles without a write. It also saves the
+removed cells' power. It pays for the gate, its clock pin on the leaf
+net, and the data that D then sees between writes. That last term is
+bounded by the busiest other input of the removed multiplexer, at the
+register's own D-pin energy. Where a word loads from two or three
+sources (fetch queue, write queue, completion queue), the multiplexer
+stays to select the source, and only its own inverter goes.
+
+.. list-table:: Macro clock gates (a) (L7, census run C1)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Macro
+     - ``ce`` per clock edge
+     - Saves (mW)
+   * - ``u_bufwr.u_bank0``, ``u_bank1``
+     - 0.463, 0.462
+     - 1.09, 1.10
+   * - ``u_bufwr.u_bank2``, ``u_bank3``
+     - 0.005, 0.005
+     - 2.03, 2.03
+   * - ``u_ctx.u_way0``, ``u_way1``
+     - 0.547, 0.286
+     - 0.90, 1.42
+   * - ``u_order.u_pool``
+     - 0.770
+     - 0.47
+   * - total, 7 gates
+     -
+     - 9.03
+
+.. list-table:: Bank clock gates (b) (L7, census run C1)
+   :header-rows: 1
+   :widths: 40 12 16 16
+
+   * - Bank
+     - Gates
+     - Cells removed
+     - Saves (mW)
+   * - ``u_bufwr.next_blk``
+     - 256
+     - 3,313
+     - 1.93
+   * - ``u_reader`` output buffer
+     - 8
+     - 1,853
+     - 1.13
+   * - ``u_infifo.beat_mem``
+     - 7
+     - 1,155
+     - 0.91
+   * - ``u_order.command``
+     - 8
+     - 1,561
+     - 0.90
+   * - ``u_ctx.slot``
+     - 4
+     - 636
+     - 0.62
+   * - ``u_ctx`` open walks
+     - 4
+     - 509
+     - 0.44
+   * - ``u_infifo.meta_mem``
+     - 3
+     - 456
+     - 0.42
+   * - ``u_bufwr`` first words
+     - 3
+     - 510
+     - 0.39
+   * - ``u_order`` fetch queue
+     - 3
+     - 56
+     - 0.38
+   * - ``u_reader`` completion queue, in-order fields
+     - 8
+     - 493
+     - 0.32
+   * - ``u_reader`` completion queue, all kinds
+     - 8
+     - 48
+     - 0.24
+   * - ``u_order`` write queue
+     - 2
+     - 3
+     - 0.16
+   * - ``u_bufwr`` copy tag
+     - 1
+     - 128
+     - 0.11
+   * - ``u_reader.queue_tail``
+     - 8
+     - 64
+     - 0.06
+   * - ``u_reader`` chain frees
+     - 4
+     - 72
+     - 0.03
+   * - total, 16 banks
+     - 327
+     - 10,857
+     - 8.03
+
+``short_map`` stays as it is: a gate per bit costs 0.05 mW more than it
+saves, since the gate's clock pin outweighs a register's. ``free_map`` has
+no multiplexer to remove.
+
+.. list-table:: Expected figures (L7, census run C1)
+   :header-rows: 1
+   :widths: 34 14 16 16 20
+
+   * - Figure
+     - L7
+     - With (a)
+     - With (a) and (b)
+     - Target
+   * - slice power in its workload (mW)
+     - 47.10
+     - 38.07
+     - 30.04
+     - at most 38
+   * - slice cells as placed
+     - 56,893
+     - 56,900
+     - 46,370
+     - at most 52,000
+   * - block power, each slice at its own (mW)
+     - 329.90
+     - 275.73
+     - 227.54
+     - ---
+   * - top's static IR drop, scaled with the block's power (%)
+     - 2.398
+     - 2.004
+     - 1.654
+     - at most 2.4
+
+Change (a) alone leaves the slice 0.07 mW over its target. Both changes
+meet the slice's targets. The top's own logic is not changed, so its
+savings are the six slices'. The IR figures scale sign-off's 2.398% (run
+M5) with the power that the top's grid carries; no IR run was made.
+
+What C1 does not price:
+
+* The clock tree is taken as built. Leaf buffers that drive less load
+  keep their internal power, and no buffer is removed.
+* Hold and repair buffers stay as placed, and no enable path is timed.
+  The ways' ``ce`` comes from the header issue late in the cycle, and a
+  gate needs its enable before the clock's rising edge.
+* The enable logic is kept whole, although a gate needs only one polarity
+  of it.
+* The activity comes from a run without cell delays, so glitch power is
+  left out, as in sign-off's power run.
+* The macros have a typical view only, so their figures are estimates.
+
 ECO
 ---
 
