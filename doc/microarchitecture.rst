@@ -277,10 +277,16 @@ Memories
 ~~~~~~~~
 
 Each macro sits behind a wrapper of the same ports (``kells_sram_256x128``,
-``kells_sram_256x64``): ``addr[7:0]``, ``ce``, ``we``, ``wdata``, ``rdata``.
-A read with ``ce`` high returns the word one cycle later. A write replaces
-the whole word. The read data of a write cycle, and of a cycle after
-``ce`` low, are unknown and never used.
+``kells_sram_256x64``): ``addr[7:0]``, ``ce``, ``we``, ``wdata``, ``rdata``
+and ``test_en``. A read with ``ce`` high returns the word one cycle later. A
+write replaces the whole word. The read data of a write cycle, and of a cycle
+after ``ce`` low, are unknown and never used.
+
+The wrapper gates the macro's clock with ``ce`` (``u_cg_mem``), so an
+unselected macro takes no clock edge and its read data holds. ``test_en`` is
+the slice's ``scan_en`` and opens the gate in scan shift. The gate's enable
+must meet the clock gate's setup time, ahead of the macro's clock edge, where
+before it met the macro's own ``ce`` setup.
 
 ======================  ==========  ===========================================
 Instance                Macro       Use

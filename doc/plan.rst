@@ -645,6 +645,9 @@ test enable on ``scan_en``, so shift clocks every flop.
    * - top, one per parser and per crossbar pipeline
      - ``u_parser0..3``, ``u_dispatch``, ``u_egress`` pipelines
      - the stage's input valid, or the stage busy
+   * - ``u_cg_mem`` in each of the seven macro wrappers
+     - the macro's clock, below the unit's root gate
+     - the macro's ``ce``
 
 The writer, reader and context gates' enables are also high while the
 slice is in reset, so that the gated flops take their reset. The FIFO's

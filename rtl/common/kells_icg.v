@@ -1,4 +1,4 @@
-// Root clock gate wrapper; test_en forces the clock on in scan shift
+// Clock gate wrapper; test_en forces the clock on in scan shift
 module kells_icg (
     input  wire clk,
     input  wire en,

@@ -1,6 +1,7 @@
-// 256 x 64 single-port SRAM wrapper
+// 256 x 64 single-port SRAM wrapper; the macro's clock runs only in cycles with ce
 module kells_sram_256x64 (
     input  wire        clk,
+    input  wire        test_en,
     input  wire        ce,
     input  wire        we,
     input  wire [7:0]  addr,
@@ -8,8 +9,17 @@ module kells_sram_256x64 (
     output wire [63:0] rdata
 );
 
-    fakeram_256x64 u_macro (
+    wire macro_clk;
+
+    kells_icg u_cg_mem (
         .clk     (clk),
+        .en      (ce),
+        .test_en (test_en),
+        .gclk    (macro_clk)
+    );
+
+    fakeram_256x64 u_macro (
+        .clk     (macro_clk),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),

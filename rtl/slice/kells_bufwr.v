@@ -9,6 +9,7 @@
 module kells_bufwr (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     // input FIFO
     input  wire         ff_valid,
@@ -566,39 +567,43 @@ module kells_bufwr (
     endgenerate
 
     kells_sram_256x128 u_bank0 (
-        .clk   (clk),
-        .ce    (bank_write[0] | bank_read[0]),
-        .we    (bank_write[0]),
-        .addr  (bank_write[0] ? write_row : rd_row),
-        .wdata (write_data),
-        .rdata (bank_rdata[0])
+        .clk     (clk),
+        .test_en (scan_en),
+        .ce      (bank_write[0] | bank_read[0]),
+        .we      (bank_write[0]),
+        .addr    (bank_write[0] ? write_row : rd_row),
+        .wdata   (write_data),
+        .rdata   (bank_rdata[0])
     );
 
     kells_sram_256x128 u_bank1 (
-        .clk   (clk),
-        .ce    (bank_write[1] | bank_read[1]),
-        .we    (bank_write[1]),
-        .addr  (bank_write[1] ? write_row : rd_row),
-        .wdata (write_data),
-        .rdata (bank_rdata[1])
+        .clk     (clk),
+        .test_en (scan_en),
+        .ce      (bank_write[1] | bank_read[1]),
+        .we      (bank_write[1]),
+        .addr    (bank_write[1] ? write_row : rd_row),
+        .wdata   (write_data),
+        .rdata   (bank_rdata[1])
     );
 
     kells_sram_256x128 u_bank2 (
-        .clk   (clk),
-        .ce    (bank_write[2] | bank_read[2]),
-        .we    (bank_write[2]),
-        .addr  (bank_write[2] ? write_row : rd_row),
-        .wdata (write_data),
-        .rdata (bank_rdata[2])
+        .clk     (clk),
+        .test_en (scan_en),
+        .ce      (bank_write[2] | bank_read[2]),
+        .we      (bank_write[2]),
+        .addr    (bank_write[2] ? write_row : rd_row),
+        .wdata   (write_data),
+        .rdata   (bank_rdata[2])
     );
 
     kells_sram_256x128 u_bank3 (
-        .clk   (clk),
-        .ce    (bank_write[3] | bank_read[3]),
-        .we    (bank_write[3]),
-        .addr  (bank_write[3] ? write_row : rd_row),
-        .wdata (write_data),
-        .rdata (bank_rdata[3])
+        .clk     (clk),
+        .test_en (scan_en),
+        .ce      (bank_write[3] | bank_read[3]),
+        .we      (bank_write[3]),
+        .addr    (bank_write[3] ? write_row : rd_row),
+        .wdata   (write_data),
+        .rdata   (bank_rdata[3])
     );
 
     always @(posedge clk) begin

@@ -8,6 +8,7 @@
 module kells_ctx (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     // headers from the writer
     input  wire         hdr_valid,
@@ -413,21 +414,23 @@ module kells_ctx (
     wire [127:0] rdata1;
 
     kells_sram_256x128 u_way0 (
-        .clk   (clk),
-        .ce    (way0_ce),
-        .we    (port_write),
-        .addr  (port_addr),
-        .wdata (port_data),
-        .rdata (rdata0)
+        .clk     (clk),
+        .test_en (scan_en),
+        .ce      (way0_ce),
+        .we      (port_write),
+        .addr    (port_addr),
+        .wdata   (port_data),
+        .rdata   (rdata0)
     );
 
     kells_sram_256x128 u_way1 (
-        .clk   (clk),
-        .ce    (way1_ce),
-        .we    (port_write),
-        .addr  (port_addr),
-        .wdata (port_data),
-        .rdata (rdata1)
+        .clk     (clk),
+        .test_en (scan_en),
+        .ce      (way1_ce),
+        .we      (port_write),
+        .addr    (port_addr),
+        .wdata   (port_data),
+        .rdata   (rdata1)
     );
 
     // read issue

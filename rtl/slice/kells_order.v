@@ -8,6 +8,7 @@
 module kells_order (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     // commands from the context pipeline
     input  wire         oc_valid,
@@ -199,12 +200,13 @@ module kells_order (
     wire [7:0]   pool_addr = pr_gnt ? pr_idx : seq_addr;
 
     kells_sram_256x64 u_pool (
-        .clk   (clk),
-        .ce    (pool_ce),
-        .we    (pool_we),
-        .addr  (pool_addr),
-        .wdata (seq_wdata),
-        .rdata (pool_rdata)
+        .clk     (clk),
+        .test_en (scan_en),
+        .ce      (pool_ce),
+        .we      (pool_we),
+        .addr    (pool_addr),
+        .wdata   (seq_wdata),
+        .rdata   (pool_rdata)
     );
 
     assign pr_rdata = pool_rdata;

@@ -321,6 +321,7 @@ module kells_slice (
     kells_bufwr u_bufwr (
         .clk             (gclk_wr),
         .rst             (core_rst),
+        .scan_en         (scan_en),
         .ff_valid        (ff_valid),
         .ff_sof          (ff_sof),
         .ff_eof          (ff_eof),
@@ -393,6 +394,7 @@ module kells_slice (
     kells_ctx u_ctx (
         .clk          (gclk_ctx),
         .rst          (core_rst),
+        .scan_en      (scan_en),
         .hdr_valid    (hdr_valid),
         .hdr_ready    (hdr_ready),
         .hdr_key      (hdr_key),
@@ -450,6 +452,7 @@ module kells_slice (
     kells_order u_order (
         .clk           (gclk_wr),
         .rst           (core_rst),
+        .scan_en       (scan_en),
         .oc_valid      (oc_valid),
         .oc_ready      (oc_ready),
         .oc_type       (oc_type),
