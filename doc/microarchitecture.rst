@@ -733,6 +733,39 @@ generator places at the end of the throughput run and, in the eco revision,
 after the discarded datagrams of the overlap run, with the scanner off. The
 window's gates are judged from 16,384 cycles after the slice's last event.
 
+Storage clock gates
+-------------------
+
+ASAP7 has no flop with an enable, so a register that holds its value
+otherwise needs a multiplexer back from its output. Storage that is written
+seldom, in groups that share one write condition, takes a clock gate per
+group below the unit's root gate instead: its flops are clocked by the gated
+clock and load the write data with no hold leg. The gate's enable is the
+group's write condition, with ``rst`` low where the write waits for it, and
+its test enable is ``scan_en``. No group has a reset value. A group holds
+exactly the values that it held with the multiplexer.
+
+==============  =====================================  ==========  ==========================================  =====
+Unit            Group                                  Entries     Enable                                      Gates
+==============  =====================================  ==========  ==========================================  =====
+``u_infifo``    ``beat_mem``                           7 x 135     ``take_input``, entry at ``write_ptr``      7
+``u_infifo``    ``meta_mem``                           3 x 146     ``take_input & in_sof``, entry at           3
+                                                                   ``meta_write_ptr``
+``u_bufwr``     ``next_blk``                           256 x 8     ``link_write``, word at ``link_addr``       256
+``u_bufwr``     ``sn_word0..2``                        3 x 128     ``snoop_word``, word at ``word_count``      3
+``u_bufwr``     copy key, length, port, ``sn_desc``    1 x 114     a new offset-0 copy starts                  1
+``u_bufwr``     ``hdr_*`` fields                       1 x 153     header accepted, not bypass                 1
+``u_bufwr``     ``bp_*`` fields                        1 x 33      header accepted, bypass                     1
+``u_bufwr``     frame shift, lengths, first block      1 x 56      header accepted                             1
+==============  =====================================  ==========  ==========================================  =====
+
+Storage left on multiplexers:
+
+* ``u_bufwr.short_map`` (256 x 1): bits change one at a time, so a gate per
+  bit would replace one multiplexer with one gate.
+* ``u_bufwr.prev_beat`` and the write stage's ``write_data``: written with
+  every beat, most cycles under load.
+
 ECO revision
 ------------
 

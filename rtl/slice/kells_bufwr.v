@@ -110,7 +110,8 @@ module kells_bufwr (
     wire        meta_bypass  = ff_meta[135];
 
     // next-block table and free list
-    reg  [7:0]  next_blk [0:255];
+    wire [7:0]  next_blk [0:255];
+    wire [255:0] next_blk_clk;
     reg  [7:0]  list_head;
     reg  [7:0]  list_tail;
     reg  [8:0]  list_count;
@@ -262,6 +263,63 @@ module kells_bufwr (
 
     assign sn_valid = snoop_live & snoop_done & (snoop_have == 2'd3) & (snoop_len > 16'd48);
 
+    // copied words and the copy's fields, each group on a clock gate open in the cycle that writes it
+    wire        snoop_start = ~rst & first_frag & ~sn_hold;
+    wire [2:0]  snoop_write;
+    wire [2:0]  snoop_word_clk;
+    wire        snoop_fields_clk;
+
+    assign snoop_write[0] = ~rst & snoop_word & (word_count[1:0] == 2'd0);
+    assign snoop_write[1] = ~rst & snoop_word & (word_count[1:0] == 2'd1);
+    assign snoop_write[2] = ~rst & snoop_word & word_count[1];
+
+    kells_icg u_cg_snoop0 (
+        .clk     (clk),
+        .en      (snoop_write[0]),
+        .test_en (scan_en),
+        .gclk    (snoop_word_clk[0])
+    );
+
+    kells_icg u_cg_snoop1 (
+        .clk     (clk),
+        .en      (snoop_write[1]),
+        .test_en (scan_en),
+        .gclk    (snoop_word_clk[1])
+    );
+
+    kells_icg u_cg_snoop2 (
+        .clk     (clk),
+        .en      (snoop_write[2]),
+        .test_en (scan_en),
+        .gclk    (snoop_word_clk[2])
+    );
+
+    kells_icg u_cg_snoop_fields (
+        .clk     (clk),
+        .en      (snoop_start),
+        .test_en (scan_en),
+        .gclk    (snoop_fields_clk)
+    );
+
+    always @(posedge snoop_word_clk[0]) begin
+        sn_word0 <= realigned;
+    end
+
+    always @(posedge snoop_word_clk[1]) begin
+        sn_word1 <= realigned;
+    end
+
+    always @(posedge snoop_word_clk[2]) begin
+        sn_word2 <= realigned;
+    end
+
+    always @(posedge snoop_fields_clk) begin
+        snoop_key  <= meta_key;
+        snoop_len  <= meta_len;
+        snoop_port <= meta_port;
+        sn_desc    <= da_idx;
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             snoop_live    <= 1'b0;
@@ -275,11 +333,6 @@ module kells_bufwr (
 
             if (snoop_word) begin
                 snoop_have <= word_count[1:0] + 2'd1;
-                case (word_count[1:0])
-                    2'd0:    sn_word0 <= realigned;
-                    2'd1:    sn_word1 <= realigned;
-                    default: sn_word2 <= realigned;
-                endcase
             end
             if (tail_pending & snoop_current) begin
                 snoop_current <= 1'b0;
@@ -295,10 +348,6 @@ module kells_bufwr (
                 snoop_current <= 1'b1;
                 snoop_done    <= 1'b0;
                 snoop_have    <= 2'd0;
-                snoop_key     <= meta_key;
-                snoop_len     <= meta_len;
-                snoop_port    <= meta_port;
-                sn_desc       <= da_idx;
             end else if ((first_frag & sn_hold) | snoop_hit) begin
                 snoop_live    <= 1'b0;
                 snoop_current <= 1'b0;
@@ -322,11 +371,26 @@ module kells_bufwr (
     wire [7:0]  link_addr  = write_last ? write_row : (defer_step ? defer_tail : list_tail);
     wire [7:0]  link_data  = write_last ? write_row : (defer_step ? free_cur : push_blk);
 
-    always @(posedge clk) begin
-        if (link_write) begin
-            next_blk[link_addr] <= link_data;
+    // one clock gate per word, open in the cycle that writes the word
+    genvar w;
+    generate
+        for (w = 0; w < 256; w = w + 1) begin : g_next_blk
+            reg [7:0] word;
+
+            kells_icg u_cg_bank (
+                .clk     (clk),
+                .en      (link_write & (link_addr == w)),
+                .test_en (scan_en),
+                .gclk    (next_blk_clk[w])
+            );
+
+            always @(posedge next_blk_clk[w]) begin
+                word <= link_data;
+            end
+
+            assign next_blk[w] = word;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
@@ -403,6 +467,65 @@ module kells_bufwr (
         end
     end
 
+    // Fields taken at a header: the frame's own, the context header's and the bypass
+    // record's, each group on a clock gate open in the cycle that writes it.
+    wire        frame_write  = ~rst & header_accept;
+    wire        hdr_write    = frame_write & ~meta_bypass;
+    wire        bypass_write = frame_write & meta_bypass;
+    wire        frame_clk;
+    wire        hdr_clk;
+    wire        bypass_clk;
+
+    kells_icg u_cg_frame (
+        .clk     (clk),
+        .en      (frame_write),
+        .test_en (scan_en),
+        .gclk    (frame_clk)
+    );
+
+    kells_icg u_cg_header (
+        .clk     (clk),
+        .en      (hdr_write),
+        .test_en (scan_en),
+        .gclk    (hdr_clk)
+    );
+
+    kells_icg u_cg_bypass (
+        .clk     (clk),
+        .en      (bypass_write),
+        .test_en (scan_en),
+        .gclk    (bypass_clk)
+    );
+
+    always @(posedge frame_clk) begin
+        frame_shift      <= meta_start[3:0];
+        frame_start_beat <= meta_start[6:4];
+        payload_end      <= {8'd0, meta_start} + meta_len[14:0];
+        frame_len        <= meta_len[14:0];
+        frame_words      <= meta_len[14:4] + {10'd0, meta_len[3:0] != 4'd0};
+        frame_first      <= first_block;
+    end
+
+    always @(posedge hdr_clk) begin
+        hdr_key     <= meta_key;
+        hdr_set     <= meta_set;
+        hdr_offset  <= meta_offset;
+        hdr_mf      <= meta_mf;
+        hdr_len     <= meta_len;
+        hdr_port    <= meta_port;
+        hdr_desc    <= da_idx;
+        hdr_blk     <= first_block;
+        hdr_refused <= refuse;
+        hdr_seq     <= seq_count;
+    end
+
+    always @(posedge bypass_clk) begin
+        bp_blk   <= first_block;
+        bp_bytes <= meta_len[14:0];
+        bp_port  <= meta_port;
+        bp_proto <= meta_key[23:16];
+    end
+
     // frame processing
     always @(posedge clk) begin
         if (rst) begin
@@ -442,12 +565,6 @@ module kells_bufwr (
             if (header_accept) begin
                 in_frame         <= 1'b1;
                 frame_stored     <= ~refuse;
-                frame_shift      <= meta_start[3:0];
-                frame_start_beat <= meta_start[6:4];
-                payload_end      <= {8'd0, meta_start} + meta_len[14:0];
-                frame_len        <= meta_len[14:0];
-                frame_words      <= meta_len[14:4] + {10'd0, meta_len[3:0] != 4'd0};
-                frame_first      <= first_block;
                 beat_count       <= 12'd1;
                 word_count       <= 11'd0;
                 prev_beat        <= ff_data;
@@ -459,24 +576,10 @@ module kells_bufwr (
                 end
                 if (meta_bypass) begin
                     bp_valid   <= ~refuse;
-                    bp_blk     <= first_block;
-                    bp_bytes   <= meta_len[14:0];
-                    bp_port    <= meta_port;
-                    bp_proto   <= meta_key[23:16];
                     ev_bypass  <= ~refuse;
                     ev_drop    <= refuse;
                 end else begin
                     hdr_valid   <= 1'b1;
-                    hdr_key     <= meta_key;
-                    hdr_set     <= meta_set;
-                    hdr_offset  <= meta_offset;
-                    hdr_mf      <= meta_mf;
-                    hdr_len     <= meta_len;
-                    hdr_port    <= meta_port;
-                    hdr_desc    <= da_idx;
-                    hdr_blk     <= first_block;
-                    hdr_refused <= refuse;
-                    hdr_seq     <= seq_count;
                     seq_count   <= seq_count + 8'd1;
                 end
                 tail_has_seq <= ~meta_bypass;

@@ -6,11 +6,13 @@
 // three beats long, so three metadata entries serve seven beats. The writer's
 // allocation figures (blocks needed, end past 16,384 B) are derived here, off
 // the path from the FIFO head to the allocation. The storage runs on its own
-// gated clock, which is enabled whenever a beat is presented.
+// gated clock, which is enabled whenever a beat is presented, and each entry
+// below it on a gate of its own, open in the cycle that writes the entry.
 module kells_infifo (
     input  wire         clk,
     input  wire         store_clk,
     input  wire         rst,
+    input  wire         scan_en,
     input  wire         init_done,
 
     input  wire         in_valid,
@@ -38,8 +40,10 @@ module kells_infifo (
     localparam [2:0] INIT_CREDIT     = 3'd7;
     localparam [16:0] MAX_END        = 17'd16384;
 
-    reg [134:0] beat_mem [0:6];
-    reg [145:0] meta_mem [0:2];
+    wire [134:0] beat_mem [0:6];
+    wire [145:0] meta_mem [0:2];
+    wire [6:0]   beat_clk;
+    wire [2:0]   meta_clk;
     reg [2:0]   write_ptr;
     reg [6:0]   read_sel;
     reg [2:0]   count;
@@ -102,15 +106,43 @@ module kells_infifo (
     wire [1:0] meta_write_next = (meta_write_ptr == LAST_META_ENTRY) ? 2'd0 : meta_write_ptr + 2'd1;
     wire [2:0] count_next      = count + {2'd0, take_input} - {2'd0, take_head};
 
-    // storage, no reset
-    always @(posedge store_clk) begin
-        if (take_input) begin
-            beat_mem[write_ptr] <= {in_sof, in_eof, in_bytes, in_data};
+    // storage, no reset; one clock gate per entry, open in the cycle that writes it
+    genvar e;
+    generate
+        for (e = 0; e < 7; e = e + 1) begin : g_beat
+            reg [134:0] entry;
+
+            kells_icg u_cg_bank (
+                .clk     (store_clk),
+                .en      (take_input & (write_ptr == e)),
+                .test_en (scan_en),
+                .gclk    (beat_clk[e])
+            );
+
+            always @(posedge beat_clk[e]) begin
+                entry <= {in_sof, in_eof, in_bytes, in_data};
+            end
+
+            assign beat_mem[e] = entry;
         end
-        if (take_input & in_sof) begin
-            meta_mem[meta_write_ptr] <= {in_over_end, in_blocks, in_meta};
+
+        for (e = 0; e < 3; e = e + 1) begin : g_meta
+            reg [145:0] entry;
+
+            kells_icg u_cg_bank (
+                .clk     (store_clk),
+                .en      (take_input & in_sof & (meta_write_ptr == e)),
+                .test_en (scan_en),
+                .gclk    (meta_clk[e])
+            );
+
+            always @(posedge meta_clk[e]) begin
+                entry <= {in_over_end, in_blocks, in_meta};
+            end
+
+            assign meta_mem[e] = entry;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin

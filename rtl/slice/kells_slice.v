@@ -299,6 +299,7 @@ module kells_slice (
         .clk       (clk),
         .store_clk (gclk_in),
         .rst       (core_rst),
+        .scan_en   (scan_en),
         .init_done (init_done & buffer_ready),
         .in_valid  (in_valid),
         .in_sof    (in_sof),
