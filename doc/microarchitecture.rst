@@ -757,6 +757,9 @@ Unit            Group                                  Entries     Enable       
 ``u_bufwr``     ``hdr_*`` fields                       1 x 153     header accepted, not bypass                 1
 ``u_bufwr``     ``bp_*`` fields                        1 x 33      header accepted, bypass                     1
 ``u_bufwr``     frame shift, lengths, first block      1 x 56      header accepted                             1
+``u_ctx``       ``slot``                               4 x 153     ``queue_push``, slot ``free_slot``          4
+``u_ctx``       ``walk_set``, ``walk_key``             4 x 103     ``walk_start``, place ``walks_started``     4
+``u_ctx``       eviction mask, set and lists           1 x 68      ``expired0 | expired1``                     1
 ==============  =====================================  ==========  ==========================================  =====
 
 Storage left on multiplexers:
@@ -765,6 +768,10 @@ Storage left on multiplexers:
   bit would replace one multiplexer with one gate.
 * ``u_bufwr.prev_beat`` and the write stage's ``write_data``: written with
   every beat, most cycles under load.
+* ``u_ctx.shadow0`` and ``shadow1`` (256 x 8): read by assertions only, so
+  synthesis removes them and a gate per word would drive nothing.
+* ``u_ctx``'s pipeline registers (``c_hdr``, ``u_entry0``, ``w_data``, the
+  completion and command fields): loaded in every cycle, with no hold leg.
 
 ECO revision
 ------------

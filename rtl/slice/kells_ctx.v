@@ -108,7 +108,8 @@ module kells_ctx (
     // oldest slot that may go is issued: its set is not pending, no older
     // slot holds the same set, and a slot that passes an older one has MF
     // set, so that no in-order completion overtakes an earlier fragment.
-    reg  [HQ_WIDTH-1:0] slot [0:3];
+    wire [HQ_WIDTH-1:0] slot [0:3];
+    wire [3:0]          slot_clk;
     reg  [3:0]          slot_valid;
     reg  [3:0]          slot_pending;
     reg  [3:0]          older [0:3];
@@ -177,6 +178,7 @@ module kells_ctx (
     reg  [28:0]         evict_list0;
     reg  [28:0]         evict_list1;
     wire                evict_busy = evict_write | (evict_command != 2'd0);
+    wire                evict_clk;
 
     // open walks
     // At most four walks are open, and their results come back in walk
@@ -191,8 +193,9 @@ module kells_ctx (
     reg  [4:0]   walks_started;
     reg  [4:0]   walks_done;
     reg  [3:0]   walk_valid;
-    reg  [7:0]   walk_set [0:3];
-    reg  [94:0]  walk_key [0:3];
+    wire [7:0]   walk_set [0:3];
+    wire [94:0]  walk_key [0:3];
+    wire [3:0]   walk_clk;
     wire [4:0]   walks_now = walks_started + {4'd0, walk_start};
     wire [4:0]   walks_open = walks_started - walks_done;
     wire         walk_room = (walks_open[4:2] == 3'd0);
@@ -209,11 +212,31 @@ module kells_ctx (
             walks_done <= walks_done + {4'd0, or_write};
             walk_valid <= (walk_valid | walk_add) & ~walk_remove;
         end
-        if (walk_start) begin
-            walk_set[walks_started[1:0]] <= u_set;
-            walk_key[walks_started[1:0]] <= {now_ts, u_hdr[HQ_KEY +: 88]};
-        end
     end
+
+    // one clock gate per open-walk place, open in the cycle that writes it
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_walk
+            reg [7:0]  set;
+            reg [94:0] key;
+
+            kells_icg u_cg_bank (
+                .clk     (clk),
+                .en      (walk_start & (walks_started[1:0] == k)),
+                .test_en (scan_en),
+                .gclk    (walk_clk[k])
+            );
+
+            always @(posedge walk_clk[k]) begin
+                set <= u_set;
+                key <= {now_ts, u_hdr[HQ_KEY +: 88]};
+            end
+
+            assign walk_set[k] = set;
+            assign walk_key[k] = key;
+        end
+    endgenerate
 
     wire [94:0]  result_key = walk_key[walks_done[1:0]];
     wire [127:0] or_merged = {or_entry[127:98], result_key[94:88], or_entry[90:88], result_key[87:0]};
@@ -313,6 +336,26 @@ module kells_ctx (
     assign hdr_issue = init_done & (|pick) & spacing_ok & rq_space & oc_ready & walk_room;
     wire [3:0] issued = pick & {4{hdr_issue}};
 
+    // slot words, one clock gate per slot, open in the cycle that writes it
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_slot
+            reg [HQ_WIDTH-1:0] word;
+
+            kells_icg u_cg_bank (
+                .clk     (clk),
+                .en      (queue_push & free_slot[g]),
+                .test_en (scan_en),
+                .gclk    (slot_clk[g])
+            );
+
+            always @(posedge slot_clk[g]) begin
+                word <= hdr_word;
+            end
+
+            assign slot[g] = word;
+        end
+    endgenerate
+
     // slots, ages and pending bits
     always @(posedge clk) begin : slot_update
         integer i;
@@ -324,7 +367,6 @@ module kells_ctx (
         end
         for (j = 0; j < 4; j = j + 1) begin
             if (queue_push & free_slot[j]) begin
-                slot[j] <= hdr_word;
                 slot_pending[j] <= push_pending;
                 slot_need[j] <= walks_now;
                 older_walks_done[j] <= ~walk_start & ((walks_open == 5'd0)
@@ -621,12 +663,21 @@ module kells_ctx (
                 end
             end
         end
-        if (expired0 | expired1) begin
-            evict_mask <= {expired1, expired0};
-            evict_set <= c_set;
-            evict_list0 <= {rdata0[125:98], rdata0[89]};
-            evict_list1 <= {rdata1[125:98], rdata1[89]};
-        end
+    end
+
+    // the eviction's fields, on a clock gate open in the cycle that finds it
+    kells_icg u_cg_evict (
+        .clk     (clk),
+        .en      (expired0 | expired1),
+        .test_en (scan_en),
+        .gclk    (evict_clk)
+    );
+
+    always @(posedge evict_clk) begin
+        evict_mask <= {expired1, expired0};
+        evict_set <= c_set;
+        evict_list0 <= {rdata0[125:98], rdata0[89]};
+        evict_list1 <= {rdata1[125:98], rdata1[89]};
     end
 
     // commands and events
