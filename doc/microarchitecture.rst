@@ -760,6 +760,17 @@ Unit            Group                                  Entries     Enable       
 ``u_ctx``       ``slot``                               4 x 153     ``queue_push``, slot ``free_slot``          4
 ``u_ctx``       ``walk_set``, ``walk_key``             4 x 103     ``walk_start``, place ``walks_started``     4
 ``u_ctx``       eviction mask, set and lists           1 x 68      ``expired0 | expired1``                     1
+``u_order``     ``command``                            8 x 105     ``oc_valid``, entry at ``write_ptr``        8
+``u_order``     ``queue_*`` (fetch queue)              3 x 119     a shift (entries 0, 1) or a fill at         3
+                                                                   ``queue_fill_slot``
+``u_order``     ``write_idx``, ``write_word``          2 x 72      a pop (entry 0) or a push at                2
+                                                                   ``write_slot[0]``
+``u_order``     ``cur_*`` (current command)            1 x 105     ``start``                                   1
+``u_order``     ``tail_word``                          1 x 64      ``append_capture``                          1
+``u_order``     ``prev_idx``, ``prev_word``            1 x 72      a walk emits an element                     1
+``u_order``     ``split_*``                            1 x 88      a walk splits a piece                       1
+``u_order``     ``or_*``, ``wc_*`` result fields       1 x 84      a walk stops                                1
+``u_order``     ``group_any``, ``group_first``         1 x 80      ``launch``                                  1
 ==============  =====================================  ==========  ==========================================  =====
 
 Storage left on multiplexers:
@@ -772,6 +783,8 @@ Storage left on multiplexers:
   synthesis removes them and a gate per word would drive nothing.
 * ``u_ctx``'s pipeline registers (``c_hdr``, ``u_entry0``, ``w_data``, the
   completion and command fields): loaded in every cycle, with no hold leg.
+* ``u_order.free_map`` (256 x 1): a bit map whose bits are set and cleared
+  one at a time.
 
 ECO revision
 ------------

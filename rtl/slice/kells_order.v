@@ -109,7 +109,8 @@ module kells_order (
     localparam integer EF_PROTO = 33;
 
     // command queue
-    reg  [CQ_WIDTH-1:0] command [0:7];
+    wire [CQ_WIDTH-1:0] command [0:7];
+    wire [7:0]          command_clk;
     reg  [2:0]          write_ptr;
     reg  [2:0]          read_ptr;
     reg  [3:0]          command_count;
@@ -141,10 +142,28 @@ module kells_order (
             end
             command_count <= command_count + {3'd0, oc_valid} - {3'd0, start};
         end
-        if (oc_valid) begin
-            command[write_ptr] <= incoming;
-        end
     end
+
+    // one clock gate per queue entry, open in the cycle that writes it
+    genvar e;
+    generate
+        for (e = 0; e < 8; e = e + 1) begin : g_command
+            reg [CQ_WIDTH-1:0] word;
+
+            kells_icg u_cg_bank (
+                .clk     (clk),
+                .en      (oc_valid & (write_ptr == e)),
+                .test_en (scan_en),
+                .gclk    (command_clk[e])
+            );
+
+            always @(posedge command_clk[e]) begin
+                word <= incoming;
+            end
+
+            assign command[e] = word;
+        end
+    endgenerate
 
     wire [CQ_WIDTH-1:0] next_command = queue_empty ? incoming : command[read_ptr];
     wire [1:0]          next_type = next_command[CQ_TYPE +: 2];
@@ -225,6 +244,7 @@ module kells_order (
     reg  [1:0]   append_step;
     reg          append_capture;
     reg  [63:0]  tail_word;
+    wire         tail_clk;
 
     localparam [1:0] STEP_TAIL_READ = 2'd0;
     localparam [1:0] STEP_DESC_WRITE = 2'd1;
@@ -236,9 +256,17 @@ module kells_order (
         end else begin
             append_capture <= (state == ST_APPEND) & (append_step == STEP_TAIL_READ) & seq_gnt;
         end
-        if (append_capture) begin
-            tail_word <= {pool_rdata[63:55], cur_desc, pool_rdata[46:0]};
-        end
+    end
+
+    kells_icg u_cg_tail (
+        .clk     (clk),
+        .en      (append_capture),
+        .test_en (scan_en),
+        .gclk    (tail_clk)
+    );
+
+    always @(posedge tail_clk) begin
+        tail_word <= {pool_rdata[63:55], cur_desc, pool_rdata[46:0]};
     end
 
     // eviction chase
@@ -267,17 +295,17 @@ module kells_order (
     reg          fetch_wait;
     reg  [7:0]   fetch_wait_idx;
 
-    reg  [63:0]  queue_word [0:2];
-    reg  [7:0]   queue_idx [0:2];
-    reg  [15:0]  queue_end [0:2];
-    reg          queue_before [0:2];
-    reg          queue_after [0:2];
-    reg  [15:0]  queue_front_len [0:2];
-    reg  [12:0]  queue_skip_delta [0:2];
+    wire [63:0]  queue_word [0:2];
+    wire [7:0]   queue_idx [0:2];
+    wire [15:0]  queue_end [0:2];
+    wire         queue_before [0:2];
+    wire         queue_after [0:2];
+    wire [15:0]  queue_front_len [0:2];
+    wire [12:0]  queue_skip_delta [0:2];
     reg  [1:0]   queue_count;
 
-    reg  [7:0]   write_idx [0:1];
-    reg  [63:0]  write_word [0:1];
+    wire [7:0]   write_idx [0:1];
+    wire [63:0]  write_word [0:1];
     reg  [1:0]   write_count;
 
     reg          inserted;
@@ -439,7 +467,91 @@ module kells_order (
     wire [7:0]   result_tail = exhausted ? prev_idx : cur_tail;
     wire         walk_finish = (state == ST_WALK) & walk_done & (write_count == 2'd0) & ~fetch_wait;
 
-    integer k;
+    // Fetch queue entries, one clock gate each. An evaluated piece moves
+    // entries 1 and 2 down, and a returned descriptor fills the entry behind
+    // the last; where both write one entry, the fill wins.
+    wire         queue_shift = ~rst & emit & emit_piece;
+    wire         queue_fill = ~rst & fetch_wait & walking;
+    wire [1:0]   queue_fill_slot = queue_count - {1'b0, emit & emit_piece};
+    wire [118:0] queue_fetched = {pool_rdata, fetch_wait_idx,
+                                  {pool_rdata[12:0], 3'd0} + {1'b0, pool_rdata[27:13]},
+                                  (pool_rdata[12:0] < cur_offset),
+                                  ({pool_rdata[12:0], 3'd0} >= frag_end),
+                                  {cur_offset - pool_rdata[12:0], 3'd0},
+                                  frag_end[15:3] - pool_rdata[12:0]};
+    wire [118:0] queue_entry [0:2];
+    wire [2:0]   queue_clk;
+
+    genvar q;
+    generate
+        for (q = 0; q < 3; q = q + 1) begin : g_queue
+            wire         fill = queue_fill & (queue_fill_slot == q);
+            wire [118:0] shifted;
+            reg  [118:0] entry;
+
+            if (q < 2) begin : g_shift
+                assign shifted = queue_entry[q + 1];
+            end else begin : g_last
+                assign shifted = queue_fetched;
+            end
+
+            kells_icg u_cg_bank (
+                .clk     (clk),
+                .en      (fill | (queue_shift & (q < 2))),
+                .test_en (scan_en),
+                .gclk    (queue_clk[q])
+            );
+
+            always @(posedge queue_clk[q]) begin
+                entry <= fill ? queue_fetched : shifted;
+            end
+
+            assign queue_entry[q] = entry;
+            assign queue_word[q] = entry[118:55];
+            assign queue_idx[q] = entry[54:47];
+            assign queue_end[q] = entry[46:31];
+            assign queue_before[q] = entry[30];
+            assign queue_after[q] = entry[29];
+            assign queue_front_len[q] = entry[28:13];
+            assign queue_skip_delta[q] = entry[12:0];
+        end
+    endgenerate
+
+    // Write queue entries, one clock gate each: a pop moves entry 1 down, and
+    // a push fills the entry behind the last, which wins where both write one.
+    wire         write_shift = ~rst & write_pop;
+    wire         write_fill = ~rst & write_push;
+    wire [1:0]   write_clk;
+
+    generate
+        for (q = 0; q < 2; q = q + 1) begin : g_write
+            wire        fill = write_fill & (write_slot[0] == q);
+            wire [71:0] shifted;
+            reg  [7:0]  idx;
+            reg  [63:0] word;
+
+            if (q < 1) begin : g_shift
+                assign shifted = {write_idx[q + 1], write_word[q + 1]};
+            end else begin : g_last
+                assign shifted = {prev_idx, write_push_word};
+            end
+
+            kells_icg u_cg_bank (
+                .clk     (clk),
+                .en      (fill | (write_shift & (q < 1))),
+                .test_en (scan_en),
+                .gclk    (write_clk[q])
+            );
+
+            always @(posedge write_clk[q]) begin
+                {idx, word} <= fill ? {prev_idx, write_push_word} : shifted;
+            end
+
+            assign write_idx[q] = idx;
+            assign write_word[q] = word;
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (rst) begin
             queue_count <= 2'd0;
@@ -449,28 +561,6 @@ module kells_order (
         end else begin
             fetch_wait <= fetch_issue;
 
-            // fetch queue
-            if (emit & emit_piece) begin
-                for (k = 0; k < 2; k = k + 1) begin
-                    queue_word[k] <= queue_word[k + 1];
-                    queue_idx[k] <= queue_idx[k + 1];
-                    queue_end[k] <= queue_end[k + 1];
-                    queue_before[k] <= queue_before[k + 1];
-                    queue_after[k] <= queue_after[k + 1];
-                    queue_front_len[k] <= queue_front_len[k + 1];
-                    queue_skip_delta[k] <= queue_skip_delta[k + 1];
-                end
-            end
-            if (fetch_wait & walking) begin
-                queue_word[queue_count - {1'b0, emit & emit_piece}] <= pool_rdata;
-                queue_idx[queue_count - {1'b0, emit & emit_piece}] <= fetch_wait_idx;
-                queue_end[queue_count - {1'b0, emit & emit_piece}] <=
-                    {pool_rdata[12:0], 3'd0} + {1'b0, pool_rdata[27:13]};
-                queue_before[queue_count - {1'b0, emit & emit_piece}] <= (pool_rdata[12:0] < cur_offset);
-                queue_after[queue_count - {1'b0, emit & emit_piece}] <= ({pool_rdata[12:0], 3'd0} >= frag_end);
-                queue_front_len[queue_count - {1'b0, emit & emit_piece}] <= {cur_offset - pool_rdata[12:0], 3'd0};
-                queue_skip_delta[queue_count - {1'b0, emit & emit_piece}] <= frag_end[15:3] - pool_rdata[12:0];
-            end
             // A walk may stop with pieces still queued, and the next walk can
             // start in the same cycle, so the queue is emptied at every start.
             if (start | (state != ST_WALK)) begin
@@ -480,14 +570,6 @@ module kells_order (
             end
 
             // write queue
-            if (write_pop) begin
-                write_idx[0] <= write_idx[1];
-                write_word[0] <= write_word[1];
-            end
-            if (write_push) begin
-                write_idx[write_slot[0]] <= prev_idx;
-                write_word[write_slot[0]] <= write_push_word;
-            end
             write_count <= write_count + {1'b0, write_push} - {1'b0, write_pop};
 
             if (start) begin
@@ -532,8 +614,6 @@ module kells_order (
 
             if (emit) begin
                 prev_valid <= 1'b1;
-                prev_idx <= element_idx;
-                prev_word <= element_word;
                 prev_dirty <= element_dirty;
                 last_was_frag <= emit_frag;
                 if (emit_frag & ~prev_valid) begin
@@ -551,9 +631,6 @@ module kells_order (
                 end
                 if (do_split) begin
                     split_pending <= 1'b1;
-                    split_idx <= da_idx;
-                    split_word <= second_word;
-                    split_end <= piece_end;
                 end
                 if (no_split) begin
                     discard_add <= 1'b1;
@@ -571,6 +648,37 @@ module kells_order (
                 end
             end
         end
+    end
+
+    // The emitted element and a split's second piece are written seldom, each
+    // on a clock gate open in the cycle that writes it.
+    wire         element_write = ~start & (state == ST_WALK) & emit;
+    wire         element_clk;
+    wire         split_clk;
+
+    kells_icg u_cg_element (
+        .clk     (clk),
+        .en      (element_write),
+        .test_en (scan_en),
+        .gclk    (element_clk)
+    );
+
+    kells_icg u_cg_split (
+        .clk     (clk),
+        .en      (element_write & do_split),
+        .test_en (scan_en),
+        .gclk    (split_clk)
+    );
+
+    always @(posedge element_clk) begin
+        prev_idx <= element_idx;
+        prev_word <= element_word;
+    end
+
+    always @(posedge split_clk) begin
+        split_idx <= da_idx;
+        split_word <= second_word;
+        split_end <= piece_end;
     end
 
     // sequencer
@@ -673,18 +781,6 @@ module kells_order (
                         or_valid <= 1'b1;
                         result_complete <= complete;
                     end
-                    if (eval & stop) begin
-                        or_set <= cur_set;
-                        or_way <= cur_way;
-                        or_fields <= {cur_port, run_end[14:3], result_tail, new_head,
-                                      cur_discard | discard_add, ~contiguous, ~complete};
-                        wc_head <= new_head;
-                        wc_tail <= result_tail;
-                        wc_bytes <= total_bytes;
-                        wc_port <= cur_port;
-                        wc_proto <= cur_fields[EF_PROTO +: 8];
-                        wc_discard <= cur_discard | discard_add;
-                    end
                 end
                 default: begin
                 end
@@ -706,19 +802,52 @@ module kells_order (
         // walk first compares with it when its first descriptor returns, two
         // cycles after the start.
         frag_end <= frag_start + {1'b0, cur_len};
+    end
 
-        if (start) begin
-            cur_type <= next_type;
-            cur_set <= next_command[CQ_SET +: 8];
-            cur_way <= next_command[CQ_WAY];
-            cur_fields <= next_command[CQ_ENTRY +: 41];
-            cur_desc <= next_command[CQ_DESC +: 8];
-            cur_offset <= next_command[CQ_OFFSET +: 13];
-            cur_len <= next_command[CQ_LEN +: 15];
-            cur_blk <= next_command[CQ_BLK +: 8];
-            cur_mf <= next_command[CQ_MF];
-            cur_seq <= next_command[CQ_SEQ +: 8];
-        end
+    // The walk's result and the current command, each on a clock gate open in
+    // the cycle that writes it
+    wire         result_write = ~rst & (state == ST_WALK) & eval & stop;
+    wire         result_clk;
+    wire         current_clk;
+
+    kells_icg u_cg_result (
+        .clk     (clk),
+        .en      (result_write),
+        .test_en (scan_en),
+        .gclk    (result_clk)
+    );
+
+    kells_icg u_cg_current (
+        .clk     (clk),
+        .en      (start),
+        .test_en (scan_en),
+        .gclk    (current_clk)
+    );
+
+    always @(posedge result_clk) begin
+        or_set <= cur_set;
+        or_way <= cur_way;
+        or_fields <= {cur_port, run_end[14:3], result_tail, new_head,
+                      cur_discard | discard_add, ~contiguous, ~complete};
+        wc_head <= new_head;
+        wc_tail <= result_tail;
+        wc_bytes <= total_bytes;
+        wc_port <= cur_port;
+        wc_proto <= cur_fields[EF_PROTO +: 8];
+        wc_discard <= cur_discard | discard_add;
+    end
+
+    always @(posedge current_clk) begin
+        cur_type <= next_type;
+        cur_set <= next_command[CQ_SET +: 8];
+        cur_way <= next_command[CQ_WAY];
+        cur_fields <= next_command[CQ_ENTRY +: 41];
+        cur_desc <= next_command[CQ_DESC +: 8];
+        cur_offset <= next_command[CQ_OFFSET +: 13];
+        cur_len <= next_command[CQ_LEN +: 15];
+        cur_blk <= next_command[CQ_BLK +: 8];
+        cur_mf <= next_command[CQ_MF];
+        cur_seq <= next_command[CQ_SEQ +: 8];
     end
 
     // one-hot set decode; an unknown index with valid low decodes to zero
@@ -747,6 +876,7 @@ module kells_order (
     reg          search_hold;
     reg  [15:0]  group_any;
     reg  [63:0]  group_first;
+    wire         search_clk;
 
     wire         split_take = do_split;
     wire         take = (da_take | split_take) & offer_valid;
@@ -827,10 +957,19 @@ module kells_order (
                 end
             end
         end
-        if (launch) begin
-            group_any <= scan_any;
-            group_first <= scan_first;
-        end
+    end
+
+    // the map's scan, on a clock gate open in the cycle that launches a search
+    kells_icg u_cg_search (
+        .clk     (clk),
+        .en      (launch),
+        .test_en (scan_en),
+        .gclk    (search_clk)
+    );
+
+    always @(posedge search_clk) begin
+        group_any <= scan_any;
+        group_first <= scan_first;
     end
 
     assign da_avail = offer_valid & ~rst;
