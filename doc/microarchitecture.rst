@@ -771,6 +771,13 @@ Unit            Group                                  Entries     Enable       
 ``u_order``     ``split_*``                            1 x 88      a walk splits a piece                       1
 ``u_order``     ``or_*``, ``wc_*`` result fields       1 x 84      a walk stops                                1
 ``u_order``     ``group_any``, ``group_first``         1 x 80      ``launch``                                  1
+``u_reader``    ``queue_*`` kind, head, bytes, port,   8 x 30      ``cc_valid``, ``wc_valid`` or               8
+                tunnel, discard                                    ``bp_valid`` at the entry
+``u_reader``    ``queue_last``, ``queue_word``,        8 x 39      ``cc_valid`` at the entry                   8
+                ``queue_prior``
+``u_reader``    ``piece_*`` (piece FIFO)               2 x 52      ``piece_push`` at ``piece_write``           2
+``u_reader``    ``job_*`` fields                       1 x 68      ``job_start``                               1
+``u_reader``    ``out_*_mem`` (output FIFO)            8 x 146     ``push_valid`` at ``out_write``             8
 ==============  =====================================  ==========  ==========================================  =====
 
 Storage left on multiplexers:
@@ -785,6 +792,11 @@ Storage left on multiplexers:
   completion and command fields): loaded in every cycle, with no hold leg.
 * ``u_order.free_map`` (256 x 1): a bit map whose bits are set and cleared
   one at a time.
+* ``u_reader.queue_tail`` (8 x 8), ``free_blk`` and ``free_rel`` (4 x 9) and
+  ``frame_port`` (4 x 2): a gate per entry costs about as much as the
+  multiplexers it replaces.
+* ``u_reader``'s ``gather_data``, ``strip_prev`` and ``half_data``: written
+  with every word of a datagram, most cycles under load.
 
 ECO revision
 ------------

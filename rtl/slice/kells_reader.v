@@ -13,6 +13,7 @@
 module kells_reader (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     // in-order completions
     input  wire         cc_valid,
@@ -128,16 +129,16 @@ module kells_reader (
     // ------------------------------------------------------------------
     // completion queue; an empty queue shows the arriving entry at its head
 
-    reg  [1:0]  queue_kind    [0:7];
-    reg  [7:0]  queue_head    [0:7];
+    wire [1:0]  queue_kind    [0:7];
+    wire [7:0]  queue_head    [0:7];
     reg  [7:0]  queue_tail    [0:7];
-    reg  [7:0]  queue_last    [0:7];
-    reg  [22:0] queue_word    [0:7];
-    reg  [14:0] queue_bytes   [0:7];
-    reg  [1:0]  queue_port    [0:7];
-    reg  [1:0]  queue_tunnel  [0:7];
-    reg         queue_discard [0:7];
-    reg  [7:0]  queue_prior   [0:7];
+    wire [7:0]  queue_last    [0:7];
+    wire [22:0] queue_word    [0:7];
+    wire [14:0] queue_bytes   [0:7];
+    wire [1:0]  queue_port    [0:7];
+    wire [1:0]  queue_tunnel  [0:7];
+    wire        queue_discard [0:7];
+    wire [7:0]  queue_prior   [0:7];
     reg  [2:0]  queue_write;
     reg  [2:0]  queue_read;
     reg  [3:0]  queue_count;
@@ -151,35 +152,64 @@ module kells_reader (
 
     always @(posedge clk) begin
         if (cc_valid) begin
-            queue_kind[queue_write]    <= KIND_CC;
-            queue_head[queue_write]    <= cc_head;
-            queue_tail[queue_write]    <= cc_old_tail;
-            queue_last[queue_write]    <= cc_last;
-            queue_word[queue_write]    <= cc_last_word[35:13];
-            queue_bytes[queue_write]   <= cc_bytes;
-            queue_port[queue_write]    <= cc_port;
-            queue_tunnel[queue_write]  <= tunnel_of(cc_proto);
-            queue_discard[queue_write] <= cc_discard;
-            queue_prior[queue_write]   <= cc_prior_idx;
+            queue_tail[queue_write] <= cc_old_tail;
         end
         if (wc_valid) begin
-            queue_kind[slot_wc]    <= KIND_WC;
-            queue_head[slot_wc]    <= wc_head;
-            queue_tail[slot_wc]    <= wc_tail;
-            queue_bytes[slot_wc]   <= wc_bytes;
-            queue_port[slot_wc]    <= wc_port;
-            queue_tunnel[slot_wc]  <= tunnel_of(wc_proto);
-            queue_discard[slot_wc] <= wc_discard;
-        end
-        if (bp_valid) begin
-            queue_kind[slot_bp]    <= KIND_BP;
-            queue_head[slot_bp]    <= bp_blk;
-            queue_bytes[slot_bp]   <= bp_bytes;
-            queue_port[slot_bp]    <= bp_port;
-            queue_tunnel[slot_bp]  <= tunnel_of(bp_proto);
-            queue_discard[slot_bp] <= 1'b0;
+            queue_tail[slot_wc] <= wc_tail;
         end
     end
+
+    // The fields that every kind writes and those of in-order completions
+    // alone, each on a clock gate per entry, open in the cycle that writes them.
+    // An entry written by two kinds in one cycle takes the later one's fields.
+    wire [29:0] cc_fields = {KIND_CC, cc_head, cc_bytes, cc_port, tunnel_of(cc_proto), cc_discard};
+    wire [29:0] wc_fields = {KIND_WC, wc_head, wc_bytes, wc_port, tunnel_of(wc_proto), wc_discard};
+    wire [29:0] bp_fields = {KIND_BP, bp_blk, bp_bytes, bp_port, tunnel_of(bp_proto), 1'b0};
+    wire [7:0]  queue_clk;
+    wire [7:0]  queue_cc_clk;
+
+    genvar e;
+    generate
+        for (e = 0; e < 8; e = e + 1) begin : g_queue
+            wire        cc_hit = cc_valid & (queue_write == e);
+            wire        wc_hit = wc_valid & (slot_wc == e);
+            wire        bp_hit = bp_valid & (slot_bp == e);
+            reg  [29:0] fields;
+            reg  [38:0] cc_only;
+
+            kells_icg u_cg_bank (
+                .clk     (clk),
+                .en      (cc_hit | wc_hit | bp_hit),
+                .test_en (scan_en),
+                .gclk    (queue_clk[e])
+            );
+
+            kells_icg u_cg_bank_cc (
+                .clk     (clk),
+                .en      (cc_hit),
+                .test_en (scan_en),
+                .gclk    (queue_cc_clk[e])
+            );
+
+            always @(posedge queue_clk[e]) begin
+                fields <= bp_hit ? bp_fields : (wc_hit ? wc_fields : cc_fields);
+            end
+
+            always @(posedge queue_cc_clk[e]) begin
+                cc_only <= {cc_last, cc_last_word[35:13], cc_prior_idx};
+            end
+
+            assign queue_kind[e]    = fields[29:28];
+            assign queue_head[e]    = fields[27:20];
+            assign queue_bytes[e]   = fields[19:5];
+            assign queue_port[e]    = fields[4:3];
+            assign queue_tunnel[e]  = fields[2:1];
+            assign queue_discard[e] = fields[0];
+            assign queue_last[e]    = cc_only[38:31];
+            assign queue_word[e]    = cc_only[30:8];
+            assign queue_prior[e]   = cc_only[7:0];
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
@@ -277,15 +307,16 @@ module kells_reader (
     reg         walk_drop;
 
     // piece FIFO, two entries; an empty FIFO shows the arriving piece at its head
-    reg         piece_final   [0:1];
-    reg         piece_send    [0:1];
-    reg         piece_own     [0:1];
-    reg         piece_fast    [0:1];
-    reg  [7:0]  piece_blk     [0:1];
-    reg  [10:0] piece_skip    [0:1];
-    reg  [11:0] piece_halves  [0:1];
-    reg  [14:0] piece_bytes   [0:1];
-    reg  [1:0]  piece_tunnel  [0:1];
+    wire        piece_final   [0:1];
+    wire        piece_send    [0:1];
+    wire        piece_own     [0:1];
+    wire        piece_fast    [0:1];
+    wire [7:0]  piece_blk     [0:1];
+    wire [10:0] piece_skip    [0:1];
+    wire [11:0] piece_halves  [0:1];
+    wire [14:0] piece_bytes   [0:1];
+    wire [1:0]  piece_tunnel  [0:1];
+    wire [1:0]  piece_clk;
     reg         piece_write;
     reg         piece_read;
     reg  [1:0]  piece_count;
@@ -356,19 +387,34 @@ module kells_reader (
     wire [11:0] last_halves = last_len[14:3] + {11'd0, last_len[2:0] != 3'd0};
     wire [11:0] push_halves = push_desc ? desc_halves : last_halves;
 
-    always @(posedge clk) begin
-        if (piece_push) begin
-            piece_final[piece_write]  <= push_final;
-            piece_send[piece_write]   <= push_send;
-            piece_own[piece_write]    <= push_own;
-            piece_fast[piece_write]   <= push_fast;
-            piece_blk[piece_write]    <= push_blk;
-            piece_skip[piece_write]   <= push_skip;
-            piece_halves[piece_write] <= push_halves;
-            piece_bytes[piece_write]  <= job_bytes;
-            piece_tunnel[piece_write] <= job_tunnel;
+    // one clock gate per entry, open in the cycle that writes it
+    generate
+        for (e = 0; e < 2; e = e + 1) begin : g_piece
+            reg [51:0] entry;
+
+            kells_icg u_cg_bank (
+                .clk     (clk),
+                .en      (piece_push & (piece_write == e)),
+                .test_en (scan_en),
+                .gclk    (piece_clk[e])
+            );
+
+            always @(posedge piece_clk[e]) begin
+                entry <= {push_final, push_send, push_own, push_fast, push_blk, push_skip, push_halves,
+                          job_bytes, job_tunnel};
+            end
+
+            assign piece_final[e]  = entry[51];
+            assign piece_send[e]   = entry[50];
+            assign piece_own[e]    = entry[49];
+            assign piece_fast[e]   = entry[48];
+            assign piece_blk[e]    = entry[47:40];
+            assign piece_skip[e]   = entry[39:29];
+            assign piece_halves[e] = entry[28:17];
+            assign piece_bytes[e]  = entry[16:2];
+            assign piece_tunnel[e] = entry[1:0];
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
@@ -459,29 +505,40 @@ module kells_reader (
 
             // job load, also in the cycle the previous job's final record goes out
             if (job_start) begin
-                job_kind      <= next_kind;
                 job_cur       <= next_head;
-                job_tail      <= next_tail;
-                job_last      <= next_last;
-                job_bytes     <= next_bytes;
-                job_tunnel    <= next_tunnel;
-                job_discard   <= next_discard;
-                job_prior     <= next_prior;
-                job_tail_free <= (next_kind == KIND_CC) & start_needs;
                 job_after_end <= 1'b0;
                 job_fast      <= start_fast;
-                job_word      <= next_word;
-                if (next_kind == KIND_BP) begin
-                    // a bypass frame is one owned piece at the start of its chain
-                    job_word   <= {next_head, next_bytes};
-                    walk_state <= W_LAST;
-                end else if (~start_needs) begin
+                if ((next_kind == KIND_BP) | ~start_needs) begin
                     walk_state <= W_LAST;
                 end else begin
                     walk_state <= W_READ;
                 end
             end
         end
+    end
+
+    // The job's fields, on a clock gate open in the cycle that loads a job.
+    // A bypass frame is one owned piece at the start of its chain.
+    wire job_write = ~rst & job_start;
+    wire job_clk;
+
+    kells_icg u_cg_job (
+        .clk     (clk),
+        .en      (job_write),
+        .test_en (scan_en),
+        .gclk    (job_clk)
+    );
+
+    always @(posedge job_clk) begin
+        job_kind      <= next_kind;
+        job_tail      <= next_tail;
+        job_last      <= next_last;
+        job_bytes     <= next_bytes;
+        job_tunnel    <= next_tunnel;
+        job_discard   <= next_discard;
+        job_prior     <= next_prior;
+        job_tail_free <= (next_kind == KIND_CC) & start_needs;
+        job_word      <= (next_kind == KIND_BP) ? {next_head, next_bytes} : next_word;
     end
 
     // ------------------------------------------------------------------
@@ -986,23 +1043,44 @@ module kells_reader (
     // ------------------------------------------------------------------
     // output FIFO, eight entries; an empty FIFO passes the new beat through
 
-    reg  [127:0] out_data_mem  [0:7];
-    reg  [15:0]  out_keep_mem  [0:7];
-    reg          out_eof_mem   [0:7];
-    reg          out_abort_mem [0:7];
+    wire [127:0] out_data_mem  [0:7];
+    wire [15:0]  out_keep_mem  [0:7];
+    wire         out_eof_mem   [0:7];
+    wire         out_abort_mem [0:7];
+    wire [7:0]   out_clk;
     reg  [2:0]   out_write;
     reg  [2:0]   out_read;
     wire         out_pop;
     wire         out_empty = out_count == 4'd0;
 
-    always @(posedge clk) begin
-        if (push_valid) begin
-            out_data_mem[out_write]  <= push_data;
-            out_keep_mem[out_write]  <= push_keep;
-            out_eof_mem[out_write]   <= push_eof;
-            out_abort_mem[out_write] <= push_abort;
+    // one clock gate per entry, open in the cycle that writes it
+    generate
+        for (e = 0; e < 8; e = e + 1) begin : g_out
+            reg [127:0] data;
+            reg [15:0]  keep;
+            reg         eof;
+            reg         abort;
+
+            kells_icg u_cg_bank (
+                .clk     (clk),
+                .en      (push_valid & (out_write == e)),
+                .test_en (scan_en),
+                .gclk    (out_clk[e])
+            );
+
+            always @(posedge out_clk[e]) begin
+                data  <= push_data;
+                keep  <= push_keep;
+                eof   <= push_eof;
+                abort <= push_abort;
+            end
+
+            assign out_data_mem[e]  = data;
+            assign out_keep_mem[e]  = keep;
+            assign out_eof_mem[e]   = eof;
+            assign out_abort_mem[e] = abort;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin

@@ -503,6 +503,7 @@ module kells_slice (
     kells_reader u_reader (
         .clk             (gclk_rd),
         .rst             (core_rst),
+        .scan_en         (scan_en),
         .cc_valid        (cc_valid),
         .cc_head         (cc_head),
         .cc_old_tail     (cc_old_tail),
