@@ -9,7 +9,7 @@
  // The descriptor free map sits in flops with a prefetched allocation offer.
  module kells_order (
      input  wire         clk,
-@@ -334,6 +336,8 @@
+@@ -364,6 +366,8 @@
      wire         overlap_encloses = piece_before & piece_passes & ~piece_empty;
      wire         overlap_covered = ~piece_before & ~piece_after & ~piece_passes & ~piece_empty;
      wire         overlap_back = ~piece_before & ~piece_after & piece_passes & ~piece_empty;
@@ -18,9 +18,9 @@
  
      // trimmed words
      wire [14:0]  back_len = piece_end[14:0] - frag_end[14:0];
-@@ -553,7 +557,7 @@
-                     split_word <= second_word;
-                     split_end <= piece_end;
+@@ -632,7 +636,7 @@
+                 if (do_split) begin
+                     split_pending <= 1'b1;
                  end
 -                if (no_split) begin
 +                if (no_split | (emit_piece & overlap_any)) begin
@@ -29,7 +29,7 @@
                  if (counts) begin
 --- a/rtl/slice/kells_reader.v
 +++ b/rtl/slice/kells_reader.v
-@@ -511,6 +511,7 @@
+@@ -568,6 +568,7 @@
      reg  [1:0]  free_write;
      reg  [1:0]  free_read;
      reg  [2:0]  free_count;
@@ -37,7 +37,7 @@
  
      wire        piece_empty = piece_count == 2'd0;
      wire        head_final  = piece_empty ? push_final : piece_final[piece_read];
-@@ -563,6 +564,11 @@
+@@ -620,6 +621,11 @@
                              | (load_idle & ~head_final & ~head_data & head_own);
      wire [7:0]  free_push_blk = piece_end ? chain_first : head_blk;
      wire        free_push_rel = load_idle & head_final;
@@ -49,7 +49,7 @@
      wire [7:0]  free_head = free_blk[free_read];
      wire        free_head_rel = free_rel[free_read];
  
-@@ -577,6 +583,9 @@
+@@ -634,6 +640,9 @@
              free_blk[free_write] <= free_push_blk;
              free_rel[free_write] <= free_push_rel;
          end
@@ -59,7 +59,7 @@
      end
  
      always @(posedge clk) begin
-@@ -584,14 +593,20 @@
+@@ -641,14 +650,20 @@
              free_write <= 2'd0;
              free_read  <= 2'd0;
              free_count <= 3'd0;
@@ -82,7 +82,7 @@
          end
      end
  
-@@ -1190,6 +1205,6 @@
+@@ -1268,6 +1283,6 @@
                    | token_cut | gather_valid | gather_final | gather_cut | final_hold | half_valid
                    | injecting | ~out_empty | ~frame_empty | (egress_state != E_IDLE)
                    | (guard != 4'd0) | req_state | fd_valid | free_tail_next | ev_sent | ev_drop
