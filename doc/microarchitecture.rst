@@ -277,10 +277,16 @@ Memories
 ~~~~~~~~
 
 Each macro sits behind a wrapper of the same ports (``kells_sram_256x128``,
-``kells_sram_256x64``): ``addr[7:0]``, ``ce``, ``we``, ``wdata``, ``rdata``.
-A read with ``ce`` high returns the word one cycle later. A write replaces
-the whole word. The read data of a write cycle, and of a cycle after
-``ce`` low, are unknown and never used.
+``kells_sram_256x64``): ``addr[7:0]``, ``ce``, ``we``, ``wdata``, ``rdata``
+and ``test_en``. A read with ``ce`` high returns the word one cycle later. A
+write replaces the whole word. The read data of a write cycle, and of a cycle
+after ``ce`` low, are unknown and never used.
+
+The wrapper gates the macro's clock with ``ce`` (``u_cg_mem``), so an
+unselected macro takes no clock edge and its read data holds. ``test_en`` is
+the slice's ``scan_en`` and opens the gate in scan shift. The gate's enable
+must meet the clock gate's setup time, ahead of the macro's clock edge, where
+before it met the macro's own ``ce`` setup.
 
 ======================  ==========  ===========================================
 Instance                Macro       Use
@@ -726,6 +732,71 @@ eco revision), and rule 3 in idle windows of 17,384 cycles that the case
 generator places at the end of the throughput run and, in the eco revision,
 after the discarded datagrams of the overlap run, with the scanner off. The
 window's gates are judged from 16,384 cycles after the slice's last event.
+
+Storage clock gates
+-------------------
+
+ASAP7 has no flop with an enable, so a register that holds its value
+otherwise needs a multiplexer back from its output. Storage that is written
+seldom, in groups that share one write condition, takes a clock gate per
+group below the unit's root gate instead: its flops are clocked by the gated
+clock and load the write data with no hold leg. The gate's enable is the
+group's write condition, with ``rst`` low where the write waits for it, and
+its test enable is ``scan_en``. No group has a reset value. A group holds
+exactly the values that it held with the multiplexer.
+
+==============  =====================================  ==========  ==========================================  =====
+Unit            Group                                  Entries     Enable                                      Gates
+==============  =====================================  ==========  ==========================================  =====
+``u_infifo``    ``beat_mem``                           7 x 135     ``take_input``, entry at ``write_ptr``      7
+``u_infifo``    ``meta_mem``                           3 x 146     ``take_input & in_sof``, entry at           3
+                                                                   ``meta_write_ptr``
+``u_bufwr``     ``next_blk``                           256 x 8     ``link_write``, word at ``link_addr``       256
+``u_bufwr``     ``sn_word0..2``                        3 x 128     ``snoop_word``, word at ``word_count``      3
+``u_bufwr``     copy key, length, port, ``sn_desc``    1 x 114     a new offset-0 copy starts                  1
+``u_bufwr``     ``hdr_*`` fields                       1 x 153     header accepted, not bypass                 1
+``u_bufwr``     ``bp_*`` fields                        1 x 33      header accepted, bypass                     1
+``u_bufwr``     frame shift, lengths, first block      1 x 56      header accepted                             1
+``u_ctx``       ``slot``                               4 x 153     ``queue_push``, slot ``free_slot``          4
+``u_ctx``       ``walk_set``, ``walk_key``             4 x 103     ``walk_start``, place ``walks_started``     4
+``u_ctx``       eviction mask, set and lists           1 x 68      ``expired0 | expired1``                     1
+``u_order``     ``command``                            8 x 105     ``oc_valid``, entry at ``write_ptr``        8
+``u_order``     ``queue_*`` (fetch queue)              3 x 119     a shift (entries 0, 1) or a fill at         3
+                                                                   ``queue_fill_slot``
+``u_order``     ``write_idx``, ``write_word``          2 x 72      a pop (entry 0) or a push at                2
+                                                                   ``write_slot[0]``
+``u_order``     ``cur_*`` (current command)            1 x 105     ``start``                                   1
+``u_order``     ``tail_word``                          1 x 64      ``append_capture``                          1
+``u_order``     ``prev_idx``, ``prev_word``            1 x 72      a walk emits an element                     1
+``u_order``     ``split_*``                            1 x 88      a walk splits a piece                       1
+``u_order``     ``or_*``, ``wc_*`` result fields       1 x 84      a walk stops                                1
+``u_order``     ``group_any``, ``group_first``         1 x 80      ``launch``                                  1
+``u_reader``    ``queue_*`` kind, head, bytes, port,   8 x 30      ``cc_valid``, ``wc_valid`` or               8
+                tunnel, discard                                    ``bp_valid`` at the entry
+``u_reader``    ``queue_last``, ``queue_word``,        8 x 39      ``cc_valid`` at the entry                   8
+                ``queue_prior``
+``u_reader``    ``piece_*`` (piece FIFO)               2 x 52      ``piece_push`` at ``piece_write``           2
+``u_reader``    ``job_*`` fields                       1 x 68      ``job_start``                               1
+``u_reader``    ``out_*_mem`` (output FIFO)            8 x 146     ``push_valid`` at ``out_write``             8
+==============  =====================================  ==========  ==========================================  =====
+
+Storage left on multiplexers:
+
+* ``u_bufwr.short_map`` (256 x 1): bits change one at a time, so a gate per
+  bit would replace one multiplexer with one gate.
+* ``u_bufwr.prev_beat`` and the write stage's ``write_data``: written with
+  every beat, most cycles under load.
+* ``u_ctx.shadow0`` and ``shadow1`` (256 x 8): read by assertions only, so
+  synthesis removes them and a gate per word would drive nothing.
+* ``u_ctx``'s pipeline registers (``c_hdr``, ``u_entry0``, ``w_data``, the
+  completion and command fields): loaded in every cycle, with no hold leg.
+* ``u_order.free_map`` (256 x 1): a bit map whose bits are set and cleared
+  one at a time.
+* ``u_reader.queue_tail`` (8 x 8), ``free_blk`` and ``free_rel`` (4 x 9) and
+  ``frame_port`` (4 x 2): a gate per entry costs about as much as the
+  multiplexers it replaces.
+* ``u_reader``'s ``gather_data``, ``strip_prev`` and ``half_data``: written
+  with every word of a datagram, most cycles under load.
 
 ECO revision
 ------------

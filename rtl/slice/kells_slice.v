@@ -299,6 +299,7 @@ module kells_slice (
         .clk       (clk),
         .store_clk (gclk_in),
         .rst       (core_rst),
+        .scan_en   (scan_en),
         .init_done (init_done & buffer_ready),
         .in_valid  (in_valid),
         .in_sof    (in_sof),
@@ -321,6 +322,7 @@ module kells_slice (
     kells_bufwr u_bufwr (
         .clk             (gclk_wr),
         .rst             (core_rst),
+        .scan_en         (scan_en),
         .ff_valid        (ff_valid),
         .ff_sof          (ff_sof),
         .ff_eof          (ff_eof),
@@ -393,6 +395,7 @@ module kells_slice (
     kells_ctx u_ctx (
         .clk          (gclk_ctx),
         .rst          (core_rst),
+        .scan_en      (scan_en),
         .hdr_valid    (hdr_valid),
         .hdr_ready    (hdr_ready),
         .hdr_key      (hdr_key),
@@ -450,6 +453,7 @@ module kells_slice (
     kells_order u_order (
         .clk           (gclk_wr),
         .rst           (core_rst),
+        .scan_en       (scan_en),
         .oc_valid      (oc_valid),
         .oc_ready      (oc_ready),
         .oc_type       (oc_type),
@@ -499,6 +503,7 @@ module kells_slice (
     kells_reader u_reader (
         .clk             (gclk_rd),
         .rst             (core_rst),
+        .scan_en         (scan_en),
         .cc_valid        (cc_valid),
         .cc_head         (cc_head),
         .cc_old_tail     (cc_old_tail),
