@@ -10,7 +10,8 @@ estimate_parasitics -placement
 # SRAM clock pins
 # The tree builder would give the SRAMs a tree of their own, clocked far earlier than the flops
 # around them, so their clock pins leave the net while the trees are built and join their own
-# gated clock's register tree afterwards, each through a buffer at leaf depth.
+# gated clock's register tree afterwards, each through a buffer at leaf depth. An SRAM behind a
+# clock gate of its own stays on it.
 set sram_clocks [detach_macro_clocks]
 
 # Trees
@@ -25,6 +26,12 @@ read_sdc [flow_env FLOW_SDC]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 flow_report_clocks 4_cts_tree
+
+# Shift order against the tree's arrivals
+foreach chain $scan_chains {
+    scan_reorder_by_arrival [lindex $chain 0] $scan_window
+}
+estimate_parasitics -placement
 
 # Repair
 repair_design

@@ -63,6 +63,15 @@ set scan_chains {
     {scan_in[1] scan_out[1] ring_clk}
 }
 set scan_band 10.0
+# After the tree is built, each window of this many flops along a chain is put in order of falling
+# clock arrival (clock stage). The storage behind its own clock gates left a third of the scan
+# inputs under the hold margin in plain order (layout trial T1: 5,606 of 12,646); windows of 8, 24
+# and 64 left 4,222, 2,893 and 2,219, for 46.5, 52.8 and 69.3 mm of chain against 31.0 mm.
+set scan_window 24
+# The scan outputs get a port buffer each: a chain's last flop also drives logic, and sign-off's
+# electrical check wants a buffer between a switching port and logic (layout trial T2: scan_out[1]
+# sat on u_ring.ring_out[1]'s output with an inverter)
+set output_port_buffers {{scan_out*} BUFx4f_ASAP7_75t_L}
 
 # Placement
 set place_density 0.60

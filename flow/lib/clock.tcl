@@ -5,9 +5,26 @@ proc is_repeater_cell {inst} {
     return [expr {[string match "BUF*" $master] || [string match "INV*" $master] || [string match "CKINV*" $master]}]
 }
 
-# Take every macro's clock pin off its net; returns {instance pin net} for each
+# The clock gate that drives a macro's clock net alone, or ""
+proc macro_clock_gate {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+        return ""
+    }
+    set gate [$driver getInst]
+    if {![string match "ICG*" [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+        return ""
+    }
+    return $gate
+}
+
+# Take every macro's clock pin off its net; returns {instance pin net} for each. A pin driven by a
+# clock gate of its own stays: the tree builder then balances the gate's branch against the
+# registers (layout trial T1: the gated macros' clocks 219 to 230 ps at SS, the registers 218 to
+# 250 ps).
 proc detach_macro_clocks {} {
     set detached {}
+    set gated 0
     foreach inst [macro_insts] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -15,11 +32,15 @@ proc detach_macro_clocks {} {
             if {$net eq "NULL" || $pin ni {clk CLK}} {
                 continue
             }
+            if {[macro_clock_gate $net] ne ""} {
+                incr gated
+                continue
+            }
             lappend detached [list $inst [[$iterm getMTerm] getName] [$net getName]]
             $iterm disconnect
         }
     }
-    puts "clock: [llength $detached] macro clock pins taken off their nets"
+    puts "clock: [llength $detached] macro clock pins taken off their nets, $gated left on their own clock gates"
     return $detached
 }
 

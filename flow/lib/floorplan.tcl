@@ -207,6 +207,7 @@ proc buffer_output_ports {patterns master_name} {
         [$inst findITerm Y] connect $port_net
         incr count
     }
+    connect_supplies
     puts "flow: $count output port buffers of $master_name"
     return $count
 }

@@ -355,3 +355,145 @@ proc scan_stitch_top {block_master clock ring_clock ring_chain band} {
     }
     return $stitched
 }
+
+# Shift order against the built clock tree. Within each window of a chain the flops run from the
+# latest clock arrival to the earliest, so that a shift step launches no earlier than it captures
+# and needs fewer hold buffers. The chain's first and last flops stay in place.
+proc scan_chain_repeater {inst} {
+    set master [[$inst getMaster] getName]
+    foreach pattern {BUF* INV* HB*} {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The flop whose QN reaches a net through repeaters, or ""
+proc scan_chain_source {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        if {![scan_chain_repeater $inst]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Flops of the chain from a scan-in port, in order
+proc scan_chain_flops {scan_in} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $scan_in] getNet]
+    set flops {}
+    set seen [dict create]
+    while {1} {
+        set next ""
+        set stack [list $net]
+        while {[llength $stack]} {
+            set current [lindex $stack end]
+            set stack [lrange $stack 0 end-1]
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    set next $inst
+                } elseif {[scan_chain_repeater $inst]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend stack [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        if {$next eq "" || [dict exists $seen [$next getName]]} {
+            break
+        }
+        dict set seen [$next getName] 1
+        lappend flops $next
+        set net [[$next findITerm QN] getNet]
+    }
+    return $flops
+}
+
+proc scan_clock_arrival {inst} {
+    set value [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+    if {$value eq ""} {
+        return 0.0
+    }
+    return $value
+}
+
+# Repeaters left driving nothing once their scan inputs moved, and their nets
+proc scan_remove_idle_repeaters {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![scan_chain_repeater $inst]} {
+                continue
+            }
+            set out [$inst findITerm Y]
+            if {$out eq "NULL"} {
+                continue
+            }
+            set net [$out getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set again 1
+        }
+    }
+    return $removed
+}
+
+proc scan_reorder_by_arrival {scan_in window} {
+    set flops [scan_chain_flops $scan_in]
+    set count [llength $flops]
+    set ordered [list [lindex $flops 0]]
+    for {set start 1} {$start < $count - 1} {incr start $window} {
+        set stop [expr {min($start + $window, $count - 1) - 1}]
+        set keyed {}
+        foreach inst [lrange $flops $start $stop] {
+            lappend keyed [list [scan_clock_arrival $inst] $inst]
+        }
+        foreach item [lsort -real -decreasing -index 0 $keyed] {
+            lappend ordered [lindex $item 1]
+        }
+    }
+    lappend ordered [lindex $flops end]
+    set moved 0
+    for {set index 1} {$index < [llength $ordered]} {incr index} {
+        set inst [lindex $ordered $index]
+        set previous [lindex $ordered $index-1]
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL" && [scan_chain_source [$si getNet]] eq $previous} {
+            continue
+        }
+        $si disconnect
+        $si connect [[$previous findITerm QN] getNet]
+        incr moved
+    }
+    set removed [scan_remove_idle_repeaters]
+    puts "scan: $scan_in, [llength $ordered] of $count flops, $moved scan inputs moved, $removed repeaters removed"
+}
