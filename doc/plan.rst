@@ -657,6 +657,54 @@ credit logic stay ungated: about 890 flops of the slice's 12,640 in the
 flow's synthesis of commit ba82249, after the FIFO's 1,383 storage flops
 moved behind ``u_cg_in`` (DR-20).
 
+Storage and macro clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The census below (section "Power and area census") shows that most of the
+slice's power is clock energy spent on macros and storage that did not
+change. Release 1.1 gates both at their cause.
+
+Each macro wrapper gates its macro's clock with the macro's ``ce``
+(``u_cg_mem``). An unselected macro takes no clock edge, and its read data
+holds where the macro model would show unknown data. No logic reads
+``rdata`` except in the cycle after a selected access. The gate's enable
+must meet the clock gate's setup time, where before ``ce`` met the macro's
+own.
+
+Storage that is written seldom and shares one write condition is clocked
+through a gate of its own below its unit's root gate, with the write
+condition as the enable (one gate per word for the 256-entry next-block
+table). Its flops load the write data with no feedback multiplexer, so
+they hold exactly the values that they held before. The groups, their
+enables and the storage left on multiplexers are listed in
+*KELLS-FRA microarchitecture*, section "Storage clock gates". A group with
+a synchronous reset has the reset in its enable. Every new gate has its
+test enable on ``scan_en``, so shift still clocks every flop, and the
+scan chains keep every register. The root gates and their contract
+(*KELLS-FRA microarchitecture*, section "Root clock gates") are unchanged,
+so the idle power keeps its cause.
+
+The tree builder balances each gated branch against the free registers.
+An SRAM behind its own gate stays on that gate while the tree is built,
+unlike an ungated SRAM clock pin, which joins a leaf of the register tree
+afterwards. In trial T3 the gated macros clock at 219 to 230 ps at SS and
+the slice's registers at 212 to 247 ps, inside the slice's 250 ps of
+insertion and its 60 ps of skew.
+
+After the tree is built, each window of 24 flops along a scan chain is put
+in order of falling clock arrival. A shift step then launches no earlier
+than it captures, except where one window meets the next. Without it, the
+gated storage left 5,606 of the slice's scan inputs under the 10 ps hold
+margin, and hold repair stopped at its cap of 8,452 buffers with misses
+left (trial T1). With it, 2,893 were left under the margin before repair,
+and the chains grew from 31.0 mm to 52.8 mm.
+
+Expected effect, from the census: the slice at about 30 mW in its power
+workload (limit 38 mW) and about 46,400 cells as placed (limit 52,000),
+and the block at about 228 mW. The top's static IR drop scales with the
+power that its grid carries. Lower full-load power raises the idle ratio,
+because idle power stays where it was; the ratio must stay at most 15 %.
+
 Reset
 ~~~~~
 
