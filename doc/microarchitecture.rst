@@ -17,8 +17,10 @@ Conventions
 * Multi-byte packet fields are big-endian on the wire, as in IPv4.
 * Ring data words are little-endian: the first data byte of a frame is
   bits 7:0.
-* Every register in the core domain resets synchronously on ``rst``. Every
-  register in the ring domain resets synchronously on ``ring_rst``.
+* Every control register in the core domain resets synchronously on
+  ``rst``, and every register in the ring domain on ``ring_rst``. Storage
+  has no reset: the input FIFO's storage and the groups of section
+  "Storage clock gates".
 * Offsets and the contiguous count are in 8-byte units. Lengths are in bytes.
 * ``N`` is the slice count (parameter ``SLICES`` of ``kells_fra``).
 
@@ -759,7 +761,8 @@ Unit            Group                                  Entries     Enable       
 ``u_bufwr``     frame shift, lengths, first block      1 x 56      header accepted                             1
 ``u_ctx``       ``slot``                               4 x 153     ``queue_push``, slot ``free_slot``          4
 ``u_ctx``       ``walk_set``, ``walk_key``             4 x 103     ``walk_start``, place ``walks_started``     4
-``u_ctx``       eviction mask, set and lists           1 x 68      ``expired0 | expired1``                     1
+``u_ctx``       eviction mask, set and lists           1 x 68      ``expired0 | expired1``, each true only     1
+                                                                   in a scanner visit's compare cycle
 ``u_order``     ``command``                            8 x 105     ``oc_valid``, entry at ``write_ptr``        8
 ``u_order``     ``queue_*`` (fetch queue)              3 x 119     a shift (entries 0, 1) or a fill at         3
                                                                    ``queue_fill_slot``

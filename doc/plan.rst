@@ -653,9 +653,9 @@ The writer, reader and context gates' enables are also high while the
 slice is in reset, so that the gated flops take their reset. The FIFO's
 storage has no reset. The tick counter, the scanner's control, the
 registers, the ring station, the pin registers and the FIFO's pointers and
-credit logic stay ungated: about 890 flops of the slice's 12,640 in the
-flow's synthesis of commit ba82249, after the FIFO's 1,383 storage flops
-moved behind ``u_cg_in`` (DR-20).
+credit logic stay ungated: about 1,010 flops of the slice's 12,642 (the
+count of section "Idle power"), after the FIFO's 1,383 storage flops moved
+behind ``u_cg_in`` (DR-20).
 
 Storage and macro clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -669,7 +669,10 @@ Each macro wrapper gates its macro's clock with the macro's ``ce``
 holds where the macro model would show unknown data. No logic reads
 ``rdata`` except in the cycle after a selected access. The gate's enable
 must meet the clock gate's setup time, where before ``ce`` met the macro's
-own.
+own. In trial T3 the macro gates' enables have 113.7 ps (``u_bank1``) to
+202.8 ps of setup slack at SS, the context ways' 139.7 ps and 202.8 ps,
+and the storage gates' 89.2 ps at worst (a word of the next-block table),
+on extracted wires.
 
 Storage that is written seldom and shares one write condition is clocked
 through a gate of its own below its unit's root gate, with the write
@@ -692,7 +695,9 @@ the slice's registers at 212 to 247 ps, inside the slice's 250 ps of
 insertion and its 60 ps of skew.
 
 After the tree is built, each window of 24 flops along a scan chain is put
-in order of falling clock arrival. A shift step then launches no earlier
+in order of falling clock arrival, the early arrival of the fast corner
+(the hold corner). The chain's first and last flops keep their places, so
+no chain comes to end on a synchronizer's first stage. A shift step then launches no earlier
 than it captures, except where one window meets the next. Without it, the
 gated storage left 5,606 of the slice's scan inputs under the 10 ps hold
 margin, and hold repair stopped at its cap of 8,452 buffers with misses
@@ -701,9 +706,18 @@ and the chains grew from 31.0 mm to 52.8 mm.
 
 Expected effect, from the census: the slice at about 30 mW in its power
 workload (limit 38 mW) and about 46,400 cells as placed (limit 52,000),
-and the block at about 228 mW. The top's static IR drop scales with the
-power that its grid carries. Lower full-load power raises the idle ratio,
-because idle power stays where it was; the ratio must stay at most 15 %.
+and the block at about 228 mW. The census prices its own set of groups,
+close to but not the same as the microarchitecture's table, and keeps
+L7's hold buffers. Trial T3, with its hold repair, places 46,049 slice
+cells, and T2's slice draws 28.30 mW. The top's static IR drop falls with
+the slices' share of the current at its worst node; its own cells do not
+change, so 2.398 % stays the bound until a run on the new layout.
+
+Lower full-load power raises the idle ratio, because idle power stays
+where it was; the ratio must stay at most 15 %. On T3, ``make idle-power``
+gives 14.64 % (16.84 mW idle, 115.08 mW load; M5: 9.61 %). The next
+step, if the ratio has to fall, is a clock gate on the slice's dispatch
+pin registers, which clock in every idle cycle.
 
 Reset
 ~~~~~
@@ -1154,7 +1168,13 @@ pins. The top's tree takes the slice's internal insertion delay from the
 slice's timing view. Balanced to the pins, the top's registers would clock
 about 250 ps early (DR-10). SRAM clock pins join the register tree, and no
 separate macro tree is built. The root gates sit next to the slice's
-``clk`` pin, inside the 250 ps. ``ring_clk`` has no insertion target,
+``clk`` pin, inside the 250 ps. From release 1.1 a second level of gates
+sits below the root gates (section "Storage and macro clock gates"): the
+macros' own gates and the storage gates. The tree builder balances their
+branches against the free registers, so the second level shares the
+slice's 250 ps and its 60 ps of skew with the rest of the tree. In trial
+T3 the slice's registers and macros clock at 212 to 247 ps at SS and 113
+to 134 ps at FF (the router's figures after the route). ``ring_clk`` has no insertion target,
 because its crossings are bounded with ``-ignore_clock_latency``.
 
 Power plan
