@@ -4,7 +4,9 @@ KELLS-FRA design review
 The plan was reviewed twice before design work, by reading, against the
 requirements. Each review worked concrete cases through the plan and kept
 only the faults it could show. DR-1 to DR-12 come from the first review.
-DR-13 to DR-18 are the cases of the second review that held. The fixes are
+DR-13 to DR-18 are the cases of the second review that held. DR-39 to
+DR-49 come from the review of release 1.1's clock gates, which read the
+requirements and the changed plan alone. The fixes are
 in *KELLS-FRA specification and plan*, *KELLS-FRA interface* and
 *KELLS-FRA microarchitecture*.
 
@@ -568,3 +570,114 @@ runs them in the four-state simulator.
        both revisions)
      - pass at commit 5cff02d (R24); on the RTL and on both netlists of
        layout L7 (run M4)
+   * - DR-39
+     - Release 1.1 review. The storage gates take clock power out of the
+       full-load window only; idle power keeps its cause. At the census's
+       rate of root-gate opening the ratio is about 13.9 % on L2's
+       figures, and it reaches 15 % if the root gates are open in 90 % of
+       the full-load window.
+     - medium
+     - No design change. The ratio is measured on the layout. The next
+       step, should it pass 15 %, is a gate on the slice's dispatch pin
+       registers (plan, section "Storage and macro clock gates").
+     - ``make idle-power`` on trial T3
+     - pass on T3: 14.64 % (16.84 mW idle, 115.08 mW load) (R29)
+   * - DR-40
+     - A gated macro holds its read data where the model showed unknown
+       data. The eviction group's enable (``expired0 | expired1``) would
+       stay high on held data after a scanner visit and reload the group
+       at every open edge.
+     - medium
+     - No fault in the RTL: ``expired0`` and ``expired1`` are qualified by
+       ``c_visit``, the compare cycle of a scanner visit, so held data
+       never enables the group. The microarchitecture's table now states
+       the qualifier.
+     - ``kells_slice_tb`` runs ``timeout`` and ``evict``, design
+       descriptions; sign-off bench of both levels
+     - open until the release 1.1 sign-off runs
+   * - DR-41
+     - The 2,010 new gates of the block have no rule and no check, and
+       nothing shows that the gated storage holds exactly what it held
+       with its multiplexers (a pop and a push of the ordering engine's
+       write queue in one cycle).
+     - medium
+     - The root clock gate checks learn every macro gate and a storage
+       gate of each group: a pulse only in a cycle with the group's
+       write condition. No equivalence proof of the release 1.1 slice
+       against the base slice was run.
+     - the extra benches' clock gate checks; the benches of both levels
+       and revisions
+     - open: the proof against the base slice is not run
+   * - DR-42
+     - The context ways' ``ce``, late in its cycle, now meets the clock
+       gate's setup at the gate's own clock, earlier than the macro's.
+       No budget row covers it.
+     - medium
+     - Measured: on T3 the macro gates' enables have 113.7 ps to 202.8 ps
+       of setup slack at SS (the ways 139.7 ps and 202.8 ps), the storage
+       gates 89.2 ps at worst, on extracted wires. The plan gives them.
+     - sign-off's slack check, which times every clock gate's enable
+     - pass on T2's slice (setup +60.0 ps over all paths) (R29)
+   * - DR-43
+     - The expected 46,370 cells leave out the hold repair that the new
+       shift order still needs (2,893 scan inputs under the margin).
+     - medium
+     - Measured: T3 places 46,049 slice cells with its hold repair done.
+     - trial T3
+     - pass on T3 (R29)
+   * - DR-44
+     - A new flop of the ECO on a storage gate's leaf would miss its
+       updates (``release_owed`` under the ``job_*`` gate never sets),
+       and one on a net above the storage gates would clock early.
+     - medium
+     - No design change: the ECO stage joins each new flop to the
+       nearest leaf of the clock root that the patched synthesis gives
+       it (its unit's root gate) and fails where there is none. On T3,
+       ``release_owed`` joined a ``u_cg_rd`` leaf.
+     - ``make eco-layout eco-netlist-proof`` on T3: 69 cells added, 1
+       register, setup +18.8 ps, the netlist proved equal to the patched
+       synthesis
+     - open until the ECO revision's sign-off runs
+   * - DR-45
+     - The clock tree section shows one gate level and gives T3 at SS
+       only.
+     - low
+     - The plan's clock tree section gives the second level and T3's
+       arrivals at SS and FF.
+     - trial T3
+     - pass (R29)
+   * - DR-46
+     - The shift order names no corner; a reordered chain could end on a
+       synchronizer's first stage; the floorplan check reads the chains
+       before the reorder.
+     - low
+     - The order is the fast corner's early arrival; each chain's first
+       and last flops keep their places. The chains of the final
+       netlists are flushed by ``make scan-flush``; the floorplan check
+       still reads the placed chains.
+     - ``make scan-flush`` on T3
+     - pass on T3 (R29); the chain rules on the final netlist are not
+       checked
+   * - DR-47
+     - The census prices 15 groups (327 gates, 8,093 flops); the
+       microarchitecture gates 25 (328 gates, 8,989 flops).
+     - low
+     - The plan marks the census's figures as estimates for its own set
+       and gives T2's and T3's measured figures beside them.
+     - census run C1, trials T2 and T3
+     - open, not fixed: the census is not rerun on the final set
+   * - DR-48
+     - The top's expected IR drop scales 2.398 % with block power; the
+       worst node sits among the top's own cells, which do not change.
+     - low
+     - The plan keeps 2.398 % as the bound until a run on the new layout.
+     - sign-off's ir check on the release 1.1 top
+     - open until the release 1.1 sign-off runs
+   * - DR-49
+     - The ungated flop count is about 890 in one section and about
+       1,010 in another; the conventions say that every core register
+       resets, and the storage groups have no reset.
+     - low
+     - One count (about 1,010); the conventions exempt storage.
+     - reading of the documents
+     - pass
