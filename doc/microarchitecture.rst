@@ -780,6 +780,17 @@ Unit            Group                                  Entries     Enable       
 ``u_reader``    ``out_*_mem`` (output FIFO)            8 x 146     ``push_valid`` at ``out_write``             8
 ==============  =====================================  ==========  ==========================================  =====
 
+The sign-off's extra benches check these gates on the RTL too. The spy on
+the kit's clock-gate cell finds every gate below the root gates by its name
+(``u_cg_mem`` for a macro, any other ``u_cg_`` name for a storage group). Each
+such gate's test enable must follow ``scan_en``. With ``scan_en`` low, a
+macro gate's clock must rise exactly at the edges that end a cycle with its
+enable (the macro's ``ce``) high, and a storage gate's only at such edges. A
+checker bound to each unit and macro wrapper takes each group's write
+condition from the unit's own signals and requires its gate to pulse exactly
+in the unit's cycles with that condition. The flattened netlists of the
+mutant runs have no unit modules, so only the spy's checks run there.
+
 Storage left on multiplexers:
 
 * ``u_bufwr.short_map`` (256 x 1): bits change one at a time, so a gate per
