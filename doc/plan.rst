@@ -648,6 +648,10 @@ test enable on ``scan_en``, so shift clocks every flop.
    * - ``u_cg_mem`` in each of the seven macro wrappers
      - the macro's clock, below the unit's root gate
      - the macro's ``ce``
+   * - 328 storage gates of the slice's units, below their root gates
+     - storage written seldom, one group of flops per gate (*KELLS-FRA
+       microarchitecture*, section "Storage clock gates")
+     - the group's write condition
 
 The writer, reader and context gates' enables are also high while the
 slice is in reset, so that the gated flops take their reset. The FIFO's
