@@ -783,6 +783,17 @@ Unit            Group                                  Entries     Enable       
 ``u_reader``    ``out_*_mem`` (output FIFO)            8 x 146     ``push_valid`` at ``out_write``             8
 ==============  =====================================  ==========  ==========================================  =====
 
+The sign-off's extra benches check these gates on the RTL too. The spy on
+the kit's clock-gate cell finds every gate below the root gates by its name
+(``u_cg_mem`` for a macro, any other ``u_cg_`` name for a storage group). Each
+such gate's test enable must follow ``scan_en``. With ``scan_en`` low, a
+macro gate's clock must rise exactly at the edges that end a cycle with its
+enable (the macro's ``ce``) high, and a storage gate's only at such edges. A
+checker bound to each unit and macro wrapper takes each group's write
+condition from the unit's own signals and requires its gate to pulse exactly
+in the unit's cycles with that condition. The flattened netlists of the
+mutant runs have no unit modules, so only the spy's checks run there.
+
 Storage left on multiplexers:
 
 * ``u_bufwr.short_map`` (256 x 1): bits change one at a time, so a gate per
@@ -800,6 +811,13 @@ Storage left on multiplexers:
   multiplexers it replaces.
 * ``u_reader``'s ``gather_data``, ``strip_prev`` and ``half_data``: written
   with every word of a datagram, most cycles under load.
+* The top's egress FIFO entries (4 x 6 x 133) and each parser's header
+  result (143 bits), beat-1 fields (102) and skid entry (134). They are
+  written seldom, but a gate below the top's root gates deepens the top's
+  balanced clock tree. With them, synthesis's layout estimate of the top's
+  latest path (``eg*_tkeep`` from ``out_valid``) goes from 7 ps short to 70 ps
+  (egress FIFO alone) and 84 ps (parsers alone), so they wait for a clock plan
+  that covers nested gates.
 
 ECO revision
 ------------
