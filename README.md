@@ -12,6 +12,31 @@ The block is a dispatch top (`kells_fra`) over six identical hardened slices
 
 The congestion maps of the top's placement (L5, L6, L7) stand in runs/README.rst (records R23 and R25).
 
+## Release 1.1, in progress
+
+Release 1.1 recovers the clock power that release 1.0 spends on macros and storage that do not change (*KELLS-FRA specification and plan*, sections "Power and area census" and "Storage and macro clock gates").
+The RTL on this branch gates each SRAM macro's clock with its `ce` and clocks 328 seldom-written storage groups of the slice through gates of their own, in place of their feedback multiplexers.
+The clock tree keeps each gated SRAM on its gate, and the scan chains are put in order of falling clock arrival after the tree is built.
+Release 1.1 is not signed off: no `make signoff` has run on this RTL.
+The figures below come from trials T1 to T3 (runs/README.rst, R29) and the census C1, in a scratch checkout of the same RTL and flow, before the clock gate checks of the extra benches were extended.
+
+| Figure | Release 1.0 (M5) | Trial T3 | Limit |
+|---|---|---|---|
+| Slice cells as placed | 56,893 | 46,049 | 52,000 (release 1.1 goal) |
+| Slice power, its power workload, TT | 47.10 mW | 28.25 mW | 38 mW (release 1.1 goal) |
+| Slice setup, SS / hold, FF (sign-off slack check) | +83.5 ps / +4.1 ps | +64.6 ps / +12.1 ps | 0 |
+| Slice static IR drop | 0.416 % | 0.378 % | 0.6 % share |
+| Slice outline | 226.368 x 150.66 um | 219.456 x 145.26 um (31,878 um2) | at most 34,110 um2 |
+| Top cells as placed | 65,593 | 62,938 | --- |
+| Top setup, SS / hold, FF (router) | +33.1 ps / +12.5 ps | +30.0 ps / +13.1 ps | 0 |
+| Idle power ratio | 9.61 % | 14.64 % (16.84 mW idle, 115.08 mW load) | 15 % |
+| ECO stage | 63 cells added, 0 moved | 69 cells added, 1 register; netlist equal to the patched synthesis | 150, 300 |
+
+On T3 the slice's sign-off run of every check but the benches, coverage, mutants and the record passes (22 checks, `signoff run --only`); the benches, coverage and mutants of both levels pass in CI on this branch.
+The idle ratio keeps 0.36 points in hand (DR-39).
+The release 1.1 review (DR-39 to DR-49) leaves open: an equivalence proof of the gated slice against the base slice (DR-41), the census on the final set of groups (DR-47), and the chain rules on the final netlist (DR-46).
+Still to run: `make signoff SIGNOFF_RUN_FLAGS=--record` on the candidate commit, then `make release` from a clean checkout of it, tagged `release-1.1`.
+
 ## Release 1.0
 
 Release 1.0 is commit ab31e54.
@@ -30,7 +55,7 @@ The ECO equivalence proof's mutant netlist gave no answer, the listed miss `eco-
 `make handoff` then wrote the hand-off views, with each covering run's release verdict in the manifest (M5).
 M5 took 166 min (9,930 s), sign-off and hand-off together.
 CI (`make ci`) on a clean clone of commit ab31e54: 10 passed, 0 failed, one listed miss (`equivalence-mutant`), 27 min.
-Commits after ab31e54 change documents and run records, move the design tools' own commands, options and message matches into `tools/`, and add the built commit to the hand-off SDC's first line; M5's figures come from ab31e54.
+Commits after ab31e54 change documents and run records, move the design tools' own commands, options and message matches into `tools/`, add the built commit to the hand-off SDC's first line, add the top's floorplan check and the flat timing's port groups, and carry the work of release 1.1 below; M5's figures and the targets table come from ab31e54.
 
 RTL freeze: the RTL of commit bf028d3 was frozen for the base revision.
 The reset fixes of DR-36 to DR-38 (commit 5cff02d) changed the base RTL after the freeze, with the failing `reset_release` runs of R22 as the reason; both levels were laid out again (L7).
