@@ -28,11 +28,15 @@ The figures below come from trials T1 to T3 (runs/README.rst, R29) and the censu
 | Slice static IR drop | 0.416 % | 0.378 % | 0.6 % share |
 | Slice outline | 226.368 x 150.66 um | 219.456 x 145.26 um (31,878 um2) | at most 34,110 um2 |
 | Top cells as placed | 65,593 | 62,938 | --- |
-| Top setup, SS / hold, FF (router) | +33.1 ps / +12.5 ps | +30.0 ps / +13.1 ps | 0 |
+| Top setup, SS / hold, FF (sign-off slack check) | +40.7 ps / +12.5 ps | +32.0 ps / +12.7 ps | 0 |
+| Block power, workload, TT | 329.90 mW | 215.85 mW | --- |
+| Top static IR drop (VDD) | 2.398 % | 1.833 % (VSS 1.670 %) | 2.4 % share |
+| Sum of the levels' IR drops | 2.81 % | 2.21 % | 2.25 % (release 1.1 goal) |
+| Top die | 699.84 x 366.12 um | 679.104 x 355.32 um | --- |
 | Idle power ratio | 9.61 % | 14.64 % (16.84 mW idle, 115.08 mW load) | 15 % |
 | ECO stage | 63 cells added, 0 moved | 69 cells added, 1 register; netlist equal to the patched synthesis | 150, 300 |
 
-On T3 the slice's sign-off run of every check but the benches, coverage, mutants and the record passes (22 checks, `signoff run --only`); the benches, coverage and mutants of both levels pass in CI on this branch.
+On T3 the sign-off runs of every check but the benches, coverage, mutants, levels, goals and the record pass at both levels (22 checks each, `signoff run --only`, R30); the benches, coverage and mutants of both levels pass in CI on this branch.
 The idle ratio keeps 0.36 points in hand (DR-39).
 The release 1.1 review (DR-39 to DR-49) leaves open: an equivalence proof of the gated slice against the base slice (DR-41), the census on the final set of groups (DR-47), and the chain rules on the final netlist (DR-46).
 Still to run: `make signoff SIGNOFF_RUN_FLAGS=--record` on the candidate commit, then `make release` from a clean checkout of it, tagged `release-1.1`.
