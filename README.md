@@ -38,6 +38,9 @@ The figures below come from trials T1 to T3 (runs/README.rst, R29) and the censu
 
 On T3 the sign-off runs of every check but the benches, coverage, mutants, levels, goals and the record pass at both levels (22 checks each, `signoff run --only`, R30); the benches, coverage and mutants of both levels pass in CI on this branch.
 The idle ratio keeps 0.36 points in hand (DR-39).
+Mutants on this RTL (sign-off's design runs of both levels): slice 29 of 30 and 20 of 20 (survivor 26, `u_order.split_end[10]` stuck at 0); top 29 of 30 and 18 of 20 (survivors 24, 99, 110); the benches are locked, so the survivors stay without a new test.
+The top's own seldom-written storage (egress FIFO, parser registers) stays on multiplexers: converted in a trial synthesis, it cut the top from 38,769 to 34,127 cells but left the latest path 70 to 84 ps short by the synthesis estimate, since the nested gates deepen the top's balanced tree.
+The top's design bench runs take 64 s in the sign-off's simulator against about 10 s in release 1.0 (about 2,000 gated clock domains), over the sign-off's advice of 40 s.
 The release 1.1 review (DR-39 to DR-49) leaves open: an equivalence proof of the gated slice against the base slice (DR-41), the census on the final set of groups (DR-47), and the chain rules on the final netlist (DR-46).
 Still to run: `make signoff SIGNOFF_RUN_FLAGS=--record` on the candidate commit, then `make release` from a clean checkout of it, tagged `release-1.1`.
 
