@@ -34,9 +34,11 @@ The figures below come from trials T1 to T3 (runs/README.rst, R29) and the censu
 | Sum of the levels' IR drops | 2.81 % | 2.21 % | 2.25 % (release 1.1 goal) |
 | Top die | 699.84 x 366.12 um | 679.104 x 355.32 um | --- |
 | Idle power ratio | 9.61 % | 14.64 % (16.84 mW idle, 115.08 mW load) | 15 % |
-| ECO stage | 63 cells added, 0 moved | 69 cells added, 1 register; netlist equal to the patched synthesis | 150, 300 |
+| ECO stage | 63 cells added, 0 moved | 69 cells added, 0 moved, 1 register; netlist equal to the patched synthesis; frozen check passes | 150, 300 |
+| ECO slice setup, SS / hold, FF (sign-off slack check) | +66.0 ps / +4.5 ps | +28.2 ps / +12.1 ps | 0 |
 
-On T3 the sign-off runs of every check but the benches, coverage, mutants, levels, goals and the record pass at both levels (22 checks each, `signoff run --only`, R30); the benches, coverage and mutants of both levels pass in CI on this branch.
+On T3 the sign-off runs of every check but the benches, coverage, mutants, levels, goals and the record pass at both levels (22 checks each, `signoff run --only`, R30); the ECO slice's run adds frozen and goals (R30).
+CI (`make ci`) on a clean clone of commit 5ce8fce, whose tree the later commits change in documents, run records and signoff/pending's wording only: 11 passed, 0 failed, one listed miss (`equivalence-mutant`), 38 min beside other runs.
 The idle ratio keeps 0.36 points in hand (DR-39).
 Mutants on this RTL (sign-off's design runs of both levels): slice 29 of 30 and 20 of 20 (survivor 26, `u_order.split_end[10]` stuck at 0); top 29 of 30 and 18 of 20 (survivors 24, 99, 110); the benches are locked, so the survivors stay without a new test.
 The top's own seldom-written storage (egress FIFO, parser registers) stays on multiplexers: converted in a trial synthesis, it cut the top from 38,769 to 34,127 cells but left the latest path 70 to 84 ps short by the synthesis estimate, since the nested gates deepen the top's balanced tree.
