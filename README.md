@@ -37,7 +37,7 @@ The figures below come from trials T1 to T3 (runs/README.rst, R29) and the censu
 | ECO stage | 63 cells added, 0 moved | 69 cells added, 0 moved, 1 register; netlist equal to the patched synthesis; frozen check passes | 150, 300 |
 | ECO slice setup, SS / hold, FF (sign-off slack check) | +66.0 ps / +4.5 ps | +28.2 ps / +12.1 ps | 0 |
 
-On T3 the sign-off runs of every check but the benches, coverage, mutants, levels, goals and the record pass at both levels (22 checks each, `signoff run --only`, R30); the ECO slice's run adds frozen and goals (R30).
+On T3 the sign-off runs of every check but the benches, coverage, mutants, levels, goals and the record pass at both levels (22 checks each, `signoff run --only`, R30); the ECO slice's run adds frozen, which passes, and goals, which fails only on the bench's throughput figure that a run without the bench cannot measure (R30).
 CI (`make ci`) on a clean clone of commit 5ce8fce, whose tree the later commits change in documents, run records and signoff/pending's wording only: 11 passed, 0 failed, one listed miss (`equivalence-mutant`), 38 min beside other runs.
 The idle ratio keeps 0.36 points in hand (DR-39).
 Mutants on this RTL (sign-off's design runs of both levels): slice 29 of 30 and 20 of 20 (survivor 26, `u_order.split_end[10]` stuck at 0); top 29 of 30 and 18 of 20 (survivors 24, 99, 110); the benches are locked, so the survivors stay without a new test.
