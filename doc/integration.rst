@@ -169,8 +169,9 @@ Clocks
 
 * The two clocks are asynchronous. No phase or frequency relation is
   needed between them, in either mode.
-* ``ring_clk`` may stop between ring frames, with ``ring_in_frame`` low,
-  and resume without a reset. Timeouts keep running while it is stopped,
+* ``ring_clk`` may stop at any cycle, with a frame still inside the ring,
+  and resume without a reset. A frame in the ring is then served
+  normally. Timeouts keep running while it is stopped,
   since each slice counts its tick on ``clk``.
 * ``clk`` runs whenever traffic is offered.
 
@@ -281,7 +282,10 @@ Sequence:
 
 A reset in mid-traffic drops ``egP_tvalid`` in the middle of a frame,
 without ``tlast``. The replication engine's receiver is reset with the
-block, or discards a frame that is cut this way. The hash seed is written
+block, or discards a frame that is cut this way. Likewise the classifier is
+reset with the block, or drops the rest of an ingress frame that the reset
+cut: after a reset the block takes the first beat that it accepts as a
+frame's first beat. The hash seed is written
 only while the block is idle. The reset's effects are in *KELLS-FRA
 interface*, section "Reset".
 

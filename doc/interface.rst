@@ -253,8 +253,8 @@ limits that the drop causes below refer to.
 A fragment joins the datagram in progress with its key in the slice. If
 there is none, it opens one, in a free way of its set. A datagram is
 complete when its stored pieces, in offset order, cover every byte from 0
-to the end of a piece whose fragment had MF clear and that still holds at
-least one byte. The inner frame is built from the pieces at that moment. Pieces that lie beyond that end are freed
+to the end of a piece that still holds the last byte of a fragment with MF
+clear. The inner frame is built from the pieces at that moment. Pieces that lie beyond that end are freed
 without being sent. A fragment of the same key that arrives after
 completion opens a new datagram.
 
@@ -279,9 +279,12 @@ which the dispatch crossbar delivers them.
 A datagram marked for discard is still collected. It is freed without a
 frame when it completes or times out, and counts one drop.
 
-In ``base`` a piece that a newer fragment covers whole keeps no bytes, and
-with them it loses its end: a covered MF-clear piece no longer ends the
-datagram. If the covering fragment has MF set, the datagram completes only
+In ``base`` only a piece that still holds the MF-clear fragment's last
+byte ends the datagram. A newer fragment that covers, trims or splits off
+that byte takes the end away: after [64,80) MF 0 and [72,88) MF 1,
+[0,64) leaves the datagram open until it times out, and [64,96) MF 0 split
+by [80,88) completes at 96, not at 80. A piece that a newer fragment covers
+whole keeps no bytes. If the covering fragment has MF set, the datagram completes only
 when a later MF-clear fragment ends it, and otherwise times out. The
 reference model follows this rule, and the top testbench's ``review`` run
 covers it (*KELLS-FRA design review*, DR-26).
@@ -310,8 +313,9 @@ old datagram can take up to 128 further ticks to expire.
 Tunnels stripped
 ----------------
 
-The reader parses the tunnel header at the start of the payload of the
-datagram's piece at offset 0. The outer protocol selects the tunnel.
+The reader parses the tunnel header at the start of the datagram's
+payload, across pieces in offset order. The outer protocol selects the
+tunnel.
 
 .. list-table::
    :header-rows: 1
@@ -333,9 +337,9 @@ datagram's piece at offset 0. The outer protocol selects the tunnel.
      - unknown tunnel
      - the datagram is freed without a frame and counts one drop
 
-A datagram is also treated as an unknown tunnel when its tunnel header
-does not lie wholly inside the offset-0 piece, or when nothing is left of
-the payload after the tunnel header.
+A datagram is also treated as an unknown tunnel when nothing is left of
+the payload after the tunnel header. Other bits of the GRE flags and
+version field, and the VXLAN flags other than I, are ignored.
 
 Output frames
 -------------
@@ -361,8 +365,10 @@ to the end of the datagram. Nothing is added.
 
 Frames to different ports are independent. Backpressure on one egress port
 holds that port's frames. A slice whose next frame waits for its port holds
-the frames queued behind it, up to 8. A slice that holds 8 stops taking
-fragments, and the ingress ports that send to it then wait.
+the frames queued behind it: up to 8 in the reader's job queue and up to 4
+in its output path, 12 in all. A slice that holds 12 stops taking
+fragments once its input FIFO (7 beats) is full, and the ingress ports that
+send to it then wait.
 
 A frame cut short at a short piece (see below) is a prefix of the inner
 frame. Every byte that it carries is the inner frame's byte at that
@@ -402,7 +408,7 @@ cases listed after the table.
      - fragment not placed; its blocks and descriptor are freed
      - slice ``0x15`` +1, ``0x12`` +1, per fragment
    * - short frame: the frame ends before byte 14 + total length
-     - the fragment's chain is marked short
+     - the fragment's or bypass frame's chain is marked short
      - slice ``0x15`` +1 at the frame's end
    * - short piece met by the reader before the frame's first beat
      - datagram freed without a frame
@@ -423,8 +429,11 @@ cases listed after the table.
 
 The other counters count normal events.
 
-* Top ``0x10+P`` counts every frame whose last beat is accepted at
-  ``igP``, malformed frames included.
+* Top ``0x10+P`` counts a frame of ``igP`` when the parser passes its
+  first beat to the dispatch or drops it as malformed, malformed frames
+  included. Top ``0x14+P`` counts at the same event. A read during traffic
+  can count a frame whose last beat is still to come, or leave out one
+  that waits whole in the parser. At idle both counts are exact.
 * Top ``0x18+P`` counts every frame whose last beat is accepted at
   ``egP``, cut frames included.
 * Slice ``0x10`` counts every fragment that the slice placed in a
@@ -591,8 +600,9 @@ Slice registers (station slice_id + 1)
    * - 0x02
      - RW
      - 0x0000_0064 (100)
-     - timeout in ticks, bits 6:0, 1 to 126; 0 acts and reads back as 1,
-       127 and above as 126
+     - timeout in ticks, bits 6:0, 1 to 126; the whole written word is
+       compared: 0 acts and reads back as 1, 127 and above as 126
+       (0xFFFF_FF05 gives 126)
    * - 0x03
      - RW
      - 0x0000_0001
@@ -627,7 +637,7 @@ Slice registers (station slice_id + 1)
      - bits 8:0 free blocks, bits 24:16 free descriptors; the free blocks
        count from 0 to 256 in the 256 cycles after reset
 
-A new tick period or timeout applies within one tick of the write. With no
+A new tick period or timeout applies from the cycle after the write. With no
 traffic, and once every frame has left, register 0x16 reads 256 free
 blocks and 256 free descriptors (0x0100_0100).
 
@@ -682,7 +692,10 @@ After ``rst_n`` rises:
   that was at a station as the station left reset: such frames pass
   unserved until ``ring_in_frame`` has been low for a cycle (see `Register
   ring`_). An earlier frame is either lost whole, or passes unserved with
-  done clear, or is served normally.
+  done clear, or is served normally, or leaves ``ring_out`` in part (its
+  last bytes, with ``ring_out_frame`` high). A frame that follows such a
+  frame with no gap can also leave in part. The ring master therefore sends
+  its first frame at least 16 ring_clk cycles after ``rst_n`` rises.
 
 No port accepts a transfer while the logic behind it is in reset.
 

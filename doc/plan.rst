@@ -117,9 +117,9 @@ A fragment takes this path in normal operation.
    other fragment is sent to the ordering engine, which walks the list,
    links the fragment and returns the result as one context write.
 7. A fragment that completes its datagram hands the datagram to the reader.
-   The reader asks for the egress port, parses the tunnel header of the
-   offset-0 piece, strips it and streams the inner frame to the egress
-   crossbar.
+   The reader asks for the egress port, parses the tunnel header at the
+   start of the datagram's payload, across pieces in offset order, strips it
+   and streams the inner frame to the egress crossbar.
 8. The egress crossbar sends the frame to its port. The reader frees the
    datagram's descriptors and blocks once it has read the whole list.
 
@@ -1083,16 +1083,20 @@ these figures, each on a line ``FIGURE name value``.
        than one beat a cycle, divided by the window's cycles
      - at least 4.0; measured 4.000
    * - ``random_key_beats_per_cycle``
-     - top bench, ``random`` run: the same measure with every port's
-       ``tvalid`` held high and each fragment's key drawn uniformly at
-       random
+     - top bench, ``random`` run: beats accepted on all four ingress
+       ports over a window of 1,200 cycles, every port's ``tvalid`` held
+       high, one key drawn uniformly at random per datagram, datagrams of
+       300 to 1,200 bytes in 2 or 3 fragments of at least 128 bytes; the
+       figure moves from 2.6 to 3.0 with the traffic drawn
      - none, reported beside the balanced figure; measured 2.735
    * - ``slice_beats_per_cycle``
      - slice bench, ``throughput`` run: beats accepted at the slice's
        ``d_`` pins over a window of at least 2,000 cycles, with a 4-beat
        fragment sent whenever a credit allows and the reader draining,
        divided by the window's cycles; the run also prints
-       ``slice_swapped_beats_per_cycle`` with one swapped pair per datagram
+       ``slice_swapped_beats_per_cycle`` with one swapped pair per
+       datagram, which holds while no header meets its own set with a walk
+       open (see "Context-port schedule")
      - at least 1.0; measured 1.000 in order and 1.000 with one swapped
        pair
    * - ``last_fragment_latency_cycles``
