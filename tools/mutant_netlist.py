@@ -2,11 +2,11 @@
 """Copy of a flat gate-level netlist with one AND2x2 cell made an OR2x2 (same pins A, B and Y).
 
 Rules for the cell:
-  first      the first AND2x2 in netlist order: the rule of the equivalence check's mutant
-             (eqcheck_mutant.sh), which this rule reproduces byte for byte
+  first      the first AND2x2 in netlist order
   port-cone  the first AND2x2 in netlist order that lies in the combinational input cone of an
              output register, or in an output port's own combinational cone. An output register
              is a register whose output reaches an output port through combinational cells only.
+             The rule of the equivalence check's mutant (eqcheck_mutant.sh).
 
 The cell kinds come from the Liberty files (--lib): a cell with an ff group is a register; a cell
 whose every output pin has a function, and which has no ff, latch, statetable or memory group, is
@@ -16,10 +16,16 @@ starts at every input pin but its clock pins (those in clocked_on).
 --ignore-port GLOB takes output ports off the rule, as the equivalence check takes the scan outputs
 off both sides; a netlist that still has them then gets the same cell as one that lacks them.
 
+--to CELL names the cell that the picked AND2x2 becomes (OR2x2_ASAP7_75t_L). A cell of the same
+function (AND2x4_ASAP7_75t_L) writes a netlist equal in function: the bad input of a mutant check.
+With --lib, CELL must be a Liberty cell with the AND2x2's input and output pins.
+
 Prints one line naming the cell; exits 1 when no cell fits the rule, when a netlist statement
-does not parse, or when a cell of the netlist has no Liberty cell (port-cone only).
+does not parse, when a cell of the netlist has no Liberty cell (port-cone only), or when --to
+names a cell that the Liberty files lack or whose pins differ.
 
 tools/mutant_netlist.py --rule first|port-cone --netlist IN --out OUT [--lib LIB ...] [--ignore-port GLOB ...]
+    [--to CELL]
 """
 import argparse
 import fnmatch
@@ -299,28 +305,37 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--ignore-port", action="append", default=[])
+    parser.add_argument("--to", default=TO_CELL)
     args = parser.parse_args()
 
     instances, ports, assigns = read_netlist(args.netlist)
+    cells = read_liberty(args.lib) if args.lib else None
+    if cells is not None:
+        # the new cell must fit the AND2x2's pins, or the copy is not a netlist of the same ports
+        if args.to not in cells:
+            fail("no Liberty cell for %s (--to)" % args.to)
+        if FROM_CELL in cells and (cells[args.to]["inputs"] != cells[FROM_CELL]["inputs"]
+                                   or cells[args.to]["outputs"] != cells[FROM_CELL]["outputs"]):
+            fail("%s (--to) has other pins than %s" % (args.to, FROM_CELL))
     if args.rule == "first":
         chosen, where = first_rule(instances)
     else:
-        if not args.lib:
+        if cells is None:
             fail("the port-cone rule needs the Liberty files (--lib)")
-        chosen, where = port_cone_rule(instances, ports, assigns, read_liberty(args.lib), args.ignore_port)
+        chosen, where = port_cone_rule(instances, ports, assigns, cells, args.ignore_port)
     if chosen is None:
         fail("no %s cell fits the rule %s in %s" % (FROM_CELL, args.rule, args.netlist))
 
-    # The same edit as eqcheck_mutant.sh: the cell name on the instance's first line
+    # The cell name on the instance's first line; the rest of the file is copied unchanged
     with open(args.netlist) as reader:
         lines = reader.readlines()
     line = lines[chosen["line"]]
     if not re.match(r"^\s*%s\s" % FROM_CELL, line):
         fail("line %d does not begin the instance %s" % (chosen["line"] + 1, chosen["name"]))
-    lines[chosen["line"]] = line.replace(FROM_CELL, TO_CELL, 1)
+    lines[chosen["line"]] = line.replace(FROM_CELL, args.to, 1)
     with open(args.out, "w") as writer:
         writer.writelines(lines)
-    print("mutant_netlist: %s to %s at %s (rule %s: %s)" % (FROM_CELL, TO_CELL, chosen["name"], args.rule, where))
+    print("mutant_netlist: %s to %s at %s (rule %s: %s)" % (FROM_CELL, args.to, chosen["name"], args.rule, where))
 
 
 if __name__ == "__main__":

@@ -18,6 +18,16 @@ library (small) {
     pin (B) { direction : input; }
     pin (Y) { direction : output; function : "(A * B)"; }
   }
+  cell (AND2x4_ASAP7_75t_L) {
+    pin (A) { direction : input; }
+    pin (B) { direction : input; }
+    pin (Y) { direction : output; function : "(A * B)"; }
+  }
+  cell (OR2x2_ASAP7_75t_L) {
+    pin (A) { direction : input; }
+    pin (B) { direction : input; }
+    pin (Y) { direction : output; function : "(A + B)"; }
+  }
   cell (BUFx2_ASAP7_75t_L) {
     pin (A) { direction : input; }
     pin (Y) { direction : output; function : "A"; }
@@ -82,6 +92,9 @@ UNREAD = SOUND.replace(" BUFx2_ASAP7_75t_L _3_ (.A(n4),", " BUFx2_ASAP7_75t_L _3
 UNKNOWN_CELL = SOUND.replace("BUFx2_ASAP7_75t_L _3_", "BUFx9_ASAP7_75t_L _3_")
 
 
+OR2 = "OR2x2_ASAP7_75t_L"
+
+
 def run(folder, netlist_text, rule, extra=()):
     netlist = os.path.join(folder, "net.v")
     out = os.path.join(folder, "out.v")
@@ -92,32 +105,53 @@ def run(folder, netlist_text, rule, extra=()):
     command = TOOL + ["--rule", rule, "--netlist", netlist, "--out", out,
                       "--lib", os.path.join(folder, "small.lib")] + list(extra)
     result = subprocess.run(command, capture_output=True, text=True)
+    # "cell:NEW_TYPE" for each line whose cell type the copy changed
     changed = None
     if os.path.exists(out):
         with open(out) as handle:
-            changed = [line.split()[1] for line in handle if line.strip().startswith("OR2x2_ASAP7_75t_L")]
+            out_lines = handle.readlines()
+        changed = []
+        for before, after in zip(netlist_text.splitlines(True), out_lines):
+            if before != after:
+                changed.append("%s:%s" % (after.split()[1], after.split()[0]))
+        if len(out_lines) != len(netlist_text.splitlines(True)):
+            changed.append("line count")
     return result.returncode, result.stdout, changed
 
 
 def main():
     cases = [
-        # name, netlist, rule, extra options, exit wanted, cells made OR2 wanted
-        ("first rule takes the first AND2x2", SOUND, "first", [], 0, ["_1_"]),
+        # name, netlist, rule, extra options, exit wanted, and on exit 0 the changed cells wanted
+        # (cell:new type), on exit 1 the message wanted
+        ("first rule takes the first AND2x2", SOUND, "first", [], 0, ["_1_:" + OR2]),
         ("port-cone takes the AND2x2 behind the output register", SOUND, "port-cone",
-         ["--ignore-port", "scan_out*"], 0, ["_2_"]),
-        ("port-cone with the scan output kept takes the inner register's AND2x2", SOUND, "port-cone", [], 0, ["_1_"]),
-        ("port-cone fails on a netlist with no output register", NO_OUTPUT_REGISTER, "port-cone", [], 1, None),
-        ("first fails on a netlist with no AND2x2", NO_AND2, "first", [], 1, None),
-        ("a statement that does not parse fails", UNREAD, "port-cone", [], 1, None),
-        ("a cell without a Liberty cell fails", UNKNOWN_CELL, "port-cone", [], 1, None),
+         ["--ignore-port", "scan_out*"], 0, ["_2_:" + OR2]),
+        ("port-cone with the scan output kept takes the inner register's AND2x2", SOUND, "port-cone", [],
+         0, ["_1_:" + OR2]),
+        ("port-cone fails on a netlist with no output register", NO_OUTPUT_REGISTER, "port-cone", [], 1,
+         "no AND2x2_ASAP7_75t_L cell fits the rule port-cone"),
+        ("first fails on a netlist with no AND2x2", NO_AND2, "first", [], 1,
+         "no AND2x2_ASAP7_75t_L cell fits the rule first"),
+        ("a statement that does not parse fails", UNREAD, "port-cone", [], 1, "statement not read"),
+        ("a cell without a Liberty cell fails", UNKNOWN_CELL, "port-cone", [], 1,
+         "no Liberty cell for BUFx9_ASAP7_75t_L"),
+        ("--to writes the named cell at the rule's cell", SOUND, "port-cone",
+         ["--ignore-port", "scan_out*", "--to", "AND2x4_ASAP7_75t_L"], 0, ["_2_:AND2x4_ASAP7_75t_L"]),
+        ("--to a cell with other pins fails", SOUND, "port-cone", ["--to", "BUFx2_ASAP7_75t_L"], 1,
+         "has other pins than"),
+        ("--to a cell without a Liberty cell fails", SOUND, "port-cone", ["--to", "OR2x9_ASAP7_75t_L"], 1,
+         "no Liberty cell for OR2x9_ASAP7_75t_L (--to)"),
     ]
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:
         with open(os.path.join(folder, "small.lib"), "w") as handle:
             handle.write(LIBERTY)
-        for name, text, rule, extra, want_exit, want_cells in cases:
+        for name, text, rule, extra, want_exit, want in cases:
             status, output, changed = run(folder, text, rule, extra)
-            good = status == want_exit and (want_cells is None or changed == want_cells)
+            if want_exit == 0:
+                good = status == 0 and changed == want
+            else:
+                good = status == want_exit and changed is None and want in output
             if good:
                 passed += 1
             else:
