@@ -114,8 +114,9 @@ eco-equivalence:
 	@test -f $(ECO_SLICE)/6_final.proof.v || { echo "eco-equivalence: $(ECO_SLICE)/6_final.proof.v is missing; run eco-layout first"; exit 1; }
 	@$(call prove_equal,kells_slice,$(ECO_SLICE),$(ECO_SLICE)/6_final.proof.v,$(ECO_SLICE)/files.f)
 
-# The same proof on a copy of the ECO netlist with its first AND2x2 made an OR2x2; passes only on
-# NOT-EQUIVALENT. make bench-mutant with the ECO's netlist and bench runs the bench on the same change.
+# The same proof on a copy of the ECO netlist with one AND2x2 made an OR2x2, picked by rule port-cone
+# in this netlist, as in equivalence-mutant; passes only on NOT-EQUIVALENT. make bench-mutant
+# BENCH_MUTANT=port-cone with the ECO's netlist and bench runs the bench on the same change.
 eco-equivalence-mutant: LAYOUT_THREADS = $(ECO_THREADS)
 eco-equivalence-mutant:
 	@test -f $(ECO_SLICE)/6_final.proof.v || { echo "eco-equivalence-mutant: $(ECO_SLICE)/6_final.proof.v is missing; run eco-layout first"; exit 1; }

@@ -3,6 +3,14 @@
 eq_env = EQ_LIBS="$(SYNTH_LIB_FILES) $(call kit_libs,SLVT,SS) $(KIT_MACRO_LIBS)" EQ_CLOCKS="clk ring_clk" \
 	EQ_THREADS=$(LAYOUT_THREADS)
 
-# The proof on a copy of NETLIST with one AND2 cell made an OR2; passes only on exit 1:
-# $(call prove_mutant,TOP,OUT_DIR,NETLIST,FILE_LIST)
-prove_mutant = $(eq_env) tools/eqcheck_mutant.sh $(1) $(2)/eqcheck_mutant $(3) $(2)/synth/stages $(4)
+# The mutant's cell: rule port-cone of mutant_netlist.py, the first AND2x2 in netlist order in the
+# combinational input cone of a register whose output reaches an output port, or in an output
+# port's own cone; the scan outputs are off the rule, as off the proof. EQ_MUTANT_TO names the cell
+# that it becomes; make equivalence-mutant EQ_MUTANT_TO=AND2x4_ASAP7_75t_L is the bad input.
+EQ_MUTANT_TO ?= OR2x2_ASAP7_75t_L
+eq_mutant_env = EQ_MUTANT_RULE=port-cone EQ_MUTANT_LIBS="$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)" \
+	EQ_MUTANT_IGNORE='scan_out*' EQ_MUTANT_TO=$(EQ_MUTANT_TO)
+
+# The proof on a copy of NETLIST with the mutant's cell made an OR2; passes only on exit 1 with the
+# NOT-EQUIVALENT verdict: $(call prove_mutant,TOP,OUT_DIR,NETLIST,FILE_LIST)
+prove_mutant = $(eq_env) $(eq_mutant_env) tools/eqcheck_mutant.sh $(1) $(2)/eqcheck_mutant $(3) $(2)/synth/stages $(4)
