@@ -491,11 +491,6 @@ Known limits and listed misses
    * - SRAM macros
      - 42 at six slices, against 56 at eight
      - M4
-   * - equivalence check's own test (listed miss ``equivalence-mutant``)
-     - the proof of the placed slice netlist with one AND2 cell changed to
-       OR2 ends with no answer on L7's slice (600 s and 1,500 s, also with
-       the resets named); the proof of the unchanged netlist passes
-     - R26
    * - drc window sampling
      - sign-off's drc check runs the deck on 518 of the top's 2,590
        windows of 10 um in each run; on L5 a second draw of 518 (seed 2)
