@@ -35,8 +35,8 @@ reset-release:
 #   BENCH_NETLIST  flat netlist of kells_slice; taps and fillers are taken out
 #   BENCH_DESIGN   design description whose bench, include folders and runs are used; the ECO
 #                  revision's (designs/kells_slice_eco.json) needs make eco-src first
-#   BENCH_MUTANT   rule that picks the cell (tools/mutant_netlist.py): first, the equivalence
-#                  check's mutant (the first AND2x2 in netlist order), or port-cone
+#   BENCH_MUTANT   rule that picks the cell (tools/mutant_netlist.py): first (the first AND2x2 in
+#                  netlist order), or port-cone, the equivalence check's mutant
 BENCH_NETLIST ?= $(SLICE_OUT)/3_place.v
 BENCH_DESIGN ?= designs/kells_slice.json
 BENCH_MUTANT ?= first
