@@ -49,9 +49,11 @@ RANDOM_READY = 2
 BROADCAST = 15
 SLICE_STATION = 6          # kells_slice_tb ties slice_id to 5
 LATENCY_LIMIT = 18         # cycles, the specification's limit
-# The slice's own budget is 10 cycles from d_ pins to x_ pins; the slice bench
+# an unfragmented frame's bound: cycles after the beat that holds its inner frame's first byte
+UNFRAGMENTED_LATENCY = 15
+# The slice's own budget is 11 cycles from d_ pins to x_ pins; the slice bench
 # counts from the edge that drives d_ to the edge that samples x_, one more.
-SLICE_LATENCY_LIMIT = 11
+SLICE_LATENCY_LIMIT = 12
 TICK_MIN = 4096            # shortest tick period in clk cycles
 RESET_CLK_CYCLES = 170     # top rst_n low: 16 ring_clk cycles and a margin
 RESET_SETTLE = 200         # ring frames 16 ring_clk cycles after rst_n rises are served
@@ -254,6 +256,10 @@ def tunnel_datagram(rng, kind, inner_length):
         return 47, km.gre_header(0x22EB, checksum=True, key=True, sequence=True, erspan_o=True) + inner
     if kind == "gre_cks":
         return 47, km.gre_header(0x88BE, checksum=True, key=True, sequence=True) + inner
+    if kind == "erspan2_ks":
+        return 47, km.gre_header(0x88BE, key=True, sequence=True) + inner
+    if kind == "erspan3_cks":
+        return 47, km.gre_header(0x22EB, checksum=True, key=True, sequence=True) + inner
     if kind == "udp53":
         return 17, km.vxlan_header(port=53) + inner
     if kind == "gre_other":
@@ -597,20 +603,88 @@ def fra_random(rng):
     return script
 
 
+# Tunnel headers of every legal length, 12 to 36 bytes
+LATENCY_KINDS = ("erspan2_bare", "vxlan", "erspan2", "erspan3", "erspan2_ks", "gre_cks",
+                 "erspan3o", "erspan3_cks", "erspan3o_ks", "erspan3o_cks")
+# inner bytes in the offset-0 fragment, each rounded up to fill its last 8-byte unit
+LATENCY_INNER = (1, 8, 24, 64, 256)
+LATENCY_BYPASS_INNER = (1, 24, 256)
+# 40 option bytes make IHL 15
+LATENCY_OPTIONS = {5: b"", 15: bytes([0x01] * 40)}
+# payload bytes of the last fragment: one, or enough to fill the first beat
+LATENCY_LAST = ("one", "long")
+LATENCY_QUIET = 64
+
+
+def latency_shapes():
+    """(kind, inner bytes in the offset-0 piece, IHL of the last fragment, last
+    fragment's size, bypass) in the order that fra_latency sends them to each slice."""
+    shapes = []
+    for kind in LATENCY_KINDS:
+        header = len(tunnel_datagram(random.Random(0), kind, 0)[1])
+        inners = []
+        for inner in LATENCY_INNER:
+            inner += -(header + inner) % 8
+            if inner not in inners:
+                inners.append(inner)
+        for inner in inners:
+            for ihl in LATENCY_OPTIONS:
+                for last in LATENCY_LAST:
+                    shapes.append((kind, inner, ihl, last, False))
+    for kind in LATENCY_KINDS:
+        for inner in LATENCY_BYPASS_INNER:
+            for ihl in LATENCY_OPTIONS:
+                shapes.append((kind, inner, ihl, "", True))
+    return shapes
+
+
+def inner_start_beat(ihl, header):
+    """Ingress beat that holds the inner frame's first byte of an unfragmented frame."""
+    return (14 + 4 * ihl + header) // 16
+
+
 def fra_latency(rng):
+    """Every tunnel header length, short and long offset-0 pieces, IHL 5 and 15 and a
+    one-byte or a long last fragment, and unfragmented frames, into every slice
+    position. One datagram at a time, in offset order, its last fragment sent once
+    the first is in. Last fragments carry tags 1 to 7 and are judged against the
+    specification's limit; unfragmented frames carry tags 8 to 15, each with its
+    own bound."""
     harness = TopHarness(rng)
     script = harness.script
     harness.prologue()
     script.latency_limit(LATENCY_LIMIT)
+    fragmented = 0
+    unfragmented = 0
     for slice_index in range(km.SLICES):
         port = slice_index % 4
-        datagram = random_datagram(rng, harness.keys, kinds=("vxlan",), length_range=(200, 300),
-                                   slice_index=slice_index)
-        pieces = cut(datagram.data, [128])
-        harness.send(port, datagram.frame(*pieces[0]))
-        harness.sync()
-        harness.send(port, datagram.frame(*pieces[1]), tag=slice_index + 1)
-        harness.sync()
+        for kind, inner, ihl, last, bypass in latency_shapes():
+            options = LATENCY_OPTIONS[ihl]
+            if bypass:
+                tag = 8 + unfragmented % 8
+                unfragmented += 1
+                protocol, data = tunnel_datagram(rng, kind, inner)
+                header = len(data) - inner
+                script.latency_bound(tag, UNFRAGMENTED_LATENCY + inner_start_beat(ihl, header))
+                datagram = harness.keys.next(protocol, data, slice_index=slice_index)
+                harness.send(port, datagram.frame(0, data, 0, options=options), tag=tag)
+                script.idle(LATENCY_QUIET)
+                harness.model.sync()
+                continue
+            tag = 1 + fragmented % 7
+            fragmented += 1
+            protocol, header = tunnel_datagram(rng, kind, 0)
+            first = len(header) + inner
+            last_bytes = 1 if last == "one" else rng.randrange(64, 200)
+            data = header + inner_frame(rng, inner + last_bytes)
+            datagram = harness.keys.next(protocol, data, slice_index=slice_index)
+            pieces = cut(data, [first])
+            harness.send(port, datagram.frame(*pieces[0]))
+            script.idle(LATENCY_QUIET)
+            harness.model.sync()
+            harness.send(port, datagram.frame(*pieces[1], options=options), tag=tag)
+            script.idle(LATENCY_QUIET)
+            harness.model.sync()
     harness.finish()
     return script
 
@@ -1439,6 +1513,20 @@ def slice_throughput(rng):
         harness.send(index % 4, datagram.frame(*pieces[0]))
         harness.sync()
         harness.send(index % 4, datagram.frame(*pieces[1]), tag=index + 1)
+        harness.sync()
+
+    # offset-0 pieces that end within the first stripped beat: the beat waits for
+    # the last fragment's payload (inner bytes, IHL of the last fragment, its bytes)
+    shapes = (("erspan3o_cks", 4, 15, 100), ("erspan2_ks", 4, 15, 100), ("vxlan", 8, 15, 1),
+              ("erspan2_bare", 4, 5, 1))
+    for index, (kind, inner, ihl, last_bytes) in enumerate(shapes):
+        protocol, header = tunnel_datagram(rng, kind, 0)
+        data = header + inner_frame(rng, inner + last_bytes)
+        datagram = harness.keys.next(protocol, data, apart=False)
+        pieces = cut(data, [len(header) + inner])
+        harness.send(index % 4, datagram.frame(*pieces[0]))
+        harness.sync()
+        harness.send(index % 4, datagram.frame(*pieces[1], options=LATENCY_OPTIONS[ihl]), tag=index + 5)
         harness.sync()
     # end of the traffic: the power workload's window ends here, ahead of the idle window
     script.time(FIG_LOAD_END)

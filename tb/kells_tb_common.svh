@@ -996,8 +996,12 @@ task automatic run_script();
         arg = word[159:128];
         data = word[127:0];
         case (op)
-            OP_BEAT, OP_GAP, OP_META: begin
+            OP_BEAT, OP_GAP: begin
                 push_queue(int'(arg[1:0]), pc);
+            end
+            OP_META: begin
+                // the argument holds metadata bits 135:128, not a port: the slice bench's one input
+                push_queue(0, pc);
             end
             OP_WAIT: begin
                 repeat (arg) @(posedge clk);
