@@ -213,15 +213,17 @@ whole at the parser, never reaches a slice, and counts once in the
 
 * ethertype is not 0x0800, version is not 4, or IHL is below 5;
 * protocol is neither 17 nor 47;
-* the frame ends before byte 14 + 4 x IHL;
+* the frame ends before byte 14 + 4 x IHL within its first 48 bytes;
 * total length is not above 4 x IHL (no payload);
 * MF is set and the payload length is not a multiple of 8;
 * 8 x offset + payload length is above 65,535.
 
 Only these fields are checked, because later fragments carry no tunnel
 header. The tunnel is judged once the datagram is complete (see
-`Tunnels stripped`_). A frame that ends before byte 14 + total length
-passes the parser and is handled as a short frame in the slice (see
+`Tunnels stripped`_). The parser decides on beats 0 to 2 and does not wait
+for IPv4 options. A frame that ends before byte 14 + total length, and so
+a frame of more than 48 bytes that ends inside its options, passes the
+parser and is handled as a short frame in the slice (see
 `Drops and counters`_).
 
 Key and hash

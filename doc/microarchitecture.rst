@@ -255,10 +255,15 @@ counted in its port's malformed counter, when any of these holds:
 
 * ethertype is not 0x0800, version is not 4, or IHL is below 5;
 * protocol is neither 17 nor 47;
-* the frame ends before byte 14 + 4 x IHL;
+* the frame ends before byte 14 + 4 x IHL within its first 48 bytes;
 * total length is not above 4 x IHL (no payload);
 * MF is set and the payload length is not a multiple of 8;
 * 8 x offset + payload length is above 65,535.
+
+The parser decides a frame once beat 2 or the frame's last beat is
+accepted, whatever its IHL, so it never waits for IPv4 options. A frame of
+more than 48 bytes that ends inside its options reaches its slice as a
+short frame.
 
 The key is {source, destination, protocol, id}, 88 bits. The hash is
 CRC-16 with polynomial 0x1021 over the 88 key bits, most significant bit of

@@ -1123,6 +1123,13 @@ def fra_review(rng):
     for index, frame in enumerate(malformed):
         harness.send(index % 4, frame)
 
+    # Frames of more than 48 bytes that end inside their IPv4 options. The parser has
+    # decided at beat 2, so they reach their slices as short frames.
+    for index, length in enumerate((49, 60, 73)):
+        protocol, data = tunnel_datagram(rng, "vxlan", 200)
+        datagram = keys.next(protocol, data)
+        harness.send(index, datagram.frame(0, data, 0, options=bytes([0x01] * 40))[:length])
+
     # stale contexts across a reset: they must not free the new datagrams' buffers.
     # Stamped five ticks in, they look 123 ticks old to a tick count restarted at 0.
     harness.sync()

@@ -228,7 +228,9 @@ def parse_frame(frame, port, seed=HASH_SEED, slices=SLICES):
     if protocol not in (17, 47):
         return None
     payload_start = 14 + 4 * ihl
-    if len(frame) < payload_start:
+    # the parser decides at beat 2: a longer frame that ends inside its options
+    # reaches the slice as a short frame
+    if len(frame) < payload_start and len(frame) <= 48:
         return None
     total_length = (frame[16] << 8) | frame[17]
     if total_length <= 4 * ihl:

@@ -1,11 +1,13 @@
 // Ingress parser for one port.
 // Beats pass a four-stage pipeline while the header fields are taken at
-// acceptance; the fragment header is decided once the beat that ends the IPv4
-// header (beat 2 for IHL up to 8) or the frame's last beat has been accepted,
-// and the first beat waits at the pipeline's head until then. The head beat
-// leaves when the dispatch takes it; malformed frames are taken and dropped.
-// Frames that end in beat 0 or 1 are malformed by length alone, so only a
-// count of them is queued around the one full header result.
+// acceptance; the fragment header is decided once beat 2, which ends the key,
+// or the frame's last beat has been accepted, whatever the IHL, and the first
+// beat waits at the pipeline's head until then. IPv4 options are not waited
+// for: a frame of more than 48 bytes that ends inside them reaches its slice
+// as a short frame. The head beat leaves when the dispatch takes it;
+// malformed frames are taken and dropped. Frames that end in beat 0 or 1 are
+// malformed by length alone, so only a count of them is queued around the one
+// full header result.
 module kells_parser #(
     parameter integer SLICES = 8,
     parameter [1:0]   PORT   = 2'd0
@@ -129,10 +131,7 @@ module kells_parser #(
     wire head_first = stage[3][BEAT-1];
 
     // Acceptance
-    // Beat that holds the last header byte, 13 + 4 x IHL
-    wire [2:0]  need_beat      = (ihl >= 4'd13) ? 3'd4 : (ihl >= 4'd9) ? 3'd3 : 3'd2;
-    wire        beat_decides   = accept && !frame_decided &&
-                                 (ig_tlast || (beat_index >= 3'd2 && beat_index >= need_beat));
+    wire        beat_decides   = accept && !frame_decided && (ig_tlast || (beat_index >= 3'd2));
 
     always @(posedge gclk) begin
         if (rst) begin
