@@ -424,11 +424,22 @@ Slice operation
    the result write, and the result write clears pending.
 9. ``u_reader`` takes completed datagrams and bypass frames in order. It
    reads each descriptor through ``u_order``'s reader port, reads the chain
-   words (the writer wins a bank clash), parses the tunnel from the first
-   bytes of the offset-0 fragment, strips it and emits the inner frame. It
+   words, parses the tunnel from the first bytes of the offset-0 fragment,
+   strips it and emits the inner frame. The writer wins a bank clash, but a
+   read of the word that the writer is writing in that cycle takes the
+   write data, so the reader can follow the writer one word behind. It
    never reads a word of the fragment being written before the writer has
    written it. After the MF = 0 descriptor it follows the list to the tail
    without sending, and frees every descriptor and every owned chain.
+   The writer keeps a copy of the last stored offset-0 fragment's first four
+   words, or of all its words when it is shorter, with its descriptor,
+   first block and length. When a datagram's head piece is that fragment,
+   the copied words enter the reader's packer one a cycle from the start of
+   the job, and the fetch of the piece starts at word 4. An in-order
+   completion of two pieces whose head lies wholly in the copy reads no
+   descriptor. The last piece of an in-order completion is fetched as soon
+   as the job reaches it, and its descriptors are freed once its append has
+   run.
 10. ``u_tscan`` offers one set a cycle, a full sweep of 256 sets within
     one tick; ``u_ctx`` takes a visit in a free port cycle. A valid way
     expires when its age, ``(now_ts - ts) mod 128``, is above the timeout.
@@ -513,6 +524,18 @@ block), ``wr_words[10:0]`` (words written of it so far), ``wr_done_seq[7:0]``
 (``seq`` of the last fragment completely written) and ``wr_done_any`` (at
 least one written since reset). ``short_query_blk[7:0]`` in and
 ``short_hit`` out (comb): the chain that starts at that block ended short.
+
+Offset-0 copy (``u_bufwr`` to ``u_reader``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sn_valid`` (the copy is whole and its piece is as written), ``sn_desc``,
+``sn_blk`` (the fragment's descriptor and first block), ``sn_halves[3:0]``
+(its 8-byte halves in the copy, at most 8), ``sn_whole`` (the fragment is
+at most 64 bytes, so the copy holds all of it) and ``sn_word0`` to
+``sn_word3``. ``sn_hold`` back (comb): the reader is injecting the copy,
+which then stays as it is; a new offset-0 fragment in that time only drops
+it. A later fragment of the same key that overlaps the copied fragment, or
+a fragment that takes its descriptor again, drops the copy.
 
 Commands (``u_ctx`` to ``u_order``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -759,8 +782,10 @@ Unit            Group                                  Entries     Enable       
 ``u_infifo``    ``meta_mem``                           3 x 146     ``take_input & in_sof``, entry at           3
                                                                    ``meta_write_ptr``
 ``u_bufwr``     ``next_blk``                           256 x 8     ``link_write``, word at ``link_addr``       256
-``u_bufwr``     ``sn_word0..2``                        3 x 128     ``snoop_word``, word at ``word_count``      3
-``u_bufwr``     copy key, length, port, ``sn_desc``    1 x 114     a new offset-0 copy starts                  1
+``u_bufwr``     ``sn_word0..3``                        4 x 128     ``snoop_word``, word at ``word_count``      4
+``u_bufwr``     copy key, length, port, ``sn_desc``,   1 x 127     a new offset-0 copy starts                  1
+                ``sn_blk``, ``sn_halves``, ``sn_whole``
+``u_bufwr``     ``forward_data``                       1 x 128     ``rd_forward``                              1
 ``u_bufwr``     ``hdr_*`` fields                       1 x 153     header accepted, not bypass                 1
 ``u_bufwr``     ``bp_*`` fields                        1 x 33      header accepted, bypass                     1
 ``u_bufwr``     frame shift, lengths, first block      1 x 56      header accepted                             1
@@ -783,7 +808,7 @@ Unit            Group                                  Entries     Enable       
                 tunnel, discard                                    ``bp_valid`` at the entry
 ``u_reader``    ``queue_last``, ``queue_word``,        8 x 39      ``cc_valid`` at the entry                   8
                 ``queue_prior``
-``u_reader``    ``piece_*`` (piece FIFO)               2 x 52      ``piece_push`` at ``piece_write``           2
+``u_reader``    ``piece_*`` (piece FIFO)               2 x 53      ``piece_push`` at ``piece_write``           2
 ``u_reader``    ``job_*`` fields                       1 x 68      ``job_start``                               1
 ``u_reader``    ``out_*_mem`` (output FIFO)            8 x 146     ``push_valid`` at ``out_write``             8
 ==============  =====================================  ==========  ==========================================  =====
@@ -811,9 +836,9 @@ Storage left on multiplexers:
   completion and command fields): loaded in every cycle, with no hold leg.
 * ``u_order.free_map`` (256 x 1): a bit map whose bits are set and cleared
   one at a time.
-* ``u_reader.queue_tail`` (8 x 8), ``free_blk`` and ``free_rel`` (4 x 9) and
-  ``frame_port`` (4 x 2): a gate per entry costs about as much as the
-  multiplexers it replaces.
+* ``u_reader.queue_tail`` (8 x 8), ``free_blk`` and ``free_rel`` (4 x 9),
+  ``frame_port`` (4 x 2) and ``pair_blk`` (8): a gate per entry costs about
+  as much as the multiplexers it replaces.
 * ``u_reader``'s ``gather_data``, ``strip_prev`` and ``half_data``: written
   with every word of a datagram, most cycles under load.
 * The top's egress FIFO entries (4 x 6 x 133) and each parser's header

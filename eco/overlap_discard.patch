@@ -29,7 +29,7 @@
                  if (counts) begin
 --- a/rtl/slice/kells_reader.v
 +++ b/rtl/slice/kells_reader.v
-@@ -568,6 +568,7 @@
+@@ -589,6 +589,7 @@
      reg  [1:0]  free_write;
      reg  [1:0]  free_read;
      reg  [2:0]  free_count;
@@ -37,9 +37,9 @@
  
      wire        piece_empty = piece_count == 2'd0;
      wire        head_final  = piece_empty ? push_final : piece_final[piece_read];
-@@ -620,6 +621,11 @@
-                             | (load_idle & ~head_final & ~head_data & head_own);
-     wire [7:0]  free_push_blk = piece_end ? chain_first : head_blk;
+@@ -657,6 +658,11 @@
+     wire        free_push = fetch_free | pair_free;
+     wire [7:0]  free_push_blk = piece_end ? chain_first : (pair_free ? pair_blk : head_blk);
      wire        free_push_rel = load_idle & head_final;
 +    // A discarded datagram has no final record. The chains of pieces that are not sent are
 +    // released in the first cycle after them with room and no other entry; no datagram that
@@ -49,7 +49,7 @@
      wire [7:0]  free_head = free_blk[free_read];
      wire        free_head_rel = free_rel[free_read];
  
-@@ -634,6 +640,9 @@
+@@ -671,6 +677,9 @@
              free_blk[free_write] <= free_push_blk;
              free_rel[free_write] <= free_push_rel;
          end
@@ -59,12 +59,13 @@
      end
  
      always @(posedge clk) begin
-@@ -641,14 +650,20 @@
+@@ -685,15 +694,21 @@
              free_write <= 2'd0;
              free_read  <= 2'd0;
              free_count <= 3'd0;
 +            release_owed <= 1'b0;
          end else begin
+             pair_free <= start_pair;
 -            if (free_push) begin
 +            if (free_push | release_push) begin
                  free_write <= free_write + 2'd1;
@@ -82,9 +83,9 @@
          end
      end
  
-@@ -1268,6 +1283,6 @@
+@@ -1330,6 +1345,6 @@
                    | token_cut | gather_valid | gather_final | gather_cut | final_hold | half_valid
-                   | injecting | ~out_empty | ~frame_empty | (egress_state != E_IDLE)
+                   | injecting | free_owed | pair_free | ~out_empty | ~frame_empty | (egress_state != E_IDLE)
                    | (guard != 4'd0) | req_state | fd_valid | free_tail_next | ev_sent | ev_drop
 -                  | walk_drop | walk_drop_wait;
 +                  | walk_drop | walk_drop_wait | release_owed;

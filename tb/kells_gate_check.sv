@@ -607,10 +607,13 @@ bind kells_infifo kells_bank_gate_check #(.NAME("meta_mem"), .GATES(3)) u_meta_c
 bind kells_bufwr kells_bank_gate_check #(.NAME("next_blk"), .GATES(256)) u_next_blk_check (
     .clk (clk), .scan_en (scan_en), .write (link_write ? (256'd1 << link_addr) : 256'd0), .gclk (next_blk_clk));
 
-bind kells_bufwr kells_bank_gate_check #(.NAME("sn_word0..2"), .GATES(3)) u_snoop_word_check (
+bind kells_bufwr kells_bank_gate_check #(.NAME("sn_word0..3"), .GATES(4)) u_snoop_word_check (
     .clk (clk), .scan_en (scan_en),
-    .write ((rst | ~snoop_word) ? 3'd0 : (word_count[1:0] == 2'd0) ? 3'd1 : (word_count[1:0] == 2'd1) ? 3'd2 : 3'd4),
+    .write ((rst | ~snoop_word) ? 4'd0 : (4'd1 << word_count[1:0])),
     .gclk (snoop_word_clk));
+
+bind kells_bufwr kells_bank_gate_check #(.NAME("forwarded word"), .GATES(1)) u_forward_check (
+    .clk (clk), .scan_en (scan_en), .write (~rst & rd_forward), .gclk (forward_clk));
 
 bind kells_bufwr kells_bank_gate_check #(.NAME("copy fields"), .GATES(1)) u_snoop_fields_check (
     .clk (clk), .scan_en (scan_en), .write (~rst & first_frag & ~sn_hold), .gclk (snoop_fields_clk));

@@ -82,9 +82,13 @@ module kells_bufwr (
     // first words of the last offset-0 fragment, and the last-fragment hint
     output wire         sn_valid,
     output reg  [7:0]   sn_desc,
+    output reg  [7:0]   sn_blk,
+    output reg  [3:0]   sn_halves,
+    output reg          sn_whole,
     output reg  [127:0] sn_word0,
     output reg  [127:0] sn_word1,
     output reg  [127:0] sn_word2,
+    output reg  [127:0] sn_word3,
     input  wire         sn_hold,
     output reg          lh_valid,
     output reg  [1:0]   lh_port,
@@ -243,13 +247,13 @@ module kells_bufwr (
     wire [8:0]  free_kept     = free_blocks + return_count + (push ? push_count : 9'd0);
     wire [8:0]  free_taken    = free_kept - blocks_needed;
 
-    // Copy of the first three words of the last stored offset-0 fragment. Its
-    // head piece stays as written until a later fragment of the same key
-    // overlaps it or its descriptor is taken again, and either drops the copy.
+    // Copy of the first four words of the last stored offset-0 fragment, or of
+    // all its words when it is shorter. Its head piece stays as written until a
+    // later fragment of the same key overlaps it or its descriptor is taken
+    // again, and either drops the copy.
     reg         snoop_live;
     reg         snoop_current;
     reg         snoop_done;
-    reg  [1:0]  snoop_have;
     reg  [87:0] snoop_key;
     reg  [15:0] snoop_len;
     reg  [1:0]  snoop_port;
@@ -259,19 +263,21 @@ module kells_bufwr (
     wire        first_frag   = stored_frag & (meta_offset == 13'd0);
     wire        snoop_hit    = snoop_live & stored_frag & (meta_offset != 13'd0)
                                & ((key_match & ({meta_offset, 3'b000} < snoop_len)) | (da_idx == sn_desc));
-    wire        snoop_word   = snoop_current & word_new & (word_count < 11'd3);
+    wire        snoop_word   = snoop_current & word_new & (word_count < 11'd4);
 
-    assign sn_valid = snoop_live & snoop_done & (snoop_have == 2'd3) & (snoop_len > 16'd48);
+    // every word of the fragment up to the fourth is copied by the time it is done
+    assign sn_valid = snoop_live & snoop_done;
 
     // copied words and the copy's fields, each group on a clock gate open in the cycle that writes it
     wire        snoop_start = ~rst & first_frag & ~sn_hold;
-    wire [2:0]  snoop_write;
-    wire [2:0]  snoop_word_clk;
+    wire [3:0]  snoop_write;
+    wire [3:0]  snoop_word_clk;
     wire        snoop_fields_clk;
 
     assign snoop_write[0] = ~rst & snoop_word & (word_count[1:0] == 2'd0);
     assign snoop_write[1] = ~rst & snoop_word & (word_count[1:0] == 2'd1);
-    assign snoop_write[2] = ~rst & snoop_word & word_count[1];
+    assign snoop_write[2] = ~rst & snoop_word & (word_count[1:0] == 2'd2);
+    assign snoop_write[3] = ~rst & snoop_word & (word_count[1:0] == 2'd3);
 
     kells_icg u_cg_snoop0 (
         .clk     (clk),
@@ -294,6 +300,13 @@ module kells_bufwr (
         .gclk    (snoop_word_clk[2])
     );
 
+    kells_icg u_cg_snoop3 (
+        .clk     (clk),
+        .en      (snoop_write[3]),
+        .test_en (scan_en),
+        .gclk    (snoop_word_clk[3])
+    );
+
     kells_icg u_cg_snoop_fields (
         .clk     (clk),
         .en      (snoop_start),
@@ -313,11 +326,19 @@ module kells_bufwr (
         sn_word2 <= realigned;
     end
 
+    always @(posedge snoop_word_clk[3]) begin
+        sn_word3 <= realigned;
+    end
+
+    // An offset-0 fragment has MF set, so its length is a multiple of 8 bytes.
     always @(posedge snoop_fields_clk) begin
         snoop_key  <= meta_key;
         snoop_len  <= meta_len;
         snoop_port <= meta_port;
         sn_desc    <= da_idx;
+        sn_blk     <= first_block;
+        sn_halves  <= (meta_len >= 16'd64) ? 4'd8 : {1'b0, meta_len[5:3]};
+        sn_whole   <= meta_len <= 16'd64;
     end
 
     always @(posedge clk) begin
@@ -325,15 +346,11 @@ module kells_bufwr (
             snoop_live    <= 1'b0;
             snoop_current <= 1'b0;
             snoop_done    <= 1'b0;
-            snoop_have    <= 2'd0;
             lh_valid      <= 1'b0;
         end else begin
             lh_valid <= stored_frag & ~meta_mf & (meta_offset != 13'd0);
             lh_port  <= (snoop_live & key_match) ? snoop_port : meta_port;
 
-            if (snoop_word) begin
-                snoop_have <= word_count[1:0] + 2'd1;
-            end
             if (tail_pending & snoop_current) begin
                 snoop_current <= 1'b0;
                 snoop_done    <= 1'b1;
@@ -347,7 +364,6 @@ module kells_bufwr (
                 snoop_live    <= 1'b1;
                 snoop_current <= 1'b1;
                 snoop_done    <= 1'b0;
-                snoop_have    <= 2'd0;
             end else if ((first_frag & sn_hold) | snoop_hit) begin
                 snoop_live    <= 1'b0;
                 snoop_current <= 1'b0;
@@ -358,8 +374,12 @@ module kells_bufwr (
     assign short_hit = short_map[short_query_blk];
     assign wr_words  = word_count;
 
-    // reader word port: the writer wins a bank clash
-    assign rd_gnt = rd_req & ~(write_we & (write_bank == rd_bank));
+    // Reader word port: the writer wins a bank clash. A read of the word that is
+    // being written takes the write data instead, so that the reader can follow
+    // the writer one word behind.
+    wire   rd_clash   = rd_req & write_we & (write_bank == rd_bank);
+    wire   rd_forward = rd_clash & (write_row == rd_row);
+    assign rd_gnt = rd_req & ~(rd_clash & ~rd_forward);
 
     assign busy = ff_valid | in_frame | tail_pending | write_we | write_last | write_done
                   | hdr_valid | bp_valid | free_busy | ~init_done | fc_valid | ec_valid
@@ -665,7 +685,7 @@ module kells_bufwr (
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_sel
             assign bank_write[b] = write_we & (write_bank == b);
-            assign bank_read[b]  = rd_gnt & (rd_bank == b);
+            assign bank_read[b]  = rd_gnt & ~rd_forward & (rd_bank == b);
         end
     endgenerate
 
@@ -709,14 +729,31 @@ module kells_bufwr (
         .rdata   (bank_rdata[3])
     );
 
+    reg          forward_q;
+    reg  [127:0] forward_data;
+    wire         forward_clk;
+
     always @(posedge clk) begin
         if (rd_gnt) begin
             read_bank_q <= rd_bank;
+            forward_q   <= rd_forward;
         end
     end
 
+    // forwarded word, on a clock gate open in the cycle that takes it
+    kells_icg u_cg_forward (
+        .clk     (clk),
+        .en      (~rst & rd_forward),
+        .test_en (scan_en),
+        .gclk    (forward_clk)
+    );
+
+    always @(posedge forward_clk) begin
+        forward_data <= write_data;
+    end
+
     always @(*) begin
-        rd_data = bank_rdata[read_bank_q];
+        rd_data = forward_q ? forward_data : bank_rdata[read_bank_q];
     end
 
 endmodule

@@ -5,8 +5,10 @@
 // The words are packed into aligned datagram words, the tunnel header is
 // parsed from the first 32 bytes and stripped, and the inner frame is sent in
 // 16-byte beats against egress grants and credits. When the head piece is the
-// offset-0 fragment whose first three words the writer kept, those words enter
-// the packer at once and the fetch starts at word 3.
+// offset-0 fragment whose first four words (or all, if fewer) the writer kept,
+// those words enter the packer at once and the fetch starts at word 4. An
+// in-order completion of two pieces whose head lies wholly in the copy reads
+// no descriptor, and the last piece is fetched before its append has run.
 // Descriptors are freed as they are read, but for the last two of an in-order
 // completion, which wait until its append has run. Owned chains go to the
 // writer's deferred list, which is released once the whole list is fetched.
@@ -69,9 +71,13 @@ module kells_reader (
     // first words of the last offset-0 fragment, and the last-fragment hint
     input  wire         sn_valid,
     input  wire [7:0]   sn_desc,
+    input  wire [7:0]   sn_blk,
+    input  wire [3:0]   sn_halves,
+    input  wire         sn_whole,
     input  wire [127:0] sn_word0,
     input  wire [127:0] sn_word1,
     input  wire [127:0] sn_word2,
+    input  wire [127:0] sn_word3,
     output wire         sn_hold,
     input  wire         lh_valid,
     input  wire [1:0]   lh_port,
@@ -304,6 +310,7 @@ module kells_reader (
     reg         free_tail_next;
     reg         job_after_end;
     reg         job_fast;
+    reg         free_owed;
     reg         walk_drop;
 
     // piece FIFO, two entries; an empty FIFO shows the arriving piece at its head
@@ -314,6 +321,7 @@ module kells_reader (
     wire [7:0]  piece_blk     [0:1];
     wire [10:0] piece_skip    [0:1];
     wire [11:0] piece_halves  [0:1];
+    wire        piece_rest    [0:1];
     wire [14:0] piece_bytes   [0:1];
     wire [1:0]  piece_tunnel  [0:1];
     wire [1:0]  piece_clk;
@@ -329,8 +337,9 @@ module kells_reader (
     reg  [2:0]  frame_count;
     wire        frame_pop;
 
-    // fast start: the head piece's first three words are the writer's copy
-    reg  [1:0]  inject_count;
+    // fast start: the head piece's first words are the writer's copy
+    reg  [3:0]  inject_rest;
+    reg  [1:0]  inject_index;
     reg  [14:0] inject_bytes;
     reg  [1:0]  inject_tunnel;
     wire        path_idle;
@@ -338,7 +347,7 @@ module kells_reader (
     wire        piece_room   = piece_count != 2'd2;
     wire        job_ready    = ~queue_empty | cc_valid | wc_valid | bp_valid;
     wire        frame_room   = frame_count != 3'd4;
-    wire        walk_free    = (walk_state == W_IDLE) | ((walk_state == W_FINAL) & piece_room);
+    wire        walk_free    = ((walk_state == W_IDLE) | ((walk_state == W_FINAL) & piece_room)) & ~free_owed;
     wire        job_start    = walk_free & job_ready & (frame_room | next_discard);
     assign queue_pop = job_start;
 
@@ -350,6 +359,7 @@ module kells_reader (
     wire        start_needs    = (next_kind == KIND_WC) | ((next_kind == KIND_CC) & (next_head != next_last));
     wire        start_fast     = job_start & ~next_discard & start_needs & sn_valid
                                  & (sn_desc == next_head) & path_idle & (walk_state == W_IDLE);
+    wire        start_pair;
 
     // the first descriptor read waits a cycle after the job load, so that the
     // queue head does not reach the pool's address
@@ -372,8 +382,11 @@ module kells_reader (
                                   cc_last_word[12:0], prior_distance[6:0],
                                   append_distance[6:0]};
 
+    // The last piece is fetched as soon as there is room. The last descriptors
+    // of an in-order completion are freed once its append has run, and the next
+    // job waits for that.
     wire        push_desc  = (walk_state == W_WAIT) & pr_rvalid;
-    wire        push_last  = (walk_state == W_LAST) & piece_room & append_reached;
+    wire        push_last  = (walk_state == W_LAST) & piece_room;
     wire        push_final = (walk_state == W_FINAL) & piece_room & ~job_discard;
     wire        piece_push = push_desc | push_last | push_final;
 
@@ -386,11 +399,14 @@ module kells_reader (
     wire [11:0] desc_halves = desc_len[14:3] + {11'd0, desc_len[2:0] != 3'd0};
     wire [11:0] last_halves = last_len[14:3] + {11'd0, last_len[2:0] != 3'd0};
     wire [11:0] push_halves = push_desc ? desc_halves : last_halves;
+    // halves are left to fetch: any for a plain piece, beyond the copy's 64 bytes for a fast one
+    wire        desc_beyond = (|desc_len[14:7]) | (desc_len[6] & (|desc_len[5:0]));
+    wire        push_rest   = push_desc ? (job_fast ? desc_beyond : (desc_len != 15'd0)) : (last_len != 15'd0);
 
     // one clock gate per entry, open in the cycle that writes it
     generate
         for (e = 0; e < 2; e = e + 1) begin : g_piece
-            reg [51:0] entry;
+            reg [52:0] entry;
 
             kells_icg u_cg_bank (
                 .clk     (clk),
@@ -400,10 +416,11 @@ module kells_reader (
             );
 
             always @(posedge piece_clk[e]) begin
-                entry <= {push_final, push_send, push_own, push_fast, push_blk, push_skip, push_halves,
+                entry <= {push_rest, push_final, push_send, push_own, push_fast, push_blk, push_skip, push_halves,
                           job_bytes, job_tunnel};
             end
 
+            assign piece_rest[e]   = entry[52];
             assign piece_final[e]  = entry[51];
             assign piece_send[e]   = entry[50];
             assign piece_own[e]    = entry[49];
@@ -431,6 +448,7 @@ module kells_reader (
             walk_drop     <= 1'b0;
             job_after_end <= 1'b0;
             job_fast      <= 1'b0;
+            free_owed     <= 1'b0;
         end else begin
             fd_valid       <= 1'b0;
             walk_drop      <= 1'b0;
@@ -484,11 +502,7 @@ module kells_reader (
 
                 W_LAST: begin
                     if (push_last) begin
-                        if (job_kind == KIND_CC) begin
-                            fd_valid       <= 1'b1;
-                            fd_idx         <= job_last;
-                            free_tail_next <= job_tail_free;
-                        end
+                        free_owed  <= job_kind == KIND_CC;
                         walk_state <= W_FINAL;
                     end
                 end
@@ -503,12 +517,19 @@ module kells_reader (
                 default: ;
             endcase
 
+            if (free_owed & append_reached) begin
+                free_owed      <= 1'b0;
+                fd_valid       <= 1'b1;
+                fd_idx         <= job_last;
+                free_tail_next <= job_tail_free;
+            end
+
             // job load, also in the cycle the previous job's final record goes out
             if (job_start) begin
                 job_cur       <= next_head;
                 job_after_end <= 1'b0;
                 job_fast      <= start_fast;
-                if ((next_kind == KIND_BP) | ~start_needs) begin
+                if ((next_kind == KIND_BP) | ~start_needs | start_pair) begin
                     walk_state <= W_LAST;
                 end else begin
                     walk_state <= W_READ;
@@ -577,25 +598,36 @@ module kells_reader (
     wire [7:0]  head_blk    = piece_empty ? push_blk : piece_blk[piece_read];
     wire [10:0] head_skip   = piece_empty ? push_skip : piece_skip[piece_read];
     wire [11:0] head_halves = piece_empty ? push_halves : piece_halves[piece_read];
+    wire        head_rest   = piece_empty ? push_rest : piece_rest[piece_read];
     wire [14:0] head_bytes  = piece_empty ? job_bytes : piece_bytes[piece_read];
     wire [1:0]  head_tunnel = piece_empty ? job_tunnel : piece_tunnel[piece_read];
     wire        piece_ready = ~piece_empty | piece_push;
     wire        out_room    = out_count <= 4'd2;
     wire        free_room   = free_count != 3'd4;
 
-    // halves of the head piece; a fast piece starts after the copied 48 bytes
-    wire [11:0] load_halves = head_fast ? (head_halves - 12'd6) : head_halves;
+    // Two pieces, the head wholly in the copy: no descriptor is read. The head's
+    // descriptor is the old tail, freed after the append, and its chain enters
+    // the free FIFO in the next cycle. Two free entries are asked for, so that
+    // one entry pushed in the start cycle still leaves room.
+    assign start_pair = start_fast & (next_kind == KIND_CC) & (next_head == next_tail) & sn_whole
+                        & (free_count < 3'd3);
+
+    // halves of the head piece; a fast piece starts after the copied 64 bytes, one block
+    wire [8:0]  fast_eights = head_halves[11:3] - 9'd1;
+    wire [11:0] load_halves = head_fast ? {fast_eights, head_halves[2:0]} : head_halves;
+    // no fetched word may meet a copied word at the packer
+    wire        inject_wait = inject_rest >= 4'd3;
 
     wire        writer_on_chain = wr_busy & (wr_blk == chain_first);
     wire        word_written    = ~writer_on_chain | (chain_word < wr_words);
     wire        in_words        = fetch_state == F_WORDS;
-    wire        chain_short     = in_words & word_written & short_hit & free_room;
+    wire        chain_short     = in_words & word_written & short_hit & free_room & ~inject_wait;
     wire        word_lo         = ~(word_first & skip_odd);
     wire        word_hi         = (word_first & skip_odd) | (halves_left >= 12'd2);
     wire [11:0] word_halves     = {11'd0, word_lo} + {11'd0, word_hi};
     wire        block_end       = chain_word[1:0] == 2'b11;
 
-    assign rd_req  = in_words & word_written & ~short_hit & out_room & free_room;
+    assign rd_req  = in_words & word_written & ~short_hit & out_room & free_room & ~inject_wait;
     assign rd_bank = chain_word[1:0];
     assign rd_row  = chain_block;
     wire   word_read = rd_req & rd_gnt;
@@ -608,7 +640,7 @@ module kells_reader (
 
     // piece loads: any piece when idle, a data piece also in the cycle the last one ends
     wire        cut_now     = fetch_cut | chain_short;
-    wire        head_data   = ~head_final & head_send & ~cut_now & (head_halves != 12'd0);
+    wire        head_data   = ~head_final & head_send & ~cut_now & head_rest;
     wire        load_idle   = (fetch_state == F_IDLE) & piece_ready
                               & (head_final ? (out_room & free_room) : (head_data | ~head_own | free_room));
     wire        load_next   = piece_end & piece_ready & head_data;
@@ -616,9 +648,14 @@ module kells_reader (
     assign piece_pop = fetch_load;
 
     // the final record releases the datagram's chains, after every piece has been read
-    wire        free_push = (piece_end & piece_owned) | (load_idle & head_final)
-                            | (load_idle & ~head_final & ~head_data & head_own);
-    wire [7:0]  free_push_blk = piece_end ? chain_first : head_blk;
+    // The head chain of a pair goes in the cycle after the start, when no other
+    // entry can: the fetch is still loading the last piece, and the FIFO had room.
+    reg         pair_free;
+    reg  [7:0]  pair_blk;
+    wire        fetch_free = (piece_end & piece_owned) | (load_idle & head_final)
+                             | (load_idle & ~head_final & ~head_data & head_own);
+    wire        free_push = fetch_free | pair_free;
+    wire [7:0]  free_push_blk = piece_end ? chain_first : (pair_free ? pair_blk : head_blk);
     wire        free_push_rel = load_idle & head_final;
     wire [7:0]  free_head = free_blk[free_read];
     wire        free_head_rel = free_rel[free_read];
@@ -637,11 +674,19 @@ module kells_reader (
     end
 
     always @(posedge clk) begin
+        if (start_pair) begin
+            pair_blk <= sn_blk;
+        end
+    end
+
+    always @(posedge clk) begin
         if (rst) begin
+            pair_free  <= 1'b0;
             free_write <= 2'd0;
             free_read  <= 2'd0;
             free_count <= 3'd0;
         end else begin
+            pair_free <= start_pair;
             if (free_push) begin
                 free_write <= free_write + 2'd1;
             end
@@ -707,8 +752,8 @@ module kells_reader (
             if (fetch_load) begin
                 chain_first    <= head_blk;
                 chain_block    <= head_blk;
-                chain_word     <= head_fast ? 11'd3 : {1'b0, head_skip[10:1]};
-                blocks_to_skip <= head_skip[10:3];
+                chain_word     <= head_fast ? 11'd4 : {1'b0, head_skip[10:1]};
+                blocks_to_skip <= head_fast ? 8'd1 : head_skip[10:3];
                 halves_left    <= load_halves;
                 word_first     <= ~head_fast;
                 skip_odd       <= head_skip[0];
@@ -720,7 +765,7 @@ module kells_reader (
                     token_tunnel <= head_tunnel;
                     fetch_cut    <= 1'b0;
                 end else if (head_data) begin
-                    fetch_state <= (head_skip[10:3] != 8'd0) ? F_SKIP : F_WORDS;
+                    fetch_state <= (head_fast | (head_skip[10:3] != 8'd0)) ? F_SKIP : F_WORDS;
                 end
             end
         end
@@ -742,13 +787,14 @@ module kells_reader (
     wire [63:0]  word_low   = rd_data[63:0];
     wire [63:0]  word_high  = rd_data[127:64];
     wire [63:0]  first_half = token_lo ? word_low : word_high;
-    wire         injecting  = inject_count != 2'd0;
+    wire         injecting  = inject_rest != 4'd0;
     reg  [127:0] inject_word;
 
     always @(*) begin
-        case (inject_count)
-            2'd2:    inject_word = sn_word1;
-            default: inject_word = sn_word2;
+        case (inject_index)
+            2'd1:    inject_word = sn_word1;
+            2'd2:    inject_word = sn_word2;
+            default: inject_word = sn_word3;
         endcase
     end
 
@@ -762,29 +808,43 @@ module kells_reader (
             gather_cut   <= 1'b0;
             half_valid   <= 1'b0;
             final_hold   <= 1'b0;
-            inject_count <= 2'd0;
+            inject_rest  <= 4'd0;
         end else begin
             gather_valid <= 1'b0;
             gather_final <= 1'b0;
             gather_cut   <= 1'b0;
 
-            // copied words enter in the start cycle and the two after it; the
-            // fetch's first token reaches this stage one cycle later at the earliest
+            // Copied words enter one a cycle from the start cycle on, and a last
+            // half waits for the next piece. The fetch holds its reads until no
+            // copied word is left to meet.
             if (start_fast) begin
-                inject_count  <= 2'd2;
+                inject_index  <= 2'd1;
                 inject_bytes  <= next_bytes;
                 inject_tunnel <= next_tunnel;
-                gather_valid  <= 1'b1;
-                gather_data   <= sn_word0;
                 gather_bytes  <= next_bytes;
                 gather_tunnel <= next_tunnel;
+                if (sn_halves[3:1] != 3'd0) begin
+                    inject_rest  <= sn_halves - 4'd2;
+                    gather_valid <= 1'b1;
+                    gather_data  <= sn_word0;
+                end else begin
+                    half_valid <= 1'b1;
+                    half_data  <= sn_word0[63:0];
+                end
             end
             if (injecting) begin
-                inject_count  <= inject_count - 2'd1;
-                gather_valid  <= 1'b1;
-                gather_data   <= inject_word;
-                gather_bytes  <= inject_bytes;
-                gather_tunnel <= inject_tunnel;
+                inject_index <= inject_index + 2'd1;
+                if (inject_rest[3:1] != 3'd0) begin
+                    inject_rest   <= inject_rest - 4'd2;
+                    gather_valid  <= 1'b1;
+                    gather_data   <= inject_word;
+                    gather_bytes  <= inject_bytes;
+                    gather_tunnel <= inject_tunnel;
+                end else begin
+                    inject_rest <= 4'd0;
+                    half_valid  <= 1'b1;
+                    half_data   <= inject_word[63:0];
+                end
             end
 
             if (token_word) begin
@@ -1254,6 +1314,8 @@ module kells_reader (
         if (!rst) begin
             assert (!(injecting & token_word))
                 else $error("kells_reader: fetched word met a copied word");
+            assert (!(pair_free & (fetch_free | ~free_room)))
+                else $error("kells_reader: a pair's head chain met another free entry or a full queue");
             assert (!(push_valid & (out_count == 4'd8)))
                 else $error("kells_reader: output FIFO overflow");
             assert (!(hinted & (egress_state == E_SEND) & ~out_empty))
@@ -1266,7 +1328,7 @@ module kells_reader (
     assign busy = ~queue_empty | (walk_state != W_IDLE) | ~piece_empty
                   | (fetch_state != F_IDLE) | (free_count != 3'd0) | token_word | token_final
                   | token_cut | gather_valid | gather_final | gather_cut | final_hold | half_valid
-                  | injecting | ~out_empty | ~frame_empty | (egress_state != E_IDLE)
+                  | injecting | free_owed | pair_free | ~out_empty | ~frame_empty | (egress_state != E_IDLE)
                   | (guard != 4'd0) | req_state | fd_valid | free_tail_next | ev_sent | ev_drop
                   | walk_drop | walk_drop_wait;
 

@@ -234,9 +234,13 @@ module kells_slice (
     // first-word copy and last-fragment hint
     wire         sn_valid;
     wire [7:0]   sn_desc;
+    wire [7:0]   sn_blk;
+    wire [3:0]   sn_halves;
+    wire         sn_whole;
     wire [127:0] sn_word0;
     wire [127:0] sn_word1;
     wire [127:0] sn_word2;
+    wire [127:0] sn_word3;
     wire         sn_hold;
     wire         lh_valid;
     wire [1:0]   lh_port;
@@ -377,9 +381,13 @@ module kells_slice (
         .nx_next         (nx_next),
         .sn_valid        (sn_valid),
         .sn_desc         (sn_desc),
+        .sn_blk          (sn_blk),
+        .sn_halves       (sn_halves),
+        .sn_whole        (sn_whole),
         .sn_word0        (sn_word0),
         .sn_word1        (sn_word1),
         .sn_word2        (sn_word2),
+        .sn_word3        (sn_word3),
         .sn_hold         (sn_hold),
         .lh_valid        (lh_valid),
         .lh_port         (lh_port),
@@ -546,9 +554,13 @@ module kells_slice (
         .short_hit       (short_hit),
         .sn_valid        (sn_valid),
         .sn_desc         (sn_desc),
+        .sn_blk          (sn_blk),
+        .sn_halves       (sn_halves),
+        .sn_whole        (sn_whole),
         .sn_word0        (sn_word0),
         .sn_word1        (sn_word1),
         .sn_word2        (sn_word2),
+        .sn_word3        (sn_word3),
         .sn_hold         (sn_hold),
         .lh_valid        (lh_valid),
         .lh_port         (lh_port),
