@@ -942,6 +942,17 @@ a last fragment of one byte or of 64 to 200 bytes, to every slice
 position. At commit 40575ae it measures 15 to 18 cycles over 1,080
 datagrams, and 18 at worst in every slice position.
 
+Datagrams of three or more fragments whose offset-0 piece and second piece
+both end within the first stripped beat miss the requirement. The reader
+reads the head's descriptor and the second piece's descriptor one after the
+other, 2 cycles each, before it can fetch the second piece. The block
+bench's ``latency_multi`` run sends such datagrams, three fragments in
+offset order (tunnel headers of 12, 16 and 36 bytes, the shortest offset-0
+piece, a second piece of 8 or 16 bytes, IHL 5 and 15 on the last
+fragment), to every slice position. At commit 40575ae it measures 21 to 23
+cycles over 72 datagrams and fails. The miss is open, and the run stays
+out of the sign-off's bench list until it passes.
+
 An unfragmented frame carries its outer and tunnel headers in the same
 frame, so its first stripped beat can't leave before its inner frame
 arrives. The ``latency`` run also sends unfragmented frames of every tunnel

@@ -689,6 +689,39 @@ def fra_latency(rng):
     return script
 
 
+def fra_latency_multi(rng):
+    """Three fragments in offset order whose offset-0 and second pieces both end within
+    the first stripped beat, into every slice position. These shapes miss the
+    specification's limit (KELLS-FRA specification and plan, section "Latency budget"),
+    so the run is kept out of the sign-off bench list."""
+    harness = TopHarness(rng)
+    script = harness.script
+    harness.prologue()
+    script.latency_limit(LATENCY_LIMIT)
+    tag = 0
+    for slice_index in range(km.SLICES):
+        port = slice_index % 4
+        for kind in ("erspan2_bare", "vxlan", "erspan3o_cks"):
+            header = len(tunnel_datagram(rng, kind, 0)[1])
+            inner = 1 + -(header + 1) % 8
+            for middle in (8, 16):
+                for ihl in LATENCY_OPTIONS:
+                    tag = tag % 15 + 1
+                    protocol, head = tunnel_datagram(rng, kind, 0)
+                    data = head + inner_frame(rng, inner + middle + rng.randrange(64, 200))
+                    datagram = harness.keys.next(protocol, data, slice_index=slice_index)
+                    pieces = cut(data, [header + inner, middle])
+                    for index, (offset, payload, mf) in enumerate(pieces):
+                        last = index == len(pieces) - 1
+                        options = LATENCY_OPTIONS[ihl] if last else b""
+                        harness.send(port, datagram.frame(offset, payload, mf, options=options),
+                                     tag=tag if last else 0)
+                        script.idle(LATENCY_QUIET)
+                        harness.model.sync()
+    harness.finish()
+    return script
+
+
 def fra_orders(rng):
     harness = TopHarness(rng)
     script = harness.script
@@ -2650,6 +2683,7 @@ FRA_RUNS = {
     "workload": fra_workload,
     "random": fra_random,
     "latency": fra_latency,
+    "latency_multi": fra_latency_multi,
     "orders": fra_orders,
     "tunnels": fra_tunnels,
     "exhaust": fra_exhaust,
