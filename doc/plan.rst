@@ -1180,7 +1180,8 @@ these figures, each on a line ``FIGURE name value``.
        and ``egP_tready`` held high: cycles from the edge that accepts the
        first beat of the datagram's last fragment at ``igP`` to the first
        edge at which ``egP_tvalid`` is high with the frame's first beat;
-       one line per datagram
+       a line per datagram, and the figure line, the run's worst, at its
+       end
      - at most 18, worst over the run; measured 15 to 18, 18 at worst in
        every slice position (commit 40575ae)
 

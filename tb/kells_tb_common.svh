@@ -501,7 +501,7 @@ task automatic match_frame(input integer port);
                 end
                 return;
             end
-            $display("FIGURE last_fragment_latency_cycles %0d", latency);
+            $display("latency tag %0d: %0d cycles", frame_tag[found], latency);
             if (latency > latency_worst) begin
                 latency_worst = latency;
             end
@@ -965,6 +965,10 @@ task automatic final_checks();
         if (rx_count[p] != 0) begin
             report_error($sformatf("port %0d: frame unfinished at the end", p));
         end
+    end
+    // the figure is the worst last fragment of the run
+    if (latency_worst > 0) begin
+        $display("FIGURE last_fragment_latency_cycles %0d", latency_worst);
     end
     $display("bench %s: %0d frames received, %0d cycles, %0d ring frames lost to resets",
              test_name, frames_received, cycle, ring_frames_lost);
