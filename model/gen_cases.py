@@ -613,7 +613,7 @@ LATENCY_BYPASS_INNER = (1, 24, 256)
 LATENCY_OPTIONS = {5: b"", 15: bytes([0x01] * 40)}
 # payload bytes of the last fragment: one, or enough to fill the first beat
 LATENCY_LAST = ("one", "long")
-LATENCY_QUIET = 64
+LATENCY_QUIET = 32
 
 
 def latency_shapes():
