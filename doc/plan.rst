@@ -206,7 +206,7 @@ issued. The credit loop, from the cycle t in which the writer pops a beat:
 Seven entries therefore sustain one beat a cycle, and the slice gives 7
 credits after reset. An empty FIFO hands the registered input beat to the
 writer directly. Every frame that reaches a slice is at least 3 beats long,
-because the parser drops a frame that ends inside its IPv4 header, so 3
+because the parser drops a frame that ends before its key does, so 3
 header entries serve 7 beats. A stall of the writer at a header (a full
 header queue in ``u_ctx``) stops the port within 7 beats.
 
