@@ -501,7 +501,7 @@ task automatic match_frame(input integer port);
                 end
                 return;
             end
-            $display("FIGURE last_fragment_latency_cycles %0d", latency);
+            $display("latency tag %0d: %0d cycles", frame_tag[found], latency);
             if (latency > latency_worst) begin
                 latency_worst = latency;
             end
@@ -966,6 +966,10 @@ task automatic final_checks();
             report_error($sformatf("port %0d: frame unfinished at the end", p));
         end
     end
+    // the figure is the worst last fragment of the run
+    if (latency_worst > 0) begin
+        $display("FIGURE last_fragment_latency_cycles %0d", latency_worst);
+    end
     $display("bench %s: %0d frames received, %0d cycles, %0d ring frames lost to resets",
              test_name, frames_received, cycle, ring_frames_lost);
     if (ring_strict) begin
@@ -996,8 +1000,12 @@ task automatic run_script();
         arg = word[159:128];
         data = word[127:0];
         case (op)
-            OP_BEAT, OP_GAP, OP_META: begin
+            OP_BEAT, OP_GAP: begin
                 push_queue(int'(arg[1:0]), pc);
+            end
+            OP_META: begin
+                // the argument holds metadata bits 135:128, not a port: the slice bench's one input
+                push_queue(0, pc);
             end
             OP_WAIT: begin
                 repeat (arg) @(posedge clk);
