@@ -2551,6 +2551,64 @@ def slice_reset_release(rng):
     return script
 
 
+# Small fragments of new keys: 24 payload bytes with MF set, offset 0, four beats
+SMALL_PAYLOAD = 24
+
+
+def small_fragment(rng, keys, set_index=None):
+    protocol, data = tunnel_datagram(rng, "vxlan", SMALL_PAYLOAD - 16)
+    datagram = keys.next(protocol, data, apart=False)
+    # the key's own set is kept unless a set is asked for; the meta then carries that set
+    return datagram, datagram.frame(0, data[:SMALL_PAYLOAD], 1)
+
+
+def slice_max_length(rng):
+    """A bypass frame and a fragment of exactly 16,384 payload bytes (256 blocks), the
+    largest that the slice stores (interface, "Drops and counters"). Each is taken
+    against 256 blocks and gives them back: the bypass frame when it has left, the
+    fragment when its datagram times out. Register 0x16 then reads all blocks and
+    descriptors free, and later fragments and bypass frames are delivered. A bypass
+    frame of 16,321 bytes, also 256 blocks, is run as a control."""
+    harness = SliceHarness(rng)
+    script = harness.script
+    harness.prologue()
+    keys = harness.keys
+    timeout = 1
+    script.wait(SERVE_AFTER_RESET)
+    harness.configure_timeout(timeout)
+
+    def later_traffic():
+        # a fragmented datagram and a bypass frame after the large one
+        datagram = slice_datagram(rng, keys, length_range=(400, 700))
+        harness.send_datagram(rng.randrange(4), datagram, cut(datagram.data, [256]))
+        datagram = slice_datagram(rng, keys, length_range=(300, 500))
+        harness.send(rng.randrange(4), datagram.frame(0, datagram.data, 0))
+        harness.sync()
+        harness.counters()
+
+    # case 1: a bypass frame of 16,384 payload bytes, VXLAN, 1,027 beats
+    for payload in (16384, 16321):
+        protocol, data = sized_datagram(rng, "vxlan", payload)
+        datagram = keys.next(protocol, data, apart=False)
+        harness.send(0, datagram.frame(0, data, 0))
+        harness.sync()
+        harness.counters()
+        later_traffic()
+
+    # case 2: one fragment of 16,384 payload bytes, MF 1, offset 0, left open until it
+    # times out
+    protocol, data = sized_datagram(rng, "vxlan", 16384 + 600)
+    datagram = keys.next(protocol, data, apart=False)
+    harness.send(1, datagram.frame(0, data[:16384], 1))
+    harness.sync()
+    harness.counters()
+    harness.expire(timeout)
+    harness.counters()
+    later_traffic()
+    harness.finish()
+    return script
+
+
 FRA_RUNS = {
     "workload": fra_workload,
     "random": fra_random,
@@ -2576,6 +2634,7 @@ SLICE_RUNS = {
     "ring": slice_ring,
     "reset_min": slice_reset_min,
     "reset_release": slice_reset_release,
+    "max_length": slice_max_length,
 }
 
 

@@ -56,8 +56,9 @@ module kells_infifo (
     // allocation figures of the frame: 64-byte blocks and the datagram end
     wire [15:0] in_len      = in_meta[125:110];
     wire [12:0] in_offset   = in_meta[108:96];
-    // blocks of a stored fragment, which is at most 16,384 B; larger ones are refused
-    wire [8:0]  in_blocks   = {1'b0, in_len[13:6]} + {8'd0, in_len[5:0] != 6'd0};
+    // blocks of a stored fragment, which is at most 16,384 B (256 blocks); larger ones
+    // are refused, so bit 15 of the length is not needed and the sum does not wrap
+    wire [8:0]  in_blocks   = in_len[14:6] + {8'd0, in_len[5:0] != 6'd0};
     wire [16:0] in_end      = {1'b0, in_offset, 3'b000} + {1'b0, in_len};
     wire        in_over_end = in_end > MAX_END;
 
