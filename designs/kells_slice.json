@@ -62,7 +62,8 @@
       "+test=ring",
       "+verilator+rand+reset+2 +test=reset_min",
       "+test=reset_release",
-      "+test=max_length"
+      "+test=max_length",
+      "+test=refused_runs"
     ]
   },
   "spec": "doc/interface.rst",

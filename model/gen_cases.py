@@ -2609,6 +2609,73 @@ def slice_max_length(rng):
     return script
 
 
+def slice_refused_runs(rng):
+    """Runs of 128 or more refused or set-full fragments before an eviction
+    (interface, "Timeout"; refused fragments are consumed at line rate).
+    Case 1: tick period 16,384, timeout 2. One datagram of 16 fragments of 1,024
+    bytes with MF set takes every block and stays open; then 700 small fragments of
+    new keys with random ports and gaps, each refused for blocks, opening its
+    datagram marked for discard until its set is full. Every datagram is evicted
+    and every block and descriptor is free again, and a later datagram is delivered.
+    Case 2: tick period 4,096, timeout 3, 6,000 small fragments of new keys at one
+    beat a cycle, ports in turn. The model has no clock and can't tell which of these
+    meet an eviction first, so this case checks only what holds in any order: the
+    stream is taken within the bench's idle limit, no frame leaves, and once every
+    datagram has timed out register 0x16 reads all blocks and descriptors free."""
+    harness = SliceHarness(rng)
+    script = harness.script
+    harness.prologue()
+    keys = harness.keys
+    script.wait(SERVE_AFTER_RESET)
+
+    # case 1
+    period = 16384
+    timeout = 2
+    harness.configure_timeout(timeout, period)
+    protocol, data = sized_datagram(rng, "vxlan", 16 * 1024 + 400)
+    big = keys.next(protocol, data, apart=False)
+    for index in range(16):
+        harness.send(index % 4, big.frame(1024 * index, data[1024 * index:1024 * (index + 1)], 1))
+    harness.sync()
+    assert harness.model.free_blocks == 0
+    script.ring_read(SLICE_STATION, km.REG_FREE, harness.model.status_word(), mask=0x01FF01FF)
+    script.rsync()
+    for _ in range(700):
+        _datagram, frame = small_fragment(rng, keys)
+        harness.send(rng.randrange(4), frame)
+        gap = rng.choice((0, 0, 0, 1, 2, 5, 12))
+        if gap:
+            script.gap(0, gap)
+    harness.sync()
+    harness.counters()
+    harness.expire(timeout, period)
+    harness.counters()
+    datagram = slice_datagram(rng, keys, length_range=(400, 700))
+    harness.send_datagram(2, datagram, cut(datagram.data, [256]))
+    harness.sync()
+    harness.counters()
+
+    # case 2: the slice takes these as the top would deliver them from four ports at
+    # full rate; the model is not given them
+    period = TICK_MIN
+    timeout = 3
+    harness.configure_timeout(timeout, period)
+    for index in range(6000):
+        _datagram, frame = small_fragment(rng, keys)
+        fragment = km.parse_frame(frame, index % 4)
+        script.frame(0, frame, meta=fragment.meta())
+    script.idle()
+    # every datagram of the stream expires by (timeout + 2) ticks and 64 cycles after
+    # its last fragment; the wait below is one tick longer
+    script.wait((timeout + 3) * period)
+    script.idle()
+    script.ring_read(SLICE_STATION, km.REG_FREE, 0x01000100, mask=0x01FF01FF)
+    script.ring_read(SLICE_STATION, km.REG_SENT, harness.model.counters[km.REG_SENT])
+    script.rsync()
+    script.end()
+    return script
+
+
 FRA_RUNS = {
     "workload": fra_workload,
     "random": fra_random,
@@ -2635,6 +2702,7 @@ SLICE_RUNS = {
     "reset_min": slice_reset_min,
     "reset_release": slice_reset_release,
     "max_length": slice_max_length,
+    "refused_runs": slice_refused_runs,
 }
 
 

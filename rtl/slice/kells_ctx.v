@@ -697,9 +697,12 @@ module kells_ctx (
             ev_drop_ctx <= (u_valid & ~u_write) | evict_load;
             ev_timeout <= evict_load;
             ev_refused <= u_valid & u_drop;
-            // A header may pass up to three older ones of other sets, so
-            // an older one taken later leaves the newest seq in place.
-            if (u_valid & (u_append | u_walk) & ~seq_passed) begin
+            // Every header in update sets the newest seq, refused and set-full
+            // ones too: the writer's wr_done_seq advances for them, and an
+            // eviction's seq must stay within the ordering engine's window of
+            // the writer. A header may pass up to three older ones of other
+            // sets, so an older one taken later leaves the newest seq in place.
+            if (u_valid & ~seq_passed) begin
                 last_seq <= u_seq;
             end
         end

@@ -200,8 +200,13 @@ module kells_order (
                    & ((next_type != CMD_WALK) | rq_space);
 
     // writer progress
+    // An eviction or drop waits for the writer within a window of 128 seq
+    // values. Its seq is that of the newest header that u_ctx has taken, or the
+    // fragment's own, so the writer is only a few fragments from it when the
+    // wait starts; the assertion below holds it to 64.
     wire [7:0]   seq_distance = wr_done_seq - cur_seq;
     wire         writer_past = wr_done_any & (seq_distance < 8'd128);
+    wire         seq_wait = (state == ST_WAIT) & (cur_type == CMD_EVICT | cur_type == CMD_DROP);
 
     // pool port
     reg          seq_req;
@@ -1014,6 +1019,8 @@ module kells_order (
                 else $error("walk on an invalid entry in set %0d", cur_set);
             assert (!((state == ST_WALK) & (walk_steps > 9'd300)))
                 else $error("walk of set %0d does not reach its tail", cur_set);
+            assert (!(seq_wait & wr_done_any & (seq_distance > 8'd64) & (seq_distance < 8'd192)))
+                else $error("eviction or drop waits for seq %0d with the writer at seq %0d", cur_seq, wr_done_seq);
         end
     end
 
