@@ -63,7 +63,8 @@
       "+verilator+rand+reset+2 +test=reset_min",
       "+test=reset_release",
       "+test=max_length",
-      "+test=refused_runs"
+      "+test=refused_runs",
+      "+test=prior_wait"
     ]
   },
   "spec": "doc/interface.rst",

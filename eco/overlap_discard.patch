@@ -29,7 +29,7 @@
                  if (counts) begin
 --- a/rtl/slice/kells_reader.v
 +++ b/rtl/slice/kells_reader.v
-@@ -568,6 +568,7 @@
+@@ -629,6 +629,7 @@
      reg  [1:0]  free_write;
      reg  [1:0]  free_read;
      reg  [2:0]  free_count;
@@ -37,7 +37,7 @@
  
      wire        piece_empty = piece_count == 2'd0;
      wire        head_final  = piece_empty ? push_final : piece_final[piece_read];
-@@ -620,6 +621,11 @@
+@@ -681,6 +682,11 @@
                              | (load_idle & ~head_final & ~head_data & head_own);
      wire [7:0]  free_push_blk = piece_end ? chain_first : head_blk;
      wire        free_push_rel = load_idle & head_final;
@@ -49,7 +49,7 @@
      wire [7:0]  free_head = free_blk[free_read];
      wire        free_head_rel = free_rel[free_read];
  
-@@ -634,6 +640,9 @@
+@@ -695,6 +701,9 @@
              free_blk[free_write] <= free_push_blk;
              free_rel[free_write] <= free_push_rel;
          end
@@ -59,7 +59,7 @@
      end
  
      always @(posedge clk) begin
-@@ -641,14 +650,20 @@
+@@ -702,14 +711,20 @@
              free_write <= 2'd0;
              free_read  <= 2'd0;
              free_count <= 3'd0;
@@ -82,7 +82,7 @@
          end
      end
  
-@@ -1268,6 +1283,6 @@
+@@ -1329,6 +1344,6 @@
                    | token_cut | gather_valid | gather_final | gather_cut | final_hold | half_valid
                    | injecting | ~out_empty | ~frame_empty | (egress_state != E_IDLE)
                    | (guard != 4'd0) | req_state | fd_valid | free_tail_next | ev_sent | ev_drop

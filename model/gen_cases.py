@@ -2676,6 +2676,34 @@ def slice_refused_runs(rng):
     return script
 
 
+def slice_prior_wait(rng):
+    """In-order completions that wait in the reader's queue while 128 or more commands
+    finish. Egress is held; two open datagrams fill set 77, four datagrams complete in
+    order (their frames wait), and 160 fragments of new keys to set 77 are each dropped
+    for the full set, one drop command each. Once egress is ready the four frames leave."""
+    harness = SliceHarness(rng)
+    script = harness.script
+    harness.prologue()
+    keys = harness.keys
+    full_set = 77
+    script.wait(SERVE_AFTER_RESET)
+    for _ in range(2):
+        datagram = slice_datagram(rng, keys, length_range=(300, 400))
+        harness.send(0, datagram.frame(*cut(datagram.data, [128])[0]), set_index=full_set)
+    harness.sync()
+    script.ready(0xF, STALLED)
+    for index in range(4):
+        datagram = slice_datagram(rng, keys, length_range=(1200, 1400))
+        harness.send_datagram(index, datagram, cut(datagram.data, [704]))
+    for _ in range(160):
+        _datagram, frame = small_fragment(rng, keys)
+        harness.send(rng.randrange(4), frame, set_index=full_set)
+    script.wait(3000)
+    script.ready(0xF, READY)
+    harness.finish()
+    return script
+
+
 FRA_RUNS = {
     "workload": fra_workload,
     "random": fra_random,
@@ -2703,6 +2731,7 @@ SLICE_RUNS = {
     "reset_release": slice_reset_release,
     "max_length": slice_max_length,
     "refused_runs": slice_refused_runs,
+    "prior_wait": slice_prior_wait,
 }
 
 

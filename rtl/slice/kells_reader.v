@@ -211,6 +211,43 @@ module kells_reader (
         end
     endgenerate
 
+    // An in-order completion waits for two indices: cc_prior_idx (every command
+    // before its append) and cc_prior_idx + 1 (the append itself). oc_done_idx
+    // counts every command and may pass an entry by 128 or more while the entry
+    // waits behind a frame that egress holds, so a modulo-256 window can't judge
+    // it then. The window is read only as the entry is written, when the index
+    // is at most a queue of commands ahead; after that a flag per index is set
+    // when oc_done_idx meets it (it steps by one) and stays set.
+    wire [7:0]  done_before = oc_done_idx - 8'd1;
+    wire [7:0]  cc_prior_distance  = oc_done_idx - cc_prior_idx;
+    wire [7:0]  cc_append_distance = done_before - cc_prior_idx;
+    reg  [7:0]  queue_prior_flag;
+    reg  [7:0]  queue_append_flag;
+    reg  [7:0]  queue_prior_now;
+    reg  [7:0]  queue_append_now;
+
+    always @(*) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            queue_prior_now[i]  = queue_prior_flag[i] | (oc_done_idx == queue_prior[i]);
+            queue_append_now[i] = queue_append_flag[i] | (done_before == queue_prior[i]);
+        end
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            if (rst) begin
+                queue_prior_flag[i]  <= 1'b0;
+                queue_append_flag[i] <= 1'b0;
+            end else if (cc_valid & (queue_write == i)) begin
+                queue_prior_flag[i]  <= ~cc_prior_distance[7];
+                queue_append_flag[i] <= ~cc_append_distance[7];
+            end else begin
+                queue_prior_flag[i]  <= queue_prior_now[i];
+                queue_append_flag[i] <= queue_append_now[i];
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             queue_write <= 3'd0;
@@ -237,6 +274,8 @@ module kells_reader (
     reg  [1:0]  next_tunnel;
     reg         next_discard;
     reg  [7:0]  next_prior;
+    reg         next_prior_done;
+    reg         next_append_done;
 
     always @(*) begin
         next_kind    = queue_kind[queue_read];
@@ -249,6 +288,8 @@ module kells_reader (
         next_tunnel  = queue_tunnel[queue_read];
         next_discard = queue_discard[queue_read];
         next_prior   = queue_prior[queue_read];
+        next_prior_done  = queue_prior_now[queue_read];
+        next_append_done = queue_append_now[queue_read];
         if (queue_empty) begin
             if (cc_valid) begin
                 next_kind    = KIND_CC;
@@ -261,6 +302,8 @@ module kells_reader (
                 next_tunnel  = tunnel_of(cc_proto);
                 next_discard = cc_discard;
                 next_prior   = cc_prior_idx;
+                next_prior_done  = ~cc_prior_distance[7];
+                next_append_done = ~cc_append_distance[7];
             end else if (wc_valid) begin
                 next_kind    = KIND_WC;
                 next_head    = wc_head;
@@ -342,11 +385,29 @@ module kells_reader (
     wire        job_start    = walk_free & job_ready & (frame_room | next_discard);
     assign queue_pop = job_start;
 
-    wire [7:0]  prior_distance = oc_done_idx - job_prior;
-    wire        prior_reached  = ~prior_distance[7] | (job_kind != KIND_CC);
+    // the job's indices, judged as in the queue: flags loaded with the job, then
+    // set when oc_done_idx meets the index
+    reg         job_prior_flag;
+    reg         job_append_flag;
+    wire        job_prior_now  = job_prior_flag | (oc_done_idx == job_prior);
     // the append itself has run: its index is one past cc_prior_idx
-    wire [7:0]  append_distance = oc_done_idx - job_prior - 8'd1;
-    wire        append_reached  = ~append_distance[7] | (job_kind != KIND_CC);
+    wire        job_append_now = job_append_flag | (done_before == job_prior);
+    wire        prior_reached  = job_prior_now | (job_kind != KIND_CC);
+    wire        append_reached = job_append_now | (job_kind != KIND_CC);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            job_prior_flag  <= 1'b0;
+            job_append_flag <= 1'b0;
+        end else if (job_start) begin
+            job_prior_flag  <= next_prior_done;
+            job_append_flag <= next_append_done;
+        end else begin
+            job_prior_flag  <= job_prior_now;
+            job_append_flag <= job_append_now;
+        end
+    end
+
     wire        start_needs    = (next_kind == KIND_WC) | ((next_kind == KIND_CC) & (next_head != next_last));
     wire        start_fast     = job_start & ~next_discard & start_needs & sn_valid
                                  & (sn_desc == next_head) & path_idle & (walk_state == W_IDLE);
@@ -369,8 +430,8 @@ module kells_reader (
     wire [10:0] last_skip = 11'd0;
     wire        last_own  = 1'b1;
     wire        unused_fields = &{pr_rdata[63:57], pr_rdata[12:0], cc_last_word[63:36],
-                                  cc_last_word[12:0], prior_distance[6:0],
-                                  append_distance[6:0]};
+                                  cc_last_word[12:0], cc_prior_distance[6:0],
+                                  cc_append_distance[6:0]};
 
     wire        push_desc  = (walk_state == W_WAIT) & pr_rvalid;
     wire        push_last  = (walk_state == W_LAST) & piece_room & append_reached;
