@@ -464,7 +464,10 @@ Internal interfaces of the slice
 Signal names below are the port names of the units. All are on ``clk``,
 active high, and registered at the driving unit unless marked (comb).
 ``seq`` is an 8-bit fragment number given by ``u_bufwr`` at each header,
-wrapping; comparisons use modulo-256 distance.
+wrapping; comparisons use modulo-256 distance. While an eviction or a
+drop waits, its ``seq`` is within 64 of ``wr_done_seq``; an assertion in
+``u_order`` checks it. Command indices are not judged by distance (see
+Completions below).
 
 Input FIFO to writer (``u_infifo`` to ``u_bufwr``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,7 +532,10 @@ a walk the entry as written back by ``u_ctx``, an eviction the evicted
 entry's head, tail, count and gap. ``oc_seq`` is the fragment's own
 ``seq`` for an append, walk or drop, and for an eviction the newest
 ``seq`` that ``u_ctx`` has taken (headers of different sets may pass each
-other, so it is the newest, not the last).
+other, so it is the newest, not the last). Every header that ``u_ctx``
+takes counts, refused and set-full headers too, since ``wr_done_seq``
+advances for them. The wait for ``wr_done_seq`` reads a modulo-256
+distance below 128 as reached.
 
 * append: write descriptor ``oc_desc`` and rewrite the entry's old tail
   (``oc_entry`` holds the tail before the append) with its link to it.
@@ -571,7 +577,13 @@ three entries are free; while it is low, ``u_ctx`` issues no header,
   pool yet: ``u_reader`` takes the last descriptor from ``cc_last_word`` and
   goes from ``cc_old_tail`` to ``cc_last`` without reading the link, and it
   reads the pool only after ``oc_done_idx`` has reached ``cc_prior_idx``
-  (every command before the append).
+  (every command before the append). A completion may wait in the queue
+  while any number of commands finish, so "reached" is not a distance:
+  ``u_reader`` keeps two flags with each queued completion and with the job
+  it has taken, for ``cc_prior_idx`` and ``cc_prior_idx + 1``. Each flag is
+  set from the modulo-256 distance when the completion arrives, then set
+  when ``oc_done_idx`` (which steps by one) equals its index, and stays
+  set.
 * ``wc_`` from ``u_order``, completion by a walk, in the cycle after its
   result write: ``wc_valid``, ``wc_head[7:0]``, ``wc_tail[7:0]``,
   ``wc_bytes[14:0]``, ``wc_port[1:0]``, ``wc_proto[7:0]``, ``wc_discard``.
