@@ -64,7 +64,8 @@
       "+test=reset_release",
       "+test=max_length",
       "+test=refused_runs",
-      "+test=prior_wait"
+      "+test=prior_wait",
+      "+test=chase_wait"
     ]
   },
   "spec": "doc/interface.rst",

@@ -9,7 +9,7 @@
  // The descriptor free map sits in flops with a prefetched allocation offer.
  module kells_order (
      input  wire         clk,
-@@ -369,6 +371,8 @@
+@@ -405,6 +407,8 @@
      wire         overlap_encloses = piece_before & piece_passes & ~piece_empty;
      wire         overlap_covered = ~piece_before & ~piece_after & ~piece_passes & ~piece_empty;
      wire         overlap_back = ~piece_before & ~piece_after & piece_passes & ~piece_empty;
@@ -18,7 +18,7 @@
  
      // trimmed words
      wire [14:0]  back_len = piece_end[14:0] - frag_end[14:0];
-@@ -637,7 +641,7 @@
+@@ -673,7 +677,7 @@
                  if (do_split) begin
                      split_pending <= 1'b1;
                  end

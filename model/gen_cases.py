@@ -2704,6 +2704,49 @@ def slice_prior_wait(rng):
     return script
 
 
+
+
+def slice_chase_wait(rng):
+    """An eviction that waits behind a long one while refused fragments flow. Each round
+    starts from a core reset, so every round has the same tick phase: tick period 4,096,
+    timeout 1. One datagram of 255 fragments of 64 bytes (way 0 of set 10) and one of one
+    fragment (way 1 of set 10) take every block and descriptor; both expire in one visit at
+    the second tick. The eviction of way 0 frees 255 descriptors one by one, and the
+    eviction of way 1 waits behind it. A stream of fragments of one key, each refused for
+    8 x offset + length above 16,384 (offset 16,376, 16 bytes, four beats), starts about
+    1,200 cycles before that tick and runs past it. The rounds end the stream after 200 to
+    760 fragments, 80 apart (320 cycles), so that one round ends it while the second
+    eviction waits with the writer 128 or more fragments past its seq. In each round both
+    datagrams and the stream's own expire, register 0x16 reads all blocks and descriptors
+    free, and the counters are checked."""
+    harness = SliceHarness(rng)
+    script = harness.script
+    for stream in range(200, 761, 80):
+        harness.reset(cycles=SLICE_RING_RESET_CYCLES)
+        keys = harness.keys
+        script.wait(SERVE_AFTER_RESET)
+        harness.configure_timeout(1)
+        protocol, data = sized_datagram(rng, "vxlan", 255 * 64 + 200)
+        long_list = keys.next(protocol, data, set_index=10, apart=False)
+        for index in range(255):
+            harness.send(index % 4, long_list.frame(64 * index, data[64 * index:64 * (index + 1)], 1),
+                         set_index=10)
+        protocol, data = sized_datagram(rng, "vxlan", 400)
+        short_list = keys.next(protocol, data, set_index=10, apart=False)
+        harness.send(0, short_list.frame(0, data[:64], 1), set_index=10)
+        # the two datagrams drain in about 2,000 cycles; the stream starts well after
+        script.wait(6400)
+        protocol, data = sized_datagram(rng, "vxlan", 400)
+        over = keys.next(protocol, data, set_index=200, apart=False)
+        frame = over.frame(2047 * 8, data[:16], 1)
+        for index in range(stream):
+            harness.send(index % 4, frame, set_index=200)
+        harness.sync()
+        harness.expire(1)
+        harness.counters()
+    harness.finish()
+    return script
+
 FRA_RUNS = {
     "workload": fra_workload,
     "random": fra_random,
@@ -2732,6 +2775,7 @@ SLICE_RUNS = {
     "max_length": slice_max_length,
     "refused_runs": slice_refused_runs,
     "prior_wait": slice_prior_wait,
+    "chase_wait": slice_chase_wait,
 }
 
 

@@ -200,13 +200,49 @@ module kells_order (
                    & ((next_type != CMD_WALK) | rq_space);
 
     // writer progress
-    // An eviction or drop waits for the writer within a window of 128 seq
-    // values. Its seq is that of the newest header that u_ctx has taken, or the
-    // fragment's own, so the writer is only a few fragments from it when the
-    // wait starts; the assertion below holds it to 64.
-    wire [7:0]   seq_distance = wr_done_seq - cur_seq;
-    wire         writer_past = wr_done_any & (seq_distance < 8'd128);
-    wire         seq_wait = (state == ST_WAIT) & (cur_type == CMD_EVICT | cur_type == CMD_DROP);
+    // An eviction or drop waits until the writer has finished the fragment of
+    // its seq: the newest header that u_ctx had taken, or the fragment's own.
+    // The modulo-256 distance is read only as the command arrives, when the
+    // writer is a few fragments from that seq (the assertion below holds it to
+    // 64). After that a flag per queue entry, and one for the current command,
+    // is set when wr_done_seq, which steps by one, equals the seq, and stays
+    // set: refused fragments advance the writer while a command waits behind a
+    // long eviction, and a distance read then can be 128 or more.
+    wire [7:0]   incoming_distance = wr_done_seq - oc_seq;
+    wire         incoming_past = wr_done_any & ~incoming_distance[7];
+    reg  [7:0]   entry_past;
+    reg  [7:0]   entry_past_now;
+    reg          cur_past;
+    wire         cur_past_now = cur_past | (wr_done_any & (wr_done_seq == cur_seq));
+    wire         writer_past = cur_past_now;
+    wire         seq_command = (oc_type == CMD_EVICT) | (oc_type == CMD_DROP);
+
+    integer      k;
+
+    always @(*) begin
+        for (k = 0; k < 8; k = k + 1) begin
+            entry_past_now[k] = entry_past[k] | (wr_done_any & (wr_done_seq == command[k][CQ_SEQ +: 8]));
+        end
+    end
+
+    always @(posedge clk) begin
+        for (k = 0; k < 8; k = k + 1) begin
+            if (rst) begin
+                entry_past[k] <= 1'b0;
+            end else if (oc_valid & (write_ptr == k)) begin
+                entry_past[k] <= incoming_past;
+            end else begin
+                entry_past[k] <= entry_past_now[k];
+            end
+        end
+        if (rst) begin
+            cur_past <= 1'b0;
+        end else if (start) begin
+            cur_past <= queue_empty ? incoming_past : entry_past_now[read_ptr];
+        end else begin
+            cur_past <= cur_past_now;
+        end
+    end
 
     // pool port
     reg          seq_req;
@@ -1019,8 +1055,8 @@ module kells_order (
                 else $error("walk on an invalid entry in set %0d", cur_set);
             assert (!((state == ST_WALK) & (walk_steps > 9'd300)))
                 else $error("walk of set %0d does not reach its tail", cur_set);
-            assert (!(seq_wait & wr_done_any & (seq_distance > 8'd64) & (seq_distance < 8'd192)))
-                else $error("eviction or drop waits for seq %0d with the writer at seq %0d", cur_seq, wr_done_seq);
+            assert (!(oc_valid & seq_command & wr_done_any & (incoming_distance > 8'd64) & (incoming_distance < 8'd192)))
+                else $error("eviction or drop arrives with seq %0d and the writer at seq %0d", oc_seq, wr_done_seq);
         end
     end
 
