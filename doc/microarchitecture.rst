@@ -464,10 +464,14 @@ Internal interfaces of the slice
 Signal names below are the port names of the units. All are on ``clk``,
 active high, and registered at the driving unit unless marked (comb).
 ``seq`` is an 8-bit fragment number given by ``u_bufwr`` at each header,
-wrapping; comparisons use modulo-256 distance. While an eviction or a
-drop waits, its ``seq`` is within 64 of ``wr_done_seq``; an assertion in
-``u_order`` checks it. Command indices are not judged by distance (see
-Completions below).
+wrapping; comparisons use modulo-256 distance, read only where the two
+values are close: in ``u_ctx`` a header's ``seq`` against the newest taken
+(a header passes at most three), an eviction's or drop's ``seq`` as the
+command arrives at ``u_order`` (within 64 of ``wr_done_seq``; an assertion
+in ``u_order`` checks it), and a completion's command index as it arrives
+at ``u_reader``. A command or completion that then waits is judged by
+flags that are set when the compared value, which steps by one, meets it,
+and stay set (see Commands and Completions below).
 
 Input FIFO to writer (``u_infifo`` to ``u_bufwr``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -534,8 +538,11 @@ entry's head, tail, count and gap. ``oc_seq`` is the fragment's own
 ``seq`` that ``u_ctx`` has taken (headers of different sets may pass each
 other, so it is the newest, not the last). Every header that ``u_ctx``
 takes counts, refused and set-full headers too, since ``wr_done_seq``
-advances for them. The wait for ``wr_done_seq`` reads a modulo-256
-distance below 128 as reached.
+advances for them. ``u_order`` keeps a flag with each queued command and
+with the current one: set from the modulo-256 distance (below 128 is
+reached) as the command arrives, then set when ``wr_done_seq`` equals its
+``oc_seq``. Refused fragments advance the writer while a command waits
+behind a long eviction, so a distance read later could be 128 or more.
 
 * append: write descriptor ``oc_desc`` and rewrite the entry's old tail
   (``oc_entry`` holds the tail before the append) with its link to it.
