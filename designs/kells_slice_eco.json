@@ -64,8 +64,7 @@
       "+test=reset_release",
       "+test=max_length",
       "+test=refused_runs",
-      "+test=prior_wait",
-      "+test=chase_wait"
+      "+test=prior_wait"
     ]
   },
   "spec": "doc/interface.rst",

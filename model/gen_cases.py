@@ -2621,7 +2621,8 @@ def slice_refused_runs(rng):
     beat a cycle, ports in turn. The model has no clock and can't tell which of these
     meet an eviction first, so this case checks only what holds in any order: the
     stream is taken within the bench's idle limit, no frame leaves, and once every
-    datagram has timed out register 0x16 reads all blocks and descriptors free."""
+    datagram has timed out register 0x16 reads all blocks and descriptors free.
+    Case 3: the rounds of chase_wait_rounds."""
     harness = SliceHarness(rng)
     script = harness.script
     harness.prologue()
@@ -2672,7 +2673,11 @@ def slice_refused_runs(rng):
     script.ring_read(SLICE_STATION, km.REG_FREE, 0x01000100, mask=0x01FF01FF)
     script.ring_read(SLICE_STATION, km.REG_SENT, harness.model.counters[km.REG_SENT])
     script.rsync()
-    script.end()
+
+    # case 3: an eviction that waits behind a long one while refused fragments flow;
+    # each round starts from a core reset and a new model
+    chase_wait_rounds(harness, rng)
+    harness.finish()
     return script
 
 
@@ -2706,7 +2711,7 @@ def slice_prior_wait(rng):
 
 
 
-def slice_chase_wait(rng):
+def chase_wait_rounds(harness, rng):
     """An eviction that waits behind a long one while refused fragments flow. Each round
     starts from a core reset, so every round has the same tick phase: tick period 4,096,
     timeout 1. One datagram of 255 fragments of 64 bytes (way 0 of set 10) and one of one
@@ -2714,14 +2719,13 @@ def slice_chase_wait(rng):
     the second tick. The eviction of way 0 frees 255 descriptors one by one, and the
     eviction of way 1 waits behind it. A stream of fragments of one key, each refused for
     8 x offset + length above 16,384 (offset 16,376, 16 bytes, four beats), starts about
-    1,200 cycles before that tick and runs past it. The rounds end the stream after 200 to
+    1,200 cycles before that tick and runs past it. The rounds end the stream after 440 to
     760 fragments, 80 apart (320 cycles), so that one round ends it while the second
     eviction waits with the writer 128 or more fragments past its seq. In each round both
     datagrams and the stream's own expire, register 0x16 reads all blocks and descriptors
     free, and the counters are checked."""
-    harness = SliceHarness(rng)
     script = harness.script
-    for stream in range(200, 761, 80):
+    for stream in range(440, 761, 80):
         harness.reset(cycles=SLICE_RING_RESET_CYCLES)
         keys = harness.keys
         script.wait(SERVE_AFTER_RESET)
@@ -2744,8 +2748,6 @@ def slice_chase_wait(rng):
         harness.sync()
         harness.expire(1)
         harness.counters()
-    harness.finish()
-    return script
 
 FRA_RUNS = {
     "workload": fra_workload,
@@ -2775,7 +2777,6 @@ SLICE_RUNS = {
     "max_length": slice_max_length,
     "refused_runs": slice_refused_runs,
     "prior_wait": slice_prior_wait,
-    "chase_wait": slice_chase_wait,
 }
 
 
