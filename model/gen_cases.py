@@ -1818,6 +1818,16 @@ def slice_overlap(rng):
             send_overlap_case(harness, rng, keys.next(protocol, data, apart=False), layout)
         harness.sync()
         harness.expire(1)
+
+    # a split whose back piece ends at byte 1,536, bit 10 of the end set: the walk's
+    # count reaches 1,536 and the MF-clear fragment at that offset completes in order
+    protocol, data = tunnel_datagram(rng, "vxlan", 1800)
+    datagram = keys.next(protocol, data, apart=False)
+    harness.send(0, datagram.frame(0, data[:1536], 1))
+    harness.send(0, datagram.frame(512, data[512:768], 1))
+    harness.send(0, datagram.frame(1536, data[1536:], 0))
+    harness.sync()
+    harness.counters()
     harness.finish()
     return script
 
