@@ -61,7 +61,10 @@
       "+test=reset",
       "+test=ring",
       "+verilator+rand+reset+2 +test=reset_min",
-      "+test=reset_release"
+      "+test=reset_release",
+      "+test=max_length",
+      "+test=refused_runs",
+      "+test=prior_wait"
     ]
   },
   "spec": "doc/interface.rst",

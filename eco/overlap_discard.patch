@@ -9,7 +9,7 @@
  // The descriptor free map sits in flops with a prefetched allocation offer.
  module kells_order (
      input  wire         clk,
-@@ -364,6 +366,8 @@
+@@ -405,6 +407,8 @@
      wire         overlap_encloses = piece_before & piece_passes & ~piece_empty;
      wire         overlap_covered = ~piece_before & ~piece_after & ~piece_passes & ~piece_empty;
      wire         overlap_back = ~piece_before & ~piece_after & piece_passes & ~piece_empty;
@@ -18,7 +18,7 @@
  
      // trimmed words
      wire [14:0]  back_len = piece_end[14:0] - frag_end[14:0];
-@@ -632,7 +636,7 @@
+@@ -673,7 +677,7 @@
                  if (do_split) begin
                      split_pending <= 1'b1;
                  end
@@ -27,9 +27,10 @@
                      discard_add <= 1'b1;
                  end
                  if (counts) begin
+Only in b/rtl/slice: kells_order.v.orig
 --- a/rtl/slice/kells_reader.v
 +++ b/rtl/slice/kells_reader.v
-@@ -589,6 +589,7 @@
+@@ -650,6 +650,7 @@
      reg  [1:0]  free_write;
      reg  [1:0]  free_read;
      reg  [2:0]  free_count;
@@ -37,7 +38,7 @@
  
      wire        piece_empty = piece_count == 2'd0;
      wire        head_final  = piece_empty ? push_final : piece_final[piece_read];
-@@ -657,6 +658,11 @@
+@@ -718,6 +719,11 @@
      wire        free_push = fetch_free | pair_free;
      wire [7:0]  free_push_blk = piece_end ? chain_first : (pair_free ? pair_blk : head_blk);
      wire        free_push_rel = load_idle & head_final;
@@ -49,7 +50,7 @@
      wire [7:0]  free_head = free_blk[free_read];
      wire        free_head_rel = free_rel[free_read];
  
-@@ -671,6 +677,9 @@
+@@ -732,6 +738,9 @@
              free_blk[free_write] <= free_push_blk;
              free_rel[free_write] <= free_push_rel;
          end
@@ -59,7 +60,7 @@
      end
  
      always @(posedge clk) begin
-@@ -685,15 +694,21 @@
+@@ -746,15 +755,21 @@
              free_write <= 2'd0;
              free_read  <= 2'd0;
              free_count <= 3'd0;
@@ -83,7 +84,7 @@
          end
      end
  
-@@ -1330,6 +1345,6 @@
+@@ -1391,6 +1406,6 @@
                    | token_cut | gather_valid | gather_final | gather_cut | final_hold | half_valid
                    | injecting | free_owed | pair_free | ~out_empty | ~frame_empty | (egress_state != E_IDLE)
                    | (guard != 4'd0) | req_state | fd_valid | free_tail_next | ev_sent | ev_drop
@@ -91,3 +92,4 @@
 +                  | walk_drop | walk_drop_wait | release_owed;
  
  endmodule
+Only in b/rtl/slice: kells_reader.v.orig

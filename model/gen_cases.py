@@ -1946,6 +1946,16 @@ def slice_overlap(rng):
             send_overlap_case(harness, rng, keys.next(protocol, data, apart=False), layout)
         harness.sync()
         harness.expire(1)
+
+    # a split whose back piece ends at byte 1,536, bit 10 of the end set: the walk's
+    # count reaches 1,536 and the MF-clear fragment at that offset completes in order
+    protocol, data = tunnel_datagram(rng, "vxlan", 1800)
+    datagram = keys.next(protocol, data, apart=False)
+    harness.send(0, datagram.frame(0, data[:1536], 1))
+    harness.send(0, datagram.frame(512, data[512:768], 1))
+    harness.send(0, datagram.frame(1536, data[1536:], 0))
+    harness.sync()
+    harness.counters()
     harness.finish()
     return script
 
@@ -2679,6 +2689,204 @@ def slice_reset_release(rng):
     return script
 
 
+# Small fragments of new keys: 24 payload bytes with MF set, offset 0, four beats
+SMALL_PAYLOAD = 24
+
+
+def small_fragment(rng, keys, set_index=None):
+    protocol, data = tunnel_datagram(rng, "vxlan", SMALL_PAYLOAD - 16)
+    datagram = keys.next(protocol, data, apart=False)
+    # the key's own set is kept unless a set is asked for; the meta then carries that set
+    return datagram, datagram.frame(0, data[:SMALL_PAYLOAD], 1)
+
+
+def slice_max_length(rng):
+    """A bypass frame and a fragment of exactly 16,384 payload bytes (256 blocks), the
+    largest that the slice stores (interface, "Drops and counters"). Each is taken
+    against 256 blocks and gives them back: the bypass frame when it has left, the
+    fragment when its datagram times out. Register 0x16 then reads all blocks and
+    descriptors free, and later fragments and bypass frames are delivered. A bypass
+    frame of 16,321 bytes, also 256 blocks, is run as a control."""
+    harness = SliceHarness(rng)
+    script = harness.script
+    harness.prologue()
+    keys = harness.keys
+    timeout = 1
+    script.wait(SERVE_AFTER_RESET)
+    harness.configure_timeout(timeout)
+
+    def later_traffic():
+        # a fragmented datagram and a bypass frame after the large one
+        datagram = slice_datagram(rng, keys, length_range=(400, 700))
+        harness.send_datagram(rng.randrange(4), datagram, cut(datagram.data, [256]))
+        datagram = slice_datagram(rng, keys, length_range=(300, 500))
+        harness.send(rng.randrange(4), datagram.frame(0, datagram.data, 0))
+        harness.sync()
+        harness.counters()
+
+    # case 1: a bypass frame of 16,384 payload bytes, VXLAN, 1,027 beats
+    for payload in (16384, 16321):
+        protocol, data = sized_datagram(rng, "vxlan", payload)
+        datagram = keys.next(protocol, data, apart=False)
+        harness.send(0, datagram.frame(0, data, 0))
+        harness.sync()
+        harness.counters()
+        later_traffic()
+
+    # case 2: one fragment of 16,384 payload bytes, MF 1, offset 0, left open until it
+    # times out
+    protocol, data = sized_datagram(rng, "vxlan", 16384 + 600)
+    datagram = keys.next(protocol, data, apart=False)
+    harness.send(1, datagram.frame(0, data[:16384], 1))
+    harness.sync()
+    harness.counters()
+    harness.expire(timeout)
+    harness.counters()
+    later_traffic()
+    harness.finish()
+    return script
+
+
+def slice_refused_runs(rng):
+    """Runs of 128 or more refused or set-full fragments before an eviction
+    (interface, "Timeout"; refused fragments are consumed at line rate).
+    Case 1: tick period 16,384, timeout 2. One datagram of 16 fragments of 1,024
+    bytes with MF set takes every block and stays open; then 700 small fragments of
+    new keys with random ports and gaps, each refused for blocks, opening its
+    datagram marked for discard until its set is full. Every datagram is evicted
+    and every block and descriptor is free again, and a later datagram is delivered.
+    Case 2: tick period 4,096, timeout 3, 6,000 small fragments of new keys at one
+    beat a cycle, ports in turn. The model has no clock and can't tell which of these
+    meet an eviction first, so this case checks only what holds in any order: the
+    stream is taken within the bench's idle limit, no frame leaves, and once every
+    datagram has timed out register 0x16 reads all blocks and descriptors free.
+    Case 3: the rounds of chase_wait_rounds."""
+    harness = SliceHarness(rng)
+    script = harness.script
+    harness.prologue()
+    keys = harness.keys
+    script.wait(SERVE_AFTER_RESET)
+
+    # case 1
+    period = 16384
+    timeout = 2
+    harness.configure_timeout(timeout, period)
+    protocol, data = sized_datagram(rng, "vxlan", 16 * 1024 + 400)
+    big = keys.next(protocol, data, apart=False)
+    for index in range(16):
+        harness.send(index % 4, big.frame(1024 * index, data[1024 * index:1024 * (index + 1)], 1))
+    harness.sync()
+    assert harness.model.free_blocks == 0
+    script.ring_read(SLICE_STATION, km.REG_FREE, harness.model.status_word(), mask=0x01FF01FF)
+    script.rsync()
+    for _ in range(700):
+        _datagram, frame = small_fragment(rng, keys)
+        harness.send(rng.randrange(4), frame)
+        gap = rng.choice((0, 0, 0, 1, 2, 5, 12))
+        if gap:
+            script.gap(0, gap)
+    harness.sync()
+    harness.counters()
+    harness.expire(timeout, period)
+    harness.counters()
+    datagram = slice_datagram(rng, keys, length_range=(400, 700))
+    harness.send_datagram(2, datagram, cut(datagram.data, [256]))
+    harness.sync()
+    harness.counters()
+
+    # case 2: the slice takes these as the top would deliver them from four ports at
+    # full rate; the model is not given them
+    period = TICK_MIN
+    timeout = 3
+    harness.configure_timeout(timeout, period)
+    for index in range(6000):
+        _datagram, frame = small_fragment(rng, keys)
+        fragment = km.parse_frame(frame, index % 4)
+        script.frame(0, frame, meta=fragment.meta())
+    script.idle()
+    # every datagram of the stream expires by (timeout + 2) ticks and 64 cycles after
+    # its last fragment; the wait below is one tick longer
+    script.wait((timeout + 3) * period)
+    script.idle()
+    script.ring_read(SLICE_STATION, km.REG_FREE, 0x01000100, mask=0x01FF01FF)
+    script.ring_read(SLICE_STATION, km.REG_SENT, harness.model.counters[km.REG_SENT])
+    script.rsync()
+
+    # case 3: an eviction that waits behind a long one while refused fragments flow;
+    # each round starts from a core reset and a new model
+    chase_wait_rounds(harness, rng)
+    harness.finish()
+    return script
+
+
+def slice_prior_wait(rng):
+    """In-order completions that wait in the reader's queue while 128 or more commands
+    finish. Egress is held; two open datagrams fill set 77, four datagrams complete in
+    order (their frames wait), and 160 fragments of new keys to set 77 are each dropped
+    for the full set, one drop command each. Once egress is ready the four frames leave."""
+    harness = SliceHarness(rng)
+    script = harness.script
+    harness.prologue()
+    keys = harness.keys
+    full_set = 77
+    script.wait(SERVE_AFTER_RESET)
+    for _ in range(2):
+        datagram = slice_datagram(rng, keys, length_range=(300, 400))
+        harness.send(0, datagram.frame(*cut(datagram.data, [128])[0]), set_index=full_set)
+    harness.sync()
+    script.ready(0xF, STALLED)
+    for index in range(4):
+        datagram = slice_datagram(rng, keys, length_range=(1200, 1400))
+        harness.send_datagram(index, datagram, cut(datagram.data, [704]))
+    for _ in range(160):
+        _datagram, frame = small_fragment(rng, keys)
+        harness.send(rng.randrange(4), frame, set_index=full_set)
+    script.wait(3000)
+    script.ready(0xF, READY)
+    harness.finish()
+    return script
+
+
+
+
+def chase_wait_rounds(harness, rng):
+    """An eviction that waits behind a long one while refused fragments flow. Each round
+    starts from a core reset, so every round has the same tick phase: tick period 4,096,
+    timeout 1. One datagram of 255 fragments of 64 bytes (way 0 of set 10) and one of one
+    fragment (way 1 of set 10) take every block and descriptor; both expire in one visit at
+    the second tick. The eviction of way 0 frees 255 descriptors one by one, and the
+    eviction of way 1 waits behind it. A stream of fragments of one key, each refused for
+    8 x offset + length above 16,384 (offset 16,376, 16 bytes, four beats), starts about
+    1,200 cycles before that tick and runs past it. The rounds end the stream after 440 to
+    760 fragments, 80 apart (320 cycles), so that one round ends it while the second
+    eviction waits with the writer 128 or more fragments past its seq. In each round both
+    datagrams and the stream's own expire, register 0x16 reads all blocks and descriptors
+    free, and the counters are checked."""
+    script = harness.script
+    for stream in range(440, 761, 80):
+        harness.reset(cycles=SLICE_RING_RESET_CYCLES)
+        keys = harness.keys
+        script.wait(SERVE_AFTER_RESET)
+        harness.configure_timeout(1)
+        protocol, data = sized_datagram(rng, "vxlan", 255 * 64 + 200)
+        long_list = keys.next(protocol, data, set_index=10, apart=False)
+        for index in range(255):
+            harness.send(index % 4, long_list.frame(64 * index, data[64 * index:64 * (index + 1)], 1),
+                         set_index=10)
+        protocol, data = sized_datagram(rng, "vxlan", 400)
+        short_list = keys.next(protocol, data, set_index=10, apart=False)
+        harness.send(0, short_list.frame(0, data[:64], 1), set_index=10)
+        # the two datagrams drain in about 2,000 cycles; the stream starts well after
+        script.wait(6400)
+        protocol, data = sized_datagram(rng, "vxlan", 400)
+        over = keys.next(protocol, data, set_index=200, apart=False)
+        frame = over.frame(2047 * 8, data[:16], 1)
+        for index in range(stream):
+            harness.send(index % 4, frame, set_index=200)
+        harness.sync()
+        harness.expire(1)
+        harness.counters()
+
 FRA_RUNS = {
     "workload": fra_workload,
     "random": fra_random,
@@ -2705,6 +2913,9 @@ SLICE_RUNS = {
     "ring": slice_ring,
     "reset_min": slice_reset_min,
     "reset_release": slice_reset_release,
+    "max_length": slice_max_length,
+    "refused_runs": slice_refused_runs,
+    "prior_wait": slice_prior_wait,
 }
 
 
