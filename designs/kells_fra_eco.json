@@ -63,7 +63,9 @@
       "+test=reset",
       "+test=ring",
       "+verilator+rand+reset+2 +test=reset_min",
-      "+test=reset_release"
+      "+test=reset_release",
+      "+test=cut_keep",
+      "+test=read_reset"
     ]
   },
   "spec": "doc/interface.rst",

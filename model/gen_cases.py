@@ -19,6 +19,7 @@ OP_RSYNC = 0x21
 OP_RALIGN = 0x22
 OP_RPHASE = 0x23
 OP_STRICT = 0x24
+OP_RCOVER = 0x25
 OP_RST_ON = 0x30
 OP_READY = 0x31
 OP_RCLK = 0x32
@@ -45,6 +46,7 @@ FIG_IDLE_END = 13
 READY = 0
 STALLED = 1
 RANDOM_READY = 2
+READY_30 = 3               # ready in 77 of 256 cycles, about 30 %
 
 BROADCAST = 15
 SLICE_STATION = 6          # kells_slice_tb ties slice_id to 5
@@ -145,6 +147,11 @@ class Script:
         """Strict ring checks. junk: dispatch beats with d_valid high while a slice's rst is
         high and in the cycle after it falls; junk_clearing: also in the clearing after it."""
         self.command(OP_STRICT, int(on) | (int(junk) << 1) | (int(junk_clearing) << 2))
+
+    def ring_cover(self, count):
+        """The ring check, where the bench builds it, must see at least count read words
+        loaded by the ring side with a core reset between the acknowledge and the load."""
+        self.command(OP_RCOVER, count)
 
     def ring_read(self, station, address, value, **extra):
         self.ring(station, address, value, **extra)
@@ -2551,6 +2558,115 @@ def slice_reset_release(rng):
     return script
 
 
+def fra_cut_keep(rng):
+    """ERSPAN III datagrams of three fragments in order on one port (280, 224 and 200 payload
+    bytes) whose middle fragment is a short frame: its Ethernet frame ends after 0 to 223 of its
+    224 payload bytes, one datagram for each, and one datagram whose middle fragment is whole
+    (224 bytes), delivered whole. The egress ports are ready in about 30 % of
+    cycles, so the cut frame's last beat waits in the egress FIFO in some cases and goes
+    round it in others. The reference model takes the whole middle fragment; each expected
+    frame is its inner frame up to the last byte received. The frame leaves cut at the short
+    piece: every byte is the inner frame's byte at that position, it ends no later than the
+    last byte received, and its last beat may carry no byte (interface, "Output frames")."""
+    harness = TopHarness(rng)
+    script = harness.script
+    harness.prologue()
+    script.ready(0xF, READY_30)
+    first_bytes = 280
+    for received in range(0, 225):
+        port = received % 4
+        protocol, data = sized_datagram(rng, "erspan3", 280 + 224 + 200)
+        datagram = harness.keys.next(protocol, data)
+        pieces = cut(data, [first_bytes, 224])
+        harness.send(port, datagram.frame(*pieces[0]))
+        # the short middle fragment: 14 + 20 header bytes and 'received' payload bytes
+        script.frame(port, datagram.frame(*pieces[1], truncate=34 + received))
+        fragment = harness.model.ingress(port, datagram.frame(*pieces[1]))
+        # the last fragment completes the datagram
+        script.frame(port, datagram.frame(*pieces[2]))
+        harness.model.ingress(port, datagram.frame(*pieces[2]))
+        outputs = harness.model.collect()
+        assert len(outputs) == 1
+        if received == 224:
+            script.expect(outputs[0])
+            continue
+        # the short frame counts one refusal, and the datagram one drop; the cut frame is
+        # sent and counted as sent (interface, "Drops and counters")
+        slice_model = harness.model.slices[fragment.slice_index]
+        slice_model.counters[km.REG_REFUSED] += 1
+        slice_model.counters[km.REG_DROPS] += 1
+        strip = len(data) - len(outputs[0].data)
+        outputs[0].data = outputs[0].data[:first_bytes + received - strip]
+        script.expect(outputs[0], prefix=True)
+    harness.finish()
+    return script
+
+
+# Core reset at a ring read's answer: rst_n falls this many ns after the station's clk side has
+# loaded the read word and toggled the acknowledge, so that the station's clk reset begins
+# before the ring_clk edge that loads read_word (or soon after it).
+READ_RESET_DELAYS = range(13, 26)
+# clk cycles from the OP_RALIGN point to the clk edge that toggles the acknowledge of a read
+# queued there, by ring_clk phase (RING_PHASES) and station (0 the top, then the slices in ring
+# order). Measured with the ring check's trace (+ring_check_trace) on this run made with
+# READ_RESET_MEASURE = 200: the same at both phases, 10 cycles more at each station.
+READ_ACK_CYCLES = {
+    "leads": (34, 44, 54, 64, 74, 84, 94),
+    "meets": (34, 44, 54, 64, 74, 84, 94),
+}
+# rst_n falls at the clk edge after the script's reset command
+RESET_COMMAND_LEAD = 1
+# None, or one case per phase and station with the reset command this many cycles after
+# OP_RALIGN, to measure READ_ACK_CYCLES
+READ_RESET_MEASURE = None
+
+
+def fra_read_reset(rng):
+    """A ring read of an ID register at each station (the top's and each slice's), at two
+    ring_clk phases, with rst_n falling 13 to 25 ns after the station's clk side has loaded the
+    read word and toggled the acknowledge: the station's clk reset begins before the ring_clk
+    edge that loads read_word. The read returns the register's value, its reset value or zero
+    (interface, "Reset"), and the next read is served normally. Where the bench builds the ring
+    check, it judges that the read word holds across the crossing, and the run must show the
+    reset between the acknowledge and the load in some of these cases."""
+    harness = TopHarness(rng)
+    script = harness.script
+    harness.prologue()
+    script.strict()
+    cases = 0
+    for name, shift, lead in RING_PHASES[:2]:
+        if shift:
+            script.ring_phase(shift)
+        for station in range(0, km.SLICES + 1):
+            value = km.TOP_ID_VALUE if station == 0 else km.SLICE_ID_VALUE
+            for delay in READ_RESET_DELAYS:
+                if READ_RESET_MEASURE is None:
+                    start = READ_ACK_CYCLES[name][station] + delay - RESET_COMMAND_LEAD
+                else:
+                    start = READ_RESET_MEASURE
+                timeline = Timeline(script)
+                timeline.at(0, lambda: script.ring_read(station, km.REG_ID, value, judged=True, other=value))
+                timeline.at(start, lambda: script.reset_on(flush=False))
+                timeline.at(start + RST_N_MIN_CYCLES, lambda: script.reset_off(minimum=True))
+                timeline.emit()
+                harness.model = km.BlockModel(revision=REVISION)
+                script.wait(SERVE_AFTER_RESET)
+                script.ring_read(station, km.REG_ID, value)
+                script.rsync()
+                cases += 1
+                if READ_RESET_MEASURE is not None:
+                    break
+    script.ring_cover(READ_RESET_COVER)
+    harness.finish(full=True, top_full=True)
+    return script
+
+
+# read words of fra_read_reset that the ring side must load with a core reset between the
+# acknowledge and the load; the run gives 93 (the ring check's count), the bar leaves room
+# for a shift of a cycle or two in the stations' reset pipelines
+READ_RESET_COVER = 80
+
+
 FRA_RUNS = {
     "workload": fra_workload,
     "random": fra_random,
@@ -2564,6 +2680,8 @@ FRA_RUNS = {
     "ring": fra_ring,
     "reset_min": fra_reset_min,
     "reset_release": fra_reset_release,
+    "cut_keep": fra_cut_keep,
+    "read_reset": fra_read_reset,
 }
 
 SLICE_RUNS = {

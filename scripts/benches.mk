@@ -25,6 +25,38 @@ reset-release:
 	echo "reset-release: $$failed of $(words $(RESET_RELEASE_RUNS)) runs failed"; \
 	test $$failed -eq 0
 
+# The ring stations' read-word crossing check (tb/kells_ring_check.sv) in the four-state simulator,
+# in both revisions: the runs that reset a station around its read answers, each with the checker
+# bound to every station. It asserts the hold that the crossing waiver of the read word states in
+# the four sign-off configurations. The sign-off configurations list the same runs as an extra
+# bench, which counts only for the coverage and mutants checks.
+.PHONY: ring-check
+
+RING_CHECK_RUNS := kells_slice_tb:ring kells_slice_tb:reset kells_slice_tb:reset_min kells_slice_tb:reset_release \
+	kells_fra_tb:ring kells_fra_tb:reset kells_fra_tb:reset_min kells_fra_tb:reset_release kells_fra_tb:read_reset
+
+ring-check: eco-src
+	@rm -rf $(BUILD)/checks/ring_check
+	@mkdir -p $(BUILD)/checks/ring_check
+	@failed=0; runs=0; \
+	for tree in base:. eco:$(ECO_SRC); do \
+	    revision=$${tree%%:*}; root=$${tree##*:}; \
+	    for item in $(RING_CHECK_RUNS); do \
+	        bench=$${item%%:*}; run=$${item##*:}; runs=$$((runs + 1)); \
+	        log=$(CURDIR)/$(BUILD)/checks/ring_check/$${revision}_$${bench}_$$run.log; \
+	        $(call ring_check_simulate,$$root,$$bench,$$run,$$log); \
+	        if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
+	           && grep -q "ring check: [0-9]* read words loaded" $$log; then \
+	            echo "ring-check: $$revision $$bench $$run PASS: $$(grep -h 'ring check: ' $$log | sed 's/.*ring check: //')"; \
+	        else \
+	            failed=$$((failed + 1)); echo "ring-check: $$revision $$bench $$run FAIL, see $$log"; \
+	            grep -h "ERROR" $$log | head -4; \
+	        fi; \
+	    done; \
+	done; \
+	echo "ring-check: $$failed of $$runs runs failed"; \
+	test $$failed -eq 0
+
 # The slice bench on a gate-level netlist (make bench-netlist), and on a copy of that netlist with
 # one AND2x2 made an OR2x2 (make bench-mutant). Every run that the design description lists runs,
 # from the project's root, with the cell models of tools/bench.mk; the results go to BENCH_OUT.

@@ -366,7 +366,8 @@ module kells_fra_tb;
             case (ready_mode[p])
                 2'd0: next_ready[p] = 1'b1;
                 2'd1: next_ready[p] = 1'b0;
-                default: next_ready[p] = random_bits[3 * p];
+                2'd2: next_ready[p] = random_bits[3 * p];
+                default: next_ready[p] = random_bits[8 * p +: 8] < 8'd77;
             endcase
         end
         eg_tready <= next_ready;
@@ -441,6 +442,19 @@ module kells_fra_tb;
         if (gate_slice_errors + gate_top_errors != gate_errors_seen) begin
             gate_errors_seen = gate_slice_errors + gate_top_errors;
             report_error("root clock gate check failed (line above)");
+        end
+    end
+`endif
+
+`ifdef KELLS_RING_CHECKS
+    // Read-word crossing check of every ring station (tb/kells_ring_check.sv). It reads the
+    // stations inside the design, so only the sign-off's extra bench builds it.
+    integer ring_check_errors_seen = 0;
+
+    always @(posedge clk) begin
+        if (kells_ring_pkg::errors != ring_check_errors_seen) begin
+            ring_check_errors_seen = kells_ring_pkg::errors;
+            report_error("ring station read-word crossing check failed (line above)");
         end
     end
 `endif

@@ -566,4 +566,17 @@ module kells_slice_tb;
     end
 `endif
 
+`ifdef KELLS_RING_CHECKS
+    // Read-word crossing check of the slice's ring station (tb/kells_ring_check.sv). It reads
+    // the station inside the slice, so only the sign-off's extra bench builds it.
+    integer ring_check_errors_seen = 0;
+
+    always @(posedge clk) begin
+        if (kells_ring_pkg::errors != ring_check_errors_seen) begin
+            ring_check_errors_seen = kells_ring_pkg::errors;
+            report_error("ring station read-word crossing check failed (line above)");
+        end
+    end
+`endif
+
 endmodule

@@ -12,6 +12,7 @@ localparam [7:0] OP_RSYNC  = 8'h21;
 localparam [7:0] OP_RALIGN = 8'h22;
 localparam [7:0] OP_RPHASE = 8'h23;
 localparam [7:0] OP_STRICT = 8'h24;
+localparam [7:0] OP_RCOVER = 8'h25;
 localparam [7:0] OP_RST_ON = 8'h30;
 localparam [7:0] OP_READY  = 8'h31;
 localparam [7:0] OP_RCLK   = 8'h32;
@@ -70,6 +71,8 @@ reg [3:0] frame_tag [0:FRAMES-1];
 reg [31:0] frame_hash [0:FRAMES-1];
 reg frame_matched [0:FRAMES-1];
 integer frames_received;
+// frames whose last beat carries no byte
+integer frames_empty_last;
 
 // received frames, one buffer per egress port
 reg [127:0] rx_data [0:3][0:RX_BEATS-1];
@@ -153,8 +156,13 @@ reg ring_reset;
 longint reset_release_cycle;
 longint ring_release_cycle;
 
-// egress ready patterns: 0 ready, 1 stalled, 2 random
+// egress ready patterns: 0 ready, 1 stalled, 2 random (half of the cycles); in the block
+// bench 3 is random in 77 of 256 cycles (about 30 %), in the slice bench as 2
 reg [1:0] ready_mode [0:3];
+
+// Read words of the ring stations' crossing that the run must see loaded with a reset
+// between the acknowledge and the load (OP_RCOVER); judged where the ring check is built.
+integer ring_cover_min;
 reg [31:0] lfsr;
 
 // $finish ends the run at the end of the time step: hold the caller until then
@@ -215,6 +223,7 @@ task automatic init_common();
     end
     bench_done = 1'b0;
     frames_received = 0;
+    frames_empty_last = 0;
     last_egress_cycle = 0;
     latency_limit = 0;
     latency_worst = 0;
@@ -233,6 +242,7 @@ task automatic init_common();
     ring_frames_kept_served = 0;
     ring_frames_kept_unserved = 0;
     ring_strict = 1'b0;
+    ring_cover_min = 0;
     ring_send_slot = -1;
     ring_shift_ns = 0.0;
     ring_serve_from_ns = 0.0;
@@ -407,6 +417,9 @@ task automatic egress_beat(input integer port, input [127:0] data, input [15:0] 
             end
         end
         // a frame cut at a short piece may end with a beat of no byte (interface, egress frames)
+        if (keep == 16'h0000) begin
+            frames_empty_last = frames_empty_last + 1;
+        end
     end
     rx_data[port][rx_count[port]] = data;
     rx_keep[port][rx_count[port]] = keep;
@@ -429,6 +442,19 @@ function automatic bit beat_equal(input [127:0] a, input [15:0] a_keep, input [1
     end
 endfunction
 
+// The last beat of a truncated frame: each byte it carries lies inside the expected beat and
+// equals it; past the expected frame's last beat (there is none) it carries no byte.
+function automatic bit prefix_beat(input [127:0] data, input [15:0] keep, input bit present,
+                                   input [127:0] want, input [15:0] want_keep);
+    integer i;
+    prefix_beat = 1'b1;
+    for (i = 0; i < 16; i = i + 1) begin
+        if (keep[i] && (!present || !want_keep[i] || data[8*i +: 8] !== want[8*i +: 8])) begin
+            prefix_beat = 1'b0;
+        end
+    end
+endfunction
+
 task automatic match_frame(input integer port);
     integer f;
     integer b;
@@ -440,15 +466,24 @@ task automatic match_frame(input integer port);
     count = rx_count[port];
     for (f = 0; f < frame_count && found < 0; f = f + 1) begin
         if (!frame_matched[f] && (frame_port[f] == port[1:0] || frame_any_port[f])) begin
-            if (frame_prefix[f] && count < frame_beats[f]) begin
-                // a truncated frame: every beat but the last as expected
+            if (frame_prefix[f] && count <= frame_beats[f] + 1) begin
+                // A truncated frame (interface, "Output frames"): every beat but the last as
+                // expected, and every byte of the last beat the expected frame's byte at that
+                // position. The expected frame ends at the last byte that may be sent, so a
+                // byte past it fails; a last beat of no byte may follow its last beat.
                 same = 1'b1;
                 for (b = 0; b + 1 < count; b = b + 1) begin
-                    if (!beat_equal(rx_data[port][b], rx_keep[port][b],
-                                    expect_word[frame_start[f] + b][127:0],
-                                    expect_word[frame_start[f] + b][143:128])) begin
+                    if (b >= frame_beats[f]
+                        || !beat_equal(rx_data[port][b], rx_keep[port][b],
+                                       expect_word[frame_start[f] + b][127:0],
+                                       expect_word[frame_start[f] + b][143:128])) begin
                         same = 1'b0;
                     end
+                end
+                if (!prefix_beat(rx_data[port][count - 1], rx_keep[port][count - 1], count - 1 < frame_beats[f],
+                                 expect_word[frame_start[f] + count - 1][127:0],
+                                 expect_word[frame_start[f] + count - 1][143:128])) begin
+                    same = 1'b0;
                 end
                 if (same) begin
                     found = f;
@@ -471,8 +506,10 @@ task automatic match_frame(input integer port);
     if (found < 0) begin
         report_error($sformatf("port %0d: unexpected frame of %0d beats, first beat %h keep %h",
                                port, count, rx_data[port][0], rx_keep[port][0]));
-        for (b = 0; b < count && b < 4; b = b + 1) begin
-            $display("  beat %0d: %h %h", b, rx_data[port][b], rx_keep[port][b]);
+        for (b = 0; b < count; b = b + 1) begin
+            if (b < 4 || b + 1 == count) begin
+                $display("  beat %0d: %h %h", b, rx_data[port][b], rx_keep[port][b]);
+            end
         end
         return;
     end
@@ -968,6 +1005,22 @@ task automatic final_checks();
     end
     $display("bench %s: %0d frames received, %0d cycles, %0d ring frames lost to resets",
              test_name, frames_received, cycle, ring_frames_lost);
+    if (frames_empty_last != 0) begin
+        $display("bench %s: %0d frames ended with a beat of no byte", test_name, frames_empty_last);
+    end
+`ifdef KELLS_RING_CHECKS
+    $display("bench %s: ring check: %0d read words loaded, %0d with a reset between the acknowledge and the load",
+             test_name, kells_ring_pkg::loads, kells_ring_pkg::reset_loads);
+    if (kells_ring_pkg::reset_loads < ring_cover_min) begin
+        report_error($sformatf("ring check: %0d read words loaded with a reset between the acknowledge and the load, fewer than %0d",
+                               kells_ring_pkg::reset_loads, ring_cover_min));
+    end
+`else
+    if (ring_cover_min > 0) begin
+        $display("bench %s: ring check not built in this bench: the %0d read words with a reset between the acknowledge and the load are not judged here",
+                 test_name, ring_cover_min);
+    end
+`endif
     if (ring_strict) begin
         $display("bench %s: ring frames that a reset could cut: %0d back whole and served, %0d whole and unserved, %0d cut, %0d lost",
                  test_name, ring_frames_kept_served, ring_frames_kept_unserved, ring_frames_cut, ring_frames_lost);
@@ -1036,6 +1089,9 @@ task automatic run_script();
             OP_STRICT: begin
                 ring_strict = arg[0];
                 bench_strict(arg);
+            end
+            OP_RCOVER: begin
+                ring_cover_min = int'(arg);
             end
             OP_RST_ON: begin
                 bench_reset_on(arg);
