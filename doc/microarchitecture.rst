@@ -181,7 +181,12 @@ The station's frame logic runs on ``ring_clk``. Registers live on ``clk``.
 A toggle request crosses to ``clk`` through a two-flop synchroniser with the
 address and write data held, the core side answers with a toggle and a held
 read word, and the answer crosses back the same way. The round trip fits in
-the four ring cycles between byte 1 and byte 6.
+the four ring cycles between byte 1 and byte 6. The read word
+(``hold_rdata``) changes only before the acknowledge toggles: it is loaded
+from the register file in the access, or cleared with the toggle that
+answers a request in either reset without an access. From the toggle to the
+next request it holds, in either reset too, so every bit that the ring side
+loads into ``read_word`` is stable.
 
 Each side learns of the other's reset through a two-flop synchroniser. The
 ring reset, registered on ``ring_clk`` (``ring_reset_seen``), makes the

@@ -163,4 +163,4 @@ reason = "address, write data and direction held on ring_clk from the request to
 scheme = "qualified"
 from = ["u_ring.hold_rdata"]
 to = ["u_ring.read_word"]
-reason = "read word held on clk from the acknowledge toggle to the next request, taken on ring_clk after the synchronised acknowledge"
+reason = "read word held on clk from the acknowledge toggle to the next request, in either domain's reset too, taken on ring_clk after the synchronised acknowledge; asserted by the ring check bench"

@@ -2,7 +2,8 @@
 // The frame logic on ring_clk delays the byte stream by one cycle and serves
 // frames for its own station (or, at a slice, writes to station 15). A register access
 // crosses to clk as a request toggle with the address and write data held;
-// the clk side answers with an acknowledge toggle and a held read word.
+// the clk side answers with an acknowledge toggle and a read word held until
+// the next request.
 module kells_ring (
     input  wire        ring_clk,
     input  wire        ring_rst,
@@ -190,7 +191,8 @@ module kells_ring (
             hold_write <= 1'b1;
         end
         // hold_rdata is stable from the acknowledge toggle until the next
-        // request, so it is taken here once acknowledge_sync has matched.
+        // request, in either reset too, so it is taken here once
+        // acknowledge_sync has matched.
         if (read_wait && request_idle && !ring_rst) begin
             read_word <= hold_rdata;
         end
@@ -233,8 +235,14 @@ module kells_ring (
             endcase
         end
 
-        if (rst) begin
-            hold_rdata <= 32'h0000_0000;
+        // hold_rdata changes only at an edge where the ring side can't load it:
+        // at access step 2, before the acknowledge toggles, or with the toggle
+        // that answers a request in reset, which returns zero. From the
+        // toggle to the next request it holds, in either reset too.
+        if (rst || ring_reset_sync) begin
+            if (request_sync != acknowledge_toggle) begin
+                hold_rdata <= 32'h0000_0000;
+            end
         end else if (access_step == 2'd2) begin
             hold_rdata <= reg_rdata;
         end
