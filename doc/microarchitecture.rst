@@ -816,7 +816,7 @@ Storage left on multiplexers:
   multiplexers it replaces.
 * ``u_reader``'s ``gather_data``, ``strip_prev`` and ``half_data``: written
   with every word of a datagram, most cycles under load.
-* The top's egress FIFO entries (4 x 6 x 133) and each parser's header
+* The top's egress FIFO entries (4 x 6 x 134) and each parser's header
   result (143 bits), beat-1 fields (102) and skid entry (134). They are
   written seldom, but a gate below the top's root gates deepens the top's
   balanced clock tree. With them, synthesis's layout estimate of the top's

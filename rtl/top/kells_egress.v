@@ -45,7 +45,7 @@ module kells_egress #(
     localparam integer DEPTH      = 7;
     localparam integer FIFO_DEPTH = DEPTH - 1;
     localparam integer BEAT       = 145;
-    localparam integer ENTRY      = 133;
+    localparam integer ENTRY      = 134;
     localparam integer SLICE_TOP  = SLICES - 1;
     localparam [2:0]   LAST_SLICE = SLICE_TOP[2:0];
     localparam [2:0]   FULL_SPACE = DEPTH[2:0];
@@ -217,8 +217,8 @@ module kells_egress #(
     end
 
     // Spine and east end, on the gated clock: beats are {eof, keep, data}.
-    // Keep is a contiguous run from byte 0, so a FIFO entry holds
-    // {eof, last byte index, data}.
+    // Keep is a contiguous run from byte 0 and a frame's last beat may carry
+    // no byte, so a FIFO entry holds {eof, no byte, last byte index, data}.
     reg  [3:0]            spine_valid;
     reg  [BEAT-1:0]       spine [0:3];
     reg  [3:0]            out_valid;
@@ -249,7 +249,7 @@ module kells_egress #(
 
     always @(*) begin
         for (k = 0; k < 4; k = k + 1) begin
-            fifo_in[k] = {spine[k][BEAT-1], 4'd0, spine[k][127:0]};
+            fifo_in[k] = {spine[k][BEAT-1], !spine[k][128], 4'd0, spine[k][127:0]};
             for (lane = 1; lane < 16; lane = lane + 1) begin
                 if (spine[k][128 + lane]) begin
                     fifo_in[k][131:128] = lane[3:0];
@@ -269,9 +269,10 @@ module kells_egress #(
             for (entry = 0; entry < FIFO_DEPTH; entry = entry + 1) begin
                 fifo_entry[k] = fifo_entry[k] | ({ENTRY{fifo_read[k][entry]}} & fifo[k][entry]);
             end
-            fifo_head[k] = {fifo_entry[k][ENTRY-1], 16'd1, fifo_entry[k][127:0]};
+            fifo_head[k] = {fifo_entry[k][ENTRY-1], 16'd0, fifo_entry[k][127:0]};
+            fifo_head[k][128] = !fifo_entry[k][132];
             for (lane = 1; lane < 16; lane = lane + 1) begin
-                fifo_head[k][128 + lane] = fifo_entry[k][131:128] >= lane[3:0];
+                fifo_head[k][128 + lane] = !fifo_entry[k][132] && (fifo_entry[k][131:128] >= lane[3:0]);
             end
         end
     end
