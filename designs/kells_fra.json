@@ -63,9 +63,7 @@
       "+test=reset",
       "+test=ring",
       "+verilator+rand+reset+2 +test=reset_min",
-      "+test=reset_release",
-      "+test=cut_keep",
-      "+test=read_reset"
+      "+test=reset_release"
     ]
   },
   "spec": "doc/interface.rst",

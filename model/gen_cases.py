@@ -767,6 +767,10 @@ def fra_tunnels(rng):
     protocol, data = tunnel_datagram(rng, "vxlan", 20)
     datagram = keys.next(protocol, data)
     harness.send(2, datagram.frame(0, data, 0, pad=12))
+    harness.sync()
+
+    # ERSPAN III datagrams whose middle fragment is a short frame, cut at egress
+    cut_frame_keep(harness, rng)
     harness.finish(full=True)
     return script
 
@@ -1251,6 +1255,9 @@ def fra_reset(rng):
         script.ring_read(1 + ring_cycle % km.SLICES, km.REG_ID, km.SLICE_ID_VALUE)
         script.ring_read(0, km.TOP_ID, km.TOP_ID_VALUE)
         script.rsync()
+
+    # rst_n falling between a ring read's acknowledge and the ring side's load of the read word
+    reset_at_read_answer(harness)
 
     # traffic after the last reset
     for port in range(4):
@@ -2558,7 +2565,7 @@ def slice_reset_release(rng):
     return script
 
 
-def fra_cut_keep(rng):
+def cut_frame_keep(harness, rng):
     """ERSPAN III datagrams of three fragments in order on one port (280, 224 and 200 payload
     bytes) whose middle fragment is a short frame: its Ethernet frame ends after 0 to 223 of its
     224 payload bytes, one datagram for each, and one datagram whose middle fragment is whole
@@ -2568,9 +2575,7 @@ def fra_cut_keep(rng):
     frame is its inner frame up to the last byte received. The frame leaves cut at the short
     piece: every byte is the inner frame's byte at that position, it ends no later than the
     last byte received, and its last beat may carry no byte (interface, "Output frames")."""
-    harness = TopHarness(rng)
     script = harness.script
-    harness.prologue()
     script.ready(0xF, READY_30)
     first_bytes = 280
     for received in range(0, 225):
@@ -2598,17 +2603,21 @@ def fra_cut_keep(rng):
         strip = len(data) - len(outputs[0].data)
         outputs[0].data = outputs[0].data[:first_bytes + received - strip]
         script.expect(outputs[0], prefix=True)
-    harness.finish()
-    return script
+    harness.sync()
+    script.ready(0xF, READY)
 
 
 # Core reset at a ring read's answer: rst_n falls this many ns after the station's clk side has
 # loaded the read word and toggled the acknowledge, so that the station's clk reset begins
 # before the ring_clk edge that loads read_word (or soon after it).
 READ_RESET_DELAYS = range(13, 26)
+# Stations of the sweep: the top's, and the first and last slices'. Every station is the same
+# kells_ring; the slices' differ only in their place on the ring, and the top's in one reset flop
+# less. Three stations keep the reset run's time down in the sign-off's two-state simulator.
+READ_RESET_STATIONS = (0, 1, 6)
 # clk cycles from the OP_RALIGN point to the clk edge that toggles the acknowledge of a read
 # queued there, by ring_clk phase (RING_PHASES) and station (0 the top, then the slices in ring
-# order). Measured with the ring check's trace (+ring_check_trace) on this run made with
+# order). Measured with the ring check's trace (+ring_check_trace) on fra_reset made with
 # READ_RESET_MEASURE = 200: the same at both phases, 10 cycles more at each station.
 READ_ACK_CYCLES = {
     "leads": (34, 44, 54, 64, 74, 84, 94),
@@ -2621,23 +2630,21 @@ RESET_COMMAND_LEAD = 1
 READ_RESET_MEASURE = None
 
 
-def fra_read_reset(rng):
-    """A ring read of an ID register at each station (the top's and each slice's), at two
-    ring_clk phases, with rst_n falling 13 to 25 ns after the station's clk side has loaded the
+def reset_at_read_answer(harness):
+    """A ring read of an ID register at the top's station and the first and last slices'
+    (READ_RESET_STATIONS), at two ring_clk phases, with rst_n falling 13 to 25 ns after the station's clk side has loaded the
     read word and toggled the acknowledge: the station's clk reset begins before the ring_clk
     edge that loads read_word. The read returns the register's value, its reset value or zero
     (interface, "Reset"), and the next read is served normally. Where the bench builds the ring
     check, it judges that the read word holds across the crossing, and the run must show the
-    reset between the acknowledge and the load in some of these cases."""
-    harness = TopHarness(rng)
+    reset between the acknowledge and the load in some of these cases. No ring_clk phase shift
+    may come before it in the run, as READ_ACK_CYCLES are measured from the run's own phase."""
     script = harness.script
-    harness.prologue()
     script.strict()
-    cases = 0
     for name, shift, lead in RING_PHASES[:2]:
         if shift:
             script.ring_phase(shift)
-        for station in range(0, km.SLICES + 1):
+        for station in READ_RESET_STATIONS:
             value = km.TOP_ID_VALUE if station == 0 else km.SLICE_ID_VALUE
             for delay in READ_RESET_DELAYS:
                 if READ_RESET_MEASURE is None:
@@ -2653,18 +2660,16 @@ def fra_read_reset(rng):
                 script.wait(SERVE_AFTER_RESET)
                 script.ring_read(station, km.REG_ID, value)
                 script.rsync()
-                cases += 1
                 if READ_RESET_MEASURE is not None:
                     break
     script.ring_cover(READ_RESET_COVER)
-    harness.finish(full=True, top_full=True)
-    return script
+    script.strict(False)
 
 
-# read words of fra_read_reset that the ring side must load with a core reset between the
-# acknowledge and the load; the run gives 93 (the ring check's count), the bar leaves room
+# read words of fra_reset that the ring side must load with a core reset between the
+# acknowledge and the load; the run gives 41 (the ring check's count), the bar leaves room
 # for a shift of a cycle or two in the stations' reset pipelines
-READ_RESET_COVER = 80
+READ_RESET_COVER = 34
 
 
 FRA_RUNS = {
@@ -2680,8 +2685,6 @@ FRA_RUNS = {
     "ring": fra_ring,
     "reset_min": fra_reset_min,
     "reset_release": fra_reset_release,
-    "cut_keep": fra_cut_keep,
-    "read_reset": fra_read_reset,
 }
 
 SLICE_RUNS = {

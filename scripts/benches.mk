@@ -33,7 +33,7 @@ reset-release:
 .PHONY: ring-check
 
 RING_CHECK_RUNS := kells_slice_tb:ring kells_slice_tb:reset kells_slice_tb:reset_min kells_slice_tb:reset_release \
-	kells_fra_tb:ring kells_fra_tb:reset kells_fra_tb:reset_min kells_fra_tb:reset_release kells_fra_tb:read_reset
+	kells_fra_tb:ring kells_fra_tb:reset kells_fra_tb:reset_min kells_fra_tb:reset_release
 
 ring-check: eco-src
 	@rm -rf $(BUILD)/checks/ring_check

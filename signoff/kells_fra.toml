@@ -109,7 +109,7 @@ top = "kells_fra_tb"
 files = ["tb/kells_ring_check.sv", "tb/kells_fra_tb.sv"]
 inc = ["tb"]
 defines = ["KELLS_RING_CHECKS"]
-plusargs = ["+test=ring", "+test=reset", "+verilator+rand+reset+2 +test=reset_min", "+test=reset_release", "+test=read_reset"]
+plusargs = ["+test=ring", "+test=reset", "+verilator+rand+reset+2 +test=reset_min", "+test=reset_release"]
 
 [[macro]]
 name = "fakeram_256x128"

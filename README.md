@@ -213,7 +213,9 @@ for pictures, Verilator, Python 3 and the ASAP7 platform under
 
 It runs the design, bench, coverage and mutant checks of both levels, the ECO
 revision's design and bench checks, the reset release runs of both benches in
-the four-state simulator (`make reset-release`), the
+the four-state simulator (`make reset-release`), the ring stations' read-word
+crossing check on the reset and ring runs of both benches in both revisions
+(`make ring-check`), the
 slice through placement, equivalence of
 the placed slice netlist with the RTL, the same proof on a copy with one gate
 changed (which must fail; a listed miss on L7, see Open items), the slice's floorplan and scan check, the top through
