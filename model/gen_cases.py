@@ -2569,8 +2569,8 @@ def cut_frame_keep(harness, rng):
     """ERSPAN III datagrams of three fragments in order on one port (280, 224 and 200 payload
     bytes) whose middle fragment is a short frame: its Ethernet frame ends after 0 to 223 of its
     224 payload bytes, one datagram for each, and one datagram whose middle fragment is whole
-    (224 bytes), delivered whole. The egress ports are ready in about 30 % of
-    cycles, so the cut frame's last beat waits in the egress FIFO in some cases and goes
+    (224 bytes), delivered whole. The egress ports are ready in about 30 % of cycles, so the
+    cut frame's last beat waits in the egress FIFO in some cases and goes
     round it in others. The reference model takes the whole middle fragment; each expected
     frame is its inner frame up to the last byte received. The frame leaves cut at the short
     piece: every byte is the inner frame's byte at that position, it ends no later than the
@@ -2632,10 +2632,11 @@ READ_RESET_MEASURE = None
 
 def reset_at_read_answer(harness):
     """A ring read of an ID register at the top's station and the first and last slices'
-    (READ_RESET_STATIONS), at two ring_clk phases, with rst_n falling 13 to 25 ns after the station's clk side has loaded the
-    read word and toggled the acknowledge: the station's clk reset begins before the ring_clk
-    edge that loads read_word. The read returns the register's value, its reset value or zero
-    (interface, "Reset"), and the next read is served normally. Where the bench builds the ring
+    (READ_RESET_STATIONS), at two ring_clk phases, with rst_n falling 13 to 25 ns after the
+    station's clk side has loaded the read word and toggled the acknowledge: in about half of
+    the cases the station's clk reset begins before the ring_clk edge that loads read_word.
+    The read returns the register's value, its reset value or zero, or is cut by the ring
+    reset (interface, "Reset"), and the next read is served normally. Where the bench builds the ring
     check, it judges that the read word holds across the crossing, and the run must show the
     reset between the acknowledge and the load in some of these cases. No ring_clk phase shift
     may come before it in the run, as READ_ACK_CYCLES are measured from the run's own phase."""
