@@ -28,8 +28,8 @@ reset-release:
 # The ring stations' read-word crossing check (tb/kells_ring_check.sv) in the four-state simulator,
 # in both revisions: the runs that reset a station around its read answers, each with the checker
 # bound to every station. It asserts the hold that the crossing waiver of the read word states in
-# the four sign-off configurations. The sign-off configurations list the same runs as an extra
-# bench, which counts only for the coverage and mutants checks.
+# the four sign-off configurations. The checker binds to kells_ring by name, which the sign-off's
+# mutant and coverage builds don't keep, so it is not an extra bench there.
 .PHONY: ring-check
 
 RING_CHECK_RUNS := kells_slice_tb:ring kells_slice_tb:reset kells_slice_tb:reset_min kells_slice_tb:reset_release \

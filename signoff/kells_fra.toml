@@ -100,17 +100,6 @@ inc = ["tb"]
 defines = ["KELLS_GATE_CHECKS"]
 plusargs = ["+test=workload"]
 
-# The ring stations' read-word crossing check (tb/kells_ring_check.sv): the design's bench with a
-# checker bound to each ring station, which reaches inside the design, so it stands here as an
-# extra bench on the RTL, as the clock gate checks do. It asserts the hold that the read word's
-# crossing waiver states, in the runs that reset a station around its read answers.
-[[extra_bench]]
-top = "kells_fra_tb"
-files = ["tb/kells_ring_check.sv", "tb/kells_fra_tb.sv"]
-inc = ["tb"]
-defines = ["KELLS_RING_CHECKS"]
-plusargs = ["+test=ring", "+test=reset", "+verilator+rand+reset+2 +test=reset_min", "+test=reset_release"]
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
@@ -163,4 +152,4 @@ reason = "address, write data and direction held on ring_clk from the request to
 scheme = "qualified"
 from = ["u_ring.hold_rdata"]
 to = ["u_ring.read_word"]
-reason = "read word held on clk from the acknowledge toggle to the next request, in either domain's reset too, taken on ring_clk after the synchronised acknowledge; asserted by the ring check bench"
+reason = "read word held on clk from the acknowledge toggle to the next request, in either domain's reset too, taken on ring_clk after the synchronised acknowledge; asserted by the ring check runs (make ring-check)"

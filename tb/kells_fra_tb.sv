@@ -448,7 +448,7 @@ module kells_fra_tb;
 
 `ifdef KELLS_RING_CHECKS
     // Read-word crossing check of every ring station (tb/kells_ring_check.sv). It reads the
-    // stations inside the design, so only the sign-off's extra bench builds it.
+    // stations inside the design, so only make ring-check builds it.
     integer ring_check_errors_seen = 0;
 
     always @(posedge clk) begin

@@ -12,9 +12,9 @@
 //      word that it held when the acknowledge toggled.
 // It also counts the read words loaded with a reset of the clk side between
 // the acknowledge and the load, the case that a clear in reset breaks.
-// The checker reaches inside the design, so only the sign-off's extra
-// benches build this file (with KELLS_RING_CHECKS); the design's own benches
-// stay at the pins, as their gate-level runs need.
+// The checker reaches inside the design, so only make ring-check builds this
+// file (with KELLS_RING_CHECKS); the design's own benches stay at the pins,
+// as their gate-level runs need.
 
 package kells_ring_pkg;
 

@@ -568,7 +568,7 @@ module kells_slice_tb;
 
 `ifdef KELLS_RING_CHECKS
     // Read-word crossing check of the slice's ring station (tb/kells_ring_check.sv). It reads
-    // the station inside the slice, so only the sign-off's extra bench builds it.
+    // the station inside the slice, so only make ring-check builds it.
     integer ring_check_errors_seen = 0;
 
     always @(posedge clk) begin
