@@ -181,7 +181,12 @@ The station's frame logic runs on ``ring_clk``. Registers live on ``clk``.
 A toggle request crosses to ``clk`` through a two-flop synchroniser with the
 address and write data held, the core side answers with a toggle and a held
 read word, and the answer crosses back the same way. The round trip fits in
-the four ring cycles between byte 1 and byte 6.
+the four ring cycles between byte 1 and byte 6. The read word
+(``hold_rdata``) changes only before the acknowledge toggles: it is loaded
+from the register file in the access, or cleared with the toggle that
+answers a request in either reset without an access. From the toggle to the
+next request it holds, in either reset too, so every bit that the ring side
+loads into ``read_word`` is stable.
 
 Each side learns of the other's reset through a two-flop synchroniser. The
 ring reset, registered on ``ring_clk`` (``ring_reset_seen``), makes the
@@ -860,7 +865,7 @@ Storage left on multiplexers:
   as much as the multiplexers it replaces.
 * ``u_reader``'s ``gather_data``, ``strip_prev`` and ``half_data``: written
   with every word of a datagram, most cycles under load.
-* The top's egress FIFO entries (4 x 6 x 133) and each parser's header
+* The top's egress FIFO entries (4 x 6 x 134) and each parser's header
   result (143 bits), beat-1 fields (102) and skid entry (134). They are
   written seldom, but a gate below the top's root gates deepens the top's
   balanced clock tree. With them, synthesis's layout estimate of the top's
