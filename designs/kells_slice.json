@@ -61,7 +61,8 @@
       "+test=reset",
       "+test=ring",
       "+verilator+rand+reset+2 +test=reset_min",
-      "+test=reset_release"
+      "+test=reset_release",
+      "+test=reader_hold"
     ]
   },
   "spec": "doc/interface.rst",

@@ -347,7 +347,11 @@ Block chain
   the free list's own order. After the last pop the writer writes
   ``next[last] = last``, which ends the chain.
 * Freeing a chain walks it from its first block to the self-linked block
-  and pushes each block onto the free list, one block a cycle.
+  and pushes each block onto the free list, one block a cycle. The walk
+  shares the table's read port with the reader's fetch. The fetch takes the
+  port only in a cycle in which it reads the last word of a block or skips
+  a block, so a fetch that waits for output room or for room in its
+  chain-free queue never stops the walk.
 
 Slice operation
 ~~~~~~~~~~~~~~~

@@ -1447,6 +1447,98 @@ def slice_throughput(rng):
     return script
 
 
+def slice_reader_hold(rng):
+    harness = SliceHarness(rng)
+    script = harness.script
+    harness.prologue()
+    keys = harness.keys
+
+    # A datagram whose pieces wait for the chain-free queue, and a datagram with an
+    # overlap behind its tunnel header (discarded in the eco revision, overwritten in
+    # the base one) whose last fragment follows the other's by 0 to 5 cycles.
+    # Then a datagram and a bypass frame. Egress ready.
+    for variant in range(48):
+        delay = variant % 8
+        first = slice_datagram(rng, keys, length_range=(1200, 1800))
+        first_pieces = even_cut(first.data, (len(first.data) // 3 + 7) // 8 * 8)
+        protocol, data = sized_datagram(rng, "vxlan", 736)
+        second = keys.next(protocol, data, apart=False)
+        second_pieces = [(0, data[0:24], 1), (24, data[24:488], 1), (32, data[32:40], 1),
+                         (488, data[488:568], 1), (568, data[568:736], 0)]
+        if variant < 24:
+            # the other datagram's first fragments between the long one's
+            for piece in first_pieces[:-1]:
+                harness.send(1, first.frame(*piece))
+            for piece in second_pieces[:-1]:
+                harness.send(1, second.frame(*piece))
+            harness.send(1, first.frame(*first_pieces[-1]))
+        else:
+            harness.send_datagram(1, first, first_pieces)
+            for piece in second_pieces[:-1]:
+                harness.send(1, second.frame(*piece))
+        script.gap(0, delay)
+        harness.send(1, second.frame(*second_pieces[-1]))
+        third = slice_datagram(rng, keys, length_range=(80, 400))
+        harness.send_datagram(1, third, cut(third.data, [64]))
+        protocol, data = tunnel_datagram(rng, "vxlan", rng.randrange(100, 400))
+        bypass = keys.next(protocol, data, apart=False)
+        harness.send(1, bypass.frame(0, data, 0))
+        harness.sync()
+    harness.counters()
+
+    # A delivered datagram's blocks come back while the next frame waits for its port.
+    # Port 3 is stalled while a datagram for it is read behind one for port 0, whose
+    # last piece's chain is still being freed; the datagrams for port 0 that follow
+    # need the delivered one's blocks, and held blocks refuse a fragment.
+    for variant in range(8):
+        script.ready(0x8, STALLED)
+        delivered = slice_datagram(rng, keys, length_range=(2900, 3000))
+        harness.send_datagram(0, delivered, cut(delivered.data, [512, 512]))
+        protocol, data = sized_datagram(rng, "vxlan", 2900 + 16 * variant)
+        waiting = keys.next(protocol, data, apart=False)
+        if variant % 2 == 0:
+            harness.send(3, waiting.frame(0, data, 0))
+        else:
+            harness.send_datagram(3, waiting, cut(data, [8 * (variant + 2)]))
+        for _ in range(4):
+            later = slice_datagram(rng, keys, length_range=(2800, 2900))
+            harness.send_datagram(0, later, cut(later.data, [1024, 1024]))
+        script.wait(2000)
+        script.ready(0x8, READY)
+        harness.sync()
+    harness.counters()
+
+    # A big bypass frame whose chain the free engine walks a block a cycle, a short
+    # datagram whose pieces and final record fill the chain-free queue behind it, then
+    # a datagram whose fetch starts at the writer's copy, at a block end.
+    for variant in range(16):
+        total = (2165, 3108)[variant % 2] - 50
+        protocol, data = sized_datagram(rng, "vxlan", total)
+        bypass = keys.next(protocol, data, apart=False)
+        harness.send(variant % 4, bypass.frame(0, data, 0))
+        protocol, data = sized_datagram(rng, "vxlan", 40 + 8 * (variant // 4))
+        short = keys.next(protocol, data, apart=False)
+        harness.send_datagram(variant % 4, short, cut(data, [24]))
+        protocol, data = sized_datagram(rng, "vxlan", rng.randrange(100, 300))
+        third = keys.next(protocol, data, apart=False)
+        harness.send_datagram(variant % 4, third, cut(data, [64]))
+        harness.sync()
+    harness.counters()
+
+    # Long datagrams from every port with each egress port ready about half the time.
+    script.ready(0xF, RANDOM_READY)
+    for _ in range(40):
+        datagram = slice_datagram(rng, keys, length_range=(1000, 4000))
+        pieces = random_pieces(rng, datagram.data, (2, 4), minimum=256)
+        harness.send_datagram(rng.randrange(4), datagram, pieces)
+        # the offered load stays below what a half-ready port drains
+        script.gap(0, 2 * (len(datagram.data) // 16))
+    harness.sync()
+    script.ready(0xF, READY)
+    harness.finish()
+    return script
+
+
 def slice_gates_idle(harness, scanner_off=False):
     """An idle window of the slice's root clock gates: nothing in flight, no datagram
     held. The gates are judged from GATE_QUIET cycles after the slice's last pin event.
@@ -2576,13 +2668,14 @@ SLICE_RUNS = {
     "ring": slice_ring,
     "reset_min": slice_reset_min,
     "reset_release": slice_reset_release,
+    "reader_hold": slice_reader_hold,
 }
 
 
 # Runs whose expectations differ between the revisions. --rev eco writes these
 # only, as LEVEL_eco_NAME; the eco bench runs the base files of the others, and
 # the generator fails if one of those would differ.
-ECO_RUNS = ("fra_orders", "fra_review", "slice_overlap")
+ECO_RUNS = ("fra_orders", "fra_review", "slice_overlap", "slice_reader_hold")
 
 
 def generate(level, name, function, seed):

@@ -601,7 +601,9 @@ module kells_reader (
     wire   word_read = rd_req & rd_gnt;
     wire   piece_end  = (word_read & (halves_left <= word_halves)) | chain_short;
 
-    assign nx_req = (fetch_state == F_SKIP) | (in_words & block_end);
+    // The chain port is asked for only in a cycle that reads at a block end, since the
+    // writer's chain-free engine steps only when the port is not asked for.
+    assign nx_req = (fetch_state == F_SKIP) | (rd_req & block_end);
     assign nx_blk = chain_block;
 
     assign short_query_blk = chain_first;
