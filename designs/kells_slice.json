@@ -62,7 +62,8 @@
       "+test=ring",
       "+verilator+rand+reset+2 +test=reset_min",
       "+test=reset_release",
-      "+test=reader_hold"
+      "+test=reader_hold",
+      "+test=discard_held"
     ]
   },
   "spec": "doc/interface.rst",

@@ -404,12 +404,12 @@ synthesis and bench runs at commits 81083d9 and ba82249.
        a discarded datagram last, 5 blocks were still held (the free-count
        read gave 0x010000fb against 0x01000100).
      - medium
-     - Not fixed in ``base``, whose RTL is frozen. The ECO revision
-       releases them with one flop (``release_owed``) in the reader, since
-       the ECO makes discards common.
-     - the ECO revision's overlap run (``kells_slice_tb +test=overlap``
-       with the patch) checks the free counts after the drain
-     - open in ``base``, fixed in ``eco``
+     - Both revisions release them with one flop (``release_owed``) in
+       the reader, after the first piece that is not sent.
+     - the slice bench's ``discard_held`` run (140 datagrams discarded on
+       completion, then ordinary ones, free counts read) and the ECO
+       revision's overlap run
+     - fixed
    * - DR-32
      - The top's power grid with 1.6 um M8 and M9 straps on a 20 um pitch
        dropped 8.05% (VSS) from the bump sites to the slices' pins, against

@@ -455,7 +455,6 @@ How they differ:
 * Slice timing: ``base`` setup +83.5 ps, hold +4.1 ps; ``eco`` +66.0 ps,
   +4.5 ps (M4). The ECO's new logic lies on a path from the order pool's
   SRAM to the reader's free count (M4).
-* ``base`` keeps DR-31 (below); ``eco`` fixes it.
 
 Known limits and listed misses
 ------------------------------
@@ -471,13 +470,6 @@ Known limits and listed misses
      - 2.735 beats per cycle with random keys, against 4.000 with
        balanced keys; whole-fragment dispatch serializes each port
      - M4, ``random`` and ``workload``
-   * - DR-31, ``base`` only
-     - a datagram marked for discard keeps the chains of its unsent
-       pieces on the reader's deferred list until a later delivered
-       datagram releases them; after a drain with a discarded datagram
-       last, 5 blocks stayed held (0x010000fb against 0x01000100 in
-       register 0x16)
-     - DR-31, the ECO revision's overlap run
    * - DR-33
      - the context unit reads an undriven bit, the diagonal of its
        same-set matrix; the equivalence proof takes open values of the RTL

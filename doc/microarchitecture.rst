@@ -601,8 +601,11 @@ Frees
   ``short`` for the chain. A chain from ``u_order`` goes straight to the
   free list. A chain from ``u_reader`` waits on a deferred list, linked
   through the next-block table, until ``u_reader`` pulses ``fc_release``
-  after the datagram's last piece; the whole deferred list then joins the
-  free list. A split's back piece can so never read a freed block.
+  after the datagram's last piece, or after its first piece that is not
+  sent (every piece of a discarded datagram, and the pieces behind the
+  MF = 0 piece); the whole deferred list then joins the free list. The
+  pieces that are not sent follow every sent piece of their datagram, so a
+  split's back piece can never read a freed block.
 * ``u_reader`` frees the old tail and the last descriptor of an in-order
   completion only once ``oc_done_idx`` has passed the append itself
   (``cc_prior_idx + 1``).
@@ -823,26 +826,13 @@ Storage left on multiplexers:
   (egress FIFO alone) and 84 ps (parsers alone), so they wait for a clock plan
   that covers nested gates.
 
-ECO revision
-------------
-
-The ECO revision (patches in ``eco/``) changes two units and no interface.
-
-* ``kells_order``: in a walk, every older piece of nonzero length that the
-  new fragment overlaps sets the walk's discard bit, which the result
-  write carries into the context entry. An in-order append never
-  overlaps, so ``kells_ctx`` writes the bit as it does today and is not
-  changed.
-* ``kells_reader``: a discarded datagram has no final record. After a
-  piece that is owned and not sent, the reader pushes a release-only entry
-  on its free queue in the first cycle with room and no other push. One
-  flop, ``release_owed``, holds the debt; it resets on ``rst`` and counts
-  in the reader's busy signal. This is safe only in the ECO revision,
-  where pieces share a chain only after a split, and a split marks the
-  datagram for discard, so no delivered datagram has a chain that is
-  released early.
-
-Release of a discarded datagram's chains, ECO revision. ``release_owed`` is
+Release of a discarded datagram's chains. A discarded datagram has no final
+record. After a piece that is owned and not sent, the reader pushes a
+release-only entry on its free queue in the first cycle with room and no
+other push. One flop, ``release_owed``, holds the debt; it resets on ``rst``
+and counts in the reader's busy signal. The pieces that are not sent follow
+every sent piece of their datagram, whose reads have all been issued, so no
+chain is read after its release. ``release_owed`` is
 set in the cycle after the reader loads an owned piece that it does not send,
 and clears in the first later cycle in which the free queue has room and the
 reader pushes no other entry; that cycle pushes the release entry. With no
@@ -857,6 +847,17 @@ in the ``Q`` at most 4 entries ahead of it): 267 cycles at most. Then
 ``u_cg_wr`` close by rule 3 of `Root clock gates`_. ``x_release`` does not
 take part: it returns an egress grant, a discarded datagram raises no request
 of its own, and a request raised on its last fragment's hint returns its
-grant as in the base revision. The slice bench's eco overlap run judges both
-gates closed in an idle window after the discarded datagrams of its overlap
-edge layouts.
+grant. The slice bench's eco overlap run judges both gates closed in an idle
+window after the discarded datagrams of its overlap edge layouts, and its
+``discard_held`` run checks the free counts after 140 datagrams discarded on
+completion in both revisions.
+
+ECO revision
+------------
+
+The ECO revision (patches in ``eco/``) changes one unit and no interface.
+In a walk of ``kells_order``, every older piece of nonzero length that the
+new fragment overlaps sets the walk's discard bit, which the result write
+carries into the context entry. An in-order append never overlaps, so
+``kells_ctx`` writes the bit as it does in the base revision and is not
+changed.

@@ -27,66 +27,3 @@
                      discard_add <= 1'b1;
                  end
                  if (counts) begin
---- a/rtl/slice/kells_reader.v
-+++ b/rtl/slice/kells_reader.v
-@@ -568,6 +568,7 @@
-     reg  [1:0]  free_write;
-     reg  [1:0]  free_read;
-     reg  [2:0]  free_count;
-+    reg         release_owed;
- 
-     wire        piece_empty = piece_count == 2'd0;
-     wire        head_final  = piece_empty ? push_final : piece_final[piece_read];
-@@ -620,6 +621,11 @@
-                             | (load_idle & ~head_final & ~head_data & head_own);
-     wire [7:0]  free_push_blk = piece_end ? chain_first : head_blk;
-     wire        free_push_rel = load_idle & head_final;
-+    // A discarded datagram has no final record. The chains of pieces that are not sent are
-+    // released in the first cycle after them with room and no other entry; no datagram that
-+    // this revision delivers has pieces sharing a chain, so no chain is read after its release.
-+    wire        unsent_free = load_idle & ~head_final & ~head_data & head_own & ~head_send;
-+    wire        release_push = release_owed & ~free_push & free_room;
-     wire [7:0]  free_head = free_blk[free_read];
-     wire        free_head_rel = free_rel[free_read];
- 
-@@ -634,6 +640,9 @@
-             free_blk[free_write] <= free_push_blk;
-             free_rel[free_write] <= free_push_rel;
-         end
-+        if (release_push) begin
-+            free_rel[free_write] <= 1'b1;
-+        end
-     end
- 
-     always @(posedge clk) begin
-@@ -641,14 +650,20 @@
-             free_write <= 2'd0;
-             free_read  <= 2'd0;
-             free_count <= 3'd0;
-+            release_owed <= 1'b0;
-         end else begin
--            if (free_push) begin
-+            if (free_push | release_push) begin
-                 free_write <= free_write + 2'd1;
-             end
-             if (free_pop) begin
-                 free_read <= free_read + 2'd1;
-             end
--            free_count <= free_count + {2'd0, free_push} - {2'd0, free_pop};
-+            free_count <= free_count + {2'd0, free_push | release_push} - {2'd0, free_pop};
-+            if (unsent_free) begin
-+                release_owed <= 1'b1;
-+            end else if (release_push | free_push_rel) begin
-+                release_owed <= 1'b0;
-+            end
-         end
-     end
- 
-@@ -1268,6 +1283,6 @@
-                   | token_cut | gather_valid | gather_final | gather_cut | final_hold | half_valid
-                   | injecting | ~out_empty | ~frame_empty | (egress_state != E_IDLE)
-                   | (guard != 4'd0) | req_state | fd_valid | free_tail_next | ev_sent | ev_drop
--                  | walk_drop | walk_drop_wait;
-+                  | walk_drop | walk_drop_wait | release_owed;
- 
- endmodule

@@ -1447,6 +1447,16 @@ def slice_throughput(rng):
     return script
 
 
+def send_discarded_datagram(harness, rng, keys, port=0):
+    """A datagram marked for discard by a refused fragment past 16,384 B, then completed:
+    [16376,16392) MF 1, [0,64) MF 1, [64,120) MF 0, in that order."""
+    protocol, data = sized_datagram(rng, "vxlan", 120)
+    datagram = keys.next(protocol, data, apart=False)
+    harness.send(port, datagram.frame(16376, inner_frame(rng, 16), 1))
+    harness.send(port, datagram.frame(0, data[:64], 1))
+    harness.send(port, datagram.frame(64, data[64:], 0))
+
+
 def slice_reader_hold(rng):
     harness = SliceHarness(rng)
     script = harness.script
@@ -1535,6 +1545,34 @@ def slice_reader_hold(rng):
         script.gap(0, 2 * (len(datagram.data) // 16))
     harness.sync()
     script.ready(0xF, READY)
+    harness.finish()
+    return script
+
+
+def slice_discard_held(rng):
+    harness = SliceHarness(rng)
+    script = harness.script
+    harness.prologue()
+    keys = harness.keys
+
+    # 140 datagrams discarded on completion: more than the 256 blocks hold, two each
+    for _ in range(140):
+        send_discarded_datagram(harness, rng, keys)
+    harness.sync()
+    harness.counters()
+
+    # ordinary datagrams are delivered after them
+    for _ in range(3):
+        datagram = slice_datagram(rng, keys, length_range=(200, 600))
+        harness.send_datagram(0, datagram, cut(datagram.data, [128]))
+    harness.sync()
+    harness.counters()
+
+    # mixed traffic that ends with a discarded datagram leaves every block free
+    for _ in range(12):
+        datagram = slice_datagram(rng, keys, length_range=(200, 1200))
+        harness.send_datagram(rng.randrange(4), datagram, random_pieces(rng, datagram.data))
+    send_discarded_datagram(harness, rng, keys, port=2)
     harness.finish()
     return script
 
@@ -2669,6 +2707,7 @@ SLICE_RUNS = {
     "reset_min": slice_reset_min,
     "reset_release": slice_reset_release,
     "reader_hold": slice_reader_hold,
+    "discard_held": slice_discard_held,
 }
 
 

@@ -9,7 +9,9 @@
 // the packer at once and the fetch starts at word 3.
 // Descriptors are freed as they are read, but for the last two of an in-order
 // completion, which wait until its append has run. Owned chains go to the
-// writer's deferred list, which is released once the whole list is fetched.
+// writer's deferred list, which is released once the whole list is fetched,
+// by the final record or, for a datagram with pieces that are not sent, after
+// the first of those.
 module kells_reader (
     input  wire         clk,
     input  wire         rst,
@@ -568,6 +570,7 @@ module kells_reader (
     reg  [1:0]  free_write;
     reg  [1:0]  free_read;
     reg  [2:0]  free_count;
+    reg         release_owed;
 
     wire        piece_empty = piece_count == 2'd0;
     wire        head_final  = piece_empty ? push_final : piece_final[piece_read];
@@ -622,6 +625,12 @@ module kells_reader (
                             | (load_idle & ~head_final & ~head_data & head_own);
     wire [7:0]  free_push_blk = piece_end ? chain_first : head_blk;
     wire        free_push_rel = load_idle & head_final;
+    // A discarded datagram has no final record. The deferred chains are released in the first
+    // cycle after a piece that is not sent with room and no other entry. Pieces that are not
+    // sent come after every sent piece of their datagram, whose reads have all been issued,
+    // so no chain is read after its release.
+    wire        unsent_free = load_idle & ~head_final & ~head_data & head_own & ~head_send;
+    wire        release_push = release_owed & ~free_push & free_room;
     wire [7:0]  free_head = free_blk[free_read];
     wire        free_head_rel = free_rel[free_read];
 
@@ -636,6 +645,9 @@ module kells_reader (
             free_blk[free_write] <= free_push_blk;
             free_rel[free_write] <= free_push_rel;
         end
+        if (release_push) begin
+            free_rel[free_write] <= 1'b1;
+        end
     end
 
     always @(posedge clk) begin
@@ -643,14 +655,20 @@ module kells_reader (
             free_write <= 2'd0;
             free_read  <= 2'd0;
             free_count <= 3'd0;
+            release_owed <= 1'b0;
         end else begin
-            if (free_push) begin
+            if (free_push | release_push) begin
                 free_write <= free_write + 2'd1;
             end
             if (free_pop) begin
                 free_read <= free_read + 2'd1;
             end
-            free_count <= free_count + {2'd0, free_push} - {2'd0, free_pop};
+            free_count <= free_count + {2'd0, free_push | release_push} - {2'd0, free_pop};
+            if (unsent_free) begin
+                release_owed <= 1'b1;
+            end else if (release_push | free_push_rel) begin
+                release_owed <= 1'b0;
+            end
         end
     end
 
@@ -1270,6 +1288,6 @@ module kells_reader (
                   | token_cut | gather_valid | gather_final | gather_cut | final_hold | half_valid
                   | injecting | ~out_empty | ~frame_empty | (egress_state != E_IDLE)
                   | (guard != 4'd0) | req_state | fd_valid | free_tail_next | ev_sent | ev_drop
-                  | walk_drop | walk_drop_wait;
+                  | walk_drop | walk_drop_wait | release_owed;
 
 endmodule

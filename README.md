@@ -160,7 +160,6 @@ The release is signed off with the items below open; none is a failing sign-off 
 - Listed misses `equivalence-mutant` (CI) and `eco-equivalence-mutant` (`make signoff`), in signoff/pending: the proof of the placed slice netlist, and of the ECO slice netlist, with the first AND2x2 (`_049121_`, a carry of the context unit's walk counter) changed to OR2x2 ends with no answer (R26; M5: 609 s). The change reaches the ports: the slice bench fails 5 of 9 runs on each mutant netlist, first "ingress queues not drained within the idle limit", more than 256 cycles after reset, beyond the 40 cycles that the proof searches from reset. The missing answer is the equivalence check's limit (R27). The proofs of the unchanged netlists pass.
 - A netlist mutant that the slice bench does not catch: `_049400_` (`rq_space & ~bp_valid`, in the cone of `d_credit`) changed to OR2x2 passes all 9 runs on L7 and on the ECO slice; the equivalence check finds it NOT-EQUIVALENT (exit 1, 86 s) from a start state of its choosing. No run from reset shows the difference (R27).
 - `make bench-netlist` and `make bench-mutant` (the slice bench on a netlist, R27) are in no CI or sign-off step.
-- Base revision: a discarded datagram's chains wait on the reader's deferred list until a later datagram is delivered (DR-31); the ECO revision fixes it.
 - The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
 - Surviving mutants without a test (R19 gives each one's reason): top 93 (a reset that every header overrides); ECO top 22, 91, 93. Each is read as changing no output of its revision; no proof has shown it.
 - The clock gate survivors of R19 (slice 9, 90, 94; top 14; ECO slice 9, 28, 90, 94; ECO top 14) are caught by the root clock gate checks (R21). The checks read the gates inside the design, so they stand in the sign-off's extra benches, which do not count at a release; in M5's release runs these mutants survive, within the bars.
