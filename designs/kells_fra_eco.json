@@ -63,7 +63,8 @@
       "+test=reset",
       "+test=ring",
       "+verilator+rand+reset+2 +test=reset_min",
-      "+test=reset_release"
+      "+test=reset_release",
+      "+test=bypass_rate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -63,7 +63,8 @@
       "+verilator+rand+reset+2 +test=reset_min",
       "+test=reset_release",
       "+test=reader_hold",
-      "+test=discard_held"
+      "+test=discard_held",
+      "+test=bypass_rate"
     ]
   },
   "spec": "doc/interface.rst",

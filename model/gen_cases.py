@@ -37,6 +37,9 @@ FIG_RANDOM = 2
 FIG_SLICE = 3
 FIG_OTHER_PORTS = 4
 FIG_SLICE_SWAPPED = 5
+FIG_SLICE_BYPASS = 6
+FIG_PORT_BYPASS = 7
+FIG_BYPASS = 8
 FIG_LOAD_START = 10
 FIG_LOAD_END = 11
 FIG_IDLE_START = 12
@@ -572,6 +575,42 @@ def fra_workload(rng):
     script.time(FIG_IDLE_END)
     harness.counters(full=True)
     script.end()
+    return script
+
+
+def bypass_frames(harness, port, beats_needed, slice_index=None):
+    """Unfragmented VXLAN frames of 5 to 12 beats (65 to 192 bytes) on one port."""
+    rng = harness.rng
+    beats_queued = 0
+    while beats_queued < beats_needed:
+        frame_bytes = rng.randrange(65, 193)
+        protocol, data = sized_datagram(rng, "vxlan", frame_bytes - 34)
+        datagram = harness.keys.next(protocol, data, slice_index=slice_index, apart=False)
+        harness.send(port, datagram.frame(0, data, 0))
+        beats_queued += -(-frame_bytes // 16)
+
+
+def fra_bypass_rate(rng):
+    harness = TopHarness(rng)
+    script = harness.script
+    harness.prologue()
+
+    # one port into one slice, tvalid held high
+    bypass_frames(harness, 0, 300 + 2000 + 500, slice_index=port_slices(0)[0])
+    script.wait(300)
+    script.window_start()
+    script.wait(2000)
+    script.window_end(FIG_PORT_BYPASS, ports=0x1, minimum=1.0)
+    harness.sync()
+
+    # each port into a slice of its own
+    for port in range(4):
+        bypass_frames(harness, port, 300 + 2000 + 500, slice_index=port_slices(port)[0])
+    script.wait(300)
+    script.window_start()
+    script.wait(2000)
+    script.window_end(FIG_BYPASS, minimum=4.0)
+    harness.finish()
     return script
 
 
@@ -1573,6 +1612,32 @@ def slice_discard_held(rng):
         datagram = slice_datagram(rng, keys, length_range=(200, 1200))
         harness.send_datagram(rng.randrange(4), datagram, random_pieces(rng, datagram.data))
     send_discarded_datagram(harness, rng, keys, port=2)
+    harness.finish()
+    return script
+
+
+def slice_bypass_rate(rng):
+    harness = SliceHarness(rng)
+    script = harness.script
+    harness.prologue()
+    bypass_frames(harness, 0, 300 + 2000 + 500)
+    script.wait(300)
+    script.window_start()
+    script.wait(2000)
+    script.window_end(FIG_SLICE_BYPASS, ports=0x1, minimum=1.0)
+    harness.sync()
+
+    # chained requests on a port ready half the time, which refuses half of them;
+    # every fifth frame has an unknown tunnel and leaves no frame
+    script.ready(0x1, RANDOM_READY)
+    for index in range(120):
+        frame_bytes = rng.randrange(65, 193)
+        kind = "udp53" if index % 5 == 4 else "vxlan"
+        protocol, data = sized_datagram(rng, kind, frame_bytes - 34)
+        datagram = harness.keys.next(protocol, data, apart=False)
+        harness.send(0, datagram.frame(0, data, 0))
+    harness.sync()
+    script.ready(0x1, READY)
     harness.finish()
     return script
 
@@ -2694,6 +2759,7 @@ FRA_RUNS = {
     "ring": fra_ring,
     "reset_min": fra_reset_min,
     "reset_release": fra_reset_release,
+    "bypass_rate": fra_bypass_rate,
 }
 
 SLICE_RUNS = {
@@ -2708,6 +2774,7 @@ SLICE_RUNS = {
     "reset_release": slice_reset_release,
     "reader_hold": slice_reader_hold,
     "discard_held": slice_discard_held,
+    "bypass_rate": slice_bypass_rate,
 }
 
 

@@ -387,6 +387,14 @@ module kells_slice_tb;
     integer credits_issued;
     integer frame_beats_sent;
     longint grant_cycle;
+    // chained grants (interface, "Egress protocol"): the request has been seen low since
+    // the grant, a chained grant goes out at the next edge, or has gone out
+    reg request_low;
+    reg chain_next;
+    reg chained;
+    // a grant ended at this edge: a request that is high then is answered as early as the
+    // top can, in the second cycle after the edge
+    reg grant_ended;
 
     always @(posedge clk) begin : egress
         reg [31:0] random_bits;
@@ -395,8 +403,12 @@ module kells_slice_tb;
         x_credit <= 1'b0;
         lfsr = next_lfsr(lfsr);
         random_bits = lfsr;
+        grant_ended = 1'b0;
         if (rst) begin
             egress_state = EGRESS_IDLE;
+            request_low = 1'b0;
+            chain_next = 1'b0;
+            chained = 1'b0;
             if ((x_valid === 1'b1 || x_release === 1'b1 || x_req === 1'b1)
                 && cycle - reset_assert_cycle > 4) begin
                 report_error("egress activity in reset");
@@ -425,18 +437,21 @@ module kells_slice_tb;
                 egress_beat(int'(x_port), x_data, x_keep, x_eof === 1'b1);
                 frame_beats_sent = frame_beats_sent + 1;
                 if (x_eof === 1'b1) begin
-                    egress_state = EGRESS_IDLE;
+                    end_of_grant();
                 end
             end
             if (x_release === 1'b1) begin
                 if (egress_state != EGRESS_GRANTED || frame_beats_sent != 0) begin
                     report_error("x_release without an unused grant");
                 end
-                egress_state = EGRESS_IDLE;
+                end_of_grant();
             end
             // the grant passes the slice's pin register before x_req can fall
-            if (egress_state == EGRESS_GRANTED && cycle - grant_cycle >= 3 && x_req === 1'b1) begin
-                report_error("x_req still high during a grant");
+            if (egress_state == EGRESS_GRANTED && cycle - grant_cycle == 3) begin
+                if (x_req === 1'b1) begin
+                    report_error("x_req still high during a grant");
+                end
+                request_low = 1'b1;
             end
 
             case (ready_mode[grant_port])
@@ -445,12 +460,34 @@ module kells_slice_tb;
                 default: port_ready = random_bits[5];
             endcase
 
+            // A chained grant: decided at the edge that sees the request while the frame is
+            // held, sent at the next one, as the top's registered request makes it. A port
+            // in random mode refuses half of them for the rest of the frame, as another
+            // slice's request there would; the slice then gets a new grant after the frame.
+            if (chain_next) begin
+                x_grant <= 1'b1;
+                grant_cycle = cycle;
+                chain_next = 1'b0;
+            end
+            if (egress_state == EGRESS_GRANTED && request_low && !chained && x_req === 1'b1) begin
+                if (x_port !== grant_port) begin
+                    report_error($sformatf("chained request for port %0d during a grant of port %0d",
+                                           x_port, grant_port));
+                end else if (ready_mode[grant_port] == 2'd2 && random_bits[9]) begin
+                    request_low = 1'b0;
+                end else begin
+                    chain_next = 1'b1;
+                    chained = 1'b1;
+                    request_low = 1'b0;
+                end
+            end
+
             // arbiter: grant three cycles after the request, even if withdrawn meanwhile
             case (egress_state)
                 EGRESS_IDLE: begin
                     if (x_req === 1'b1) begin
                         egress_state = EGRESS_DELAY;
-                        grant_delay = 1;
+                        grant_delay = grant_ended ? 0 : 1;
                         grant_port = x_port;
                     end
                 end
@@ -461,6 +498,8 @@ module kells_slice_tb;
                         grant_cycle = cycle;
                         credits_issued = 0;
                         frame_beats_sent = 0;
+                        request_low = 1'b0;
+                        chained = 1'b0;
                         if (port_ready) begin
                             x_credit <= 1'b1;
                             credits_issued = 1;
@@ -478,6 +517,18 @@ module kells_slice_tb;
             endcase
         end
     end
+
+    // A frame ends its grant, or the chained frame takes the grant on with the credits left
+    task automatic end_of_grant();
+        if (chained) begin
+            credits_issued = credits_issued - frame_beats_sent;
+            frame_beats_sent = 0;
+            chained = 1'b0;
+        end else begin
+            egress_state = EGRESS_IDLE;
+            grant_ended = 1'b1;
+        end
+    endtask
 
     // Ring master
 
@@ -519,6 +570,9 @@ module kells_slice_tb;
         credits_issued = 0;
         frame_beats_sent = 0;
         grant_cycle = 0;
+        request_low = 1'b0;
+        chain_next = 1'b0;
+        chained = 1'b0;
         load_files("slice");
         run_script();
     end

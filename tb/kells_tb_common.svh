@@ -884,6 +884,9 @@ task automatic window_end(input [127:0] data);
         8'd3: name = "slice_beats_per_cycle";
         8'd4: name = "other_port_beats_per_cycle";
         8'd5: name = "slice_swapped_beats_per_cycle";
+        8'd6: name = "slice_bypass_beats_per_cycle";
+        8'd7: name = "port_bypass_beats_per_cycle";
+        8'd8: name = "bypass_beats_per_cycle";
         default: name = "beats_per_cycle";
     endcase
     $display("FIGURE %s %0.3f", name, rate);

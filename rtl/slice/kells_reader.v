@@ -1131,6 +1131,10 @@ module kells_reader (
     // a request on a last-fragment hint waits this long for its datagram
     localparam [4:0] HINT_CYCLES = 5'd16;
 
+    // A chained grant is seen within this many cycles after the end of the frame
+    // that it follows; a grant seen later is a new one, with no credits carried.
+    localparam [1:0] CHAIN_CYCLES = 2'd3;
+
     reg  [1:0]  egress_state;
     reg  [5:0]  credits;
     reg  [3:0]  guard;
@@ -1139,6 +1143,9 @@ module kells_reader (
     reg  [4:0]  hint_left;
     reg         req_state;
     reg  [1:0]  port_state;
+    reg         chain_asked;
+    reg         chain_granted;
+    reg  [1:0]  chain_left;
 
     wire        out_head    = ~out_empty | push_valid;
     wire        head_abort  = out_empty ? push_abort : out_abort_mem[out_read];
@@ -1161,10 +1168,21 @@ module kells_reader (
                               & ((~hinted & out_head & head_abort) | hint_wrong);
     wire        hint_drop   = (egress_state == E_SEND) & hint_wrong;
     wire        idle_abort  = (egress_state == E_IDLE) & frame_ready & out_head & head_abort;
-    wire        stray_grant = grant_in & (egress_state != E_REQ);
     wire        idle_request = (egress_state == E_IDLE) & (guard == 4'd0) & ~idle_abort;
     wire        frame_request = idle_request & frame_ready;
     wire        hint_request  = idle_request & ~frame_ready & lh_valid & reader_idle;
+
+    // Chained request: while a frame is sent, a next frame record for the same port
+    // asks for the port again, so that its grant is seen before or just after this
+    // frame ends and its first beat follows with the credits that are left.
+    wire [1:0]  frame_after  = frame_read + 2'd1;
+    wire        chain_grant  = grant_in & (egress_state == E_SEND) & chain_asked & ~chain_granted;
+    wire        frame_done   = (send_beat & head_eof) | send_abort;
+    wire        chain_request = (egress_state == E_SEND) & ~hinted & ~chain_asked & ~req_state
+                                & ~frame_done & (frame_count >= 3'd2)
+                                & (frame_port[frame_after] == port_state);
+    wire        chain_wait   = (egress_state == E_REQ) & (chain_left != 2'd0);
+    wire        stray_grant  = grant_in & (egress_state != E_REQ) & ~chain_grant;
 
     assign out_pop     = send_beat | send_abort | withdraw & ~hinted | idle_abort;
     assign frame_pop   = (send_beat & head_eof) | send_abort | (withdraw & ~hinted) | idle_abort;
@@ -1185,7 +1203,9 @@ module kells_reader (
         end else if (hint_request) begin
             out_req  = 1'b1;
             out_port = lh_port;
-        end else if ((egress_state == E_REQ) & (grant_in | withdraw)) begin
+        end else if (chain_request) begin
+            out_req  = 1'b1;
+        end else if (((egress_state == E_REQ) & (grant_in | withdraw)) | chain_grant) begin
             out_req = 1'b0;
         end
     end
@@ -1200,9 +1220,21 @@ module kells_reader (
             first_beat   <= 1'b1;
             hinted       <= 1'b0;
             hint_left    <= 5'd0;
+            chain_asked  <= 1'b0;
+            chain_granted <= 1'b0;
+            chain_left   <= 2'd0;
         end else begin
             req_state  <= out_req;
             port_state <= out_port;
+            if (chain_request) begin
+                chain_asked <= 1'b1;
+            end
+            if (chain_grant) begin
+                chain_granted <= 1'b1;
+            end
+            if (chain_left != 2'd0) begin
+                chain_left <= chain_left - 2'd1;
+            end
             if (guard != 4'd0) begin
                 guard <= guard - 4'd1;
             end
@@ -1224,13 +1256,23 @@ module kells_reader (
                 end
 
                 E_REQ: begin
+                    // after a chained request, credits count on until the grant or the window's end
+                    if (chain_wait) begin
+                        credits <= credits + {5'd0, credit_in & ~credit_full};
+                    end else begin
+                        credits <= 6'd0;
+                    end
                     if (grant_in) begin
-                        credits      <= {5'd0, credit_in};
+                        if (~chain_wait) begin
+                            credits <= {5'd0, credit_in};
+                        end
                         first_beat   <= 1'b1;
+                        chain_left   <= 2'd0;
                         egress_state <= E_SEND;
                     end else if (withdraw) begin
                         hinted       <= 1'b0;
                         guard        <= GUARD_CYCLES;
+                        chain_left   <= 2'd0;
                         egress_state <= E_IDLE;
                     end
                 end
@@ -1240,7 +1282,17 @@ module kells_reader (
                     if (send_beat) begin
                         first_beat <= 1'b0;
                     end
-                    if ((send_beat & head_eof) | send_abort | hint_drop) begin
+                    if (frame_done & (chain_granted | chain_grant)) begin
+                        // the chained frame follows at once
+                        first_beat    <= 1'b1;
+                        chain_asked   <= 1'b0;
+                        chain_granted <= 1'b0;
+                    end else if (frame_done & chain_asked) begin
+                        // the answer to the chained request is still on its way
+                        chain_asked  <= 1'b0;
+                        chain_left   <= CHAIN_CYCLES;
+                        egress_state <= E_REQ;
+                    end else if (frame_done | hint_drop) begin
                         hinted       <= 1'b0;
                         egress_state <= E_IDLE;
                     end
@@ -1280,6 +1332,8 @@ module kells_reader (
                 else $error("kells_reader: beats queued behind a hinted grant");
             assert (!(out_valid & (out_keep == 16'd0) & ~out_eof))
                 else $error("kells_reader: empty beat without eof");
+            assert (!(chain_asked & hinted))
+                else $error("kells_reader: chained request on a hinted grant");
         end
     end
 
@@ -1287,7 +1341,8 @@ module kells_reader (
                   | (fetch_state != F_IDLE) | (free_count != 3'd0) | token_word | token_final
                   | token_cut | gather_valid | gather_final | gather_cut | final_hold | half_valid
                   | injecting | ~out_empty | ~frame_empty | (egress_state != E_IDLE)
-                  | (guard != 4'd0) | req_state | fd_valid | free_tail_next | ev_sent | ev_drop
+                  | (guard != 4'd0) | req_state | chain_asked | chain_granted | (chain_left != 2'd0)
+                  | fd_valid | free_tail_next | ev_sent | ev_drop
                   | walk_drop | walk_drop_wait | release_owed;
 
 endmodule

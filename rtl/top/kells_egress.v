@@ -1,6 +1,8 @@
 // Egress crossbar, SLICES slices to 4 ports.
 // Four arbiters at the spine midpoint take registered frame requests and
-// grant each port to one slice for a whole frame, round robin. Credits for
+// grant each port to one slice for a whole frame, round robin. The slice that
+// holds a port may ask for it again for its next frame; with no other slice
+// asking, it gets a chained grant and keeps the port and its credits. Credits for
 // the granted slice come from the port's free entries (output register plus
 // FIFO); credits left unused at the end of a frame or at a release are
 // reclaimed. Beats cross the spine in one register per port and reach the
@@ -59,6 +61,10 @@ module kells_egress #(
     reg  [2:0]        space [0:3];
     reg  [2:0]        outstanding [0:3];
     reg  [3:0]        freed;
+    // chained: the owner's next frame follows its current one; request_low: the
+    // owner's request has been low since its grant, so a high one is a new request
+    reg  [3:0]        chained;
+    reg  [3:0]        request_low;
 
     integer i;
     integer k;
@@ -116,10 +122,39 @@ module kells_egress #(
         end
     end
 
+    // Chained grants: the owner asks again for its own port, and no other slice does
+    reg  [3:0] chain_grant;
+    reg  [3:0] owner_request;
+
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            owner_request[k] = 1'b0;
+            for (i = 0; i < SLICES; i = i + 1) begin
+                if (owner[k][i] && request[i] && (request_port[i] == k[1:0])) begin
+                    owner_request[k] = 1'b1;
+                end
+            end
+            chain_grant[k] = busy[k] && !chained[k] && request_low[k] && owner_request[k]
+                             && !(|candidate[k]);
+        end
+    end
+
+    reg  [SLICES-1:0] grant_out;
+
+    always @(*) begin
+        grant_out = grant_taken;
+        for (k = 0; k < 4; k = k + 1) begin
+            if (chain_grant[k]) begin
+                grant_out = grant_out | owner[k];
+            end
+        end
+    end
+
     // Beats and ends from the owning slice
     // owner is one-hot, so each select is an AND-OR over the slices.
     reg  [3:0]   beat_in;
     reg  [3:0]   frame_end;
+    reg  [3:0]   grant_end;
     reg  [3:0]   beat_eof;
     reg  [127:0] beat_data [0:3];
     reg  [15:0]  beat_keep [0:3];
@@ -128,6 +163,8 @@ module kells_egress #(
         for (k = 0; k < 4; k = k + 1) begin
             beat_in[k]   = busy[k] && |(owner[k] & x_valid);
             frame_end[k] = busy[k] && |(owner[k] & ((x_valid & x_eof) | x_release));
+            // a frame that a chained one follows ends no grant
+            grant_end[k] = frame_end[k] && !chained[k] && !chain_grant[k];
             beat_eof[k]  = |(owner[k] & x_eof);
             beat_data[k] = 128'd0;
             beat_keep[k] = 16'd0;
@@ -167,7 +204,7 @@ module kells_egress #(
     always @(*) begin
         for (k = 0; k < 4; k = k + 1) begin
             space_next[k] = space[k] - {2'd0, issue[k]} + {2'd0, freed[k]};
-            if (frame_end[k]) begin
+            if (grant_end[k]) begin
                 space_next[k] = space_next[k] + outstanding[k] + {2'd0, issue[k]} - {2'd0, beat_in[k]};
             end
         end
@@ -179,6 +216,8 @@ module kells_egress #(
             x_grant  <= {SLICES{1'b0}};
             x_credit <= {SLICES{1'b0}};
             busy     <= 4'b0000;
+            chained  <= 4'b0000;
+            request_low <= 4'b0000;
             for (k = 0; k < 4; k = k + 1) begin
                 priority_slice[k] <= 3'd0;
                 space[k]          <= FULL_SPACE;
@@ -186,7 +225,7 @@ module kells_egress #(
             end
         end else begin
             request  <= x_req;
-            x_grant  <= grant_taken;
+            x_grant  <= grant_out;
             x_credit <= credit_next;
             for (k = 0; k < 4; k = k + 1) begin
                 space[k] <= space_next[k];
@@ -194,11 +233,23 @@ module kells_egress #(
                     busy[k]           <= 1'b1;
                     priority_slice[k] <= (grant_slice[k] == LAST_SLICE) ? 3'd0 : grant_slice[k] + 3'd1;
                     outstanding[k]    <= {2'd0, issue[k]};
-                end else if (frame_end[k]) begin
+                end else if (grant_end[k]) begin
                     busy[k]        <= 1'b0;
                     outstanding[k] <= 3'd0;
                 end else begin
                     outstanding[k] <= outstanding[k] + {2'd0, issue[k]} - {2'd0, beat_in[k]};
+                end
+
+                if (granting[k] || chain_grant[k]) begin
+                    request_low[k] <= 1'b0;
+                end else if (busy[k] && !owner_request[k]) begin
+                    request_low[k] <= 1'b1;
+                end
+                // a chained grant in the cycle of the frame's end is used at once
+                if (frame_end[k]) begin
+                    chained[k] <= 1'b0;
+                end else if (chain_grant[k]) begin
+                    chained[k] <= 1'b1;
                 end
             end
         end
