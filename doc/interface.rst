@@ -711,8 +711,9 @@ Where requests meet
        and lose no beat.
    * - two or more slices send frames to one egress port
      - The port is granted to one slice for a whole frame, round robin
-       among the slices. Frames don't interleave. The order of the frames
-       is free.
+       among the slices. A slice that holds the port keeps it for its next
+       frame only while no other slice asks for the port. Frames don't
+       interleave. The order of the frames is free.
    * - two datagrams of one slice complete close together, or a bypass
        frame and a datagram
      - Each leaves as one whole frame, in an order that is free.
@@ -949,10 +950,21 @@ Egress protocol
   beat with ``x_eof`` or pulses ``x_release``. Every grant gets exactly one
   of these answers, a grant that crosses a withdrawal included.
 * ``x_req`` falls in the cycle after the grant is seen. It may rise again
-  for the next frame once the current one has ended.
+  for the next frame once the current one has ended, or from the cycle
+  after it fell, while the current frame is sent, when the next frame is
+  for the same port (a chained request).
+* The egress arbiter answers a chained request with a chained grant when
+  no other slice asks for the port, and otherwise lets the current frame
+  end the grant and answers the request as a new one. A chained
+  ``x_grant`` is high before the cycle in which ``x_valid`` with ``x_eof``
+  (or ``x_release``) ends the current frame, in that cycle, or in the
+  cycle after it. The port and the credits left then pass to the next
+  frame, whose first beat may follow at once. An ``x_grant`` two or more
+  cycles after that end is a new grant.
 * Each ``x_credit`` pulse while a grant is held allows one beat. The slice
   ignores credits outside a grant and forgets unused credits at the end of
-  the frame. The egress unit reclaims what it issued and got no beat for.
+  a frame that no chained grant follows. The egress unit reclaims what it
+  issued and got no beat for.
 * ``x_port`` is stable from ``x_req`` to the end of the frame.
 * ``rst`` is registered at the pin like every other input, so the slice
   enters and leaves reset one cycle after ``rst`` does. ``x_req``,
@@ -963,7 +975,11 @@ Egress protocol
 
 In the slice testbench, the sender answers ``x_req`` with ``x_grant`` 3
 cycles after ``x_req`` rises when the port is free, and gives credits from
-the grant cycle on, as the top does.
+the grant cycle on, as the top does. A request that is high when a frame
+ends its grant is answered in the second cycle after the bench sees the
+end, the earliest that the top answers it. A chained request is answered
+in the cycle after the bench sees it. A port whose ready pattern is random
+refuses half of the chained requests for the rest of the frame.
 
 Slice resets
 ~~~~~~~~~~~~

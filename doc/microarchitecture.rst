@@ -143,10 +143,22 @@ Egress protocol
   beat with ``x_eof``, or pulses ``x_release``. Every grant gets exactly
   one of these answers, including a grant that crosses a withdrawal.
 * ``x_req`` falls in the cycle after the grant is seen, and may rise again
-  for the next frame once the current one has ended.
+  for the next frame once the current one has ended. While a frame is sent,
+  ``u_reader`` raises it again (a chained request) from the cycle after it
+  fell when the next frame that it holds is for the same port.
+* The port's arbiter gives the owner a chained grant when it sees the
+  owner's request, after the request has been low since the last grant,
+  and no other slice asks for the port. The grant that the frame's end
+  would return then stays, with its outstanding credits. A chained grant
+  is decided at the latest in the cycle in which the frame's last beat
+  reaches the arbiter, so the slice sees it within 3 cycles after it sends
+  that beat, and a new grant 4 cycles after at the earliest.
+  ``u_reader`` keeps counting credits for those 3 cycles and then forgets
+  them.
 * ``x_credit`` pulses while a grant is held allow one beat each. The slice
   ignores credits outside a grant and forgets unused credits at the end of
-  the frame. The egress unit reclaims what it issued but received no beat for.
+  a frame that no chained grant follows. The egress unit reclaims what it
+  issued but received no beat for.
 * ``x_port`` is stable from ``x_req`` to the end of the frame.
 
 Ring

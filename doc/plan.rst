@@ -121,7 +121,9 @@ A fragment takes this path in normal operation.
    offset-0 piece, strips it and streams the inner frame to the egress
    crossbar.
 8. The egress crossbar sends the frame to its port. The reader frees the
-   datagram's descriptors and blocks once it has read the whole list.
+   datagram's descriptors and blocks once it has read the whole list. The
+   slice asks for the port again for its next frame on that port while it
+   sends the current one, so an unfragmented frame costs no grant time.
 
 Unfragmented frames skip step 6. The writer hands them straight to the
 reader's queue.
@@ -1095,6 +1097,21 @@ these figures, each on a line ``FIGURE name value``.
        ``slice_swapped_beats_per_cycle`` with one swapped pair per datagram
      - at least 1.0; measured 1.000 in order and 1.000 with one swapped
        pair
+   * - ``slice_bypass_beats_per_cycle``
+     - slice bench, ``bypass_rate`` run: beats accepted at the slice's
+       ``d_`` pins over 2,000 cycles after 300 cycles of warm-up, with
+       unfragmented VXLAN frames of 5 to 12 beats sent back to back and
+       the egress port ready, divided by the window's cycles
+     - at least 1.0; measured 1.000 at commit a1fa386
+   * - ``port_bypass_beats_per_cycle``
+     - top bench, ``bypass_rate`` run: the same frames on ``ig0`` with
+       ``tvalid`` held high, all into one slice, beats accepted on ``ig0``
+       over 2,000 cycles after 300 cycles of warm-up
+     - at least 1.0; measured 1.000 at commit a1fa386
+   * - ``bypass_beats_per_cycle``
+     - top bench, ``bypass_rate`` run: the same frames on all four ports,
+       each port into a slice of its own, beats accepted on the four ports
+     - at least 4.0; measured 4.000 at commit a1fa386
    * - ``last_fragment_latency_cycles``
      - top bench, ``latency`` run, one datagram into each slice position
        with no other traffic and ``egP_tready`` held high: cycles from the
@@ -1102,6 +1119,15 @@ these figures, each on a line ``FIGURE name value``.
        ``igP`` to the first edge at which ``egP_tvalid`` is high with the
        frame's first beat; one line per datagram
      - at most 18, worst over the run; measured 15 at every slice position
+
+An unfragmented frame leaves as one frame per frame taken in, so its
+grant must cost the slice no output cycles. The reader asks for the port
+again while it sends the previous frame on that port (a chained request,
+*KELLS-FRA interface*, section "Egress protocol"). A frame's inner bytes
+are at least 50 bytes fewer than its ingress bytes (Ethernet 14, IPv4 20,
+VXLAN 16), so a frame of ``B`` ingress beats leaves in at most ``B - 3``
+egress beats, and the slice keeps up while at most 3 idle cycles
+separate its frames on one port.
 
 Whole-fragment dispatch serializes each port. With random keys two ports
 often want one slice. Four independent heads over six slices reach
