@@ -63,8 +63,7 @@
       "+test=reset",
       "+test=ring",
       "+verilator+rand+reset+2 +test=reset_min",
-      "+test=reset_release",
-      "+test=bypass_rate"
+      "+test=reset_release"
     ]
   },
   "spec": "doc/interface.rst",

@@ -574,6 +574,10 @@ def fra_workload(rng):
     script.gates_idle(2000)
     script.time(FIG_IDLE_END)
     harness.counters(full=True)
+
+    # unfragmented frames, after the power workload's windows
+    bypass_windows(harness)
+    harness.counters(full=True)
     script.end()
     return script
 
@@ -590,12 +594,10 @@ def bypass_frames(harness, port, beats_needed, slice_index=None):
         beats_queued += -(-frame_bytes // 16)
 
 
-def fra_bypass_rate(rng):
-    harness = TopHarness(rng)
+def bypass_windows(harness):
+    """Unfragmented frames with tvalid held high: one port into one slice, then each
+    port into a slice of its own, each counted over 2,000 cycles after 300."""
     script = harness.script
-    harness.prologue()
-
-    # one port into one slice, tvalid held high
     bypass_frames(harness, 0, 300 + 2000 + 500, slice_index=port_slices(0)[0])
     script.wait(300)
     script.window_start()
@@ -603,15 +605,13 @@ def fra_bypass_rate(rng):
     script.window_end(FIG_PORT_BYPASS, ports=0x1, minimum=1.0)
     harness.sync()
 
-    # each port into a slice of its own
     for port in range(4):
         bypass_frames(harness, port, 300 + 2000 + 500, slice_index=port_slices(port)[0])
     script.wait(300)
     script.window_start()
     script.wait(2000)
     script.window_end(FIG_BYPASS, minimum=4.0)
-    harness.finish()
-    return script
+    harness.sync()
 
 
 def fra_random(rng):
@@ -2759,7 +2759,6 @@ FRA_RUNS = {
     "ring": fra_ring,
     "reset_min": fra_reset_min,
     "reset_release": fra_reset_release,
-    "bypass_rate": fra_bypass_rate,
 }
 
 SLICE_RUNS = {
