@@ -1102,16 +1102,16 @@ these figures, each on a line ``FIGURE name value``.
        ``d_`` pins over 2,000 cycles after 300 cycles of warm-up, with
        unfragmented VXLAN frames of 5 to 12 beats sent back to back and
        the egress port ready, divided by the window's cycles
-     - at least 1.0; measured 1.000 at commit a1fa386
+     - at least 1.0; measured 1.000 at commit 3112446
    * - ``port_bypass_beats_per_cycle``
-     - top bench, ``bypass_rate`` run: the same frames on ``ig0`` with
-       ``tvalid`` held high, all into one slice, beats accepted on ``ig0``
-       over 2,000 cycles after 300 cycles of warm-up
-     - at least 1.0; measured 1.000 at commit a1fa386
+     - top bench, ``workload`` run, after its idle window: the same frames
+       on ``ig0`` with ``tvalid`` held high, all into one slice, beats
+       accepted on ``ig0`` over 2,000 cycles after 300 cycles of warm-up
+     - at least 1.0; measured 1.000 at commit 3be7642
    * - ``bypass_beats_per_cycle``
-     - top bench, ``bypass_rate`` run: the same frames on all four ports,
+     - top bench, ``workload`` run: the same frames on all four ports,
        each port into a slice of its own, beats accepted on the four ports
-     - at least 4.0; measured 4.000 at commit a1fa386
+     - at least 4.0; measured 4.000 at commit 3be7642
    * - ``last_fragment_latency_cycles``
      - top bench, ``latency`` run, one datagram into each slice position
        with no other traffic and ``egP_tready`` held high: cycles from the
