@@ -2,11 +2,11 @@
 // Four arbiters at the spine midpoint take registered frame requests and
 // grant each port to one slice for a whole frame, round robin. The slice that
 // holds a port may ask for it again for its next frame; with no other slice
-// asking, it gets a chained grant and keeps the port and its credits. Credits for
-// the granted slice come from the port's free entries (output register plus
-// FIFO); credits left unused at the end of a frame or at a release are
-// reclaimed. Beats cross the spine in one register per port and reach the
-// egress register at the east end, around the FIFO while it is empty.
+// asking, it gets a chained grant and keeps the port and its credits. Credits
+// for the granted slice come from the port's free entries (output register
+// plus FIFO); credits left unused at the end of a grant are reclaimed. Beats
+// cross the spine in one register per port and reach the egress register at
+// the east end, around the FIFO while it is empty.
 module kells_egress #(
     parameter integer SLICES = 8
 ) (
