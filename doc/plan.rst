@@ -123,7 +123,8 @@ A fragment takes this path in normal operation.
 8. The egress crossbar sends the frame to its port. The reader frees the
    datagram's descriptors and blocks once it has read the whole list. The
    slice asks for the port again for its next frame on that port while it
-   sends the current one, so an unfragmented frame costs no grant time.
+   sends the current one, so the next frame's grant overlaps the current
+   frame.
 
 Unfragmented frames skip step 6. The writer hands them straight to the
 reader's queue.
