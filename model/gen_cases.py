@@ -892,6 +892,24 @@ def fra_exhaust(rng):
     harness.sync()
     harness.expire(2)
     harness.counters(full=True)
+
+    # datagrams discarded on completion between delivered ones in every slice, with
+    # the egress ports stalled a while, so that each reader's queue holds both kinds
+    # at every entry
+    script.ready(0xF, STALLED)
+    for step in range(12):
+        for slice_index in range(km.SLICES):
+            port = slice_index % 4
+            if step % 3 == 1:
+                send_discarded_datagram(harness, rng, keys, port=port, slice_index=slice_index)
+            else:
+                datagram = random_datagram(rng, keys, kinds=("vxlan",), length_range=(100, 300),
+                                           slice_index=slice_index)
+                harness.send_datagram(port, datagram, cut(datagram.data, [64]))
+    script.wait(400)
+    script.ready(0xF, READY)
+    harness.sync()
+    harness.counters(full=True)
     script.end()
     return script
 
@@ -1486,11 +1504,11 @@ def slice_throughput(rng):
     return script
 
 
-def send_discarded_datagram(harness, rng, keys, port=0):
+def send_discarded_datagram(harness, rng, keys, port=0, slice_index=None):
     """A datagram marked for discard by a refused fragment past 16,384 B, then completed:
     [16376,16392) MF 1, [0,64) MF 1, [64,120) MF 0, in that order."""
     protocol, data = sized_datagram(rng, "vxlan", 120)
-    datagram = keys.next(protocol, data, apart=False)
+    datagram = keys.next(protocol, data, slice_index=slice_index, apart=False)
     harness.send(port, datagram.frame(16376, inner_frame(rng, 16), 1))
     harness.send(port, datagram.frame(0, data[:64], 1))
     harness.send(port, datagram.frame(64, data[64:], 0))
