@@ -40,9 +40,9 @@ The figures below come from trials T1 to T3 (runs/README.rst, R29) and the censu
 On T3 the sign-off runs of every check but the benches, coverage, mutants, levels, goals and the record pass at both levels (22 checks each, `signoff run --only`, R30); the ECO slice's run adds frozen, which passes, and goals, which fails only on the bench's throughput figure that a run without the bench cannot measure (R30).
 CI (`make ci`) on a clean clone of commit 5ce8fce, whose tree the later commits change in documents, run records and signoff/pending's wording only: 11 passed, 0 failed, one listed miss (`equivalence-mutant`), 38 min beside other runs.
 The idle ratio keeps 0.36 points in hand (DR-39).
-Mutants on this RTL (sign-off's design runs of both levels): slice 29 of 30 and 20 of 20 (survivor 26, `u_order.split_end[10]` stuck at 0); top 29 of 30 and 18 of 20 (survivors 24, 99, 110); the benches are locked, so the survivors stay without a new test.
+Mutants on this RTL (sign-off's coverage and mutant checks, slice at commit cd6e0f2, top at commit 4216433): slice 29 of 30 and 20 of 20 (survivor 26, `u_order.split_end[10]` stuck at 0); top 30 of 30 and 19 of 20 (survivor 100, `u_order.write_shift`'s `~rst` inverted in slice 0). The same change written into the RTL of slice 0 fails the top bench's `orders` run in the simulator, while the sign-off's mutant run passes it; the cause is not found.
 The top's own seldom-written storage (egress FIFO, parser registers) stays on multiplexers: converted in a trial synthesis, it cut the top from 38,769 to 34,127 cells but left the latest path 70 to 84 ps short by the synthesis estimate, since the nested gates deepen the top's balanced tree.
-The top's design bench runs take 64 s in the sign-off's simulator against about 10 s in release 1.0 (about 2,000 gated clock domains), over the sign-off's advice of 40 s.
+The top's design bench runs take 108 s in the sign-off's simulator at commit 4216433 against about 10 s in release 1.0 (about 2,000 gated clock domains), over the sign-off's advice of 40 s.
 The release 1.1 review (DR-39 to DR-49) leaves open: an equivalence proof of the gated slice against the base slice (DR-41), the census on the final set of groups (DR-47), and the chain rules on the final netlist (DR-46).
 Still to run: `make signoff SIGNOFF_RUN_FLAGS=--record` on the candidate commit, then `make release` from a clean checkout of it, tagged `release-1.1`.
 
