@@ -62,9 +62,9 @@
       "+test=ring",
       "+verilator+rand+reset+2 +test=reset_min",
       "+test=reset_release",
-      "+test=max_length",
       "+test=refused_runs",
-      "+test=prior_wait"
+      "+test=eco_reader_hold",
+      "+test=block_limits"
     ]
   },
   "spec": "doc/interface.rst",

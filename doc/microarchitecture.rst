@@ -143,10 +143,22 @@ Egress protocol
   beat with ``x_eof``, or pulses ``x_release``. Every grant gets exactly
   one of these answers, including a grant that crosses a withdrawal.
 * ``x_req`` falls in the cycle after the grant is seen, and may rise again
-  for the next frame once the current one has ended.
+  for the next frame once the current one has ended. While a frame is sent,
+  ``u_reader`` raises it again (a chained request) from the cycle after it
+  fell when the next frame that it holds is for the same port.
+* The port's arbiter gives the owner a chained grant when it sees the
+  owner's request, after the request has been low since the last grant,
+  and no other slice asks for the port. The grant that the frame's end
+  would return then stays, with its outstanding credits. A chained grant
+  is decided at the latest in the cycle in which the frame's last beat
+  reaches the arbiter, so the slice sees it within 3 cycles after it sends
+  that beat, and a new grant 4 cycles after at the earliest.
+  ``u_reader`` keeps counting credits for those 3 cycles and then forgets
+  them.
 * ``x_credit`` pulses while a grant is held allow one beat each. The slice
   ignores credits outside a grant and forgets unused credits at the end of
-  the frame. The egress unit reclaims what it issued but received no beat for.
+  a frame that no chained grant follows. The egress unit reclaims what it
+  issued but received no beat for.
 * ``x_port`` is stable from ``x_req`` to the end of the frame.
 
 Ring
@@ -357,7 +369,11 @@ Block chain
   the free list's own order. After the last pop the writer writes
   ``next[last] = last``, which ends the chain.
 * Freeing a chain walks it from its first block to the self-linked block
-  and pushes each block onto the free list, one block a cycle.
+  and pushes each block onto the free list, one block a cycle. The walk
+  shares the table's read port with the reader's fetch. The fetch takes the
+  port only in a cycle in which it reads the last word of a block or skips
+  a block, so a fetch that waits for output room or for room in its
+  chain-free queue never stops the walk.
 
 Slice operation
 ~~~~~~~~~~~~~~~
@@ -649,8 +665,11 @@ Frees
   ``short`` for the chain. A chain from ``u_order`` goes straight to the
   free list. A chain from ``u_reader`` waits on a deferred list, linked
   through the next-block table, until ``u_reader`` pulses ``fc_release``
-  after the datagram's last piece; the whole deferred list then joins the
-  free list. A split's back piece can so never read a freed block.
+  after the datagram's last piece, or after its first piece that is not
+  sent (every piece of a discarded datagram, and the pieces behind the
+  MF = 0 piece); the whole deferred list then joins the free list. The
+  pieces that are not sent follow every sent piece of their datagram, so a
+  split's back piece can never read a freed block.
 * ``u_reader`` frees the old tail and the last descriptor of an in-order
   completion only once ``oc_done_idx`` has passed the append itself
   (``cc_prior_idx + 1``).
@@ -873,26 +892,13 @@ Storage left on multiplexers:
   (egress FIFO alone) and 84 ps (parsers alone), so they wait for a clock plan
   that covers nested gates.
 
-ECO revision
-------------
-
-The ECO revision (patches in ``eco/``) changes two units and no interface.
-
-* ``kells_order``: in a walk, every older piece of nonzero length that the
-  new fragment overlaps sets the walk's discard bit, which the result
-  write carries into the context entry. An in-order append never
-  overlaps, so ``kells_ctx`` writes the bit as it does today and is not
-  changed.
-* ``kells_reader``: a discarded datagram has no final record. After a
-  piece that is owned and not sent, the reader pushes a release-only entry
-  on its free queue in the first cycle with room and no other push. One
-  flop, ``release_owed``, holds the debt; it resets on ``rst`` and counts
-  in the reader's busy signal. This is safe only in the ECO revision,
-  where pieces share a chain only after a split, and a split marks the
-  datagram for discard, so no delivered datagram has a chain that is
-  released early.
-
-Release of a discarded datagram's chains, ECO revision. ``release_owed`` is
+Release of a discarded datagram's chains. A discarded datagram has no final
+record. After a piece that is owned and not sent, the reader pushes a
+release-only entry on its free queue in the first cycle with room and no
+other push. One flop, ``release_owed``, holds the debt; it resets on ``rst``
+and counts in the reader's busy signal. The pieces that are not sent follow
+every sent piece of their datagram, whose reads have all been issued, so no
+chain is read after its release. ``release_owed`` is
 set in the cycle after the reader loads an owned piece that it does not send,
 and clears in the first later cycle in which the free queue has room and the
 reader pushes no other entry; that cycle pushes the release entry. With no
@@ -907,6 +913,17 @@ in the ``Q`` at most 4 entries ahead of it): 267 cycles at most. Then
 ``u_cg_wr`` close by rule 3 of `Root clock gates`_. ``x_release`` does not
 take part: it returns an egress grant, a discarded datagram raises no request
 of its own, and a request raised on its last fragment's hint returns its
-grant as in the base revision. The slice bench's eco overlap run judges both
-gates closed in an idle window after the discarded datagrams of its overlap
-edge layouts.
+grant. The slice bench's eco overlap run judges both gates closed in an idle
+window after the discarded datagrams of its overlap edge layouts, and its
+``discard_held`` run checks the free counts after 140 datagrams discarded on
+completion in both revisions.
+
+ECO revision
+------------
+
+The ECO revision (patches in ``eco/``) changes one unit and no interface.
+In a walk of ``kells_order``, every older piece of nonzero length that the
+new fragment overlaps sets the walk's discard bit, which the result write
+carries into the context entry. An in-order append never overlaps, so
+``kells_ctx`` writes the bit as it does in the base revision and is not
+changed.

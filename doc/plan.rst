@@ -121,7 +121,10 @@ A fragment takes this path in normal operation.
    start of the datagram's payload, across pieces in offset order, strips it
    and streams the inner frame to the egress crossbar.
 8. The egress crossbar sends the frame to its port. The reader frees the
-   datagram's descriptors and blocks once it has read the whole list.
+   datagram's descriptors and blocks once it has read the whole list. The
+   slice asks for the port again for its next frame on that port while it
+   sends the current one, so the next frame's grant overlaps the current
+   frame.
 
 Unfragmented frames skip step 6. The writer hands them straight to the
 reader's queue.
@@ -1178,6 +1181,21 @@ these figures, each on a line ``FIGURE name value``.
        open (see "Context-port schedule")
      - at least 1.0; measured 1.000 in order and 1.000 with one swapped
        pair
+   * - ``slice_bypass_beats_per_cycle``
+     - slice bench, ``bypass_rate`` run: beats accepted at the slice's
+       ``d_`` pins over 2,000 cycles after 300 cycles of warm-up, with
+       unfragmented VXLAN frames of 5 to 12 beats sent back to back and
+       the egress port ready, divided by the window's cycles
+     - at least 1.0; measured 1.000 at commit 3112446
+   * - ``port_bypass_beats_per_cycle``
+     - top bench, ``workload`` run, after its idle window: the same frames
+       on ``ig0`` with ``tvalid`` held high, all into one slice, beats
+       accepted on ``ig0`` over 2,000 cycles after 300 cycles of warm-up
+     - at least 1.0; measured 1.000 at commit 3be7642
+   * - ``bypass_beats_per_cycle``
+     - top bench, ``workload`` run: the same frames on all four ports,
+       each port into a slice of its own, beats accepted on the four ports
+     - at least 4.0; measured 4.000 at commit 3be7642
    * - ``last_fragment_latency_cycles``
      - top bench, ``latency`` run, one datagram at a time into each slice
        position, in the shapes of `Latency budget`_, with no other traffic
@@ -1188,6 +1206,15 @@ these figures, each on a line ``FIGURE name value``.
        end
      - at most 18, worst over the run; measured 15 to 18, 18 at worst in
        every slice position (commit 40575ae)
+
+An unfragmented frame leaves as one frame per frame taken in, so its
+grant must cost the slice no output cycles. The reader asks for the port
+again while it sends the previous frame on that port (a chained request,
+*KELLS-FRA interface*, section "Egress protocol"). A frame's inner bytes
+are at least 50 bytes fewer than its ingress bytes (Ethernet 14, IPv4 20,
+VXLAN 16), so a frame of ``B`` ingress beats leaves in at most ``B - 3``
+egress beats, and the slice keeps up while at most 3 idle cycles
+separate its frames on one port.
 
 Whole-fragment dispatch serializes each port. With random keys two ports
 often want one slice. Four independent heads over six slices reach

@@ -27,69 +27,3 @@
                      discard_add <= 1'b1;
                  end
                  if (counts) begin
-Only in b/rtl/slice: kells_order.v.orig
---- a/rtl/slice/kells_reader.v
-+++ b/rtl/slice/kells_reader.v
-@@ -650,6 +650,7 @@
-     reg  [1:0]  free_write;
-     reg  [1:0]  free_read;
-     reg  [2:0]  free_count;
-+    reg         release_owed;
- 
-     wire        piece_empty = piece_count == 2'd0;
-     wire        head_final  = piece_empty ? push_final : piece_final[piece_read];
-@@ -718,6 +719,11 @@
-     wire        free_push = fetch_free | pair_free;
-     wire [7:0]  free_push_blk = piece_end ? chain_first : (pair_free ? pair_blk : head_blk);
-     wire        free_push_rel = load_idle & head_final;
-+    // A discarded datagram has no final record. The chains of pieces that are not sent are
-+    // released in the first cycle after them with room and no other entry; no datagram that
-+    // this revision delivers has pieces sharing a chain, so no chain is read after its release.
-+    wire        unsent_free = load_idle & ~head_final & ~head_data & head_own & ~head_send;
-+    wire        release_push = release_owed & ~free_push & free_room;
-     wire [7:0]  free_head = free_blk[free_read];
-     wire        free_head_rel = free_rel[free_read];
- 
-@@ -732,6 +738,9 @@
-             free_blk[free_write] <= free_push_blk;
-             free_rel[free_write] <= free_push_rel;
-         end
-+        if (release_push) begin
-+            free_rel[free_write] <= 1'b1;
-+        end
-     end
- 
-     always @(posedge clk) begin
-@@ -746,15 +755,21 @@
-             free_write <= 2'd0;
-             free_read  <= 2'd0;
-             free_count <= 3'd0;
-+            release_owed <= 1'b0;
-         end else begin
-             pair_free <= start_pair;
--            if (free_push) begin
-+            if (free_push | release_push) begin
-                 free_write <= free_write + 2'd1;
-             end
-             if (free_pop) begin
-                 free_read <= free_read + 2'd1;
-             end
--            free_count <= free_count + {2'd0, free_push} - {2'd0, free_pop};
-+            free_count <= free_count + {2'd0, free_push | release_push} - {2'd0, free_pop};
-+            if (unsent_free) begin
-+                release_owed <= 1'b1;
-+            end else if (release_push | free_push_rel) begin
-+                release_owed <= 1'b0;
-+            end
-         end
-     end
- 
-@@ -1391,6 +1406,6 @@
-                   | token_cut | gather_valid | gather_final | gather_cut | final_hold | half_valid
-                   | injecting | free_owed | pair_free | ~out_empty | ~frame_empty | (egress_state != E_IDLE)
-                   | (guard != 4'd0) | req_state | fd_valid | free_tail_next | ev_sent | ev_drop
--                  | walk_drop | walk_drop_wait;
-+                  | walk_drop | walk_drop_wait | release_owed;
- 
- endmodule
-Only in b/rtl/slice: kells_reader.v.orig

@@ -38,6 +38,9 @@ FIG_RANDOM = 2
 FIG_SLICE = 3
 FIG_OTHER_PORTS = 4
 FIG_SLICE_SWAPPED = 5
+FIG_SLICE_BYPASS = 6
+FIG_PORT_BYPASS = 7
+FIG_BYPASS = 8
 FIG_LOAD_START = 10
 FIG_LOAD_END = 11
 FIG_IDLE_START = 12
@@ -584,8 +587,44 @@ def fra_workload(rng):
     script.gates_idle(2000)
     script.time(FIG_IDLE_END)
     harness.counters(full=True)
+
+    # unfragmented frames, after the power workload's windows
+    bypass_windows(harness)
+    harness.counters(full=True)
     script.end()
     return script
+
+
+def bypass_frames(harness, port, beats_needed, slice_index=None):
+    """Unfragmented VXLAN frames of 5 to 12 beats (65 to 192 bytes) on one port."""
+    rng = harness.rng
+    beats_queued = 0
+    while beats_queued < beats_needed:
+        frame_bytes = rng.randrange(65, 193)
+        protocol, data = sized_datagram(rng, "vxlan", frame_bytes - 34)
+        datagram = harness.keys.next(protocol, data, slice_index=slice_index, apart=False)
+        harness.send(port, datagram.frame(0, data, 0))
+        beats_queued += -(-frame_bytes // 16)
+
+
+def bypass_windows(harness):
+    """Unfragmented frames with tvalid held high: one port into one slice, then each
+    port into a slice of its own, each counted over 2,000 cycles after 300."""
+    script = harness.script
+    bypass_frames(harness, 0, 300 + 2000 + 500, slice_index=port_slices(0)[0])
+    script.wait(300)
+    script.window_start()
+    script.wait(2000)
+    script.window_end(FIG_PORT_BYPASS, ports=0x1, minimum=1.0)
+    harness.sync()
+
+    for port in range(4):
+        bypass_frames(harness, port, 300 + 2000 + 500, slice_index=port_slices(port)[0])
+    script.wait(300)
+    script.window_start()
+    script.wait(2000)
+    script.window_end(FIG_BYPASS, minimum=4.0)
+    harness.sync()
 
 
 def fra_random(rng):
@@ -970,6 +1009,24 @@ def fra_exhaust(rng):
             harness.send_datagram(slice_index % 4, datagram, cut(datagram.data, [64]))
     harness.sync()
     harness.expire(2)
+    harness.counters(full=True)
+
+    # datagrams discarded on completion between delivered ones in every slice, with
+    # the egress ports stalled a while, so that each reader's queue holds both kinds
+    # at every entry
+    script.ready(0xF, STALLED)
+    for step in range(12):
+        for slice_index in range(km.SLICES):
+            port = slice_index % 4
+            if step % 3 == 1:
+                send_discarded_datagram(harness, rng, keys, port=port, slice_index=slice_index)
+            else:
+                datagram = random_datagram(rng, keys, kinds=("vxlan",), length_range=(100, 300),
+                                           slice_index=slice_index)
+                harness.send_datagram(port, datagram, cut(datagram.data, [64]))
+    script.wait(400)
+    script.ready(0xF, READY)
+    harness.sync()
     harness.counters(full=True)
     script.end()
     return script
@@ -1587,6 +1644,160 @@ def slice_throughput(rng):
     slice_gates_idle(harness)
     harness.finish()
     return script
+
+
+def send_discarded_datagram(harness, rng, keys, port=0, slice_index=None):
+    """A datagram marked for discard by a refused fragment past 16,384 B, then completed:
+    [16376,16392) MF 1, [0,64) MF 1, [64,120) MF 0, in that order."""
+    protocol, data = sized_datagram(rng, "vxlan", 120)
+    datagram = keys.next(protocol, data, slice_index=slice_index, apart=False)
+    harness.send(port, datagram.frame(16376, inner_frame(rng, 16), 1))
+    harness.send(port, datagram.frame(0, data[:64], 1))
+    harness.send(port, datagram.frame(64, data[64:], 0))
+
+
+def slice_reader_hold(rng):
+    harness = SliceHarness(rng)
+    script = harness.script
+    harness.prologue()
+    keys = harness.keys
+
+    # A datagram whose pieces wait for the chain-free queue, and a datagram with an
+    # overlap behind its tunnel header (discarded in the eco revision, overwritten in
+    # the base one) whose last fragment follows the other's by 0 to 5 cycles.
+    # Then a datagram and a bypass frame. Egress ready.
+    for variant in range(48):
+        delay = variant % 8
+        first = slice_datagram(rng, keys, length_range=(1200, 1800))
+        first_pieces = even_cut(first.data, (len(first.data) // 3 + 7) // 8 * 8)
+        protocol, data = sized_datagram(rng, "vxlan", 736)
+        second = keys.next(protocol, data, apart=False)
+        second_pieces = [(0, data[0:24], 1), (24, data[24:488], 1), (32, data[32:40], 1),
+                         (488, data[488:568], 1), (568, data[568:736], 0)]
+        if variant < 24:
+            # the other datagram's first fragments between the long one's
+            for piece in first_pieces[:-1]:
+                harness.send(1, first.frame(*piece))
+            for piece in second_pieces[:-1]:
+                harness.send(1, second.frame(*piece))
+            harness.send(1, first.frame(*first_pieces[-1]))
+        else:
+            harness.send_datagram(1, first, first_pieces)
+            for piece in second_pieces[:-1]:
+                harness.send(1, second.frame(*piece))
+        script.gap(0, delay)
+        harness.send(1, second.frame(*second_pieces[-1]))
+        third = slice_datagram(rng, keys, length_range=(80, 400))
+        harness.send_datagram(1, third, cut(third.data, [64]))
+        protocol, data = tunnel_datagram(rng, "vxlan", rng.randrange(100, 400))
+        bypass = keys.next(protocol, data, apart=False)
+        harness.send(1, bypass.frame(0, data, 0))
+        harness.sync()
+    harness.counters()
+
+    # A delivered datagram's blocks come back while the next frame waits for its port.
+    # Port 3 is stalled while a datagram for it is read behind one for port 0, whose
+    # last piece's chain is still being freed; the datagrams for port 0 that follow
+    # need the delivered one's blocks, and held blocks refuse a fragment.
+    for variant in range(8):
+        script.ready(0x8, STALLED)
+        delivered = slice_datagram(rng, keys, length_range=(2900, 3000))
+        harness.send_datagram(0, delivered, cut(delivered.data, [512, 512]))
+        protocol, data = sized_datagram(rng, "vxlan", 2900 + 16 * variant)
+        waiting = keys.next(protocol, data, apart=False)
+        if variant % 2 == 0:
+            harness.send(3, waiting.frame(0, data, 0))
+        else:
+            harness.send_datagram(3, waiting, cut(data, [8 * (variant + 2)]))
+        for _ in range(4):
+            later = slice_datagram(rng, keys, length_range=(2800, 2900))
+            harness.send_datagram(0, later, cut(later.data, [1024, 1024]))
+        script.wait(2000)
+        script.ready(0x8, READY)
+        harness.sync()
+    harness.counters()
+
+    # A big bypass frame whose chain the free engine walks a block a cycle, a short
+    # datagram whose pieces and final record fill the chain-free queue behind it, then
+    # a datagram whose fetch starts at the writer's copy, at a block end.
+    for variant in range(16):
+        total = (2165, 3108)[variant % 2] - 50
+        protocol, data = sized_datagram(rng, "vxlan", total)
+        bypass = keys.next(protocol, data, apart=False)
+        harness.send(variant % 4, bypass.frame(0, data, 0))
+        protocol, data = sized_datagram(rng, "vxlan", 40 + 8 * (variant // 4))
+        short = keys.next(protocol, data, apart=False)
+        harness.send_datagram(variant % 4, short, cut(data, [24]))
+        protocol, data = sized_datagram(rng, "vxlan", rng.randrange(100, 300))
+        third = keys.next(protocol, data, apart=False)
+        harness.send_datagram(variant % 4, third, cut(data, [64]))
+        harness.sync()
+    harness.counters()
+
+    # Long datagrams from every port with each egress port ready about half the time.
+    script.ready(0xF, RANDOM_READY)
+    for _ in range(40):
+        datagram = slice_datagram(rng, keys, length_range=(1000, 4000))
+        pieces = random_pieces(rng, datagram.data, (2, 4), minimum=256)
+        harness.send_datagram(rng.randrange(4), datagram, pieces)
+        # the offered load stays below what a half-ready port drains
+        script.gap(0, 2 * (len(datagram.data) // 16))
+    harness.sync()
+    script.ready(0xF, READY)
+    harness.finish()
+    return script
+
+
+def discard_held_case(harness, rng):
+    script = harness.script
+    harness.prologue()
+    keys = harness.keys
+
+    # 140 datagrams discarded on completion: more than the 256 blocks hold, two each
+    for _ in range(140):
+        send_discarded_datagram(harness, rng, keys)
+    harness.sync()
+    harness.counters()
+
+    # ordinary datagrams are delivered after them
+    for _ in range(3):
+        datagram = slice_datagram(rng, keys, length_range=(200, 600))
+        harness.send_datagram(0, datagram, cut(datagram.data, [128]))
+    harness.sync()
+    harness.counters()
+
+    # mixed traffic that ends with a discarded datagram leaves every block free
+    for _ in range(12):
+        datagram = slice_datagram(rng, keys, length_range=(200, 1200))
+        harness.send_datagram(rng.randrange(4), datagram, random_pieces(rng, datagram.data))
+    send_discarded_datagram(harness, rng, keys, port=2)
+    harness.sync()
+    harness.counters()
+
+
+def bypass_rate_case(harness, rng):
+    script = harness.script
+    harness.prologue()
+    bypass_frames(harness, 0, 300 + 2000 + 500)
+    script.wait(300)
+    script.window_start()
+    script.wait(2000)
+    script.window_end(FIG_SLICE_BYPASS, ports=0x1, minimum=1.0)
+    harness.sync()
+
+    # chained requests on a port ready half the time, which refuses half of them;
+    # every fifth frame has an unknown tunnel and leaves no frame
+    script.ready(0x1, RANDOM_READY)
+    for index in range(120):
+        frame_bytes = rng.randrange(65, 193)
+        kind = "udp53" if index % 5 == 4 else "vxlan"
+        protocol, data = sized_datagram(rng, kind, frame_bytes - 34)
+        datagram = harness.keys.next(protocol, data, apart=False)
+        harness.send(0, datagram.frame(0, data, 0))
+    harness.sync()
+    script.ready(0x1, READY)
+    harness.sync()
+    harness.counters()
 
 
 def slice_gates_idle(harness, scanner_off=False):
@@ -2714,14 +2925,13 @@ def small_fragment(rng, keys, set_index=None):
     return datagram, datagram.frame(0, data[:SMALL_PAYLOAD], 1)
 
 
-def slice_max_length(rng):
+def max_length_case(harness, rng):
     """A bypass frame and a fragment of exactly 16,384 payload bytes (256 blocks), the
     largest that the slice stores (interface, "Drops and counters"). Each is taken
     against 256 blocks and gives them back: the bypass frame when it has left, the
     fragment when its datagram times out. Register 0x16 then reads all blocks and
     descriptors free, and later fragments and bypass frames are delivered. A bypass
     frame of 16,321 bytes, also 256 blocks, is run as a control."""
-    harness = SliceHarness(rng)
     script = harness.script
     harness.prologue()
     keys = harness.keys
@@ -2757,8 +2967,8 @@ def slice_max_length(rng):
     harness.expire(timeout)
     harness.counters()
     later_traffic()
-    harness.finish()
-    return script
+    harness.sync()
+    harness.counters()
 
 
 def slice_refused_runs(rng):
@@ -2833,12 +3043,11 @@ def slice_refused_runs(rng):
     return script
 
 
-def slice_prior_wait(rng):
+def prior_wait_case(harness, rng):
     """In-order completions that wait in the reader's queue while 128 or more commands
     finish. Egress is held; two open datagrams fill set 77, four datagrams complete in
     order (their frames wait), and 160 fragments of new keys to set 77 are each dropped
     for the full set, one drop command each. Once egress is ready the four frames leave."""
-    harness = SliceHarness(rng)
     script = harness.script
     harness.prologue()
     keys = harness.keys
@@ -2857,8 +3066,8 @@ def slice_prior_wait(rng):
         harness.send(rng.randrange(4), frame, set_index=full_set)
     script.wait(3000)
     script.ready(0xF, READY)
-    harness.finish()
-    return script
+    harness.sync()
+    harness.counters()
 
 
 
@@ -3026,6 +3235,17 @@ FRA_RUNS = {
     "reset_release": fra_reset_release,
 }
 
+def slice_block_limits(rng):
+    """Cases at the slice's limits, each from a reset: bypass frames at one beat a cycle,
+    a fragment and a bypass frame of 16,384 bytes, in-order completions that wait while
+    128 or more commands finish, and datagrams discarded on completion."""
+    harness = SliceHarness(rng)
+    for case in (bypass_rate_case, max_length_case, prior_wait_case, discard_held_case):
+        case(harness, rng)
+    harness.script.end()
+    return harness.script
+
+
 SLICE_RUNS = {
     "throughput": slice_throughput,
     "hazards": slice_hazards,
@@ -3036,16 +3256,16 @@ SLICE_RUNS = {
     "ring": slice_ring,
     "reset_min": slice_reset_min,
     "reset_release": slice_reset_release,
-    "max_length": slice_max_length,
     "refused_runs": slice_refused_runs,
-    "prior_wait": slice_prior_wait,
+    "reader_hold": slice_reader_hold,
+    "block_limits": slice_block_limits,
 }
 
 
 # Runs whose expectations differ between the revisions. --rev eco writes these
 # only, as LEVEL_eco_NAME; the eco bench runs the base files of the others, and
 # the generator fails if one of those would differ.
-ECO_RUNS = ("fra_orders", "fra_review", "slice_overlap")
+ECO_RUNS = ("fra_orders", "fra_review", "slice_overlap", "slice_reader_hold")
 
 
 def generate(level, name, function, seed):

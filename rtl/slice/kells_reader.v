@@ -11,7 +11,9 @@
 // no descriptor, and the last piece is fetched before its append has run.
 // Descriptors are freed as they are read, but for the last two of an in-order
 // completion, which wait until its append has run. Owned chains go to the
-// writer's deferred list, which is released once the whole list is fetched.
+// writer's deferred list, which is released once the whole list is fetched,
+// by the final record or, for a datagram with pieces that are not sent, after
+// the first of those.
 module kells_reader (
     input  wire         clk,
     input  wire         rst,
@@ -650,6 +652,7 @@ module kells_reader (
     reg  [1:0]  free_write;
     reg  [1:0]  free_read;
     reg  [2:0]  free_count;
+    reg         release_owed;
 
     wire        piece_empty = piece_count == 2'd0;
     wire        head_final  = piece_empty ? push_final : piece_final[piece_read];
@@ -694,7 +697,9 @@ module kells_reader (
     wire   word_read = rd_req & rd_gnt;
     wire   piece_end  = (word_read & (halves_left <= word_halves)) | chain_short;
 
-    assign nx_req = (fetch_state == F_SKIP) | (in_words & block_end);
+    // The chain port is asked for only in a cycle that reads at a block end, since the
+    // writer's chain-free engine steps only when the port is not asked for.
+    assign nx_req = (fetch_state == F_SKIP) | (rd_req & block_end);
     assign nx_blk = chain_block;
 
     assign short_query_blk = chain_first;
@@ -718,6 +723,12 @@ module kells_reader (
     wire        free_push = fetch_free | pair_free;
     wire [7:0]  free_push_blk = piece_end ? chain_first : (pair_free ? pair_blk : head_blk);
     wire        free_push_rel = load_idle & head_final;
+    // A discarded datagram has no final record. The deferred chains are released in the first
+    // cycle after a piece that is not sent with room and no other entry. Pieces that are not
+    // sent come after every sent piece of their datagram, whose reads have all been issued,
+    // so no chain is read after its release.
+    wire        unsent_free = load_idle & ~head_final & ~head_data & head_own & ~head_send;
+    wire        release_push = release_owed & ~free_push & free_room;
     wire [7:0]  free_head = free_blk[free_read];
     wire        free_head_rel = free_rel[free_read];
 
@@ -731,6 +742,9 @@ module kells_reader (
         if (free_push) begin
             free_blk[free_write] <= free_push_blk;
             free_rel[free_write] <= free_push_rel;
+        end
+        if (release_push) begin
+            free_rel[free_write] <= 1'b1;
         end
     end
 
@@ -746,15 +760,21 @@ module kells_reader (
             free_write <= 2'd0;
             free_read  <= 2'd0;
             free_count <= 3'd0;
+            release_owed <= 1'b0;
         end else begin
             pair_free <= start_pair;
-            if (free_push) begin
+            if (free_push | release_push) begin
                 free_write <= free_write + 2'd1;
             end
             if (free_pop) begin
                 free_read <= free_read + 2'd1;
             end
-            free_count <= free_count + {2'd0, free_push} - {2'd0, free_pop};
+            free_count <= free_count + {2'd0, free_push | release_push} - {2'd0, free_pop};
+            if (unsent_free) begin
+                release_owed <= 1'b1;
+            end else if (release_push | free_push_rel) begin
+                release_owed <= 1'b0;
+            end
         end
     end
 
@@ -1232,6 +1252,10 @@ module kells_reader (
     // a request on a last-fragment hint waits this long for its datagram
     localparam [4:0] HINT_CYCLES = 5'd16;
 
+    // A chained grant is seen within this many cycles after the end of the frame
+    // that it follows; a grant seen later is a new one, with no credits carried.
+    localparam [1:0] CHAIN_CYCLES = 2'd3;
+
     reg  [1:0]  egress_state;
     reg  [5:0]  credits;
     reg  [3:0]  guard;
@@ -1240,6 +1264,9 @@ module kells_reader (
     reg  [4:0]  hint_left;
     reg         req_state;
     reg  [1:0]  port_state;
+    reg         chain_asked;
+    reg         chain_granted;
+    reg  [1:0]  chain_left;
 
     wire        out_head    = ~out_empty | push_valid;
     wire        head_abort  = out_empty ? push_abort : out_abort_mem[out_read];
@@ -1262,10 +1289,21 @@ module kells_reader (
                               & ((~hinted & out_head & head_abort) | hint_wrong);
     wire        hint_drop   = (egress_state == E_SEND) & hint_wrong;
     wire        idle_abort  = (egress_state == E_IDLE) & frame_ready & out_head & head_abort;
-    wire        stray_grant = grant_in & (egress_state != E_REQ);
     wire        idle_request = (egress_state == E_IDLE) & (guard == 4'd0) & ~idle_abort;
     wire        frame_request = idle_request & frame_ready;
     wire        hint_request  = idle_request & ~frame_ready & lh_valid & reader_idle;
+
+    // Chained request: while a frame is sent, a next frame record for the same port
+    // asks for the port again, so that its grant is seen before or just after this
+    // frame ends and its first beat follows with the credits that are left.
+    wire [1:0]  frame_after  = frame_read + 2'd1;
+    wire        chain_grant  = grant_in & (egress_state == E_SEND) & chain_asked & ~chain_granted;
+    wire        frame_done   = (send_beat & head_eof) | send_abort;
+    wire        chain_request = (egress_state == E_SEND) & ~hinted & ~chain_asked & ~req_state
+                                & ~frame_done & (frame_count >= 3'd2)
+                                & (frame_port[frame_after] == port_state);
+    wire        chain_wait   = (egress_state == E_REQ) & (chain_left != 2'd0);
+    wire        stray_grant  = grant_in & (egress_state != E_REQ) & ~chain_grant;
 
     assign out_pop     = send_beat | send_abort | withdraw & ~hinted | idle_abort;
     assign frame_pop   = (send_beat & head_eof) | send_abort | (withdraw & ~hinted) | idle_abort;
@@ -1286,7 +1324,9 @@ module kells_reader (
         end else if (hint_request) begin
             out_req  = 1'b1;
             out_port = lh_port;
-        end else if ((egress_state == E_REQ) & (grant_in | withdraw)) begin
+        end else if (chain_request) begin
+            out_req  = 1'b1;
+        end else if (((egress_state == E_REQ) & (grant_in | withdraw)) | chain_grant) begin
             out_req = 1'b0;
         end
     end
@@ -1301,9 +1341,21 @@ module kells_reader (
             first_beat   <= 1'b1;
             hinted       <= 1'b0;
             hint_left    <= 5'd0;
+            chain_asked  <= 1'b0;
+            chain_granted <= 1'b0;
+            chain_left   <= 2'd0;
         end else begin
             req_state  <= out_req;
             port_state <= out_port;
+            if (chain_request) begin
+                chain_asked <= 1'b1;
+            end
+            if (chain_grant) begin
+                chain_granted <= 1'b1;
+            end
+            if (chain_left != 2'd0) begin
+                chain_left <= chain_left - 2'd1;
+            end
             if (guard != 4'd0) begin
                 guard <= guard - 4'd1;
             end
@@ -1325,13 +1377,23 @@ module kells_reader (
                 end
 
                 E_REQ: begin
+                    // after a chained request, credits count on until the grant or the window's end
+                    if (chain_wait) begin
+                        credits <= credits + {5'd0, credit_in & ~credit_full};
+                    end else begin
+                        credits <= 6'd0;
+                    end
                     if (grant_in) begin
-                        credits      <= {5'd0, credit_in};
+                        if (~chain_wait) begin
+                            credits <= {5'd0, credit_in};
+                        end
                         first_beat   <= 1'b1;
+                        chain_left   <= 2'd0;
                         egress_state <= E_SEND;
                     end else if (withdraw) begin
                         hinted       <= 1'b0;
                         guard        <= GUARD_CYCLES;
+                        chain_left   <= 2'd0;
                         egress_state <= E_IDLE;
                     end
                 end
@@ -1341,7 +1403,17 @@ module kells_reader (
                     if (send_beat) begin
                         first_beat <= 1'b0;
                     end
-                    if ((send_beat & head_eof) | send_abort | hint_drop) begin
+                    if (frame_done & (chain_granted | chain_grant)) begin
+                        // the chained frame follows at once
+                        first_beat    <= 1'b1;
+                        chain_asked   <= 1'b0;
+                        chain_granted <= 1'b0;
+                    end else if (frame_done & chain_asked) begin
+                        // the answer to the chained request is still on its way
+                        chain_asked  <= 1'b0;
+                        chain_left   <= CHAIN_CYCLES;
+                        egress_state <= E_REQ;
+                    end else if (frame_done | hint_drop) begin
                         hinted       <= 1'b0;
                         egress_state <= E_IDLE;
                     end
@@ -1383,6 +1455,8 @@ module kells_reader (
                 else $error("kells_reader: beats queued behind a hinted grant");
             assert (!(out_valid & (out_keep == 16'd0) & ~out_eof))
                 else $error("kells_reader: empty beat without eof");
+            assert (!(chain_asked & hinted))
+                else $error("kells_reader: chained request on a hinted grant");
         end
     end
 
@@ -1390,7 +1464,8 @@ module kells_reader (
                   | (fetch_state != F_IDLE) | (free_count != 3'd0) | token_word | token_final
                   | token_cut | gather_valid | gather_final | gather_cut | final_hold | half_valid
                   | injecting | free_owed | pair_free | ~out_empty | ~frame_empty | (egress_state != E_IDLE)
-                  | (guard != 4'd0) | req_state | fd_valid | free_tail_next | ev_sent | ev_drop
-                  | walk_drop | walk_drop_wait;
+                  | (guard != 4'd0) | req_state | chain_asked | chain_granted | (chain_left != 2'd0)
+                  | fd_valid | free_tail_next | ev_sent | ev_drop
+                  | walk_drop | walk_drop_wait | release_owed;
 
 endmodule
