@@ -902,6 +902,18 @@ def fra_tunnels(rng):
         harness.send(1, datagram.frame(pieces[0][0], pieces[0][1], 1, options=options))
         harness.send(1, datagram.frame(*pieces[1]))
 
+    # tunnel headers across the offset-0 piece's end, parsed from the datagram in offset
+    # order: 8 of VXLAN's 16 bytes, 8 of ERSPAN II's 16, 8 and 32 of a 36-byte GRE and
+    # ERSPAN III header, each in order and reversed; and one header over three pieces
+    for kind, first in (("vxlan", 8), ("erspan2", 8), ("erspan3o_cks", 8), ("erspan3o_cks", 32)):
+        for order in ((0, 1), (1, 0)):
+            protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 400))
+            datagram = keys.next(protocol, data)
+            harness.send_datagram(2, datagram, cut(data, [first]), order)
+    protocol, data = tunnel_datagram(rng, "erspan3o_cks", 300)
+    datagram = keys.next(protocol, data)
+    harness.send_datagram(3, datagram, cut(data, [8, 16]), (2, 0, 1))
+
     # unfragmented bypass frames of each tunnel, and of unknown ones
     for kind in ("vxlan", "erspan2", "erspan3", "erspan3o", "gre_cks", "udp53", "gre_other"):
         for port in range(4):
@@ -1672,7 +1684,11 @@ def slice_reader_hold(rng):
         first_pieces = even_cut(first.data, (len(first.data) // 3 + 7) // 8 * 8)
         protocol, data = sized_datagram(rng, "vxlan", 736)
         second = keys.next(protocol, data, apart=False)
-        second_pieces = [(0, data[0:24], 1), (24, data[24:488], 1), (32, data[32:40], 1),
+        # the overlap splits the tunnel header's piece in odd variants, as in the fault's
+        # first report, and lies behind it in even ones
+        inside = 8 if variant % 2 else 32
+        second_pieces = [(0, data[0:24], 1), (24, data[24:488], 1),
+                         (inside, data[inside:inside + 8], 1),
                          (488, data[488:568], 1), (568, data[568:736], 0)]
         if variant < 24:
             # the other datagram's first fragments between the long one's

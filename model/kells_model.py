@@ -478,14 +478,10 @@ class SliceModel:
             if context.discard or context.short:
                 self.counters[REG_DROPS] += 1
                 return
+            # the tunnel header is parsed from the datagram, across pieces
             datagram = bytes(context.data[:context.final_end])
-            # the tunnel header must lie inside the piece at offset 0
-            first_end = 0
-            for piece_start, piece_end, _mf in context.pieces:
-                if piece_start == 0 and piece_end > first_end:
-                    first_end = piece_end
             self._deliver(context.protocol, datagram, context.port,
-                          context.tags[-1] if context.tags else 0, first_end)
+                          context.tags[-1] if context.tags else 0)
 
     def _insert(self, context, start, end, mf):
         """Base overlap: the newest fragment wins; an enclosing piece splits."""
@@ -509,10 +505,8 @@ class SliceModel:
         kept.append((start, end, mf))
         context.pieces = kept
 
-    def _deliver(self, protocol, datagram, port, tag, first_end=None):
+    def _deliver(self, protocol, datagram, port, tag):
         strip = tunnel_strip(protocol, datagram)
-        if strip is not None and first_end is not None and strip > first_end:
-            strip = None
         if strip is None:
             self.counters[REG_DROPS] += 1
             return
