@@ -2072,6 +2072,25 @@ def slice_overlap(rng):
     harness.sync()
     harness.counters()
 
+    # A zero-length owned piece ahead of a split's back piece that shares its chain: A =
+    # [0,512) is split by B = [16,24), then C = [0,cend) covers A's front piece and B and
+    # trims A's back piece; D = [512,600) MF 0 completes in order. Egress port 0 is held
+    # while three more datagrams are stored, so blocks are taken again before the back
+    # piece is read.
+    for cend in (32, 64, 96, 128):
+        protocol, data = sized_datagram(rng, "vxlan", 600)
+        datagram = keys.next(protocol, data, apart=False)
+        script.ready(0x1, STALLED)
+        for start, end, mf in ((0, 512, 1), (16, 24, 1), (0, cend, 1), (512, 600, 0)):
+            harness.send(0, datagram.frame(start, data[start:end], mf))
+        for _ in range(3):
+            other = slice_datagram(rng, keys, length_range=(300, 600))
+            harness.send_datagram(1, other, cut(other.data, [256]))
+        script.wait(400)
+        script.ready(0x1, READY)
+        harness.sync()
+    harness.counters()
+
     # short frames. A short offset-0 fragment: no frame. A short middle fragment
     # that completes by a walk, a short final fragment in order and a short bypass
     # frame: the frame may start and is then cut. Each short frame counts one
