@@ -69,8 +69,9 @@ dict for {index inst} $slices {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $block_halo -halo_width_y $block_halo
 
-# Supply
-top_power_grid $block_master $m5_strap_pitch $m6_strap_pitch $m7_strap_pitch $m8_straps $m9_straps
+# Supply. The spine's M6 straps keep their phase to the spine's south edge, whatever the slice's height.
+set m6_strap_offset [expr {fmod($slice_height + $m6_strap_clearance, $m6_strap_pitch)}]
+top_power_grid $block_master $m5_strap_pitch $m6_strap_pitch $m6_strap_offset $m7_strap_pitch $m8_straps $m9_straps
 flow_fail_on [check_bump_sites $bump_sites $bump_layer $bump_reach_x $bump_reach_y] "bump sites"
 
 # Pins

@@ -73,6 +73,11 @@ set pin_layers_along {M4 M6}
 # its own net.
 set m5_strap_pitch 5.4
 set m6_strap_pitch 5.4
+# The first M6 strap of the spine stands this far above the spine's south edge, and the last one
+# 4.06 um below its north edge (the spine is 12 pitches high), clear of the slices' pin bands. Tied
+# to the die's origin, the straps moved with the slice's height, and a slice 146.34 um high put one
+# on the bottom row's edge (182 router shorts with the top's wires to the slice pins).
+set m6_strap_clearance 1.053
 set m7_strap_pitch 5.4
 set m8_straps {2.0 1.0 6.0 1.0}
 set m9_straps {2.0 1.0 6.0 1.0}

@@ -58,7 +58,7 @@ proc check_supplies {} {
 # M8 and M9 carry nothing else, so they take dense straps: each is {width spacing pitch offset}.
 # Via arrays between M6 and M7 and between M8 and M9 take wider cut pitches, since the kit's
 # spacing rules refuse pdngen's default arrays there.
-proc top_power_grid {block_master m5_pitch m6_pitch m7_pitch m8_straps m9_straps} {
+proc top_power_grid {block_master m5_pitch m6_pitch m6_offset m7_pitch m8_straps m9_straps} {
     connect_supplies
     set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -66,7 +66,7 @@ proc top_power_grid {block_master m5_pitch m6_pitch m7_pitch m8_straps m9_straps
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.300
-    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset 1.0
     lassign $m8_straps width spacing pitch offset
     add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
