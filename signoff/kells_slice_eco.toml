@@ -132,8 +132,6 @@ gds = "$eco/6_final.gds"
 [frozen]
 start = "$base/6_final.def"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["u_reader.release_owed*"]
-reason = "the ECO's one new register, which joins an existing clock leaf and scan chain (the overlap rule's release of deferred chains)"
 
 # The specification's bounds on the physical ECO, against the figures of the frozen check
 [[goal]]
