@@ -30,6 +30,7 @@ OP_TIME = 0x42
 OP_LATMAX = 0x43
 OP_LATBOUND = 0x44
 OP_GATES = 0x45
+OP_MARK = 0x46
 OP_CHECK = 0x50
 OP_END = 0xFF
 
@@ -41,6 +42,10 @@ FIG_SLICE_SWAPPED = 5
 FIG_SLICE_BYPASS = 6
 FIG_PORT_BYPASS = 7
 FIG_BYPASS = 8
+FIG_RUNT_VXLAN = 9
+FIG_RUNT_GRE = 10
+FIG_TWO_BEAT_BYPASS = 11
+FIG_TWO_BEAT_GRE = 12
 FIG_LOAD_START = 10
 FIG_LOAD_END = 11
 FIG_IDLE_START = 12
@@ -203,6 +208,10 @@ class Script:
         self.command(OP_GATES, 1)
         self.wait(cycles)
         self.command(OP_GATES, 0)
+
+    def mark(self, shape, slice_index):
+        """The bench prints "latency shape SHAPE slice SLICE" here."""
+        self.command(OP_MARK, (shape << 8) | slice_index)
 
     def end(self):
         self.command(OP_END)
@@ -693,7 +702,8 @@ def fra_latency(rng):
     """Every tunnel header length, short and long offset-0 pieces, IHL 5 and 15 and a
     one-byte or a long last fragment, and unfragmented frames, into every slice
     position. One datagram at a time, in offset order, its last fragment sent once
-    the first is in. Last fragments carry tags 1 to 7 and are judged against the
+    the first is in; in each slice position four datagrams send their last fragment
+    on the port after the offset-0 fragment's. Last fragments carry tags 1 to 7 and are judged against the
     specification's limit; unfragmented frames carry tags 8 to 15, each with its
     own bound."""
     harness = TopHarness(rng)
@@ -731,39 +741,187 @@ def fra_latency(rng):
             harness.send(port, datagram.frame(*pieces[1], options=options), tag=tag)
             script.idle(LATENCY_QUIET)
             harness.model.sync()
+        # a datagram on two ports: the offset-0 fragment on this slice's port, placed
+        # first, which sets the egress port, and the last fragment on the next port
+        for kind in ("vxlan", "erspan3o_cks"):
+            for ihl in LATENCY_OPTIONS:
+                tag = 1 + fragmented % 7
+                fragmented += 1
+                protocol, header = tunnel_datagram(rng, kind, 0)
+                data = header + inner_frame(rng, 64 - len(header) + rng.randrange(64, 200))
+                datagram = harness.keys.next(protocol, data, slice_index=slice_index)
+                pieces = cut(data, [64])
+                harness.send(port, datagram.frame(*pieces[0]))
+                script.idle(LATENCY_QUIET)
+                harness.model.sync()
+                harness.send((port + 1) % 4, datagram.frame(*pieces[1], options=LATENCY_OPTIONS[ihl]),
+                             tag=tag)
+                script.idle(LATENCY_QUIET)
+                harness.model.sync()
     harness.finish()
     return script
 
 
+# Shapes of the latency_multi run, in the order that it sends them. Each goes to every
+# slice position; the bench prints "latency shape S slice N" ahead of the shape's
+# datagrams, S being the index here (scripts/latency_shapes.py reads the lines).
+LATENCY_MULTI_SHAPES = (
+    "three pieces, second piece of 8 or 16 bytes",
+    "three pieces, second piece longer than a beat",
+    "another datagram's offset-0 fragment before the last fragment",
+    "offset-0 piece of 8 or 16 bytes, tunnel of 28 to 36 bytes, IHL 13 to 15",
+    "completion by a walk, offset-0 piece last",
+    "fragments on two ingress ports",
+)
+# IHL of the last fragment: 32, 36 and 40 option bytes make IHL 13, 14 and 15
+LATENCY_WIDE_OPTIONS = {13: bytes([0x01] * 32), 14: bytes([0x01] * 36), 15: bytes([0x01] * 40)}
+
+
+class LatencySender:
+    """Fragments of the latency_multi run, one at a time, each drained before the next."""
+
+    def __init__(self, harness):
+        self.harness = harness
+        self.tag = 0
+
+    def next_tag(self):
+        self.tag = self.tag % 15 + 1
+        return self.tag
+
+    def send(self, port, frame, tag=0):
+        self.harness.send(port, frame, tag=tag)
+        self.harness.script.idle(LATENCY_QUIET)
+        self.harness.model.sync()
+
+    def datagram(self, kind, inner_bytes, slice_index):
+        protocol, head = tunnel_datagram(self.harness.rng, kind, 0)
+        data = head + inner_frame(self.harness.rng, inner_bytes)
+        return len(head), self.harness.keys.next(protocol, data, slice_index=slice_index)
+
+
+def multi_short_middle(sender, rng, slice_index, port):
+    """Three fragments in order, the offset-0 piece one byte past the tunnel (rounded up
+    to 8), the second of 8 or 16 bytes; both end within the first stripped beat."""
+    for kind in ("erspan2_bare", "vxlan", "erspan3o_cks"):
+        header = len(tunnel_datagram(rng, kind, 0)[1])
+        inner = 1 + -(header + 1) % 8
+        for middle in (8, 16):
+            for ihl in LATENCY_OPTIONS:
+                _, datagram = sender.datagram(kind, inner + middle + rng.randrange(64, 200), slice_index)
+                pieces = cut(datagram.data, [header + inner, middle])
+                sender.send(port, datagram.frame(*pieces[0]))
+                sender.send(port, datagram.frame(*pieces[1]))
+                sender.send(port, datagram.frame(*pieces[2], options=LATENCY_OPTIONS[ihl]),
+                            tag=sender.next_tag())
+
+
+def multi_long_middle(sender, rng, slice_index, port):
+    """Three fragments in order, the offset-0 piece ending within the first stripped beat
+    ([0,16) for a 12-byte tunnel, [0,24) for 16 bytes, [0,40) for 36 bytes), the second
+    piece of 24 or 48 bytes, longer than a beat."""
+    for kind, first in (("erspan2_bare", 16), ("vxlan", 24), ("erspan3o_cks", 40)):
+        header = len(tunnel_datagram(rng, kind, 0)[1])
+        for middle in (24, 48):
+            for ihl in LATENCY_OPTIONS:
+                _, datagram = sender.datagram(kind, first - header + middle + rng.randrange(64, 200),
+                                              slice_index)
+                pieces = cut(datagram.data, [first, middle])
+                sender.send(port, datagram.frame(*pieces[0]))
+                sender.send(port, datagram.frame(*pieces[1]))
+                sender.send(port, datagram.frame(*pieces[2], options=LATENCY_OPTIONS[ihl]),
+                            tag=sender.next_tag())
+
+
+def multi_interleaved_head(sender, rng, slice_index, port):
+    """Datagram A's offset-0 fragment, then datagram B's offset-0 fragment into the same
+    slice, then A's last fragment (tagged), then B's last fragment. The writer's copy then
+    holds B's head, not A's. Tunnels of 12 and 20 to 36 bytes; A's offset-0 piece of 48
+    bytes, or the shortest that holds the tunnel and one byte."""
+    for kind in ("erspan2_bare", "erspan2_ks", "gre_cks", "erspan3o", "erspan3o_ks", "erspan3o_cks"):
+        header = len(tunnel_datagram(rng, kind, 0)[1])
+        shortest = header + 1 + -(header + 1) % 8
+        for first in sorted({shortest, 48}):
+            for ihl in LATENCY_OPTIONS:
+                _, datagram = sender.datagram(kind, first - header + rng.randrange(64, 200), slice_index)
+                pieces = cut(datagram.data, [first])
+                _, other = sender.datagram("vxlan", 48 + rng.randrange(64, 200), slice_index)
+                other_pieces = cut(other.data, [64])
+                sender.send(port, datagram.frame(*pieces[0]))
+                sender.send(port, other.frame(*other_pieces[0]))
+                sender.send(port, datagram.frame(*pieces[1], options=LATENCY_OPTIONS[ihl]),
+                            tag=sender.next_tag())
+                sender.send(port, other.frame(*other_pieces[1]))
+
+
+def multi_short_head(sender, rng, slice_index, port):
+    """An offset-0 piece of 8 or 16 bytes with a 28-, 32- or 36-byte tunnel, then the last
+    fragment at IHL 13, 14 or 15; the inner frame has 16 bytes or more."""
+    for kind in ("erspan3o", "erspan3o_ks", "erspan3o_cks"):
+        for first in (8, 16):
+            for ihl in LATENCY_WIDE_OPTIONS:
+                header, datagram = sender.datagram(kind, 16 + rng.randrange(48, 180), slice_index)
+                pieces = cut(datagram.data, [first])
+                sender.send(port, datagram.frame(*pieces[0]))
+                sender.send(port, datagram.frame(*pieces[1], options=LATENCY_WIDE_OPTIONS[ihl]),
+                            tag=sender.next_tag())
+
+
+def multi_walk_completion(sender, rng, slice_index, port):
+    """The MF-0 fragment first, which opens the datagram with a gap, then the offset-0
+    fragment (tagged, at IHL 5 or 15), which completes it by a walk. Tunnels of 12, 16
+    and 36 bytes; offset-0 pieces of 24 or 40 bytes, and 64."""
+    for kind, first in (("erspan2_bare", 24), ("vxlan", 24), ("erspan3o_cks", 40)):
+        for head in (first, 64):
+            for ihl in LATENCY_OPTIONS:
+                header, datagram = sender.datagram(kind, head - 12 + rng.randrange(64, 200), slice_index)
+                pieces = cut(datagram.data, [head])
+                sender.send(port, datagram.frame(*pieces[1]))
+                sender.send(port, datagram.frame(*pieces[0], options=LATENCY_OPTIONS[ihl]),
+                            tag=sender.next_tag())
+
+
+def multi_two_ports(sender, rng, slice_index, port):
+    """A datagram whose fragments arrive on two or three ingress ports. (a) [0,64) on
+    port P, then the last fragment on port P + 1: the egress port is P. (b) [64,128)
+    with MF set on port P + 1 first, then [0,64) on port P, then the last fragment on
+    port P + 2: the egress port is P + 1, while the writer's copy names port P."""
+    for kind in ("vxlan", "erspan3o_cks"):
+        for ihl in LATENCY_OPTIONS:
+            _, datagram = sender.datagram(kind, 64 + rng.randrange(64, 200), slice_index)
+            pieces = cut(datagram.data, [64])
+            sender.send(port, datagram.frame(*pieces[0]))
+            sender.send((port + 1) % 4, datagram.frame(*pieces[1], options=LATENCY_OPTIONS[ihl]),
+                        tag=sender.next_tag())
+        for ihl in LATENCY_OPTIONS:
+            _, datagram = sender.datagram(kind, 128 + rng.randrange(64, 200), slice_index)
+            pieces = cut(datagram.data, [64, 64])
+            sender.send((port + 1) % 4, datagram.frame(*pieces[1]))
+            sender.send(port, datagram.frame(*pieces[0]))
+            sender.send((port + 2) % 4, datagram.frame(*pieces[2], options=LATENCY_OPTIONS[ihl]),
+                        tag=sender.next_tag())
+
+
+LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head,
+                         multi_short_head, multi_walk_completion, multi_two_ports)
+
+
 def fra_latency_multi(rng):
-    """Three fragments in offset order whose offset-0 and second pieces both end within
-    the first stripped beat, into every slice position. These shapes miss the
-    specification's limit (KELLS-FRA specification and plan, section "Latency budget"),
-    so the run is kept out of the sign-off bench list."""
+    """Shapes whose last fragment misses or may miss the specification's 18 cycles
+    (KELLS-FRA specification and plan, section "Latency budget"), each into every slice
+    position, one datagram at a time with no other traffic: see LATENCY_MULTI_SHAPES.
+    Every tagged last fragment is judged against the limit, so the run fails while one
+    shape misses it; it is kept out of the sign-off's bench lists and run by make
+    bench-misses."""
+    assert len(LATENCY_MULTI_SHAPES) == len(LATENCY_MULTI_SENDERS)
     harness = TopHarness(rng)
     script = harness.script
     harness.prologue()
     script.latency_limit(LATENCY_LIMIT)
-    tag = 0
-    for slice_index in range(km.SLICES):
-        port = slice_index % 4
-        for kind in ("erspan2_bare", "vxlan", "erspan3o_cks"):
-            header = len(tunnel_datagram(rng, kind, 0)[1])
-            inner = 1 + -(header + 1) % 8
-            for middle in (8, 16):
-                for ihl in LATENCY_OPTIONS:
-                    tag = tag % 15 + 1
-                    protocol, head = tunnel_datagram(rng, kind, 0)
-                    data = head + inner_frame(rng, inner + middle + rng.randrange(64, 200))
-                    datagram = harness.keys.next(protocol, data, slice_index=slice_index)
-                    pieces = cut(data, [header + inner, middle])
-                    for index, (offset, payload, mf) in enumerate(pieces):
-                        last = index == len(pieces) - 1
-                        options = LATENCY_OPTIONS[ihl] if last else b""
-                        harness.send(port, datagram.frame(offset, payload, mf, options=options),
-                                     tag=tag if last else 0)
-                        script.idle(LATENCY_QUIET)
-                        harness.model.sync()
+    sender = LatencySender(harness)
+    for shape, send_shape in enumerate(LATENCY_MULTI_SENDERS):
+        for slice_index in range(km.SLICES):
+            script.mark(shape, slice_index)
+            send_shape(sender, rng, slice_index, slice_index % 4)
     harness.finish()
     return script
 
@@ -1791,6 +1949,47 @@ def discard_held_case(harness, rng):
     harness.counters()
 
 
+def options_cut_case(harness, rng):
+    """Frames of 49 to 73 bytes at IHL 15 that end inside their 40 option bytes, so their
+    last beat comes before the beat that would hold the payload start. The parser decides
+    at beat 2, so each reaches the slice as a short frame (interface, "Drops and
+    counters"). A bypass frame counts 0x14, 0x15 and 0x12 and leaves no frame. An
+    offset-0 fragment cut so completes its datagram with a short head piece, which is
+    freed without a frame; a last fragment cut so leaves its datagram's frame cut after
+    the first piece (interface, "Output frames"). Every counter and register 0x16 are read after
+    each group, and a whole datagram and a bypass frame are delivered after them."""
+    harness.prologue()
+    keys = harness.keys
+    options = bytes([0x01] * 40)
+    for length in (49, 60, 73):
+        protocol, data = sized_datagram(rng, "vxlan", 200)
+        datagram = keys.next(protocol, data, apart=False)
+        harness.send(length % 4, datagram.frame(0, data, 0, options=options)[:length])
+    harness.sync()
+    harness.counters()
+    for length in (49, 60, 73):
+        protocol, data = sized_datagram(rng, "vxlan", 300)
+        datagram = keys.next(protocol, data, apart=False)
+        pieces = cut(data, [128])
+        harness.send(0, datagram.frame(*pieces[0], options=options)[:length])
+        harness.send(1, datagram.frame(*pieces[1]))
+        protocol, data = sized_datagram(rng, "erspan3", 300)
+        datagram = keys.next(protocol, data, apart=False)
+        pieces = cut(data, [128])
+        harness.send(2, datagram.frame(*pieces[0]))
+        # the short piece is met after the frame's first beat: the frame leaves cut
+        harness.send_cut(3, datagram.frame(*pieces[1], options=options)[:length],
+                         datagram.frame(*pieces[1], options=options))
+    harness.sync()
+    harness.counters()
+    datagram = slice_datagram(rng, keys, length_range=(300, 500))
+    harness.send_datagram(1, datagram, cut(datagram.data, [128]))
+    datagram = slice_datagram(rng, keys, length_range=(100, 200))
+    harness.send(2, datagram.frame(0, datagram.data, 0, options=options))
+    harness.sync()
+    harness.counters()
+
+
 def bypass_rate_case(harness, rng):
     script = harness.script
     harness.prologue()
@@ -1814,6 +2013,49 @@ def bypass_rate_case(harness, rng):
     script.ready(0x1, READY)
     harness.sync()
     harness.counters()
+
+
+def runt_frames(harness, kind, length_range, beats_needed):
+    """Unfragmented frames of one tunnel kind and a length in length_range, back to back
+    on the slice's input, until beats_needed beats are queued."""
+    rng = harness.rng
+    beats_queued = 0
+    while beats_queued < beats_needed:
+        frame_bytes = rng.randrange(*length_range)
+        protocol, data = sized_datagram(rng, kind, frame_bytes - 34)
+        datagram = harness.keys.next(protocol, data, apart=False)
+        harness.send(0, datagram.frame(0, data, 0))
+        beats_queued += -(-frame_bytes // 16)
+
+
+def slice_bypass_runt(rng):
+    """Bypass frames whose inner frame leaves in one or two egress beats, back to back at
+    the slice's input with the egress port ready, each group from a reset and counted
+    over 2,000 cycles after 300 of warm-up; each figure fails below 1.0 beat a cycle.
+    VXLAN frames of 51 to 64 bytes at IHL 5 (4 beats, inner frame of 1 to 14 bytes, one
+    egress beat); GRE with a 12-byte ERSPAN II header, frames of 47 and 48 bytes (3 beats,
+    inner frame of 1 or 2 bytes, one egress beat); VXLAN frames of 67 to 82 bytes (5 or 6
+    beats, inner frame of 17 to 32 bytes, two egress beats); GRE with the 12-byte header,
+    frames of 63 and 64 bytes (4 beats, inner frame of 17 or 18 bytes, two egress beats).
+    The run misses its figures
+    (KELLS-FRA specification and plan, section "Throughput"), so it is kept out of the
+    sign-off's bench lists and run by make bench-misses."""
+    harness = SliceHarness(rng)
+    script = harness.script
+    for kind, length_range, figure in (("vxlan", (51, 65), FIG_RUNT_VXLAN),
+                                       ("erspan2_bare", (47, 49), FIG_RUNT_GRE),
+                                       ("vxlan", (67, 83), FIG_TWO_BEAT_BYPASS),
+                                       ("erspan2_bare", (63, 65), FIG_TWO_BEAT_GRE)):
+        harness.prologue()
+        runt_frames(harness, kind, length_range, 300 + 2000 + 500)
+        script.wait(300)
+        script.window_start()
+        script.wait(2000)
+        script.window_end(figure, ports=0x1, minimum=1.0)
+        harness.sync()
+        harness.counters()
+    script.end()
+    return script
 
 
 def slice_gates_idle(harness, scanner_off=False):
@@ -3273,9 +3515,11 @@ FRA_RUNS = {
 def slice_block_limits(rng):
     """Cases at the slice's limits, each from a reset: bypass frames at one beat a cycle,
     a fragment and a bypass frame of 16,384 bytes, in-order completions that wait while
-    128 or more commands finish, and datagrams discarded on completion."""
+    128 or more commands finish, datagrams discarded on completion, and frames that end
+    inside their IPv4 options."""
     harness = SliceHarness(rng)
-    for case in (bypass_rate_case, max_length_case, prior_wait_case, discard_held_case):
+    for case in (bypass_rate_case, max_length_case, prior_wait_case, discard_held_case,
+                 options_cut_case):
         case(harness, rng)
     harness.script.end()
     return harness.script
@@ -3294,6 +3538,7 @@ SLICE_RUNS = {
     "refused_runs": slice_refused_runs,
     "reader_hold": slice_reader_hold,
     "block_limits": slice_block_limits,
+    "bypass_runt": slice_bypass_runt,
 }
 
 

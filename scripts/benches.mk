@@ -116,3 +116,38 @@ bench-netlist bench-mutant:
 	if [ -z "$(BENCH_RULE)" ]; then test $$failed -eq 0; \
 	elif [ $$failed -gt 0 ]; then echo "$@: the mutant is caught by $$failed of $$((passed + failed)) runs"; \
 	else echo "$@: the mutant is not caught"; exit 1; fi
+
+# The runs that measure the listed misses of latency and bypass rate (KELLS-FRA integration
+# notes, section "Known limits and listed misses"): the block bench's latency_multi and the
+# slice bench's bypass_runt, in the four-state simulator, every error listed. They are in no
+# design description, so neither the sign-off nor CI runs them. The target prints each shape's
+# worst latency by slice position and each rate figure, and fails while either run fails; a run
+# that ends without a verdict line, or a shape with no latency line, fails too.
+.PHONY: bench-misses
+
+BENCH_MISSES_OUT = $(BUILD)/checks/bench_misses
+
+bench-misses:
+	@rm -rf $(BENCH_MISSES_OUT)
+	@mkdir -p $(BENCH_MISSES_OUT)
+	@failed=0; \
+	log=$(BENCH_MISSES_OUT)/kells_fra_tb_latency_multi.log; \
+	$(call bench_simulate,kells_fra_tb,latency_multi +error_limit=100000,$$log); \
+	python3 scripts/latency_shapes.py $$log || failed=$$((failed + 1)); \
+	for item in kells_fra_tb:latency_multi kells_slice_tb:bypass_runt; do \
+	    bench=$${item%%:*}; run=$${item##*:}; \
+	    log=$(BENCH_MISSES_OUT)/$${bench}_$$run.log; \
+	    if [ "$$run" = bypass_runt ]; then \
+	        $(call bench_simulate,$$bench,$$run +error_limit=100000,$$log); \
+	        grep -h "^FIGURE" $$log | sed "s/^/bench-misses: $$bench $$run /"; \
+	    fi; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "bench-misses: $$bench $$run PASS"; \
+	    elif grep -q "^BENCH FAIL" $$log; then \
+	        failed=$$((failed + 1)); echo "bench-misses: $$bench $$run FAIL, $$(grep -c '^ERROR' $$log) errors, see $$log"; \
+	    else \
+	        failed=$$((failed + 1)); echo "bench-misses: $$bench $$run NO VERDICT, see $$log"; \
+	    fi; \
+	done; \
+	echo "bench-misses: $$failed failed"; \
+	test $$failed -eq 0

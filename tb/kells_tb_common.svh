@@ -23,6 +23,7 @@ localparam [7:0] OP_TIME   = 8'h42;
 localparam [7:0] OP_LATMAX = 8'h43;
 localparam [7:0] OP_LATBOUND = 8'h44;
 localparam [7:0] OP_GATES  = 8'h45;
+localparam [7:0] OP_MARK   = 8'h46;
 localparam [7:0] OP_CHECK  = 8'h50;
 localparam [7:0] OP_END    = 8'hFF;
 
@@ -924,6 +925,10 @@ task automatic window_end(input [127:0] data);
         8'd6: name = "slice_bypass_beats_per_cycle";
         8'd7: name = "port_bypass_beats_per_cycle";
         8'd8: name = "bypass_beats_per_cycle";
+        8'd9: name = "runt_vxlan_beats_per_cycle";
+        8'd10: name = "runt_gre_beats_per_cycle";
+        8'd11: name = "two_beat_bypass_beats_per_cycle";
+        8'd12: name = "two_beat_gre_beats_per_cycle";
         default: name = "beats_per_cycle";
     endcase
     $display("FIGURE %s %0.3f", name, rate);
@@ -1133,6 +1138,10 @@ task automatic run_script();
             end
             OP_GATES: begin
                 gate_window(arg);
+            end
+            OP_MARK: begin
+                // names the shape and slice of the latency lines that follow
+                $display("latency shape %0d slice %0d", arg[15:8], arg[7:0]);
             end
             OP_CHECK: begin
                 check_frames(int'(arg));
