@@ -367,10 +367,12 @@ to the end of the datagram. Nothing is added.
 
 Frames to different ports are independent. Backpressure on one egress port
 holds that port's frames. A slice whose next frame waits for its port holds
-the frames queued behind it: up to 8 in the reader's job queue and up to 4
-in its output path, 12 in all. A slice that holds 12 stops taking
-fragments once its input FIFO (7 beats) is full, and the ingress ports that
-send to it then wait.
+the frames queued behind it, up to 8 in the reader's job queue and up to 4
+in its output path. Once the job queue holds 6 jobs, the slice places no
+further fragment and starts no bypass frame. Headers then wait in the
+context pipeline's 4 slots, beats in the input FIFO (7 beats), and the
+ingress ports that send to the slice wait. Completions already under way
+fill the job queue to at most 8, so a slice holds at most 12 frames.
 
 A frame cut short at a short piece (see below) is a prefix of the inner
 frame. Every byte that it carries is the inner frame's byte at that
@@ -442,7 +444,10 @@ The other counters count normal events.
   datagram with its bytes stored. A fragment later found short counts
   here too. Refused fragments and bypass frames don't.
 * Slice ``0x11`` counts every frame whose last beat the slice sends.
-* Slice ``0x14`` counts every bypass frame that the slice stored.
+* Slice ``0x14`` counts every bypass frame that the slice stored. A bypass
+  frame of more than 48 bytes that ends inside its IPv4 options reaches its
+  slice as a short frame. It counts in ``0x14``, ``0x15`` and ``0x12`` and
+  leaves no frame.
 
 A datagram can count more than one drop in two cases. A set-full refusal
 counts per fragment, and the datagram's other fragments may still open a
@@ -727,8 +732,10 @@ Where requests meet
    * - two or more slices send frames to one egress port
      - The port is granted to one slice for a whole frame, round robin
        among the slices. A slice that holds the port keeps it for its next
-       frame only while no other slice asks for the port. Frames don't
-       interleave. The order of the frames is free.
+       frame when no other slice asks for the port at the moment of the
+       chained grant (see `Egress protocol`_); a slice that asks after that
+       waits for both frames. Frames don't interleave. The order of the
+       frames is free.
    * - two datagrams of one slice complete close together, or a bypass
        frame and a datagram
      - Each leaves as one whole frame, in an order that is free.
@@ -958,8 +965,21 @@ Egress protocol
 ~~~~~~~~~~~~~~~
 
 * The slice raises ``x_req`` with ``x_port`` for the frame that its reader
-  sends next, and for no other. It may raise it early, at the compare stage
-  of a fragment that completes its datagram in order, and may withdraw it.
+  sends next. It also raises it early on a last-fragment hint, only while
+  its reader holds no job, no frame and no beat: ``x_req`` is high at the
+  pins from the second cycle after the slice's writer takes the header of a
+  stored fragment with MF clear and a nonzero offset. The hint's ``x_port``
+  is the ingress port of the slice's copy of the last stored offset-0
+  fragment when that fragment has the same key, and otherwise the hinted
+  fragment's own ingress port. The hint also rises for an MF-clear
+  fragment that completes nothing.
+* A hinted request is withdrawn (``x_req`` falls with no grant) when the
+  frame that the reader then holds is for another port, or when the reader
+  holds none 16 cycles after the request. A grant that crosses the
+  withdrawal, and a hinted grant whose frame is for another port or is not
+  there 16 cycles after the request, is answered with ``x_release``. After
+  a withdrawal the slice raises no request for 8 cycles, then asks for its
+  frame's port as a new request.
 * The egress arbiter of port ``x_port`` answers with a one-cycle
   ``x_grant``. From the grant, the slice owns the port until it sends the
   beat with ``x_eof`` or pulses ``x_release``. Every grant gets exactly one
@@ -968,14 +988,22 @@ Egress protocol
   for the next frame once the current one has ended, or from the cycle
   after it fell, while the current frame is sent, when the next frame is
   for the same port (a chained request).
-* The egress arbiter answers a chained request with a chained grant when
-  no other slice asks for the port, and otherwise lets the current frame
-  end the grant and answers the request as a new one. A chained
-  ``x_grant`` is high before the cycle in which ``x_valid`` with ``x_eof``
-  (or ``x_release``) ends the current frame, in that cycle, or in the
-  cycle after it. The port and the credits left then pass to the next
-  frame, whose first beat may follow at once. An ``x_grant`` two or more
-  cycles after that end is a new grant.
+* The egress arbiter gives a chained grant in the first cycle of the
+  current frame in which it sees the owner's chained request while no
+  other slice that holds no port asks for the port. The decision stands: a
+  slice that asks after it waits for the current frame and the chained
+  one. While another slice asks, the current frame ends the grant and the
+  port's round robin answers the requests as new ones. At most one grant is
+  ahead of the current frame: the arbiter gives no second chained grant
+  before the current frame ends, and the slice raises no second chained
+  request before it.
+* Let ``E`` be the cycle in which ``x_valid`` with ``x_eof`` (or
+  ``x_release``) is at the slice's pins. A chained ``x_grant`` is at the
+  pins in ``E + 1`` at the latest. The port and the credits left then pass
+  to the next frame, whose first beat may follow at once; the slice counts
+  ``x_credit`` pulses at its pins up to ``E + 1`` for it. An ``x_grant`` at
+  the pins in ``E + 2`` or later is a new grant: the slice drops the
+  credits left from the ended frame and counts from the new grant.
 * Each ``x_credit`` pulse while a grant is held allows one beat. The slice
   ignores credits outside a grant and forgets unused credits at the end of
   a frame that no chained grant follows. The egress unit reclaims what it

@@ -134,27 +134,28 @@ Dispatch protocol
 Egress protocol
 ~~~~~~~~~~~~~~~
 
-* The slice raises ``x_req`` with ``x_port`` for the frame its reader sends
-  next. It may raise it early, from the registered compare result of a
-  fragment that
-  completes its datagram in order, and may withdraw it.
-* The egress arbiter of port ``x_port`` answers with a one-cycle
-  ``x_grant``. From the grant the slice owns the port until it sends the
-  beat with ``x_eof``, or pulses ``x_release``. Every grant gets exactly
-  one of these answers, including a grant that crosses a withdrawal.
-* ``x_req`` falls in the cycle after the grant is seen, and may rise again
-  for the next frame once the current one has ended. While a frame is sent,
-  ``u_reader`` raises it again (a chained request) from the cycle after it
-  fell when the next frame that it holds is for the same port.
-* The port's arbiter gives the owner a chained grant when it sees the
-  owner's request, after the request has been low since the last grant,
-  and no other slice asks for the port. The grant that the frame's end
-  would return then stays, with its outstanding credits. A chained grant
-  is decided at the latest in the cycle in which the frame's last beat
-  reaches the arbiter, so the slice sees it within 3 cycles after it sends
-  that beat, and a new grant 4 cycles after at the earliest.
-  ``u_reader`` keeps counting credits for those 3 cycles and then forgets
-  them.
+The protocol at the pins, with its cycles, is *KELLS-FRA interface*,
+section "Egress protocol". Inside the slice:
+
+* ``u_reader`` raises the request for its next frame record, or on the
+  last-fragment hint (``lh_valid``, ``lh_port``, see `Last-fragment hint
+  (u_bufwr to u_reader)`_) while its queue, walker, frame records and
+  output FIFO are empty. A hinted request whose frame is not ready or not
+  for ``lh_port`` within ``HINT_CYCLES`` (16) is withdrawn, and
+  ``GUARD_CYCLES`` (8) then hold off the next request; a grant in that
+  time is returned with ``x_release``.
+* While a frame is sent, ``u_reader`` raises a chained request when its
+  next frame record is for the same port. A frame of one beat ends in the
+  cycle after its grant is seen, before a chained request can rise, so
+  every one-beat frame asks for its port anew.
+* After the frame's last beat leaves ``u_reader`` (``send_beat`` with
+  ``x_eof``), ``u_reader`` waits ``CHAIN_CYCLES`` (3) cycles for a chained
+  grant and keeps counting credits meanwhile; a grant after that is a new
+  one and the credits are dropped.
+* ``u_egress`` decides a chained grant in any cycle of the owner's frame
+  in which its registered request is high after being low since the last
+  grant and no other slice that holds no port requests the port. Its
+  ``chained`` flag blocks a second chained grant until the frame ends.
 * ``x_credit`` pulses while a grant is held allow one beat each. The slice
   ignores credits outside a grant and forgets unused credits at the end of
   a frame that no chained grant follows. The egress unit reclaims what it
@@ -417,7 +418,7 @@ Slice operation
    itself. At ``offset = count`` it adds the length to the count. Above the
    count it sets the gap. At ``offset = count`` with MF = 0 the datagram is
    complete: the entry is written invalid and a completion is sent to
-   ``u_reader``; the egress request is raised at this stage. A hit with the
+   ``u_reader``. A hit with the
    gap set or the offset below the count walks: ``u_ctx`` writes the entry,
    marks the set pending and sends a walk command. A refused header marks
    its context discard (or creates it marked) and sends no command. A header
@@ -445,8 +446,9 @@ Slice operation
    the result write, and the result write clears pending.
 9. ``u_reader`` takes completed datagrams and bypass frames in order. It
    reads each descriptor through ``u_order``'s reader port, reads the chain
-   words, parses the tunnel from the first bytes of the offset-0 fragment,
-   strips it and emits the inner frame. The writer wins a bank clash, but a
+   words, packs them into datagram words in offset order, parses the tunnel
+   header from the datagram's first 32 bytes, across pieces where the
+   offset-0 piece is shorter, strips it and emits the inner frame. The writer wins a bank clash, but a
    read of the word that the writer is writing in that cycle takes the
    write data, so the reader can follow the writer one word behind. It
    never reads a word of the fragment being written before the writer has
@@ -565,6 +567,15 @@ which then stays as it is; a new offset-0 fragment in that time only drops
 it. A later fragment of the same key that overlaps the copied fragment, or
 a fragment that takes its descriptor again, drops the copy.
 
+Last-fragment hint (``u_bufwr`` to ``u_reader``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lh_valid`` is high for one cycle, the cycle after the writer takes the
+header of a stored fragment with MF clear and a nonzero offset, whether or
+not it completes its datagram. ``lh_port[1:0]`` is the copy's port
+(``snoop_port``) when the copy of the last stored offset-0 fragment is live
+and has the fragment's key, and otherwise the fragment's own ingress port.
+
 Commands (``u_ctx`` to ``u_order``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -664,12 +675,11 @@ Frees
   ``u_bufwr``: free the chain that starts at that block. ``u_bufwr`` clears
   ``short`` for the chain. A chain from ``u_order`` goes straight to the
   free list. A chain from ``u_reader`` waits on a deferred list, linked
-  through the next-block table, until ``u_reader`` pulses ``fc_release``
-  after the datagram's last piece, or after its first piece that is not
-  sent (every piece of a discarded datagram, and the pieces behind the
-  MF = 0 piece); the whole deferred list then joins the free list. The
-  pieces that are not sent follow every sent piece of their datagram, so a
-  split's back piece can never read a freed block.
+  through the next-block table, until ``u_reader`` pulses ``fc_release``:
+  with the final record after the datagram's last piece, and after each
+  owned piece that is not sent (see the release paragraph at the end of
+  `Storage clock gates`_); the whole deferred list then joins the free
+  list.
 * ``u_reader`` frees the old tail and the last descriptor of an in-order
   completion only once ``oc_done_idx`` has passed the append itself
   (``cc_prior_idx + 1``).
@@ -827,7 +837,8 @@ Unit            Group                                  Entries     Enable       
 ``u_bufwr``     ``next_blk``                           256 x 8     ``link_write``, word at ``link_addr``       256
 ``u_bufwr``     ``sn_word0..3``                        4 x 128     ``snoop_word``, word at ``word_count``      4
 ``u_bufwr``     copy key, length, port, ``sn_desc``,   1 x 127     a new offset-0 copy starts                  1
-                ``sn_blk``, ``sn_halves``, ``sn_whole``
+                ``sn_blk``, ``sn_halves``,
+                ``sn_whole``
 ``u_bufwr``     ``forward_data``                       1 x 128     ``rd_forward``                              1
 ``u_bufwr``     ``hdr_*`` fields                       1 x 153     header accepted, not bypass                 1
 ``u_bufwr``     ``bp_*`` fields                        1 x 33      header accepted, bypass                     1
@@ -893,14 +904,19 @@ Storage left on multiplexers:
   that covers nested gates.
 
 Release of a discarded datagram's chains. A discarded datagram has no final
-record. After a piece that is owned and not sent, the reader pushes a
-release-only entry on its free queue in the first cycle with room and no
-other push. One flop, ``release_owed``, holds the debt; it resets on ``rst``
-and counts in the reader's busy signal. The pieces that are not sent follow
-every sent piece of their datagram, whose reads have all been issued, so no
-chain is read after its release. ``release_owed`` is
-set in the cycle after the reader loads an owned piece that it does not send,
-and clears in the first later cycle in which the free queue has room and the
+record. A piece is not sent by its position: every piece of a discarded
+datagram, and every piece behind the MF = 0 piece
+(``push_send = ~job_discard & ~job_after_end``). A piece of length 0 inside
+the run from offset 0 counts as sent. After each owned piece that is not
+sent, the reader pushes a release-only entry on its free queue in the first
+cycle with room and no other push. One flop, ``release_owed``, holds the
+debt; it resets on ``rst`` and counts in the reader's busy signal. The
+pieces that are not sent follow every sent piece of their datagram, whose
+reads have all been issued, and are not read, so no chain is read after its
+release; a split's front piece that owns the chain and is not sent comes
+before the back piece that shares it, which is not sent either.
+``release_owed`` is set in the cycle after the reader loads an owned piece
+that is not sent, and clears in the first later cycle in which the free queue has room and the
 reader pushes no other entry; that cycle pushes the release entry. With no
 other work in the slice meanwhile (no job behind the discarded datagram, no
 fragment, no eviction), the entry follows its last unsent piece

@@ -651,7 +651,7 @@ test enable on ``scan_en``, so shift clocks every flop.
    * - ``u_cg_mem`` in each of the seven macro wrappers
      - the macro's clock, below the unit's root gate
      - the macro's ``ce``
-   * - 328 storage gates of the slice's units, below their root gates
+   * - 330 storage gates of the slice's units, below their root gates
      - storage written seldom, one group of flops per gate (*KELLS-FRA
        microarchitecture*, section "Storage clock gates")
      - the group's write condition
@@ -931,30 +931,76 @@ ingress beat completing it.
      - 2
      - B + 12
 
-The first beat needs at most the last fragment's payload word 1, because
-the offset-0 piece holds at least the tunnel header and one more byte.
+When the offset-0 piece holds the tunnel header and at least one more
+byte, the first beat needs at most the last fragment's payload word 1.
 Word 1 ends at byte 45 + 4 x IHL of the frame, in beat 6 at IHL 15, so the
 first beat leaves by cycle 18. A frame that ends within its first beat
 also leaves by cycle 18, although its last word waits for the writer's
-flush and the reader's final record.
+flush and the reader's final record. An offset-0 piece of 8 or 16 bytes
+under a tunnel header of 28 to 36 bytes leaves the first beat to words 1
+and 2 of the last fragment. Word 2 ends at byte 61 + 4 x IHL, in beat 7 at
+IHL 13 to 15, so that first beat leaves in cycle 19 or later.
 
 The block bench's ``latency`` run sends every tunnel header length from 12
 to 36 bytes, offset-0 pieces with 1 to 8, 24, 64 and 256 inner bytes
 (rounded up to whole 8-byte units), IHL 5 and 15 on the last fragment and
 a last fragment of one byte or of 64 to 200 bytes, to every slice
-position. At commit 40575ae it measures 15 to 18 cycles over 1,080
-datagrams, and 18 at worst in every slice position.
+position, and in each position four datagrams whose last fragment
+arrives on the port after the offset-0 fragment's. In the four-state
+simulator at commit 4a02a71 it measures 15 to 18 cycles over 1,104
+datagrams.
 
-Datagrams of three or more fragments whose offset-0 piece and second piece
-both end within the first stripped beat miss the requirement. The reader
-reads the head's descriptor and the second piece's descriptor one after the
-other, 2 cycles each, before it can fetch the second piece. The block
-bench's ``latency_multi`` run sends such datagrams, three fragments in
-offset order (tunnel headers of 12, 16 and 36 bytes, the shortest offset-0
-piece, a second piece of 8 or 16 bytes, IHL 5 and 15 on the last
-fragment), to every slice position. At commit 40575ae it measures 21 to 23
-cycles over 72 datagrams and fails. The miss is open, and the run stays
-out of the sign-off's bench list until it passes.
+The budget covers a datagram that completes in order, whose head piece
+is the offset-0 fragment in the writer's copy, with at most two pieces
+where the offset-0 piece ends within the first stripped beat, and whose
+egress port the hint names. These shapes miss the requirement. The block
+bench's ``latency_multi`` run sends each into every slice position, one
+datagram at a time, and ``make bench-misses`` at commit 4a02a71 measures
+(worst cycle in every slice position):
+
+.. list-table:: Open latency misses, ``latency_multi`` run
+   :header-rows: 1
+   :widths: 62 20 18
+
+   * - Shape
+     - Cycles
+     - Over 18
+   * - three pieces in order, offset-0 piece ending within the first
+       stripped beat, second piece of 8 or 16 bytes (tunnels of 12, 16,
+       36 bytes); the reader reads the head's and the second piece's
+       descriptors one after the other before it fetches the second piece
+     - 21 to 23
+     - 72 of 72
+   * - the same with a second piece of 24 or 48 bytes, longer than a beat
+     - 21 to 23
+     - 72 of 72
+   * - another datagram's offset-0 fragment into the same slice between the
+       head and the last fragment (tunnels of 12 and 20 to 36 bytes, heads
+       of 48 bytes or the shortest): the copy holds the other head, so the
+       reader reads the head's descriptor and its first words from the banks
+     - 19 to 23
+     - 144 of 144
+   * - offset-0 piece of 8 or 16 bytes, tunnel of 28, 32 or 36 bytes, last
+       fragment at IHL 13 to 15
+     - 18 to 20
+     - 72 of 108
+   * - completion by a walk: the MF-0 fragment first, the offset-0
+       fragment last (tunnels of 12, 16 and 36 bytes)
+     - 27 to 30
+     - 72 of 72
+   * - fragments on two ingress ports: [0,64) then the last fragment on
+       the next port
+     - 15 to 17
+     - 0 of 24
+   * - fragments on three ports, [64,128) placed first, then [0,64), then
+       the last fragment: the egress port is the first placed fragment's,
+       the hint names the copy's
+     - 27
+     - 24 of 24
+
+The misses are open. ``latency_multi`` stays out of the sign-off's bench
+lists while it fails. The two-port datagrams whose offset-0 fragment is
+placed first are in the listed ``latency`` run too.
 
 An unfragmented frame carries its outer and tunnel headers in the same
 frame, so its first stripped beat can't leave before its inner frame
@@ -969,9 +1015,13 @@ byte, and 18 to 21 at IHL 15.
 
 The slice's share is at most 11 cycles from its ``d_`` pins to its ``x_``
 pins, and the top's is 7. The egress grant comes back during the reader's
-cycles: the slice raises ``x_req`` in the cycle after its writer takes the
-header of a last fragment, and the top answers 3 cycles after ``x_req`` rises when the port
-is free, with credits from the grant cycle on. The egress arbiters sit at
+cycles. With its reader idle, the slice raises ``x_req`` on the last
+fragment's hint: the writer takes the header in cycle 7, the hint is high
+in cycle 8 and ``x_req`` at the slice's pins in cycle 9 (*KELLS-FRA
+interface*, section "Egress protocol"). The top answers 3 cycles after
+``x_req`` rises when the port is free, with credits from the grant cycle
+on. With the reader busy, the request rises for the frame once its job
+starts. The egress arbiters sit at
 the spine's midpoint, within about 400 um of every slice, and at most one
 spine register stands between any slice and either end of the spine
 (DR-7).
@@ -1212,9 +1262,36 @@ grant must cost the slice no output cycles. The reader asks for the port
 again while it sends the previous frame on that port (a chained request,
 *KELLS-FRA interface*, section "Egress protocol"). A frame's inner bytes
 are at least 50 bytes fewer than its ingress bytes (Ethernet 14, IPv4 20,
-VXLAN 16), so a frame of ``B`` ingress beats leaves in at most ``B - 3``
-egress beats, and the slice keeps up while at most 3 idle cycles
-separate its frames on one port.
+VXLAN 16; 46 with GRE and a 12-byte ERSPAN II header), so a frame of
+``B`` ingress beats leaves in at most ``B - 2`` egress beats. A frame that
+leaves in one egress beat ends before a chained request can rise, so each
+one-beat frame waits for a new grant. The slice bench's ``bypass_runt``
+run (outside the sign-off's lists) measures frames sent back to back with
+the port ready, over 2,000 cycles after 300 (``make bench-misses`` at
+commit 4a02a71):
+
+.. list-table:: Bypass rate by frame size, ``bypass_runt`` run
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Frames
+     - Egress beats
+     - Beats a cycle
+   * - VXLAN, 51 to 64 bytes (4 beats)
+     - 1
+     - 0.584
+   * - GRE, 12-byte tunnel, 47 and 48 bytes (3 beats)
+     - 1
+     - 0.434
+   * - GRE, 12-byte tunnel, 63 and 64 bytes (4 beats)
+     - 2
+     - 0.814
+   * - VXLAN, 67 to 82 bytes (5 and 6 beats)
+     - 2
+     - 1.000
+
+Of these sizes only the last keeps one beat a cycle. The first three rows
+are an open miss of the slice's rate.
 
 Whole-fragment dispatch serializes each port. With random keys two ports
 often want one slice. Four independent heads over six slices reach
@@ -2118,11 +2195,12 @@ The ECO changes what happens when fragments overlap.
   existing drop counter.
 
 The ECO awaits the customer's security review, so both revisions ship. It
-changes two sites beside the context and descriptor macros: the overlap
-result of the offset compare in ``kells_order``, and the discard bit of the
-context write data in ``kells_ctx``. An in-order append can't overlap,
-because it needs offset equal to the contiguous count with no gap open, so
-only the walk's result write changes. The patch is a few gates and at most
+changes one unit, ``kells_order``, beside the descriptor macro: in a walk,
+the overlap result of the offset compare sets the walk's discard bit, which
+the result write carries into the context entry. An in-order append can't
+overlap, because it needs offset equal to the contiguous count with no gap
+open, so ``kells_ctx`` writes the discard bit as in ``base`` and is not
+changed. The patch is a few gates and at most
 one flop to hold the overlap seen during a walk (estimate).
 
 Frozen are the macros, the clock tree and all other placement. At most

@@ -15,7 +15,7 @@ The congestion maps of the top's placement (L5, L6, L7) stand in runs/README.rst
 ## Release 1.1, in progress
 
 Release 1.1 recovers the clock power that release 1.0 spends on macros and storage that do not change (*KELLS-FRA specification and plan*, sections "Power and area census" and "Storage and macro clock gates").
-The RTL on this branch gates each SRAM macro's clock with its `ce` and clocks 328 seldom-written storage groups of the slice through gates of their own, in place of their feedback multiplexers.
+The RTL on this branch gates each SRAM macro's clock with its `ce` and clocks 330 seldom-written storage groups of the slice through gates of their own, in place of their feedback multiplexers.
 The clock tree keeps each gated SRAM on its gate, and the scan chains are put in order of falling clock arrival after the tree is built.
 Release 1.1 is not signed off: no `make signoff` has run on this RTL.
 The figures below come from trials T1 to T3 (runs/README.rst, R29) and the census C1, in a scratch checkout of the same RTL and flow, before the clock gate checks of the extra benches were extended.
