@@ -31,6 +31,7 @@ OP_LATMAX = 0x43
 OP_LATBOUND = 0x44
 OP_GATES = 0x45
 OP_MARK = 0x46
+OP_ORDER = 0x47
 OP_CHECK = 0x50
 OP_END = 0xFF
 
@@ -208,6 +209,10 @@ class Script:
         self.command(OP_GATES, 1)
         self.wait(cycles)
         self.command(OP_GATES, 0)
+
+    def order(self, first, second):
+        """Expected frame 'first' must be out, and before expected frame 'second'."""
+        self.command(OP_ORDER, (first << 16) | second)
 
     def mark(self, shape, slice_index):
         """The bench prints "latency shape SHAPE slice SLICE" here."""
@@ -1436,9 +1441,46 @@ def fra_review(rng):
     for slice_index in (4, 5):
         review_covered_final(harness, rng, slice_index)
     harness.sync()
+    review_chained_grant(harness, rng)
     harness.expire(1)
     harness.finish(full=True, top_full=False)
     return script
+
+
+def review_chained_grant(harness, rng):
+    """Two slices and egress port 0 (interface, "Egress protocol"). Slice 0 completes a
+    datagram of about 4,000 bytes for port 0 and takes a bypass frame for port 0 at
+    once; 100 cycles later slice 1 takes a bypass frame for port 0.
+    Case 1, the datagram in two pieces: slice 0's chained request for its bypass frame
+    is seen while no other slice asks, so the chained grant stands and slice 1's frame
+    leaves after both of slice 0's.
+    Case 2, the datagram in eight pieces of 512 bytes: the reader starts the bypass
+    frame's job only once the datagram's pieces are nearly all fetched, so slice 1
+    asks first; the datagram's end then ends the grant and round robin sends slice
+    1's frame before slice 0's second.
+    The bench checks the order of the three frames on port 0."""
+    script = harness.script
+    keys = harness.keys
+    for sizes, order in (([4000], (0, 1, 2)), ([512] * 7, (0, 2, 1))):
+        protocol, data = tunnel_datagram(rng, "vxlan", 4000)
+        long_datagram = keys.next(protocol, data, slice_index=0, apart=False)
+        pieces = cut(data, sizes)
+        for piece in pieces[:-1]:
+            harness.send(0, long_datagram.frame(*piece))
+        harness.sync()
+        first = len(script.expected)
+        harness.send(0, long_datagram.frame(*pieces[-1]))
+        protocol, data = tunnel_datagram(rng, "vxlan", 100)
+        chained = keys.next(protocol, data, slice_index=0, apart=False)
+        harness.send(0, chained.frame(0, data, 0))
+        script.gap(0, 100)
+        protocol, data = tunnel_datagram(rng, "vxlan", 100)
+        later = keys.next(protocol, data, slice_index=1, apart=False)
+        harness.send(0, later.frame(0, data, 0))
+        assert len(script.expected) == first + 3
+        harness.sync()
+        script.order(first + order[0], first + order[1])
+        script.order(first + order[1], first + order[2])
 
 
 def review_walk_stop(harness, rng, slice_index, stale_count, tag, bound):

@@ -151,3 +151,42 @@ bench-misses:
 	done; \
 	echo "bench-misses: $$failed failed"; \
 	test $$failed -eq 0
+
+# Step check of wr_done_seq and oc_done_idx (tb/kells_step_check.sv) in the four-state simulator,
+# in both revisions: the runs that complete datagrams in order and by walks, evict, discard and
+# refuse. Each counter must step by exactly one, since the flags of waiting commands and
+# completions are set on equality. A run passes on BENCH PASS with at least one step counted.
+.PHONY: step-check
+
+STEP_CHECK_RUNS := kells_slice_tb:throughput kells_slice_tb:hazards kells_slice_tb:orders kells_slice_tb:evict \
+	kells_slice_tb:refused_runs kells_slice_tb:block_limits kells_fra_tb:random
+# runs whose expectations differ between the revisions, as overlap:eco_overlap
+STEP_CHECK_REVISED := kells_slice_tb:overlap:eco_overlap kells_fra_tb:orders:eco_orders
+
+step-check: eco-src
+	@rm -rf $(BUILD)/checks/step_check
+	@mkdir -p $(BUILD)/checks/step_check
+	@failed=0; runs=0; \
+	for tree in base:. eco:$(ECO_SRC); do \
+	    revision=$${tree%%:*}; root=$${tree##*:}; \
+	    items="$(STEP_CHECK_RUNS)"; \
+	    for revised in $(STEP_CHECK_REVISED); do \
+	        bench=$${revised%%:*}; names=$${revised#*:}; \
+	        if [ "$$revision" = base ]; then items="$$items $$bench:$${names%%:*}"; \
+	        else items="$$items $$bench:$${names##*:}"; fi; \
+	    done; \
+	    for item in $$items; do \
+	        bench=$${item%%:*}; run=$${item##*:}; runs=$$((runs + 1)); \
+	        log=$(CURDIR)/$(BUILD)/checks/step_check/$${revision}_$${bench}_$$run.log; \
+	        $(call step_check_simulate,$$root,$$bench,$$run,$$log); \
+	        if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
+	           && grep -q "step check: [1-9][0-9]* steps" $$log; then \
+	            echo "step-check: $$revision $$bench $$run PASS: $$(grep -h 'step check: ' $$log | sed 's/.*step check: //')"; \
+	        else \
+	            failed=$$((failed + 1)); echo "step-check: $$revision $$bench $$run FAIL, see $$log"; \
+	            grep -h "ERROR" $$log | head -4; \
+	        fi; \
+	    done; \
+	done; \
+	echo "step-check: $$failed of $$runs runs failed"; \
+	test $$failed -eq 0

@@ -459,4 +459,17 @@ module kells_fra_tb;
     end
 `endif
 
+`ifdef KELLS_STEP_CHECKS
+    // Step checks of wr_done_seq and oc_done_idx in every slice (tb/kells_step_check.sv).
+    // They read inside the slice, so only make step-check builds them.
+    integer step_check_errors_seen = 0;
+
+    always @(posedge clk) begin
+        if (kells_step_pkg::errors != step_check_errors_seen) begin
+            step_check_errors_seen = kells_step_pkg::errors;
+            report_error("done-counter step check failed (line above)");
+        end
+    end
+`endif
+
 endmodule

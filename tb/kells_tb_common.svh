@@ -24,6 +24,7 @@ localparam [7:0] OP_LATMAX = 8'h43;
 localparam [7:0] OP_LATBOUND = 8'h44;
 localparam [7:0] OP_GATES  = 8'h45;
 localparam [7:0] OP_MARK   = 8'h46;
+localparam [7:0] OP_ORDER  = 8'h47;
 localparam [7:0] OP_CHECK  = 8'h50;
 localparam [7:0] OP_END    = 8'hFF;
 
@@ -71,6 +72,8 @@ reg [3:0] frame_station [0:FRAMES-1];
 reg [3:0] frame_tag [0:FRAMES-1];
 reg [31:0] frame_hash [0:FRAMES-1];
 reg frame_matched [0:FRAMES-1];
+// place of each matched frame among the frames received, for OP_ORDER
+integer frame_rx_order [0:FRAMES-1];
 integer frames_received;
 // frames whose last beat carries no byte
 integer frames_empty_last;
@@ -524,6 +527,7 @@ task automatic match_frame(input integer port);
         end
     end
     frame_matched[found] = 1'b1;
+    frame_rx_order[found] = frames_received;
     frames_received = frames_received + 1;
     if (frame_tag[found] != 4'd0) begin
         if (tag_start_cycle[frame_tag[found]] < 0) begin
@@ -547,6 +551,20 @@ task automatic match_frame(input integer port);
                 report_error($sformatf("latency %0d cycles over the limit of %0d", latency, latency_limit));
             end
         end
+    end
+endtask
+
+// Expected frame 'first' was received, and before expected frame 'second'
+task automatic check_order(input integer first, input integer second);
+    if (first >= frame_count || second >= frame_count) begin
+        bench_fail($sformatf("order check of frames %0d and %0d: only %0d expected frames", first, second,
+                             frame_count));
+    end
+    if (!frame_matched[first] || !frame_matched[second]) begin
+        report_error($sformatf("order check: expected frame %0d or %0d not received", first, second));
+    end else if (frame_rx_order[first] > frame_rx_order[second]) begin
+        report_error($sformatf("expected frame %0d (port %0d) received after frame %0d (port %0d)",
+                               first, frame_port[first], second, frame_port[second]));
     end
 endtask
 
@@ -1033,6 +1051,12 @@ task automatic final_checks();
                  test_name, ring_cover_min);
     end
 `endif
+`ifdef KELLS_STEP_CHECKS
+    $display("bench %s: step check: %0d steps of wr_done_seq and oc_done_idx", test_name, kells_step_pkg::steps);
+    if (kells_step_pkg::steps == 0) begin
+        report_error("step check: no step of wr_done_seq or oc_done_idx seen");
+    end
+`endif
     if (ring_strict) begin
         $display("bench %s: ring frames that a reset could cut: %0d back whole and served, %0d whole and unserved, %0d cut, %0d lost",
                  test_name, ring_frames_kept_served, ring_frames_kept_unserved, ring_frames_cut, ring_frames_lost);
@@ -1138,6 +1162,9 @@ task automatic run_script();
             end
             OP_GATES: begin
                 gate_window(arg);
+            end
+            OP_ORDER: begin
+                check_order(int'(arg[31:16]), int'(arg[15:0]));
             end
             OP_MARK: begin
                 // names the shape and slice of the latency lines that follow
