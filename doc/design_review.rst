@@ -6,7 +6,16 @@ requirements. Each review worked concrete cases through the plan and kept
 only the faults it could show. DR-1 to DR-12 come from the first review.
 DR-13 to DR-18 are the cases of the second review that held. DR-39 to
 DR-49 come from the review of release 1.1's clock gates, which read the
-requirements and the changed plan alone. The fixes are
+requirements and the changed plan alone. DR-50 to DR-62 come from the
+review of the plan's six later changes (chained egress grant, parser
+decision at beat 2, four-word offset-0 copy, release of a discarded
+datagram's chains in ``base``, eviction and completion waits by flags,
+FIFO and ring sizes); their runs are in the four-state simulator unless
+a row says otherwise. That review found no fault in changes 2, 5 and 6.
+For change 5 it proposed checks that ``wr_done_seq`` and ``oc_done_idx``
+step by exactly one, since the waits set their flags on equality:
+``make step-check`` binds them to every slice in 9 runs of each revision,
+and all 18 pass at commit af052bf. The fixes are
 in *KELLS-FRA specification and plan*, *KELLS-FRA interface* and
 *KELLS-FRA microarchitecture*.
 
@@ -680,4 +689,162 @@ runs them in the four-state simulator.
      - low
      - One count (about 1,010); the conventions exempt storage.
      - reading of the documents
+     - pass
+   * - DR-50
+     - Datagram A's offset-0 fragment [0,48) under a 36-byte tunnel, then
+       another datagram's offset-0 fragment into the same slice, then A's
+       last fragment. The writer's copy holds the other head, so the
+       reader reads A's head descriptor and its words from the banks.
+     - high
+     - None in the RTL, which is frozen for the layouts. The plan lists
+       the shape as an open miss: 19 to 23 cycles against 18, 144 of 144
+       datagrams over (tunnels of 12 and 20 to 36 bytes).
+     - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``), not
+       in the sign-off's lists
+     - open, not fixed: fails, listed (commit 4a02a71)
+   * - DR-51
+     - An offset-0 piece [0,8) or [0,16) under a 28- to 36-byte tunnel,
+       last fragment at IHL 13 to 15: the first beat needs the last
+       fragment's word 2, in ingress beat 7.
+     - high
+     - None in the RTL. The plan's budget states the premise (offset-0
+       piece holds the tunnel and one more byte) and the word-2 case:
+       18 to 20 cycles, 72 of 108 datagrams over 18.
+     - ``kells_fra_tb +test=latency_multi``
+     - open, not fixed: fails, listed (commit 4a02a71)
+   * - DR-52
+     - Completion by a walk: [24,88) MF 0 first, [0,24) MF 1 last, tunnel
+       of 12 bytes. The walk's result and completion come 4 or more
+       cycles after an in-order completion's.
+     - high
+     - None in the RTL. The plan states that its budget covers in-order
+       completion only and lists the walk: 27 to 30 cycles, 72 of 72
+       datagrams over 18 (tunnels of 12, 16, 36 bytes).
+     - ``kells_fra_tb +test=latency_multi``
+     - open, not fixed: fails, listed (commit 4a02a71)
+   * - DR-53
+     - Three fragments in order under a 12-byte tunnel, [0,16), [16,32),
+       last at 32: the second piece ends past the first stripped beat,
+       and the plan's statement of the miss did not cover it.
+     - medium
+     - The plan states the miss as three or more pieces whose offset-0
+       piece ends within the first stripped beat. ``latency_multi`` adds
+       second pieces of 24 and 48 bytes: 21 to 23 cycles, 72 of 72 over
+       18; second pieces of 8 and 16 bytes: 21 to 23, 72 of 72.
+     - ``kells_fra_tb +test=latency_multi``
+     - open, not fixed: fails, listed (commit 4a02a71)
+   * - DR-54
+     - [0,64) on ``ig0`` placed first, [64,128) MF 0 on ``ig1``; and
+       [64,128) MF 1 placed first on one port, [0,64) on another, the
+       last on a third. The hint, its port, its withdrawal and its next
+       rise were unspecified.
+     - medium
+     - The interface specifies the hint as the RTL raises it: only with
+       the reader idle, ``x_req`` at the pins 2 cycles after the writer
+       takes the header, ``x_port`` from the copy of the same key or the
+       fragment's own port, withdrawal after 16 cycles or on another
+       port, 8 cycles before the next request, ``x_release`` for a
+       crossing grant. The microarchitecture defines ``lh_valid`` and
+       ``lh_port``. Two-port datagrams, offset-0 first: 15 to 17 cycles,
+       pass. Three ports, first placed not the offset-0 one: 27 cycles,
+       24 of 24 over 18.
+     - ``kells_fra_tb +test=latency`` (two ports, listed);
+       ``kells_fra_tb +test=latency_multi`` (three ports)
+     - ``latency``: pass in both revisions (commit 4a02a71); three ports:
+       open, not fixed, fails, listed
+   * - DR-55
+     - Back-to-back VXLAN bypass frames of 51 to 64 bytes (one egress
+       beat each) into one slice: every frame asks for a new grant. The
+       plan's "B - 3" is wrong for GRE with a 12-byte tunnel (46 bytes of
+       headers, B - 2).
+     - medium
+     - None in the RTL. The plan gives 46 bytes, B - 2, and the rate by
+       frame size: 0.584 beats a cycle (VXLAN, 51 to 64 bytes), 0.434
+       (GRE, 47 and 48 bytes), 0.814 (GRE, 63 and 64 bytes, two egress
+       beats), 1.000 (VXLAN, 67 to 82 bytes).
+     - ``kells_slice_tb +test=bypass_runt`` (``make bench-misses``), not
+       in the sign-off's lists
+     - open, not fixed: fails, listed (commit 4a02a71)
+   * - DR-56
+     - Slice A sends a long frame on port 0 and raises a chained request
+       for its next frame; slice B asks for port 0 after that; A sends
+       both frames before B's. The interface promised the chained grant
+       only while no other slice asks.
+     - medium
+     - The interface states what the arbiter does: the chained grant is
+       decided in the first cycle that sees the owner's request with no
+       other slice asking, and stands; at most one grant is ahead of the
+       current frame. No fairness bound between slices is in the
+       requirements; the integration notes list the wait.
+     - ``kells_fra_tb +test=review``, ``+test=eco_review``: the case with
+       slice 1 asking after slice 0's chained request (order checked) and
+       the case with slice 1 asking first
+     - pass in both revisions (commit af052bf)
+   * - DR-57
+     - A new grant at the pins in E + 2 seen in E + 3, inside a window
+       read as "3 cycles after the slice sends the beat", would be taken
+       as chained and keep credits that the top reclaimed.
+     - low
+     - No fault in the RTL: the reader's window ends with internal cycle
+       E + 2, so a chained ``x_grant`` is at the pins by E + 1 and a grant
+       at E + 2 is new. The interface states the window in pin cycles;
+       the microarchitecture points to it.
+     - the slice bench's credit check (``x_valid without a credit``) in
+       ``kells_slice_tb +test=block_limits``, whose random-ready frames
+       get new grants at E + 2 after a refused chained request; a copy of
+       the reader that keeps counting credits past the window fails it
+       with 8 errors
+     - pass (commit 4a02a71)
+   * - DR-58
+     - Base: A = [0,64) MF 1, B = [16,24) splits A, C = [0,32) covers
+       A's front and B and trims A's back, D = [64,80) MF 0. The
+       microarchitecture's trigger "an owned piece that it does not send"
+       would release A's chain before A's back piece is read.
+     - high as written
+     - No fault in the RTL: a piece is not sent by position
+       (``push_send``), so the zero-length front piece counts as sent.
+       The microarchitecture states the trigger by position, once.
+     - ``kells_slice_tb +test=overlap``, ``+test=eco_overlap``
+     - pass (eco-benches, commit 4a02a71)
+   * - DR-59
+     - The microarchitecture gave two release triggers ("first piece that
+       is not sent", "owned and not sent"); the plan's ECO section named
+       ``kells_ctx`` as changed.
+     - low
+     - One trigger, in the release paragraph, that the frees section
+       points to. The plan's ECO section: the patch changes
+       ``kells_order`` only, as the patch and the microarchitecture do.
+     - reading of ``eco/overlap_discard.patch`` and ``kells_reader``
+     - pass
+   * - DR-60
+     - The plan gives 328 storage gates; the microarchitecture's table
+       sums to 330.
+     - low
+     - The plan and the README give 330, the table's sum; the table's
+       instances were read against the RTL's ``kells_icg`` instances.
+     - reading of the RTL
+     - pass
+   * - DR-61
+     - The microarchitecture's reader parsed the tunnel from the offset-0
+       fragment; a bypass frame over 48 bytes that ends inside its
+       options had no stated ``0x14`` outcome; no slice case had the
+       last beat before the payload start.
+     - low
+     - Step 9 parses the datagram's first 32 bytes across pieces. The
+       interface: such a frame counts in ``0x14``, ``0x15`` and ``0x12``.
+       ``block_limits`` sends frames of 49, 60 and 73 bytes at IHL 15
+       cut inside the options: bypass frames, offset-0 fragments (no
+       frame) and last fragments (frame cut after the first piece), with
+       every counter read.
+     - ``kells_slice_tb +test=block_limits``
+     - pass in both revisions (commit 4a02a71)
+   * - DR-62
+     - ``rq_space`` falls at 6 queued jobs, and the context pipeline then
+       issues no header, so the slice stops placing fragments at 10
+       frames held, not 12.
+     - low
+     - The interface: no fragment is placed and no bypass frame started
+       once the reader's job queue holds 6 jobs; at most 12 frames are
+       held.
+     - reading of ``kells_reader`` and ``kells_ctx``
      - pass

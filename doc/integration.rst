@@ -520,7 +520,7 @@ Known limits and listed misses
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,
        section "Egress protocol")
-     - none; reading of ``kells_egress``
+     - ``review``, order checked, commit af052bf
    * - the top's stage global route
      - 900 gcell edges over the reduced capacity, all with free tracks;
        detailed routing ends with 0 violations
