@@ -113,7 +113,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records; ru
 | Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | M5, workload |
 | Random keys (known limit) | reported | 2.735 beats per cycle | M5, random |
 | Slice throughput | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | M5, slice throughput |
-| Last fragment to first stripped beat | at most 18 cycles | 15 at every slice position | M5, latency |
+| Last fragment to first stripped beat | at most 18 cycles | 15 at every slice position (M5); 15 to 18 over 1,104 datagrams at commit 4a02a71; open misses up to 30 for the shapes of DR-50 to DR-54 | M5, latency; latency_multi (`make bench-misses`) |
 | In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run | M5 |
 | Cells as placed, whole block | about 225,000 | 406,951 (6 x 56,893 + 65,593) | M5 |
 | SRAM macros | 56 | 42 (6 slices) | M5 |
@@ -164,6 +164,8 @@ The release is signed off with the items below open; none is a failing sign-off 
 - Surviving mutants without a test (R19 gives each one's reason): top 93 (a reset that every header overrides); ECO top 22, 91, 93. Each is read as changing no output of its revision; no proof has shown it.
 - The clock gate survivors of R19 (slice 9, 90, 94; top 14; ECO slice 9, 28, 90, 94; ECO top 14) are caught by the root clock gate checks (R21). The checks read the gates inside the design, so they stand in the sign-off's extra benches, which do not count at a release; in M5's release runs these mutants survive, within the bars.
 - The pipeline model covers 2 sets; 3 sets did not finish: stopped at 300 s (R17), and in a run of 9,042 s that exited with status 1 and no message after 201.3 million states, 3.9 million queued (R26).
+- Last-fragment latency misses, open (DR-50 to DR-54): three or more pieces with a short offset-0 piece 21 to 23 cycles, a head that the writer's copy does not hold 19 to 23, an 8- or 16-byte head under a 28- to 36-byte tunnel 18 to 20, completion by a walk 27 to 30, a first placed fragment that is not the offset-0 one 27 (`latency_multi`, `make bench-misses` at commit 4a02a71; out of the sign-off's lists).
+- Bypass rate of short frames, open (DR-55): 0.584 beats per cycle for 51- to 64-byte VXLAN frames, 0.434 for 47- and 48-byte GRE frames, 0.814 for 63- and 64-byte GRE frames (`bypass_runt`, `make bench-misses` at commit 4a02a71; out of the sign-off's lists).
 - Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in M5); another draw of 518 (`--seed 2`, R20, on L5) passes too, with an unknown overlap.
 
 ## Slice count
@@ -223,6 +225,7 @@ placement, the top's floorplan check, and the early sign-off of both levels.
 runs the sign-off command on each level of both revisions and the project's own
 checks (outside CI, about three hours; M3 took 204 min). `make release` took 166 min in M5.
 `make model` runs the Murphi models (outside CI).
+`make bench-misses` runs the latency and bypass-rate runs of the open misses and fails while they fail; `make step-check` checks that the slice's done counters step by one in both revisions (both outside CI).
 `make handoff` writes the hand-off views of both levels in both revisions from the built stages; after `make signoff` it adds only the views (*KELLS-FRA integration notes*, section "Hand-off views").
 `make release` runs `make signoff` with `--release` on each of its four sign-off runs, then `make handoff`, whose manifest then needs each covering run to have passed at release. A release run compares its figures with runs/signoff.csv; sign-off refuses `--record` with `--release`, so a change that moves the figures is recorded first by `make signoff SIGNOFF_RUN_FLAGS=--record`.
 
