@@ -1017,8 +1017,8 @@ Egress protocol
   slice.
 
 In the slice testbench, the sender answers ``x_req`` with ``x_grant`` 3
-cycles after ``x_req`` rises when the port is free, and gives credits from
-the grant cycle on, as the top does. A request that is high when a frame
+cycles after ``x_req`` rises when the port is free, one cycle later than
+the top, and gives credits from the grant cycle on, as the top does. A request that is high when a frame
 ends its grant is answered in the second cycle after the bench sees the
 end, the earliest that the top answers it. A chained request is answered
 in the cycle after the bench sees it. A port whose ready pattern is random

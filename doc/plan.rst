@@ -1018,10 +1018,10 @@ pins, and the top's is 7. The egress grant comes back during the reader's
 cycles. With its reader idle, the slice raises ``x_req`` on the last
 fragment's hint: the writer takes the header in cycle 7, the hint is high
 in cycle 8 and ``x_req`` at the slice's pins in cycle 9 (*KELLS-FRA
-interface*, section "Egress protocol"). The top answers 3 cycles after
-``x_req`` rises when the port is free, with credits from the grant cycle
-on. With the reader busy, the request rises for the frame once its job
-starts. The egress arbiters sit at
+interface*, section "Egress protocol"). When the port is free, the top's
+``x_grant`` is at the slice's pins 2 cycles after ``x_req`` rises, in
+cycle 11, with credits from the grant cycle on. With the reader busy, the
+request rises for the frame once its job starts. The egress arbiters sit at
 the spine's midpoint, within about 400 um of every slice, and at most one
 spine register stands between any slice and either end of the spine
 (DR-7).
