@@ -145,9 +145,9 @@ section "Egress protocol". Inside the slice:
   ``GUARD_CYCLES`` (8) then hold off the next request; a grant in that
   time is returned with ``x_release``.
 * While a frame is sent, ``u_reader`` raises a chained request when its
-  next frame record is for the same port. A frame of one beat ends in the
-  cycle after its grant is seen, before a chained request can rise, so
-  every one-beat frame asks for its port anew.
+  next frame record is for the same port. A frame of one beat whose beat
+  is ready ends in the cycle after its grant is seen, before a chained
+  request can rise, so it leaves the next frame to ask for the port anew.
 * After the frame's last beat leaves ``u_reader`` (``send_beat`` with
   ``x_eof``), ``u_reader`` waits ``CHAIN_CYCLES`` (3) cycles for a chained
   grant and keeps counting credits meanwhile; a grant after that is a new

@@ -1264,8 +1264,8 @@ again while it sends the previous frame on that port (a chained request,
 are at least 50 bytes fewer than its ingress bytes (Ethernet 14, IPv4 20,
 VXLAN 16; 46 with GRE and a 12-byte ERSPAN II header), so a frame of
 ``B`` ingress beats leaves in at most ``B - 2`` egress beats. A frame that
-leaves in one egress beat ends before a chained request can rise, so each
-one-beat frame waits for a new grant. The slice bench's ``bypass_runt``
+leaves in one egress beat ends before a chained request can rise, so the
+frame after it waits for a new grant. The slice bench's ``bypass_runt``
 run (outside the sign-off's lists) measures frames sent back to back with
 the port ready, over 2,000 cycles after 300 (``make bench-misses`` at
 commit 4a02a71):
