@@ -15,7 +15,9 @@ a row says otherwise. That review found no fault in changes 2, 5 and 6.
 For change 5 it proposed checks that ``wr_done_seq`` and ``oc_done_idx``
 step by exactly one, since the waits set their flags on equality:
 ``make step-check`` binds them to every slice in 9 runs of each revision,
-and all 18 pass at commit af052bf. The fixes are
+and all 18 pass at commit af052bf. The sign-off's bench check (Verilator)
+passes the 12 listed runs of each bench in both revisions at commit
+5f38db2, whose benches and cases are those of af052bf. The fixes are
 in *KELLS-FRA specification and plan*, *KELLS-FRA interface* and
 *KELLS-FRA microarchitecture*.
 

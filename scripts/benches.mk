@@ -131,16 +131,14 @@ bench-misses:
 	@rm -rf $(BENCH_MISSES_OUT)
 	@mkdir -p $(BENCH_MISSES_OUT)
 	@failed=0; \
-	log=$(BENCH_MISSES_OUT)/kells_fra_tb_latency_multi.log; \
-	$(call bench_simulate,kells_fra_tb,latency_multi +error_limit=100000,$$log); \
-	python3 scripts/latency_shapes.py $$log || failed=$$((failed + 1)); \
 	for item in kells_fra_tb:latency_multi kells_slice_tb:bypass_runt; do \
 	    bench=$${item%%:*}; run=$${item##*:}; \
 	    log=$(BENCH_MISSES_OUT)/$${bench}_$$run.log; \
-	    if [ "$$run" = bypass_runt ]; then \
-	        $(call bench_simulate,$$bench,$$run +error_limit=100000,$$log); \
-	        grep -h "^FIGURE" $$log | sed "s/^/bench-misses: $$bench $$run /"; \
+	    $(call bench_simulate,$$bench,$$run +error_limit=100000,$$log); \
+	    if [ "$$run" = latency_multi ]; then \
+	        python3 scripts/latency_shapes.py $$log || failed=$$((failed + 1)); \
 	    fi; \
+	    grep -h "^FIGURE" $$log | sed "s/^/bench-misses: $$bench $$run /"; \
 	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	        echo "bench-misses: $$bench $$run PASS"; \
 	    elif grep -q "^BENCH FAIL" $$log; then \
