@@ -116,3 +116,75 @@ bench-netlist bench-mutant:
 	if [ -z "$(BENCH_RULE)" ]; then test $$failed -eq 0; \
 	elif [ $$failed -gt 0 ]; then echo "$@: the mutant is caught by $$failed of $$((passed + failed)) runs"; \
 	else echo "$@: the mutant is not caught"; exit 1; fi
+
+# The runs that measure the listed misses of latency and bypass rate (KELLS-FRA integration
+# notes, section "Known limits and listed misses"): the block bench's latency_multi and the
+# slice bench's bypass_runt, in the four-state simulator, every error listed. They are in no
+# design description, so neither the sign-off nor CI runs them. The target prints each shape's
+# worst latency by slice position and each rate figure, and fails while either run fails; a run
+# that ends without a verdict line, or a shape with no latency line, fails too.
+.PHONY: bench-misses
+
+BENCH_MISSES_OUT = $(BUILD)/checks/bench_misses
+
+bench-misses:
+	@rm -rf $(BENCH_MISSES_OUT)
+	@mkdir -p $(BENCH_MISSES_OUT)
+	@failed=0; \
+	for item in kells_fra_tb:latency_multi kells_slice_tb:bypass_runt; do \
+	    bench=$${item%%:*}; run=$${item##*:}; \
+	    log=$(BENCH_MISSES_OUT)/$${bench}_$$run.log; \
+	    $(call bench_simulate,$$bench,$$run +error_limit=100000,$$log); \
+	    if [ "$$run" = latency_multi ]; then \
+	        python3 scripts/latency_shapes.py $$log || failed=$$((failed + 1)); \
+	    fi; \
+	    grep -h "^FIGURE" $$log | sed "s/^/bench-misses: $$bench $$run /"; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "bench-misses: $$bench $$run PASS"; \
+	    elif grep -q "^BENCH FAIL" $$log; then \
+	        failed=$$((failed + 1)); echo "bench-misses: $$bench $$run FAIL, $$(grep -c '^ERROR' $$log) errors, see $$log"; \
+	    else \
+	        failed=$$((failed + 1)); echo "bench-misses: $$bench $$run NO VERDICT, see $$log"; \
+	    fi; \
+	done; \
+	echo "bench-misses: $$failed failed"; \
+	test $$failed -eq 0
+
+# Step check of wr_done_seq and oc_done_idx (tb/kells_step_check.sv) in the four-state simulator,
+# in both revisions: the runs that complete datagrams in order and by walks, evict, discard and
+# refuse. Each counter must step by exactly one, since the flags of waiting commands and
+# completions are set on equality. A run passes on BENCH PASS with at least one step counted.
+.PHONY: step-check
+
+STEP_CHECK_RUNS := kells_slice_tb:throughput kells_slice_tb:hazards kells_slice_tb:orders kells_slice_tb:evict \
+	kells_slice_tb:refused_runs kells_slice_tb:block_limits kells_fra_tb:random
+# runs whose expectations differ between the revisions, as overlap:eco_overlap
+STEP_CHECK_REVISED := kells_slice_tb:overlap:eco_overlap kells_fra_tb:orders:eco_orders
+
+step-check: eco-src
+	@rm -rf $(BUILD)/checks/step_check
+	@mkdir -p $(BUILD)/checks/step_check
+	@failed=0; runs=0; \
+	for tree in base:. eco:$(ECO_SRC); do \
+	    revision=$${tree%%:*}; root=$${tree##*:}; \
+	    items="$(STEP_CHECK_RUNS)"; \
+	    for revised in $(STEP_CHECK_REVISED); do \
+	        bench=$${revised%%:*}; names=$${revised#*:}; \
+	        if [ "$$revision" = base ]; then items="$$items $$bench:$${names%%:*}"; \
+	        else items="$$items $$bench:$${names##*:}"; fi; \
+	    done; \
+	    for item in $$items; do \
+	        bench=$${item%%:*}; run=$${item##*:}; runs=$$((runs + 1)); \
+	        log=$(CURDIR)/$(BUILD)/checks/step_check/$${revision}_$${bench}_$$run.log; \
+	        $(call step_check_simulate,$$root,$$bench,$$run,$$log); \
+	        if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
+	           && grep -q "step check: [1-9][0-9]* steps" $$log; then \
+	            echo "step-check: $$revision $$bench $$run PASS: $$(grep -h 'step check: ' $$log | sed 's/.*step check: //')"; \
+	        else \
+	            failed=$$((failed + 1)); echo "step-check: $$revision $$bench $$run FAIL, see $$log"; \
+	            grep -h "ERROR" $$log | head -4; \
+	        fi; \
+	    done; \
+	done; \
+	echo "step-check: $$failed of $$runs runs failed"; \
+	test $$failed -eq 0
