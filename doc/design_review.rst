@@ -76,7 +76,8 @@ Severity:
        its later fragments hold blocks.
      - high
      - The parser checks only fields that every fragment carries and takes
-       IHL 5 to 15. The reader judges the tunnel on the offset-0 piece.
+       IHL 5 to 15. The reader judges the tunnel at the start of the
+       datagram's payload, across pieces.
      - ``kells_fra_tb +test=tunnels``
      - pass at commit ba82249
    * - DR-4
