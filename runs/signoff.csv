@@ -1,77 +1,83 @@
 name,figure,value
+kells_fra,bench_bypass_beats_per_cycle,4
 kells_fra,bench_idle_end_ns,6176.5
 kells_fra,bench_idle_start_ns,4176.5
 kells_fra,bench_ingress_beats_per_cycle,4
-kells_fra,bench_last_fragment_latency_cycles,15
+kells_fra,bench_last_fragment_latency_cycles,18
 kells_fra,bench_load_end_ns,3370.5
 kells_fra,bench_load_start_ns,970.5
 kells_fra,bench_other_port_beats_per_cycle,3
+kells_fra,bench_port_bypass_beats_per_cycle,1
 kells_fra,bench_random_key_beats_per_cycle,2.735
-kells_fra,cell_area_um2,9354.29
-kells_fra,core_area_um2,256225
-kells_fra,die_area_um2,256225
+kells_fra,cell_area_um2,9374.28
+kells_fra,core_area_um2,244619
+kells_fra,die_area_um2,244619
 kells_fra,excepted_endpoints,256
 kells_fra,exceptions,14
-kells_fra,hold_slack_ns,0.012548
+kells_fra,hold_slack_ns,0.01026
 kells_fra,max_delays_ns,1
 kells_fra,period_ns,1
-kells_fra,power_mw,329.9
-kells_fra,setup_slack_ns,0.040726
-kells_fra,synth_cells,38763
-kells_fra,timed_endpoints,46464
-kells_fra,wire_length_um,1.61863e+06
+kells_fra,power_mw,204.564
+kells_fra,setup_slack_ns,0.051111
+kells_fra,synth_cells,38643
+kells_fra,timed_endpoints,46592
+kells_fra,wire_length_um,1.56534e+06
+kells_fra_eco,bench_bypass_beats_per_cycle,4
 kells_fra_eco,bench_idle_end_ns,6176.5
 kells_fra_eco,bench_idle_start_ns,4176.5
 kells_fra_eco,bench_ingress_beats_per_cycle,4
-kells_fra_eco,bench_last_fragment_latency_cycles,15
+kells_fra_eco,bench_last_fragment_latency_cycles,18
 kells_fra_eco,bench_load_end_ns,3370.5
 kells_fra_eco,bench_load_start_ns,970.5
 kells_fra_eco,bench_other_port_beats_per_cycle,3
+kells_fra_eco,bench_port_bypass_beats_per_cycle,1
 kells_fra_eco,bench_random_key_beats_per_cycle,2.735
-kells_fra_eco,cell_area_um2,9354.29
-kells_fra_eco,core_area_um2,256225
-kells_fra_eco,die_area_um2,256225
+kells_fra_eco,cell_area_um2,9374.28
+kells_fra_eco,core_area_um2,244619
+kells_fra_eco,die_area_um2,244619
 kells_fra_eco,excepted_endpoints,256
 kells_fra_eco,exceptions,14
-kells_fra_eco,hold_slack_ns,0.012548
+kells_fra_eco,hold_slack_ns,0.01026
 kells_fra_eco,max_delays_ns,1
 kells_fra_eco,period_ns,1
-kells_fra_eco,power_mw,330.011
-kells_fra_eco,setup_slack_ns,0.040726
-kells_fra_eco,synth_cells,38763
-kells_fra_eco,timed_endpoints,46464
-kells_fra_eco,wire_length_um,1.61863e+06
-kells_slice,bench_last_fragment_latency_cycles,10
-kells_slice,bench_load_end_ns,8134.5
+kells_fra_eco,power_mw,204.574
+kells_fra_eco,setup_slack_ns,0.051111
+kells_fra_eco,synth_cells,38643
+kells_fra_eco,timed_endpoints,46592
+kells_fra_eco,wire_length_um,1.56534e+06
+kells_slice,bench_last_fragment_latency_cycles,12
+kells_slice,bench_load_end_ns,9814.5
 kells_slice,bench_slice_beats_per_cycle,1
+kells_slice,bench_slice_bypass_beats_per_cycle,1
 kells_slice,bench_slice_swapped_beats_per_cycle,1
-kells_slice,cell_area_um2,9120.72
-kells_slice,core_area_um2,34104.6
-kells_slice,die_area_um2,34104.6
+kells_slice,cell_area_um2,8454.07
+kells_slice,core_area_um2,32368.1
+kells_slice,die_area_um2,32368.1
 kells_slice,excepted_endpoints,320
 kells_slice,exceptions,14
-kells_slice,hold_slack_ns,0.004123
+kells_slice,hold_slack_ns,0.012957
 kells_slice,max_delays_ns,1
 kells_slice,period_ns,1
-kells_slice,power_mw,47.1033
-kells_slice,setup_slack_ns,0.083466
-kells_slice,synth_cells,48050
-kells_slice,timed_endpoints,52722
-kells_slice,wire_length_um,414526
-kells_slice_eco,bench_last_fragment_latency_cycles,10
-kells_slice_eco,bench_load_end_ns,8134.5
+kells_slice,power_mw,26.2528
+kells_slice,setup_slack_ns,0.075763
+kells_slice,synth_cells,36924
+kells_slice,timed_endpoints,54652
+kells_slice,wire_length_um,429727
+kells_slice_eco,bench_last_fragment_latency_cycles,12
+kells_slice_eco,bench_load_end_ns,9814.5
 kells_slice_eco,bench_slice_beats_per_cycle,1
+kells_slice_eco,bench_slice_bypass_beats_per_cycle,1
 kells_slice_eco,bench_slice_swapped_beats_per_cycle,1
-kells_slice_eco,cell_area_um2,9127.5
-kells_slice_eco,core_area_um2,34104.6
-kells_slice_eco,die_area_um2,34104.6
+kells_slice_eco,cell_area_um2,8455.67
+kells_slice_eco,core_area_um2,32368.1
+kells_slice_eco,die_area_um2,32368.1
 kells_slice_eco,excepted_endpoints,320
 kells_slice_eco,exceptions,14
-kells_slice_eco,hold_slack_ns,0.004489
+kells_slice_eco,hold_slack_ns,0.012957
 kells_slice_eco,max_delays_ns,1
 kells_slice_eco,period_ns,1
-kells_slice_eco,power_mw,47.1218
-kells_slice_eco,setup_slack_ns,0.065969
-kells_slice_eco,synth_cells,49652
-kells_slice_eco,timed_endpoints,52726
-kells_slice_eco,wire_length_um,415916
+kells_slice_eco,power_mw,26.2546
+kells_slice_eco,setup_slack_ns,0.076054
+kells_slice_eco,synth_cells,37015
+kells_slice_eco,timed_endpoints,54652
+kells_slice_eco,wire_length_um,429904
