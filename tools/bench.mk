@@ -23,7 +23,9 @@ bench_netlist_simulate = timeout $(BENCH_TIME_LIMIT) poppy sim -f $(1) --top $(2
 	-nospecify $(3) < /dev/null > $(4) 2>&1
 
 # Copy of a netlist with one AND2x2 made an OR2x2 by a rule of mutant_netlist.py, the scan outputs
-# off the rule as off the equivalence proof: $(call bench_mutant_netlist,RULE,NETLIST,OUT,LOG)
+# off the rule as off the equivalence proof, and rule port-cone from the proof's mutant ports
+# (EQ_MUTANT_PORTS): $(call bench_mutant_netlist,RULE,NETLIST,OUT,LOG)
 bench_mutant_netlist = python3 tools/mutant_netlist.py --rule $(1) --netlist $(2) --out $(3) \
-	$(foreach lib,$(KIT_LIBS_SS) $(KIT_MACRO_LIBS),--lib $(lib)) --ignore-port 'scan_out*' > $(4) 2>&1 \
+	$(foreach lib,$(KIT_LIBS_SS) $(KIT_MACRO_LIBS),--lib $(lib)) --ignore-port 'scan_out*' \
+	$(if $(filter port-cone,$(1)),$(foreach glob,$(EQ_MUTANT_PORTS),--port '$(glob)')) > $(4) 2>&1 \
 	|| { cat $(4); exit 1; }; cat $(4)

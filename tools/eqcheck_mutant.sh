@@ -7,6 +7,7 @@
 # EQ_MUTANT_RULE    rule of mutant_netlist.py that picks the cell in NETLIST
 # EQ_MUTANT_LIBS    Liberty files that the rule reads the cell kinds from
 # EQ_MUTANT_IGNORE  output ports that the rule leaves out (globs), as the proof leaves them out
+# EQ_MUTANT_PORTS   output ports that the rule starts from (globs); all when empty
 # EQ_MUTANT_TO      cell that the picked AND2x2 becomes (OR2x2_ASAP7_75t_L). A cell of the same
 #                   function (AND2x4_ASAP7_75t_L) is the step's bad input: the proof then finds no
 #                   difference and the step fails.
@@ -37,6 +38,9 @@ for lib in $EQ_MUTANT_LIBS; do
 done
 for glob in ${EQ_MUTANT_IGNORE:-}; do
     args+=(--ignore-port "$glob")
+done
+for glob in ${EQ_MUTANT_PORTS:-}; do
+    args+=(--port "$glob")
 done
 status=0
 python3 tools/mutant_netlist.py "${args[@]}" > "$work/mutant.txt" 2>&1 || status=$?

@@ -16,6 +16,9 @@ starts at every input pin but its clock pins (those in clocked_on).
 --ignore-port GLOB takes output ports off the rule, as the equivalence check takes the scan outputs
 off both sides; a netlist that still has them then gets the same cell as one that lacks them.
 
+--port GLOB starts the rule from the output ports that match (all when none is given), so that the
+cell lies behind those ports only; a --port that matches no output port left by --ignore-port fails.
+
 --to CELL names the cell that the picked AND2x2 becomes (OR2x2_ASAP7_75t_L). A cell of the same
 function (AND2x4_ASAP7_75t_L) writes a netlist equal in function: the bad input of a mutant check.
 With --lib, CELL must be a Liberty cell with the AND2x2's input and output pins.
@@ -25,7 +28,7 @@ does not parse, when a cell of the netlist has no Liberty cell (port-cone only),
 names a cell that the Liberty files lack or whose pins differ.
 
 tools/mutant_netlist.py --rule first|port-cone --netlist IN --out OUT [--lib LIB ...] [--ignore-port GLOB ...]
-    [--to CELL]
+    [--port GLOB ...] [--to CELL]
 """
 import argparse
 import fnmatch
@@ -216,7 +219,7 @@ def first_rule(instances):
     return None, None
 
 
-def port_cone_rule(instances, ports, assigns, cells, ignored):
+def port_cone_rule(instances, ports, assigns, cells, ignored, chosen_ports):
     missing = sorted(set(instance["type"] for instance in instances) - set(cells))
     if missing:
         fail("no Liberty cell for %s" % ", ".join(missing[:5]))
@@ -269,6 +272,12 @@ def port_cone_rule(instances, ports, assigns, cells, ignored):
     output_registers = {}
     outputs = [port for port in ports["output"]
                if not any(fnmatch.fnmatchcase(port, pattern) for pattern in ignored)]
+    for pattern in chosen_ports:
+        if not any(fnmatch.fnmatchcase(port, pattern) for port in outputs):
+            fail("no output port matches --port %s" % pattern)
+    if chosen_ports:
+        outputs = [port for port in outputs
+                   if any(fnmatch.fnmatchcase(port, pattern) for pattern in chosen_ports)]
     for port in outputs:
         port_cells, port_registers = cone([port])
         for name in port_cells:
@@ -305,6 +314,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--ignore-port", action="append", default=[])
+    parser.add_argument("--port", action="append", default=[])
     parser.add_argument("--to", default=TO_CELL)
     args = parser.parse_args()
 
@@ -322,7 +332,7 @@ def main():
     else:
         if cells is None:
             fail("the port-cone rule needs the Liberty files (--lib)")
-        chosen, where = port_cone_rule(instances, ports, assigns, cells, args.ignore_port)
+        chosen, where = port_cone_rule(instances, ports, assigns, cells, args.ignore_port, args.port)
     if chosen is None:
         fail("no %s cell fits the rule %s in %s" % (FROM_CELL, args.rule, args.netlist))
 
