@@ -286,10 +286,10 @@ equivalence: $(SLICE_OUT)/3_place.odb
 	@$(call prove_equal,kells_slice,$(SLICE_OUT),$(SLICE_OUT)/3_place.proof.v,$(SLICE_OUT)/files.f)
 
 # The same proof on a copy of the placed slice netlist with one AND2x2 made an OR2x2, picked by rule
-# port-cone in this netlist (tools/equivalence.mk); passes only on NOT-EQUIVALENT, and fails on an
-# equal verdict, no answer or a proof that cannot run. EQ_MUTANT_TO=AND2x4_ASAP7_75t_L, a change of
-# drive only, is its bad input and must fail. make bench-mutant BENCH_MUTANT=port-cone runs the slice
-# bench on the same change.
+# port-cone from the ring outputs in this netlist (tools/equivalence.mk); passes only on
+# NOT-EQUIVALENT, and fails on an equal verdict, no answer or a proof that cannot run.
+# EQ_MUTANT_TO=AND2x4_ASAP7_75t_L, a change of drive only, is its bad input and must fail.
+# make bench-mutant BENCH_MUTANT=port-cone runs the slice bench on the same change.
 equivalence-mutant: $(SLICE_OUT)/3_place.odb
 	@$(call prove_mutant,kells_slice,$(SLICE_OUT),$(SLICE_OUT)/3_place.proof.v,$(SLICE_OUT)/files.f)
 

@@ -115,7 +115,7 @@ eco-equivalence:
 	@$(call prove_equal,kells_slice,$(ECO_SLICE),$(ECO_SLICE)/6_final.proof.v,$(ECO_SLICE)/files.f)
 
 # The same proof on a copy of the ECO netlist with one AND2x2 made an OR2x2, picked by rule port-cone
-# in this netlist, as in equivalence-mutant; passes only on NOT-EQUIVALENT. make bench-mutant
+# from the ring outputs in this netlist, as in equivalence-mutant; passes only on NOT-EQUIVALENT. make bench-mutant
 # BENCH_MUTANT=port-cone with the ECO's netlist and bench runs the bench on the same change.
 eco-equivalence-mutant: LAYOUT_THREADS = $(ECO_THREADS)
 eco-equivalence-mutant:
