@@ -29,7 +29,10 @@ Run M6, `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of
 commit 0252a62 (layout L8), gave SIGNOFF PASS at every level of both
 revisions, and the project's own checks passed; runs/signoff.csv holds its
 figures. Of its 19 steps, 18 passed and `eco-equivalence-mutant` failed: the
-ECO proof's mutant netlist gave no answer (see Open items). M6 is not a release: no `make release` ran on this RTL.
+ECO proof's mutant netlist gave no answer. Both mutant steps now take their
+cell from the ring outputs' cone (commit a6e74f1), and on M6's netlists both
+find it (R34); `make signoff` has not run again since.
+M6 is not a release: no `make release` ran on this RTL.
 Release 1.0 stays commit ab31e54 (run M5), built from its own checkout.
 Commits after 0252a62 add bench cases (the chained grant's order in the
 `review` run, IHL 15 frames of 49 to 73 bytes in `block_limits`), the
@@ -43,6 +46,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 - M6: `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit 0252a62, on L8, 8 threads.
 - L8: both levels of commit 0252a62; M6 rebuilt them byte for byte (the same DEFs).
 - R31: the equivalence proofs' mutant steps on a cell that reaches the ports.
+- R34: both mutant steps with the cell from the ring outputs, on M6's netlists.
 - R32: the eight design faults, each test before and after its mend.
 - M5: `make release` from a clean checkout of commit ab31e54; Release 1.0.
 
@@ -66,8 +70,8 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 | Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen and the ECO goals among them) | PASS at release, 30 |
 | Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels among them) | PASS at release, 30 |
 | ECO cells added, moved | at most 150, 300 | 15 added, 0 moved, 0 removed, 0 resized, 48 nets routed anew; no register added (frozen check passes) | 63, 0 |
-| ECO proved equal to the patched RTL | equivalence check exit 0 | equivalent (30 s); its mutant step on `_41776_` (cone of `x_port[0]`) fails: no answer (exit 2) at about 800 s of 1,500 s | equivalent; mutant no answer (listed) |
-| Equivalence, placed slice to RTL (CI) | equivalence check exit 0 | equivalent; its mutant step finds `_41654_` (cone of `d_credit`) NOT-EQUIVALENT in 151 s (CI trial of 17378d5) | equivalent; mutant no answer (listed) |
+| ECO proved equal to the patched RTL | equivalence check exit 0 | equivalent (30 s); its mutant step on `_41776_` (cone of `x_port[0]`) fails: no answer (exit 2) at about 800 s of 1,500 s; with the cell from the ring outputs, `_42498_` NOT-EQUIVALENT in 128 s (R34, M6's ECO netlist) | equivalent; mutant no answer (listed) |
+| Equivalence, placed slice to RTL (CI) | equivalence check exit 0 | equivalent; its mutant step finds `_41654_` (cone of `d_credit`) NOT-EQUIVALENT in 151 s (CI trial of 17378d5); with the cell from the ring outputs, `_42498_` in 122 s of 600 s (R34, M6's placed netlist) | equivalent; mutant no answer (listed) |
 | Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | 4.000 |
 | Random keys (known limit) | reported | 2.735 beats per cycle | 2.735 |
 | Slice throughput, fragments | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | 1.000 |
@@ -100,14 +104,15 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 
 - Sign-off runs: M6 gives SIGNOFF PASS at the slice and the top of both revisions, and the project's own checks pass (flat timing, scan flush, idle power, SLVT share, utilization, four-state control, the ECO stage and its proofs), from a clean checkout of commit 0252a62.
 - The eight design faults of R32: each is mended in both revisions, and each has a bench case that fails on the earlier RTL and passes now; both levels were laid out again (L8) and the ECO built again on L8's routed slice.
-- CI's equivalence mutant step takes a cell in the cone of an output register and passes only on NOT-EQUIVALENT: on the mended RTL it finds `_41654_` (cone of `d_credit`) in 151 s (CI trial of 17378d5; R31).
+- Both equivalence mutant steps take the first AND2x2 in the input cone of a register that drives a ring output, and pass only on NOT-EQUIVALENT (R34): on M6's netlists CI's step finds `_42498_` in 122 s of 600 s and the ECO step in 128 s of 1,500 s; a swap to AND2x4 (no change of function) gives EQUIVALENT and fails both steps. The slice bench sees the same change at the ports in one run of 12 (`reset_release`) in each revision. signoff/pending has no row for either step.
 - The clock power of release 1.1's gates: the slice draws 26.25 mW in its power workload (release 1.0: 47.10 mW) and places 48,025 cells (56,893); the two levels' IR drops sum to 2.244 % (2.81 %).
 - Locked slice outline: 32,368 um2 against at most 34,110 um2 (M6).
 - Resets at the minimum lengths (R22, R24, DR-36 to DR-38): both benches' `reset_release` runs pass in both revisions (M6, CI).
 
 ## Open items
 
-- `make signoff` step `eco-equivalence-mutant` fails in M6: the proof of the ECO slice netlist with `_41776_` (an AND2x2 in the cone of `x_port[0]`, picked by the port-cone rule) changed to OR2x2 ends with no answer (exit 2, INCONCLUSIVE, about 800 s of 1,500 s; the check suggests naming `ring_rst`). On the RTL of 4f45920 the same rule's cell was found in 200 s (R31). The step has no row in signoff/pending; no bench run was made on this mutant.
+- `make signoff` has not run since the mutant steps changed; M6's record shows `eco-equivalence-mutant` failed.
+- The mutant steps show that the proofs judge the ring outputs. A cell behind the data-path outputs (`_41776_`, cone of `x_port[0]`) gets no answer within 1,500 s, with or without the resets named (R34), so neither step shows that the proofs reach a difference on the data path. Only one slice bench run (`reset_release`) catches the ring mutant.
 - Last-fragment latency misses (design review DR-50 to DR-54, `make bench-misses`, listed in signoff/pending): three or more pieces whose offset-0 piece ends within the first stripped beat 21 to 23 cycles; another datagram's offset-0 fragment between a datagram's head and its last fragment 19 to 23; an 8- or 16-byte offset-0 piece under a 28- to 36-byte tunnel header at IHL 13 to 15 18 to 20; completion by a walk 27 to 30; a first placed fragment that is not the offset-0 one 27. The limit is 18. The listed `latency` run covers two-fragment datagrams in offset order only.
 - Bypass frames that leave in one or two egress beats, back to back into one slice, reach 0.434 to 0.814 beats a cycle against 1.0 (DR-55, `bypass_runt`, listed with the above); frames of 5 to 12 beats reach 1.000.
 - No release of this RTL: `make release` has not run on it, no `release-1.1` tag exists, and `make handoff` has not written its views.
