@@ -387,9 +387,10 @@ module kells_slice_tb;
     integer credits_issued;
     integer frame_beats_sent;
     longint grant_cycle;
-    // chained grants (interface, "Egress protocol"): the request has been seen low since
-    // the grant, a chained grant goes out at the next edge, or has gone out
-    reg request_low;
+    // chained grants (interface, "Egress protocol"): the request seen now answers the last
+    // grant (a high one is a chained request), a chained grant goes out at the next edge, or
+    // has gone out
+    reg request_settled;
     reg chain_next;
     reg chained;
     // a grant ended at this edge: a request that is high then is answered as early as the
@@ -406,7 +407,7 @@ module kells_slice_tb;
         grant_ended = 1'b0;
         if (rst) begin
             egress_state = EGRESS_IDLE;
-            request_low = 1'b0;
+            request_settled = 1'b0;
             chain_next = 1'b0;
             chained = 1'b0;
             if ((x_valid === 1'b1 || x_release === 1'b1 || x_req === 1'b1)
@@ -446,12 +447,13 @@ module kells_slice_tb;
                 end
                 end_of_grant();
             end
-            // the grant passes the slice's pin register before x_req can fall
+            // the grant passes the slice's pin register before x_req answers it: x_req falls,
+            // or stays high as a chained request once no frame is ahead of the granted one
             if (egress_state == EGRESS_GRANTED && cycle - grant_cycle == 3) begin
-                if (x_req === 1'b1) begin
-                    report_error("x_req still high during a grant");
+                if (x_req === 1'b1 && chained) begin
+                    report_error("x_req still high during a grant, with a chained grant out");
                 end
-                request_low = 1'b1;
+                request_settled = 1'b1;
             end
 
             case (ready_mode[grant_port])
@@ -469,16 +471,16 @@ module kells_slice_tb;
                 grant_cycle = cycle;
                 chain_next = 1'b0;
             end
-            if (egress_state == EGRESS_GRANTED && request_low && !chained && x_req === 1'b1) begin
+            if (egress_state == EGRESS_GRANTED && request_settled && !chained && x_req === 1'b1) begin
                 if (x_port !== grant_port) begin
                     report_error($sformatf("chained request for port %0d during a grant of port %0d",
                                            x_port, grant_port));
                 end else if (ready_mode[grant_port] == 2'd2 && random_bits[9]) begin
-                    request_low = 1'b0;
+                    request_settled = 1'b0;
                 end else begin
                     chain_next = 1'b1;
                     chained = 1'b1;
-                    request_low = 1'b0;
+                    request_settled = 1'b0;
                 end
             end
 
@@ -498,7 +500,7 @@ module kells_slice_tb;
                         grant_cycle = cycle;
                         credits_issued = 0;
                         frame_beats_sent = 0;
-                        request_low = 1'b0;
+                        request_settled = 1'b0;
                         chained = 1'b0;
                         if (port_ready) begin
                             x_credit <= 1'b1;
@@ -570,7 +572,7 @@ module kells_slice_tb;
         credits_issued = 0;
         frame_beats_sent = 0;
         grant_cycle = 0;
-        request_low = 1'b0;
+        request_settled = 1'b0;
         chain_next = 1'b0;
         chained = 1'b0;
         load_files("slice");

@@ -1302,6 +1302,15 @@ module kells_reader (
     wire        chain_request = (egress_state == E_SEND) & ~hinted & ~chain_asked & ~req_state
                                 & ~frame_done & (frame_count >= 3'd2)
                                 & (frame_port[frame_after] == port_state);
+    // A frame that starts on its grant (seen in E_REQ, or a chained grant at the end of the
+    // frame before it) keeps the request up as a chained request when the frame record after
+    // it is for the same port, so that a one-beat frame is followed without a new grant.
+    wire [1:0]  frame_third  = frame_read + 2'd2;
+    wire        keep_start   = (egress_state == E_REQ) & grant_in & ~hinted
+                                & (frame_count >= 3'd2) & (frame_port[frame_after] == port_state);
+    wire        keep_follow  = frame_done & (chain_granted | chain_grant)
+                                & (frame_count >= 3'd3) & (frame_port[frame_third] == port_state);
+    wire        chain_keep   = keep_start | keep_follow;
     wire        chain_wait   = (egress_state == E_REQ) & (chain_left != 2'd0);
     wire        stray_grant  = grant_in & (egress_state != E_REQ) & ~chain_grant;
 
@@ -1324,7 +1333,7 @@ module kells_reader (
         end else if (hint_request) begin
             out_req  = 1'b1;
             out_port = lh_port;
-        end else if (chain_request) begin
+        end else if (chain_request | chain_keep) begin
             out_req  = 1'b1;
         end else if (((egress_state == E_REQ) & (grant_in | withdraw)) | chain_grant) begin
             out_req = 1'b0;
@@ -1347,7 +1356,7 @@ module kells_reader (
         end else begin
             req_state  <= out_req;
             port_state <= out_port;
-            if (chain_request) begin
+            if (chain_request | keep_start) begin
                 chain_asked <= 1'b1;
             end
             if (chain_grant) begin
@@ -1404,9 +1413,9 @@ module kells_reader (
                         first_beat <= 1'b0;
                     end
                     if (frame_done & (chain_granted | chain_grant)) begin
-                        // the chained frame follows at once
+                        // the chained frame follows at once, asking for the one after it
                         first_beat    <= 1'b1;
-                        chain_asked   <= 1'b0;
+                        chain_asked   <= keep_follow;
                         chain_granted <= 1'b0;
                     end else if (frame_done & chain_asked) begin
                         // the answer to the chained request is still on its way

@@ -1,8 +1,9 @@
 // Egress crossbar, SLICES slices to 4 ports.
 // Four arbiters at the spine midpoint take registered frame requests and
 // grant each port to one slice for a whole frame, round robin. The slice that
-// holds a port may ask for it again for its next frame; with no other slice
-// asking, it gets a chained grant and keeps the port and its credits. Credits
+// holds a port may ask for it again for its next frame, by a request that it
+// keeps up from the grant or raises later; with no other slice asking, it gets
+// a chained grant and keeps the port and its credits. Credits
 // for the granted slice come from the port's free entries (output register
 // plus FIFO); credits left unused at the end of a grant are reclaimed. Beats
 // cross the spine in one register per port and reach the egress register at
@@ -61,10 +62,11 @@ module kells_egress #(
     reg  [2:0]        space [0:3];
     reg  [2:0]        outstanding [0:3];
     reg  [3:0]        freed;
-    // chained: the owner's next frame follows its current one; request_low: the
-    // owner's request has been low since its grant, so a high one is a new request
+    // chained: the owner's next frame follows its current one. settle: cycles until the
+    // owner's registered request answers its last grant (x_grant, the slice's pin
+    // registers, the request register); a high request after that is a chained request
     reg  [3:0]        chained;
-    reg  [3:0]        request_low;
+    reg  [1:0]        settle [0:3];
 
     integer i;
     integer k;
@@ -134,7 +136,7 @@ module kells_egress #(
                     owner_request[k] = 1'b1;
                 end
             end
-            chain_grant[k] = busy[k] && !chained[k] && request_low[k] && owner_request[k]
+            chain_grant[k] = busy[k] && !chained[k] && (settle[k] == 2'd0) && owner_request[k]
                              && !(|candidate[k]);
         end
     end
@@ -217,8 +219,8 @@ module kells_egress #(
             x_credit <= {SLICES{1'b0}};
             busy     <= 4'b0000;
             chained  <= 4'b0000;
-            request_low <= 4'b0000;
             for (k = 0; k < 4; k = k + 1) begin
+                settle[k]         <= 2'd0;
                 priority_slice[k] <= 3'd0;
                 space[k]          <= FULL_SPACE;
                 outstanding[k]    <= 3'd0;
@@ -241,9 +243,9 @@ module kells_egress #(
                 end
 
                 if (granting[k] || chain_grant[k]) begin
-                    request_low[k] <= 1'b0;
-                end else if (busy[k] && !owner_request[k]) begin
-                    request_low[k] <= 1'b1;
+                    settle[k] <= 2'd3;
+                end else if (settle[k] != 2'd0) begin
+                    settle[k] <= settle[k] - 2'd1;
                 end
                 // a chained grant in the cycle of the frame's end is used at once
                 if (frame_end[k]) begin
