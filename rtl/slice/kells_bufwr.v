@@ -62,6 +62,7 @@ module kells_bufwr (
     input  wire         fc_valid,
     input  wire [7:0]   fc_blk,
     input  wire         fc_release,
+    input  wire         fc_direct,
     output wire         fc_ready,
     input  wire         ec_valid,
     input  wire [7:0]   ec_blk,
@@ -463,7 +464,7 @@ module kells_bufwr (
             if (free_accept) begin
                 free_busy  <= 1'b1;
                 free_cur   <= free_first;
-                free_defer <= ~ec_valid;
+                free_defer <= ~ec_valid & ~fc_direct;
             end else if (free_step) begin
                 if (port_next == free_cur) begin
                     free_busy <= 1'b0;

@@ -61,6 +61,7 @@ module kells_reader (
     output wire         fc_valid,
     output wire [7:0]   fc_blk,
     output wire         fc_release,
+    output wire         fc_direct,
     input  wire         fc_ready,
 
     // writer state
@@ -367,6 +368,7 @@ module kells_reader (
     wire [10:0] piece_skip    [0:1];
     wire [11:0] piece_halves  [0:1];
     wire        piece_rest    [0:1];
+    wire        piece_direct  [0:1];
     wire [14:0] piece_bytes   [0:1];
     wire [1:0]  piece_tunnel  [0:1];
     wire [1:0]  piece_clk;
@@ -465,11 +467,14 @@ module kells_reader (
     // halves are left to fetch: any for a plain piece, beyond the copy's 64 bytes for a fast one
     wire        desc_beyond = (|desc_len[14:7]) | (desc_len[6] & (|desc_len[5:0]));
     wire        push_rest   = push_desc ? (job_fast ? desc_beyond : (desc_len != 15'd0)) : (last_len != 15'd0);
+    // A bypass frame is one owned piece that no other piece reads: its chain goes straight
+    // to the free list, and its final record releases nothing.
+    wire        push_direct = job_kind == KIND_BP;
 
     // one clock gate per entry, open in the cycle that writes it
     generate
         for (e = 0; e < 2; e = e + 1) begin : g_piece
-            reg [52:0] entry;
+            reg [53:0] entry;
 
             kells_icg u_cg_bank (
                 .clk     (clk),
@@ -479,10 +484,11 @@ module kells_reader (
             );
 
             always @(posedge piece_clk[e]) begin
-                entry <= {push_rest, push_final, push_send, push_own, push_fast, push_blk, push_skip, push_halves,
+                entry <= {push_direct, push_rest, push_final, push_send, push_own, push_fast, push_blk, push_skip, push_halves,
                           job_bytes, job_tunnel};
             end
 
+            assign piece_direct[e] = entry[53];
             assign piece_rest[e]   = entry[52];
             assign piece_final[e]  = entry[51];
             assign piece_send[e]   = entry[50];
@@ -640,6 +646,7 @@ module kells_reader (
     reg         word_first;
     reg         skip_odd;
     reg         piece_owned;
+    reg         piece_freed_direct;
     reg  [7:0]  blocks_to_skip;
     reg  [14:0] fetch_bytes;
     reg  [1:0]  fetch_tunnel;
@@ -649,6 +656,7 @@ module kells_reader (
     // chains to free and datagram releases, four entries
     reg  [7:0]  free_blk [0:3];
     reg         free_rel [0:3];
+    reg         free_dir [0:3];
     reg  [1:0]  free_write;
     reg  [1:0]  free_read;
     reg  [2:0]  free_count;
@@ -658,6 +666,7 @@ module kells_reader (
     wire        head_final  = piece_empty ? push_final : piece_final[piece_read];
     wire        head_send   = piece_empty ? push_send : piece_send[piece_read];
     wire        head_own    = piece_empty ? push_own : piece_own[piece_read];
+    wire        head_direct = piece_empty ? push_direct : piece_direct[piece_read];
     wire        head_fast   = piece_empty ? push_fast : piece_fast[piece_read];
     wire [7:0]  head_blk    = piece_empty ? push_blk : piece_blk[piece_read];
     wire [10:0] head_skip   = piece_empty ? push_skip : piece_skip[piece_read];
@@ -718,11 +727,12 @@ module kells_reader (
     // entry can: the fetch is still loading the last piece, and the FIFO had room.
     reg         pair_free;
     reg  [7:0]  pair_blk;
-    wire        fetch_free = (piece_end & piece_owned) | (load_idle & head_final)
+    wire        fetch_free = (piece_end & piece_owned) | (load_idle & head_final & ~head_direct)
                              | (load_idle & ~head_final & ~head_data & head_own);
     wire        free_push = fetch_free | pair_free;
     wire [7:0]  free_push_blk = piece_end ? chain_first : (pair_free ? pair_blk : head_blk);
-    wire        free_push_rel = load_idle & head_final;
+    wire        free_push_rel = load_idle & head_final & ~head_direct;
+    wire        free_push_dir = piece_end ? piece_freed_direct : (load_idle & ~head_final & head_direct);
     // A discarded datagram has no final record. The deferred chains are released in the first
     // cycle after a piece that is not sent with room and no other entry. Pieces that are not
     // sent come after every sent piece of their datagram, whose reads have all been issued,
@@ -731,17 +741,20 @@ module kells_reader (
     wire        release_push = release_owed & ~free_push & free_room;
     wire [7:0]  free_head = free_blk[free_read];
     wire        free_head_rel = free_rel[free_read];
+    wire        free_head_dir = free_dir[free_read];
 
     // a chain is freed only once the writer has finished it
     assign fc_valid   = (free_count != 3'd0) & (free_head_rel | ~(wr_busy & (wr_blk == free_head)));
     assign fc_blk     = free_head;
     assign fc_release = free_head_rel;
+    assign fc_direct  = free_head_dir & ~free_head_rel;
     wire   free_pop = fc_valid & fc_ready;
 
     always @(posedge clk) begin
         if (free_push) begin
             free_blk[free_write] <= free_push_blk;
             free_rel[free_write] <= free_push_rel;
+            free_dir[free_write] <= free_push_dir & ~pair_free;
         end
         if (release_push) begin
             free_rel[free_write] <= 1'b1;
@@ -839,6 +852,7 @@ module kells_reader (
                 word_first     <= ~head_fast;
                 skip_odd       <= head_skip[0];
                 piece_owned    <= head_own;
+                piece_freed_direct <= head_direct;
                 fetch_bytes    <= head_bytes;
                 fetch_tunnel   <= head_tunnel;
                 if (head_final) begin

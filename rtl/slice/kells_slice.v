@@ -216,6 +216,7 @@ module kells_slice (
     wire         fc_valid;
     wire [7:0]   fc_blk;
     wire         fc_release;
+    wire         fc_direct;
     wire         fc_ready;
     wire         ec_valid;
     wire [7:0]   ec_blk;
@@ -367,6 +368,7 @@ module kells_slice (
         .fc_valid        (fc_valid),
         .fc_blk          (fc_blk),
         .fc_release      (fc_release),
+        .fc_direct       (fc_direct),
         .fc_ready        (fc_ready),
         .ec_valid        (ec_valid),
         .ec_blk          (ec_blk),
@@ -546,6 +548,7 @@ module kells_slice (
         .fc_valid        (fc_valid),
         .fc_blk          (fc_blk),
         .fc_release      (fc_release),
+        .fc_direct       (fc_direct),
         .fc_ready        (fc_ready),
         .wr_busy         (wr_busy),
         .wr_blk          (wr_blk),
