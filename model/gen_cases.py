@@ -623,7 +623,8 @@ def bypass_frames(harness, port, beats_needed, slice_index=None):
 
 def bypass_windows(harness):
     """Unfragmented frames with tvalid held high: one port into one slice, then each
-    port into a slice of its own, each counted over 2,000 cycles after 300."""
+    port into a slice of its own, then the frame sizes of bypass_runt one port into one
+    slice, each counted over 2,000 cycles after 300."""
     script = harness.script
     bypass_frames(harness, 0, 300 + 2000 + 500, slice_index=port_slices(0)[0])
     script.wait(300)
@@ -639,6 +640,30 @@ def bypass_windows(harness):
     script.wait(2000)
     script.window_end(FIG_BYPASS, minimum=4.0)
     harness.sync()
+
+    # bypass frames of one or two egress beats, one port into one slice, at the slice
+    # bench's pass marks (bypass_runt)
+    for kind, length_range, figure, minimum in RUNT_GROUPS:
+        top_runt_frames(harness, 0, kind, length_range, 300 + 2000 + 500,
+                        slice_index=port_slices(0)[0])
+        script.wait(300)
+        script.window_start()
+        script.wait(2000)
+        script.window_end(figure, ports=0x1, minimum=minimum)
+        harness.sync()
+
+
+def top_runt_frames(harness, port, kind, length_range, beats_needed, slice_index):
+    """Unfragmented frames of one tunnel kind and a length in length_range on one port,
+    all into one slice, until beats_needed beats are queued."""
+    rng = harness.rng
+    beats_queued = 0
+    while beats_queued < beats_needed:
+        frame_bytes = rng.randrange(*length_range)
+        protocol, data = sized_datagram(rng, kind, frame_bytes - 34)
+        datagram = harness.keys.next(protocol, data, slice_index=slice_index, apart=False)
+        harness.send(port, datagram.frame(0, data, 0))
+        beats_queued += -(-frame_bytes // 16)
 
 
 def fra_random(rng):
@@ -2057,6 +2082,14 @@ def bypass_rate_case(harness, rng):
     harness.counters()
 
 
+# Bypass frames of one or two egress beats: tunnel kind, frame bytes (range), rate figure,
+# pass mark in beats a cycle (one frame every 4 cycles for the 3-beat frames)
+RUNT_GROUPS = (("vxlan", (51, 65), FIG_RUNT_VXLAN, 1.0),
+               ("erspan2_bare", (47, 49), FIG_RUNT_GRE, 0.75),
+               ("vxlan", (67, 83), FIG_TWO_BEAT_BYPASS, 1.0),
+               ("erspan2_bare", (63, 65), FIG_TWO_BEAT_GRE, 1.0))
+
+
 def runt_frames(harness, kind, length_range, beats_needed):
     """Unfragmented frames of one tunnel kind and a length in length_range, back to back
     on the slice's input, until beats_needed beats are queued."""
@@ -2073,27 +2106,26 @@ def runt_frames(harness, kind, length_range, beats_needed):
 def slice_bypass_runt(rng):
     """Bypass frames whose inner frame leaves in one or two egress beats, back to back at
     the slice's input with the egress port ready, each group from a reset and counted
-    over 2,000 cycles after 300 of warm-up; each figure fails below 1.0 beat a cycle.
-    VXLAN frames of 51 to 64 bytes at IHL 5 (4 beats, inner frame of 1 to 14 bytes, one
-    egress beat); GRE with a 12-byte ERSPAN II header, frames of 47 and 48 bytes (3 beats,
-    inner frame of 1 or 2 bytes, one egress beat); VXLAN frames of 67 to 82 bytes (5 or 6
-    beats, inner frame of 17 to 32 bytes, two egress beats); GRE with the 12-byte header,
-    frames of 63 and 64 bytes (4 beats, inner frame of 17 or 18 bytes, two egress beats).
-    The run misses its figures
-    (KELLS-FRA specification and plan, section "Throughput"), so it is kept out of the
-    sign-off's bench lists and run by make bench-misses."""
+    over 2,000 cycles after 300 of warm-up. The pass mark is one beat a cycle, or, for
+    frames of fewer than 4 beats, one frame every 4 cycles (B/4 beats a cycle), since a
+    slice takes a new fragment every 4 cycles (KELLS-FRA specification and plan, section
+    "Throughput"). VXLAN frames of 51 to 64 bytes at IHL 5 (4 beats, inner frame of 1 to
+    14 bytes, one egress beat), 1.0; GRE with a 12-byte ERSPAN II header, frames of 47
+    and 48 bytes (3 beats, inner frame of 1 or 2 bytes, one egress beat), 0.75; VXLAN
+    frames of 67 to 82 bytes (5 or 6 beats, inner frame of 17 to 32 bytes, two egress
+    beats), 1.0; GRE with the 12-byte header, frames of 63 and 64 bytes (4 beats, inner
+    frame of 17 or 18 bytes, two egress beats), 1.0. The run is kept out of the sign-off's
+    bench lists and run by make bench-misses; the block bench's workload run checks the
+    same rates."""
     harness = SliceHarness(rng)
     script = harness.script
-    for kind, length_range, figure in (("vxlan", (51, 65), FIG_RUNT_VXLAN),
-                                       ("erspan2_bare", (47, 49), FIG_RUNT_GRE),
-                                       ("vxlan", (67, 83), FIG_TWO_BEAT_BYPASS),
-                                       ("erspan2_bare", (63, 65), FIG_TWO_BEAT_GRE)):
+    for kind, length_range, figure, minimum in RUNT_GROUPS:
         harness.prologue()
         runt_frames(harness, kind, length_range, 300 + 2000 + 500)
         script.wait(300)
         script.window_start()
         script.wait(2000)
-        script.window_end(figure, ports=0x1, minimum=1.0)
+        script.window_end(figure, ports=0x1, minimum=minimum)
         harness.sync()
         harness.counters()
     script.end()

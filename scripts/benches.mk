@@ -117,10 +117,12 @@ bench-netlist bench-mutant:
 	elif [ $$failed -gt 0 ]; then echo "$@: the mutant is caught by $$failed of $$((passed + failed)) runs"; \
 	else echo "$@: the mutant is not caught"; exit 1; fi
 
-# The runs that measure the listed misses of latency and bypass rate (KELLS-FRA integration
-# notes, section "Known limits and listed misses"): the block bench's latency_multi and the
-# slice bench's bypass_runt, in the four-state simulator, every error listed. They are in no
-# design description, so neither the sign-off nor CI runs them. The target prints each shape's
+# The runs that measure the listed misses of latency (KELLS-FRA integration notes, section
+# "Known limits and listed misses") and the slice's bypass rate of short frames: the block
+# bench's latency_multi and the slice bench's bypass_runt, in the four-state simulator, every
+# error listed. They are in no design description, so neither the sign-off nor CI runs them;
+# the block bench's workload run, which the sign-off runs, checks the same bypass rates at
+# the block's ports. The target prints each shape's
 # worst latency by slice position and each rate figure, and fails while either run fails; a run
 # that ends without a verdict line, or a shape with no latency line, fails too.
 .PHONY: bench-misses
