@@ -761,13 +761,23 @@ runs them in the four-state simulator.
        plan's "B - 3" is wrong for GRE with a 12-byte tunnel (46 bytes of
        headers, B - 2).
      - medium
-     - None in the RTL. The plan gives 46 bytes, B - 2, and the rate by
-       frame size: 0.584 beats a cycle (VXLAN, 51 to 64 bytes), 0.434
-       (GRE, 47 and 48 bytes), 0.814 (GRE, 63 and 64 bytes, two egress
-       beats), 1.000 (VXLAN, 67 to 82 bytes).
-     - ``kells_slice_tb +test=bypass_runt`` (``make bench-misses``), not
-       in the sign-off's lists
-     - open, not fixed: fails, listed (commit 4a02a71)
+     - The plan gives 46 bytes and B - 2. A frame that starts on its grant
+       keeps ``x_req`` up as a chained request when the next frame is for
+       the same port, and the egress arbiter takes the owner's request as
+       chained from the second cycle after the grant at the pins on
+       (interface, "Egress protocol"); one port then takes a frame of one
+       or two egress beats every 4 cycles. A bypass frame's chain goes
+       straight to the free list with no release, so the writer's
+       chain-free engine keeps up with a 3-beat frame every 4 cycles. Pass
+       mark: 1.0 beat a cycle, 0.75 for the 3-beat frames. Before (commit
+       4a02a71): 0.584 (VXLAN, 51 to 64 bytes), 0.434 (GRE, 47 and 48
+       bytes), 0.814 (GRE, 63 and 64 bytes), 1.000 (VXLAN, 67 to 82
+       bytes). After (commit d40fb89): ``bypass_runt`` 1.000, 0.759,
+       1.000, 1.000; ``workload`` 1.000, 0.750, 1.000, 1.000.
+     - ``kells_slice_tb +test=bypass_runt`` (``make bench-misses``, not in
+       the sign-off's lists); ``kells_fra_tb +test=workload`` (listed),
+       the same four sizes on one port into one slice
+     - pass in both revisions (commit d40fb89)
    * - DR-56
      - Slice A sends a long frame on port 0 and raises a chained request
        for its next frame; slice B asks for port 0 after that; A sends

@@ -518,10 +518,6 @@ Known limits and listed misses
        offset-0 one: 30 cycles at worst (*KELLS-FRA specification and
        plan*, section "Latency budget")
      - ``make bench-misses`` at commit 4a02a71, ``latency_multi``
-   * - bypass rate of short frames (DR-55)
-     - below one beat a cycle for bypass frames of 3 and 4 beats: 0.434 at
-       worst (*KELLS-FRA specification and plan*, section "Throughput")
-     - ``make bench-misses`` at commit 4a02a71, ``bypass_runt``
    * - egress chained grant (DR-56)
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,

@@ -984,13 +984,23 @@ Egress protocol
   ``x_grant``. From the grant, the slice owns the port until it sends the
   beat with ``x_eof`` or pulses ``x_release``. Every grant gets exactly one
   of these answers, a grant that crosses a withdrawal included.
-* ``x_req`` falls in the cycle after the grant is seen. It may rise again
-  for the next frame once the current one has ended, or from the cycle
-  after it fell, while the current frame is sent, when the next frame is
-  for the same port (a chained request).
+* ``x_req`` at the pins from the second cycle after ``x_grant`` is at the
+  pins answers the grant; the cycles before still show the granted request.
+* ``x_req`` falls in the cycle after the grant is seen, or stays high as a
+  chained request when the granted frame starts then and the slice's next
+  frame is for the same port. A frame starts on its grant when no frame of
+  the slice is being sent.
+* In the cycle in which a frame sends its last beat while a chained grant
+  for the next frame is held or seen, ``x_req`` rises or stays high as a
+  chained request when the frame after that is for the same port.
+* ``x_req`` may rise again for the next frame once the current one has
+  ended, or from the cycle after it fell, while the current frame is sent,
+  when the next frame is for the same port (a chained request).
 * The egress arbiter gives a chained grant in the first cycle of the
   current frame in which it sees the owner's chained request while no
-  other slice that holds no port asks for the port. The decision stands: a
+  other slice that holds no port asks for the port. It takes the owner's
+  ``x_req`` as a chained request from the second cycle after the grant at
+  the pins on, whether it rose again or stayed high. The decision stands: a
   slice that asks after it waits for the current frame and the chained
   one. While another slice asks, the current frame ends the grant and the
   port's round robin answers the requests as new ones. At most one grant is
@@ -1020,8 +1030,9 @@ In the slice testbench, the sender answers ``x_req`` with ``x_grant`` 3
 cycles after ``x_req`` rises when the port is free, one cycle later than
 the top, and gives credits from the grant cycle on, as the top does. A request that is high when a frame
 ends its grant is answered in the second cycle after the bench sees the
-end, the earliest that the top answers it. A chained request is answered
-in the cycle after the bench sees it. A port whose ready pattern is random
+end, the earliest that the top answers it. The bench takes ``x_req`` as
+the slice's answer from the third edge after its grant, as the top does. A
+chained request is answered in the cycle after the bench sees it. A port whose ready pattern is random
 refuses half of the chained requests for the rest of the frame.
 
 Slice resets

@@ -145,16 +145,22 @@ section "Egress protocol". Inside the slice:
   ``GUARD_CYCLES`` (8) then hold off the next request; a grant in that
   time is returned with ``x_release``.
 * While a frame is sent, ``u_reader`` raises a chained request when its
-  next frame record is for the same port. A frame of one beat whose beat
-  is ready ends in the cycle after its grant is seen, before a chained
-  request can rise, so it leaves the next frame to ask for the port anew.
+  next frame record is for the same port.
+* A frame that starts on its grant keeps the request up as a chained
+  request when the frame record after it is for the same port: a grant
+  seen in ``E_REQ`` (``keep_start``), or a chained grant held or seen in the
+  cycle of the current frame's last beat (``keep_follow``, for the record
+  after the next). A frame of one beat, which ends in the cycle after its
+  grant is seen, is so followed by a chained grant 4 cycles after its own.
 * After the frame's last beat leaves ``u_reader`` (``send_beat`` with
   ``x_eof``), ``u_reader`` waits ``CHAIN_CYCLES`` (3) cycles for a chained
   grant and keeps counting credits meanwhile; a grant after that is a new
   one and the credits are dropped.
 * ``u_egress`` decides a chained grant in any cycle of the owner's frame
-  in which its registered request is high after being low since the last
-  grant and no other slice that holds no port requests the port. Its
+  in which its registered request is high and answers the owner's last
+  grant, and no other slice that holds no port requests the port. The
+  request register answers a grant from the fourth cycle after the grant
+  decision on (``settle``, 2 bits a port, loaded with 3 at a grant). Its
   ``chained`` flag blocks a second chained grant until the frame ends.
 * ``x_credit`` pulses while a grant is held allow one beat each. The slice
   ignores credits outside a grant and forgets unused credits at the end of
@@ -670,11 +676,14 @@ Frees
 
 * ``fd_valid``, ``fd_idx[7:0]`` from ``u_reader`` to ``u_order``: free one
   descriptor (always accepted).
-* ``fc_valid``, ``fc_blk[7:0]``, ``fc_ready`` (comb) from ``u_reader`` and
-  ``ec_valid``, ``ec_blk[7:0]``, ``ec_ready`` (comb) from ``u_order`` to
-  ``u_bufwr``: free the chain that starts at that block. ``u_bufwr`` clears
-  ``short`` for the chain. A chain from ``u_order`` goes straight to the
-  free list. A chain from ``u_reader`` waits on a deferred list, linked
+* ``fc_valid``, ``fc_blk[7:0]``, ``fc_direct``, ``fc_ready`` (comb) from
+  ``u_reader`` and ``ec_valid``, ``ec_blk[7:0]``, ``ec_ready`` (comb) from
+  ``u_order`` to ``u_bufwr``: free the chain that starts at that block.
+  ``u_bufwr`` clears ``short`` for the chain. A chain from ``u_order`` goes
+  straight to the free list. So does a chain from ``u_reader`` with
+  ``fc_direct`` high: the chain of a bypass frame, one owned piece that no
+  other piece reads, whose final record pulses no ``fc_release``. Any other
+  chain from ``u_reader`` waits on a deferred list, linked
   through the next-block table, until ``u_reader`` pulses ``fc_release``:
   with the final record after the datagram's last piece, and after each
   owned piece that is not sent (see the release paragraph at the end of

@@ -1246,6 +1246,16 @@ these figures, each on a line ``FIGURE name value``.
      - top bench, ``workload`` run: the same frames on all four ports,
        each port into a slice of its own, beats accepted on the four ports
      - at least 4.0; measured 4.000 at commit 3be7642
+   * - ``runt_vxlan_beats_per_cycle``, ``runt_gre_beats_per_cycle``,
+       ``two_beat_gre_beats_per_cycle``, ``two_beat_bypass_beats_per_cycle``
+     - top bench, ``workload`` run, after the bypass windows, and slice
+       bench, ``bypass_runt`` run: unfragmented frames of one or two egress
+       beats back to back into one slice with the port ready, beats
+       accepted over 2,000 cycles after 300, per frame size (table "Bypass
+       rate by frame size" below)
+     - at least 1.0, and 0.75 for the 3-beat frames of
+       ``runt_gre_beats_per_cycle``; measured 1.000, 0.750, 1.000, 1.000
+       in ``workload`` at commit d40fb89
    * - ``last_fragment_latency_cycles``
      - top bench, ``latency`` run, one datagram at a time into each slice
        position, in the shapes of `Latency budget`_, with no other traffic
@@ -1258,40 +1268,56 @@ these figures, each on a line ``FIGURE name value``.
        every slice position (commit 40575ae)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
-grant must cost the slice no output cycles. The reader asks for the port
-again while it sends the previous frame on that port (a chained request,
-*KELLS-FRA interface*, section "Egress protocol"). A frame's inner bytes
-are at least 50 bytes fewer than its ingress bytes (Ethernet 14, IPv4 20,
-VXLAN 16; 46 with GRE and a 12-byte ERSPAN II header), so a frame of
-``B`` ingress beats leaves in at most ``B - 2`` egress beats. A frame that
-leaves in one egress beat ends before a chained request can rise, so the
-frame after it waits for a new grant. The slice bench's ``bypass_runt``
-run (outside the sign-off's lists) measures frames sent back to back with
-the port ready, over 2,000 cycles after 300 (``make bench-misses`` at
-commit 4a02a71):
+grant must cost the slice no output cycles. A frame's inner bytes are at
+least 50 bytes fewer than its ingress bytes (Ethernet 14, IPv4 20, VXLAN
+16; 46 with GRE and a 12-byte ERSPAN II header), so a frame of ``B``
+ingress beats leaves in at most ``B - 2`` egress beats. The reader asks for
+the port again for its next frame on the same port (a chained request,
+*KELLS-FRA interface*, section "Egress protocol"). A frame that starts on
+its grant keeps the request up from that grant, so a frame that leaves in
+one egress beat is followed by a chained grant too. A chained grant reaches
+the slice's pins 4 cycles after the grant before it. Frames of one or two
+egress beats therefore leave one every 4 cycles on one port, and a frame
+of 4 or more ingress beats keeps one beat a cycle. A bypass frame's chain goes
+straight to the writer's free list and its final record releases nothing,
+so the writer's chain-free engine takes one entry per frame. The pass mark
+is one beat a cycle, and ``B/4`` beats a cycle for frames of fewer than 4
+beats, since a slice takes a new fragment every 4 cycles. The slice
+bench's ``bypass_runt`` run (outside the sign-off's lists) sends the frames
+back to back into one slice with the port ready; the block bench's
+``workload`` run sends them on ``ig0`` into one slice with ``tvalid`` held
+high. Each counts beats accepted over 2,000 cycles after 300 (``make
+bench-misses`` and the ``workload`` run at commit d40fb89):
 
-.. list-table:: Bypass rate by frame size, ``bypass_runt`` run
+.. list-table:: Bypass rate by frame size
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 12 12 18 18
 
    * - Frames
      - Egress beats
-     - Beats a cycle
+     - Pass mark
+     - ``bypass_runt``
+     - ``workload``
    * - VXLAN, 51 to 64 bytes (4 beats)
      - 1
-     - 0.584
+     - 1.0
+     - 1.000
+     - 1.000
    * - GRE, 12-byte tunnel, 47 and 48 bytes (3 beats)
      - 1
-     - 0.434
+     - 0.75
+     - 0.759
+     - 0.750
    * - GRE, 12-byte tunnel, 63 and 64 bytes (4 beats)
      - 2
-     - 0.814
+     - 1.0
+     - 1.000
+     - 1.000
    * - VXLAN, 67 to 82 bytes (5 and 6 beats)
      - 2
+     - 1.0
      - 1.000
-
-Of these sizes only the last keeps one beat a cycle. The first three rows
-are an open miss of the slice's rate.
+     - 1.000
 
 Whole-fragment dispatch serializes each port. With random keys two ports
 often want one slice. Four independent heads over six slices reach

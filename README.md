@@ -35,7 +35,10 @@ Commits after 0252a62 add bench cases (the chained grant's order in the
 `review` run, IHL 15 frames of 49 to 73 bytes in `block_limits`), the
 out-of-list runs of the open misses (`make bench-misses`), a check of the
 done counters (`make step-check`), documents and run records; they change
-no RTL, constraint or layout script.
+no RTL, constraint or layout script, but for two. Commits 8e45188 and c907ddf
+(DR-55) change the RTL: a frame that starts on its grant keeps its request up
+as a chained request (reader, egress arbiter), and a bypass frame's chain goes
+straight to the writer's free list (reader, writer). M6 and CI do not cover them.
 CI (`make ci`) on a clean clone of commit 17378d5: 13 passed, 0 failed, 46 min beside M6.
 
 Runs named in the table (runs/README.rst keeps the run table and the records):
@@ -109,9 +112,9 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 
 - `make signoff` step `eco-equivalence-mutant` fails in M6: the proof of the ECO slice netlist with `_41776_` (an AND2x2 in the cone of `x_port[0]`, picked by the port-cone rule) changed to OR2x2 ends with no answer (exit 2, INCONCLUSIVE, about 800 s of 1,500 s; the check suggests naming `ring_rst`). On the RTL of 4f45920 the same rule's cell was found in 200 s (R31). The step has no row in signoff/pending; no bench run was made on this mutant.
 - Last-fragment latency misses (design review DR-50 to DR-54, `make bench-misses`, listed in signoff/pending): three or more pieces whose offset-0 piece ends within the first stripped beat 21 to 23 cycles; another datagram's offset-0 fragment between a datagram's head and its last fragment 19 to 23; an 8- or 16-byte offset-0 piece under a 28- to 36-byte tunnel header at IHL 13 to 15 18 to 20; completion by a walk 27 to 30; a first placed fragment that is not the offset-0 one 27. The limit is 18. The listed `latency` run covers two-fragment datagrams in offset order only.
-- Bypass frames that leave in one or two egress beats, back to back into one slice, reach 0.434 to 0.814 beats a cycle against 1.0 (DR-55, `bypass_runt`, listed with the above); frames of 5 to 12 beats reach 1.000.
+- The RTL of DR-55 (commits 8e45188, c907ddf) has no sign-off, layout or equivalence run. Its bench runs: the listed runs of both benches pass in both revisions; `bypass_runt` and `workload` reach 1.000, 0.759 (0.750 in `workload`), 1.000, 1.000 beats a cycle for the four short bypass frame sizes, against 1.0 and 0.75 for 3-beat frames (commit d40fb89).
 - No release of this RTL: `make release` has not run on it, no `release-1.1` tag exists, and `make handoff` has not written its views.
-- The chained egress grant and the reader's pair start changed the slice's protocol after the Murphi models were last run; the models were not rerun.
+- The chained egress grant, the kept chained request (DR-55) and the reader's pair start changed the slice's protocol after the Murphi models were last run; the models were not rerun.
 - The idle power ratio keeps 0.26 points in hand: 14.74 % against 15 % (M6); lower full-load power from the clock gates raised it from 9.61 % (M5).
 - The top's stage global route on L8 has 547 gcell edges over the reduced capacity, all with free tracks; the goal of none is not met. Detailed routing ends with 0 violations.
 - The top's hold buffers: 4,142 on L8 (L7: 3,960), most at the ingress ports, for the cause of R23.
@@ -181,7 +184,7 @@ placement, the top's floorplan check, and the early sign-off of both levels.
 runs the sign-off command on each level of both revisions and the project's own
 checks (outside CI, about three hours). `make release` took 166 min in M5.
 `make model` runs the Murphi models (outside CI).
-`make bench-misses` runs the latency and bypass-rate runs of the open misses and fails while they fail; `make step-check` checks that the slice's done counters step by one in both revisions (both outside CI).
+`make bench-misses` runs the latency run of the open misses and the slice's bypass-rate run of short frames, and fails while either fails; `make step-check` checks that the slice's done counters step by one in both revisions (both outside CI).
 `make handoff` writes the hand-off views of both levels in both revisions from the built stages; after `make signoff` it adds only the views (*KELLS-FRA integration notes*, section "Hand-off views").
 `make release` runs `make signoff` with `--release` on each of its four sign-off runs, then `make handoff`, whose manifest then needs each covering run to have passed at release. A release run compares its figures with runs/signoff.csv; sign-off refuses `--record` with `--release`, so a change that moves the figures is recorded first by `make signoff SIGNOFF_RUN_FLAGS=--record`.
 
