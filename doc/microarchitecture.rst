@@ -871,7 +871,7 @@ Unit            Group                                  Entries     Enable       
                 tunnel, discard                                    ``bp_valid`` at the entry
 ``u_reader``    ``queue_last``, ``queue_word``,        8 x 39      ``cc_valid`` at the entry                   8
                 ``queue_prior``
-``u_reader``    ``piece_*`` (piece FIFO)               2 x 53      ``piece_push`` at ``piece_write``           2
+``u_reader``    ``piece_*`` (piece FIFO)               2 x 54      ``piece_push`` at ``piece_write``           2
 ``u_reader``    ``job_*`` fields                       1 x 68      ``job_start``                               1
 ``u_reader``    ``out_*_mem`` (output FIFO)            8 x 146     ``push_valid`` at ``out_write``             8
 ==============  =====================================  ==========  ==========================================  =====
