@@ -53,6 +53,7 @@ module kells_bufwr (
     output reg          wr_busy,
     output reg  [7:0]   wr_blk,
     output wire [10:0]  wr_words,
+    output wire         wr_word_new,
     output reg  [7:0]   wr_done_seq,
     output reg          wr_done_any,
     input  wire [7:0]   short_query_blk,
@@ -71,6 +72,7 @@ module kells_bufwr (
     input  wire         rd_req,
     input  wire [1:0]   rd_bank,
     input  wire [7:0]   rd_row,
+    input  wire         rd_early,
     output wire         rd_gnt,
     output reg  [127:0] rd_data,
 
@@ -90,6 +92,10 @@ module kells_bufwr (
     output reg  [127:0] sn_word2,
     output reg  [127:0] sn_word3,
     input  wire         sn_hold,
+    output wire         sp_valid,
+    output reg  [7:0]   sp_desc,
+    output reg  [7:0]   sp_blk,
+    output reg  [14:0]  sp_len,
     output reg          lh_valid,
     output reg  [1:0]   lh_port,
 
@@ -371,15 +377,58 @@ module kells_bufwr (
         end
     end
 
+    // Record of the second piece: the fragment stored after the copied one, with
+    // its key and MF set, that starts where the copied fragment ends. While the
+    // copy is live it is the piece after the copied head, as written, until a
+    // later fragment of the key overlaps it or its descriptor is taken again.
+    // A new offset-0 fragment or a drop of the copy drops it too.
+    reg         sp_live;
+    reg  [15:0] sp_end;
+    wire        sp_fields_clk;
+    wire        sp_drop = first_frag | snoop_hit
+                          | (sp_live & stored_frag & ((key_match & ({meta_offset, 3'b000} < sp_end))
+                                                      | (da_idx == sp_desc)));
+    wire        sp_take = snoop_live & stored_frag & key_match & meta_mf & ({meta_offset, 3'b000} == snoop_len)
+                          & ~sp_drop;
+
+    assign sp_valid = sp_live & sn_valid;
+
+    kells_icg u_cg_sp_fields (
+        .clk     (clk),
+        .en      (~rst & sp_take),
+        .test_en (scan_en),
+        .gclk    (sp_fields_clk)
+    );
+
+    always @(posedge sp_fields_clk) begin
+        sp_desc <= da_idx;
+        sp_blk  <= first_block;
+        sp_len  <= meta_len[14:0];
+        sp_end  <= {meta_offset, 3'b000} + meta_len;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            sp_live <= 1'b0;
+        end else if (sp_drop) begin
+            sp_live <= 1'b0;
+        end else if (sp_take) begin
+            sp_live <= 1'b1;
+        end
+    end
+
     assign short_hit = short_map[short_query_blk];
     assign wr_words  = word_count;
 
     // Reader word port: the writer wins a bank clash. A read of the word that is
-    // being written takes the write data instead, so that the reader can follow
-    // the writer one word behind.
+    // being written takes the write data instead. An early read (rd_early) asks
+    // for the word that the realigner produces in this cycle: it reads no bank
+    // and takes the write stage's word in the next cycle, so that the reader can
+    // follow the writer in step.
+    assign wr_word_new = word_new;
     wire   rd_clash   = rd_req & write_we & (write_bank == rd_bank);
-    wire   rd_forward = rd_clash & (write_row == rd_row);
-    assign rd_gnt = rd_req & ~(rd_clash & ~rd_forward);
+    wire   rd_forward = rd_clash & (write_row == rd_row) & ~rd_early;
+    assign rd_gnt = rd_req & (rd_early | ~(rd_clash & ~rd_forward));
 
     assign busy = ff_valid | in_frame | tail_pending | write_we | write_last | write_done
                   | hdr_valid | bp_valid | free_busy | ~init_done | fc_valid | ec_valid
@@ -685,7 +734,7 @@ module kells_bufwr (
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_sel
             assign bank_write[b] = write_we & (write_bank == b);
-            assign bank_read[b]  = rd_gnt & ~rd_forward & (rd_bank == b);
+            assign bank_read[b]  = rd_gnt & ~rd_forward & ~rd_early & (rd_bank == b);
         end
     endgenerate
 
@@ -730,13 +779,15 @@ module kells_bufwr (
     );
 
     reg          forward_q;
+    reg          early_q;
     reg  [127:0] forward_data;
     wire         forward_clk;
 
     always @(posedge clk) begin
         if (rd_gnt) begin
             read_bank_q <= rd_bank;
-            forward_q   <= rd_forward;
+            forward_q   <= rd_forward | rd_early;
+            early_q     <= rd_early;
         end
     end
 
@@ -753,7 +804,17 @@ module kells_bufwr (
     end
 
     always @(*) begin
-        rd_data = forward_q ? forward_data : bank_rdata[read_bank_q];
+        rd_data = forward_q ? (early_q ? write_data : forward_data) : bank_rdata[read_bank_q];
+    end
+
+    // an early read is of the word that the realigner produces, in its bank and row
+    wire [7:0] new_row = (body_pop | tail_pop) ? list_head : word_row;
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(rd_req & rd_early & ~(word_new & (rd_bank == word_count[1:0]) & (rd_row == new_row))))
+                else $error("kells_bufwr: early read of a word that is not being realigned");
+        end
     end
 
 endmodule

@@ -67,6 +67,7 @@ module kells_reader (
     input  wire         wr_busy,
     input  wire [7:0]   wr_blk,
     input  wire [10:0]  wr_words,
+    input  wire         wr_word_new,
     output wire [7:0]   short_query_blk,
     input  wire         short_hit,
 
@@ -81,6 +82,10 @@ module kells_reader (
     input  wire [127:0] sn_word2,
     input  wire [127:0] sn_word3,
     output wire         sn_hold,
+    input  wire         sp_valid,
+    input  wire [7:0]   sp_desc,
+    input  wire [7:0]   sp_blk,
+    input  wire [14:0]  sp_len,
     input  wire         lh_valid,
     input  wire [1:0]   lh_port,
 
@@ -88,6 +93,7 @@ module kells_reader (
     output wire         rd_req,
     output wire [1:0]   rd_bank,
     output wire [7:0]   rd_row,
+    output wire         rd_early,
     input  wire         rd_gnt,
     input  wire [127:0] rd_data,
     output wire         nx_req,
@@ -339,6 +345,7 @@ module kells_reader (
     localparam [2:0] W_WAIT  = 3'd2;
     localparam [2:0] W_LAST  = 3'd3;
     localparam [2:0] W_FINAL = 3'd4;
+    localparam [2:0] W_TAIL  = 3'd5;
 
     reg  [2:0]  walk_state;
     reg  [1:0]  job_kind;
@@ -355,6 +362,8 @@ module kells_reader (
     reg         free_tail_next;
     reg         job_after_end;
     reg         job_fast;
+    reg         job_early;
+    reg  [3:0]  job_head_halves;
     reg         free_owed;
     reg         walk_drop;
 
@@ -423,11 +432,26 @@ module kells_reader (
     wire        start_fast     = job_start & ~next_discard & start_needs & sn_valid
                                  & (sn_desc == next_head) & path_idle & (walk_state == W_IDLE);
     wire        start_pair;
+    wire        start_last  = (next_kind == KIND_BP) | ~start_needs | start_pair;
 
-    // the first descriptor read waits a cycle after the job load, so that the
-    // queue head does not reach the pool's address
-    assign pr_req = (walk_state == W_READ) & prior_reached & piece_room;
-    assign pr_idx = job_cur;
+    // An idle walker acts in the job's start cycle. A job of one piece pushes it
+    // at once. A fast in-order completion of three or more pieces whose head lies
+    // wholly in the copy pushes its old tail at once when the writer's record of
+    // the second piece names it; the last piece follows in the next cycle. Any
+    // other job reads its first descriptor, when it comes straight from a
+    // completion input (never from the queue, whose head does not reach the
+    // pool's address): the old tail first for such a completion (the piece after
+    // the head when it starts where the head ends), the head otherwise.
+    wire        start_idle  = job_start & (walk_state == W_IDLE) & piece_room;
+    wire        start_push  = start_idle & start_last;
+    wire        start_three = start_fast & (next_kind == KIND_CC) & (next_head != next_tail) & sn_whole;
+    wire        start_rec   = start_idle & start_three & sp_valid & (sp_desc == next_tail);
+    wire        start_read  = start_idle & ~start_last & ~start_rec & queue_empty
+                              & ((next_kind != KIND_CC) | next_prior_done);
+    wire        start_early = start_three;
+
+    assign pr_req = ((walk_state == W_READ) & prior_reached & piece_room) | start_read;
+    assign pr_idx = start_read ? (start_early ? next_tail : next_head) : job_cur;
 
     // descriptor fields
     wire [14:0] desc_len  = pr_rdata[27:13];
@@ -448,23 +472,42 @@ module kells_reader (
     // The last piece is fetched as soon as there is room. The last descriptors
     // of an in-order completion are freed once its append has run, and the next
     // job waits for that.
+    // The old tail read early is the piece after the head when it starts where the
+    // head ends, holds data and has MF set; pieces between them then have length 0.
+    // Otherwise it enters as a piece with nothing to send or free, and the walk
+    // starts from the head.
+    wire        desc_offset_ok = pr_rdata[12:0] == {9'd0, job_head_halves};
+    wire        tail_ok    = desc_offset_ok & (desc_len != 15'd0) & desc_mf;
+
+    wire        push_start = start_push | start_rec;
     wire        push_desc  = (walk_state == W_WAIT) & pr_rvalid;
+    wire        push_tail  = walk_state == W_TAIL;
     wire        push_last  = (walk_state == W_LAST) & piece_room;
     wire        push_final = (walk_state == W_FINAL) & piece_room & ~job_discard;
-    wire        piece_push = push_desc | push_last | push_final;
+    wire        piece_push = push_desc | push_tail | push_last | push_start | push_final;
+    wire        push_read  = push_desc | push_tail;
 
-    wire        push_send  = ~job_discard & ~job_after_end;
-    wire        push_own   = push_desc ? desc_own : last_own;
+    // the last piece pushed in the start cycle takes the job's fields from the queue head
+    wire [22:0] start_word  = (next_kind == KIND_BP) ? {next_head, next_bytes} : next_word;
+    wire [14:0] start_len   = start_word[14:0];
+    wire [14:0] piece_len   = push_start ? (start_rec ? sp_len : start_len) : last_len;
+    wire [14:0] entry_bytes = push_start ? next_bytes : job_bytes;
+    wire [1:0]  entry_tunnel = push_start ? next_tunnel : job_tunnel;
+
+    wire        push_send  = push_start ? ~next_discard : (~job_discard & ~job_after_end);
+    wire        push_own   = push_desc ? desc_own : (push_tail ? (desc_own & tail_ok) : last_own);
     wire        push_fast  = push_desc & job_fast;
-    wire [7:0]  push_blk   = push_desc ? desc_blk : last_blk;
-    wire [10:0] push_skip  = push_desc ? desc_skip : last_skip;
+    wire [7:0]  start_blk  = start_rec ? sp_blk : start_word[22:15];
+    wire [7:0]  push_blk   = push_read ? desc_blk : (push_start ? start_blk : last_blk);
+    wire [10:0] push_skip  = push_read ? desc_skip : last_skip;
     // a piece's length in 8-byte halves, counted before the FIFO and its bypass
     wire [11:0] desc_halves = desc_len[14:3] + {11'd0, desc_len[2:0] != 3'd0};
-    wire [11:0] last_halves = last_len[14:3] + {11'd0, last_len[2:0] != 3'd0};
-    wire [11:0] push_halves = push_desc ? desc_halves : last_halves;
+    wire [11:0] last_halves = piece_len[14:3] + {11'd0, piece_len[2:0] != 3'd0};
+    wire [11:0] push_halves = push_read ? desc_halves : last_halves;
     // halves are left to fetch: any for a plain piece, beyond the copy's 64 bytes for a fast one
     wire        desc_beyond = (|desc_len[14:7]) | (desc_len[6] & (|desc_len[5:0]));
-    wire        push_rest   = push_desc ? (job_fast ? desc_beyond : (desc_len != 15'd0)) : (last_len != 15'd0);
+    wire        push_rest   = push_desc ? (job_fast ? desc_beyond : (desc_len != 15'd0))
+                              : (push_tail ? tail_ok : (piece_len != 15'd0));
 
     // one clock gate per entry, open in the cycle that writes it
     generate
@@ -480,7 +523,7 @@ module kells_reader (
 
             always @(posedge piece_clk[e]) begin
                 entry <= {push_rest, push_final, push_send, push_own, push_fast, push_blk, push_skip, push_halves,
-                          job_bytes, job_tunnel};
+                          entry_bytes, entry_tunnel};
             end
 
             assign piece_rest[e]   = entry[52];
@@ -554,7 +597,11 @@ module kells_reader (
                         if (~desc_mf) begin
                             job_after_end <= 1'b1;
                         end
-                        if (job_cur == job_tail) begin
+                        if (job_early & (desc_link == job_tail)) begin
+                            // the old tail and the last piece are in; the tail is not read again
+                            free_owed  <= 1'b1;
+                            walk_state <= W_FINAL;
+                        end else if (job_cur == job_tail) begin
                             walk_state <= (job_kind == KIND_CC) ? W_LAST : W_FINAL;
                         end else begin
                             job_cur    <= desc_link;
@@ -563,10 +610,17 @@ module kells_reader (
                     end
                 end
 
+                // the old tail read in the start cycle: the last piece follows it at
+                // once, then the walk from the head frees the descriptors before it
+                W_TAIL: begin
+                    job_early  <= tail_ok;
+                    walk_state <= tail_ok ? W_LAST : W_READ;
+                end
+
                 W_LAST: begin
                     if (push_last) begin
-                        free_owed  <= job_kind == KIND_CC;
-                        walk_state <= W_FINAL;
+                        free_owed  <= (job_kind == KIND_CC) & ~job_early;
+                        walk_state <= job_early ? W_READ : W_FINAL;
                     end
                 end
 
@@ -592,7 +646,15 @@ module kells_reader (
                 job_cur       <= next_head;
                 job_after_end <= 1'b0;
                 job_fast      <= start_fast;
-                if ((next_kind == KIND_BP) | ~start_needs | start_pair) begin
+                job_early     <= start_rec;
+                if (start_rec) begin
+                    walk_state <= W_LAST;
+                end else if (start_push) begin
+                    free_owed  <= next_kind == KIND_CC;
+                    walk_state <= W_FINAL;
+                end else if (start_read & pr_gnt) begin
+                    walk_state <= start_early ? W_TAIL : W_WAIT;
+                end else if (start_last) begin
                     walk_state <= W_LAST;
                 end else begin
                     walk_state <= W_READ;
@@ -622,6 +684,7 @@ module kells_reader (
         job_discard   <= next_discard;
         job_prior     <= next_prior;
         job_tail_free <= (next_kind == KIND_CC) & start_needs;
+        job_head_halves <= sn_halves;
         job_word      <= (next_kind == KIND_BP) ? {next_head, next_bytes} : next_word;
     end
 
@@ -663,27 +726,30 @@ module kells_reader (
     wire [10:0] head_skip   = piece_empty ? push_skip : piece_skip[piece_read];
     wire [11:0] head_halves = piece_empty ? push_halves : piece_halves[piece_read];
     wire        head_rest   = piece_empty ? push_rest : piece_rest[piece_read];
-    wire [14:0] head_bytes  = piece_empty ? job_bytes : piece_bytes[piece_read];
-    wire [1:0]  head_tunnel = piece_empty ? job_tunnel : piece_tunnel[piece_read];
+    wire [14:0] head_bytes  = piece_empty ? entry_bytes : piece_bytes[piece_read];
+    wire [1:0]  head_tunnel = piece_empty ? entry_tunnel : piece_tunnel[piece_read];
     wire        piece_ready = ~piece_empty | piece_push;
     wire        out_room    = out_count <= 4'd2;
     wire        free_room   = free_count != 3'd4;
 
     // Two pieces, the head wholly in the copy: no descriptor is read. The head's
     // descriptor is the old tail, freed after the append, and its chain enters
-    // the free FIFO in the next cycle. Two free entries are asked for, so that
-    // one entry pushed in the start cycle still leaves room.
+    // the free FIFO in the first cycle after the start with no other entry and
+    // room (pair_owed). The last piece is pushed in the start cycle.
     assign start_pair = start_fast & (next_kind == KIND_CC) & (next_head == next_tail) & sn_whole
                         & (free_count < 3'd3);
 
     // halves of the head piece; a fast piece starts after the copied 64 bytes, one block
     wire [8:0]  fast_eights = head_halves[11:3] - 9'd1;
     wire [11:0] load_halves = head_fast ? {fast_eights, head_halves[2:0]} : head_halves;
-    // no fetched word may meet a copied word at the packer
-    wire        inject_wait = inject_rest >= 4'd3;
+    // no fetched word may meet a copied word at the packer, but for the copy's last half
+    wire        inject_wait = inject_rest >= 4'd4;
 
+    // A word is read once it is written, or in the cycle that the writer's
+    // realigner produces it (an early read, which takes the write stage's word).
     wire        writer_on_chain = wr_busy & (wr_blk == chain_first);
-    wire        word_written    = ~writer_on_chain | (chain_word < wr_words);
+    wire        word_early      = writer_on_chain & (chain_word == wr_words) & wr_word_new;
+    wire        word_written    = ~writer_on_chain | (chain_word < wr_words) | word_early;
     wire        in_words        = fetch_state == F_WORDS;
     wire        chain_short     = in_words & word_written & short_hit & free_room & ~inject_wait;
     wire        word_lo         = ~(word_first & skip_odd);
@@ -694,6 +760,7 @@ module kells_reader (
     assign rd_req  = in_words & word_written & ~short_hit & out_room & free_room & ~inject_wait;
     assign rd_bank = chain_word[1:0];
     assign rd_row  = chain_block;
+    assign rd_early = word_early;
     wire   word_read = rd_req & rd_gnt;
     wire   piece_end  = (word_read & (halves_left <= word_halves)) | chain_short;
 
@@ -708,20 +775,22 @@ module kells_reader (
     wire        cut_now     = fetch_cut | chain_short;
     wire        head_data   = ~head_final & head_send & ~cut_now & head_rest;
     wire        load_idle   = (fetch_state == F_IDLE) & piece_ready
-                              & (head_final ? (out_room & free_room) : (head_data | ~head_own | free_room));
+                              & (head_final ? (out_room & free_room & ~pair_owed)
+                                            : (head_data | ~head_own | free_room));
     wire        load_next   = piece_end & piece_ready & head_data;
     wire        fetch_load  = load_idle | load_next;
     assign piece_pop = fetch_load;
 
     // the final record releases the datagram's chains, after every piece has been read
-    // The head chain of a pair goes in the cycle after the start, when no other
-    // entry can: the fetch is still loading the last piece, and the FIFO had room.
-    reg         pair_free;
+    // The head chain of a pair waits from the start cycle for a cycle with no other
+    // entry and room, and the final record waits for it.
+    reg         pair_owed;
     reg  [7:0]  pair_blk;
     wire        fetch_free = (piece_end & piece_owned) | (load_idle & head_final)
                              | (load_idle & ~head_final & ~head_data & head_own);
-    wire        free_push = fetch_free | pair_free;
-    wire [7:0]  free_push_blk = piece_end ? chain_first : (pair_free ? pair_blk : head_blk);
+    wire        pair_push = pair_owed & ~fetch_free & free_room;
+    wire        free_push = fetch_free | pair_push;
+    wire [7:0]  free_push_blk = piece_end ? chain_first : (fetch_free ? head_blk : pair_blk);
     wire        free_push_rel = load_idle & head_final;
     // A discarded datagram has no final record. The deferred chains are released in the first
     // cycle after a piece that is not sent with room and no other entry. Pieces that are not
@@ -756,13 +825,17 @@ module kells_reader (
 
     always @(posedge clk) begin
         if (rst) begin
-            pair_free  <= 1'b0;
+            pair_owed  <= 1'b0;
             free_write <= 2'd0;
             free_read  <= 2'd0;
             free_count <= 3'd0;
             release_owed <= 1'b0;
         end else begin
-            pair_free <= start_pair;
+            if (start_pair) begin
+                pair_owed <= 1'b1;
+            end else if (pair_push) begin
+                pair_owed <= 1'b0;
+            end
             if (free_push | release_push) begin
                 free_write <= free_write + 2'd1;
             end
@@ -870,6 +943,10 @@ module kells_reader (
     wire [63:0]  first_half = token_lo ? word_low : word_high;
     wire         injecting  = inject_rest != 4'd0;
     reg  [127:0] inject_word;
+    // the copy's last half, which a fetched word in the same cycle follows
+    wire         inject_half = injecting & (inject_rest[3:1] == 3'd0);
+    wire         pack_half_valid = half_valid | inject_half;
+    wire [63:0]  pack_half_data  = inject_half ? inject_word[63:0] : half_data;
 
     always @(*) begin
         case (inject_index)
@@ -896,8 +973,9 @@ module kells_reader (
             gather_cut   <= 1'b0;
 
             // Copied words enter one a cycle from the start cycle on, and a last
-            // half waits for the next piece. The fetch holds its reads until no
-            // copied word is left to meet.
+            // half waits for the next piece. The fetch holds its reads until at
+            // most the copy's last half is left: a fetched word in its cycle
+            // follows it.
             if (start_fast) begin
                 inject_index  <= 2'd1;
                 inject_bytes  <= next_bytes;
@@ -933,15 +1011,16 @@ module kells_reader (
                 gather_tunnel <= token_tunnel;
                 if (token_lo & token_hi) begin
                     gather_valid <= 1'b1;
-                    if (half_valid) begin
-                        gather_data <= {word_low, half_data};
+                    if (pack_half_valid) begin
+                        gather_data <= {word_low, pack_half_data};
+                        half_valid  <= 1'b1;
                         half_data   <= word_high;
                     end else begin
                         gather_data <= rd_data;
                     end
-                end else if (half_valid) begin
+                end else if (pack_half_valid) begin
                     gather_valid <= 1'b1;
-                    gather_data  <= {first_half, half_data};
+                    gather_data  <= {first_half, pack_half_data};
                     half_valid   <= 1'b0;
                 end else begin
                     half_valid <= 1'b1;
@@ -1445,10 +1524,10 @@ module kells_reader (
 
     always @(posedge clk) begin
         if (!rst) begin
-            assert (!(injecting & token_word))
+            assert (!(injecting & ~inject_half & token_word))
                 else $error("kells_reader: fetched word met a copied word");
-            assert (!(pair_free & (fetch_free | ~free_room)))
-                else $error("kells_reader: a pair's head chain met another free entry or a full queue");
+            assert (!(start_pair & pair_owed))
+                else $error("kells_reader: a pair started with the last pair's head chain still owed");
             assert (!(push_valid & (out_count == 4'd8)))
                 else $error("kells_reader: output FIFO overflow");
             assert (!(hinted & (egress_state == E_SEND) & ~out_empty))
@@ -1463,7 +1542,7 @@ module kells_reader (
     assign busy = ~queue_empty | (walk_state != W_IDLE) | ~piece_empty
                   | (fetch_state != F_IDLE) | (free_count != 3'd0) | token_word | token_final
                   | token_cut | gather_valid | gather_final | gather_cut | final_hold | half_valid
-                  | injecting | free_owed | pair_free | ~out_empty | ~frame_empty | (egress_state != E_IDLE)
+                  | injecting | free_owed | pair_owed | ~out_empty | ~frame_empty | (egress_state != E_IDLE)
                   | (guard != 4'd0) | req_state | chain_asked | chain_granted | (chain_left != 2'd0)
                   | fd_valid | free_tail_next | ev_sent | ev_drop
                   | walk_drop | walk_drop_wait | release_owed;

@@ -154,6 +154,7 @@ module kells_slice (
     wire         wr_busy;
     wire [7:0]   wr_blk;
     wire [10:0]  wr_words;
+    wire         wr_word_new;
     wire [7:0]   wr_done_seq;
     wire         wr_done_any;
     wire [7:0]   short_query_blk;
@@ -225,6 +226,7 @@ module kells_slice (
     wire         rd_req;
     wire [1:0]   rd_bank;
     wire [7:0]   rd_row;
+    wire         rd_early;
     wire         rd_gnt;
     wire [127:0] rd_data;
     wire         nx_req;
@@ -242,6 +244,10 @@ module kells_slice (
     wire [127:0] sn_word2;
     wire [127:0] sn_word3;
     wire         sn_hold;
+    wire         sp_valid;
+    wire [7:0]   sp_desc;
+    wire [7:0]   sp_blk;
+    wire [14:0]  sp_len;
     wire         lh_valid;
     wire [1:0]   lh_port;
 
@@ -360,6 +366,7 @@ module kells_slice (
         .wr_busy         (wr_busy),
         .wr_blk          (wr_blk),
         .wr_words        (wr_words),
+        .wr_word_new     (wr_word_new),
         .wr_done_seq     (wr_done_seq),
         .wr_done_any     (wr_done_any),
         .short_query_blk (short_query_blk),
@@ -374,6 +381,7 @@ module kells_slice (
         .rd_req          (rd_req),
         .rd_bank         (rd_bank),
         .rd_row          (rd_row),
+        .rd_early        (rd_early),
         .rd_gnt          (rd_gnt),
         .rd_data         (rd_data),
         .nx_req          (nx_req),
@@ -389,6 +397,10 @@ module kells_slice (
         .sn_word2        (sn_word2),
         .sn_word3        (sn_word3),
         .sn_hold         (sn_hold),
+        .sp_valid        (sp_valid),
+        .sp_desc         (sp_desc),
+        .sp_blk          (sp_blk),
+        .sp_len          (sp_len),
         .lh_valid        (lh_valid),
         .lh_port         (lh_port),
         .free_blocks     (free_blocks),
@@ -550,6 +562,7 @@ module kells_slice (
         .wr_busy         (wr_busy),
         .wr_blk          (wr_blk),
         .wr_words        (wr_words),
+        .wr_word_new     (wr_word_new),
         .short_query_blk (short_query_blk),
         .short_hit       (short_hit),
         .sn_valid        (sn_valid),
@@ -562,11 +575,16 @@ module kells_slice (
         .sn_word2        (sn_word2),
         .sn_word3        (sn_word3),
         .sn_hold         (sn_hold),
+        .sp_valid        (sp_valid),
+        .sp_desc         (sp_desc),
+        .sp_blk          (sp_blk),
+        .sp_len          (sp_len),
         .lh_valid        (lh_valid),
         .lh_port         (lh_port),
         .rd_req          (rd_req),
         .rd_bank         (rd_bank),
         .rd_row          (rd_row),
+        .rd_early        (rd_early),
         .rd_gnt          (rd_gnt),
         .rd_data         (rd_data),
         .nx_req          (nx_req),
