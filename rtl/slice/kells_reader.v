@@ -1182,11 +1182,20 @@ module kells_reader (
         end
     end
 
+    // A 36-byte tunnel header ends 4 bytes into datagram word 2, so the first beat
+    // needs word 2 and the first 4 bytes of word 3. When those 4 bytes wait in the
+    // packer's half as word 2 reaches the strip, the first beat leaves then, and
+    // word 3 brings no beat of its own (early_sent).
+    reg          early_sent;
+    wire         early_beat = gather_valid & ~frame_over & ~frame_bad & (strip_len == 6'd36)
+                              & (strip_index == 11'd2) & half_valid & (beat_count == 11'd0);
+    wire [127:0] early_data = {half_data[31:0], gather_data[127:32]};
+
     wire        word_beat  = (shift == 4'd0) ? (strip_index >= {9'd0, skip_words})
                                              : (strip_index > {9'd0, skip_words});
     wire        data_case  = gather_valid & ~frame_over & (strip_index != 11'd0);
     wire        data_bad   = data_case & frame_bad;
-    wire        data_beat  = data_case & ~frame_bad & word_beat & (beat_count < frame_beats);
+    wire        data_beat  = data_case & ~frame_bad & word_beat & (beat_count < frame_beats) & ~early_sent;
     wire        final_case = gather_final & ~frame_over;
     wire        final_none = frame_bad | (strip_index == 11'd0);
     wire        final_beat = final_case & ~final_none & (shift != 4'd0) & (beat_count < frame_beats);
@@ -1215,6 +1224,11 @@ module kells_reader (
             push_valid = 1'b1;
             push_eof   = beat_last;
             push_keep  = beat_last ? last_keep : 16'hFFFF;
+        end else if (early_beat) begin
+            push_valid = 1'b1;
+            push_eof   = beat_last;
+            push_keep  = beat_last ? last_keep : 16'hFFFF;
+            push_data  = early_data;
         end else if (final_beat) begin
             push_valid = 1'b1;
             push_eof   = 1'b1;
@@ -1239,10 +1253,12 @@ module kells_reader (
             beat_count    <= 11'd0;
             frame_started <= 1'b0;
             frame_over    <= 1'b0;
+            early_sent    <= 1'b0;
         end else begin
             if (gather_valid) begin
                 strip_prev  <= gather_data;
                 strip_index <= strip_index + 11'd1;
+                early_sent  <= early_beat;
             end
             if (push_valid) begin
                 beat_count    <= beat_count + 11'd1;
@@ -1256,6 +1272,7 @@ module kells_reader (
                 beat_count    <= 11'd0;
                 frame_started <= 1'b0;
                 frame_over    <= 1'b0;
+                early_sent    <= 1'b0;
             end
         end
     end
