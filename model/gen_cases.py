@@ -763,6 +763,13 @@ def fra_latency(rng):
                              tag=tag)
                 script.idle(LATENCY_QUIET)
                 harness.model.sync()
+    # the latency_multi run's shapes that meet the limit, into every slice position:
+    # three pieces whose offset-0 piece ends within the first stripped beat, and an
+    # offset-0 piece of 8 or 16 bytes under a 28- to 36-byte tunnel at IHL 13 to 15
+    sender = LatencySender(harness, tags=7)
+    for send_shape in LATENCY_PASSING_SENDERS:
+        for slice_index in range(km.SLICES):
+            send_shape(sender, rng, slice_index, slice_index % 4)
     harness.finish()
     return script
 
@@ -783,14 +790,16 @@ LATENCY_WIDE_OPTIONS = {13: bytes([0x01] * 32), 14: bytes([0x01] * 36), 15: byte
 
 
 class LatencySender:
-    """Fragments of the latency_multi run, one at a time, each drained before the next."""
+    """Fragments of the latency runs, one at a time, each drained before the next. Tags
+    run from 1 to the last tag given."""
 
-    def __init__(self, harness):
+    def __init__(self, harness, tags=15):
         self.harness = harness
+        self.tags = tags
         self.tag = 0
 
     def next_tag(self):
-        self.tag = self.tag % 15 + 1
+        self.tag = self.tag % self.tags + 1
         return self.tag
 
     def send(self, port, frame, tag=0):
@@ -908,6 +917,8 @@ def multi_two_ports(sender, rng, slice_index, port):
 
 LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head,
                          multi_short_head, multi_walk_completion, multi_two_ports)
+# the shapes of LATENCY_MULTI_SENDERS that the latency run sends too
+LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_short_head)
 
 
 def fra_latency_multi(rng):
@@ -1076,6 +1087,16 @@ def fra_tunnels(rng):
     protocol, data = tunnel_datagram(rng, "erspan3o_cks", 300)
     datagram = keys.next(protocol, data)
     harness.send_datagram(3, datagram, cut(data, [8, 16]), (2, 0, 1))
+
+    # a 36-byte header whose first beat leaves with datagram word 2 and the packer's half:
+    # offset-0 pieces of 8 and 40 bytes, in order, inner frames of 13 to 20 bytes, which
+    # end within that beat or within the half
+    for first in (8, 40):
+        for inner in (13, 16, 17, 20):
+            protocol, data = tunnel_datagram(rng, "erspan3o_cks", inner)
+            datagram = keys.next(protocol, data)
+            harness.send_datagram(1, datagram, cut(data, [first]))
+            harness.sync()
 
     # unfragmented bypass frames of each tunnel, and of unknown ones
     for kind in ("vxlan", "erspan2", "erspan3", "erspan3o", "gre_cks", "udp53", "gre_other"):
@@ -2354,6 +2375,30 @@ def slice_overlap(rng):
         protocol, data = tunnel_datagram(rng, "vxlan", 400 - 16)
         send_overlap_case(harness, rng, keys.next(protocol, data, apart=False), layout)
     harness.sync()
+    harness.counters()
+
+    # A piece of length 0 between the copied head and the old tail of an in-order
+    # completion: X = [8,16) first, then the head [0,16), which keeps X at length 0, then
+    # B = [16,24) after the head (the writer's record of the second piece) or before it
+    # (the old tail read first), then the last fragment. The reader sends B and the last
+    # piece, then frees X by a walk from the head.
+    for kind in ("erspan2_bare", "vxlan"):
+        for order in ((0, 1, 2, 3), (0, 2, 1, 3)):
+            protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+            datagram = keys.next(protocol, data, apart=False)
+            pieces = ((8, 16, 1), (0, 16, 1), (16, 24, 1), (24, len(data), 0))
+            for index in order:
+                start, end, mf = pieces[index]
+                harness.send(0, datagram.frame(start, data[start:end], mf))
+            harness.sync()
+    # C = [16,24) after the recorded second piece B = [16,32) trims B to [24,32), and B
+    # stays the old tail: the record is dropped, and B's descriptor is read
+    for kind in ("erspan2_bare", "vxlan"):
+        protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+        datagram = keys.next(protocol, data, apart=False)
+        for start, end, mf in ((0, 16, 1), (16, 32, 1), (16, 24, 1), (32, len(data), 0)):
+            harness.send(0, datagram.frame(start, data[start:end], mf))
+        harness.sync()
     harness.counters()
 
     # A zero-length owned piece ahead of a split's back piece that shares its chain: A =
