@@ -554,6 +554,7 @@ module kells_reader (
             walk_drop     <= 1'b0;
             job_after_end <= 1'b0;
             job_fast      <= 1'b0;
+            job_early     <= 1'b0;
             free_owed     <= 1'b0;
         end else begin
             fd_valid       <= 1'b0;
