@@ -618,6 +618,9 @@ bind kells_bufwr kells_bank_gate_check #(.NAME("forwarded word"), .GATES(1)) u_f
 bind kells_bufwr kells_bank_gate_check #(.NAME("copy fields"), .GATES(1)) u_snoop_fields_check (
     .clk (clk), .scan_en (scan_en), .write (~rst & first_frag & ~sn_hold), .gclk (snoop_fields_clk));
 
+bind kells_bufwr kells_bank_gate_check #(.NAME("second-piece record"), .GATES(1)) u_sp_fields_check (
+    .clk (clk), .scan_en (scan_en), .write (~rst & sp_take), .gclk (sp_fields_clk));
+
 bind kells_bufwr kells_bank_gate_check #(.NAME("frame, hdr_*, bp_*"), .GATES(3)) u_header_check (
     .clk (clk), .scan_en (scan_en),
     .write ({~rst & header_accept & meta_bypass, ~rst & header_accept & ~meta_bypass, ~rst & header_accept}),

@@ -765,9 +765,12 @@ module kells_reader (
     wire   word_read = rd_req & rd_gnt;
     wire   piece_end  = (word_read & (halves_left <= word_halves)) | chain_short;
 
-    // The chain port is asked for only in a cycle that reads at a block end, since the
-    // writer's chain-free engine steps only when the port is not asked for.
-    assign nx_req = (fetch_state == F_SKIP) | (rd_req & block_end);
+    // The chain port is asked for in a cycle that skips a block or may read at a block
+    // end, since the writer's chain-free engine steps only when the port is not asked
+    // for. The written test and the short map stay out of the request, which drives
+    // the chain port's select in the same cycle: a fetch that waits for the writer at
+    // a block's last word holds the port, one that waits for output or free room not.
+    assign nx_req = (fetch_state == F_SKIP) | (in_words & block_end & out_room & free_room & ~inject_wait);
     assign nx_blk = chain_block;
 
     assign short_query_blk = chain_first;
