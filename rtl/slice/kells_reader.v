@@ -775,6 +775,9 @@ module kells_reader (
 
     assign short_query_blk = chain_first;
 
+    reg         pair_owed;
+    reg  [7:0]  pair_blk;
+
     // piece loads: any piece when idle, a data piece also in the cycle the last one ends
     wire        cut_now     = fetch_cut | chain_short;
     wire        head_data   = ~head_final & head_send & ~cut_now & head_rest;
@@ -787,9 +790,7 @@ module kells_reader (
 
     // the final record releases the datagram's chains, after every piece has been read
     // The head chain of a pair waits from the start cycle for a cycle with no other
-    // entry and room, and the final record waits for it.
-    reg         pair_owed;
-    reg  [7:0]  pair_blk;
+    // entry and room, and the final record waits for it (pair_owed).
     wire        fetch_free = (piece_end & piece_owned) | (load_idle & head_final)
                              | (load_idle & ~head_final & ~head_data & head_own);
     wire        pair_push = pair_owed & ~fetch_free & free_room;
