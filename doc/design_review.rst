@@ -699,22 +699,29 @@ runs them in the four-state simulator.
        last fragment. The writer's copy holds the other head, so the
        reader reads A's head descriptor and its words from the banks.
      - high
-     - None in the RTL, which is frozen for the layouts. The plan lists
-       the shape as an open miss: 19 to 23 cycles against 18, 144 of 144
-       datagrams over (tunnels of 12 and 20 to 36 bytes).
+     - The reader reads the head's descriptor in the job's start cycle
+       and fetches a word in the cycle the writer's realigner produces it:
+       18 to 22 cycles against 18, 132 of 144 datagrams over (tunnels of
+       12 and 20 to 36 bytes; 18 only under a 12-byte tunnel at IHL 5).
+       The plan lists the rest as open: it needs the head's first words by
+       cycle 10, which a second copy of an offset-0 fragment would give.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``), not
        in the sign-off's lists
-     - open, not fixed: fails, listed (commit 4a02a71)
+     - open, not fixed: fails, listed (commit 0dca1b3)
    * - DR-51
      - An offset-0 piece [0,8) or [0,16) under a 28- to 36-byte tunnel,
        last fragment at IHL 13 to 15: the first beat needs the last
        fragment's word 2, in ingress beat 7.
      - high
-     - None in the RTL. The plan's budget states the premise (offset-0
-       piece holds the tunnel and one more byte) and the word-2 case:
-       18 to 20 cycles, 72 of 108 datagrams over 18.
-     - ``kells_fra_tb +test=latency_multi``
-     - open, not fixed: fails, listed (commit 4a02a71)
+     - The reader reads a word of the last fragment in the cycle the
+       writer's realigner produces it, and under a 36-byte tunnel sends
+       the first beat with datagram word 2 and the packer's half word:
+       17 to 18 cycles, 0 of 108 datagrams over 18. The listed ``latency``
+       run sends the shape too.
+     - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``);
+       ``kells_fra_tb +test=latency``
+     - pass: ``latency_multi`` shape (commit 0dca1b3); ``latency`` in both
+       revisions (commit 0dca1b3)
    * - DR-52
      - Completion by a walk: [24,88) MF 0 first, [0,24) MF 1 last, tunnel
        of 12 bytes. The walk's result and completion come 4 or more
@@ -730,12 +737,18 @@ runs them in the four-state simulator.
        last at 32: the second piece ends past the first stripped beat,
        and the plan's statement of the miss did not cover it.
      - medium
-     - The plan states the miss as three or more pieces whose offset-0
-       piece ends within the first stripped beat. ``latency_multi`` adds
-       second pieces of 24 and 48 bytes: 21 to 23 cycles, 72 of 72 over
-       18; second pieces of 8 and 16 bytes: 21 to 23, 72 of 72.
-     - ``kells_fra_tb +test=latency_multi``
-     - open, not fixed: fails, listed (commit 4a02a71)
+     - The writer records the fragment stored after the copied offset-0
+       fragment; the reader pushes it as the second piece in the job's
+       start cycle when it is the old tail, or reads the old tail's
+       descriptor then, and frees the pieces before it by a walk from the
+       head. Second pieces of 24 and 48 bytes: 16 cycles, 0 of 72 over
+       18; of 8 and 16 bytes: 16 to 17, 0 of 72. The listed ``latency``
+       run sends both shapes, and the slice's ``overlap`` run pieces of
+       length 0 before the old tail and a recorded piece trimmed later.
+     - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``);
+       ``kells_fra_tb +test=latency``; ``kells_slice_tb +test=overlap``
+     - pass: ``latency_multi`` shapes (commit 0dca1b3); ``latency`` and
+       ``overlap`` in both revisions (commit 0dca1b3)
    * - DR-54
      - [0,64) on ``ig0`` placed first, [64,128) MF 0 on ``ig1``; and
        [64,128) MF 1 placed first on one port, [0,64) on another, the

@@ -372,9 +372,10 @@ Block chain
 * Freeing a chain walks it from its first block to the self-linked block
   and pushes each block onto the free list, one block a cycle. The walk
   shares the table's read port with the reader's fetch. The fetch takes the
-  port only in a cycle in which it reads the last word of a block or skips
-  a block, so a fetch that waits for output room or for room in its
-  chain-free queue never stops the walk.
+  port only in a cycle in which it skips a block or stands at the last word
+  of a block with output room and room in its chain-free queue: it reads
+  that word, or waits for the writer to produce it. A fetch that waits for
+  output room or for room in its chain-free queue never stops the walk.
 
 Slice operation
 ~~~~~~~~~~~~~~~
@@ -448,21 +449,44 @@ Slice operation
    reads each descriptor through ``u_order``'s reader port, reads the chain
    words, packs them into datagram words in offset order, parses the tunnel
    header from the datagram's first 32 bytes, across pieces where the
-   offset-0 piece is shorter, strips it and emits the inner frame. The writer wins a bank clash, but a
-   read of the word that the writer is writing in that cycle takes the
-   write data, so the reader can follow the writer one word behind. It
-   never reads a word of the fragment being written before the writer has
-   written it. After the MF = 0 descriptor it follows the list to the tail
-   without sending, and frees every descriptor and every owned chain.
+   offset-0 piece is shorter, strips it and emits the inner frame. The
+   writer wins a bank clash. A read of the word that the writer is writing
+   in that cycle takes the write data. A read of the word that the writer's
+   realigner produces in that cycle (an early read) reads no bank and takes
+   the write stage's word in the next cycle, so the reader can follow the
+   writer in step. It never reads a word of the fragment being written
+   before the realigner has produced it. After the MF = 0 descriptor it
+   follows the list to the tail without sending, and frees every descriptor
+   and every owned chain.
    The writer keeps a copy of the last stored offset-0 fragment's first four
    words, or of all its words when it is shorter, with its descriptor,
    first block and length. When a datagram's head piece is that fragment,
    the copied words enter the reader's packer one a cycle from the start of
-   the job, and the fetch of the piece starts at word 4. An in-order
-   completion of two pieces whose head lies wholly in the copy reads no
-   descriptor. The last piece of an in-order completion is fetched as soon
-   as the job reaches it, and its descriptors are freed once its append has
-   run.
+   the job, and the fetch of the piece starts at word 4. A fetched word may
+   enter the packer in the cycle of the copy's last half word, behind it.
+   The writer also records the second piece: the fragment of the copy's key
+   with MF set that it stores after the copied one and that starts where
+   the copied one ends (descriptor, first block, length).
+   A job that starts from an idle walker acts in its start cycle:
+
+   * a bypass frame, or an in-order completion of two pieces whose head lies
+     wholly in the copy, pushes its last piece and reads no descriptor;
+   * an in-order completion of three or more pieces whose head lies wholly
+     in the copy and whose old tail is the recorded second piece pushes the
+     second piece; the last piece follows in the next cycle;
+   * any other job that comes straight from a completion input reads its
+     first descriptor: for an in-order completion of three or more pieces
+     with its head wholly in the copy, the old tail; it becomes the second
+     piece when it starts where the head ends, holds data and has MF set,
+     and the last piece follows it. Otherwise the walk reads from the head.
+
+   After the second and last pieces, a walk from the head reads and frees
+   the descriptors before the old tail, whose pieces then have length 0.
+   The last piece of an in-order completion is fetched as soon as the job
+   reaches it, and its descriptors are freed once its append has run.
+   Under a 36-byte tunnel header the first beat leaves with datagram word 2
+   when the first 4 bytes of word 3 wait in the packer as a half word;
+   word 3 then brings no beat of its own.
 10. ``u_tscan`` offers one set a cycle, a full sweep of 256 sets within
     one tick; ``u_ctx`` takes a visit in a free port cycle. A valid way
     expires when its age, ``(now_ts - ts) mod 128``, is above the timeout.
@@ -550,7 +574,9 @@ Writer state (``u_bufwr`` to ``u_order``, ``u_reader``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``wr_busy`` (a fragment is being written), ``wr_blk[7:0]`` (its first
-block), ``wr_words[10:0]`` (words written of it so far), ``wr_done_seq[7:0]``
+block), ``wr_words[10:0]`` (words written of it so far), ``wr_word_new``
+(comb: the realigner produces word ``wr_words`` of it in this cycle; the
+reader's early read, ``rd_early``, asks for that word), ``wr_done_seq[7:0]``
 (``seq`` of the last fragment completely written) and ``wr_done_any`` (at
 least one written since reset). ``short_query_blk[7:0]`` in and
 ``short_hit`` out (comb): the chain that starts at that block ended short.
@@ -566,6 +592,19 @@ at most 64 bytes, so the copy holds all of it) and ``sn_word0`` to
 which then stays as it is; a new offset-0 fragment in that time only drops
 it. A later fragment of the same key that overlaps the copied fragment, or
 a fragment that takes its descriptor again, drops the copy.
+
+Second-piece record (``u_bufwr`` to ``u_reader``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sp_valid`` (the record is live and the copy valid), ``sp_desc``,
+``sp_blk`` (the fragment's descriptor and first block) and
+``sp_len[14:0]``. The writer takes a stored fragment with the copy's key
+and MF set whose offset is the copied fragment's length (``sp_take``). A
+new offset-0 fragment, a drop of the copy, a later fragment of the key
+that starts before the recorded fragment's end, or a fragment that takes
+its descriptor again drops the record. While the record is live, the
+recorded fragment is the piece after the copied head, as written, with
+only pieces of length 0 between them.
 
 Last-fragment hint (``u_bufwr`` to ``u_reader``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -663,7 +702,11 @@ Descriptor reads (``u_reader`` to ``u_order``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``pr_req``, ``pr_idx[7:0]``, ``pr_gnt`` (comb, accepted this cycle),
-``pr_rvalid`` and ``pr_rdata[63:0]`` one cycle after the grant.
+``pr_rvalid`` and ``pr_rdata[63:0]`` one cycle after the grant. In a
+job's start cycle ``pr_idx`` comes from the completion inputs
+(``cc_head``, ``cc_old_tail`` or ``wc_head``), never from the reader's
+queue; a start read that is not granted is made again from the head in a
+later cycle.
 
 Frees
 ~~~~~
@@ -839,6 +882,8 @@ Unit            Group                                  Entries     Enable       
 ``u_bufwr``     copy key, length, port, ``sn_desc``,   1 x 127     a new offset-0 copy starts                  1
                 ``sn_blk``, ``sn_halves``,
                 ``sn_whole``
+``u_bufwr``     second-piece record ``sp_desc``,       1 x 47      ``sp_take``                                 1
+                ``sp_blk``, ``sp_len``, ``sp_end``
 ``u_bufwr``     ``forward_data``                       1 x 128     ``rd_forward``                              1
 ``u_bufwr``     ``hdr_*`` fields                       1 x 153     header accepted, not bypass                 1
 ``u_bufwr``     ``bp_*`` fields                        1 x 33      header accepted, bypass                     1

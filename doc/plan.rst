@@ -917,48 +917,63 @@ ingress beat completing it.
    * - dispatch spine and slice pin register
      - 2
      - B + 6
-   * - writer: realigner and write stage; the reader's read of that word
-       takes the write data in the same cycle
+   * - writer's realigner; the reader reads that word in the same cycle
+       and takes it from the write stage
      - 1
      - B + 7
-   * - read data, packer and strip
-     - 2
-     - B + 9
+   * - packer and strip
+     - 1
+     - B + 8
    * - ``x_`` output flop
      - 1
-     - B + 10
+     - B + 9
    * - egress spine and egress register
      - 2
-     - B + 12
+     - B + 11
 
 When the offset-0 piece holds the tunnel header and at least one more
 byte, the first beat needs at most the last fragment's payload word 1.
 Word 1 ends at byte 45 + 4 x IHL of the frame, in beat 6 at IHL 15, so the
-first beat leaves by cycle 18. A frame that ends within its first beat
-also leaves by cycle 18, although its last word waits for the writer's
-flush and the reader's final record. An offset-0 piece of 8 or 16 bytes
-under a tunnel header of 28 to 36 bytes leaves the first beat to words 1
-and 2 of the last fragment. Word 2 ends at byte 61 + 4 x IHL, in beat 7 at
-IHL 13 to 15, so that first beat leaves in cycle 19 or later.
+first beat leaves by cycle 17. A frame that ends within its first beat
+leaves by cycle 18, although its last word waits for the writer's flush
+and the reader's final record. An offset-0 piece of 8 or 16 bytes under a
+tunnel header of 28 to 36 bytes leaves the first beat to words 1 and 2 of
+the last fragment. Word 2 ends at byte 61 + 4 x IHL, in beat 7 at IHL 13
+to 15, so that first beat leaves by cycle 18. Under a 36-byte header with
+an 8-byte offset-0 piece the first beat also needs the first 4 bytes of
+datagram word 3. Word 2 of the last fragment holds them, and the packer
+keeps them as a half word: the first beat leaves with datagram word 2 and
+that half, before the rest of word 3 arrives in beat 8.
+
+A datagram of three pieces whose offset-0 piece ends within the first
+stripped beat needs the second piece's first words too. The writer records
+the fragment that it stores after the copied offset-0 fragment, where that
+fragment starts at the copied fragment's end (its descriptor, first block
+and length). When the completion's old tail is that fragment, the reader
+takes the second piece from the record in the job's start cycle and the
+last piece in the next cycle, as it takes the head from the copy. Without
+the record it reads the old tail's descriptor in the start cycle.
 
 The block bench's ``latency`` run sends every tunnel header length from 12
 to 36 bytes, offset-0 pieces with 1 to 8, 24, 64 and 256 inner bytes
 (rounded up to whole 8-byte units), IHL 5 and 15 on the last fragment and
 a last fragment of one byte or of 64 to 200 bytes, to every slice
 position, and in each position four datagrams whose last fragment
-arrives on the port after the offset-0 fragment's. In the four-state
-simulator at commit 4a02a71 it measures 15 to 18 cycles over 1,104
-datagrams.
+arrives on the port after the offset-0 fragment's. It also sends the
+``latency_multi`` shapes below that meet the requirement: three pieces,
+and offset-0 pieces of 8 or 16 bytes under 28- to 36-byte tunnels at IHL
+13 to 15. In the four-state simulator at commit 0dca1b3 it measures 15 to
+18 cycles over 1,356 datagrams, 18 at worst in every slice position.
 
 The budget covers a datagram that completes in order, whose head piece
-is the offset-0 fragment in the writer's copy, with at most two pieces
+is the offset-0 fragment in the writer's copy, with at most three pieces
 where the offset-0 piece ends within the first stripped beat, and whose
-egress port the hint names. These shapes miss the requirement. The block
-bench's ``latency_multi`` run sends each into every slice position, one
-datagram at a time, and ``make bench-misses`` at commit 4a02a71 measures
-(worst cycle in every slice position):
+egress port the hint names. The block bench's ``latency_multi`` run sends
+the shapes below into every slice position, one datagram at a time, and
+``make bench-misses`` at commit 0dca1b3 measures (worst cycle in every
+slice position):
 
-.. list-table:: Open latency misses, ``latency_multi`` run
+.. list-table:: Shapes of the ``latency_multi`` run
    :header-rows: 1
    :widths: 62 20 18
 
@@ -967,26 +982,26 @@ datagram at a time, and ``make bench-misses`` at commit 4a02a71 measures
      - Over 18
    * - three pieces in order, offset-0 piece ending within the first
        stripped beat, second piece of 8 or 16 bytes (tunnels of 12, 16,
-       36 bytes); the reader reads the head's and the second piece's
-       descriptors one after the other before it fetches the second piece
-     - 21 to 23
-     - 72 of 72
+       36 bytes)
+     - 16 to 17
+     - 0 of 72
    * - the same with a second piece of 24 or 48 bytes, longer than a beat
-     - 21 to 23
-     - 72 of 72
+     - 16
+     - 0 of 72
    * - another datagram's offset-0 fragment into the same slice between the
        head and the last fragment (tunnels of 12 and 20 to 36 bytes, heads
        of 48 bytes or the shortest): the copy holds the other head, so the
-       reader reads the head's descriptor and its first words from the banks
-     - 19 to 23
-     - 144 of 144
+       reader reads the head's descriptor in the job's start cycle and its
+       first words from the banks, one a cycle
+     - 18 to 22
+     - 132 of 144
    * - offset-0 piece of 8 or 16 bytes, tunnel of 28, 32 or 36 bytes, last
        fragment at IHL 13 to 15
-     - 18 to 20
-     - 72 of 108
+     - 17 to 18
+     - 0 of 108
    * - completion by a walk: the MF-0 fragment first, the offset-0
        fragment last (tunnels of 12, 16 and 36 bytes)
-     - 27 to 30
+     - 27 to 28
      - 72 of 72
    * - fragments on two ingress ports: [0,64) then the last fragment on
        the next port
@@ -999,8 +1014,19 @@ datagram at a time, and ``make bench-misses`` at commit 4a02a71 measures
      - 24 of 24
 
 The misses are open. ``latency_multi`` stays out of the sign-off's bench
-lists while it fails. The two-port datagrams whose offset-0 fragment is
-placed first are in the listed ``latency`` run too.
+lists while it fails. The shapes without a miss, and the two-port
+datagrams whose offset-0 fragment is placed first, are in the listed
+``latency`` run too.
+
+Another datagram's head between a datagram's head and its last fragment
+is open for a cause of the plan: the reader needs the head's first words
+by cycle 10, and only the copy holds them then. The completion reaches
+the reader in cycle 10; the descriptor read takes one cycle and the banks
+give one word a cycle after it. The first beat leaves by cycle 18 only
+under a 12-byte tunnel header with the last fragment at IHL 5, and in
+cycle 19 at IHL 15. A second copy of an offset-0 fragment's first four
+words and its tag (about 560 flops a slice, estimate) would remove the
+miss.
 
 An unfragmented frame carries its outer and tunnel headers in the same
 frame, so its first stripped beat can't leave before its inner frame
@@ -1009,9 +1035,9 @@ header length with 1, 24 and 256 inner bytes at IHL 5 and 15, and bounds
 each at 15 cycles after the edge that accepts the beat holding its inner
 frame's first byte. For a 16-byte tunnel header at IHL 5 that beat is beat
 3, and the bound is the requirements' 18 cycles. Counted from the frame's
-first beat, the run at commit 40575ae measures 16 to 18 cycles at IHL 5
-with tunnel headers of up to 32 bytes, 19 with 36 bytes and one inner
-byte, and 18 to 21 at IHL 15.
+first beat, the run at commit 0dca1b3 measures 15 to 17 cycles at IHL 5
+with tunnel headers of up to 32 bytes, 17 to 18 with 36 bytes, and 17 to
+20 at IHL 15.
 
 The slice's share is at most 11 cycles from its ``d_`` pins to its ``x_``
 pins, and the top's is 7. The egress grant comes back during the reader's
@@ -1255,7 +1281,7 @@ these figures, each on a line ``FIGURE name value``.
        a line per datagram, and the figure line, the run's worst, at its
        end
      - at most 18, worst over the run; measured 15 to 18, 18 at worst in
-       every slice position (commit 40575ae)
+       every slice position (commit 0dca1b3)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. The reader asks for the port
