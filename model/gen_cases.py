@@ -764,8 +764,9 @@ def fra_latency(rng):
                 script.idle(LATENCY_QUIET)
                 harness.model.sync()
     # the latency_multi run's shapes that meet the limit, into every slice position:
-    # three pieces whose offset-0 piece ends within the first stripped beat, and an
-    # offset-0 piece of 8 or 16 bytes under a 28- to 36-byte tunnel at IHL 13 to 15
+    # three and four pieces whose offset-0 piece ends within the first stripped beat,
+    # and an offset-0 piece of 8 or 16 bytes under a 28- to 36-byte tunnel at IHL 13
+    # to 15
     sender = LatencySender(harness, tags=7)
     for send_shape in LATENCY_PASSING_SENDERS:
         for slice_index in range(km.SLICES):
@@ -784,6 +785,8 @@ LATENCY_MULTI_SHAPES = (
     "offset-0 piece of 8 or 16 bytes, tunnel of 28 to 36 bytes, IHL 13 to 15",
     "completion by a walk, offset-0 piece last",
     "fragments on two ingress ports",
+    "four pieces, second and third of 8 bytes",
+    "five pieces, second to fourth of 8 bytes",
 )
 # IHL of the last fragment: 32, 36 and 40 option bytes make IHL 13, 14 and 15
 LATENCY_WIDE_OPTIONS = {13: bytes([0x01] * 32), 14: bytes([0x01] * 36), 15: bytes([0x01] * 40)}
@@ -915,10 +918,38 @@ def multi_two_ports(sender, rng, slice_index, port):
                         tag=sender.next_tag())
 
 
+def send_short_pieces(sender, rng, slice_index, port, middles):
+    """Fragments in order: the offset-0 piece one byte past the tunnel (rounded up to 8),
+    then one 8-byte piece for each of middles, then the last fragment at IHL 5 or 15."""
+    for kind in ("erspan2_bare", "vxlan", "erspan3o_cks"):
+        header = len(tunnel_datagram(rng, kind, 0)[1])
+        inner = 1 + -(header + 1) % 8
+        for ihl in LATENCY_OPTIONS:
+            _, datagram = sender.datagram(kind, inner + 8 * middles + rng.randrange(64, 200), slice_index)
+            pieces = cut(datagram.data, [header + inner] + [8] * middles)
+            for piece in pieces[:-1]:
+                sender.send(port, datagram.frame(*piece))
+            sender.send(port, datagram.frame(*pieces[-1], options=LATENCY_OPTIONS[ihl]),
+                        tag=sender.next_tag())
+
+
+def multi_four_pieces(sender, rng, slice_index, port):
+    """Four fragments in order, the second and third of 8 bytes: the first three end
+    within the first stripped beat, and the writer's record names the second piece,
+    not the old tail."""
+    send_short_pieces(sender, rng, slice_index, port, 2)
+
+
+def multi_five_pieces(sender, rng, slice_index, port):
+    """Five fragments in order, the second to fourth of 8 bytes."""
+    send_short_pieces(sender, rng, slice_index, port, 3)
+
+
 LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head,
-                         multi_short_head, multi_walk_completion, multi_two_ports)
+                         multi_short_head, multi_walk_completion, multi_two_ports,
+                         multi_four_pieces, multi_five_pieces)
 # the shapes of LATENCY_MULTI_SENDERS that the latency run sends too
-LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_short_head)
+LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_short_head, multi_four_pieces)
 
 
 def fra_latency_multi(rng):
@@ -2391,6 +2422,23 @@ def slice_overlap(rng):
                 start, end, mf = pieces[index]
                 harness.send(0, datagram.frame(start, data[start:end], mf))
             harness.sync()
+    # Four pieces after the recorded second piece B = [16,24). The old tail [32,40)
+    # arrives before the gap [24,32) is filled, so it does not start where B ends: the
+    # walk from the head sends the pieces after B and skips B. And X = [16,24) before
+    # the head, which B then keeps at length 0 behind it, ahead of the old tail [24,32).
+    for kind in ("erspan2_bare", "vxlan"):
+        protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+        datagram = keys.next(protocol, data, apart=False)
+        for start, end, mf in ((0, 16, 1), (16, 24, 1), (32, 40, 1), (24, 32, 1), (40, len(data), 0)):
+            harness.send(0, datagram.frame(start, data[start:end], mf))
+        harness.sync()
+        protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+        datagram = keys.next(protocol, data, apart=False)
+        for start, end, mf in ((16, 24, 1), (0, 16, 1), (16, 24, 1), (24, 32, 1)):
+            harness.send(0, datagram.frame(start, data[start:end], mf))
+        harness.sync()
+        harness.send(0, datagram.frame(32, data[32:], 0))
+        harness.sync()
     # C = [16,24) after the recorded second piece B = [16,32) trims B to [24,32), and B
     # stays the old tail: the record is dropped, and B's descriptor is read
     for kind in ("erspan2_bare", "vxlan"):

@@ -96,6 +96,7 @@ module kells_bufwr (
     output reg  [7:0]   sp_desc,
     output reg  [7:0]   sp_blk,
     output reg  [14:0]  sp_len,
+    output reg  [15:0]  sp_end,
     output reg          lh_valid,
     output reg  [1:0]   lh_port,
 
@@ -383,7 +384,6 @@ module kells_bufwr (
     // later fragment of the key overlaps it or its descriptor is taken again.
     // A new offset-0 fragment or a drop of the copy drops it too.
     reg         sp_live;
-    reg  [15:0] sp_end;
     wire        sp_fields_clk;
     wire        sp_drop = first_frag | snoop_hit
                           | (sp_live & stored_frag & ((key_match & ({meta_offset, 3'b000} < sp_end))

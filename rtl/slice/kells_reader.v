@@ -86,6 +86,7 @@ module kells_reader (
     input  wire [7:0]   sp_desc,
     input  wire [7:0]   sp_blk,
     input  wire [14:0]  sp_len,
+    input  wire [15:0]  sp_end,
     input  wire         lh_valid,
     input  wire [1:0]   lh_port,
 
@@ -363,7 +364,10 @@ module kells_reader (
     reg         job_after_end;
     reg         job_fast;
     reg         job_early;
-    reg  [3:0]  job_head_halves;
+    reg         job_rec;
+    reg  [7:0]  job_rec_desc;
+    reg  [12:0] job_expect;
+    reg         job_expect_ok;
     reg         free_owed;
     reg         walk_drop;
 
@@ -436,17 +440,19 @@ module kells_reader (
 
     // An idle walker acts in the job's start cycle. A job of one piece pushes it
     // at once. A fast in-order completion of three or more pieces whose head lies
-    // wholly in the copy pushes its old tail at once when the writer's record of
-    // the second piece names it; the last piece follows in the next cycle. Any
-    // other job reads its first descriptor, when it comes straight from a
-    // completion input (never from the queue, whose head does not reach the
-    // pool's address): the old tail first for such a completion (the piece after
-    // the head when it starts where the head ends), the head otherwise.
+    // wholly in the copy pushes the second piece at once when the writer's record
+    // of it is live (start_rec). When the record names the old tail, the last
+    // piece follows in the next cycle. Any other job reads its first descriptor,
+    // when it comes straight from a completion input (never from the queue, whose
+    // head does not reach the pool's address): the old tail first for such a
+    // completion, which is the next piece when it starts where the head or the
+    // recorded piece ends; the head otherwise.
     wire        start_idle  = job_start & (walk_state == W_IDLE) & piece_room;
     wire        start_push  = start_idle & start_last;
     wire        start_three = start_fast & (next_kind == KIND_CC) & (next_head != next_tail) & sn_whole;
-    wire        start_rec   = start_idle & start_three & sp_valid & (sp_desc == next_tail);
-    wire        start_read  = start_idle & ~start_last & ~start_rec & queue_empty
+    wire        start_rec   = start_idle & start_three & sp_valid;
+    wire        rec_tail    = sp_desc == next_tail;
+    wire        start_read  = start_idle & ~start_last & ~(start_rec & rec_tail) & queue_empty
                               & ((next_kind != KIND_CC) | next_prior_done);
     wire        start_early = start_three;
 
@@ -472,12 +478,14 @@ module kells_reader (
     // The last piece is fetched as soon as there is room. The last descriptors
     // of an in-order completion are freed once its append has run, and the next
     // job waits for that.
-    // The old tail read early is the piece after the head when it starts where the
-    // head ends, holds data and has MF set; pieces between them then have length 0.
-    // Otherwise it enters as a piece with nothing to send or free, and the walk
-    // starts from the head.
-    wire        desc_offset_ok = pr_rdata[12:0] == {9'd0, job_head_halves};
+    // The old tail read early is the next piece when it starts where the head (or
+    // the recorded second piece) ends, holds data and has MF set; pieces between
+    // them then have length 0. Otherwise it enters as a piece with nothing to send
+    // or free, and the walk starts from the head. A walk of a job that pushed the
+    // recorded piece pushes it again with nothing to send or free.
+    wire        desc_offset_ok = job_expect_ok & (pr_rdata[12:0] == job_expect);
     wire        tail_ok    = desc_offset_ok & (desc_len != 15'd0) & desc_mf;
+    wire        rec_again  = job_rec & (job_cur == job_rec_desc);
 
     wire        push_start = start_push | start_rec;
     wire        push_desc  = (walk_state == W_WAIT) & pr_rvalid;
@@ -495,7 +503,7 @@ module kells_reader (
     wire [1:0]  entry_tunnel = push_start ? next_tunnel : job_tunnel;
 
     wire        push_send  = push_start ? ~next_discard : (~job_discard & ~job_after_end);
-    wire        push_own   = push_desc ? desc_own : (push_tail ? (desc_own & tail_ok) : last_own);
+    wire        push_own   = push_desc ? (desc_own & ~rec_again) : (push_tail ? (desc_own & tail_ok) : last_own);
     wire        push_fast  = push_desc & job_fast;
     wire [7:0]  start_blk  = start_rec ? sp_blk : start_word[22:15];
     wire [7:0]  push_blk   = push_read ? desc_blk : (push_start ? start_blk : last_blk);
@@ -506,7 +514,7 @@ module kells_reader (
     wire [11:0] push_halves = push_read ? desc_halves : last_halves;
     // halves are left to fetch: any for a plain piece, beyond the copy's 64 bytes for a fast one
     wire        desc_beyond = (|desc_len[14:7]) | (desc_len[6] & (|desc_len[5:0]));
-    wire        push_rest   = push_desc ? (job_fast ? desc_beyond : (desc_len != 15'd0))
+    wire        push_rest   = push_desc ? (~rec_again & (job_fast ? desc_beyond : (desc_len != 15'd0)))
                               : (push_tail ? tail_ok : (piece_len != 15'd0));
 
     // one clock gate per entry, open in the cycle that writes it
@@ -555,6 +563,7 @@ module kells_reader (
             job_after_end <= 1'b0;
             job_fast      <= 1'b0;
             job_early     <= 1'b0;
+            job_rec       <= 1'b0;
             free_owed     <= 1'b0;
         end else begin
             fd_valid       <= 1'b0;
@@ -647,8 +656,9 @@ module kells_reader (
                 job_cur       <= next_head;
                 job_after_end <= 1'b0;
                 job_fast      <= start_fast;
-                job_early     <= start_rec;
-                if (start_rec) begin
+                job_early     <= start_rec & rec_tail;
+                job_rec       <= start_rec;
+                if (start_rec & rec_tail) begin
                     walk_state <= W_LAST;
                 end else if (start_push) begin
                     free_owed  <= next_kind == KIND_CC;
@@ -685,7 +695,10 @@ module kells_reader (
         job_discard   <= next_discard;
         job_prior     <= next_prior;
         job_tail_free <= (next_kind == KIND_CC) & start_needs;
-        job_head_halves <= sn_halves;
+        // the old tail's offset, in 8-byte units, when it is the next piece
+        job_expect    <= sp_valid ? sp_end[15:3] : {9'd0, sn_halves};
+        job_expect_ok <= ~sp_valid | (sp_end[2:0] == 3'd0);
+        job_rec_desc  <= sp_desc;
         job_word      <= (next_kind == KIND_BP) ? {next_head, next_bytes} : next_word;
     end
 
@@ -1189,12 +1202,16 @@ module kells_reader (
 
     // A 36-byte tunnel header ends 4 bytes into datagram word 2, so the first beat
     // needs word 2 and the first 4 bytes of word 3. When those 4 bytes wait in the
-    // packer's half as word 2 reaches the strip, the first beat leaves then, and
-    // word 3 brings no beat of its own (early_sent).
+    // packer's half as word 2 reaches the strip, or while the strip holds word 2
+    // with no word arriving, the first beat leaves then, and word 3 brings no beat
+    // of its own (early_sent).
     reg          early_sent;
-    wire         early_beat = gather_valid & ~frame_over & ~frame_bad & (strip_len == 6'd36)
-                              & (strip_index == 11'd2) & half_valid & (beat_count == 11'd0);
-    wire [127:0] early_data = {half_data[31:0], gather_data[127:32]};
+    wire         early_word = gather_valid ? (strip_index == 11'd2)
+                                           : (~gather_final & ~gather_cut & (strip_index == 11'd3));
+    wire         early_beat = early_word & ~frame_over & ~frame_bad & (strip_len == 6'd36) & half_valid
+                              & (beat_count == 11'd0) & ~early_sent;
+    wire [127:0] early_low  = gather_valid ? gather_data : strip_prev;
+    wire [127:0] early_data = {half_data[31:0], early_low[127:32]};
 
     wire        word_beat  = (shift == 4'd0) ? (strip_index >= {9'd0, skip_words})
                                              : (strip_index > {9'd0, skip_words});
@@ -1264,6 +1281,8 @@ module kells_reader (
                 strip_prev  <= gather_data;
                 strip_index <= strip_index + 11'd1;
                 early_sent  <= early_beat;
+            end else if (early_beat) begin
+                early_sent  <= 1'b1;
             end
             if (push_valid) begin
                 beat_count    <= beat_count + 11'd1;
@@ -1548,6 +1567,8 @@ module kells_reader (
         if (!rst) begin
             assert (!(injecting & ~inject_half & token_word))
                 else $error("kells_reader: fetched word met a copied word");
+            assert (!(push_desc & job_early & push_rest))
+                else $error("kells_reader: a descriptor read after the early pieces has data to send");
             assert (!(start_pair & pair_owed))
                 else $error("kells_reader: a pair started with the last pair's head chain still owed");
             assert (!(push_valid & (out_count == 4'd8)))

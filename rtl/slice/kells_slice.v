@@ -248,6 +248,7 @@ module kells_slice (
     wire [7:0]   sp_desc;
     wire [7:0]   sp_blk;
     wire [14:0]  sp_len;
+    wire [15:0]  sp_end;
     wire         lh_valid;
     wire [1:0]   lh_port;
 
@@ -401,6 +402,7 @@ module kells_slice (
         .sp_desc         (sp_desc),
         .sp_blk          (sp_blk),
         .sp_len          (sp_len),
+        .sp_end          (sp_end),
         .lh_valid        (lh_valid),
         .lh_port         (lh_port),
         .free_blocks     (free_blocks),
@@ -579,6 +581,7 @@ module kells_slice (
         .sp_desc         (sp_desc),
         .sp_blk          (sp_blk),
         .sp_len          (sp_len),
+        .sp_end          (sp_end),
         .lh_valid        (lh_valid),
         .lh_port         (lh_port),
         .rd_req          (rd_req),
