@@ -707,7 +707,7 @@ runs them in the four-state simulator.
        cycle 10, which a second copy of an offset-0 fragment would give.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``), not
        in the sign-off's lists
-     - open, not fixed: fails, listed (commit 0dca1b3)
+     - open, not fixed: fails, listed (commit ff1a965)
    * - DR-51
      - An offset-0 piece [0,8) or [0,16) under a 28- to 36-byte tunnel,
        last fragment at IHL 13 to 15: the first beat needs the last
@@ -720,8 +720,8 @@ runs them in the four-state simulator.
        run sends the shape too.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``);
        ``kells_fra_tb +test=latency``
-     - pass: ``latency_multi`` shape (commit 0dca1b3); ``latency`` in both
-       revisions (commit 0dca1b3)
+     - pass: ``latency_multi`` shape (commit ff1a965); ``latency`` in both
+       revisions (commit ff1a965)
    * - DR-52
      - Completion by a walk: [24,88) MF 0 first, [0,24) MF 1 last, tunnel
        of 12 bytes. The walk's result and completion come 4 or more
@@ -739,16 +739,21 @@ runs them in the four-state simulator.
      - medium
      - The writer records the fragment stored after the copied offset-0
        fragment; the reader pushes it as the second piece in the job's
-       start cycle when it is the old tail, or reads the old tail's
-       descriptor then, and frees the pieces before it by a walk from the
-       head. Second pieces of 24 and 48 bytes: 16 cycles, 0 of 72 over
-       18; of 8 and 16 bytes: 16 to 17, 0 of 72. The listed ``latency``
-       run sends both shapes, and the slice's ``overlap`` run pieces of
-       length 0 before the old tail and a recorded piece trimmed later.
+       start cycle, reads the old tail's descriptor then when the record
+       does not name it, and frees the pieces before the old tail by a
+       walk from the head. Three pieces, second of 24 and 48 bytes: 16
+       cycles, 0 of 72 over 18; of 8 and 16 bytes: 16 to 17, 0 of 72.
+       Four pieces: 16 to 18, 0 of 36. Five pieces, second to fourth of
+       8 bytes: 16 to 26, 24 of 36 over 18; the record holds the second
+       piece only. The listed ``latency`` run sends the three- and
+       four-piece shapes, and the slice's ``overlap`` run pieces of length
+       0 before the old tail, an old tail that does not follow the
+       recorded piece, and a recorded piece trimmed later.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``);
        ``kells_fra_tb +test=latency``; ``kells_slice_tb +test=overlap``
-     - pass: ``latency_multi`` shapes (commit 0dca1b3); ``latency`` and
-       ``overlap`` in both revisions (commit 0dca1b3)
+     - three and four pieces: pass, ``latency_multi`` shapes (commit
+       ff1a965), ``latency`` and ``overlap`` in both revisions (commit
+       ff1a965); five pieces: open, not fixed, fails, listed
    * - DR-54
      - [0,64) on ``ig0`` placed first, [64,128) MF 0 on ``ig1``; and
        [64,128) MF 1 placed first on one port, [0,64) on another, the

@@ -510,12 +510,13 @@ Known limits and listed misses
      - the split was set after measurement, 0.6 % slice and 2.4 % top
        (DR-32); top 2.398 %, slice 0.42 %
      - M4
-   * - last-fragment latency (DR-50, DR-52, DR-54)
+   * - last-fragment latency (DR-50, DR-52 to DR-54)
      - over the requirement's 18 cycles for heads that the writer's copy
-       doesn't hold, completion by a walk, and a first placed fragment
-       that is not the offset-0 one: 28 cycles at worst (*KELLS-FRA
-       specification and plan*, section "Latency budget")
-     - ``make bench-misses`` at commit 0dca1b3, ``latency_multi``
+       doesn't hold, five or more pieces with a short head, completion by
+       a walk, and a first placed fragment that is not the offset-0 one:
+       28 cycles at worst (*KELLS-FRA specification and plan*, section
+       "Latency budget")
+     - ``make bench-misses`` at commit ff1a965, ``latency_multi``
    * - bypass rate of short frames (DR-55)
      - below one beat a cycle for bypass frames of 3 and 4 beats: 0.434 at
        worst (*KELLS-FRA specification and plan*, section "Throughput")

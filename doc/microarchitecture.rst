@@ -472,21 +472,26 @@ Slice operation
    * a bypass frame, or an in-order completion of two pieces whose head lies
      wholly in the copy, pushes its last piece and reads no descriptor;
    * an in-order completion of three or more pieces whose head lies wholly
-     in the copy and whose old tail is the recorded second piece pushes the
-     second piece; the last piece follows in the next cycle;
+     in the copy pushes the recorded second piece when the record is live;
+     when the record names the old tail, the last piece follows in the next
+     cycle;
    * any other job that comes straight from a completion input reads its
      first descriptor: for an in-order completion of three or more pieces
-     with its head wholly in the copy, the old tail; it becomes the second
-     piece when it starts where the head ends, holds data and has MF set,
-     and the last piece follows it. Otherwise the walk reads from the head.
+     with its head wholly in the copy, the old tail. The old tail is the
+     next piece when it starts where the recorded piece (or, with no
+     record, the head) ends, holds data and has MF set, and the last piece
+     follows it. Otherwise the walk reads from the head.
 
-   After the second and last pieces, a walk from the head reads and frees
-   the descriptors before the old tail, whose pieces then have length 0.
+   After the early pieces, a walk from the head reads and frees the
+   descriptors before the old tail, whose pieces then have length 0 but for
+   the recorded piece. A walk of a job that pushed the recorded piece pushes
+   it again with nothing to send or free.
    The last piece of an in-order completion is fetched as soon as the job
    reaches it, and its descriptors are freed once its append has run.
    Under a 36-byte tunnel header the first beat leaves with datagram word 2
-   when the first 4 bytes of word 3 wait in the packer as a half word;
-   word 3 then brings no beat of its own.
+   when the first 4 bytes of word 3 wait in the packer as a half word, as
+   word 2 reaches the strip or while the strip holds it; word 3 then brings
+   no beat of its own.
 10. ``u_tscan`` offers one set a cycle, a full sweep of 256 sets within
     one tick; ``u_ctx`` takes a visit in a free port cycle. A valid way
     expires when its age, ``(now_ts - ts) mod 128``, is above the timeout.
@@ -597,8 +602,8 @@ Second-piece record (``u_bufwr`` to ``u_reader``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``sp_valid`` (the record is live and the copy valid), ``sp_desc``,
-``sp_blk`` (the fragment's descriptor and first block) and
-``sp_len[14:0]``. The writer takes a stored fragment with the copy's key
+``sp_blk`` (the fragment's descriptor and first block), ``sp_len[14:0]``
+and ``sp_end[15:0]`` (its end, in bytes). The writer takes a stored fragment with the copy's key
 and MF set whose offset is the copied fragment's length (``sp_take``). A
 new offset-0 fragment, a drop of the copy, a later fragment of the key
 that starts before the recorded fragment's end, or a fragment that takes

@@ -943,16 +943,21 @@ to 15, so that first beat leaves by cycle 18. Under a 36-byte header with
 an 8-byte offset-0 piece the first beat also needs the first 4 bytes of
 datagram word 3. Word 2 of the last fragment holds them, and the packer
 keeps them as a half word: the first beat leaves with datagram word 2 and
-that half, before the rest of word 3 arrives in beat 8.
+that half, before the rest of word 3 arrives in beat 8. When the half
+arrives a cycle after word 2, the first beat leaves with the word 2 that
+the strip holds.
 
-A datagram of three pieces whose offset-0 piece ends within the first
-stripped beat needs the second piece's first words too. The writer records
-the fragment that it stores after the copied offset-0 fragment, where that
-fragment starts at the copied fragment's end (its descriptor, first block
-and length). When the completion's old tail is that fragment, the reader
-takes the second piece from the record in the job's start cycle and the
-last piece in the next cycle, as it takes the head from the copy. Without
-the record it reads the old tail's descriptor in the start cycle.
+A datagram of three or four pieces whose offset-0 piece ends within the
+first stripped beat needs the next pieces' first words too. The writer
+records the fragment that it stores after the copied offset-0 fragment,
+where that fragment starts at the copied fragment's end (its descriptor,
+first block and length). The reader takes that second piece from the
+record in the job's start cycle, as it takes the head from the copy. When
+the completion's old tail is the recorded piece, the last piece follows in
+the next cycle. Otherwise the start cycle also reads the old tail's
+descriptor, and the old tail follows when it starts where the recorded
+piece ends. Without the record the start cycle reads the old tail, which
+follows the head when it starts where the head ends.
 
 The block bench's ``latency`` run sends every tunnel header length from 12
 to 36 bytes, offset-0 pieces with 1 to 8, 24, 64 and 256 inner bytes
@@ -960,17 +965,18 @@ to 36 bytes, offset-0 pieces with 1 to 8, 24, 64 and 256 inner bytes
 a last fragment of one byte or of 64 to 200 bytes, to every slice
 position, and in each position four datagrams whose last fragment
 arrives on the port after the offset-0 fragment's. It also sends the
-``latency_multi`` shapes below that meet the requirement: three pieces,
-and offset-0 pieces of 8 or 16 bytes under 28- to 36-byte tunnels at IHL
-13 to 15. In the four-state simulator at commit 0dca1b3 it measures 15 to
-18 cycles over 1,356 datagrams, 18 at worst in every slice position.
+``latency_multi`` shapes below that meet the requirement: three and four
+pieces, and offset-0 pieces of 8 or 16 bytes under 28- to 36-byte tunnels
+at IHL 13 to 15. In the four-state simulator at commit ff1a965 it measures
+15 to 18 cycles over 1,392 datagrams, 18 at worst in every slice
+position.
 
 The budget covers a datagram that completes in order, whose head piece
-is the offset-0 fragment in the writer's copy, with at most three pieces
+is the offset-0 fragment in the writer's copy, with at most four pieces
 where the offset-0 piece ends within the first stripped beat, and whose
 egress port the hint names. The block bench's ``latency_multi`` run sends
 the shapes below into every slice position, one datagram at a time, and
-``make bench-misses`` at commit 0dca1b3 measures (worst cycle in every
+``make bench-misses`` at commit ff1a965 measures (worst cycle in every
 slice position):
 
 .. list-table:: Shapes of the ``latency_multi`` run
@@ -1012,6 +1018,16 @@ slice position):
        the hint names the copy's
      - 27
      - 24 of 24
+   * - four pieces in order, the second and third of 8 bytes (tunnels of
+       12, 16, 36 bytes)
+     - 16 to 18
+     - 0 of 36
+   * - five pieces in order, the second to fourth of 8 bytes (tunnels of
+       12, 16, 36 bytes): the old tail does not follow the recorded piece,
+       so the reader finds the third piece by a walk from the head, one
+       descriptor in two cycles
+     - 16 to 26
+     - 24 of 36
 
 The misses are open. ``latency_multi`` stays out of the sign-off's bench
 lists while it fails. The shapes without a miss, and the two-port
@@ -1026,7 +1042,8 @@ give one word a cycle after it. The first beat leaves by cycle 18 only
 under a 12-byte tunnel header with the last fragment at IHL 5, and in
 cycle 19 at IHL 15. A second copy of an offset-0 fragment's first four
 words and its tag (about 560 flops a slice, estimate) would remove the
-miss.
+miss. Five or more pieces whose first beat needs the fourth piece are open
+too: the record holds the second piece only.
 
 An unfragmented frame carries its outer and tunnel headers in the same
 frame, so its first stripped beat can't leave before its inner frame
@@ -1035,7 +1052,7 @@ header length with 1, 24 and 256 inner bytes at IHL 5 and 15, and bounds
 each at 15 cycles after the edge that accepts the beat holding its inner
 frame's first byte. For a 16-byte tunnel header at IHL 5 that beat is beat
 3, and the bound is the requirements' 18 cycles. Counted from the frame's
-first beat, the run at commit 0dca1b3 measures 15 to 17 cycles at IHL 5
+first beat, the run at commit ff1a965 measures 15 to 17 cycles at IHL 5
 with tunnel headers of up to 32 bytes, 17 to 18 with 36 bytes, and 17 to
 20 at IHL 15.
 
@@ -1281,7 +1298,7 @@ these figures, each on a line ``FIGURE name value``.
        a line per datagram, and the figure line, the run's worst, at its
        end
      - at most 18, worst over the run; measured 15 to 18, 18 at worst in
-       every slice position (commit 0dca1b3)
+       every slice position (commit ff1a965)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. The reader asks for the port
