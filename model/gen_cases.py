@@ -788,6 +788,14 @@ def fra_latency(rng):
                              tag=tag)
                 script.idle(LATENCY_QUIET)
                 harness.model.sync()
+    # the latency_multi run's shapes that meet the limit, into every slice position:
+    # three and four pieces whose offset-0 piece ends within the first stripped beat,
+    # and an offset-0 piece of 8 or 16 bytes under a 28- to 36-byte tunnel at IHL 13
+    # to 15
+    sender = LatencySender(harness, tags=7)
+    for send_shape in LATENCY_PASSING_SENDERS:
+        for slice_index in range(km.SLICES):
+            send_shape(sender, rng, slice_index, slice_index % 4)
     harness.finish()
     return script
 
@@ -802,20 +810,24 @@ LATENCY_MULTI_SHAPES = (
     "offset-0 piece of 8 or 16 bytes, tunnel of 28 to 36 bytes, IHL 13 to 15",
     "completion by a walk, offset-0 piece last",
     "fragments on two ingress ports",
+    "four pieces, second and third of 8 bytes",
+    "five pieces, second to fourth of 8 bytes",
 )
 # IHL of the last fragment: 32, 36 and 40 option bytes make IHL 13, 14 and 15
 LATENCY_WIDE_OPTIONS = {13: bytes([0x01] * 32), 14: bytes([0x01] * 36), 15: bytes([0x01] * 40)}
 
 
 class LatencySender:
-    """Fragments of the latency_multi run, one at a time, each drained before the next."""
+    """Fragments of the latency runs, one at a time, each drained before the next. Tags
+    run from 1 to the last tag given."""
 
-    def __init__(self, harness):
+    def __init__(self, harness, tags=15):
         self.harness = harness
+        self.tags = tags
         self.tag = 0
 
     def next_tag(self):
-        self.tag = self.tag % 15 + 1
+        self.tag = self.tag % self.tags + 1
         return self.tag
 
     def send(self, port, frame, tag=0):
@@ -931,8 +943,38 @@ def multi_two_ports(sender, rng, slice_index, port):
                         tag=sender.next_tag())
 
 
+def send_short_pieces(sender, rng, slice_index, port, middles):
+    """Fragments in order: the offset-0 piece one byte past the tunnel (rounded up to 8),
+    then one 8-byte piece for each of middles, then the last fragment at IHL 5 or 15."""
+    for kind in ("erspan2_bare", "vxlan", "erspan3o_cks"):
+        header = len(tunnel_datagram(rng, kind, 0)[1])
+        inner = 1 + -(header + 1) % 8
+        for ihl in LATENCY_OPTIONS:
+            _, datagram = sender.datagram(kind, inner + 8 * middles + rng.randrange(64, 200), slice_index)
+            pieces = cut(datagram.data, [header + inner] + [8] * middles)
+            for piece in pieces[:-1]:
+                sender.send(port, datagram.frame(*piece))
+            sender.send(port, datagram.frame(*pieces[-1], options=LATENCY_OPTIONS[ihl]),
+                        tag=sender.next_tag())
+
+
+def multi_four_pieces(sender, rng, slice_index, port):
+    """Four fragments in order, the second and third of 8 bytes: the first three end
+    within the first stripped beat, and the writer's record names the second piece,
+    not the old tail."""
+    send_short_pieces(sender, rng, slice_index, port, 2)
+
+
+def multi_five_pieces(sender, rng, slice_index, port):
+    """Five fragments in order, the second to fourth of 8 bytes."""
+    send_short_pieces(sender, rng, slice_index, port, 3)
+
+
 LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head,
-                         multi_short_head, multi_walk_completion, multi_two_ports)
+                         multi_short_head, multi_walk_completion, multi_two_ports,
+                         multi_four_pieces, multi_five_pieces)
+# the shapes of LATENCY_MULTI_SENDERS that the latency run sends too
+LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_short_head, multi_four_pieces)
 
 
 def fra_latency_multi(rng):
@@ -1101,6 +1143,16 @@ def fra_tunnels(rng):
     protocol, data = tunnel_datagram(rng, "erspan3o_cks", 300)
     datagram = keys.next(protocol, data)
     harness.send_datagram(3, datagram, cut(data, [8, 16]), (2, 0, 1))
+
+    # a 36-byte header whose first beat leaves with datagram word 2 and the packer's half:
+    # offset-0 pieces of 8 and 40 bytes, in order, inner frames of 13 to 20 bytes, which
+    # end within that beat or within the half
+    for first in (8, 40):
+        for inner in (13, 16, 17, 20):
+            protocol, data = tunnel_datagram(rng, "erspan3o_cks", inner)
+            datagram = keys.next(protocol, data)
+            harness.send_datagram(1, datagram, cut(data, [first]))
+            harness.sync()
 
     # unfragmented bypass frames of each tunnel, and of unknown ones
     for kind in ("vxlan", "erspan2", "erspan3", "erspan3o", "gre_cks", "udp53", "gre_other"):
@@ -2386,6 +2438,47 @@ def slice_overlap(rng):
         protocol, data = tunnel_datagram(rng, "vxlan", 400 - 16)
         send_overlap_case(harness, rng, keys.next(protocol, data, apart=False), layout)
     harness.sync()
+    harness.counters()
+
+    # A piece of length 0 between the copied head and the old tail of an in-order
+    # completion: X = [8,16) first, then the head [0,16), which keeps X at length 0, then
+    # B = [16,24) after the head (the writer's record of the second piece) or before it
+    # (the old tail read first), then the last fragment. The reader sends B and the last
+    # piece, then frees X by a walk from the head.
+    for kind in ("erspan2_bare", "vxlan"):
+        for order in ((0, 1, 2, 3), (0, 2, 1, 3)):
+            protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+            datagram = keys.next(protocol, data, apart=False)
+            pieces = ((8, 16, 1), (0, 16, 1), (16, 24, 1), (24, len(data), 0))
+            for index in order:
+                start, end, mf = pieces[index]
+                harness.send(0, datagram.frame(start, data[start:end], mf))
+            harness.sync()
+    # Four pieces after the recorded second piece B = [16,24). The old tail [32,40)
+    # arrives before the gap [24,32) is filled, so it does not start where B ends: the
+    # walk from the head sends the pieces after B and skips B. And X = [16,24) before
+    # the head, which B then keeps at length 0 behind it, ahead of the old tail [24,32).
+    for kind in ("erspan2_bare", "vxlan"):
+        protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+        datagram = keys.next(protocol, data, apart=False)
+        for start, end, mf in ((0, 16, 1), (16, 24, 1), (32, 40, 1), (24, 32, 1), (40, len(data), 0)):
+            harness.send(0, datagram.frame(start, data[start:end], mf))
+        harness.sync()
+        protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+        datagram = keys.next(protocol, data, apart=False)
+        for start, end, mf in ((16, 24, 1), (0, 16, 1), (16, 24, 1), (24, 32, 1)):
+            harness.send(0, datagram.frame(start, data[start:end], mf))
+        harness.sync()
+        harness.send(0, datagram.frame(32, data[32:], 0))
+        harness.sync()
+    # C = [16,24) after the recorded second piece B = [16,32) trims B to [24,32), and B
+    # stays the old tail: the record is dropped, and B's descriptor is read
+    for kind in ("erspan2_bare", "vxlan"):
+        protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+        datagram = keys.next(protocol, data, apart=False)
+        for start, end, mf in ((0, 16, 1), (16, 32, 1), (16, 24, 1), (32, len(data), 0)):
+            harness.send(0, datagram.frame(start, data[start:end], mf))
+        harness.sync()
     harness.counters()
 
     # A zero-length owned piece ahead of a split's back piece that shares its chain: A =
