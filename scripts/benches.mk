@@ -1,5 +1,7 @@
 # The reset release runs in the four-state simulator, from an unknown start. The design
 # descriptions hold the same runs for the sign-off's bench, which is two-state.
+# In every four-state check below a run passes only with the simulator's exit 0 besides its
+# verdict line, since an RTL assertion's $error prints ERROR and leaves BENCH PASS as the last line.
 
 .PHONY: reset-release
 
@@ -14,11 +16,11 @@ reset-release:
 	for item in $(RESET_RELEASE_RUNS); do \
 	    bench=$${item%%:*}; run=$${item##*:}; \
 	    log=$(BUILD)/checks/reset_release/$${bench}_$$run.log; \
-	    $(call bench_simulate,$$bench,$$run,$$log); \
-	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    status=0; $(call bench_simulate,$$bench,$$run,$$log) || status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	        echo "reset-release: $$bench $$run PASS"; \
 	    else \
-	        failed=$$((failed + 1)); echo "reset-release: $$bench $$run FAIL, see $$log"; \
+	        failed=$$((failed + 1)); echo "reset-release: $$bench $$run FAIL (simulator exit $$status), see $$log"; \
 	        grep -h "ERROR" $$log | head -4; \
 	    fi; \
 	done; \
@@ -44,12 +46,12 @@ ring-check: eco-src
 	    for item in $(RING_CHECK_RUNS); do \
 	        bench=$${item%%:*}; run=$${item##*:}; runs=$$((runs + 1)); \
 	        log=$(CURDIR)/$(BUILD)/checks/ring_check/$${revision}_$${bench}_$$run.log; \
-	        $(call ring_check_simulate,$$root,$$bench,$$run,$$log); \
-	        if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
+	        status=0; $(call ring_check_simulate,$$root,$$bench,$$run,$$log) || status=$$?; \
+	        if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
 	           && grep -q "ring check: [0-9]* read words loaded" $$log; then \
 	            echo "ring-check: $$revision $$bench $$run PASS: $$(grep -h 'ring check: ' $$log | sed 's/.*ring check: //')"; \
 	        else \
-	            failed=$$((failed + 1)); echo "ring-check: $$revision $$bench $$run FAIL, see $$log"; \
+	            failed=$$((failed + 1)); echo "ring-check: $$revision $$bench $$run FAIL (simulator exit $$status), see $$log"; \
 	            grep -h "ERROR" $$log | head -4; \
 	        fi; \
 	    done; \
@@ -136,12 +138,12 @@ bench-misses:
 	for item in kells_fra_tb:latency_multi kells_slice_tb:bypass_runt; do \
 	    bench=$${item%%:*}; run=$${item##*:}; \
 	    log=$(BENCH_MISSES_OUT)/$${bench}_$$run.log; \
-	    $(call bench_simulate,$$bench,$$run +error_limit=100000,$$log); \
+	    status=0; $(call bench_simulate,$$bench,$$run +error_limit=100000,$$log) || status=$$?; \
 	    if [ "$$run" = latency_multi ]; then \
 	        python3 scripts/latency_shapes.py $$log || failed=$$((failed + 1)); \
 	    fi; \
 	    grep -h "^FIGURE" $$log | sed "s/^/bench-misses: $$bench $$run /"; \
-	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	        echo "bench-misses: $$bench $$run PASS"; \
 	    elif grep -q "^BENCH FAIL" $$log; then \
 	        failed=$$((failed + 1)); echo "bench-misses: $$bench $$run FAIL, $$(grep -c '^ERROR' $$log) errors, see $$log"; \
@@ -178,12 +180,12 @@ step-check: eco-src
 	    for item in $$items; do \
 	        bench=$${item%%:*}; run=$${item##*:}; runs=$$((runs + 1)); \
 	        log=$(CURDIR)/$(BUILD)/checks/step_check/$${revision}_$${bench}_$$run.log; \
-	        $(call step_check_simulate,$$root,$$bench,$$run,$$log); \
-	        if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
+	        status=0; $(call step_check_simulate,$$root,$$bench,$$run,$$log) || status=$$?; \
+	        if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
 	           && grep -q "step check: [1-9][0-9]* steps" $$log; then \
 	            echo "step-check: $$revision $$bench $$run PASS: $$(grep -h 'step check: ' $$log | sed 's/.*step check: //')"; \
 	        else \
-	            failed=$$((failed + 1)); echo "step-check: $$revision $$bench $$run FAIL, see $$log"; \
+	            failed=$$((failed + 1)); echo "step-check: $$revision $$bench $$run FAIL (simulator exit $$status), see $$log"; \
 	            grep -h "ERROR" $$log | head -4; \
 	        fi; \
 	    done; \

@@ -152,7 +152,9 @@ eco-cases:
 	@echo "eco-cases: $$(ls $(ECO_CHECKS)/cases/base | wc -l) base and $$(ls $(ECO_CHECKS)/cases/eco | wc -l) eco files equal the generator's output"
 
 # Both benches in the four-state simulator: the eco revision from the patched tree with its design
-# descriptions' runs, and the base revision from the checkout with its own, unchanged
+# descriptions' runs, and the base revision from the checkout with its own, unchanged. A run
+# passes on BENCH PASS as its last line, no BENCH FAIL and the simulator's exit 0, which an RTL
+# assertion's $error makes 1.
 eco-benches: eco-src
 	@rm -rf $(ECO_CHECKS)/benches
 	@mkdir -p $(ECO_CHECKS)/benches
@@ -162,11 +164,11 @@ eco-benches: eco-src
 	    IFS=: read revision tree bench design <<< "$$item"; \
 	    for run in $$(python3 -c 'import json, sys; print(" ".join(p.split("=", 1)[1] for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $$design); do \
 	        log=$(ECO_CHECKS)/benches/$${revision}_$${bench}_$$run.log; \
-	        $(call eco_simulate,$$tree,$$bench,$$run,$$log); \
-	        if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        status=0; $(call eco_simulate,$$tree,$$bench,$$run,$$log) || status=$$?; \
+	        if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	            passed=$$((passed + 1)); echo "eco-benches: $$revision $$bench $$run PASS"; \
 	        else \
-	            failed=$$((failed + 1)); echo "eco-benches: $$revision $$bench $$run FAIL, see $$log"; \
+	            failed=$$((failed + 1)); echo "eco-benches: $$revision $$bench $$run FAIL (simulator exit $$status), see $$log"; \
 	        fi; \
 	    done; \
 	done; \
