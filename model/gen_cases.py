@@ -1117,8 +1117,32 @@ def fra_tunnels(rng):
 
     # ERSPAN III datagrams whose middle fragment is a short frame, cut at egress
     cut_frame_keep(harness, rng)
+
+    # in every slice, an 8-byte offset-0 piece started from the writer's copy behind
+    # the other tunnel's start from its copy
+    for slice_index in range(km.SLICES):
+        short_head_after_other_tunnel(harness, rng, slice_index % 4, slice_index)
     harness.finish(full=True)
     return script
+
+
+def short_head_after_other_tunnel(harness, rng, port, slice_index=None):
+    """An 8-byte offset-0 piece whose datagram starts from the writer's copy, in order,
+    behind a datagram of the other tunnel that started from its copy of 64 bytes. The
+    reader packs the 8 copied bytes with the next piece's first fetched half; their
+    tunnel header differs from the other tunnel's first 8 bytes, so a copied half lost
+    or taken from the datagram before ends the frame as a bad tunnel. Each datagram
+    starts with the reader idle, the condition of a start from the copy."""
+    for first_kind, short_kind in (("vxlan", "erspan2"), ("erspan2", "vxlan")):
+        for kind, head in ((first_kind, 64), (short_kind, 8)):
+            harness.sync()
+            protocol, data = tunnel_datagram(rng, kind, rng.randrange(100, 300))
+            if slice_index is None:
+                datagram = harness.keys.next(protocol, data, apart=False)
+            else:
+                datagram = harness.keys.next(protocol, data, slice_index=slice_index)
+            harness.send_datagram(port, datagram, cut(data, [head]))
+    harness.sync()
 
 
 def fra_exhaust(rng):
@@ -2304,6 +2328,10 @@ def slice_orders(rng):
                 harness.send_datagram(3, datagram, cut(data, [64]), order)
     protocol, data = tunnel_datagram(rng, "vxlan", 0)
     harness.send(2, keys.next(protocol, data, apart=False).frame(0, data, 0))
+
+    # an 8-byte offset-0 piece started from the writer's copy behind the other
+    # tunnel's start from its copy
+    short_head_after_other_tunnel(harness, rng, 1)
     harness.finish()
     return script
 
