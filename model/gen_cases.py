@@ -1485,6 +1485,9 @@ def fra_review(rng):
     review_walk_stop(harness, rng, slice_index=3, stale_count=60, tag=9, bound=BOUND_WALK_STOP)
     review_frees_meet(harness, rng, slice_index=1, count=80)
     review_trimmed_final(harness, rng, slice_index=1)
+    for slice_index in range(km.SLICES):
+        review_drop_behind_walks(harness, rng, slice_index)
+    review_writes_meet_reads(harness, rng, 0, 4)
     harness.counters(full=True, top_full=False)
     review_tick_races(harness, rng)
     for slice_index in (4, 5):
@@ -1640,6 +1643,75 @@ def review_frees_meet(harness, rng, slice_index, count):
         script.gap(sent_port, rng.randrange(8))
         harness.send_datagram(sent_port, datagram, cut(datagram.data, [64]))
     harness.sync()
+
+
+def review_drop_behind_walks(harness, rng, slice_index, count=24):
+    """A set-full drop that starts only after the writer has finished a later fragment.
+    Two open datagrams fill a set; a datagram of count fragments in order but for the
+    first walks its whole list at each fragment; a fragment of a new key to the full
+    set is dropped, and its command waits behind the walks while the writer stores the
+    datagram that follows. The drop must then go at once: the following datagram
+    completes in order only after it, and the walked datagram and the two open ones
+    complete last."""
+    port = slice_index % 4
+    keys = harness.keys
+    set_index = rng.randrange(256)
+    held = []
+    for _ in range(2):
+        protocol, data = sized_datagram(rng, "vxlan", 200)
+        datagram = keys.next(protocol, data, slice_index=slice_index, set_index=set_index)
+        pieces = cut(data, [64])
+        harness.send(port, datagram.frame(*pieces[0]))
+        held.append((datagram, pieces))
+    protocol, data = sized_datagram(rng, "vxlan", 24 + (count - 1) * 8)
+    while True:
+        walked = keys.next(protocol, data, slice_index=slice_index)
+        if km.hash_key(walked.key)[0] != set_index:
+            break
+    walked_pieces = cut(data, [24] + [8] * (count - 2))
+    for piece in walked_pieces[1:]:
+        harness.send(port, walked.frame(*piece))
+    protocol, data = sized_datagram(rng, "vxlan", 200)
+    dropped = keys.next(protocol, data, slice_index=slice_index, set_index=set_index)
+    harness.send(port, dropped.frame(*cut(data, [64])[0]))
+    following = random_datagram(rng, keys, kinds=("vxlan",), length_range=(100, 300),
+                                slice_index=slice_index)
+    harness.send_datagram(port, following, cut(following.data, [64]))
+    harness.send(port, walked.frame(*walked_pieces[0]))
+    for datagram, pieces in held:
+        harness.send(port, datagram.frame(*pieces[1]))
+    harness.sync()
+
+
+def review_writes_meet_reads(harness, rng, slice_index, rounds, read_pieces=48, small_pieces=12):
+    """Walk writes of the ordering engine beside the reader's descriptor reads, which take
+    the descriptor pool's port every other cycle when both ask. Each round sends 8-byte
+    pieces of two datagrams without their first, then completes a datagram of many
+    8-byte pieces in order, whose descriptors the reader then reads one after another,
+    and at once sends for each of the two a fragment over all its 8-byte pieces: its
+    walk rewrites every piece it covers, one a cycle. The first and last fragments of
+    the two follow."""
+    port = slice_index % 4
+    keys = harness.keys
+    for _ in range(rounds):
+        covered = []
+        for _ in range(2):
+            protocol, data = sized_datagram(rng, "vxlan", 24 + 8 * small_pieces + rng.randrange(40, 200))
+            datagram = keys.next(protocol, data, slice_index=slice_index)
+            pieces = cut(data, [24] + [8] * small_pieces)
+            for piece in pieces[1:-1]:
+                harness.send(port, datagram.frame(*piece))
+            covered.append((datagram, pieces))
+        protocol, data = sized_datagram(rng, "vxlan", 24 + 8 * read_pieces)
+        read = keys.next(protocol, data, slice_index=slice_index)
+        harness.send_datagram(port, read, cut(data, [24] + [8] * (read_pieces - 1)))
+        for datagram, pieces in covered:
+            end = 24 + 8 * small_pieces
+            harness.send(port, datagram.frame(24, datagram.data[24:end], 1))
+        for datagram, pieces in covered:
+            harness.send(port, datagram.frame(*pieces[0]))
+            harness.send(port, datagram.frame(*pieces[-1]))
+        harness.sync()
 
 
 def send_gapped_walks(harness, rng, port, slice_index, count):
