@@ -1489,6 +1489,7 @@ def fra_review(rng):
         review_drop_behind_walks(harness, rng, slice_index)
     review_writes_meet_reads(harness, rng, 0, 4)
     harness.counters(full=True, top_full=False)
+    review_visit_behind_walks(harness, rng)
     review_tick_races(harness, rng)
     for slice_index in (4, 5):
         review_covered_final(harness, rng, slice_index)
@@ -1597,6 +1598,28 @@ def review_tick_races(harness, rng):
         send_gapped_walks(harness, rng, port, slice_index=2, count=56)
     harness.model.slices[2].expire_key(orphan.key, 250)
     harness.send(2, orphan.frame(*orphan_pieces[1]))
+
+
+def review_visit_behind_walks(harness, rng, walk_wait=6700, count=30, orphan_set=200):
+    """A scanner visit of a set while walks of four other sets are open, timed from a
+    reset. The orphan, stamped in tick 0 in slice 2, expires in the sweep of tick 2.
+    Walks of four long lists in slice 2 run from before tick 2 until well after the
+    sweep's visit of the orphan's set, with the orphan's last fragment behind them:
+    the visit must not wait for the walks of other sets, so the orphan is evicted
+    first and its last fragment opens a new datagram, which no frame ends. The next
+    case's reset clears it."""
+    harness.reset()
+    harness.configure_timeout(1)
+    protocol, data = sized_datagram(rng, "vxlan", 600)
+    orphan = harness.keys.next(protocol, data, slice_index=2, set_index=orphan_set)
+    orphan_pieces = cut(data, [256])
+    harness.send(2, orphan.frame(*orphan_pieces[0]))
+    harness.script.wait(walk_wait)
+    for port in range(4):
+        send_gapped_walks(harness, rng, port, slice_index=2, count=count)
+    harness.model.slices[2].expire_key(orphan.key, orphan_set)
+    harness.send(2, orphan.frame(*orphan_pieces[1]))
+    harness.sync()
 
 
 def review_covered_final(harness, rng, slice_index):
