@@ -1132,10 +1132,12 @@ def short_head_after_other_tunnel(harness, rng, port, slice_index=None):
     reader packs the 8 copied bytes with the next piece's first fetched half; their
     tunnel header differs from the other tunnel's first 8 bytes, so a copied half lost
     or taken from the datagram before ends the frame as a bad tunnel. Each datagram
-    starts with the reader idle, the condition of a start from the copy."""
+    starts with the reader idle, the condition of a start from the copy: 32 cycles
+    with no egress beat follow the frame before it."""
     for first_kind, short_kind in (("vxlan", "erspan2"), ("erspan2", "vxlan")):
         for kind, head in ((first_kind, 64), (short_kind, 8)):
-            harness.sync()
+            harness.script.idle(LATENCY_QUIET)
+            harness.model.sync()
             protocol, data = tunnel_datagram(rng, kind, rng.randrange(100, 300))
             if slice_index is None:
                 datagram = harness.keys.next(protocol, data, apart=False)
