@@ -499,9 +499,14 @@ Known limits and listed misses
        passed too; the overlap of the two draws is not known
      - M4; S9, R20
    * - surviving mutants without a test
-     - slice 9, 90, 94; top 14, 93; ``eco`` top 14, 22, 91, 93; ``eco``
-       slice 9, 28, 90, 94; each read as changing no output, none proved
-     - R19
+     - ``eco`` top 91 of M6's draw (``word_first`` inverted in the
+       reader's ``word_hi``): it changes only a piece whose chain skip is
+       odd, and in ``eco`` only a discarded datagram has one; read, not
+       proved. M6's other survivors (slice and ``eco`` slice 94; top 90,
+       96, 101, 108; ``eco`` top 90, 96, 108, the last taken as top 108's
+       mutant) each fail a bench run when made by hand in a copy of the
+       RTL; the sign-off's mutants check has not run on the new cases
+     - M6; R35
    * - top setup and hold
      - setup +40.7 ps at SS, hold +12.5 ps at FF (``base``); the flow's own
        final report gives +33.1 ps and +12.5 ps

@@ -35,7 +35,9 @@ find it (R34); `make signoff` has not run again since.
 M6 is not a release: no `make release` ran on this RTL.
 Release 1.0 stays commit ab31e54 (run M5), built from its own checkout.
 Commits after 0252a62 add bench cases (the chained grant's order in the
-`review` run, IHL 15 frames of 49 to 73 bytes in `block_limits`), the
+`review` run, IHL 15 frames of 49 to 73 bytes in `block_limits`, tests for
+M6's surviving mutants in the slice's `orders` run and the block's `tunnels`
+and `review` runs, R35), the
 out-of-list runs of the open misses (`make bench-misses`), a check of the
 done counters (`make step-check`), documents and run records; they change
 no RTL, constraint or layout script, but for two. Commits 8e45188 and c907ddf
