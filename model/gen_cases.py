@@ -1169,8 +1169,34 @@ def fra_tunnels(rng):
 
     # ERSPAN III datagrams whose middle fragment is a short frame, cut at egress
     cut_frame_keep(harness, rng)
+
+    # in every slice, an 8-byte offset-0 piece started from the writer's copy behind
+    # the other tunnel's start from its copy
+    for slice_index in range(km.SLICES):
+        short_head_after_other_tunnel(harness, rng, slice_index % 4, slice_index)
     harness.finish(full=True)
     return script
+
+
+def short_head_after_other_tunnel(harness, rng, port, slice_index=None):
+    """An 8-byte offset-0 piece whose datagram starts from the writer's copy, in order,
+    behind a datagram of the other tunnel that started from its copy of 64 bytes. The
+    reader packs the 8 copied bytes with the next piece's first fetched half; their
+    tunnel header differs from the other tunnel's first 8 bytes, so a copied half lost
+    or taken from the datagram before ends the frame as a bad tunnel. Each datagram
+    starts with the reader idle, the condition of a start from the copy: 32 cycles
+    with no egress beat follow the frame before it."""
+    for first_kind, short_kind in (("vxlan", "erspan2"), ("erspan2", "vxlan")):
+        for kind, head in ((first_kind, 64), (short_kind, 8)):
+            harness.script.idle(LATENCY_QUIET)
+            harness.model.sync()
+            protocol, data = tunnel_datagram(rng, kind, rng.randrange(100, 300))
+            if slice_index is None:
+                datagram = harness.keys.next(protocol, data, apart=False)
+            else:
+                datagram = harness.keys.next(protocol, data, slice_index=slice_index)
+            harness.send_datagram(port, datagram, cut(data, [head]))
+    harness.sync()
 
 
 def fra_exhaust(rng):
@@ -1513,7 +1539,11 @@ def fra_review(rng):
     review_walk_stop(harness, rng, slice_index=3, stale_count=60, tag=9, bound=BOUND_WALK_STOP)
     review_frees_meet(harness, rng, slice_index=1, count=80)
     review_trimmed_final(harness, rng, slice_index=1)
+    for slice_index in range(km.SLICES):
+        review_drop_behind_walks(harness, rng, slice_index)
+    review_writes_meet_reads(harness, rng, 0, 4)
     harness.counters(full=True, top_full=False)
+    review_visit_behind_walks(harness, rng)
     review_tick_races(harness, rng)
     for slice_index in (4, 5):
         review_covered_final(harness, rng, slice_index)
@@ -1624,6 +1654,28 @@ def review_tick_races(harness, rng):
     harness.send(2, orphan.frame(*orphan_pieces[1]))
 
 
+def review_visit_behind_walks(harness, rng, walk_wait=6700, count=30, orphan_set=200):
+    """A scanner visit of a set while walks of four other sets are open, timed from a
+    reset. The orphan, stamped in tick 0 in slice 2, expires in the sweep of tick 2.
+    Walks of four long lists in slice 2 run from before tick 2 until well after the
+    sweep's visit of the orphan's set, with the orphan's last fragment behind them:
+    the visit must not wait for the walks of other sets, so the orphan is evicted
+    first and its last fragment opens a new datagram, which no frame ends. The next
+    case's reset clears it."""
+    harness.reset()
+    harness.configure_timeout(1)
+    protocol, data = sized_datagram(rng, "vxlan", 600)
+    orphan = harness.keys.next(protocol, data, slice_index=2, set_index=orphan_set)
+    orphan_pieces = cut(data, [256])
+    harness.send(2, orphan.frame(*orphan_pieces[0]))
+    harness.script.wait(walk_wait)
+    for port in range(4):
+        send_gapped_walks(harness, rng, port, slice_index=2, count=count)
+    harness.model.slices[2].expire_key(orphan.key, orphan_set)
+    harness.send(2, orphan.frame(*orphan_pieces[1]))
+    harness.sync()
+
+
 def review_covered_final(harness, rng, slice_index):
     """A newer fragment with MF set covers the MF-clear piece, which then ends nothing."""
     protocol, data = sized_datagram(rng, "vxlan", 1200)
@@ -1668,6 +1720,75 @@ def review_frees_meet(harness, rng, slice_index, count):
         script.gap(sent_port, rng.randrange(8))
         harness.send_datagram(sent_port, datagram, cut(datagram.data, [64]))
     harness.sync()
+
+
+def review_drop_behind_walks(harness, rng, slice_index, count=24):
+    """A set-full drop that starts only after the writer has finished a later fragment.
+    Two open datagrams fill a set; a datagram of count fragments in order but for the
+    first walks its whole list at each fragment; a fragment of a new key to the full
+    set is dropped, and its command waits behind the walks while the writer stores the
+    datagram that follows. The drop must then go at once: the following datagram
+    completes in order only after it, and the walked datagram and the two open ones
+    complete last."""
+    port = slice_index % 4
+    keys = harness.keys
+    set_index = rng.randrange(256)
+    held = []
+    for _ in range(2):
+        protocol, data = sized_datagram(rng, "vxlan", 200)
+        datagram = keys.next(protocol, data, slice_index=slice_index, set_index=set_index)
+        pieces = cut(data, [64])
+        harness.send(port, datagram.frame(*pieces[0]))
+        held.append((datagram, pieces))
+    protocol, data = sized_datagram(rng, "vxlan", 24 + (count - 1) * 8)
+    while True:
+        walked = keys.next(protocol, data, slice_index=slice_index)
+        if km.hash_key(walked.key)[0] != set_index:
+            break
+    walked_pieces = cut(data, [24] + [8] * (count - 2))
+    for piece in walked_pieces[1:]:
+        harness.send(port, walked.frame(*piece))
+    protocol, data = sized_datagram(rng, "vxlan", 200)
+    dropped = keys.next(protocol, data, slice_index=slice_index, set_index=set_index)
+    harness.send(port, dropped.frame(*cut(data, [64])[0]))
+    following = random_datagram(rng, keys, kinds=("vxlan",), length_range=(100, 300),
+                                slice_index=slice_index)
+    harness.send_datagram(port, following, cut(following.data, [64]))
+    harness.send(port, walked.frame(*walked_pieces[0]))
+    for datagram, pieces in held:
+        harness.send(port, datagram.frame(*pieces[1]))
+    harness.sync()
+
+
+def review_writes_meet_reads(harness, rng, slice_index, rounds, read_pieces=48, small_pieces=12):
+    """Walk writes of the ordering engine beside the reader's descriptor reads, which take
+    the descriptor pool's port every other cycle when both ask. Each round sends 8-byte
+    pieces of two datagrams without their first, then completes a datagram of many
+    8-byte pieces in order, whose descriptors the reader then reads one after another,
+    and at once sends for each of the two a fragment over all its 8-byte pieces: its
+    walk rewrites every piece it covers, one a cycle. The first and last fragments of
+    the two follow."""
+    port = slice_index % 4
+    keys = harness.keys
+    for _ in range(rounds):
+        covered = []
+        for _ in range(2):
+            protocol, data = sized_datagram(rng, "vxlan", 24 + 8 * small_pieces + rng.randrange(40, 200))
+            datagram = keys.next(protocol, data, slice_index=slice_index)
+            pieces = cut(data, [24] + [8] * small_pieces)
+            for piece in pieces[1:-1]:
+                harness.send(port, datagram.frame(*piece))
+            covered.append((datagram, pieces))
+        protocol, data = sized_datagram(rng, "vxlan", 24 + 8 * read_pieces)
+        read = keys.next(protocol, data, slice_index=slice_index)
+        harness.send_datagram(port, read, cut(data, [24] + [8] * (read_pieces - 1)))
+        for datagram, pieces in covered:
+            end = 24 + 8 * small_pieces
+            harness.send(port, datagram.frame(24, datagram.data[24:end], 1))
+        for datagram, pieces in covered:
+            harness.send(port, datagram.frame(*pieces[0]))
+            harness.send(port, datagram.frame(*pieces[-1]))
+        harness.sync()
 
 
 def send_gapped_walks(harness, rng, port, slice_index, count):
@@ -2356,6 +2477,10 @@ def slice_orders(rng):
                 harness.send_datagram(3, datagram, cut(data, [64]), order)
     protocol, data = tunnel_datagram(rng, "vxlan", 0)
     harness.send(2, keys.next(protocol, data, apart=False).frame(0, data, 0))
+
+    # an 8-byte offset-0 piece started from the writer's copy behind the other
+    # tunnel's start from its copy
+    short_head_after_other_tunnel(harness, rng, 1)
     harness.finish()
     return script
 
