@@ -93,6 +93,13 @@ module kells_bufwr (
     output reg          lh_valid,
     output reg  [1:0]   lh_port,
 
+    // placed fragments, from the command to the ordering engine: the egress
+    // port of the copied fragment's datagram
+    input  wire         oc_valid,
+    input  wire [1:0]   oc_type,
+    input  wire [7:0]   oc_desc,
+    input  wire [1:0]   oc_port,
+
     output reg  [8:0]   free_blocks,
     output reg          init_done,
     output wire         busy,
@@ -250,7 +257,10 @@ module kells_bufwr (
     // Copy of the first four words of the last stored offset-0 fragment, or of
     // all its words when it is shorter. Its head piece stays as written until a
     // later fragment of the same key overlaps it or its descriptor is taken
-    // again, and either drops the copy.
+    // again, and either drops the copy. Its port starts as the fragment's own
+    // ingress port and becomes its datagram's egress port once the context
+    // pipeline places the fragment (the append or walk command of its
+    // descriptor).
     reg         snoop_live;
     reg         snoop_current;
     reg         snoop_done;
@@ -264,6 +274,8 @@ module kells_bufwr (
     wire        snoop_hit    = snoop_live & stored_frag & (meta_offset != 13'd0)
                                & ((key_match & ({meta_offset, 3'b000} < snoop_len)) | (da_idx == sn_desc));
     wire        snoop_word   = snoop_current & word_new & (word_count < 11'd4);
+    wire        port_placed  = oc_valid & ~oc_type[1] & (oc_desc == sn_desc);
+    wire [1:0]  copy_port    = port_placed ? oc_port : snoop_port;
 
     // every word of the fragment up to the fourth is copied by the time it is done
     assign sn_valid = snoop_live & snoop_done;
@@ -334,7 +346,6 @@ module kells_bufwr (
     always @(posedge snoop_fields_clk) begin
         snoop_key  <= meta_key;
         snoop_len  <= meta_len;
-        snoop_port <= meta_port;
         sn_desc    <= da_idx;
         sn_blk     <= first_block;
         sn_halves  <= (meta_len >= 16'd64) ? 4'd8 : {1'b0, meta_len[5:3]};
@@ -349,7 +360,7 @@ module kells_bufwr (
             lh_valid      <= 1'b0;
         end else begin
             lh_valid <= stored_frag & ~meta_mf & (meta_offset != 13'd0);
-            lh_port  <= (snoop_live & key_match) ? snoop_port : meta_port;
+            lh_port  <= (snoop_live & key_match) ? copy_port : meta_port;
 
             if (tail_pending & snoop_current) begin
                 snoop_current <= 1'b0;
@@ -368,6 +379,17 @@ module kells_bufwr (
                 snoop_live    <= 1'b0;
                 snoop_current <= 1'b0;
             end
+        end
+    end
+
+    // The copy's port: the fragment's ingress port at a new copy, then the
+    // egress port that the placing command carries. Command types 0 and 1
+    // (append, walk) place a fragment; an eviction or a drop places none.
+    always @(posedge clk) begin
+        if (snoop_start) begin
+            snoop_port <= meta_port;
+        end else if (port_placed) begin
+            snoop_port <= oc_port;
         end
     end
 
