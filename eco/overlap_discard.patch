@@ -9,7 +9,7 @@
  // The descriptor free map sits in flops with a prefetched allocation offer.
  module kells_order (
      input  wire         clk,
-@@ -405,6 +407,8 @@
+@@ -406,6 +408,8 @@
      wire         overlap_encloses = piece_before & piece_passes & ~piece_empty;
      wire         overlap_covered = ~piece_before & ~piece_after & ~piece_passes & ~piece_empty;
      wire         overlap_back = ~piece_before & ~piece_after & piece_passes & ~piece_empty;
@@ -18,12 +18,12 @@
  
      // trimmed words
      wire [14:0]  back_len = piece_end[14:0] - frag_end[14:0];
-@@ -673,7 +677,7 @@
-                 if (do_split) begin
-                     split_pending <= 1'b1;
-                 end
--                if (no_split) begin
-+                if (no_split | (emit_piece & overlap_any)) begin
-                     discard_add <= 1'b1;
-                 end
-                 if (counts) begin
+@@ -438,7 +442,7 @@
+     wire         no_split = emit_piece & ~inserted & overlap_encloses & ~spare_ready;
+     wire         emit = eval & (emit_frag | emit_second | emit_piece);
+     // the emitted element marks the datagram for discard
+-    wire         mark_discard = no_split;
++    wire         mark_discard = no_split | (emit_piece & overlap_any);
+ 
+     // emitted element
+     reg  [63:0]  element_word;

@@ -648,12 +648,13 @@ bind kells_order kells_bank_gate_check #(.NAME("write queue"), .GATES(2)) u_writ
     .write (rst ? 2'd0 : ({1'b0, write_pop} | (write_push ? (2'd1 << write_slot[0]) : 2'd0))),
     .gclk (write_clk));
 
-bind kells_order kells_bank_gate_check #(.NAME("search, current, result, split, element, tail"), .GATES(6))
-    u_fields_check (
+bind kells_order kells_bank_gate_check #(.NAME("search, current, result, completion, split, element, tail"),
+    .GATES(7)) u_fields_check (
     .clk (clk), .scan_en (scan_en),
-    .write ({launch, start, ~rst & (state == ST_WALK) & eval & stop, ~start & (state == ST_WALK) & emit & do_split,
-             ~start & (state == ST_WALK) & emit, append_capture}),
-    .gclk ({search_clk, current_clk, result_clk, split_clk, element_clk, tail_clk}));
+    .write ({launch, start, ~rst & (state == ST_WALK) & eval & stop,
+             ~rst & (early_complete | ((state == ST_WALK) & eval & stop & ~early_sent)),
+             ~start & (state == ST_WALK) & emit & do_split, ~start & (state == ST_WALK) & emit, append_capture}),
+    .gclk ({search_clk, current_clk, result_clk, complete_clk, split_clk, element_clk, tail_clk}));
 
 // Reader storage
 bind kells_reader kells_bank_gate_check #(.NAME("queue fields"), .GATES(8)) u_queue_check (

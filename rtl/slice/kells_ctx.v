@@ -59,6 +59,10 @@ module kells_ctx (
     output reg  [7:0]   cc_prior_idx,
     input  wire         rq_space,
 
+    // walk hint to the reader
+    output reg          wh_valid,
+    output reg  [1:0]   wh_port,
+
     // scanner
     input  wire         sv_valid,
     input  wire [7:0]   sv_set,
@@ -680,6 +684,17 @@ module kells_ctx (
         evict_list1 <= {rdata1[125:98], rdata1[89]};
     end
 
+    // Walk hint: an offset-0 fragment that opens a walk may complete its
+    // datagram, so the reader may ask for the entry's egress port at once.
+    always @(posedge clk) begin
+        if (rst) begin
+            wh_valid <= 1'b0;
+        end else begin
+            wh_valid <= walk_start & (u_offset == 13'd0);
+        end
+        wh_port <= u_base_upper[29:28];
+    end
+
     // commands and events
     wire        u_command = u_valid & (u_append | u_walk | u_drop);
 
@@ -735,7 +750,7 @@ module kells_ctx (
     end
 
     assign busy = clearing | (|slot_valid) | c_valid | u_valid | w_valid | evict_busy
-                  | oc_valid | cc_valid | ev_accepted | ev_drop_ctx | ev_timeout | ev_refused;
+                  | oc_valid | cc_valid | wh_valid | ev_accepted | ev_drop_ctx | ev_timeout | ev_refused;
 
     // assertions
     // These checks and the shadow state behind them are read by assertions

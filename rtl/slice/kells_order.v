@@ -41,6 +41,7 @@ module kells_order (
     output reg  [1:0]   wc_port,
     output reg  [7:0]   wc_proto,
     output reg          wc_discard,
+    output reg          wc_open,
     input  wire         rq_space,
 
     // descriptor allocation
@@ -436,6 +437,8 @@ module kells_order (
     wire         do_split = eval & emit_piece & ~inserted & overlap_encloses & spare_ready;
     wire         no_split = emit_piece & ~inserted & overlap_encloses & ~spare_ready;
     wire         emit = eval & (emit_frag | emit_second | emit_piece);
+    // the emitted element marks the datagram for discard
+    wire         mark_discard = no_split;
 
     // emitted element
     reg  [63:0]  element_word;
@@ -506,6 +509,16 @@ module kells_order (
 
     // walk result
     wire [7:0]   result_tail = exhausted ? prev_idx : cur_tail;
+
+    // Early completion: an older piece, emitted after the new fragment, that
+    // joins the run from offset 0 with MF clear completes the datagram. The
+    // head is final then, the list still ends at the old tail, and the walk
+    // stops at its next evaluation, so the completion goes to the reader at
+    // once. The reader reads no descriptor of it before the walk's pool writes
+    // are done (wc_open). A walk completed by the new fragment or by a split's
+    // second piece completes in the cycle after its result write.
+    wire         early_complete = emit & emit_piece & inserted & counts & joins & ~element_mf;
+    reg          early_sent;
     wire         walk_finish = (state == ST_WALK) & walk_done & (write_count == 2'd0) & ~fetch_wait;
 
     // Fetch queue entries, one clock gate each. An evaluated piece moves
@@ -599,6 +612,7 @@ module kells_order (
             write_count <= 2'd0;
             fetch_wait <= 1'b0;
             walk_done <= 1'b0;
+            early_sent <= 1'b0;
         end else begin
             fetch_wait <= fetch_issue;
 
@@ -617,6 +631,12 @@ module kells_order (
                 walk_done <= 1'b0;
             end else if (eval & stop) begin
                 walk_done <= 1'b1;
+            end
+
+            if (start) begin
+                early_sent <= 1'b0;
+            end else if (early_complete) begin
+                early_sent <= 1'b1;
             end
         end
 
@@ -673,7 +693,7 @@ module kells_order (
                 if (do_split) begin
                     split_pending <= 1'b1;
                 end
-                if (no_split) begin
+                if (mark_discard) begin
                     discard_add <= 1'b1;
                 end
                 if (counts) begin
@@ -768,13 +788,21 @@ module kells_order (
             oc_done_idx <= 8'hff;
             or_valid <= 1'b0;
             wc_valid <= 1'b0;
+            wc_open <= 1'b0;
             ec_valid <= 1'b0;
             chase_wait <= 1'b0;
             append_step <= STEP_TAIL_READ;
         end else begin
-            // The completion follows in the cycle after the result is taken,
-            // so that a header issued after the result completes later.
-            wc_valid <= or_valid & or_ready & result_complete;
+            // An early completion goes in the cycle after the walk finds it.
+            // Otherwise the completion follows in the cycle after the result
+            // is taken, so that a header issued after the result completes
+            // later.
+            wc_valid <= early_complete | (or_valid & or_ready & result_complete);
+            if (early_complete) begin
+                wc_open <= 1'b1;
+            end else if (walk_finish) begin
+                wc_open <= 1'b0;
+            end
             if (or_valid & or_ready) begin
                 or_valid <= 1'b0;
             end
@@ -820,7 +848,7 @@ module kells_order (
                     // the sequencer goes on to the next command meanwhile.
                     if (walk_finish) begin
                         or_valid <= 1'b1;
-                        result_complete <= complete;
+                        result_complete <= complete & ~early_sent;
                     end
                 end
                 default: begin
@@ -848,7 +876,9 @@ module kells_order (
     // The walk's result and the current command, each on a clock gate open in
     // the cycle that writes it
     wire         result_write = ~rst & (state == ST_WALK) & eval & stop;
+    wire         complete_write = ~rst & (early_complete | (result_write & ~early_sent));
     wire         result_clk;
+    wire         complete_clk;
     wire         current_clk;
 
     kells_icg u_cg_result (
@@ -856,6 +886,13 @@ module kells_order (
         .en      (result_write),
         .test_en (scan_en),
         .gclk    (result_clk)
+    );
+
+    kells_icg u_cg_complete (
+        .clk     (clk),
+        .en      (complete_write),
+        .test_en (scan_en),
+        .gclk    (complete_clk)
     );
 
     kells_icg u_cg_current (
@@ -870,12 +907,22 @@ module kells_order (
         or_way <= cur_way;
         or_fields <= {cur_port, run_end[14:3], result_tail, new_head,
                       cur_discard | discard_add, ~contiguous, ~complete};
+    end
+
+    // the completion's fields, early or with the result
+    always @(posedge complete_clk) begin
         wc_head <= new_head;
-        wc_tail <= result_tail;
-        wc_bytes <= total_bytes;
         wc_port <= cur_port;
         wc_proto <= cur_fields[EF_PROTO +: 8];
-        wc_discard <= cur_discard | discard_add;
+        if (early_complete) begin
+            wc_tail <= cur_tail;
+            wc_bytes <= run_next[14:0];
+            wc_discard <= cur_discard | discard_add | mark_discard;
+        end else begin
+            wc_tail <= result_tail;
+            wc_bytes <= total_bytes;
+            wc_discard <= cur_discard | discard_add;
+        end
     end
 
     always @(posedge current_clk) begin
@@ -1016,7 +1063,7 @@ module kells_order (
     assign da_avail = offer_valid & ~rst;
     assign da_idx = offer_idx;
 
-    assign busy = (command_count != 4'd0) | (state != ST_IDLE) | or_valid | wc_valid | ec_valid
+    assign busy = (command_count != 4'd0) | (state != ST_IDLE) | or_valid | wc_valid | wc_open | ec_valid
                   | pr_rvalid | search_busy | (launch & (da_free_count != 9'd0))
                   | take_late | (free_late != 2'd0);
 

@@ -39,6 +39,7 @@ module kells_reader (
     input  wire [1:0]   wc_port,
     input  wire [7:0]   wc_proto,
     input  wire         wc_discard,
+    input  wire         wc_open,
 
     // bypass frames
     input  wire         bp_valid,
@@ -83,6 +84,8 @@ module kells_reader (
     output wire         sn_hold,
     input  wire         lh_valid,
     input  wire [1:0]   lh_port,
+    input  wire         wh_valid,
+    input  wire [1:0]   wh_port,
 
     // buffer ports
     output wire         rd_req,
@@ -425,8 +428,10 @@ module kells_reader (
     wire        start_pair;
 
     // the first descriptor read waits a cycle after the job load, so that the
-    // queue head does not reach the pool's address
-    assign pr_req = (walk_state == W_READ) & prior_reached & piece_room;
+    // queue head does not reach the pool's address; a walk's list is read once
+    // its pool writes are done
+    wire        walk_written   = ~wc_open | (job_kind != KIND_WC);
+    assign pr_req = (walk_state == W_READ) & prior_reached & walk_written & piece_room;
     assign pr_idx = job_cur;
 
     // descriptor fields
@@ -1291,7 +1296,7 @@ module kells_reader (
     wire        idle_abort  = (egress_state == E_IDLE) & frame_ready & out_head & head_abort;
     wire        idle_request = (egress_state == E_IDLE) & (guard == 4'd0) & ~idle_abort;
     wire        frame_request = idle_request & frame_ready;
-    wire        hint_request  = idle_request & ~frame_ready & lh_valid & reader_idle;
+    wire        hint_request  = idle_request & ~frame_ready & (lh_valid | wh_valid) & reader_idle;
 
     // Chained request: while a frame is sent, a next frame record for the same port
     // asks for the port again, so that its grant is seen before or just after this
@@ -1323,7 +1328,7 @@ module kells_reader (
             out_port = frame_next;
         end else if (hint_request) begin
             out_req  = 1'b1;
-            out_port = lh_port;
+            out_port = lh_valid ? lh_port : wh_port;
         end else if (chain_request) begin
             out_req  = 1'b1;
         end else if (((egress_state == E_REQ) & (grant_in | withdraw)) | chain_grant) begin

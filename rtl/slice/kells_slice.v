@@ -244,6 +244,9 @@ module kells_slice (
     wire         sn_hold;
     wire         lh_valid;
     wire [1:0]   lh_port;
+    wire         wh_valid;
+    wire [1:0]   wh_port;
+    wire         wc_open;
 
     // scanner
     wire         sv_valid;
@@ -295,7 +298,7 @@ module kells_slice (
     // clock enables: a unit's clock runs in reset, and while it has work or an input for it
     assign enable_wr  = core_rst | ff_valid | writer_busy | order_busy | oc_valid | pr_req | fd_valid
                         | fc_valid | rd_req;
-    assign enable_rd  = core_rst | cc_valid | wc_valid | bp_valid | lh_valid | reader_busy | grant_in
+    assign enable_rd  = core_rst | cc_valid | wc_valid | bp_valid | lh_valid | wh_valid | reader_busy | grant_in
                         | credit_in;
     assign enable_ctx = core_rst | hdr_valid | or_valid | sv_valid | ctx_busy;
 
@@ -449,6 +452,8 @@ module kells_slice (
         .cc_discard   (cc_discard),
         .cc_prior_idx (cc_prior_idx),
         .rq_space     (rq_space),
+        .wh_valid     (wh_valid),
+        .wh_port      (wh_port),
         .sv_valid     (sv_valid),
         .sv_set       (sv_set),
         .sv_take      (sv_take),
@@ -492,6 +497,7 @@ module kells_slice (
         .wc_port       (wc_port),
         .wc_proto      (wc_proto),
         .wc_discard    (wc_discard),
+        .wc_open       (wc_open),
         .rq_space      (rq_space),
         .da_avail      (da_avail),
         .da_idx        (da_idx),
@@ -533,6 +539,7 @@ module kells_slice (
         .wc_port         (wc_port),
         .wc_proto        (wc_proto),
         .wc_discard      (wc_discard),
+        .wc_open         (wc_open),
         .bp_valid        (bp_valid),
         .bp_blk          (bp_blk),
         .bp_bytes        (bp_bytes),
@@ -568,6 +575,8 @@ module kells_slice (
         .sn_hold         (sn_hold),
         .lh_valid        (lh_valid),
         .lh_port         (lh_port),
+        .wh_valid        (wh_valid),
+        .wh_port         (wh_port),
         .rd_req          (rd_req),
         .rd_bank         (rd_bank),
         .rd_row          (rd_row),
