@@ -664,7 +664,8 @@ bind kells_reader kells_bank_gate_check #(.NAME("queue fields"), .GATES(8)) u_qu
     .gclk (queue_clk));
 
 bind kells_reader kells_bank_gate_check #(.NAME("queue completion fields"), .GATES(8)) u_queue_cc_check (
-    .clk (clk), .scan_en (scan_en), .write (cc_valid ? (8'd1 << queue_write) : 8'd0), .gclk (queue_cc_clk));
+    .clk (clk), .scan_en (scan_en),
+    .write ((cc_valid ? (8'd1 << queue_write) : 8'd0) | (wc_valid ? (8'd1 << slot_wc) : 8'd0)), .gclk (queue_cc_clk));
 
 bind kells_reader kells_bank_gate_check #(.NAME("piece FIFO"), .GATES(2)) u_piece_check (
     .clk (clk), .scan_en (scan_en), .write (piece_push ? (2'd1 << piece_write) : 2'd0), .gclk (piece_clk));

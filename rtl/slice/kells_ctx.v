@@ -552,12 +552,21 @@ module kells_ctx (
     wire [1:0]   c_port = c_hit1 ? rdata1[127:126] : rdata0[127:126];
     wire         c_discard = c_hit1 ? rdata1[90] : rdata0[90];
 
+    // Walk hint: an offset-0 fragment that finds its key opens a walk (or, on
+    // an empty list, appends), and may complete its datagram, so the reader
+    // may ask for the entry's egress port in the update cycle, as early as an
+    // in-order completion's.
+    wire         c_hint = c_header & ~c_refused & (c_offset == 13'd0) & (c_hit0 | c_hit1);
+
     always @(posedge clk) begin
         if (rst) begin
             cc_valid <= 1'b0;
+            wh_valid <= 1'b0;
         end else begin
             cc_valid <= c_complete;
+            wh_valid <= c_hint;
         end
+        wh_port <= c_port;
         cc_head <= c_head;
         cc_old_tail <= c_tail;
         cc_last <= c_hdr[HQ_DESC +: 8];
@@ -682,17 +691,6 @@ module kells_ctx (
         evict_set <= c_set;
         evict_list0 <= {rdata0[125:98], rdata0[89]};
         evict_list1 <= {rdata1[125:98], rdata1[89]};
-    end
-
-    // Walk hint: an offset-0 fragment that opens a walk may complete its
-    // datagram, so the reader may ask for the entry's egress port at once.
-    always @(posedge clk) begin
-        if (rst) begin
-            wh_valid <= 1'b0;
-        end else begin
-            wh_valid <= walk_start & (u_offset == 13'd0);
-        end
-        wh_port <= u_base_upper[29:28];
     end
 
     // commands and events

@@ -41,6 +41,10 @@ module kells_order (
     output reg  [1:0]   wc_port,
     output reg  [7:0]   wc_proto,
     output reg          wc_discard,
+    output reg          wc_pair,
+    output reg  [7:0]   wc_last,
+    output reg  [22:0]  wc_last_word,
+    output reg  [7:0]   wc_head_blk,
     output reg          wc_open,
     input  wire         rq_space,
 
@@ -171,6 +175,7 @@ module kells_order (
     wire [7:0]          next_head = next_command[CQ_ENTRY + EF_HEAD +: 8];
     wire                next_empty = (next_command[CQ_ENTRY + EF_COUNT +: 12] == 12'd0)
                                      & ~next_command[CQ_ENTRY + EF_GAP];
+    wire [15:0]         next_end = {next_command[CQ_OFFSET +: 13], 3'd0} + {1'b0, next_command[CQ_LEN +: 15]};
 
     // current command
     reg  [2:0]   state;
@@ -381,7 +386,9 @@ module kells_order (
     wire [7:0]   fetch_addr = fetch_wait ? pool_rdata[54:47] : fetch_next;
     wire         fetch_room = ({1'b0, queue_count} + {2'd0, fetch_wait}) <= 3'd2;
     wire         fetch_req = walking & fetch_more_now & fetch_room;
-    wire         fetch_issue = (state == ST_WALK) & (write_count == 2'd0) & fetch_req & seq_gnt;
+    // A walk that starts from idle reads its head in the start cycle.
+    wire         start_fetch = start & (state == ST_IDLE) & (next_type == CMD_WALK) & ~next_empty;
+    wire         fetch_issue = (((state == ST_WALK) & (write_count == 2'd0) & fetch_req) | start_fetch) & seq_gnt;
     wire         exhausted = ~fetch_more & ~fetch_wait & (queue_count == 2'd0);
     wire         have_piece = (queue_count != 2'd0);
 
@@ -519,6 +526,12 @@ module kells_order (
     // second piece completes in the cycle after its result write.
     wire         early_complete = emit & emit_piece & inserted & counts & joins & ~element_mf;
     reg          early_sent;
+    // The pair: the new fragment is the head, this piece the second and last
+    // element, as written (no skip, its own chain), so the completion carries
+    // the head's first block and the piece's block and length, and the reader
+    // reads no descriptor.
+    wire         early_pair = last_was_frag & (new_head == cur_desc) & (piece_idx == cur_tail)
+                              & ~element_dirty & (piece_skip == 11'd0) & piece[56];
     wire         walk_finish = (state == ST_WALK) & walk_done & (write_count == 2'd0) & ~fetch_wait;
 
     // Fetch queue entries, one clock gate each. An evaluated piece moves
@@ -641,13 +654,13 @@ module kells_order (
         end
 
         if (fetch_issue) begin
-            fetch_wait_idx <= fetch_addr;
+            fetch_wait_idx <= start_fetch ? next_head : fetch_addr;
         end
 
         // walk state
         if (start) begin
             fetch_next <= next_head;
-            fetch_more <= ~next_empty;
+            fetch_more <= ~next_empty & ~fetch_issue;
             inserted <= 1'b0;
             split_pending <= 1'b0;
             last_was_frag <= 1'b0;
@@ -778,6 +791,8 @@ module kells_order (
                 end
             end
             default: begin
+                seq_req = start_fetch;
+                seq_addr = next_head;
             end
         endcase
     end
@@ -867,10 +882,9 @@ module kells_order (
             end
         end
 
-        // The fragment's end follows one cycle after the command starts; a
-        // walk first compares with it when its first descriptor returns, two
-        // cycles after the start.
-        frag_end <= frag_start + {1'b0, cur_len};
+        // The fragment's end is loaded with the command; a walk first compares
+        // with it when its first descriptor returns, one cycle after the start.
+        frag_end <= start ? next_end : frag_start + {1'b0, cur_len};
     end
 
     // The walk's result and the current command, each on a clock gate open in
@@ -914,14 +928,19 @@ module kells_order (
         wc_head <= new_head;
         wc_port <= cur_port;
         wc_proto <= cur_fields[EF_PROTO +: 8];
+        wc_last <= piece_idx;
+        wc_last_word <= {piece[35:28], piece[27:13]};
+        wc_head_blk <= cur_blk;
         if (early_complete) begin
             wc_tail <= cur_tail;
             wc_bytes <= run_next[14:0];
             wc_discard <= cur_discard | discard_add | mark_discard;
+            wc_pair <= early_pair;
         end else begin
             wc_tail <= result_tail;
             wc_bytes <= total_bytes;
             wc_discard <= cur_discard | discard_add;
+            wc_pair <= 1'b0;
         end
     end
 

@@ -39,6 +39,10 @@ module kells_reader (
     input  wire [1:0]   wc_port,
     input  wire [7:0]   wc_proto,
     input  wire         wc_discard,
+    input  wire         wc_pair,
+    input  wire [7:0]   wc_last,
+    input  wire [22:0]  wc_last_word,
+    input  wire [7:0]   wc_head_blk,
     input  wire         wc_open,
 
     // bypass frames
@@ -117,6 +121,8 @@ module kells_reader (
     localparam [1:0] KIND_CC = 2'd0;
     localparam [1:0] KIND_WC = 2'd1;
     localparam [1:0] KIND_BP = 2'd2;
+    // a walk's pair: the head in the copy, then the last piece, from its word
+    localparam [1:0] KIND_WP = 2'd3;
 
     localparam [1:0] TUNNEL_NONE = 2'd0;
     localparam [1:0] TUNNEL_GRE  = 2'd1;
@@ -170,11 +176,13 @@ module kells_reader (
         end
     end
 
-    // The fields that every kind writes and those of in-order completions
-    // alone, each on a clock gate per entry, open in the cycle that writes them.
-    // An entry written by two kinds in one cycle takes the later one's fields.
+    // The fields that every kind writes and those of completions alone (the
+    // last piece; the prior index of an in-order one), each on a clock gate per
+    // entry, open in the cycle that writes them. An entry written by two kinds
+    // in one cycle takes the later one's fields.
     wire [29:0] cc_fields = {KIND_CC, cc_head, cc_bytes, cc_port, tunnel_of(cc_proto), cc_discard};
-    wire [29:0] wc_fields = {KIND_WC, wc_head, wc_bytes, wc_port, tunnel_of(wc_proto), wc_discard};
+    wire [1:0]  wc_kind   = wc_pair ? KIND_WP : KIND_WC;
+    wire [29:0] wc_fields = {wc_kind, wc_head, wc_bytes, wc_port, tunnel_of(wc_proto), wc_discard};
     wire [29:0] bp_fields = {KIND_BP, bp_blk, bp_bytes, bp_port, tunnel_of(bp_proto), 1'b0};
     wire [7:0]  queue_clk;
     wire [7:0]  queue_cc_clk;
@@ -197,7 +205,7 @@ module kells_reader (
 
             kells_icg u_cg_bank_cc (
                 .clk     (clk),
-                .en      (cc_hit),
+                .en      (cc_hit | wc_hit),
                 .test_en (scan_en),
                 .gclk    (queue_cc_clk[e])
             );
@@ -207,7 +215,7 @@ module kells_reader (
             end
 
             always @(posedge queue_cc_clk[e]) begin
-                cc_only <= {cc_last, cc_last_word[35:13], cc_prior_idx};
+                cc_only <= cc_hit ? {cc_last, cc_last_word[35:13], cc_prior_idx} : {wc_last, wc_last_word, wc_head_blk};
             end
 
             assign queue_kind[e]    = fields[29:28];
@@ -316,9 +324,12 @@ module kells_reader (
                 next_prior_done  = ~cc_prior_distance[7];
                 next_append_done = ~cc_append_distance[7];
             end else if (wc_valid) begin
-                next_kind    = KIND_WC;
+                next_kind    = wc_kind;
                 next_head    = wc_head;
                 next_tail    = wc_tail;
+                next_last    = wc_last;
+                next_word    = wc_last_word;
+                next_prior   = wc_head_blk;
                 next_bytes   = wc_bytes;
                 next_port    = wc_port;
                 next_tunnel  = tunnel_of(wc_proto);
@@ -342,6 +353,7 @@ module kells_reader (
     localparam [2:0] W_WAIT  = 3'd2;
     localparam [2:0] W_LAST  = 3'd3;
     localparam [2:0] W_FINAL = 3'd4;
+    localparam [2:0] W_HEAD  = 3'd5;
 
     reg  [2:0]  walk_state;
     reg  [1:0]  job_kind;
@@ -407,7 +419,11 @@ module kells_reader (
     // the append itself has run: its index is one past cc_prior_idx
     wire        job_append_now = job_append_flag | (done_before == job_prior);
     wire        prior_reached  = job_prior_now | (job_kind != KIND_CC);
-    wire        append_reached = job_append_now | (job_kind != KIND_CC);
+    // a walk's list is read, and a walk pair's descriptors freed, once the
+    // walk's pool writes are done
+    wire        job_walk       = (job_kind == KIND_WC) | (job_kind == KIND_WP);
+    wire        walk_written   = ~wc_open | ~job_walk;
+    wire        append_reached = (job_kind == KIND_CC) ? job_append_now : walk_written;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -422,15 +438,14 @@ module kells_reader (
         end
     end
 
-    wire        start_needs    = (next_kind == KIND_WC) | ((next_kind == KIND_CC) & (next_head != next_last));
+    wire        start_needs    = (next_kind == KIND_WC) | (next_kind == KIND_WP)
+                                 | ((next_kind == KIND_CC) & (next_head != next_last));
     wire        start_fast     = job_start & ~next_discard & start_needs & sn_valid
                                  & (sn_desc == next_head) & path_idle & (walk_state == W_IDLE);
     wire        start_pair;
 
     // the first descriptor read waits a cycle after the job load, so that the
-    // queue head does not reach the pool's address; a walk's list is read once
-    // its pool writes are done
-    wire        walk_written   = ~wc_open | (job_kind != KIND_WC);
+    // queue head does not reach the pool's address
     assign pr_req = (walk_state == W_READ) & prior_reached & walk_written & piece_room;
     assign pr_idx = job_cur;
 
@@ -446,6 +461,11 @@ module kells_reader (
     wire [7:0]  last_blk  = job_word[22:15];
     wire [10:0] last_skip = 11'd0;
     wire        last_own  = 1'b1;
+    // A walk pair's head is the new fragment: its first block comes with the
+    // completion (in the prior index's place), and it ends where the last
+    // piece starts.
+    wire [14:0] pair_head_len = job_bytes - last_len;
+    wire [7:0]  pair_head_blk = job_prior;
     wire        unused_fields = &{pr_rdata[63:57], pr_rdata[12:0], cc_last_word[63:36],
                                   cc_last_word[12:0], cc_prior_distance[6:0],
                                   cc_append_distance[6:0]};
@@ -454,22 +474,26 @@ module kells_reader (
     // of an in-order completion are freed once its append has run, and the next
     // job waits for that.
     wire        push_desc  = (walk_state == W_WAIT) & pr_rvalid;
+    wire        push_head  = (walk_state == W_HEAD) & piece_room;
     wire        push_last  = (walk_state == W_LAST) & piece_room;
     wire        push_final = (walk_state == W_FINAL) & piece_room & ~job_discard;
-    wire        piece_push = push_desc | push_last | push_final;
+    wire        piece_push = push_desc | push_head | push_last | push_final;
 
+    // a head piece: read from the pool, or a walk pair's head from its fields
+    wire        push_front = push_desc | push_head;
+    wire [14:0] front_len  = push_desc ? desc_len : pair_head_len;
     wire        push_send  = ~job_discard & ~job_after_end;
     wire        push_own   = push_desc ? desc_own : last_own;
-    wire        push_fast  = push_desc & job_fast;
-    wire [7:0]  push_blk   = push_desc ? desc_blk : last_blk;
+    wire        push_fast  = push_front & job_fast;
+    wire [7:0]  push_blk   = push_desc ? desc_blk : (push_head ? pair_head_blk : last_blk);
     wire [10:0] push_skip  = push_desc ? desc_skip : last_skip;
     // a piece's length in 8-byte halves, counted before the FIFO and its bypass
-    wire [11:0] desc_halves = desc_len[14:3] + {11'd0, desc_len[2:0] != 3'd0};
+    wire [11:0] front_halves = front_len[14:3] + {11'd0, front_len[2:0] != 3'd0};
     wire [11:0] last_halves = last_len[14:3] + {11'd0, last_len[2:0] != 3'd0};
-    wire [11:0] push_halves = push_desc ? desc_halves : last_halves;
+    wire [11:0] push_halves = push_front ? front_halves : last_halves;
     // halves are left to fetch: any for a plain piece, beyond the copy's 64 bytes for a fast one
-    wire        desc_beyond = (|desc_len[14:7]) | (desc_len[6] & (|desc_len[5:0]));
-    wire        push_rest   = push_desc ? (job_fast ? desc_beyond : (desc_len != 15'd0)) : (last_len != 15'd0);
+    wire        front_beyond = (|front_len[14:7]) | (front_len[6] & (|front_len[5:0]));
+    wire        push_rest   = push_front ? (job_fast ? front_beyond : (front_len != 15'd0)) : (last_len != 15'd0);
 
     // one clock gate per entry, open in the cycle that writes it
     generate
@@ -568,9 +592,16 @@ module kells_reader (
                     end
                 end
 
+                W_HEAD: begin
+                    if (push_head) begin
+                        job_fast   <= 1'b0;
+                        walk_state <= W_LAST;
+                    end
+                end
+
                 W_LAST: begin
                     if (push_last) begin
-                        free_owed  <= job_kind == KIND_CC;
+                        free_owed  <= (job_kind == KIND_CC) | (job_kind == KIND_WP);
                         walk_state <= W_FINAL;
                     end
                 end
@@ -599,6 +630,8 @@ module kells_reader (
                 job_fast      <= start_fast;
                 if ((next_kind == KIND_BP) | ~start_needs | start_pair) begin
                     walk_state <= W_LAST;
+                end else if (next_kind == KIND_WP) begin
+                    walk_state <= W_HEAD;
                 end else begin
                     walk_state <= W_READ;
                 end
@@ -619,14 +652,16 @@ module kells_reader (
     );
 
     always @(posedge job_clk) begin
+        // a walk pair's head is freed after its last piece, as an in-order
+        // pair's old tail is
         job_kind      <= next_kind;
-        job_tail      <= next_tail;
+        job_tail      <= (next_kind == KIND_WP) ? next_head : next_tail;
         job_last      <= next_last;
         job_bytes     <= next_bytes;
         job_tunnel    <= next_tunnel;
         job_discard   <= next_discard;
         job_prior     <= next_prior;
-        job_tail_free <= (next_kind == KIND_CC) & start_needs;
+        job_tail_free <= ((next_kind == KIND_CC) & start_needs) | (next_kind == KIND_WP);
         job_word      <= (next_kind == KIND_BP) ? {next_head, next_bytes} : next_word;
     end
 
@@ -678,8 +713,8 @@ module kells_reader (
     // descriptor is the old tail, freed after the append, and its chain enters
     // the free FIFO in the next cycle. Two free entries are asked for, so that
     // one entry pushed in the start cycle still leaves room.
-    assign start_pair = start_fast & (next_kind == KIND_CC) & (next_head == next_tail) & sn_whole
-                        & (free_count < 3'd3);
+    assign start_pair = start_fast & (((next_kind == KIND_CC) & (next_head == next_tail)) | (next_kind == KIND_WP))
+                        & sn_whole & (free_count < 3'd3);
 
     // halves of the head piece; a fast piece starts after the copied 64 bytes, one block
     wire [8:0]  fast_eights = head_halves[11:3] - 9'd1;

@@ -247,6 +247,10 @@ module kells_slice (
     wire         wh_valid;
     wire [1:0]   wh_port;
     wire         wc_open;
+    wire         wc_pair;
+    wire [7:0]   wc_last;
+    wire [22:0]  wc_last_word;
+    wire [7:0]   wc_head_blk;
 
     // scanner
     wire         sv_valid;
@@ -497,6 +501,10 @@ module kells_slice (
         .wc_port       (wc_port),
         .wc_proto      (wc_proto),
         .wc_discard    (wc_discard),
+        .wc_pair       (wc_pair),
+        .wc_last       (wc_last),
+        .wc_last_word  (wc_last_word),
+        .wc_head_blk   (wc_head_blk),
         .wc_open       (wc_open),
         .rq_space      (rq_space),
         .da_avail      (da_avail),
@@ -539,6 +547,10 @@ module kells_slice (
         .wc_port         (wc_port),
         .wc_proto        (wc_proto),
         .wc_discard      (wc_discard),
+        .wc_pair         (wc_pair),
+        .wc_last         (wc_last),
+        .wc_last_word    (wc_last_word),
+        .wc_head_blk     (wc_head_blk),
         .wc_open         (wc_open),
         .bp_valid        (bp_valid),
         .bp_blk          (bp_blk),
