@@ -524,14 +524,24 @@ module kells_order (
     // once. The reader reads no descriptor of it before the walk's pool writes
     // are done (wc_open). A walk completed by the new fragment or by a split's
     // second piece completes in the cycle after its result write.
-    wire         early_complete = emit & emit_piece & inserted & counts & joins & ~element_mf;
+    // The completion is found one element ahead when the new fragment (MF set)
+    // joins the run and the piece behind it in the fetch queue starts where
+    // the run then ends, clear of the fragment, with MF clear: that piece is
+    // the next element and completes the datagram unchanged.
     reg          early_sent;
-    // The pair: the new fragment is the head, this piece the second and last
+    wire [15:0]  ahead_end = (piece_end > run_next) ? piece_end : run_next;
+    wire         ahead_complete = emit & emit_frag & counts & joins & cur_mf & have_piece & ~split_pending
+                                  & piece_after & ~piece_empty & ~piece_mf & (piece_start <= run_next);
+    wire         piece_complete = emit & emit_piece & inserted & counts & joins & ~element_mf & ~early_sent;
+    wire         early_complete = ahead_complete | piece_complete;
+    // The pair: the new fragment is the head, the piece the second and last
     // element, as written (no skip, its own chain), so the completion carries
     // the head's first block and the piece's block and length, and the reader
     // reads no descriptor.
-    wire         early_pair = last_was_frag & (new_head == cur_desc) & (piece_idx == cur_tail)
-                              & ~element_dirty & (piece_skip == 11'd0) & piece[56];
+    wire         early_pair = (ahead_complete ? ~prev_valid : (last_was_frag & (new_head == cur_desc)))
+                              & (piece_idx == cur_tail) & (ahead_complete | ~element_dirty)
+                              & (piece_skip == 11'd0) & piece[56];
+    wire [7:0]   early_head = (ahead_complete & ~prev_valid) ? cur_desc : new_head;
     wire         walk_finish = (state == ST_WALK) & walk_done & (write_count == 2'd0) & ~fetch_wait;
 
     // Fetch queue entries, one clock gate each. An evaluated piece moves
@@ -925,7 +935,7 @@ module kells_order (
 
     // the completion's fields, early or with the result
     always @(posedge complete_clk) begin
-        wc_head <= new_head;
+        wc_head <= early_complete ? early_head : new_head;
         wc_port <= cur_port;
         wc_proto <= cur_fields[EF_PROTO +: 8];
         wc_last <= piece_idx;
@@ -933,7 +943,7 @@ module kells_order (
         wc_head_blk <= cur_blk;
         if (early_complete) begin
             wc_tail <= cur_tail;
-            wc_bytes <= run_next[14:0];
+            wc_bytes <= ahead_complete ? ahead_end[14:0] : run_next[14:0];
             wc_discard <= cur_discard | discard_add | mark_discard;
             wc_pair <= early_pair;
         end else begin
