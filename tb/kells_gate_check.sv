@@ -640,7 +640,8 @@ bind kells_order kells_bank_gate_check #(.NAME("command"), .GATES(8)) u_command_
 bind kells_order kells_bank_gate_check #(.NAME("fetch queue"), .GATES(3)) u_queue_check (
     .clk (clk), .scan_en (scan_en),
     .write (rst ? 3'd0 : ({1'b0, {2{emit & emit_piece}}}
-                          | ((fetch_wait & walking) ? (3'd1 << (queue_count - {1'b0, emit & emit_piece})) : 3'd0))),
+                          | ((fetch_wait & walking) ? (3'd1 << (queue_count - {1'b0, emit & emit_piece})) : 3'd0)
+                          | {2'd0, peek_hit})),
     .gclk (queue_clk));
 
 bind kells_order kells_bank_gate_check #(.NAME("write queue"), .GATES(2)) u_write_check (

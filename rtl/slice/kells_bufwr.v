@@ -90,6 +90,7 @@ module kells_bufwr (
     output reg  [127:0] sn_word2,
     output reg  [127:0] sn_word3,
     input  wire         sn_hold,
+    output wire         sn_filling,
     output reg          lh_valid,
     output reg  [1:0]   lh_port,
 
@@ -279,6 +280,8 @@ module kells_bufwr (
 
     // every word of the fragment up to the fourth is copied by the time it is done
     assign sn_valid = snoop_live & snoop_done;
+    // the copied fragment is still being written
+    assign sn_filling = snoop_current;
 
     // copied words and the copy's fields, each group on a clock gate open in the cycle that writes it
     wire        snoop_start = ~rst & first_frag & ~sn_hold;

@@ -63,6 +63,10 @@ module kells_ctx (
     output reg          wh_valid,
     output reg  [1:0]   wh_port,
 
+    // head of a list that a walk is about to read, to the ordering engine
+    output reg          pk_valid,
+    output reg  [7:0]   pk_idx,
+
     // scanner
     input  wire         sv_valid,
     input  wire [7:0]   sv_set,
@@ -557,16 +561,23 @@ module kells_ctx (
     // may ask for the entry's egress port in the update cycle, as early as an
     // in-order completion's.
     wire         c_hint = c_header & ~c_refused & (c_offset == 13'd0) & (c_hit0 | c_hit1);
+    // A header that will walk sends its list's head in the update cycle, so
+    // that the ordering engine, when idle, reads it before the command comes.
+    wire         c_walk = c_header & ~c_refused
+                          & ((c_hit0 & (rdata0[89] | ~c_beyond0)) | (c_hit1 & (rdata1[89] | ~c_beyond1)));
 
     always @(posedge clk) begin
         if (rst) begin
             cc_valid <= 1'b0;
             wh_valid <= 1'b0;
+            pk_valid <= 1'b0;
         end else begin
             cc_valid <= c_complete;
             wh_valid <= c_hint;
+            pk_valid <= c_walk;
         end
         wh_port <= c_port;
+        pk_idx <= c_head;
         cc_head <= c_head;
         cc_old_tail <= c_tail;
         cc_last <= c_hdr[HQ_DESC +: 8];
@@ -748,7 +759,7 @@ module kells_ctx (
     end
 
     assign busy = clearing | (|slot_valid) | c_valid | u_valid | w_valid | evict_busy
-                  | oc_valid | cc_valid | wh_valid | ev_accepted | ev_drop_ctx | ev_timeout | ev_refused;
+                  | oc_valid | cc_valid | wh_valid | pk_valid | ev_accepted | ev_drop_ctx | ev_timeout | ev_refused;
 
     // assertions
     // These checks and the shadow state behind them are read by assertions
@@ -857,6 +868,8 @@ module kells_ctx (
                 else $error("result write with no walk open");
             assert (!(or_write & ((|or_entry[97:91]) | (|or_entry[87:0]))))
                 else $error("result entry carries key or timestamp bits");
+            assert (!(pk_valid & ~walk_start))
+                else $error("list head sent for a header that does not walk");
             assert (!(sv_take & ~init_done))
                 else $error("scanner visit before the table is cleared");
             assert (!(w_valid & w_fast & (w_age != 3'd4)))

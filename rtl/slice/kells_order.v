@@ -25,6 +25,8 @@ module kells_order (
     input  wire [7:0]   oc_seq,
     output reg  [7:0]   oc_idx,
     output reg  [7:0]   oc_done_idx,
+    input  wire         pk_valid,
+    input  wire [7:0]   pk_idx,
 
     // result writes to the context pipeline
     output reg          or_valid,
@@ -281,10 +283,13 @@ module kells_order (
         if (rst) begin
             pr_rvalid <= 1'b0;
             reader_turn <= 1'b0;
+            peek_wait <= 1'b0;
         end else begin
             pr_rvalid <= pr_gnt;
             reader_turn <= pr_req & seq_gnt;
+            peek_wait <= peek_req & seq_gnt;
         end
+        peek_idx <= pk_idx;
     end
 
     // append: tail read, descriptor write, tail write
@@ -384,10 +389,22 @@ module kells_order (
     wire         walking = (state == ST_WALK) & ~walk_done;
     wire         fetch_more_now = fetch_wait ? (fetch_wait_idx != cur_tail) : fetch_more;
     wire [7:0]   fetch_addr = fetch_wait ? pool_rdata[54:47] : fetch_next;
+
+    // Head read ahead of a walk: the context pipeline sends a walking header's
+    // list head in its update cycle. An idle engine with no command queued or
+    // arriving reads it then; nothing writes the pool before the walk's
+    // command arrives in the next cycle, so a walk that starts then from idle
+    // with that head fills its fetch queue with the word at once.
+    reg          peek_wait;
+    reg  [7:0]   peek_idx;
+    wire         peek_req = pk_valid & (state == ST_IDLE) & queue_empty & ~oc_valid;
     wire         fetch_room = ({1'b0, queue_count} + {2'd0, fetch_wait}) <= 3'd2;
     wire         fetch_req = walking & fetch_more_now & fetch_room;
-    // A walk that starts from idle reads its head in the start cycle.
-    wire         start_fetch = start & (state == ST_IDLE) & (next_type == CMD_WALK) & ~next_empty;
+    // A walk that starts from idle reads its head in the start cycle, unless
+    // the head was read in the cycle before.
+    wire         start_walk = start & (state == ST_IDLE) & (next_type == CMD_WALK) & ~next_empty;
+    wire         peek_hit = start_walk & peek_wait & (next_head == peek_idx);
+    wire         start_fetch = start_walk & ~peek_hit;
     wire         fetch_issue = (((state == ST_WALK) & (write_count == 2'd0) & fetch_req) | start_fetch) & seq_gnt;
     wire         exhausted = ~fetch_more & ~fetch_wait & (queue_count == 2'd0);
     wire         have_piece = (queue_count != 2'd0);
@@ -548,14 +565,19 @@ module kells_order (
     // entries 1 and 2 down, and a returned descriptor fills the entry behind
     // the last; where both write one entry, the fill wins.
     wire         queue_shift = ~rst & emit & emit_piece;
-    wire         queue_fill = ~rst & fetch_wait & walking;
+    // a head read ahead fills entry 0 in the start cycle, against the
+    // arriving command's offset and end
+    wire         queue_fill = ~rst & ((fetch_wait & walking) | peek_hit);
     wire [1:0]   queue_fill_slot = queue_count - {1'b0, emit & emit_piece};
-    wire [118:0] queue_fetched = {pool_rdata, fetch_wait_idx,
+    wire [12:0]  fill_offset = peek_hit ? next_command[CQ_OFFSET +: 13] : cur_offset;
+    wire [15:0]  fill_end = peek_hit ? next_end : frag_end;
+    wire [7:0]   fill_idx = peek_hit ? peek_idx : fetch_wait_idx;
+    wire [118:0] queue_fetched = {pool_rdata, fill_idx,
                                   {pool_rdata[12:0], 3'd0} + {1'b0, pool_rdata[27:13]},
-                                  (pool_rdata[12:0] < cur_offset),
-                                  ({pool_rdata[12:0], 3'd0} >= frag_end),
-                                  {cur_offset - pool_rdata[12:0], 3'd0},
-                                  frag_end[15:3] - pool_rdata[12:0]};
+                                  (pool_rdata[12:0] < fill_offset),
+                                  ({pool_rdata[12:0], 3'd0} >= fill_end),
+                                  {fill_offset - pool_rdata[12:0], 3'd0},
+                                  fill_end[15:3] - pool_rdata[12:0]};
     wire [118:0] queue_entry [0:2];
     wire [2:0]   queue_clk;
 
@@ -642,7 +664,7 @@ module kells_order (
             // A walk may stop with pieces still queued, and the next walk can
             // start in the same cycle, so the queue is emptied at every start.
             if (start | (state != ST_WALK)) begin
-                queue_count <= 2'd0;
+                queue_count <= {1'b0, peek_hit};
             end else begin
                 queue_count <= queue_count + {1'b0, fetch_wait & walking} - {1'b0, emit & emit_piece};
             end
@@ -669,8 +691,8 @@ module kells_order (
 
         // walk state
         if (start) begin
-            fetch_next <= next_head;
-            fetch_more <= ~next_empty & ~fetch_issue;
+            fetch_next <= peek_hit ? pool_rdata[54:47] : next_head;
+            fetch_more <= ~next_empty & ~fetch_issue & ~(peek_hit & (peek_idx == next_command[CQ_ENTRY + EF_TAIL +: 8]));
             inserted <= 1'b0;
             split_pending <= 1'b0;
             last_was_frag <= 1'b0;
@@ -801,8 +823,8 @@ module kells_order (
                 end
             end
             default: begin
-                seq_req = start_fetch;
-                seq_addr = next_head;
+                seq_req = start_fetch | peek_req;
+                seq_addr = peek_req ? pk_idx : next_head;
             end
         endcase
     end
@@ -1092,7 +1114,7 @@ module kells_order (
     assign da_avail = offer_valid & ~rst;
     assign da_idx = offer_idx;
 
-    assign busy = (command_count != 4'd0) | (state != ST_IDLE) | or_valid | wc_valid | wc_open | ec_valid
+    assign busy = (command_count != 4'd0) | (state != ST_IDLE) | or_valid | wc_valid | wc_open | ec_valid | peek_wait
                   | pr_rvalid | search_busy | (launch & (da_free_count != 9'd0))
                   | take_late | (free_late != 2'd0);
 

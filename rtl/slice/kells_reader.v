@@ -86,6 +86,7 @@ module kells_reader (
     input  wire [127:0] sn_word2,
     input  wire [127:0] sn_word3,
     output wire         sn_hold,
+    input  wire         sn_filling,
     input  wire         lh_valid,
     input  wire [1:0]   lh_port,
     input  wire         wh_valid,
@@ -408,7 +409,12 @@ module kells_reader (
     wire        job_ready    = ~queue_empty | cc_valid | wc_valid | bp_valid;
     wire        frame_room   = frame_count != 3'd4;
     wire        walk_free    = ((walk_state == W_IDLE) | ((walk_state == W_FINAL) & piece_room)) & ~free_owed;
-    wire        job_start    = walk_free & job_ready & (frame_room | next_discard);
+    // A walk pair whose head is the fragment that the copy is still taking,
+    // at most 64 bytes, waits for the copy: its last words are at most four
+    // cycles away, and the copy's words then start the frame.
+    wire        copy_wait    = (next_kind == KIND_WP) & ~next_discard & sn_filling & sn_whole
+                               & (sn_desc == next_head);
+    wire        job_start    = walk_free & job_ready & (frame_room | next_discard) & ~copy_wait;
     assign queue_pop = job_start;
 
     // the job's indices, judged as in the queue: flags loaded with the job, then

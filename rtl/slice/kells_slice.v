@@ -247,6 +247,9 @@ module kells_slice (
     wire         wh_valid;
     wire [1:0]   wh_port;
     wire         wc_open;
+    wire         pk_valid;
+    wire         sn_filling;
+    wire [7:0]   pk_idx;
     wire         wc_pair;
     wire [7:0]   wc_last;
     wire [22:0]  wc_last_word;
@@ -300,7 +303,7 @@ module kells_slice (
     wire [15:0]  out_keep;
 
     // clock enables: a unit's clock runs in reset, and while it has work or an input for it
-    assign enable_wr  = core_rst | ff_valid | writer_busy | order_busy | oc_valid | pr_req | fd_valid
+    assign enable_wr  = core_rst | ff_valid | writer_busy | order_busy | oc_valid | pk_valid | pr_req | fd_valid
                         | fc_valid | rd_req;
     assign enable_rd  = core_rst | cc_valid | wc_valid | bp_valid | lh_valid | wh_valid | reader_busy | grant_in
                         | credit_in;
@@ -396,6 +399,7 @@ module kells_slice (
         .sn_word2        (sn_word2),
         .sn_word3        (sn_word3),
         .sn_hold         (sn_hold),
+        .sn_filling      (sn_filling),
         .lh_valid        (lh_valid),
         .lh_port         (lh_port),
         .oc_valid        (oc_valid),
@@ -458,6 +462,8 @@ module kells_slice (
         .rq_space     (rq_space),
         .wh_valid     (wh_valid),
         .wh_port      (wh_port),
+        .pk_valid     (pk_valid),
+        .pk_idx       (pk_idx),
         .sv_valid     (sv_valid),
         .sv_set       (sv_set),
         .sv_take      (sv_take),
@@ -489,6 +495,8 @@ module kells_slice (
         .oc_seq        (oc_seq),
         .oc_idx        (oc_idx),
         .oc_done_idx   (oc_done_idx),
+        .pk_valid      (pk_valid),
+        .pk_idx        (pk_idx),
         .or_valid      (or_valid),
         .or_ready      (or_ready),
         .or_set        (or_set),
@@ -585,6 +593,7 @@ module kells_slice (
         .sn_word2        (sn_word2),
         .sn_word3        (sn_word3),
         .sn_hold         (sn_hold),
+        .sn_filling      (sn_filling),
         .lh_valid        (lh_valid),
         .lh_port         (lh_port),
         .wh_valid        (wh_valid),
