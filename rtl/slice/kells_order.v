@@ -545,12 +545,22 @@ module kells_order (
     // joins the run and the piece behind it in the fetch queue starts where
     // the run then ends, clear of the fragment, with MF clear: that piece is
     // the next element and completes the datagram unchanged.
+    // A one-descriptor walk whose head was read ahead completes in its start
+    // cycle: an offset-0 fragment (MF set) that ends where the list's only
+    // piece starts, the piece with MF clear, no skip and its own chain. As for
+    // every early completion, no result is waiting, so no completion is owed.
     reg          early_sent;
     wire [15:0]  ahead_end = (piece_end > run_next) ? piece_end : run_next;
     wire         ahead_complete = emit & emit_frag & counts & joins & cur_mf & have_piece & ~split_pending
-                                  & piece_after & ~piece_empty & ~piece_mf & (piece_start <= run_next);
+                                  & piece_after & ~piece_empty & ~piece_mf & (piece_start <= run_next)
+                                  & ~early_sent;
+    wire [15:0]  one_start = {pool_rdata[12:0], 3'd0};
+    wire         one_complete = peek_hit & ~or_valid & (peek_idx == next_command[CQ_ENTRY + EF_TAIL +: 8])
+                                & (next_command[CQ_OFFSET +: 13] == 13'd0) & next_command[CQ_MF]
+                                & (one_start == next_end) & (pool_rdata[27:13] != 15'd0) & ~pool_rdata[55]
+                                & (pool_rdata[46:36] == 11'd0) & pool_rdata[56];
     wire         piece_complete = emit & emit_piece & inserted & counts & joins & ~element_mf & ~early_sent;
-    wire         early_complete = ahead_complete | piece_complete;
+    wire         early_complete = one_complete | ahead_complete | piece_complete;
     // The pair: the new fragment is the head, the piece the second and last
     // element, as written (no skip, its own chain), so the completion carries
     // the head's first block and the piece's block and length, and the reader
@@ -679,7 +689,7 @@ module kells_order (
             end
 
             if (start) begin
-                early_sent <= 1'b0;
+                early_sent <= one_complete;
             end else if (early_complete) begin
                 early_sent <= 1'b1;
             end
@@ -955,15 +965,30 @@ module kells_order (
                       cur_discard | discard_add, ~contiguous, ~complete};
     end
 
-    // the completion's fields, early or with the result
+    // the completion's fields, early or with the result; a one-descriptor
+    // completion takes them from the arriving command and the word read ahead
     always @(posedge complete_clk) begin
-        wc_head <= early_complete ? early_head : new_head;
-        wc_port <= cur_port;
-        wc_proto <= cur_fields[EF_PROTO +: 8];
-        wc_last <= piece_idx;
-        wc_last_word <= {piece[35:28], piece[27:13]};
-        wc_head_blk <= cur_blk;
-        if (early_complete) begin
+        if (one_complete) begin
+            wc_head <= next_command[CQ_DESC +: 8];
+            wc_tail <= peek_idx;
+            wc_bytes <= one_start[14:0] + pool_rdata[27:13];
+            wc_port <= next_command[CQ_ENTRY + EF_PORT +: 2];
+            wc_proto <= next_command[CQ_ENTRY + EF_PROTO +: 8];
+            wc_discard <= next_command[CQ_ENTRY + EF_DISCARD];
+            wc_pair <= 1'b1;
+            wc_last <= peek_idx;
+            wc_last_word <= {pool_rdata[35:28], pool_rdata[27:13]};
+            wc_head_blk <= next_command[CQ_BLK +: 8];
+        end else begin
+            wc_head <= early_complete ? early_head : new_head;
+            wc_port <= cur_port;
+            wc_proto <= cur_fields[EF_PROTO +: 8];
+            wc_last <= piece_idx;
+            wc_last_word <= {piece[35:28], piece[27:13]};
+            wc_head_blk <= cur_blk;
+        end
+        if (one_complete) begin
+        end else if (early_complete) begin
             wc_tail <= cur_tail;
             wc_bytes <= ahead_complete ? ahead_end[14:0] : run_next[14:0];
             wc_discard <= cur_discard | discard_add | mark_discard;
