@@ -1172,6 +1172,15 @@ module kells_order (
                 else $error("descriptor %0d freed twice in one cycle", fd_idx);
             assert (!(pr_gnt & seq_gnt))
                 else $error("two requesters granted one pool port slot");
+            // a completed walk's list is read only after its pool writes
+            assert (!(pr_gnt & (state == ST_WALK)
+                      & (((write_count != 2'd0) & (write_idx[0] == pr_idx))
+                         | ((write_count == 2'd2) & (write_idx[1] == pr_idx))
+                         | (walking & prev_valid & prev_dirty & (prev_idx == pr_idx)))))
+                else $error("reader read descriptor %0d before the walk wrote it", pr_idx);
+            // an early completion never meets a completion owed to a waiting result
+            assert (!(early_complete & or_valid))
+                else $error("early walk completion while a result waits");
             assert (!(walking & (fetch_wait | have_piece | exhausted) & (frag_end != frag_start + {1'b0, cur_len})))
                 else $error("walk used the fragment end before it was ready");
             assert (!((state == ST_WALK) & ~cur_fields[EF_VALID]))
