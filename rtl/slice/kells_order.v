@@ -401,9 +401,17 @@ module kells_order (
     wire         fetch_room = ({1'b0, queue_count} + {2'd0, fetch_wait}) <= 3'd2;
     wire         fetch_req = walking & fetch_more_now & fetch_room;
     // A walk that starts from idle reads its head in the start cycle, unless
-    // the head was read in the cycle before.
-    wire         start_walk = start & (state == ST_IDLE) & (next_type == CMD_WALK) & ~next_empty;
-    wire         peek_hit = start_walk & peek_wait & (next_head == peek_idx);
+    // the head was read in the cycle before. From idle, start does not depend
+    // on finish, so the pool request stays off the grant's own loop.
+    wire         start_walk = (state == ST_IDLE) & (~queue_empty | oc_valid) & rq_space
+                              & (next_type == CMD_WALK) & ~next_empty;
+    // A head read ahead matches a walk that arrives at the idle engine with
+    // its queue empty, so it is taken from the arriving command's fields,
+    // off the queue's multiplexer.
+    wire         oc_empty = (oc_entry[125:114] == 12'd0) & ~oc_entry[89];
+    wire [15:0]  oc_end = {oc_offset, 3'd0} + {1'b0, oc_len[14:0]};
+    wire         peek_hit = peek_wait & (state == ST_IDLE) & queue_empty & oc_valid & (oc_type == CMD_WALK)
+                            & rq_space & ~oc_empty & (oc_entry[105:98] == peek_idx);
     wire         start_fetch = start_walk & ~peek_hit;
     wire         fetch_issue = (((state == ST_WALK) & (write_count == 2'd0) & fetch_req) | start_fetch) & seq_gnt;
     wire         exhausted = ~fetch_more & ~fetch_wait & (queue_count == 2'd0);
@@ -555,9 +563,9 @@ module kells_order (
                                   & piece_after & ~piece_empty & ~piece_mf & (piece_start <= run_next)
                                   & ~early_sent;
     wire [15:0]  one_start = {pool_rdata[12:0], 3'd0};
-    wire         one_complete = peek_hit & ~or_valid & (peek_idx == next_command[CQ_ENTRY + EF_TAIL +: 8])
-                                & (next_command[CQ_OFFSET +: 13] == 13'd0) & next_command[CQ_MF]
-                                & (one_start == next_end) & (pool_rdata[27:13] != 15'd0) & ~pool_rdata[55]
+    wire         one_complete = peek_hit & ~or_valid & (peek_idx == oc_entry[113:106])
+                                & (oc_offset == 13'd0) & oc_mf
+                                & (one_start == oc_end) & (pool_rdata[27:13] != 15'd0) & ~pool_rdata[55]
                                 & (pool_rdata[46:36] == 11'd0) & pool_rdata[56];
     wire         piece_complete = emit & emit_piece & inserted & counts & joins & ~element_mf & ~early_sent;
     wire         early_complete = one_complete | ahead_complete | piece_complete;
@@ -579,8 +587,8 @@ module kells_order (
     // arriving command's offset and end
     wire         queue_fill = ~rst & ((fetch_wait & walking) | peek_hit);
     wire [1:0]   queue_fill_slot = queue_count - {1'b0, emit & emit_piece};
-    wire [12:0]  fill_offset = peek_hit ? next_command[CQ_OFFSET +: 13] : cur_offset;
-    wire [15:0]  fill_end = peek_hit ? next_end : frag_end;
+    wire [12:0]  fill_offset = peek_hit ? oc_offset : cur_offset;
+    wire [15:0]  fill_end = peek_hit ? oc_end : frag_end;
     wire [7:0]   fill_idx = peek_hit ? peek_idx : fetch_wait_idx;
     wire [118:0] queue_fetched = {pool_rdata, fill_idx,
                                   {pool_rdata[12:0], 3'd0} + {1'b0, pool_rdata[27:13]},
@@ -702,7 +710,7 @@ module kells_order (
         // walk state
         if (start) begin
             fetch_next <= peek_hit ? pool_rdata[54:47] : next_head;
-            fetch_more <= ~next_empty & ~fetch_issue & ~(peek_hit & (peek_idx == next_command[CQ_ENTRY + EF_TAIL +: 8]));
+            fetch_more <= ~next_empty & ~fetch_issue & ~(peek_hit & (peek_idx == oc_entry[113:106]));
             inserted <= 1'b0;
             split_pending <= 1'b0;
             last_was_frag <= 1'b0;
@@ -969,16 +977,16 @@ module kells_order (
     // completion takes them from the arriving command and the word read ahead
     always @(posedge complete_clk) begin
         if (one_complete) begin
-            wc_head <= next_command[CQ_DESC +: 8];
+            wc_head <= oc_desc;
             wc_tail <= peek_idx;
             wc_bytes <= one_start[14:0] + pool_rdata[27:13];
-            wc_port <= next_command[CQ_ENTRY + EF_PORT +: 2];
-            wc_proto <= next_command[CQ_ENTRY + EF_PROTO +: 8];
-            wc_discard <= next_command[CQ_ENTRY + EF_DISCARD];
+            wc_port <= oc_entry[127:126];
+            wc_proto <= oc_entry[23:16];
+            wc_discard <= oc_entry[90];
             wc_pair <= 1'b1;
             wc_last <= peek_idx;
             wc_last_word <= {pool_rdata[35:28], pool_rdata[27:13]};
-            wc_head_blk <= next_command[CQ_BLK +: 8];
+            wc_head_blk <= oc_blk;
         end else begin
             wc_head <= early_complete ? early_head : new_head;
             wc_port <= cur_port;
