@@ -720,11 +720,19 @@ runs them in the four-state simulator.
        of 12 bytes. The walk's result and completion come 4 or more
        cycles after an in-order completion's.
      - high
-     - None in the RTL. The plan states that its budget covers in-order
-       completion only and lists the walk: 27 to 30 cycles, 72 of 72
-       datagrams over 18 (tunnels of 12, 16, 36 bytes).
+     - A walk completes to the reader when it finds the completion,
+       before its result write; an idle ordering engine reads a walking
+       header's list head in the header's update cycle, and a
+       one-descriptor walk completes in its start cycle; the reader takes
+       a walk pair (the new fragment, one older piece) without descriptor
+       reads; an offset-0 header that finds its key raises a walk hint for
+       the egress port. The walk shape waits for the writer's copy of its
+       last fragment, the offset-0 one, and its payload bounds the first
+       beat at 18 to 20 cycles at IHL 15: 19 to 23 cycles, 72 of 72
+       datagrams over 18 (tunnels of 12, 16, 36 bytes; 27 to 30 at
+       commit 4a02a71).
      - ``kells_fra_tb +test=latency_multi``
-     - open, not fixed: fails, listed (commit 4a02a71)
+     - open: fails, listed (commit 8be864b)
    * - DR-53
      - Three fragments in order under a 12-byte tunnel, [0,16), [16,32),
        last at 32: the second piece ends past the first stripped beat,
@@ -749,12 +757,15 @@ runs them in the four-state simulator.
        port, 8 cycles before the next request, ``x_release`` for a
        crossing grant. The microarchitecture defines ``lh_valid`` and
        ``lh_port``. Two-port datagrams, offset-0 first: 15 to 17 cycles,
-       pass. Three ports, first placed not the offset-0 one: 27 cycles,
-       24 of 24 over 18.
+       pass. The copy's port follows the egress port of its datagram once
+       the copied fragment is placed, so the hint names the egress port.
+       Three ports, first placed not the offset-0 one: 15 to 17 cycles,
+       0 of 24 over 18 (27 cycles, 24 of 24, at commit 4a02a71).
      - ``kells_fra_tb +test=latency`` (two ports, listed);
        ``kells_fra_tb +test=latency_multi`` (three ports)
-     - ``latency``: pass in both revisions (commit 4a02a71); three ports:
-       open, not fixed, fails, listed
+     - ``latency``: pass in both revisions (commit 8be864b); three ports:
+       pass, every datagram of the shape within 18 in ``latency_multi``
+       (commit 8be864b), a run that fails on other shapes and stays unlisted
    * - DR-55
      - Back-to-back VXLAN bypass frames of 51 to 64 bytes (one egress
        beat each) into one slice: every frame asks for a new grant. The

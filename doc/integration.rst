@@ -510,14 +510,14 @@ Known limits and listed misses
      - the split was set after measurement, 0.6 % slice and 2.4 % top
        (DR-32); top 2.398 %, slice 0.42 %
      - M4
-   * - last-fragment latency (DR-50 to DR-54)
+   * - last-fragment latency (DR-50 to DR-53)
      - over the requirement's 18 cycles for datagrams of three or more
        pieces with a short head, heads that the writer's copy doesn't
-       hold, an 8- or 16-byte head under a 28- to 36-byte tunnel,
-       completion by a walk, and a first placed fragment that is not the
-       offset-0 one: 30 cycles at worst (*KELLS-FRA specification and
-       plan*, section "Latency budget")
-     - ``make bench-misses`` at commit 4a02a71, ``latency_multi``
+       hold, an 8- or 16-byte head under a 28- to 36-byte tunnel, and
+       completion by a walk whose last fragment is the offset-0 one:
+       23 cycles at worst (*KELLS-FRA specification and plan*, section
+       "Latency budget")
+     - ``make bench-misses`` at commit 8be864b, ``latency_multi``
    * - bypass rate of short frames (DR-55)
      - below one beat a cycle for bypass frames of 3 and 4 beats: 0.434 at
        worst (*KELLS-FRA specification and plan*, section "Throughput")

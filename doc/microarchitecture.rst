@@ -139,9 +139,11 @@ section "Egress protocol". Inside the slice:
 
 * ``u_reader`` raises the request for its next frame record, or on the
   last-fragment hint (``lh_valid``, ``lh_port``, see `Last-fragment hint
-  (u_bufwr to u_reader)`_) while its queue, walker, frame records and
-  output FIFO are empty. A hinted request whose frame is not ready or not
-  for ``lh_port`` within ``HINT_CYCLES`` (16) is withdrawn, and
+  (u_bufwr to u_reader)`_) or the walk hint (``wh_valid``, ``wh_port``,
+  see `Walk hint (u_ctx to u_reader)`_) while its queue, walker, frame
+  records and output FIFO are empty. A hinted request whose frame is not
+  ready or not for the hinted port within ``HINT_CYCLES`` (16) is
+  withdrawn, and
   ``GUARD_CYCLES`` (8) then hold off the next request; a grant in that
   time is returned with ``x_release``.
 * While a frame is sent, ``u_reader`` raises a chained request when its
@@ -426,7 +428,10 @@ Slice operation
 7. ``u_order`` executes commands in arrival order over ``u_pool``. An
    append takes three accesses (tail read, descriptor write, tail write),
    or one (descriptor write) to an empty list. The reader's descriptor reads
-   and the sequencer alternate when both want the port.
+   and the sequencer alternate when both want the port. An idle engine with
+   no command queued or arriving reads the list head of a header that will
+   walk in the header's update cycle (``pk_``); a walk that starts from idle
+   reads its head in its start cycle otherwise.
 8. A walk reads the list from the head, one descriptor a cycle, up to three
    ahead. It places the new fragment before the first piece whose offset is
    at or above the fragment's. Older pieces that the fragment overlaps are
@@ -442,8 +447,18 @@ Slice operation
    run from offset 0, in 8-byte units), the gap (pieces beyond the run),
    valid clear when the datagram is complete, and discard. It is offered
    once the walk's pool writes are done; the engine goes on to the next
-   command while it waits. The completion ``wc_`` follows in the cycle after
-   the result write, and the result write clears pending.
+   command while it waits, and the result write clears pending.
+   A walk completes early when an older piece placed after the new fragment
+   closes the run with MF clear: the head is final then and the list ends
+   at the old tail. The walk finds it when it emits that piece, one element
+   ahead when the new fragment (MF set) joins the run and the queued piece
+   behind it starts where the run ends, clear of the fragment, or in its
+   start cycle for a one-descriptor list whose head was read ahead: an
+   offset-0 fragment that ends where the only piece starts. The completion
+   ``wc_`` goes in the next cycle, before the result write. A walk that the
+   new fragment or a split's second piece completes sends ``wc_`` in the
+   cycle after its result write. ``wc_open`` is high from an early
+   completion until that walk's pool writes are done.
 9. ``u_reader`` takes completed datagrams and bypass frames in order. It
    reads each descriptor through ``u_order``'s reader port, reads the chain
    words, packs them into datagram words in offset order, parses the tunnel
@@ -462,7 +477,13 @@ Slice operation
    completion of two pieces whose head lies wholly in the copy reads no
    descriptor. The last piece of an in-order completion is fetched as soon
    as the job reaches it, and its descriptors are freed once its append has
-   run.
+   run. A walk's list is read once ``wc_open`` is low. A walk pair (the new
+   fragment at the head, one older piece as written behind it, the list's
+   tail) reads no descriptor: the head comes from the copy or from its
+   first block and length, the piece from its block and length, and both
+   descriptors are freed once ``wc_open`` is low. A walk pair whose head is
+   the fragment that the copy is still taking, at most 64 bytes, waits for
+   the copy.
 10. ``u_tscan`` offers one set a cycle, a full sweep of 256 sets within
     one tick; ``u_ctx`` takes a visit in a free port cycle. A valid way
     expires when its age, ``(now_ts - ts) mod 128``, is above the timeout.
@@ -558,7 +579,8 @@ least one written since reset). ``short_query_blk[7:0]`` in and
 Offset-0 copy (``u_bufwr`` to ``u_reader``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``sn_valid`` (the copy is whole and its piece is as written), ``sn_desc``,
+``sn_valid`` (the copy is whole and its piece is as written), ``sn_filling``
+(the copied fragment is still being written), ``sn_desc``,
 ``sn_blk`` (the fragment's descriptor and first block), ``sn_halves[3:0]``
 (its 8-byte halves in the copy, at most 8), ``sn_whole`` (the fragment is
 at most 64 bytes, so the copy holds all of it) and ``sn_word0`` to
@@ -575,6 +597,29 @@ header of a stored fragment with MF clear and a nonzero offset, whether or
 not it completes its datagram. ``lh_port[1:0]`` is the copy's port
 (``snoop_port``) when the copy of the last stored offset-0 fragment is live
 and has the fragment's key, and otherwise the fragment's own ingress port.
+The copy's port is the copied fragment's ingress port until the append or
+walk command of its descriptor leaves ``u_ctx`` (``oc_valid``, ``oc_type``
+0 or 1, ``oc_desc``), and then that command's egress port (``oc_entry``
+bits 127:126), so it names the datagram's egress port once the fragment
+is placed. A command in the same cycle as the hinted header counts.
+
+Walk hint (``u_ctx`` to ``u_reader``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``wh_valid`` is high in the update cycle of an offset-0 header, not
+refused, that finds its key; ``wh_port[1:0]`` is the entry's egress port.
+Such a header opens a walk (or appends to an empty list) and may complete
+its datagram; ``lh_valid`` does not rise for it, since its MF is set.
+
+Head read ahead (``u_ctx`` to ``u_order``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pk_valid`` is high in the update cycle of a header that opens a walk,
+with ``pk_idx[7:0]``, its entry's head. ``u_order`` reads that descriptor
+then when its sequencer is idle, its command queue empty and no command
+arrives; nothing writes the pool before the walk's command arrives in the
+next cycle. A walk that starts from idle in that cycle with that head
+fills its fetch queue from the read at once (``peek_hit``).
 
 Commands (``u_ctx`` to ``u_order``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -651,10 +696,17 @@ three entries are free; while it is low, ``u_ctx`` issues no header,
   set from the modulo-256 distance when the completion arrives, then set
   when ``oc_done_idx`` (which steps by one) equals its index, and stays
   set.
-* ``wc_`` from ``u_order``, completion by a walk, in the cycle after its
-  result write: ``wc_valid``, ``wc_head[7:0]``, ``wc_tail[7:0]``,
-  ``wc_bytes[14:0]``, ``wc_port[1:0]``, ``wc_proto[7:0]``, ``wc_discard``.
-  The walk's pool writes are done by then.
+* ``wc_`` from ``u_order``, completion by a walk, in the cycle after the
+  walk finds an early completion (see `Slice operation`_, step 8), or
+  otherwise in the cycle after its result write: ``wc_valid``,
+  ``wc_head[7:0]``, ``wc_tail[7:0]``, ``wc_bytes[14:0]``, ``wc_port[1:0]``,
+  ``wc_proto[7:0]``, ``wc_discard``, ``wc_pair`` (a walk pair),
+  ``wc_last[7:0]`` and ``wc_last_word[22:0]`` (the pair's last piece, its
+  block and length), ``wc_head_blk[7:0]`` (the pair head's first block).
+  ``wc_open`` is high from an early completion until the walk's pool
+  writes are done; ``u_reader`` reads no descriptor of a walk's list and
+  frees no descriptor of a walk pair while it is high. An early completion
+  needs no result waiting (``or_valid`` low), so two completions never meet.
 * ``bp_`` from ``u_bufwr``, bypass frame at its header: ``bp_valid``,
   ``bp_blk[7:0]``, ``bp_bytes[14:0]``, ``bp_port[1:0]``, ``bp_proto[7:0]``.
   A refused bypass frame is not sent; it is counted as a refusal and a drop.
@@ -735,9 +787,9 @@ Gate              Enable
 ``u_cg_in``       ``in_valid``, the pin register of ``d_valid`` (no beat in the
                   clearing after reset)
 ``u_cg_wr``       ``core_rst | ff_valid | writer_busy | order_busy | oc_valid |
-                  pr_req | fd_valid | fc_valid | rd_req``
+                  pk_valid | pr_req | fd_valid | fc_valid | rd_req``
 ``u_cg_rd``       ``core_rst | cc_valid | wc_valid | bp_valid | lh_valid |
-                  reader_busy | grant_in | credit_in``
+                  wh_valid | reader_busy | grant_in | credit_in``
 ``u_cg_ctx``      ``core_rst | hdr_valid | or_valid | sv_valid | ctx_busy``
 top, 6 gates      each parser's, the dispatch spine's and the egress spine's: the
                   stage's input valid, or the stage busy
@@ -836,7 +888,7 @@ Unit            Group                                  Entries     Enable       
                                                                    ``meta_write_ptr``
 ``u_bufwr``     ``next_blk``                           256 x 8     ``link_write``, word at ``link_addr``       256
 ``u_bufwr``     ``sn_word0..3``                        4 x 128     ``snoop_word``, word at ``word_count``      4
-``u_bufwr``     copy key, length, port, ``sn_desc``,   1 x 127     a new offset-0 copy starts                  1
+``u_bufwr``     copy key, length, ``sn_desc``,         1 x 125     a new offset-0 copy starts                  1
                 ``sn_blk``, ``sn_halves``,
                 ``sn_whole``
 ``u_bufwr``     ``forward_data``                       1 x 128     ``rd_forward``                              1
@@ -856,11 +908,13 @@ Unit            Group                                  Entries     Enable       
 ``u_order``     ``tail_word``                          1 x 64      ``append_capture``                          1
 ``u_order``     ``prev_idx``, ``prev_word``            1 x 72      a walk emits an element                     1
 ``u_order``     ``split_*``                            1 x 88      a walk splits a piece                       1
-``u_order``     ``or_*``, ``wc_*`` result fields       1 x 84      a walk stops                                1
+``u_order``     ``or_*`` result fields                 1 x 42      a walk stops                                1
+``u_order``     ``wc_*`` completion fields             1 x 82      an early completion, or a walk stop         1
+                                                                   without one
 ``u_order``     ``group_any``, ``group_first``         1 x 80      ``launch``                                  1
 ``u_reader``    ``queue_*`` kind, head, bytes, port,   8 x 30      ``cc_valid``, ``wc_valid`` or               8
                 tunnel, discard                                    ``bp_valid`` at the entry
-``u_reader``    ``queue_last``, ``queue_word``,        8 x 39      ``cc_valid`` at the entry                   8
+``u_reader``    ``queue_last``, ``queue_word``,        8 x 39      ``cc_valid`` or ``wc_valid`` at the entry   8
                 ``queue_prior``
 ``u_reader``    ``piece_*`` (piece FIFO)               2 x 53      ``piece_push`` at ``piece_write``           2
 ``u_reader``    ``job_*`` fields                       1 x 68      ``job_start``                               1
@@ -882,6 +936,8 @@ Storage left on multiplexers:
 
 * ``u_bufwr.short_map`` (256 x 1): bits change one at a time, so a gate per
   bit would replace one multiplexer with one gate.
+* ``u_bufwr.snoop_port`` (2): written at a new copy and when its fragment
+  is placed, two bits.
 * ``u_bufwr.prev_beat`` and the write stage's ``write_data``: written with
   every beat, most cycles under load.
 * ``u_ctx.shadow0`` and ``shadow1`` (256 x 8): read by assertions only, so

@@ -953,9 +953,9 @@ datagrams.
 The budget covers a datagram that completes in order, whose head piece
 is the offset-0 fragment in the writer's copy, with at most two pieces
 where the offset-0 piece ends within the first stripped beat, and whose
-egress port the hint names. These shapes miss the requirement. The block
+egress port the hint names. The shapes below fall outside it. The block
 bench's ``latency_multi`` run sends each into every slice position, one
-datagram at a time, and ``make bench-misses`` at commit 4a02a71 measures
+datagram at a time, and ``make bench-misses`` at commit 8be864b measures
 (worst cycle in every slice position):
 
 .. list-table:: Open latency misses, ``latency_multi`` run
@@ -986,7 +986,7 @@ datagram at a time, and ``make bench-misses`` at commit 4a02a71 measures
      - 72 of 108
    * - completion by a walk: the MF-0 fragment first, the offset-0
        fragment last (tunnels of 12, 16 and 36 bytes)
-     - 27 to 30
+     - 19 to 23
      - 72 of 72
    * - fragments on two ingress ports: [0,64) then the last fragment on
        the next port
@@ -994,13 +994,30 @@ datagram at a time, and ``make bench-misses`` at commit 4a02a71 measures
      - 0 of 24
    * - fragments on three ports, [64,128) placed first, then [0,64), then
        the last fragment: the egress port is the first placed fragment's,
-       the hint names the copy's
-     - 27
-     - 24 of 24
+       and the copy's port follows it once [0,64) is placed
+     - 15 to 17
+     - 0 of 24
 
-The misses are open. ``latency_multi`` stays out of the sign-off's bench
-lists while it fails. The two-port datagrams whose offset-0 fragment is
-placed first are in the listed ``latency`` run too.
+The first five shapes are open misses. ``latency_multi`` stays out of the
+sign-off's bench lists while it fails. The two-port datagrams whose
+offset-0 fragment is placed first are in the listed ``latency`` run too.
+
+A walk's completion reaches the reader when the walk finds it, before the
+walk's result write (*KELLS-FRA microarchitecture*, section "Slice
+operation", step 8). In the walk shape the list holds one older piece.
+Without contention the ordering engine reads it in the offset-0 header's
+update cycle, the walk completes in its start cycle, 2 cycles after an
+in-order completion would, and the walk hint has asked for the egress
+port. The reader takes the new fragment and the piece without descriptor
+reads. The offset-0 fragment is the last fragment here, so the writer's
+copy is whole only once its last word is written, and the reader waits
+for it. Its payload alone bounds the first beat, as in the payload table
+above: at IHL 15, word 1 (tunnels of 12 and 16 bytes) leaves by cycle 18,
+words 2 and 3 (36 bytes, heads of 40 and 64 bytes) by cycles 19 and 20;
+at IHL 5 the bound is 16 to 18 cycles. The run measures 19 cycles with
+tunnels of 12 and 16 bytes at IHL 5 and 21 at IHL 15, 20 and 21 with 36
+bytes at IHL 5 and 23 at IHL 15: 3 or 4 cycles above the payload bound,
+for the copy's last word and the reader's start on the copy.
 
 An unfragmented frame carries its outer and tunnel headers in the same
 frame, so its first stripped beat can't leave before its inner frame
@@ -1020,7 +1037,9 @@ fragment's hint: the writer takes the header in cycle 7, the hint is high
 in cycle 8 and ``x_req`` at the slice's pins in cycle 9 (*KELLS-FRA
 interface*, section "Egress protocol"). When the port is free, the top's
 ``x_grant`` is at the slice's pins 2 cycles after ``x_req`` rises, in
-cycle 11, with credits from the grant cycle on. With the reader busy, the
+cycle 11, with credits from the grant cycle on. An offset-0 fragment whose
+datagram the slice holds raises the walk hint instead, with ``x_req`` at
+the pins 3 cycles later. With the reader busy, the
 request rises for the frame once its job starts. The egress arbiters sit at
 the spine's midpoint, within about 400 um of every slice, and at most one
 spine register stands between any slice and either end of the spine

@@ -108,10 +108,10 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 ## Open items
 
 - `make signoff` step `eco-equivalence-mutant` fails in M6: the proof of the ECO slice netlist with `_41776_` (an AND2x2 in the cone of `x_port[0]`, picked by the port-cone rule) changed to OR2x2 ends with no answer (exit 2, INCONCLUSIVE, about 800 s of 1,500 s; the check suggests naming `ring_rst`). On the RTL of 4f45920 the same rule's cell was found in 200 s (R31). The step has no row in signoff/pending; no bench run was made on this mutant.
-- Last-fragment latency misses (design review DR-50 to DR-54, `make bench-misses`, listed in signoff/pending): three or more pieces whose offset-0 piece ends within the first stripped beat 21 to 23 cycles; another datagram's offset-0 fragment between a datagram's head and its last fragment 19 to 23; an 8- or 16-byte offset-0 piece under a 28- to 36-byte tunnel header at IHL 13 to 15 18 to 20; completion by a walk 27 to 30; a first placed fragment that is not the offset-0 one 27. The limit is 18. The listed `latency` run covers two-fragment datagrams in offset order only.
+- Last-fragment latency misses (design review DR-50 to DR-53, `make bench-misses` at commit 8be864b, listed in signoff/pending): three or more pieces whose offset-0 piece ends within the first stripped beat 21 to 23 cycles; another datagram's offset-0 fragment between a datagram's head and its last fragment 19 to 23; an 8- or 16-byte offset-0 piece under a 28- to 36-byte tunnel header at IHL 13 to 15 18 to 20; completion by a walk whose last fragment is the offset-0 one 19 to 23. The limit is 18. A first placed fragment that is not the offset-0 one passes (15 to 17, DR-54). The listed `latency` run covers two-fragment datagrams in offset order only.
 - Bypass frames that leave in one or two egress beats, back to back into one slice, reach 0.434 to 0.814 beats a cycle against 1.0 (DR-55, `bypass_runt`, listed with the above); frames of 5 to 12 beats reach 1.000.
 - No release of this RTL: `make release` has not run on it, no `release-1.1` tag exists, and `make handoff` has not written its views.
-- The chained egress grant and the reader's pair start changed the slice's protocol after the Murphi models were last run; the models were not rerun.
+- The Murphi models pass `make model` at commit 8be864b as they stand (4 runs). They leave out the chained egress grant, the reader's pair starts and the walk's head read ahead; their walk completes atomically, with its completion ahead of its result write, as the RTL's early completion does.
 - The idle power ratio keeps 0.26 points in hand: 14.74 % against 15 % (M6); lower full-load power from the clock gates raised it from 9.61 % (M5).
 - The top's stage global route on L8 has 547 gcell edges over the reduced capacity, all with free tracks; the goal of none is not met. Detailed routing ends with 0 violations.
 - The top's hold buffers: 4,142 on L8 (L7: 3,960), most at the ingress ports, for the cause of R23.
