@@ -143,9 +143,8 @@ section "Egress protocol". Inside the slice:
   see `Walk hint (u_ctx to u_reader)`_) while its queue, walker, frame
   records and output FIFO are empty. A hinted request whose frame is not
   ready or not for the hinted port within ``HINT_CYCLES`` (16) is
-  withdrawn, and
-  ``GUARD_CYCLES`` (8) then hold off the next request; a grant in that
-  time is returned with ``x_release``.
+  withdrawn, and ``GUARD_CYCLES`` (8) then hold off the next request; a
+  grant in that time is returned with ``x_release``.
 * While a frame is sent, ``u_reader`` raises a chained request when its
   next frame record is for the same port. A frame of one beat whose beat
   is ready ends in the cycle after its grant is seen, before a chained
@@ -936,8 +935,8 @@ Storage left on multiplexers:
 
 * ``u_bufwr.short_map`` (256 x 1): bits change one at a time, so a gate per
   bit would replace one multiplexer with one gate.
-* ``u_bufwr.snoop_port`` (2): written at a new copy and when its fragment
-  is placed, two bits.
+* ``u_bufwr.snoop_port`` (1 x 2): written at a new copy and when its
+  fragment is placed; a gate would cost more than its two multiplexers.
 * ``u_bufwr.prev_beat`` and the write stage's ``write_data``: written with
   every beat, most cycles under load.
 * ``u_ctx.shadow0`` and ``shadow1`` (256 x 8): read by assertions only, so
