@@ -643,7 +643,8 @@ bind kells_order kells_bank_gate_check #(.NAME("command"), .GATES(8)) u_command_
 bind kells_order kells_bank_gate_check #(.NAME("fetch queue"), .GATES(3)) u_queue_check (
     .clk (clk), .scan_en (scan_en),
     .write (rst ? 3'd0 : ({1'b0, {2{emit & emit_piece}}}
-                          | ((fetch_wait & walking) ? (3'd1 << (queue_count - {1'b0, emit & emit_piece})) : 3'd0))),
+                          | ((fetch_wait & walking) ? (3'd1 << (queue_count - {1'b0, emit & emit_piece})) : 3'd0)
+                          | {2'd0, peek_hit})),
     .gclk (queue_clk));
 
 bind kells_order kells_bank_gate_check #(.NAME("write queue"), .GATES(2)) u_write_check (
@@ -651,12 +652,13 @@ bind kells_order kells_bank_gate_check #(.NAME("write queue"), .GATES(2)) u_writ
     .write (rst ? 2'd0 : ({1'b0, write_pop} | (write_push ? (2'd1 << write_slot[0]) : 2'd0))),
     .gclk (write_clk));
 
-bind kells_order kells_bank_gate_check #(.NAME("search, current, result, split, element, tail"), .GATES(6))
-    u_fields_check (
+bind kells_order kells_bank_gate_check #(.NAME("search, current, result, completion, split, element, tail"),
+    .GATES(7)) u_fields_check (
     .clk (clk), .scan_en (scan_en),
-    .write ({launch, start, ~rst & (state == ST_WALK) & eval & stop, ~start & (state == ST_WALK) & emit & do_split,
-             ~start & (state == ST_WALK) & emit, append_capture}),
-    .gclk ({search_clk, current_clk, result_clk, split_clk, element_clk, tail_clk}));
+    .write ({launch, start, ~rst & (state == ST_WALK) & eval & stop,
+             ~rst & (early_complete | ((state == ST_WALK) & eval & stop & ~early_sent)),
+             ~start & (state == ST_WALK) & emit & do_split, ~start & (state == ST_WALK) & emit, append_capture}),
+    .gclk ({search_clk, current_clk, result_clk, complete_clk, split_clk, element_clk, tail_clk}));
 
 // Reader storage
 bind kells_reader kells_bank_gate_check #(.NAME("queue fields"), .GATES(8)) u_queue_check (
@@ -666,7 +668,8 @@ bind kells_reader kells_bank_gate_check #(.NAME("queue fields"), .GATES(8)) u_qu
     .gclk (queue_clk));
 
 bind kells_reader kells_bank_gate_check #(.NAME("queue completion fields"), .GATES(8)) u_queue_cc_check (
-    .clk (clk), .scan_en (scan_en), .write (cc_valid ? (8'd1 << queue_write) : 8'd0), .gclk (queue_cc_clk));
+    .clk (clk), .scan_en (scan_en),
+    .write ((cc_valid ? (8'd1 << queue_write) : 8'd0) | (wc_valid ? (8'd1 << slot_wc) : 8'd0)), .gclk (queue_cc_clk));
 
 bind kells_reader kells_bank_gate_check #(.NAME("piece FIFO"), .GATES(2)) u_piece_check (
     .clk (clk), .scan_en (scan_en), .write (piece_push ? (2'd1 << piece_write) : 2'd0), .gclk (piece_clk));

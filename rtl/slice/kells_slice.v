@@ -252,6 +252,16 @@ module kells_slice (
     wire [15:0]  sp_end;
     wire         lh_valid;
     wire [1:0]   lh_port;
+    wire         wh_valid;
+    wire [1:0]   wh_port;
+    wire         wc_open;
+    wire         pk_valid;
+    wire         sn_filling;
+    wire [7:0]   pk_idx;
+    wire         wc_pair;
+    wire [7:0]   wc_last;
+    wire [22:0]  wc_last_word;
+    wire [7:0]   wc_head_blk;
 
     // scanner
     wire         sv_valid;
@@ -301,9 +311,9 @@ module kells_slice (
     wire [15:0]  out_keep;
 
     // clock enables: a unit's clock runs in reset, and while it has work or an input for it
-    assign enable_wr  = core_rst | ff_valid | writer_busy | order_busy | oc_valid | pr_req | fd_valid
+    assign enable_wr  = core_rst | ff_valid | writer_busy | order_busy | oc_valid | pk_valid | pr_req | fd_valid
                         | fc_valid | rd_req;
-    assign enable_rd  = core_rst | cc_valid | wc_valid | bp_valid | lh_valid | reader_busy | grant_in
+    assign enable_rd  = core_rst | cc_valid | wc_valid | bp_valid | lh_valid | wh_valid | reader_busy | grant_in
                         | credit_in;
     assign enable_ctx = core_rst | hdr_valid | or_valid | sv_valid | ctx_busy;
 
@@ -405,8 +415,13 @@ module kells_slice (
         .sp_blk          (sp_blk),
         .sp_len          (sp_len),
         .sp_end          (sp_end),
+        .sn_filling      (sn_filling),
         .lh_valid        (lh_valid),
         .lh_port         (lh_port),
+        .oc_valid        (oc_valid),
+        .oc_type         (oc_type),
+        .oc_desc         (oc_desc),
+        .oc_port         (oc_entry[127:126]),
         .free_blocks     (free_blocks),
         .init_done       (buffer_ready),
         .busy            (writer_busy),
@@ -461,6 +476,10 @@ module kells_slice (
         .cc_discard   (cc_discard),
         .cc_prior_idx (cc_prior_idx),
         .rq_space     (rq_space),
+        .wh_valid     (wh_valid),
+        .wh_port      (wh_port),
+        .pk_valid     (pk_valid),
+        .pk_idx       (pk_idx),
         .sv_valid     (sv_valid),
         .sv_set       (sv_set),
         .sv_take      (sv_take),
@@ -492,6 +511,8 @@ module kells_slice (
         .oc_seq        (oc_seq),
         .oc_idx        (oc_idx),
         .oc_done_idx   (oc_done_idx),
+        .pk_valid      (pk_valid),
+        .pk_idx        (pk_idx),
         .or_valid      (or_valid),
         .or_ready      (or_ready),
         .or_set        (or_set),
@@ -504,6 +525,11 @@ module kells_slice (
         .wc_port       (wc_port),
         .wc_proto      (wc_proto),
         .wc_discard    (wc_discard),
+        .wc_pair       (wc_pair),
+        .wc_last       (wc_last),
+        .wc_last_word  (wc_last_word),
+        .wc_head_blk   (wc_head_blk),
+        .wc_open       (wc_open),
         .rq_space      (rq_space),
         .da_avail      (da_avail),
         .da_idx        (da_idx),
@@ -545,6 +571,11 @@ module kells_slice (
         .wc_port         (wc_port),
         .wc_proto        (wc_proto),
         .wc_discard      (wc_discard),
+        .wc_pair         (wc_pair),
+        .wc_last         (wc_last),
+        .wc_last_word    (wc_last_word),
+        .wc_head_blk     (wc_head_blk),
+        .wc_open         (wc_open),
         .bp_valid        (bp_valid),
         .bp_blk          (bp_blk),
         .bp_bytes        (bp_bytes),
@@ -585,8 +616,11 @@ module kells_slice (
         .sp_blk          (sp_blk),
         .sp_len          (sp_len),
         .sp_end          (sp_end),
+        .sn_filling      (sn_filling),
         .lh_valid        (lh_valid),
         .lh_port         (lh_port),
+        .wh_valid        (wh_valid),
+        .wh_port         (wh_port),
         .rd_req          (rd_req),
         .rd_bank         (rd_bank),
         .rd_row          (rd_row),
