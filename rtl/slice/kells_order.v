@@ -259,6 +259,10 @@ module kells_order (
     reg  [63:0]  seq_wdata;
     reg          reader_turn;
     wire [63:0]  pool_rdata;
+    // the head read ahead's request and its answer (see below)
+    wire         peek_req;
+    reg          peek_wait;
+    reg  [7:0]   peek_idx;
 
     assign pr_gnt = pr_req & ~rst & (~seq_req | reader_turn);
     wire         seq_gnt = seq_req & ~pr_gnt;
@@ -395,9 +399,7 @@ module kells_order (
     // arriving reads it then; nothing writes the pool before the walk's
     // command arrives in the next cycle, so a walk that starts then from idle
     // with that head fills its fetch queue with the word at once.
-    reg          peek_wait;
-    reg  [7:0]   peek_idx;
-    wire         peek_req = pk_valid & (state == ST_IDLE) & queue_empty & ~oc_valid;
+    assign peek_req = pk_valid & (state == ST_IDLE) & queue_empty & ~oc_valid;
     wire         fetch_room = ({1'b0, queue_count} + {2'd0, fetch_wait}) <= 3'd2;
     wire         fetch_req = walking & fetch_more_now & fetch_room;
     // A walk that starts from idle reads its head in the start cycle, unless
