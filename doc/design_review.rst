@@ -707,7 +707,7 @@ runs them in the four-state simulator.
        cycle 10, which a second copy of an offset-0 fragment would give.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``), not
        in the sign-off's lists
-     - open, not fixed: fails, listed (commit d47d299+f64f827)
+     - open, not fixed: fails, listed (commit 3d21886)
    * - DR-51
      - An offset-0 piece [0,8) or [0,16) under a 28- to 36-byte tunnel,
        last fragment at IHL 13 to 15: the first beat needs the last
@@ -720,8 +720,8 @@ runs them in the four-state simulator.
        run sends the shape too.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``);
        ``kells_fra_tb +test=latency``
-     - pass: ``latency_multi`` shape (commit d47d299+f64f827); ``latency`` in
-       both revisions (commit d47d299+f64f827)
+     - pass: ``latency_multi`` shape (commit 3d21886); ``latency`` in
+       both revisions (commit 3d21886)
    * - DR-52
      - Completion by a walk: [24,88) MF 0 first, [0,24) MF 1 last, tunnel
        of 12 bytes. The walk's result and completion come 4 or more
@@ -740,7 +740,7 @@ runs them in the four-state simulator.
        23 cycles, 54 of 72 datagrams over 18 (tunnels of 12, 16, 36
        bytes; 27 to 30 at commit 4a02a71).
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``)
-     - open: fails, listed (commit d47d299+f64f827)
+     - open: fails, listed (commit 3d21886)
    * - DR-53
      - Three fragments in order under a 12-byte tunnel, [0,16), [16,32),
        last at 32: the second piece ends past the first stripped beat,
@@ -761,8 +761,8 @@ runs them in the four-state simulator.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``);
        ``kells_fra_tb +test=latency``; ``kells_slice_tb +test=overlap``
      - three and four pieces: pass, ``latency_multi`` shapes (commit
-       d47d299+f64f827), ``latency`` and ``overlap`` in both revisions (commit
-       d47d299+f64f827); five pieces: open, not fixed, fails, listed
+       3d21886), ``latency`` and ``overlap`` in both revisions (commit
+       3d21886); five pieces: open, not fixed, fails, listed
    * - DR-54
      - [0,64) on ``ig0`` placed first, [64,128) MF 0 on ``ig1``; and
        [64,128) MF 1 placed first on one port, [0,64) on another, the
@@ -782,9 +782,9 @@ runs them in the four-state simulator.
        0 of 24 over 18 (27 cycles, 24 of 24, at commit 4a02a71).
      - ``kells_fra_tb +test=latency`` (two ports, listed);
        ``kells_fra_tb +test=latency_multi`` (three ports)
-     - ``latency``: pass in both revisions (commit d47d299+f64f827); three ports:
+     - ``latency``: pass in both revisions (commit 3d21886); three ports:
        pass, every datagram of the shape within 18 in ``latency_multi``
-       (commit d47d299+f64f827), a run that fails on other shapes and stays
+       (commit 3d21886), a run that fails on other shapes and stays
        unlisted
    * - DR-55
      - Back-to-back VXLAN bypass frames of 51 to 64 bytes (one egress
@@ -803,13 +803,13 @@ runs them in the four-state simulator.
        mark: 1.0 beat a cycle, 0.75 for the 3-beat frames. Before (commit
        4a02a71): 0.584 (VXLAN, 51 to 64 bytes), 0.434 (GRE, 47 and 48
        bytes), 0.814 (GRE, 63 and 64 bytes), 1.000 (VXLAN, 67 to 82
-       bytes). After (commit d40fb89, the same at commit d47d299+f64f827):
+       bytes). After (commit d40fb89, the same at commit 3d21886):
        ``bypass_runt`` 1.000, 0.759, 1.000, 1.000; ``workload`` 1.000,
        0.750, 1.000, 1.000.
      - ``kells_slice_tb +test=bypass_runt`` (``make bench-misses``, not in
        the sign-off's lists); ``kells_fra_tb +test=workload`` (listed),
        the same four sizes on one port into one slice
-     - pass in both revisions (commit d47d299+f64f827)
+     - pass in both revisions (commit 3d21886)
    * - DR-56
      - Slice A sends a long frame on port 0 and raises a chained request
        for its next frame; slice B asks for port 0 after that; A sends

@@ -516,7 +516,7 @@ Known limits and listed misses
        by a walk whose last fragment is the offset-0 one: 26 cycles at
        worst (*KELLS-FRA specification and plan*, section "Latency
        budget")
-     - ``make bench-misses`` at commit d47d299+f64f827, ``latency_multi``
+     - ``make bench-misses`` at commit 3d21886, ``latency_multi``
    * - egress chained grant (DR-56)
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,

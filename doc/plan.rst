@@ -967,7 +967,7 @@ position, and in each position four datagrams whose last fragment
 arrives on the port after the offset-0 fragment's. It also sends the
 ``latency_multi`` shapes below that meet the requirement: three and four
 pieces, and offset-0 pieces of 8 or 16 bytes under 28- to 36-byte tunnels
-at IHL 13 to 15. In the four-state simulator at commit d47d299+f64f827 it measures
+at IHL 13 to 15. In the four-state simulator at commit 3d21886 it measures
 15 to 18 cycles over 1,392 datagrams, 18 at worst in every slice
 position.
 
@@ -976,7 +976,7 @@ is the offset-0 fragment in the writer's copy, with at most four pieces
 where the offset-0 piece ends within the first stripped beat, and whose
 egress port the hint names. The block bench's ``latency_multi`` run sends
 the shapes below into every slice position, one datagram at a time, and
-``make bench-misses`` at commit d47d299+f64f827 measures (worst cycle in every slice
+``make bench-misses`` at commit 3d21886 measures (worst cycle in every slice
 position):
 
 .. list-table:: Shapes of the ``latency_multi`` run
@@ -1072,7 +1072,7 @@ header length with 1, 24 and 256 inner bytes at IHL 5 and 15, and bounds
 each at 15 cycles after the edge that accepts the beat holding its inner
 frame's first byte. For a 16-byte tunnel header at IHL 5 that beat is beat
 3, and the bound is the requirements' 18 cycles. Counted from the frame's
-first beat, the run at commit d47d299+f64f827 measures 15 to 17 cycles at IHL 5
+first beat, the run at commit 3d21886 measures 15 to 17 cycles at IHL 5
 with tunnel headers of up to 32 bytes, 17 to 18 with 36 bytes, and 17 to
 20 at IHL 15.
 
@@ -1320,7 +1320,7 @@ these figures, each on a line ``FIGURE name value``.
        rate by frame size" below)
      - at least 1.0, and 0.75 for the 3-beat frames of
        ``runt_gre_beats_per_cycle``; measured 1.000, 0.750, 1.000, 1.000
-       in ``workload`` at commit d47d299+f64f827
+       in ``workload`` at commit 3d21886
    * - ``last_fragment_latency_cycles``
      - top bench, ``latency`` run, one datagram at a time into each slice
        position, in the shapes of `Latency budget`_, with no other traffic
@@ -1330,7 +1330,7 @@ these figures, each on a line ``FIGURE name value``.
        a line per datagram, and the figure line, the run's worst, at its
        end
      - at most 18, worst over the run; measured 15 to 18, 18 at worst in
-       every slice position (commit d47d299+f64f827)
+       every slice position (commit 3d21886)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
@@ -1352,7 +1352,7 @@ bench's ``bypass_runt`` run (outside the sign-off's lists) sends the frames
 back to back into one slice with the port ready; the block bench's
 ``workload`` run sends them on ``ig0`` into one slice with ``tvalid`` held
 high. Each counts beats accepted over 2,000 cycles after 300 (``make
-bench-misses`` and the ``workload`` run at commit d47d299+f64f827):
+bench-misses`` and the ``workload`` run at commit 3d21886):
 
 .. list-table:: Bypass rate by frame size
    :header-rows: 1
