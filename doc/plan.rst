@@ -967,7 +967,7 @@ position, and in each position four datagrams whose last fragment
 arrives on the port after the offset-0 fragment's. It also sends the
 ``latency_multi`` shapes below that meet the requirement: three and four
 pieces, and offset-0 pieces of 8 or 16 bytes under 28- to 36-byte tunnels
-at IHL 13 to 15. In the four-state simulator at commit ff1a965 it measures
+at IHL 13 to 15. In the four-state simulator at commit 3d21886 it measures
 15 to 18 cycles over 1,392 datagrams, 18 at worst in every slice
 position.
 
@@ -976,8 +976,8 @@ is the offset-0 fragment in the writer's copy, with at most four pieces
 where the offset-0 piece ends within the first stripped beat, and whose
 egress port the hint names. The block bench's ``latency_multi`` run sends
 the shapes below into every slice position, one datagram at a time, and
-``make bench-misses`` at commit ff1a965 measures (worst cycle in every
-slice position):
+``make bench-misses`` at commit 3d21886 measures (worst cycle in every slice
+position):
 
 .. list-table:: Shapes of the ``latency_multi`` run
    :header-rows: 1
@@ -1007,7 +1007,8 @@ slice position):
      - 0 of 108
    * - completion by a walk: the MF-0 fragment first, the offset-0
        fragment last (tunnels of 12, 16 and 36 bytes)
-     - 27 to 28
+     - 18 to 23
+     - 54 of 72
      - 72 of 72
    * - fragments on two ingress ports: [0,64) then the last fragment on
        the next port
@@ -1015,9 +1016,9 @@ slice position):
      - 0 of 24
    * - fragments on three ports, [64,128) placed first, then [0,64), then
        the last fragment: the egress port is the first placed fragment's,
-       the hint names the copy's
-     - 27
-     - 24 of 24
+       and the copy's port follows it once [0,64) is placed
+     - 15 to 17
+     - 0 of 24
    * - four pieces in order, the second and third of 8 bytes (tunnels of
        12, 16, 36 bytes)
      - 16 to 18
@@ -1029,10 +1030,10 @@ slice position):
      - 16 to 26
      - 24 of 36
 
-The misses are open. ``latency_multi`` stays out of the sign-off's bench
-lists while it fails. The shapes without a miss, and the two-port
-datagrams whose offset-0 fragment is placed first, are in the listed
-``latency`` run too.
+The interleaved heads, the walk and the five pieces are open misses.
+``latency_multi`` stays out of the sign-off's bench lists while it fails.
+The shapes without a miss, and the two-port datagrams whose offset-0
+fragment is placed first, are in the listed ``latency`` run too.
 
 Another datagram's head between a datagram's head and its last fragment
 is open for a cause of the plan: the reader needs the head's first words
@@ -1045,6 +1046,25 @@ words and its tag (about 560 flops a slice, estimate) would remove the
 miss. Five or more pieces whose first beat needs the fourth piece are open
 too: the record holds the second piece only.
 
+A walk's completion reaches the reader when the walk finds it, before the
+walk's result write (*KELLS-FRA microarchitecture*, section "Slice
+operation", step 8). In the walk shape the list holds one older piece.
+Without contention the ordering engine reads it in the offset-0 header's
+update cycle, the walk completes in its start cycle, 2 cycles after an
+in-order completion would, and the walk hint has asked for the egress
+port. The reader takes the new fragment and the piece without descriptor
+reads, and pushes the piece in the job's start cycle. The offset-0
+fragment is the last fragment here, so the writer's copy is whole only
+once its last word is written, and the reader waits for it. Its payload
+alone bounds the first beat, as in the payload table above: at IHL 15,
+word 1 (tunnels of 12 and 16 bytes) leaves by cycle 18, words 2 and 3
+(36 bytes, heads of 40 and 64 bytes) by cycles 19 and 20; at IHL 5 the
+bound is 16 to 18 cycles. The run measures, with tunnels of 12 and 16
+bytes, 18 cycles (24-byte head) and 19 (64-byte head) at IHL 5, 20 and
+21 at IHL 15; with 36 bytes, 18 (40-byte head) and 21 (64-byte head) at
+IHL 5, 21 and 23 at IHL 15: 2 or 3 cycles above the payload bound at IHL
+15, for the copy's last word and the reader's start on the copy.
+
 An unfragmented frame carries its outer and tunnel headers in the same
 frame, so its first stripped beat can't leave before its inner frame
 arrives. The ``latency`` run also sends unfragmented frames of every tunnel
@@ -1052,7 +1072,7 @@ header length with 1, 24 and 256 inner bytes at IHL 5 and 15, and bounds
 each at 15 cycles after the edge that accepts the beat holding its inner
 frame's first byte. For a 16-byte tunnel header at IHL 5 that beat is beat
 3, and the bound is the requirements' 18 cycles. Counted from the frame's
-first beat, the run at commit ff1a965 measures 15 to 17 cycles at IHL 5
+first beat, the run at commit 3d21886 measures 15 to 17 cycles at IHL 5
 with tunnel headers of up to 32 bytes, 17 to 18 with 36 bytes, and 17 to
 20 at IHL 15.
 
@@ -1063,7 +1083,9 @@ fragment's hint: the writer takes the header in cycle 7, the hint is high
 in cycle 8 and ``x_req`` at the slice's pins in cycle 9 (*KELLS-FRA
 interface*, section "Egress protocol"). When the port is free, the top's
 ``x_grant`` is at the slice's pins 2 cycles after ``x_req`` rises, in
-cycle 11, with credits from the grant cycle on. With the reader busy, the
+cycle 11, with credits from the grant cycle on. An offset-0 fragment whose
+datagram the slice holds raises the walk hint instead, with ``x_req`` at
+the pins 3 cycles later. With the reader busy, the
 request rises for the frame once its job starts. The egress arbiters sit at
 the spine's midpoint, within about 400 um of every slice, and at most one
 spine register stands between any slice and either end of the spine
@@ -1298,7 +1320,7 @@ these figures, each on a line ``FIGURE name value``.
        rate by frame size" below)
      - at least 1.0, and 0.75 for the 3-beat frames of
        ``runt_gre_beats_per_cycle``; measured 1.000, 0.750, 1.000, 1.000
-       in ``workload`` at commit d40fb89
+       in ``workload`` at commit 3d21886
    * - ``last_fragment_latency_cycles``
      - top bench, ``latency`` run, one datagram at a time into each slice
        position, in the shapes of `Latency budget`_, with no other traffic
@@ -1308,7 +1330,7 @@ these figures, each on a line ``FIGURE name value``.
        a line per datagram, and the figure line, the run's worst, at its
        end
      - at most 18, worst over the run; measured 15 to 18, 18 at worst in
-       every slice position (commit ff1a965)
+       every slice position (commit 3d21886)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
@@ -1330,7 +1352,7 @@ bench's ``bypass_runt`` run (outside the sign-off's lists) sends the frames
 back to back into one slice with the port ready; the block bench's
 ``workload`` run sends them on ``ig0`` into one slice with ``tvalid`` held
 high. Each counts beats accepted over 2,000 cycles after 300 (``make
-bench-misses`` and the ``workload`` run at commit d40fb89):
+bench-misses`` and the ``workload`` run at commit 3d21886):
 
 .. list-table:: Bypass rate by frame size
    :header-rows: 1

@@ -25,6 +25,8 @@ module kells_order (
     input  wire [7:0]   oc_seq,
     output reg  [7:0]   oc_idx,
     output reg  [7:0]   oc_done_idx,
+    input  wire         pk_valid,
+    input  wire [7:0]   pk_idx,
 
     // result writes to the context pipeline
     output reg          or_valid,
@@ -41,6 +43,11 @@ module kells_order (
     output reg  [1:0]   wc_port,
     output reg  [7:0]   wc_proto,
     output reg          wc_discard,
+    output reg          wc_pair,
+    output reg  [7:0]   wc_last,
+    output reg  [22:0]  wc_last_word,
+    output reg  [7:0]   wc_head_blk,
+    output reg          wc_open,
     input  wire         rq_space,
 
     // descriptor allocation
@@ -170,6 +177,7 @@ module kells_order (
     wire [7:0]          next_head = next_command[CQ_ENTRY + EF_HEAD +: 8];
     wire                next_empty = (next_command[CQ_ENTRY + EF_COUNT +: 12] == 12'd0)
                                      & ~next_command[CQ_ENTRY + EF_GAP];
+    wire [15:0]         next_end = {next_command[CQ_OFFSET +: 13], 3'd0} + {1'b0, next_command[CQ_LEN +: 15]};
 
     // current command
     reg  [2:0]   state;
@@ -251,6 +259,10 @@ module kells_order (
     reg  [63:0]  seq_wdata;
     reg          reader_turn;
     wire [63:0]  pool_rdata;
+    // the head read ahead's request and its answer (see below)
+    wire         peek_req;
+    reg          peek_wait;
+    reg  [7:0]   peek_idx;
 
     assign pr_gnt = pr_req & ~rst & (~seq_req | reader_turn);
     wire         seq_gnt = seq_req & ~pr_gnt;
@@ -275,10 +287,13 @@ module kells_order (
         if (rst) begin
             pr_rvalid <= 1'b0;
             reader_turn <= 1'b0;
+            peek_wait <= 1'b0;
         end else begin
             pr_rvalid <= pr_gnt;
             reader_turn <= pr_req & seq_gnt;
+            peek_wait <= peek_req & seq_gnt;
         end
+        peek_idx <= pk_idx;
     end
 
     // append: tail read, descriptor write, tail write
@@ -378,9 +393,29 @@ module kells_order (
     wire         walking = (state == ST_WALK) & ~walk_done;
     wire         fetch_more_now = fetch_wait ? (fetch_wait_idx != cur_tail) : fetch_more;
     wire [7:0]   fetch_addr = fetch_wait ? pool_rdata[54:47] : fetch_next;
+
+    // Head read ahead of a walk: the context pipeline sends a walking header's
+    // list head in its update cycle. An idle engine with no command queued or
+    // arriving reads it then; nothing writes the pool before the walk's
+    // command arrives in the next cycle, so a walk that starts then from idle
+    // with that head fills its fetch queue with the word at once.
+    assign peek_req = pk_valid & (state == ST_IDLE) & queue_empty & ~oc_valid;
     wire         fetch_room = ({1'b0, queue_count} + {2'd0, fetch_wait}) <= 3'd2;
     wire         fetch_req = walking & fetch_more_now & fetch_room;
-    wire         fetch_issue = (state == ST_WALK) & (write_count == 2'd0) & fetch_req & seq_gnt;
+    // A walk that starts from idle reads its head in the start cycle, unless
+    // the head was read in the cycle before. From idle, start does not depend
+    // on finish, so the pool request stays off the grant's own loop.
+    wire         start_walk = (state == ST_IDLE) & (~queue_empty | oc_valid) & rq_space
+                              & (next_type == CMD_WALK) & ~next_empty;
+    // A head read ahead matches a walk that arrives at the idle engine with
+    // its queue empty, so it is taken from the arriving command's fields,
+    // off the queue's multiplexer.
+    wire         oc_empty = (oc_entry[125:114] == 12'd0) & ~oc_entry[89];
+    wire [15:0]  oc_end = {oc_offset, 3'd0} + {1'b0, oc_len[14:0]};
+    wire         peek_hit = peek_wait & (state == ST_IDLE) & queue_empty & oc_valid & (oc_type == CMD_WALK)
+                            & rq_space & ~oc_empty & (oc_entry[105:98] == peek_idx);
+    wire         start_fetch = start_walk & ~peek_hit;
+    wire         fetch_issue = (((state == ST_WALK) & (write_count == 2'd0) & fetch_req) | start_fetch) & seq_gnt;
     wire         exhausted = ~fetch_more & ~fetch_wait & (queue_count == 2'd0);
     wire         have_piece = (queue_count != 2'd0);
 
@@ -436,6 +471,8 @@ module kells_order (
     wire         do_split = eval & emit_piece & ~inserted & overlap_encloses & spare_ready;
     wire         no_split = emit_piece & ~inserted & overlap_encloses & ~spare_ready;
     wire         emit = eval & (emit_frag | emit_second | emit_piece);
+    // the emitted element marks the datagram for discard
+    wire         mark_discard = no_split;
 
     // emitted element
     reg  [63:0]  element_word;
@@ -506,20 +543,61 @@ module kells_order (
 
     // walk result
     wire [7:0]   result_tail = exhausted ? prev_idx : cur_tail;
+
+    // Early completion: an older piece, emitted after the new fragment, that
+    // joins the run from offset 0 with MF clear completes the datagram. The
+    // head is final then, the list still ends at the old tail, and the walk
+    // stops at its next evaluation, so the completion goes to the reader at
+    // once. The reader reads no descriptor of it before the walk's pool writes
+    // are done (wc_open). A walk completed by the new fragment or by a split's
+    // second piece completes in the cycle after its result write.
+    // The completion is found one element ahead when the new fragment (MF set)
+    // joins the run and the piece behind it in the fetch queue starts where
+    // the run then ends, clear of the fragment, with MF clear: that piece is
+    // the next element and completes the datagram unchanged.
+    // A one-descriptor walk whose head was read ahead completes in its start
+    // cycle: an offset-0 fragment (MF set) that ends where the list's only
+    // piece starts, the piece with MF clear, no skip and its own chain. As for
+    // every early completion, no result is waiting, so no completion is owed.
+    reg          early_sent;
+    wire [15:0]  ahead_end = (piece_end > run_next) ? piece_end : run_next;
+    wire         ahead_complete = emit & emit_frag & counts & joins & cur_mf & have_piece & ~split_pending
+                                  & piece_after & ~piece_empty & ~piece_mf & (piece_start <= run_next)
+                                  & ~early_sent;
+    wire [15:0]  one_start = {pool_rdata[12:0], 3'd0};
+    wire         one_complete = peek_hit & ~or_valid & (peek_idx == oc_entry[113:106])
+                                & (oc_offset == 13'd0) & oc_mf
+                                & (one_start == oc_end) & (pool_rdata[27:13] != 15'd0) & ~pool_rdata[55]
+                                & (pool_rdata[46:36] == 11'd0) & pool_rdata[56];
+    wire         piece_complete = emit & emit_piece & inserted & counts & joins & ~element_mf & ~early_sent;
+    wire         early_complete = one_complete | ahead_complete | piece_complete;
+    // The pair: the new fragment is the head, the piece the second and last
+    // element, as written (no skip, its own chain), so the completion carries
+    // the head's first block and the piece's block and length, and the reader
+    // reads no descriptor.
+    wire         early_pair = (ahead_complete ? ~prev_valid : (last_was_frag & (new_head == cur_desc)))
+                              & (piece_idx == cur_tail) & (ahead_complete | ~element_dirty)
+                              & (piece_skip == 11'd0) & piece[56];
+    wire [7:0]   early_head = (ahead_complete & ~prev_valid) ? cur_desc : new_head;
     wire         walk_finish = (state == ST_WALK) & walk_done & (write_count == 2'd0) & ~fetch_wait;
 
     // Fetch queue entries, one clock gate each. An evaluated piece moves
     // entries 1 and 2 down, and a returned descriptor fills the entry behind
     // the last; where both write one entry, the fill wins.
     wire         queue_shift = ~rst & emit & emit_piece;
-    wire         queue_fill = ~rst & fetch_wait & walking;
+    // a head read ahead fills entry 0 in the start cycle, against the
+    // arriving command's offset and end
+    wire         queue_fill = ~rst & ((fetch_wait & walking) | peek_hit);
     wire [1:0]   queue_fill_slot = queue_count - {1'b0, emit & emit_piece};
-    wire [118:0] queue_fetched = {pool_rdata, fetch_wait_idx,
+    wire [12:0]  fill_offset = peek_hit ? oc_offset : cur_offset;
+    wire [15:0]  fill_end = peek_hit ? oc_end : frag_end;
+    wire [7:0]   fill_idx = peek_hit ? peek_idx : fetch_wait_idx;
+    wire [118:0] queue_fetched = {pool_rdata, fill_idx,
                                   {pool_rdata[12:0], 3'd0} + {1'b0, pool_rdata[27:13]},
-                                  (pool_rdata[12:0] < cur_offset),
-                                  ({pool_rdata[12:0], 3'd0} >= frag_end),
-                                  {cur_offset - pool_rdata[12:0], 3'd0},
-                                  frag_end[15:3] - pool_rdata[12:0]};
+                                  (pool_rdata[12:0] < fill_offset),
+                                  ({pool_rdata[12:0], 3'd0} >= fill_end),
+                                  {fill_offset - pool_rdata[12:0], 3'd0},
+                                  fill_end[15:3] - pool_rdata[12:0]};
     wire [118:0] queue_entry [0:2];
     wire [2:0]   queue_clk;
 
@@ -599,13 +677,14 @@ module kells_order (
             write_count <= 2'd0;
             fetch_wait <= 1'b0;
             walk_done <= 1'b0;
+            early_sent <= 1'b0;
         end else begin
             fetch_wait <= fetch_issue;
 
             // A walk may stop with pieces still queued, and the next walk can
             // start in the same cycle, so the queue is emptied at every start.
             if (start | (state != ST_WALK)) begin
-                queue_count <= 2'd0;
+                queue_count <= {1'b0, peek_hit};
             end else begin
                 queue_count <= queue_count + {1'b0, fetch_wait & walking} - {1'b0, emit & emit_piece};
             end
@@ -618,16 +697,22 @@ module kells_order (
             end else if (eval & stop) begin
                 walk_done <= 1'b1;
             end
+
+            if (start) begin
+                early_sent <= one_complete;
+            end else if (early_complete) begin
+                early_sent <= 1'b1;
+            end
         end
 
         if (fetch_issue) begin
-            fetch_wait_idx <= fetch_addr;
+            fetch_wait_idx <= start_fetch ? next_head : fetch_addr;
         end
 
         // walk state
         if (start) begin
-            fetch_next <= next_head;
-            fetch_more <= ~next_empty;
+            fetch_next <= peek_hit ? pool_rdata[54:47] : next_head;
+            fetch_more <= ~next_empty & ~fetch_issue & ~(peek_hit & (peek_idx == oc_entry[113:106]));
             inserted <= 1'b0;
             split_pending <= 1'b0;
             last_was_frag <= 1'b0;
@@ -673,7 +758,7 @@ module kells_order (
                 if (do_split) begin
                     split_pending <= 1'b1;
                 end
-                if (no_split) begin
+                if (mark_discard) begin
                     discard_add <= 1'b1;
                 end
                 if (counts) begin
@@ -758,6 +843,8 @@ module kells_order (
                 end
             end
             default: begin
+                seq_req = start_fetch | peek_req;
+                seq_addr = peek_req ? pk_idx : next_head;
             end
         endcase
     end
@@ -768,13 +855,21 @@ module kells_order (
             oc_done_idx <= 8'hff;
             or_valid <= 1'b0;
             wc_valid <= 1'b0;
+            wc_open <= 1'b0;
             ec_valid <= 1'b0;
             chase_wait <= 1'b0;
             append_step <= STEP_TAIL_READ;
         end else begin
-            // The completion follows in the cycle after the result is taken,
-            // so that a header issued after the result completes later.
-            wc_valid <= or_valid & or_ready & result_complete;
+            // An early completion goes in the cycle after the walk finds it.
+            // Otherwise the completion follows in the cycle after the result
+            // is taken, so that a header issued after the result completes
+            // later.
+            wc_valid <= early_complete | (or_valid & or_ready & result_complete);
+            if (early_complete) begin
+                wc_open <= 1'b1;
+            end else if (walk_finish) begin
+                wc_open <= 1'b0;
+            end
             if (or_valid & or_ready) begin
                 or_valid <= 1'b0;
             end
@@ -820,7 +915,7 @@ module kells_order (
                     // the sequencer goes on to the next command meanwhile.
                     if (walk_finish) begin
                         or_valid <= 1'b1;
-                        result_complete <= complete;
+                        result_complete <= complete & ~early_sent;
                     end
                 end
                 default: begin
@@ -839,16 +934,17 @@ module kells_order (
             end
         end
 
-        // The fragment's end follows one cycle after the command starts; a
-        // walk first compares with it when its first descriptor returns, two
-        // cycles after the start.
-        frag_end <= frag_start + {1'b0, cur_len};
+        // The fragment's end is loaded with the command; a walk first compares
+        // with it when its first descriptor returns, one cycle after the start.
+        frag_end <= start ? next_end : frag_start + {1'b0, cur_len};
     end
 
     // The walk's result and the current command, each on a clock gate open in
     // the cycle that writes it
     wire         result_write = ~rst & (state == ST_WALK) & eval & stop;
+    wire         complete_write = ~rst & (early_complete | (result_write & ~early_sent));
     wire         result_clk;
+    wire         complete_clk;
     wire         current_clk;
 
     kells_icg u_cg_result (
@@ -856,6 +952,13 @@ module kells_order (
         .en      (result_write),
         .test_en (scan_en),
         .gclk    (result_clk)
+    );
+
+    kells_icg u_cg_complete (
+        .clk     (clk),
+        .en      (complete_write),
+        .test_en (scan_en),
+        .gclk    (complete_clk)
     );
 
     kells_icg u_cg_current (
@@ -870,12 +973,42 @@ module kells_order (
         or_way <= cur_way;
         or_fields <= {cur_port, run_end[14:3], result_tail, new_head,
                       cur_discard | discard_add, ~contiguous, ~complete};
-        wc_head <= new_head;
-        wc_tail <= result_tail;
-        wc_bytes <= total_bytes;
-        wc_port <= cur_port;
-        wc_proto <= cur_fields[EF_PROTO +: 8];
-        wc_discard <= cur_discard | discard_add;
+    end
+
+    // the completion's fields, early or with the result; a one-descriptor
+    // completion takes them from the arriving command and the word read ahead
+    always @(posedge complete_clk) begin
+        if (one_complete) begin
+            wc_head <= oc_desc;
+            wc_tail <= peek_idx;
+            wc_bytes <= one_start[14:0] + pool_rdata[27:13];
+            wc_port <= oc_entry[127:126];
+            wc_proto <= oc_entry[23:16];
+            wc_discard <= oc_entry[90];
+            wc_pair <= 1'b1;
+            wc_last <= peek_idx;
+            wc_last_word <= {pool_rdata[35:28], pool_rdata[27:13]};
+            wc_head_blk <= oc_blk;
+        end else begin
+            wc_head <= early_complete ? early_head : new_head;
+            wc_port <= cur_port;
+            wc_proto <= cur_fields[EF_PROTO +: 8];
+            wc_last <= piece_idx;
+            wc_last_word <= {piece[35:28], piece[27:13]};
+            wc_head_blk <= cur_blk;
+        end
+        if (one_complete) begin
+        end else if (early_complete) begin
+            wc_tail <= cur_tail;
+            wc_bytes <= ahead_complete ? ahead_end[14:0] : run_next[14:0];
+            wc_discard <= cur_discard | discard_add | mark_discard;
+            wc_pair <= early_pair;
+        end else begin
+            wc_tail <= result_tail;
+            wc_bytes <= total_bytes;
+            wc_discard <= cur_discard | discard_add;
+            wc_pair <= 1'b0;
+        end
     end
 
     always @(posedge current_clk) begin
@@ -1016,7 +1149,7 @@ module kells_order (
     assign da_avail = offer_valid & ~rst;
     assign da_idx = offer_idx;
 
-    assign busy = (command_count != 4'd0) | (state != ST_IDLE) | or_valid | wc_valid | ec_valid
+    assign busy = (command_count != 4'd0) | (state != ST_IDLE) | or_valid | wc_valid | wc_open | ec_valid | peek_wait
                   | pr_rvalid | search_busy | (launch & (da_free_count != 9'd0))
                   | take_late | (free_late != 2'd0);
 
@@ -1049,6 +1182,15 @@ module kells_order (
                 else $error("descriptor %0d freed twice in one cycle", fd_idx);
             assert (!(pr_gnt & seq_gnt))
                 else $error("two requesters granted one pool port slot");
+            // a completed walk's list is read only after its pool writes
+            assert (!(pr_gnt & (state == ST_WALK)
+                      & (((write_count != 2'd0) & (write_idx[0] == pr_idx))
+                         | ((write_count == 2'd2) & (write_idx[1] == pr_idx))
+                         | (walking & prev_valid & prev_dirty & (prev_idx == pr_idx)))))
+                else $error("reader read descriptor %0d before the walk wrote it", pr_idx);
+            // an early completion never meets a completion owed to a waiting result
+            assert (!(early_complete & or_valid))
+                else $error("early walk completion while a result waits");
             assert (!(walking & (fetch_wait | have_piece | exhausted) & (frag_end != frag_start + {1'b0, cur_len})))
                 else $error("walk used the fragment end before it was ready");
             assert (!((state == ST_WALK) & ~cur_fields[EF_VALID]))

@@ -39,6 +39,11 @@ module kells_reader (
     input  wire [1:0]   wc_port,
     input  wire [7:0]   wc_proto,
     input  wire         wc_discard,
+    input  wire         wc_pair,
+    input  wire [7:0]   wc_last,
+    input  wire [22:0]  wc_last_word,
+    input  wire [7:0]   wc_head_blk,
+    input  wire         wc_open,
 
     // bypass frames
     input  wire         bp_valid,
@@ -88,8 +93,11 @@ module kells_reader (
     input  wire [7:0]   sp_blk,
     input  wire [14:0]  sp_len,
     input  wire [15:0]  sp_end,
+    input  wire         sn_filling,
     input  wire         lh_valid,
     input  wire [1:0]   lh_port,
+    input  wire         wh_valid,
+    input  wire [1:0]   wh_port,
 
     // buffer ports
     output wire         rd_req,
@@ -122,6 +130,8 @@ module kells_reader (
     localparam [1:0] KIND_CC = 2'd0;
     localparam [1:0] KIND_WC = 2'd1;
     localparam [1:0] KIND_BP = 2'd2;
+    // a walk's pair: the head in the copy, then the last piece, from its word
+    localparam [1:0] KIND_WP = 2'd3;
 
     localparam [1:0] TUNNEL_NONE = 2'd0;
     localparam [1:0] TUNNEL_GRE  = 2'd1;
@@ -175,11 +185,13 @@ module kells_reader (
         end
     end
 
-    // The fields that every kind writes and those of in-order completions
-    // alone, each on a clock gate per entry, open in the cycle that writes them.
-    // An entry written by two kinds in one cycle takes the later one's fields.
+    // The fields that every kind writes and those of completions alone (the
+    // last piece; the prior index of an in-order one), each on a clock gate per
+    // entry, open in the cycle that writes them. An entry written by two kinds
+    // in one cycle takes the later one's fields.
     wire [29:0] cc_fields = {KIND_CC, cc_head, cc_bytes, cc_port, tunnel_of(cc_proto), cc_discard};
-    wire [29:0] wc_fields = {KIND_WC, wc_head, wc_bytes, wc_port, tunnel_of(wc_proto), wc_discard};
+    wire [1:0]  wc_kind   = wc_pair ? KIND_WP : KIND_WC;
+    wire [29:0] wc_fields = {wc_kind, wc_head, wc_bytes, wc_port, tunnel_of(wc_proto), wc_discard};
     wire [29:0] bp_fields = {KIND_BP, bp_blk, bp_bytes, bp_port, tunnel_of(bp_proto), 1'b0};
     wire [7:0]  queue_clk;
     wire [7:0]  queue_cc_clk;
@@ -202,7 +214,7 @@ module kells_reader (
 
             kells_icg u_cg_bank_cc (
                 .clk     (clk),
-                .en      (cc_hit),
+                .en      (cc_hit | wc_hit),
                 .test_en (scan_en),
                 .gclk    (queue_cc_clk[e])
             );
@@ -212,7 +224,7 @@ module kells_reader (
             end
 
             always @(posedge queue_cc_clk[e]) begin
-                cc_only <= {cc_last, cc_last_word[35:13], cc_prior_idx};
+                cc_only <= cc_hit ? {cc_last, cc_last_word[35:13], cc_prior_idx} : {wc_last, wc_last_word, wc_head_blk};
             end
 
             assign queue_kind[e]    = fields[29:28];
@@ -321,9 +333,12 @@ module kells_reader (
                 next_prior_done  = ~cc_prior_distance[7];
                 next_append_done = ~cc_append_distance[7];
             end else if (wc_valid) begin
-                next_kind    = KIND_WC;
+                next_kind    = wc_kind;
                 next_head    = wc_head;
                 next_tail    = wc_tail;
+                next_last    = wc_last;
+                next_word    = wc_last_word;
+                next_prior   = wc_head_blk;
                 next_bytes   = wc_bytes;
                 next_port    = wc_port;
                 next_tunnel  = tunnel_of(wc_proto);
@@ -348,6 +363,7 @@ module kells_reader (
     localparam [2:0] W_LAST  = 3'd3;
     localparam [2:0] W_FINAL = 3'd4;
     localparam [2:0] W_TAIL  = 3'd5;
+    localparam [2:0] W_HEAD  = 3'd6;
 
     reg  [2:0]  walk_state;
     reg  [1:0]  job_kind;
@@ -408,7 +424,12 @@ module kells_reader (
     wire        job_ready    = ~queue_empty | cc_valid | wc_valid | bp_valid;
     wire        frame_room   = frame_count != 3'd4;
     wire        walk_free    = ((walk_state == W_IDLE) | ((walk_state == W_FINAL) & piece_room)) & ~free_owed;
-    wire        job_start    = walk_free & job_ready & (frame_room | next_discard);
+    // A walk pair whose head is the fragment that the copy is still taking,
+    // at most 64 bytes, waits for the copy: its last words are at most four
+    // cycles away, and the copy's words then start the frame.
+    wire        copy_wait    = (next_kind == KIND_WP) & ~next_discard & sn_filling & sn_whole
+                               & (sn_desc == next_head);
+    wire        job_start    = walk_free & job_ready & (frame_room | next_discard) & ~copy_wait;
     assign queue_pop = job_start;
 
     // the job's indices, judged as in the queue: flags loaded with the job, then
@@ -419,7 +440,11 @@ module kells_reader (
     // the append itself has run: its index is one past cc_prior_idx
     wire        job_append_now = job_append_flag | (done_before == job_prior);
     wire        prior_reached  = job_prior_now | (job_kind != KIND_CC);
-    wire        append_reached = job_append_now | (job_kind != KIND_CC);
+    // a walk's list is read, and a walk pair's descriptors freed, once the
+    // walk's pool writes are done
+    wire        job_walk       = (job_kind == KIND_WC) | (job_kind == KIND_WP);
+    wire        walk_written   = ~wc_open | ~job_walk;
+    wire        append_reached = (job_kind == KIND_CC) ? job_append_now : walk_written;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -434,19 +459,24 @@ module kells_reader (
         end
     end
 
-    wire        start_needs    = (next_kind == KIND_WC) | ((next_kind == KIND_CC) & (next_head != next_last));
+    wire        start_needs    = (next_kind == KIND_WC) | (next_kind == KIND_WP)
+                                 | ((next_kind == KIND_CC) & (next_head != next_last));
     wire        start_fast     = job_start & ~next_discard & start_needs & sn_valid
                                  & (sn_desc == next_head) & path_idle & (walk_state == W_IDLE);
     wire        start_pair;
     wire        start_last  = (next_kind == KIND_BP) | ~start_needs | start_pair;
 
     // An idle walker acts in the job's start cycle. A job of one piece pushes it
-    // at once. A fast in-order completion of three or more pieces whose head lies
-    // wholly in the copy pushes the second piece at once when the writer's record
-    // of it is live (start_rec). When the record names the old tail, the last
-    // piece follows in the next cycle. Any other job reads its first descriptor,
-    // when it comes straight from a completion input (never from the queue, whose
-    // head does not reach the pool's address): the old tail first for such a
+    // at once, and so does a pair (in-order or walk) whose head lies wholly in
+    // the copy: its last piece. A fast in-order completion of three or more
+    // pieces whose head lies wholly in the copy pushes the second piece at once
+    // when the writer's record of it is live (start_rec). When the record names
+    // the old tail, the last piece follows in the next cycle. A walk pair reads
+    // no descriptor: its head piece follows in the next cycle (W_HEAD). Any other
+    // job reads its first descriptor, when it comes straight from a completion
+    // input (never from the queue, whose head does not reach the pool's address),
+    // an in-order one once its prior commands have run, a walk once its pool
+    // writes are done (wc_open low): the old tail first for such an in-order
     // completion, which is the next piece when it starts where the head or the
     // recorded piece ends; the head otherwise.
     wire        start_idle  = job_start & (walk_state == W_IDLE) & piece_room;
@@ -455,10 +485,10 @@ module kells_reader (
     wire        start_rec   = start_idle & start_three & sp_valid;
     wire        rec_tail    = sp_desc == next_tail;
     wire        start_read  = start_idle & ~start_last & ~(start_rec & rec_tail) & queue_empty
-                              & ((next_kind != KIND_CC) | next_prior_done);
+                              & ((next_kind == KIND_CC) ? next_prior_done : ((next_kind == KIND_WC) & ~wc_open));
     wire        start_early = start_three;
 
-    assign pr_req = ((walk_state == W_READ) & prior_reached & piece_room) | start_read;
+    assign pr_req = ((walk_state == W_READ) & prior_reached & walk_written & piece_room) | start_read;
     assign pr_idx = start_read ? (start_early ? next_tail : next_head) : job_cur;
 
     // descriptor fields
@@ -473,6 +503,11 @@ module kells_reader (
     wire [7:0]  last_blk  = job_word[22:15];
     wire [10:0] last_skip = 11'd0;
     wire        last_own  = 1'b1;
+    // A walk pair's head is the new fragment: its first block comes with the
+    // completion (in the prior index's place), and it ends where the last
+    // piece starts.
+    wire [14:0] pair_head_len = job_bytes - last_len;
+    wire [7:0]  pair_head_blk = job_prior;
     wire        unused_fields = &{pr_rdata[63:57], pr_rdata[12:0], cc_last_word[63:36],
                                   cc_last_word[12:0], cc_prior_distance[6:0],
                                   cc_append_distance[6:0]};
@@ -492,23 +527,29 @@ module kells_reader (
     wire        push_start = start_push | start_rec;
     wire        push_desc  = (walk_state == W_WAIT) & pr_rvalid;
     wire        push_tail  = walk_state == W_TAIL;
+    wire        push_head  = (walk_state == W_HEAD) & piece_room;
     wire        push_last  = (walk_state == W_LAST) & piece_room;
     wire        push_final = (walk_state == W_FINAL) & piece_room & ~job_discard;
-    wire        piece_push = push_desc | push_tail | push_last | push_start | push_final;
+    wire        piece_push = push_desc | push_tail | push_head | push_last | push_start | push_final;
     wire        push_read  = push_desc | push_tail;
 
     // the last piece pushed in the start cycle takes the job's fields from the queue head
     wire [22:0] start_word  = (next_kind == KIND_BP) ? {next_head, next_bytes} : next_word;
     wire [14:0] start_len   = start_word[14:0];
-    wire [14:0] piece_len   = push_start ? (start_rec ? sp_len : start_len) : last_len;
+    // a piece not read from the pool: the recorded second piece or the last piece
+    // in the start cycle, a walk pair's head, or the last piece
+    wire [14:0] piece_len   = push_start ? (start_rec ? sp_len : start_len)
+                                         : (push_head ? pair_head_len : last_len);
     wire [14:0] entry_bytes = push_start ? next_bytes : job_bytes;
     wire [1:0]  entry_tunnel = push_start ? next_tunnel : job_tunnel;
 
     wire        push_send  = push_start ? ~next_discard : (~job_discard & ~job_after_end);
     wire        push_own   = push_desc ? (desc_own & ~rec_again) : (push_tail ? (desc_own & tail_ok) : last_own);
-    wire        push_fast  = push_desc & job_fast;
+    // a head piece, read from the pool or a walk pair's, starts after the copy when the job is fast
+    wire        push_fast  = (push_desc | push_head) & job_fast;
     wire [7:0]  start_blk  = start_rec ? sp_blk : start_word[22:15];
-    wire [7:0]  push_blk   = push_read ? desc_blk : (push_start ? start_blk : last_blk);
+    wire [7:0]  push_blk   = push_read ? desc_blk
+                                       : (push_start ? start_blk : (push_head ? pair_head_blk : last_blk));
     wire [10:0] push_skip  = push_read ? desc_skip : last_skip;
     // a piece's length in 8-byte halves, counted before the FIFO and its bypass
     wire [11:0] desc_halves = desc_len[14:3] + {11'd0, desc_len[2:0] != 3'd0};
@@ -516,8 +557,10 @@ module kells_reader (
     wire [11:0] push_halves = push_read ? desc_halves : last_halves;
     // halves are left to fetch: any for a plain piece, beyond the copy's 64 bytes for a fast one
     wire        desc_beyond = (|desc_len[14:7]) | (desc_len[6] & (|desc_len[5:0]));
+    wire        head_beyond = (|pair_head_len[14:7]) | (pair_head_len[6] & (|pair_head_len[5:0]));
     wire        push_rest   = push_desc ? (~rec_again & (job_fast ? desc_beyond : (desc_len != 15'd0)))
-                              : (push_tail ? tail_ok : (piece_len != 15'd0));
+                              : (push_tail ? tail_ok
+                                           : ((push_head & job_fast) ? head_beyond : (piece_len != 15'd0)));
     // A bypass frame is one owned piece that no other piece reads: its chain goes straight
     // to the free list, and its final record releases nothing. Its piece is pushed in the
     // start cycle, before job_kind is loaded.
@@ -634,9 +677,17 @@ module kells_reader (
                     walk_state <= tail_ok ? W_LAST : W_READ;
                 end
 
+                // a walk pair's head, from the completion's fields; the last piece follows
+                W_HEAD: begin
+                    if (push_head) begin
+                        job_fast   <= 1'b0;
+                        walk_state <= W_LAST;
+                    end
+                end
+
                 W_LAST: begin
                     if (push_last) begin
-                        free_owed  <= (job_kind == KIND_CC) & ~job_early;
+                        free_owed  <= ((job_kind == KIND_CC) & ~job_early) | (job_kind == KIND_WP);
                         walk_state <= job_early ? W_READ : W_FINAL;
                     end
                 end
@@ -668,12 +719,14 @@ module kells_reader (
                 if (start_rec & rec_tail) begin
                     walk_state <= W_LAST;
                 end else if (start_push) begin
-                    free_owed  <= next_kind == KIND_CC;
+                    free_owed  <= (next_kind == KIND_CC) | (next_kind == KIND_WP);
                     walk_state <= W_FINAL;
                 end else if (start_read & pr_gnt) begin
                     walk_state <= start_early ? W_TAIL : W_WAIT;
                 end else if (start_last) begin
                     walk_state <= W_LAST;
+                end else if (next_kind == KIND_WP) begin
+                    walk_state <= W_HEAD;
                 end else begin
                     walk_state <= W_READ;
                 end
@@ -694,14 +747,16 @@ module kells_reader (
     );
 
     always @(posedge job_clk) begin
+        // a walk pair's head is freed after its last piece, as an in-order
+        // pair's old tail is
         job_kind      <= next_kind;
-        job_tail      <= next_tail;
+        job_tail      <= (next_kind == KIND_WP) ? next_head : next_tail;
         job_last      <= next_last;
         job_bytes     <= next_bytes;
         job_tunnel    <= next_tunnel;
         job_discard   <= next_discard;
         job_prior     <= next_prior;
-        job_tail_free <= (next_kind == KIND_CC) & start_needs;
+        job_tail_free <= ((next_kind == KIND_CC) & start_needs) | (next_kind == KIND_WP);
         // the old tail's offset, in 8-byte units, when it is the next piece
         job_expect    <= sp_valid ? sp_end[15:3] : {9'd0, sn_halves};
         job_expect_ok <= ~sp_valid | (sp_end[2:0] == 3'd0);
@@ -759,9 +814,11 @@ module kells_reader (
     // Two pieces, the head wholly in the copy: no descriptor is read. The head's
     // descriptor is the old tail, freed after the append, and its chain enters
     // the free FIFO in the first cycle after the start with no other entry and
-    // room (pair_owed). The last piece is pushed in the start cycle.
-    assign start_pair = start_fast & (next_kind == KIND_CC) & (next_head == next_tail) & sn_whole
-                        & (free_count < 3'd3);
+    // room (pair_owed). The last piece is pushed in the start cycle. A walk pair
+    // whose head lies wholly in the copy is taken the same way: its head is the
+    // new fragment, freed after the walk's pool writes.
+    assign start_pair = start_fast & (((next_kind == KIND_CC) & (next_head == next_tail)) | (next_kind == KIND_WP))
+                        & sn_whole & (free_count < 3'd3);
 
     // halves of the head piece; a fast piece starts after the copied 64 bytes, one block
     wire [8:0]  fast_eights = head_halves[11:3] - 9'd1;
@@ -1426,7 +1483,7 @@ module kells_reader (
     wire        idle_abort  = (egress_state == E_IDLE) & frame_ready & out_head & head_abort;
     wire        idle_request = (egress_state == E_IDLE) & (guard == 4'd0) & ~idle_abort;
     wire        frame_request = idle_request & frame_ready;
-    wire        hint_request  = idle_request & ~frame_ready & lh_valid & reader_idle;
+    wire        hint_request  = idle_request & ~frame_ready & (lh_valid | wh_valid) & reader_idle;
 
     // Chained request: while a frame is sent, a next frame record for the same port
     // asks for the port again, so that its grant is seen before or just after this
@@ -1467,7 +1524,7 @@ module kells_reader (
             out_port = frame_next;
         end else if (hint_request) begin
             out_req  = 1'b1;
-            out_port = lh_port;
+            out_port = lh_valid ? lh_port : wh_port;
         end else if (chain_request | chain_keep) begin
             out_req  = 1'b1;
         end else if (((egress_state == E_REQ) & (grant_in | withdraw)) | chain_grant) begin
