@@ -790,8 +790,8 @@ def fra_latency(rng):
                 harness.model.sync()
     # the latency_multi run's shapes that meet the limit, into every slice position:
     # three and four pieces whose offset-0 piece ends within the first stripped beat,
-    # and an offset-0 piece of 8 or 16 bytes under a 28- to 36-byte tunnel at IHL 13
-    # to 15
+    # an offset-0 piece of 8 or 16 bytes under a 28- to 36-byte tunnel at IHL 13 to
+    # 15, and a last fragment whose hint a walk hint's held grant keeps down
     sender = LatencySender(harness, tags=7)
     for send_shape in LATENCY_PASSING_SENDERS:
         for slice_index in range(km.SLICES):
@@ -812,6 +812,8 @@ LATENCY_MULTI_SHAPES = (
     "fragments on two ingress ports",
     "four pieces, second and third of 8 bytes",
     "five pieces, second to fourth of 8 bytes",
+    "last fragment right behind the offset-0 fragment's walk",
+    "walk hint's grant held past the last fragment's header",
 )
 # IHL of the last fragment: 32, 36 and 40 option bytes make IHL 13, 14 and 15
 LATENCY_WIDE_OPTIONS = {13: bytes([0x01] * 32), 14: bytes([0x01] * 36), 15: bytes([0x01] * 40)}
@@ -970,11 +972,50 @@ def multi_five_pieces(sender, rng, slice_index, port):
     send_short_pieces(sender, rng, slice_index, port, 3)
 
 
+def multi_behind_walk(sender, rng, slice_index, port):
+    """Three fragments: the 8-byte second piece first, then the offset-0 piece one byte
+    past the tunnel (rounded up to 8), which opens a walk, then at once the last fragment
+    at IHL 5 or 15, with no idle cycle behind the offset-0 fragment. The last fragment's
+    header finds its set pending until the walk's result write."""
+    harness = sender.harness
+    for kind in ("erspan2_bare", "vxlan", "erspan3o_cks"):
+        header = len(tunnel_datagram(rng, kind, 0)[1])
+        inner = 1 + -(header + 1) % 8
+        for ihl in LATENCY_OPTIONS:
+            _, datagram = sender.datagram(kind, inner + 8 + rng.randrange(64, 200), slice_index)
+            pieces = cut(datagram.data, [header + inner, 8])
+            sender.send(port, datagram.frame(*pieces[1]))
+            harness.send(port, datagram.frame(*pieces[0]))
+            sender.send(port, datagram.frame(*pieces[2], options=LATENCY_OPTIONS[ihl]),
+                        tag=sender.next_tag())
+
+
+def multi_hint_window(sender, rng, slice_index, port):
+    """[64,128) with MF set first, then [0,64), which opens a walk and raises the walk
+    hint, then the last fragment 11 to 13 idle cycles behind it on the same port. The
+    walk hint's grant is held with no frame when the last fragment's header is taken,
+    so that fragment raises no hint, and the hint's 16 cycles run out before its frame
+    is ready: the frame asks for the port at its job's start."""
+    harness = sender.harness
+    for kind in ("vxlan", "erspan3o_cks"):
+        for gap in (11, 12, 13):
+            for ihl in LATENCY_OPTIONS:
+                _, datagram = sender.datagram(kind, 128 + rng.randrange(64, 200), slice_index)
+                pieces = cut(datagram.data, [64, 64])
+                sender.send(port, datagram.frame(*pieces[1]))
+                harness.send(port, datagram.frame(*pieces[0]))
+                harness.script.gap(port, gap)
+                sender.send(port, datagram.frame(*pieces[2], options=LATENCY_OPTIONS[ihl]),
+                            tag=sender.next_tag())
+
+
 LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head,
                          multi_short_head, multi_walk_completion, multi_two_ports,
-                         multi_four_pieces, multi_five_pieces)
+                         multi_four_pieces, multi_five_pieces, multi_behind_walk,
+                         multi_hint_window)
 # the shapes of LATENCY_MULTI_SENDERS that the latency run sends too
-LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_short_head, multi_four_pieces)
+LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_short_head, multi_four_pieces,
+                           multi_hint_window)
 
 
 def fra_latency_multi(rng):
@@ -1549,9 +1590,58 @@ def fra_review(rng):
         review_covered_final(harness, rng, slice_index)
     harness.sync()
     review_chained_grant(harness, rng)
+    review_kept_requests(harness, rng)
     harness.expire(1)
     harness.finish(full=True, top_full=False)
     return script
+
+
+def review_kept_bypass(harness, rng, slice_index, length):
+    """A bypass frame on ig0 into the slice; the index of its expected frame."""
+    protocol, data = tunnel_datagram(rng, "vxlan", length)
+    datagram = harness.keys.next(protocol, data, slice_index=slice_index, apart=False)
+    harness.send(0, datagram.frame(0, data, 0))
+    return len(harness.script.expected) - 1
+
+
+def review_kept_requests(harness, rng):
+    """Chained requests that a frame keeps up from its start, on egress port 0
+    (interface, "Egress protocol"). Case 1: port 0 stalled, slice 0 takes five bypass
+    frames of 10 to 21 egress beats; once the port is ready each frame ends with the
+    next one's chained grant held, and the request stays up for the one after it.
+    Case 2: the same with slices 0 and 1 taking frames in turn, so the requests meet
+    at frame ends. Case 3: port 0 ready in 77 of 256 cycles, then at random, slice 0
+    taking frames of 1 to 12 beats and slice 1 one now and then. The bench checks
+    slice 0's frames of cases 1 and 2 in order."""
+    script = harness.script
+    for length in (150, 200, 300):
+        script.ready(0x1, STALLED)
+        marks = [review_kept_bypass(harness, rng, 0, length + 16 * index) for index in range(5)]
+        script.wait(300)
+        script.ready(0x1, READY)
+        harness.sync()
+        for first, second in zip(marks, marks[1:]):
+            script.order(first, second)
+    for length in (150, 250):
+        script.ready(0x1, STALLED)
+        marks = []
+        for _ in range(4):
+            marks.append(review_kept_bypass(harness, rng, 0, length))
+            review_kept_bypass(harness, rng, 1, length + 8)
+        script.wait(300)
+        script.ready(0x1, READY)
+        harness.sync()
+        for first, second in zip(marks, marks[1:]):
+            script.order(first, second)
+    for mode, count, every in ((READY_30, 60, 5), (RANDOM_READY, 60, 7)):
+        script.ready(0x1, mode)
+        for index in range(count):
+            review_kept_bypass(harness, rng, 0, rng.choice((40, 60, 100, 150, 200)))
+            if index % every == every - 1:
+                review_kept_bypass(harness, rng, 1, rng.choice((40, 100)))
+            script.gap(0, rng.choice((0, 0, 1, 3, 8)))
+        harness.sync()
+    script.ready(0x1, READY)
 
 
 def review_chained_grant(harness, rng):
