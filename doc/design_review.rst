@@ -19,7 +19,15 @@ and all 18 pass at commit af052bf. The sign-off's bench check (Verilator)
 passes the 12 listed runs of each bench in both revisions at commit
 5f38db2, whose benches and cases are those of af052bf. The fixes are
 in *KELLS-FRA specification and plan*, *KELLS-FRA interface* and
-*KELLS-FRA microarchitecture*.
+*KELLS-FRA microarchitecture*. DR-63 to DR-66 come from the review of the
+plan's next changes (the kept chained request, the direct free of a bypass
+frame's chain, the reader's start-cycle reads and pushes, the second-piece
+record, walk completion ahead of the result write, walk pairs, the head
+read ahead, the walk hint and the copy's egress port). It found no fault
+in the kept chained request, the direct free, the start-cycle reads and
+pushes, the second-piece record or walk pairs. Its runs are in the
+four-state simulator at commit 7817ed0, where the listed runs of both
+benches pass in both revisions.
 
 A row's state is ``pass`` where a run of the named test or check passed,
 and names the commit of that run. It is ``open`` where no run shows the
@@ -893,3 +901,76 @@ runs them in the four-state simulator.
        held.
      - reading of ``kells_reader`` and ``kells_ctx``
      - pass
+   * - DR-63
+     - A datagram under a 12-byte tunnel: [16,24) MF 1 first, then [0,16)
+       MF 1, which opens a walk, then the last fragment [24,...) MF 0 on
+       the same port with no idle cycle, and no other traffic. The writer
+       takes the last header 4 cycles after the offset-0 header, in the
+       walk's update cycle. The walk starts a cycle later, its pool writes
+       are done 4 cycles after that, and its result is written in the next
+       cycle. The last header issues in the cycle after the result write,
+       5 cycles late, and the first beat leaves in 23 to 24 cycles. The
+       plan's budget covered this datagram: it completes in order, with
+       its head in the copy and three pieces.
+     - high
+     - None in the RTL. The plan's budget needs no walk of the datagram
+       open when its last fragment's header reaches the context pipeline,
+       and lists the shape as an open miss with its cause. Forwarding a
+       walk's result to a waiting header of its set, as the compare stage
+       forwards an eviction, would remove most of the wait.
+     - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``), not
+       in the sign-off's lists: 22 to 24 cycles, 36 of 36 datagrams over
+       18 (tunnels of 12, 16 and 36 bytes)
+     - open, not fixed: fails, listed (commit 7817ed0)
+   * - DR-64
+     - [64,128) MF 1 first, then [0,64) MF 1 on the same port, which
+       raises the walk hint, then the last fragment 12 idle cycles behind
+       it. The hinted grant is held with no frame when the writer takes
+       the last header, 19 cycles after the offset-0 header, so the
+       last-fragment hint raises nothing. Two cycles later the walk hint's
+       16 cycles run out (``x_release``), and the frame asks for the port
+       at its job's start: 18 cycles, against 15 with the last header 2
+       cycles later. The interface said that the last-fragment hint
+       raises ``x_req`` whenever the reader holds no job, frame or beat.
+     - medium
+     - The interface: a hint rises only while the slice holds no hinted
+       request or grant, and a hint during one does not restart its 16
+       cycles; the microarchitecture the same for ``u_reader``; the plan
+       states the 3-cycle loss. None in the RTL: restarting the held
+       request's 16 cycles on a hint for its port would keep the margin.
+     - ``kells_fra_tb +test=latency`` (listed) and
+       ``+test=latency_multi``: 11 to 13 idle cycles, 18 cycles in every
+       slice position, 0 of 72 datagrams over 18
+     - open, not fixed: passes with no spare cycle, ``latency`` in both
+       revisions (commit 7817ed0)
+   * - DR-65
+     - [8,16) MF 1 on ``ig1`` first (egress port 1), then [0,8) MF 1 at
+       IHL 5 (3 beats) on ``ig0``, then the last fragment on ``ig0`` with
+       no idle cycle. The writer takes the last header 3 cycles after the
+       offset-0 header, so both hints rise in one cycle. The request goes
+       for port 0, the copy's port, since the offset-0 fragment is placed
+       2 cycles later; the walk hint names port 1. The hinted grant of
+       port 0 is held 5 cycles with no frame. The interface gave the walk
+       hint the egress port with no exception.
+     - low
+     - The interface: ``x_port`` is the last-fragment hint's when both
+       hints rise in one cycle; the microarchitecture: ``lh_port`` wins.
+       The case's latency is set by DR-63's wait, 24 to 25 cycles with
+       either port.
+     - a run of the block bench in a copy of the tree with a probe bound
+       to ``kells_reader`` (not committed): the request for port 0 with
+       ``lh_port`` 0 and ``wh_port`` 1 in one cycle; no listed run
+     - open, not fixed: documented
+   * - DR-66
+     - The plan's table "Shapes of the ``latency_multi`` run" had a row
+       of four cells in a table of three columns (the walk row kept its
+       old "Over 18" cell). The reStructuredText reader rejects the table
+       and drops it from the plan. The text under it put every shape
+       without a miss in the listed ``latency`` run; the three-port
+       datagrams are not in it (``LATENCY_PASSING_SENDERS``).
+     - low
+     - The stray cell is removed. The plan names the three-port
+       datagrams as the passing shape that the ``latency`` run leaves out.
+     - the documentation reader's parse of the plan (docutils
+       ``publish_doctree``); reading of ``model/gen_cases.py``
+     - pass: no error

@@ -966,9 +966,10 @@ Egress protocol
 
 * The slice raises ``x_req`` with ``x_port`` for the frame that its reader
   sends next. It also raises it early on a hint, only while its reader
-  holds no job, no frame and no beat. A last-fragment hint: ``x_req`` is
-  high at the pins from the second cycle after the slice's writer takes the
-  header of a stored fragment with MF clear and a nonzero offset. Its
+  holds no job, no frame and no beat and the slice holds no hinted request
+  or grant. A last-fragment hint: ``x_req`` is high at the pins from the
+  second cycle after the slice's writer takes the header of a stored
+  fragment with MF clear and a nonzero offset. Its
   ``x_port`` is the egress port of the datagram of the slice's copy of the
   last stored offset-0 fragment when that fragment has the same key, and
   otherwise the hinted fragment's own ingress port. The copy names its
@@ -977,8 +978,10 @@ Egress protocol
   A walk hint: ``x_req`` is high at the pins from the fifth cycle after the
   writer takes the header of a stored offset-0 fragment whose datagram the
   slice holds already, when the header enters the context pipeline at
-  once, with ``x_port`` the datagram's egress port. A hint also rises for
-  a fragment that completes nothing.
+  once, with ``x_port`` the datagram's egress port. When both hints rise
+  in one cycle, ``x_port`` is the last-fragment hint's. A hint also rises
+  for a fragment that completes nothing. A hint that rises while a hinted
+  request or grant is held does not restart that request's 16 cycles.
 * A hinted request is withdrawn (``x_req`` falls with no grant) when the
   frame that the reader then holds is for another port, or when the reader
   holds none 16 cycles after the request. A grant that crosses the

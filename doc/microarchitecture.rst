@@ -141,10 +141,13 @@ section "Egress protocol". Inside the slice:
   last-fragment hint (``lh_valid``, ``lh_port``, see `Last-fragment hint
   (u_bufwr to u_reader)`_) or the walk hint (``wh_valid``, ``wh_port``,
   see `Walk hint (u_ctx to u_reader)`_) while its queue, walker, frame
-  records and output FIFO are empty. A hinted request whose frame is not
-  ready or not for the hinted port within ``HINT_CYCLES`` (16) is
-  withdrawn, and ``GUARD_CYCLES`` (8) then hold off the next request; a
-  grant in that time is returned with ``x_release``.
+  records and output FIFO are empty and it is in ``E_IDLE`` with no guard
+  cycles left. ``lh_port`` wins when both hints are high in one cycle; a
+  hint in ``E_REQ`` or ``E_SEND`` is dropped and does not reload the held
+  request's count. A hinted request whose frame is not ready or not for
+  the hinted port within ``HINT_CYCLES`` (16) is withdrawn, and
+  ``GUARD_CYCLES`` (8) then hold off the next request; a grant in that
+  time is returned with ``x_release``.
 * While a frame is sent, ``u_reader`` raises a chained request when its
   next frame record is for the same port.
 * A frame that starts on its grant keeps the request up as a chained

@@ -966,17 +966,20 @@ a last fragment of one byte or of 64 to 200 bytes, to every slice
 position, and in each position four datagrams whose last fragment
 arrives on the port after the offset-0 fragment's. It also sends the
 ``latency_multi`` shapes below that meet the requirement: three and four
-pieces, and offset-0 pieces of 8 or 16 bytes under 28- to 36-byte tunnels
-at IHL 13 to 15. In the four-state simulator at commit 3d21886 it measures
-15 to 18 cycles over 1,392 datagrams, 18 at worst in every slice
+pieces, offset-0 pieces of 8 or 16 bytes under 28- to 36-byte tunnels
+at IHL 13 to 15, and a last fragment whose own hint a walk hint's held
+grant keeps down. In the four-state simulator at commit 7817ed0 it measures
+15 to 18 cycles over 1,464 datagrams, 18 at worst in every slice
 position.
 
 The budget covers a datagram that completes in order, whose head piece
 is the offset-0 fragment in the writer's copy, with at most four pieces
 where the offset-0 piece ends within the first stripped beat, and whose
-egress port the hint names. The block bench's ``latency_multi`` run sends
+egress port the hint names. No walk of the datagram may be open when its
+last fragment's header reaches the context pipeline: that header waits
+for the walk's result write. The block bench's ``latency_multi`` run sends
 the shapes below into every slice position, one datagram at a time, and
-``make bench-misses`` at commit 3d21886 measures (worst cycle in every slice
+``make bench-misses`` at commit 7817ed0 measures (worst cycle in every slice
 position):
 
 .. list-table:: Shapes of the ``latency_multi`` run
@@ -1009,7 +1012,6 @@ position):
        fragment last (tunnels of 12, 16 and 36 bytes)
      - 18 to 23
      - 54 of 72
-     - 72 of 72
    * - fragments on two ingress ports: [0,64) then the last fragment on
        the next port
      - 15 to 17
@@ -1029,11 +1031,23 @@ position):
        descriptor in two cycles
      - 16 to 26
      - 24 of 36
+   * - the last fragment right behind its offset-0 fragment, which opens a
+       walk: the 8-byte second piece first, then the offset-0 piece one
+       byte past the tunnel, then the last fragment with no idle cycle
+       between (tunnels of 12, 16 and 36 bytes)
+     - 22 to 24
+     - 36 of 36
+   * - [64,128) first, then [0,64), which raises the walk hint, then the
+       last fragment 11 to 13 idle cycles behind it: the walk hint's grant
+       is held with no frame when the last fragment's header is taken
+     - 18
+     - 0 of 72
 
-The interleaved heads, the walk and the five pieces are open misses.
+The interleaved heads, the walk, the five pieces and the last fragment
+right behind a walk are open misses.
 ``latency_multi`` stays out of the sign-off's bench lists while it fails.
-The shapes without a miss, and the two-port datagrams whose offset-0
-fragment is placed first, are in the listed ``latency`` run too.
+The listed ``latency`` run sends the shapes without a miss too, all but
+the datagrams on three ports.
 
 Another datagram's head between a datagram's head and its last fragment
 is open for a cause of the plan: the reader needs the head's first words
@@ -1045,6 +1059,21 @@ cycle 19 at IHL 15. A second copy of an offset-0 fragment's first four
 words and its tag (about 560 flops a slice, estimate) would remove the
 miss. Five or more pieces whose first beat needs the fourth piece are open
 too: the record holds the second piece only.
+
+A last fragment that follows its datagram's walking fragment closely
+waits for the walk. Its set is pending from the walk's update cycle to
+the walk's result write, and a header with MF clear waits until every
+walk of an older header has written its result. Under a 12-byte tunnel
+with a 16-byte offset-0 piece, the writer takes the last fragment's header
+4 cycles after the offset-0 header, in the walk's update cycle. The walk
+starts in the next cycle, its pool writes are done 4 cycles later, and its
+result is written in the cycle after them. The last fragment's header
+issues in the cycle after the result write, 5 cycles later than with no
+walk open, and its in-order completion reaches the reader 5 cycles late.
+The run measures 22 to 24 cycles for the shape, against 16 to 17 for three
+pieces in offset order. The shape is open. Forwarding a walk's result to a
+waiting header of its set, as the compare stage forwards an eviction,
+would remove most of the wait.
 
 A walk's completion reaches the reader when the walk finds it, before the
 walk's result write (*KELLS-FRA microarchitecture*, section "Slice
@@ -1085,7 +1114,11 @@ interface*, section "Egress protocol"). When the port is free, the top's
 ``x_grant`` is at the slice's pins 2 cycles after ``x_req`` rises, in
 cycle 11, with credits from the grant cycle on. An offset-0 fragment whose
 datagram the slice holds raises the walk hint instead, with ``x_req`` at
-the pins 3 cycles later. With the reader busy, the
+the pins 3 cycles later. A hint that rises while a hinted request or grant
+is held raises nothing, and the held hint's 16 cycles run on. When they run
+out before the last fragment's frame is ready, the frame asks for the port
+at its job's start, and the first beat leaves in cycle 18 with no spare
+cycle (the hint shape of ``latency_multi``). With the reader busy, the
 request rises for the frame once its job starts. The egress arbiters sit at
 the spine's midpoint, within about 400 um of every slice, and at most one
 spine register stands between any slice and either end of the spine
@@ -1330,7 +1363,7 @@ these figures, each on a line ``FIGURE name value``.
        a line per datagram, and the figure line, the run's worst, at its
        end
      - at most 18, worst over the run; measured 15 to 18, 18 at worst in
-       every slice position (commit 3d21886)
+       every slice position (commit 7817ed0)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
