@@ -27,7 +27,8 @@ read ahead, the walk hint and the copy's egress port). It found no fault
 in the kept chained request, the direct free, the start-cycle reads and
 pushes, the second-piece record or walk pairs. Its runs are in the
 four-state simulator at commit 7817ed0, where the listed runs of both
-benches pass in both revisions.
+benches pass in both revisions; the two changed listed runs, ``latency``
+and ``review`` (``eco_review``), pass in Verilator too.
 
 A row's state is ``pass`` where a run of the named test or check passed,
 and names the commit of that run. It is ``open`` where no run shows the
