@@ -814,6 +814,7 @@ LATENCY_MULTI_SHAPES = (
     "five pieces, second to fourth of 8 bytes",
     "last fragment right behind the offset-0 fragment's walk",
     "walk hint's grant held past the last fragment's header",
+    "four pieces, one fragment every 4 cycles",
 )
 # IHL of the last fragment: 32, 36 and 40 option bytes make IHL 13, 14 and 15
 LATENCY_WIDE_OPTIONS = {13: bytes([0x01] * 32), 14: bytes([0x01] * 36), 15: bytes([0x01] * 40)}
@@ -1009,10 +1010,32 @@ def multi_hint_window(sender, rng, slice_index, port):
                             tag=sender.next_tag())
 
 
+def multi_four_paced(sender, rng, slice_index, port):
+    """Four fragments in offset order at the slice's rate of one fragment every 4 cycles:
+    the offset-0 piece one byte past the tunnel (rounded up to 8), then two pieces of 8
+    bytes (3 beats, each followed by one idle cycle on the port) or of 16 bytes (4 beats,
+    no idle cycle), then the last fragment at IHL 5 or 15. The third piece's append ends
+    in the cycle the completion reaches the reader."""
+    harness = sender.harness
+    for kind in ("erspan2_bare", "vxlan", "erspan3o_cks"):
+        header = len(tunnel_datagram(rng, kind, 0)[1])
+        inner = 1 + -(header + 1) % 8
+        for middle, idle in ((8, 1), (16, 0)):
+            for ihl in LATENCY_OPTIONS:
+                _, datagram = sender.datagram(kind, inner + 2 * middle + rng.randrange(64, 200),
+                                              slice_index)
+                pieces = cut(datagram.data, [header + inner, middle, middle])
+                for piece in pieces[:-1]:
+                    harness.send(port, datagram.frame(*piece))
+                    harness.script.gap(port, idle)
+                sender.send(port, datagram.frame(*pieces[-1], options=LATENCY_OPTIONS[ihl]),
+                            tag=sender.next_tag())
+
+
 LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head,
                          multi_short_head, multi_walk_completion, multi_two_ports,
                          multi_four_pieces, multi_five_pieces, multi_behind_walk,
-                         multi_hint_window)
+                         multi_hint_window, multi_four_paced)
 # the shapes of LATENCY_MULTI_SENDERS that the latency run sends too
 LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_short_head, multi_four_pieces,
                            multi_hint_window)
