@@ -19,7 +19,7 @@ and all 18 pass at commit af052bf. The sign-off's bench check (Verilator)
 passes the 12 listed runs of each bench in both revisions at commit
 5f38db2, whose benches and cases are those of af052bf. The fixes are
 in *KELLS-FRA specification and plan*, *KELLS-FRA interface* and
-*KELLS-FRA microarchitecture*. DR-63 to DR-66 come from the review of the
+*KELLS-FRA microarchitecture*. DR-63 to DR-67 come from the review of the
 plan's next changes (the kept chained request, the direct free of a bypass
 frame's chain, the reader's start-cycle reads and pushes, the second-piece
 record, walk completion ahead of the result write, walk pairs, the head
@@ -975,3 +975,27 @@ runs them in the four-state simulator.
      - the documentation reader's parse of the plan (docutils
        ``publish_doctree``); reading of ``model/gen_cases.py``
      - pass: no error
+   * - DR-67
+     - Four fragments of one datagram in offset order at the slice's rate
+       of one fragment every 4 cycles, no other traffic: [0,16) under a
+       12-byte tunnel, [16,24) and [24,32) (3 beats and an idle cycle
+       each), then the last fragment. The third piece's append command
+       reaches the ordering engine 3 cycles before the in-order completion
+       reaches the reader, and the last of its three pool accesses is in
+       the completion's cycle. The start cycle reads the old tail only
+       when the prior commands have run, so the reader walks from the
+       head, one descriptor in 2 cycles beside the sequencer; the first
+       beat needs the third piece and leaves in 23 to 24 cycles. The
+       plan's budget covered four pieces.
+     - high
+     - None in the RTL. The plan lists the shape as an open miss with its
+       cause, and its budget needs the third piece's append run a cycle
+       before the completion; the microarchitecture says that the start
+       cycle alone reads the first descriptor. Reading the old tail in the
+       first cycle in which the prior commands have run would remove the
+       miss.
+     - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``), not
+       in the sign-off's lists: 16 to 24 cycles, 24 of 72 datagrams over
+       18, all those whose first beat needs the third piece (tunnels of 12
+       and 36 bytes, 8-byte pieces)
+     - open, not fixed: fails, listed (commit 9b76f80)

@@ -515,14 +515,14 @@ Known limits and listed misses
      - the split was set after measurement, 0.6 % slice and 2.4 % top
        (DR-32); top 2.398 %, slice 0.42 %
      - M4
-   * - last-fragment latency (DR-50, DR-52, DR-53, DR-63)
+   * - last-fragment latency (DR-50, DR-52, DR-53, DR-63, DR-67)
      - over the requirement's 18 cycles for heads that the writer's copy
        doesn't hold, five or more pieces with a short head, completion
-       by a walk whose last fragment is the offset-0 one, and a last
-       fragment right behind its datagram's walking fragment: 26 cycles at
-       worst (*KELLS-FRA specification and plan*, section "Latency
-       budget")
-     - ``make bench-misses`` at commit 7817ed0, ``latency_multi``
+       by a walk whose last fragment is the offset-0 one, a last fragment
+       right behind its datagram's walking fragment, and four pieces at
+       one fragment every 4 cycles: 26 cycles at worst (*KELLS-FRA
+       specification and plan*, section "Latency budget")
+     - ``make bench-misses`` at commit 9b76f80, ``latency_multi``
    * - egress chained grant (DR-56)
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,

@@ -502,12 +502,13 @@ Slice operation
    * any other walk pair pushes its head piece, from its first block and
      length, in the next cycle, and its last piece after it;
    * any other job that comes straight from a completion input reads its
-     first descriptor, an in-order completion once its prior commands have
-     run, a walk once ``wc_open`` is low: for an in-order completion of
-     three or more pieces with its head wholly in the copy, the old tail.
-     The old tail is the next piece when it starts where the recorded piece
-     (or, with no record, the head) ends, holds data and has MF set, and
-     the last piece follows it. Otherwise the walk reads from the head.
+     first descriptor, an in-order completion when its prior commands have
+     run by its start cycle, a walk when ``wc_open`` is low then: for an
+     in-order completion of three or more pieces with its head wholly in
+     the copy, the old tail. The old tail is the next piece when it starts
+     where the recorded piece (or, with no record, the head) ends, holds
+     data and has MF set, and the last piece follows it. Otherwise, and
+     when the start cycle reads nothing, the walk reads from the head.
 
    After the early pieces, a walk from the head reads and frees the
    descriptors before the old tail, whose pieces then have length 0 but for

@@ -977,9 +977,11 @@ is the offset-0 fragment in the writer's copy, with at most four pieces
 where the offset-0 piece ends within the first stripped beat, and whose
 egress port the hint names. No walk of the datagram may be open when its
 last fragment's header reaches the context pipeline: that header waits
-for the walk's result write. The block bench's ``latency_multi`` run sends
+for the walk's result write. Four pieces whose first beat needs the third
+piece meet it only when the third piece's append has run a cycle before
+the completion reaches the reader. The block bench's ``latency_multi`` run sends
 the shapes below into every slice position, one datagram at a time, and
-``make bench-misses`` at commit 7817ed0 measures (worst cycle in every slice
+``make bench-misses`` at commit 9b76f80 measures (worst cycle in every slice
 position):
 
 .. list-table:: Shapes of the ``latency_multi`` run
@@ -1042,9 +1044,17 @@ position):
        is held with no frame when the last fragment's header is taken
      - 18
      - 0 of 72
+   * - four pieces in order at one fragment every 4 cycles, the second and
+       third of 8 bytes (3 beats and an idle cycle) or of 16 bytes
+       (tunnels of 12, 16 and 36 bytes): the third piece's append ends in
+       the cycle the completion reaches the reader; 23 to 24 cycles where
+       the first beat needs the third piece
+     - 16 to 24
+     - 24 of 72
 
-The interleaved heads, the walk, the five pieces and the last fragment
-right behind a walk are open misses.
+The interleaved heads, the walk, the five pieces, the last fragment right
+behind a walk and four pieces at one fragment every 4 cycles are open
+misses.
 ``latency_multi`` stays out of the sign-off's bench lists while it fails.
 The listed ``latency`` run sends the shapes without a miss too, all but
 the datagrams on three ports.
@@ -1074,6 +1084,17 @@ The run measures 22 to 24 cycles for the shape, against 16 to 17 for three
 pieces in offset order. The shape is open. Forwarding a walk's result to a
 waiting header of its set, as the compare stage forwards an eviction,
 would remove most of the wait.
+
+Four pieces in offset order at the slice's rate of one fragment every 4
+cycles leave the third piece's append, three pool accesses, to end in the
+cycle in which the in-order completion reaches the reader. The start cycle
+reads the old tail only when the completion's prior commands have run, so
+the reader walks from the head instead, one descriptor in 2 cycles beside
+the sequencer. Where the first beat needs the third piece (tunnels of 12
+and 36 bytes with 8-byte pieces) it leaves in 23 to 24 cycles, against 16
+to 18 for the same pieces sent one at a time. The shape is open. Reading the old tail in the first cycle in
+which the prior commands have run, in place of the walk from the head,
+would remove the miss.
 
 A walk's completion reaches the reader when the walk finds it, before the
 walk's result write (*KELLS-FRA microarchitecture*, section "Slice

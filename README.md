@@ -120,7 +120,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 
 - `make signoff` has not run since the mutant steps changed; M6's record shows `eco-equivalence-mutant` failed.
 - The mutant steps show that the proofs judge the ring outputs. A cell behind the data-path outputs (`_41776_`, cone of `x_port[0]`) gets no answer within 1,500 s, with or without the resets named (R34), so neither step shows that the proofs reach a difference on the data path. Only one slice bench run (`reset_release`) catches the ring mutant.
-- Last-fragment latency misses (design review DR-50, DR-52, DR-53, DR-63, `make bench-misses` at commit 7817ed0, listed in signoff/pending): another datagram's offset-0 fragment between a datagram's head and its last fragment 18 to 22 cycles; five pieces whose first beat needs the fourth 16 to 26; completion by a walk whose last fragment is the offset-0 one 18 to 23; a last fragment right behind its datagram's walking offset-0 fragment 22 to 24. The limit is 18. A last fragment whose hint a walk hint's held grant keeps down takes 18 cycles, with no spare cycle (DR-64). Three and four pieces with a short head (16 to 18), an 8- or 16-byte offset-0 piece under a 28- to 36-byte tunnel header at IHL 13 to 15 (17 to 18) and a first placed fragment that is not the offset-0 one (15 to 17) pass (DR-51, DR-53, DR-54). The listed `latency` run sends two-fragment datagrams in offset order, three and four pieces with a short head, short heads under 28- to 36-byte tunnels, and the held walk hint.
+- Last-fragment latency misses (design review DR-50, DR-52, DR-53, DR-63, DR-67, `make bench-misses` at commit 9b76f80, listed in signoff/pending): another datagram's offset-0 fragment between a datagram's head and its last fragment 18 to 22 cycles; five pieces whose first beat needs the fourth 16 to 26; completion by a walk whose last fragment is the offset-0 one 18 to 23; a last fragment right behind its datagram's walking offset-0 fragment 22 to 24; four pieces in offset order at one fragment every 4 cycles whose first beat needs the third piece 23 to 24. The limit is 18. A last fragment whose hint a walk hint's held grant keeps down takes 18 cycles, with no spare cycle (DR-64). Three and four pieces with a short head (16 to 18), an 8- or 16-byte offset-0 piece under a 28- to 36-byte tunnel header at IHL 13 to 15 (17 to 18) and a first placed fragment that is not the offset-0 one (15 to 17) pass (DR-51, DR-53, DR-54). The listed `latency` run sends two-fragment datagrams in offset order, three and four pieces with a short head, short heads under 28- to 36-byte tunnels, and the held walk hint.
 - The RTL of DR-50 to DR-55 (the kept chained request and direct free, the reader's start-cycle reads and pushes, the second-piece record, the walk's early completion, walk pair, head read ahead and walk hint, and their merge, commit 84c19cd) has no sign-off, full layout or equivalence run; the slice's placement at commit 3d21886 (`make slice`) is its only timing run: setup WNS +22.8 ps, TNS 0 at SS with ideal clocks (worst path from the reader's `chain_word` to the writer's chain-free engine, `free_cur`), hold WNS -14.8 ps, TNS -367.3 ps at FF before clock tree and hold repair. Its bench runs at commit 3d21886: the listed runs of both benches pass in both revisions; `bypass_runt` and `workload` reach 1.000, 0.759 (0.750 in `workload`), 1.000, 1.000 beats a cycle for the four short bypass frame sizes, against 1.0 and 0.75 for 3-beat frames.
 - No release of this RTL: `make release` has not run on it, no `release-1.1` tag exists, and `make handoff` has not written its views.
 - The Murphi models pass `make model` at commit 8be864b as they stand (4 runs); they were not run on the merged RTL. They leave out the chained egress grant, the kept chained request (DR-55), the reader's pair starts and start-cycle pushes, and the walk's head read ahead; their walk completes atomically, with its completion ahead of its result write, as the RTL's early completion does.
