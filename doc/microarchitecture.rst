@@ -141,10 +141,13 @@ section "Egress protocol". Inside the slice:
   last-fragment hint (``lh_valid``, ``lh_port``, see `Last-fragment hint
   (u_bufwr to u_reader)`_) or the walk hint (``wh_valid``, ``wh_port``,
   see `Walk hint (u_ctx to u_reader)`_) while its queue, walker, frame
-  records and output FIFO are empty. A hinted request whose frame is not
-  ready or not for the hinted port within ``HINT_CYCLES`` (16) is
-  withdrawn, and ``GUARD_CYCLES`` (8) then hold off the next request; a
-  grant in that time is returned with ``x_release``.
+  records and output FIFO are empty and it is in ``E_IDLE`` with no guard
+  cycles left. ``lh_port`` wins when both hints are high in one cycle; a
+  hint in ``E_REQ`` or ``E_SEND`` is dropped and does not reload the held
+  request's count. A hinted request whose frame is not ready or not for
+  the hinted port within ``HINT_CYCLES`` (16) is withdrawn, and
+  ``GUARD_CYCLES`` (8) then hold off the next request; a grant in that
+  time is returned with ``x_release``.
 * While a frame is sent, ``u_reader`` raises a chained request when its
   next frame record is for the same port.
 * A frame that starts on its grant keeps the request up as a chained
@@ -499,12 +502,13 @@ Slice operation
    * any other walk pair pushes its head piece, from its first block and
      length, in the next cycle, and its last piece after it;
    * any other job that comes straight from a completion input reads its
-     first descriptor, an in-order completion once its prior commands have
-     run, a walk once ``wc_open`` is low: for an in-order completion of
-     three or more pieces with its head wholly in the copy, the old tail.
-     The old tail is the next piece when it starts where the recorded piece
-     (or, with no record, the head) ends, holds data and has MF set, and
-     the last piece follows it. Otherwise the walk reads from the head.
+     first descriptor, an in-order completion when its prior commands have
+     run by its start cycle, a walk when ``wc_open`` is low then: for an
+     in-order completion of three or more pieces with its head wholly in
+     the copy, the old tail. The old tail is the next piece when it starts
+     where the recorded piece (or, with no record, the head) ends, holds
+     data and has MF set, and the last piece follows it. Otherwise, and
+     when the start cycle reads nothing, the walk reads from the head.
 
    After the early pieces, a walk from the head reads and frees the
    descriptors before the old tail, whose pieces then have length 0 but for
