@@ -621,6 +621,12 @@ bind kells_bufwr kells_bank_gate_check #(.NAME("copy fields"), .GATES(1)) u_snoo
 bind kells_bufwr kells_bank_gate_check #(.NAME("second-piece record"), .GATES(1)) u_sp_fields_check (
     .clk (clk), .scan_en (scan_en), .write (~rst & sp_take), .gclk (sp_fields_clk));
 
+bind kells_bufwr kells_bank_gate_check #(.NAME("older copy"), .GATES(1)) u_so_check (
+    .clk (clk), .scan_en (scan_en), .write (so_shift), .gclk (so_clk));
+
+bind kells_bufwr kells_bank_gate_check #(.NAME("third-piece record"), .GATES(1)) u_s3_fields_check (
+    .clk (clk), .scan_en (scan_en), .write (~rst & s3_take), .gclk (s3_fields_clk));
+
 bind kells_bufwr kells_bank_gate_check #(.NAME("frame, hdr_*, bp_*"), .GATES(3)) u_header_check (
     .clk (clk), .scan_en (scan_en),
     .write ({~rst & header_accept & meta_bypass, ~rst & header_accept & ~meta_bypass, ~rst & header_accept}),
@@ -679,3 +685,6 @@ bind kells_reader kells_bank_gate_check #(.NAME("output FIFO"), .GATES(8)) u_out
 
 bind kells_reader kells_bank_gate_check #(.NAME("job fields"), .GATES(1)) u_job_check (
     .clk (clk), .scan_en (scan_en), .write (~rst & job_start), .gclk (job_clk));
+
+bind kells_reader kells_bank_gate_check #(.NAME("held old tail"), .GATES(1)) u_held_check (
+    .clk (clk), .scan_en (scan_en), .write (held_write), .gclk (held_clk));

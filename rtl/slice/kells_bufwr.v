@@ -99,6 +99,23 @@ module kells_bufwr (
     output reg  [14:0]  sp_len,
     output reg  [15:0]  sp_end,
     output wire         sn_filling,
+    // the copy before the last one, kept when a new offset-0 fragment replaces it
+    output reg          so_valid,
+    output reg  [7:0]   so_desc,
+    output reg  [7:0]   so_blk,
+    output reg  [3:0]   so_halves,
+    output reg          so_whole,
+    output reg  [127:0] so_word0,
+    output reg  [127:0] so_word1,
+    output reg  [127:0] so_word2,
+    output reg  [127:0] so_word3,
+    input  wire         so_hold,
+    // the third piece, stored after the recorded second piece where it ends
+    output wire         s3_valid,
+    output reg  [7:0]   s3_desc,
+    output reg  [7:0]   s3_blk,
+    output reg  [14:0]  s3_len,
+    output reg  [15:0]  s3_end,
     output reg          lh_valid,
     output reg  [1:0]   lh_port,
 
@@ -275,6 +292,7 @@ module kells_bufwr (
     reg         snoop_done;
     reg  [87:0] snoop_key;
     reg  [15:0] snoop_len;
+    reg  [7:0]  snoop_set;
     reg  [1:0]  snoop_port;
 
     wire        key_match    = meta_key == snoop_key;
@@ -357,6 +375,7 @@ module kells_bufwr (
     always @(posedge snoop_fields_clk) begin
         snoop_key  <= meta_key;
         snoop_len  <= meta_len;
+        snoop_set  <= meta_set;
         sn_desc    <= da_idx;
         sn_blk     <= first_block;
         sn_halves  <= (meta_len >= 16'd64) ? 4'd8 : {1'b0, meta_len[5:3]};
@@ -429,6 +448,87 @@ module kells_bufwr (
             sp_live <= 1'b0;
         end else if (sp_take) begin
             sp_live <= 1'b1;
+        end
+    end
+
+    // Older copy: a new offset-0 fragment of another key that replaces a whole,
+    // valid copy moves it here, unless the reader is injecting the older copy or
+    // the new fragment takes the copy's descriptor again. It stays as it is until
+    // a stored fragment of its set starts below its end (its key's fragments
+    // that overlap it, and a new offset-0 fragment of its key, among them) or
+    // takes its descriptor again. The set stands for the key: a drop by another
+    // key of the set costs only the copy.
+    reg  [7:0]  so_set;
+    reg  [12:0] so_units;
+    wire        so_clk;
+    wire        so_shift = snoop_start & sn_valid & ~key_match & ~so_hold & (da_idx != sn_desc);
+    wire        so_drop  = stored_frag & (((meta_set == so_set) & (meta_offset < so_units)) | (da_idx == so_desc));
+
+    kells_icg u_cg_so (
+        .clk     (clk),
+        .en      (so_shift),
+        .test_en (scan_en),
+        .gclk    (so_clk)
+    );
+
+    always @(posedge so_clk) begin
+        so_word0  <= sn_word0;
+        so_word1  <= sn_word1;
+        so_word2  <= sn_word2;
+        so_word3  <= sn_word3;
+        so_desc   <= sn_desc;
+        so_blk    <= sn_blk;
+        so_halves <= sn_halves;
+        so_whole  <= sn_whole;
+        so_set    <= snoop_set;
+        so_units  <= snoop_len[15:3];
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            so_valid <= 1'b0;
+        end else if (so_shift) begin
+            so_valid <= 1'b1;
+        end else if (so_drop) begin
+            so_valid <= 1'b0;
+        end
+    end
+
+    // Record of the third piece: the fragment stored after the recorded second
+    // piece, with the copy's key and MF set, that starts where the second piece
+    // ends. Its drops are the second piece's, and those of its own end and
+    // descriptor.
+    reg         s3_live;
+    wire        s3_fields_clk;
+    wire        s3_drop = sp_drop | sp_take
+                          | (s3_live & stored_frag & ((key_match & ({meta_offset, 3'b000} < s3_end))
+                                                      | (da_idx == s3_desc)));
+    wire        s3_take = sp_live & stored_frag & key_match & meta_mf & ({meta_offset, 3'b000} == sp_end)
+                          & ~s3_drop;
+
+    assign s3_valid = s3_live & sp_valid;
+
+    kells_icg u_cg_s3_fields (
+        .clk     (clk),
+        .en      (~rst & s3_take),
+        .test_en (scan_en),
+        .gclk    (s3_fields_clk)
+    );
+
+    always @(posedge s3_fields_clk) begin
+        s3_desc <= da_idx;
+        s3_blk  <= first_block;
+        s3_len  <= meta_len[14:0];
+        s3_end  <= {meta_offset, 3'b000} + meta_len;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            s3_live <= 1'b0;
+        end else if (s3_drop) begin
+            s3_live <= 1'b0;
+        end else if (s3_take) begin
+            s3_live <= 1'b1;
         end
     end
 

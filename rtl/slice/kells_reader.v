@@ -94,6 +94,21 @@ module kells_reader (
     input  wire [14:0]  sp_len,
     input  wire [15:0]  sp_end,
     input  wire         sn_filling,
+    input  wire         so_valid,
+    input  wire [7:0]   so_desc,
+    input  wire [7:0]   so_blk,
+    input  wire [3:0]   so_halves,
+    input  wire         so_whole,
+    input  wire [127:0] so_word0,
+    input  wire [127:0] so_word1,
+    input  wire [127:0] so_word2,
+    input  wire [127:0] so_word3,
+    output wire         so_hold,
+    input  wire         s3_valid,
+    input  wire [7:0]   s3_desc,
+    input  wire [7:0]   s3_blk,
+    input  wire [14:0]  s3_len,
+    input  wire [15:0]  s3_end,
     input  wire         lh_valid,
     input  wire [1:0]   lh_port,
     input  wire         wh_valid,
@@ -364,6 +379,7 @@ module kells_reader (
     localparam [2:0] W_FINAL = 3'd4;
     localparam [2:0] W_TAIL  = 3'd5;
     localparam [2:0] W_HEAD  = 3'd6;
+    localparam [2:0] W_REC3  = 3'd7;
 
     reg  [2:0]  walk_state;
     reg  [1:0]  job_kind;
@@ -383,6 +399,18 @@ module kells_reader (
     reg         job_early;
     reg         job_rec;
     reg  [7:0]  job_rec_desc;
+    // the recorded third piece, pushed in the cycle after the start
+    reg         job_rec3;
+    reg  [7:0]  job_rec3_desc;
+    reg  [7:0]  job_rec3_blk;
+    reg  [14:0] job_rec3_len;
+    // the old tail read in the start cycle, held while the third piece goes first
+    reg         job_held;
+    reg         held_ok;
+    reg         held_own;
+    reg  [7:0]  held_blk;
+    reg  [10:0] held_skip;
+    reg  [11:0] held_halves;
     reg  [12:0] job_expect;
     reg         job_expect_ok;
     reg         free_owed;
@@ -461,8 +489,17 @@ module kells_reader (
 
     wire        start_needs    = (next_kind == KIND_WC) | (next_kind == KIND_WP)
                                  | ((next_kind == KIND_CC) & (next_head != next_last));
-    wire        start_fast     = job_start & ~next_discard & start_needs & sn_valid
-                                 & (sn_desc == next_head) & path_idle & (walk_state == W_IDLE);
+    // The head may lie in the last copy or in the older one; the last copy wins,
+    // and the second- and third-piece records belong to it alone.
+    wire        hit_new        = sn_valid & (sn_desc == next_head);
+    wire        hit_old        = so_valid & (so_desc == next_head) & ~hit_new;
+    wire [3:0]  copy_halves    = hit_old ? so_halves : sn_halves;
+    wire        copy_whole     = hit_old ? so_whole : sn_whole;
+    wire [7:0]  copy_blk       = hit_old ? so_blk : sn_blk;
+    wire [127:0] copy_word0    = hit_old ? so_word0 : sn_word0;
+    wire        rec_valid      = sp_valid & hit_new;
+    wire        start_fast     = job_start & ~next_discard & start_needs & (hit_new | hit_old)
+                                 & path_idle & (walk_state == W_IDLE);
     wire        start_pair;
     wire        start_last  = (next_kind == KIND_BP) | ~start_needs | start_pair;
 
@@ -481,9 +518,13 @@ module kells_reader (
     // recorded piece ends; the head otherwise.
     wire        start_idle  = job_start & (walk_state == W_IDLE) & piece_room;
     wire        start_push  = start_idle & start_last;
-    wire        start_three = start_fast & (next_kind == KIND_CC) & (next_head != next_tail) & sn_whole;
-    wire        start_rec   = start_idle & start_three & sp_valid;
+    wire        start_three = start_fast & (next_kind == KIND_CC) & (next_head != next_tail) & copy_whole;
+    wire        start_rec   = start_idle & start_three & rec_valid;
     wire        rec_tail    = sp_desc == next_tail;
+    // The third-piece record is used when it does not name the old tail: the
+    // third piece follows in the next cycle, and the old tail read now after it.
+    wire        rec3_use    = rec_valid & s3_valid & (s3_desc != next_tail) & ~rec_tail;
+    wire        start_rec3  = start_rec & rec3_use;
     wire        start_read  = start_idle & ~start_last & ~(start_rec & rec_tail) & queue_empty
                               & ((next_kind == KIND_CC) ? next_prior_done : ((next_kind == KIND_WC) & ~wc_open));
     wire        start_early = start_three;
@@ -522,16 +563,21 @@ module kells_reader (
     // recorded piece pushes it again with nothing to send or free.
     wire        desc_offset_ok = job_expect_ok & (pr_rdata[12:0] == job_expect);
     wire        tail_ok    = desc_offset_ok & (desc_len != 15'd0) & desc_mf;
-    wire        rec_again  = job_rec & (job_cur == job_rec_desc);
+    wire        rec_again  = (job_rec & (job_cur == job_rec_desc)) | (job_rec3 & (job_cur == job_rec3_desc));
 
     wire        push_start = start_push | start_rec;
     wire        push_desc  = (walk_state == W_WAIT) & pr_rvalid;
-    wire        push_tail  = walk_state == W_TAIL;
+    wire        push_tail  = (walk_state == W_TAIL) & (~job_held | piece_room);
+    wire        push_rec3  = walk_state == W_REC3;
+    // the old tail's fields: as read, or held in the cycle after the start
+    wire        tail_now_ok  = job_held ? held_ok : tail_ok;
+    wire        tail_own     = job_held ? held_own : desc_own;
+    wire [7:0]  tail_blk     = job_held ? held_blk : desc_blk;
+    wire [10:0] tail_skip    = job_held ? held_skip : desc_skip;
     wire        push_head  = (walk_state == W_HEAD) & piece_room;
     wire        push_last  = (walk_state == W_LAST) & piece_room;
     wire        push_final = (walk_state == W_FINAL) & piece_room & ~job_discard;
-    wire        piece_push = push_desc | push_tail | push_head | push_last | push_start | push_final;
-    wire        push_read  = push_desc | push_tail;
+    wire        piece_push = push_desc | push_tail | push_head | push_last | push_start | push_final | push_rec3;
 
     // the last piece pushed in the start cycle takes the job's fields from the queue head
     wire [22:0] start_word  = (next_kind == KIND_BP) ? {next_head, next_bytes} : next_word;
@@ -539,27 +585,31 @@ module kells_reader (
     // a piece not read from the pool: the recorded second piece or the last piece
     // in the start cycle, a walk pair's head, or the last piece
     wire [14:0] piece_len   = push_start ? (start_rec ? sp_len : start_len)
-                                         : (push_head ? pair_head_len : last_len);
+                                         : (push_head ? pair_head_len : (push_rec3 ? job_rec3_len : last_len));
     wire [14:0] entry_bytes = push_start ? next_bytes : job_bytes;
     wire [1:0]  entry_tunnel = push_start ? next_tunnel : job_tunnel;
 
     wire        push_send  = push_start ? ~next_discard : (~job_discard & ~job_after_end);
-    wire        push_own   = push_desc ? (desc_own & ~rec_again) : (push_tail ? (desc_own & tail_ok) : last_own);
+    wire        push_own   = push_desc ? (desc_own & ~rec_again) : (push_tail ? (tail_own & tail_now_ok) : last_own);
     // a head piece, read from the pool or a walk pair's, starts after the copy when the job is fast
     wire        push_fast  = (push_desc | push_head) & job_fast;
     wire [7:0]  start_blk  = start_rec ? sp_blk : start_word[22:15];
-    wire [7:0]  push_blk   = push_read ? desc_blk
-                                       : (push_start ? start_blk : (push_head ? pair_head_blk : last_blk));
-    wire [10:0] push_skip  = push_read ? desc_skip : last_skip;
+    wire [7:0]  push_blk   = push_desc ? desc_blk
+                           : (push_tail ? tail_blk
+                                        : (push_start ? start_blk
+                                                      : (push_head ? pair_head_blk
+                                                                   : (push_rec3 ? job_rec3_blk : last_blk))));
+    wire [10:0] push_skip  = push_desc ? desc_skip : (push_tail ? tail_skip : last_skip);
     // a piece's length in 8-byte halves, counted before the FIFO and its bypass
     wire [11:0] desc_halves = desc_len[14:3] + {11'd0, desc_len[2:0] != 3'd0};
     wire [11:0] last_halves = piece_len[14:3] + {11'd0, piece_len[2:0] != 3'd0};
-    wire [11:0] push_halves = push_read ? desc_halves : last_halves;
+    wire [11:0] push_halves = push_desc ? desc_halves
+                                        : (push_tail ? (job_held ? held_halves : desc_halves) : last_halves);
     // halves are left to fetch: any for a plain piece, beyond the copy's 64 bytes for a fast one
     wire        desc_beyond = (|desc_len[14:7]) | (desc_len[6] & (|desc_len[5:0]));
     wire        head_beyond = (|pair_head_len[14:7]) | (pair_head_len[6] & (|pair_head_len[5:0]));
     wire        push_rest   = push_desc ? (~rec_again & (job_fast ? desc_beyond : (desc_len != 15'd0)))
-                              : (push_tail ? tail_ok
+                              : (push_tail ? tail_now_ok
                                            : ((push_head & job_fast) ? head_beyond : (piece_len != 15'd0)));
     // A bypass frame is one owned piece that no other piece reads: its chain goes straight
     // to the free list, and its final record releases nothing. Its piece is pushed in the
@@ -614,6 +664,8 @@ module kells_reader (
             job_fast      <= 1'b0;
             job_early     <= 1'b0;
             job_rec       <= 1'b0;
+            job_rec3      <= 1'b0;
+            job_held      <= 1'b0;
             free_owed     <= 1'b0;
         end else begin
             fd_valid       <= 1'b0;
@@ -673,8 +725,18 @@ module kells_reader (
                 // the old tail read in the start cycle: the last piece follows it at
                 // once, then the walk from the head frees the descriptors before it
                 W_TAIL: begin
-                    job_early  <= tail_ok;
-                    walk_state <= tail_ok ? W_LAST : W_READ;
+                    if (push_tail) begin
+                        job_held   <= 1'b0;
+                        job_early  <= tail_now_ok;
+                        walk_state <= tail_now_ok ? W_LAST : W_READ;
+                    end
+                end
+
+                // the recorded third piece goes in; the old tail read in the start
+                // cycle is held and follows it
+                W_REC3: begin
+                    job_held   <= 1'b1;
+                    walk_state <= W_TAIL;
                 end
 
                 // a walk pair's head, from the completion's fields; the last piece follows
@@ -716,13 +778,14 @@ module kells_reader (
                 job_fast      <= start_fast;
                 job_early     <= start_rec & rec_tail;
                 job_rec       <= start_rec;
+                job_rec3      <= start_rec3 & start_read & pr_gnt;
                 if (start_rec & rec_tail) begin
                     walk_state <= W_LAST;
                 end else if (start_push) begin
                     free_owed  <= (next_kind == KIND_CC) | (next_kind == KIND_WP);
                     walk_state <= W_FINAL;
                 end else if (start_read & pr_gnt) begin
-                    walk_state <= start_early ? W_TAIL : W_WAIT;
+                    walk_state <= start_rec3 ? W_REC3 : (start_early ? W_TAIL : W_WAIT);
                 end else if (start_last) begin
                     walk_state <= W_LAST;
                 end else if (next_kind == KIND_WP) begin
@@ -758,10 +821,33 @@ module kells_reader (
         job_prior     <= next_prior;
         job_tail_free <= ((next_kind == KIND_CC) & start_needs) | (next_kind == KIND_WP);
         // the old tail's offset, in 8-byte units, when it is the next piece
-        job_expect    <= sp_valid ? sp_end[15:3] : {9'd0, sn_halves};
-        job_expect_ok <= ~sp_valid | (sp_end[2:0] == 3'd0);
+        job_expect    <= rec3_use ? s3_end[15:3] : (rec_valid ? sp_end[15:3] : {9'd0, copy_halves});
+        job_expect_ok <= rec3_use ? (s3_end[2:0] == 3'd0) : (~rec_valid | (sp_end[2:0] == 3'd0));
         job_rec_desc  <= sp_desc;
+        job_rec3_desc <= s3_desc;
+        job_rec3_blk  <= s3_blk;
+        job_rec3_len  <= s3_len;
         job_word      <= (next_kind == KIND_BP) ? {next_head, next_bytes} : next_word;
+    end
+
+    // The old tail read in the start cycle, held in the cycle after it while the
+    // recorded third piece goes first, on a clock gate open in that cycle.
+    wire held_write = ~rst & (walk_state == W_REC3);
+    wire held_clk;
+
+    kells_icg u_cg_held (
+        .clk     (clk),
+        .en      (held_write),
+        .test_en (scan_en),
+        .gclk    (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held_ok     <= tail_ok;
+        held_own    <= desc_own;
+        held_blk    <= desc_blk;
+        held_skip   <= desc_skip;
+        held_halves <= desc_halves;
     end
 
     // ------------------------------------------------------------------
@@ -818,7 +904,7 @@ module kells_reader (
     // whose head lies wholly in the copy is taken the same way: its head is the
     // new fragment, freed after the walk's pool writes.
     assign start_pair = start_fast & (((next_kind == KIND_CC) & (next_head == next_tail)) | (next_kind == KIND_WP))
-                        & sn_whole & (free_count < 3'd3);
+                        & copy_whole & (free_count < 3'd3);
 
     // halves of the head piece; a fast piece starts after the copied 64 bytes, one block
     wire [8:0]  fast_eights = head_halves[11:3] - 9'd1;
@@ -908,7 +994,7 @@ module kells_reader (
 
     always @(posedge clk) begin
         if (start_pair) begin
-            pair_blk <= sn_blk;
+            pair_blk <= copy_blk;
         end
     end
 
@@ -1033,21 +1119,26 @@ module kells_reader (
     wire [63:0]  first_half = token_lo ? word_low : word_high;
     wire         injecting  = inject_rest != 4'd0;
     reg  [127:0] inject_word;
+    reg          inject_old;
     // the copy's last half, which a fetched word in the same cycle follows
     wire         inject_half = injecting & (inject_rest[3:1] == 3'd0);
     wire         pack_half_valid = half_valid | inject_half;
     wire [63:0]  pack_half_data  = inject_half ? inject_word[63:0] : half_data;
 
     always @(*) begin
-        case (inject_index)
-            2'd1:    inject_word = sn_word1;
-            2'd2:    inject_word = sn_word2;
+        case ({inject_old, inject_index})
+            3'b001:  inject_word = sn_word1;
+            3'b010:  inject_word = sn_word2;
+            3'b101:  inject_word = so_word1;
+            3'b110:  inject_word = so_word2;
+            3'b111:  inject_word = so_word3;
             default: inject_word = sn_word3;
         endcase
     end
 
-    // the writer keeps its copy while it is injected
-    assign sn_hold = start_fast | injecting;
+    // the writer keeps the copy that is injected as it is
+    assign sn_hold = (start_fast & ~hit_old) | (injecting & ~inject_old);
+    assign so_hold = (start_fast & hit_old) | (injecting & inject_old);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1068,17 +1159,18 @@ module kells_reader (
             // follows it.
             if (start_fast) begin
                 inject_index  <= 2'd1;
+                inject_old    <= hit_old;
                 inject_bytes  <= next_bytes;
                 inject_tunnel <= next_tunnel;
                 gather_bytes  <= next_bytes;
                 gather_tunnel <= next_tunnel;
-                if (sn_halves[3:1] != 3'd0) begin
-                    inject_rest  <= sn_halves - 4'd2;
+                if (copy_halves[3:1] != 3'd0) begin
+                    inject_rest  <= copy_halves - 4'd2;
                     gather_valid <= 1'b1;
-                    gather_data  <= sn_word0;
+                    gather_data  <= copy_word0;
                 end else begin
                     half_valid <= 1'b1;
-                    half_data  <= sn_word0[63:0];
+                    half_data  <= copy_word0[63:0];
                 end
             end
             if (injecting) begin
@@ -1650,6 +1742,8 @@ module kells_reader (
                 else $error("kells_reader: fetched word met a copied word");
             assert (!(push_desc & job_early & push_rest))
                 else $error("kells_reader: a descriptor read after the early pieces has data to send");
+            assert (!((walk_state == W_REC3) & ~pr_rvalid))
+                else $error("kells_reader: the old tail's read is missing in the cycle after the start");
             assert (!(start_pair & pair_owed))
                 else $error("kells_reader: a pair started with the last pair's head chain still owed");
             assert (!(push_valid & (out_count == 4'd8)))

@@ -257,6 +257,21 @@ module kells_slice (
     wire         wc_open;
     wire         pk_valid;
     wire         sn_filling;
+    wire         so_valid;
+    wire [7:0]   so_desc;
+    wire [7:0]   so_blk;
+    wire [3:0]   so_halves;
+    wire         so_whole;
+    wire [127:0] so_word0;
+    wire [127:0] so_word1;
+    wire [127:0] so_word2;
+    wire [127:0] so_word3;
+    wire         so_hold;
+    wire         s3_valid;
+    wire [7:0]   s3_desc;
+    wire [7:0]   s3_blk;
+    wire [14:0]  s3_len;
+    wire [15:0]  s3_end;
     wire [7:0]   pk_idx;
     wire         wc_pair;
     wire [7:0]   wc_last;
@@ -416,6 +431,21 @@ module kells_slice (
         .sp_len          (sp_len),
         .sp_end          (sp_end),
         .sn_filling      (sn_filling),
+        .so_valid        (so_valid),
+        .so_desc         (so_desc),
+        .so_blk          (so_blk),
+        .so_halves       (so_halves),
+        .so_whole        (so_whole),
+        .so_word0        (so_word0),
+        .so_word1        (so_word1),
+        .so_word2        (so_word2),
+        .so_word3        (so_word3),
+        .so_hold         (so_hold),
+        .s3_valid        (s3_valid),
+        .s3_desc         (s3_desc),
+        .s3_blk          (s3_blk),
+        .s3_len          (s3_len),
+        .s3_end          (s3_end),
         .lh_valid        (lh_valid),
         .lh_port         (lh_port),
         .oc_valid        (oc_valid),
@@ -617,6 +647,21 @@ module kells_slice (
         .sp_len          (sp_len),
         .sp_end          (sp_end),
         .sn_filling      (sn_filling),
+        .so_valid        (so_valid),
+        .so_desc         (so_desc),
+        .so_blk          (so_blk),
+        .so_halves       (so_halves),
+        .so_whole        (so_whole),
+        .so_word0        (so_word0),
+        .so_word1        (so_word1),
+        .so_word2        (so_word2),
+        .so_word3        (so_word3),
+        .so_hold         (so_hold),
+        .s3_valid        (s3_valid),
+        .s3_desc         (s3_desc),
+        .s3_blk          (s3_blk),
+        .s3_len          (s3_len),
+        .s3_end          (s3_end),
         .lh_valid        (lh_valid),
         .lh_port         (lh_port),
         .wh_valid        (wh_valid),
