@@ -99,6 +99,8 @@ module kells_bufwr (
     output reg  [14:0]  sp_len,
     output reg  [15:0]  sp_end,
     output wire         sn_filling,
+    output reg          sn_short,
+    output wire         sn_fill_ok,
     // the copy before the last one, kept when a new offset-0 fragment replaces it
     output reg          so_valid,
     output reg  [7:0]   so_desc,
@@ -306,8 +308,12 @@ module kells_bufwr (
 
     // every word of the fragment up to the fourth is copied by the time it is done
     assign sn_valid = snoop_live & snoop_done;
-    // the copied fragment is still being written
+    // the copied fragment is still being written; sn_short: it ended short (its
+    // copy is then dropped), kept while the reader holds the copy
     assign sn_filling = snoop_current;
+    // While it is written, every word written so far is whole: the frame goes on,
+    // or it ended with its payload (the tail cycle of a fragment that is not short)
+    assign sn_fill_ok = in_frame | ~tail_short;
 
     // copied words and the copy's fields, each group on a clock gate open in the cycle that writes it
     wire        snoop_start = ~rst & first_frag & ~sn_hold;
@@ -387,6 +393,7 @@ module kells_bufwr (
             snoop_live    <= 1'b0;
             snoop_current <= 1'b0;
             snoop_done    <= 1'b0;
+            sn_short      <= 1'b0;
             lh_valid      <= 1'b0;
         end else begin
             lh_valid <= stored_frag & ~meta_mf & (meta_offset != 13'd0);
@@ -395,6 +402,7 @@ module kells_bufwr (
             if (tail_pending & snoop_current) begin
                 snoop_current <= 1'b0;
                 snoop_done    <= 1'b1;
+                sn_short      <= tail_short;
                 if (tail_short) begin
                     snoop_live <= 1'b0;
                 end
@@ -405,6 +413,7 @@ module kells_bufwr (
                 snoop_live    <= 1'b1;
                 snoop_current <= 1'b1;
                 snoop_done    <= 1'b0;
+                sn_short      <= 1'b0;
             end else if ((first_frag & sn_hold) | snoop_hit) begin
                 snoop_live    <= 1'b0;
                 snoop_current <= 1'b0;

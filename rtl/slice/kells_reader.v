@@ -94,6 +94,8 @@ module kells_reader (
     input  wire [14:0]  sp_len,
     input  wire [15:0]  sp_end,
     input  wire         sn_filling,
+    input  wire         sn_short,
+    input  wire         sn_fill_ok,
     input  wire         so_valid,
     input  wire [7:0]   so_desc,
     input  wire [7:0]   so_blk,
@@ -443,6 +445,10 @@ module kells_reader (
 
     // fast start: the head piece's first words are the writer's copy
     reg  [3:0]  inject_rest;
+    // the copy is still being written: a word enters once the writer has written it
+    reg         inject_fill;
+    // the copy holds the first 8 bytes of datagram word 3
+    reg         inject_w3;
     reg  [1:0]  inject_index;
     reg  [14:0] inject_bytes;
     reg  [1:0]  inject_tunnel;
@@ -452,11 +458,14 @@ module kells_reader (
     wire        job_ready    = ~queue_empty | cc_valid | wc_valid | bp_valid;
     wire        frame_room   = frame_count != 3'd4;
     wire        walk_free    = ((walk_state == W_IDLE) | ((walk_state == W_FINAL) & piece_room)) & ~free_owed;
-    // A walk pair whose head is the fragment that the copy is still taking,
-    // at most 64 bytes, waits for the copy: its last words are at most four
-    // cycles away, and the copy's words then start the frame.
-    wire        copy_wait    = (next_kind == KIND_WP) & ~next_discard & sn_filling & sn_whole
+    // A walk pair whose head is the fragment that the copy is still taking, at
+    // most 64 bytes, starts on the copy when the walker and the data path are
+    // idle: each copied word enters the packer once the writer has written it.
+    // Otherwise it waits for the copy: its last words are at most four cycles
+    // away, and the copy's words then start the frame.
+    wire        hit_fill     = (next_kind == KIND_WP) & ~next_discard & sn_filling & sn_whole
                                & (sn_desc == next_head);
+    wire        copy_wait    = hit_fill & ~(path_idle & (walk_state == W_IDLE));
     wire        job_start    = walk_free & job_ready & (frame_room | next_discard) & ~copy_wait;
     assign queue_pop = job_start;
 
@@ -498,7 +507,7 @@ module kells_reader (
     wire [7:0]  copy_blk       = hit_old ? so_blk : sn_blk;
     wire [127:0] copy_word0    = hit_old ? so_word0 : sn_word0;
     wire        rec_valid      = sp_valid & hit_new;
-    wire        start_fast     = job_start & ~next_discard & start_needs & (hit_new | hit_old)
+    wire        start_fast     = job_start & ~next_discard & start_needs & (hit_new | hit_old | hit_fill)
                                  & path_idle & (walk_state == W_IDLE);
     wire        start_pair;
     wire        start_last  = (next_kind == KIND_BP) | ~start_needs | start_pair;
@@ -910,7 +919,15 @@ module kells_reader (
     wire [8:0]  fast_eights = head_halves[11:3] - 9'd1;
     wire [11:0] load_halves = head_fast ? {fast_eights, head_halves[2:0]} : head_halves;
     // no fetched word may meet a copied word at the packer, but for the copy's last half
-    wire        inject_wait = inject_rest >= 4'd4;
+    // A copy still being written holds the fetch until all its words are written
+    // and whole, or until the writer produces its last word, a half: that half
+    // enters in the next cycle with the fetched word, or the frame is cut there
+    // when the fragment ends short.
+    wire [3:0]  copy_words  = {1'b0, sn_halves[3:1]} + {3'd0, sn_halves[0]};
+    wire        copy_last   = sn_halves[0] & wr_word_new & (wr_words + 11'd1 == {7'd0, copy_words});
+    wire        copy_held   = (inject_rest != 4'd0) & inject_fill & sn_filling
+                              & ~(sn_fill_ok & ((wr_words >= {7'd0, copy_words}) | copy_last));
+    wire        inject_wait = (inject_rest >= 4'd4) | copy_held;
 
     // A word is read once it is written, or in the cycle that the writer's
     // realigner produces it (an early read, which takes the write stage's word).
@@ -1120,13 +1137,18 @@ module kells_reader (
     wire         injecting  = inject_rest != 4'd0;
     reg  [127:0] inject_word;
     reg          inject_old;
+    wire         inject_ready = ~inject_fill | ~sn_filling | (sn_fill_ok & (wr_words > {9'd0, inject_index}));
+    // the copied fragment ended short: the frame is cut where the copy ends
+    wire         inject_abort = inject_fill & (sn_filling ? ~sn_fill_ok : sn_short);
+    wire         start_ready  = ~hit_fill | (sn_fill_ok & (wr_words != 11'd0));
     // the copy's last half, which a fetched word in the same cycle follows
-    wire         inject_half = injecting & (inject_rest[3:1] == 3'd0);
+    wire         inject_half = injecting & inject_ready & ~inject_abort & (inject_rest[3:1] == 3'd0);
     wire         pack_half_valid = half_valid | inject_half;
     wire [63:0]  pack_half_data  = inject_half ? inject_word[63:0] : half_data;
 
     always @(*) begin
         case ({inject_old, inject_index})
+            3'b000:  inject_word = sn_word0;
             3'b001:  inject_word = sn_word1;
             3'b010:  inject_word = sn_word2;
             3'b101:  inject_word = so_word1;
@@ -1160,11 +1182,17 @@ module kells_reader (
             if (start_fast) begin
                 inject_index  <= 2'd1;
                 inject_old    <= hit_old;
+                inject_fill   <= hit_fill;
+                inject_w3     <= copy_halves >= 4'd7;
                 inject_bytes  <= next_bytes;
                 inject_tunnel <= next_tunnel;
                 gather_bytes  <= next_bytes;
                 gather_tunnel <= next_tunnel;
-                if (copy_halves[3:1] != 3'd0) begin
+                if (~start_ready) begin
+                    // word 0 is not written yet: it enters from the injector
+                    inject_index <= 2'd0;
+                    inject_rest  <= copy_halves;
+                end else if (copy_halves[3:1] != 3'd0) begin
                     inject_rest  <= copy_halves - 4'd2;
                     gather_valid <= 1'b1;
                     gather_data  <= copy_word0;
@@ -1173,7 +1201,11 @@ module kells_reader (
                     half_data  <= copy_word0[63:0];
                 end
             end
-            if (injecting) begin
+            if (injecting & inject_abort) begin
+                inject_rest <= 4'd0;
+                gather_cut  <= 1'b1;
+                half_valid  <= 1'b0;
+            end else if (injecting & inject_ready) begin
                 inject_index <= inject_index + 2'd1;
                 if (inject_rest[3:1] != 3'd0) begin
                     inject_rest   <= inject_rest - 4'd2;
@@ -1208,6 +1240,12 @@ module kells_reader (
                     half_valid <= 1'b1;
                     half_data  <= first_half;
                 end
+            end
+
+            // a fetched word that meets the cut of a short copy is dropped
+            if (injecting & inject_abort) begin
+                gather_valid <= 1'b0;
+                half_valid   <= 1'b0;
             end
 
             // the fetch leaves a cycle free after each final token
@@ -1372,10 +1410,15 @@ module kells_reader (
     reg          early_sent;
     wire         early_word = gather_valid ? (strip_index == 11'd2)
                                            : (~gather_final & ~gather_cut & (strip_index == 11'd3));
-    wire         early_beat = early_word & ~frame_over & ~frame_bad & (strip_len == 6'd36) & half_valid
-                              & (beat_count == 11'd0) & ~early_sent;
+    // The first 4 bytes of word 3 may also be the copy's word 3, which the injector
+    // has ready as the copied word 2 reaches the strip.
+    wire         early_copy = gather_valid & inject_w3 & injecting & (inject_index == 2'd3) & inject_ready
+                              & ~inject_abort;
+    wire         early_beat = early_word & ~frame_over & ~frame_bad & (strip_len == 6'd36)
+                              & (half_valid | early_copy) & (beat_count == 11'd0) & ~early_sent;
     wire [127:0] early_low  = gather_valid ? gather_data : strip_prev;
-    wire [127:0] early_data = {half_data[31:0], early_low[127:32]};
+    wire [31:0]  early_high = half_valid ? half_data[31:0] : inject_word[31:0];
+    wire [127:0] early_data = {early_high, early_low[127:32]};
 
     wire        word_beat  = (shift == 4'd0) ? (strip_index >= {9'd0, skip_words})
                                              : (strip_index > {9'd0, skip_words});
@@ -1738,7 +1781,7 @@ module kells_reader (
 
     always @(posedge clk) begin
         if (!rst) begin
-            assert (!(injecting & ~inject_half & token_word))
+            assert (!(injecting & ~inject_half & ~inject_abort & token_word))
                 else $error("kells_reader: fetched word met a copied word");
             assert (!(push_desc & job_early & push_rest))
                 else $error("kells_reader: a descriptor read after the early pieces has data to send");

@@ -257,6 +257,8 @@ module kells_slice (
     wire         wc_open;
     wire         pk_valid;
     wire         sn_filling;
+    wire         sn_short;
+    wire         sn_fill_ok;
     wire         so_valid;
     wire [7:0]   so_desc;
     wire [7:0]   so_blk;
@@ -431,6 +433,8 @@ module kells_slice (
         .sp_len          (sp_len),
         .sp_end          (sp_end),
         .sn_filling      (sn_filling),
+        .sn_short        (sn_short),
+        .sn_fill_ok      (sn_fill_ok),
         .so_valid        (so_valid),
         .so_desc         (so_desc),
         .so_blk          (so_blk),
@@ -647,6 +651,8 @@ module kells_slice (
         .sp_len          (sp_len),
         .sp_end          (sp_end),
         .sn_filling      (sn_filling),
+        .sn_short        (sn_short),
+        .sn_fill_ok      (sn_fill_ok),
         .so_valid        (so_valid),
         .so_desc         (so_desc),
         .so_blk          (so_blk),
