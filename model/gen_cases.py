@@ -788,10 +788,11 @@ def fra_latency(rng):
                              tag=tag)
                 script.idle(LATENCY_QUIET)
                 harness.model.sync()
-    # the latency_multi run's shapes that meet the limit, into every slice position:
-    # three and four pieces whose offset-0 piece ends within the first stripped beat,
-    # and an offset-0 piece of 8 or 16 bytes under a 28- to 36-byte tunnel at IHL 13
-    # to 15
+    # the latency_multi run's shapes but the fragments on two and three ports, into
+    # every slice position: three to five pieces whose offset-0 piece ends within the
+    # first stripped beat, another datagram's offset-0 fragment before the last
+    # fragment, an offset-0 piece of 8 or 16 bytes under a 28- to 36-byte tunnel at IHL
+    # 13 to 15, and completion by a walk with the offset-0 piece last
     sender = LatencySender(harness, tags=7)
     for send_shape in LATENCY_PASSING_SENDERS:
         for slice_index in range(km.SLICES):
@@ -974,7 +975,8 @@ LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleave
                          multi_short_head, multi_walk_completion, multi_two_ports,
                          multi_four_pieces, multi_five_pieces)
 # the shapes of LATENCY_MULTI_SENDERS that the latency run sends too
-LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_short_head, multi_four_pieces)
+LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head, multi_short_head,
+                           multi_walk_completion, multi_four_pieces, multi_five_pieces)
 
 
 def fra_latency_multi(rng):
@@ -2596,6 +2598,60 @@ def slice_overlap(rng):
         harness.sync()
         harness.send(0, datagram.frame(32, data[32:], 0))
         harness.sync()
+    # Records of the second and third pieces: six pieces in order, whose old tail
+    # [40,48) does not start where the third piece ends, so the walk from the head
+    # sends the fourth and fifth pieces and skips the recorded two; five pieces whose
+    # fourth [32,40) comes before the third; and D = [24,32), with other bytes, over the
+    # recorded third piece C = [24,40), which drops the record. The first two wait 32
+    # cycles after each fragment, so that the last one's completion finds the
+    # commands before its append done and reads the old tail in its start cycle.
+    for kind in ("erspan2_bare", "vxlan"):
+        protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+        datagram = keys.next(protocol, data, apart=False)
+        for start, end, mf in ((0, 16, 1), (16, 24, 1), (24, 32, 1), (32, 40, 1), (40, 48, 1),
+                               (48, len(data), 0)):
+            harness.send(0, datagram.frame(start, data[start:end], mf))
+            script.idle(LATENCY_QUIET)
+        harness.sync()
+        protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+        datagram = keys.next(protocol, data, apart=False)
+        for start, end, mf in ((0, 16, 1), (16, 24, 1), (32, 40, 1), (24, 32, 1), (40, len(data), 0)):
+            harness.send(0, datagram.frame(start, data[start:end], mf))
+            script.idle(LATENCY_QUIET)
+        harness.sync()
+        protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+        datagram = keys.next(protocol, data, apart=False)
+        harness.send(0, datagram.frame(0, data[0:16], 1))
+        harness.send(0, datagram.frame(16, data[16:24], 1))
+        harness.send(0, datagram.frame(24, data[24:40], 1))
+        harness.send(0, datagram.frame(24, inner_frame(rng, 8), 1))
+        harness.send(0, datagram.frame(40, data[40:], 0))
+        harness.sync()
+    harness.counters()
+
+    # The older copy: A's offset-0 fragment [0,48), then B's, which moves A's copy to
+    # the older entry, then X = [24,40) of A with other bytes, which drops the older
+    # copy (base: X's bytes win), then A's last fragment and B's. And the same without X:
+    # A's head comes from the older copy. Each fragment is written before the next
+    # header, so that B's header finds A's copy whole.
+    for kind in ("erspan2_bare", "vxlan"):
+        for overlap in (True, False):
+            protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+            first = keys.next(protocol, data, apart=False)
+            protocol, other_data = tunnel_datagram(rng, "vxlan", rng.randrange(60, 200))
+            other = keys.next(protocol, other_data, apart=False)
+            harness.send(0, first.frame(0, data[:48], 1))
+            script.idle(LATENCY_QUIET)
+            harness.send(0, other.frame(0, other_data[:64], 1))
+            script.idle(LATENCY_QUIET)
+            if overlap:
+                harness.send(0, first.frame(24, inner_frame(rng, 16), 1))
+                script.idle(LATENCY_QUIET)
+            harness.send(0, first.frame(48, data[48:], 0))
+            harness.send(0, other.frame(64, other_data[64:], 0))
+            harness.sync()
+    harness.counters()
+
     # C = [16,24) after the recorded second piece B = [16,32) trims B to [24,32), and B
     # stays the old tail: the record is dropped, and B's descriptor is read
     for kind in ("erspan2_bare", "vxlan"):
@@ -2665,6 +2721,33 @@ def slice_overlap(rng):
     harness.send(1, datagram.frame(*pieces[1]))
     harness.send_cut(1, datagram.frame(*pieces[0], truncate=16), datagram.frame(*pieces[0]))
     harness.sync()
+
+    # A walk pair whose offset-0 fragment of 40 bytes (36-byte tunnel header) or 24 or
+    # 56 bytes (12-byte tunnel header), behind 40 bytes of IPv4 options, ends short
+    # while the reader takes its words from the writer's copy as they are written: the
+    # frame is cut where the copy ends. Cut inside the outer headers, at each word of the
+    # payload, inside its last half, one byte short, and whole. A 56-byte piece cut 1 or
+    # 2 bytes short ends in the beat that brings its last half, after the fetch has read
+    # the next piece's first word.
+    for kind, head, cuts in (("erspan3o_cks", 40, (None, 0, 8, 16, 20, 32, 39)),
+                             ("erspan2_bare", 24, (None, 0, 8, 16, 17, 20, 23)),
+                             ("erspan2_bare", 56, (48, 54, 55))):
+        for received in cuts:
+            protocol, data = tunnel_datagram(rng, kind, 200)
+            datagram = keys.next(protocol, data, apart=False)
+            pieces = cut(data, [head])
+            harness.send(2, datagram.frame(*pieces[1]))
+            whole = datagram.frame(*pieces[0], options=LATENCY_OPTIONS[15])
+            truncate = 30 if received is None else 74 + received
+            harness.send_cut(2, datagram.frame(*pieces[0], options=LATENCY_OPTIONS[15], truncate=truncate),
+                             whole)
+            harness.sync()
+        protocol, data = tunnel_datagram(rng, kind, 200)
+        datagram = keys.next(protocol, data, apart=False)
+        pieces = cut(data, [head])
+        harness.send(2, datagram.frame(*pieces[1]))
+        harness.send(2, datagram.frame(*pieces[0], options=LATENCY_OPTIONS[15]))
+        harness.sync()
 
     # the longest fragment the parser passes, 4,097 beats, is refused and consumed
     protocol, data = tunnel_datagram(rng, "vxlan", 300)
