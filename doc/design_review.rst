@@ -699,15 +699,21 @@ runs them in the four-state simulator.
        last fragment. The writer's copy holds the other head, so the
        reader reads A's head descriptor and its words from the banks.
      - high
-     - The reader reads the head's descriptor in the job's start cycle
-       and fetches a word in the cycle the writer's realigner produces it:
-       18 to 22 cycles against 18, 132 of 144 datagrams over (tunnels of
-       12 and 20 to 36 bytes; 18 only under a 12-byte tunnel at IHL 5).
-       The plan lists the rest as open: it needs the head's first words by
-       cycle 10, which a second copy of an offset-0 fragment would give.
-     - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``), not
-       in the sign-off's lists
-     - open, not fixed: fails, listed (commit 3d21886)
+     - The writer keeps an older copy: a new offset-0 fragment of another
+       key that replaces a whole copy moves it to a second entry (563 flops
+       a slice, on a clock gate), and the reader takes a head from either
+       copy. A stored fragment of the older copy's set below its end, or
+       one that takes its descriptor, drops it. 15 to 17 cycles, 0 of 144
+       datagrams over 18 (18 to 22, 132 of 144, at commit 3d21886). The
+       listed ``latency`` run sends the shape too, and the slice's
+       ``overlap`` run the older copy with and without a fragment over its
+       piece. A head behind two other offset-0 fragments, or whose older
+       copy a fragment of another key in its set dropped, still comes from
+       the banks; no run measures it.
+     - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``);
+       ``kells_fra_tb +test=latency``; ``kells_slice_tb +test=overlap``
+     - pass: ``latency_multi`` shape (commit 6e1582b); ``latency`` and
+       ``overlap`` in both revisions (commit 6e1582b)
    * - DR-51
      - An offset-0 piece [0,8) or [0,16) under a 28- to 36-byte tunnel,
        last fragment at IHL 13 to 15: the first beat needs the last
@@ -734,13 +740,20 @@ runs them in the four-state simulator.
        a walk pair (the new fragment, one older piece) without descriptor
        reads, and pushes its last piece in the job's start cycle when the
        copy holds the whole head; an offset-0 header that finds its key
-       raises a walk hint for the egress port. The walk shape waits for
-       the writer's copy of its last fragment, the offset-0 one, and its
-       payload bounds the first beat at 18 to 20 cycles at IHL 15: 18 to
-       23 cycles, 54 of 72 datagrams over 18 (tunnels of 12, 16, 36
-       bytes; 27 to 30 at commit 4a02a71).
-     - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``)
-     - open: fails, listed (commit 3d21886)
+       raises a walk hint for the egress port. A walk pair whose head the
+       writer is still taking starts on the copy as it fills: each copied
+       word enters once written and whole, the fetch of the older piece
+       follows the copy's last half from the cycle the writer produces it,
+       and a short head cuts the frame. Under a 36-byte tunnel the first
+       beat takes word 3's first bytes from the copy. 18 cycles, 0 of 72
+       datagrams over 18, with no cycle spare (tunnels of 12, 16, 36
+       bytes; 18 to 23, 54 of 72, at commit 3d21886). The listed
+       ``latency`` run sends the shape too, and the slice's ``overlap``
+       run short walk-pair heads under the copy.
+     - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``);
+       ``kells_fra_tb +test=latency``; ``kells_slice_tb +test=overlap``
+     - pass: ``latency_multi`` shape (commit 6e1582b); ``latency`` and
+       ``overlap`` in both revisions (commit 6e1582b)
    * - DR-53
      - Three fragments in order under a 12-byte tunnel, [0,16), [16,32),
        last at 32: the second piece ends past the first stripped beat,
@@ -752,17 +765,20 @@ runs them in the four-state simulator.
        does not name it, and frees the pieces before the old tail by a
        walk from the head. Three pieces, second of 24 and 48 bytes: 16
        cycles, 0 of 72 over 18; of 8 and 16 bytes: 16 to 17, 0 of 72.
-       Four pieces: 16 to 18, 0 of 36. Five pieces, second to fourth of
-       8 bytes: 16 to 26, 24 of 36 over 18; the record holds the second
-       piece only. The listed ``latency`` run sends the three- and
-       four-piece shapes, and the slice's ``overlap`` run pieces of length
-       0 before the old tail, an old tail that does not follow the
-       recorded piece, and a recorded piece trimmed later.
+       Four pieces: 16 to 18, 0 of 36. The writer also records the third
+       piece, which the reader pushes in the cycle after the start, with
+       the old tail's descriptor held behind it. Five pieces, second to
+       fourth of 8 bytes: 16 to 18, 0 of 36 (16 to 26, 24 of 36, at commit
+       3d21886). The listed ``latency`` run sends the three- to five-piece
+       shapes, and the slice's ``overlap`` run pieces of length 0 before
+       the old tail, an old tail that does not follow the recorded pieces
+       (six pieces among them), a fourth piece before the third, and
+       recorded pieces trimmed later. No run measures the latency of six
+       or more pieces.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``);
        ``kells_fra_tb +test=latency``; ``kells_slice_tb +test=overlap``
-     - three and four pieces: pass, ``latency_multi`` shapes (commit
-       3d21886), ``latency`` and ``overlap`` in both revisions (commit
-       3d21886); five pieces: open, not fixed, fails, listed
+     - pass: ``latency_multi`` shapes (commit 6e1582b), ``latency`` and
+       ``overlap`` in both revisions (commit 6e1582b)
    * - DR-54
      - [0,64) on ``ig0`` placed first, [64,128) MF 0 on ``ig1``; and
        [64,128) MF 1 placed first on one port, [0,64) on another, the
@@ -784,8 +800,8 @@ runs them in the four-state simulator.
        ``kells_fra_tb +test=latency_multi`` (three ports)
      - ``latency``: pass in both revisions (commit 3d21886); three ports:
        pass, every datagram of the shape within 18 in ``latency_multi``
-       (commit 3d21886), a run that fails on other shapes and stays
-       unlisted
+       (commit 3d21886; 15 to 16 at commit 6e1582b), a run outside the
+       sign-off's lists
    * - DR-55
      - Back-to-back VXLAN bypass frames of 51 to 64 bytes (one egress
        beat each) into one slice: every frame asks for a new grant. The

@@ -480,36 +480,43 @@ Slice operation
    and every owned chain.
    The writer keeps a copy of the last stored offset-0 fragment's first four
    words, or of all its words when it is shorter, with its descriptor,
-   first block and length. When a datagram's head piece is that fragment,
-   the copied words enter the reader's packer one a cycle from the start of
-   the job, and the fetch of the piece starts at word 4. A fetched word may
-   enter the packer in the cycle of the copy's last half word, behind it.
-   The writer also records the second piece: the fragment of the copy's key
-   with MF set that it stores after the copied one and that starts where
-   the copied one ends (descriptor, first block, length).
+   first block and length, and an older copy: the copy that a new offset-0
+   fragment of another key replaced. When a datagram's head piece is the
+   fragment of either copy, the copied words enter the reader's packer one
+   a cycle from the start of the job, and the fetch of the piece starts at
+   word 4. A fetched word may enter the packer in the cycle of the copy's
+   last half word, behind it. The writer also records the second piece:
+   the fragment of the copy's key with MF set that it stores after the
+   copied one and that starts where the copied one ends (descriptor, first
+   block, length), and the third piece: the fragment of the key with MF set
+   that it stores after the second and that starts where the second ends.
+   The records belong to the last copy only.
    A job that starts from an idle walker acts in its start cycle:
 
    * a bypass frame, an in-order completion of two pieces whose head lies
      wholly in the copy, or a walk pair whose head lies wholly in the copy,
      pushes its last piece and reads no descriptor;
    * an in-order completion of three or more pieces whose head lies wholly
-     in the copy pushes the recorded second piece when the record is live;
-     when the record names the old tail, the last piece follows in the next
-     cycle;
+     in the last copy pushes the recorded second piece when the record is
+     live; when the record names the old tail, the last piece follows in
+     the next cycle; when the third piece is recorded and is not the old
+     tail, it follows in the next cycle, and the old tail's descriptor, read
+     in the start cycle, is held for a cycle behind it (``held_*``);
    * any other walk pair pushes its head piece, from its first block and
      length, in the next cycle, and its last piece after it;
    * any other job that comes straight from a completion input reads its
      first descriptor, an in-order completion once its prior commands have
      run, a walk once ``wc_open`` is low: for an in-order completion of
      three or more pieces with its head wholly in the copy, the old tail.
-     The old tail is the next piece when it starts where the recorded piece
-     (or, with no record, the head) ends, holds data and has MF set, and
-     the last piece follows it. Otherwise the walk reads from the head.
+     The old tail is the next piece when it starts where the last recorded
+     piece that the job pushed (or, with no record, the head) ends, holds
+     data and has MF set, and the last piece follows it. Otherwise the walk
+     reads from the head.
 
    After the early pieces, a walk from the head reads and frees the
    descriptors before the old tail, whose pieces then have length 0 but for
-   the recorded piece. A walk of a job that pushed the recorded piece pushes
-   it again with nothing to send or free.
+   the recorded pieces. A walk of a job that pushed recorded pieces pushes
+   them again with nothing to send or free.
    The last piece of an in-order completion is fetched as soon as the job
    reaches it, and its descriptors are freed once its append has run. A
    walk's list is read once ``wc_open`` is low. A walk pair (the new
@@ -517,12 +524,20 @@ Slice operation
    tail) reads no descriptor: the head comes from the copy or from its
    first block and length, the piece from its block and length, and both
    descriptors are freed once ``wc_open`` is low. A walk pair whose head is
-   the fragment that the copy is still taking, at most 64 bytes, waits for
-   the copy.
+   the fragment that the copy is still taking, at most 64 bytes, starts on
+   the copy when the walker and the data path are idle, and waits for the
+   copy otherwise. A copied word then enters the packer once the writer has
+   written it, while the frame goes on or once it has ended with its
+   payload (``sn_fill_ok``). The fetch of the last piece waits until every
+   copied word is written and whole, or until the writer produces the
+   copy's last word, a half: that half then enters in the next cycle with
+   the fetched word. When the fragment ends short, the frame is cut where
+   the copy ends, and a fetched word of that cycle is dropped.
    Under a 36-byte tunnel header the first beat leaves with datagram word 2
    when the first 4 bytes of word 3 wait in the packer as a half word, as
-   word 2 reaches the strip or while the strip holds it; word 3 then brings
-   no beat of its own.
+   word 2 reaches the strip or while the strip holds it, or when the copy
+   holds them and its word 3 is next to enter as the copied word 2 reaches
+   the strip; word 3 then brings no beat of its own.
 10. ``u_tscan`` offers one set a cycle, a full sweep of 256 sets within
     one tick; ``u_ctx`` takes a visit in a free port cycle. A valid way
     expires when its age, ``(now_ts - ts) mod 128``, is above the timeout.
@@ -628,7 +643,18 @@ at most 64 bytes, so the copy holds all of it) and ``sn_word0`` to
 ``sn_word3``. ``sn_hold`` back (comb): the reader is injecting the copy,
 which then stays as it is; a new offset-0 fragment in that time only drops
 it. A later fragment of the same key that overlaps the copied fragment, or
-a fragment that takes its descriptor again, drops the copy.
+a fragment that takes its descriptor again, drops the copy. While the
+copied fragment is written, ``sn_fill_ok`` (comb) is high while its frame
+goes on and in its tail cycle when it did not end short; ``sn_short`` is
+high from that tail until the next copy starts when it ended short.
+
+The older copy: ``so_valid``, ``so_desc``, ``so_blk``, ``so_halves``,
+``so_whole`` and ``so_word0`` to ``so_word3``, with ``so_hold`` back
+(comb, the reader is injecting it). A new offset-0 fragment of another
+key that replaces a whole, valid copy moves the copy here (``so_shift``),
+unless ``so_hold`` is high or the fragment takes the copy's descriptor. A
+stored fragment of the older copy's set that starts below its end, or that
+takes its descriptor, clears ``so_valid``; the set stands for the key.
 
 Second-piece record (``u_bufwr`` to ``u_reader``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -642,6 +668,16 @@ that starts before the recorded fragment's end, or a fragment that takes
 its descriptor again drops the record. While the record is live, the
 recorded fragment is the piece after the copied head, as written, with
 only pieces of length 0 between them.
+
+The third-piece record: ``s3_valid`` (the record and the second-piece
+record are live), ``s3_desc``, ``s3_blk``, ``s3_len[14:0]`` and
+``s3_end[15:0]``. The writer takes a stored fragment with the copy's key
+and MF set whose offset is ``sp_end`` (``s3_take``). A drop of the
+second-piece record, a new second-piece record, a later fragment of the
+key that starts before ``s3_end``, or a fragment that takes ``s3_desc``
+again drops it. While it is live, the recorded fragment is the piece after
+the recorded second piece, as written, with only pieces of length 0
+between them.
 
 Last-fragment hint (``u_bufwr`` to ``u_reader``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -949,11 +985,17 @@ Unit            Group                                  Entries     Enable       
                                                                    ``meta_write_ptr``
 ``u_bufwr``     ``next_blk``                           256 x 8     ``link_write``, word at ``link_addr``       256
 ``u_bufwr``     ``sn_word0..3``                        4 x 128     ``snoop_word``, word at ``word_count``      4
-``u_bufwr``     copy key, length, ``sn_desc``,         1 x 125     a new offset-0 copy starts                  1
+``u_bufwr``     copy key, set, length, ``sn_desc``,    1 x 133     a new offset-0 copy starts                  1
                 ``sn_blk``, ``sn_halves``,
                 ``sn_whole``
+``u_bufwr``     older copy ``so_word0..3``,            1 x 554     ``so_shift``: a whole copy moves to the     1
+                ``so_desc``, ``so_blk``,                           older entry
+                ``so_halves``, ``so_whole``, set,
+                length
 ``u_bufwr``     second-piece record ``sp_desc``,       1 x 47      ``sp_take``                                 1
                 ``sp_blk``, ``sp_len``, ``sp_end``
+``u_bufwr``     third-piece record ``s3_desc``,        1 x 47      ``s3_take``                                 1
+                ``s3_blk``, ``s3_len``, ``s3_end``
 ``u_bufwr``     ``forward_data``                       1 x 128     ``rd_forward``                              1
 ``u_bufwr``     ``hdr_*`` fields                       1 x 153     header accepted, not bypass                 1
 ``u_bufwr``     ``bp_*`` fields                        1 x 33      header accepted, bypass                     1
@@ -980,7 +1022,10 @@ Unit            Group                                  Entries     Enable       
 ``u_reader``    ``queue_last``, ``queue_word``,        8 x 39      ``cc_valid`` or ``wc_valid`` at the entry   8
                 ``queue_prior``
 ``u_reader``    ``piece_*`` (piece FIFO)               2 x 54      ``piece_push`` at ``piece_write``           2
-``u_reader``    ``job_*`` fields                       1 x 90      ``job_start``                               1
+``u_reader``    ``job_*`` fields                       1 x 121     ``job_start``                               1
+``u_reader``    ``held_*``: the old tail read in the   1 x 33      the walker's cycle after a start that       1
+                start cycle                                        pushed the recorded second piece and
+                                                                   records a third
 ``u_reader``    ``out_*_mem`` (output FIFO)            8 x 146     ``push_valid`` at ``out_write``             8
 ==============  =====================================  ==========  ==========================================  =====
 

@@ -947,17 +947,35 @@ that half, before the rest of word 3 arrives in beat 8. When the half
 arrives a cycle after word 2, the first beat leaves with the word 2 that
 the strip holds.
 
-A datagram of three or four pieces whose offset-0 piece ends within the
+A datagram of three to five pieces whose offset-0 piece ends within the
 first stripped beat needs the next pieces' first words too. The writer
 records the fragment that it stores after the copied offset-0 fragment,
 where that fragment starts at the copied fragment's end (its descriptor,
-first block and length). The reader takes that second piece from the
-record in the job's start cycle, as it takes the head from the copy. When
-the completion's old tail is the recorded piece, the last piece follows in
-the next cycle. Otherwise the start cycle also reads the old tail's
-descriptor, and the old tail follows when it starts where the recorded
-piece ends. Without the record the start cycle reads the old tail, which
-follows the head when it starts where the head ends.
+first block and length), and the fragment that it stores after that one,
+where it starts at that one's end. The reader takes the second piece from
+the record in the job's start cycle, as it takes the head from the copy.
+When the completion's old tail is the recorded second piece, the last
+piece follows in the next cycle. Otherwise the start cycle also reads the
+old tail's descriptor. When the third piece is recorded and is not the old
+tail, it follows in the next cycle, and the old tail follows it when it
+starts where the third piece ends. Otherwise the old tail follows in the
+next cycle when it starts where the second piece ends. Without the record
+the start cycle reads the old tail, which follows the head when it starts
+where the head ends.
+
+The writer keeps two copies: the last stored offset-0 fragment's, and the
+one before it. A new offset-0 fragment of another key that replaces a
+whole copy moves that copy to the older entry. The reader takes a head
+from either copy. A stored fragment of the older copy's set that starts
+below its end, or that takes its descriptor again, drops the older copy;
+the set stands for the key, so a fragment of another key in that set
+drops it too. A head in neither copy is read from the banks: the
+completion reaches the reader in cycle 10, the descriptor read takes one
+cycle and the banks give one word a cycle after it. That was 18 to 22
+cycles for the interleaved heads below at commit 3d21886, with a single
+copy. It remains the case for a head behind two other datagrams' offset-0
+fragments, and for a head whose older copy a fragment of its set has
+dropped; no run measures these.
 
 The block bench's ``latency`` run sends every tunnel header length from 12
 to 36 bytes, offset-0 pieces with 1 to 8, 24, 64 and 256 inner bytes
@@ -965,19 +983,20 @@ to 36 bytes, offset-0 pieces with 1 to 8, 24, 64 and 256 inner bytes
 a last fragment of one byte or of 64 to 200 bytes, to every slice
 position, and in each position four datagrams whose last fragment
 arrives on the port after the offset-0 fragment's. It also sends the
-``latency_multi`` shapes below that meet the requirement: three and four
-pieces, and offset-0 pieces of 8 or 16 bytes under 28- to 36-byte tunnels
-at IHL 13 to 15. In the four-state simulator at commit 3d21886 it measures
-15 to 18 cycles over 1,392 datagrams, 18 at worst in every slice
-position.
+``latency_multi`` shapes below but the fragments on two and three ports:
+three to five pieces, another datagram's offset-0 fragment before the last
+fragment, offset-0 pieces of 8 or 16 bytes under 28- to 36-byte tunnels at
+IHL 13 to 15, and completion by a walk. In the four-state simulator at
+commit 6e1582b it measures 15 to 18 cycles over 1,644 datagrams.
 
-The budget covers a datagram that completes in order, whose head piece
-is the offset-0 fragment in the writer's copy, with at most four pieces
-where the offset-0 piece ends within the first stripped beat, and whose
-egress port the hint names. The block bench's ``latency_multi`` run sends
-the shapes below into every slice position, one datagram at a time, and
-``make bench-misses`` at commit 3d21886 measures (worst cycle in every slice
-position):
+The budget covers a datagram that completes in order, or by a walk whose
+list holds the offset-0 fragment and one older piece, whose head piece is
+the offset-0 fragment in one of the writer's two copies, with at most five
+pieces where the offset-0 piece ends within the first stripped beat, and
+whose egress port the hint names. The block bench's ``latency_multi`` run
+sends the shapes below into every slice position, one datagram at a time,
+and ``make bench-misses`` at commit 6e1582b measures (worst cycle in every
+slice position):
 
 .. list-table:: Shapes of the ``latency_multi`` run
    :header-rows: 1
@@ -996,55 +1015,42 @@ position):
      - 0 of 72
    * - another datagram's offset-0 fragment into the same slice between the
        head and the last fragment (tunnels of 12 and 20 to 36 bytes, heads
-       of 48 bytes or the shortest): the copy holds the other head, so the
-       reader reads the head's descriptor in the job's start cycle and its
-       first words from the banks, one a cycle
-     - 18 to 22
-     - 132 of 144
+       of 48 bytes or the shortest): the head comes from the older copy
+     - 15 to 17
+     - 0 of 144
    * - offset-0 piece of 8 or 16 bytes, tunnel of 28, 32 or 36 bytes, last
        fragment at IHL 13 to 15
      - 17 to 18
      - 0 of 108
    * - completion by a walk: the MF-0 fragment first, the offset-0
        fragment last (tunnels of 12, 16 and 36 bytes)
-     - 18 to 23
-     - 54 of 72
-     - 72 of 72
+     - 18
+     - 0 of 72
    * - fragments on two ingress ports: [0,64) then the last fragment on
        the next port
-     - 15 to 17
+     - 15 to 16
      - 0 of 24
    * - fragments on three ports, [64,128) placed first, then [0,64), then
        the last fragment: the egress port is the first placed fragment's,
        and the copy's port follows it once [0,64) is placed
-     - 15 to 17
+     - 15 to 16
      - 0 of 24
    * - four pieces in order, the second and third of 8 bytes (tunnels of
        12, 16, 36 bytes)
      - 16 to 18
      - 0 of 36
    * - five pieces in order, the second to fourth of 8 bytes (tunnels of
-       12, 16, 36 bytes): the old tail does not follow the recorded piece,
-       so the reader finds the third piece by a walk from the head, one
-       descriptor in two cycles
-     - 16 to 26
-     - 24 of 36
+       12, 16, 36 bytes): the third piece comes from its record
+     - 16 to 18
+     - 0 of 36
 
-The interleaved heads, the walk and the five pieces are open misses.
-``latency_multi`` stays out of the sign-off's bench lists while it fails.
-The shapes without a miss, and the two-port datagrams whose offset-0
-fragment is placed first, are in the listed ``latency`` run too.
-
-Another datagram's head between a datagram's head and its last fragment
-is open for a cause of the plan: the reader needs the head's first words
-by cycle 10, and only the copy holds them then. The completion reaches
-the reader in cycle 10; the descriptor read takes one cycle and the banks
-give one word a cycle after it. The first beat leaves by cycle 18 only
-under a 12-byte tunnel header with the last fragment at IHL 5, and in
-cycle 19 at IHL 15. A second copy of an offset-0 fragment's first four
-words and its tag (about 560 flops a slice, estimate) would remove the
-miss. Five or more pieces whose first beat needs the fourth piece are open
-too: the record holds the second piece only.
+Every shape meets the requirement. ``latency_multi`` stays out of the
+sign-off's bench lists, which hold 12 runs a design; the listed
+``latency`` run sends its shapes but the fragments on two and three ports,
+and sends the two-port datagrams whose offset-0 fragment is placed first.
+Six or more pieces whose first beat needs a piece after the third take it
+by a walk from the head, one descriptor in two cycles; no run measures
+their latency.
 
 A walk's completion reaches the reader when the walk finds it, before the
 walk's result write (*KELLS-FRA microarchitecture*, section "Slice
@@ -1054,16 +1060,17 @@ update cycle, the walk completes in its start cycle, 2 cycles after an
 in-order completion would, and the walk hint has asked for the egress
 port. The reader takes the new fragment and the piece without descriptor
 reads, and pushes the piece in the job's start cycle. The offset-0
-fragment is the last fragment here, so the writer's copy is whole only
-once its last word is written, and the reader waits for it. Its payload
-alone bounds the first beat, as in the payload table above: at IHL 15,
-word 1 (tunnels of 12 and 16 bytes) leaves by cycle 18, words 2 and 3
-(36 bytes, heads of 40 and 64 bytes) by cycles 19 and 20; at IHL 5 the
-bound is 16 to 18 cycles. The run measures, with tunnels of 12 and 16
-bytes, 18 cycles (24-byte head) and 19 (64-byte head) at IHL 5, 20 and
-21 at IHL 15; with 36 bytes, 18 (40-byte head) and 21 (64-byte head) at
-IHL 5, 21 and 23 at IHL 15: 2 or 3 cycles above the payload bound at IHL
-15, for the copy's last word and the reader's start on the copy.
+fragment is the last fragment here, and the writer may still be taking
+it. The reader starts on the copy as it fills: each copied word enters the
+packer once the writer has written it and the frame has not ended short
+before it, and the fetch of the older piece follows the copy's last half
+from the cycle that the writer produces that half. Under a 36-byte tunnel
+the first beat takes the first 4 bytes of datagram word 3 from the copy
+when the copy holds them. The run measures 18 cycles in every case:
+tunnels of 12, 16 and 36 bytes, heads of 24, 40 and 64 bytes, IHL 5 and
+15. At IHL 15 under a 36-byte tunnel with a 64-byte head the writer
+produces the copy's word 3 from ingress beat 8 in cycle 14, and the reader
+sends the first beat in cycle 15: no cycle is spare.
 
 An unfragmented frame carries its outer and tunnel headers in the same
 frame, so its first stripped beat can't leave before its inner frame
@@ -1329,8 +1336,8 @@ these figures, each on a line ``FIGURE name value``.
        edge at which ``egP_tvalid`` is high with the frame's first beat;
        a line per datagram, and the figure line, the run's worst, at its
        end
-     - at most 18, worst over the run; measured 15 to 18, 18 at worst in
-       every slice position (commit 3d21886)
+     - at most 18, worst over the run; measured 15 to 18 over 1,644
+       datagrams (commit 6e1582b)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
@@ -1481,6 +1488,14 @@ counter and scanner (81), the registers (264) and the ring station (207),
 about 1,010 of 12,642. At the top they are the register file (432), the
 ring station (174), the reset synchronizers (20) and the crossbars' control
 (185), 820 of 10,408.
+
+The older offset-0 copy, the third-piece record and the reader's held old
+tail (commit d8cae98) add 681 flops a slice in the RTL: 673 in storage
+groups on their own clock gates, 8 on the writer's and reader's gated
+clocks. None of them clocks at idle. Their leakage is about 8 uW for the
+block (estimate: about 2 nW a flop at TT, the kit's ``DFFHQNx1``), under
+0.01 points of the ratio; their multiplexers and compares are not
+estimated, and no power run has measured the change.
 
 ``make idle-power`` runs the workload on the final netlists of both levels
 and reports standard-cell power at TT for each window. On layout L2 the
