@@ -788,11 +788,12 @@ def fra_latency(rng):
                              tag=tag)
                 script.idle(LATENCY_QUIET)
                 harness.model.sync()
-    # the latency_multi run's shapes but the fragments on two and three ports, into
-    # every slice position: three to five pieces whose offset-0 piece ends within the
-    # first stripped beat, another datagram's offset-0 fragment before the last
-    # fragment, an offset-0 piece of 8 or 16 bytes under a 28- to 36-byte tunnel at IHL
-    # 13 to 15, and completion by a walk with the offset-0 piece last
+    # the latency_multi run's shapes but the fragments on two and three ports and two
+    # other datagrams' offset-0 fragments before the last fragment, into every slice
+    # position: three to six pieces whose offset-0 piece ends within the first stripped
+    # beat, another datagram's offset-0 fragment before the last fragment, an offset-0
+    # piece of 8 or 16 bytes under a 28- to 36-byte tunnel at IHL 13 to 15, and
+    # completion by a walk with the offset-0 piece last
     sender = LatencySender(harness, tags=7)
     for send_shape in LATENCY_PASSING_SENDERS:
         for slice_index in range(km.SLICES):
@@ -813,6 +814,8 @@ LATENCY_MULTI_SHAPES = (
     "fragments on two ingress ports",
     "four pieces, second and third of 8 bytes",
     "five pieces, second to fourth of 8 bytes",
+    "two other datagrams' offset-0 fragments before the last fragment",
+    "six pieces, second to fifth of 8 bytes",
 )
 # IHL of the last fragment: 32, 36 and 40 option bytes make IHL 13, 14 and 15
 LATENCY_WIDE_OPTIONS = {13: bytes([0x01] * 32), 14: bytes([0x01] * 36), 15: bytes([0x01] * 40)}
@@ -971,12 +974,43 @@ def multi_five_pieces(sender, rng, slice_index, port):
     send_short_pieces(sender, rng, slice_index, port, 3)
 
 
+def multi_two_heads_between(sender, rng, slice_index, port):
+    """Datagram A's offset-0 fragment, then the offset-0 fragments of B and C into the
+    same slice, then A's last fragment (tagged), then B's and C's. The writer's copies
+    then hold B's and C's heads, not A's. Tunnels of 12, 16 and 36 bytes; A's offset-0
+    piece of 48 bytes, or the shortest that holds the tunnel and one byte."""
+    for kind in ("erspan2_bare", "vxlan", "erspan3o_cks"):
+        header = len(tunnel_datagram(rng, kind, 0)[1])
+        shortest = header + 1 + -(header + 1) % 8
+        for first in sorted({shortest, 48}):
+            for ihl in LATENCY_OPTIONS:
+                _, datagram = sender.datagram(kind, first - header + rng.randrange(64, 200), slice_index)
+                pieces = cut(datagram.data, [first])
+                others = []
+                for _ in range(2):
+                    _, other = sender.datagram("vxlan", 48 + rng.randrange(64, 200), slice_index)
+                    others.append((other, cut(other.data, [64])))
+                sender.send(port, datagram.frame(*pieces[0]))
+                for other, other_pieces in others:
+                    sender.send(port, other.frame(*other_pieces[0]))
+                sender.send(port, datagram.frame(*pieces[1], options=LATENCY_OPTIONS[ihl]),
+                            tag=sender.next_tag())
+                for other, other_pieces in others:
+                    sender.send(port, other.frame(*other_pieces[1]))
+
+
+def multi_six_pieces(sender, rng, slice_index, port):
+    """Six fragments in order, the second to fifth of 8 bytes: the old tail does not
+    follow the recorded third piece."""
+    send_short_pieces(sender, rng, slice_index, port, 4)
+
+
 LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head,
                          multi_short_head, multi_walk_completion, multi_two_ports,
-                         multi_four_pieces, multi_five_pieces)
+                         multi_four_pieces, multi_five_pieces, multi_two_heads_between, multi_six_pieces)
 # the shapes of LATENCY_MULTI_SENDERS that the latency run sends too
 LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head, multi_short_head,
-                           multi_walk_completion, multi_four_pieces, multi_five_pieces)
+                           multi_walk_completion, multi_four_pieces, multi_five_pieces, multi_six_pieces)
 
 
 def fra_latency_multi(rng):
