@@ -707,13 +707,16 @@ runs them in the four-state simulator.
        datagrams over 18 (18 to 22, 132 of 144, at commit 3d21886). The
        listed ``latency`` run sends the shape too, and the slice's
        ``overlap`` run the older copy with and without a fragment over its
-       piece. A head behind two other offset-0 fragments, or whose older
-       copy a fragment of another key in its set dropped, still comes from
-       the banks; no run measures it.
+       piece. A head behind two other datagrams' offset-0 fragments still
+       comes from the banks: 18 to 22 cycles, 54 of 72 over 18; each
+       further head would need one more copy entry, about 563 flops a
+       slice. A head whose older copy a fragment of another key in its set
+       dropped comes from the banks too; no run measures it.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``);
        ``kells_fra_tb +test=latency``; ``kells_slice_tb +test=overlap``
-     - pass: ``latency_multi`` shape (commit 6e1582b); ``latency`` and
-       ``overlap`` in both revisions (commit 6e1582b)
+     - one other head: pass, ``latency_multi`` shape (commit 2292b59),
+       ``latency`` and ``overlap`` in both revisions (commit 2292b59); two
+       other heads: open, not fixed, fails, listed (commit 2292b59)
    * - DR-51
      - An offset-0 piece [0,8) or [0,16) under a 28- to 36-byte tunnel,
        last fragment at IHL 13 to 15: the first beat needs the last
@@ -752,8 +755,8 @@ runs them in the four-state simulator.
        run short walk-pair heads under the copy.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``);
        ``kells_fra_tb +test=latency``; ``kells_slice_tb +test=overlap``
-     - pass: ``latency_multi`` shape (commit 6e1582b); ``latency`` and
-       ``overlap`` in both revisions (commit 6e1582b)
+     - pass: ``latency_multi`` shape (commit 2292b59); ``latency`` and
+       ``overlap`` in both revisions (commit 2292b59)
    * - DR-53
      - Three fragments in order under a 12-byte tunnel, [0,16), [16,32),
        last at 32: the second piece ends past the first stripped beat,
@@ -769,16 +772,17 @@ runs them in the four-state simulator.
        piece, which the reader pushes in the cycle after the start, with
        the old tail's descriptor held behind it. Five pieces, second to
        fourth of 8 bytes: 16 to 18, 0 of 36 (16 to 26, 24 of 36, at commit
-       3d21886). The listed ``latency`` run sends the three- to five-piece
-       shapes, and the slice's ``overlap`` run pieces of length 0 before
-       the old tail, an old tail that does not follow the recorded pieces
-       (six pieces among them), a fourth piece before the third, and
-       recorded pieces trimmed later. No run measures the latency of six
-       or more pieces.
+       3d21886). Six pieces, second to fifth of 8 bytes, whose old tail
+       does not follow the third: 16 to 18, 0 of 36. The listed
+       ``latency`` run sends the three- to six-piece shapes, and the
+       slice's ``overlap`` run pieces of length 0 before the old tail, an
+       old tail that does not follow the recorded pieces, a fourth piece
+       before the third, and recorded pieces trimmed later. No run
+       measures a first beat that needs a piece after the third.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``);
        ``kells_fra_tb +test=latency``; ``kells_slice_tb +test=overlap``
-     - pass: ``latency_multi`` shapes (commit 6e1582b), ``latency`` and
-       ``overlap`` in both revisions (commit 6e1582b)
+     - pass: ``latency_multi`` shapes (commit 2292b59), ``latency`` and
+       ``overlap`` in both revisions (commit 2292b59)
    * - DR-54
      - [0,64) on ``ig0`` placed first, [64,128) MF 0 on ``ig1``; and
        [64,128) MF 1 placed first on one port, [0,64) on another, the
@@ -800,8 +804,8 @@ runs them in the four-state simulator.
        ``kells_fra_tb +test=latency_multi`` (three ports)
      - ``latency``: pass in both revisions (commit 3d21886); three ports:
        pass, every datagram of the shape within 18 in ``latency_multi``
-       (commit 3d21886; 15 to 16 at commit 6e1582b), a run outside the
-       sign-off's lists
+       (commit 3d21886; 15 to 16 at commit 2292b59), a run that fails on
+       another shape and stays unlisted
    * - DR-55
      - Back-to-back VXLAN bypass frames of 51 to 64 bytes (one egress
        beat each) into one slice: every frame asks for a new grant. The

@@ -516,14 +516,14 @@ Known limits and listed misses
        (DR-32); top 2.398 %, slice 0.42 %
      - M4
    * - last-fragment latency (DR-50, DR-52, DR-53)
-     - every ``latency_multi`` shape within the requirement's 18 cycles,
-       15 to 18; not measured: a head that neither of the writer's copies
-       holds (behind two other datagrams' offset-0 fragments, or an older
-       copy dropped by a fragment of another key in its set), which is
-       read from the banks (18 to 22 cycles at commit 3d21886), and six or
-       more pieces whose first beat needs a piece after the third
-       (*KELLS-FRA specification and plan*, section "Latency budget")
-     - ``make bench-misses`` at commit 6e1582b, ``latency_multi``
+     - over the requirement's 18 cycles for a head that neither of the
+       writer's two copies holds, read from the banks: behind two other
+       datagrams' offset-0 fragments 18 to 22 cycles; an older copy
+       dropped by a fragment of another key in its set is not measured,
+       nor a first beat that needs a piece after the third. Every other
+       ``latency_multi`` shape takes 15 to 18 (*KELLS-FRA specification
+       and plan*, section "Latency budget")
+     - ``make bench-misses`` at commit 2292b59, ``latency_multi``
    * - egress chained grant (DR-56)
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,

@@ -971,11 +971,12 @@ below its end, or that takes its descriptor again, drops the older copy;
 the set stands for the key, so a fragment of another key in that set
 drops it too. A head in neither copy is read from the banks: the
 completion reaches the reader in cycle 10, the descriptor read takes one
-cycle and the banks give one word a cycle after it. That was 18 to 22
-cycles for the interleaved heads below at commit 3d21886, with a single
-copy. It remains the case for a head behind two other datagrams' offset-0
-fragments, and for a head whose older copy a fragment of its set has
-dropped; no run measures these.
+cycle and the banks give one word a cycle after it. This is the case for a
+head behind two other datagrams' offset-0 fragments (18 to 22 cycles in
+the table below), and for a head whose older copy a fragment of its set
+has dropped, which no run measures. Each further datagram's head between a
+head and its last fragment would need one more copy entry, about 563 flops
+a slice, so the plan keeps two.
 
 The block bench's ``latency`` run sends every tunnel header length from 12
 to 36 bytes, offset-0 pieces with 1 to 8, 24, 64 and 256 inner bytes
@@ -983,11 +984,12 @@ to 36 bytes, offset-0 pieces with 1 to 8, 24, 64 and 256 inner bytes
 a last fragment of one byte or of 64 to 200 bytes, to every slice
 position, and in each position four datagrams whose last fragment
 arrives on the port after the offset-0 fragment's. It also sends the
-``latency_multi`` shapes below but the fragments on two and three ports:
-three to five pieces, another datagram's offset-0 fragment before the last
-fragment, offset-0 pieces of 8 or 16 bytes under 28- to 36-byte tunnels at
-IHL 13 to 15, and completion by a walk. In the four-state simulator at
-commit 6e1582b it measures 15 to 18 cycles over 1,644 datagrams.
+``latency_multi`` shapes below but the fragments on two and three ports
+and the two other heads: three to six pieces, another datagram's offset-0
+fragment before the last fragment, offset-0 pieces of 8 or 16 bytes under
+28- to 36-byte tunnels at IHL 13 to 15, and completion by a walk. In the
+four-state simulator at commit 2292b59 it measures 15 to 18 cycles over
+1,680 datagrams.
 
 The budget covers a datagram that completes in order, or by a walk whose
 list holds the offset-0 fragment and one older piece, whose head piece is
@@ -995,7 +997,7 @@ the offset-0 fragment in one of the writer's two copies, with at most five
 pieces where the offset-0 piece ends within the first stripped beat, and
 whose egress port the hint names. The block bench's ``latency_multi`` run
 sends the shapes below into every slice position, one datagram at a time,
-and ``make bench-misses`` at commit 6e1582b measures (worst cycle in every
+and ``make bench-misses`` at commit 2292b59 measures (worst cycle in every
 slice position):
 
 .. list-table:: Shapes of the ``latency_multi`` run
@@ -1043,14 +1045,26 @@ slice position):
        12, 16, 36 bytes): the third piece comes from its record
      - 16 to 18
      - 0 of 36
+   * - six pieces in order, the second to fifth of 8 bytes (tunnels of 12,
+       16, 36 bytes): the old tail does not follow the third piece, and a
+       walk from the head reads the fourth and fifth
+     - 16 to 18
+     - 0 of 36
+   * - two other datagrams' offset-0 fragments into the same slice between
+       the head and the last fragment (tunnels of 12, 16 and 36 bytes,
+       heads of 48 bytes or the shortest): the copies hold the other two
+       heads, so the reader reads the head's descriptor in the job's start
+       cycle and its first words from the banks
+     - 18 to 22
+     - 54 of 72
 
-Every shape meets the requirement. ``latency_multi`` stays out of the
-sign-off's bench lists, which hold 12 runs a design; the listed
-``latency`` run sends its shapes but the fragments on two and three ports,
-and sends the two-port datagrams whose offset-0 fragment is placed first.
-Six or more pieces whose first beat needs a piece after the third take it
-by a walk from the head, one descriptor in two cycles; no run measures
-their latency.
+Two other heads between a head and its last fragment are an open miss.
+``latency_multi`` stays out of the sign-off's bench lists while it fails.
+The listed ``latency`` run sends its shapes but the fragments on two and
+three ports and the two other heads, and sends the two-port datagrams
+whose offset-0 fragment is placed first. A datagram whose first beat
+needs a piece after the third takes that piece by a walk from the head,
+one descriptor in two cycles; no run measures such a shape.
 
 A walk's completion reaches the reader when the walk finds it, before the
 walk's result write (*KELLS-FRA microarchitecture*, section "Slice
@@ -1336,8 +1350,8 @@ these figures, each on a line ``FIGURE name value``.
        edge at which ``egP_tvalid`` is high with the frame's first beat;
        a line per datagram, and the figure line, the run's worst, at its
        end
-     - at most 18, worst over the run; measured 15 to 18 over 1,644
-       datagrams (commit 6e1582b)
+     - at most 18, worst over the run; measured 15 to 18 over 1,680
+       datagrams (commit 2292b59)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
