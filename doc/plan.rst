@@ -947,7 +947,7 @@ that half, before the rest of word 3 arrives in beat 8. When the half
 arrives a cycle after word 2, the first beat leaves with the word 2 that
 the strip holds.
 
-A datagram of three to five pieces whose offset-0 piece ends within the
+A datagram of three or more pieces whose offset-0 piece ends within the
 first stripped beat needs the next pieces' first words too. The writer
 records the fragment that it stores after the copied offset-0 fragment,
 where that fragment starts at the copied fragment's end (its descriptor,
@@ -993,9 +993,9 @@ four-state simulator at commit 2292b59 it measures 15 to 18 cycles over
 
 The budget covers a datagram that completes in order, or by a walk whose
 list holds the offset-0 fragment and one older piece, whose head piece is
-the offset-0 fragment in one of the writer's two copies, with at most five
-pieces where the offset-0 piece ends within the first stripped beat, and
-whose egress port the hint names. The block bench's ``latency_multi`` run
+the offset-0 fragment in one of the writer's two copies, whose first
+stripped beat needs no piece after the third but an old tail that follows
+the recorded pieces, and whose egress port the hint names. The block bench's ``latency_multi`` run
 sends the shapes below into every slice position, one datagram at a time,
 and ``make bench-misses`` at commit 2292b59 measures (worst cycle in every
 slice position):
