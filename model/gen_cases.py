@@ -789,9 +789,11 @@ def fra_latency(rng):
                 script.idle(LATENCY_QUIET)
                 harness.model.sync()
     # the latency_multi run's shapes that meet the limit, into every slice position:
-    # three and four pieces whose offset-0 piece ends within the first stripped beat,
-    # an offset-0 piece of 8 or 16 bytes under a 28- to 36-byte tunnel at IHL 13 to
-    # 15, and a last fragment whose hint a walk hint's held grant keeps down
+    # three to six pieces whose offset-0 piece ends within the first stripped beat,
+    # another datagram's offset-0 fragment before the last fragment, an offset-0 piece
+    # of 8 or 16 bytes under a 28- to 36-byte tunnel at IHL 13 to 15, completion by a
+    # walk with the offset-0 piece last, and a last fragment whose hint a walk hint's
+    # held grant keeps down
     sender = LatencySender(harness, tags=7)
     for send_shape in LATENCY_PASSING_SENDERS:
         for slice_index in range(km.SLICES):
@@ -815,6 +817,8 @@ LATENCY_MULTI_SHAPES = (
     "last fragment right behind the offset-0 fragment's walk",
     "walk hint's grant held past the last fragment's header",
     "four pieces, one fragment every 4 cycles",
+    "two other datagrams' offset-0 fragments before the last fragment",
+    "six pieces, second to fifth of 8 bytes",
 )
 # IHL of the last fragment: 32, 36 and 40 option bytes make IHL 13, 14 and 15
 LATENCY_WIDE_OPTIONS = {13: bytes([0x01] * 32), 14: bytes([0x01] * 36), 15: bytes([0x01] * 40)}
@@ -1032,12 +1036,44 @@ def multi_four_paced(sender, rng, slice_index, port):
                             tag=sender.next_tag())
 
 
+def multi_two_heads_between(sender, rng, slice_index, port):
+    """Datagram A's offset-0 fragment, then the offset-0 fragments of B and C into the
+    same slice, then A's last fragment (tagged), then B's and C's. The writer's copies
+    then hold B's and C's heads, not A's. Tunnels of 12, 16 and 36 bytes; A's offset-0
+    piece of 48 bytes, or the shortest that holds the tunnel and one byte."""
+    for kind in ("erspan2_bare", "vxlan", "erspan3o_cks"):
+        header = len(tunnel_datagram(rng, kind, 0)[1])
+        shortest = header + 1 + -(header + 1) % 8
+        for first in sorted({shortest, 48}):
+            for ihl in LATENCY_OPTIONS:
+                _, datagram = sender.datagram(kind, first - header + rng.randrange(64, 200), slice_index)
+                pieces = cut(datagram.data, [first])
+                others = []
+                for _ in range(2):
+                    _, other = sender.datagram("vxlan", 48 + rng.randrange(64, 200), slice_index)
+                    others.append((other, cut(other.data, [64])))
+                sender.send(port, datagram.frame(*pieces[0]))
+                for other, other_pieces in others:
+                    sender.send(port, other.frame(*other_pieces[0]))
+                sender.send(port, datagram.frame(*pieces[1], options=LATENCY_OPTIONS[ihl]),
+                            tag=sender.next_tag())
+                for other, other_pieces in others:
+                    sender.send(port, other.frame(*other_pieces[1]))
+
+
+def multi_six_pieces(sender, rng, slice_index, port):
+    """Six fragments in order, the second to fifth of 8 bytes: the old tail does not
+    follow the recorded third piece."""
+    send_short_pieces(sender, rng, slice_index, port, 4)
+
+
 LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head,
                          multi_short_head, multi_walk_completion, multi_two_ports,
                          multi_four_pieces, multi_five_pieces, multi_behind_walk,
-                         multi_hint_window, multi_four_paced)
+                         multi_hint_window, multi_four_paced, multi_two_heads_between, multi_six_pieces)
 # the shapes of LATENCY_MULTI_SENDERS that the latency run sends too
-LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_short_head, multi_four_pieces,
+LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head, multi_short_head,
+                           multi_walk_completion, multi_four_pieces, multi_five_pieces, multi_six_pieces,
                            multi_hint_window)
 
 
@@ -2709,6 +2745,60 @@ def slice_overlap(rng):
         harness.sync()
         harness.send(0, datagram.frame(32, data[32:], 0))
         harness.sync()
+    # Records of the second and third pieces: six pieces in order, whose old tail
+    # [40,48) does not start where the third piece ends, so the walk from the head
+    # sends the fourth and fifth pieces and skips the recorded two; five pieces whose
+    # fourth [32,40) comes before the third; and D = [24,32), with other bytes, over the
+    # recorded third piece C = [24,40), which drops the record. The first two wait 32
+    # cycles after each fragment, so that the last one's completion finds the
+    # commands before its append done and reads the old tail in its start cycle.
+    for kind in ("erspan2_bare", "vxlan"):
+        protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+        datagram = keys.next(protocol, data, apart=False)
+        for start, end, mf in ((0, 16, 1), (16, 24, 1), (24, 32, 1), (32, 40, 1), (40, 48, 1),
+                               (48, len(data), 0)):
+            harness.send(0, datagram.frame(start, data[start:end], mf))
+            script.idle(LATENCY_QUIET)
+        harness.sync()
+        protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+        datagram = keys.next(protocol, data, apart=False)
+        for start, end, mf in ((0, 16, 1), (16, 24, 1), (32, 40, 1), (24, 32, 1), (40, len(data), 0)):
+            harness.send(0, datagram.frame(start, data[start:end], mf))
+            script.idle(LATENCY_QUIET)
+        harness.sync()
+        protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+        datagram = keys.next(protocol, data, apart=False)
+        harness.send(0, datagram.frame(0, data[0:16], 1))
+        harness.send(0, datagram.frame(16, data[16:24], 1))
+        harness.send(0, datagram.frame(24, data[24:40], 1))
+        harness.send(0, datagram.frame(24, inner_frame(rng, 8), 1))
+        harness.send(0, datagram.frame(40, data[40:], 0))
+        harness.sync()
+    harness.counters()
+
+    # The older copy: A's offset-0 fragment [0,48), then B's, which moves A's copy to
+    # the older entry, then X = [24,40) of A with other bytes, which drops the older
+    # copy (base: X's bytes win), then A's last fragment and B's. And the same without X:
+    # A's head comes from the older copy. Each fragment is written before the next
+    # header, so that B's header finds A's copy whole.
+    for kind in ("erspan2_bare", "vxlan"):
+        for overlap in (True, False):
+            protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+            first = keys.next(protocol, data, apart=False)
+            protocol, other_data = tunnel_datagram(rng, "vxlan", rng.randrange(60, 200))
+            other = keys.next(protocol, other_data, apart=False)
+            harness.send(0, first.frame(0, data[:48], 1))
+            script.idle(LATENCY_QUIET)
+            harness.send(0, other.frame(0, other_data[:64], 1))
+            script.idle(LATENCY_QUIET)
+            if overlap:
+                harness.send(0, first.frame(24, inner_frame(rng, 16), 1))
+                script.idle(LATENCY_QUIET)
+            harness.send(0, first.frame(48, data[48:], 0))
+            harness.send(0, other.frame(64, other_data[64:], 0))
+            harness.sync()
+    harness.counters()
+
     # C = [16,24) after the recorded second piece B = [16,32) trims B to [24,32), and B
     # stays the old tail: the record is dropped, and B's descriptor is read
     for kind in ("erspan2_bare", "vxlan"):
@@ -2778,6 +2868,33 @@ def slice_overlap(rng):
     harness.send(1, datagram.frame(*pieces[1]))
     harness.send_cut(1, datagram.frame(*pieces[0], truncate=16), datagram.frame(*pieces[0]))
     harness.sync()
+
+    # A walk pair whose offset-0 fragment of 40 bytes (36-byte tunnel header) or 24 or
+    # 56 bytes (12-byte tunnel header), behind 40 bytes of IPv4 options, ends short
+    # while the reader takes its words from the writer's copy as they are written: the
+    # frame is cut where the copy ends. Cut inside the outer headers, at each word of the
+    # payload, inside its last half, one byte short, and whole. A 56-byte piece cut 1 or
+    # 2 bytes short ends in the beat that brings its last half, after the fetch has read
+    # the next piece's first word.
+    for kind, head, cuts in (("erspan3o_cks", 40, (None, 0, 8, 16, 20, 32, 39)),
+                             ("erspan2_bare", 24, (None, 0, 8, 16, 17, 20, 23)),
+                             ("erspan2_bare", 56, (48, 54, 55))):
+        for received in cuts:
+            protocol, data = tunnel_datagram(rng, kind, 200)
+            datagram = keys.next(protocol, data, apart=False)
+            pieces = cut(data, [head])
+            harness.send(2, datagram.frame(*pieces[1]))
+            whole = datagram.frame(*pieces[0], options=LATENCY_OPTIONS[15])
+            truncate = 30 if received is None else 74 + received
+            harness.send_cut(2, datagram.frame(*pieces[0], options=LATENCY_OPTIONS[15], truncate=truncate),
+                             whole)
+            harness.sync()
+        protocol, data = tunnel_datagram(rng, kind, 200)
+        datagram = keys.next(protocol, data, apart=False)
+        pieces = cut(data, [head])
+        harness.send(2, datagram.frame(*pieces[1]))
+        harness.send(2, datagram.frame(*pieces[0], options=LATENCY_OPTIONS[15]))
+        harness.sync()
 
     # the longest fragment the parser passes, 4,097 beats, is refused and consumed
     protocol, data = tunnel_datagram(rng, "vxlan", 300)
