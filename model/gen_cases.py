@@ -422,6 +422,17 @@ class TopHarness:
         self.model.sync()
         self.model.expire_all()
 
+    def retire_open(self, ticks, period=TICK_MIN):
+        """Ends a phase sent at a timeout of ticks. The scanner evicts a context left open
+        ticks x period to (ticks + 2) x period + 64 cycles after its last fragment (KELLS-FRA
+        interface, section "Timeout"), at a time that the model does not know: a later
+        fragment of its set would meet one or two free ways. With a context open this waits
+        past its eviction."""
+        if any(slice_model.open_contexts() for slice_model in self.model.slices):
+            self.expire(ticks, period)
+        else:
+            self.sync()
+
     def counters(self, slices=True, top=True, full=False, adjust=None, top_full=None):
         adjust = adjust or {}
         if top_full is None:
@@ -1092,7 +1103,8 @@ def fra_orders(rng):
     harness.sync()
 
     # into every slice, with egress credits at random: overlaps, and each tunnel
-    # header length in order and reversed; then every context left open times out
+    # header length in order and reversed; every context left open times out before
+    # the next phase sends into its set
     harness.configure_timeout(1)
     script.ready(0xF, RANDOM_READY)
     for slice_index in range(km.SLICES):
@@ -1116,15 +1128,15 @@ def fra_orders(rng):
             datagram = harness.keys.next(protocol, data, slice_index=slice_index)
             send_overlap_case(harness, rng, datagram, [(0, older_end), (72, 136), (older_end, 400)],
                               port=slice_index % 4)
-    harness.sync()
+    # the layout whose third fragment follows the completion leaves a context open in every slice
+    harness.retire_open(1)
     script.ready(0xF, READY)
 
     # walks back to back that trim their second piece, among other headers
     for newer_start in (40, 32):
         for slice_index in range(km.SLICES):
             front_overlaps_behind_headers(harness, rng, slice_index, newer_start)
-        harness.sync()
-    harness.expire(1)
+        harness.retire_open(1)
     harness.finish(full=True, top=False)
     return script
 
