@@ -562,3 +562,39 @@ answer (exit 2; log line in *Tool log excerpts*, section "M5"). The end of
     handoff manifest: signoff/kells_fra_eco.toml: build/signoff/kells_fra_eco/report.json: PASS, release
     handoff manifest: signoff/kells_slice.toml: build/signoff/kells_slice/report.json: PASS, release
     handoff manifest: signoff/kells_slice_eco.toml: build/signoff/kells_slice_eco/report.json: PASS, release
+
+M8: make signoff on L9 (commit 79fbbb3)
+---------------------------------------
+
+Verdicts of the base revision::
+
+    SIGNOFF PASS kells_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kells_fra: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Worst paths::
+
+    kells_slice setup/func/SS 0.075208 ns, d_meta[33] to in_meta[33]$_DFF_P_/D
+    kells_slice hold/func/FF  0.011676 ns, u_infifo.g_beat[5].entry[75]$_DFF_P_/QN to u_infifo.g_beat[5].entry[119]$_DFF_P_/SI
+    kells_fra   setup/func/SS 0.070502 ns, u_top_regs.seed[15]$_DFFE_PP_/QN to u_parser0.crc_partial[12]$_DFF_P_/D
+    kells_fra   hold/func/FF  0.00903 ns, ig1_tdata[34] to u_parser1.offset[10]$_DFFE_PP_/D
+
+IR drop and mutants::
+
+    kells_slice drop/VDD 0.21229 % (at most 3), 1.49 mV at in_data[37]$_DFF_P_ (106.677, 143.91)
+    kells_slice drop/VSS 0.23629 % (at most 3), 1.65 mV at hold4515 (106.245, 144.18)
+    kells_fra   drop/VDD 1.7814 % (at most 3), 12.5 mV at clkbuf_leaf_1__11435_ (2.808, 170.91)
+    kells_fra   drop/VSS 1.6453 % (at most 3), 11.5 mV at clkbuf_leaf_0__11437_ (2.484, 199.26)
+    kells_slice all 100 % (at least 85), 30 of 30 caught; control 100 % (at least 70), 20 of 20 caught
+    kells_fra   all 96.667 % (at least 85), 29 of 30 caught; control 85 % (at least 70), 17 of 20 caught
+
+Global route of the top (L9): 586 gcell edges over the reduced capacity,
+all with free tracks (the router's line in *Tool log excerpts*, section
+"M8").
+
+The ECO stage's change finder (its verdict line in *Tool log excerpts*,
+section "M8"; its report names the failing points
+``u_order.wc_discard`` and ``u_order.discard_add`` and counts 156
+undecided)::
+
+    eco-changes: build/flow/eco/kells_slice/changes/points.txt
+    eco-changes: points left open

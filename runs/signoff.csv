@@ -1,7 +1,7 @@
 name,figure,value
 kells_fra,bench_bypass_beats_per_cycle,4
-kells_fra,bench_idle_end_ns,6176.5
-kells_fra,bench_idle_start_ns,4176.5
+kells_fra,bench_idle_end_ns,6173.5
+kells_fra,bench_idle_start_ns,4173.5
 kells_fra,bench_ingress_beats_per_cycle,4
 kells_fra,bench_last_fragment_latency_cycles,18
 kells_fra,bench_load_end_ns,3370.5
@@ -9,19 +9,23 @@ kells_fra,bench_load_start_ns,970.5
 kells_fra,bench_other_port_beats_per_cycle,3
 kells_fra,bench_port_bypass_beats_per_cycle,1
 kells_fra,bench_random_key_beats_per_cycle,2.735
-kells_fra,cell_area_um2,9374.28
-kells_fra,core_area_um2,244619
-kells_fra,die_area_um2,244619
+kells_fra,bench_runt_gre_beats_per_cycle,0.75
+kells_fra,bench_runt_vxlan_beats_per_cycle,1
+kells_fra,bench_two_beat_bypass_beats_per_cycle,1
+kells_fra,bench_two_beat_gre_beats_per_cycle,1
+kells_fra,cell_area_um2,9464.29
+kells_fra,core_area_um2,246097
+kells_fra,die_area_um2,246097
 kells_fra,excepted_endpoints,256
 kells_fra,exceptions,14
-kells_fra,hold_slack_ns,0.01026
+kells_fra,hold_slack_ns,0.00903
 kells_fra,max_delays_ns,1
 kells_fra,period_ns,1
-kells_fra,power_mw,204.564
-kells_fra,setup_slack_ns,0.051111
-kells_fra,synth_cells,38643
-kells_fra,timed_endpoints,46592
-kells_fra,wire_length_um,1.56534e+06
+kells_fra,power_mw,204.795
+kells_fra,setup_slack_ns,0.070502
+kells_fra,synth_cells,38448
+kells_fra,timed_endpoints,46608
+kells_fra,wire_length_um,1.53584e+06
 kells_fra_eco,bench_bypass_beats_per_cycle,4
 kells_fra_eco,bench_idle_end_ns,6176.5
 kells_fra_eco,bench_idle_start_ns,4176.5
@@ -46,23 +50,23 @@ kells_fra_eco,synth_cells,38643
 kells_fra_eco,timed_endpoints,46592
 kells_fra_eco,wire_length_um,1.56534e+06
 kells_slice,bench_last_fragment_latency_cycles,12
-kells_slice,bench_load_end_ns,9814.5
+kells_slice,bench_load_end_ns,9805.5
 kells_slice,bench_slice_beats_per_cycle,1
 kells_slice,bench_slice_bypass_beats_per_cycle,1
 kells_slice,bench_slice_swapped_beats_per_cycle,1
-kells_slice,cell_area_um2,8454.07
-kells_slice,core_area_um2,32368.1
-kells_slice,die_area_um2,32368.1
+kells_slice,cell_area_um2,8619.05
+kells_slice,core_area_um2,32606.9
+kells_slice,die_area_um2,32606.9
 kells_slice,excepted_endpoints,320
 kells_slice,exceptions,14
-kells_slice,hold_slack_ns,0.012957
+kells_slice,hold_slack_ns,0.011676
 kells_slice,max_delays_ns,1
 kells_slice,period_ns,1
-kells_slice,power_mw,26.2528
-kells_slice,setup_slack_ns,0.075763
-kells_slice,synth_cells,36924
-kells_slice,timed_endpoints,54652
-kells_slice,wire_length_um,429727
+kells_slice,power_mw,26.3376
+kells_slice,setup_slack_ns,0.075208
+kells_slice,synth_cells,38794
+kells_slice,timed_endpoints,55232
+kells_slice,wire_length_um,419993
 kells_slice_eco,bench_last_fragment_latency_cycles,12
 kells_slice_eco,bench_load_end_ns,9814.5
 kells_slice_eco,bench_slice_beats_per_cycle,1
