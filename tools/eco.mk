@@ -28,14 +28,13 @@ eco_pair = rm -rf $(1) && mkdir -p $(1)/in \
 	&& (cd $(1) && eqcheck --config job.yaml > run.log 2>&1; echo $$? > status)
 
 # Compare points that differ, one a line, from the report of a "points" search:
-# $(call eco_pair_points,WORK_DIR,OUT). Exit 3 and up is a check that could not run; a point that
-# is left open or undecided fails too.
+# $(call eco_pair_points,WORK_DIR,OUT). Exit 3 and up is a check that could not run. The points
+# come from the proof's own reasons (eco_points.py): a point left open, a list cut short or
+# another reason fails too. The report's diagnosis section is not read: its "undecided" count
+# is not the proof's, which on layout L9 stated 0 points not decided where it counted 156.
 eco_pair_points = status=$$(cat $(1)/status); \
 	if [ "$$status" -gt 2 ]; then tail -5 $(1)/run.log; echo "eco-changes: the check could not run (exit $$status)"; exit 1; fi; \
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1]))["diagnosis"]; \
-	    sys.exit("eco-changes: points left open") if d["open"] or d["undecided"] else None; \
-	    print("\n".join(point["golden"] for point in d["failing"]))' \
-	    $(1)/report.json > $(2)
+	python3 tools/eco_points.py $(1)/report.json > $(2) || { cat $(2); echo "eco-changes: points left open"; exit 1; }
 
 ECO_PROOF_LIBS = $(SYNTH_LIB_FILES) $(call kit_libs,SLVT,SS) $(KIT_MACRO_LIBS)
 eco_space := $(subst ,, )
