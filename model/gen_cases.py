@@ -695,8 +695,49 @@ def fra_random(rng):
     script.window_start()
     script.wait(1200)
     script.window_end(FIG_RANDOM)
+    harness.sync()
+    # after the window: the reader's chain frees beside set-full drops, in slice 1
+    frees_beside_drops(harness, rng, 1)
     harness.finish()
     return script
+
+
+def frees_beside_drops(harness, rng, slice_index, delays=range(48, 96, 8)):
+    """Set-full drops while the reader frees a datagram's chains one piece at a time.
+    Two open datagrams fill a set. In each round a datagram of a 1,024-byte piece and
+    eight 8-byte pieces completes in order, and delay cycles after its last fragment
+    three fragments of new keys to the full set follow on the next port. The first
+    piece's chain keeps the writer's free engine busy while the reader frees the short
+    pieces' chains, and a drop's chain waits beside them. The two open datagrams
+    complete at the end."""
+    script = harness.script
+    read_port = slice_index % 4
+    drop_port = (slice_index + 1) % 4
+    set_index = rng.randrange(256)
+    held = []
+    for _ in range(2):
+        protocol, data = sized_datagram(rng, "vxlan", 200)
+        datagram = harness.keys.next(protocol, data, slice_index=slice_index, set_index=set_index)
+        pieces = cut(data, [64])
+        harness.send(drop_port, datagram.frame(*pieces[0]))
+        held.append((datagram, pieces))
+    harness.sync()
+    for delay in delays:
+        protocol, data = sized_datagram(rng, "vxlan", 1024 + 8 * 8 + 40)
+        read = harness.keys.next(protocol, data, slice_index=slice_index)
+        pieces = cut(data, [1024] + [8] * 8)
+        for piece in pieces[:-1]:
+            harness.send(read_port, read.frame(*piece))
+        harness.sync()
+        harness.send(read_port, read.frame(*pieces[-1]))
+        script.gap(drop_port, delay)
+        for _ in range(3):
+            protocol, data = sized_datagram(rng, "vxlan", 200)
+            dropped = harness.keys.next(protocol, data, slice_index=slice_index, set_index=set_index)
+            harness.send(drop_port, dropped.frame(*cut(data, [64])[0]))
+        harness.sync()
+    for datagram, pieces in held:
+        harness.send(drop_port, datagram.frame(*pieces[1]))
 
 
 # Tunnel headers of every legal length, 12 to 36 bytes
@@ -1173,6 +1214,8 @@ def fra_orders(rng):
         for slice_index in range(km.SLICES):
             front_overlaps_behind_headers(harness, rng, slice_index, newer_start)
         harness.retire_open(1)
+    # a walk that meets its list's end with the fetch queue empty, in slice 0
+    list_end_after_stopped_walk(harness, rng, 0)
     harness.finish(full=True, top=False)
     return script
 
@@ -1205,6 +1248,29 @@ def front_overlaps_behind_headers(harness, rng, slice_index, newer_start, count=
     for index in range(count):
         send_overlap_case(harness, rng, targets[index], [(72, 160)], port=index % 4)
         send_overlap_case(harness, rng, fillers[index], [(48, 160)], port=(index + 1) % 4)
+
+
+def list_end_after_stopped_walk(harness, rng, slice_index):
+    """A newer fragment with MF set over the tail of a list from offset 0, whose walk
+    meets the list's end with the fetch queue empty, after a walk that stopped with two
+    pieces queued. Datagram E without its first 8 bytes: [8,128), [128,136) and
+    [136,144) with MF clear; then [32,64) inside the first piece, whose walk splits it
+    and stops with the other two queued, the MF-clear one behind. Datagram V: [0,136),
+    then [128,304) with MF set, which trims it, then [304,400). E's first 8 bytes come
+    last. V completes with its last fragment only."""
+    port = slice_index % 4
+    protocol, data = sized_datagram(rng, "vxlan", 144)
+    stopped = harness.keys.next(protocol, data, slice_index=slice_index)
+    send_overlap_case(harness, rng, stopped, [(8, 128), (128, 136), (136, 144)], port=port)
+    harness.sync()
+    send_overlap_case(harness, rng, stopped, [(32, 64)], port=port)
+    harness.sync()
+    protocol, data = tunnel_datagram(rng, "vxlan", 400 - 16)
+    trimmed = harness.keys.next(protocol, data, slice_index=slice_index)
+    send_overlap_case(harness, rng, trimmed, [(0, 136), (128, 304), (304, 400)], port=port)
+    harness.sync()
+    send_overlap_case(harness, rng, stopped, [(0, 8)], port=port)
+    harness.sync()
 
 
 def fra_tunnels(rng):
