@@ -505,8 +505,11 @@ Known limits and listed misses
        proved. M6's other survivors (slice and ``eco`` slice 94; top 90,
        96, 101, 108; ``eco`` top 90, 96, 108, the last taken as top 108's
        mutant) each fail a bench run when made by hand in a copy of the
-       RTL; the sign-off's mutants check has not run on the new cases
-     - M6; R35
+       RTL; the sign-off's mutants check has not run on the new cases.
+       The top's draw at commit 79fbbb3 left 25, 97, 107 and 110: made by
+       hand, 97 and 110 fail the ``latency`` run's walk completions, 107
+       and 25 fail new cases in the ``orders`` and ``random`` runs
+     - M6; R35, R38
    * - top setup and hold
      - setup +40.7 ps at SS, hold +12.5 ps at FF (``base``); the flow's own
        final report gives +33.1 ps and +12.5 ps
