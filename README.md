@@ -22,7 +22,7 @@ The RTL of this commit is release 1.0's design with these changes since:
 
 Run M8, `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit 79fbbb3 (layout L9), gave SIGNOFF PASS at the slice and the top of the base revision, and the project's own checks passed (flat timing, scan flush, idle power, SLVT share, utilization, four-state control). Its ECO stage failed (`eco-layout`, see Open items), so the ECO revision was neither built on L9 nor signed off.
 runs/signoff.csv holds its figures.
-Commit 5fdef62 changes the slice's reader and writer after M8; its layout L10 (`make slice-final top-final`) and the sign-off's slack and electrical checks on L10's slice pass (setup +65.2 ps, hold +11.4 ps), and the listed benches pass in both revisions, but no full sign-off, equivalence or ECO run has been made on it.
+Commit 5fdef62 changes the slice's reader and writer after M8. Its layout L10 (`make slice-final top-final` in the working build) routes clean at both levels, and the listed benches pass in both revisions. With the ECO change finder mended (commit d286c61, R39), the ECO steps on L10 pass: 50 cells added, 0 moved, no register, the netlist and RTL proofs and the mutant proof (R39). The sign-off on L10's slice (`signoff run signoff/kells_slice.toml`, without `--record`) passes all 28 of its design checks (setup +65.2 ps, hold +11.4 ps, IR 0.245 %, 26.39 mW, mutants 30/30 and 20/20, die 33,480 um2) and fails only its record check: its figures differ from M8's recorded ones by more than the allowed 2 % (40,829 synthesized cells against 38,794), which a `--record` run on this RTL renews. The top of L10 and the ECO top have no sign-off run.
 The other commits after 79fbbb3 add bench cases and shapes (the design review's DR-63 to DR-67 shapes, a wait for open contexts' eviction in the block's `orders` run), documents and run records.
 Release 1.0 stays commit ab31e54 (run M5), built from its own checkout; no `make release` ran on this RTL.
 CI (`make ci`) on a clean clone of commit 054fbc9: 13 passed, 0 failed, 69 min beside M8.
@@ -35,6 +35,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 - M6: `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit 0252a62, on L8.
 - R34: both mutant steps with the cell from the ring outputs.
 - R37: last-fragment latency and bypass rate at commit 5fdef62 (`make bench-misses`).
+- R39: the ECO change finder's gate, and the ECO steps on L10.
 
 | Target (specification) | Limit | Measured, M8 (L9) | M6 (L8) |
 |---|---|---|---|
@@ -55,8 +56,8 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 | Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels among them) | SIGNOFF PASS, 29 checks (levels among them) |
 | Slice sign-off, ECO revision | SIGNOFF PASS | not signed off: no ECO database (eco-layout failed); the RTL checks ran | SIGNOFF PASS, 29 checks (frozen and the ECO goals among them) |
 | Top sign-off, ECO revision | SIGNOFF PASS | not signed off: no ECO database; the RTL checks ran | SIGNOFF PASS, 29 checks (levels among them) |
-| ECO cells added, moved | at most 150, 300 | not built: the change finder left points undecided (Open items) | 15 added, 0 moved, 0 removed, 0 resized, 48 nets routed anew; no register added (frozen check passes) |
-| ECO proved equal to the patched RTL | equivalence check exit 0 | not run on L9 (no ECO netlist) | equivalent (30 s); its mutant step on `_41776_` (cone of `x_port[0]`) fails: no answer (exit 2) at about 800 s of 1,500 s; with the cell from the ring outputs, `_42498_` NOT-EQUIVALENT in 128 s (R34, M6's ECO netlist) |
+| ECO cells added, moved | at most 150, 300 | not built on L9 (the change finder's gate, R39); on L10: 50 added, 0 moved, 0 removed, 0 resized, no register, 139 nets routed anew | 15 added, 0 moved, 0 removed, 0 resized, 48 nets routed anew; no register added (frozen check passes) |
+| ECO proved equal to the patched RTL | equivalence check exit 0 | not run on L9 (no ECO netlist); on L10: equivalent (38 s); its mutant step finds `_48080_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 168 s of 1,500 s (R39) | equivalent (30 s); its mutant step on `_41776_` (cone of `x_port[0]`) fails: no answer (exit 2) at about 800 s of 1,500 s; with the cell from the ring outputs, `_42498_` NOT-EQUIVALENT in 128 s (R34, M6's ECO netlist) |
 | Equivalence, placed slice to RTL (CI) | equivalence check exit 0 | equivalent; its mutant step finds `_46008_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 251 s of 600 s (CI trial of 79fbbb3) | equivalent; its mutant step finds `_41654_` (cone of `d_credit`) NOT-EQUIVALENT in 151 s (CI trial of 17378d5); with the cell from the ring outputs, `_42498_` in 122 s of 600 s (R34, M6's placed netlist) |
 | Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | 4.000 |
 | Random keys (known limit) | reported | 2.735 beats per cycle | 2.735 beats per cycle |
@@ -95,15 +96,15 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 - Both equivalence mutant steps take the first AND2x2 in the input cone of a register that drives a ring output, and pass only on NOT-EQUIVALENT (R34): on M6's netlists CI's step finds `_42498_` in 122 s of 600 s and the ECO step in 128 s of 1,500 s; on 79fbbb3's placed netlist CI's step finds `_46008_` in 251 s; a swap to AND2x4 (no change of function) gives EQUIVALENT and fails both steps. signoff/pending has no row for either step.
 - The project's four-state bench checks pass a run only with the simulator's exit 0, so a failed RTL assertion fails the run (R36).
 - M6's surviving mutants 90, 94, 96, 101 and 108 each have a bench case that fails on the mutant (R35).
+- M8's surviving top mutants 25, 97, 107 and 110 each fail a listed block run when made by hand (R38): 97 and 110 fail the `latency` run, whose walk shapes came after 79fbbb3; 25 and 107 fail new cases in `random` and `orders`.
 - Locked slice outline: 32,607 um2 against at most 34,110 um2 (M8).
 - Resets at the minimum lengths (R22, R24, DR-36 to DR-38): both benches' `reset_release` runs pass in both revisions (M8, CI).
 
 ## Open items
 
-- ECO revision on L9: `make signoff` step `eco-layout` fails in M8. Its change finder (the base's and the patched synthesized netlists compared with registers paired by name) names two points that differ, `u_order.wc_discard` and `u_order.discard_add`, and its diagnosis leaves 156 points undecided, so `eco-changes` stops (on L8 it named one point, `u_order.discard_add`, with none undecided). The ECO database, its proofs, its GDS and both ECO sign-offs were therefore not made on L9; their RTL checks (design, bench, coverage, mutants) ran. The table's M6 column holds the last ECO figures (L8).
-- Commit 5fdef62 (second offset-0 copy, third-piece record, walk pairs on a filling copy) is not signed off: layout L10 and the sign-off's slack and electrical checks on its slice pass (setup +65.2 ps, hold +11.4 ps); its top and the ECO were not judged.
+- No `make signoff` has run on the RTL of this commit (5fdef62's RTL): the top of L10 and the ECO top have no sign-off run. M8's ECO stage failed at its change finder's gate, which read a diagnosis count instead of the proof's open points (156 against 0); the gate is mended (R39) and the ECO steps pass on L10, but not inside a `make signoff`. The table's ECO rows hold M6's figures (L8).
 - Last-fragment latency misses (`make bench-misses`, R37, listed in signoff/pending): a last fragment right behind its datagram's walking offset-0 fragment 22 to 24 cycles (DR-63); four pieces in offset order at one fragment every 4 cycles whose first beat needs the third piece 16 to 24 (DR-67); two other datagrams' offset-0 fragments between a datagram's head and its last fragment 18 to 22 (DR-50). The limit is 18. A last fragment whose hint a walk hint's held grant keeps down takes 18 cycles, with no spare cycle (DR-64).
-- Surviving mutants of M8's draw without a new test: top 25, 97, 107 and 110 (`u_bufwr.fc_ready`, `u_ctx.wh_valid`, `u_order.ahead_complete`, `u_order.one_complete`).
+- The sign-off's mutant check has not run on the cases added after M8 (R38).
 - The mutant steps show that the proofs judge the ring outputs. A cell behind the data-path outputs (`_41776_`, cone of `x_port[0]`) gets no answer within 1,500 s, with or without the resets named (R34), so neither step shows that the proofs reach a difference on the data path. Only one slice bench run (`reset_release`) catches the ring mutant.
 - No release of this RTL: `make release` has not run on it, no `release-1.1` tag exists, and `make handoff` has not written its views.
 - The Murphi models were not run on the merged RTL. They leave out the chained egress grant, the kept chained request, the reader's pair starts and start-cycle pushes, and the walk's head read ahead; their walk completes atomically, with its completion ahead of its result write, as the RTL's early completion does.
