@@ -22,7 +22,7 @@ The RTL of this commit is release 1.0's design with these changes since:
 
 Run M8, `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit 79fbbb3 (layout L9), gave SIGNOFF PASS at the slice and the top of the base revision, and the project's own checks passed (flat timing, scan flush, idle power, SLVT share, utilization, four-state control). Its ECO stage failed (`eco-layout`, see Open items), so the ECO revision was neither built on L9 nor signed off.
 runs/signoff.csv holds its figures.
-Commit 5fdef62 changes the slice's reader and writer after M8. Its layout L10 (`make slice-final top-final` in the working build) routes clean at both levels, and the listed benches pass in both revisions. With the ECO change finder mended (commit d286c61, R39), the ECO steps on L10 pass: 50 cells added, 0 moved, no register, the netlist and RTL proofs and the mutant proof (R39). The sign-off on L10's slice (`signoff run signoff/kells_slice.toml`, without `--record`) passes all 28 of its design checks (setup +65.2 ps, hold +11.4 ps, IR 0.245 %, 26.39 mW, mutants 30/30 and 20/20, die 33,480 um2) and fails only its record check: its figures differ from M8's recorded ones by more than the allowed 2 % (40,829 synthesized cells against 38,794), which a `--record` run on this RTL renews. The top of L10 and the ECO top have no sign-off run.
+Commit 5fdef62 changes the slice's reader and writer after M8. Its layout L10 (`make slice-final top-final` in the working build) routes clean at both levels, and the listed benches pass in both revisions. With the ECO change finder mended (commit d286c61, R39), the ECO steps on L10 pass: 50 cells added, 0 moved, no register, the netlist and RTL proofs and the mutant proof (R39). The sign-off on L10's slice (`signoff run signoff/kells_slice.toml`, without `--record`) passes all 28 of its design checks (setup +65.2 ps, hold +11.4 ps, IR 0.245 %, 26.39 mW, mutants 30/30 and 20/20, die 33,480 um2) and fails only its record check: its figures differ from M8's recorded ones by more than the allowed 2 % (40,829 synthesized cells against 38,794), which a `--record` run on this RTL renews. The top of L10, the ECO slice and the ECO top have no complete sign-off run.
 The other commits after 79fbbb3 add bench cases and shapes (the design review's DR-63 to DR-67 shapes, a wait for open contexts' eviction in the block's `orders` run), documents and run records.
 Release 1.0 stays commit ab31e54 (run M5), built from its own checkout; no `make release` ran on this RTL.
 CI (`make ci`) on a clean clone of commit 054fbc9: 13 passed, 0 failed, 69 min beside M8.
@@ -102,7 +102,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 
 ## Open items
 
-- No `make signoff` has run on the RTL of this commit (5fdef62's RTL): the top of L10 and the ECO top have no sign-off run. M8's ECO stage failed at its change finder's gate, which read a diagnosis count instead of the proof's open points (156 against 0); the gate is mended (R39) and the ECO steps pass on L10, but not inside a `make signoff`. The table's ECO rows hold M6's figures (L8).
+- No `make signoff` has run on the RTL of this commit (5fdef62's RTL): the top of L10, the ECO slice and the ECO top have no complete sign-off run. M8's ECO stage failed at its change finder's gate, which read a diagnosis count instead of the proof's open points (156 against 0); the gate is mended (R39) and the ECO steps pass on L10, but not inside a `make signoff`. The table's ECO rows hold M6's figures (L8).
 - Last-fragment latency misses (`make bench-misses`, R37, listed in signoff/pending): a last fragment right behind its datagram's walking offset-0 fragment 22 to 24 cycles (DR-63); four pieces in offset order at one fragment every 4 cycles whose first beat needs the third piece 16 to 24 (DR-67); two other datagrams' offset-0 fragments between a datagram's head and its last fragment 18 to 22 (DR-50). The limit is 18. A last fragment whose hint a walk hint's held grant keeps down takes 18 cycles, with no spare cycle (DR-64).
 - The sign-off's mutant check has not run on the cases added after M8 (R38).
 - The mutant steps show that the proofs judge the ring outputs. A cell behind the data-path outputs (`_41776_`, cone of `x_port[0]`) gets no answer within 1,500 s, with or without the resets named (R34), so neither step shows that the proofs reach a difference on the data path. Only one slice bench run (`reset_release`) catches the ring mutant.
