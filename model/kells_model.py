@@ -540,19 +540,6 @@ class BlockModel:
         for slice_model in self.slices:
             slice_model.sync()
 
-    def expire_key(self, key, set_index):
-        """The datagram of this key has passed its timeout and been evicted."""
-        ways = self.sets[set_index]
-        for way, context in enumerate(ways):
-            if context is not None and context.key == key:
-                self.counters[REG_DROPS] += 1
-                self.counters[REG_TIMEOUTS] += 1
-                self.free_blocks += context.blocks
-                self.free_descriptors += context.descriptors
-                ways[way] = None
-                return
-        raise ValueError("no open datagram of that key")
-
     def expire_all(self):
         for slice_model in self.slices:
             slice_model.expire_all()
