@@ -517,7 +517,9 @@ module kells_reader (
     // the copy: its last piece. A fast in-order completion of three or more
     // pieces whose head lies wholly in the copy pushes the second piece at once
     // when the writer's record of it is live (start_rec). When the record names
-    // the old tail, the last piece follows in the next cycle. A walk pair reads
+    // the old tail, the last piece follows in the next cycle. When the third
+    // piece is recorded too, it follows in the next cycle (W_REC3), and the last
+    // piece after it when it is the old tail. A walk pair reads
     // no descriptor: its head piece follows in the next cycle (W_HEAD). Any other
     // job reads its first descriptor, when it comes straight from a completion
     // input (never from the queue, whose head does not reach the pool's address),
@@ -530,11 +532,18 @@ module kells_reader (
     wire        start_three = start_fast & (next_kind == KIND_CC) & (next_head != next_tail) & copy_whole;
     wire        start_rec   = start_idle & start_three & rec_valid;
     wire        rec_tail    = sp_desc == next_tail;
-    // The third-piece record is used when it does not name the old tail: the
-    // third piece follows in the next cycle, and the old tail read now after it.
-    wire        rec3_use    = rec_valid & s3_valid & (s3_desc != next_tail) & ~rec_tail;
-    wire        start_rec3  = start_rec & rec3_use;
-    wire        start_read  = start_idle & ~start_last & ~(start_rec & rec_tail) & queue_empty
+    // The third-piece record, when live, gives the third piece in the next cycle.
+    // When it names the old tail, the last piece follows it and no descriptor is
+    // read: the start cycle needs no prior command to have run. Otherwise the old
+    // tail read now follows the third piece; with no read in the start cycle (prior
+    // commands still running, or the port not granted) the walk from the head
+    // follows it.
+    wire        rec3_live   = rec_valid & s3_valid & ~rec_tail;
+    wire        rec3_tail   = s3_desc == next_tail;
+    wire        rec3_use    = rec3_live & ~rec3_tail;
+    wire        start_rec3  = start_rec & rec3_live;
+    wire        start_read  = start_idle & ~start_last & ~(start_rec & (rec_tail | (rec3_live & rec3_tail)))
+                              & queue_empty
                               & ((next_kind == KIND_CC) ? next_prior_done : ((next_kind == KIND_WC) & ~wc_open));
     wire        start_early = start_three;
 
@@ -741,11 +750,18 @@ module kells_reader (
                     end
                 end
 
-                // the recorded third piece goes in; the old tail read in the start
-                // cycle is held and follows it
+                // the recorded third piece goes in. When it is the old tail, the last
+                // piece follows it. Otherwise the old tail read in the start cycle is
+                // held and follows it, or, with no read then, the walk from the head.
                 W_REC3: begin
-                    job_held   <= 1'b1;
-                    walk_state <= W_TAIL;
+                    if (job_early) begin
+                        walk_state <= W_LAST;
+                    end else if (pr_rvalid) begin
+                        job_held   <= 1'b1;
+                        walk_state <= W_TAIL;
+                    end else begin
+                        walk_state <= W_READ;
+                    end
                 end
 
                 // a walk pair's head, from the completion's fields; the last piece follows
@@ -785,16 +801,18 @@ module kells_reader (
                 job_cur       <= next_head;
                 job_after_end <= 1'b0;
                 job_fast      <= start_fast;
-                job_early     <= start_rec & rec_tail;
+                job_early     <= start_rec & (rec_tail | (rec3_live & rec3_tail));
                 job_rec       <= start_rec;
-                job_rec3      <= start_rec3 & start_read & pr_gnt;
+                job_rec3      <= start_rec3;
                 if (start_rec & rec_tail) begin
                     walk_state <= W_LAST;
                 end else if (start_push) begin
                     free_owed  <= (next_kind == KIND_CC) | (next_kind == KIND_WP);
                     walk_state <= W_FINAL;
+                end else if (start_rec3) begin
+                    walk_state <= W_REC3;
                 end else if (start_read & pr_gnt) begin
-                    walk_state <= start_rec3 ? W_REC3 : (start_early ? W_TAIL : W_WAIT);
+                    walk_state <= start_early ? W_TAIL : W_WAIT;
                 end else if (start_last) begin
                     walk_state <= W_LAST;
                 end else if (next_kind == KIND_WP) begin
@@ -841,7 +859,7 @@ module kells_reader (
 
     // The old tail read in the start cycle, held in the cycle after it while the
     // recorded third piece goes first, on a clock gate open in that cycle.
-    wire held_write = ~rst & (walk_state == W_REC3);
+    wire held_write = ~rst & (walk_state == W_REC3) & pr_rvalid;
     wire held_clk;
 
     kells_icg u_cg_held (
@@ -1785,8 +1803,8 @@ module kells_reader (
                 else $error("kells_reader: fetched word met a copied word");
             assert (!(push_desc & job_early & push_rest))
                 else $error("kells_reader: a descriptor read after the early pieces has data to send");
-            assert (!((walk_state == W_REC3) & ~pr_rvalid))
-                else $error("kells_reader: the old tail's read is missing in the cycle after the start");
+            assert (!((walk_state == W_REC3) & job_early & pr_rvalid))
+                else $error("kells_reader: a descriptor read in the start cycle of a job whose third piece is the old tail");
             assert (!(start_pair & pair_owed))
                 else $error("kells_reader: a pair started with the last pair's head chain still owed");
             assert (!(push_valid & (out_count == 4'd8)))
