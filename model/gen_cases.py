@@ -844,8 +844,8 @@ def fra_latency(rng):
     # three to six pieces whose offset-0 piece ends within the first stripped beat,
     # another datagram's offset-0 fragment before the last fragment, an offset-0 piece
     # of 8 or 16 bytes under a 28- to 36-byte tunnel at IHL 13 to 15, completion by a
-    # walk with the offset-0 piece last, and a last fragment whose hint a walk hint's
-    # held grant keeps down
+    # walk with the offset-0 piece last, a last fragment whose hint a walk hint's held
+    # grant keeps down, and four and five pieces at one fragment every 4 cycles
     sender = LatencySender(harness, tags=7)
     for send_shape in LATENCY_PASSING_SENDERS:
         for slice_index in range(km.SLICES):
@@ -871,6 +871,7 @@ LATENCY_MULTI_SHAPES = (
     "four pieces, one fragment every 4 cycles",
     "two other datagrams' offset-0 fragments before the last fragment",
     "six pieces, second to fifth of 8 bytes",
+    "five pieces, one fragment every 4 cycles",
 )
 # IHL of the last fragment: 32, 36 and 40 option bytes make IHL 13, 14 and 15
 LATENCY_WIDE_OPTIONS = {13: bytes([0x01] * 32), 14: bytes([0x01] * 36), 15: bytes([0x01] * 40)}
@@ -1088,6 +1089,27 @@ def multi_four_paced(sender, rng, slice_index, port):
                             tag=sender.next_tag())
 
 
+def multi_five_paced(sender, rng, slice_index, port):
+    """Five fragments in offset order at the slice's rate of one fragment every 4 cycles:
+    the offset-0 piece one byte past the tunnel (rounded up to 8), then three pieces of 8
+    bytes (3 beats, each followed by one idle cycle on the port), then the last fragment
+    at IHL 5 or 15. The fourth piece's append ends in the cycle the completion reaches
+    the reader, so the start cycle reads no old tail; the third piece comes from its
+    record."""
+    harness = sender.harness
+    for kind in ("erspan2_bare", "vxlan", "erspan3o_cks"):
+        header = len(tunnel_datagram(rng, kind, 0)[1])
+        inner = 1 + -(header + 1) % 8
+        for ihl in LATENCY_OPTIONS:
+            _, datagram = sender.datagram(kind, inner + 24 + rng.randrange(64, 200), slice_index)
+            pieces = cut(datagram.data, [header + inner, 8, 8, 8])
+            for piece in pieces[:-1]:
+                harness.send(port, datagram.frame(*piece))
+                harness.script.gap(port, 1)
+            sender.send(port, datagram.frame(*pieces[-1], options=LATENCY_OPTIONS[ihl]),
+                        tag=sender.next_tag())
+
+
 def multi_two_heads_between(sender, rng, slice_index, port):
     """Datagram A's offset-0 fragment, then the offset-0 fragments of B and C into the
     same slice, then A's last fragment (tagged), then B's and C's. The writer's copies
@@ -1122,11 +1144,12 @@ def multi_six_pieces(sender, rng, slice_index, port):
 LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head,
                          multi_short_head, multi_walk_completion, multi_two_ports,
                          multi_four_pieces, multi_five_pieces, multi_behind_walk,
-                         multi_hint_window, multi_four_paced, multi_two_heads_between, multi_six_pieces)
+                         multi_hint_window, multi_four_paced, multi_two_heads_between, multi_six_pieces,
+                         multi_five_paced)
 # the shapes of LATENCY_MULTI_SENDERS that the latency run sends too
 LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head, multi_short_head,
                            multi_walk_completion, multi_four_pieces, multi_five_pieces, multi_six_pieces,
-                           multi_hint_window)
+                           multi_hint_window, multi_four_paced, multi_five_paced)
 
 
 def fra_latency_multi(rng):
