@@ -1008,14 +1008,20 @@ runs them in the four-state simulator.
        beat needs the third piece and leaves in 23 to 24 cycles. The
        plan's budget covered four pieces.
      - high
-     - None in the RTL. The plan lists the shape as an open miss with its
-       cause, and its budget needs the third piece's append run a cycle
-       before the completion; the microarchitecture says that the start
-       cycle alone reads the first descriptor. Reading the old tail in the
-       first cycle in which the prior commands have run would remove the
-       miss.
-     - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``), not
-       in the sign-off's lists: 16 to 24 cycles, 24 of 72 datagrams over
-       18, all those whose first beat needs the third piece (tunnels of 12
-       and 36 bytes, 8-byte pieces)
-     - open, not fixed: fails, listed (commit 9b76f80)
+     - The reader pushes the recorded third piece in the cycle after the
+       start also when the record names the old tail: the last piece
+       follows it, and the job reads no descriptor before the walk from
+       the head, so the start needs no prior command to have run. A
+       recorded third piece that is not the old tail goes in the cycle
+       after the start too; with no old-tail read in the start cycle the
+       walk from the head follows it. No flop is added. Under a 12-byte
+       tunnel the first fetch is in cycle 11 and the first beat leaves in
+       17 cycles. The listed ``latency`` run sends the shape and five
+       pieces at the same rate.
+     - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``): 16
+       to 18 cycles, 0 of 72 datagrams over 18 (16 to 24, 24 of 72, at
+       commit 9b76f80); five pieces at the same rate, 16 to 18, 0 of 36
+       (16 to 24, 24 of 36, with the reader of commit d7cdec3);
+       ``kells_fra_tb +test=latency``
+     - pass: ``latency_multi`` shapes (commit b42a504); ``latency`` in
+       both revisions (commit b42a504)

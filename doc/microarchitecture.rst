@@ -502,9 +502,13 @@ Slice operation
    * an in-order completion of three or more pieces whose head lies wholly
      in the last copy pushes the recorded second piece when the record is
      live; when the record names the old tail, the last piece follows in
-     the next cycle; when the third piece is recorded and is not the old
-     tail, it follows in the next cycle, and the old tail's descriptor, read
-     in the start cycle, is held for a cycle behind it (``held_*``);
+     the next cycle; when the third piece is recorded, it follows in the
+     next cycle (``W_REC3``): when it is the old tail, the last piece
+     follows it and the job reads no descriptor before the walk from the
+     head, whether or not the prior commands have run; otherwise the old
+     tail's descriptor, read in the start cycle, is held for a cycle behind
+     it (``held_*``), and with no read in the start cycle the walk from
+     the head follows it;
    * any other walk pair pushes its head piece, from its first block and
      length, in the next cycle, and its last piece after it;
    * any other job that comes straight from a completion input reads its
@@ -1028,8 +1032,8 @@ Unit            Group                                  Entries     Enable       
 ``u_reader``    ``piece_*`` (piece FIFO)               2 x 54      ``piece_push`` at ``piece_write``           2
 ``u_reader``    ``job_*`` fields                       1 x 121     ``job_start``                               1
 ``u_reader``    ``held_*``: the old tail read in the   1 x 33      the walker's cycle after a start that       1
-                start cycle                                        pushed the recorded second piece and
-                                                                   records a third
+                start cycle                                        pushed the recorded second piece, records
+                                                                   a third and read the old tail
 ``u_reader``    ``out_*_mem`` (output FIFO)            8 x 146     ``push_valid`` at ``out_write``             8
 ==============  =====================================  ==========  ==========================================  =====
 

@@ -955,13 +955,18 @@ first block and length), and the fragment that it stores after that one,
 where it starts at that one's end. The reader takes the second piece from
 the record in the job's start cycle, as it takes the head from the copy.
 When the completion's old tail is the recorded second piece, the last
-piece follows in the next cycle. Otherwise the start cycle also reads the
-old tail's descriptor. When the third piece is recorded and is not the old
-tail, it follows in the next cycle, and the old tail follows it when it
-starts where the third piece ends. Otherwise the old tail follows in the
+piece follows in the next cycle. When the third piece is recorded, it
+follows in the next cycle, from its record. When it is the old tail, the
+last piece follows it, and the job reads no descriptor before the
+completion's prior commands have run. Otherwise the start cycle also
+reads the old tail's descriptor when the prior commands have run by
+then, and the old tail follows the third piece when it starts where the
+third piece ends. With no third-piece record the old tail follows in the
 next cycle when it starts where the second piece ends. Without the record
 the start cycle reads the old tail, which follows the head when it starts
-where the head ends.
+where the head ends. An old tail that the start cycle does not read is
+reached by the walk from the head, one descriptor in 2 cycles beside the
+sequencer.
 
 The writer keeps two copies: the last stored offset-0 fragment's, and the
 one before it. A new offset-0 fragment of another key that replaces a
@@ -988,9 +993,11 @@ arrives on the port after the offset-0 fragment's. It also sends the
 fragments on three ports: three to six pieces, another datagram's
 offset-0 fragment before the last fragment, offset-0 pieces of 8 or 16
 bytes under 28- to 36-byte tunnels at IHL 13 to 15, completion by a walk,
-and a last fragment whose own hint a walk hint's held grant keeps down.
-In the four-state simulator (run R37) it measures 15 to 18 cycles for
-every datagram, 18 at worst in every slice position.
+a last fragment whose own hint a walk hint's held grant keeps down, and
+four and five pieces at one fragment every 4 cycles. In the four-state
+simulator (``make eco-benches`` at commit b42a504) it measures 15 to 18
+cycles for every datagram, 18 at worst in every slice position, in both
+revisions.
 
 The budget covers a datagram that completes in order, or by a walk whose
 list holds the offset-0 fragment and one older piece, whose head piece is
@@ -998,12 +1005,13 @@ the offset-0 fragment in one of the writer's two copies, whose first
 stripped beat needs no piece after the third but an old tail that follows
 the recorded pieces, and whose egress port the hint names. No walk of the
 datagram may be open when its last fragment's header reaches the context
-pipeline: that header waits for the walk's result write. Four pieces
-whose first beat needs the third piece meet it only when the third
-piece's append has run a cycle before the completion reaches the reader.
+pipeline: that header waits for the walk's result write. A first beat
+that needs the third piece meets it when the writer's records hold the
+second and third pieces, whether or not the third piece's append has
+run.
 The block bench's ``latency_multi`` run sends the shapes below into every
-slice position, one datagram at a time, and ``make bench-misses`` (run
-R37) measures (worst cycle in every slice position):
+slice position, one datagram at a time, and ``make bench-misses`` at
+commit b42a504 measures (worst cycle in every slice position):
 
 .. list-table:: Shapes of the ``latency_multi`` run
    :header-rows: 1
@@ -1069,10 +1077,17 @@ R37) measures (worst cycle in every slice position):
    * - four pieces in order at one fragment every 4 cycles, the second and
        third of 8 bytes (3 beats and an idle cycle) or of 16 bytes
        (tunnels of 12, 16 and 36 bytes): the third piece's append ends in
-       the cycle the completion reaches the reader; 23 to 24 cycles where
-       the first beat needs the third piece
-     - 16 to 24
-     - 24 of 72
+       the cycle the completion reaches the reader; the third piece comes
+       from its record and is the old tail
+     - 16 to 18
+     - 0 of 72
+   * - five pieces in order at one fragment every 4 cycles, the second to
+       fourth of 8 bytes (tunnels of 12, 16 and 36 bytes): the fourth
+       piece's append ends in the cycle the completion reaches the reader;
+       the third piece comes from its record, and the walk from the head
+       reads the old tail
+     - 16 to 18
+     - 0 of 36
    * - two other datagrams' offset-0 fragments into the same slice between
        the head and the last fragment (tunnels of 12, 16 and 36 bytes,
        heads of 48 bytes or the shortest): the copies hold the other two
@@ -1081,9 +1096,8 @@ R37) measures (worst cycle in every slice position):
      - 18 to 22
      - 54 of 72
 
-The last fragment right behind a walk, four pieces at one fragment every
-4 cycles and two other heads between a head and its last fragment are
-open misses.
+The last fragment right behind a walk and two other heads between a head
+and its last fragment are open misses.
 ``latency_multi`` stays out of the sign-off's bench lists while it fails.
 The listed ``latency`` run sends the shapes without a miss too, all but
 the datagrams on three ports. A datagram whose first beat needs a piece
@@ -1108,13 +1122,18 @@ would remove most of the wait.
 Four pieces in offset order at the slice's rate of one fragment every 4
 cycles leave the third piece's append, three pool accesses, to end in the
 cycle in which the in-order completion reaches the reader. The start cycle
-reads the old tail only when the completion's prior commands have run, so
-the reader walks from the head instead, one descriptor in 2 cycles beside
-the sequencer. Where the first beat needs the third piece (tunnels of 12
-and 36 bytes with 8-byte pieces) it leaves in 23 to 24 cycles, against 16
-to 18 for the same pieces sent one at a time. The shape is open. Reading the old tail in the first cycle in
-which the prior commands have run, in place of the walk from the head,
-would remove the miss.
+reads no descriptor before the completion's prior commands have run. The
+third piece's record names the old tail, so the reader pushes the second
+piece in the start cycle, the third in the next cycle and the last piece
+in the cycle after, with no descriptor read. The walk from the head then
+frees the descriptors before the old tail. Under a 12-byte tunnel with
+8-byte pieces the completion reaches the reader in cycle 10, the first
+fetch is in cycle 11, the first beat is at the ``x_`` pins in cycle 15 and
+at ``egP`` in cycle 17. At commit d7cdec3 the reader walked from the head
+to the old tail, and the first beat left in 23 to 24 cycles. With a fifth
+piece the old tail is the fourth piece: the third piece comes from its
+record, and the walk from the head reaches the old tail behind it. The
+run measures 16 to 18 cycles for both shapes.
 
 A walk's completion reaches the reader when the walk finds it, before the
 walk's result write (*KELLS-FRA microarchitecture*, section "Slice
@@ -1405,7 +1424,7 @@ these figures, each on a line ``FIGURE name value``.
        a line per datagram, and the figure line, the run's worst, at its
        end
      - at most 18, worst over the run; measured 15 to 18, 18 at worst in
-       every slice position (run R37)
+       every slice position (``make eco-benches`` at commit b42a504)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
