@@ -624,6 +624,9 @@ bind kells_bufwr kells_bank_gate_check #(.NAME("second-piece record"), .GATES(1)
 bind kells_bufwr kells_bank_gate_check #(.NAME("older copy"), .GATES(1)) u_so_check (
     .clk (clk), .scan_en (scan_en), .write (so_shift), .gclk (so_clk));
 
+bind kells_bufwr kells_bank_gate_check #(.NAME("third copy"), .GATES(1)) u_st_check (
+    .clk (clk), .scan_en (scan_en), .write (st_shift), .gclk (st_clk));
+
 bind kells_bufwr kells_bank_gate_check #(.NAME("third-piece record"), .GATES(1)) u_s3_fields_check (
     .clk (clk), .scan_en (scan_en), .write (~rst & s3_take), .gclk (s3_fields_clk));
 

@@ -112,6 +112,18 @@ module kells_bufwr (
     output reg  [127:0] so_word2,
     output reg  [127:0] so_word3,
     input  wire         so_hold,
+    // the copy before the older one, kept when a new offset-0 fragment moves the
+    // older copy
+    output reg          st_valid,
+    output reg  [7:0]   st_desc,
+    output reg  [7:0]   st_blk,
+    output reg  [3:0]   st_halves,
+    output reg          st_whole,
+    output reg  [127:0] st_word0,
+    output reg  [127:0] st_word1,
+    output reg  [127:0] st_word2,
+    output reg  [127:0] st_word3,
+    input  wire         st_hold,
     // the third piece, stored after the recorded second piece where it ends
     output wire         s3_valid,
     output reg  [7:0]   s3_desc,
@@ -500,6 +512,46 @@ module kells_bufwr (
             so_valid <= 1'b1;
         end else if (so_drop) begin
             so_valid <= 1'b0;
+        end
+    end
+
+    // Third copy: a shift of the older copy moves a valid older copy here, unless
+    // the new fragment drops it (a fragment of its set that starts below its end,
+    // or that takes its descriptor again) or the reader is injecting the third
+    // copy. Its drops are the older copy's, by its own set, end and descriptor.
+    reg  [7:0]  st_set;
+    reg  [12:0] st_units;
+    wire        st_clk;
+    wire        st_shift = so_shift & so_valid & ~so_drop & ~st_hold;
+    wire        st_drop  = stored_frag & (((meta_set == st_set) & (meta_offset < st_units)) | (da_idx == st_desc));
+
+    kells_icg u_cg_st (
+        .clk     (clk),
+        .en      (st_shift),
+        .test_en (scan_en),
+        .gclk    (st_clk)
+    );
+
+    always @(posedge st_clk) begin
+        st_word0  <= so_word0;
+        st_word1  <= so_word1;
+        st_word2  <= so_word2;
+        st_word3  <= so_word3;
+        st_desc   <= so_desc;
+        st_blk    <= so_blk;
+        st_halves <= so_halves;
+        st_whole  <= so_whole;
+        st_set    <= so_set;
+        st_units  <= so_units;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            st_valid <= 1'b0;
+        end else if (st_shift) begin
+            st_valid <= 1'b1;
+        end else if (st_drop) begin
+            st_valid <= 1'b0;
         end
     end
 

@@ -106,6 +106,16 @@ module kells_reader (
     input  wire [127:0] so_word2,
     input  wire [127:0] so_word3,
     output wire         so_hold,
+    input  wire         st_valid,
+    input  wire [7:0]   st_desc,
+    input  wire [7:0]   st_blk,
+    input  wire [3:0]   st_halves,
+    input  wire         st_whole,
+    input  wire [127:0] st_word0,
+    input  wire [127:0] st_word1,
+    input  wire [127:0] st_word2,
+    input  wire [127:0] st_word3,
+    output wire         st_hold,
     input  wire         s3_valid,
     input  wire [7:0]   s3_desc,
     input  wire [7:0]   s3_blk,
@@ -498,16 +508,18 @@ module kells_reader (
 
     wire        start_needs    = (next_kind == KIND_WC) | (next_kind == KIND_WP)
                                  | ((next_kind == KIND_CC) & (next_head != next_last));
-    // The head may lie in the last copy or in the older one; the last copy wins,
-    // and the second- and third-piece records belong to it alone.
+    // The head may lie in the last copy, the older one or the third; the newer
+    // copy wins, and the second- and third-piece records belong to the last copy
+    // alone.
     wire        hit_new        = sn_valid & (sn_desc == next_head);
     wire        hit_old        = so_valid & (so_desc == next_head) & ~hit_new;
-    wire [3:0]  copy_halves    = hit_old ? so_halves : sn_halves;
-    wire        copy_whole     = hit_old ? so_whole : sn_whole;
-    wire [7:0]  copy_blk       = hit_old ? so_blk : sn_blk;
-    wire [127:0] copy_word0    = hit_old ? so_word0 : sn_word0;
+    wire        hit_third      = st_valid & (st_desc == next_head) & ~hit_new & ~hit_old;
+    wire [3:0]  copy_halves    = hit_third ? st_halves : (hit_old ? so_halves : sn_halves);
+    wire        copy_whole     = hit_third ? st_whole : (hit_old ? so_whole : sn_whole);
+    wire [7:0]  copy_blk       = hit_third ? st_blk : (hit_old ? so_blk : sn_blk);
+    wire [127:0] copy_word0    = hit_third ? st_word0 : (hit_old ? so_word0 : sn_word0);
     wire        rec_valid      = sp_valid & hit_new;
-    wire        start_fast     = job_start & ~next_discard & start_needs & (hit_new | hit_old | hit_fill)
+    wire        start_fast     = job_start & ~next_discard & start_needs & (hit_new | hit_old | hit_third | hit_fill)
                                  & path_idle & (walk_state == W_IDLE);
     wire        start_pair;
     wire        start_last  = (next_kind == KIND_BP) | ~start_needs | start_pair;
@@ -1136,7 +1148,8 @@ module kells_reader (
     wire [63:0]  first_half = token_lo ? word_low : word_high;
     wire         injecting  = inject_rest != 4'd0;
     reg  [127:0] inject_word;
-    reg          inject_old;
+    // the injected copy: 0 the last, 1 the older, 2 the third
+    reg  [1:0]   inject_src;
     wire         inject_ready = ~inject_fill | ~sn_filling | (sn_fill_ok & (wr_words > {9'd0, inject_index}));
     // the copied fragment ended short: the frame is cut where the copy ends
     wire         inject_abort = inject_fill & (sn_filling ? ~sn_fill_ok : sn_short);
@@ -1146,21 +1159,30 @@ module kells_reader (
     wire         pack_half_valid = half_valid | inject_half;
     wire [63:0]  pack_half_data  = inject_half ? inject_word[63:0] : half_data;
 
+    // Word 0 of the older and the third copy enters in the start cycle, so the
+    // injector takes their words 1 to 3 only.
     always @(*) begin
-        case ({inject_old, inject_index})
-            3'b000:  inject_word = sn_word0;
-            3'b001:  inject_word = sn_word1;
-            3'b010:  inject_word = sn_word2;
-            3'b101:  inject_word = so_word1;
-            3'b110:  inject_word = so_word2;
-            3'b111:  inject_word = so_word3;
+        case ({inject_src, inject_index})
+            4'b0000: inject_word = sn_word0;
+            4'b0001: inject_word = sn_word1;
+            4'b0010: inject_word = sn_word2;
+            4'b0101: inject_word = so_word1;
+            4'b0110: inject_word = so_word2;
+            4'b0111: inject_word = so_word3;
+            4'b1001: inject_word = st_word1;
+            4'b1010: inject_word = st_word2;
+            4'b1011: inject_word = st_word3;
             default: inject_word = sn_word3;
         endcase
     end
 
     // the writer keeps the copy that is injected as it is
-    assign sn_hold = (start_fast & ~hit_old) | (injecting & ~inject_old);
-    assign so_hold = (start_fast & hit_old) | (injecting & inject_old);
+    wire        inject_new   = inject_src == 2'd0;
+    wire        inject_older = inject_src == 2'd1;
+    wire        inject_third = inject_src == 2'd2;
+    assign sn_hold = (start_fast & ~hit_old & ~hit_third) | (injecting & inject_new);
+    assign so_hold = (start_fast & hit_old) | (injecting & inject_older);
+    assign st_hold = (start_fast & hit_third) | (injecting & inject_third);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1181,7 +1203,7 @@ module kells_reader (
             // follows it.
             if (start_fast) begin
                 inject_index  <= 2'd1;
-                inject_old    <= hit_old;
+                inject_src    <= {hit_third, hit_old};
                 inject_fill   <= hit_fill;
                 inject_w3     <= copy_halves >= 4'd7;
                 inject_bytes  <= next_bytes;

@@ -269,6 +269,16 @@ module kells_slice (
     wire [127:0] so_word2;
     wire [127:0] so_word3;
     wire         so_hold;
+    wire         st_valid;
+    wire [7:0]   st_desc;
+    wire [7:0]   st_blk;
+    wire [3:0]   st_halves;
+    wire         st_whole;
+    wire [127:0] st_word0;
+    wire [127:0] st_word1;
+    wire [127:0] st_word2;
+    wire [127:0] st_word3;
+    wire         st_hold;
     wire         s3_valid;
     wire [7:0]   s3_desc;
     wire [7:0]   s3_blk;
@@ -445,6 +455,16 @@ module kells_slice (
         .so_word2        (so_word2),
         .so_word3        (so_word3),
         .so_hold         (so_hold),
+        .st_valid        (st_valid),
+        .st_desc         (st_desc),
+        .st_blk          (st_blk),
+        .st_halves       (st_halves),
+        .st_whole        (st_whole),
+        .st_word0        (st_word0),
+        .st_word1        (st_word1),
+        .st_word2        (st_word2),
+        .st_word3        (st_word3),
+        .st_hold         (st_hold),
         .s3_valid        (s3_valid),
         .s3_desc         (s3_desc),
         .s3_blk          (s3_blk),
@@ -663,6 +683,16 @@ module kells_slice (
         .so_word2        (so_word2),
         .so_word3        (so_word3),
         .so_hold         (so_hold),
+        .st_valid        (st_valid),
+        .st_desc         (st_desc),
+        .st_blk          (st_blk),
+        .st_halves       (st_halves),
+        .st_whole        (st_whole),
+        .st_word0        (st_word0),
+        .st_word1        (st_word1),
+        .st_word2        (st_word2),
+        .st_word3        (st_word3),
+        .st_hold         (st_hold),
         .s3_valid        (s3_valid),
         .s3_desc         (s3_desc),
         .s3_blk          (s3_blk),
