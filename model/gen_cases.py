@@ -842,7 +842,7 @@ def fra_latency(rng):
                 harness.model.sync()
     # the latency_multi run's shapes that meet the limit, into every slice position:
     # three to six pieces whose offset-0 piece ends within the first stripped beat,
-    # another datagram's offset-0 fragment before the last fragment, an offset-0 piece
+    # one or two other datagrams' offset-0 fragments before the last fragment, an offset-0 piece
     # of 8 or 16 bytes under a 28- to 36-byte tunnel at IHL 13 to 15, completion by a
     # walk with the offset-0 piece last, and a last fragment whose hint a walk hint's
     # held grant keeps down
@@ -1126,7 +1126,7 @@ LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleave
 # the shapes of LATENCY_MULTI_SENDERS that the latency run sends too
 LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head, multi_short_head,
                            multi_walk_completion, multi_four_pieces, multi_five_pieces, multi_six_pieces,
-                           multi_hint_window)
+                           multi_hint_window, multi_two_heads_between)
 
 
 def fra_latency_multi(rng):
@@ -2874,6 +2874,33 @@ def slice_overlap(rng):
                 script.idle(LATENCY_QUIET)
             harness.send(0, first.frame(48, data[48:], 0))
             harness.send(0, other.frame(64, other_data[64:], 0))
+            harness.sync()
+    harness.counters()
+
+    # The third copy: A's offset-0 fragment [0,48), then B's and C's, which move A's copy
+    # to the third entry, then X = [24,40) of A with other bytes, which drops the third
+    # copy (base: X's bytes win), then the last fragments of A, B and C. And the same
+    # without X: A's head comes from the third copy. Each fragment is written before the
+    # next header, so that each offset-0 header finds the copies whole.
+    for kind in ("erspan2_bare", "vxlan"):
+        for overlap in (True, False):
+            protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+            first = keys.next(protocol, data, apart=False)
+            others = []
+            for _ in range(2):
+                protocol, other_data = tunnel_datagram(rng, "vxlan", rng.randrange(60, 200))
+                others.append((keys.next(protocol, other_data, apart=False), other_data))
+            harness.send(0, first.frame(0, data[:48], 1))
+            script.idle(LATENCY_QUIET)
+            for other, other_data in others:
+                harness.send(0, other.frame(0, other_data[:64], 1))
+                script.idle(LATENCY_QUIET)
+            if overlap:
+                harness.send(0, first.frame(24, inner_frame(rng, 16), 1))
+                script.idle(LATENCY_QUIET)
+            harness.send(0, first.frame(48, data[48:], 0))
+            for other, other_data in others:
+                harness.send(0, other.frame(64, other_data[64:], 0))
             harness.sync()
     harness.counters()
 
