@@ -716,16 +716,31 @@ runs them in the four-state simulator.
        datagrams over 18 (18 to 22, 132 of 144, at commit 3d21886). The
        listed ``latency`` run sends the shape too, and the slice's
        ``overlap`` run the older copy with and without a fragment over its
-       piece. A head behind two other datagrams' offset-0 fragments still
-       comes from the banks: 18 to 22 cycles, 54 of 72 over 18; each
-       further head would need one more copy entry, about 563 flops a
-       slice. A head whose older copy a fragment of another key in its set
-       dropped comes from the banks too; no run measures it.
+       piece. Two other datagrams' offset-0 fragments between: the copies
+       held the other two heads, and the reader read A's head descriptor
+       in the start cycle (cycle 10), asked for word 0 in cycle 12 and
+       lost a cycle to each bank clash with the writer's words of the last
+       fragment: 18 to 22 cycles, 54 of 72 over 18 (commit d7cdec3). A
+       descriptor read from the compare stage leaves the first beat in
+       cycle 19 under a 36-byte tunnel (estimate); a replacement that
+       keeps the oldest open head moves the miss to the middle datagram
+       (reasoning; not run).
+       The writer keeps a third copy: a shift that finds the older copy
+       valid moves it to a third entry (554 flops a slice on a clock
+       gate, 2 more on the writer's and reader's gated clocks), with the
+       older copy's drops by its own set, end and descriptor: 15 to 17
+       cycles, 0 of 72 over 18, no other datagram of the run changed. The
+       listed ``latency`` run sends the shape too (1,824 datagrams, 15 to
+       18), and the slice's ``overlap`` run the third copy with and
+       without a fragment over its piece. A head behind three or more
+       other heads, or whose older or third copy a fragment of its set
+       dropped, comes from the banks; no run measures it.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``);
        ``kells_fra_tb +test=latency``; ``kells_slice_tb +test=overlap``
      - one other head: pass, ``latency_multi`` shape (commit 2292b59),
        ``latency`` and ``overlap`` in both revisions (commit 2292b59); two
-       other heads: open, not fixed, fails, listed (commit 2292b59)
+       other heads: pass, ``latency_multi`` shape (commit 9281285),
+       ``latency`` and ``overlap`` in both revisions (commit 2f1f2f9)
    * - DR-51
      - An offset-0 piece [0,8) or [0,16) under a 28- to 36-byte tunnel,
        last fragment at IHL 13 to 15: the first beat needs the last

@@ -518,13 +518,12 @@ Known limits and listed misses
      - the split was set after measurement, 0.6 % slice and 2.4 % top
        (DR-32); top 2.398 %, slice 0.42 %
      - M4
-   * - last-fragment latency (DR-50, DR-63, DR-67)
+   * - last-fragment latency (DR-63, DR-67)
      - over the requirement's 18 cycles for a last fragment right behind
-       its datagram's walking fragment, four pieces at one fragment every
-       4 cycles, and a head that neither of the writer's two copies holds:
-       24 cycles at worst (*KELLS-FRA specification and plan*, section
-       "Latency budget")
-     - ``make bench-misses``, ``latency_multi`` (run R37)
+       its datagram's walking fragment and four pieces at one fragment
+       every 4 cycles: 24 cycles at worst (*KELLS-FRA specification and
+       plan*, section "Latency budget")
+     - ``make bench-misses``, ``latency_multi`` (run R37; commit 9281285)
    * - egress chained grant (DR-56)
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,

@@ -483,11 +483,11 @@ Slice operation
    and every owned chain.
    The writer keeps a copy of the last stored offset-0 fragment's first four
    words, or of all its words when it is shorter, with its descriptor,
-   first block and length, and an older copy: the copy that a new offset-0
-   fragment of another key replaced. When a datagram's head piece is the
-   fragment of either copy, the copied words enter the reader's packer one
-   a cycle from the start of the job, and the fetch of the piece starts at
-   word 4. A fetched word may enter the packer in the cycle of the copy's
+   first block and length, an older copy (the copy that a new offset-0
+   fragment of another key replaced) and a third copy (the older copy that
+   that shift moved). When a datagram's head piece is the fragment of any
+   copy, the copied words enter the reader's packer one a cycle from the
+   start of the job, and the fetch of the piece starts at word 4. A fetched word may enter the packer in the cycle of the copy's
    last half word, behind it. The writer also records the second piece:
    the fragment of the copy's key with MF set that it stores after the
    copied one and that starts where the copied one ends (descriptor, first
@@ -659,6 +659,15 @@ key that replaces a whole, valid copy moves the copy here (``so_shift``),
 unless ``so_hold`` is high or the fragment takes the copy's descriptor. A
 stored fragment of the older copy's set that starts below its end, or that
 takes its descriptor, clears ``so_valid``; the set stands for the key.
+
+The third copy: ``st_valid``, ``st_desc``, ``st_blk``, ``st_halves``,
+``st_whole`` and ``st_word0`` to ``st_word3``, with ``st_hold`` back
+(comb, the reader is injecting it). A ``so_shift`` that finds the older
+copy valid moves it here (``st_shift``), unless ``st_hold`` is high or the
+new fragment drops the older copy. A stored fragment of the third copy's
+set that starts below its end, or that takes its descriptor, clears
+``st_valid``. The reader takes a head from the last copy first, then the
+older, then the third.
 
 Second-piece record (``u_bufwr`` to ``u_reader``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -995,6 +1004,10 @@ Unit            Group                                  Entries     Enable       
 ``u_bufwr``     older copy ``so_word0..3``,            1 x 554     ``so_shift``: a whole copy moves to the     1
                 ``so_desc``, ``so_blk``,                           older entry
                 ``so_halves``, ``so_whole``, set,
+                length
+``u_bufwr``     third copy ``st_word0..3``,            1 x 554     ``st_shift``: the older copy moves to the   1
+                ``st_desc``, ``st_blk``,                           third entry
+                ``st_halves``, ``st_whole``, set,
                 length
 ``u_bufwr``     second-piece record ``sp_desc``,       1 x 47      ``sp_take``                                 1
                 ``sp_blk``, ``sp_len``, ``sp_end``

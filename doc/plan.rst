@@ -651,7 +651,7 @@ test enable on ``scan_en``, so shift clocks every flop.
    * - ``u_cg_mem`` in each of the seven macro wrappers
      - the macro's clock, below the unit's root gate
      - the macro's ``ce``
-   * - 330 storage gates of the slice's units, below their root gates
+   * - 336 storage gates of the slice's units, below their root gates
      - storage written seldom, one group of flops per gate (*KELLS-FRA
        microarchitecture*, section "Storage clock gates")
      - the group's write condition
@@ -963,38 +963,46 @@ next cycle when it starts where the second piece ends. Without the record
 the start cycle reads the old tail, which follows the head when it starts
 where the head ends.
 
-The writer keeps two copies: the last stored offset-0 fragment's, and the
-one before it. A new offset-0 fragment of another key that replaces a
-whole copy moves that copy to the older entry. The reader takes a head
-from either copy. A stored fragment of the older copy's set that starts
-below its end, or that takes its descriptor again, drops the older copy;
-the set stands for the key, so a fragment of another key in that set
-drops it too. A head in neither copy is read from the banks: the
-completion reaches the reader in cycle 10, the descriptor read takes one
-cycle and the banks give one word a cycle after it. This is the case for a
-head behind two other datagrams' offset-0 fragments (18 to 22 cycles in
-the table below), and for a head whose older copy a fragment of its set
-has dropped, which no run measures. Each further datagram's head between a
-head and its last fragment would need one more copy entry, about 563 flops
-a slice, so the plan keeps two.
+The writer keeps three copies: the last stored offset-0 fragment's, the
+one before it and the one before that. A new offset-0 fragment of another
+key that replaces a whole copy moves that copy to the older entry and the
+older copy to the third. The reader takes a head from any copy. A stored
+fragment of the older or the third copy's set that starts below its end,
+or that takes its descriptor again, drops that copy; the set stands for
+the key, so a fragment of another key in that set drops it too. A head in
+no copy is read from the banks. The completion reaches the reader in cycle
+10 and reads the head's descriptor then, the fetch asks for word 0 in
+cycle 12, and the banks give one word a cycle; a word that the writer
+writes into the same bank in that cycle costs a cycle more. Under a
+36-byte tunnel the first beat needs four bank reads, so it reaches ``egP``
+in cycle 20, or 22 with two clashes, against 15 to 17 from a copy (two
+other heads between, ``make bench-misses`` at commits d7cdec3 and
+9281285). A descriptor read from the last header's compare stage in cycle
+9 would still leave the first bank read in cycle 11 and the first beat in
+cycle 19 under a 36-byte tunnel (estimate). The banks serve a head behind
+three or more other datagrams' offset-0 fragments, and a head whose older
+or third copy a fragment of its set has dropped; no run measures either.
+Each further datagram's head between a head and its last fragment needs
+one more copy entry, 554 flops a slice on its own clock gate, so the plan
+keeps three.
 
 The block bench's ``latency`` run sends every tunnel header length from 12
 to 36 bytes, offset-0 pieces with 1 to 8, 24, 64 and 256 inner bytes
 (rounded up to whole 8-byte units), IHL 5 and 15 on the last fragment and
 a last fragment of one byte or of 64 to 200 bytes, to every slice
-position, and in each position four datagrams whose last fragment
-arrives on the port after the offset-0 fragment's. It also sends the
+position, and in each position four datagrams whose last fragment arrives
+on the port after the offset-0 fragment's. It also sends the
 ``latency_multi`` shapes below that meet the requirement, but the
-fragments on three ports: three to six pieces, another datagram's
-offset-0 fragment before the last fragment, offset-0 pieces of 8 or 16
+fragments on three ports: three to six pieces, one or two other datagrams'
+offset-0 fragments before the last fragment, offset-0 pieces of 8 or 16
 bytes under 28- to 36-byte tunnels at IHL 13 to 15, completion by a walk,
-and a last fragment whose own hint a walk hint's held grant keeps down.
-In the four-state simulator (run R37) it measures 15 to 18 cycles for
-every datagram, 18 at worst in every slice position.
+and a last fragment whose own hint a walk hint's held grant keeps down. In
+the four-state simulator it measures 15 to 18 cycles for each of its 1,824
+datagrams (commit 2f1f2f9).
 
 The budget covers a datagram that completes in order, or by a walk whose
 list holds the offset-0 fragment and one older piece, whose head piece is
-the offset-0 fragment in one of the writer's two copies, whose first
+the offset-0 fragment in one of the writer's three copies, whose first
 stripped beat needs no piece after the third but an old tail that follows
 the recorded pieces, and whose egress port the hint names. No walk of the
 datagram may be open when its last fragment's header reaches the context
@@ -1003,7 +1011,8 @@ whose first beat needs the third piece meet it only when the third
 piece's append has run a cycle before the completion reaches the reader.
 The block bench's ``latency_multi`` run sends the shapes below into every
 slice position, one datagram at a time, and ``make bench-misses`` (run
-R37) measures (worst cycle in every slice position):
+R37; the last row at commit 9281285, where every other datagram measures
+as in R37) measures (worst cycle in every slice position):
 
 .. list-table:: Shapes of the ``latency_multi`` run
    :header-rows: 1
@@ -1075,15 +1084,13 @@ R37) measures (worst cycle in every slice position):
      - 24 of 72
    * - two other datagrams' offset-0 fragments into the same slice between
        the head and the last fragment (tunnels of 12, 16 and 36 bytes,
-       heads of 48 bytes or the shortest): the copies hold the other two
-       heads, so the reader reads the head's descriptor in the job's start
-       cycle and its first words from the banks
-     - 18 to 22
-     - 54 of 72
+       heads of 48 bytes or the shortest): the head comes from the third
+       copy
+     - 15 to 17
+     - 0 of 72
 
-The last fragment right behind a walk, four pieces at one fragment every
-4 cycles and two other heads between a head and its last fragment are
-open misses.
+The last fragment right behind a walk and four pieces at one fragment
+every 4 cycles are open misses.
 ``latency_multi`` stays out of the sign-off's bench lists while it fails.
 The listed ``latency`` run sends the shapes without a miss too, all but
 the datagrams on three ports. A datagram whose first beat needs a piece
@@ -1404,8 +1411,8 @@ these figures, each on a line ``FIGURE name value``.
        edge at which ``egP_tvalid`` is high with the frame's first beat;
        a line per datagram, and the figure line, the run's worst, at its
        end
-     - at most 18, worst over the run; measured 15 to 18, 18 at worst in
-       every slice position (run R37)
+     - at most 18, worst over the run; measured 15 to 18 over 1,824
+       datagrams (commit 2f1f2f9)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
@@ -1564,6 +1571,16 @@ clocks. None of them clocks at idle. Their leakage is about 8 uW for the
 block (estimate: about 2 nW a flop at TT, the kit's ``DFFHQNx1``), under
 0.01 points of the ratio; their multiplexers and compares are not
 estimated, and no power run has measured the change.
+
+The third offset-0 copy (commit 9281285) adds 556 flops a slice in the
+RTL: 554 in a storage group on its own clock gate (``u_cg_st``, open only
+when a new offset-0 fragment moves a valid older copy), and 2 on the
+writer's and reader's gated clocks (``st_valid`` and the injector's second
+select bit). None of them clocks at idle. Their leakage is about 7 uW for
+the block (estimate, at 2 nW a flop), under 0.01 points of the ratio
+against run M8's 14.20 % (16.57 mW idle, 116.68 mW load); the third copy's
+multiplexers and compare are not estimated, and no power run has
+measured the change.
 
 ``make idle-power`` runs the workload on the final netlists of both levels
 and reports standard-cell power at TT for each window. On layout L2 the
