@@ -732,15 +732,16 @@ runs them in the four-state simulator.
        cycles, 0 of 72 over 18, no other datagram of the run changed. The
        listed ``latency`` run sends the shape too (1,824 datagrams, 15 to
        18), and the slice's ``overlap`` run the third copy with and
-       without a fragment over its piece. A head behind three or more
+       without a fragment over its piece, and held against a shift while
+       the reader injects it. A head behind three or more
        other heads, or whose older or third copy a fragment of its set
        dropped, comes from the banks; no run measures it.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``);
        ``kells_fra_tb +test=latency``; ``kells_slice_tb +test=overlap``
      - one other head: pass, ``latency_multi`` shape (commit 2292b59),
        ``latency`` and ``overlap`` in both revisions (commit 2292b59); two
-       other heads: pass, ``latency_multi`` shape (commit 9281285),
-       ``latency`` and ``overlap`` in both revisions (commit 2f1f2f9)
+       other heads: pass, ``latency_multi`` shape, ``latency`` and
+       ``overlap`` in both revisions (commit d5dfe76)
    * - DR-51
      - An offset-0 piece [0,8) or [0,16) under a 28- to 36-byte tunnel,
        last fragment at IHL 13 to 15: the first beat needs the last
