@@ -2877,56 +2877,6 @@ def slice_overlap(rng):
             harness.sync()
     harness.counters()
 
-    # The third copy: A's offset-0 fragment [0,48), then B's and C's, which move A's copy
-    # to the third entry, then X = [24,40) of A with other bytes, which drops the third
-    # copy (base: X's bytes win), then the last fragments of A, B and C. And the same
-    # without X: A's head comes from the third copy. Each fragment is written before the
-    # next header, so that each offset-0 header finds the copies whole.
-    for kind in ("erspan2_bare", "vxlan"):
-        for overlap in (True, False):
-            protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
-            first = keys.next(protocol, data, apart=False)
-            others = []
-            for _ in range(2):
-                protocol, other_data = tunnel_datagram(rng, "vxlan", rng.randrange(60, 200))
-                others.append((keys.next(protocol, other_data, apart=False), other_data))
-            harness.send(0, first.frame(0, data[:48], 1))
-            script.idle(LATENCY_QUIET)
-            for other, other_data in others:
-                harness.send(0, other.frame(0, other_data[:64], 1))
-                script.idle(LATENCY_QUIET)
-            if overlap:
-                harness.send(0, first.frame(24, inner_frame(rng, 16), 1))
-                script.idle(LATENCY_QUIET)
-            harness.send(0, first.frame(48, data[48:], 0))
-            for other, other_data in others:
-                harness.send(0, other.frame(64, other_data[64:], 0))
-            harness.sync()
-    # The third copy held: A's last fragment of 1 to 16 bytes, then D's offset-0 fragment
-    # 0 to 3 cycles behind it, while the reader injects A's head from the third copy. D's
-    # fragment moves C's copy to the older entry, and B's copy stays in the third.
-    for kind in ("erspan2_bare", "vxlan"):
-        for delay in range(4):
-            protocol, data = sized_datagram(rng, kind, 48 + rng.randrange(1, 17))
-            first = keys.next(protocol, data, apart=False)
-            others = []
-            for _ in range(3):
-                protocol, other_data = tunnel_datagram(rng, "vxlan", rng.randrange(60, 200))
-                others.append((keys.next(protocol, other_data, apart=False), other_data))
-            harness.send(0, first.frame(0, data[:48], 1))
-            script.idle(LATENCY_QUIET)
-            for other, other_data in others[:2]:
-                harness.send(0, other.frame(0, other_data[:64], 1))
-                script.idle(LATENCY_QUIET)
-            harness.send(0, first.frame(48, data[48:], 0))
-            script.idle(delay)
-            harness.send(0, others[2][0].frame(0, others[2][1][:64], 1))
-            script.idle(LATENCY_QUIET)
-            for other, other_data in (others[2], others[0], others[1]):
-                harness.send(0, other.frame(64, other_data[64:], 0))
-            harness.sync()
-    harness.counters()
-
     # C = [16,24) after the recorded second piece B = [16,32) trims B to [24,32), and B
     # stays the old tail: the record is dropped, and B's descriptor is read
     for kind in ("erspan2_bare", "vxlan"):
@@ -3107,6 +3057,57 @@ def slice_overlap(rng):
     harness.send(0, datagram.frame(512, data[512:768], 1))
     harness.send(0, datagram.frame(1536, data[1536:], 0))
     harness.sync()
+    harness.counters()
+
+    # The third copy: A's offset-0 fragment [0,48), then B's and C's, which move A's copy
+    # to the third entry, then X = [24,40) of A with other bytes, which drops the third
+    # copy (base: X's bytes win), then the last fragments of A, B and C. And the same
+    # without X: A's head comes from the third copy. Each fragment is written before the
+    # next header, so that each offset-0 header finds the copies whole.
+    for kind in ("erspan2_bare", "vxlan"):
+        for overlap in (True, False):
+            protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+            first = keys.next(protocol, data, apart=False)
+            others = []
+            for _ in range(2):
+                protocol, other_data = tunnel_datagram(rng, "vxlan", rng.randrange(60, 200))
+                others.append((keys.next(protocol, other_data, apart=False), other_data))
+            harness.send(0, first.frame(0, data[:48], 1))
+            script.idle(LATENCY_QUIET)
+            for other, other_data in others:
+                harness.send(0, other.frame(0, other_data[:64], 1))
+                script.idle(LATENCY_QUIET)
+            if overlap:
+                harness.send(0, first.frame(24, inner_frame(rng, 16), 1))
+                script.idle(LATENCY_QUIET)
+            harness.send(0, first.frame(48, data[48:], 0))
+            for other, other_data in others:
+                harness.send(0, other.frame(64, other_data[64:], 0))
+            harness.sync()
+    # The third copy held: A's last fragment of 1 to 16 bytes, then D's offset-0 fragment
+    # 0 to 3 cycles behind it, while the reader injects A's head from the third copy. D's
+    # fragment moves C's copy to the older entry; B's copy moves to the third entry once
+    # the reader has injected A's head, and is lost while the reader injects it.
+    for kind in ("erspan2_bare", "vxlan"):
+        for delay in range(4):
+            protocol, data = sized_datagram(rng, kind, 48 + rng.randrange(1, 17))
+            first = keys.next(protocol, data, apart=False)
+            others = []
+            for _ in range(3):
+                protocol, other_data = tunnel_datagram(rng, "vxlan", rng.randrange(60, 200))
+                others.append((keys.next(protocol, other_data, apart=False), other_data))
+            harness.send(0, first.frame(0, data[:48], 1))
+            script.idle(LATENCY_QUIET)
+            for other, other_data in others[:2]:
+                harness.send(0, other.frame(0, other_data[:64], 1))
+                script.idle(LATENCY_QUIET)
+            harness.send(0, first.frame(48, data[48:], 0))
+            script.idle(delay)
+            harness.send(0, others[2][0].frame(0, others[2][1][:64], 1))
+            script.idle(LATENCY_QUIET)
+            for other, other_data in (others[2], others[0], others[1]):
+                harness.send(0, other.frame(64, other_data[64:], 0))
+            harness.sync()
     harness.counters()
     harness.finish()
     return script
