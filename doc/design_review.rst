@@ -733,15 +733,21 @@ runs them in the four-state simulator.
        listed ``latency`` run sends the shape too (1,824 datagrams, 15 to
        18), and the slice's ``overlap`` run the third copy with and
        without a fragment over its piece, and held against a shift while
-       the reader injects it. A head behind three or more
-       other heads, or whose older or third copy a fragment of its set
-       dropped, comes from the banks; no run measures it.
+       the reader injects it. The placed slice (``make slice``, ideal
+       clocks, RTL of commit 9281285) has setup WNS -1.0 ps at SS, one
+       path (``u_reader.frame_beats`` to ``x_data[29]``, no register of
+       the third copy in its cone); the third copy's hit compare lies in
+       the side cones of the next paths, to ``u_reader.chain_block``
+       (+40.0 ps) and ``u_reader.halves_left`` (+49.0 ps). No placement
+       of commit d7cdec3 ran beside it. A head behind three or more other
+       heads, or whose older or third copy a fragment of its set dropped,
+       comes from the banks; no run measures it.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``);
        ``kells_fra_tb +test=latency``; ``kells_slice_tb +test=overlap``
      - one other head: pass, ``latency_multi`` shape (commit 2292b59),
        ``latency`` and ``overlap`` in both revisions (commit 2292b59); two
        other heads: pass, ``latency_multi`` shape, ``latency`` and
-       ``overlap`` in both revisions (commit d5dfe76)
+       ``overlap`` in both revisions (commit 093c183)
    * - DR-51
      - An offset-0 piece [0,8) or [0,16) under a 28- to 36-byte tunnel,
        last fragment at IHL 13 to 15: the first beat needs the last
