@@ -651,7 +651,7 @@ test enable on ``scan_en``, so shift clocks every flop.
    * - ``u_cg_mem`` in each of the seven macro wrappers
      - the macro's clock, below the unit's root gate
      - the macro's ``ce``
-   * - 330 storage gates of the slice's units, below their root gates
+   * - 336 storage gates of the slice's units, below their root gates
      - storage written seldom, one group of flops per gate (*KELLS-FRA
        microarchitecture*, section "Storage clock gates")
      - the group's write condition
@@ -968,40 +968,49 @@ where the head ends. An old tail that the start cycle does not read is
 reached by the walk from the head, one descriptor in 2 cycles beside the
 sequencer.
 
-The writer keeps two copies: the last stored offset-0 fragment's, and the
-one before it. A new offset-0 fragment of another key that replaces a
-whole copy moves that copy to the older entry. The reader takes a head
-from either copy. A stored fragment of the older copy's set that starts
-below its end, or that takes its descriptor again, drops the older copy;
-the set stands for the key, so a fragment of another key in that set
-drops it too. A head in neither copy is read from the banks: the
-completion reaches the reader in cycle 10, the descriptor read takes one
-cycle and the banks give one word a cycle after it. This is the case for a
-head behind two other datagrams' offset-0 fragments (18 to 22 cycles in
-the table below), and for a head whose older copy a fragment of its set
-has dropped, which no run measures. Each further datagram's head between a
-head and its last fragment would need one more copy entry, about 563 flops
-a slice, so the plan keeps two.
+The writer keeps three copies: the last stored offset-0 fragment's, the
+one before it and the one before that. A new offset-0 fragment of another
+key that replaces a whole copy moves that copy to the older entry and the
+older copy to the third. The reader takes a head from any copy. A stored
+fragment of the older or the third copy's set that starts below its end,
+or that takes its descriptor again, drops that copy; the set stands for
+the key, so a fragment of another key in that set drops it too. A head in
+no copy is read from the banks. The completion reaches the reader in cycle
+10 and reads the head's descriptor then, the fetch asks for word 0 in
+cycle 12, and the banks give one word a cycle; a word that the writer
+writes into the same bank in that cycle costs a cycle more. Under a
+36-byte tunnel the first beat needs four bank reads, so it reaches ``egP``
+in cycle 20, or 22 with two clashes, against 15 to 17 from a copy (two
+other heads between, ``make bench-misses`` at commits d7cdec3 and
+9281285). A descriptor read from the last header's compare stage in cycle
+9 would still leave the first bank read in cycle 11 and the first beat in
+cycle 19 under a 36-byte tunnel (estimate). The banks serve a head behind
+three or more other datagrams' offset-0 fragments, and a head whose older
+or third copy a fragment of its set has dropped; no run measures either.
+Each further datagram's head between a head and its last fragment needs
+one more copy entry, 554 flops a slice on its own clock gate, so the plan
+keeps three.
 
 The block bench's ``latency`` run sends every tunnel header length from 12
 to 36 bytes, offset-0 pieces with 1 to 8, 24, 64 and 256 inner bytes
 (rounded up to whole 8-byte units), IHL 5 and 15 on the last fragment and
 a last fragment of one byte or of 64 to 200 bytes, to every slice
-position, and in each position four datagrams whose last fragment
-arrives on the port after the offset-0 fragment's. It also sends the
+position, and in each position four datagrams whose last fragment arrives
+on the port after the offset-0 fragment's. It also sends the
 ``latency_multi`` shapes below that meet the requirement, but the
-fragments on three ports: three to six pieces, another datagram's
-offset-0 fragment before the last fragment, offset-0 pieces of 8 or 16
+fragments on three ports: three to six pieces, one or two other datagrams'
+offset-0 fragments before the last fragment, offset-0 pieces of 8 or 16
 bytes under 28- to 36-byte tunnels at IHL 13 to 15, completion by a walk,
 a last fragment whose own hint a walk hint's held grant keeps down, and
 four and five pieces at one fragment every 4 cycles. In the four-state
-simulator (``make eco-benches`` at commit b42a504) it measures 15 to 18
-cycles for every datagram, 18 at worst in every slice position, in both
-revisions.
+simulator it measures 15 to 18 cycles for each of its LATCOUNT
+datagrams, 18 at worst in every slice position, in both revisions
+(``make eco-benches`` at the merge of the paced-pieces and third-copy
+changes).
 
 The budget covers a datagram that completes in order, or by a walk whose
 list holds the offset-0 fragment and one older piece, whose head piece is
-the offset-0 fragment in one of the writer's two copies, whose first
+the offset-0 fragment in one of the writer's three copies, whose first
 stripped beat needs no piece after the third but an old tail that follows
 the recorded pieces, and whose egress port the hint names. No walk of the
 datagram may be open when its last fragment's header reaches the context
@@ -1010,8 +1019,9 @@ that needs the third piece meets it when the writer's records hold the
 second and third pieces, whether or not the third piece's append has
 run.
 The block bench's ``latency_multi`` run sends the shapes below into every
-slice position, one datagram at a time, and ``make bench-misses`` at
-commit b42a504 measures (worst cycle in every slice position):
+slice position, one datagram at a time, and ``make bench-misses`` at the
+merge of the paced-pieces and third-copy changes measures (worst cycle in
+every slice position):
 
 .. list-table:: Shapes of the ``latency_multi`` run
    :header-rows: 1
@@ -1090,14 +1100,12 @@ commit b42a504 measures (worst cycle in every slice position):
      - 0 of 36
    * - two other datagrams' offset-0 fragments into the same slice between
        the head and the last fragment (tunnels of 12, 16 and 36 bytes,
-       heads of 48 bytes or the shortest): the copies hold the other two
-       heads, so the reader reads the head's descriptor in the job's start
-       cycle and its first words from the banks
-     - 18 to 22
-     - 54 of 72
+       heads of 48 bytes or the shortest): the head comes from the third
+       copy
+     - 15 to 17
+     - 0 of 72
 
-The last fragment right behind a walk and two other heads between a head
-and its last fragment are open misses.
+The last fragment right behind a walk is an open miss.
 ``latency_multi`` stays out of the sign-off's bench lists while it fails.
 The listed ``latency`` run sends the shapes without a miss too, all but
 the datagrams on three ports. A datagram whose first beat needs a piece
@@ -1423,8 +1431,9 @@ these figures, each on a line ``FIGURE name value``.
        edge at which ``egP_tvalid`` is high with the frame's first beat;
        a line per datagram, and the figure line, the run's worst, at its
        end
-     - at most 18, worst over the run; measured 15 to 18, 18 at worst in
-       every slice position (``make eco-benches`` at commit b42a504)
+     - at most 18, worst over the run; measured 15 to 18 over LATCOUNT
+       datagrams (``make eco-benches`` at the merge of the paced-pieces and
+       third-copy changes)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
@@ -1583,6 +1592,16 @@ clocks. None of them clocks at idle. Their leakage is about 8 uW for the
 block (estimate: about 2 nW a flop at TT, the kit's ``DFFHQNx1``), under
 0.01 points of the ratio; their multiplexers and compares are not
 estimated, and no power run has measured the change.
+
+The third offset-0 copy (commit 9281285) adds 556 flops a slice in the
+RTL: 554 in a storage group on its own clock gate (``u_cg_st``, open only
+when a new offset-0 fragment moves a valid older copy), and 2 on the
+writer's and reader's gated clocks (``st_valid`` and the injector's second
+select bit). None of them clocks at idle. Their leakage is about 7 uW for
+the block (estimate, at 2 nW a flop), under 0.01 points of the ratio
+against run M8's 14.20 % (16.57 mW idle, 116.68 mW load); the third copy's
+multiplexers and compare are not estimated, and no power run has
+measured the change.
 
 ``make idle-power`` runs the workload on the final netlists of both levels
 and reports standard-cell power at TT for each window. On layout L2 the
