@@ -1003,7 +1003,7 @@ offset-0 fragments before the last fragment, offset-0 pieces of 8 or 16
 bytes under 28- to 36-byte tunnels at IHL 13 to 15, completion by a walk,
 a last fragment whose own hint a walk hint's held grant keeps down, and
 four and five pieces at one fragment every 4 cycles. In the four-state
-simulator it measures 15 to 18 cycles for each of its LATCOUNT
+simulator it measures 15 to 18 cycles for each of its 1,932
 datagrams, 18 at worst in every slice position, in both revisions
 (``make eco-benches`` at the merge of the paced-pieces and third-copy
 changes).
@@ -1431,7 +1431,7 @@ these figures, each on a line ``FIGURE name value``.
        edge at which ``egP_tvalid`` is high with the frame's first beat;
        a line per datagram, and the figure line, the run's worst, at its
        end
-     - at most 18, worst over the run; measured 15 to 18 over LATCOUNT
+     - at most 18, worst over the run; measured 15 to 18 over 1,932
        datagrams (``make eco-benches`` at the merge of the paced-pieces and
        third-copy changes)
 
