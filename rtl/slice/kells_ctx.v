@@ -4,7 +4,9 @@
 // compares both keys in the cycle the data returns, computes the new entry and
 // writes it back in the slot three cycles after its read, which no other
 // requester ever takes. Evictions, result writes and scanner reads use the
-// slots that headers leave free.
+// slots that headers leave free. A header of a set whose walk is open issues
+// once the walk's result is offered or is offered in the next cycle, and the
+// compare stage forwards that result.
 module kells_ctx (
     input  wire         clk,
     input  wire         rst,
@@ -45,6 +47,8 @@ module kells_ctx (
     input  wire [7:0]   or_set,
     input  wire         or_way,
     input  wire [127:0] or_entry,
+    input  wire         or_next,
+    input  wire [7:0]   or_next_set,
 
     // in-order completions to the reader
     output reg          cc_valid,
@@ -253,7 +257,9 @@ module kells_ctx (
     // A set is pending from the end of its walk's update cycle to the end of
     // its result write. Each slot looks its set up when the header is
     // written and then follows walk starts and result writes. The scanner's
-    // bit is looked up one cycle ahead and tagged with its set.
+    // bit is looked up one cycle ahead and tagged with its set. A header that
+    // took a forwarded result can open a walk of that set in the cycle of the
+    // result write, so a walk start sets the bit over a result write.
     function set_pending;
         input [3:0]  valid;
         input [31:0] sets;
@@ -270,14 +276,14 @@ module kells_ctx (
     endfunction
 
     wire [31:0] walk_sets = {walk_set[3], walk_set[2], walk_set[1], walk_set[0]};
-    wire        push_pending = (set_pending(walk_valid, walk_sets, hdr_set) | (walk_start & (u_set == hdr_set)))
-                               & ~(or_write & (or_set == hdr_set));
+    wire        push_pending = (set_pending(walk_valid, walk_sets, hdr_set) & ~(or_write & (or_set == hdr_set)))
+                               | (walk_start & (u_set == hdr_set));
     reg         scan_pending;
     reg  [7:0]  scan_pending_set;
 
     always @(posedge clk) begin
-        scan_pending <= (set_pending(walk_valid, walk_sets, sv_set) | (walk_start & (u_set == sv_set)))
-                        & ~(or_write & (or_set == sv_set));
+        scan_pending <= (set_pending(walk_valid, walk_sets, sv_set) & ~(or_write & (or_set == sv_set)))
+                        | (walk_start & (u_set == sv_set));
         scan_pending_set <= sv_set;
     end
 
@@ -286,9 +292,14 @@ module kells_ctx (
     // until every walk of a header that arrived before it has written its
     // result; that walk's completion then reaches the reader first. A slot
     // keeps the number of the newest such walk and a flag, set when that
-    // walk's result is written, so the issue path reads only the flag.
+    // walk's result is written, so the issue path reads only the flag. A
+    // second flag is set while that walk is the only one left, and so the
+    // oldest open walk: the header may then issue once its result is offered
+    // now or in the next cycle and completes no datagram, since that walk
+    // then sends no completion.
     reg  [4:0] slot_need [0:3];
     reg  [3:0] older_walks_done;
+    reg  [3:0] older_walks_one;
     reg  [3:0] c_older;
     reg  [3:0] u_older;
 
@@ -297,6 +308,7 @@ module kells_ctx (
     wire       spacing_ok = (since_issue == 2'd3);
 
     wire [7:0] slot_set [0:3];
+    reg  [3:0] slot_result;
     reg  [3:0] same_older;
     reg  [3:0] any_older;
     reg  [3:0] eligible;
@@ -309,10 +321,29 @@ module kells_ctx (
         end
     endgenerate
 
+    // Result forwarding: the oldest open walk's result, which completes no
+    // datagram, is offered in the next cycle (or_next, with its set
+    // or_next_set). Results come in walk order, so the oldest slot, if its
+    // set is that result's set, waits for no other walk, and may issue: its
+    // read precedes the result write, which takes one of the next two cycles
+    // (the eviction register may take the first), before the header's
+    // write-back; the compare stage forwards the result. A header never
+    // issues while a result is offered on this path, so it never holds a
+    // result write back. A slot that would pass an older one waits for the
+    // result write, so that an older slot that the write frees is not passed
+    // again. Such a walk sends no completion, so a header with MF clear whose
+    // one older walk left is that walk may issue too.
+    // The oldest slot that may go is issued, so a forwarded oldest slot is
+    // the pick. Both picks are formed from registers, and or_next, which
+    // comes late from the ordering engine's walk, only selects between them.
+    reg  [3:0] forward_ok;
+    reg  [3:0] pick_base;
+
     always @(*) begin : issue_choice
         integer i;
         integer j;
         for (j = 0; j < 4; j = j + 1) begin
+            slot_result[j] = (or_next_set == slot_set[j]);
             same_older[j] = 1'b0;
             any_older[j] = 1'b0;
             for (i = 0; i < 4; i = i + 1) begin
@@ -326,15 +357,19 @@ module kells_ctx (
             eligible[j] = slot_valid[j] & ~slot_pending[j] & ~same_older[j]
                           & (~any_older[j] | slot[j][HQ_MF])
                           & (slot[j][HQ_MF] | older_walks_done[j]);
+            // the oldest slot, with the walk's result offered in the next cycle
+            forward_ok[j] = slot_valid[j] & ~any_older[j] & (~slot_pending[j] | slot_result[j])
+                            & (slot[j][HQ_MF] | older_walks_done[j] | older_walks_one[j]);
         end
         for (j = 0; j < 4; j = j + 1) begin
-            pick[j] = eligible[j];
+            pick_base[j] = eligible[j];
             for (i = 0; i < 4; i = i + 1) begin
                 if (eligible[i] & older[i][j]) begin
-                    pick[j] = 1'b0;
+                    pick_base[j] = 1'b0;
                 end
             end
         end
+        pick = (or_next & (|forward_ok)) ? forward_ok : pick_base;
     end
 
     wire [HQ_WIDTH-1:0] head = ({HQ_WIDTH{pick[0]}} & slot[0]) | ({HQ_WIDTH{pick[1]}} & slot[1])
@@ -365,6 +400,16 @@ module kells_ctx (
     endgenerate
 
     // slots, ages and pending bits
+    wire [4:0] walks_done_now = walks_done + {4'd0, or_write};
+    reg  [4:0] need_now [0:3];
+
+    always @(*) begin : need_choice
+        integer j;
+        for (j = 0; j < 4; j = j + 1) begin
+            need_now[j] = ((queue_push & free_slot[j]) | (walk_start & u_older[j])) ? walks_now : slot_need[j];
+        end
+    end
+
     always @(posedge clk) begin : slot_update
         integer i;
         integer j;
@@ -374,6 +419,7 @@ module kells_ctx (
             slot_valid <= (slot_valid & ~issued) | (free_slot & {4{queue_push}});
         end
         for (j = 0; j < 4; j = j + 1) begin
+            older_walks_one[j] <= ((need_now[j] - walks_done_now) == 5'd1);
             if (queue_push & free_slot[j]) begin
                 slot_pending[j] <= push_pending;
                 slot_need[j] <= walks_now;
@@ -381,8 +427,8 @@ module kells_ctx (
                                                       | ((walks_open == 5'd1) & or_write));
                 older[j] <= 4'd0;
             end else begin
-                slot_pending[j] <= (slot_pending[j] | (walk_start & (u_set == slot_set[j])))
-                                   & ~(or_write & (or_set == slot_set[j]));
+                slot_pending[j] <= (slot_pending[j] & ~(or_write & (or_set == slot_set[j])))
+                                   | (walk_start & (u_set == slot_set[j]));
                 if (walk_start & u_older[j]) begin
                     slot_need[j] <= walks_now;
                     older_walks_done[j] <= 1'b0;
@@ -504,18 +550,24 @@ module kells_ctx (
     wire         c_refused = c_hdr[HQ_REFUSED];
     wire         c_header = c_valid & ~c_scan;
 
-    // An eviction not yet written when this header read its set is applied here.
+    // An eviction not yet written when this header read its set is applied
+    // here, and so is a walk's result not yet written then: a header issues
+    // to a pending set only in the cycle before its result is offered, and
+    // the result stays offered (or_valid) until the cycle of its write.
     wire         forward_set = evict_write & (evict_set == c_set);
-    wire         c_valid0 = rdata0[88] & ~(forward_set & evict_mask[0]);
-    wire         c_valid1 = rdata1[88] & ~(forward_set & evict_mask[1]);
-    wire         c_hit0 = c_valid0 & (rdata0[87:0] == c_key);
-    wire         c_hit1 = c_valid1 & (rdata1[87:0] == c_key);
-    wire         c_equal0 = (c_offset == {1'b0, rdata0[125:114]});
-    wire         c_equal1 = (c_offset == {1'b0, rdata1[125:114]});
-    wire         c_beyond0 = (c_offset >= {1'b0, rdata0[125:114]});
-    wire         c_beyond1 = (c_offset >= {1'b0, rdata1[125:114]});
-    wire         c_final0 = c_hit0 & ~rdata0[89] & c_equal0;
-    wire         c_final1 = c_hit1 & ~rdata1[89] & c_equal1;
+    wire         forward_result = or_valid & (or_set == c_set);
+    wire [127:0] c_data0 = (forward_result & ~or_way) ? or_merged : rdata0;
+    wire [127:0] c_data1 = (forward_result & or_way) ? or_merged : rdata1;
+    wire         c_valid0 = c_data0[88] & ~(forward_set & evict_mask[0]);
+    wire         c_valid1 = c_data1[88] & ~(forward_set & evict_mask[1]);
+    wire         c_hit0 = c_valid0 & (c_data0[87:0] == c_key);
+    wire         c_hit1 = c_valid1 & (c_data1[87:0] == c_key);
+    wire         c_equal0 = (c_offset == {1'b0, c_data0[125:114]});
+    wire         c_equal1 = (c_offset == {1'b0, c_data1[125:114]});
+    wire         c_beyond0 = (c_offset >= {1'b0, c_data0[125:114]});
+    wire         c_beyond1 = (c_offset >= {1'b0, c_data1[125:114]});
+    wire         c_final0 = c_hit0 & ~c_data0[89] & c_equal0;
+    wire         c_final1 = c_hit1 & ~c_data1[89] & c_equal1;
     wire         c_complete = c_header & ~c_mf & ~c_refused & (c_final0 | c_final1);
 
     always @(posedge clk) begin
@@ -534,8 +586,8 @@ module kells_ctx (
         u_equal1 <= c_equal1;
         u_beyond0 <= c_beyond0;
         u_beyond1 <= c_beyond1;
-        u_entry0 <= rdata0;
-        u_entry1 <= rdata1;
+        u_entry0 <= c_data0;
+        u_entry1 <= c_data1;
     end
 
     // The completion's last descriptor word and the command's entry carry
@@ -551,10 +603,10 @@ module kells_ctx (
     // in-order completion, one cycle ahead of the append command
     // No command is loaded while a header is in compare or update, so the
     // append gets index oc_idx + oc_valid.
-    wire [7:0]   c_head = c_hit1 ? rdata1[105:98] : rdata0[105:98];
-    wire [7:0]   c_tail = c_hit1 ? rdata1[113:106] : rdata0[113:106];
-    wire [1:0]   c_port = c_hit1 ? rdata1[127:126] : rdata0[127:126];
-    wire         c_discard = c_hit1 ? rdata1[90] : rdata0[90];
+    wire [7:0]   c_head = c_hit1 ? c_data1[105:98] : c_data0[105:98];
+    wire [7:0]   c_tail = c_hit1 ? c_data1[113:106] : c_data0[113:106];
+    wire [1:0]   c_port = c_hit1 ? c_data1[127:126] : c_data0[127:126];
+    wire         c_discard = c_hit1 ? c_data1[90] : c_data0[90];
 
     // Walk hint: an offset-0 fragment that finds its key opens a walk (or, on
     // an empty list, appends), and may complete its datagram, so the reader
@@ -564,7 +616,7 @@ module kells_ctx (
     // A header that will walk sends its list's head in the update cycle, so
     // that the ordering engine, when idle, reads it before the command comes.
     wire         c_walk = c_header & ~c_refused
-                          & ((c_hit0 & (rdata0[89] | ~c_beyond0)) | (c_hit1 & (rdata1[89] | ~c_beyond1)));
+                          & ((c_hit0 & (c_data0[89] | ~c_beyond0)) | (c_hit1 & (c_data1[89] | ~c_beyond1)));
 
     always @(posedge clk) begin
         if (rst) begin
@@ -790,6 +842,20 @@ module kells_ctx (
     wire [5:0]   slot_grants = {clearing, w_valid, hdr_issue, evict_now, or_write, sv_take};
     wire [127:0] u_view0 = {u_entry0[127:89], u_valid0 & u_entry0[88], u_entry0[87:0]};
     wire [127:0] u_view1 = {u_entry1[127:89], u_valid1 & u_entry1[88], u_entry1[87:0]};
+    // a result still offered in the update cycle is written in this cycle or
+    // the next, after the shadow's view; the header saw it forwarded
+    wire         u_result = or_valid & (or_set == u_set);
+    wire [7:0]   u_expect0 = (u_result & ~or_way) ? signature(or_merged) : shadow0[u_set];
+    wire [7:0]   u_expect1 = (u_result & or_way) ? signature(or_merged) : shadow1[u_set];
+
+    // or_next announces the oldest open walk's result for the next cycle
+    reg        next_seen;
+    reg  [7:0] next_seen_set;
+
+    always @(posedge clk) begin
+        next_seen <= ~rst & or_next;
+        next_seen_set <= or_next_set;
+    end
 
     // A header accepted into an empty queue, at least two cycles after the
     // previous header's read and to a set that is not pending, must issue in
@@ -858,6 +924,8 @@ module kells_ctx (
             for (j = 0; j < 4; j = j + 1) begin
                 assert (!(slot_valid[j] & (older_walks_done[j] != ((walks_done - slot_need[j]) < 5'd16))))
                     else $error("slot %0d older-walk flag disagrees with the walk count", j);
+                assert (!(slot_valid[j] & (older_walks_one[j] != ((slot_need[j] - walks_done) == 5'd1))))
+                    else $error("slot %0d one-walk flag disagrees with the walk count", j);
                 for (i = 0; i < 4; i = i + 1) begin
                     assert (!((i != j) & slot_valid[i] & slot_valid[j]
                               & (same_set[i][j] != (slot_set[i] == slot_set[j]))))
@@ -877,11 +945,22 @@ module kells_ctx (
             assert (!(fast_candidate & rq_space & oc_ready & walk_room & ~hdr_issue))
                 else $error("unobstructed header not issued in the cycle after acceptance");
             if (u_valid) begin
-                assert (signature(u_view0) == shadow0[u_set])
+                assert (signature(u_view0) == u_expect0)
                     else $error("header in set %0d used a stale entry in way 0", u_set);
-                assert (signature(u_view1) == shadow1[u_set])
+                assert (signature(u_view1) == u_expect1)
                     else $error("header in set %0d used a stale entry in way 1", u_set);
             end
+            assert (!(w_valid & w_write & or_valid & (or_set == w_set)))
+                else $error("header write-back to set %0d before its walk's result write", w_set);
+            assert (!(c_header & forward_result & forward_set))
+                else $error("eviction and walk result both forwarded to set %0d", c_set);
+            assert (!(or_next & (or_valid | ~walk_valid[walks_done[1:0]]
+                                 | (walk_set[walks_done[1:0]] != or_next_set))))
+                else $error("or_next for set %0d, not the oldest open walk's, or with a result offered", or_next_set);
+            assert (!(next_seen & ~(or_valid & (or_set == next_seen_set) & or_entry[88])))
+                else $error("result announced by or_next for set %0d not offered, or completing", next_seen_set);
+            assert (!(walk_start & u_result & ~or_write))
+                else $error("walk of set %0d starts before the result write of the set's open walk", u_set);
             if (c_visit & ~keep0) begin
                 assert (signature(rdata0) == shadow0[c_set])
                     else $error("scanner visit to set %0d read a stale entry in way 0", c_set);

@@ -34,6 +34,8 @@ module kells_order (
     output reg  [7:0]   or_set,
     output reg          or_way,
     output wire [127:0] or_entry,
+    output wire         or_next,
+    output wire [7:0]   or_next_set,
 
     // walk completions to the reader
     output reg          wc_valid,
@@ -580,6 +582,19 @@ module kells_order (
                               & (piece_skip == 11'd0) & piece[56];
     wire [7:0]   early_head = (ahead_complete & ~prev_valid) ? cur_desc : new_head;
     wire         walk_finish = (state == ST_WALK) & walk_done & (write_count == 2'd0) & ~fetch_wait;
+    wire         result_write = ~rst & (state == ST_WALK) & eval & stop;
+    // A result that completes no datagram is offered in the cycle after the
+    // walk stops, while its pool writes may still run: every later command
+    // runs after them, and the reader reads the pool for a completion only
+    // once the commands before it, this walk among them, have run. A result
+    // that completes its datagram waits for the pool writes, since its
+    // completion follows its result write. or_next is high in the cycle
+    // before such an early result is offered, with its set (or_next_set):
+    // the context pipeline may issue a header of that set then and forward
+    // the result at compare.
+    wire         result_early = result_write & ~complete;
+    assign or_next = result_early;
+    assign or_next_set = cur_set;
 
     // Fetch queue entries, one clock gate each. An evaluated piece moves
     // entries 1 and 2 down, and a returned descriptor fills the entry behind
@@ -911,11 +926,18 @@ module kells_order (
                     end
                 end
                 ST_WALK: begin
-                    // The result is offered once the pool writes are done, and
-                    // the sequencer goes on to the next command meanwhile.
-                    if (walk_finish) begin
+                    // A result that completes no datagram is offered in the
+                    // cycle after the walk stops; one that completes its
+                    // datagram once the pool writes are done. The sequencer
+                    // goes on to the next command once they are done, while
+                    // the result waits.
+                    if (result_early) begin
                         or_valid <= 1'b1;
-                        result_complete <= complete & ~early_sent;
+                        result_complete <= 1'b0;
+                    end
+                    if (walk_finish & complete) begin
+                        or_valid <= 1'b1;
+                        result_complete <= ~early_sent;
                     end
                 end
                 default: begin
@@ -941,7 +963,6 @@ module kells_order (
 
     // The walk's result and the current command, each on a clock gate open in
     // the cycle that writes it
-    wire         result_write = ~rst & (state == ST_WALK) & eval & stop;
     wire         complete_write = ~rst & (early_complete | (result_write & ~early_sent));
     wire         result_clk;
     wire         complete_clk;

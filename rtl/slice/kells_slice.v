@@ -180,6 +180,8 @@ module kells_slice (
     wire [7:0]   or_set;
     wire         or_way;
     wire [127:0] or_entry;
+    wire         or_next;
+    wire [7:0]   or_next_set;
 
     // completions
     wire         cc_valid;
@@ -465,6 +467,8 @@ module kells_slice (
         .or_set       (or_set),
         .or_way       (or_way),
         .or_entry     (or_entry),
+        .or_next      (or_next),
+        .or_next_set  (or_next_set),
         .cc_valid     (cc_valid),
         .cc_head      (cc_head),
         .cc_old_tail  (cc_old_tail),
@@ -518,6 +522,8 @@ module kells_slice (
         .or_set        (or_set),
         .or_way        (or_way),
         .or_entry      (or_entry),
+        .or_next       (or_next),
+        .or_next_set   (or_next_set),
         .wc_valid      (wc_valid),
         .wc_head       (wc_head),
         .wc_tail       (wc_tail),
