@@ -8,6 +8,14 @@
 -- the RTL's four walk places, of which two sets use two. model.mk also runs
 -- three queue slots with walks of 0 or 1 cycles, and one walk place.
 -- The write version is 1 bit, so a stale read exactly two writes old is missed.
+-- A header of a pending set issues in the cycle at whose end the oldest
+-- walk, of its set, offers a result that completes no datagram; the compare
+-- stage forwards that result, which is written before the header's
+-- write-back. The header then leaves the queue up to 3 cycles before the
+-- wait for the result write would let it go, and the slot behind it is the
+-- oldest from then on, while the result writes of the walks that slot
+-- waits for come no sooner: an oldest slot can wait 18 cycles, against 15
+-- with the wait for the result write (FORWARD_RESULT false).
 
 const
   SETS: 2;
@@ -19,7 +27,7 @@ const
   ARRIVAL_SPACING: 3;
   RESULT_EARLIEST: 4;
   RESULT_LIMIT: 5;
-  WAIT_LIMIT: 16;
+  WAIT_LIMIT: 19;
 
   -- Rules the contracts leave open (Context protocol models, Rules the models needed); false is the text as written
   SCAN_KEEPS_WRITTEN_WAY: true;
@@ -27,6 +35,11 @@ const
 
   -- order of a waiting eviction write and a result write; both settings pass
   EVICTION_BEFORE_RESULT: true;
+
+  -- a header of a pending set issues in the cycle before its walk's result
+  -- is offered, if that result completes no datagram, and the compare stage
+  -- forwards the result; false is the wait for the result write
+  FORWARD_RESULT: true;
 
 type
   Set: scalarset(SETS);
@@ -79,6 +92,8 @@ type
     value: Value;
     -- the set is pending from the end of the walk header's update cycle
     started: boolean;
+    -- a header at compare took the result forwarded
+    forwarded: boolean;
   end;
 
 var
@@ -126,16 +141,41 @@ begin
   return false;
 end;
 
--- a slot may go when its set is not pending, no older slot holds its set,
--- it passes older slots only with MF set, and with MF clear every walk of
--- an older header has written its result
-function Eligible(i: Slot): boolean;
+-- the oldest walk's result may rise at the end of this cycle
+function ResultMay(): boolean;
+begin
+  if result_valid | walk_count = 0 then
+    return false;
+  endif;
+  return walks[0].started | !RESULT_AFTER_WRITEBACK;
+end;
+
+-- the oldest walk's result rises at the end of this cycle (or_next); the
+-- inputs of the cycle (ReadyOk) allow a rise only where ResultMay holds at
+-- its start, and nothing in the cycle changes that
+function Rises(ready: boolean): boolean;
+begin
+  return ResultMay() & (ready | result_age = RESULT_LIMIT);
+end;
+
+-- a slot may go when its set is not pending, or, as the oldest slot, is
+-- pending on the oldest walk whose result, completing no datagram, rises at
+-- the end of the cycle; no older slot holds its set; it passes older slots
+-- only with MF set; and with MF clear every walk of an older header has
+-- written its result, or the one left is the oldest walk, its result
+-- rising at the end of the cycle and completing no datagram. A slot that
+-- passes an older one waits for the result write, so that the older slot,
+-- free at that write, goes first. No header issues on a result already
+-- offered, so none holds a result write back.
+function Eligible(i: Slot; ready: boolean): boolean;
 begin
   if i >= queue_count then
     return false;
   endif;
   if Pending(queue[i].set) then
-    return false;
+    if !FORWARD_RESULT | i > 0 | !Rises(ready) | walks[0].set != queue[i].set | !walks[0].value.valid then
+      return false;
+    endif;
   endif;
   for j: Slot do
     if j < i then
@@ -148,19 +188,21 @@ begin
     return false;
   endif;
   if !queue[i].mf & queue[i].need > 0 then
-    return false;
+    if !FORWARD_RESULT | queue[i].need > 1 | !Rises(ready) | !walks[0].value.valid then
+      return false;
+    endif;
   endif;
   return true;
 end;
 
 -- oldest slot that may go, or QUEUE_SLOTS for none; the spacing and the walk limit hold every slot
-function Pick(): 0..QUEUE_SLOTS;
+function Pick(ready: boolean): 0..QUEUE_SLOTS;
 begin
   if since_header < HEADER_SPACING | walk_count >= WALK_SLOTS then
     return QUEUE_SLOTS;
   endif;
   for i: Slot do
-    if Eligible(i) then
+    if Eligible(i, ready) then
       return i;
     endif;
   endfor;
@@ -183,23 +225,21 @@ begin
 end;
 
 -- the port slot left to the scanner after write-back, header, eviction and result
-function ScanSlot(): boolean;
+function ScanSlot(ready: boolean): boolean;
 begin
-  return writeback_stage.kind = EMPTY & Pick() = QUEUE_SLOTS & !eviction.full & !result_valid
+  return writeback_stage.kind = EMPTY & Pick(ready) = QUEUE_SLOTS & !eviction.full & !result_valid
     & compare_stage.kind != SCAN;
 end;
 
--- the oldest walk's result may rise at the end of this cycle
-function ResultMay(): boolean;
+-- the oldest walk's result is offered and not yet written, for set s
+function ResultHeld(s: Set): boolean;
 begin
-  if result_valid | walk_count = 0 then
-    return false;
-  endif;
-  return walks[0].started | !RESULT_AFTER_WRITEBACK;
+  return result_valid & walk_count > 0 & walks[0].set = s;
 end;
 
--- read data of the header at compare, with the eviction register forwarded;
--- it is the one write that the compare stage forwards
+-- read data of the header at compare, with the eviction register forwarded,
+-- then the offered walk result of its set, which is written after the
+-- eviction; these are the writes that the compare stage forwards
 function HeaderData(): Row;
 var data: Row;
 begin
@@ -210,6 +250,9 @@ begin
         data[v] := eviction.value[v];
       endif;
     endfor;
+  endif;
+  if FORWARD_RESULT & ResultHeld(compare_stage.set) then
+    data[walks[0].way] := walks[0].value;
   endif;
   return data;
 end;
@@ -270,21 +313,29 @@ begin
     operations := operations + 1;
   endif;
 
-  pick := Pick();
+  pick := Pick(ready);
   header_read := pick < QUEUE_SLOTS;
   -- reached only with two walk places or more
   cover "header passes an older header of a pending set" WALK_SLOTS = 1
     | (header_read & pick > 0 & Pending(queue[0].set));
+  -- reached only with two walk places or more, since no header is read
+  -- while every place is held, and with results 2 cycles or more after the
+  -- walk starts: a result of 0 or 1 cycles rises before the next header may
+  -- be read
+  cover "header of a pending set issues on its walk's result rising"
+    !FORWARD_RESULT | WALK_SLOTS = 1 | RESULT_LIMIT < 2 | (header_read & Pending(queue[pick].set));
+  cover "header with MF clear issues on an older walk's result rising"
+    !FORWARD_RESULT | WALK_SLOTS = 1 | RESULT_LIMIT < 2 | (header_read & !queue[pick].mf & queue[pick].need > 0);
   cover "header issues while a walk of another set is open" WALK_SLOTS = 1 | (header_read & walk_count > 0);
   -- reached only with two walk places or more and walks of 4 cycles or more
   cover "two walks started" WALK_SLOTS = 1 | RESULT_LIMIT < 4
     | (walk_count > 1 & walks[0].started & walks[1].started);
   cover "header with MF clear waits for an older walk" queue_count > 0 & !queue[0].mf & queue[0].need > 0
-    & !Pending(queue[0].set);
+    & !Pending(queue[0].set) & !(header_read & pick = 0);
   cover "scanner evicts a way" compare_stage.kind = SCAN & expire != 0;
   -- reached only with fewer walk places than sets
   cover "header waits for a walk place" WALK_SLOTS >= SETS
-    | (since_header >= HEADER_SPACING & walk_count = WALK_SLOTS & exists i: Slot do Eligible(i) endexists);
+    | (since_header >= HEADER_SPACING & walk_count = WALK_SLOTS & exists i: Slot do Eligible(i, ready) endexists);
   if header_read then
     operations := operations + 1;
   endif;
@@ -304,7 +355,7 @@ begin
 
   scan_read := scan;
   if scan_read then
-    assert ScanSlot() & !Pending(scan_set) "scanner read without a free slot";
+    assert ScanSlot(ready) & !Pending(scan_set) "scanner read without a free slot";
     operations := operations + 1;
   endif;
 
@@ -314,6 +365,14 @@ begin
   if compare_stage.kind = HEADER then
     s := compare_stage.set;
     data := HeaderData();
+    -- an offered result that this header takes forwarded is the set's
+    -- last value from here on; its write follows in the next two cycles
+    if ResultHeld(s) & !walks[0].forwarded then
+      assert Next(shadow[s][walks[0].way].version) = walks[0].value.version
+        "walk result overwrites a newer entry";
+      shadow[s][walks[0].way] := walks[0].value;
+      walks[0].forwarded := true;
+    endif;
     for v: Way do
       assert data[v].valid = shadow[s][v].valid & data[v].version = shadow[s][v].version
         & (data[v].valid -> data[v].key = shadow[s][v].key)
@@ -341,9 +400,10 @@ begin
 
     compare_stage.walk := action = WALK | action = WALK_COMPLETE;
     if compare_stage.walk then
+      -- the set's open walk, if any, has its result offered, written before this one starts
       for i: 0..WALK_SLOTS-1 do
         if i < walk_count then
-          assert walks[i].set != s "second walk on one set";
+          assert walks[i].set != s | (i = 0 & ResultHeld(s)) "second walk on one set";
         endif;
       endfor;
       assert walk_count < WALK_SLOTS "walk opened with no place free";
@@ -356,6 +416,7 @@ begin
       endif;
       walks[walk_count].value.version := Next(compare_stage.value.version);
       walks[walk_count].started := false;
+      walks[walk_count].forwarded := false;
       walk_count := walk_count + 1;
     endif;
   endif;
@@ -392,6 +453,7 @@ begin
 
   -- macro writes of this cycle
   if writeback_stage.kind = HEADER then
+    assert !ResultHeld(writeback_stage.set) "header write-back before its set's walk result write";
     macro[writeback_stage.set][writeback_stage.way] := writeback_stage.value;
   endif;
   if eviction_write then
@@ -408,10 +470,13 @@ begin
     cover "result written with a walk of another set open" WALK_SLOTS = 1 | walk_count > 1;
     s := walks[0].set;
     w := walks[0].way;
-    assert Next(shadow[s][w].version) = walks[0].value.version
-      "walk result overwrites a newer entry";
     macro[s][w] := walks[0].value;
-    shadow[s][w] := walks[0].value;
+    -- a result that a header took forwarded is in the shadow already
+    if !walks[0].forwarded then
+      assert Next(shadow[s][w].version) = walks[0].value.version
+        "walk result overwrites a newer entry";
+      shadow[s][w] := walks[0].value;
+    endif;
     for i: 0..WALK_SLOTS-1 do
       if i + 1 < WALK_SLOTS then
         walks[i] := walks[i + 1];
@@ -442,6 +507,11 @@ begin
       endif;
     endfor;
     if found < WALK_SLOTS then
+      for i: 0..WALK_SLOTS-1 do
+        if i < walk_count & i != found then
+          assert walks[i].set != update_stage.set "walk starts before its set's older walk has written its result";
+        endif;
+      endfor;
       walks[found].started := true;
       for j: Slot do
         if j < queue_count & j >= update_stage.younger & !queue[j].mf then
@@ -648,7 +718,7 @@ end;
 
 ruleset arrive_set: Set; arrive_mf: boolean; scan_set: Set; choice: Choice; ready: boolean do
   rule "header and scanner read"
-    ReadyOk(ready) & ChoiceOk(choice) & ArrivalOk() & ScanSlot() & !Pending(scan_set)
+    ReadyOk(ready) & ChoiceOk(choice) & ArrivalOk() & ScanSlot(ready) & !Pending(scan_set)
   ==>
   var arrival: Header;
   begin
@@ -676,7 +746,7 @@ endruleset;
 
 ruleset scan_set: Set; choice: Choice; ready: boolean do
   rule "scanner read"
-    ReadyOk(ready) & ChoiceOk(choice) & ScanSlot() & !Pending(scan_set)
+    ReadyOk(ready) & ChoiceOk(choice) & ScanSlot(ready) & !Pending(scan_set)
   ==>
   var arrival: Header;
   begin
