@@ -914,15 +914,17 @@ runs them in the four-state simulator.
        plan's budget covered this datagram: it completes in order, with
        its head in the copy and three pieces.
      - high
-     - None in the RTL. The plan's budget needs no walk of the datagram
-       open when its last fragment's header reaches the context pipeline,
-       and lists the shape as an open miss with its cause. Forwarding a
-       walk's result to a waiting header of its set, as the compare stage
-       forwards an eviction, would remove most of the wait.
+     - The ordering engine offers a walk result that completes no datagram
+       in the cycle after the walk stops, and names it in the stop cycle
+       (``or_next``). The oldest header slot of its set issues then, and
+       the compare stage forwards the result, as it forwards an eviction;
+       a header with MF clear whose one older walk left is that walk
+       issues too. The header waits 2 cycles, not 5. The plan lists the
+       shape as an open miss with the 2 cycles as its cause.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``), not
-       in the sign-off's lists: 22 to 24 cycles, 36 of 36 datagrams over
-       18 (tunnels of 12, 16 and 36 bytes)
-     - open, not fixed: fails, listed (commit 7817ed0)
+       in the sign-off's lists: 19 to 21 cycles, 36 of 36 datagrams over
+       18 (tunnels of 12, 16 and 36 bytes); 22 to 24 at commit 5f3ab73
+     - open: fails, listed (commit 9212932)
    * - DR-64
      - [64,128) MF 1 first, then [0,64) MF 1 on the same port, which
        raises the walk hint, then the last fragment 12 idle cycles behind

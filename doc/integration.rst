@@ -522,7 +522,7 @@ Known limits and listed misses
        right behind its datagram's walking fragment, and four pieces at
        one fragment every 4 cycles: 26 cycles at worst (*KELLS-FRA
        specification and plan*, section "Latency budget")
-     - ``make bench-misses`` at commit 9b76f80, ``latency_multi``
+     - ``make bench-misses`` at commit 9212932, ``latency_multi``
    * - egress chained grant (DR-56)
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,

@@ -407,18 +407,28 @@ Slice operation
    write-back. The other cycles go, in this order, to the post-reset
    clearing, a scanner eviction write, an ordering-engine result write and a
    scanner read. A scanner eviction waits in one register, which the compare
-   stage forwards by set; no other write is forwarded.
-4. A set with an open walk is pending. No header or scanner visit to it
-   issues. The oldest slot that may go is issued. A slot may go when its set
-   is not pending and no older slot holds its set. It passes an older slot
-   only if its MF is set. With MF clear it also waits until every walk
-   opened by an older header has written its result. Commands for one
-   context therefore execute in arrival order, and an in-order completion
-   never reaches ``u_reader`` before that of a walk opened by an earlier
-   fragment. A header with MF set that passes an older one and completes its
-   datagram by a walk can still complete ahead of the older one; this needs
-   two interleaved datagrams, and their frames may then leave in either
-   order.
+   stage forwards by set. The compare stage also forwards a walk's result
+   that is offered (``or_valid``) and not yet written, by set, to the way
+   ``or_way``; no other write is forwarded.
+4. A set with an open walk is pending. No scanner visit to it issues, and a
+   header to it issues only on the walk's result, below. The oldest slot
+   that may go is issued. A slot may go when its set is not pending and no
+   older slot holds its set. It passes an older slot only if its MF is set.
+   With MF clear it also waits until every walk opened by an older header
+   has written its result. The oldest slot also goes in the cycle before the
+   oldest open walk offers a result that completes no datagram (``or_next``)
+   when that walk is its set's. With MF clear, that walk may also be the one
+   walk of an older header left, since such a walk sends no completion. The
+   result is written in one of the next two cycles (the eviction register
+   may take the first), before the header's write-back, and the compare
+   stage forwards it. A slot that passes an older one waits for the result
+   write. A walk start sets pending over a result write of the same set in
+   one cycle. Commands for one context therefore execute in arrival order,
+   and an in-order completion never reaches ``u_reader`` before that of a
+   walk opened by an earlier fragment. A header with MF set that passes an
+   older one and completes its datagram by a walk can still complete ahead
+   of the older one; this needs two interleaved datagrams, and their frames
+   may then leave in either order.
 5. At most four walks are open. A header issues only while fewer than four
    are open, since it may open one. ``u_ctx`` keeps the set, key and
    timestamp of each open walk, in walk order, and merges the key and
@@ -454,9 +464,14 @@ Slice operation
    list ends, the run from offset 0 breaks past the fragment, or an MF = 0
    piece joins the run. The result is the new head and tail, the count (the
    run from offset 0, in 8-byte units), the gap (pieces beyond the run),
-   valid clear when the datagram is complete, and discard. It is offered
-   once the walk's pool writes are done; the engine goes on to the next
-   command while it waits, and the result write clears pending.
+   valid clear when the datagram is complete, and discard. A result that
+   completes no datagram is offered in the cycle after the walk stops,
+   while its pool writes may still run; a result that completes its
+   datagram once the pool writes are done. The engine goes on to the next
+   command once the pool writes are done, while the result waits, and the
+   result write clears pending. Every later command runs after the pool
+   writes, and ``u_reader`` reads the pool for an in-order completion only
+   once the commands before it have run.
    A walk completes early when an older piece placed after the new fragment
    closes the run with MF clear: the head is final then and the list ends
    at the old tail. The walk finds it when it emits that piece, one element
@@ -725,8 +740,14 @@ Result write (``u_order`` to ``u_ctx``)
 port, discard, gap and valid (clear when the walk completed the datagram)
 in their entry positions; the timestamp and key bits are zero. ``u_ctx``
 writes these fields with the key and timestamp it kept for the walk.
-Results come in walk order. ``or_valid`` rises once the walk's pool writes
-are done; the next walk's evaluation waits until the result is taken.
+Results come in walk order. ``or_valid`` rises in the cycle after the walk
+stops for a result that completes no datagram, and once the walk's pool
+writes are done for one that completes its datagram (see `Slice
+operation`_, step 8); the next walk's evaluation waits until the result is
+taken. ``or_next`` (comb) and ``or_next_set[7:0]`` (the walk's set) are
+high in the walk's stop cycle, the cycle before a result that completes no
+datagram is offered; ``u_ctx`` may issue a header of that set then (step
+4).
 
 Completions (to ``u_reader``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

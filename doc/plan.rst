@@ -972,17 +972,17 @@ grant keeps down. In the four-state simulator at commit 7817ed0 it measures
 15 to 18 cycles over 1,464 datagrams, 18 at worst in every slice
 position.
 
-The budget covers a datagram that completes in order, whose head piece
-is the offset-0 fragment in the writer's copy, with at most four pieces
-where the offset-0 piece ends within the first stripped beat, and whose
-egress port the hint names. No walk of the datagram may be open when its
-last fragment's header reaches the context pipeline: that header waits
-for the walk's result write. Four pieces whose first beat needs the third
-piece meet it only when the third piece's append has run a cycle before
-the completion reaches the reader. The block bench's ``latency_multi`` run sends
-the shapes below into every slice position, one datagram at a time, and
-``make bench-misses`` at commit 9b76f80 measures (worst cycle in every slice
-position):
+The budget covers a datagram that completes in order, whose head piece is
+the offset-0 fragment in the writer's copy, with at most four pieces where
+the offset-0 piece ends within the first stripped beat, and whose egress
+port the hint names. No walk of the datagram may be open when its last
+fragment's header reaches the context pipeline: that header waits until
+the walk stops and then takes the walk's result forwarded. Four pieces
+whose first beat needs the third piece meet it only when the third piece's
+append has run a cycle before the completion reaches the reader. The block
+bench's ``latency_multi`` run sends the shapes below into every slice
+position, one datagram at a time, and ``make bench-misses`` at commit
+9212932 measures (worst cycle in every slice position):
 
 .. list-table:: Shapes of the ``latency_multi`` run
    :header-rows: 1
@@ -1037,7 +1037,7 @@ position):
        walk: the 8-byte second piece first, then the offset-0 piece one
        byte past the tunnel, then the last fragment with no idle cycle
        between (tunnels of 12, 16 and 36 bytes)
-     - 22 to 24
+     - 19 to 21
      - 36 of 36
    * - [64,128) first, then [0,64), which raises the walk hint, then the
        last fragment 11 to 13 idle cycles behind it: the walk hint's grant
@@ -1070,20 +1070,22 @@ words and its tag (about 560 flops a slice, estimate) would remove the
 miss. Five or more pieces whose first beat needs the fourth piece are open
 too: the record holds the second piece only.
 
-A last fragment that follows its datagram's walking fragment closely
-waits for the walk. Its set is pending from the walk's update cycle to
-the walk's result write, and a header with MF clear waits until every
-walk of an older header has written its result. Under a 12-byte tunnel
-with a 16-byte offset-0 piece, the writer takes the last fragment's header
-4 cycles after the offset-0 header, in the walk's update cycle. The walk
-starts in the next cycle, its pool writes are done 4 cycles later, and its
-result is written in the cycle after them. The last fragment's header
-issues in the cycle after the result write, 5 cycles later than with no
-walk open, and its in-order completion reaches the reader 5 cycles late.
-The run measures 22 to 24 cycles for the shape, against 16 to 17 for three
-pieces in offset order. The shape is open. Forwarding a walk's result to a
-waiting header of its set, as the compare stage forwards an eviction,
-would remove most of the wait.
+A last fragment that follows its datagram's walking fragment closely waits
+for the walk. Its set is pending from the walk's update cycle to the
+walk's result write. The header goes, as the oldest slot, in the walk's
+stop cycle, when the walk's result, which completes no datagram, is known;
+the result is offered in the next cycle and the compare stage forwards it.
+Under a 12-byte tunnel with a 16-byte offset-0 piece, the writer takes the
+last fragment's header 4 cycles after the offset-0 header. The walk starts
+in the cycle after the offset-0 header's update cycle, emits the new
+fragment and the older piece, one a cycle, and stops in the cycle after
+them. The last fragment's header issues in that stop cycle, 2 cycles later
+than with no walk open, and its in-order completion reaches the reader 2
+cycles late. The run measures 19 to 21 cycles for the shape at commit
+9212932 (22 to 24 at commit 5f3ab73, where the header waited for the
+result write, 5 cycles late), against 16 to 17 for three pieces in offset
+order. The shape is open. The 2 cycles left are the walk's two elements;
+no run measures the shape without them.
 
 Four pieces in offset order at the slice's rate of one fragment every 4
 cycles leave the third piece's append, three pool accesses, to end in the
@@ -1211,15 +1213,22 @@ header reads a set before the previous header's write-back.
      - read for the next fragment
 
 No macro sees a read and a write in one cycle. A scanner eviction waits in
-one register, which the compare stage forwards by set. No other write
-needs forwarding, because headers are 4 cycles apart and a set with an
-open walk is pending: no header or scanner visit to it issues until the
-walk's result write (DR-2).
+one register, which the compare stage forwards by set. Headers are 4
+cycles apart and a set with an open walk is pending: no scanner visit to
+it issues until the walk's result write, and a header to it only in the
+cycle before the walk's result is offered, if that result completes no
+datagram (DR-2, DR-63). The compare stage forwards that result, which is
+written in one of the next two cycles, before the header's write-back. No
+other write needs forwarding.
 
 A slot may go when its set is not pending and no older slot holds its set.
 The oldest slot that may go is issued. A header with MF set may pass an
 older slot. A header with MF clear also waits until every walk opened by
-an older header has written its result. Commands for one context
+an older header has written its result. The oldest slot may also go in the
+cycle before the oldest open walk's result is offered, if that result
+completes no datagram, when the walk is its set's or, with MF clear, when
+it is the one walk of an older header left: such a walk sends no
+completion. A slot that passes an older one waits for the result write. Commands for one context
 therefore execute in arrival order, and an in-order completion never
 reaches the reader before a walk completion opened by an earlier fragment.
 A header with MF set that passes an older one and completes its datagram by
@@ -1291,9 +1300,12 @@ The pipeline model issues headers in the RTL's order. The oldest queue
 slot that may go is read. A slot may go when its set is not pending and no
 older slot holds its set. It passes an older slot only with MF set, and
 with MF clear it waits until every walk of an older header has written its
-result. A header of a pending set waits in its slot. A set is pending from
-the end of its walk header's update cycle to the result write. Results
-come back in walk order across sets.
+result. A header of a pending set waits in its slot until the cycle before
+its walk's result is offered, and goes then as the oldest slot if that
+result completes no datagram; the compare stage forwards the result. With
+MF clear the one walk of an older header left may be that walk. A set is
+pending from the end of its walk header's update cycle to the result
+write. Results come back in walk order across sets.
 
 The models leave out short frames, bypass frames, set-full refusal, the
 16,384 B limit, timestamps, the ring and egress. The message model checks
@@ -1304,9 +1316,9 @@ starts; a second size has 3 slots and results 0 or 1 cycles after the
 start. Two sets open at most two of the RTL's 4 walks. A third size with
 one walk place shows a header held for the walk limit; 2 places held full
 need 3 sets, and that size did not finish in 300 s. The three sizes
-checked 6,202,792, 3,725,240 and 1,600,344 states in 139 s, 82 s and 33 s
-with no error found, 4 threads (*Context protocol models*, section
-"Results"). The pipeline model leaves out the reader-queue and
+checked 9,213,560, 3,725,240 and 1,600,344 states in 244 s, 97 s and 40 s
+with no error found, 4 threads, with the forwarded walk result
+(*Context protocol models*, section "Results"). The pipeline model leaves out the reader-queue and
 command-queue stalls of header issue, the scanner's sweep order and the
 completion order to the reader. The counterexample traces have no slice
 bench case of their own yet (DR-30).
