@@ -505,8 +505,11 @@ Known limits and listed misses
        proved. M6's other survivors (slice and ``eco`` slice 94; top 90,
        96, 101, 108; ``eco`` top 90, 96, 108, the last taken as top 108's
        mutant) each fail a bench run when made by hand in a copy of the
-       RTL; the sign-off's mutants check has not run on the new cases
-     - M6; R35
+       RTL; the sign-off's mutants check has not run on the new cases.
+       The top's draw at commit 79fbbb3 left 25, 97, 107 and 110: made by
+       hand, 97 and 110 fail the ``latency`` run's walk completions, 107
+       and 25 fail new cases in the ``orders`` and ``random`` runs
+     - M6; R35, R38
    * - top setup and hold
      - setup +40.7 ps at SS, hold +12.5 ps at FF (``base``); the flow's own
        final report gives +33.1 ps and +12.5 ps
@@ -515,14 +518,14 @@ Known limits and listed misses
      - the split was set after measurement, 0.6 % slice and 2.4 % top
        (DR-32); top 2.398 %, slice 0.42 %
      - M4
-   * - last-fragment latency (DR-50, DR-52, DR-53, DR-63, DR-67)
-     - over the requirement's 18 cycles for heads that the writer's copy
-       doesn't hold, five or more pieces with a short head, completion
-       by a walk whose last fragment is the offset-0 one, a last fragment
-       right behind its datagram's walking fragment, and four pieces at
-       one fragment every 4 cycles: 26 cycles at worst (*KELLS-FRA
-       specification and plan*, section "Latency budget")
-     - ``make bench-misses`` at commit 9212932, ``latency_multi``
+   * - last-fragment latency (DR-50, DR-63, DR-67)
+     - over the requirement's 18 cycles for a last fragment right behind
+       its datagram's walking fragment, four pieces at one fragment every
+       4 cycles, and a head that neither of the writer's two copies holds:
+       24 cycles at worst (*KELLS-FRA specification and plan*, section
+       "Latency budget")
+     - ``make bench-misses``, ``latency_multi`` (run R37; the last
+       fragment right behind a walk at commit 9212932)
    * - egress chained grant (DR-56)
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,
