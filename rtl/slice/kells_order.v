@@ -537,8 +537,12 @@ module kells_order (
     // write queue entry for the previous element
     wire         write_prev = emit & prev_valid & (prev_dirty | emit_frag);
     wire         write_last = eval & stop & prev_dirty;
-    wire         write_push = write_prev | write_last;
-    wire [63:0]  write_push_word = write_last ? prev_word
+    wire         stop_ahead;
+    wire         write_push = write_prev | write_last | stop_ahead;
+    // a stop ahead writes the new fragment, the new head, linked to the piece behind it
+    wire [7:0]   write_push_idx = stop_ahead ? cur_desc : prev_idx;
+    wire [63:0]  write_push_word = stop_ahead ? {frag_word[63:55], piece_idx, frag_word[46:0]}
+                                   : write_last ? prev_word
                                    : {prev_word[63:55], element_idx, prev_word[46:0]};
     wire         write_pop = (state == ST_WALK) & seq_gnt & seq_we;
     wire [1:0]   write_slot = write_count - {1'b0, write_pop};
@@ -581,18 +585,32 @@ module kells_order (
                               & (piece_idx == cur_tail) & (ahead_complete | ~element_dirty)
                               & (piece_skip == 11'd0) & piece[56];
     wire [7:0]   early_head = (ahead_complete & ~prev_valid) ? cur_desc : new_head;
-    wire         walk_finish = (state == ST_WALK) & walk_done & (write_count == 2'd0) & ~fetch_wait;
+    // A walk finishes in the cycle of its last pool write: a later command and
+    // the reader use the pool from the next cycle.
+    wire         walk_finish = (state == ST_WALK) & walk_done & ~fetch_wait
+                               & ((write_count == 2'd0) | ((write_count == 2'd1) & write_pop));
     wire         result_write = ~rst & (state == ST_WALK) & eval & stop;
+    // Stop ahead: the new fragment, MF set, at offset 0 and emitted as the new
+    // head, with the list's last piece alone behind it in the fetch queue,
+    // that piece holding data, MF set and starting where the fragment ends.
+    // The piece follows as written and extends the run, so the result is
+    // known: head the new fragment, tail the piece, count to the piece's end,
+    // no gap, no completion. The walk stops in this cycle, its one pool write
+    // is the new fragment linked to the piece, and its result is offered in
+    // the next cycle, as after a stop.
+    assign       stop_ahead = ~rst & (state == ST_WALK) & eval & emit_frag & ~split_pending & ~prev_valid
+                              & cur_mf & (cur_offset == 13'd0) & (queue_count == 2'd1) & ~fetch_more & ~fetch_wait
+                              & piece_after & ~piece_empty & piece_mf & (piece_start == frag_end);
     // A result that completes no datagram is offered in the cycle after the
-    // walk stops, while its pool writes may still run: every later command
-    // runs after them, and the reader reads the pool for a completion only
-    // once the commands before it, this walk among them, have run. A result
-    // that completes its datagram waits for the pool writes, since its
-    // completion follows its result write. or_next is high in the cycle
-    // before such an early result is offered, with its set (or_next_set):
-    // the context pipeline may issue a header of that set then and forward
-    // the result at compare.
-    wire         result_early = result_write & ~complete;
+    // walk stops or stops ahead, while its pool writes may still run: every
+    // later command runs after them, and the reader reads the pool for a
+    // completion only once the commands before it, this walk among them, have
+    // run. A result that completes its datagram waits for the pool writes,
+    // since its completion follows its result write. or_next is high in the
+    // cycle before such an early result is offered, with its set
+    // (or_next_set): the context pipeline may issue a header of that set then
+    // or while the result is offered, and forward the result at compare.
+    wire         result_early = (result_write & ~complete) | stop_ahead;
     assign or_next = result_early;
     assign or_next_set = cur_set;
 
@@ -667,7 +685,7 @@ module kells_order (
             if (q < 1) begin : g_shift
                 assign shifted = {write_idx[q + 1], write_word[q + 1]};
             end else begin : g_last
-                assign shifted = {prev_idx, write_push_word};
+                assign shifted = {write_push_idx, write_push_word};
             end
 
             kells_icg u_cg_bank (
@@ -678,7 +696,7 @@ module kells_order (
             );
 
             always @(posedge write_clk[q]) begin
-                {idx, word} <= fill ? {prev_idx, write_push_word} : shifted;
+                {idx, word} <= fill ? {write_push_idx, write_push_word} : shifted;
             end
 
             assign write_idx[q] = idx;
@@ -709,7 +727,7 @@ module kells_order (
 
             if (start) begin
                 walk_done <= 1'b0;
-            end else if (eval & stop) begin
+            end else if ((eval & stop) | stop_ahead) begin
                 walk_done <= 1'b1;
             end
 
@@ -927,8 +945,8 @@ module kells_order (
                 end
                 ST_WALK: begin
                     // A result that completes no datagram is offered in the
-                    // cycle after the walk stops; one that completes its
-                    // datagram once the pool writes are done. The sequencer
+                    // cycle after the walk stops or stops ahead; one that
+                    // completes its datagram once the pool writes are done. The sequencer
                     // goes on to the next command once they are done, while
                     // the result waits.
                     if (result_early) begin
@@ -970,7 +988,7 @@ module kells_order (
 
     kells_icg u_cg_result (
         .clk     (clk),
-        .en      (result_write),
+        .en      (result_write | stop_ahead),
         .test_en (scan_en),
         .gclk    (result_clk)
     );
@@ -992,8 +1010,11 @@ module kells_order (
     always @(posedge result_clk) begin
         or_set <= cur_set;
         or_way <= cur_way;
-        or_fields <= {cur_port, run_end[14:3], result_tail, new_head,
-                      cur_discard | discard_add, ~contiguous, ~complete};
+        // a stop ahead's result: the run to the piece's end, the piece as tail
+        or_fields <= stop_ahead ? {cur_port, piece_end[14:3], piece_idx, cur_desc,
+                                   cur_discard | discard_add, 1'b0, 1'b1}
+                                : {cur_port, run_end[14:3], result_tail, new_head,
+                                   cur_discard | discard_add, ~contiguous, ~complete};
     end
 
     // the completion's fields, early or with the result; a one-descriptor
@@ -1209,6 +1230,9 @@ module kells_order (
                          | ((write_count == 2'd2) & (write_idx[1] == pr_idx))
                          | (walking & prev_valid & prev_dirty & (prev_idx == pr_idx)))))
                 else $error("reader read descriptor %0d before the walk wrote it", pr_idx);
+            // a stop ahead leaves the list's tail as the last element
+            assert (!(stop_ahead & (piece_idx != cur_tail)))
+                else $error("walk of set %0d stopped ahead of a piece that is not the list's tail", cur_set);
             // an early completion never meets a completion owed to a waiting result
             assert (!(early_complete & or_valid))
                 else $error("early walk completion while a result waits");
