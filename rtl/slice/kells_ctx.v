@@ -322,28 +322,31 @@ module kells_ctx (
     endgenerate
 
     // Result forwarding: the oldest open walk's result, which completes no
-    // datagram, is offered in the next cycle (or_next, with its set
-    // or_next_set). Results come in walk order, so the oldest slot, if its
-    // set is that result's set, waits for no other walk, and may issue: its
-    // read precedes the result write, which takes one of the next two cycles
-    // (the eviction register may take the first), before the header's
-    // write-back; the compare stage forwards the result. A header never
-    // issues while a result is offered on this path, so it never holds a
-    // result write back. A slot that would pass an older one waits for the
-    // result write, so that an older slot that the write frees is not passed
-    // again. Such a walk sends no completion, so a header with MF clear whose
-    // one older walk left is that walk may issue too.
+    // datagram, is offered now (or_valid, or_set) or in the next cycle
+    // (or_next, with its set or_next_set). Results come in walk order, so the
+    // oldest slot, if its set is that result's set, waits for no other walk,
+    // and may issue: its read precedes the result write, which takes one of
+    // the next two cycles (the eviction register may take the first), before
+    // the header's write-back; the compare stage forwards the result. A
+    // header that issues on an offered result holds its write back by that
+    // read's cycle. A slot that would pass an older one waits for the result
+    // write, so that an older slot that the write frees is not passed again.
+    // Such a walk sends no completion, so a header with MF clear whose one
+    // older walk left is that walk may issue too.
     // The oldest slot that may go is issued, so a forwarded oldest slot is
     // the pick. Both picks are formed from registers, and or_next, which
     // comes late from the ordering engine's walk, only selects between them.
     reg  [3:0] forward_ok;
     reg  [3:0] pick_base;
+    // or_next and or_valid are never high together
+    wire       result_soon = or_next | (or_valid & or_entry[88]);
+    wire [7:0] result_set = or_valid ? or_set : or_next_set;
 
     always @(*) begin : issue_choice
         integer i;
         integer j;
         for (j = 0; j < 4; j = j + 1) begin
-            slot_result[j] = (or_next_set == slot_set[j]);
+            slot_result[j] = (result_set == slot_set[j]);
             same_older[j] = 1'b0;
             any_older[j] = 1'b0;
             for (i = 0; i < 4; i = i + 1) begin
@@ -369,7 +372,7 @@ module kells_ctx (
                 end
             end
         end
-        pick = (or_next & (|forward_ok)) ? forward_ok : pick_base;
+        pick = (result_soon & (|forward_ok)) ? forward_ok : pick_base;
     end
 
     wire [HQ_WIDTH-1:0] head = ({HQ_WIDTH{pick[0]}} & slot[0]) | ({HQ_WIDTH{pick[1]}} & slot[1])
@@ -552,8 +555,9 @@ module kells_ctx (
 
     // An eviction not yet written when this header read its set is applied
     // here, and so is a walk's result not yet written then: a header issues
-    // to a pending set only in the cycle before its result is offered, and
-    // the result stays offered (or_valid) until the cycle of its write.
+    // to a pending set only while its result is offered or in the cycle
+    // before, and the result stays offered (or_valid) until the cycle of its
+    // write.
     wire         forward_set = evict_write & (evict_set == c_set);
     wire         forward_result = or_valid & (or_set == c_set);
     wire [127:0] c_data0 = (forward_result & ~or_way) ? or_merged : rdata0;
