@@ -1,7 +1,7 @@
 -- Context pipeline, one rule firing per clock cycle
 --
 -- Left out to stay under five minutes: entry fields other than valid, key and
--- a 1-bit write version; the walk itself (its result rises 4 or 5 cycles after
+-- a 1-bit write version; the walk itself (its result rises 2 to 5 cycles after
 -- the walk starts); the post-reset clearing; set-full refusal; the reader-queue
 -- and command-queue stalls; the scanner's wait for its eviction command.
 -- Two sets, two ways, two keys per set, two queue slots (the RTL has four) and
@@ -9,13 +9,14 @@
 -- three queue slots with walks of 0 or 1 cycles, and one walk place.
 -- The write version is 1 bit, so a stale read exactly two writes old is missed.
 -- A header of a pending set issues in the cycle at whose end the oldest
--- walk, of its set, offers a result that completes no datagram; the compare
--- stage forwards that result, which is written before the header's
--- write-back. The header then leaves the queue up to 3 cycles before the
--- wait for the result write would let it go, and the slot behind it is the
--- oldest from then on, while the result writes of the walks that slot
--- waits for come no sooner: an oldest slot can wait 18 cycles, against 15
--- with the wait for the result write (FORWARD_RESULT false).
+-- walk, of its set, offers a result that completes no datagram, or while
+-- that result is offered; the compare stage forwards that result, which is
+-- written before the header's write-back. The header then leaves the queue
+-- up to 3 cycles before the wait for the result write would let it go, and
+-- the slot behind it is the oldest from then on, while the result writes of
+-- the walks that slot waits for come no sooner: an oldest slot can wait 18
+-- cycles, against 15 with the wait for the result write (FORWARD_RESULT
+-- false).
 
 const
   SETS: 2;
@@ -25,7 +26,7 @@ const
   WALK_SLOTS: 4;
   HEADER_SPACING: 4;
   ARRIVAL_SPACING: 3;
-  RESULT_EARLIEST: 4;
+  RESULT_EARLIEST: 2;
   RESULT_LIMIT: 5;
   WAIT_LIMIT: 19;
 
@@ -160,20 +161,21 @@ end;
 
 -- a slot may go when its set is not pending, or, as the oldest slot, is
 -- pending on the oldest walk whose result, completing no datagram, rises at
--- the end of the cycle; no older slot holds its set; it passes older slots
--- only with MF set; and with MF clear every walk of an older header has
--- written its result, or the one left is the oldest walk, its result
--- rising at the end of the cycle and completing no datagram. A slot that
--- passes an older one waits for the result write, so that the older slot,
--- free at that write, goes first. No header issues on a result already
--- offered, so none holds a result write back.
+-- the end of the cycle or is offered; no older slot holds its set; it passes
+-- older slots only with MF set; and with MF clear every walk of an older
+-- header has written its result, or the one left is the oldest walk, its
+-- result rising at the end of the cycle or offered, and completing no
+-- datagram. A slot that passes an older one waits for the result write, so
+-- that the older slot, free at that write, goes first. A header read on an
+-- offered result holds its write back by the read's cycle.
 function Eligible(i: Slot; ready: boolean): boolean;
 begin
   if i >= queue_count then
     return false;
   endif;
   if Pending(queue[i].set) then
-    if !FORWARD_RESULT | i > 0 | !Rises(ready) | walks[0].set != queue[i].set | !walks[0].value.valid then
+    if !FORWARD_RESULT | i > 0 | !(Rises(ready) | result_valid) | walks[0].set != queue[i].set
+       | !walks[0].value.valid then
       return false;
     endif;
   endif;
@@ -188,7 +190,7 @@ begin
     return false;
   endif;
   if !queue[i].mf & queue[i].need > 0 then
-    if !FORWARD_RESULT | queue[i].need > 1 | !Rises(ready) | !walks[0].value.valid then
+    if !FORWARD_RESULT | queue[i].need > 1 | !(Rises(ready) | result_valid) | !walks[0].value.valid then
       return false;
     endif;
   endif;
@@ -326,6 +328,12 @@ begin
     !FORWARD_RESULT | WALK_SLOTS = 1 | RESULT_LIMIT < 2 | (header_read & Pending(queue[pick].set));
   cover "header with MF clear issues on an older walk's result rising"
     !FORWARD_RESULT | WALK_SLOTS = 1 | RESULT_LIMIT < 2 | (header_read & !queue[pick].mf & queue[pick].need > 0);
+  -- reached only with two walk places or more: the result of an open walk
+  -- is offered while a header is read
+  cover "header of a pending set issues on its walk's offered result"
+    !FORWARD_RESULT | WALK_SLOTS = 1 | (header_read & Pending(queue[pick].set) & result_valid);
+  cover "header with MF clear issues on an older walk's offered result"
+    !FORWARD_RESULT | WALK_SLOTS = 1 | (header_read & !queue[pick].mf & queue[pick].need > 0 & result_valid);
   cover "header issues while a walk of another set is open" WALK_SLOTS = 1 | (header_read & walk_count > 0);
   -- reached only with two walk places or more and walks of 4 cycles or more
   cover "two walks started" WALK_SLOTS = 1 | RESULT_LIMIT < 4
