@@ -936,15 +936,34 @@ runs them in the four-state simulator.
      - high
      - The ordering engine offers a walk result that completes no datagram
        in the cycle after the walk stops, and names it in the stop cycle
-       (``or_next``). The oldest header slot of its set issues then, and
-       the compare stage forwards the result, as it forwards an eviction;
-       a header with MF clear whose one older walk left is that walk
-       issues too. The header waits 2 cycles, not 5. The plan lists the
-       shape as an open miss with the 2 cycles as its cause.
+       (``or_next``). A walk whose new offset-0 fragment heads the list,
+       with the list's last piece alone behind it and starting where the
+       fragment ends, stops ahead as it emits the fragment, and a walk
+       finishes in the cycle of its last pool write. The oldest header slot
+       of the walk's set issues with ``or_next`` or while the result is
+       offered, and the compare stage forwards the result, as it forwards
+       an eviction; a header with MF clear whose one older walk left is
+       that walk issues too. The last header issues one cycle after the
+       writer takes it, as with no walk, and its completion reaches the
+       reader after the walk has finished. The reader reads the second
+       piece's descriptor in the job's start cycle, since no record holds a
+       piece stored before the offset-0 fragment; under IHL 15 with 12- and
+       36-byte tunnels that piece's first word also meets the writer's
+       write of the last fragment's first word in its bank. The plan lists
+       the shape as an open miss with these causes.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``), not
-       in the sign-off's lists: 19 to 21 cycles, 36 of 36 datagrams over
-       18 (tunnels of 12, 16 and 36 bytes); 22 to 24 at commit 5f3ab73
-     - open: fails, listed (commit 9212932)
+       in the sign-off's lists: 17 to 19 cycles, 12 of 36 datagrams over
+       18, 19 at IHL 15 under 12- and 36-byte tunnels (tunnels of 12, 16
+       and 36 bytes); 19 to 21 at commit 9212932, 22 to 24 at commit
+       5f3ab73. The listed runs of both benches, both revisions
+       (``make eco-benches``). A probe run (not committed) counts walks
+       that stop ahead in the listed slice runs ``orders`` and
+       ``overlap`` and block runs ``latency`` and ``orders``, and headers
+       issued on an offered result in the slice runs ``throughput``,
+       ``hazards`` and ``orders`` and the block runs ``orders`` and
+       ``review``.
+     - open: fails, listed (commit 39cee67); listed runs pass in both
+       revisions (commit 39cee67)
    * - DR-64
      - [64,128) MF 1 first, then [0,64) MF 1 on the same port, which
        raises the walk hint, then the last fragment 12 idle cycles behind

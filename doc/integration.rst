@@ -525,7 +525,7 @@ Known limits and listed misses
        24 cycles at worst (*KELLS-FRA specification and plan*, section
        "Latency budget")
      - ``make bench-misses``, ``latency_multi`` (run R37; the last
-       fragment right behind a walk at commit 9212932)
+       fragment right behind a walk at commit 39cee67)
    * - egress chained grant (DR-56)
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,

@@ -415,14 +415,14 @@ Slice operation
    that may go is issued. A slot may go when its set is not pending and no
    older slot holds its set. It passes an older slot only if its MF is set.
    With MF clear it also waits until every walk opened by an older header
-   has written its result. The oldest slot also goes in the cycle before the
-   oldest open walk offers a result that completes no datagram (``or_next``)
-   when that walk is its set's. With MF clear, that walk may also be the one
-   walk of an older header left, since such a walk sends no completion. The
-   result is written in one of the next two cycles (the eviction register
-   may take the first), before the header's write-back, and the compare
-   stage forwards it. A slot that passes an older one waits for the result
-   write. A walk start sets pending over a result write of the same set in
+   has written its result. The oldest slot also goes while the oldest open
+   walk offers a result that completes no datagram, or in the cycle before
+   it offers one (``or_next``), when that walk is its set's. With MF clear,
+   that walk may also be the one walk of an older header left, since such a
+   walk sends no completion. The result is written in one of the next two
+   cycles (the eviction register may take the first), before the header's
+   write-back, and the compare stage forwards it. A slot that passes an
+   older one waits for the result write. A walk start sets pending over a result write of the same set in
    one cycle. Commands for one context therefore execute in arrival order,
    and an in-order completion never reaches ``u_reader`` before that of a
    walk opened by an earlier fragment. A header with MF set that passes an
@@ -464,12 +464,18 @@ Slice operation
    list ends, the run from offset 0 breaks past the fragment, or an MF = 0
    piece joins the run. The result is the new head and tail, the count (the
    run from offset 0, in 8-byte units), the gap (pieces beyond the run),
-   valid clear when the datagram is complete, and discard. A result that
-   completes no datagram is offered in the cycle after the walk stops,
-   while its pool writes may still run; a result that completes its
-   datagram once the pool writes are done. The engine goes on to the next
-   command once the pool writes are done, while the result waits, and the
-   result write clears pending. Every later command runs after the pool
+   valid clear when the datagram is complete, and discard. A walk stops
+   ahead when it emits the new fragment, MF set and at offset 0, as the
+   list's head, and the list's last piece is alone behind it in the fetch
+   queue, holds data, has MF set and starts where the fragment ends: that
+   piece stays as written, so the result is known then (the run to the
+   piece's end, no gap). The walk's one pool write is then the new
+   fragment, linked to the piece. A result that completes no datagram is
+   offered in the cycle after the walk stops or stops ahead, while its pool
+   writes may still run; a result that completes its datagram once the pool
+   writes are done. The walk finishes, and the engine goes on to the next
+   command, in the cycle of its last pool write, while the result waits;
+   the result write clears pending. Every later command runs after the pool
    writes, and ``u_reader`` reads the pool for an in-order completion only
    once the commands before it have run.
    A walk completes early when an older piece placed after the new fragment
@@ -777,13 +783,13 @@ port, discard, gap and valid (clear when the walk completed the datagram)
 in their entry positions; the timestamp and key bits are zero. ``u_ctx``
 writes these fields with the key and timestamp it kept for the walk.
 Results come in walk order. ``or_valid`` rises in the cycle after the walk
-stops for a result that completes no datagram, and once the walk's pool
-writes are done for one that completes its datagram (see `Slice
-operation`_, step 8); the next walk's evaluation waits until the result is
-taken. ``or_next`` (comb) and ``or_next_set[7:0]`` (the walk's set) are
-high in the walk's stop cycle, the cycle before a result that completes no
-datagram is offered; ``u_ctx`` may issue a header of that set then (step
-4).
+stops or stops ahead for a result that completes no datagram, and once the
+walk's pool writes are done for one that completes its datagram (see
+`Slice operation`_, step 8); the next walk's evaluation waits until the
+result is taken. ``or_next`` (comb) and ``or_next_set[7:0]`` (the walk's
+set) are high in the walk's stop or stop-ahead cycle, the cycle before a
+result that completes no datagram is offered; ``u_ctx`` may issue a header
+of that set then or while the result is offered (step 4).
 
 Completions (to ``u_reader``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1038,7 +1044,7 @@ Unit            Group                                  Entries     Enable       
 ``u_order``     ``tail_word``                          1 x 64      ``append_capture``                          1
 ``u_order``     ``prev_idx``, ``prev_word``            1 x 72      a walk emits an element                     1
 ``u_order``     ``split_*``                            1 x 88      a walk splits a piece                       1
-``u_order``     ``or_*`` result fields                 1 x 42      a walk stops                                1
+``u_order``     ``or_*`` result fields                 1 x 42      a walk stops or stops ahead                 1
 ``u_order``     ``wc_*`` completion fields             1 x 82      an early completion, or a walk stop         1
                                                                    without one
 ``u_order``     ``group_any``, ``group_first``         1 x 80      ``launch``                                  1

@@ -998,13 +998,13 @@ the offset-0 fragment in one of the writer's two copies, whose first
 stripped beat needs no piece after the third but an old tail that follows
 the recorded pieces, and whose egress port the hint names. No walk of the
 datagram may be open when its last fragment's header reaches the context
-pipeline: that header waits until the walk stops and then takes the walk's
-result forwarded. Four pieces whose first beat needs the third piece meet
+pipeline: that header waits for the walk's result, and the reader reads the
+descriptor of a piece stored before the offset-0 fragment. Four pieces whose first beat needs the third piece meet
 it only when the third piece's append has run a cycle before the
 completion reaches the reader. The block bench's ``latency_multi`` run
 sends the shapes below into every slice position, one datagram at a time,
 and ``make bench-misses`` (run R37; the last fragment right behind a walk
-at commit 9212932) measures (worst cycle in every slice position):
+at commit 39cee67) measures (worst cycle in every slice position):
 
 .. list-table:: Shapes of the ``latency_multi`` run
    :header-rows: 1
@@ -1060,8 +1060,8 @@ at commit 9212932) measures (worst cycle in every slice position):
        walk: the 8-byte second piece first, then the offset-0 piece one
        byte past the tunnel, then the last fragment with no idle cycle
        between (tunnels of 12, 16 and 36 bytes)
-     - 19 to 21
-     - 36 of 36
+     - 17 to 19
+     - 12 of 36
    * - [64,128) first, then [0,64), which raises the walk hint, then the
        last fragment 11 to 13 idle cycles behind it: the walk hint's grant
        is held with no frame when the last fragment's header is taken
@@ -1093,20 +1093,30 @@ in two cycles; no run measures such a shape.
 
 A last fragment that follows its datagram's walking fragment closely waits
 for the walk. Its set is pending from the walk's update cycle to the
-walk's result write. The header goes, as the oldest slot, in the walk's
-stop cycle, when the walk's result, which completes no datagram, is known;
-the result is offered in the next cycle and the compare stage forwards it.
-Under a 12-byte tunnel with a 16-byte offset-0 piece, the writer takes the
-last fragment's header 4 cycles after the offset-0 header. The walk starts
-in the cycle after the offset-0 header's update cycle, emits the new
-fragment and the older piece, one a cycle, and stops in the cycle after
-them. The last fragment's header issues in that stop cycle, 2 cycles later
-than with no walk open, and its in-order completion reaches the reader 2
-cycles late. The run measures 19 to 21 cycles for the shape at commit
-9212932 (22 to 24 at commit 5f3ab73, where the header waited for the
-result write, 5 cycles late), against 16 to 17 for three pieces in offset
-order. The shape is open. The 2 cycles left are the walk's two elements;
-no run measures the shape without them.
+walk's result write. The header goes, as the oldest slot, in the cycle
+before the walk's result, which completes no datagram, is offered, or
+while it is offered, and the compare stage forwards the result. A walk
+whose new offset-0 fragment heads the list, with the list's last piece
+alone behind it and starting where the fragment ends, stops ahead: its
+result is known when it emits the fragment, and its one pool write, the
+fragment linked to the piece, runs in the next cycle. Under a 12-byte
+tunnel with a 16-byte offset-0 piece, the writer takes the last fragment's
+header 4 cycles after the offset-0 header. The walk starts in that cycle
+and stops ahead in the next, and the header issues then, one cycle after
+it is taken, as with no walk open. Its in-order completion reaches the
+reader in the same cycle as with no walk, and the walk has finished in the
+cycle before. The reader reads the second piece's descriptor, the old
+tail, in the job's start cycle: the writer stored that piece before the
+offset-0 fragment, so no record holds it, and the piece enters a cycle
+later than a recorded one. Under IHL 15 with 12- and 36-byte tunnels, the
+read of the piece's first word also meets the writer's write of the last
+fragment's first word in the same bank, which the writer wins. The run
+measures 17 to 19 cycles for the shape at commit 39cee67, 19 in those two
+cases (19 to 21 at commit 9212932, where the header issued in the walk's
+stop cycle, 2 cycles late; 22 to 24 at commit 5f3ab73), against 16 to 17
+for three pieces in offset order. The shape is open. A record of the piece
+that the writer stores before the copied fragment, where it starts at the
+copied fragment's end, would remove the descriptor read.
 
 Four pieces in offset order at the slice's rate of one fragment every 4
 cycles leave the third piece's append, three pool accesses, to end in the
@@ -1237,20 +1247,20 @@ header reads a set before the previous header's write-back.
 No macro sees a read and a write in one cycle. A scanner eviction waits in
 one register, which the compare stage forwards by set. Headers are 4
 cycles apart and a set with an open walk is pending: no scanner visit to
-it issues until the walk's result write, and a header to it only in the
-cycle before the walk's result is offered, if that result completes no
-datagram (DR-2, DR-63). The compare stage forwards that result, which is
+it issues until the walk's result write, and a header to it only while
+the walk's result is offered or in the cycle before, if that result
+completes no datagram (DR-2, DR-63). The compare stage forwards that result, which is
 written in one of the next two cycles, before the header's write-back. No
 other write needs forwarding.
 
 A slot may go when its set is not pending and no older slot holds its set.
 The oldest slot that may go is issued. A header with MF set may pass an
 older slot. A header with MF clear also waits until every walk opened by
-an older header has written its result. The oldest slot may also go in the
-cycle before the oldest open walk's result is offered, if that result
-completes no datagram, when the walk is its set's or, with MF clear, when
-it is the one walk of an older header left: such a walk sends no
-completion. A slot that passes an older one waits for the result write. Commands for one context
+an older header has written its result. The oldest slot may also go while
+the oldest open walk's result is offered or in the cycle before, if that
+result completes no datagram, when the walk is its set's or, with MF
+clear, when it is the one walk of an older header left: such a walk sends
+no completion. A slot that passes an older one waits for the result write. Commands for one context
 therefore execute in arrival order, and an in-order completion never
 reaches the reader before a walk completion opened by an earlier fragment.
 A header with MF set that passes an older one and completes its datagram by
@@ -1323,8 +1333,9 @@ slot that may go is read. A slot may go when its set is not pending and no
 older slot holds its set. It passes an older slot only with MF set, and
 with MF clear it waits until every walk of an older header has written its
 result. A header of a pending set waits in its slot until the cycle before
-its walk's result is offered, and goes then as the oldest slot if that
-result completes no datagram; the compare stage forwards the result. With
+its walk's result is offered, and goes then or while the result is
+offered, as the oldest slot, if that result completes no datagram; the
+compare stage forwards the result. With
 MF clear the one walk of an older header left may be that walk. A set is
 pending from the end of its walk header's update cycle to the result
 write. Results come back in walk order across sets.
@@ -1333,13 +1344,14 @@ The models leave out short frames, bypass frames, set-full refusal, the
 16,384 B limit, timestamps, the ring and egress. The message model checks
 stuck states only; its liveness form (every state can reach the drain) did
 not finish in 300 s and is not run. The pipeline model runs 2 sets and 2
-of the RTL's 4 queue slots, with walk results 4 or 5 cycles after the walk
+of the RTL's 4 queue slots, with walk results 2 to 5 cycles after the walk
 starts; a second size has 3 slots and results 0 or 1 cycles after the
 start. Two sets open at most two of the RTL's 4 walks. A third size with
 one walk place shows a header held for the walk limit; 2 places held full
 need 3 sets, and that size did not finish in 300 s. The three sizes
-checked 9,213,560, 3,725,240 and 1,600,344 states in 244 s, 97 s and 40 s
-with no error found, 4 threads, with the forwarded walk result
+checked 9,005,048, 3,503,544 and 1,616,728 states in 258 s, 96 s and 43 s
+with no error found, 4 threads, with the forwarded walk result read as it
+rises and while it is offered
 (*Context protocol models*, section "Results"). The pipeline model leaves out the reader-queue and
 command-queue stalls of header issue, the scanner's sweep order and the
 completion order to the reader. The counterexample traces have no slice
