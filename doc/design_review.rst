@@ -955,7 +955,7 @@ runs them in the four-state simulator.
        in the sign-off's lists: 17 to 19 cycles, 12 of 36 datagrams over
        18, 19 at IHL 15 under 12- and 36-byte tunnels (tunnels of 12, 16
        and 36 bytes); 19 to 21 at commit 9212932, 22 to 24 at commit
-       5f3ab73. The listed runs of both benches, both revisions
+       5f3ab73. The listed runs of both benches pass in both revisions
        (``make eco-benches``). A probe run (not committed) counts walks
        that stop ahead in the listed slice runs ``orders`` and
        ``overlap`` and block runs ``latency`` and ``orders``, and headers

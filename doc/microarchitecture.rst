@@ -422,13 +422,14 @@ Slice operation
    walk sends no completion. The result is written in one of the next two
    cycles (the eviction register may take the first), before the header's
    write-back, and the compare stage forwards it. A slot that passes an
-   older one waits for the result write. A walk start sets pending over a result write of the same set in
-   one cycle. Commands for one context therefore execute in arrival order,
-   and an in-order completion never reaches ``u_reader`` before that of a
-   walk opened by an earlier fragment. A header with MF set that passes an
-   older one and completes its datagram by a walk can still complete ahead
-   of the older one; this needs two interleaved datagrams, and their frames
-   may then leave in either order.
+   older one waits for the result write. A walk start sets pending over a
+   result write of the same set in one cycle. Commands for one context
+   therefore execute in arrival order, and an in-order completion never
+   reaches ``u_reader`` before that of a walk opened by an earlier
+   fragment. A header with MF set that passes an older one and completes
+   its datagram by a walk can still complete ahead of the older one; this
+   needs two interleaved datagrams, and their frames may then leave in
+   either order.
 5. At most four walks are open. A header issues only while fewer than four
    are open, since it may open one. ``u_ctx`` keeps the set, key and
    timestamp of each open walk, in walk order, and merges the key and

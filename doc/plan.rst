@@ -999,9 +999,9 @@ stripped beat needs no piece after the third but an old tail that follows
 the recorded pieces, and whose egress port the hint names. No walk of the
 datagram may be open when its last fragment's header reaches the context
 pipeline: that header waits for the walk's result, and the reader reads the
-descriptor of a piece stored before the offset-0 fragment. Four pieces whose first beat needs the third piece meet
-it only when the third piece's append has run a cycle before the
-completion reaches the reader. The block bench's ``latency_multi`` run
+descriptor of a piece stored before the offset-0 fragment. Four pieces
+whose first beat needs the third piece meet it only when the third piece's
+append has run a cycle before the completion reaches the reader. The block bench's ``latency_multi`` run
 sends the shapes below into every slice position, one datagram at a time,
 and ``make bench-misses`` (run R37; the last fragment right behind a walk
 at commit 39cee67) measures (worst cycle in every slice position):
