@@ -520,7 +520,7 @@ Known limits and listed misses
      - M4
    * - last-fragment latency (DR-63)
      - over the requirement's 18 cycles for a last fragment right behind
-       its datagram's walking fragment: 24 cycles at worst (*KELLS-FRA
+       its datagram's walking fragment: 19 cycles at worst (*KELLS-FRA
        specification and plan*, section "Latency budget")
      - ``make bench-misses``, ``latency_multi``
    * - egress chained grant (DR-56)
