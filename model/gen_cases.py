@@ -845,7 +845,8 @@ def fra_latency(rng):
     # one or two other datagrams' offset-0 fragments before the last fragment, an offset-0 piece
     # of 8 or 16 bytes under a 28- to 36-byte tunnel at IHL 13 to 15, completion by a
     # walk with the offset-0 piece last, a last fragment whose hint a walk hint's held
-    # grant keeps down, and four and five pieces at one fragment every 4 cycles
+    # grant keeps down, four and five pieces at one fragment every 4 cycles, and a last
+    # fragment right behind the offset-0 fragment's walk
     sender = LatencySender(harness, tags=7)
     for send_shape in LATENCY_PASSING_SENDERS:
         for slice_index in range(km.SLICES):
@@ -1149,7 +1150,8 @@ LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleave
 # the shapes of LATENCY_MULTI_SENDERS that the latency run sends too
 LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head, multi_short_head,
                            multi_walk_completion, multi_four_pieces, multi_five_pieces, multi_six_pieces,
-                           multi_hint_window, multi_four_paced, multi_five_paced, multi_two_heads_between)
+                           multi_hint_window, multi_four_paced, multi_five_paced, multi_two_heads_between,
+                           multi_behind_walk)
 
 
 def fra_latency_multi(rng):
@@ -2908,6 +2910,28 @@ def slice_overlap(rng):
         for start, end, mf in ((0, 16, 1), (16, 32, 1), (16, 24, 1), (32, len(data), 0)):
             harness.send(0, datagram.frame(start, data[start:end], mf))
         harness.sync()
+    harness.counters()
+
+    # A piece stored before the head, which the head's walk links behind it as
+    # written and the writer records as the second piece: P = [16,32) first, then
+    # the head [0,16), then at once X = [24,32) with other bytes, which the writer
+    # takes before the head's walk stops ahead, then the last fragment [32,...). X's
+    # walk trims P after the stop ahead, which drops the record (base: X's bytes
+    # win). And the same with X = [32,40) clear of P: the record stands.
+    for kind in ("erspan2_bare", "vxlan"):
+        for overlap in (True, False):
+            protocol, data = tunnel_datagram(rng, kind, rng.randrange(60, 200))
+            datagram = keys.next(protocol, data, apart=False)
+            harness.send(0, datagram.frame(16, data[16:32], 1))
+            harness.sync()
+            harness.send(0, datagram.frame(0, data[0:16], 1))
+            if overlap:
+                harness.send(0, datagram.frame(24, inner_frame(rng, 8), 1))
+                harness.send(0, datagram.frame(32, data[32:], 0))
+            else:
+                harness.send(0, datagram.frame(32, data[32:40], 1))
+                harness.send(0, datagram.frame(40, data[40:], 0))
+            harness.sync()
     harness.counters()
 
     # A zero-length owned piece ahead of a split's back piece that shares its chain: A =

@@ -140,6 +140,17 @@ module kells_bufwr (
     input  wire [7:0]   oc_desc,
     input  wire [1:0]   oc_port,
 
+    // the ordering engine's stop ahead (the new fragment linked to a piece as
+    // written) and its changes of older pieces, for the second-piece record
+    input  wire         sa_valid,
+    input  wire [7:0]   sa_head,
+    input  wire [7:0]   sa_desc,
+    input  wire [7:0]   sa_blk,
+    input  wire [14:0]  sa_len,
+    input  wire [15:0]  sa_end,
+    input  wire         tp_valid,
+    input  wire [7:0]   tp_idx,
+
     output reg  [8:0]   free_blocks,
     output reg          init_done,
     output wire         busy,
@@ -438,6 +449,12 @@ module kells_bufwr (
     // copy is live it is the piece after the copied head, as written, until a
     // later fragment of the key overlaps it or its descriptor is taken again.
     // A new offset-0 fragment or a drop of the copy drops it too.
+    // With no record, a stop ahead that links the copied fragment to a piece
+    // stored before it (sp_link: no skip, its own chain, MF set, starting where
+    // the copied fragment ends) records that piece. A fragment of the key stored
+    // before the link that overlaps the piece walks after the stop ahead and
+    // changes the piece, and the change drops the record (sp_changed); the drops
+    // above hold for fragments stored after it.
     reg         sp_live;
     wire        sp_fields_clk;
     wire        sp_drop = first_frag | snoop_hit
@@ -445,21 +462,23 @@ module kells_bufwr (
                                                       | (da_idx == sp_desc)));
     wire        sp_take = snoop_live & stored_frag & key_match & meta_mf & ({meta_offset, 3'b000} == snoop_len)
                           & ~sp_drop;
+    wire        sp_link = snoop_live & sa_valid & (sa_head == sn_desc) & ~sp_live & ~sp_drop & ~sp_take;
+    wire        sp_changed = sp_live & tp_valid & (tp_idx == sp_desc);
 
     assign sp_valid = sp_live & sn_valid;
 
     kells_icg u_cg_sp_fields (
         .clk     (clk),
-        .en      (~rst & sp_take),
+        .en      (~rst & (sp_take | sp_link)),
         .test_en (scan_en),
         .gclk    (sp_fields_clk)
     );
 
     always @(posedge sp_fields_clk) begin
-        sp_desc <= da_idx;
-        sp_blk  <= first_block;
-        sp_len  <= meta_len[14:0];
-        sp_end  <= {meta_offset, 3'b000} + meta_len;
+        sp_desc <= sp_link ? sa_desc : da_idx;
+        sp_blk  <= sp_link ? sa_blk : first_block;
+        sp_len  <= sp_link ? sa_len : meta_len[14:0];
+        sp_end  <= sp_link ? sa_end : ({meta_offset, 3'b000} + meta_len);
     end
 
     always @(posedge clk) begin
@@ -467,8 +486,10 @@ module kells_bufwr (
             sp_live <= 1'b0;
         end else if (sp_drop) begin
             sp_live <= 1'b0;
-        end else if (sp_take) begin
+        end else if (sp_take | sp_link) begin
             sp_live <= 1'b1;
+        end else if (sp_changed) begin
+            sp_live <= 1'b0;
         end
     end
 
@@ -561,7 +582,7 @@ module kells_bufwr (
     // descriptor.
     reg         s3_live;
     wire        s3_fields_clk;
-    wire        s3_drop = sp_drop | sp_take
+    wire        s3_drop = sp_drop | sp_take | sp_link | sp_changed
                           | (s3_live & stored_frag & ((key_match & ({meta_offset, 3'b000} < s3_end))
                                                       | (da_idx == s3_desc)));
     wire        s3_take = sp_live & stored_frag & key_match & meta_mf & ({meta_offset, 3'b000} == sp_end)

@@ -37,6 +37,18 @@ module kells_order (
     output wire         or_next,
     output wire [7:0]   or_next_set,
 
+    // pieces for the writer's second-piece record: a stop ahead that links the
+    // new fragment to a piece as written (sa_), and a walk's change of an older
+    // piece (tp_)
+    output wire         sa_valid,
+    output wire [7:0]   sa_head,
+    output wire [7:0]   sa_desc,
+    output wire [7:0]   sa_blk,
+    output wire [14:0]  sa_len,
+    output wire [15:0]  sa_end,
+    output wire         tp_valid,
+    output wire [7:0]   tp_idx,
+
     // walk completions to the reader
     output reg          wc_valid,
     output reg  [7:0]   wc_head,
@@ -613,6 +625,20 @@ module kells_order (
     wire         result_early = (result_write & ~complete) | stop_ahead;
     assign or_next = result_early;
     assign or_next_set = cur_set;
+
+    // A stop ahead whose piece has no skip and owns its chain links the new
+    // fragment to that piece as written: the writer records it as the second
+    // piece when the new fragment is its copied offset-0 fragment. An emitted
+    // piece that the walk trims, covers or splits is no longer as written,
+    // and the writer drops a record of it.
+    assign sa_valid = stop_ahead & (piece_skip == 11'd0) & piece[56];
+    assign sa_head = cur_desc;
+    assign sa_desc = piece_idx;
+    assign sa_blk = piece[35:28];
+    assign sa_len = piece_len;
+    assign sa_end = piece_end;
+    assign tp_valid = ~rst & (state == ST_WALK) & emit & emit_piece & element_dirty;
+    assign tp_idx = piece_idx;
 
     // Fetch queue entries, one clock gate each. An evaluated piece moves
     // entries 1 and 2 down, and a returned descriptor fills the entry behind

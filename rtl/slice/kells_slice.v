@@ -183,6 +183,16 @@ module kells_slice (
     wire         or_next;
     wire [7:0]   or_next_set;
 
+    // stop ahead and changed pieces, for the writer's second-piece record
+    wire         sa_valid;
+    wire [7:0]   sa_head;
+    wire [7:0]   sa_desc;
+    wire [7:0]   sa_blk;
+    wire [14:0]  sa_len;
+    wire [15:0]  sa_end;
+    wire         tp_valid;
+    wire [7:0]   tp_idx;
+
     // completions
     wire         cc_valid;
     wire [7:0]   cc_head;
@@ -478,6 +488,14 @@ module kells_slice (
         .oc_type         (oc_type),
         .oc_desc         (oc_desc),
         .oc_port         (oc_entry[127:126]),
+        .sa_valid        (sa_valid),
+        .sa_head         (sa_head),
+        .sa_desc         (sa_desc),
+        .sa_blk          (sa_blk),
+        .sa_len          (sa_len),
+        .sa_end          (sa_end),
+        .tp_valid        (tp_valid),
+        .tp_idx          (tp_idx),
         .free_blocks     (free_blocks),
         .init_done       (buffer_ready),
         .busy            (writer_busy),
@@ -578,6 +596,14 @@ module kells_slice (
         .or_entry      (or_entry),
         .or_next       (or_next),
         .or_next_set   (or_next_set),
+        .sa_valid      (sa_valid),
+        .sa_head       (sa_head),
+        .sa_desc       (sa_desc),
+        .sa_blk        (sa_blk),
+        .sa_len        (sa_len),
+        .sa_end        (sa_end),
+        .tp_valid      (tp_valid),
+        .tp_idx        (tp_idx),
         .wc_valid      (wc_valid),
         .wc_head       (wc_head),
         .wc_tail       (wc_tail),
