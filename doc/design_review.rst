@@ -967,25 +967,43 @@ runs them in the four-state simulator.
        an eviction; a header with MF clear whose one older walk left is
        that walk issues too. The last header issues one cycle after the
        writer takes it, as with no walk, and its completion reaches the
-       reader after the walk has finished. The reader reads the second
-       piece's descriptor in the job's start cycle, since no record holds a
-       piece stored before the offset-0 fragment; under IHL 15 with 12- and
-       36-byte tunnels that piece's first word also meets the writer's
-       write of the last fragment's first word in its bank. The plan lists
-       the shape as an open miss with these causes.
+       reader after the walk has finished. The writer stored the second
+       piece before the offset-0 fragment, so no record held it, and the
+       reader read its descriptor in the job's start cycle; under IHL 15
+       with 12- and 36-byte tunnels that piece's first word also met the
+       writer's write of the last fragment's first word in its bank. The
+       stop ahead now names the piece behind the new fragment, with no
+       skip and its own chain, and the writer records it as the second
+       piece of its copied offset-0 fragment (``sp_link``), in the
+       record's own fields: no flop is added. A walk that trims, covers
+       or splits the recorded piece drops the record (``sp_changed``),
+       for a fragment of the key taken before the stop ahead. The reader
+       pushes the piece in the job's start cycle, its first word is read
+       in cycle 11, and the last fragment's first word in cycle 12 from
+       the writer's write data.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``), not
-       in the sign-off's lists: 17 to 19 cycles, 12 of 36 datagrams over
-       18, 19 at IHL 15 under 12- and 36-byte tunnels (tunnels of 12, 16
-       and 36 bytes); 19 to 21 at commit 9212932, 22 to 24 at commit
-       5f3ab73. The listed runs of both benches pass in both revisions
-       (``make eco-benches``). A probe run (not committed) counts walks
-       that stop ahead in the listed slice runs ``orders`` and
+       in the sign-off's lists: 16 to 17 cycles, 0 of 36 datagrams over
+       18 (tunnels of 12, 16 and 36 bytes), every other shape as at
+       commit 96ef28a; 17 to 19, 12 of 36, at commits 39cee67 and
+       96ef28a, 19 to 21 at commit 9212932, 22 to 24 at commit 5f3ab73.
+       The listed ``latency`` run sends the shape; the listed slice runs
+       ``overlap`` and ``eco_overlap`` send a fragment taken before the
+       stop ahead that trims the recorded piece, and one clear of it.
+       ``overlap`` fails (8 errors) on a copy of the RTL without the drop
+       on a walk's change. The listed runs of both benches pass in both
+       revisions (``make eco-benches``). A probe run (not committed) of
+       the base revision's listed runs counts records taken from a stop
+       ahead, and starts on them: slice runs ``orders`` (35, none) and
+       ``overlap`` (4, 2; 2 dropped on a walk's change), block runs
+       ``latency`` (108, 108) and ``orders`` (28, 2), none in the other
+       listed runs. An earlier probe run (not committed) counts
+       walks that stop ahead in the listed slice runs ``orders`` and
        ``overlap`` and block runs ``latency`` and ``orders``, and headers
        issued on an offered result in the slice runs ``throughput``,
        ``hazards`` and ``orders`` and the block runs ``orders`` and
        ``review``.
-     - open: fails, listed (commit 39cee67); listed runs pass in both
-       revisions (commit 39cee67)
+     - pass: ``latency_multi`` shapes (commit f079280); listed runs in
+       both revisions (commit f079280)
    * - DR-64
      - [64,128) MF 1 first, then [0,64) MF 1 on the same port, which
        raises the walk hint, then the last fragment 12 idle cycles behind

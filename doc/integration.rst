@@ -518,11 +518,6 @@ Known limits and listed misses
      - the split was set after measurement, 0.6 % slice and 2.4 % top
        (DR-32); top 2.398 %, slice 0.42 %
      - M4
-   * - last-fragment latency (DR-63)
-     - over the requirement's 18 cycles for a last fragment right behind
-       its datagram's walking fragment: 19 cycles at worst (*KELLS-FRA
-       specification and plan*, section "Latency budget")
-     - ``make bench-misses``, ``latency_multi``
    * - egress chained grant (DR-56)
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,

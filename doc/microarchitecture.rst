@@ -471,7 +471,10 @@ Slice operation
    queue, holds data, has MF set and starts where the fragment ends: that
    piece stays as written, so the result is known then (the run to the
    piece's end, no gap). The walk's one pool write is then the new
-   fragment, linked to the piece. A result that completes no datagram is
+   fragment, linked to the piece. A stop ahead whose piece has no skip and
+   owns its chain names the new fragment and the piece to ``u_bufwr``
+   (``sa_``), and a walk that trims, covers or splits an older piece names
+   that piece (``tp_``). A result that completes no datagram is
    offered in the cycle after the walk stops or stops ahead, while its pool
    writes may still run; a result that completes its datagram once the pool
    writes are done. The walk finishes, and the engine goes on to the next
@@ -513,7 +516,9 @@ Slice operation
    last half word, behind it. The writer also records the second piece:
    the fragment of the copy's key with MF set that it stores after the
    copied one and that starts where the copied one ends (descriptor, first
-   block, length), and the third piece: the fragment of the key with MF set
+   block, length), or, with no such record, the piece stored before the
+   copied fragment that the copied fragment's walk links behind it as it
+   stops ahead; and the third piece: the fragment of the key with MF set
    that it stores after the second and that starts where the second ends.
    The records belong to the last copy only.
    A job that starts from an idle walker acts in its start cycle:
@@ -701,22 +706,42 @@ Second-piece record (``u_bufwr`` to ``u_reader``)
 ``sp_valid`` (the record is live and the copy valid), ``sp_desc``,
 ``sp_blk`` (the fragment's descriptor and first block), ``sp_len[14:0]``
 and ``sp_end[15:0]`` (its end, in bytes). The writer takes a stored fragment with the copy's key
-and MF set whose offset is the copied fragment's length (``sp_take``). A
-new offset-0 fragment, a drop of the copy, a later fragment of the key
-that starts before the recorded fragment's end, or a fragment that takes
-its descriptor again drops the record. While the record is live, the
-recorded fragment is the piece after the copied head, as written, with
-only pieces of length 0 between them.
+and MF set whose offset is the copied fragment's length (``sp_take``). With
+no record live and none taken, it takes the piece of a stop ahead whose new
+fragment is the copied one (``sa_valid`` with ``sa_head`` equal to
+``sn_desc``, ``sp_link``): a piece stored before the copied fragment,
+with MF set, no skip and its own chain, starting where the copied fragment
+ends. A new offset-0 fragment, a drop of the copy, a later fragment of the
+key that starts before the recorded fragment's end, or a fragment that
+takes its descriptor again drops the record. A walk's change of the
+recorded piece (``tp_valid`` with ``tp_idx`` equal to ``sp_desc``,
+``sp_changed``) drops it too: a fragment of the key that the writer took
+before ``sp_link`` and that overlaps the piece walks after the stop ahead
+and trims, covers or splits it. While the record is live, the recorded
+fragment is the piece after the copied head, as written, with only pieces
+of length 0 between them.
 
 The third-piece record: ``s3_valid`` (the record and the second-piece
 record are live), ``s3_desc``, ``s3_blk``, ``s3_len[14:0]`` and
 ``s3_end[15:0]``. The writer takes a stored fragment with the copy's key
 and MF set whose offset is ``sp_end`` (``s3_take``). A drop of the
-second-piece record, a new second-piece record, a later fragment of the
-key that starts before ``s3_end``, or a fragment that takes ``s3_desc``
-again drops it. While it is live, the recorded fragment is the piece after
-the recorded second piece, as written, with only pieces of length 0
-between them.
+second-piece record, a new second-piece record (``sp_take`` or
+``sp_link``), ``sp_changed``, a later fragment of the key that starts
+before ``s3_end``, or a fragment that takes ``s3_desc`` again drops it.
+While it is live, the recorded fragment is the piece after the recorded
+second piece, as written, with only pieces of length 0 between them.
+
+Stop ahead and changed pieces (``u_order`` to ``u_bufwr``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All comb. ``sa_valid`` is high in a walk's stop-ahead cycle when the piece
+behind the new fragment has no skip and owns its chain: ``sa_head[7:0]``
+(the new fragment's descriptor), ``sa_desc[7:0]``, ``sa_blk[7:0]``,
+``sa_len[14:0]`` and ``sa_end[15:0]`` (the piece's descriptor, first
+block, length and end, from the walk's fetch queue). ``tp_valid`` is high
+in a cycle in which a walk emits an older piece that it trims, covers or
+splits, with ``tp_idx[7:0]``, that piece's descriptor. No flop carries
+them: the second-piece record's fields take them.
 
 Last-fragment hint (``u_bufwr`` to ``u_reader``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1041,7 +1066,7 @@ Unit            Group                                  Entries     Enable       
                 ``st_desc``, ``st_blk``,                           third entry
                 ``st_halves``, ``st_whole``, set,
                 length
-``u_bufwr``     second-piece record ``sp_desc``,       1 x 47      ``sp_take``                                 1
+``u_bufwr``     second-piece record ``sp_desc``,       1 x 47      ``sp_take`` or ``sp_link``                  1
                 ``sp_blk``, ``sp_len``, ``sp_end``
 ``u_bufwr``     third-piece record ``s3_desc``,        1 x 47      ``s3_take``                                 1
                 ``s3_blk``, ``s3_len``, ``s3_end``

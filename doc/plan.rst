@@ -952,14 +952,18 @@ first stripped beat needs the next pieces' first words too. The writer
 records the fragment that it stores after the copied offset-0 fragment,
 where that fragment starts at the copied fragment's end (its descriptor,
 first block and length), and the fragment that it stores after that one,
-where it starts at that one's end. The reader takes the second piece from
-the record in the job's start cycle, as it takes the head from the copy.
-When the completion's old tail is the recorded second piece, the last
-piece follows in the next cycle. When the third piece is recorded, it
-follows in the next cycle, from its record. When it is the old tail, the
-last piece follows it, and the job reads no descriptor before the
-completion's prior commands have run. Otherwise the start cycle also
-reads the old tail's descriptor when the prior commands have run by
+where it starts at that one's end. With no second-piece record, the copied
+fragment's walk that stops ahead names the one older piece behind it,
+which starts at the copied fragment's end and stays as written; the writer
+records that piece as the second piece in the next cycle, and a later walk
+that trims, covers or splits it drops the record. The reader takes the
+second piece from the record in the job's start cycle, as it takes the
+head from the copy. When the completion's old tail is the recorded second
+piece, the last piece follows in the next cycle. When the third piece is
+recorded, it follows in the next cycle, from its record. When it is the
+old tail, the last piece follows it, and the job reads no descriptor
+before the completion's prior commands have run. Otherwise the start cycle
+also reads the old tail's descriptor when the prior commands have run by
 then, and the old tail follows the third piece when it starts where the
 third piece ends. With no third-piece record the old tail follows in the
 next cycle when it starts where the second piece ends. Without the record
@@ -1001,28 +1005,27 @@ on the port after the offset-0 fragment's. It also sends the
 fragments on three ports: three to six pieces, one or two other datagrams'
 offset-0 fragments before the last fragment, offset-0 pieces of 8 or 16
 bytes under 28- to 36-byte tunnels at IHL 13 to 15, completion by a walk,
-a last fragment whose own hint a walk hint's held grant keeps down, and
-four and five pieces at one fragment every 4 cycles. In the four-state
-simulator it measures 15 to 18 cycles for each of its 1,932
-datagrams, 18 at worst in every slice position, in both revisions
-(``make eco-benches`` at the merge of the paced-pieces and third-copy
-changes).
+a last fragment whose own hint a walk hint's held grant keeps down, four
+and five pieces at one fragment every 4 cycles, and a last fragment right
+behind its offset-0 fragment's walk. In the four-state simulator it
+measures 15 to 18 cycles for each of its 1,968 datagrams, 18 at worst in
+every slice position, in both revisions (``make eco-benches`` at commit
+f079280).
 
 The budget covers a datagram that completes in order, or by a walk whose
 list holds the offset-0 fragment and one older piece, whose head piece is
 the offset-0 fragment in one of the writer's three copies, whose first
 stripped beat needs no piece after the third but an old tail that follows
-the recorded pieces, and whose egress port the hint names. No walk of the
-datagram may be open when its last fragment's header reaches the context
-pipeline: that header waits for the walk's result, and the reader reads the
-descriptor of a piece stored before the offset-0 fragment. A first beat
-that needs the third piece meets it when the writer's records hold the
-second and third pieces, whether or not the third piece's append has
-run.
+the recorded pieces, and whose egress port the hint names. A walk of the
+datagram that is open when its last fragment's header reaches the context
+pipeline must stop ahead: the header then issues in the stop-ahead cycle,
+and the writer records the older piece behind the offset-0 fragment. A
+first beat that needs the third piece meets it when the writer's records
+hold the second and third pieces, whether or not the third piece's append
+has run.
 The block bench's ``latency_multi`` run sends the shapes below into every
-slice position, one datagram at a time, and ``make bench-misses`` at the
-merge of the walk-result, paced-pieces and third-copy changes measures
-(worst cycle in every slice position):
+slice position, one datagram at a time, and ``make bench-misses`` at
+commit f079280 measures (worst cycle in every slice position):
 
 .. list-table:: Shapes of the ``latency_multi`` run
    :header-rows: 1
@@ -1078,8 +1081,8 @@ merge of the walk-result, paced-pieces and third-copy changes measures
        walk: the 8-byte second piece first, then the offset-0 piece one
        byte past the tunnel, then the last fragment with no idle cycle
        between (tunnels of 12, 16 and 36 bytes)
-     - 17 to 19
-     - 12 of 36
+     - 16 to 17
+     - 0 of 36
    * - [64,128) first, then [0,64), which raises the walk hint, then the
        last fragment 11 to 13 idle cycles behind it: the walk hint's grant
        is held with no frame when the last fragment's header is taken
@@ -1106,10 +1109,10 @@ merge of the walk-result, paced-pieces and third-copy changes measures
      - 15 to 17
      - 0 of 72
 
-The last fragment right behind a walk is an open miss.
-``latency_multi`` stays out of the sign-off's bench lists while it fails.
-The listed ``latency`` run sends the shapes without a miss too, all but
-the datagrams on three ports. A datagram whose first beat needs a piece
+Every shape of the ``latency_multi`` run meets the limit. The run is in
+no sign-off bench list, which holds 12 runs per design, the sign-off's
+most; the listed ``latency`` run sends its shapes too, all but the
+datagrams on three ports. A datagram whose first beat needs a piece
 after the third takes that piece by a walk from the head, one descriptor
 in two cycles; no run measures such a shape.
 
@@ -1127,18 +1130,22 @@ header 4 cycles after the offset-0 header. The walk starts in that cycle
 and stops ahead in the next, and the header issues then, one cycle after
 it is taken, as with no walk open. Its in-order completion reaches the
 reader in the same cycle as with no walk, and the walk has finished in the
-cycle before. The reader reads the second piece's descriptor, the old
-tail, in the job's start cycle: the writer stored that piece before the
-offset-0 fragment, so no record holds it, and the piece enters a cycle
-later than a recorded one. Under IHL 15 with 12- and 36-byte tunnels, the
-read of the piece's first word also meets the writer's write of the last
-fragment's first word in the same bank, which the writer wins. The run
-measures 17 to 19 cycles for the shape at commit 39cee67, 19 in those two
-cases (19 to 21 at commit 9212932, where the header issued in the walk's
-stop cycle, 2 cycles late; 22 to 24 at commit 5f3ab73), against 16 to 17
-for three pieces in offset order. The shape is open. A record of the piece
-that the writer stores before the copied fragment, where it starts at the
-copied fragment's end, would remove the descriptor read.
+cycle before. The writer stored the second piece, the old tail, before
+the offset-0 fragment. The stop ahead in cycle 8 names it, and the
+writer's second-piece record holds it from cycle 9. The reader pushes it
+in the job's start cycle, cycle 10, and the last piece in cycle 11, with
+no descriptor read. Under a 12-byte tunnel at IHL 15 the piece's first
+word is read in cycle 11, and the read of the last fragment's first word
+in cycle 12 takes the word that the writer writes into that bank in that
+cycle; the first beat is at the ``x_`` pins in cycle 15 and at ``egP`` in
+cycle 17. The run measures 16 to 17 cycles for the shape at commit
+f079280, as for three pieces in offset order. At commit 39cee67 the
+reader read the piece's descriptor in the start cycle, and under IHL 15
+with 12- and 36-byte tunnels the read of the piece's first word met the
+writer's write of the last fragment's first word in the same bank, which
+the writer wins: 17 to 19 cycles (19 to 21 at commit 9212932, where the
+header issued in the walk's stop cycle, 2 cycles late; 22 to 24 at commit
+5f3ab73).
 
 Four pieces in offset order at the slice's rate of one fragment every 4
 cycles leave the third piece's append, three pool accesses, to end in the
@@ -1456,9 +1463,8 @@ these figures, each on a line ``FIGURE name value``.
        edge at which ``egP_tvalid`` is high with the frame's first beat;
        a line per datagram, and the figure line, the run's worst, at its
        end
-     - at most 18, worst over the run; measured 15 to 18 over 1,932
-       datagrams (``make eco-benches`` at the merge of the paced-pieces and
-       third-copy changes)
+     - at most 18, worst over the run; measured 15 to 18 over 1,968
+       datagrams (``make eco-benches`` at commit f079280)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
@@ -1627,6 +1633,12 @@ the block (estimate, at 2 nW a flop), under 0.01 points of the ratio
 against run M8's 14.20 % (16.57 mW idle, 116.68 mW load); the third copy's
 multiplexers and compare are not estimated, and no power run has
 measured the change.
+
+The record of a piece that a stop ahead links behind the copied fragment
+(commit f079280) adds no flop: the second-piece record's fields take the
+piece from the ordering engine through a multiplexer, and the record's
+clock gate also opens for that take. Its multiplexers and compares are not
+estimated, and no power run has measured the change.
 
 ``make idle-power`` runs the workload on the final netlists of both levels
 and reports standard-cell power at TT for each window. On layout L2 the

@@ -1155,8 +1155,9 @@ LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_interlea
 
 
 def fra_latency_multi(rng):
-    """Shapes whose last fragment misses or may miss the specification's 18 cycles
-    (KELLS-FRA specification and plan, section "Latency budget"), each into every slice
+    """Last-fragment latency shapes of more pieces, walks, copies and ports than the
+    latency run's two-fragment datagrams (KELLS-FRA specification and plan, section
+    "Latency budget"), each into every slice
     position, one datagram at a time with no other traffic: see LATENCY_MULTI_SHAPES.
     Every tagged last fragment is judged against the limit, so the run fails while one
     shape misses it; it is kept out of the sign-off's bench lists and run by make

@@ -119,8 +119,8 @@ bench-netlist bench-mutant:
 	elif [ $$failed -gt 0 ]; then echo "$@: the mutant is caught by $$failed of $$((passed + failed)) runs"; \
 	else echo "$@: the mutant is not caught"; exit 1; fi
 
-# The runs that measure the last-fragment latency shapes (KELLS-FRA integration notes, section
-# "Known limits and listed misses") and the slice's bypass rate of short frames: the block
+# The runs that measure the last-fragment latency shapes (KELLS-FRA specification and plan,
+# section "Latency budget") and the slice's bypass rate of short frames: the block
 # bench's latency_multi and the slice bench's bypass_runt, in the four-state simulator, every
 # error listed. They are in no design description, so neither the sign-off nor CI runs them;
 # the block bench's workload run, which the sign-off runs, checks the same bypass rates at
