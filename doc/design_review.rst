@@ -989,19 +989,25 @@ runs them in the four-state simulator.
        The listed ``latency`` run sends the shape; the listed slice runs
        ``overlap`` and ``eco_overlap`` send a fragment taken before the
        stop ahead that trims the recorded piece, and one clear of it.
-       ``overlap`` fails (8 errors) on a copy of the RTL without the drop
-       on a walk's change. The listed runs of both benches pass in both
-       revisions (``make eco-benches``). A probe run (not committed) of
-       the base revision's listed runs counts records taken from a stop
-       ahead, and starts on them: slice runs ``orders`` (35, none) and
+       ``overlap`` fails (8 errors) on a copy of the RTL without the
+       drop on a walk's change. The clock-gate checks of the sign-off's
+       extra benches expect the record's gate at ``sp_link`` and the
+       walk result's gate at a stop ahead too. With them, ``overlap``
+       fails at commit 96ef28a (2 errors, the result's gate) and passes
+       in the four-state simulator; it fails (4 errors, one per
+       ``sp_link``) with the record's gate expected at ``sp_take``
+       alone. The listed runs of both benches pass in both revisions
+       (``make eco-benches``). A probe run (not committed) of the base
+       revision's listed runs counts records taken from a stop ahead,
+       and starts on them: slice runs ``orders`` (35, none) and
        ``overlap`` (4, 2; 2 dropped on a walk's change), block runs
        ``latency`` (108, 108) and ``orders`` (28, 2), none in the other
-       listed runs. An earlier probe run (not committed) counts
-       walks that stop ahead in the listed slice runs ``orders`` and
-       ``overlap`` and block runs ``latency`` and ``orders``, and headers
-       issued on an offered result in the slice runs ``throughput``,
-       ``hazards`` and ``orders`` and the block runs ``orders`` and
-       ``review``.
+       listed runs. An earlier probe run (not committed) counts walks
+       that stop ahead in the listed slice runs ``orders`` and
+       ``overlap`` and block runs ``latency`` and ``orders``, and
+       headers issued on an offered result in the slice runs
+       ``throughput``, ``hazards`` and ``orders`` and the block runs
+       ``orders`` and ``review``.
      - pass: ``latency_multi`` shapes (commit f079280); listed runs in
        both revisions (commit f079280)
    * - DR-64

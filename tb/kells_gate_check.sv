@@ -619,7 +619,7 @@ bind kells_bufwr kells_bank_gate_check #(.NAME("copy fields"), .GATES(1)) u_snoo
     .clk (clk), .scan_en (scan_en), .write (~rst & first_frag & ~sn_hold), .gclk (snoop_fields_clk));
 
 bind kells_bufwr kells_bank_gate_check #(.NAME("second-piece record"), .GATES(1)) u_sp_fields_check (
-    .clk (clk), .scan_en (scan_en), .write (~rst & sp_take), .gclk (sp_fields_clk));
+    .clk (clk), .scan_en (scan_en), .write (~rst & (sp_take | sp_link)), .gclk (sp_fields_clk));
 
 bind kells_bufwr kells_bank_gate_check #(.NAME("older copy"), .GATES(1)) u_so_check (
     .clk (clk), .scan_en (scan_en), .write (so_shift), .gclk (so_clk));
@@ -664,7 +664,7 @@ bind kells_order kells_bank_gate_check #(.NAME("write queue"), .GATES(2)) u_writ
 bind kells_order kells_bank_gate_check #(.NAME("search, current, result, completion, split, element, tail"),
     .GATES(7)) u_fields_check (
     .clk (clk), .scan_en (scan_en),
-    .write ({launch, start, ~rst & (state == ST_WALK) & eval & stop,
+    .write ({launch, start, ~rst & (((state == ST_WALK) & eval & stop) | stop_ahead),
              ~rst & (early_complete | ((state == ST_WALK) & eval & stop & ~early_sent)),
              ~start & (state == ST_WALK) & emit & do_split, ~start & (state == ST_WALK) & emit, append_capture}),
     .gclk ({search_clk, current_clk, result_clk, complete_clk, split_clk, element_clk, tail_clk}));
