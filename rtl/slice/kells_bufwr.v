@@ -454,15 +454,18 @@ module kells_bufwr (
     // the copied fragment ends) records that piece. A fragment of the key stored
     // before the link that overlaps the piece walks after the stop ahead and
     // changes the piece, and the change drops the record (sp_changed); the drops
-    // above hold for fragments stored after it.
+    // above hold for fragments stored after it. The fields' multiplexers select
+    // on the stop ahead alone (sa_copy), off the header decision's paths, so a
+    // fragment is not taken in that cycle.
     reg         sp_live;
     wire        sp_fields_clk;
     wire        sp_drop = first_frag | snoop_hit
                           | (sp_live & stored_frag & ((key_match & ({meta_offset, 3'b000} < sp_end))
                                                       | (da_idx == sp_desc)));
+    wire        sa_copy = sa_valid & (sa_head == sn_desc);
     wire        sp_take = snoop_live & stored_frag & key_match & meta_mf & ({meta_offset, 3'b000} == snoop_len)
-                          & ~sp_drop;
-    wire        sp_link = snoop_live & sa_valid & (sa_head == sn_desc) & ~sp_live & ~sp_drop & ~sp_take;
+                          & ~sp_drop & ~sa_copy;
+    wire        sp_link = snoop_live & sa_copy & ~sp_live & ~sp_drop;
     wire        sp_changed = sp_live & tp_valid & (tp_idx == sp_desc);
 
     assign sp_valid = sp_live & sn_valid;
@@ -475,10 +478,10 @@ module kells_bufwr (
     );
 
     always @(posedge sp_fields_clk) begin
-        sp_desc <= sp_link ? sa_desc : da_idx;
-        sp_blk  <= sp_link ? sa_blk : first_block;
-        sp_len  <= sp_link ? sa_len : meta_len[14:0];
-        sp_end  <= sp_link ? sa_end : ({meta_offset, 3'b000} + meta_len);
+        sp_desc <= sa_copy ? sa_desc : da_idx;
+        sp_blk  <= sa_copy ? sa_blk : first_block;
+        sp_len  <= sa_copy ? sa_len : meta_len[14:0];
+        sp_end  <= sa_copy ? sa_end : ({meta_offset, 3'b000} + meta_len);
     end
 
     always @(posedge clk) begin
