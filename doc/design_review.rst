@@ -956,31 +956,33 @@ runs them in the four-state simulator.
        plan's budget covered this datagram: it completes in order, with
        its head in the copy and three pieces.
      - high
-     - The ordering engine offers a walk result that completes no datagram
-       in the cycle after the walk stops, and names it in the stop cycle
-       (``or_next``). A walk whose new offset-0 fragment heads the list,
-       with the list's last piece alone behind it and starting where the
-       fragment ends, stops ahead as it emits the fragment, and a walk
-       finishes in the cycle of its last pool write. The oldest header slot
-       of the walk's set issues with ``or_next`` or while the result is
-       offered, and the compare stage forwards the result, as it forwards
-       an eviction; a header with MF clear whose one older walk left is
-       that walk issues too. The last header issues one cycle after the
-       writer takes it, as with no walk, and its completion reaches the
-       reader after the walk has finished. The writer stored the second
-       piece before the offset-0 fragment, so no record held it, and the
-       reader read its descriptor in the job's start cycle; under IHL 15
-       with 12- and 36-byte tunnels that piece's first word also met the
-       writer's write of the last fragment's first word in its bank. The
-       stop ahead now names the piece behind the new fragment, with no
-       skip and its own chain, and the writer records it as the second
-       piece of its copied offset-0 fragment (``sp_link``), in the
-       record's own fields: no flop is added. A walk that trims, covers
-       or splits the recorded piece drops the record (``sp_changed``),
-       for a fragment of the key taken before the stop ahead. The reader
-       pushes the piece in the job's start cycle, its first word is read
-       in cycle 11, and the last fragment's first word in cycle 12 from
-       the writer's write data.
+     - The ordering engine offers a walk result that completes no
+       datagram in the cycle after the walk stops, and names it in the
+       stop cycle (``or_next``). A walk whose new offset-0 fragment
+       heads the list, with the list's last piece alone behind it and
+       starting where the fragment ends, stops ahead as it emits the
+       fragment, and a walk finishes in the cycle of its last pool
+       write. The oldest header slot of the walk's set issues with
+       ``or_next`` or while the result is offered, and the compare stage
+       forwards the result, as it forwards an eviction; a header with MF
+       clear whose one older walk left is that walk issues too. The last
+       header issues one cycle after the writer takes it, as with no
+       walk, and its completion reaches the reader after the walk has
+       finished. The writer stored the second piece before the offset-0
+       fragment, so no record held it, and the reader read its
+       descriptor in the job's start cycle; under IHL 15 with 12- and
+       36-byte tunnels that piece's first word also met the writer's
+       write of the last fragment's first word in its bank. The stop
+       ahead now names the piece behind the new fragment, with no skip
+       and its own chain, and the writer records it as the second piece
+       of its copied offset-0 fragment (``sp_link``), in the record's
+       own fields: no flop is added. A fragment that the writer would
+       take as the second piece in that cycle is not taken. A walk that
+       trims, covers or splits the recorded piece drops the record
+       (``sp_changed``), for a fragment of the key taken before the stop
+       ahead. The reader pushes the piece in the job's start cycle, its
+       first word is read in cycle 11, and the last fragment's first
+       word in cycle 12 from the writer's write data.
      - ``kells_fra_tb +test=latency_multi`` (``make bench-misses``), not
        in the sign-off's lists: 16 to 17 cycles, 0 of 36 datagrams over
        18 (tunnels of 12, 16 and 36 bytes), every other shape as at
@@ -1002,14 +1004,15 @@ runs them in the four-state simulator.
        and starts on them: slice runs ``orders`` (35, none) and
        ``overlap`` (4, 2; 2 dropped on a walk's change), block runs
        ``latency`` (108, 108) and ``orders`` (28, 2), none in the other
-       listed runs. An earlier probe run (not committed) counts walks
-       that stop ahead in the listed slice runs ``orders`` and
+       listed runs; no listed run has a fragment that a stop ahead keeps
+       from being taken. An earlier probe run (not committed) counts
+       walks that stop ahead in the listed slice runs ``orders`` and
        ``overlap`` and block runs ``latency`` and ``orders``, and
        headers issued on an offered result in the slice runs
        ``throughput``, ``hazards`` and ``orders`` and the block runs
        ``orders`` and ``review``.
-     - pass: ``latency_multi`` shapes (commit f079280); listed runs in
-       both revisions (commit f079280)
+     - pass: ``latency_multi`` shapes (commit 82bb839); listed runs in
+       both revisions (commit 82bb839)
    * - DR-64
      - [64,128) MF 1 first, then [0,64) MF 1 on the same port, which
        raises the walk hint, then the last fragment 12 idle cycles behind

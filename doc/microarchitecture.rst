@@ -705,19 +705,21 @@ Second-piece record (``u_bufwr`` to ``u_reader``)
 
 ``sp_valid`` (the record is live and the copy valid), ``sp_desc``,
 ``sp_blk`` (the fragment's descriptor and first block), ``sp_len[14:0]``
-and ``sp_end[15:0]`` (its end, in bytes). The writer takes a stored fragment with the copy's key
-and MF set whose offset is the copied fragment's length (``sp_take``). With
-no record live and none taken, it takes the piece of a stop ahead whose new
-fragment is the copied one (``sa_valid`` with ``sa_head`` equal to
-``sn_desc``, ``sp_link``): a piece stored before the copied fragment,
-with MF set, no skip and its own chain, starting where the copied fragment
-ends. A new offset-0 fragment, a drop of the copy, a later fragment of the
-key that starts before the recorded fragment's end, or a fragment that
-takes its descriptor again drops the record. A walk's change of the
-recorded piece (``tp_valid`` with ``tp_idx`` equal to ``sp_desc``,
-``sp_changed``) drops it too: a fragment of the key that the writer took
-before ``sp_link`` and that overlaps the piece walks after the stop ahead
-and trims, covers or splits it. While the record is live, the recorded
+and ``sp_end[15:0]`` (its end, in bytes). The writer takes a stored
+fragment with the copy's key and MF set whose offset is the copied
+fragment's length (``sp_take``), except in a cycle of a stop ahead whose
+new fragment is the copied one (``sa_valid`` with ``sa_head`` equal to
+``sn_desc``, ``sa_copy``). In that cycle, with no record live, it takes
+the stop ahead's piece (``sp_link``): a piece stored before the copied
+fragment, with MF set, no skip and its own chain, starting where the
+copied fragment ends. The fields' multiplexers select on ``sa_copy``. A
+new offset-0 fragment, a drop of the copy, a later fragment of the key
+that starts before the recorded fragment's end, or a fragment that takes
+its descriptor again drops the record. A walk's change of the recorded
+piece (``tp_valid`` with ``tp_idx`` equal to ``sp_desc``, ``sp_changed``)
+drops it too: a fragment of the key that the writer took before
+``sp_link`` and that overlaps the piece walks after the stop ahead and
+trims, covers or splits it. While the record is live, the recorded
 fragment is the piece after the copied head, as written, with only pieces
 of length 0 between them.
 

@@ -1010,7 +1010,7 @@ and five pieces at one fragment every 4 cycles, and a last fragment right
 behind its offset-0 fragment's walk. In the four-state simulator it
 measures 15 to 18 cycles for each of its 1,968 datagrams, 18 at worst in
 every slice position, in both revisions (``make eco-benches`` at commit
-f079280).
+82bb839).
 
 The budget covers a datagram that completes in order, or by a walk whose
 list holds the offset-0 fragment and one older piece, whose head piece is
@@ -1025,7 +1025,7 @@ hold the second and third pieces, whether or not the third piece's append
 has run.
 The block bench's ``latency_multi`` run sends the shapes below into every
 slice position, one datagram at a time, and ``make bench-misses`` at
-commit f079280 measures (worst cycle in every slice position):
+commit 82bb839 measures (worst cycle in every slice position):
 
 .. list-table:: Shapes of the ``latency_multi`` run
    :header-rows: 1
@@ -1139,7 +1139,7 @@ word is read in cycle 11, and the read of the last fragment's first word
 in cycle 12 takes the word that the writer writes into that bank in that
 cycle; the first beat is at the ``x_`` pins in cycle 15 and at ``egP`` in
 cycle 17. The run measures 16 to 17 cycles for the shape at commit
-f079280, as for three pieces in offset order. At commit 39cee67 the
+82bb839, as for three pieces in offset order. At commit 39cee67 the
 reader read the piece's descriptor in the start cycle, and under IHL 15
 with 12- and 36-byte tunnels the read of the piece's first word met the
 writer's write of the last fragment's first word in the same bank, which
@@ -1464,7 +1464,7 @@ these figures, each on a line ``FIGURE name value``.
        a line per datagram, and the figure line, the run's worst, at its
        end
      - at most 18, worst over the run; measured 15 to 18 over 1,968
-       datagrams (``make eco-benches`` at commit f079280)
+       datagrams (``make eco-benches`` at commit 82bb839)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
@@ -1635,7 +1635,7 @@ multiplexers and compare are not estimated, and no power run has
 measured the change.
 
 The record of a piece that a stop ahead links behind the copied fragment
-(commit f079280) adds no flop: the second-piece record's fields take the
+(commit 82bb839) adds no flop: the second-piece record's fields take the
 piece from the ordering engine through a multiplexer, and the record's
 clock gate also opens for that take. Its multiplexers and compares are not
 estimated, and no power run has measured the change.
