@@ -1242,6 +1242,8 @@ def fra_orders(rng):
         harness.retire_open(1)
     # a walk that meets its list's end with the fetch queue empty, in slice 0
     list_end_after_stopped_walk(harness, rng, 0)
+    # walk pairs that start on the copy while the writer fills it, in every slice
+    walk_pairs_on_filling_copy(harness, rng, 0, slice_indices=range(km.SLICES))
     harness.finish(full=True, top=False)
     return script
 
@@ -1400,6 +1402,43 @@ def short_head_after_other_tunnel(harness, rng, port, slice_index=None):
             else:
                 datagram = harness.keys.next(protocol, data, slice_index=slice_index)
             harness.send_datagram(port, datagram, cut(data, [head]))
+    harness.sync()
+
+
+FILL_KINDS = ("vxlan", "erspan2_bare", "erspan3o_cks")   # tunnel headers of 16, 12 and 36 bytes
+FILL_HEADS = (24, 40, 64)      # bytes in the offset-0 fragment, all held by the writer's copy
+FILL_GAPS = (1, 2, 4, 8)       # idle cycles before each beat of the offset-0 frame after its first
+
+
+def walk_pairs_on_filling_copy(harness, rng, port, slice_indices=(None,)):
+    """Walk pairs that start on the copy while the writer fills it. The MF-0 fragment
+    first, then the offset-0 fragment of 24, 40 or 64 bytes with 1, 2, 4 or 8 idle cycles
+    before each of its beats after the first, so the writer's word count lags the header
+    decision. Each datagram starts with the reader idle (32 cycles with no egress beat
+    before it) and egress ready, so the walk pair starts on the filling copy. A copied
+    word enters only once the writer has written it: the injector then waits for a
+    word, and at 8 idle cycles the start finds word 0 unwritten. A word taken before it
+    is written is stale and makes a wrong frame (KELLS-FRA microarchitecture, sections
+    "Slice operation" and "Offset-0 copy").
+    slice_indices: a round of every head and gap for each entry, into that slice of the
+    block, or into the slice bench for None; the tunnel of a head turns with the round."""
+    harness.script.ready(0xF, READY)
+    for position, slice_index in enumerate(slice_indices):
+        for head_index, head in enumerate(FILL_HEADS):
+            kind = FILL_KINDS[(position + head_index) % len(FILL_KINDS)]
+            for gap in FILL_GAPS:
+                harness.script.idle(LATENCY_QUIET)
+                harness.model.sync()
+                protocol, data = tunnel_datagram(rng, kind, head + rng.randrange(64, 200))
+                if slice_index is None:
+                    datagram = harness.keys.next(protocol, data, apart=False)
+                else:
+                    datagram = harness.keys.next(protocol, data, slice_index=slice_index)
+                pieces = cut(data, [head])
+                harness.send(port, datagram.frame(*pieces[1]))
+                frame = datagram.frame(*pieces[0])
+                beats = len(km.beats(frame))
+                harness.send(port, frame, gaps={index: gap for index in range(1, beats)})
     harness.sync()
 
 
@@ -2734,6 +2773,8 @@ def slice_orders(rng):
     # an 8-byte offset-0 piece started from the writer's copy behind the other
     # tunnel's start from its copy
     short_head_after_other_tunnel(harness, rng, 1)
+    # walk pairs that start on the copy while the writer fills it, each head under each tunnel
+    walk_pairs_on_filling_copy(harness, rng, 1, slice_indices=(None,) * len(FILL_KINDS))
     harness.finish()
     return script
 
