@@ -21,9 +21,11 @@ drop, power, clock insertion, skew and scan chain figures quoted here from
 M4 are the same in M5 to the digits printed.
 
 Later commits change the RTL (clock gates of the macros and storage, and
-the mends of R32) and the egress protocol (chained grants). Run M6 signs off
-that RTL on layout L8, but no release and no hand-off views have been made
-from it, so the views and figures below are release 1.0's. *KELLS-FRA
+the mends of R32) and the egress protocol (chained grants). Run M9 signs off
+the RTL of commit d7cdec3 on layout L10; later commits change the slice's
+latency logic (R40) and have no whole sign-off. No release and no hand-off
+views have been made from either, so the views and figures below are
+release 1.0's. *KELLS-FRA
 interface* states the current protocol.
 
 Ports

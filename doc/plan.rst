@@ -1622,7 +1622,7 @@ groups on their own clock gates, 8 on the writer's and reader's gated
 clocks. None of them clocks at idle. Their leakage is about 8 uW for the
 block (estimate: about 2 nW a flop at TT, the kit's ``DFFHQNx1``), under
 0.01 points of the ratio; their multiplexers and compares are not
-estimated, and no power run has measured the change.
+estimated. Run M9 (layout L10, with these flops) measures 14.22 %.
 
 The third offset-0 copy (commit 9281285) adds 556 flops a slice in the
 RTL: 554 in a storage group on its own clock gate (``u_cg_st``, open only
@@ -1631,14 +1631,16 @@ writer's and reader's gated clocks (``st_valid`` and the injector's second
 select bit). None of them clocks at idle. Their leakage is about 7 uW for
 the block (estimate, at 2 nW a flop), under 0.01 points of the ratio
 against run M8's 14.20 % (16.57 mW idle, 116.68 mW load); the third copy's
-multiplexers and compare are not estimated, and no power run has
-measured the change.
+multiplexers and compare are not estimated.
 
 The record of a piece that a stop ahead links behind the copied fragment
 (commit 82bb839) adds no flop: the second-piece record's fields take the
 piece from the ordering engine through a multiplexer, and the record's
 clock gate also opens for that take. Its multiplexers and compares are not
-estimated, and no power run has measured the change.
+estimated. ``make idle-power`` on layout L13 (commit 82bb839, with the
+third copy and this record) measures 14.13 % (16.73 mW idle, 118.40 mW
+load), against run M9's 14.22 % (16.49 mW idle, 115.97 mW load) on the
+RTL before both.
 
 ``make idle-power`` runs the workload on the final netlists of both levels
 and reports standard-cell power at TT for each window. On layout L2 the
