@@ -563,6 +563,43 @@ answer (exit 2; log line in *Tool log excerpts*, section "M5"). The end of
     handoff manifest: signoff/kells_slice.toml: build/signoff/kells_slice/report.json: PASS, release
     handoff manifest: signoff/kells_slice_eco.toml: build/signoff/kells_slice_eco/report.json: PASS, release
 
+M9: make signoff on L10 (commit d7cdec3)
+-----------------------------------------
+
+Verdicts::
+
+    SIGNOFF PASS kells_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kells_fra: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS kells_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kells_fra_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: 19 passed, failed: none, listed misses: none
+
+Worst paths::
+
+    kells_slice     setup/func/SS 0.065206 ns, d_data[110] to in_data[110]$_DFF_P_/D
+    kells_slice     hold/func/FF  0.011391 ns, u_ctx.u_hdr[6]$_DFF_P_/QN to u_ctx.w_data[6]$_DFF_P_/SI
+    kells_fra       setup/func/SS 0.027607 ns, eg0_tready to u_egress.out_beat[0][27]$_DFFE_PP_/D
+    kells_fra       hold/func/FF  0.012562 ns, u_parser3.skid[49]$_DFFE_PP_/QN to u_parser3.skid[64]$_DFFE_PP_/SI
+    kells_slice_eco setup/func/SS 0.05117 ns, u_infifo.meta_read_sel[0]$_DFFE_PP_/QN to u_order.u_cg_complete.u_cell/ENA
+    kells_fra_eco   setup/func/SS 0.027607 ns, eg0_tready to u_egress.out_beat[0][27]$_DFFE_PP_/D
+    kells_fra_eco   mutants 28 of 30 and 18 of 20 caught; survivors 0, 22, 91, 102
+
+IR drop and mutants::
+
+    kells_slice drop/VDD 0.24514 % (at most 3), 1.72 mV at clkbuf_leaf_0__14620_ (142.776, 67.77)
+    kells_fra   drop/VDD 1.6576 % (at most 3), 11.6 mV at clkbuf_leaf_1__11435_ (3.348, 178.47)
+    kells_slice all 100 % (at least 85), 30 of 30 caught; control 100 % (at least 70), 20 of 20 caught
+    kells_fra   all 96.667 % (at least 85), 29 of 30 caught; control 100 % (at least 70), 20 of 20 caught
+    kells_fra   survivor 0: rtl/slice/kells_reader.v:1140: 'sn_fill_ok & (wr_words > {9'd0, inject_index})' stuck at 1
+
+ECO frozen check of the slice::
+
+    placement 0 changes, clock_tree 0 changes, ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
+    cells_added 50 (at most 150), cells_moved 0 (at most 300)
+
+Global route of the top (L10): 436 gcell edges over the reduced capacity
+(congestion report markers); detailed routing ended with 0 violations.
+
 M8: make signoff on L9 (commit 79fbbb3)
 ---------------------------------------
 

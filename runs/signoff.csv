@@ -13,22 +13,22 @@ kells_fra,bench_runt_gre_beats_per_cycle,0.75
 kells_fra,bench_runt_vxlan_beats_per_cycle,1
 kells_fra,bench_two_beat_bypass_beats_per_cycle,1
 kells_fra,bench_two_beat_gre_beats_per_cycle,1
-kells_fra,cell_area_um2,9464.29
-kells_fra,core_area_um2,246097
-kells_fra,die_area_um2,246097
+kells_fra,cell_area_um2,9404.13
+kells_fra,core_area_um2,252077
+kells_fra,die_area_um2,252077
 kells_fra,excepted_endpoints,256
 kells_fra,exceptions,14
-kells_fra,hold_slack_ns,0.00903
+kells_fra,hold_slack_ns,0.012562
 kells_fra,max_delays_ns,1
 kells_fra,period_ns,1
-kells_fra,power_mw,204.795
-kells_fra,setup_slack_ns,0.070502
-kells_fra,synth_cells,38448
+kells_fra,power_mw,204.219
+kells_fra,setup_slack_ns,0.027607
+kells_fra,synth_cells,38675
 kells_fra,timed_endpoints,46608
-kells_fra,wire_length_um,1.53584e+06
+kells_fra,wire_length_um,1.55484e+06
 kells_fra_eco,bench_bypass_beats_per_cycle,4
-kells_fra_eco,bench_idle_end_ns,6176.5
-kells_fra_eco,bench_idle_start_ns,4176.5
+kells_fra_eco,bench_idle_end_ns,6173.5
+kells_fra_eco,bench_idle_start_ns,4173.5
 kells_fra_eco,bench_ingress_beats_per_cycle,4
 kells_fra_eco,bench_last_fragment_latency_cycles,18
 kells_fra_eco,bench_load_end_ns,3370.5
@@ -36,52 +36,56 @@ kells_fra_eco,bench_load_start_ns,970.5
 kells_fra_eco,bench_other_port_beats_per_cycle,3
 kells_fra_eco,bench_port_bypass_beats_per_cycle,1
 kells_fra_eco,bench_random_key_beats_per_cycle,2.735
-kells_fra_eco,cell_area_um2,9374.28
-kells_fra_eco,core_area_um2,244619
-kells_fra_eco,die_area_um2,244619
+kells_fra_eco,bench_runt_gre_beats_per_cycle,0.75
+kells_fra_eco,bench_runt_vxlan_beats_per_cycle,1
+kells_fra_eco,bench_two_beat_bypass_beats_per_cycle,1
+kells_fra_eco,bench_two_beat_gre_beats_per_cycle,1
+kells_fra_eco,cell_area_um2,9404.13
+kells_fra_eco,core_area_um2,252077
+kells_fra_eco,die_area_um2,252077
 kells_fra_eco,excepted_endpoints,256
 kells_fra_eco,exceptions,14
-kells_fra_eco,hold_slack_ns,0.01026
+kells_fra_eco,hold_slack_ns,0.012562
 kells_fra_eco,max_delays_ns,1
 kells_fra_eco,period_ns,1
-kells_fra_eco,power_mw,204.574
-kells_fra_eco,setup_slack_ns,0.051111
-kells_fra_eco,synth_cells,38643
-kells_fra_eco,timed_endpoints,46592
-kells_fra_eco,wire_length_um,1.56534e+06
+kells_fra_eco,power_mw,204.238
+kells_fra_eco,setup_slack_ns,0.027607
+kells_fra_eco,synth_cells,38675
+kells_fra_eco,timed_endpoints,46608
+kells_fra_eco,wire_length_um,1.55484e+06
 kells_slice,bench_last_fragment_latency_cycles,12
 kells_slice,bench_load_end_ns,9805.5
 kells_slice,bench_slice_beats_per_cycle,1
 kells_slice,bench_slice_bypass_beats_per_cycle,1
 kells_slice,bench_slice_swapped_beats_per_cycle,1
-kells_slice,cell_area_um2,8619.05
-kells_slice,core_area_um2,32606.9
-kells_slice,die_area_um2,32606.9
+kells_slice,cell_area_um2,9083.75
+kells_slice,core_area_um2,33480.3
+kells_slice,die_area_um2,33480.3
 kells_slice,excepted_endpoints,320
 kells_slice,exceptions,14
-kells_slice,hold_slack_ns,0.011676
+kells_slice,hold_slack_ns,0.011391
 kells_slice,max_delays_ns,1
 kells_slice,period_ns,1
-kells_slice,power_mw,26.3376
-kells_slice,setup_slack_ns,0.075208
-kells_slice,synth_cells,38794
-kells_slice,timed_endpoints,55232
-kells_slice,wire_length_um,419993
+kells_slice,power_mw,26.3859
+kells_slice,setup_slack_ns,0.065206
+kells_slice,synth_cells,40829
+kells_slice,timed_endpoints,57962
+kells_slice,wire_length_um,432030
 kells_slice_eco,bench_last_fragment_latency_cycles,12
-kells_slice_eco,bench_load_end_ns,9814.5
+kells_slice_eco,bench_load_end_ns,9805.5
 kells_slice_eco,bench_slice_beats_per_cycle,1
 kells_slice_eco,bench_slice_bypass_beats_per_cycle,1
 kells_slice_eco,bench_slice_swapped_beats_per_cycle,1
-kells_slice_eco,cell_area_um2,8455.67
-kells_slice_eco,core_area_um2,32368.1
-kells_slice_eco,die_area_um2,32368.1
+kells_slice_eco,cell_area_um2,9089.2
+kells_slice_eco,core_area_um2,33480.3
+kells_slice_eco,die_area_um2,33480.3
 kells_slice_eco,excepted_endpoints,320
 kells_slice_eco,exceptions,14
-kells_slice_eco,hold_slack_ns,0.012957
+kells_slice_eco,hold_slack_ns,0.011391
 kells_slice_eco,max_delays_ns,1
 kells_slice_eco,period_ns,1
-kells_slice_eco,power_mw,26.2546
-kells_slice_eco,setup_slack_ns,0.076054
-kells_slice_eco,synth_cells,37015
-kells_slice_eco,timed_endpoints,54652
-kells_slice_eco,wire_length_um,429904
+kells_slice_eco,power_mw,26.3892
+kells_slice_eco,setup_slack_ns,0.05117
+kells_slice_eco,synth_cells,41174
+kells_slice_eco,timed_endpoints,57962
+kells_slice_eco,wire_length_um,432604

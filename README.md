@@ -8,116 +8,115 @@ port of the datagram's first fragment.
 The block is a dispatch top (`kells_fra`) over six identical hardened slices
 (`kells_slice`, seven SRAM macros each), in ASAP7 at 1.0 GHz.
 
-![Routed top with six slices, layout L10](runs/kells_fra_final.png)
+![Routed top with six slices, layout L13 (this commit's RTL)](runs/kells_fra_final.png)
 
 The congestion maps of the top's placement stand in runs/ (L8: `runs/kells_fra_congestion.png`; L5 to L7 in records R23 and R25).
 
 ## State
 
-The RTL of this commit is release 1.0's design with these changes since:
+This commit's RTL is release 1.0's design with these changes since:
 
 - the clock gates of the SRAM macros and of 330 seldom-written storage groups of the slice (*KELLS-FRA specification and plan*, section "Storage and macro clock gates");
 - the mends of eight design faults (runs/README.rst, R32): a 16,384-byte fragment that freed the slice's whole buffer, an empty last beat that left with a byte, an eviction that hung behind 128 refused fragments, the reader holding the next-block port while it waited, the last-fragment latency of up to 25 cycles, bypass frames at 0.81 beats a cycle, a ring read word cleared in reset, and the base revision's held blocks of a datagram discarded on completion;
-- the last-fragment latency and bypass-rate changes of design review DR-50 to DR-55 (R37): the kept chained egress request and the direct free of a bypass frame's chain, the reader's start-cycle read and push with the writer's second-piece record, completion by a walk ahead of its result write with walk pairs and the hint's egress port (all in M8), and a second offset-0 copy, a third-piece record and walk pairs started on a filling copy (commit 5fdef62, after M8).
+- the last-fragment latency and bypass-rate changes of design review DR-50 to DR-55 (R37): the kept chained egress request and the direct free of a bypass frame's chain, the reader's start-cycle read and push with the writer's second-piece record, completion by a walk ahead of its result write with walk pairs and the hint's egress port, a second offset-0 copy, a third-piece record and walk pairs started on a filling copy (all in M9);
+- the changes that close the last three latency shapes (R40, after M9): the walk's stop ahead, the header's issue on an offered walk result and a second-piece record from the stop ahead (DR-63), the paced pieces' start from the third-piece record (DR-67), and a third offset-0 copy (DR-50).
 
-Run M8, `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit 79fbbb3 (layout L9), gave SIGNOFF PASS at the slice and the top of the base revision, and the project's own checks passed (flat timing, scan flush, idle power, SLVT share, utilization, four-state control). Its ECO stage failed (`eco-layout`, see Open items), so the ECO revision was neither built on L9 nor signed off.
+Run M9, `make signoff SIGNOFF_RUN_FLAGS=--record` in the working checkout of commit d7cdec3, gave SIGNOFF PASS at the slice and the top of the base revision, and at the slice and the top of the ECO revision, and the project's own checks passed (flat timing, scan flush, idle power, SLVT share, utilization, four-state control). Its layout stages found their inputs unchanged and kept layout L10 (built from commit 5fdef62, whose RTL, constraints and flow files are d7cdec3's); the ECO stage and every sign-off step ran in M9.
 runs/signoff.csv holds its figures.
-Commit 5fdef62 changes the slice's reader and writer after M8. Its layout L10 (`make slice-final top-final` in the working build) routes clean at both levels, and the listed benches pass in both revisions. With the ECO change finder mended (commit d286c61, R39), the ECO steps on L10 pass: 50 cells added, 0 moved, no register, the netlist and RTL proofs and the mutant proof (R39). The sign-off on L10's slice (`signoff run signoff/kells_slice.toml`, without `--record`) passes all 28 of its design checks (setup +65.2 ps, hold +11.4 ps, IR 0.245 %, 26.39 mW, mutants 30/30 and 20/20, die 33,480 um2) and fails only its record check: its figures differ from M8's recorded ones by more than the allowed 2 % (40,829 synthesized cells against 38,794), which a `--record` run on this RTL renews. The top of L10, the ECO slice and the ECO top have no complete sign-off run.
-The other commits after 79fbbb3 add bench cases and shapes (the design review's DR-63 to DR-67 shapes, a wait for open contexts' eviction in the block's `orders` run), documents and run records.
-Release 1.0 stays commit ab31e54 (run M5), built from its own checkout; no `make release` ran on this RTL.
-CI (`make ci`) on a clean clone of commit 054fbc9: 13 passed, 0 failed, 69 min beside M8.
+The RTL of this commit is not in M9. Its layout L13 routes with 0 violations at both levels. On L13 the sign-off's `slack` and `electrical` checks pass at both levels (`signoff run --only slack,electrical`), and the project's flat timing, idle power, SLVT share and utilization checks pass. No whole sign-off, no ECO stage and no power, IR, DRC or LVS check has run on L13.
+CI (`make ci`) on a clean clone of commit 6ba7fce (this commit's RTL, benches and cases): 13 passed, 0 failed, 51 min beside M9.
+Release 1.0 stays commit ab31e54 (run M5); no `make release` ran on later RTL.
 
 Runs named in the table (runs/README.rst keeps the run table and the records):
 
-- M8: `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit 79fbbb3, on L9, 8 threads.
-- L9: both levels of commit 79fbbb3, built by M8.
-- L10: both levels of commit 5fdef62 in the working build, 8 threads; sign-off's `--only slack,electrical` on the slice.
-- M6: `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit 0252a62, on L8.
-- R34: both mutant steps with the cell from the ring outputs.
-- R37: last-fragment latency and bypass rate at commit 5fdef62 (`make bench-misses`).
-- R39: the ECO change finder's gate, and the ECO steps on L10.
+- M9: `make signoff SIGNOFF_RUN_FLAGS=--record` in the working checkout of commit d7cdec3, on L10, 8 threads.
+- L10: both levels of commit 5fdef62 (the RTL of d7cdec3), 8 threads.
+- L13: both levels of commit 82bb839 (this commit's RTL), 8 threads; `signoff run --only slack,electrical` on each level and the project's own checks.
+- R40: the latency changes and their bench runs (`make bench-misses`, `make eco-benches`).
 
-| Target (specification) | Limit | Measured, M8 (L9) | M6 (L8) |
+| Target (specification) | Limit | Measured, M9 (L10) | L13 (this commit's RTL) |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C: slice | 1.000 ns | setup +75.2 ps, hold +11.7 ps (FF); shift setup +786.0 ps | setup +75.8 ps, hold +13.0 ps (FF); shift setup +796.7 ps |
-| Core clock: top | 1.000 ns | setup +70.5 ps, hold +9.0 ps (FF); shift setup +834.1 ps | setup +51.1 ps, hold +10.3 ps (FF); shift setup +786.4 ps |
-| Core clock: flat | 1.000 ns | setup +46.1 ps, hold +12.0 ps (FF); shift setup +825.2 ps | setup +39.4 ps, hold +12.2 ps (FF); shift setup +780.8 ps |
-| Core clock: ECO slice | 1.000 ns | not run: the ECO stage failed (Open items) | setup +76.1 ps, hold +13.0 ps (FF); shift setup +796.7 ps |
-| Core clock: ECO top | 1.000 ns | not run: the ECO stage failed (Open items) | setup +51.1 ps, hold +10.3 ps (FF); shift setup +786.4 ps |
-| Modes | functional and scan shift | both timed at SS, TT and FF at both levels and flat; every mode's constraints pass the constraint check | both timed at SS, TT and FF at both levels and flat; every mode's constraints pass the constraint check |
-| Clock uncertainty | 30 ps setup, 8 ps hold | on every clock of both levels in both modes | on every clock of both levels in both modes |
-| Ring clock | 100 MHz, asynchronous | 10.0 ns in both modes; 63 crossings at the top and 84 in the slice, each through a synchronizer, a held word or a static input | 10.0 ns in both modes; 63 crossings at the top and 84 in the slice, each through a synchronizer, a held word or a static input |
-| Scan shift | 100 MHz | 10.0 ns; setup +786.0 ps (slice), +834.1 ps (top) | 10.0 ns; setup +796.7 ps (slice), +786.4 ps (top) |
-| Ingress I/O delay | 400 ps | inputs setup +52.9 ps (SS), hold +21.0 ps (FF); outputs +336.0 ps, +41.6 ps (flat) | inputs setup +66.9 ps (SS), hold +14.5 ps (FF); outputs +352.8 ps, +37.4 ps (flat) |
-| Egress I/O delay | 500 ps | outputs setup +137.6 ps (SS), hold +18.6 ps (FF); inputs +46.1 ps, +34.4 ps (flat) | outputs setup +106.4 ps (SS), hold +24.0 ps (FF); inputs +39.4 ps, +27.0 ps (flat) |
-| Ring I/O delay | 4.5 ns | inputs setup +4,746.2 ps (SS), hold +102.3 ps (FF); outputs +5,006.4 ps, +143.9 ps (flat) | inputs setup +4,828.1 ps (SS), hold +87.9 ps (FF); outputs +5,087.2 ps, +111.1 ps (flat) |
-| Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | slice +22.8 ps, top +102.4 ps (func, router's report); L10 slice -6.2 ps | slice -26.7 ps, top +16.9 ps (func, router's report) |
-| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
-| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels among them) | SIGNOFF PASS, 29 checks (levels among them) |
-| Slice sign-off, ECO revision | SIGNOFF PASS | not signed off: no ECO database (eco-layout failed); the RTL checks ran | SIGNOFF PASS, 29 checks (frozen and the ECO goals among them) |
-| Top sign-off, ECO revision | SIGNOFF PASS | not signed off: no ECO database; the RTL checks ran | SIGNOFF PASS, 29 checks (levels among them) |
-| ECO cells added, moved | at most 150, 300 | not built on L9 (the change finder's gate, R39); on L10: 50 added, 0 moved, 0 removed, 0 resized, no register, 139 nets routed anew | 15 added, 0 moved, 0 removed, 0 resized, 48 nets routed anew; no register added (frozen check passes) |
-| ECO proved equal to the patched RTL | equivalence check exit 0 | not run on L9 (no ECO netlist); on L10: equivalent (38 s); its mutant step finds `_48080_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 168 s of 1,500 s (R39) | equivalent (30 s); its mutant step on `_41776_` (cone of `x_port[0]`) fails: no answer (exit 2) at about 800 s of 1,500 s; with the cell from the ring outputs, `_42498_` NOT-EQUIVALENT in 128 s (R34, M6's ECO netlist) |
-| Equivalence, placed slice to RTL (CI) | equivalence check exit 0 | equivalent; its mutant step finds `_46008_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 251 s of 600 s (CI trial of 79fbbb3) | equivalent; its mutant step finds `_41654_` (cone of `d_credit`) NOT-EQUIVALENT in 151 s (CI trial of 17378d5); with the cell from the ring outputs, `_42498_` in 122 s of 600 s (R34, M6's placed netlist) |
-| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | 4.000 |
-| Random keys (known limit) | reported | 2.735 beats per cycle | 2.735 beats per cycle |
-| Slice throughput, fragments | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | 1.000 (1.000 with one swapped pair) |
-| Slice throughput, bypass frames of 5 to 12 beats | 1.0 beat per cycle | 1.000 (slice); 1.000 a port and 4.000 over four ports (top); frames of 3 and 4 beats 0.750 and 1.000 at the block's ports | 1.000 (slice); 1.000 a port and 4.000 over four ports (top) |
-| Last fragment to first stripped beat | at most 18 cycles | 18, worst of the listed `latency` run, every slice position; open misses up to 24 cycles for three shapes of `latency_multi` (R37) | 18, worst of two-fragment datagrams of IHL 5 and 15, 12- to 36-byte tunnel headers, every slice position; open misses up to 30 for the shapes of DR-50 to DR-54 (`make bench-misses`) |
+| Core clock, SS 0.63 V 100 C: slice | 1.000 ns | setup +65.2 ps, hold +11.4 ps (FF); shift setup +796.7 ps | setup +72.7 ps, hold +11.6 ps (FF); shift setup +791.3 ps |
+| Core clock: top | 1.000 ns | setup +27.6 ps, hold +12.6 ps (FF); shift setup +842.9 ps | setup +46.9 ps, hold +7.0 ps (FF); shift setup +844.0 ps |
+| Core clock: flat | 1.000 ns | setup +23.5 ps, hold +11.9 ps (FF); shift setup +837.3 ps | setup +30.8 ps, hold +11.4 ps (FF); shift setup +831.9 ps |
+| Core clock: ECO slice | 1.000 ns | setup +51.2 ps, hold +11.4 ps (FF); shift setup +796.7 ps | not run |
+| Core clock: ECO top | 1.000 ns | setup +27.6 ps, hold +12.6 ps (FF); shift setup +842.9 ps | not run |
+| Modes | functional and scan shift | both timed at SS, TT and FF at both levels and flat; every mode's constraints pass the constraint check | both timed at SS, TT and FF at both levels and flat (slack check) |
+| Clock uncertainty | 30 ps setup, 8 ps hold | on every clock of both levels in both modes | not run (constraint checks) |
+| Ring clock | 100 MHz, asynchronous | 10.0 ns in both modes; 63 crossings at the top and 84 in the slice, each through a synchronizer, a held word or a static input | not run (crossing check) |
+| Scan shift | 100 MHz | 10.0 ns; setup +796.7 ps (slice), +842.9 ps (top) | 10.0 ns; setup +791.3 ps (slice), +844.0 ps (top) |
+| Ingress I/O delay | 400 ps | inputs setup +89.7 ps (SS), hold +14.0 ps (FF); `igP_tready` +280.6 ps, +44.5 ps (flat) | inputs setup +85.6 ps (SS), hold +19.8 ps (FF); `igP_tready` +328.0 ps, +25.4 ps (flat) |
+| Egress I/O delay | 500 ps | outputs setup +115.7 ps (SS), hold +27.6 ps (FF); `egP_tready` +23.5 ps, +31.0 ps (flat) | outputs setup +122.1 ps (SS), hold +27.0 ps (FF); `egP_tready` +30.8 ps, +26.6 ps (flat) |
+| Ring I/O delay | 4.5 ns | inputs setup +4,716.5 ps (SS), hold +99.6 ps (FF); outputs +5,088.7 ps, +133.2 ps (flat) | inputs setup +4,788.1 ps (SS), hold +70.1 ps (FF); outputs +5,157.4 ps, +102.4 ps (flat) |
+| Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | L10: slice -6.2 ps, top +67.0 ps (func, router's report) | slice -24.6 ps, top +41.2 ps (func, router's report) |
+| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slack` and `electrical` pass; the other checks not run |
+| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels among them) | `slack` and `electrical` pass; the other checks not run |
+| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen and the ECO goals among them) | not run |
+| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels among them) | not run |
+| ECO cells added, moved | at most 150, 300 | 50 added, 0 moved, 0 removed, 0 resized, no register, 139 nets routed anew, 0 router violations | not run |
+| ECO proved equal to the patched RTL | equivalence check exit 0 | equivalent (42 s); its mutant step finds `_48080_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 171 s of 1,500 s | not run |
+| Equivalence, placed slice to RTL (CI) | equivalence check exit 0 | a CI step, not in M9 | equivalent, and its mutant step NOT-EQUIVALENT (CI trial of 6ba7fce) |
+| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | 4.000 (CI trial of 6ba7fce, bench check) |
+| Random keys (known limit) | reported | 2.735 beats per cycle | 2.735 beats per cycle (CI trial of 6ba7fce) |
+| Slice throughput, fragments | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | 1.000 (1.000 with one swapped pair) (CI trial of 6ba7fce) |
+| Slice throughput, bypass frames of 5 to 12 beats | 1.0 beat per cycle | 1.000 (slice); 1.000 a port and 4.000 over four ports (top); frames of 3 and 4 beats 0.750 and 1.000 at the block's ports | the same (CI trial of 6ba7fce) |
+| Last fragment to first stripped beat | at most 18 cycles | 18, worst of the listed `latency` run (1,752 datagrams), every slice position; misses up to 24 cycles for three shapes of `latency_multi` (R37) | 18, worst of the listed `latency` run (1,968 datagrams) and of every `latency_multi` shape, every slice position, both revisions (R40) |
 | In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run | RTL assertion in the context pipeline, holds in every run |
-| Cells as placed, whole block | about 225,000 | 364,459 (6 x 50,001 + 64,453) | 353,077 (6 x 48,025 + 64,927) |
+| Cells as placed, whole block | about 225,000 | 383,035 (6 x 52,947 + 65,353) | 397,115 (6 x 55,305 + 65,285) |
 | SRAM macros | 56 | 42 (6 slices) | 42 (6 slices) |
-| Slice utilization | 52 % | 51.63 % at the floorplan, 54.82 % final | 51.36 % at the floorplan, 54.71 % final |
-| Slice outline | 3:2, locked at 34,110 um2 at most | 221.184 x 147.42 um (1.500), 32,607 um2 | 221.184 x 146.34 um (1.511), 32,368 um2 |
-| Slice routing layers | M1 to M6 | 0 nets above M6 (routing check) | 0 nets above M6 (routing check) |
-| Top routing layers | signals to M7, M8 and M9 for power | 0 signal nets above M7, 0 nets above M9 (routing check) | 0 signal nets above M7, 0 nets above M9 (routing check) |
-| Top floorplan | two rows facing a spine, channels at most 12 um, ingress west, egress east, ring south | 6 slices, 3 in each row; channels 10.368 um; `make check-floorplan-top` passes (CI trial of 054fbc9) | 6 slices, 3 in each row; channels 10.368 um; `make check-floorplan-top` passes (CI trial of 17378d5) |
-| Top die | no limit; about 800 x 320 um for eight slices in the architecture | 684.288 x 359.64 um | 684.288 x 357.48 um |
-| Clock insertion, top pin to any flop | at most 595 ps | 497.9 ps (SS), 322.9 ps (FF) (flat) | 481.6 ps (SS), 313.0 ps (FF) (flat) |
-| Clock skew over all flops | at most 100 ps | 45.8 ps (SS), 30.1 ps (FF) (flat) | 41.4 ps (SS), 26.9 ps (FF) (flat) |
-| SLVT share | at most 35 % of cells | 8.08 % (29,460 of 364,459) | 9.50 % (33,545 of 353,077) |
-| Static IR drop, slice share | 0.6 % of 3 % | 0.236 % (VSS; VDD 0.212 %) at 26.34 mW | 0.361 % (VDD) at 26.25 mW |
-| Static IR drop, top share | 2.4 % of 3 % | 1.781 % (VDD) with each slice at 26.34 mW | 1.883 % (VDD) with each slice at 26.25 mW |
-| Sum of the levels' IR drops | 3 % | 2.017 % | 2.244 % |
-| Idle power, standard cells | at most 15 % of full load | 14.20 % (16.57 mW idle, 116.68 mW load) | 14.74 % (17.18 mW idle, 116.52 mW load) |
-| Slice power, its power workload, TT | --- | 26.34 mW | 26.25 mW |
-| Block power, workload, TT | --- | 204.80 mW | 204.56 mW |
-| Mutants caught, design's own bench | 85 % of 30, 70 % of 20 | slice 30/30, 20/20; top 29/30, 17/20 | slice 30/30, 19/20; top 30/30, 16/20 |
-| Coverage, lines and branches | 90 % | slice 99.61 %, 99.04 %; top 99.91 %, 99.36 % | slice 99.52 %, 99.14 %; top 99.90 %, 99.28 % |
-| Scan chains | every chain shifts | slice 2 chains, top 9 chains (89,090 flops), four-state and two-state runs pass | slice 2 chains, top 9 chains (88,222 flops), four-state and two-state runs pass |
-| Control outputs after reset | never unknown | block and slice pass from an unknown start | block and slice pass from an unknown start |
+| Slice utilization | 52 % | 51.47 % at the floorplan, 54.78 % final | 51.68 % at the floorplan, 54.83 % final |
+| Slice outline | 3:2, locked at 34,110 um2 at most | 224.64 x 149.04 um (1.507), 33,480 um2 | 226.368 x 150.66 um (1.503), 34,105 um2 (final DEF) |
+| Slice routing layers | M1 to M6 | 0 nets above M6 (routing check) | not run (routing check) |
+| Top routing layers | signals to M7, M8 and M9 for power | 0 signal nets above M7, 0 nets above M9 (routing check) | not run (routing check) |
+| Top floorplan | two rows facing a spine, channels at most 12 um, ingress west, egress east, ring south | 6 slices, 3 in each row; `make check-floorplan-top` passes (CI trial of 054fbc9) | the same; `make check-floorplan-top` passes (CI trial of 6ba7fce) |
+| Top die | no limit; about 800 x 320 um for eight slices in the architecture | 694.656 x 362.88 um | 699.84 x 366.12 um |
+| Clock insertion, top pin to any flop | at most 595 ps | 465.8 ps (SS), 308.1 ps (FF) (flat) | 486.7 ps (SS), 315.5 ps (FF) (flat) |
+| Clock skew over all flops | at most 100 ps | 31.8 ps (SS), 25.4 ps (FF) (flat) | 46.7 ps (SS), 33.2 ps (FF) (flat) |
+| SLVT share | at most 35 % of cells | 8.66 % (33,172 of 383,035) | 7.89 % (31,352 of 397,115) |
+| Static IR drop, slice share | 0.6 % of 3 % | 0.245 % (VDD; VSS 0.214 %) at 26.39 mW | not run |
+| Static IR drop, top share | 2.4 % of 3 % | 1.658 % (VDD) with each slice at 26.39 mW | not run |
+| Sum of the levels' IR drops | 3 % | 1.903 % | not run |
+| Idle power, standard cells | at most 15 % of full load | 14.22 % (16.49 mW idle, 115.97 mW load) | 14.13 % (16.73 mW idle, 118.40 mW load) |
+| Slice power, its power workload, TT | --- | 26.39 mW | not run |
+| Block power, workload, TT | --- | 204.22 mW | not run |
+| Mutants caught, design's own bench | 85 % of 30, 70 % of 20 | slice 30/30, 20/20; top 29/30, 20/20 (survivor 0); ECO slice 30/30, 20/20; ECO top 28/30, 18/20 (survivors 0, 22, 91, 102) | slice 30/30, 20/20; top 30/30, 20/20 (CI trial of 6ba7fce) |
+| Coverage, lines and branches | 90 % | slice 99.63 %, 98.99 %; top 99.78 %, 99.22 % | passes (CI trial of 6ba7fce) |
+| Scan chains | every chain shifts | slice 2 chains, top 9 chains, four-state and two-state runs pass | not run |
+| Control outputs after reset | never unknown | block and slice pass from an unknown start | `make fourstate` passes (R40) |
 
 ## Closed
 
-- Base sign-off runs: M8 gives SIGNOFF PASS at the slice (28 checks) and the top (29 checks), and the project's own checks pass (flat timing, scan flush, idle power 14.20 %, SLVT share 8.08 %, utilization, four-state control), from a clean checkout of commit 79fbbb3.
+- Base sign-off runs on L10: M9 gives SIGNOFF PASS at the slice (28 checks) and the top (29 checks), and the project's own checks pass (flat timing, scan flush, idle power 14.22 %, SLVT share 8.66 %, utilization, four-state control).
+- ECO revision on L10: the ECO stage adds 50 cells and moves none, with no register, its netlist is proved equal to the patched synthesis and to the patched RTL, and M9 gives SIGNOFF PASS at the ECO slice (29 checks, frozen placement, clock tree, ports, pins and outline unchanged) and the ECO top (29 checks). Both mutant steps pass on NOT-EQUIVALENT (`_48080_`, 171 s of 1,500 s in M9).
 - The eight design faults of R32: each is mended in both revisions, and each has a bench case that fails on the earlier RTL and passes now.
-- Bypass rate of short frames (DR-55): a frame that starts on its grant keeps its request up as a chained request, and a bypass frame's chain goes straight to the free list. `bypass_runt` gives 1.000, 0.759, 1.000 and 1.000 beats a cycle for VXLAN frames of 51 to 64 bytes, GRE frames of 47 and 48 bytes (3 beats, one frame every 4 cycles asked), GRE frames of 63 and 64 bytes and VXLAN frames of 67 to 82 bytes; the block's `workload` run checks the same sizes at the ports (1.000, 0.750, 1.000, 1.000), signed off in M8.
-- Last-fragment latency within 18 cycles for three and four pieces with a short head, short heads under 28- to 36-byte tunnels at IHL 13 to 15, and a first placed fragment that is not the offset-0 one (DR-51, DR-53, DR-54, M8's RTL); and, at commit 5fdef62 (not signed off), for another datagram's head between (DR-50), completion by a walk (DR-52), and five and six pieces (R37).
-- Both equivalence mutant steps take the first AND2x2 in the input cone of a register that drives a ring output, and pass only on NOT-EQUIVALENT (R34): on M6's netlists CI's step finds `_42498_` in 122 s of 600 s and the ECO step in 128 s of 1,500 s; on 79fbbb3's placed netlist CI's step finds `_46008_` in 251 s; a swap to AND2x4 (no change of function) gives EQUIVALENT and fails both steps. signoff/pending has no row for either step.
+- Bypass rate of short frames (DR-55): `bypass_runt` gives 1.000, 0.759, 1.000 and 1.000 beats a cycle for VXLAN frames of 51 to 64 bytes, GRE frames of 47 and 48 bytes (3 beats, one frame every 4 cycles asked), GRE frames of 63 and 64 bytes and VXLAN frames of 67 to 82 bytes; the block's `workload` run checks the same sizes at the ports (1.000, 0.750, 1.000, 1.000), signed off in M9.
+- Last-fragment latency: every shape of the block run `latency_multi` within 18 cycles in every slice position, in both revisions, on this commit's RTL (R40; `make bench-misses` passes). The listed `latency` run sends them all but the three-port shape, 1,968 datagrams at 15 to 18 cycles. signoff/pending has no row.
+- Both equivalence mutant steps take the first AND2x2 in the input cone of a register that drives a ring output, and pass only on NOT-EQUIVALENT (R34); a swap to AND2x4 (no change of function) gives EQUIVALENT and fails both steps.
 - The project's four-state bench checks pass a run only with the simulator's exit 0, so a failed RTL assertion fails the run (R36).
-- M6's surviving mutants 90, 94, 96, 101 and 108 each have a bench case that fails on the mutant (R35).
-- M8's surviving top mutants 25, 97, 107 and 110 each fail a listed block run when made by hand (R38): 97 and 110 fail the `latency` run, whose walk shapes came after 79fbbb3; 25 and 107 fail new cases in `random` and `orders`.
-- Locked slice outline: 32,607 um2 against at most 34,110 um2 (M8).
-- Resets at the minimum lengths (R22, R24, DR-36 to DR-38): both benches' `reset_release` runs pass in both revisions (M8, CI).
+- M6's and M8's surviving mutants, and M9's top survivor 0, each have a bench case that fails on the mutant (R35, R38, R41). M9's top survivor 0 (`kells_reader`, `inject_ready` with the filling copy's word count stuck at 1) fails the `orders` run of both benches in both revisions, made by hand in the four-state and two-state simulators; the sign-off's mutant check in the CI trial of 6ba7fce catches 30 of 30 at the top.
+- Locked slice outline: 33,480 um2 (M9) and 34,105 um2 (L13) against at most 34,110 um2.
+- Resets at the minimum lengths (R22, R24, DR-36 to DR-38): both benches' `reset_release` runs pass in both revisions (M9, CI).
 
 ## Open items
 
-- No `make signoff` has run on the RTL of this commit (5fdef62's RTL): the top of L10, the ECO slice and the ECO top have no complete sign-off run. M8's ECO stage failed at its change finder's gate, which read a diagnosis count instead of the proof's open points (156 against 0); the gate is mended (R39) and the ECO steps pass on L10, but not inside a `make signoff`. The table's ECO rows hold M6's figures (L8).
-- Last-fragment latency misses (`make bench-misses`, R37, listed in signoff/pending): a last fragment right behind its datagram's walking offset-0 fragment 22 to 24 cycles (DR-63); four pieces in offset order at one fragment every 4 cycles whose first beat needs the third piece 16 to 24 (DR-67); two other datagrams' offset-0 fragments between a datagram's head and its last fragment 18 to 22 (DR-50). The limit is 18. A last fragment whose hint a walk hint's held grant keeps down takes 18 cycles, with no spare cycle (DR-64).
-- The sign-off's mutant check has not run on the cases added after M8 (R38).
-- The mutant steps show that the proofs judge the ring outputs. A cell behind the data-path outputs (`_41776_`, cone of `x_port[0]`) gets no answer within 1,500 s, with or without the resets named (R34), so neither step shows that the proofs reach a difference on the data path. Only one slice bench run (`reset_release`) catches the ring mutant.
+- No whole sign-off on this commit's RTL. M9 signed off the RTL of d7cdec3 on L10. This commit adds the latency changes of R40; its layout L13 passes the sign-off's `slack` and `electrical` checks and the project's own checks named above, and nothing else has judged it. The ECO stage has not run on L13.
+- The ECO top's mutant draw in M9 left 0, 22, 91 and 102 (28 of 30, 18 of 20, within the bars): 0 is the base top's survivor, caught by R41's case; 91 keeps its written reason (*KELLS-FRA integration notes*, section "Known limits and listed misses"); 22 (the writer's `tail_short` with `header_accept` stuck at 1 inside `body_accept`) and 102 (`~rst` inverted in the ordering engine's `write_shift`) have no case.
+- L13's slice outline is 34,105 um2, 5 um2 under the locked 34,110 um2: the outline sizes from cell area, and any further slice logic would pass the lock.
+- No run measures a walk other than a stop ahead behind a head, paced pieces without a live third-piece record, or a head behind three other heads (R40). A fragment at the copy's end and a stop ahead in one cycle lose the record; no listed run sends that case.
+- The mutant steps show that the proofs judge the ring outputs. A cell behind the data-path outputs (`_41776_`, cone of `x_port[0]`) gets no answer within 1,500 s, with or without the resets named (R34). Only one slice bench run (`reset_release`) catches the ring mutant.
 - No release of this RTL: `make release` has not run on it, no `release-1.1` tag exists, and `make handoff` has not written its views.
-- The Murphi models were not run on the merged RTL. They leave out the chained egress grant, the kept chained request, the reader's pair starts and start-cycle pushes, and the walk's head read ahead; their walk completes atomically, with its completion ahead of its result write, as the RTL's early completion does.
-- The idle power ratio keeps 0.80 points in hand: 14.20 % against 15 % (M8).
-- The top's stage global route on L9 has 586 gcell edges over the reduced capacity, all with free tracks; the goal of none is not met. Detailed routing ends with 0 violations.
-- The top's hold buffers: 4,057 on L9 (L8: 4,142), most at the ingress ports, for the cause of R23.
-- Cell count: 364,459 cells as placed (M8) against about 225,000 at N = 6, the smallest allowed count (DR-29, see Slice count).
+- The Murphi pipeline model ran at commit ba63b01 with the header's issue on an offered walk result (258 s of its 300 s). The models leave out the chained egress grant, the kept chained request, the reader's pair starts and start-cycle pushes, the walk's head read ahead and the writer's copies and records.
+- The idle power ratio keeps 0.78 points in hand in M9 (14.22 %) and 0.87 on L13 (14.13 %).
+- The top's stage global route has gcell edges over the reduced capacity, all with free tracks: 436 on L10, 492 on L13; the goal of none is not met. Detailed routing ends with 0 violations.
+- The top's hold buffers stand mostly at the ingress ports, for the cause of R23.
+- Cell count: 383,035 cells as placed (M9) and 397,115 (L13) against about 225,000 at N = 6, the smallest allowed count (DR-29, see Slice count).
 - SRAM macros: 42 at six slices, against the requirements' 56 at eight.
 - The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
 - `make bench-netlist`, `make bench-mutant`, `make bench-misses` and `make step-check` are in no CI or sign-off step.
-- The top's design bench runs take 171 s in the sign-off's simulator (M8), over its advice of 40 s.
+- The top's design bench runs take 154 s in the sign-off's simulator (M9), over its advice of 40 s.
+- The block bench under the clock-gate checks shows unknown values on the clock gates in its first 8 ns in the four-state simulator; its two-state run passes.
 - The pipeline model covers 2 sets; 3 sets did not finish (R17, R26).
-- Sign-off's drc check samples about a fifth of the top's windows in each run (497 of 2,484 in M8).
+- Sign-off's drc check samples about a fifth of the top's windows in each run.
 
 ## Slice count
 
@@ -176,7 +175,7 @@ placement, the top's floorplan check, and the early sign-off of both levels.
 runs the sign-off command on each level of both revisions and the project's own
 checks (outside CI, about three hours). `make release` took 166 min in M5.
 `make model` runs the Murphi models (outside CI).
-`make bench-misses` runs the latency run of the open misses and the slice's bypass-rate run of short frames, and fails while either fails; `make step-check` checks that the slice's done counters step by one in both revisions (both outside CI).
+`make bench-misses` runs the block run `latency_multi` (every latency shape, per slice position) and the slice's bypass-rate run of short frames, and fails while either fails (it passes on this commit's RTL); `make step-check` checks that the slice's done counters step by one in both revisions (both outside CI).
 `make handoff` writes the hand-off views of both levels in both revisions from the built stages; after `make signoff` it adds only the views (*KELLS-FRA integration notes*, section "Hand-off views").
 `make release` runs `make signoff` with `--release` on each of its four sign-off runs, then `make handoff`, whose manifest then needs each covering run to have passed at release. A release run compares its figures with runs/signoff.csv; sign-off refuses `--record` with `--release`, so a change that moves the figures is recorded first by `make signoff SIGNOFF_RUN_FLAGS=--record`.
 
