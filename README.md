@@ -55,7 +55,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 | Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels among them) | not run |
 | ECO cells added, moved | at most 150, 300 | 50 added, 0 moved, 0 removed, 0 resized, no register, 139 nets routed anew, 0 router violations | not run |
 | ECO proved equal to the patched RTL | equivalence check exit 0 | equivalent (42 s); its mutant step finds `_48080_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 171 s of 1,500 s | not run |
-| Equivalence, placed slice to RTL (CI) | equivalence check exit 0 | a CI step, not in M9 | equivalent, and its mutant step NOT-EQUIVALENT (CI trial of 6ba7fce) |
+| Equivalence, placed slice to RTL (CI) | equivalence check exit 0 | a CI step, not in M9 | equivalent (44 s); its mutant step finds `_51319_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 165 s of 600 s (CI trial of 6ba7fce) |
 | Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | 4.000 (CI trial of 6ba7fce, bench check) |
 | Random keys (known limit) | reported | 2.735 beats per cycle | 2.735 beats per cycle (CI trial of 6ba7fce) |
 | Slice throughput, fragments | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | 1.000 (1.000 with one swapped pair) (CI trial of 6ba7fce) |
@@ -87,7 +87,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 ## Closed
 
 - Base sign-off runs on L10: M9 gives SIGNOFF PASS at the slice (28 checks) and the top (29 checks), and the project's own checks pass (flat timing, scan flush, idle power 14.22 %, SLVT share 8.66 %, utilization, four-state control).
-- ECO revision on L10: the ECO stage adds 50 cells and moves none, with no register, its netlist is proved equal to the patched synthesis and to the patched RTL, and M9 gives SIGNOFF PASS at the ECO slice (29 checks, frozen placement, clock tree, ports, pins and outline unchanged) and the ECO top (29 checks). Both mutant steps pass on NOT-EQUIVALENT (`_48080_`, 171 s of 1,500 s in M9).
+- ECO revision on L10: the ECO stage adds 50 cells and moves none, with no register, its netlist is proved equal to the patched synthesis and to the patched RTL, and M9 gives SIGNOFF PASS at the ECO slice (29 checks, frozen placement, clock tree, ports, pins and outline unchanged) and the ECO top (29 checks). Both mutant steps pass on NOT-EQUIVALENT: the ECO step on `_48080_` in 171 s of 1,500 s (M9), CI's step on `_51319_` in 165 s of 600 s (CI trial of 6ba7fce).
 - The eight design faults of R32: each is mended in both revisions, and each has a bench case that fails on the earlier RTL and passes now.
 - Bypass rate of short frames (DR-55): `bypass_runt` gives 1.000, 0.759, 1.000 and 1.000 beats a cycle for VXLAN frames of 51 to 64 bytes, GRE frames of 47 and 48 bytes (3 beats, one frame every 4 cycles asked), GRE frames of 63 and 64 bytes and VXLAN frames of 67 to 82 bytes; the block's `workload` run checks the same sizes at the ports (1.000, 0.750, 1.000, 1.000), signed off in M9.
 - Last-fragment latency: every shape of the block run `latency_multi` within 18 cycles in every slice position, in both revisions, on this commit's RTL (R40; `make bench-misses` passes). The listed `latency` run sends them all but the three-port shape, 1,968 datagrams at 15 to 18 cycles. signoff/pending has no row.
