@@ -1244,8 +1244,45 @@ def fra_orders(rng):
     list_end_after_stopped_walk(harness, rng, 0)
     # walk pairs that start on the copy while the writer fills it, in every slice
     walk_pairs_on_filling_copy(harness, rng, 0, slice_indices=range(km.SLICES))
+    # split walks whose three pool writes meet the reader's descriptor reads, in every slice
+    for slice_index in range(km.SLICES):
+        for inner in ((64, 128), (48, 96)):
+            splits_beside_reads(harness, rng, slice_index, inner)
     harness.finish(full=True, top=False)
     return script
+
+
+def splits_beside_reads(harness, rng, slice_index, inner, count=8, read_pieces=48, whole_end=200):
+    """Split walks beside the reader's descriptor reads. Each of count datagrams first
+    gets one piece [24, whole_end); then a datagram of read_pieces 8-byte pieces completes
+    in order, and the reader reads its descriptors one after another, taking the
+    descriptor pool's port every other cycle when both ask. Then each of the count
+    datagrams gets a fragment over inner, inside its piece: its walk splits the piece and
+    writes the front, the new fragment and the second piece in three cycles one after
+    the other. Where the reader takes the port in the third of them, the write queue
+    holds two entries, and the next pop moves the second to the front. In the eco
+    revision the overlap discards the datagram, and the reader frees its pieces along
+    the links that the walk wrote. The first 24 bytes and the rest of each datagram
+    follow."""
+    port = slice_index % 4
+    keys = harness.keys
+    start, end = inner
+    split = []
+    for _ in range(count):
+        protocol, data = sized_datagram(rng, "vxlan", whole_end + rng.randrange(40, 200))
+        datagram = keys.next(protocol, data, slice_index=slice_index)
+        harness.send(port, datagram.frame(24, data[24:whole_end], 1))
+        split.append((datagram, data))
+    protocol, data = sized_datagram(rng, "vxlan", 24 + 8 * read_pieces)
+    read = keys.next(protocol, data, slice_index=slice_index)
+    harness.sync()
+    harness.send_datagram(port, read, cut(data, [24] + [8] * (read_pieces - 1)))
+    for datagram, data in split:
+        harness.send(port, datagram.frame(start, data[start:end], 1))
+    for datagram, data in split:
+        harness.send(port, datagram.frame(0, data[0:24], 1))
+        harness.send(port, datagram.frame(whole_end, data[whole_end:], 0))
+    harness.sync()
 
 
 def front_overlaps_behind_headers(harness, rng, slice_index, newer_start, count=24):
