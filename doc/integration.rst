@@ -510,8 +510,14 @@ Known limits and listed misses
        RTL; the sign-off's mutants check has not run on the new cases.
        The top's draw at commit 79fbbb3 left 25, 97, 107 and 110: made by
        hand, 97 and 110 fail the ``latency`` run's walk completions, 107
-       and 25 fail new cases in the ``orders`` and ``random`` runs
-     - M6; R35, R38
+       and 25 fail new cases in the ``orders`` and ``random`` runs.
+       M9's draws left top 0 and ``eco`` top 0, 22, 91 and 102: 0 and
+       102 fail the ``orders`` and ``eco_orders`` runs when made by hand.
+       ``eco`` top 22 holds ``tail_short`` at 1 wherever the writer
+       takes no body beat; the reader uses it only in a fragment's tail
+       cycle, where both values agree, and through ``sn_fill_ok`` while
+       a frame is open, where ``in_frame`` masks it; read, not proved
+     - M6, M9; R35, R38, R41, R42
    * - top setup and hold
      - setup +40.7 ps at SS, hold +12.5 ps at FF (``base``); the flow's own
        final report gives +33.1 ps and +12.5 ps

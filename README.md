@@ -24,7 +24,7 @@ This commit's RTL is release 1.0's design with these changes since:
 Run M9, `make signoff SIGNOFF_RUN_FLAGS=--record` in the working checkout of commit d7cdec3, gave SIGNOFF PASS at the slice and the top of the base revision, and at the slice and the top of the ECO revision, and the project's own checks passed (flat timing, scan flush, idle power, SLVT share, utilization, four-state control). Its layout stages found their inputs unchanged and kept layout L10 (built from commit 5fdef62, whose RTL, constraints and flow files are d7cdec3's); the ECO stage and every sign-off step ran in M9.
 runs/signoff.csv holds its figures.
 The RTL of this commit is not in M9. Its layout L13 routes with 0 violations at both levels. On L13 the sign-off's `slack` and `electrical` checks pass at both levels (`signoff run --only slack,electrical`), and the project's flat timing, idle power, SLVT share and utilization checks pass. No whole sign-off, no ECO stage and no power, IR, DRC or LVS check has run on L13.
-CI (`make ci`) on a clean clone of commit 6ba7fce (this commit's RTL, benches and cases): 13 passed, 0 failed, 51 min beside M9.
+CI (`make ci`) on a clean clone of commit 6ba7fce (this commit's RTL and benches; the `orders` case of R42 came later): 13 passed, 0 failed, 51 min beside M9.
 Release 1.0 stays commit ab31e54 (run M5); no `make release` ran on later RTL.
 
 Runs named in the table (runs/README.rst keeps the run table and the records):
@@ -93,14 +93,14 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 - Last-fragment latency: every shape of the block run `latency_multi` within 18 cycles in every slice position, in both revisions, on this commit's RTL (R40; `make bench-misses` passes). The listed `latency` run sends them all but the three-port shape, 1,968 datagrams at 15 to 18 cycles. signoff/pending has no row.
 - Both equivalence mutant steps take the first AND2x2 in the input cone of a register that drives a ring output, and pass only on NOT-EQUIVALENT (R34); a swap to AND2x4 (no change of function) gives EQUIVALENT and fails both steps.
 - The project's four-state bench checks pass a run only with the simulator's exit 0, so a failed RTL assertion fails the run (R36).
-- M6's and M8's surviving mutants, and M9's top survivor 0, each have a bench case that fails on the mutant (R35, R38, R41). M9's top survivor 0 (`kells_reader`, `inject_ready` with the filling copy's word count stuck at 1) fails the `orders` run of both benches in both revisions, made by hand in the four-state and two-state simulators; the sign-off's mutant check in the CI trial of 6ba7fce catches 30 of 30 at the top.
+- M6's and M8's surviving mutants, M9's top survivor 0 and its ECO top survivor 102 each have a bench case that fails on the mutant (R35, R38, R41, R42). M9's top survivor 0 (`kells_reader`, `inject_ready` with the filling copy's word count stuck at 1) fails the `orders` run of both benches in both revisions, made by hand in the four-state and two-state simulators; the sign-off's mutant check in the CI trial of 6ba7fce catches 30 of 30 at the top.
 - Locked slice outline: 33,480 um2 (M9) and 34,105 um2 (L13) against at most 34,110 um2.
 - Resets at the minimum lengths (R22, R24, DR-36 to DR-38): both benches' `reset_release` runs pass in both revisions (M9, CI).
 
 ## Open items
 
 - No whole sign-off on this commit's RTL. M9 signed off the RTL of d7cdec3 on L10. This commit adds the latency changes of R40; its layout L13 passes the sign-off's `slack` and `electrical` checks and the project's own checks named above, and nothing else has judged it. The ECO stage has not run on L13.
-- The ECO top's mutant draw in M9 left 0, 22, 91 and 102 (28 of 30, 18 of 20, within the bars): 0 is the base top's survivor, caught by R41's case; 91 keeps its written reason (*KELLS-FRA integration notes*, section "Known limits and listed misses"); 22 (the writer's `tail_short` with `header_accept` stuck at 1 inside `body_accept`) and 102 (`~rst` inverted in the ordering engine's `write_shift`) have no case.
+- The ECO top's mutant draw in M9 left 0, 22, 91 and 102 (28 of 30, 18 of 20, within the bars). 0 and 102 now fail the `orders` and `eco_orders` runs when made by hand (R41, R42); the sign-off's mutant check has not run on 102's case. 91 and 22 keep written reasons, read and not proved (*KELLS-FRA integration notes*, section "Known limits and listed misses"): 22 changes `tail_short` only in cycles where no reader of it looks.
 - L13's slice outline is 34,105 um2, 5 um2 under the locked 34,110 um2: the outline sizes from cell area, and any further slice logic would pass the lock.
 - No run measures a walk other than a stop ahead behind a head, paced pieces without a live third-piece record, or a head behind three other heads (R40). A fragment at the copy's end and a stop ahead in one cycle lose the record; no listed run sends that case.
 - The mutant steps show that the proofs judge the ring outputs. A cell behind the data-path outputs (`_41776_`, cone of `x_port[0]`) gets no answer within 1,500 s, with or without the resets named (R34). Only one slice bench run (`reset_release`) catches the ring mutant.
