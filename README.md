@@ -23,7 +23,7 @@ This commit's RTL is release 1.0's design with these changes since:
 
 Run M9, `make signoff SIGNOFF_RUN_FLAGS=--record` in the working checkout of commit d7cdec3, gave SIGNOFF PASS at the slice and the top of the base revision, and at the slice and the top of the ECO revision, and the project's own checks passed (flat timing, scan flush, idle power, SLVT share, utilization, four-state control). Its layout stages found their inputs unchanged and kept layout L10 (built from commit 5fdef62, whose RTL, constraints and flow files are d7cdec3's); the ECO stage and every sign-off step ran in M9.
 runs/signoff.csv holds its figures.
-The RTL of this commit is not in M9. Its layout L13 routes with 0 violations at both levels. On L13 the sign-off's `slack` and `electrical` checks pass at both levels (`signoff run --only slack,electrical`), and the project's flat timing, idle power, SLVT share and utilization checks pass. No whole sign-off, no ECO stage and no power, IR, DRC or LVS check has run on L13.
+The RTL of this commit is not in M9. Its layout L13 routes with 0 violations at both levels. On L13 the sign-off's `slack` and `electrical` checks pass at both levels (`signoff run --only slack,electrical`), and the project's flat timing, idle power, SLVT share and utilization checks pass. The slice's whole sign-off run on L13 fails its IR drop goal, 0.649 % against 0.6 % (R43). The top's other checks, the ECO stage and the ECO runs have not run on L13.
 CI (`make ci`) on a clean clone of commit 6ba7fce (this commit's RTL and benches; the `orders` case of R42 came later): 13 passed, 0 failed, 51 min beside M9.
 Release 1.0 stays commit ab31e54 (run M5); no `make release` ran on later RTL.
 
@@ -33,6 +33,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 - L10: both levels of commit 5fdef62 (the RTL of d7cdec3), 8 threads.
 - L13: both levels of commit 82bb839 (this commit's RTL), 8 threads; `signoff run --only slack,electrical` on each level and the project's own checks.
 - R40: the latency changes and their bench runs (`make bench-misses`, `make eco-benches`).
+- R43: `signoff run signoff/kells_slice.toml` on L13's slice (no `--record`).
 
 | Target (specification) | Limit | Measured, M9 (L10) | L13 (this commit's RTL) |
 |---|---|---|---|
@@ -49,7 +50,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 | Egress I/O delay | 500 ps | outputs setup +115.7 ps (SS), hold +27.6 ps (FF); `egP_tready` +23.5 ps, +31.0 ps (flat) | outputs setup +122.1 ps (SS), hold +27.0 ps (FF); `egP_tready` +30.8 ps, +26.6 ps (flat) |
 | Ring I/O delay | 4.5 ns | inputs setup +4,716.5 ps (SS), hold +99.6 ps (FF); outputs +5,088.7 ps, +133.2 ps (flat) | inputs setup +4,788.1 ps (SS), hold +70.1 ps (FF); outputs +5,157.4 ps, +102.4 ps (flat) |
 | Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | L10: slice -6.2 ps, top +67.0 ps (func, router's report) | slice -24.6 ps, top +41.2 ps (func, router's report) |
-| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `slack` and `electrical` pass; the other checks not run |
+| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF FAIL: 26 checks pass; `goals` fails on the IR drop (0.649 % against 0.6 %), `record` on figures that differ from M9's (R43) |
 | Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels among them) | `slack` and `electrical` pass; the other checks not run |
 | Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen and the ECO goals among them) | not run |
 | Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels among them) | not run |
@@ -73,14 +74,14 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 | Clock insertion, top pin to any flop | at most 595 ps | 465.8 ps (SS), 308.1 ps (FF) (flat) | 486.7 ps (SS), 315.5 ps (FF) (flat) |
 | Clock skew over all flops | at most 100 ps | 31.8 ps (SS), 25.4 ps (FF) (flat) | 46.7 ps (SS), 33.2 ps (FF) (flat) |
 | SLVT share | at most 35 % of cells | 8.66 % (33,172 of 383,035) | 7.89 % (31,352 of 397,115) |
-| Static IR drop, slice share | 0.6 % of 3 % | 0.245 % (VDD; VSS 0.214 %) at 26.39 mW | not run |
+| Static IR drop, slice share | 0.6 % of 3 % | 0.245 % (VDD; VSS 0.214 %) at 26.39 mW | 0.649 % (VDD; VSS 0.538 %) at 26.61 mW: over the share (R43) |
 | Static IR drop, top share | 2.4 % of 3 % | 1.658 % (VDD) with each slice at 26.39 mW | not run |
 | Sum of the levels' IR drops | 3 % | 1.903 % | not run |
 | Idle power, standard cells | at most 15 % of full load | 14.22 % (16.49 mW idle, 115.97 mW load) | 14.13 % (16.73 mW idle, 118.40 mW load) |
-| Slice power, its power workload, TT | --- | 26.39 mW | not run |
+| Slice power, its power workload, TT | --- | 26.39 mW | 26.61 mW (R43) |
 | Block power, workload, TT | --- | 204.22 mW | not run |
 | Mutants caught, design's own bench | 85 % of 30, 70 % of 20 | slice 30/30, 20/20; top 29/30, 20/20 (survivor 0); ECO slice 30/30, 20/20; ECO top 28/30, 18/20 (survivors 0, 22, 91, 102) | slice 30/30, 20/20; top 30/30, 20/20 (CI trial of 6ba7fce) |
-| Coverage, lines and branches | 90 % | slice 99.63 %, 98.99 %; top 99.78 %, 99.22 % | passes (CI trial of 6ba7fce) |
+| Coverage, lines and branches | 90 % | slice 99.63 %, 98.99 %; top 99.78 %, 99.22 % | slice 99.64 %, 98.94 % (R43); top passes (CI trial of 6ba7fce) |
 | Scan chains | every chain shifts | slice 2 chains, top 9 chains, four-state and two-state runs pass | not run |
 | Control outputs after reset | never unknown | block and slice pass from an unknown start | `make fourstate` passes (R40) |
 
@@ -90,7 +91,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 - ECO revision on L10: the ECO stage adds 50 cells and moves none, with no register, its netlist is proved equal to the patched synthesis and to the patched RTL, and M9 gives SIGNOFF PASS at the ECO slice (29 checks, frozen placement, clock tree, ports, pins and outline unchanged) and the ECO top (29 checks). Both mutant steps pass on NOT-EQUIVALENT: the ECO step on `_48080_` in 171 s of 1,500 s (M9), CI's step on `_51319_` in 165 s of 600 s (CI trial of 6ba7fce).
 - The eight design faults of R32: each is mended in both revisions, and each has a bench case that fails on the earlier RTL and passes now.
 - Bypass rate of short frames (DR-55): `bypass_runt` gives 1.000, 0.759, 1.000 and 1.000 beats a cycle for VXLAN frames of 51 to 64 bytes, GRE frames of 47 and 48 bytes (3 beats, one frame every 4 cycles asked), GRE frames of 63 and 64 bytes and VXLAN frames of 67 to 82 bytes; the block's `workload` run checks the same sizes at the ports (1.000, 0.750, 1.000, 1.000), signed off in M9.
-- Last-fragment latency: every shape of the block run `latency_multi` within 18 cycles in every slice position, in both revisions, on this commit's RTL (R40; `make bench-misses` passes). The listed `latency` run sends them all but the three-port shape, 1,968 datagrams at 15 to 18 cycles. signoff/pending has no row.
+- Last-fragment latency: every shape of the block run `latency_multi` within 18 cycles in every slice position, in both revisions, on this commit's RTL (R40; `make bench-misses` passes). The listed `latency` run sends them all but the three-port shape, 1,968 datagrams at 15 to 18 cycles. signoff/pending has no latency row.
 - Both equivalence mutant steps take the first AND2x2 in the input cone of a register that drives a ring output, and pass only on NOT-EQUIVALENT (R34); a swap to AND2x4 (no change of function) gives EQUIVALENT and fails both steps.
 - The project's four-state bench checks pass a run only with the simulator's exit 0, so a failed RTL assertion fails the run (R36).
 - M6's and M8's surviving mutants, M9's top survivor 0 and its ECO top survivor 102 each have a bench case that fails on the mutant (R35, R38, R41, R42). M9's top survivor 0 (`kells_reader`, `inject_ready` with the filling copy's word count stuck at 1) fails the `orders` run of both benches in both revisions, made by hand in the four-state and two-state simulators; the sign-off's mutant check in the CI trial of 6ba7fce catches 30 of 30 at the top.
@@ -99,7 +100,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 
 ## Open items
 
-- No whole sign-off on this commit's RTL. M9 signed off the RTL of d7cdec3 on L10. This commit adds the latency changes of R40; its layout L13 passes the sign-off's `slack` and `electrical` checks and the project's own checks named above, and nothing else has judged it. The ECO stage has not run on L13.
+- No whole sign-off on this commit's RTL. M9 signed off the RTL of d7cdec3 on L10. This commit adds the latency changes of R40. On its layout L13 the slice's sign-off run passes 26 checks and fails two (R43): its static IR drop is 0.649 % against the slice's share of 0.6 % (worst node an input buffer at the north edge; L10 read 0.245 %), and its figures differ from M9's record. signoff/pending lists the IR miss under the sign-off's key `kells_slice*:goals:ir_drop_pct`, so the slice's runs give SIGNOFF OPEN, not PASS, until it is mended; whether the top's levels check takes OPEN was not run. The top of L13 passes the `slack` and `electrical` checks; its other checks, the ECO stage and the ECO runs have not run on L13.
 - The ECO top's mutant draw in M9 left 0, 22, 91 and 102 (28 of 30, 18 of 20, within the bars). 0 and 102 now fail the `orders` and `eco_orders` runs when made by hand (R41, R42); the sign-off's mutant check has not run on 102's case. 91 and 22 keep written reasons, read and not proved (*KELLS-FRA integration notes*, section "Known limits and listed misses"): 22 changes `tail_short` only in cycles where no reader of it looks.
 - L13's slice outline is 34,105 um2, 5 um2 under the locked 34,110 um2: the outline sizes from cell area, and any further slice logic would pass the lock.
 - No run measures a walk other than a stop ahead behind a head, paced pieces without a live third-piece record, or a head behind three other heads (R40). A fragment at the copy's end and a stop ahead in one cycle lose the record; no listed run sends that case.
