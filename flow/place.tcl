@@ -20,6 +20,14 @@ if {[info exists scan_chains]} {
 # repairs keep them, since they would otherwise take out a buffer that gains no time.
 flow_keep_port_buffers
 buffer_ports -inputs
+# Input buffers stand apart along their rows where a level asks for it. The slice's north-edge port
+# buffers switch with every beat, and packed between two M5 straps they drew 4.5 mV of static drop
+# on one M1 rail (layout L13, against 2.4 mV one row lower).
+if {[info exists port_buffer_padding]} {
+    set buffers [input_port_buffers]
+    set_placement_padding -instances [get_cells $buffers] -left $port_buffer_padding -right $port_buffer_padding
+    puts "flow: [llength $buffers] input port buffers padded by $port_buffer_padding sites on each side"
+}
 # Output ports of a level that names them get a buffer of their own between their logic and the pin
 if {[info exists output_port_buffers]} {
     lassign $output_port_buffers patterns master

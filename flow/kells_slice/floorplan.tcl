@@ -17,7 +17,12 @@ if {[info exists ::env(FLOW_CELL_AREA)]} {
 set tap [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {[um [$tap getWidth]] * [um [$tap getHeight]]}]
 lassign [size_outline $cell_area [macro_area] $utilization $aspect $width_step $height_step $tap_area $tap_distance] width height
-puts "flow: cells [format %.0f $cell_area] um2, macros [format %.0f [macro_area]] um2, outline $width x $height um"
+puts "flow: cells [format %.0f $cell_area] um2, macros [format %.0f [macro_area]] um2, outline at [expr {round(100 * $utilization)}] %: $width x $height um"
+# The frozen outline stands once it is set, whatever the netlist's area gives
+if {[info exists frozen_outline]} {
+    lassign $frozen_outline width height
+    puts "flow: frozen outline $width x $height um"
+}
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source [file join [flow_env FLOW_PLATFORM] openRoad make_tracks.tcl]
 

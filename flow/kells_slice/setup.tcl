@@ -10,6 +10,9 @@ set height_step 0.54
 set width_step 1.728
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
+# The outline froze with the RTL at the 52 % sizing of commit 82bb839's netlist (the specification's
+# limit is 34,110 um2). Later RTL changes raise the utilization inside it.
+set frozen_outline {226.368 150.66}
 
 # South band, west to east. Each SRAM's pins lie on its west edge (M4), or on its east edge when
 # mirrored (MY), and face a channel; back-to-back pairs stand 2.16 um apart, which the row halo covers.
@@ -75,6 +78,8 @@ set output_port_buffers {{scan_out*} BUFx4f_ASAP7_75t_L}
 
 # Placement
 set place_density 0.60
+# Sites of padding on each side of an input port buffer (a BUFx2 is 6 sites wide)
+set port_buffer_padding 4
 set max_fanout 32
 
 # Clock trees: SLVT buffers keep the slice's insertion within its 250 ps share

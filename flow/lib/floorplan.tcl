@@ -520,6 +520,29 @@ proc open_pin_band {lef band pin_layer cover_layers clearance} {
     puts "flow: abstract obstructions clipped to the die, pin-access band of $band um opened, $rects obstructions between pins"
 }
 
+# Names of the buffers that buffer_ports put at the input ports: the one load of each input net
+proc input_port_buffers {} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {[string match "BUF*" [[$inst getMaster] getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
 # Buffers of the south edge's ports, in the spine straight above their pins. The pins lie under
 # the middle slice of the bottom row, where no cell can stand, so the placer puts an input's buffer
 # or an output's last driver in the nearest channel, and a long wire along the edge then breaks the
