@@ -251,9 +251,13 @@ module kells_bufwr (
                                  & (word_count < frame_words);
     wire [10:0]  words_after   = word_count + {10'd0, body_word};
 
-    // fragment length check at the last beat
-    wire [16:0] frame_bytes   = {1'b0, beat_count, 4'b0000} + {12'd0, ff_bytes};
-    wire        eof_short     = frame_bytes < {2'b00, payload_end};
+    // Fragment length check at the last beat: the beat's bytes fall short of the payload
+    // bytes still due before it. The bytes due come from registers alone, so the beat's
+    // byte count meets a 5-bit compare only, on the path of wr_word_new.
+    wire [16:0] bytes_due     = {2'b00, payload_end} - {1'b0, beat_count, 4'b0000};
+    wire        eof_short     = ~bytes_due[16] & ((bytes_due[15:5] != 11'd0) | (ff_bytes < bytes_due[4:0]));
+    // the last beat of a short fragment: its word, if any, holds bytes past the frame's end
+    wire        eof_cut       = body_accept & ff_eof & eof_short;
     // From the payload's first beat on, every beat has produced one word until the
     // last is written, so the last beat needs a flush word exactly when it holds
     // bytes past the shift.
@@ -636,7 +640,9 @@ module kells_bufwr (
     // for the word that the realigner produces in this cycle: it reads no bank
     // and takes the write stage's word in the next cycle, so that the reader can
     // follow the writer in step.
-    assign wr_word_new = word_new;
+    // The word that a short fragment's last beat completes is not offered for an early
+    // read: the chain's short mark, set at that beat, stops its read from the next cycle on.
+    assign wr_word_new = word_new & ~eof_cut;
     wire   rd_clash   = rd_req & write_we & (write_bank == rd_bank);
     wire   rd_forward = rd_clash & (write_row == rd_row) & ~rd_early;
     assign rd_gnt = rd_req & (rd_early | ~(rd_clash & ~rd_forward));
@@ -734,7 +740,11 @@ module kells_bufwr (
         end
     end
 
-    // short map: set at a short fragment's end, cleared when its chain is freed
+    // Short map: set at a short fragment's last beat, so that it is up in the cycle in which
+    // word_count first counts the word that the beat completes, and in which the flush word
+    // is made; a frame of one beat sets it in its tail cycle. Cleared when the chain is freed.
+    wire        short_set = (frame_stored & eof_cut) | (tail_pending & tail_stored & tail_short);
+
     always @(posedge clk) begin
         if (init_step) begin
             short_map[init_count[7:0]] <= 1'b0;
@@ -742,7 +752,7 @@ module kells_bufwr (
         if (free_accept) begin
             short_map[free_first] <= 1'b0;
         end
-        if (tail_pending & tail_stored & tail_short) begin
+        if (short_set) begin
             short_map[frame_first] <= 1'b1;
         end
     end
