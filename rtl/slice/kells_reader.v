@@ -980,10 +980,11 @@ module kells_reader (
 
     // The chain port is asked for in a cycle that skips a block or may read at a block
     // end, since the writer's chain-free engine steps only when the port is not asked
-    // for. The written test and the short map stay out of the request, which drives
-    // the chain port's select in the same cycle: a fetch that waits for the writer at
-    // a block's last word holds the port, one that waits for output or free room not.
-    assign nx_req = (fetch_state == F_SKIP) | (in_words & block_end & out_room & free_room & ~inject_wait);
+    // for. A fetch that waits at a block's last word, for the writer, output room or
+    // free room, leaves the port to the engine. The short map stays out of the request:
+    // a cut at a block's last word asks for the port for that one cycle.
+    assign nx_req = (fetch_state == F_SKIP)
+                    | (in_words & block_end & word_written & out_room & free_room & ~inject_wait);
     assign nx_blk = chain_block;
 
     assign short_query_blk = chain_first;
