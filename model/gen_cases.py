@@ -474,6 +474,8 @@ class SliceHarness:
         self.model = km.SliceModel(SLICE_STATION, REVISION)
         self.keys = KeySource(rng)
         self.cut_frames = False
+        # payload of the last offset-0 fragment sent, by key: the tunnel header of its datagram
+        self.heads = {}
 
     def send(self, port, frame, tag=0, set_index=None, optional=False, prefix=False, ordered=True,
              gaps=None):
@@ -481,21 +483,37 @@ class SliceHarness:
         assert fragment is not None, "malformed frames never reach a slice"
         if set_index is not None:
             fragment.set_index = set_index
+        if fragment.offset == 0:
+            self.heads[fragment.key] = bytes(fragment.payload)
         self.script.frame(0, frame, tag, meta=fragment.meta(), gaps=gaps)
         self.model.fragment(fragment, tag)
         self.take_outputs(optional, prefix, ordered)
         return fragment
 
-    def send_cut(self, port, frame, whole):
+    def send_cut(self, port, frame, whole, gaps=None):
         """A short fragment that completes its datagram, or a short bypass frame:
         the frame may start and is then cut. The model takes the whole frame, and
-        from here on the bench adds each cut frame it sees to the frames sent."""
+        from here on the bench adds each cut frame it sees to the frames sent.
+        The expected frame ends at the last inner byte that the short frame
+        brought: a byte past it, which the slice never received, fails the
+        bench (interface, "Output frames")."""
         fragment = km.parse_frame(whole, port)
-        self.script.frame(0, frame, meta=fragment.meta())
+        if fragment.offset == 0:
+            self.heads[fragment.key] = bytes(fragment.payload)
+        # payload bytes that the short frame brings; none when it ends inside its headers
+        received = max(0, min(len(frame) - fragment.payload_start, fragment.length))
+        self.script.frame(0, frame, meta=fragment.meta(), gaps=gaps)
         self.model.fragment(fragment)
         self.model.counters[km.REG_SENT] -= len(self.model.outputs)
         self.model.counters[km.REG_DROPS] += len(self.model.outputs)
         self.model.counters[km.REG_REFUSED] += 1
+        head = self.heads.get(fragment.key)
+        for output in self.model.outputs:
+            strip = km.tunnel_strip(fragment.protocol, head)
+            kept = 8 * fragment.offset + received - strip
+            output.data = output.data[:max(0, kept)]
+        # a frame cut before its first inner byte leaves nothing to expect
+        self.model.outputs = [output for output in self.model.outputs if output.data]
         self.take_outputs(optional=True, prefix=True)
         self.cut_frames = True
 
@@ -2559,6 +2577,56 @@ def options_cut_case(harness, rng):
     harness.counters()
 
 
+def short_end_case(harness, rng):
+    """Short frames that the reader meets while the writer still takes them, from a reset
+    with the egress port ready: the short mark of the chain must be up before the reader
+    can read the word that the frame's last beat completes (KELLS-FRA interface, section
+    "Output frames"). A bypass frame of total length 194 (16 tunnel bytes and 158 inner
+    bytes) whose Ethernet frame ends after 107 bytes (57 inner bytes), its 7 beats in 7
+    consecutive cycles; a bypass frame cut after 10 of its 20 inner bytes; a last fragment
+    [40,43) that ends 2 bytes early, in order after [0,40); an offset-0 fragment [0,512)
+    that arrives last and ends after 250 inner bytes. The fragments' beats come with gaps,
+    so that the reader, which meets each while the writer takes it, waits for the writer and
+    reads each word as it is made. Each expected frame ends at the last inner byte received. Register 0x11 is not read: the bench adds the cut frames that it
+    has seen since the run's start, and the run's earlier cases, before this reset, send
+    cut frames too."""
+    harness.prologue()
+    keys = harness.keys
+
+    def counters():
+        for register in (km.REG_ACCEPTED, km.REG_DROPS, km.REG_BYPASS, km.REG_REFUSED):
+            harness.script.ring_read(SLICE_STATION, register, harness.model.counters[register])
+        harness.script.ring_read(SLICE_STATION, km.REG_FREE, harness.model.status_word(), mask=0x01FF01FF)
+        harness.script.rsync()
+
+    protocol, data = tunnel_datagram(rng, "vxlan", 158)
+    datagram = keys.next(protocol, data, apart=False)
+    harness.send_cut(0, datagram.frame(0, data, 0, truncate=107), datagram.frame(0, data, 0))
+    harness.sync()
+    counters()
+
+    protocol, data = tunnel_datagram(rng, "vxlan", 20)
+    datagram = keys.next(protocol, data, apart=False)
+    harness.send_cut(0, datagram.frame(0, data, 0, truncate=34 + 16 + 10), datagram.frame(0, data, 0))
+    harness.sync()
+    # a 36-byte tunnel header: 7 inner bytes, 5 received, in one beat
+    protocol, data = sized_datagram(rng, "erspan3o_cks", 43)
+    datagram = keys.next(protocol, data, apart=False)
+    pieces = cut(data, [40])
+    harness.send(1, datagram.frame(*pieces[0]))
+    harness.send_cut(1, datagram.frame(*pieces[1], truncate=34 + 1), datagram.frame(*pieces[1]),
+                     gaps={2: 20})
+    harness.sync()
+    protocol, data = sized_datagram(rng, "vxlan", 600)
+    datagram = keys.next(protocol, data, apart=False)
+    pieces = cut(data, [512])
+    harness.send(2, datagram.frame(*pieces[1]))
+    harness.send_cut(2, datagram.frame(*pieces[0], truncate=34 + 16 + 250), datagram.frame(*pieces[0]),
+                     gaps={index: 2 for index in range(3, 19)})
+    harness.sync()
+    counters()
+
+
 def bypass_rate_case(harness, rng):
     script = harness.script
     harness.prologue()
@@ -3313,8 +3381,49 @@ def slice_evict(rng):
         harness.send(0, datagram.frame(*cut(datagram.data, [64])[0]), set_index=index)
         script.wait(TICK_MIN)
     harness.expire(1)
+
+    # evictions while a bypass frame pauses: the reader follows the frame and waits for the
+    # writer at a block's last word, after 6 and after 10 beats taken
+    for pause_after in (6, 10):
+        evict_beside_paused_bypass(harness, rng, pause_after)
     harness.finish()
     return script
+
+
+# tvalid low inside the bypass frame, longer than the eviction bound and the register read
+BYPASS_PAUSE = 16000
+
+
+def evict_beside_paused_bypass(harness, rng, pause_after):
+    """Eight orphans of 512 bytes (8 blocks each) in eight sets on ig1 to ig3 at a timeout
+    of 1 tick of 4,096 cycles; once they are in (cycle t), a bypass frame of 1,050 bytes
+    (1,000 inner bytes, 16 blocks) whose tvalid falls for 16,000 cycles after pause_after
+    beats. The reader follows the frame and waits for the writer's words. The orphans are
+    evicted by t + 3 x 4,096 + 64 and their blocks and descriptors freed once they are
+    written (KELLS-FRA interface, section "Timeout"): from t + 3 x 4,096 + 164 on,
+    register 0x16 shows every block free but the frame's 16 and every descriptor free,
+    while the frame still pauses."""
+    script = harness.script
+    keys = harness.keys
+    harness.sync()
+    for index in range(8):
+        datagram = slice_datagram(rng, keys, length_range=(600, 700))
+        harness.send(1 + index % 3, datagram.frame(*cut(datagram.data, [512])[0]), set_index=40 + index)
+    script.drain()
+    protocol, data = tunnel_datagram(rng, "vxlan", 1000)
+    datagram = keys.next(protocol, data, apart=False)
+    harness.send(0, datagram.frame(0, data, 0), gaps={pause_after: BYPASS_PAUSE})
+    script.wait(3 * TICK_MIN + 164)
+    harness.model.expire_all()
+    # the model counts a descriptor for a bypass frame until the frame is freed; the writer
+    # takes none
+    free_word = harness.model.status_word() + (1 << 16)
+    assert free_word == (256 << 16) | (256 - 16)
+    script.ring_read(SLICE_STATION, km.REG_TIMEOUTS, harness.model.counters[km.REG_TIMEOUTS])
+    script.ring_read(SLICE_STATION, km.REG_FREE, free_word, mask=0x01FF01FF)
+    script.rsync()
+    harness.sync()
+    harness.counters()
 
 
 def slice_reset(rng):
@@ -4292,11 +4401,12 @@ FRA_RUNS = {
 def slice_block_limits(rng):
     """Cases at the slice's limits, each from a reset: bypass frames at one beat a cycle,
     a fragment and a bypass frame of 16,384 bytes, in-order completions that wait while
-    128 or more commands finish, datagrams discarded on completion, and frames that end
-    inside their IPv4 options."""
+    128 or more commands finish, datagrams discarded on completion, frames that end
+    inside their IPv4 options, and short frames that the reader meets while the writer
+    still takes them."""
     harness = SliceHarness(rng)
     for case in (bypass_rate_case, max_length_case, prior_wait_case, discard_held_case,
-                 options_cut_case):
+                 options_cut_case, short_end_case):
         case(harness, rng)
     harness.script.end()
     return harness.script
