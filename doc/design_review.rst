@@ -28,7 +28,9 @@ in the kept chained request, the direct free, the start-cycle reads and
 pushes, the second-piece record or walk pairs. Its runs are in the
 four-state simulator at commit 7817ed0, where the listed runs of both
 benches pass in both revisions; the two changed listed runs, ``latency``
-and ``review`` (``eco_review``), pass in Verilator too.
+and ``review`` (``eco_review``), pass in Verilator too. DR-70 and DR-71
+come from faults seen in mixed traffic, DR-72 from the slice bench's check
+of cut frames; their runs are in the four-state simulator.
 
 A row's state is ``pass`` where a run of the named test or check passed,
 and names the commit of that run. It is ``open`` where no run shows the
@@ -1095,3 +1097,70 @@ runs them in the four-state simulator.
        ``kells_fra_tb +test=latency``
      - pass: ``latency_multi`` shapes (commit b42a504); ``latency`` in
        both revisions (commit b42a504)
+   * - DR-70
+     - From a reset, all idle, egress ready: ``ig0`` sends a bypass frame
+       to a slice, VXLAN, IHL 5, total length 194 (16 tunnel and 158
+       inner bytes), whose Ethernet frame ends after 107 bytes (57 inner
+       bytes); its 7 beats are taken in 7 consecutive cycles. The writer
+       counts the word that a last beat completes in ``wr_words`` from the
+       tail cycle and makes the flush word in the tail cycle, but set the
+       chain's short mark only at the tail cycle's end. The reader follows
+       the writer and read the flush word early in the tail cycle, before
+       ``short_hit`` rose: ``eg0`` sent 64 bytes and an empty last beat,
+       bytes 57 to 63 stale. The same for a bypass frame cut after 10 of
+       its 20 inner bytes (16 bytes sent), a last fragment [40,43) 2 bytes
+       short under a 36-byte tunnel (7 bytes sent, 5 received) and an
+       offset-0 fragment [0,512) that arrives last and ends after 250
+       inner bytes (256 bytes sent).
+     - high
+     - The writer sets the short mark at the fragment's last beat, so
+       ``short_hit`` is high from the tail cycle on, and ``wr_word_new``
+       is low at a short fragment's last beat, so the word that the beat
+       completes is not read early. Other early reads stay. No flop.
+     - ``kells_slice_tb +test=block_limits`` (the short frames from a
+       reset): at commit 999365f it fails with four unexpected frames, the
+       first "port 0: unexpected frame of 5 beats"; the listed ``latency``
+       run and ``latency_multi`` (``make bench-misses``): worst 18 cycles
+       before and after
+     - pass in both revisions (eco-benches, commit 309723c)
+   * - DR-71
+     - Tick period 4,096 and timeout 1. Eight datagrams to a slice, each
+       a single fragment [0,512) with MF 1 (8 blocks), in eight sets on
+       ``ig1`` to ``ig3``. Once they are in (cycle t), ``ig0`` sends a
+       bypass frame of 1,050 bytes (1,000 inner bytes, 16 blocks) and drops
+       ``tvalid`` for 16,000 cycles after its sixth beat. The reader
+       follows the frame and waits at chain word 3, a block's last word,
+       for the writer. ``nx_req`` left the written test out, so the wait
+       held the next-block port, and the writer's chain-free engine, which
+       steps only while ``nx_req`` is low, stopped at the first evicted
+       chain. From t + 3 x 4,096 + 164 on, register ``0x16`` read
+       ``0x00FA00B0`` until the frame went on. A pause after the tenth
+       beat (chain word 7) gave the same.
+     - high
+     - ``nx_req`` includes the written test: at a block's last word the
+       fetch asks for the next-block port only in a cycle in which that
+       word is written or produced, with output and free room. No flop.
+       The other shared ports were read for the same cause: the
+       descriptor port, the bank read ports and the chain-free queue ask
+       only in a cycle in which they can go on: ``pr_req`` once the prior commands have run, the walk's pool
+       writes are done and the piece queue has room; ``rd_req`` once the
+       word is written, with no short mark and with output, free and copy
+       room; ``fc_valid`` once the writer has left the chain. The
+       chain-free engine waits only for ``nx_req`` and the chain end's
+       table write.
+     - ``kells_slice_tb +test=evict`` (eight orphans beside a bypass frame
+       paused after 6 and after 10 beats): at commit 999365f it fails
+       with "ring read station 6 address 16: 00fa00b0, expected 010000f0"
+       twice
+     - pass in both revisions (eco-benches, commit 309723c)
+   * - DR-72
+     - The slice bench's cut frames expected any prefix of the whole inner
+       frame, so a byte past the last byte received passed when the buffer
+       held that byte of the whole frame.
+     - low
+     - A cut frame's expected frame ends at its last inner byte received;
+       a byte past it fails. ``overlap`` and ``eco_overlap`` judge their
+       cut frames so too.
+     - ``kells_slice_tb +test=block_limits``, ``+test=overlap``,
+       ``+test=eco_overlap``
+     - pass (eco-benches, commit 309723c)

@@ -382,9 +382,10 @@ Block chain
 * Freeing a chain walks it from its first block to the self-linked block
   and pushes each block onto the free list, one block a cycle. The walk
   shares the table's read port with the reader's fetch. The fetch takes the
-  port only in a cycle in which it skips a block or stands at the last word
-  of a block with output room and room in its chain-free queue: it reads
-  that word, or waits for the writer to produce it. A fetch that waits for
+  port only in a cycle in which it skips a block, or stands at the last
+  word of a block that is written (or produced in that cycle) with output
+  room and room in its chain-free queue: it reads that word, or ends the
+  piece there at a short mark. A fetch that waits for the writer, for
   output room or for room in its chain-free queue never stops the walk.
 
 Slice operation
@@ -503,9 +504,13 @@ Slice operation
    realigner produces in that cycle (an early read) reads no bank and takes
    the write stage's word in the next cycle, so the reader can follow the
    writer in step. It never reads a word of the fragment being written
-   before the realigner has produced it. After the MF = 0 descriptor it
-   follows the list to the tail without sending, and frees every descriptor
-   and every owned chain.
+   before the realigner has produced it. A short fragment's chain is marked
+   short at its last beat. The mark is up from the next cycle, in which the
+   writer first counts the word that the last beat completes and makes its
+   flush word; the reader reads neither and ends the frame at the mark. The
+   last beat's word is not offered for an early read. After the MF = 0
+   descriptor it follows the list to the tail without sending, and frees
+   every descriptor and every owned chain.
    The writer keeps a copy of the last stored offset-0 fragment's first four
    words, or of all its words when it is shorter, with its descriptor,
    first block and length, an older copy (the copy that a new offset-0
@@ -565,9 +570,10 @@ Slice operation
    written it, while the frame goes on or once it has ended with its
    payload (``sn_fill_ok``). The fetch of the last piece waits until every
    copied word is written and whole, or until the writer produces the
-   copy's last word, a half: that half then enters in the next cycle with
-   the fetched word. When the fragment ends short, the frame is cut where
-   the copy ends, and a fetched word of that cycle is dropped.
+   copy's last word, a half, at a beat other than a short fragment's last
+   beat: that half then enters in the next cycle with the fetched word.
+   When the fragment ends short, the frame is cut where the copy ends, and
+   a fetched word of that cycle is dropped.
    Under a 36-byte tunnel header the first beat leaves with datagram word 2
    when the first 4 bytes of word 3 wait in the packer as a half word, as
    word 2 reaches the strip or while the strip holds it, or when the copy
@@ -662,10 +668,13 @@ Writer state (``u_bufwr`` to ``u_order``, ``u_reader``)
 ``wr_busy`` (a fragment is being written), ``wr_blk[7:0]`` (its first
 block), ``wr_words[10:0]`` (words written of it so far), ``wr_word_new``
 (comb: the realigner produces word ``wr_words`` of it in this cycle; the
-reader's early read, ``rd_early``, asks for that word), ``wr_done_seq[7:0]``
-(``seq`` of the last fragment completely written) and ``wr_done_any`` (at
+reader's early read, ``rd_early``, asks for that word; low at the last
+beat of a short fragment), ``wr_done_seq[7:0]`` (``seq`` of the last
+fragment completely written) and ``wr_done_any`` (at
 least one written since reset). ``short_query_blk[7:0]`` in and
-``short_hit`` out (comb): the chain that starts at that block ended short.
+``short_hit`` out (comb): the chain that starts at that block ended short,
+high from the cycle after the fragment's last beat (after the tail cycle
+for a frame of one beat) until the chain is freed.
 
 Offset-0 copy (``u_bufwr`` to ``u_reader``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1118,8 +1127,9 @@ mutant runs have no unit modules, so only the spy's checks run there.
 
 Storage left on multiplexers:
 
-* ``u_bufwr.short_map`` (256 x 1): bits change one at a time, so a gate per
-  bit would replace one multiplexer with one gate.
+* ``u_bufwr.short_map`` (256 x 1): bits change one or two at a time (a
+  set at a short fragment's last beat beside a clear at a chain free), so
+  a gate per bit would replace one multiplexer with one gate.
 * ``u_bufwr.snoop_port`` (1 x 2): written at a new copy and when its
   fragment is placed; a gate would cost more than its two multiplexers.
 * ``u_bufwr.prev_beat`` and the write stage's ``write_data``: written with

@@ -2003,8 +2003,8 @@ other logic. The write rates are writes per ``clk`` cycle of the window.
    * - ``u_bufwr.short_map``
      - 256 x 1
      - 256
-     - ``init_step``, ``free_accept`` or a short fragment's end, at its
-       block
+     - ``init_step``, ``free_accept`` or a short fragment's last beat
+       (a one-beat frame's tail cycle), at its block
      - 0.0008
      - 0.0064
      - 0.210
