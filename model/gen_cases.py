@@ -193,8 +193,10 @@ class Script:
     def time(self, figure):
         self.command(OP_TIME, figure)
 
-    def latency_limit(self, cycles):
-        self.command(OP_LATMAX, cycles)
+    def latency_limit(self, cycles, judged=True):
+        """judged: a latency over cycles is an error; else it is counted in the bench's
+        summary of each shape only."""
+        self.command(OP_LATMAX, cycles | (int(not judged) << 16))
 
     def latency_bound(self, tag, cycles):
         self.command(OP_LATBOUND, cycles | (tag << 16))
@@ -214,9 +216,11 @@ class Script:
         """Expected frame 'first' must be out, and before expected frame 'second'."""
         self.command(OP_ORDER, (first << 16) | second)
 
-    def mark(self, shape, slice_index):
-        """The bench prints "latency shape SHAPE slice SLICE" here."""
-        self.command(OP_MARK, (shape << 8) | slice_index)
+    def mark(self, shape, slice_index, bound=0):
+        """The bench prints "latency shape SHAPE slice SLICE" here, and judges the datagrams
+        that follow against bound (0: none)."""
+        assert 0 <= bound < 256 and shape < 64
+        self.command(OP_MARK, (bound << 16) | (shape << 8) | slice_index)
 
     def end(self):
         self.command(OP_END)
@@ -751,6 +755,19 @@ LATENCY_OPTIONS = {5: b"", 15: bytes([0x01] * 40)}
 # payload bytes of the last fragment: one, or enough to fill the first beat
 LATENCY_LAST = ("one", "long")
 LATENCY_QUIET = 32
+# Shapes outside the budget. Each fragment before the one that completes the datagram,
+# other datagrams' offset-0 fragments among them, goes alone with LATENCY_QUIET cycles of
+# quiet after it. The other datagrams' last fragments follow back to back, then the quiet.
+# tunnel headers of 12, 16 and 36 bytes
+LATENCY_SPAN_KINDS = ("erspan2_bare", "vxlan", "erspan3o_cks")
+# random sweep: datagrams in each slice position, in the latency run and in latency_multi
+LATENCY_SWEEP_RUN = 12
+LATENCY_SWEEP_MULTI = 40
+# random sweep: tunnel and inner bytes of a datagram, at most
+LATENCY_SWEEP_BYTES = 320
+# random sweep: one line per datagram in the order sent, for scripts/latency_shapes.py,
+# which names the worst; each run's generator empties it first
+SWEEP_NOTES = []
 
 
 def latency_shapes():
@@ -781,21 +798,28 @@ def inner_start_beat(ihl, header):
 
 
 def fra_latency(rng):
-    """Every tunnel header length, short and long offset-0 pieces, IHL 5 and 15 and a
-    one-byte or a long last fragment, and unfragmented frames, into every slice
-    position. One datagram at a time, in offset order, its last fragment sent once
-    the first is in; in each slice position four datagrams send their last fragment
-    on the port after the offset-0 fragment's. Last fragments carry tags 1 to 7 and are judged against the
-    specification's limit; unfragmented frames carry tags 8 to 15, each with its
-    own bound."""
+    """Every legal datagram shape class, one datagram at a time into every slice position
+    with no other traffic (KELLS-FRA specification and plan, section "Latency budget";
+    see LATENCY_RUN_SHAPES). First, two pieces: every tunnel header length, short and
+    long offset-0 pieces, IHL 5 and 15 and a one-byte or a long last fragment, the last
+    fragment sent once the first is in, and in each slice position four datagrams whose
+    last fragment goes on the port after the offset-0 fragment's; unfragmented frames
+    between them. Then every shape of the latency_multi run and its random sweep.
+    Last fragments carry tags 1 to 7; each is counted against the specification's limit
+    in the bench's summary of its shape, and the run's worst is its figure. A shape
+    that the budget covers is judged against the limit too; a shape outside it is not,
+    and the sign-off's goal judges the figure. Unfragmented frames carry tags 8 to 15,
+    each judged against its own bound."""
+    SWEEP_NOTES.clear()
     harness = TopHarness(rng)
     script = harness.script
     harness.prologue()
-    script.latency_limit(LATENCY_LIMIT)
+    script.latency_limit(LATENCY_LIMIT, judged=False)
     fragmented = 0
     unfragmented = 0
     for slice_index in range(km.SLICES):
         port = slice_index % 4
+        script.mark(LATENCY_TWO_PIECES, slice_index, LATENCY_LIMIT)
         for kind, inner, ihl, last, bypass in latency_shapes():
             options = LATENCY_OPTIONS[ihl]
             if bypass:
@@ -825,6 +849,7 @@ def fra_latency(rng):
             harness.model.sync()
         # a datagram on two ports: the offset-0 fragment on this slice's port, placed
         # first, which sets the egress port, and the last fragment on the next port
+        script.mark(LATENCY_TWO_PIECES_PORTS, slice_index, LATENCY_LIMIT)
         for kind in ("vxlan", "erspan3o_cks"):
             for ihl in LATENCY_OPTIONS:
                 tag = 1 + fragmented % 7
@@ -840,16 +865,15 @@ def fra_latency(rng):
                              tag=tag)
                 script.idle(LATENCY_QUIET)
                 harness.model.sync()
-    # the latency_multi run's shapes that meet the limit, into every slice position:
-    # three to six pieces whose offset-0 piece ends within the first stripped beat,
-    # one or two other datagrams' offset-0 fragments before the last fragment, an offset-0 piece
-    # of 8 or 16 bytes under a 28- to 36-byte tunnel at IHL 13 to 15, completion by a
-    # walk with the offset-0 piece last, a last fragment whose hint a walk hint's held
-    # grant keeps down, four and five pieces at one fragment every 4 cycles, and a last
-    # fragment right behind the offset-0 fragment's walk
-    sender = LatencySender(harness, tags=7)
-    for send_shape in LATENCY_PASSING_SENDERS:
+    # every shape of the latency_multi run, into every slice position, each marked with
+    # its index in LATENCY_MULTI_SHAPES and judged against the limit where the budget
+    # covers it
+    sender = LatencySender(harness, tags=7, sweep=LATENCY_SWEEP_RUN)
+    for send_shape in LATENCY_RUN_SENDERS:
+        shape = LATENCY_MULTI_SENDERS.index(send_shape)
+        bound = 0 if send_shape in LATENCY_OUTSIDE_BUDGET else LATENCY_LIMIT
         for slice_index in range(km.SLICES):
+            script.mark(shape, slice_index, bound)
             send_shape(sender, rng, slice_index, slice_index % 4)
     harness.finish()
     return script
@@ -873,6 +897,13 @@ LATENCY_MULTI_SHAPES = (
     "two other datagrams' offset-0 fragments before the last fragment",
     "six pieces, second to fifth of 8 bytes",
     "five pieces, one fragment every 4 cycles",
+    "three or four other datagrams' offset-0 fragments on the next port before the last fragment",
+    "eight pieces: seven of 8 bytes in offset order from offset 0, then the rest",
+    "walk completion inside the list, offset-0 piece with 64 inner bytes",
+    "walk completion inside the list, offset-0 piece with 8 inner bytes",
+    "four pieces, the offset-0 piece last",
+    "two pieces, the MF-0 piece first, then an offset-0 piece with 64 or 200 inner bytes",
+    "random sweep: 2 to 8 pieces, random cuts and order, 0 to 4 other heads",
 )
 # IHL of the last fragment: 32, 36 and 40 option bytes make IHL 13, 14 and 15
 LATENCY_WIDE_OPTIONS = {13: bytes([0x01] * 32), 14: bytes([0x01] * 36), 15: bytes([0x01] * 40)}
@@ -882,10 +913,12 @@ class LatencySender:
     """Fragments of the latency runs, one at a time, each drained before the next. Tags
     run from 1 to the last tag given."""
 
-    def __init__(self, harness, tags=15):
+    def __init__(self, harness, tags=15, sweep=LATENCY_SWEEP_MULTI):
         self.harness = harness
         self.tags = tags
         self.tag = 0
+        # random sweep: datagrams in each slice position
+        self.sweep = sweep
 
     def next_tag(self):
         self.tag = self.tag % self.tags + 1
@@ -893,6 +926,17 @@ class LatencySender:
 
     def send(self, port, frame, tag=0):
         self.harness.send(port, frame, tag=tag)
+        self.harness.script.idle(LATENCY_QUIET)
+        self.harness.model.sync()
+
+    def send_last(self, port, frame):
+        """The fragment that completes the datagram, tagged."""
+        self.send(port, frame, tag=self.next_tag())
+
+    def send_others(self, sends):
+        """Other datagrams' fragments, (port, frame) each, back to back, then the quiet."""
+        for port, frame in sends:
+            self.harness.send(port, frame)
         self.harness.script.idle(LATENCY_QUIET)
         self.harness.model.sync()
 
@@ -1142,27 +1186,195 @@ def multi_six_pieces(sender, rng, slice_index, port):
     send_short_pieces(sender, rng, slice_index, port, 4)
 
 
+def tunnel_length(kind):
+    """Bytes of the tunnel header of kind."""
+    return len(tunnel_datagram(random.Random(0), kind, 0)[1])
+
+
+def head_bytes(header, inner):
+    """An offset-0 piece that holds the tunnel header and inner bytes, rounded up to 8."""
+    size = header + inner
+    return size + -size % 8
+
+
+def multi_many_heads(sender, rng, slice_index, port):
+    """Datagram A's offset-0 fragment with 64 inner bytes (rounded up to 8), then the
+    offset-0 fragments of three or four other datagrams into the same slice on the next
+    port, then A's last fragment (tagged, IHL 5 or 15), then the others' last fragments.
+    A's head is in none of the writer's three copies and is read from the banks."""
+    for kind in LATENCY_SPAN_KINDS:
+        header = tunnel_length(kind)
+        first = head_bytes(header, 64)
+        for count in (3, 4):
+            for ihl in LATENCY_OPTIONS:
+                _, datagram = sender.datagram(kind, first - header + rng.randrange(64, 200), slice_index)
+                pieces = cut(datagram.data, [first])
+                others = []
+                for _ in range(count):
+                    _, other = sender.datagram("vxlan", 48 + rng.randrange(64, 200), slice_index)
+                    others.append((other, cut(other.data, [64])))
+                sender.send(port, datagram.frame(*pieces[0]))
+                for other, other_pieces in others:
+                    sender.send((port + 1) % 4, other.frame(*other_pieces[0]))
+                sender.send_last(port, datagram.frame(*pieces[1], options=LATENCY_OPTIONS[ihl]))
+                sender.send_others([((port + 1) % 4, other.frame(*other_pieces[1]))
+                                    for other, other_pieces in others])
+
+
+def multi_eight_pieces(sender, rng, slice_index, port):
+    """Seven pieces of 8 bytes in offset order from offset 0, then the rest, 64 to 199
+    bytes (tagged, IHL 5 or 15). The first stripped beat needs pieces after the third:
+    the second to fourth under a 12-byte tunnel, the fifth to seventh under a 36-byte one."""
+    for kind in LATENCY_SPAN_KINDS:
+        header = tunnel_length(kind)
+        for ihl in LATENCY_OPTIONS:
+            _, datagram = sender.datagram(kind, 56 - header + rng.randrange(64, 200), slice_index)
+            pieces = cut(datagram.data, [8] * 7)
+            for piece in pieces[:-1]:
+                sender.send(port, datagram.frame(*piece))
+            sender.send_last(port, datagram.frame(*pieces[-1], options=LATENCY_OPTIONS[ihl]))
+
+
+def send_walk_in_list(sender, rng, slice_index, port, inner):
+    """[0,a) with the tunnel and inner bytes (a rounded up to 8), [a+64,a+128), the MF-0
+    piece from a+128, then [a,a+64) (tagged, IHL 5 or 15), whose walk completes the
+    datagram inside the list."""
+    for kind in LATENCY_SPAN_KINDS:
+        header = tunnel_length(kind)
+        first = head_bytes(header, inner)
+        for ihl in LATENCY_OPTIONS:
+            _, datagram = sender.datagram(kind, first - header + 128 + rng.randrange(64, 200), slice_index)
+            pieces = cut(datagram.data, [first, 64, 64])
+            for index in (0, 2, 3):
+                sender.send(port, datagram.frame(*pieces[index]))
+            sender.send_last(port, datagram.frame(*pieces[1], options=LATENCY_OPTIONS[ihl]))
+
+
+def multi_walk_in_list(sender, rng, slice_index, port):
+    """send_walk_in_list with 64 inner bytes in the offset-0 piece."""
+    send_walk_in_list(sender, rng, slice_index, port, 64)
+
+
+def multi_walk_in_list_short(sender, rng, slice_index, port):
+    """send_walk_in_list with 8 inner bytes in the offset-0 piece."""
+    send_walk_in_list(sender, rng, slice_index, port, 8)
+
+
+def multi_head_last(sender, rng, slice_index, port):
+    """Four pieces whose offset-0 piece arrives last: the offset-0 piece one byte past the
+    tunnel (rounded up to 8) and two pieces of 8 bytes, or [0,64) and two pieces of 64
+    bytes; the other three in offset order, then the offset-0 piece (tagged, IHL 5 or
+    15), whose walk completes the datagram."""
+    for kind in LATENCY_SPAN_KINDS:
+        header = tunnel_length(kind)
+        for first, middle in ((head_bytes(header, 1), 8), (64, 64)):
+            for ihl in LATENCY_OPTIONS:
+                _, datagram = sender.datagram(kind, first - header + 2 * middle + rng.randrange(64, 200),
+                                              slice_index)
+                pieces = cut(datagram.data, [first, middle, middle])
+                for piece in pieces[1:]:
+                    sender.send(port, datagram.frame(*piece))
+                sender.send_last(port, datagram.frame(*pieces[0], options=LATENCY_OPTIONS[ihl]))
+
+
+def multi_long_head_last(sender, rng, slice_index, port):
+    """Two pieces: the MF-0 piece first, then the offset-0 piece (tagged, IHL 5 or 15)
+    with 64 or 200 inner bytes (rounded up to 8), whose walk completes the datagram."""
+    for kind in LATENCY_SPAN_KINDS:
+        header = tunnel_length(kind)
+        for inner in (64, 200):
+            first = head_bytes(header, inner)
+            for ihl in LATENCY_OPTIONS:
+                _, datagram = sender.datagram(kind, first - header + rng.randrange(64, 200), slice_index)
+                pieces = cut(datagram.data, [first])
+                sender.send(port, datagram.frame(*pieces[1]))
+                sender.send_last(port, datagram.frame(*pieces[0], options=LATENCY_OPTIONS[ihl]))
+
+
+def multi_sweep(sender, rng, slice_index, port):
+    """Random legal datagrams, sender.sweep into the slice, every tunnel kind in turn: 2 to 8 pieces cut at random points of the 8-byte grid, up to
+    LATENCY_SWEEP_BYTES bytes, sent in a random order, each fragment at IHL 5 or 15 on a
+    random port. The last to arrive completes the datagram and is tagged. 0 to 4 other
+    datagrams' offset-0 fragments of 64 bytes into the same slice go on another port at
+    random places before it; their last fragments follow it."""
+    for number in range(sender.sweep):
+        kind = LATENCY_KINDS[(slice_index * sender.sweep + number) % len(LATENCY_KINDS)]
+        header = tunnel_length(kind)
+        count = rng.randint(2, 8)
+        total = header + rng.randrange(1, LATENCY_SWEEP_BYTES - header + 1)
+        # cut points lie on the grid strictly inside the datagram: (total - 1) // 8 of them
+        count = min(count, (total - 1) // 8 + 1)
+        _, datagram = sender.datagram(kind, total - header, slice_index)
+        points = sorted(rng.sample(range(8, total, 8), count - 1))
+        sizes = [end - start for start, end in zip([0] + points[:-1], points)]
+        pieces = cut(datagram.data, sizes)
+        order = list(range(count))
+        rng.shuffle(order)
+        others = []
+        for _ in range(rng.randint(0, 4)):
+            _, other = sender.datagram("vxlan", 48 + rng.randrange(64, 200), slice_index)
+            # the place among the first count - 1 fragments: before that fragment
+            others.append((rng.randrange(count), (port + rng.randrange(1, 4)) % 4, other, cut(other.data, [64])))
+        last_ihl = rng.choice((5, 15))
+        SWEEP_NOTES.append("{} ({}-byte tunnel), {} bytes; pieces {}; arrival order {}; last at IHL {}; "
+                           "{} other heads, before arrivals {}".format(
+                               kind, header, total,
+                               " ".join("[{},{})".format(offset, offset + len(payload))
+                                        for offset, payload, _ in pieces),
+                               " ".join(str(index) for index in order), last_ihl, len(others),
+                               " ".join(str(place) for place, _, _, _ in others) or "-"))
+        for position, index in enumerate(order):
+            for place, other_port, other, other_pieces in others:
+                if place == position:
+                    sender.send(other_port, other.frame(*other_pieces[0]))
+            if position + 1 < count:
+                frame = datagram.frame(*pieces[index], options=LATENCY_OPTIONS[rng.choice((5, 15))])
+                sender.send(rng.randrange(4), frame)
+            else:
+                frame = datagram.frame(*pieces[index], options=LATENCY_OPTIONS[last_ihl])
+                sender.send_last(rng.randrange(4), frame)
+        if others:
+            sender.send_others([(other_port, other.frame(*other_pieces[1]))
+                                for _, other_port, other, other_pieces in others])
+
+
 LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head,
                          multi_short_head, multi_walk_completion, multi_two_ports,
                          multi_four_pieces, multi_five_pieces, multi_behind_walk,
                          multi_hint_window, multi_four_paced, multi_two_heads_between, multi_six_pieces,
-                         multi_five_paced)
-# the shapes of LATENCY_MULTI_SENDERS that the latency run sends too
-LATENCY_PASSING_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head, multi_short_head,
-                           multi_walk_completion, multi_four_pieces, multi_five_pieces, multi_six_pieces,
-                           multi_hint_window, multi_four_paced, multi_five_paced, multi_two_heads_between,
-                           multi_behind_walk)
+                         multi_five_paced, multi_many_heads, multi_eight_pieces, multi_walk_in_list,
+                         multi_walk_in_list_short, multi_head_last, multi_long_head_last, multi_sweep)
+# the shapes that the budget does not cover (KELLS-FRA specification and plan, section
+# "Latency budget"): the latency run reports them against the limit and does not judge them
+LATENCY_OUTSIDE_BUDGET = (multi_many_heads, multi_eight_pieces, multi_walk_in_list, multi_walk_in_list_short,
+                          multi_head_last, multi_long_head_last, multi_sweep)
+# the order in which the latency run sends the shapes of LATENCY_MULTI_SENDERS
+LATENCY_RUN_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head, multi_short_head,
+                       multi_walk_completion, multi_four_pieces, multi_five_pieces, multi_six_pieces,
+                       multi_hint_window, multi_four_paced, multi_five_paced, multi_two_heads_between,
+                       multi_behind_walk, multi_two_ports, multi_many_heads, multi_eight_pieces,
+                       multi_walk_in_list, multi_walk_in_list_short, multi_head_last, multi_long_head_last,
+                       multi_sweep)
+# Shapes of the latency run: those of latency_multi, then its own two-piece shapes
+LATENCY_RUN_SHAPES = LATENCY_MULTI_SHAPES + (
+    "two pieces in offset order, every tunnel length, offset-0 pieces of 1 to 256 inner bytes",
+    "two pieces, the last fragment on the port after the offset-0 fragment's",
+)
+LATENCY_TWO_PIECES = len(LATENCY_MULTI_SHAPES)
+LATENCY_TWO_PIECES_PORTS = len(LATENCY_MULTI_SHAPES) + 1
 
 
 def fra_latency_multi(rng):
     """Last-fragment latency shapes of more pieces, walks, copies and ports than the
-    latency run's two-fragment datagrams (KELLS-FRA specification and plan, section
-    "Latency budget"), each into every slice
+    latency run's two-fragment datagrams, and a random sweep of legal shapes
+    (KELLS-FRA specification and plan, section "Latency budget"), each into every slice
     position, one datagram at a time with no other traffic: see LATENCY_MULTI_SHAPES.
     Every tagged last fragment is judged against the limit, so the run fails while one
     shape misses it; it is kept out of the sign-off's bench lists and run by make
     bench-misses."""
     assert len(LATENCY_MULTI_SHAPES) == len(LATENCY_MULTI_SENDERS)
+    assert sorted(LATENCY_RUN_SENDERS, key=LATENCY_MULTI_SENDERS.index) == list(LATENCY_MULTI_SENDERS)
+    SWEEP_NOTES.clear()
     harness = TopHarness(rng)
     script = harness.script
     harness.prologue()

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-# Worst last-fragment latency per shape and slice position, from a latency_multi log
+# Worst last-fragment latency per shape and slice position, from a log of the block bench's
+# latency or latency_multi run; the worst datagrams of the random sweep are named from the
+# generator's notes. Exit 1 when a datagram is over the limit, a shape or slice position has
+# no latency line, or the log can't be read.
 import argparse
 import os
 import re
@@ -10,8 +13,24 @@ import gen_cases  # noqa: E402
 
 import kells_model as km  # noqa: E402
 
+RUN_LINE = re.compile(r"^bench (\w+): \d+ commands, \d+ expected frames$")
 SHAPE_LINE = re.compile(r"^latency shape (\d+) slice (\d+)$")
+# a datagram's line; an unfragmented frame's line ends in ", bound N" and is not read here
 LATENCY_LINE = re.compile(r"^latency tag \d+: (\d+) cycles$")
+SEED_LINE = re.compile(r"\(seed (\d+)")
+# the sweep's datagrams named, worst first
+SWEEP_NAMED = 5
+
+
+def sweep_notes(run):
+    """The sweep's notes, regenerated with the seed of the committed case file."""
+    path = os.path.join(os.path.dirname(__file__), "..", "tests", "cases", "fra_{}_cmd.hex".format(run))
+    with open(path) as handle:
+        match = SEED_LINE.search(handle.readline())
+    if not match:
+        raise ValueError("no seed in the first line of " + path)
+    gen_cases.generate("fra", run, gen_cases.FRA_RUNS[run], int(match.group(1)))
+    return list(gen_cases.SWEEP_NOTES)
 
 
 def main():
@@ -20,14 +39,22 @@ def main():
     parser.add_argument("--limit", type=int, default=gen_cases.LATENCY_LIMIT)
     args = parser.parse_args()
 
+    run = None
     worst = {}
     best = {}
     counts = {}
     over = {}
+    # (latency, slice, place in the sweep's slice position) of every sweep datagram
+    sweep = []
+    sweep_shape = gen_cases.LATENCY_MULTI_SENDERS.index(gen_cases.multi_sweep)
     current = None
     with open(args.log) as handle:
         for line in handle:
             line = line.rstrip("\n")
+            match = RUN_LINE.match(line)
+            if match:
+                run = match.group(1)
+                continue
             match = SHAPE_LINE.match(line)
             if match:
                 current = (int(match.group(1)), int(match.group(2)))
@@ -39,16 +66,27 @@ def main():
                     print("latency-shapes: latency line before the first shape line: " + line)
                     return 1
                 latency = int(match.group(1))
+                if current[0] == sweep_shape:
+                    sweep.append((latency, current[1], counts.get(current, 0)))
                 worst[current] = max(worst.get(current, 0), latency)
                 best[current] = min(best.get(current, latency), latency)
                 counts[current] = counts.get(current, 0) + 1
                 over[current] = over.get(current, 0) + int(latency > args.limit)
 
+    if run == "latency":
+        names = gen_cases.LATENCY_RUN_SHAPES
+    elif run == "latency_multi":
+        names = gen_cases.LATENCY_MULTI_SHAPES
+    else:
+        print("latency-shapes: no 'bench latency' or 'bench latency_multi' line in " + args.log)
+        return 1
+
     # every shape must have been measured at every slice position
-    missing = [(shape, index) for shape in range(len(gen_cases.LATENCY_MULTI_SHAPES))
+    missing = [(shape, index) for shape in range(len(names))
                for index in range(km.SLICES) if (shape, index) not in counts]
     failed = 0
-    for shape, name in enumerate(gen_cases.LATENCY_MULTI_SHAPES):
+    overall = None
+    for shape, name in enumerate(names):
         cells = []
         for index in range(km.SLICES):
             cells.append(str(worst[(shape, index)]) if (shape, index) in worst else "-")
@@ -60,10 +98,29 @@ def main():
         verdict = "PASS" if measured and misses == 0 else "FAIL"
         if verdict == "FAIL":
             failed += 1
-        print("latency-shapes: shape {} ({}): worst by slice {}; {} to {} cycles, {} of {} datagrams over {}: {}".format(
-            shape, name, " ".join(cells), shape_best, shape_worst, misses, datagrams, args.limit, verdict))
+        if measured and (overall is None or shape_worst > overall[0]):
+            overall = (shape_worst, shape, measured.index(shape_worst))
+        print("latency-shapes: {} shape {} ({}): worst by slice {}; {} to {} cycles, {} of {} datagrams over {}: {}".format(
+            run, shape, name, " ".join(cells), shape_best, shape_worst, misses, datagrams, args.limit, verdict))
     for shape, index in missing:
-        print("latency-shapes: shape {} slice {}: no latency line".format(shape, index))
+        print("latency-shapes: {} shape {} slice {}: no latency line".format(run, shape, index))
+    if overall is not None:
+        print("latency-shapes: {} worst {} cycles, shape {} ({}), slice {}".format(
+            run, overall[0], overall[1], names[overall[1]], overall[2]))
+
+    # the sweep's worst datagrams, named from the generator's notes in the order sent
+    if sweep:
+        notes = sweep_notes(run)
+        # the run sends the same number of sweep datagrams into each slice position
+        per_slice = len(notes) // km.SLICES
+        if len(notes) != len(sweep) or len(notes) != per_slice * km.SLICES:
+            print("latency-shapes: {} sweep: {} latency lines against {} datagrams sent".format(
+                run, len(sweep), len(notes)))
+            return 1
+        ranked = sorted(sweep, key=lambda item: (-item[0], item[1], item[2]))
+        for latency, index, place in ranked[:SWEEP_NAMED]:
+            print("latency-shapes: {} sweep: {} cycles, slice {}: {}".format(
+                run, latency, index, notes[index * per_slice + place]))
     if missing:
         return 1
     return 1 if failed else 0

@@ -28,7 +28,7 @@ localparam [7:0] OP_ORDER  = 8'h47;
 localparam [7:0] OP_CHECK  = 8'h50;
 localparam [7:0] OP_END    = 8'hFF;
 
-localparam integer CMD_DEPTH = 65536;
+localparam integer CMD_DEPTH = 131072;
 localparam integer EXP_DEPTH = 65536;
 localparam integer QUEUE_DEPTH = 65536;
 localparam integer FRAMES = 8192;
@@ -89,7 +89,20 @@ longint last_egress_cycle;
 // latency marks
 longint tag_start_cycle [0:TAGS-1];
 integer latency_limit;
+// 1: a latency over latency_limit is an error; 0: counted in the shape summary only
+reg latency_judged;
 integer latency_worst;
+// Latency shapes (OP_MARK): the shape and slice position of the datagrams that follow, and the
+// shape's own bound (0: none). Each shape's worst, its slice position, its datagrams and those
+// over latency_limit are printed at the end.
+localparam integer LATENCY_SHAPES = 64;
+integer latency_shape;
+integer latency_slice;
+integer latency_shape_bound;
+integer shape_worst [0:LATENCY_SHAPES-1];
+integer shape_worst_slice [0:LATENCY_SHAPES-1];
+integer shape_datagrams [0:LATENCY_SHAPES-1];
+integer shape_over [0:LATENCY_SHAPES-1];
 // bounds on single tags, judged without a figure
 integer tag_bound [0:TAGS-1];
 
@@ -230,7 +243,17 @@ task automatic init_common();
     frames_empty_last = 0;
     last_egress_cycle = 0;
     latency_limit = 0;
+    latency_judged = 1'b1;
     latency_worst = 0;
+    latency_shape = -1;
+    latency_slice = 0;
+    latency_shape_bound = 0;
+    for (i = 0; i < LATENCY_SHAPES; i = i + 1) begin
+        shape_worst[i] = 0;
+        shape_worst_slice[i] = 0;
+        shape_datagrams[i] = 0;
+        shape_over[i] = 0;
+    end
     window_cycle = 0;
     ring_run = 1'b1;
     ring_queue_head = 0;
@@ -547,8 +570,22 @@ task automatic match_frame(input integer port);
             if (latency > latency_worst) begin
                 latency_worst = latency;
             end
-            if (latency_limit > 0 && latency > latency_limit) begin
+            if (latency_judged && latency_limit > 0 && latency > latency_limit) begin
                 report_error($sformatf("latency %0d cycles over the limit of %0d", latency, latency_limit));
+            end
+            if (latency_shape >= 0) begin
+                shape_datagrams[latency_shape] = shape_datagrams[latency_shape] + 1;
+                if (latency > shape_worst[latency_shape]) begin
+                    shape_worst[latency_shape] = latency;
+                    shape_worst_slice[latency_shape] = latency_slice;
+                end
+                if (latency_limit > 0 && latency > latency_limit) begin
+                    shape_over[latency_shape] = shape_over[latency_shape] + 1;
+                end
+                if (latency_shape_bound > 0 && latency > latency_shape_bound) begin
+                    report_error($sformatf("latency shape %0d slice %0d: %0d cycles over the shape's bound of %0d",
+                                           latency_shape, latency_slice, latency, latency_shape_bound));
+                end
             end
         end
     end
@@ -1020,6 +1057,7 @@ endtask
 
 task automatic final_checks();
     integer p;
+    integer i;
     check_frames(frame_count);
     if (ring_wait_head != ring_wait_tail) begin
         report_error("ring requests unanswered at the end");
@@ -1029,7 +1067,13 @@ task automatic final_checks();
             report_error($sformatf("port %0d: frame unfinished at the end", p));
         end
     end
-    // the figure is the worst last fragment of the run
+    // each marked shape's worst, then the figure, the worst last fragment of the run
+    for (i = 0; i < LATENCY_SHAPES; i = i + 1) begin
+        if (shape_datagrams[i] > 0) begin
+            $display("latency shape %0d worst: %0d cycles in slice %0d, %0d datagrams, %0d over %0d",
+                     i, shape_worst[i], shape_worst_slice[i], shape_datagrams[i], shape_over[i], latency_limit);
+        end
+    end
     if (latency_worst > 0) begin
         $display("FIGURE last_fragment_latency_cycles %0d", latency_worst);
     end
@@ -1155,7 +1199,9 @@ task automatic run_script();
                 print_time_figure(int'(arg));
             end
             OP_LATMAX: begin
-                latency_limit = int'(arg);
+                // [15:0] the limit; [16] set: counted in the shape summary, not an error
+                latency_limit = int'(arg[15:0]);
+                latency_judged = !arg[16];
             end
             OP_LATBOUND: begin
                 tag_bound[arg[19:16]] = int'(arg[15:0]);
@@ -1167,8 +1213,12 @@ task automatic run_script();
                 check_order(int'(arg[31:16]), int'(arg[15:0]));
             end
             OP_MARK: begin
-                // names the shape and slice of the latency lines that follow
+                // names the shape and slice of the latency lines that follow; [23:16] the
+                // shape's bound, 0 for none
                 $display("latency shape %0d slice %0d", arg[15:8], arg[7:0]);
+                latency_shape = int'(arg[15:8]);
+                latency_slice = int'(arg[7:0]);
+                latency_shape_bound = int'(arg[23:16]);
             end
             OP_CHECK: begin
                 check_frames(int'(arg));
