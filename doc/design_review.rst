@@ -28,7 +28,9 @@ in the kept chained request, the direct free, the start-cycle reads and
 pushes, the second-piece record or walk pairs. Its runs are in the
 four-state simulator at commit 7817ed0, where the listed runs of both
 benches pass in both revisions; the two changed listed runs, ``latency``
-and ``review`` (``eco_review``), pass in Verilator too.
+and ``review`` (``eco_review``), pass in Verilator too. DR-80 to DR-85 come
+from the ``latency`` and ``latency_multi`` runs over every legal shape
+class and a random sweep of legal shapes; the RTL keeps them.
 
 A row's state is ``pass`` where a run of the named test or check passed,
 and names the commit of that run. It is ``open`` where no run shows the
@@ -1095,3 +1097,91 @@ runs them in the four-state simulator.
        ``kells_fra_tb +test=latency``
      - pass: ``latency_multi`` shapes (commit b42a504); ``latency`` in
        both revisions (commit b42a504)
+   * - DR-80
+     - Datagram A's offset-0 fragment with 64 inner bytes, then three or
+       four other datagrams' offset-0 fragments into the same slice on
+       the next port, then A's last fragment, one fragment at a time, no
+       other traffic. A's head is in none of the writer's three copies and
+       is read from the banks: 18 cycles under 12- and 16-byte tunnels at
+       IHL 5, 19 at IHL 15, 20 under a 36-byte tunnel at IHL 5, 21 at IHL
+       15.
+     - high
+     - None this round: the RTL is unchanged. The plan lists the shape
+       under "Legal shapes over 18 cycles".
+     - ``kells_fra_tb +test=latency`` (listed, reported, not judged);
+       ``kells_fra_tb +test=latency_multi`` (``make bench-misses``): 18
+       to 21 cycles, 48 of 72 datagrams over 18
+     - open, not fixed: documented (commit 2443ea9, both revisions)
+   * - DR-81
+     - Seven pieces of 8 bytes in offset order from offset 0, then the
+       rest, no other traffic. The first stripped beat needs pieces after
+       the third, which the walk from the head reaches at one descriptor
+       in 2 cycles: 27 to 28 cycles under 12- and 16-byte tunnels, 33
+       under a 36-byte tunnel.
+     - high
+     - None this round: the RTL is unchanged. The plan lists the shape
+       under "Legal shapes over 18 cycles".
+     - ``kells_fra_tb +test=latency``; ``kells_fra_tb
+       +test=latency_multi`` (``make bench-misses``): 27 to 33 cycles, 36
+       of 36 datagrams over 18
+     - open, not fixed: documented (commit 2443ea9, both revisions)
+   * - DR-82
+     - [0,a) with 64 inner bytes, [a+64,a+128), the MF-0 piece, then
+       [a,a+64), whose walk completes the datagram inside the list, no
+       other traffic. The walk does not stop ahead and finishes after its
+       pool writes: 25 cycles; with 8 inner bytes in [0,a), where the
+       first stripped beat also needs the completing fragment's payload,
+       28 cycles. Tunnels of 12, 16 and 36 bytes, IHL 5 and 15.
+     - high
+     - None this round: the RTL is unchanged. The plan lists both shapes
+       under "Legal shapes over 18 cycles".
+     - ``kells_fra_tb +test=latency``; ``kells_fra_tb
+       +test=latency_multi`` (``make bench-misses``): 25 and 28 cycles,
+       72 of 72 datagrams over 18
+     - open, not fixed: documented (commit 2443ea9, both revisions)
+   * - DR-83
+     - Four pieces whose offset-0 piece arrives last, the other three in
+       offset order, no other traffic. The offset-0 piece's walk does not
+       stop ahead, since three pieces lie behind it: [0,64) and two
+       64-byte pieces take 21 to 22 cycles; an offset-0 piece one byte
+       past the tunnel and two 8-byte pieces, where the first stripped
+       beat needs the pieces behind the head, 27 to 29.
+     - high
+     - None this round: the RTL is unchanged. The plan lists the shape
+       under "Legal shapes over 18 cycles".
+     - ``kells_fra_tb +test=latency``; ``kells_fra_tb
+       +test=latency_multi`` (``make bench-misses``): 21 to 29 cycles, 72
+       of 72 datagrams over 18
+     - open, not fixed: documented (commit 2443ea9, both revisions)
+   * - DR-84
+     - Two pieces, the MF-0 piece first, then an offset-0 piece of 80 to
+       104 bytes (64 inner bytes) or 216 to 240 bytes (200 inner bytes),
+       whose walk completes the datagram, no other traffic. The head does
+       not lie wholly in the writer's copy of four words, and the reader
+       takes a walk pair without descriptor reads only when it does: 20
+       to 21 cycles under 12- and 16-byte tunnels, 22 to 23 under a
+       36-byte tunnel. The walk-completion shape of ``latency_multi``
+       sends offset-0 pieces of at most 64 bytes and meets 18 cycles.
+     - high
+     - None this round: the RTL is unchanged. The plan lists the shape
+       under "Legal shapes over 18 cycles".
+     - ``kells_fra_tb +test=latency``; ``kells_fra_tb
+       +test=latency_multi`` (``make bench-misses``): 20 to 23 cycles, 72
+       of 72 datagrams over 18
+     - open, not fixed: documented (commit 2443ea9, both revisions)
+   * - DR-85
+     - Random legal datagrams, one at a time with no other traffic: 2 to 8
+       pieces cut on the 8-byte grid, random arrival order and ports, IHL
+       5 or 15, 0 to 4 other datagrams' offset-0 fragments into the same
+       slice before the completing fragment, every tunnel kind. Up to 40
+       cycles: a 24-byte tunnel, 58 bytes in seven pieces of 8 bytes and
+       one of 2 bytes, completed by [32,40). Many 8-byte pieces out of
+       offset order meet the causes of DR-81 and DR-82 in one datagram;
+       not probed apart.
+     - high
+     - None this round: the RTL is unchanged. The plan lists the sweep
+       under "Legal shapes over 18 cycles".
+     - ``kells_fra_tb +test=latency``: 15 to 38 cycles, 62 of 72
+       datagrams over 18; ``kells_fra_tb +test=latency_multi`` (``make
+       bench-misses``): 15 to 40 cycles, 212 of 240 over 18
+     - open, not fixed: documented (commit 2443ea9, both revisions)

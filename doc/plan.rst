@@ -989,28 +989,26 @@ other heads between, ``make bench-misses`` at commits d7cdec3 and
 9281285). A descriptor read from the last header's compare stage in cycle
 9 would still leave the first bank read in cycle 11 and the first beat in
 cycle 19 under a 36-byte tunnel (estimate). The banks serve a head behind
-three or more other datagrams' offset-0 fragments, and a head whose older
-or third copy a fragment of its set has dropped; no run measures either.
+three or more other datagrams' offset-0 fragments (table "Legal shapes
+over 18 cycles"), and a head whose older or third copy a fragment of its
+set has dropped; no run sends the second.
 Each further datagram's head between a head and its last fragment needs
 one more copy entry, 554 flops a slice on its own clock gate, so the plan
 keeps three.
 
-The block bench's ``latency`` run sends every tunnel header length from 12
-to 36 bytes, offset-0 pieces with 1 to 8, 24, 64 and 256 inner bytes
-(rounded up to whole 8-byte units), IHL 5 and 15 on the last fragment and
-a last fragment of one byte or of 64 to 200 bytes, to every slice
-position, and in each position four datagrams whose last fragment arrives
-on the port after the offset-0 fragment's. It also sends the
-``latency_multi`` shapes below that meet the requirement, but the
-fragments on three ports: three to six pieces, one or two other datagrams'
-offset-0 fragments before the last fragment, offset-0 pieces of 8 or 16
-bytes under 28- to 36-byte tunnels at IHL 13 to 15, completion by a walk,
-a last fragment whose own hint a walk hint's held grant keeps down, four
-and five pieces at one fragment every 4 cycles, and a last fragment right
-behind its offset-0 fragment's walk. In the four-state simulator it
-measures 15 to 18 cycles for each of its 1,968 datagrams, 18 at worst in
-every slice position, in both revisions (``make eco-benches`` at commit
-82bb839).
+The block bench's ``latency`` run sends every legal shape class into every
+slice position, one datagram at a time: two pieces in offset order with
+every tunnel header length from 12 to 36 bytes, offset-0 pieces with 1 to
+8, 24, 64 and 256 inner bytes (rounded up to whole 8-byte units), IHL 5
+and 15 on the last fragment and a last fragment of one byte or of 64 to
+200 bytes; four datagrams per position whose last fragment arrives on the
+port after the offset-0 fragment's; every shape of ``latency_multi`` below
+and of table "Legal shapes over 18 cycles"; and 12 datagrams per position
+of the random sweep. Each fragment goes alone, with 32 cycles of quiet
+after it. The run prints a line per datagram and each shape's worst. It
+judges the shapes that the budget covers against 18 cycles, and counts the
+shapes outside it against 18 cycles without judging them; its figure is
+the worst over every shape.
 
 The budget covers a datagram that completes in order, or by a walk whose
 list holds the offset-0 fragment and one older piece, whose head piece is
@@ -1023,9 +1021,75 @@ and the writer records the older piece behind the offset-0 fragment. A
 first beat that needs the third piece meets it when the writer's records
 hold the second and third pieces, whether or not the third piece's append
 has run.
-The block bench's ``latency_multi`` run sends the shapes below into every
-slice position, one datagram at a time, and ``make bench-misses`` at
-commit 82bb839 measures (worst cycle in every slice position):
+
+The legal shapes below lie outside the budget and miss the requirement by
+up to 22 cycles: one at a time, without contention, the first stripped
+beat leaves up to 40 cycles after the last fragment's header is accepted.
+Each run measures the same figures in both revisions, and each listed
+shape the same in every slice position (``latency`` and ``latency_multi``
+runs, four-state simulator, commit 2443ea9). Tunnels of 12, 16 and 36 bytes, IHL 5 and 15, unless a row says
+otherwise; inner bytes of an offset-0 piece are rounded up to whole 8-byte
+units:
+
+.. list-table:: Legal shapes over 18 cycles
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Shape
+     - Cycles
+     - Cause
+   * - offset-0 piece with 64 inner bytes, then three or four other
+       datagrams' offset-0 fragments into the same slice on the next port,
+       then the last fragment
+     - 18 (12- and 16-byte tunnels, IHL 5), 19 (IHL 15), 20 (36-byte
+       tunnel, IHL 5), 21 (IHL 15)
+     - the head is in none of the writer's three copies and is read from
+       the banks; the cycle more at IHL 15 is not probed
+   * - seven pieces of 8 bytes in offset order from offset 0, then the
+       rest
+     - 27 to 28 (12- and 16-byte tunnels), 33 (36-byte tunnel)
+     - the first stripped beat needs pieces after the third, which the
+       walk from the head reaches at one descriptor in 2 cycles
+   * - [0,a) with 64 inner bytes, [a+64,a+128), the MF-0 piece, then
+       [a,a+64), whose walk completes the datagram inside the list
+     - 25
+     - the walk does not stop ahead and finishes after its pool writes
+   * - the same with 8 inner bytes in the offset-0 piece
+     - 28
+     - as above, and the first stripped beat also needs the completing
+       fragment's payload
+   * - four pieces, the offset-0 piece last: [0,64) and two pieces of 64
+       bytes, or the offset-0 piece one byte past the tunnel and two pieces
+       of 8 bytes
+     - 21 to 22 (64-byte pieces), 27 to 29 (8-byte pieces)
+     - the walk of the offset-0 piece does not stop ahead; with 8-byte
+       pieces the first stripped beat needs pieces behind the head
+   * - two pieces, the MF-0 piece first, then an offset-0 piece of 80 to
+       104 bytes (64 inner bytes) or 216 to 240 bytes (200 inner bytes),
+       whose walk completes the datagram
+     - 20 to 21 (12- and 16-byte tunnels), 22 to 23 (36-byte tunnel)
+     - the head does not lie wholly in the writer's copy of four words,
+       so the reader does not take the walk pair without descriptor reads
+   * - random sweep: 2 to 8 pieces cut on the 8-byte grid, random arrival
+       order and ports, IHL 5 or 15, 0 to 4 other datagrams' offset-0
+       fragments into the same slice before the completing fragment, every
+       tunnel kind; 72 datagrams in ``latency``, 240 in ``latency_multi``
+     - 15 to 38 in ``latency``, 15 to 40 in ``latency_multi``; 274 of 312
+       over 18
+     - many pieces of 8 bytes out of offset order: completion inside the
+       list and pieces after the third, as above, not probed apart. The
+       worst, 40 cycles: a 24-byte tunnel, 58 bytes in seven pieces of 8
+       bytes and one of 2 bytes, completed by [32,40), the fifth piece in
+       offset order
+
+The RTL keeps these misses (DR-80 to DR-85).
+``scripts/latency_shapes.py`` prints each shape's worst by slice
+position from either run's log and names the sweep's worst datagrams.
+
+The block bench's ``latency_multi`` run sends the shapes below and those of
+table "Legal shapes over 18 cycles" into every slice position, one
+datagram at a time, and ``make bench-misses`` at commit 2443ea9 measures
+(worst cycle in every slice position):
 
 .. list-table:: Shapes of the ``latency_multi`` run
    :header-rows: 1
@@ -1109,12 +1173,11 @@ commit 82bb839 measures (worst cycle in every slice position):
      - 15 to 17
      - 0 of 72
 
-Every shape of the ``latency_multi`` run meets the limit. The run is in
-no sign-off bench list, which holds 12 runs per design, the sign-off's
-most; the listed ``latency`` run sends its shapes too, all but the
-datagrams on three ports. A datagram whose first beat needs a piece
-after the third takes that piece by a walk from the head, one descriptor
-in two cycles; no run measures such a shape.
+The shapes of this table meet the limit, at the same figures in the
+``latency`` run at commit 2443ea9. ``latency_multi`` judges every datagram
+against 18 cycles and fails on the shapes over it. It is in no sign-off
+bench list, which holds 12 runs per design, the sign-off's most;
+``make bench-misses`` runs it.
 
 A last fragment that follows its datagram's walking fragment closely waits
 for the walk. Its set is pending from the walk's update cycle to the
@@ -1456,15 +1519,16 @@ these figures, each on a line ``FIGURE name value``.
        ``runt_gre_beats_per_cycle``; measured 1.000, 0.750, 1.000, 1.000
        in ``workload`` at commit 3d21886
    * - ``last_fragment_latency_cycles``
-     - top bench, ``latency`` run, one datagram at a time into each slice
-       position, in the shapes of `Latency budget`_, with no other traffic
-       and ``egP_tready`` held high: cycles from the edge that accepts the
-       first beat of the datagram's last fragment at ``igP`` to the first
-       edge at which ``egP_tvalid`` is high with the frame's first beat;
-       a line per datagram, and the figure line, the run's worst, at its
-       end
-     - at most 18, worst over the run; measured 15 to 18 over 1,968
-       datagrams (``make eco-benches`` at commit 82bb839)
+     - top bench, ``latency`` run: every legal datagram, one at a time
+       into each slice position with no other traffic and ``egP_tready``
+       held high: cycles from the edge that accepts the first beat of the
+       datagram's last fragment at ``igP`` to the first edge at which
+       ``egP_tvalid`` is high with the frame's first beat; a line per
+       datagram, a line per shape with its worst, and the figure line, the
+       run's worst, at its end
+     - at most 18, worst over the run; not met: measured 15 to 38 over
+       2,412 datagrams, 362 over 18 (four-state simulator, both
+       revisions, commit 2443ea9; `Latency budget`_)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
