@@ -41,6 +41,10 @@ module kells_ctx (
     output reg  [7:0]   oc_seq,
     input  wire [7:0]   oc_idx,
 
+    // writer state: the seq of the last fragment completely written
+    input  wire [7:0]   wr_done_seq,
+    input  wire         wr_done_any,
+
     // result writes from the ordering engine
     input  wire         or_valid,
     output wire         or_ready,
@@ -189,6 +193,7 @@ module kells_ctx (
     reg  [7:0]          evict_set;
     reg  [28:0]         evict_list0;
     reg  [28:0]         evict_list1;
+    reg  [1:0]          evict_wait;
     wire                evict_busy = evict_write | (evict_command != 2'd0);
     wire                evict_clk;
 
@@ -718,9 +723,6 @@ module kells_ctx (
     // A header in update loads its command unconditionally: its issue checked
     // oc_ready, which the ordering engine holds low with fewer than three free
     // entries. Evictions load only while no header is in compare or update.
-    reg  [7:0]  last_seq;
-    wire [7:0]  seq_behind = last_seq - u_seq;
-    wire        seq_passed = (seq_behind[7:2] == 6'd0) & (seq_behind[1:0] != 2'd0);
     wire        evict_load = (evict_command != 2'd0) & ~evict_write & oc_ready
                              & ~c_header & ~u_valid;
     wire [1:0]  evict_pick = evict_command[0] ? 2'b01 : 2'b10;
@@ -745,6 +747,49 @@ module kells_ctx (
         end
     end
 
+    // fragment in write
+    // The writer takes a header, hands it here and then writes its words; it
+    // takes the next header only after the last beat, and that header reaches
+    // update after the writer has finished the fragment before it. So at most
+    // one stored fragment whose header has passed update is not yet fully
+    // written, and this record holds its set, way and seq. A stored header in
+    // update whose seq is 1 to 3 ahead of wr_done_seq writes it; the record
+    // is void once wr_done_seq has reached its seq (a modulo-256 distance below
+    // 128: the record is looked at in every cycle with headers or visits, and
+    // each fragment that the writer finishes passes this unit first). An
+    // eviction waits for the writer only when the record names the evicted
+    // entry's set and way, and then for the record's seq. Otherwise it carries
+    // wr_done_seq, which the writer has reached.
+    reg         rec_valid;
+    reg  [7:0]  rec_set;
+    reg         rec_way;
+    reg  [7:0]  rec_seq;
+    wire [7:0]  u_ahead = u_seq - wr_done_seq;
+    wire        u_in_write = (u_ahead[7:2] == 6'd0) & (u_ahead[1:0] != 2'd0);
+    wire        rec_take = u_valid & u_write & ~u_refused & u_in_write;
+    wire [7:0]  rec_behind = wr_done_seq - rec_seq;
+    wire        rec_live = rec_valid & ~(wr_done_any & ~rec_behind[7]);
+    wire        rec_here = rec_live & (rec_set == c_set);
+    wire        evict_waits = (evict_wait & evict_pick) != 2'd0;
+    wire        rec_evict = evict_waits & rec_live & (rec_set == evict_set) & (rec_way == evict_pick[1]);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            rec_valid <= 1'b0;
+        end else if (rec_take) begin
+            rec_valid <= 1'b1;
+        end else if (~rec_live | (evict_load & rec_evict)) begin
+            // An eviction that waits for the recorded fragment takes the record
+            // with it, so that a later eviction of the same way does not wait.
+            rec_valid <= 1'b0;
+        end
+        if (rec_take) begin
+            rec_set <= u_set;
+            rec_way <= u_way;
+            rec_seq <= u_seq;
+        end
+    end
+
     // the eviction's fields, on a clock gate open in the cycle that finds it
     kells_icg u_cg_evict (
         .clk     (clk),
@@ -755,6 +800,7 @@ module kells_ctx (
 
     always @(posedge evict_clk) begin
         evict_mask <= {expired1, expired0};
+        evict_wait <= {rec_here & rec_way, rec_here & ~rec_way};
         evict_set <= c_set;
         evict_list0 <= {rdata0[125:98], rdata0[89]};
         evict_list1 <= {rdata1[125:98], rdata1[89]};
@@ -770,21 +816,12 @@ module kells_ctx (
             ev_drop_ctx <= 1'b0;
             ev_timeout <= 1'b0;
             ev_refused <= 1'b0;
-            last_seq <= 8'd0;
         end else begin
             oc_valid <= u_command | evict_load;
             ev_accepted <= u_valid & (u_append | u_walk);
             ev_drop_ctx <= (u_valid & ~u_write) | evict_load;
             ev_timeout <= evict_load;
             ev_refused <= u_valid & u_drop;
-            // Every header in update sets the newest seq, refused and set-full
-            // ones too: the writer's wr_done_seq advances for them, and an
-            // eviction's seq must stay within the ordering engine's window of
-            // the writer. A header may pass up to three older ones of other
-            // sets, so an older one taken later leaves the newest seq in place.
-            if (u_valid & ~seq_passed) begin
-                last_seq <= u_seq;
-            end
         end
 
         if (u_valid) begin
@@ -810,7 +847,7 @@ module kells_ctx (
             oc_len <= 16'd0;
             oc_blk <= 8'd0;
             oc_mf <= 1'b0;
-            oc_seq <= last_seq;
+            oc_seq <= rec_evict ? rec_seq : wr_done_seq;
         end
     end
 
@@ -942,6 +979,10 @@ module kells_ctx (
                 else $error("result entry carries key or timestamp bits");
             assert (!(pk_valid & ~walk_start))
                 else $error("list head sent for a header that does not walk");
+            assert (!(rec_take & rec_live))
+                else $error("stored header of seq %0d in update while the fragment of seq %0d is still written", u_seq, rec_seq);
+            assert (!(u_valid & u_write & ~u_refused & ~u_in_write & ~u_ahead[7] & (u_ahead != 8'd0)))
+                else $error("stored header of seq %0d in update more than 3 fragments ahead of the writer", u_seq);
             assert (!(sv_take & ~init_done))
                 else $error("scanner visit before the table is cleared");
             assert (!(w_valid & w_fast & (w_age != 3'd4)))

@@ -62,6 +62,7 @@ module kells_order (
     output reg  [22:0]  wc_last_word,
     output reg  [7:0]   wc_head_blk,
     output reg          wc_open,
+    output wire         wc_held,
     input  wire         rq_space,
 
     // descriptor allocation
@@ -206,6 +207,20 @@ module kells_order (
     reg          cur_mf;
     reg  [7:0]   cur_seq;
 
+    // parked command and completion hold (see below)
+    wire         park_now;
+    reg          park_valid;
+    reg          park_past;
+    reg          park_drop;
+    reg  [7:0]   park_first;
+    reg  [7:0]   park_second;
+    reg  [7:0]   park_seq;
+    reg          cur_resumed;
+    wire         wc_direct;
+    wire         hold_pop;
+    reg  [1:0]   hold_head;
+    wire [41:0]  hold_word [0:3];
+
     wire [7:0]   cur_head = cur_fields[EF_HEAD +: 8];
     wire [7:0]   cur_tail = cur_fields[EF_TAIL +: 8];
     wire [1:0]   cur_port = cur_fields[EF_PORT +: 2];
@@ -215,11 +230,12 @@ module kells_order (
     reg  [15:0]  frag_end;
     wire [63:0]  frag_word = {7'd0, 1'b1, cur_mf, 8'd0, 11'd0, cur_blk, cur_len, cur_offset};
 
-    // A walk completes into the reader queue, so it starts only with room there.
+    // A walk starts without room in the reader queue: its completion waits in
+    // the hold below. A parked command that may go now comes first.
     wire         finish;
+    wire         park_ready;
     wire         ready_for_next = (state == ST_IDLE) | finish;
-    assign start = ready_for_next & (~queue_empty | oc_valid)
-                   & ((next_type != CMD_WALK) | rq_space);
+    assign start = ready_for_next & ~park_ready & (~queue_empty | oc_valid);
 
     // writer progress
     // An eviction or drop waits until the writer has finished the fragment of
@@ -237,6 +253,7 @@ module kells_order (
     reg          cur_past;
     wire         cur_past_now = cur_past | (wr_done_any & (wr_done_seq == cur_seq));
     wire         writer_past = cur_past_now;
+    wire         resume;
     wire         seq_command = (oc_type == CMD_EVICT) | (oc_type == CMD_DROP);
 
     integer      k;
@@ -261,6 +278,8 @@ module kells_order (
             cur_past <= 1'b0;
         end else if (start) begin
             cur_past <= queue_empty ? incoming_past : entry_past_now[read_ptr];
+        end else if (resume) begin
+            cur_past <= 1'b1;
         end else begin
             cur_past <= cur_past_now;
         end
@@ -419,7 +438,7 @@ module kells_order (
     // A walk that starts from idle reads its head in the start cycle, unless
     // the head was read in the cycle before. From idle, start does not depend
     // on finish, so the pool request stays off the grant's own loop.
-    wire         start_walk = (state == ST_IDLE) & (~queue_empty | oc_valid) & rq_space
+    wire         start_walk = (state == ST_IDLE) & ~park_ready & (~queue_empty | oc_valid)
                               & (next_type == CMD_WALK) & ~next_empty;
     // A head read ahead matches a walk that arrives at the idle engine with
     // its queue empty, so it is taken from the arriving command's fields,
@@ -427,7 +446,7 @@ module kells_order (
     wire         oc_empty = (oc_entry[125:114] == 12'd0) & ~oc_entry[89];
     wire [15:0]  oc_end = {oc_offset, 3'd0} + {1'b0, oc_len[14:0]};
     wire         peek_hit = peek_wait & (state == ST_IDLE) & queue_empty & oc_valid & (oc_type == CMD_WALK)
-                            & rq_space & ~oc_empty & (oc_entry[105:98] == peek_idx);
+                            & ~park_ready & ~oc_empty & (oc_entry[105:98] == peek_idx);
     wire         start_fetch = start_walk & ~peek_hit;
     wire         fetch_issue = (((state == ST_WALK) & (write_count == 2'd0) & fetch_req) | start_fetch) & seq_gnt;
     wire         exhausted = ~fetch_more & ~fetch_wait & (queue_count == 2'd0);
@@ -869,7 +888,7 @@ module kells_order (
     // sequencer
     assign finish = ((state == ST_APPEND) & seq_gnt
                      & ((append_step == STEP_TAIL_WRITE) | ((append_step == STEP_DESC_WRITE) & cur_empty)))
-                    | drop_free
+                    | drop_free | park_now
                     | ((state == ST_WAIT) & (cur_type == CMD_EVICT) & cur_empty)
                     | (chase_data & chase_last)
                     | walk_finish;
@@ -923,7 +942,7 @@ module kells_order (
             // Otherwise the completion follows in the cycle after the result
             // is taken, so that a header issued after the result completes
             // later.
-            wc_valid <= early_complete | (or_valid & or_ready & result_complete);
+            wc_valid <= wc_direct | hold_pop;
             if (early_complete) begin
                 wc_open <= 1'b1;
             end else if (walk_finish) begin
@@ -936,8 +955,14 @@ module kells_order (
                 ec_valid <= 1'b0;
             end
             if (finish) begin
-                oc_done_idx <= oc_done_idx + 8'd1;
                 state <= ST_IDLE;
+            end
+            // A resumed command was counted when it was parked.
+            if (finish & ~cur_resumed) begin
+                oc_done_idx <= oc_done_idx + 8'd1;
+            end
+            if (resume) begin
+                state <= ST_WAIT;
             end
 
             case (state)
@@ -1008,6 +1033,7 @@ module kells_order (
     // The walk's result and the current command, each on a clock gate open in
     // the cycle that writes it
     wire         complete_write = ~rst & (early_complete | (result_write & ~early_sent));
+    wire         complete_load = complete_write | hold_pop;
     wire         result_clk;
     wire         complete_clk;
     wire         current_clk;
@@ -1021,14 +1047,14 @@ module kells_order (
 
     kells_icg u_cg_complete (
         .clk     (clk),
-        .en      (complete_write),
+        .en      (complete_load),
         .test_en (scan_en),
         .gclk    (complete_clk)
     );
 
     kells_icg u_cg_current (
         .clk     (clk),
-        .en      (start),
+        .en      (start | resume),
         .test_en (scan_en),
         .gclk    (current_clk)
     );
@@ -1046,7 +1072,11 @@ module kells_order (
     // the completion's fields, early or with the result; a one-descriptor
     // completion takes them from the arriving command and the word read ahead
     always @(posedge complete_clk) begin
-        if (one_complete) begin
+        if (hold_pop) begin
+            // a held completion goes as a walk completion that reads its list
+            {wc_head, wc_tail, wc_bytes, wc_port, wc_proto, wc_discard} <= hold_word[hold_head];
+            wc_pair <= 1'b0;
+        end else if (one_complete) begin
             wc_head <= oc_desc;
             wc_tail <= peek_idx;
             wc_bytes <= one_start[14:0] + pool_rdata[27:13];
@@ -1065,7 +1095,7 @@ module kells_order (
             wc_last_word <= {piece[35:28], piece[27:13]};
             wc_head_blk <= cur_blk;
         end
-        if (one_complete) begin
+        if (one_complete | hold_pop) begin
         end else if (early_complete) begin
             wc_tail <= cur_tail;
             wc_bytes <= ahead_complete ? ahead_end[14:0] : run_next[14:0];
@@ -1080,17 +1110,136 @@ module kells_order (
     end
 
     always @(posedge current_clk) begin
-        cur_type <= next_type;
-        cur_set <= next_command[CQ_SET +: 8];
-        cur_way <= next_command[CQ_WAY];
-        cur_fields <= next_command[CQ_ENTRY +: 41];
-        cur_desc <= next_command[CQ_DESC +: 8];
-        cur_offset <= next_command[CQ_OFFSET +: 13];
-        cur_len <= next_command[CQ_LEN +: 15];
-        cur_blk <= next_command[CQ_BLK +: 8];
-        cur_mf <= next_command[CQ_MF];
-        cur_seq <= next_command[CQ_SEQ +: 8];
+        if (resume) begin
+            // the parked command: an eviction's head and tail with the gap set,
+            // so that its list is not empty, or a drop's descriptor and chain
+            cur_type <= park_drop ? CMD_DROP : CMD_EVICT;
+            cur_fields <= {8'd0, 1'b0, 1'b1, 1'b1, 2'd0, 12'd0, park_second, park_first};
+            cur_desc <= park_first;
+            cur_blk <= park_second;
+            cur_seq <= park_seq;
+        end else begin
+            cur_type <= next_type;
+            cur_set <= next_command[CQ_SET +: 8];
+            cur_way <= next_command[CQ_WAY];
+            cur_fields <= next_command[CQ_ENTRY +: 41];
+            cur_desc <= next_command[CQ_DESC +: 8];
+            cur_offset <= next_command[CQ_OFFSET +: 13];
+            cur_len <= next_command[CQ_LEN +: 15];
+            cur_blk <= next_command[CQ_BLK +: 8];
+            cur_mf <= next_command[CQ_MF];
+            cur_seq <= next_command[CQ_SEQ +: 8];
+        end
     end
+
+    // Parked command
+    // An eviction or drop that waits for the writer holds no other command:
+    // once a command waits behind it, it leaves the sequencer for this
+    // register and counts as finished (oc_done_idx). Every command before it
+    // has run, and no later command touches its list or chain: the evicted
+    // entry has left the table, and a dropped fragment is in no list. The
+    // writer finishes fragments in order, so every waiting command waits for
+    // the fragment in write; a second one that waits while this register is
+    // full waits in the sequencer. The parked command goes back to the
+    // sequencer, ahead of the queue, once the writer has reached its seq.
+    assign       park_now = (state == ST_WAIT) & ~cur_past_now & ~cur_resumed & ~park_valid
+                            & (~queue_empty | oc_valid) & ((cur_type == CMD_DROP) | ~cur_empty);
+    wire         park_clk;
+
+    assign park_ready = park_valid & park_past;
+    assign resume = park_ready & (state == ST_IDLE);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            park_valid <= 1'b0;
+            park_past <= 1'b0;
+            cur_resumed <= 1'b0;
+        end else begin
+            if (park_now) begin
+                park_valid <= 1'b1;
+                park_past <= 1'b0;
+            end else begin
+                if (resume) begin
+                    park_valid <= 1'b0;
+                end
+                if (wr_done_any & (wr_done_seq == park_seq)) begin
+                    park_past <= 1'b1;
+                end
+            end
+            if (resume) begin
+                cur_resumed <= 1'b1;
+            end else if (start) begin
+                cur_resumed <= 1'b0;
+            end
+        end
+    end
+
+    kells_icg u_cg_park (
+        .clk     (clk),
+        .en      (park_now),
+        .test_en (scan_en),
+        .gclk    (park_clk)
+    );
+
+    always @(posedge park_clk) begin
+        park_drop <= (cur_type == CMD_DROP);
+        park_first <= (cur_type == CMD_DROP) ? cur_desc : cur_head;
+        park_second <= (cur_type == CMD_DROP) ? cur_blk : cur_tail;
+        park_seq <= cur_seq;
+    end
+
+    // Completion hold
+    // A walk completion goes to the reader in the cycle after it is found
+    // when the reader queue has room (rq_space) and none is held. Otherwise
+    // it waits here, as a walk completion that reads its list, and the held
+    // completions go in order, one in each cycle after one with rq_space in
+    // which the sequencer is outside a walk and no result waits. While one is
+    // held (wc_held), u_ctx issues no header, so no walk opens: every held
+    // completion is of a walk open when the first was held, and at most four
+    // walks are open.
+    wire         wc_new = early_complete | (or_valid & or_ready & result_complete);
+    reg  [2:0]   hold_count;
+    reg          hold_copy;
+    wire         hold_any = (hold_count != 3'd0) | hold_copy;
+    assign       wc_direct = wc_new & rq_space & ~hold_any;
+    assign       hold_pop = ~rst & rq_space & (hold_count != 3'd0) & (state != ST_WALK) & ~peek_wait & ~or_valid;
+    wire [1:0]   hold_tail = hold_head + hold_count[1:0];
+    wire [3:0]   hold_clk;
+
+    assign wc_held = hold_any;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            hold_count <= 3'd0;
+            hold_head <= 2'd0;
+            hold_copy <= 1'b0;
+        end else begin
+            hold_copy <= wc_new & ~wc_direct;
+            hold_count <= hold_count + {2'd0, hold_copy} - {2'd0, hold_pop};
+            if (hold_pop) begin
+                hold_head <= hold_head + 2'd1;
+            end
+        end
+    end
+
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_hold
+            reg [41:0] word;
+
+            kells_icg u_cg_bank (
+                .clk     (clk),
+                .en      (hold_copy & (hold_tail == q)),
+                .test_en (scan_en),
+                .gclk    (hold_clk[q])
+            );
+
+            always @(posedge hold_clk[q]) begin
+                word <= {wc_head, wc_tail, wc_bytes, wc_port, wc_proto, wc_discard};
+            end
+
+            assign hold_word[q] = word;
+        end
+    endgenerate
 
     // one-hot set decode; an unknown index with valid low decodes to zero
     function [255:0] decode;
@@ -1218,6 +1367,7 @@ module kells_order (
     assign da_idx = offer_idx;
 
     assign busy = (command_count != 4'd0) | (state != ST_IDLE) | or_valid | wc_valid | wc_open | ec_valid | peek_wait
+                  | park_valid | hold_any
                   | pr_rvalid | search_busy | (launch & (da_free_count != 9'd0))
                   | take_late | (free_late != 2'd0);
 
@@ -1234,6 +1384,10 @@ module kells_order (
         if (!rst) begin
             assert (!(oc_valid & (command_count == 4'd8)))
                 else $error("command queue overflow");
+            assert (!(hold_copy & (hold_count == 3'd4) & ~hold_pop))
+                else $error("walk completion hold overflow");
+            assert (!(wc_direct & hold_pop))
+                else $error("walk completion and held completion in one cycle");
             assert (!(write_push & write_slot[1]))
                 else $error("walk write queue overflow");
             assert (!(oc_valid & ((|oc_entry[97:91]) | (|oc_entry[87:24]) | (|oc_entry[15:0]))))

@@ -267,6 +267,7 @@ module kells_slice (
     wire         wh_valid;
     wire [1:0]   wh_port;
     wire         wc_open;
+    wire         wc_held;
     wire         pk_valid;
     wire         sn_filling;
     wire         sn_short;
@@ -534,6 +535,8 @@ module kells_slice (
         .oc_mf        (oc_mf),
         .oc_seq       (oc_seq),
         .oc_idx       (oc_idx),
+        .wr_done_seq  (wr_done_seq),
+        .wr_done_any  (wr_done_any),
         .or_valid     (or_valid),
         .or_ready     (or_ready),
         .or_set       (or_set),
@@ -551,7 +554,7 @@ module kells_slice (
         .cc_proto     (cc_proto),
         .cc_discard   (cc_discard),
         .cc_prior_idx (cc_prior_idx),
-        .rq_space     (rq_space),
+        .rq_space     (rq_space & ~wc_held),
         .wh_valid     (wh_valid),
         .wh_port      (wh_port),
         .pk_valid     (pk_valid),
@@ -616,6 +619,7 @@ module kells_slice (
         .wc_last_word  (wc_last_word),
         .wc_head_blk   (wc_head_blk),
         .wc_open       (wc_open),
+        .wc_held       (wc_held),
         .rq_space      (rq_space),
         .da_avail      (da_avail),
         .da_idx        (da_idx),
