@@ -1650,21 +1650,26 @@ def fra_timeout(rng):
     harness.counters(full=False, adjust=adjust, top=False)
 
     slow_fragment_evicted(harness, rng, timeout)
+    evictions_beside_paused_fragment(harness, rng, timeout)
+    for _ in range(HOLD_REPEATS):
+        evictions_under_egress_hold(harness, rng, timeout)
     script.end()
     return script
 
 
 def slow_fragment_evicted(harness, rng, timeout, slice_index=2, set_older=3, set_walks=40):
     """A timeout eviction decided while the writer still writes the context's newest
-    fragment waits for that fragment, also when its header passed an older one.
+    fragment waits for that fragment, also when its header passed an older one, and
+    the eviction of another context behind it does not.
 
     After a reset the slice takes the first fragment of datagram C, then 31
     fragments of datagram S in order without S's first, each of which walks S's
     whole list. The last of them waits behind the walk of the one before, and C's
     second fragment, of another set, passes it. That fragment arrives over more
     than two ticks and a sweep, so the sweep that evicts C and S comes while the
-    writer still writes it. The eviction waits for the writer, so the free counts
-    read before the fragment's end are those with every fragment held."""
+    writer still writes it. C's eviction waits for the writer, and S's, whose
+    fragments are all written, frees S at once, so the free counts read before the
+    fragment's end are those with S freed and C held."""
     script = harness.script
     keys = harness.keys
     harness.sync()
@@ -1688,12 +1693,109 @@ def slow_fragment_evicted(harness, rng, timeout, slice_index=2, set_older=3, set
     harness.send(port, frame, gaps={index: SLOW_GAP for index in range(1, beats)})
     # past the sweep that evicts both datagrams, before the slow fragment's end
     script.wait(SLOW_READ)
+    slice_model.expire_key(walked.key, set_walks)
     script.ring_read(slice_model.station, km.REG_FREE, slice_model.status_word(), mask=0x01FF01FF)
     script.rsync()
     harness.sync()
     slice_model.expire_key(older.key, set_older)
-    slice_model.expire_key(walked.key, set_walks)
     harness.counters(full=False, top=False)
+
+
+def evictions_beside_paused_fragment(harness, rng, timeout, slice_index=1, paused_set=1,
+                                     first_set=100):
+    """Evictions in a sweep while another datagram's fragment pauses at ingress, timed
+    from a reset.
+
+    Eight datagrams of one fragment each, [0,512) with MF set, stamped in tick 0 in eight
+    sets of one slice from ports 1 to 3. Then port 0 sends a fragment of a datagram of its
+    own, offset 0 with MF set and 1,008 payload bytes, to the lowest set of the slice,
+    with tvalid low for PAUSE_GAP cycles after its sixth beat. Its header reaches the
+    context pipeline before the pause, so its datagram is stamped in tick 0 too and is
+    the first that the sweep of tick 2 evicts. Its eviction waits for the paused
+    fragment; the eight others wait for nothing, so all nine are evicted in that sweep
+    and the eight free their blocks and descriptors. The read comes before the bound of
+    the eight, t + (timeout + 2) x tick + 64, and before the pause ends."""
+    script = harness.script
+    keys = harness.keys
+    harness.sync()
+    harness.reset()
+    harness.configure_timeout(timeout)
+    slice_model = harness.model.slices[slice_index]
+    evicted = []
+    for index in range(8):
+        set_index = first_set + 17 * index
+        protocol, data = sized_datagram(rng, "vxlan", 900)
+        datagram = keys.next(protocol, data, slice_index=slice_index, set_index=set_index)
+        harness.send(1 + index % 3, datagram.frame(*cut(data, [512])[0]))
+        evicted.append((datagram, set_index))
+    script.drain()
+    protocol, data = sized_datagram(rng, "vxlan", 1600)
+    paused = keys.next(protocol, data, slice_index=slice_index, set_index=paused_set)
+    harness.send(0, paused.frame(*cut(data, [1008])[0]), gaps={6: PAUSE_GAP})
+    script.wait(PAUSE_READ)
+    for datagram, set_index in evicted:
+        slice_model.expire_key(datagram.key, set_index)
+    # the paused fragment's datagram is counted at its eviction; its blocks and
+    # descriptor stay held until the fragment's end
+    script.ring_read(slice_model.station, km.REG_TIMEOUTS, slice_model.counters[km.REG_TIMEOUTS] + 1)
+    script.ring_read(slice_model.station, km.REG_FREE, slice_model.status_word(), mask=0x01FF01FF)
+    script.rsync()
+    harness.sync()
+    slice_model.expire_key(paused.key, paused_set)
+    harness.counters(full=True, top=False)
+
+
+def evictions_under_egress_hold(harness, rng, timeout, slice_index=1, first_set=200):
+    """Evictions in a sweep while egress holds the slice's frames and walks wait for
+    room in the job queue, timed from a reset.
+
+    Four datagrams of one 128-byte fragment each, offset 0 with MF set, stamped in tick 0
+    in four high sets of one slice from ports 1 to 3. In tick 1, with eg0_tready low,
+    port 0 sends sixteen pieces of work to the slice, each in a low set of its own:
+    every third a bypass frame of 150 to 400 inner bytes, the others datagrams of four
+    fragments in random order (the first ends 8 bytes past the tunnel header, then 64,
+    64 and the rest, 150 to 450 inner bytes). The slice takes them until its job queue
+    is full. The sweep of tick 2 passes the sets of the waiting walks and evicts the
+    four; the read comes before the bound, t + (timeout + 2) x tick + 64, with egress
+    still held. Egress is released in tick 2, so every datagram of port 0 completes
+    before any of them can time out. The run repeats the case HOLD_REPEATS times with
+    other keys, sizes and orders."""
+    script = harness.script
+    keys = harness.keys
+    harness.sync()
+    harness.reset()
+    harness.configure_timeout(timeout)
+    slice_model = harness.model.slices[slice_index]
+    evicted = []
+    for index in range(4):
+        set_index = first_set + 15 * index
+        protocol, data = sized_datagram(rng, "vxlan", 400)
+        datagram = keys.next(protocol, data, slice_index=slice_index, set_index=set_index)
+        harness.send(1 + index % 3, datagram.frame(*cut(data, [128])[0]))
+        evicted.append((datagram, set_index))
+    script.drain()
+    script.wait(HOLD_START)
+    script.ready(0x1, STALLED)
+    for index in range(16):
+        set_index = 8 + 3 * index
+        inner = rng.randrange(150, 451) if index % 3 != 2 else rng.randrange(150, 401)
+        protocol, data = tunnel_datagram(rng, "vxlan", inner)
+        datagram = keys.next(protocol, data, slice_index=slice_index, set_index=set_index)
+        if index % 3 == 2:
+            harness.send(0, datagram.frame(0, data, 0))
+            continue
+        pieces = cut(data, [24, 64, 64])
+        order = list(range(4))
+        rng.shuffle(order)
+        harness.send_datagram(0, datagram, pieces, order=order)
+    script.wait(HOLD_READ)
+    for datagram, set_index in evicted:
+        slice_model.expire_key(datagram.key, set_index)
+    script.ring_read(slice_model.station, km.REG_TIMEOUTS, slice_model.counters[km.REG_TIMEOUTS])
+    script.rsync()
+    script.ready(0x1, READY)
+    harness.sync()
+    harness.counters(full=True, top=False)
 
 
 def fra_review(rng):
@@ -2852,6 +2954,16 @@ SLOW_LENGTH = 2000
 SLOW_FRAGMENT = 1376
 SLOW_GAP = 130
 SLOW_READ = 9000
+# evictions beside a paused fragment: tvalid low after its sixth beat, and the read of
+# the timeout and free counts, from the paused fragment's start: past the sweep of tick 2,
+# before the pause ends
+PAUSE_GAP = 16000
+PAUSE_READ = 9800
+# evictions under an egress hold: from the last orphan into tick 1, where the hold starts,
+# and from the hold's start to the read, past the sweep of tick 2, before tick 3
+HOLD_START = 4200
+HOLD_READ = 5600
+HOLD_REPEATS = 6
 
 
 # Overlap edges of the eco revision. Pieces that only touch are kept; an overlap
