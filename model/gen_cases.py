@@ -1651,6 +1651,7 @@ def fra_timeout(rng):
 
     slow_fragment_evicted(harness, rng, timeout)
     evictions_beside_paused_fragment(harness, rng, timeout)
+    evictions_beside_paused_fragment(harness, rng, timeout, set_full=True)
     for _ in range(HOLD_REPEATS):
         evictions_under_egress_hold(harness, rng, timeout)
     script.end()
@@ -1702,7 +1703,7 @@ def slow_fragment_evicted(harness, rng, timeout, slice_index=2, set_older=3, set
 
 
 def evictions_beside_paused_fragment(harness, rng, timeout, slice_index=1, paused_set=1,
-                                     first_set=100):
+                                     first_set=100, set_full=False):
     """Evictions in a sweep while another datagram's fragment pauses at ingress, timed
     from a reset.
 
@@ -1714,7 +1715,12 @@ def evictions_beside_paused_fragment(harness, rng, timeout, slice_index=1, pause
     the first that the sweep of tick 2 evicts. Its eviction waits for the paused
     fragment; the eight others wait for nothing, so all nine are evicted in that sweep
     and the eight free their blocks and descriptors. The read comes before the bound of
-    the eight, t + (timeout + 2) x tick + 64, and before the pause ends."""
+    the eight, t + (timeout + 2) x tick + 64, and before the pause ends.
+
+    set_full: two more datagrams fill both ways of the lowest set first, so the paused
+    fragment is dropped at its header and its drop command waits for it. The ten
+    evictions of the sweep go past that drop; the paused fragment's blocks and
+    descriptor stay held until its end."""
     script = harness.script
     keys = harness.keys
     harness.sync()
@@ -1722,6 +1728,12 @@ def evictions_beside_paused_fragment(harness, rng, timeout, slice_index=1, pause
     harness.configure_timeout(timeout)
     slice_model = harness.model.slices[slice_index]
     evicted = []
+    if set_full:
+        for index in range(2):
+            protocol, data = sized_datagram(rng, "vxlan", 600)
+            datagram = keys.next(protocol, data, slice_index=slice_index, set_index=paused_set)
+            harness.send(1 + index, datagram.frame(*cut(data, [256])[0]))
+            evicted.append((datagram, paused_set))
     for index in range(8):
         set_index = first_set + 17 * index
         protocol, data = sized_datagram(rng, "vxlan", 900)
@@ -1735,13 +1747,20 @@ def evictions_beside_paused_fragment(harness, rng, timeout, slice_index=1, pause
     script.wait(PAUSE_READ)
     for datagram, set_index in evicted:
         slice_model.expire_key(datagram.key, set_index)
-    # the paused fragment's datagram is counted at its eviction; its blocks and
-    # descriptor stay held until the fragment's end
-    script.ring_read(slice_model.station, km.REG_TIMEOUTS, slice_model.counters[km.REG_TIMEOUTS] + 1)
-    script.ring_read(slice_model.station, km.REG_FREE, slice_model.status_word(), mask=0x01FF01FF)
+    if set_full:
+        # the model releases the dropped fragment's 16 blocks and descriptor at its sync
+        # below, after the fragment's end; until then the slice holds them too
+        script.ring_read(slice_model.station, km.REG_TIMEOUTS, slice_model.counters[km.REG_TIMEOUTS])
+        script.ring_read(slice_model.station, km.REG_FREE, slice_model.status_word(), mask=0x01FF01FF)
+    else:
+        # the paused fragment's datagram is counted at its eviction; its blocks and
+        # descriptor stay held until the fragment's end
+        script.ring_read(slice_model.station, km.REG_TIMEOUTS, slice_model.counters[km.REG_TIMEOUTS] + 1)
+        script.ring_read(slice_model.station, km.REG_FREE, slice_model.status_word(), mask=0x01FF01FF)
     script.rsync()
     harness.sync()
-    slice_model.expire_key(paused.key, paused_set)
+    if not set_full:
+        slice_model.expire_key(paused.key, paused_set)
     harness.counters(full=True, top=False)
 
 
