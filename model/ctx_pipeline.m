@@ -3,7 +3,8 @@
 -- Left out to stay under five minutes: entry fields other than valid, key and
 -- a 1-bit write version; the walk itself (its result rises 2 to 5 cycles after
 -- the walk starts); the post-reset clearing; set-full refusal; the reader-queue
--- and command-queue stalls; the scanner's wait for its eviction command.
+-- and command-queue stalls and the stall while a walk completion is held; the
+-- scanner's wait for its eviction command; the fragment-in-write record.
 -- Two sets, two ways, two keys per set, two queue slots (the RTL has four) and
 -- the RTL's four walk places, of which two sets use two. model.mk also runs
 -- three queue slots with walks of 0 or 1 cycles, and one walk place.

@@ -135,7 +135,6 @@ var
   expected: array [Way] of array [Position] of Tag;
   headers: array [0..HEADER_DEPTH-1] of Header;
   header_count: 0..HEADER_DEPTH;
-  last_header_tag: Tag;
   instances: Tag;
   evicted: array [Tag] of boolean;
 
@@ -145,6 +144,12 @@ var
   command_index: CommandIndex;
   done_index: CommandIndex;
   result: Result;
+  -- an eviction or drop that waits for the writer, set aside while a command waits behind it
+  parked: Command;
+  park_full: boolean;
+  -- a walk completion that found the reader queue full
+  held: Completion;
+  hold_full: boolean;
 
   -- reader
   completions: array [0..READER_DEPTH-1] of Completion;
@@ -303,7 +308,6 @@ begin
   pending := false;
   undefine headers;
   header_count := 0;
-  last_header_tag := 0;
 
   undefine commands;
   command_count := 0;
@@ -311,6 +315,10 @@ begin
   done_index := 0;
   undefine result;
   result.full := false;
+  undefine parked;
+  park_full := false;
+  undefine held;
+  hold_full := false;
 
   undefine completions;
   completion_count := 0;
@@ -456,7 +464,7 @@ end;
 
 rule "context header"
   header_count > 0 & !pending & command_count < COMMAND_DEPTH - 1
-  & completion_count < READER_DEPTH
+  & completion_count < READER_DEPTH & !hold_full
 ==>
 var h: Header;
 var w: 0..WAYS;
@@ -472,7 +480,6 @@ begin
   endfor;
   header_count := header_count - 1;
   undefine headers[header_count];
-  last_header_tag := h.tag;
 
   w := FindWay(h.key);
   if w = WAYS then
@@ -566,7 +573,15 @@ ruleset w: Way do
     c.kind := EVICT;
     c.way := w;
     c.entry := ways[w];
-    c.tag := last_header_tag;
+    -- the eviction waits for the newest stored fragment of its own context: the
+    -- largest tag that holds a position (tags rise with arrival, and the newest
+    -- fragment's bytes win), 0 with none
+    c.tag := 0;
+    for p: Position do
+      if expected[w][p] > c.tag then
+        c.tag := expected[w][p];
+      endif;
+    endfor;
     PushCommand(c);
     undefine ways[w];
     ways[w].valid := false;
@@ -753,13 +768,19 @@ begin
     r.bytes := run;
     r.discard := e.discard;
     r.expected := expected[c.way];
-    PushCompletion(r);
+    if completion_count < READER_DEPTH & !hold_full then
+      PushCompletion(r);
+    else
+      assert !hold_full "walk completion hold overflow";
+      held := r;
+      hold_full := true;
+    endif;
   endif;
 end;
 
 rule "order command"
   command_count > 0
-  & (commands[0].kind = WALK -> (!result.full & completion_count < READER_DEPTH))
+  & (commands[0].kind = WALK -> !result.full)
   & ((commands[0].kind = EVICT | commands[0].kind = DROP) -> (!writer_busy | writer_tag > commands[0].tag))
 ==>
 var c: Command;
@@ -790,6 +811,47 @@ begin
     FreeChain(c.block);
   endswitch;
   PopCommand();
+endrule;
+
+rule "order park"
+  command_count > 1 & !park_full
+  & (commands[0].kind = EVICT | commands[0].kind = DROP)
+  & !(!writer_busy | writer_tag > commands[0].tag)
+==>
+begin
+  parked := commands[0];
+  park_full := true;
+  if parked.kind = EVICT then
+    assert !evicted[parked.entry.instance] "command for a context after its eviction";
+    evicted[parked.entry.instance] := true;
+  endif;
+  PopCommand();
+endrule;
+
+rule "order parked command"
+  park_full & (!writer_busy | writer_tag > parked.tag)
+==>
+begin
+  switch parked.kind
+  case EVICT:
+    FreeList(parked.entry);
+  case DROP:
+    FreeDescriptor(parked.descriptor);
+    FreeChain(parked.block);
+  else
+    error "parked command of another kind";
+  endswitch;
+  undefine parked;
+  park_full := false;
+endrule;
+
+rule "held walk completion"
+  hold_full & completion_count < READER_DEPTH
+==>
+begin
+  PushCompletion(held);
+  undefine held;
+  hold_full := false;
 endrule;
 
 rule "context result write"
@@ -960,7 +1022,7 @@ endrule;
 function Drained(): boolean;
 begin
   return sent = FRAGMENTS & !writer_busy & header_count = 0 & command_count = 0
-    & !result.full & completion_count = 0 & !reader_busy & !pending
+    & !park_full & !hold_full & !result.full & completion_count = 0 & !reader_busy & !pending
     & forall w: Way do !ways[w].valid endforall;
 end;
 
