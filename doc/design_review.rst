@@ -1095,3 +1095,74 @@ runs them in the four-state simulator.
        ``kells_fra_tb +test=latency``
      - pass: ``latency_multi`` shapes (commit b42a504); ``latency`` in
        both revisions (commit b42a504)
+   * - DR-75
+     - Tick period 4,096, timeout 1. Eight datagrams of one fragment each,
+       [0,512) with MF 1, in eight sets of slice 1 from ``ig1`` to
+       ``ig3``, stamped in tick 0. Then a fragment of another datagram on
+       ``ig0`` (offset 0, MF 1, 1,008 payload bytes) with ``tvalid`` low
+       for 16,000 cycles after its sixth beat. Every eviction carried the
+       newest ``seq`` that ``u_ctx`` had taken, the paused fragment's, and
+       ``u_order`` runs its commands in order. The first eviction of the
+       sweep of tick 2 waited for the writer, six queued behind it,
+       ``oc_ready`` fell, the eviction register held the next, and the
+       scanner waited for the register. The interface asks an eviction to
+       wait only for its own datagram's accepted fragments.
+     - high
+     - ``u_ctx`` keeps a record of the one stored fragment whose header
+       has passed update and that the writer has not finished (set, way,
+       ``seq``). An eviction waits only when the record names its way;
+       otherwise it carries ``wr_done_seq``. ``last_seq`` is removed.
+     - ``kells_fra_tb +test=timeout``, case
+       ``evictions_beside_paused_fragment``: 0x13 and 0x16 read 9,800
+       cycles after the paused fragment starts. At commit 999365f with the
+       case, 0x13 reads 7 of 9 and the sweep assertion fires.
+     - pass: both revisions (commit b9b6551)
+   * - DR-76
+     - The same cause in the ordering engine's queue: a command whose wait
+       holds the commands behind it. In DR-75's case with the paused
+       fragment in the slice's lowest set, its own datagram's eviction is
+       the sweep's first and waits for the fragment, which is right, and
+       the other evictions queued behind it wait as in DR-75. So does a
+       set-full drop of the paused fragment (both ways of its set taken
+       first), and in the slow-fragment case the eviction of another
+       context behind the slow fragment's own.
+     - high
+     - ``u_order`` parks an eviction or drop that waits for the writer
+       once a command waits behind it (one register), counts it finished
+       and runs it ahead of the queue once the writer has reached its
+       ``seq``. The writer finishes fragments in order, so every waiting
+       command waits for the fragment in write; a second one while the
+       register is full waits in the sequencer.
+     - ``kells_fra_tb +test=timeout``, cases
+       ``evictions_beside_paused_fragment`` (0x13 9 of 9), its
+       ``set_full`` form (0x13 10 of 10; 6 of 10 at commit 999365f) and
+       ``slow_fragment_evicted`` (0x16 with the other context freed before
+       the slow fragment's end); ``make model``, ``fragments``, with the
+       parked command
+     - pass: both revisions (commit b9b6551)
+   * - DR-77
+     - Tick period 4,096, timeout 1. Four datagrams of one 128-byte
+       fragment each (offset 0, MF 1) in four high sets of slice 1 from
+       ``ig1`` to ``ig3``, stamped in tick 0. In tick 1, with
+       ``eg0_tready`` low, ``ig0`` sends sixteen pieces of work to low
+       sets of the slice: every third a bypass frame of 150 to 400 inner
+       bytes, the others datagrams of four fragments in random order. The
+       job queue fills, ``rq_space`` falls with a walk queued, and the
+       ordering engine's start needs ``rq_space`` for a walk. The walk's
+       set stays pending, ``u_ctx`` takes no scanner visit to a pending
+       set, and the scanner visits the sets in order: no later set is
+       visited and no datagram of the slice is evicted while egress holds
+       the slice's frames. Commands behind the walk wait too.
+     - high
+     - A walk starts without room in the job queue. A walk completion
+       found while ``rq_space`` is low, or while one is held, waits in a
+       hold of 4 entries and goes as a walk completion that reads its list
+       once ``rq_space`` is high. ``u_ctx`` issues no header while one is
+       held (``wc_held``), so every held completion is of a walk open when
+       the first was held. A slice holds up to 16 frames, 4 more than
+       before.
+     - ``kells_fra_tb +test=timeout``, case
+       ``evictions_under_egress_hold``, six repetitions: 0x13 read 5,600
+       cycles after the hold starts, with egress held. At commit 999365f
+       with the case, 0x13 reads 0 of 4 in one repetition.
+     - pass: both revisions (commit b9b6551)

@@ -305,6 +305,10 @@ datagram counts one timeout and one drop. Its blocks and descriptors are
 freed once every fragment of it that the slice had accepted is fully
 written.
 
+An eviction waits for no fragment of another datagram. A fragment that
+pauses at ingress holds only its own datagram's blocks and descriptors.
+Egress backpressure stops no eviction and no sweep of the scanner.
+
 A completed datagram has left the table and is never evicted, however long
 egress backpressure holds it.
 
@@ -367,12 +371,15 @@ to the end of the datagram. Nothing is added.
 
 Frames to different ports are independent. Backpressure on one egress port
 holds that port's frames. A slice whose next frame waits for its port holds
-the frames queued behind it, up to 8 in the reader's job queue and up to 4
-in its output path. Once the job queue holds 6 jobs, the slice places no
-further fragment and starts no bypass frame. Headers then wait in the
-context pipeline's 4 slots, beats in the input FIFO (7 beats), and the
-ingress ports that send to the slice wait. Completions already under way
-fill the job queue to at most 8, so a slice holds at most 12 frames.
+the frames queued behind it, up to 8 in the reader's job queue, up to 4 in
+its output path and up to 4 datagrams completed by a walk that wait for
+room in the job queue. Once the job queue holds 6 jobs, or a datagram
+completed by a walk waits for room, the slice places no further fragment;
+once the job queue holds 6 jobs, it starts no bypass frame. Headers then
+wait in the context pipeline's 4 slots, beats in the input FIFO (7 beats),
+and the ingress ports that send to the slice wait. Completions already
+under way fill the job queue to at most 8, so a slice holds at most 16
+frames.
 
 A frame cut short at a short piece (see below) is a prefix of the inner
 frame. Every byte that it carries is the inner frame's byte at that

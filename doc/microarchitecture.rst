@@ -446,6 +446,8 @@ Slice operation
    its context discard (or creates it marked) and sends no command. A header
    whose set is full is dropped on its own with a drop command.
 7. ``u_order`` executes commands in arrival order over ``u_pool``. An
+   eviction or drop that waits for the writer while a command waits behind
+   it is parked and runs later (see `Commands (u_ctx to u_order)`_). An
    append takes three accesses (tail read, descriptor write, tail write),
    or one (descriptor write) to an empty list. The reader's descriptor reads
    and the sequencer alternate when both want the port. An idle engine with
@@ -584,7 +586,9 @@ Slice operation
     left alone, since the header refreshes it. An expired way is written
     invalid through the eviction register, and an eviction command is
     queued in ``u_order``. It frees the list once the writer has finished
-    the newest fragment that ``u_ctx`` had taken.
+    the evicted datagram's fragment that is still being written, if there
+    is one. No other datagram's fragment holds it, and neither a fragment
+    that pauses at ingress nor egress backpressure stops the sweep.
 11. Drops are counted once per datagram, when it is finally disposed of:
     at timeout, or when the reader frees a completed datagram that is
     discarded, has no known tunnel, or was found short.
@@ -614,8 +618,9 @@ Signal names below are the port names of the units. All are on ``clk``,
 active high, and registered at the driving unit unless marked (comb).
 ``seq`` is an 8-bit fragment number given by ``u_bufwr`` at each header,
 wrapping; comparisons use modulo-256 distance, read only where the two
-values are close: in ``u_ctx`` a header's ``seq`` against the newest taken
-(a header passes at most three), an eviction's or drop's ``seq`` as the
+values are close: in ``u_ctx`` a stored header's ``seq`` in update and the
+fragment-in-write record's ``seq`` against ``wr_done_seq`` (1 to 3 ahead
+while the fragment is written), an eviction's or drop's ``seq`` as the
 command arrives at ``u_order`` (within 64 of ``wr_done_seq``; an assertion
 in ``u_order`` checks it), and a completion's command index as it arrives
 at ``u_reader``. A command or completion that then waits is judged by
@@ -656,8 +661,8 @@ first group). A found descriptor leaves the map at once, so the one on
 offer is never taken twice. A walk that splits a piece takes the offer in
 a cycle in which ``u_bufwr`` does not.
 
-Writer state (``u_bufwr`` to ``u_order``, ``u_reader``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Writer state (``u_bufwr`` to ``u_ctx``, ``u_order``, ``u_reader``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``wr_busy`` (a fragment is being written), ``wr_blk[7:0]`` (its first
 block), ``wr_words[10:0]`` (words written of it so far), ``wr_word_new``
@@ -795,25 +800,49 @@ discard and the protocol byte of the key (bits 23:16). The timestamp and
 the other key bits are zero. An append carries the entry before the append,
 a walk the entry as written back by ``u_ctx``, an eviction the evicted
 entry's head, tail, count and gap. ``oc_seq`` is the fragment's own
-``seq`` for an append, walk or drop, and for an eviction the newest
-``seq`` that ``u_ctx`` has taken (headers of different sets may pass each
-other, so it is the newest, not the last). Every header that ``u_ctx``
-takes counts, refused and set-full headers too, since ``wr_done_seq``
-advances for them. ``u_order`` keeps a flag with each queued command and
-with the current one: set from the modulo-256 distance (below 128 is
-reached) as the command arrives, then set when ``wr_done_seq`` equals its
-``oc_seq``. Refused fragments advance the writer while a command waits
-behind a long eviction, so a distance read later could be 128 or more.
+``seq`` for an append, walk or drop. For an eviction it is the ``seq`` of
+the evicted datagram's fragment that the writer is still writing, or
+``wr_done_seq`` when there is none.
+
+``u_ctx`` finds that fragment in its fragment-in-write record (set, way,
+``seq``). The writer hands a header over at its first beat and takes the
+next header only after the last beat, and that header reaches update after
+the writer has finished the fragment before it. So at most one stored
+fragment whose header has passed update is not fully written. A stored
+header in update whose ``seq`` is 1 to 3 ahead of ``wr_done_seq`` writes
+the record (an assertion checks that the record is then void). The record
+is void once ``wr_done_seq`` has reached its ``seq`` (modulo-256 distance
+below 128). A scanner visit that evicts a way notes whether the record
+names its set and way, and the eviction waits when the record still names
+them as it loads; it then takes the record with it. A refused fragment
+stores nothing and is not recorded; ``wr_done_seq`` still advances for it.
+
+``u_order`` keeps a flag with each queued command and with the current
+one: set from the modulo-256 distance (below 128 is reached) as the
+command arrives, then set when ``wr_done_seq`` equals its ``oc_seq``.
+Refused fragments advance the writer while a command waits behind a long
+eviction, so a distance read later could be 128 or more.
+
+An eviction or drop whose flag is clear parks once another command waits
+behind it (one register: head and tail, or descriptor and chain, and
+``seq``). It counts as finished (``oc_done_idx``), and the sequencer goes
+on. Every command before it has run, and no later command touches its list
+or chain: the evicted entry has left the table, and a dropped fragment is
+in no list. The writer finishes fragments in order, so a waiting command
+waits for the fragment being written; a second one that waits while the
+register is full waits in the sequencer. Once ``wr_done_seq`` equals its
+``seq``, the parked command runs before the queue's next command, from an
+idle sequencer, and does not step ``oc_done_idx`` again.
 
 * append: write descriptor ``oc_desc`` and rewrite the entry's old tail
   (``oc_entry`` holds the tail before the append) with its link to it.
 * walk: insert the fragment into the list of ``oc_entry``, write the
   result entry back through the result port, clear pending.
 * evict: free the list from head to tail of ``oc_entry`` once
-  ``wr_done_seq`` has reached ``oc_seq``.
+  ``wr_done_seq`` has reached ``oc_seq``, parked while it waits.
 * drop: free descriptor ``oc_desc`` and the chain at ``oc_blk`` once
   ``wr_done_seq`` has reached ``oc_seq`` (a fragment that ``u_ctx`` could
-  not place).
+  not place), parked while it waits.
 
 Result write (``u_order`` to ``u_ctx``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -838,7 +867,9 @@ Completions (to ``u_reader``)
 Three sources, each a one-cycle pulse that ``u_reader`` always accepts
 into its queue of 8. ``u_reader`` drives ``rq_space`` high while at least
 three entries are free; while it is low, ``u_ctx`` issues no header,
-``u_order`` starts no walk and ``u_bufwr`` starts no bypass frame.
+``u_order`` sends no walk completion and ``u_bufwr`` starts no bypass
+frame. Each source sends at most one completion after a cycle with
+``rq_space`` high, so the queue never holds more than 8.
 
 * ``cc_`` from ``u_ctx``, in-order completion in the header's update cycle,
   one cycle before its append command reaches ``u_order``. No eviction
@@ -869,6 +900,17 @@ three entries are free; while it is low, ``u_ctx`` issues no header,
   writes are done; ``u_reader`` reads no descriptor of a walk's list and
   frees no descriptor of a walk pair while it is high. An early completion
   needs no result waiting (``or_valid`` low), so two completions never meet.
+  A walk starts without room in the reader queue. A completion found while
+  ``rq_space`` is low, or while one is held, goes into a hold of 4 entries
+  instead (head, tail, bytes, port, protocol byte, discard). A held
+  completion goes as a walk completion with ``wc_pair`` low, which reads
+  its list; held completions go in order, each in the cycle after a cycle
+  with ``rq_space`` high in which the sequencer is outside a walk, no
+  result waits and no head read ahead is answered. ``wc_held`` (to
+  ``u_ctx``) is high while one is held or is being copied into the hold;
+  ``u_ctx`` issues no header then, so no walk opens, and every held
+  completion is of a walk that was open when the first was held: at most
+  four (an assertion checks the hold's depth).
 * ``bp_`` from ``u_bufwr``, bypass frame at its header: ``bp_valid``,
   ``bp_blk[7:0]``, ``bp_bytes[14:0]``, ``bp_port[1:0]``, ``bp_proto[7:0]``.
   A refused bypass frame is not sent; it is counted as a refusal and a drop.

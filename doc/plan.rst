@@ -1351,9 +1351,14 @@ Rules fixed in the models:
   datagram.
 * The descriptor on offer to the writer is already out of the free map, so
   a split never takes it.
-* An eviction waits for the newest fragment that ``u_ctx`` had taken, of
-  any context, and the writer's done count also advances for refused
+* An eviction waits only for the newest stored fragment of its own
+  context, and the writer's done count also advances for refused
   fragments.
+* An eviction or drop that waits for the writer while another command
+  waits behind it is set aside and counts as executed. It frees its list,
+  or its descriptor and chain, once the writer has finished its fragment.
+* A walk runs without room in the reader queue. Its completion waits in a
+  hold until there is room, and no header issues while one waits.
 * The eviction of an empty list frees nothing.
 * A scanner eviction write waits in one register, which the compare stage
   forwards. The scanner issues no read while that register is full, while
