@@ -1388,6 +1388,10 @@ module kells_order (
                 else $error("walk completion hold overflow");
             assert (!(wc_direct & hold_pop))
                 else $error("walk completion and held completion in one cycle");
+            // only the fragment in write is waited for, and only one command waits for it
+            assert (!((state == ST_WAIT) & ~cur_past_now & ~cur_resumed & park_valid & ~park_past
+                      & (~queue_empty | oc_valid)))
+                else $error("second eviction or drop waits for the writer while one is parked");
             assert (!(write_push & write_slot[1]))
                 else $error("walk write queue overflow");
             assert (!(oc_valid & ((|oc_entry[97:91]) | (|oc_entry[87:24]) | (|oc_entry[15:0]))))
