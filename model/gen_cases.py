@@ -1651,7 +1651,8 @@ def fra_timeout(rng):
 
     slow_fragment_evicted(harness, rng, timeout)
     evictions_beside_paused_fragment(harness, rng, timeout)
-    evictions_beside_paused_fragment(harness, rng, timeout, set_full=True)
+    evictions_beside_paused_fragment(harness, rng, timeout, paused_set=250, pause=PAUSE_GAP_SHORT)
+    evictions_beside_paused_fragment(harness, rng, timeout, set_full=True, pause=PAUSE_GAP_SHORT)
     for _ in range(HOLD_REPEATS):
         evictions_under_egress_hold(harness, rng, timeout)
     script.end()
@@ -1703,16 +1704,17 @@ def slow_fragment_evicted(harness, rng, timeout, slice_index=2, set_older=3, set
 
 
 def evictions_beside_paused_fragment(harness, rng, timeout, slice_index=1, paused_set=1,
-                                     first_set=100, set_full=False):
+                                     first_set=100, set_full=False, pause=None):
     """Evictions in a sweep while another datagram's fragment pauses at ingress, timed
     from a reset.
 
     Eight datagrams of one fragment each, [0,512) with MF set, stamped in tick 0 in eight
     sets of one slice from ports 1 to 3. Then port 0 sends a fragment of a datagram of its
-    own, offset 0 with MF set and 1,008 payload bytes, to the lowest set of the slice,
-    with tvalid low for PAUSE_GAP cycles after its sixth beat. Its header reaches the
-    context pipeline before the pause, so its datagram is stamped in tick 0 too and is
-    the first that the sweep of tick 2 evicts. Its eviction waits for the paused
+    own, offset 0 with MF set and 1,008 payload bytes, to set paused_set of the slice,
+    with tvalid low for pause cycles after its sixth beat. Its header reaches the
+    context pipeline before the pause, so its datagram is stamped in tick 0 too. With
+    paused_set below the eight sets it is the first that the sweep of tick 2 evicts,
+    and with paused_set above them the last. Its eviction waits for the paused
     fragment; the eight others wait for nothing, so all nine are evicted in that sweep
     and the eight free their blocks and descriptors. The read comes before the bound of
     the eight, t + (timeout + 2) x tick + 64, and before the pause ends.
@@ -1721,6 +1723,8 @@ def evictions_beside_paused_fragment(harness, rng, timeout, slice_index=1, pause
     fragment is dropped at its header and its drop command waits for it. The ten
     evictions of the sweep go past that drop; the paused fragment's blocks and
     descriptor stay held until its end."""
+    if pause is None:
+        pause = PAUSE_GAP
     script = harness.script
     keys = harness.keys
     harness.sync()
@@ -1743,7 +1747,7 @@ def evictions_beside_paused_fragment(harness, rng, timeout, slice_index=1, pause
     script.drain()
     protocol, data = sized_datagram(rng, "vxlan", 1600)
     paused = keys.next(protocol, data, slice_index=slice_index, set_index=paused_set)
-    harness.send(0, paused.frame(*cut(data, [1008])[0]), gaps={6: PAUSE_GAP})
+    harness.send(0, paused.frame(*cut(data, [1008])[0]), gaps={6: pause})
     script.wait(PAUSE_READ)
     for datagram, set_index in evicted:
         slice_model.expire_key(datagram.key, set_index)
@@ -2978,6 +2982,9 @@ SLOW_READ = 9000
 # before the pause ends
 PAUSE_GAP = 16000
 PAUSE_READ = 9800
+# the other forms of the case pause less, past the read, so that the run's commands fit
+# the bench's command memory (one command per idle cycle)
+PAUSE_GAP_SHORT = 11000
 # evictions under an egress hold: from the last orphan into tick 1, where the hold starts,
 # and from the hold's start to the read, past the sweep of tick 2, before tick 3
 HOLD_START = 4200
