@@ -1113,9 +1113,10 @@ runs them in the four-state simulator.
        ``seq``). An eviction waits only when the record names its way;
        otherwise it carries ``wr_done_seq``. ``last_seq`` is removed.
      - ``kells_fra_tb +test=timeout``, case
-       ``evictions_beside_paused_fragment``: 0x13 and 0x16 read 9,800
-       cycles after the paused fragment starts. At commit 999365f with the
-       case, 0x13 reads 7 of 9 and the sweep assertion fires.
+       ``evictions_beside_paused_fragment`` with the paused datagram in the
+       slice's highest set: 0x13 and 0x16 read 9,800 cycles after the
+       paused fragment starts. At commit 999365f with the case, 0x13 reads
+       7 of 9 and the sweep assertion fires.
      - pass: both revisions (commit dea3f2d)
    * - DR-76
      - The same cause in the ordering engine's queue: a command whose wait
@@ -1134,8 +1135,11 @@ runs them in the four-state simulator.
        command waits for the fragment in write; a second one while the
        register is full waits in the sequencer.
      - ``kells_fra_tb +test=timeout``, cases
-       ``evictions_beside_paused_fragment`` (0x13 9 of 9), its
-       ``set_full`` form (0x13 10 of 10; 6 of 10 at commit 999365f) and
+       ``evictions_beside_paused_fragment`` in the lowest set (0x13 9 of
+       9; 7 of 9 at commit 999365f, the first eviction waiting for seq 8
+       with the writer at 7, six commands queued, ``oc_ready`` low and the
+       scanner at set 203), its ``set_full`` form (0x13 10 of 10; 6 of 10
+       at commit 999365f) and
        ``slow_fragment_evicted`` (0x16 with the other context freed before
        the slow fragment's end); ``make model``, ``fragments``, with the
        parked command
@@ -1164,5 +1168,6 @@ runs them in the four-state simulator.
      - ``kells_fra_tb +test=timeout``, case
        ``evictions_under_egress_hold``, six repetitions: 0x13 read 5,600
        cycles after the hold starts, with egress held. At commit 999365f
-       with the case, 0x13 reads 0 of 4 in one repetition.
+       with the case, 0x13 reads 0 of 4 in one repetition, with the walk of
+       set 29 held at the ordering engine's start and the scanner at set 29.
      - pass: both revisions (commit dea3f2d)
