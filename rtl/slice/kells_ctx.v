@@ -979,6 +979,9 @@ module kells_ctx (
                 else $error("result entry carries key or timestamp bits");
             assert (!(pk_valid & ~walk_start))
                 else $error("list head sent for a header that does not walk");
+            // an eviction that carries wr_done_seq needs a fragment written since reset
+            assert (!(evict_load & ~rec_evict & ~wr_done_any & ((evict_list[28:17] != 12'd0) | evict_list[0])))
+                else $error("eviction of set %0d carries no seq the writer has reached", evict_set);
             assert (!(rec_take & rec_live))
                 else $error("stored header of seq %0d in update while the fragment of seq %0d is still written", u_seq, rec_seq);
             assert (!(u_valid & u_write & ~u_refused & ~u_in_write & ~u_ahead[7] & (u_ahead != 8'd0)))
