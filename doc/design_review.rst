@@ -1117,7 +1117,7 @@ runs them in the four-state simulator.
        slice's highest set: 0x13 and 0x16 read 9,800 cycles after the
        paused fragment starts. At commit 999365f with the case, 0x13 reads
        7 of 9 and the sweep assertion fires.
-     - pass: both revisions (commit 1c5a07f)
+     - pass: both revisions (commit 7e57843)
    * - DR-76
      - The same cause in the ordering engine's queue: a command whose wait
        holds the commands behind it. In DR-75's case with the paused
@@ -1143,7 +1143,7 @@ runs them in the four-state simulator.
        ``slow_fragment_evicted`` (0x16 with the other context freed before
        the slow fragment's end); ``make model``, ``fragments``, with the
        parked command
-     - pass: both revisions (commit 1c5a07f)
+     - pass: both revisions (commit 7e57843)
    * - DR-77
      - Tick period 4,096, timeout 1. Four datagrams of one 128-byte
        fragment each (offset 0, MF 1) in four high sets of slice 1 from
@@ -1170,4 +1170,4 @@ runs them in the four-state simulator.
        cycles after the hold starts, with egress held. At commit 999365f
        with the case, 0x13 reads 0 of 4 in one repetition, with the walk of
        set 29 held at the ordering engine's start and the scanner at set 29.
-     - pass: both revisions (commit 1c5a07f)
+     - pass: both revisions (commit 7e57843)
