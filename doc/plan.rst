@@ -380,7 +380,12 @@ Outline
 
 The outline is a 3:2 rectangle, wider than high, at 52% utilization.
 Utilization counts standard cells after the scan swap, taps and macros over
-the core area. The flow sizes the outline from the synthesized netlist.
+the core area. The rule below sized the outline from the synthesized
+netlist up to RTL freeze. The outline is now frozen at 226.368 x 150.66 um
+(34,105 um2, within the specification's 34,110 um2), and the flow sets it
+from the slice's setup. The flow still prints the outline that the rule
+gives for the netlist at hand, and later RTL changes raise the
+utilization inside the frozen outline.
 
 * Core area = (cell area + 9,129.1 um2 + tap area) / 0.52, with one tap per
   25 um of every row, settled in a few rounds since the taps follow the
@@ -405,6 +410,10 @@ the core area. The flow sizes the outline from the synthesized netlist.
      - 226.368 x 150.66
      - 51.6%
      - the flow's floorplan run of the slice, RTL of commit ba82249
+   * - 8,472 um2 after the scan swap
+     - 226.368 x 150.66 (frozen)
+     - 52.0%
+     - layout L14, RTL of commit 87050fa
 
 The earlier estimates of 3,400 um2 (architecture) and 5,600 um2 (flop
 census) gave outlines of about 190 x 127 um and 206 x 137 um; the
