@@ -73,6 +73,11 @@ eco-layout: eco-changes
 	@for file in $(ECO_START)/6_final.odb $(ECO_START)/6_final.def $(ECO_START)/synth/synth.v; do \
 	    test -f $$file || { echo "eco-layout: $$file is missing; build the base slice first"; exit 1; }; \
 	done
+	@# A stage that fails must leave no earlier ECO database behind, since the later steps only
+	@# test that their inputs exist
+	@rm -rf $(ECO_SLICE)/6_final.odb $(ECO_SLICE)/6_final.def $(ECO_SLICE)/6_final.v $(ECO_SLICE)/6_final.proof.v \
+	    $(ECO_SLICE)/6_final.gds $(ECO_SLICE)/abstract $(ECO_SLICE)/netlist_proof $(ECO_SLICE)/reports/eco.rpt \
+	    $(ECO_OUT)/kells_fra/6_final.gds
 	@mkdir -p $(ECO_SLICE)/reports
 	@echo "layout: $(ECO_SLICE)/6_final.odb"
 	@$(layout_env) FLOW_OUT=$(ECO_SLICE) FLOW_BLOCK_DIR=flow/kells_slice FLOW_SDC=constraints/kells_slice_func.sdc \

@@ -670,8 +670,14 @@ proc popcount {value} {
 }
 
 proc index_partners {} {
-    global old_value partner pattern_bits
+    global old_value old_cut partner pattern_bits
     array unset partner
+    # Every cut point of the layout (register and macro outputs) is a candidate too, not only the
+    # nets of the changed sinks' old cones: a changed function can read a register that its old
+    # cone did not
+    foreach net [array names old_cut] {
+        net_value old $net
+    }
     foreach net [array names old_value] {
         set value [signature $old_value($net)]
         set ones [popcount $value]
