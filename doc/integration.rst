@@ -488,10 +488,22 @@ Known limits and listed misses
        as don't care
      - CI's equivalence step
    * - cells against the estimate (DR-29)
-     - 406,951 cells as placed (6 x 56,893 + 65,593) against about
+     - 399,974 cells as placed (6 x 56,210 + 62,714) against about
        225,000; the slice about 2.2 times its estimate of 26,000, the
-       top's own logic about 3.9 times its 17,000
-     - M4
+       top's own logic about 3.7 times its 17,000
+     - M10
+   * - last-fragment latency (DR-80 to DR-85)
+     - 40 cycles worst over every legal shape against 18; 18 for the
+       budget's shapes and two-piece datagrams in offset order; pieces
+       after the third are reached by a walk from the head, a head in no
+       copy is read from the banks, a walk that does not stop ahead
+       finishes after its pool writes (*KELLS-FRA specification and
+       plan*, section "Latency budget")
+     - M10; R46
+   * - final slice utilization
+     - 55.20 % against the project's band of 52 % +- 3 points; 52.00 %
+       at the floorplan, in the outline frozen at 226.368 x 150.66 um
+     - M10
    * - SRAM macros
      - 42 at six slices, against 56 at eight
      - M4
@@ -513,28 +525,31 @@ Known limits and listed misses
        and 25 fail new cases in the ``orders`` and ``random`` runs.
        M9's draws left top 0 and ``eco`` top 0, 22, 91 and 102: 0 and
        102 fail the ``orders`` and ``eco_orders`` runs when made by hand.
+       M10's draws left slice 19, 92 and 106 and top 0, all in logic of
+       R45's mends (the completion hold, the parked command, the short
+       mark, the record of the fragment in write).
        ``eco`` top 22 holds ``tail_short`` at 1 wherever the writer
        takes no body beat; the reader uses it only in a fragment's tail
        cycle, where both values agree, and through ``sn_fill_ok`` while
        a frame is open, where ``in_frame`` masks it; read, not proved
-     - M6, M9; R35, R38, R41, R42
+     - M6, M9, M10; R35, R38, R41, R42
    * - top setup and hold
-     - setup +40.7 ps at SS, hold +12.5 ps at FF (``base``); the flow's own
-       final report gives +33.1 ps and +12.5 ps
-     - M4; R25
+     - setup +47.2 ps at SS, hold +12.3 ps at FF (``base``); the flow's own
+       final report gives +45.0 ps and +12.6 ps
+     - M10
    * - IR shares
      - the split was set after measurement, 0.6 % slice and 2.4 % top
-       (DR-32); top 2.398 %, slice 0.42 %
-     - M4
+       (DR-32); top 1.750 %, slice 0.320 %
+     - M10
    * - egress chained grant (DR-56)
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,
        section "Egress protocol")
      - ``review``, order checked, commit af052bf
    * - the top's stage global route
-     - 900 gcell edges over the reduced capacity, all with free tracks;
+     - 229 gcell edges over the reduced capacity (by 1 to 4 tracks);
        detailed routing ends with 0 violations
-     - R25
+     - L14
 
 Estimates from the SRAMs' typical view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

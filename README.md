@@ -174,9 +174,9 @@ changed in the cone of an output register (which must give NOT-EQUIVALENT), the 
 placement, the top's floorplan check, and the early sign-off of both levels.
 `make signoff` rebuilds both levels and the ECO from this checkout to GDS and
 runs the sign-off command on each level of both revisions and the project's own
-checks (outside CI, about three hours). `make release` took 166 min in M5.
+checks (outside CI; the base levels' runs and own checks took about 110 min in M10, the ECO steps about 100 min in M10E). `make release` took 166 min in M5.
 `make model` runs the Murphi models (outside CI).
-`make bench-misses` runs the block run `latency_multi` (every latency shape, per slice position) and the slice's bypass-rate run of short frames, and fails while either fails (it passes on this commit's RTL); `make step-check` checks that the slice's done counters step by one in both revisions (both outside CI).
+`make bench-misses` runs the block run `latency_multi` (every latency shape class and a random sweep of legal shapes, per slice position) and the slice's bypass-rate run of short frames, and fails while either fails (it fails on this commit's RTL, on the latency); `make step-check` checks that the slice's done counters step by one in both revisions (both outside CI).
 `make handoff` writes the hand-off views of both levels in both revisions from the built stages; after `make signoff` it adds only the views (*KELLS-FRA integration notes*, section "Hand-off views").
 `make release` runs `make signoff` with `--release` on each of its four sign-off runs, then `make handoff`, whose manifest then needs each covering run to have passed at release. A release run compares its figures with runs/signoff.csv; sign-off refuses `--record` with `--release`, so a change that moves the figures is recorded first by `make signoff SIGNOFF_RUN_FLAGS=--record`.
 
