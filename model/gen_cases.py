@@ -2964,6 +2964,110 @@ def short_end_case(harness, rng):
     counters()
 
 
+# short_word_case: idle cycles before a cut frame's last beat, so that the reader has read
+# every earlier word and waits for the writer at the word that the last beat completes
+SHORT_WORD_GAP = 24
+
+
+def short_word_case(harness, rng):
+    """Short frames whose last beat completes a word with bytes past the frame's end, from a
+    reset with the egress port ready. The payload starts 2 bytes into a beat at IHL 5 and 10
+    bytes in at IHL 15; a last beat that holds fewer bytes than that completes a word whose
+    top bytes the frame never brought. SHORT_WORD_GAP idle cycles come before each last
+    beat, so that the reader, which follows the writer, waits at that word: the word must
+    not be read in the cycle that the writer makes it, and the chain's short mark, up from
+    the next cycle, cuts the frame before it (KELLS-FRA interface, section "Output frames").
+    Bypass frames at IHL 5 with 1 byte in the last beat (frames of 81 and 209 bytes), at
+    IHL 15 with 1, 5 and 9 bytes (frames of 129, 165 and 217 bytes), and a last fragment
+    [256,556) at IHL 5, in order after [0,256), cut to a last beat of 1 byte (frame of
+    209 bytes). Each expected frame ends at the last inner byte received; a byte past it
+    fails the bench. Register 0x11 is not read, as in short_end_case."""
+    harness.prologue()
+    keys = harness.keys
+    options = bytes([0x01] * 40)
+    for length, frame_options in ((81, b""), (209, b""), (129, options), (165, options), (217, options)):
+        protocol, data = tunnel_datagram(rng, "vxlan", 300)
+        datagram = keys.next(protocol, data, apart=False)
+        whole = datagram.frame(0, data, 0, options=frame_options)
+        last_beat = (length - 1) // 16
+        harness.send_cut(length % 4, whole[:length], whole, gaps={last_beat: SHORT_WORD_GAP})
+        harness.sync()
+    protocol, data = sized_datagram(rng, "vxlan", 556)
+    datagram = keys.next(protocol, data, apart=False)
+    pieces = cut(data, [256])
+    harness.send(3, datagram.frame(*pieces[0]))
+    whole = datagram.frame(*pieces[1])
+    harness.send_cut(3, whole[:209], whole, gaps={13: SHORT_WORD_GAP})
+    harness.sync()
+    for register in (km.REG_ACCEPTED, km.REG_DROPS, km.REG_BYPASS, km.REG_REFUSED):
+        harness.script.ring_read(SLICE_STATION, register, harness.model.counters[register])
+    harness.script.ring_read(SLICE_STATION, km.REG_FREE, harness.model.status_word(), mask=0x01FF01FF)
+    harness.script.rsync()
+
+
+# walks_under_egress_hold: repetitions of the case, each with other keys, sizes and orders
+HOLD_REPEATS_SLICE = 2
+
+
+def walks_under_egress_hold(harness, rng):
+    """Walks that find no room in the job queue while egress holds the slice's frames,
+    from a core reset, tick period 4,096, timeout 1 (the slice bench's form of the block
+    bench's evictions_under_egress_hold). Four datagrams of one 128-byte fragment each,
+    offset 0 with MF set, in sets 200 to 245, 15 apart, stamped in tick 0. In tick 1, with
+    egress port 0 stalled, port 0 sends sixteen pieces of work, each to a set of its own
+    from set 8, 3 apart: every third a bypass frame of 150 to 400 inner bytes, the others
+    datagrams of four fragments in random order (the first ends 8 bytes past the tunnel
+    header, then 64, 64 and the rest, 150 to 450 inner bytes). The job queue fills, and
+    the walk completions found then wait in the ordering engine's completion hold of four
+    entries. The sweep of tick 2 evicts the four; register 0x13 is read HOLD_READ cycles
+    after the hold starts, with egress still held. Once egress is ready every frame
+    leaves, in any order, and the counters and register 0x16 (every block and descriptor
+    free) are read. Register 0x11 is not read, as in short_end_case: the run's earlier
+    cases send cut frames. The case runs HOLD_REPEATS_SLICE times."""
+    script = harness.script
+    for _ in range(HOLD_REPEATS_SLICE):
+        harness.reset(cycles=SLICE_RING_RESET_CYCLES)
+        keys = harness.keys
+        script.wait(SERVE_AFTER_RESET)
+        harness.configure_timeout(1)
+        evicted = []
+        for index in range(4):
+            set_index = 200 + 15 * index
+            protocol, data = sized_datagram(rng, "vxlan", 400)
+            datagram = keys.next(protocol, data, set_index=set_index, apart=False)
+            harness.send(1 + index % 3, datagram.frame(*cut(data, [128])[0]), set_index=set_index)
+            evicted.append((datagram, set_index))
+        script.drain()
+        script.wait(HOLD_START)
+        script.ready(0x1, STALLED)
+        for index in range(16):
+            set_index = 8 + 3 * index
+            inner = rng.randrange(150, 451) if index % 3 != 2 else rng.randrange(150, 401)
+            protocol, data = tunnel_datagram(rng, "vxlan", inner)
+            datagram = keys.next(protocol, data, set_index=set_index, apart=False)
+            # the order of frames of different datagrams is free (KELLS-FRA interface,
+            # section "Output frames")
+            if index % 3 == 2:
+                harness.send(0, datagram.frame(0, data, 0), set_index=set_index, ordered=False)
+                continue
+            pieces = cut(data, [24, 64, 64])
+            order = list(range(4))
+            rng.shuffle(order)
+            for piece in order:
+                harness.send(0, datagram.frame(*pieces[piece]), set_index=set_index, ordered=False)
+        script.wait(HOLD_READ)
+        for datagram, set_index in evicted:
+            harness.model.expire_key(datagram.key, set_index)
+        script.ring_read(SLICE_STATION, km.REG_TIMEOUTS, harness.model.counters[km.REG_TIMEOUTS])
+        script.rsync()
+        script.ready(0x1, READY)
+        harness.sync()
+        for register in (km.REG_ACCEPTED, km.REG_DROPS, km.REG_TIMEOUTS, km.REG_BYPASS, km.REG_REFUSED):
+            script.ring_read(SLICE_STATION, register, harness.model.counters[register])
+        script.ring_read(SLICE_STATION, km.REG_FREE, 0x01000100, mask=0x01FF01FF)
+        script.rsync()
+
+
 def bypass_rate_case(harness, rng):
     script = harness.script
     harness.prologue()
@@ -3736,8 +3840,80 @@ def slice_evict(rng):
     # writer at a block's last word, after 6 and after 10 beats taken
     for pause_after in (6, 10):
         evict_beside_paused_bypass(harness, rng, pause_after)
+    # evictions beside a paused fragment: its own datagram's eviction, or its set-full
+    # drop, waits for it with the other evictions behind it
+    for set_full in (False, True):
+        evict_beside_paused_fragment(harness, rng, set_full)
     harness.finish()
     return script
+
+
+# evict_beside_paused_fragment: set of the paused fragment, the lowest, so that its
+# datagram's eviction is the first of the sweep; first of the eight other sets, 17 apart
+PAUSED_SET = 1
+PAUSED_OTHERS = 100
+
+
+def evict_beside_paused_fragment(harness, rng, set_full):
+    """Evictions in a sweep while another datagram's fragment pauses at ingress, from a
+    core reset, tick period 4,096, timeout 1 (the slice bench's form of the block bench's
+    evictions_beside_paused_fragment). Eight datagrams of one fragment each, [0,512) with
+    MF set, in sets 100 to 219, 17 apart, stamped in tick 0. Then a fragment of another
+    datagram to set 1, offset 0, MF set, 1,008 payload bytes, with tvalid low for
+    PAUSE_GAP_SHORT cycles after its sixth beat; its header has passed the context
+    pipeline before the pause. The sweep of tick 2 evicts its datagram first, and that
+    eviction waits for the paused fragment with the eight others behind it: the ordering
+    engine parks it, runs the eight, and runs it once the writer has finished the
+    fragment (KELLS-FRA interface, section "Timeout"). At PAUSE_READ cycles after the
+    fragment's start, before the pause ends, register 0x13 counts nine timeouts and
+    register 0x16 shows the eight freed and the paused datagram's blocks and descriptor
+    held. After the fragment's end every block and descriptor is free.
+    set_full: two more datagrams fill both ways of set 1 first, so the paused fragment is
+    dropped at its header and its drop command waits for it, parked, with the ten
+    evictions of the sweep behind it; 0x13 counts ten, and the fragment's blocks and
+    descriptor stay held until its end."""
+    script = harness.script
+    harness.reset(cycles=SLICE_RING_RESET_CYCLES)
+    keys = harness.keys
+    script.wait(SERVE_AFTER_RESET)
+    harness.configure_timeout(1)
+    evicted = []
+    if set_full:
+        for index in range(2):
+            protocol, data = sized_datagram(rng, "vxlan", 600)
+            datagram = keys.next(protocol, data, set_index=PAUSED_SET, apart=False)
+            harness.send(1 + index, datagram.frame(*cut(data, [256])[0]), set_index=PAUSED_SET)
+            evicted.append((datagram, PAUSED_SET))
+    for index in range(8):
+        set_index = PAUSED_OTHERS + 17 * index
+        protocol, data = sized_datagram(rng, "vxlan", 900)
+        datagram = keys.next(protocol, data, set_index=set_index, apart=False)
+        harness.send(1 + index % 3, datagram.frame(*cut(data, [512])[0]), set_index=set_index)
+        evicted.append((datagram, set_index))
+    script.drain()
+    protocol, data = sized_datagram(rng, "vxlan", 1600)
+    paused = keys.next(protocol, data, set_index=PAUSED_SET, apart=False)
+    harness.send(0, paused.frame(*cut(data, [1008])[0]), set_index=PAUSED_SET,
+                 gaps={6: PAUSE_GAP_SHORT})
+    script.wait(PAUSE_READ)
+    for datagram, set_index in evicted:
+        harness.model.expire_key(datagram.key, set_index)
+    timeouts = harness.model.counters[km.REG_TIMEOUTS]
+    if not set_full:
+        # the paused fragment's datagram is counted at its eviction; its blocks and
+        # descriptor stay held until the fragment's end
+        timeouts += 1
+    script.ring_read(SLICE_STATION, km.REG_TIMEOUTS, timeouts)
+    # the model releases a dropped fragment's blocks and descriptor at its sync below,
+    # after the fragment's end; until then the slice holds them too
+    script.ring_read(SLICE_STATION, km.REG_FREE, harness.model.status_word(), mask=0x01FF01FF)
+    script.rsync()
+    harness.sync()
+    if not set_full:
+        harness.model.expire_key(paused.key, PAUSED_SET)
+    harness.counters()
+    script.ring_read(SLICE_STATION, km.REG_FREE, 0x01000100, mask=0x01FF01FF)
+    script.rsync()
 
 
 # tvalid low inside the bypass frame, longer than the eviction bound and the register read
@@ -4752,11 +4928,13 @@ def slice_block_limits(rng):
     """Cases at the slice's limits, each from a reset: bypass frames at one beat a cycle,
     a fragment and a bypass frame of 16,384 bytes, in-order completions that wait while
     128 or more commands finish, datagrams discarded on completion, frames that end
-    inside their IPv4 options, and short frames that the reader meets while the writer
-    still takes them."""
+    inside their IPv4 options, short frames that the reader meets while the writer
+    still takes them or whose last beat completes a word with bytes past their end, and
+    walks that find no room in the job queue under an egress hold."""
     harness = SliceHarness(rng)
+    # cases added later come last, so that the earlier cases keep their random draws
     for case in (bypass_rate_case, max_length_case, prior_wait_case, discard_held_case,
-                 options_cut_case, short_end_case):
+                 options_cut_case, short_end_case, short_word_case, walks_under_egress_hold):
         case(harness, rng)
     harness.script.end()
     return harness.script
