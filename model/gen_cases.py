@@ -1885,6 +1885,9 @@ def fra_timeout(rng):
     evictions_beside_paused_fragment(harness, rng, timeout, set_full=True, pause=PAUSE_GAP_SHORT)
     for _ in range(HOLD_REPEATS):
         evictions_under_egress_hold(harness, rng, timeout)
+    # added after the others, so that the cases above keep their random draws
+    for leads in OWN_EVICTION_ROUNDS:
+        own_evictions_in_write(harness, rng, timeout, leads)
     script.end()
     return script
 
@@ -1995,6 +1998,80 @@ def evictions_beside_paused_fragment(harness, rng, timeout, slice_index=1, pause
     harness.sync()
     if not set_full:
         slice_model.expire_key(paused.key, paused_set)
+    harness.counters(full=True, top=False)
+
+
+# own_evictions_in_write: rounds of slices, each slice with the writer's wr_done_seq at
+# its paused fragment's header (the fragment's seq less 1; seq 0 is the first fragment
+# after a reset). Every slice is in one round; bit 3 of wr_done_seq is set in every
+# entry, and bits 0 to 2 take six patterns. The second round pauses two ports only, so
+# that the run's commands fit the bench's command memory (one command per idle cycle).
+OWN_EVICTION_ROUNDS = (
+    {1: 8, 0: 15, 2: 10, 3: 13},
+    {4: 11, 5: 14},
+)
+# own_evictions_in_write: set of each paused fragment, the lowest, so that its datagram's
+# eviction is the first of its slice's sweep; first set of the others, and their spacing
+OWN_PAUSED_SET = 1
+OWN_OTHERS_SET = 100
+OWN_OTHERS_STEP = 9
+
+
+def own_evictions_in_write(harness, rng, timeout, leads):
+    """A datagram's own eviction while its fragment pauses at ingress, in up to four
+    slices at once, timed from a reset, with the seq alignment set per slice.
+
+    leads maps a slice to the writer's wr_done_seq at its paused fragment's header. Each
+    slice first takes wr_done_seq + 1 datagrams of one 128-byte fragment each, offset 0
+    with MF set, in sets 100, 109 and up, stamped in tick 0, sent from ports 0 to 3 in
+    turn; they are written in full before the paused fragment's header. Then port i
+    sends the paused fragment of the round's i-th slice: a fragment of a datagram of its
+    own, offset 0 with MF set, 1,008 payload bytes, to set 1, with tvalid low for
+    PAUSE_GAP_SHORT cycles after its sixth beat. Its header passes update before the pause
+    (seq wr_done_seq + 1), so the context unit's record of the fragment in write names
+    its set and way, and its datagram is stamped in tick 0. The sweep of tick 2 evicts it
+    first; that eviction waits for the paused fragment, parked, and the others' evictions
+    go past it. At PAUSE_READ cycles after the paused fragments start, before the pauses
+    end, each slice's 0x13 counts all its datagrams and its 0x16 shows the others freed
+    and the paused datagram's blocks and descriptor held. After the fragments' ends every
+    block and descriptor is free. An eviction that did not wait would free the paused
+    datagram's list while the writer still writes its fragment."""
+    script = harness.script
+    keys = harness.keys
+    harness.sync()
+    harness.reset()
+    harness.configure_timeout(timeout)
+    slices = list(leads)
+    evicted = {slice_index: [] for slice_index in slices}
+    port = 0
+    for slice_index in slices:
+        for index in range(leads[slice_index] + 1):
+            set_index = OWN_OTHERS_SET + OWN_OTHERS_STEP * index
+            protocol, data = sized_datagram(rng, "vxlan", 400)
+            datagram = keys.next(protocol, data, slice_index=slice_index, set_index=set_index)
+            harness.send(port, datagram.frame(*cut(data, [128])[0]))
+            evicted[slice_index].append((datagram, set_index))
+            port = (port + 1) % 4
+    script.drain()
+    paused = {}
+    for port, slice_index in enumerate(slices):
+        protocol, data = sized_datagram(rng, "vxlan", 1600)
+        datagram = keys.next(protocol, data, slice_index=slice_index, set_index=OWN_PAUSED_SET)
+        harness.send(port, datagram.frame(*cut(data, [1008])[0]), gaps={6: PAUSE_GAP_SHORT})
+        paused[slice_index] = datagram
+    script.wait(PAUSE_READ)
+    for slice_index in slices:
+        slice_model = harness.model.slices[slice_index]
+        for datagram, set_index in evicted[slice_index]:
+            slice_model.expire_key(datagram.key, set_index)
+        # the paused fragment's datagram is counted at its eviction; its blocks and
+        # descriptor stay held until the fragment's end
+        script.ring_read(slice_model.station, km.REG_TIMEOUTS, slice_model.counters[km.REG_TIMEOUTS] + 1)
+        script.ring_read(slice_model.station, km.REG_FREE, slice_model.status_word(), mask=0x01FF01FF)
+    script.rsync()
+    harness.sync()
+    for slice_index in slices:
+        harness.model.slices[slice_index].expire_key(paused[slice_index].key, OWN_PAUSED_SET)
     harness.counters(full=True, top=False)
 
 
