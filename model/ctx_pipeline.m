@@ -1,13 +1,17 @@
 -- Context pipeline, one rule firing per clock cycle
 --
 -- Left out to stay under five minutes: entry fields other than valid, key and
--- a 1-bit write version; the walk itself (its result rises 2 to 5 cycles after
+-- a 1-bit write version; the walk itself (its result rises 2 to 4 cycles after
 -- the walk starts); the post-reset clearing; set-full refusal; the reader-queue
 -- and command-queue stalls and the stall while a walk completion is held; the
 -- scanner's wait for its eviction command; the fragment-in-write record.
 -- Two sets, two ways, two keys per set, two queue slots (the RTL has four) and
--- the RTL's four walk places, of which two sets use two. model.mk also runs
--- three queue slots with walks of 0 or 1 cycles, and one walk place.
+-- the RTL's four walk places. Two sets start at most two walks; a header read
+-- on its set's walk result while a walk of the other set is open opens a
+-- third. This size does not count the oldest slot's wait. model.mk also runs
+-- three queue slots with walks of 0 or 1 cycles; one walk place with results
+-- 2 to 5 cycles after the start; and results 2 to 5 cycles after the start
+-- with the wait count, on the valid bits alone (VALUE_CHECKS false).
 -- The write version is 1 bit, so a stale read exactly two writes old is missed.
 -- A header of a pending set issues in the cycle at whose end the oldest
 -- walk, of its set, offers a result that completes no datagram, or while
@@ -15,7 +19,8 @@
 -- written before the header's write-back. The header then leaves the queue
 -- up to 3 cycles before the wait for the result write would let it go, and
 -- the slot behind it is the oldest from then on, while the result writes of
--- the walks that slot waits for come no sooner: an oldest slot can wait 18
+-- the walks that slot waits for come no sooner: with results up to 5 cycles
+-- after the walk start (ctx_pipeline_wait) an oldest slot can wait 18
 -- cycles, against 15 with the wait for the result write (FORWARD_RESULT
 -- false).
 
@@ -28,8 +33,18 @@ const
   HEADER_SPACING: 4;
   ARRIVAL_SPACING: 3;
   RESULT_EARLIEST: 2;
-  RESULT_LIMIT: 5;
+  RESULT_LIMIT: 4;
   WAIT_LIMIT: 19;
+
+  -- Checks that a size makes. Keys and versions steer no rule: they feed
+  -- only the value checks, and the valid bits alone decide each cycle's
+  -- inputs and issue. VALUE_CHECKS false holds keys and versions at 0 and
+  -- leaves the key check out (the valid bits are still checked); the
+  -- pipeline's cycles are those of the full model. WAIT_CHECK counts the
+  -- oldest slot's wait against WAIT_LIMIT; the count multiplies the state
+  -- space, so each size counts it only where model.mk sets it.
+  VALUE_CHECKS: true;
+  WAIT_CHECK: false;
 
   -- Rules the contracts leave open (Context protocol models, Rules the models needed); false is the text as written
   SCAN_KEEPS_WRITTEN_WAY: true;
@@ -128,6 +143,9 @@ end;
 
 function Next(v: Version): Version;
 begin
+  if !VALUE_CHECKS then
+    return 0;
+  endif;
   return 1 - v;
 end;
 
@@ -274,6 +292,9 @@ end;
 function NewKey(data: Row): Key;
 var used: boolean;
 begin
+  if !VALUE_CHECKS then
+    return 0;
+  endif;
   for k: Key do
     used := false;
     for v: Way do
@@ -427,6 +448,10 @@ begin
       walks[walk_count].started := false;
       walks[walk_count].forwarded := false;
       walk_count := walk_count + 1;
+      -- reached only with three walk places or more: a header read on its
+      -- set's walk result while a walk of the other set is open opens a
+      -- third walk
+      cover "third walk opened" !FORWARD_RESULT | WALK_SLOTS < 3 | walk_count = 3;
     endif;
   endif;
 
@@ -585,7 +610,7 @@ begin
   endif;
 
   -- the oldest header in the queue
-  if queue_count > 0 & !(header_read & pick = 0) then
+  if WAIT_CHECK & queue_count > 0 & !(header_read & pick = 0) then
     assert oldest_wait < WAIT_LIMIT "header waits as the oldest in the queue";
     oldest_wait := oldest_wait + 1;
   endif;
@@ -610,7 +635,7 @@ end;
 
 -- no context is held twice
 invariant "key valid in both ways of a set"
-  forall s: Set do
+  !VALUE_CHECKS | forall s: Set do
     !(macro[s][0].valid & macro[s][1].valid & macro[s][0].key = macro[s][1].key)
     & !(shadow[s][0].valid & shadow[s][1].valid & shadow[s][0].key = shadow[s][1].key)
   endforall;

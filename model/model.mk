@@ -4,11 +4,15 @@ MODEL_DIR := model
 MODEL_BUILD := build/model
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT := 300
-MODEL_NAMES := fragments ctx_pipeline ctx_pipeline_queue ctx_pipeline_limit
+MODEL_NAMES := fragments ctx_pipeline ctx_pipeline_queue ctx_pipeline_limit ctx_pipeline_wait
 
-# further sizes of the pipeline model, as constant=value
-MODEL_SIZES_ctx_pipeline_queue := QUEUE_SLOTS=3 RESULT_EARLIEST=0 RESULT_LIMIT=1
-MODEL_SIZES_ctx_pipeline_limit := WALK_SLOTS=1
+# further sizes of the pipeline model, as constant=value; ctx_pipeline itself
+# has results 2 to 4 cycles after the walk start and no wait count, and
+# ctx_pipeline_wait counts the wait with results up to 5 cycles on the valid
+# bits alone, which is what keeps each size within the time limit
+MODEL_SIZES_ctx_pipeline_queue := QUEUE_SLOTS=3 RESULT_EARLIEST=0 RESULT_LIMIT=1 WAIT_CHECK=true
+MODEL_SIZES_ctx_pipeline_limit := WALK_SLOTS=1 RESULT_LIMIT=5 WAIT_CHECK=true
+MODEL_SIZES_ctx_pipeline_wait := VALUE_CHECKS=false WAIT_CHECK=true RESULT_LIMIT=5
 
 # switches that turn a model back to the contract text as written; each run must fail
 MODEL_MUTANTS := \
@@ -33,7 +37,7 @@ $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.m
 	cc -O2 -mcx16 -o $@ $@.c -lpthread
 
 # a size whose constant is not found fails
-.SECONDARY: $(MODEL_BUILD)/ctx_pipeline_queue.m $(MODEL_BUILD)/ctx_pipeline_limit.m
+.SECONDARY: $(MODEL_BUILD)/ctx_pipeline_queue.m $(MODEL_BUILD)/ctx_pipeline_limit.m $(MODEL_BUILD)/ctx_pipeline_wait.m
 $(MODEL_BUILD)/ctx_pipeline_%.m: $(MODEL_DIR)/ctx_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
 	@cp $< $@
