@@ -448,10 +448,11 @@ begin
       walks[walk_count].started := false;
       walks[walk_count].forwarded := false;
       walk_count := walk_count + 1;
-      -- reached only with three walk places or more: a header read on its
-      -- set's walk result while a walk of the other set is open opens a
-      -- third walk
-      cover "third walk opened" !FORWARD_RESULT | WALK_SLOTS < 3 | walk_count = 3;
+      -- reached only with three walk places or more and results 2 cycles or
+      -- more after the walk start: a header read on its set's walk result
+      -- while a walk of the other set is open opens a third walk; with
+      -- results of 0 or 1 cycles the 3-slot size does not reach it
+      cover "third walk opened" !FORWARD_RESULT | WALK_SLOTS < 3 | RESULT_LIMIT < 2 | walk_count = 3;
     endif;
   endif;
 
