@@ -1454,16 +1454,25 @@ write. Results come back in walk order across sets.
 The models leave out short frames, bypass frames, set-full refusal, the
 16,384 B limit, timestamps, the ring and egress. The message model checks
 stuck states only; its liveness form (every state can reach the drain) did
-not finish in 300 s and is not run. The pipeline model runs 2 sets and 2
-of the RTL's 4 queue slots, with walk results 2 to 5 cycles after the walk
-starts; a second size has 3 slots and results 0 or 1 cycles after the
-start. Two sets open at most two of the RTL's 4 walks. A third size with
-one walk place shows a header held for the walk limit; 2 places held full
-need 3 sets, and that size did not finish in 300 s. The three sizes
-checked 9,005,048, 3,503,544 and 1,616,728 states in 258 s, 96 s and 43 s
-with no error found, 4 threads, with the forwarded walk result read as it
-rises and while it is offered
-(*Context protocol models*, section "Results"). The pipeline model leaves out the reader-queue and
+not finish in 300 s and is not run. The pipeline model runs 2 sets at
+four sizes. The first has 2 of the RTL's 4 queue slots, its 4 walk places
+and walk results 2 to 4 cycles after the walk starts, and does not count
+the oldest slot's wait. A second has 3 slots and results 0 or 1 cycles
+after the start. A third has one walk place and results 2 to 5 cycles,
+and shows a header held for the walk limit; 2 places held full need 3
+sets, and that size did not finish in 300 s. The second and third count
+the wait. A fourth has results 2 to 5 cycles and counts the wait on the
+entries' valid bits alone, since keys and versions steer no rule of the
+model. Two sets start at most two walks; a header read on its set's walk
+result while a walk of the other set is open opens a third. No size
+checks keys and versions with two walk places or more and results 5
+cycles after the walk start. The four sizes checked 2,631,032, 3,503,544,
+1,616,728 and 562,817 states in 70 s, 86 s, 38 s and 14 s with no error
+found, 4 threads, with the forwarded walk result read as it rises and
+while it is offered. With results up to 5 cycles after the walk start an
+oldest slot waits up to 18 cycles, and up to 15 without the forwarded
+result (*Context protocol models*, section "Results"). The pipeline model
+leaves out the reader-queue and
 command-queue stalls of header issue, the scanner's sweep order and the
 completion order to the reader. The counterexample traces have no slice
 bench case of their own yet (DR-30).
