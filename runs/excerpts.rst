@@ -563,6 +563,48 @@ answer (exit 2; log line in *Tool log excerpts*, section "M5"). The end of
     handoff manifest: signoff/kells_slice.toml: build/signoff/kells_slice/report.json: PASS, release
     handoff manifest: signoff/kells_slice_eco.toml: build/signoff/kells_slice_eco/report.json: PASS, release
 
+M10 and M10E: make signoff on L14 (commits e1cf1e5 and 08b78f8)
+----------------------------------------------------------------
+
+Verdicts::
+
+    SIGNOFF PASS kells_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN kells_fra (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS kells_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN kells_fra_eco (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+    utilization: FAIL final 55.20 %, target 52 % +- 3 points
+    eco: no layout net carries the output QN of u_order.g_hold[2].word[0]$_DFF_P_ (DFFHQNx1_ASAP7_75t_L)   (M10, before 08b78f8)
+
+The top's open goal::
+
+    OPEN  goals        2 of 3 items passed
+            fail bench_max_last_fragment_latency_cycles: 38 (at most 18) [open: 40 cycles worst over every legal shape ...]
+
+Worst paths::
+
+    kells_slice     setup/func/SS 0.067675 ns, in_keep[15]$_DFF_P_/QN to u_bufwr.free_cur[2]$_DFFE_PP_/D
+    kells_slice     hold/func/FF  0.011364 ns, ring_in[7] to u_ring.write_bytes[23]$_DFFE_PP_/D
+    kells_fra       setup/func/SS 0.047171 ns, u_top_regs.seed[14]$_DFFE_PP_/QN to u_parser3.crc_partial[5]$_DFF_P_/D
+    kells_fra       hold/func/FF  0.012302 ns, u_parser3.skid[73]$_DFFE_PP_/QN to u_parser3.skid[75]$_DFFE_PP_/SI
+    kells_slice_eco setup/func/SS 0.067229 ns, d_meta[51] to in_meta[51]$_DFF_P_/D
+
+IR drop and mutants::
+
+    kells_slice drop/VDD 0.32043 % (at most 3), 2.24 mV at clkbuf_leaf_5__15394_ (142.668, 65.07)
+    kells_fra   drop/VDD 1.7504 % (at most 3), 12.3 mV at clkbuf_leaf_0__11435_ (2.97, 178.47)
+    kells_slice     29 of 30 caught, 18 of 20; survivors 19, 92, 106
+    kells_fra       29 of 30 caught, 20 of 20; survivor 0
+    kells_slice_eco 29 of 30 caught, 18 of 20; survivors 19, 92, 106
+    kells_fra_eco   29 of 30 caught, 19 of 20; survivors 0, 91
+
+ECO frozen check of the slice::
+
+    placement 0 changes, clock_tree 0 changes, ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
+    cells_added 62 (at most 150), cells_moved 0 (at most 300)
+
+Global route of the top (L14): 229 gcell edges over the reduced capacity
+(congestion report markers); detailed routing ended with 0 violations.
+
 M9: make signoff on L10 (commit d7cdec3)
 -----------------------------------------
 

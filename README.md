@@ -8,7 +8,7 @@ port of the datagram's first fragment.
 The block is a dispatch top (`kells_fra`) over six identical hardened slices
 (`kells_slice`, seven SRAM macros each), in ASAP7 at 1.0 GHz.
 
-![Routed top with six slices, layout L13 (this commit's RTL)](runs/kells_fra_final.png)
+![Routed top with six slices, layout L14 (this commit's RTL)](runs/kells_fra_final.png)
 
 The congestion maps of the top's placement stand in runs/ (L8: `runs/kells_fra_congestion.png`; L5 to L7 in records R23 and R25).
 
@@ -17,104 +17,108 @@ The congestion maps of the top's placement stand in runs/ (L8: `runs/kells_fra_c
 This commit's RTL is release 1.0's design with these changes since:
 
 - the clock gates of the SRAM macros and of 330 seldom-written storage groups of the slice (*KELLS-FRA specification and plan*, section "Storage and macro clock gates");
-- the mends of eight design faults (runs/README.rst, R32): a 16,384-byte fragment that freed the slice's whole buffer, an empty last beat that left with a byte, an eviction that hung behind 128 refused fragments, the reader holding the next-block port while it waited, the last-fragment latency of up to 25 cycles, bypass frames at 0.81 beats a cycle, a ring read word cleared in reset, and the base revision's held blocks of a datagram discarded on completion;
-- the last-fragment latency and bypass-rate changes of design review DR-50 to DR-55 (R37): the kept chained egress request and the direct free of a bypass frame's chain, the reader's start-cycle read and push with the writer's second-piece record, completion by a walk ahead of its result write with walk pairs and the hint's egress port, a second offset-0 copy, a third-piece record and walk pairs started on a filling copy (all in M9);
-- the changes that close the last three latency shapes (R40, after M9): the walk's stop ahead, the header's issue on an offered walk result and a second-piece record from the stop ahead (DR-63), the paced pieces' start from the third-piece record (DR-67), and a third offset-0 copy (DR-50).
+- the mends of eight design faults (runs/README.rst, R32) and the last-fragment latency and bypass-rate changes of design review DR-50 to DR-55 and DR-63 to DR-67 (R37, R40);
+- the mends of four slice faults (R45): a cut frame's short mark at its last beat, ahead of any read of the word that beat completes (DR-70 to DR-72); the fetch's next-block request only once its word is written (DR-71); an eviction that waits only for its own datagram's fragment in write, and a parked eviction or set-full drop (DR-75); walks that start without job-queue room, with a 4-entry hold for their completions (DR-76, DR-77).
 
-Run M9, `make signoff SIGNOFF_RUN_FLAGS=--record` in the working checkout of commit d7cdec3, gave SIGNOFF PASS at the slice and the top of the base revision, and at the slice and the top of the ECO revision, and the project's own checks passed (flat timing, scan flush, idle power, SLVT share, utilization, four-state control). Its layout stages found their inputs unchanged and kept layout L10 (built from commit 5fdef62, whose RTL, constraints and flow files are d7cdec3's); the ECO stage and every sign-off step ran in M9.
-runs/signoff.csv holds its figures.
-The RTL of this commit is not in M9. Its layout L13 routes with 0 violations at both levels. On L13 the sign-off's `slack` and `electrical` checks pass at both levels (`signoff run --only slack,electrical`), and the project's flat timing, idle power, SLVT share and utilization checks pass. The slice's whole sign-off run on L13 fails its IR drop goal, 0.649 % against 0.6 % (R43). The top's other checks, the ECO stage and the ECO runs have not run on L13.
-CI (`make ci`) on a clean clone of commit 6ba7fce (this commit's RTL and benches; the `orders` case of R42 came later): 13 passed, 0 failed, 51 min beside M9.
+The slice's layout pads each input port buffer and keeps the frozen outline (R44).
+The last-fragment latency is now measured over every legal datagram shape (R46): it misses its target of 18 cycles, at 40 cycles worst.
+
+Run M10, `make signoff SIGNOFF_RUN_FLAGS=--record` in the working checkout of commit e1cf1e5 on layout L14, gave SIGNOFF PASS at the slice (28 checks) and SIGNOFF OPEN at the top (28 checks pass; `goals` fails on the latency, a listed miss).
+Its own checks passed, except the final slice utilization (55.20 % against the band of 52 % +- 3 points).
+Its ECO stage failed on L14 (a changed function read a register outside its old cone) and M10 was stopped there.
+The ECO steps then ran on the ECO stage's fix (commit 08b78f8), one after another in the same checkout with `--record` (M10E): the ECO stage added 62 cells and moved none, its netlist proof and both ECO proofs passed, the ECO slice gave SIGNOFF PASS (29 checks) and the ECO top SIGNOFF OPEN (28 checks pass; `goals` fails on the same latency miss).
+runs/signoff.csv holds M10's and M10E's figures.
+The bench cases of R47 and the pipeline model's cut came after M10 and M10E. CI (`make ci`) on a clean clone of commit 4d6fa2a (this commit's RTL, benches and flow): 13 passed, 0 failed, 48 min; its mutant checks catch 30 of 30 and 20 of 20 at the slice and at the top.
 Release 1.0 stays commit ab31e54 (run M5); no `make release` ran on later RTL.
 
 Runs named in the table (runs/README.rst keeps the run table and the records):
 
-- M9: `make signoff SIGNOFF_RUN_FLAGS=--record` in the working checkout of commit d7cdec3, on L10, 8 threads.
-- L10: both levels of commit 5fdef62 (the RTL of d7cdec3), 8 threads.
-- L13: both levels of commit 82bb839 (this commit's RTL), 8 threads; `signoff run --only slack,electrical` on each level and the project's own checks.
-- R40: the latency changes and their bench runs (`make bench-misses`, `make eco-benches`).
-- R43: `signoff run signoff/kells_slice.toml` on L13's slice (no `--record`).
+- M10: `make signoff SIGNOFF_RUN_FLAGS=--record` in the working checkout of commit e1cf1e5 (the RTL of 87050fa), 8 threads, up to the ECO stage.
+- M10E: the ECO steps of `make signoff` at commit 08b78f8, `make eco-layout` and then `eco-netlist-proof` to `eco-equivalence-mutant` with `SIGNOFF_RUN_FLAGS=--record`, in the same checkout and build.
+- L14: both levels of commit 87050fa, 8 threads (built ahead of M10, which kept them by content).
+- R46: the latency runs over every legal shape (`make bench-misses`, the listed `latency` run).
 
-| Target (specification) | Limit | Measured, M9 (L10) | L13 (this commit's RTL) |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C: slice | 1.000 ns | setup +65.2 ps, hold +11.4 ps (FF); shift setup +796.7 ps | setup +72.7 ps, hold +11.6 ps (FF); shift setup +791.3 ps |
-| Core clock: top | 1.000 ns | setup +27.6 ps, hold +12.6 ps (FF); shift setup +842.9 ps | setup +46.9 ps, hold +7.0 ps (FF); shift setup +844.0 ps |
-| Core clock: flat | 1.000 ns | setup +23.5 ps, hold +11.9 ps (FF); shift setup +837.3 ps | setup +30.8 ps, hold +11.4 ps (FF); shift setup +831.9 ps |
-| Core clock: ECO slice | 1.000 ns | setup +51.2 ps, hold +11.4 ps (FF); shift setup +796.7 ps | not run |
-| Core clock: ECO top | 1.000 ns | setup +27.6 ps, hold +12.6 ps (FF); shift setup +842.9 ps | not run |
-| Modes | functional and scan shift | both timed at SS, TT and FF at both levels and flat; every mode's constraints pass the constraint check | both timed at SS, TT and FF at both levels and flat (slack check) |
-| Clock uncertainty | 30 ps setup, 8 ps hold | on every clock of both levels in both modes | not run (constraint checks) |
-| Ring clock | 100 MHz, asynchronous | 10.0 ns in both modes; 63 crossings at the top and 84 in the slice, each through a synchronizer, a held word or a static input | not run (crossing check) |
-| Scan shift | 100 MHz | 10.0 ns; setup +796.7 ps (slice), +842.9 ps (top) | 10.0 ns; setup +791.3 ps (slice), +844.0 ps (top) |
-| Ingress I/O delay | 400 ps | inputs setup +89.7 ps (SS), hold +14.0 ps (FF); `igP_tready` +280.6 ps, +44.5 ps (flat) | inputs setup +85.6 ps (SS), hold +19.8 ps (FF); `igP_tready` +328.0 ps, +25.4 ps (flat) |
-| Egress I/O delay | 500 ps | outputs setup +115.7 ps (SS), hold +27.6 ps (FF); `egP_tready` +23.5 ps, +31.0 ps (flat) | outputs setup +122.1 ps (SS), hold +27.0 ps (FF); `egP_tready` +30.8 ps, +26.6 ps (flat) |
-| Ring I/O delay | 4.5 ns | inputs setup +4,716.5 ps (SS), hold +99.6 ps (FF); outputs +5,088.7 ps, +133.2 ps (flat) | inputs setup +4,788.1 ps (SS), hold +70.1 ps (FF); outputs +5,157.4 ps, +102.4 ps (flat) |
-| Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | L10: slice -6.2 ps, top +67.0 ps (func, router's report) | slice -24.6 ps, top +41.2 ps (func, router's report) |
-| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF FAIL: 26 checks pass; `goals` fails on the IR drop (0.649 % against 0.6 %), `record` on figures that differ from M9's (R43) |
-| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels among them) | `slack` and `electrical` pass; the other checks not run |
-| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen and the ECO goals among them) | not run |
-| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels among them) | not run |
-| ECO cells added, moved | at most 150, 300 | 50 added, 0 moved, 0 removed, 0 resized, no register, 139 nets routed anew, 0 router violations | not run |
-| ECO proved equal to the patched RTL | equivalence check exit 0 | equivalent (42 s); its mutant step finds `_48080_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 171 s of 1,500 s | not run |
-| Equivalence, placed slice to RTL (CI) | equivalence check exit 0 | a CI step, not in M9 | equivalent (44 s); its mutant step finds `_51319_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 165 s of 600 s (CI trial of 6ba7fce) |
-| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 | 4.000 (CI trial of 6ba7fce, bench check) |
-| Random keys (known limit) | reported | 2.735 beats per cycle | 2.735 beats per cycle (CI trial of 6ba7fce) |
-| Slice throughput, fragments | 1.0 beat per cycle | 1.000 (1.000 with one swapped pair) | 1.000 (1.000 with one swapped pair) (CI trial of 6ba7fce) |
-| Slice throughput, bypass frames of 5 to 12 beats | 1.0 beat per cycle | 1.000 (slice); 1.000 a port and 4.000 over four ports (top); frames of 3 and 4 beats 0.750 and 1.000 at the block's ports | the same (CI trial of 6ba7fce) |
-| Last fragment to first stripped beat | at most 18 cycles | 18, worst of the listed `latency` run (1,752 datagrams), every slice position; misses up to 24 cycles for three shapes of `latency_multi` (R37) | 18, worst of the listed `latency` run (1,968 datagrams) and of every `latency_multi` shape, every slice position, both revisions (R40) |
-| In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run | RTL assertion in the context pipeline, holds in every run |
-| Cells as placed, whole block | about 225,000 | 383,035 (6 x 52,947 + 65,353) | 397,115 (6 x 55,305 + 65,285) |
-| SRAM macros | 56 | 42 (6 slices) | 42 (6 slices) |
-| Slice utilization | 52 % | 51.47 % at the floorplan, 54.78 % final | 51.68 % at the floorplan, 54.83 % final |
-| Slice outline | 3:2, locked at 34,110 um2 at most | 224.64 x 149.04 um (1.507), 33,480 um2 | 226.368 x 150.66 um (1.503), 34,105 um2 (final DEF) |
-| Slice routing layers | M1 to M6 | 0 nets above M6 (routing check) | not run (routing check) |
-| Top routing layers | signals to M7, M8 and M9 for power | 0 signal nets above M7, 0 nets above M9 (routing check) | not run (routing check) |
-| Top floorplan | two rows facing a spine, channels at most 12 um, ingress west, egress east, ring south | 6 slices, 3 in each row; `make check-floorplan-top` passes (CI trial of 054fbc9) | the same; `make check-floorplan-top` passes (CI trial of 6ba7fce) |
-| Top die | no limit; about 800 x 320 um for eight slices in the architecture | 694.656 x 362.88 um | 699.84 x 366.12 um |
-| Clock insertion, top pin to any flop | at most 595 ps | 465.8 ps (SS), 308.1 ps (FF) (flat) | 486.7 ps (SS), 315.5 ps (FF) (flat) |
-| Clock skew over all flops | at most 100 ps | 31.8 ps (SS), 25.4 ps (FF) (flat) | 46.7 ps (SS), 33.2 ps (FF) (flat) |
-| SLVT share | at most 35 % of cells | 8.66 % (33,172 of 383,035) | 7.89 % (31,352 of 397,115) |
-| Static IR drop, slice share | 0.6 % of 3 % | 0.245 % (VDD; VSS 0.214 %) at 26.39 mW | 0.649 % (VDD; VSS 0.538 %) at 26.61 mW: over the share (R43) |
-| Static IR drop, top share | 2.4 % of 3 % | 1.658 % (VDD) with each slice at 26.39 mW | not run |
-| Sum of the levels' IR drops | 3 % | 1.903 % | not run |
-| Idle power, standard cells | at most 15 % of full load | 14.22 % (16.49 mW idle, 115.97 mW load) | 14.13 % (16.73 mW idle, 118.40 mW load) |
-| Slice power, its power workload, TT | --- | 26.39 mW | 26.61 mW (R43) |
-| Block power, workload, TT | --- | 204.22 mW | not run |
-| Mutants caught, design's own bench | 85 % of 30, 70 % of 20 | slice 30/30, 20/20; top 29/30, 20/20 (survivor 0); ECO slice 30/30, 20/20; ECO top 28/30, 18/20 (survivors 0, 22, 91, 102) | slice 30/30, 20/20; top 30/30, 20/20 (CI trial of 6ba7fce) |
-| Coverage, lines and branches | 90 % | slice 99.63 %, 98.99 %; top 99.78 %, 99.22 % | slice 99.64 %, 98.94 % (R43); top passes (CI trial of 6ba7fce) |
-| Scan chains | every chain shifts | slice 2 chains, top 9 chains, four-state and two-state runs pass | not run |
-| Control outputs after reset | never unknown | block and slice pass from an unknown start | `make fourstate` passes (R40) |
+| Target (specification) | Limit | Measured |
+|---|---|---|
+| Core clock, SS 0.63 V 100 C: slice | 1.000 ns | setup +67.7 ps, hold +11.4 ps (FF); shift setup +801.9 ps (M10) |
+| Core clock: top | 1.000 ns | setup +47.2 ps, hold +12.3 ps (FF); shift setup +831.1 ps (M10) |
+| Core clock: flat | 1.000 ns | setup +35.5 ps, hold +12.0 ps (FF); shift setup +828.3 ps (M10) |
+| Core clock: ECO slice | 1.000 ns | setup +67.2 ps, hold +11.4 ps (FF); shift setup +801.9 ps (M10E) |
+| Core clock: ECO top | 1.000 ns | setup +47.2 ps, hold +12.3 ps (FF); shift setup +831.1 ps (M10E) |
+| Modes | functional and scan shift | both timed at SS, TT and FF at both levels and flat; every mode's constraints pass the constraint check (M10) |
+| Clock uncertainty | 30 ps setup, 8 ps hold | on every clock of both levels in both modes (M10, constraint check) |
+| Ring clock | 100 MHz, asynchronous | 10.0 ns in both modes; every crossing at both levels listed and through a synchronizer, a held word or a static input (M10, crossing check) |
+| Scan shift | 100 MHz | 10.0 ns; setup +801.9 ps (slice), +831.1 ps (top) (M10) |
+| Ingress I/O delay | 400 ps | inputs setup +48.6 ps (SS), hold +17.7 ps (FF); `igP_tready` +316.7 ps, +39.3 ps (flat, M10) |
+| Egress I/O delay | 500 ps | outputs setup +91.6 ps (SS), hold +30.3 ps (FF); `egP_tready` +35.5 ps, +25.9 ps (flat, M10) |
+| Ring I/O delay | 4.5 ns | inputs setup +4,820.8 ps (SS), hold +92.3 ps (FF); outputs +5,039.7 ps, +135.5 ps (flat, M10) |
+| Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | slice -37.3 ps, top +74.7 ps (L14, func, router's report) |
+| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 28 checks (M10) |
+| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (levels among them); `goals` fails on `bench_max_last_fragment_latency_cycles`, 38 against 18, a listed miss (M10) |
+| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks; frozen placement, clock tree, ports, pins, pin order and outline 0 changes (M10E) |
+| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (levels among them); `goals` fails on the latency, 38 against 18, a listed miss (M10E) |
+| ECO cells added, moved | at most 150, 300 | 62 added, 0 moved, 0 removed, 0 resized, no register, 168 nets routed anew, 0 router violations (M10E) |
+| ECO proved equal to the patched RTL | equivalence check exit 0 | equivalent (19 s); its mutant step finds `_51488_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 86 s of 1,500 s (M10E) |
+| Equivalence, placed slice to RTL (CI) | equivalence check exit 0 | equivalent (24 s); its mutant step finds `_51488_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 111 s of 600 s (CI trial of 4d6fa2a) |
+| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 (M10) |
+| Random keys (known limit) | reported | 2.735 beats per cycle (M10) |
+| Slice throughput, fragments | 1.0 beat per cycle | 1.000 (M10) |
+| Slice throughput, bypass frames of 5 to 12 beats | 1.0 beat per cycle | 1.000 a port and 4.000 over four ports (top); frames of 3 and 4 beats 0.750 and 1.000 at the block's ports (M10) |
+| Last fragment to first stripped beat | at most 18 cycles | **missed**: 40 cycles worst over every legal shape (`latency_multi`, random sweep); the listed `latency` run 38 (2,412 datagrams, 362 over 18); 18 for the budget's shapes and two-piece datagrams in offset order (R46, M10) |
+| In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run |
+| Cells as placed, whole block | about 225,000 | 399,974 (6 x 56,210 + 62,714) (L14) |
+| SRAM macros | 56 | 42 (6 slices) |
+| Slice utilization | 52 % | 52.00 % at the floorplan; 55.20 % final, over the project's band of 52 % +- 3 points (M10) |
+| Slice outline | 3:2, locked at 34,110 um2 at most | 226.368 x 150.66 um (1.503), 34,105 um2, frozen (M10) |
+| Slice routing layers | M1 to M6 | 0 nets above M6 (M10, routing check) |
+| Top routing layers | signals to M7, M8 and M9 for power | 0 signal nets above M7, 0 nets above M9 (M10, routing check) |
+| Top floorplan | two rows facing a spine, channels at most 12 um, ingress west, egress east, ring south | 6 slices, 3 in each row; `make check-floorplan-top` passes (CI trial of e1cf1e5) |
+| Top die | no limit; about 800 x 320 um for eight slices in the architecture | 699.84 x 366.12 um |
+| Clock insertion, top pin to any flop | at most 595 ps | 503.5 ps (SS), 326.3 ps (FF) (flat, M10) |
+| Clock skew over all flops | at most 100 ps | 49.7 ps (SS), 27.5 ps (FF) (flat, M10) |
+| SLVT share | at most 35 % of cells | 7.72 % (30,883 of 399,974) (M10) |
+| Static IR drop, slice share | 0.6 % of 3 % | 0.320 % (VDD; VSS 0.297 %) at 26.70 mW (M10) |
+| Static IR drop, top share | 2.4 % of 3 % | 1.750 % (VDD; VSS 1.670 %) with each slice at 26.70 mW (M10) |
+| Sum of the levels' IR drops | 3 % | 2.070 % (M10) |
+| Idle power, standard cells | at most 15 % of full load | 13.78 % (16.55 mW idle, 120.07 mW load) (M10) |
+| Slice power, its power workload, TT | --- | 26.70 mW (M10) |
+| Block power, workload, TT | --- | 208.08 mW (M10) |
+| Mutants caught, design's own bench | 85 % of 30, 70 % of 20 | slice 29/30, 18/20 (survivors 19, 92, 106); top 29/30, 20/20 (survivor 0) (M10); ECO slice 29/30, 18/20 (19, 92, 106); ECO top 29/30, 19/20 (0, 91) (M10E); slice 30/30, 20/20 and top 30/30, 20/20 with R47's cases (CI trial of 4d6fa2a) |
+| Coverage, lines and branches | 90 % | slice 98.15 %, 97.57 %; top 99.83 %, 99.19 % (M10) |
+| Scan chains | every chain shifts | slice 2 chains, top 9 chains, four-state and two-state runs pass (M10) |
+| Control outputs after reset | never unknown | block and slice pass from an unknown start (M10) |
 
 ## Closed
 
-- Base sign-off runs on L10: M9 gives SIGNOFF PASS at the slice (28 checks) and the top (29 checks), and the project's own checks pass (flat timing, scan flush, idle power 14.22 %, SLVT share 8.66 %, utilization, four-state control).
-- ECO revision on L10: the ECO stage adds 50 cells and moves none, with no register, its netlist is proved equal to the patched synthesis and to the patched RTL, and M9 gives SIGNOFF PASS at the ECO slice (29 checks, frozen placement, clock tree, ports, pins and outline unchanged) and the ECO top (29 checks). Both mutant steps pass on NOT-EQUIVALENT: the ECO step on `_48080_` in 171 s of 1,500 s (M9), CI's step on `_51319_` in 165 s of 600 s (CI trial of 6ba7fce).
+- Base slice on L14: M10 gives SIGNOFF PASS (28 checks), with the static IR drop at 0.320 % against the slice's share of 0.6 % (R44).
+- ECO revision on L14: the ECO stage adds 62 cells and moves none, with no register, and its netlist is proved equal to the patched synthesis; M10E gives SIGNOFF PASS at the ECO slice (29 checks, frozen placement, clock tree, ports, pins and outline unchanged). The ECO netlist is proved equal to the patched RTL (19 s), and its mutant step finds `_51488_` NOT-EQUIVALENT (86 s).
+- The four slice faults of R45 (cut frames, a paused frame, evictions beside a paused fragment, walks under egress backpressure): each is mended in both revisions, and each has a bench case that fails on the earlier RTL and passes now.
 - The eight design faults of R32: each is mended in both revisions, and each has a bench case that fails on the earlier RTL and passes now.
-- Bypass rate of short frames (DR-55): `bypass_runt` gives 1.000, 0.759, 1.000 and 1.000 beats a cycle for VXLAN frames of 51 to 64 bytes, GRE frames of 47 and 48 bytes (3 beats, one frame every 4 cycles asked), GRE frames of 63 and 64 bytes and VXLAN frames of 67 to 82 bytes; the block's `workload` run checks the same sizes at the ports (1.000, 0.750, 1.000, 1.000), signed off in M9.
-- Last-fragment latency: every shape of the block run `latency_multi` within 18 cycles in every slice position, in both revisions, on this commit's RTL (R40; `make bench-misses` passes). The listed `latency` run sends them all but the three-port shape, 1,968 datagrams at 15 to 18 cycles. signoff/pending has no latency row.
-- Both equivalence mutant steps take the first AND2x2 in the input cone of a register that drives a ring output, and pass only on NOT-EQUIVALENT (R34); a swap to AND2x4 (no change of function) gives EQUIVALENT and fails both steps.
+- Bypass rate of short frames (DR-55): `bypass_runt` gives 1.000, 0.759, 1.000 and 1.000 beats a cycle; the block's `workload` run checks the same sizes at the ports (1.000, 0.750, 1.000, 1.000), signed off in M10.
+- The project's own checks of M10 pass: flat timing, scan flush, idle power 13.78 %, SLVT share 7.72 %, four-state control, and the floorplan utilization of 52.00 %.
+- Both equivalence mutant steps take the first AND2x2 in the input cone of a register that drives a ring output, and pass only on NOT-EQUIVALENT (R34).
 - The project's four-state bench checks pass a run only with the simulator's exit 0, so a failed RTL assertion fails the run (R36).
-- M6's and M8's surviving mutants, M9's top survivor 0 and its ECO top survivor 102 each have a bench case that fails on the mutant (R35, R38, R41, R42). M9's top survivor 0 (`kells_reader`, `inject_ready` with the filling copy's word count stuck at 1) fails the `orders` run of both benches in both revisions, made by hand in the four-state and two-state simulators; the sign-off's mutant check in the CI trial of 6ba7fce catches 30 of 30 at the top.
-- Locked slice outline: 33,480 um2 (M9) and 34,105 um2 (L13) against at most 34,110 um2.
-- Resets at the minimum lengths (R22, R24, DR-36 to DR-38): both benches' `reset_release` runs pass in both revisions (M9, CI).
+- Resets at the minimum lengths (R22, R24, DR-36 to DR-38): both benches' `reset_release` runs pass in both revisions.
+- Locked slice outline: 34,105 um2 against at most 34,110 um2, frozen in the slice's setup.
 
 ## Open items
 
-- No whole sign-off on this commit's RTL. M9 signed off the RTL of d7cdec3 on L10. This commit adds the latency changes of R40. On its layout L13 the slice's sign-off run passes 26 checks and fails two (R43): its static IR drop is 0.649 % against the slice's share of 0.6 % (worst node an input buffer at the north edge; L10 read 0.245 %), and its figures differ from M9's record. signoff/pending lists the IR miss under the sign-off's key `kells_slice*:goals:ir_drop_pct`, so the slice's runs give SIGNOFF OPEN, not PASS, until it is mended; whether the top's levels check takes OPEN was not run. The top of L13 passes the `slack` and `electrical` checks; its other checks, the ECO stage and the ECO runs have not run on L13.
-- The ECO top's mutant draw in M9 left 0, 22, 91 and 102 (28 of 30, 18 of 20, within the bars). 0 and 102 now fail the `orders` and `eco_orders` runs when made by hand (R41, R42); the sign-off's mutant check has not run on 102's case. 91 and 22 keep written reasons, read and not proved (*KELLS-FRA integration notes*, section "Known limits and listed misses"): 22 changes `tail_short` only in cycles where no reader of it looks.
-- L13's slice outline is 34,105 um2, 5 um2 under the locked 34,110 um2: the outline sizes from cell area, and any further slice logic would pass the lock.
-- No run measures a walk other than a stop ahead behind a head, paced pieces without a live third-piece record, or a head behind three other heads (R40). A fragment at the copy's end and a stop ahead in one cycle lose the record; no listed run sends that case.
-- The mutant steps show that the proofs judge the ring outputs. A cell behind the data-path outputs (`_41776_`, cone of `x_port[0]`) gets no answer within 1,500 s, with or without the resets named (R34). Only one slice bench run (`reset_release`) catches the ring mutant.
+- The top is not signed off. M10 gives SIGNOFF OPEN at the top: its `goals` check fails on the last-fragment latency, 38 cycles in the listed `latency` run against 18. Over every legal shape the worst is 40 cycles (R46, `make bench-misses`). The budget's shapes and two-piece datagrams in offset order stay within 18. Datagrams of three or more short pieces, walks that complete inside the list, an offset-0 piece that arrives last, and heads behind three or four other heads take 20 to 40 cycles. The causes are in *KELLS-FRA specification and plan*, section "Latency budget", and design review DR-80 to DR-85; no RTL change for them has been made. signoff/pending lists the goal and `bench-misses`.
+- The slice's final utilization is 55.20 %, over the project's band of 52 % +- 3 points (M10). The outline is frozen at the locked area, and R45's mends added 214 flops and 657 cells a slice. signoff/pending lists it as `utilization`. At 52 % the sizing rule would give 228.096 x 151.2 um (34,488 um2), over the locked 34,110 um2.
+- M10 is not one whole `make signoff`: its ECO stage failed on a flow fault, and the ECO steps ran apart, after the fix, as M10E.
+- Mutant survivors of M10's draws: slice 19, 92 and 106, top 0, and ECO slice 19, 92 and 106, ECO top 0 and 91 (M10E). The slice's three and the top's 0 fail new cases of the slice runs `block_limits` and `evict` and the block run `timeout` when made by hand in both simulators (R47), and the sign-off's mutant check in the CI trial of 4d6fa2a, on the same draws, catches 30 of 30 and 20 of 20 at both levels. The ECO draws did not run again on those cases. The ECO top's 91 keeps its written reason (*KELLS-FRA integration notes*, section "Known limits and listed misses"). The design's own RTL assertions catch top 0 in 11 of the 12 block runs; the sign-off's mutant check does not count them.
+- The completion hold and the parked command are reached in the cases only as the mutants show; no bench check states that a run reaches them.
+- One command can be parked at a time; an RTL assertion checks that no second one waits, and no run reaches that state. A bypass frame paused at ingress holds its egress port, and other slices' frames to that port, for the pause (read from the RTL, in no run).
 - No release of this RTL: `make release` has not run on it, no `release-1.1` tag exists, and `make handoff` has not written its views.
-- The Murphi pipeline model ran at commit ba63b01 with the header's issue on an offered walk result (258 s of its 300 s). The models leave out the chained egress grant, the kept chained request, the reader's pair starts and start-cycle pushes, the walk's head read ahead and the writer's copies and records.
-- The idle power ratio keeps 0.78 points in hand in M9 (14.22 %) and 0.87 on L13 (14.13 %).
-- The top's stage global route has gcell edges over the reduced capacity, all with free tracks: 436 on L10, 492 on L13; the goal of none is not met. Detailed routing ends with 0 violations.
+- The Murphi pipeline model is cut to walk results 2 to 4 cycles after the start, and a fourth size counts the wait on the valid bits alone; every model passes within its 300 s (`ctx_pipeline` 2,631,032 states in 70 s), and every mutant switch fails (model/README.rst). Key and version checks with two or more walk places and 5-cycle results are left out. The models leave out the chained egress grant, the kept chained request, the reader's pair starts and start-cycle pushes, the walk's head read ahead, the writer's copies and records, and the hold of four walk completions.
+- The idle power ratio keeps 1.22 points in hand (13.78 %, M10).
+- The top's stage global route has 229 gcell edges over the reduced capacity (L14); the goal of none is not met. Detailed routing ends with 0 violations.
 - The top's hold buffers stand mostly at the ingress ports, for the cause of R23.
-- Cell count: 383,035 cells as placed (M9) and 397,115 (L13) against about 225,000 at N = 6, the smallest allowed count (DR-29, see Slice count).
+- Cell count: 399,974 cells as placed (L14) against about 225,000 at N = 6, the smallest allowed count (DR-29, see Slice count).
 - SRAM macros: 42 at six slices, against the requirements' 56 at eight.
 - The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
-- `make bench-netlist`, `make bench-mutant`, `make bench-misses` and `make step-check` are in no CI or sign-off step.
-- The top's design bench runs take 154 s in the sign-off's simulator (M9), over its advice of 40 s.
+- `make bench-netlist`, `make bench-mutant`, `make bench-misses`, `make step-check` and `make model` are in no CI or sign-off step.
+- The top's design bench runs take 168 s in the sign-off's simulator (M10), over its advice of 40 s.
 - The block bench under the clock-gate checks shows unknown values on the clock gates in its first 8 ns in the four-state simulator; its two-state run passes.
 - The pipeline model covers 2 sets; 3 sets did not finish (R17, R26).
 - Sign-off's drc check samples about a fifth of the top's windows in each run.
@@ -174,7 +178,7 @@ changed in the cone of an output register (which must give NOT-EQUIVALENT), the 
 placement, the top's floorplan check, and the early sign-off of both levels.
 `make signoff` rebuilds both levels and the ECO from this checkout to GDS and
 runs the sign-off command on each level of both revisions and the project's own
-checks (outside CI; the base levels' runs and own checks took about 110 min in M10, the ECO steps about 100 min in M10E). `make release` took 166 min in M5.
+checks (outside CI; the base levels' runs and own checks took about 110 min in M10, the ECO steps 80 min in M10E). `make release` took 166 min in M5.
 `make model` runs the Murphi models (outside CI).
 `make bench-misses` runs the block run `latency_multi` (every latency shape class and a random sweep of legal shapes, per slice position) and the slice's bypass-rate run of short frames, and fails while either fails (it fails on this commit's RTL, on the latency); `make step-check` checks that the slice's done counters step by one in both revisions (both outside CI).
 `make handoff` writes the hand-off views of both levels in both revisions from the built stages; after `make signoff` it adds only the views (*KELLS-FRA integration notes*, section "Hand-off views").
