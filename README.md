@@ -28,7 +28,7 @@ Its own checks passed, except the final slice utilization (55.20 % against the b
 Its ECO stage failed on L14 (a changed function read a register outside its old cone) and M10 was stopped there.
 The ECO steps then ran on the ECO stage's fix (commit 08b78f8), one after another in the same checkout with `--record` (M10E): the ECO stage added 62 cells and moved none, its netlist proof and both ECO proofs passed, the ECO slice gave SIGNOFF PASS (29 checks) and the ECO top SIGNOFF OPEN (28 checks pass; `goals` fails on the same latency miss).
 runs/signoff.csv holds M10's and M10E's figures.
-The bench cases of R47 and the pipeline model's cut came after M10 and M10E. CI (`make ci`) on a clean clone of commit 4d6fa2a (this commit's RTL, benches and flow): 13 passed, 0 failed, 48 min; its mutant checks catch 30 of 30 and 20 of 20 at the slice and at the top.
+The bench cases of R47 and the pipeline model's cut came after M10 and M10E. CI (`make ci`) on a clean clone of commit 6036fda (later commits change this README only): 13 passed, 0 failed, 32 min; its mutant checks catch 30 of 30 and 20 of 20 at the slice and at the top. The trial of 4d6fa2a gave the same.
 Release 1.0 stays commit ab31e54 (run M5); no `make release` ran on later RTL.
 
 Runs named in the table (runs/README.rst keeps the run table and the records):
