@@ -61,7 +61,8 @@ layout_env = FLOW_PLATFORM=$(PLATFORM_DIR) \
 	FLOW_LIBS_FF="$(KIT_LIBS_FF)" \
 	FLOW_LIBS_TT="$(KIT_LIBS_TT)" \
 	FLOW_MACRO_LIBS="$(KIT_MACRO_LIBS)" \
-	FLOW_DONT_USE="$(DONT_USE_CELLS)"
+	FLOW_DONT_USE="$(DONT_USE_CELLS)" \
+	FLOW_HOLD_CELLS="$(HOLD_CELLS)"
 
 .PHONY: runs-pictures runs-congestion all slice slice-final top top-final ci congestion early early-slice early-top check-floorplan check-floorplan-top equivalence equivalence-mutant pictures clean signoff-design-slice signoff-design-top FORCE
 FORCE:

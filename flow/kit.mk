@@ -32,3 +32,7 @@ SYNTH_LIB_FILES := $(call kit_libs,LVT,SS)
 # floorplan), clock gates (instantiated in RTL only), flops with a Q output or an asynchronous control
 # (no scan twin), falling-edge flops and latches.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# Delay cells that only hold repair may take. The list above bars them with the other fractional
+# sizes; a HB1xp67 (0.058 um2) serves a small hold miss where a BUFx2 (0.073 um2) did.
+HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

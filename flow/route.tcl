@@ -21,7 +21,7 @@ if {$stage eq "5_1_global_route"} {
     global_route -start_incremental
     flow_repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    flow_with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
     detailed_placement
     check_placement
     global_route -end_incremental -congestion_report_file [flow_out reports/$stage.incremental.congestion.rpt]
@@ -58,7 +58,7 @@ if {$stage eq "5_2_route"} {
     # Repair on extracted parasitics: slew and load limits, then setup and hold, each round routed
     # and extracted again
     set rules [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
-    flow_repair_routed $setup_margin $hold_margin $rules $route_time_limit
+    flow_with_hold_cells {flow_repair_routed $setup_margin $hold_margin $rules $route_time_limit}
     file delete $check
     flow_route_check $check
     set left [count_violations $check]

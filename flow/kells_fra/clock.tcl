@@ -47,7 +47,7 @@ repair_timing -setup -setup_margin $setup_margin
 # ingress ports, which the stage's global route did not need. The stage's global route repairs
 # hold on its own routes.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+flow_with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 check_placement
 

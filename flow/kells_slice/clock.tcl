@@ -36,7 +36,7 @@ estimate_parasitics -placement
 # Repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+flow_with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 check_placement
 

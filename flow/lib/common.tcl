@@ -72,6 +72,14 @@ proc flow_parasitics_setup {} {
     set_dont_use [flow_env FLOW_DONT_USE]
 }
 
+# Hold repair, or a repair round that includes it, with the kit's delay cells freed for its length
+proc flow_with_hold_cells {body} {
+    set cells [get_lib_cells [flow_env FLOW_HOLD_CELLS]]
+    unset_dont_use $cells
+    uplevel 1 $body
+    set_dont_use $cells
+}
+
 # repair_design with the level's options. Ports that the level names in repair_free_ports (the scan
 # enable, held by case analysis in the functional mode, in which constant nets show no slew) are
 # freed for the repair, so that their nets' slew is repaired too, and held again after it.
