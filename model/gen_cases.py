@@ -783,6 +783,21 @@ LATENCY_SWEEP_RUN = 12
 LATENCY_SWEEP_MULTI = 40
 # random sweep: tunnel and inner bytes of a datagram, at most
 LATENCY_SWEEP_BYTES = 320
+# Completion by a walk over many contiguous successors: VXLAN, so the offset-0 piece holds
+# the 16-byte tunnel header and 8 inner bytes; every other piece is of 8 bytes. Each piece
+# takes one descriptor and one 64-byte block, so 256 pieces take all 256 of each in the
+# slice, the most that a slice accepts with no other traffic.
+LONG_WALK_KIND = "vxlan"
+LONG_WALK_COUNTS = (8, 16, 32, 64, 128, 256)
+# the latency run: the middle count into every slice position, the largest into one
+LONG_WALK_RUN_COUNT = 32
+LONG_WALK_RUN_LARGEST_SLICE = 5
+# Quiet after a piece: LATENCY_QUIET and LONG_WALK_QUIET_STEP cycles per older piece that its
+# walk passes. The walk passes one descriptor a cycle; LATENCY_QUIET covers its start and its
+# pool write. After the completing piece the step is LONG_WALK_LAST_STEP, so the frame's first
+# beat leaves before the quiet ends and the next datagram starts after it.
+LONG_WALK_QUIET_STEP = 1
+LONG_WALK_LAST_STEP = 2
 # random sweep: one line per datagram in the order sent, for scripts/latency_shapes.py,
 # which names the worst; each run's generator empties it first
 SWEEP_NOTES = []
@@ -822,7 +837,9 @@ def fra_latency(rng):
     long offset-0 pieces, IHL 5 and 15 and a one-byte or a long last fragment, the last
     fragment sent once the first is in, and in each slice position four datagrams whose
     last fragment goes on the port after the offset-0 fragment's; unfragmented frames
-    between them. Then every shape of the latency_multi run and its random sweep.
+    between them. Then every shape of the latency_multi run and its random sweep; the
+    walk over many successors with LONG_WALK_RUN_COUNT pieces in every slice position and
+    the largest count in slice position LONG_WALK_RUN_LARGEST_SLICE.
     Last fragments carry tags 1 to 7; each is counted against the specification's limit
     in the bench's summary of its shape, and the run's worst is its figure. A shape
     that the budget covers is judged against the limit too; a shape outside it is not,
@@ -886,7 +903,9 @@ def fra_latency(rng):
     # every shape of the latency_multi run, into every slice position, each marked with
     # its index in LATENCY_MULTI_SHAPES and judged against the limit where the budget
     # covers it
-    sender = LatencySender(harness, tags=7, sweep=LATENCY_SWEEP_RUN)
+    long_walks = [(LONG_WALK_RUN_COUNT,)] * km.SLICES
+    long_walks[LONG_WALK_RUN_LARGEST_SLICE] = (LONG_WALK_RUN_COUNT, LONG_WALK_COUNTS[-1])
+    sender = LatencySender(harness, tags=7, sweep=LATENCY_SWEEP_RUN, long_walks=long_walks)
     for send_shape in LATENCY_RUN_SENDERS:
         shape = LATENCY_MULTI_SENDERS.index(send_shape)
         bound = 0 if send_shape in LATENCY_OUTSIDE_BUDGET else LATENCY_LIMIT
@@ -922,6 +941,7 @@ LATENCY_MULTI_SHAPES = (
     "four pieces, the offset-0 piece last",
     "two pieces, the MF-0 piece first, then an offset-0 piece with 64 or 200 inner bytes",
     "random sweep: 2 to 8 pieces, random cuts and order, 0 to 4 other heads",
+    "completion by a walk over many contiguous successors: 8 to 256 pieces of 8 bytes, offset-0 piece last",
 )
 # IHL of the last fragment: 32, 36 and 40 option bytes make IHL 13, 14 and 15
 LATENCY_WIDE_OPTIONS = {13: bytes([0x01] * 32), 14: bytes([0x01] * 36), 15: bytes([0x01] * 40)}
@@ -931,12 +951,15 @@ class LatencySender:
     """Fragments of the latency runs, one at a time, each drained before the next. Tags
     run from 1 to the last tag given."""
 
-    def __init__(self, harness, tags=15, sweep=LATENCY_SWEEP_MULTI):
+    def __init__(self, harness, tags=15, sweep=LATENCY_SWEEP_MULTI, long_walks=None):
         self.harness = harness
         self.tags = tags
         self.tag = 0
         # random sweep: datagrams in each slice position
         self.sweep = sweep
+        # walk over many successors: piece counts by slice position, every count in each
+        # position unless given
+        self.long_walks = long_walks or [LONG_WALK_COUNTS] * km.SLICES
 
     def next_tag(self):
         self.tag = self.tag % self.tags + 1
@@ -1356,23 +1379,48 @@ def multi_sweep(sender, rng, slice_index, port):
                                 for _, other_port, other, other_pieces in others])
 
 
+def multi_long_walk(sender, rng, slice_index, port):
+    """One datagram for each piece count of sender.long_walks in the slice position, VXLAN:
+    the offset-0 piece of the tunnel header and 8 inner bytes, every other piece of 8
+    bytes, one descriptor and one 64-byte block each. The pieces after the offset-0 piece
+    go in offset order, each a walk since the gap at offset 0 is open, each followed by
+    quiet for its walk over every older piece. Then the offset-0 piece (tagged, IHL 5),
+    whose walk links it ahead of the list and goes on over every contiguous successor to
+    the MF-0 piece before the completion reaches the reader; the quiet after it lasts
+    until its frame has left."""
+    harness = sender.harness
+    header = tunnel_length(LONG_WALK_KIND)
+    for count in sender.long_walks[slice_index]:
+        _, datagram = sender.datagram(LONG_WALK_KIND, 8 * count, slice_index)
+        pieces = cut(datagram.data, [header + 8] + [8] * (count - 2))
+        assert len(pieces) == count and len(pieces[-1][1]) == 8
+        for older, piece in enumerate(pieces[1:]):
+            harness.send(port, datagram.frame(*piece))
+            harness.script.idle(LATENCY_QUIET + LONG_WALK_QUIET_STEP * older)
+            harness.model.sync()
+        harness.send(port, datagram.frame(*pieces[0]), tag=sender.next_tag())
+        harness.script.idle(LATENCY_QUIET + LONG_WALK_LAST_STEP * count)
+        harness.model.sync()
+
+
 LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head,
                          multi_short_head, multi_walk_completion, multi_two_ports,
                          multi_four_pieces, multi_five_pieces, multi_behind_walk,
                          multi_hint_window, multi_four_paced, multi_two_heads_between, multi_six_pieces,
                          multi_five_paced, multi_many_heads, multi_eight_pieces, multi_walk_in_list,
-                         multi_walk_in_list_short, multi_head_last, multi_long_head_last, multi_sweep)
+                         multi_walk_in_list_short, multi_head_last, multi_long_head_last, multi_sweep,
+                         multi_long_walk)
 # the shapes that the budget does not cover (KELLS-FRA specification and plan, section
 # "Latency budget"): the latency run reports them against the limit and does not judge them
 LATENCY_OUTSIDE_BUDGET = (multi_many_heads, multi_eight_pieces, multi_walk_in_list, multi_walk_in_list_short,
-                          multi_head_last, multi_long_head_last, multi_sweep)
+                          multi_head_last, multi_long_head_last, multi_sweep, multi_long_walk)
 # the order in which the latency run sends the shapes of LATENCY_MULTI_SENDERS
 LATENCY_RUN_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head, multi_short_head,
                        multi_walk_completion, multi_four_pieces, multi_five_pieces, multi_six_pieces,
                        multi_hint_window, multi_four_paced, multi_five_paced, multi_two_heads_between,
                        multi_behind_walk, multi_two_ports, multi_many_heads, multi_eight_pieces,
                        multi_walk_in_list, multi_walk_in_list_short, multi_head_last, multi_long_head_last,
-                       multi_sweep)
+                       multi_sweep, multi_long_walk)
 # Shapes of the latency run: those of latency_multi, then its own two-piece shapes
 LATENCY_RUN_SHAPES = LATENCY_MULTI_SHAPES + (
     "two pieces in offset order, every tunnel length, offset-0 pieces of 1 to 256 inner bytes",
