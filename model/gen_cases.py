@@ -803,6 +803,16 @@ LONG_WALK_LAST_STEP = 2
 SWEEP_NOTES = []
 
 
+def long_walk_counts(run):
+    """Piece counts of the long-walk shape by slice position, in the order sent, in the
+    latency or latency_multi run."""
+    if run == "latency_multi":
+        return [LONG_WALK_COUNTS] * km.SLICES
+    counts = [(LONG_WALK_RUN_COUNT,)] * km.SLICES
+    counts[LONG_WALK_RUN_LARGEST_SLICE] = (LONG_WALK_RUN_COUNT, LONG_WALK_COUNTS[-1])
+    return counts
+
+
 def latency_shapes():
     """(kind, inner bytes in the offset-0 piece, IHL of the last fragment, last
     fragment's size, bypass) in the order that fra_latency sends them to each slice."""
@@ -903,9 +913,7 @@ def fra_latency(rng):
     # every shape of the latency_multi run, into every slice position, each marked with
     # its index in LATENCY_MULTI_SHAPES and judged against the limit where the budget
     # covers it
-    long_walks = [(LONG_WALK_RUN_COUNT,)] * km.SLICES
-    long_walks[LONG_WALK_RUN_LARGEST_SLICE] = (LONG_WALK_RUN_COUNT, LONG_WALK_COUNTS[-1])
-    sender = LatencySender(harness, tags=7, sweep=LATENCY_SWEEP_RUN, long_walks=long_walks)
+    sender = LatencySender(harness, tags=7, sweep=LATENCY_SWEEP_RUN, long_walks=long_walk_counts("latency"))
     for send_shape in LATENCY_RUN_SENDERS:
         shape = LATENCY_MULTI_SENDERS.index(send_shape)
         bound = 0 if send_shape in LATENCY_OUTSIDE_BUDGET else LATENCY_LIMIT
@@ -957,9 +965,9 @@ class LatencySender:
         self.tag = 0
         # random sweep: datagrams in each slice position
         self.sweep = sweep
-        # walk over many successors: piece counts by slice position, every count in each
-        # position unless given
-        self.long_walks = long_walks or [LONG_WALK_COUNTS] * km.SLICES
+        # walk over many successors: piece counts by slice position, latency_multi's unless
+        # given
+        self.long_walks = long_walks or long_walk_counts("latency_multi")
 
     def next_tag(self):
         self.tag = self.tag % self.tags + 1

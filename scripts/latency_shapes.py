@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 # Worst last-fragment latency per shape and slice position, from a log of the block bench's
 # latency or latency_multi run; the worst datagrams of the random sweep are named from the
-# generator's notes. Exit 1 when a datagram is over the limit, a shape or slice position has
-# no latency line, or the log can't be read.
+# generator's notes. The long-walk shape's datagrams are listed by piece count, with the
+# latency's rise per successor. Exit 1 when a datagram is over the limit, a shape or slice
+# position has no latency line, a slice position's long-walk datagrams are not all
+# measured, or the log can't be read.
 import argparse
 import os
 import re
@@ -47,6 +49,9 @@ def main():
     # (latency, slice, place in the sweep's slice position) of every sweep datagram
     sweep = []
     sweep_shape = gen_cases.LATENCY_MULTI_SENDERS.index(gen_cases.multi_sweep)
+    # latencies of the long-walk shape by slice position, in the order measured
+    walks = {}
+    walk_shape = gen_cases.LATENCY_MULTI_SENDERS.index(gen_cases.multi_long_walk)
     current = None
     with open(args.log) as handle:
         for line in handle:
@@ -68,6 +73,8 @@ def main():
                 latency = int(match.group(1))
                 if current[0] == sweep_shape:
                     sweep.append((latency, current[1], counts.get(current, 0)))
+                if current[0] == walk_shape:
+                    walks.setdefault(current[1], []).append(latency)
                 worst[current] = max(worst.get(current, 0), latency)
                 best[current] = min(best.get(current, latency), latency)
                 counts[current] = counts.get(current, 0) + 1
@@ -107,6 +114,31 @@ def main():
     if overall is not None:
         print("latency-shapes: {} worst {} cycles, shape {} ({}), slice {}".format(
             run, overall[0], overall[1], names[overall[1]], overall[2]))
+
+    # the long-walk shape by piece count: the generator sends each slice position's counts
+    # in order, one datagram each, and each frame leaves before the next datagram starts
+    walk_counts = gen_cases.long_walk_counts(run)
+    by_count = {}
+    for index in range(km.SLICES):
+        measured = walks.get(index, [])
+        if len(measured) != len(walk_counts[index]):
+            print("latency-shapes: {} long walk slice {}: {} latency lines against {} datagrams sent".format(
+                run, index, len(measured), len(walk_counts[index])))
+            return 1
+        for count, latency in zip(walk_counts[index], measured):
+            by_count.setdefault(count, []).append((index, latency))
+    for count in sorted(by_count):
+        latencies = [latency for _, latency in by_count[count]]
+        print("latency-shapes: {} long walk, {} pieces ({} successors): {} to {} cycles, slice positions {}".format(
+            run, count, count - 1, min(latencies), max(latencies),
+            " ".join(str(index) for index, _ in by_count[count])))
+    walk_sizes = sorted(by_count)
+    if len(walk_sizes) > 1:
+        # rise of the worst latency from the fewest to the most pieces, per added successor
+        low = max(latency for _, latency in by_count[walk_sizes[0]])
+        high = max(latency for _, latency in by_count[walk_sizes[-1]])
+        print("latency-shapes: {} long walk: {:.2f} cycles per successor from {} to {} pieces".format(
+            run, (high - low) / (walk_sizes[-1] - walk_sizes[0]), walk_sizes[0], walk_sizes[-1]))
 
     # the sweep's worst datagrams, named from the generator's notes in the order sent
     if sweep:
