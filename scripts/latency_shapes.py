@@ -119,12 +119,14 @@ def main():
     # in order, one datagram each, and each frame leaves before the next datagram starts
     walk_counts = gen_cases.long_walk_counts(run)
     by_count = {}
+    walk_unread = False
     for index in range(km.SLICES):
         measured = walks.get(index, [])
         if len(measured) != len(walk_counts[index]):
             print("latency-shapes: {} long walk slice {}: {} latency lines against {} datagrams sent".format(
                 run, index, len(measured), len(walk_counts[index])))
-            return 1
+            walk_unread = True
+            continue
         for count, latency in zip(walk_counts[index], measured):
             by_count.setdefault(count, []).append((index, latency))
     for count in sorted(by_count):
@@ -153,7 +155,7 @@ def main():
         for latency, index, place in ranked[:SWEEP_NAMED]:
             print("latency-shapes: {} sweep: {} cycles, slice {}: {}".format(
                 run, latency, index, notes[index * per_slice + place]))
-    if missing:
+    if missing or walk_unread:
         return 1
     return 1 if failed else 0
 
