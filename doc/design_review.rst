@@ -31,7 +31,7 @@ benches pass in both revisions; the two changed listed runs, ``latency``
 and ``review`` (``eco_review``), pass in Verilator too. DR-70 and DR-71
 come from faults seen in mixed traffic, DR-72 from the slice bench's check
 of cut frames, DR-75 to DR-77 from evictions beside a paused fragment and
-under egress backpressure; their runs are in the four-state simulator. DR-80 to DR-85
+under egress backpressure; their runs are in the four-state simulator. DR-80 to DR-86
 come from the ``latency`` and ``latency_multi`` runs over every legal shape
 class and a random sweep of legal shapes; the RTL keeps them.
 
@@ -1331,3 +1331,27 @@ runs them in the four-state simulator.
        datagrams over 18; ``kells_fra_tb +test=latency_multi`` (``make
        bench-misses``): 15 to 40 cycles, 212 of 240 over 18
      - open, not fixed: documented (commit 2443ea9, both revisions)
+   * - DR-86
+     - A datagram of n pieces under a 16-byte tunnel, no other traffic:
+       the n - 1 pieces of 8 bytes first in offset order, each a walk
+       while the gap at offset 0 is open, then the offset-0 piece of 24
+       bytes. Its walk links it ahead of the list's head and carries on
+       over every contiguous successor, one descriptor a cycle, to the
+       MF-0 piece; the completion reaches the reader at the walk's end.
+       n + 24 cycles: 32 for 8 pieces, 88 for 64, 280 for 256, the most
+       that a slice holds (256 descriptors, 256 blocks, one of each per
+       piece).
+     - high
+     - None: in an ordering engine that walks its descriptor list the
+       completion is known only once the walk has passed every successor,
+       at one descriptor a cycle at best. 18 cycles over more than a few
+       successors need the completion known without the walk, a change of
+       the context entry and of the ordering engine; the RTL is
+       unchanged. The plan states the bound under "Latency budget" and
+       lists the shape under "Legal shapes over 18 cycles".
+     - ``kells_fra_tb +test=latency`` (32 pieces in every slice position,
+       256 in slice position 5; reported, not judged): 56 and 280 cycles,
+       7 of 7 datagrams over 18; ``kells_fra_tb +test=latency_multi``
+       (``make bench-misses``, 8 to 256 pieces in every slice position):
+       32 to 280 cycles, 36 of 36 over 18; 1.00 cycle per successor
+     - open, not fixed: documented (commit 54a5f52, both revisions)

@@ -492,14 +492,16 @@ Known limits and listed misses
        225,000; the slice about 2.2 times its estimate of 26,000, the
        top's own logic about 3.7 times its 17,000
      - M10
-   * - last-fragment latency (DR-80 to DR-85)
-     - 40 cycles worst over every legal shape against 18; 18 for the
-       budget's shapes and two-piece datagrams in offset order; pieces
-       after the third are reached by a walk from the head, a head in no
-       copy is read from the banks, a walk that does not stop ahead
-       finishes after its pool writes (*KELLS-FRA specification and
-       plan*, section "Latency budget")
-     - M10; R46
+   * - last-fragment latency (DR-80 to DR-86)
+     - 280 cycles worst over every legal shape against 18: 256 pieces
+       completed by a walk over 255 successors, 1 cycle per successor;
+       40 over the other shapes; 18 for the budget's shapes and two-piece
+       datagrams in offset order; a walk that completes a datagram passes
+       every contiguous successor, pieces after the third are reached by
+       a walk from the head, a head in no copy is read from the banks, a
+       walk that does not stop ahead finishes after its pool writes
+       (*KELLS-FRA specification and plan*, section "Latency budget")
+     - ``latency`` and ``latency_multi`` at commit 54a5f52; M10; R46
    * - final slice utilization
      - 55.20 % against the project's band of 52 % +- 3 points; 52.00 %
        at the floorplan, in the outline frozen at 226.368 x 150.66 um

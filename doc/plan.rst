@@ -1012,12 +1012,16 @@ every tunnel header length from 12 to 36 bytes, offset-0 pieces with 1 to
 and 15 on the last fragment and a last fragment of one byte or of 64 to
 200 bytes; four datagrams per position whose last fragment arrives on the
 port after the offset-0 fragment's; every shape of ``latency_multi`` below
-and of table "Legal shapes over 18 cycles"; and 12 datagrams per position
-of the random sweep. Each fragment goes alone, with 32 cycles of quiet
-after it. The run prints a line per datagram and each shape's worst. It
-judges the shapes that the budget covers against 18 cycles, and counts the
-shapes outside it against 18 cycles without judging them; its figure is
-the worst over every shape.
+and of table "Legal shapes over 18 cycles", the completion by a walk over
+many contiguous successors with 32 pieces in every slice position and 256
+pieces in slice position 5; and 12 datagrams per position of the random
+sweep. Each fragment goes alone, with 32 cycles of quiet after it; in the
+long-walk shape, 1 cycle more per older piece that its walk passes, and
+after the completing fragment 2 cycles more per piece of the datagram.
+The run prints a line per datagram and each shape's worst. It judges the
+shapes that the budget covers against 18 cycles, and counts the shapes
+outside it against 18 cycles without judging them; its figure is the
+worst over every shape.
 
 The budget covers a datagram that completes in order, or by a walk whose
 list holds the offset-0 fragment and one older piece, whose head piece is
@@ -1032,11 +1036,14 @@ hold the second and third pieces, whether or not the third piece's append
 has run.
 
 The legal shapes below lie outside the budget and miss the requirement by
-up to 22 cycles: one at a time, without contention, the first stripped
-beat leaves up to 40 cycles after the last fragment's header is accepted.
-Each run measures the same figures in both revisions, and each listed
-shape the same in every slice position (``latency`` and ``latency_multi``
-runs, four-state simulator, commit 2443ea9). Tunnels of 12, 16 and 36 bytes, IHL 5 and 15, unless a row says
+up to 262 cycles: one at a time, without contention, the first stripped
+beat leaves up to 280 cycles after the last fragment's header is accepted,
+for a datagram of 256 pieces completed by a walk over 255 successors. The
+other shapes leave it up to 40 cycles after that header. Each run
+measures the same figures in both revisions, and each listed shape the
+same in every slice position (``latency`` and ``latency_multi`` runs,
+four-state simulator, commit 2443ea9; the long-walk shape at commit
+54a5f52). Tunnels of 12, 16 and 36 bytes, IHL 5 and 15, unless a row says
 otherwise; inner bytes of an offset-0 piece are rounded up to whole 8-byte
 units:
 
@@ -1090,10 +1097,42 @@ units:
        worst, 40 cycles: a 24-byte tunnel, 58 bytes in seven pieces of 8
        bytes and one of 2 bytes, completed by [32,40), the fifth piece in
        offset order
+   * - completion by a walk over many contiguous successors: a 16-byte
+       tunnel, n pieces, the n - 1 pieces of 8 bytes first in offset
+       order, each a walk while the gap at offset 0 is open, then the
+       offset-0 piece of 24 bytes (8 inner bytes, IHL 5); n = 8, 16, 32,
+       64, 128 and 256 in ``latency_multi``, 32 and 256 in ``latency``
+     - 32, 40, 56, 88, 152 and 280: n + 24, 1 cycle per successor
+     - the offset-0 piece's walk links it ahead of the list's head and
+       carries on over every contiguous successor, one descriptor a
+       cycle, to the MF-0 piece; the completion reaches the reader at the
+       walk's end
 
-The RTL keeps these misses (DR-80 to DR-85).
+The RTL keeps these misses (DR-80 to DR-86).
 ``scripts/latency_shapes.py`` prints each shape's worst by slice
-position from either run's log and names the sweep's worst datagrams.
+position from either run's log, names the sweep's worst datagrams and
+lists the long-walk shape by piece count.
+
+A walk that completes a datagram carries on over every contiguous
+successor of the fragment that it links, to the MF-0 piece, and the
+completion reaches the reader at the walk's end. The first stripped beat
+of such a datagram leaves about 1 cycle per successor after the last
+fragment's header: 25 cycles and 1.00 cycle per successor, from 7 to 255
+successors (long-walk shape, 8-byte pieces, both runs, both revisions,
+commit 54a5f52). On this walk the ordering engine passes one descriptor a
+cycle, as the requirements' ordering engine walks its list and as table
+"Stage budgets (estimates)" plans. A slice with no other traffic holds at
+most 256 pieces of a datagram: an 8-byte piece takes one of its 256
+descriptors and one of its 256 blocks. No walk or queue limit binds
+first: a walk has no step limit (an RTL assertion flags a walk over 300
+steps), and one fragment at a time takes one of the 8 command queue
+entries and one of the four open walks. A walk over 255 successors leaves
+the first beat 280 cycles after the last fragment's header. The 18-cycle
+target can't hold for a datagram completed by a walk over more than a few
+successors in an ordering engine that walks its descriptor list. This RTL
+meets it in the walk-completion shape of ``latency_multi``, a walk over
+one successor (18 cycles), and misses it over three successors (four
+pieces, the offset-0 piece last, 21 to 29 cycles).
 
 The block bench's ``latency_multi`` run sends the shapes below and those of
 table "Legal shapes over 18 cycles" into every slice position, one
@@ -1549,9 +1588,9 @@ these figures, each on a line ``FIGURE name value``.
        ``egP_tvalid`` is high with the frame's first beat; a line per
        datagram, a line per shape with its worst, and the figure line, the
        run's worst, at its end
-     - at most 18, worst over the run; not met: measured 15 to 38 over
-       2,412 datagrams, 362 over 18 (four-state simulator, both
-       revisions, commit 2443ea9; `Latency budget`_)
+     - at most 18, worst over the run; not met: measured 15 to 280 over
+       2,419 datagrams, 369 over 18 (four-state simulator, both
+       revisions, commit 54a5f52; `Latency budget`_)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
