@@ -28,7 +28,7 @@ package kells_gate_pkg;
 
     integer gate_count = 0;
     string gate_name [0:GATES-1];
-    bit gate_ena [0:GATES-1];
+    logic gate_ena [0:GATES-1];
     bit gate_se [0:GATES-1];
     longint gate_rises [0:GATES-1];
 
@@ -117,7 +117,7 @@ package kells_gate_pkg;
         present = root_gate[slot] >= 0;
     endfunction
 
-    function automatic bit ena(input integer slot);
+    function automatic logic ena(input integer slot);
         ena = (root_gate[slot] >= 0) ? gate_ena[root_gate[slot]] : 1'b0;
     endfunction
 
@@ -197,11 +197,15 @@ bind ICGx2_ASAP7_75t_L kells_gate_spy u_gate_spy (.CLK(CLK), .ENA(ENA), .SE(SE),
 // Each cycle is judged at the falling clock edge: the enable then is the value
 // the gate's latch passes to the next rising edge, and a clock edge counted
 // since the previous falling edge belongs to the cycle before.
+// In the four-state simulator the enables are unknown until the reset has
+// passed the top's synchronizers and pipeline. An edge after an unknown enable
+// is not judged, and an enable still unknown after KNOWN_CYCLES is a failure.
 module kells_gate_window #(
     parameter string  NAME = "gates",
     parameter integer FIRST = 0,
     parameter integer COUNT = 4,
-    parameter integer QUIET_CYCLES = 16384
+    parameter integer QUIET_CYCLES = 16384,
+    parameter integer KNOWN_CYCLES = 16
 ) (
     input wire        clk,
     input wire        scan_en,
@@ -216,7 +220,7 @@ module kells_gate_window #(
     bit window_before = 1'b0;
     longint judged = 0;              // window cycles judged since the window opened
     longint inner_rises_seen [0:kells_gate_pkg::GATES-1];
-    bit inner_enable_before [0:kells_gate_pkg::GATES-1];
+    logic inner_enable_before [0:kells_gate_pkg::GATES-1];
     integer bound_errors_seen = 0;
     longint inner_pulses [1:2];
 
@@ -263,10 +267,13 @@ module kells_gate_window #(
                     fail($sformatf("%s test enable %b with scan_en %b", kells_gate_pkg::slot_name(slot),
                                    kells_gate_pkg::se(slot), scan_en));
                 end
-                if (!scan_en && rose && !enable_before[g]) begin
+                if (enable_before[g] === 1'bx && cycle > KNOWN_CYCLES) begin
+                    fail($sformatf("%s enable unknown", kells_gate_pkg::slot_name(slot)));
+                end
+                if (!scan_en && rose && enable_before[g] === 1'b0) begin
                     fail($sformatf("%s clock rose at an edge with its enable low", kells_gate_pkg::slot_name(slot)));
                 end
-                if (!scan_en && !rose && enable_before[g]) begin
+                if (!scan_en && !rose && enable_before[g] === 1'b1) begin
                     fail($sformatf("%s clock did not rise at an edge with its enable high",
                                    kells_gate_pkg::slot_name(slot)));
                 end
@@ -328,10 +335,13 @@ module kells_gate_window #(
                     fail($sformatf("%s test enable %b with scan_en %b", kells_gate_pkg::gate_name[gate],
                                    kells_gate_pkg::gate_se[gate], scan_en));
                 end
-                if (!scan_en && rose && !inner_enable_before[g]) begin
+                if (inner_enable_before[g] === 1'bx && cycle > KNOWN_CYCLES) begin
+                    fail($sformatf("%s enable unknown", kells_gate_pkg::gate_name[gate]));
+                end
+                if (!scan_en && rose && inner_enable_before[g] === 1'b0) begin
                     fail($sformatf("%s clock rose at an edge with its enable low", kells_gate_pkg::gate_name[gate]));
                 end
-                if (!scan_en && !rose && inner_enable_before[g] && kind == kells_gate_pkg::KIND_MACRO) begin
+                if (!scan_en && !rose && inner_enable_before[g] === 1'b1 && kind == kells_gate_pkg::KIND_MACRO) begin
                     fail($sformatf("%s clock did not rise at an edge with its enable (the macro's ce) high",
                                    kells_gate_pkg::gate_name[gate]));
                 end
