@@ -648,4 +648,17 @@ module kells_slice_tb;
     end
 `endif
 
+`ifdef KELLS_REACH_CHECKS
+    // Reach check of the parked command and the completion hold in every slice
+    // (tb/kells_reach_check.sv). It reads inside the slice, so only make reach-check builds it.
+    integer reach_check_errors_seen = 0;
+
+    always @(posedge clk) begin
+        if (kells_reach_pkg::errors != reach_check_errors_seen) begin
+            reach_check_errors_seen = kells_reach_pkg::errors;
+            report_error("ordering engine reach check failed (line above)");
+        end
+    end
+`endif
+
 endmodule

@@ -1101,6 +1101,12 @@ task automatic final_checks();
         report_error("step check: no step of wr_done_seq or oc_done_idx seen");
     end
 `endif
+`ifdef KELLS_REACH_CHECKS
+    // judged by make reach-check, against the states that the run is listed for
+    $display("bench %s: reach check: %0d parked, %0d resumed, %0d held, at most %0d at once",
+             test_name, kells_reach_pkg::parked, kells_reach_pkg::resumed, kells_reach_pkg::held,
+             kells_reach_pkg::held_most);
+`endif
     if (ring_strict) begin
         $display("bench %s: ring frames that a reset could cut: %0d back whole and served, %0d whole and unserved, %0d cut, %0d lost",
                  test_name, ring_frames_kept_served, ring_frames_kept_unserved, ring_frames_cut, ring_frames_lost);
