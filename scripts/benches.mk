@@ -192,3 +192,63 @@ step-check: eco-src
 	done; \
 	echo "step-check: $$failed of $$runs runs failed"; \
 	test $$failed -eq 0
+
+# Reach check of the ordering engine (tb/kells_reach_check.sv) in the four-state simulator, in
+# both revisions: the parked command (an eviction or set-full drop that waits for the writer,
+# parked while later commands run) and the completion hold (walk completions that wait for room
+# in the reader's job queue). Each run is listed with the states that its cases are written to
+# reach, as BENCH:RUN:STATE[,STATE], a state being parked or held:
+#   slice evict         evict_beside_paused_fragment, the own eviction and the set-full drop
+#   slice block_limits  walks_under_egress_hold
+#   block timeout       own_evictions_in_write and evictions_beside_paused_fragment (parked),
+#                       evictions_under_egress_hold (held)
+# A run passes on BENCH PASS with the simulator's exit 0, one parsed reach line, a non-zero
+# count for each listed state, and as many resumed as parked commands (none left parked).
+# A reach line that is missing, repeated or not of the bench's form fails the run.
+.PHONY: reach-check
+
+REACH_CHECK_RUNS := kells_slice_tb:evict:parked kells_slice_tb:block_limits:held \
+	kells_fra_tb:timeout:parked,held
+
+reach-check: eco-src
+	@rm -rf $(BUILD)/checks/reach_check
+	@mkdir -p $(BUILD)/checks/reach_check
+	@failed=0; runs=0; \
+	for tree in base:. eco:$(ECO_SRC); do \
+	    revision=$${tree%%:*}; root=$${tree##*:}; \
+	    for item in $(REACH_CHECK_RUNS); do \
+	        bench=$${item%%:*}; rest=$${item#*:}; run=$${rest%%:*}; states=$${rest#*:}; \
+	        runs=$$((runs + 1)); \
+	        log=$(CURDIR)/$(BUILD)/checks/reach_check/$${revision}_$${bench}_$$run.log; \
+	        status=0; $(call reach_check_simulate,$$root,$$bench,$$run,$$log) || status=$$?; \
+	        faults=""; \
+	        if [ $$status -ne 0 ]; then faults="$$faults; simulator exit $$status"; fi; \
+	        if [ "$$(tail -1 $$log)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then \
+	            faults="$$faults; no BENCH PASS"; fi; \
+	        line=$$(grep -h "reach check: " $$log | sed 's/.*reach check: //'); \
+	        counts=$$(echo "$$line" | sed -n 's/^\([0-9]*\) parked, \([0-9]*\) resumed, \([0-9]*\) held, at most \([0-9]*\) at once$$/\1 \2 \3 \4/p'); \
+	        if [ -z "$$counts" ] || [ "$$(grep -c 'reach check: ' $$log)" -ne 1 ]; then \
+	            faults="$$faults; no reach line"; \
+	        else \
+	            set -- $$counts; parked=$$1; resumed=$$2; held=$$3; \
+	            if [ $$parked -ne $$resumed ]; then \
+	                faults="$$faults; $$((parked - resumed)) parked commands not resumed"; fi; \
+	            for state in $${states//,/ }; do \
+	                case $$state in \
+	                    parked) if [ $$parked -eq 0 ]; then faults="$$faults; parked command not reached"; fi ;; \
+	                    held) if [ $$held -eq 0 ]; then faults="$$faults; completion hold not reached"; fi ;; \
+	                    *) faults="$$faults; unknown state '$$state' in the list" ;; \
+	                esac; \
+	            done; \
+	        fi; \
+	        if [ -z "$$faults" ]; then \
+	            echo "reach-check: $$revision $$bench $$run ($$states) PASS: $$line"; \
+	        else \
+	            failed=$$((failed + 1)); \
+	            echo "reach-check: $$revision $$bench $$run ($$states) FAIL$${faults#;}: $${line:-no line}, see $$log"; \
+	            grep -h "ERROR" $$log | head -4; \
+	        fi; \
+	    done; \
+	done; \
+	echo "reach-check: $$failed of $$runs runs failed"; \
+	test $$failed -eq 0
