@@ -3201,6 +3201,94 @@ def walks_under_egress_hold(harness, rng):
         script.rsync()
 
 
+# walks_fill_completion_hold: pieces of the long datagram (one descriptor and one 64-byte
+# block each), bypass frames sent before the pieces, bypass frames sent behind the walks,
+# and the cycles that egress is held once they are sent
+HOLD_FILL_PIECES = 96
+HOLD_FILL_BYPASS_FIRST = 5
+HOLD_FILL_BYPASS_BEHIND = 6
+HOLD_FILL_WAIT = 600
+# cycles after the drain of the pieces, so that each of their walks has run
+HOLD_FILL_QUIET = 2 * HOLD_FILL_PIECES + 200
+# walk completions held in each burst: 3 moves the hold's head to entry 3, so that the
+# 4 of the next burst take entries 3, 0, 1 and 2 and the head and tail wrap
+HOLD_FILL_BURSTS = (3, 4)
+
+
+def hold_fill_burst(harness, rng, walks):
+    """One burst of walks_fill_completion_hold with walks walk completions held."""
+    script = harness.script
+    keys = harness.keys
+    script.ready(0x1, STALLED)
+    # the order of frames of different datagrams is free (KELLS-FRA interface, section
+    # "Output frames"), so every expected frame of the case is unordered
+    for index in range(HOLD_FILL_BYPASS_FIRST):
+        set_index = 8 + 3 * index
+        protocol, data = tunnel_datagram(rng, "vxlan", rng.randrange(40, 101))
+        datagram = keys.next(protocol, data, set_index=set_index, apart=False)
+        harness.send(0, datagram.frame(0, data, 0), set_index=set_index, ordered=False)
+    header = tunnel_length("vxlan")
+    protocol, data = sized_datagram(rng, "vxlan", header + 8 * HOLD_FILL_PIECES)
+    long_datagram = keys.next(protocol, data, set_index=100, apart=False)
+    long_pieces = cut(data, [header + 8] + [8] * (HOLD_FILL_PIECES - 2))
+    assert len(long_pieces) == HOLD_FILL_PIECES and len(long_pieces[-1][1]) == 8
+    for piece in long_pieces[1:]:
+        harness.send(0, long_datagram.frame(*piece), set_index=100, ordered=False)
+    pairs = []
+    for set_index in (130, 160, 190)[:walks - 1]:
+        protocol, data = tunnel_datagram(rng, "vxlan", 8 + rng.randrange(40, 201))
+        datagram = keys.next(protocol, data, set_index=set_index, apart=False)
+        pieces = cut(data, [header + 8])
+        harness.send(0, datagram.frame(*pieces[1]), set_index=set_index, ordered=False)
+        pairs.append((datagram, pieces[0], set_index))
+    script.drain()
+    script.wait(HOLD_FILL_QUIET)
+    harness.send(0, long_datagram.frame(*long_pieces[0]), set_index=100, ordered=False)
+    for datagram, piece, set_index in pairs:
+        harness.send(0, datagram.frame(*piece), set_index=set_index, ordered=False)
+    for index in range(HOLD_FILL_BYPASS_BEHIND):
+        set_index = 40 + 3 * index
+        protocol, data = tunnel_datagram(rng, "vxlan", rng.randrange(16, 49))
+        datagram = keys.next(protocol, data, set_index=set_index, apart=False)
+        harness.send(0, datagram.frame(0, data, 0), set_index=set_index, ordered=False)
+    script.wait(HOLD_FILL_WAIT)
+    script.ready(0x1, READY)
+    harness.sync()
+
+
+def walks_fill_completion_hold(harness, rng):
+    """Walk completions that find no room in the job queue and fill the ordering engine's
+    completion hold of four entries, from a core reset, in one burst for each count of
+    HOLD_FILL_BURSTS (3, then 4), each with egress port 0 stalled. A burst starts with
+    HOLD_FILL_BYPASS_FIRST bypass frames of 40 to 100 inner bytes: the reader's output
+    path takes up to 4 of them and the job queue the rest, at most 5, so the slice still
+    places fragments. Then datagram A in set 100, VXLAN, HOLD_FILL_PIECES pieces as in
+    the long-walk shape (the offset-0 piece of the tunnel header and 8 inner bytes, every
+    other piece of 8 bytes), all but the offset-0 piece in offset order, and the MF-0
+    piece of each other datagram of the burst (B, C and D in sets 130, 160 and 190, VXLAN,
+    24 bytes in the offset-0 piece, 40 to 200 in the MF-0 piece). Once those walks have
+    run, one train: A's offset-0 piece, whose walk passes every successor, one descriptor
+    a cycle, then the other datagrams' offset-0 pieces, whose walks queue behind A's, then
+    HOLD_FILL_BYPASS_BEHIND bypass frames of 16 to 48 inner bytes. The walks open while
+    the job queue has room; the bypass frames fill the job queue to 6 before A's walk
+    ends, so every walk completion of the burst waits in the hold, and the bypass frames
+    behind the sixth job wait at ingress (KELLS-FRA interface, section "Output frames").
+    The first burst holds 3 and leaves the hold's head at entry 3; the second holds 4,
+    in entries 3, 0, 1 and 2. Egress stays held HOLD_FILL_WAIT cycles after the train,
+    then every frame leaves, in any order. At the end the counters and register 0x16
+    (every block and descriptor free) are read. Register 0x11 is not read, as in
+    short_end_case."""
+    script = harness.script
+    harness.reset(cycles=SLICE_RING_RESET_CYCLES)
+    script.wait(SERVE_AFTER_RESET)
+    for walks in HOLD_FILL_BURSTS:
+        hold_fill_burst(harness, rng, walks)
+    for register in (km.REG_ACCEPTED, km.REG_DROPS, km.REG_TIMEOUTS, km.REG_BYPASS, km.REG_REFUSED):
+        script.ring_read(SLICE_STATION, register, harness.model.counters[register])
+    script.ring_read(SLICE_STATION, km.REG_FREE, 0x01000100, mask=0x01FF01FF)
+    script.rsync()
+
+
 def bypass_rate_case(harness, rng):
     script = harness.script
     harness.prologue()
@@ -5062,12 +5150,14 @@ def slice_block_limits(rng):
     a fragment and a bypass frame of 16,384 bytes, in-order completions that wait while
     128 or more commands finish, datagrams discarded on completion, frames that end
     inside their IPv4 options, short frames that the reader meets while the writer
-    still takes them or whose last beat completes a word with bytes past their end, and
-    walks that find no room in the job queue under an egress hold."""
+    still takes them or whose last beat completes a word with bytes past their end,
+    walks that find no room in the job queue under an egress hold, and four walk
+    completions that fill the completion hold."""
     harness = SliceHarness(rng)
     # cases added later come last, so that the earlier cases keep their random draws
     for case in (bypass_rate_case, max_length_case, prior_wait_case, discard_held_case,
-                 options_cut_case, short_end_case, short_word_case, walks_under_egress_hold):
+                 options_cut_case, short_end_case, short_word_case, walks_under_egress_hold,
+                 walks_fill_completion_hold):
         case(harness, rng)
     harness.script.end()
     return harness.script
