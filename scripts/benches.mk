@@ -197,17 +197,22 @@ step-check: eco-src
 # both revisions: the parked command (an eviction or set-full drop that waits for the writer,
 # parked while later commands run) and the completion hold (walk completions that wait for room
 # in the reader's job queue). Each run is listed with the states that its cases are written to
-# reach, as BENCH:RUN:STATE[,STATE], a state being parked or held:
+# reach, as BENCH:RUN:STATE[,STATE], a state being parked, held or depth=N:
+#   parked   a command parked (and resumed)
+#   held     a walk completion copied into the hold
+#   depth=N  N or more entries held at once in one slice ('at most M at once' with M >= N);
+#            the hold has 4 entries, so depth=4 is the full hold
 #   slice evict         evict_beside_paused_fragment, the own eviction and the set-full drop
-#   slice block_limits  walks_under_egress_hold
+#   slice block_limits  walks_under_egress_hold (held), walks_fill_completion_hold (depth=4)
 #   block timeout       own_evictions_in_write and evictions_beside_paused_fragment (parked),
 #                       evictions_under_egress_hold (held)
 # A run passes on BENCH PASS with the simulator's exit 0, one parsed reach line, a non-zero
-# count for each listed state, and as many resumed as parked commands (none left parked).
+# count for each listed parked or held state, at least N at once for a listed depth=N, and as
+# many resumed as parked commands (none left parked).
 # A reach line that is missing, repeated or not of the bench's form fails the run.
 .PHONY: reach-check
 
-REACH_CHECK_RUNS := kells_slice_tb:evict:parked kells_slice_tb:block_limits:held \
+REACH_CHECK_RUNS := kells_slice_tb:evict:parked kells_slice_tb:block_limits:held,depth=4 \
 	kells_fra_tb:timeout:parked,held
 
 reach-check: eco-src
@@ -230,13 +235,20 @@ reach-check: eco-src
 	        if [ -z "$$counts" ] || [ "$$(grep -c 'reach check: ' $$log)" -ne 1 ]; then \
 	            faults="$$faults; no reach line"; \
 	        else \
-	            set -- $$counts; parked=$$1; resumed=$$2; held=$$3; \
+	            set -- $$counts; parked=$$1; resumed=$$2; held=$$3; most=$$4; \
 	            if [ $$parked -ne $$resumed ]; then \
 	                faults="$$faults; $$((parked - resumed)) parked commands not resumed"; fi; \
 	            for state in $${states//,/ }; do \
 	                case $$state in \
 	                    parked) if [ $$parked -eq 0 ]; then faults="$$faults; parked command not reached"; fi ;; \
 	                    held) if [ $$held -eq 0 ]; then faults="$$faults; completion hold not reached"; fi ;; \
+	                    depth=*) \
+	                        depth=$${state#depth=}; \
+	                        case $$depth in \
+	                            "" | *[!0-9]*) faults="$$faults; depth '$$depth' in the list is not a number" ;; \
+	                            *) if [ $$most -lt $$depth ]; then \
+	                                   faults="$$faults; at most $$most held at once, $$depth asked"; fi ;; \
+	                        esac ;; \
 	                    *) faults="$$faults; unknown state '$$state' in the list" ;; \
 	                esac; \
 	            done; \
