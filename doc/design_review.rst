@@ -1242,6 +1242,13 @@ runs them in the four-state simulator.
        cycles after the hold starts, with egress held. At commit 999365f
        with the case, 0x13 reads 0 of 4 in one repetition, with the walk of
        set 29 held at the ordering engine's start and the scanner at set 29.
+       ``kells_slice_tb +test=block_limits``, case
+       ``walks_fill_completion_hold``: a walk over 95 successors with 2 or 3
+       walks queued behind it while bypass frames fill the job queue to 6;
+       3, then 4 completions held. ``make reach-check`` (``depth=4``) reads
+       8 held, at most 4 at once, in both revisions (commit 35db30c). A
+       probe of ``hold_head`` and ``hold_tail`` in one run, not kept, shows
+       the 4 in entries 3, 0, 1 and 2, with ``rq_space`` low at each copy.
      - pass: both revisions (commit 7e57843)
    * - DR-80
      - Datagram A's offset-0 fragment with 64 inner bytes, then three or
