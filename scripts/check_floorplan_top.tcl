@@ -1,5 +1,5 @@
 # Holds the top's floorplan to the floorplan targets: two rows of slices round the spine, each
-# slice's crossbar and ring pins facing the spine, plain channels, pin sides and layers.
+# slice's crossbar and ring pins facing the spine, plain channels, pin sides and layers, scan chain ends.
 # Prints one 'check:' line per item and ends with an error if any item fails.
 
 source [file join $::env(FLOW_BLOCK_DIR) setup.tcl]
@@ -169,6 +169,44 @@ foreach layer_name {M8 M9} {
     }
     verdict [expr {[dict get $shapes VDD] > 0 && [dict get $shapes VSS] > 0}] supply/$layer_name \
         "[dict get $shapes VDD] VDD and [dict get $shapes VSS] VSS shapes"
+}
+
+# Scan chain ends: the cell that drives each scan-out port, traced back through buffers and
+# inverters, is a top flop that is not a synchroniser's first stage, or a slice, whose own check
+# holds its chain's end
+foreach port [$block getBTerms] {
+    if {![string match "scan_out*" [$port getName]]} {
+        continue
+    }
+    set net [$port getNet]
+    set end ""
+    for {set depth 0} {$depth < 16 && $end eq ""} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [$driver getMaster]
+        if {[$master isBlock] || [$master isSequential]} {
+            set end $driver
+        } elseif {[regexp {^(BUF|INV|HB|CKBUF|CKINV)} [$master getName]]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    if {$end eq ""} {
+        verdict 0 chain_end/[$port getName] "no flop or slice drives it through buffers and inverters"
+    } elseif {[[$end getMaster] isBlock]} {
+        verdict 1 chain_end/[$port getName] "[$end getName], whose own check holds its chain's end"
+    } else {
+        set clock [clock_source [$end findITerm CLK]]
+        verdict [expr {![scan_first_stage $end $clock]}] chain_end/[$port getName] "last flop [$end getName] on $clock"
+    }
 }
 
 if {$failed} {

@@ -99,26 +99,40 @@ proc scan_flops {} {
     return $found
 }
 
-# First stage of a synchroniser: its D comes straight from a flop of another clock or from a port
+# First stage of a synchroniser: its D comes from a flop of another clock or from a port, straight
+# or through buffers and inverters. A flop with only QN (the scan flops) gets its D through an
+# inverter from synthesis, so the driver is traced through single-input cells.
 proc scan_first_stage {inst clock} {
     set net [[iterm_of $inst D] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    if {[llength [$net getBTerms]]} {
-        return 1
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set driver [$iterm getInst]
-        # A slice's outputs come from its own flops on the clock of the flop they feed
-        if {[[$driver getMaster] isBlock] || ![[$driver getMaster] isSequential]} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {$net eq "NULL"} {
             return 0
         }
-        set other [clock_source [iterm_of $driver CLK]]
-        return [expr {$other ne $clock}]
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        # A slice's outputs come from its own flops on the clock of the flop they feed
+        set master [$driver getMaster]
+        if {[$master isBlock]} {
+            return 0
+        }
+        if {[$master isSequential]} {
+            set other [clock_source [iterm_of $driver CLK]]
+            return [expr {$other ne $clock}]
+        }
+        if {![regexp {^(BUF|INV|HB|CKBUF|CKINV)} [$master getName]]} {
+            return 0
+        }
+        set net [[iterm_of $driver A] getNet]
     }
     return 0
 }
