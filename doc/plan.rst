@@ -720,6 +720,15 @@ margin, and hold repair stopped at its cap of 8,452 buffers with misses
 left (trial T1). With it, 2,893 were left under the margin before repair,
 and the chains grew from 31.0 mm to 52.8 mm.
 
+The stitching finds a synchronizer's first stage by tracing the flop's D
+back through buffers and inverters to a flop of another clock or to a
+port. The scan flops have only QN, so synthesis often puts an inverter in
+front of a D pin, and the first stage of the top's ring reset synchronizer
+has one. Hold repair may take the kit's delay cells (HB1xp67 to HB4xp67),
+which every other repair leaves alone. A small hold miss then costs a
+0.058 um2 cell in place of a 0.073 um2 BUFx2, and the slice's final
+utilization falls from 55.20 % to 54.89 % (layouts L14 and L15).
+
 Expected effect, from the census: the slice at about 30 mW in its power
 workload (limit 38 mW) and about 46,400 cells as placed (limit 52,000),
 and the block at about 228 mW. The census prices its own set of groups,
