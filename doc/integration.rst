@@ -488,10 +488,10 @@ Known limits and listed misses
        as don't care
      - CI's equivalence step
    * - cells against the estimate (DR-29)
-     - 399,974 cells as placed (6 x 56,210 + 62,714) against about
+     - 402,339 cells as placed (6 x 56,671 + 62,313) against about
        225,000; the slice about 2.2 times its estimate of 26,000, the
        top's own logic about 3.7 times its 17,000
-     - M10
+     - L16
    * - last-fragment latency (DR-80 to DR-86)
      - 280 cycles worst over every legal shape against 18: 256 pieces
        completed by a walk over 255 successors, 1 cycle per successor;
@@ -502,10 +502,6 @@ Known limits and listed misses
        walk that does not stop ahead finishes after its pool writes
        (*KELLS-FRA specification and plan*, section "Latency budget")
      - ``latency`` and ``latency_multi`` at commit 54a5f52; M10; R46
-   * - final slice utilization
-     - 55.20 % against the project's band of 52 % +- 3 points; 52.00 %
-       at the floorplan, in the outline frozen at 226.368 x 150.66 um
-     - M10
    * - SRAM macros
      - 42 at six slices, against 56 at eight
      - M4
@@ -529,20 +525,28 @@ Known limits and listed misses
        102 fail the ``orders`` and ``eco_orders`` runs when made by hand.
        M10's draws left slice 19, 92 and 106 and top 0, all in logic of
        R45's mends (the completion hold, the parked command, the short
-       mark, the record of the fragment in write).
+       mark, the record of the fragment in write). M12's draws at the
+       slice and the top left none (30 of 30 and 20 of 20 at each).
        ``eco`` top 22 holds ``tail_short`` at 1 wherever the writer
        takes no body beat; the reader uses it only in a fragment's tail
        cycle, where both values agree, and through ``sn_fill_ok`` while
        a frame is open, where ``in_frame`` masks it; read, not proved
-     - M6, M9, M10; R35, R38, R41, R42
+     - M6, M9, M10, M12; R35, R38, R41, R42
    * - top setup and hold
-     - setup +47.2 ps at SS, hold +12.3 ps at FF (``base``); the flow's own
-       final report gives +45.0 ps and +12.6 ps
-     - M10
+     - setup +26.5 ps at SS, hold +13.5 ps at FF (``base``); the flow's own
+       final report gives +19.2 ps and +13.8 ps
+     - M12
+   * - flat timing
+     - setup -0.8 ps at SS from ``eg0_tready`` to
+       ``u_egress.fifo_count[0][2]``: the port's budget counts from the
+       flat design's mean flop arrival (474.8 ps), the egress flop clocks
+       at 389.9 ps, and hold repair put 119 ps of delay cells on the path;
+       +26.5 ps at the top alone; listed in signoff/pending
+     - M12
    * - IR shares
      - the split was set after measurement, 0.6 % slice and 2.4 % top
-       (DR-32); top 1.750 %, slice 0.320 %
-     - M10
+       (DR-32); top 1.644 %, slice 0.328 %
+     - M12
    * - egress chained grant (DR-56)
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,
