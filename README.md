@@ -28,7 +28,7 @@ It gave SIGNOFF PASS at the slice (28 checks) and SIGNOFF OPEN at the top (28 ch
 The ECO steps ran in the same run: the ECO stage added 62 cells and moved none, its netlist proof and both ECO proofs passed, the ECO slice gave SIGNOFF PASS (29 checks) and the ECO top SIGNOFF OPEN (28 checks pass; `goals` fails on the same latency miss).
 Its own checks passed, except flat timing: setup -0.8 ps at SS on the path from `eg0_tready`, listed in signoff/pending.
 runs/signoff.csv holds M12's figures.
-CI (`make ci`) on a clean clone of commit a6cb525 (later commits change documents only): 13 passed, 0 failed, 44 min; its mutant checks catch 30 of 30 and 20 of 20 at the slice and at the top.
+CI (`make ci`) on a clean clone of commit a6cb525 (later commits change documents, signoff/pending and runs/signoff.csv only): 13 passed, 0 failed, 44 min; its mutant checks catch 30 of 30 and 20 of 20 at the slice and at the top.
 Release 1.0 stays commit ab31e54 (run M5); no `make release` ran on later RTL.
 
 Runs named in the table (runs/README.rst keeps the run table and the records):
