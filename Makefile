@@ -179,6 +179,7 @@ SLICE_ABSTRACT := $(SLICE_OUT)/abstract/kells_slice.lef
 SLICE_VIEWS_SS := $(SLICE_OUT)/abstract/kells_slice_ss.lib
 SLICE_VIEWS_TT := $(SLICE_OUT)/abstract/kells_slice_tt.lib
 SLICE_VIEWS_FF := $(SLICE_OUT)/abstract/kells_slice_ff.lib
+SLICE_CLOCKS_SS := $(SLICE_OUT)/abstract/kells_slice_ss.clock
 
 top: $(TOP_OUT)/3_place.odb $(TOP_OUT)/reports/3_place.shift.timing.rpt
 
@@ -195,7 +196,7 @@ $(TOP_OUT)/synth/synth.v: $(TOP_OUT)/synth.inputs
 	@$(call synth_summary,$(@D)/synth.log)
 
 top_env = FLOW_BLOCK_LEFS=$(SLICE_ABSTRACT) FLOW_BLOCK_LIBS_SS=$(SLICE_VIEWS_SS) FLOW_BLOCK_LIBS_FF=$(SLICE_VIEWS_FF) \
-	FLOW_BLOCK_LIBS_TT=$(SLICE_VIEWS_TT)
+	FLOW_BLOCK_LIBS_TT=$(SLICE_VIEWS_TT) FLOW_BLOCK_CLOCKS_SS=$(SLICE_CLOCKS_SS)
 
 $(TOP_OUT)/floorplan.inputs: $(TOP_OUT)/synth/synth.v FORCE
 	$(call fingerprint,$< $(SLICE_ABSTRACT) constraints/kells_fra_func.sdc $(FLOW_LIBS) flow/kells_fra/setup.tcl flow/kells_fra/floorplan.tcl)
@@ -223,7 +224,7 @@ $(TOP_OUT)/reports/3_place.shift.timing.rpt: $(TOP_OUT)/3_place.odb constraints/
 	$(call layout,flow/report_mode.tcl,$(TOP_OUT)/3_place.shift.log)
 
 $(TOP_OUT)/clock.inputs: $(TOP_OUT)/3_place.odb FORCE
-	$(call fingerprint,$< $(SLICE_VIEWS_SS) $(SLICE_VIEWS_FF) constraints/kells_fra_func.sdc $(FLOW_LIBS) flow/kells_fra/setup.tcl flow/kells_fra/clock.tcl)
+	$(call fingerprint,$< $(SLICE_VIEWS_SS) $(SLICE_VIEWS_FF) $(SLICE_CLOCKS_SS) constraints/kells_fra_func.sdc $(FLOW_LIBS) flow/kells_fra/setup.tcl flow/kells_fra/clock.tcl)
 
 $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/clock.inputs
 	@echo "layout: $@"
@@ -250,7 +251,7 @@ $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/route.inputs
 	$(call layout,flow/route.tcl,$(TOP_OUT)/5_2_route.log)
 
 $(TOP_OUT)/final.inputs: $(TOP_OUT)/5_2_route.odb FORCE
-	$(call fingerprint,$< $(SLICE_VIEWS_SS) $(SLICE_VIEWS_FF) constraints/kells_fra_func.sdc $(FLOW_LIBS) flow/kells_fra/setup.tcl flow/final.tcl)
+	$(call fingerprint,$< $(SLICE_VIEWS_SS) $(SLICE_VIEWS_FF) $(SLICE_CLOCKS_SS) constraints/kells_fra_func.sdc $(FLOW_LIBS) flow/kells_fra/setup.tcl flow/final.tcl)
 
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/final.inputs
 	@echo "layout: $@"

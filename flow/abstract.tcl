@@ -26,6 +26,15 @@ if {$stage eq "6_final"} {
     foreach line [register_arrivals] {
         puts "flow: abstract $corner $line"
     }
+    # Mean register arrival of each clock, for the parent's clock tree balance (report_block_balance)
+    set clock_file [flow_out abstract]/${design_top}_$corner.clock
+    file mkdir [file dirname $clock_file]
+    set handle [open $clock_file w]
+    puts $handle "# clock, mean register arrival late and early (ps), no slew at the clock pin; written by flow/abstract.tcl"
+    dict for {name means} [register_mean_arrivals] {
+        puts $handle [format "%s %.2f %.2f" $name {*}$means]
+    }
+    close $handle
 } else {
     estimate_parasitics -placement
 }

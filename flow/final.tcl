@@ -17,7 +17,7 @@ flow_extract_parasitics [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
 flow_report_timing 6_final
 flow_report_clocks 6_final
 if {[info exists block_master]} {
-    report_block_balance 6_final $block_master [flow_env FLOW_BLOCK_LIBS_SS] $late_derate $balance_budget
+    report_block_balance 6_final $block_master [flow_env FLOW_BLOCK_LIBS_SS] [flow_env FLOW_BLOCK_CLOCKS_SS] $late_derate $balance_budget
 }
 flow_report_area 6_final
 puts "flow: 6_final utilization [format %.1f [expr {100 * $utilization}]] % with taps, before fillers"

@@ -198,8 +198,8 @@ $(TOP_OUT)/handoff/kells_fra_shift.sdc: $(TOP_OUT)/handoff/kells_fra_func.sdc ;
 $(ECO_SLICE)/handoff/kells_slice_shift.sdc: $(ECO_SLICE)/handoff/kells_slice_func.sdc ;
 $(ECO_TOP)/handoff/kells_fra_shift.sdc: $(ECO_TOP)/handoff/kells_fra_func.sdc ;
 
-# The timing views of the slice abstracts come out of the LEF's rule
-$(SLICE_VIEWS_SS) $(SLICE_VIEWS_TT) $(SLICE_VIEWS_FF): $(SLICE_ABSTRACT) ;
+# The timing views and register arrivals of the slice abstracts come out of the LEF's rule
+$(SLICE_VIEWS_SS) $(SLICE_VIEWS_TT) $(SLICE_VIEWS_FF) $(SLICE_CLOCKS_SS): $(SLICE_ABSTRACT) ;
 $(TOP_OUT)/abstract/kells_fra_ss.lib $(TOP_OUT)/abstract/kells_fra_tt.lib $(TOP_OUT)/abstract/kells_fra_ff.lib: \
 	$(TOP_OUT)/abstract/kells_fra.lef ;
 $(ECO_TOP)/abstract/kells_fra_ss.lib $(ECO_TOP)/abstract/kells_fra_tt.lib $(ECO_TOP)/abstract/kells_fra_ff.lib: \

@@ -17,7 +17,7 @@ read_sdc [flow_env FLOW_SDC]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 flow_report_clocks 4_cts_tree
-set offset [report_block_balance 4_cts_tree $block_master [flow_env FLOW_BLOCK_LIBS_SS] $late_derate $balance_budget]
+set offset [report_block_balance 4_cts_tree $block_master [flow_env FLOW_BLOCK_LIBS_SS] [flow_env FLOW_BLOCK_CLOCKS_SS] $late_derate $balance_budget]
 
 # The tree builder balances the top's registers to the slices' clock pins plus their insertion delay
 # as the view states it, which can leave the top's registers later than the slices' register mean.
@@ -27,7 +27,7 @@ if {$offset > $balance_budget} {
     delay_block_clocks $block_master clk $clock_block_delay_buffer
     detailed_placement
     estimate_parasitics -placement
-    report_block_balance 4_cts_delayed $block_master [flow_env FLOW_BLOCK_LIBS_SS] $late_derate $balance_budget
+    report_block_balance 4_cts_delayed $block_master [flow_env FLOW_BLOCK_LIBS_SS] [flow_env FLOW_BLOCK_CLOCKS_SS] $late_derate $balance_budget
 }
 
 # Repair, on a global route of the tree and the placement where the level asks for it (as in the
@@ -61,6 +61,6 @@ if {[info exists place_route_repair] && $place_route_repair} {
 estimate_parasitics -placement
 flow_report_timing 4_cts
 flow_report_clocks 4_cts
-report_block_balance 4_cts $block_master [flow_env FLOW_BLOCK_LIBS_SS] $late_derate $balance_budget
+report_block_balance 4_cts $block_master [flow_env FLOW_BLOCK_LIBS_SS] [flow_env FLOW_BLOCK_CLOCKS_SS] $late_derate $balance_budget
 flow_report_area 4_cts
 flow_save 4_cts

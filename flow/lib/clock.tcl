@@ -261,11 +261,50 @@ proc interpolate {index values x} {
     }
 }
 
+# Mean register arrival of each clock, late and early, in ps: {clock {late early}}. A hardened
+# block's abstract writes it for its parent (flow/abstract.tcl).
+proc register_mean_arrivals {} {
+    set found [dict create]
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks]} {
+            continue
+        }
+        set name [get_full_name [lindex $clocks 0]]
+        dict lappend found $name [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+    set means [dict create]
+    dict for {name pairs} $found {
+        set late [mean [lmap pair $pairs {lindex $pair 0}]]
+        set early [mean [lmap pair $pairs {lindex $pair 1}]]
+        dict set means $name [list $late $early]
+    }
+    return $means
+}
+
+# A block's mean register arrival of one clock, late, from the file that its abstract wrote
+proc block_register_mean {clock_file clock} {
+    set handle [open $clock_file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    foreach line $lines {
+        if {[lindex $line 0] eq $clock} {
+            return [lindex $line 1]
+        }
+    }
+    error "clock: no line for $clock in $clock_file"
+}
+
 # The top's registers against the slices' mean register arrival (design review, DR-10), at the slow
-# corner, late. A slice's mean register arrival is its clock pin's arrival plus the middle of the
-# clock tree paths that its timing view gives at the pin's slew, scaled by the late derate.
-proc report_block_balance {stage block_master lib_file late_derate budget} {
+# corner, late. A slice's mean register arrival is its clock pin's arrival plus the block's own mean
+# register arrival, as its abstract measured it with no slew at the pin, plus what the pin's slew
+# adds. The slew's share comes from the middle of the timing view's clock tree paths, scaled by the
+# late derate. The middle of those paths alone is no mean: the fastest path ends at an SRAM, and
+# it put the slices' registers 10 ps early (layout L16 against its flat timing).
+proc report_block_balance {stage block_master lib_file clock_file late_derate budget} {
     lassign [clock_tree_paths $lib_file clk] index minimum maximum
+    set own_mean [block_register_mean $clock_file clk]
+    set still [expr {([interpolate $index $minimum 0.0] + [interpolate $index $maximum 0.0]) / 2}]
     set pins {}
     set means {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -275,7 +314,8 @@ proc report_block_balance {stage block_master lib_file late_derate budget} {
         set pin [get_pins [$inst getName]/clk]
         set arrival [get_property $pin arrival_max_rise]
         set slew [get_property $pin slew_max_rise]
-        set inside [expr {$late_derate * ([interpolate $index $minimum $slew] + [interpolate $index $maximum $slew]) / 2}]
+        set middle [expr {([interpolate $index $minimum $slew] + [interpolate $index $maximum $slew]) / 2}]
+        set inside [expr {$own_mean + $late_derate * ($middle - $still)}]
         lappend pins $arrival
         lappend means [expr {$arrival + $inside}]
         puts [format "flow: %s %s clock pin %.1f ps, slew %.1f ps, register mean %.1f ps" $stage [$inst getName] $arrival $slew [expr {$arrival + $inside}]]
