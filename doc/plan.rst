@@ -1718,9 +1718,16 @@ script.
 
 The top's own registers (parsers, spine stages, arbiters, ring) are
 balanced to the slices' mean register arrival, not to the slice ``clk``
-pins. The top's tree takes the slice's internal insertion delay from the
-slice's timing view. Balanced to the pins, the top's registers would clock
-about 250 ps early (DR-10). SRAM clock pins join the register tree, and no
+pins. The top's tree takes the slice's mean register arrival as the
+slice's abstract measures it on the routed slice, and adds what the slew at
+the slice ``clk`` pin adds to the middle of the timing view's clock tree
+paths. That middle alone is about 11 ps early at SS, because the view's
+fastest path ends at an SRAM clock pin. In layout L16 it made the flow
+delay the slices' clock pins by a buffer, and the top's registers then
+clocked 26.6 ps before the slices' mean. Where the top's registers still
+clock more than 15 ps after the slices' mean, a buffer at each slice
+``clk`` pin delays the slices. Balanced to the pins, the top's registers
+would clock about 250 ps early (DR-10). SRAM clock pins join the register tree, and no
 separate macro tree is built. The root gates sit next to the slice's
 ``clk`` pin, inside the 250 ps. From release 1.1 a second level of gates
 sits below the root gates (section "Storage and macro clock gates"): the
