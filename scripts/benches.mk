@@ -197,19 +197,29 @@ step-check: eco-src
 # both revisions: the parked command (an eviction or set-full drop that waits for the writer,
 # parked while later commands run) and the completion hold (walk completions that wait for room
 # in the reader's job queue). Each run is listed with the states that its cases are written to
-# reach, as BENCH:RUN:STATE[,STATE], a state being parked, held or depth=N:
-#   parked   a command parked (and resumed)
-#   held     a walk completion copied into the hold
-#   depth=N  N or more entries held at once in one slice ('at most M at once' with M >= N);
-#            the hold has 4 entries, so depth=4 is the full hold
+# reach, as BENCH:RUN:STATE[,STATE], a state being parked, held, depth=N, swapped or
+# swapped_full:
+#   parked        a command parked (and resumed)
+#   held          a walk completion copied into the hold
+#   depth=N       N or more entries held at once in one slice ('at most M at once' with M >= N);
+#                 the hold has 4 entries, so depth=4 is the full hold
+#   swapped       a walk completion copied into the hold in a cycle in which a held one leaves
+#                 it (hold_copy and hold_pop in one cycle)
+#   swapped_full  such a cycle with 4 held, in which the copy writes the entry that the pop
+#                 reads ('at most 4 at a swap'); no run is listed for it: a copy needs a walk
+#                 open when the first completion was held, at most 4 walks are open, and with 4
+#                 held every one of them has been copied
 #   slice evict         evict_beside_paused_fragment, the own eviction and the set-full drop
 #   slice block_limits  walks_under_egress_hold (held), walks_fill_completion_hold (depth=4)
 #   block timeout       own_evictions_in_write and evictions_beside_paused_fragment (parked),
 #                       evictions_under_egress_hold (held)
 # A run passes on BENCH PASS with the simulator's exit 0, one parsed reach line, a non-zero
-# count for each listed parked or held state, at least N at once for a listed depth=N, and as
-# many resumed as parked commands (none left parked).
-# A reach line that is missing, repeated or not of the bench's form fails the run.
+# count for each listed parked, held or swapped state, at least N at once for a listed depth=N,
+# 4 at a swap for a listed swapped_full, and as many resumed as parked commands (none left
+# parked).
+# The reach line is 'P parked, R resumed, H held, at most M at once, S swapped, at most K at a
+# swap', every figure a decimal number; a reach line that is missing, repeated or not of this
+# form fails the run, as does a state in the list that is not one of the above.
 .PHONY: reach-check
 
 REACH_CHECK_RUNS := kells_slice_tb:evict:parked kells_slice_tb:block_limits:held,depth=4 \
@@ -231,17 +241,20 @@ reach-check: eco-src
 	        if [ "$$(tail -1 $$log)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then \
 	            faults="$$faults; no BENCH PASS"; fi; \
 	        line=$$(grep -h "reach check: " $$log | sed 's/.*reach check: //'); \
-	        counts=$$(echo "$$line" | sed -n 's/^\([0-9]*\) parked, \([0-9]*\) resumed, \([0-9]*\) held, at most \([0-9]*\) at once$$/\1 \2 \3 \4/p'); \
+	        counts=$$(echo "$$line" | sed -n 's/^\([0-9][0-9]*\) parked, \([0-9][0-9]*\) resumed, \([0-9][0-9]*\) held, at most \([0-9][0-9]*\) at once, \([0-9][0-9]*\) swapped, at most \([0-9][0-9]*\) at a swap$$/\1 \2 \3 \4 \5 \6/p'); \
 	        if [ -z "$$counts" ] || [ "$$(grep -c 'reach check: ' $$log)" -ne 1 ]; then \
 	            faults="$$faults; no reach line"; \
 	        else \
-	            set -- $$counts; parked=$$1; resumed=$$2; held=$$3; most=$$4; \
+	            set -- $$counts; parked=$$1; resumed=$$2; held=$$3; most=$$4; swapped=$$5; swapped_most=$$6; \
 	            if [ $$parked -ne $$resumed ]; then \
 	                faults="$$faults; $$((parked - resumed)) parked commands not resumed"; fi; \
 	            for state in $${states//,/ }; do \
 	                case $$state in \
 	                    parked) if [ $$parked -eq 0 ]; then faults="$$faults; parked command not reached"; fi ;; \
 	                    held) if [ $$held -eq 0 ]; then faults="$$faults; completion hold not reached"; fi ;; \
+	                    swapped) if [ $$swapped -eq 0 ]; then faults="$$faults; copy in a pop's cycle not reached"; fi ;; \
+	                    swapped_full) if [ $$swapped_most -lt 4 ]; then \
+	                            faults="$$faults; at most $$swapped_most held at a swap, 4 asked"; fi ;; \
 	                    depth=*) \
 	                        depth=$${state#depth=}; \
 	                        case $$depth in \

@@ -1103,9 +1103,9 @@ task automatic final_checks();
 `endif
 `ifdef KELLS_REACH_CHECKS
     // judged by make reach-check, against the states that the run is listed for
-    $display("bench %s: reach check: %0d parked, %0d resumed, %0d held, at most %0d at once",
+    $display("bench %s: reach check: %0d parked, %0d resumed, %0d held, at most %0d at once, %0d swapped, at most %0d at a swap",
              test_name, kells_reach_pkg::parked, kells_reach_pkg::resumed, kells_reach_pkg::held,
-             kells_reach_pkg::held_most);
+             kells_reach_pkg::held_most, kells_reach_pkg::swapped, kells_reach_pkg::swapped_most);
 `endif
     if (ring_strict) begin
         $display("bench %s: ring frames that a reset could cut: %0d back whole and served, %0d whole and unserved, %0d cut, %0d lost",
