@@ -3289,6 +3289,110 @@ def walks_fill_completion_hold(harness, rng):
     script.rsync()
 
 
+# walks_copy_at_hold_pop: pieces of datagrams A (its walk completes nothing), B (its walk
+# completes early) and D (its walk is completed by its MF-clear fragment), and the cycles
+# from the train to the bypass frames behind it and from those to egress ready
+HOLD_SWAP_PIECES_A = 32
+HOLD_SWAP_PIECES_B = 96
+HOLD_SWAP_PIECES_D = 64
+HOLD_SWAP_FILL_WAIT = 45
+HOLD_SWAP_READY_WAIT = 130
+
+
+def walks_copy_at_hold_pop(harness, rng):
+    """A walk completion copied into the ordering engine's completion hold in the cycle that
+    a held completion leaves it, with three held, from a core reset, egress port 0 stalled.
+    HOLD_FILL_BYPASS_FIRST bypass frames of 40 to 100 inner bytes go first, as in
+    walks_fill_completion_hold. Then, VXLAN, one descriptor and one block a piece (the
+    offset-0 piece the tunnel header and 8 inner bytes, every other piece 8 bytes):
+    datagram A in set 100, HOLD_SWAP_PIECES_A pieces, all in offset order but the third
+    last and the last; datagram B in set 130, HOLD_SWAP_PIECES_B pieces, all in offset
+    order but the second last; the MF-0 piece of datagrams C and E in sets 160 and 220
+    (24 bytes in the offset-0 piece, 40 to 200 in the MF-0 piece); datagram D in set 190,
+    HOLD_SWAP_PIECES_D pieces, all in offset order but the MF-0 piece, then a 16-byte
+    piece with MF set that starts 8 to 15 bytes past D's end. Once those have been
+    placed, one train: A's third-last piece (its walk passes A's list and completes
+    nothing), D's MF-0 piece (its header, MF clear, waits until A's walk has written its
+    result), B's second-last piece and C's and E's offset-0 pieces (headers with MF set,
+    which pass D's). B's walk passes B's list and completes early, C's and E's walks are
+    one-descriptor walks, and D's walk passes D's list and is completed by its MF-clear
+    fragment, once its result is taken; D's stray piece is freed unsent (KELLS-FRA
+    interface, section "Overlapping fragments"). HOLD_SWAP_FILL_WAIT cycles after the
+    train, HOLD_FILL_BYPASS_BEHIND bypass frames of 16 to 48 inner bytes fill the job
+    queue to 6, after D's header has issued and before B's walk completes: B's, C's and
+    E's completions are held. Egress is ready HOLD_SWAP_READY_WAIT cycles after the
+    bypass frames, during D's walk; no held completion leaves while the sequencer walks
+    or a result waits, and D's completion is copied in the cycle that B's leaves, with 3
+    held. Then every frame leaves, in any order, A's MF-0 piece completes A in order, and
+    the counters and register 0x16 (every block and descriptor free) are read. Register
+    0x11 is not read, as in short_end_case."""
+    script = harness.script
+    harness.reset(cycles=SLICE_RING_RESET_CYCLES)
+    script.wait(SERVE_AFTER_RESET)
+    keys = harness.keys
+    header = tunnel_length("vxlan")
+    script.ready(0x1, STALLED)
+
+    # the order of frames of different datagrams is free (KELLS-FRA interface, section
+    # "Output frames"), so every expected frame of the case is unordered
+    def send(datagram, piece, set_index):
+        harness.send(0, datagram.frame(*piece), set_index=set_index, ordered=False)
+
+    def long_datagram(set_index, count):
+        protocol, data = sized_datagram(rng, "vxlan", header + 8 * count)
+        datagram = keys.next(protocol, data, set_index=set_index, apart=False)
+        pieces = cut(data, [header + 8] + [8] * (count - 2))
+        assert len(pieces) == count and len(pieces[-1][1]) == 8
+        return datagram, pieces
+
+    for index in range(HOLD_FILL_BYPASS_FIRST):
+        set_index = 8 + 3 * index
+        protocol, data = tunnel_datagram(rng, "vxlan", rng.randrange(40, 101))
+        datagram = keys.next(protocol, data, set_index=set_index, apart=False)
+        send(datagram, (0, data, 0), set_index)
+    datagram_a, pieces_a = long_datagram(100, HOLD_SWAP_PIECES_A)
+    for piece in pieces_a[:-3] + pieces_a[-2:-1]:
+        send(datagram_a, piece, 100)
+    datagram_b, pieces_b = long_datagram(130, HOLD_SWAP_PIECES_B)
+    for piece in pieces_b[:-2] + pieces_b[-1:]:
+        send(datagram_b, piece, 130)
+    pairs = []
+    for set_index in (160, 220):
+        protocol, data = tunnel_datagram(rng, "vxlan", 8 + rng.randrange(40, 201))
+        datagram = keys.next(protocol, data, set_index=set_index, apart=False)
+        pieces = cut(data, [header + 8])
+        send(datagram, pieces[1], set_index)
+        pairs.append((datagram, pieces[0], set_index))
+    datagram_d, pieces_d = long_datagram(190, HOLD_SWAP_PIECES_D)
+    for piece in pieces_d[:-1]:
+        send(datagram_d, piece, 190)
+    end_d = pieces_d[-1][0] + len(pieces_d[-1][1])
+    send(datagram_d, (8 * ((end_d + 15) // 8), inner_frame(rng, 16), 1), 190)
+    script.drain()
+    # the pieces above are placed by appends, and A's third-last piece by a short walk
+    script.wait(HOLD_FILL_QUIET)
+    send(datagram_a, pieces_a[-3], 100)
+    send(datagram_d, pieces_d[-1], 190)
+    send(datagram_b, pieces_b[-2], 130)
+    for datagram, piece, set_index in pairs:
+        send(datagram, piece, set_index)
+    script.wait(HOLD_SWAP_FILL_WAIT)
+    for index in range(HOLD_FILL_BYPASS_BEHIND):
+        set_index = 40 + 3 * index
+        protocol, data = tunnel_datagram(rng, "vxlan", rng.randrange(16, 49))
+        datagram = keys.next(protocol, data, set_index=set_index, apart=False)
+        send(datagram, (0, data, 0), set_index)
+    script.wait(HOLD_SWAP_READY_WAIT)
+    script.ready(0x1, READY)
+    harness.sync()
+    send(datagram_a, pieces_a[-1], 100)
+    harness.sync()
+    for register in (km.REG_ACCEPTED, km.REG_DROPS, km.REG_TIMEOUTS, km.REG_BYPASS, km.REG_REFUSED):
+        script.ring_read(SLICE_STATION, register, harness.model.counters[register])
+    script.ring_read(SLICE_STATION, km.REG_FREE, 0x01000100, mask=0x01FF01FF)
+    script.rsync()
+
+
 def bypass_rate_case(harness, rng):
     script = harness.script
     harness.prologue()
@@ -5151,13 +5255,14 @@ def slice_block_limits(rng):
     128 or more commands finish, datagrams discarded on completion, frames that end
     inside their IPv4 options, short frames that the reader meets while the writer
     still takes them or whose last beat completes a word with bytes past their end,
-    walks that find no room in the job queue under an egress hold, and four walk
-    completions that fill the completion hold."""
+    walks that find no room in the job queue under an egress hold, four walk
+    completions that fill the completion hold, and a walk completion copied into the
+    hold in the cycle that a held one leaves it."""
     harness = SliceHarness(rng)
     # cases added later come last, so that the earlier cases keep their random draws
     for case in (bypass_rate_case, max_length_case, prior_wait_case, discard_held_case,
                  options_cut_case, short_end_case, short_word_case, walks_under_egress_hold,
-                 walks_fill_completion_hold):
+                 walks_fill_completion_hold, walks_copy_at_hold_pop):
         case(harness, rng)
     harness.script.end()
     return harness.script
