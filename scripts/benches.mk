@@ -210,7 +210,8 @@ step-check: eco-src
 #                 open when the first completion was held, at most 4 walks are open, and with 4
 #                 held every one of them has been copied
 #   slice evict         evict_beside_paused_fragment, the own eviction and the set-full drop
-#   slice block_limits  walks_under_egress_hold (held), walks_fill_completion_hold (depth=4)
+#   slice block_limits  walks_under_egress_hold (held), walks_fill_completion_hold (depth=4),
+#                       walks_copy_at_hold_pop (swapped, 3 held at the swap)
 #   block timeout       own_evictions_in_write and evictions_beside_paused_fragment (parked),
 #                       evictions_under_egress_hold (held)
 # A run passes on BENCH PASS with the simulator's exit 0, one parsed reach line, a non-zero
@@ -222,7 +223,7 @@ step-check: eco-src
 # form fails the run, as does a state in the list that is not one of the above.
 .PHONY: reach-check
 
-REACH_CHECK_RUNS := kells_slice_tb:evict:parked kells_slice_tb:block_limits:held,depth=4 \
+REACH_CHECK_RUNS := kells_slice_tb:evict:parked kells_slice_tb:block_limits:held,depth=4,swapped \
 	kells_fra_tb:timeout:parked,held
 
 reach-check: eco-src
