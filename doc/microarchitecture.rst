@@ -919,7 +919,17 @@ frame. Each source sends at most one completion after a cycle with
   ``u_ctx``) is high while one is held or is being copied into the hold;
   ``u_ctx`` issues no header then, so no walk opens, and every held
   completion is of a walk that was open when the first was held: at most
-  four (an assertion checks the hold's depth).
+  four (an assertion checks the hold's depth). A completion is copied in
+  the cycle after it is found. An early completion is copied while its
+  walk runs, so no held one leaves in that cycle. A completion sent after
+  its result write can be copied in the cycle that a held one leaves: it
+  goes to the entry after the last held one, and the count stays. With
+  four held that entry is the one that the leaving completion is read
+  from. Four held and a copy do not meet: with four held, every open
+  walk's completion is held. ``kells_slice_tb +test=block_limits``, case
+  ``walks_copy_at_hold_pop``, copies a completion in the cycle that one
+  leaves, with 3 held; ``make reach-check`` reads 1 such cycle, at most 3
+  held then, in both revisions (commit d3e1598).
 * ``bp_`` from ``u_bufwr``, bypass frame at its header: ``bp_valid``,
   ``bp_blk[7:0]``, ``bp_bytes[14:0]``, ``bp_port[1:0]``, ``bp_proto[7:0]``.
   A refused bypass frame is not sent; it is counted as a refusal and a drop.
