@@ -7,8 +7,8 @@
 // job queue is copied into a hold of four entries (hold_copy) and leaves it
 // in order (hold_pop); hold_count is the number of entries held.
 // A swap is a cycle with hold_copy and hold_pop: the copy writes entry
-// hold_head + hold_count while the pop reads entry hold_head, the same entry
-// when hold_count is 4.
+// hold_head + hold_count (modulo 4) while the pop reads entry hold_head, the
+// same entry when hold_count is 4.
 // At every clk edge with the unit out of reset before and after, the checker
 // counts commands parked, parked commands resumed, completions pushed into
 // the hold, the most entries held at once, swaps, and the most entries held
