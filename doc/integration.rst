@@ -188,8 +188,9 @@ Insertion delay
 
 The block's clock tree paths, from its ``clk`` and ``ring_clk`` pins, as
 the base revision's Liberty views give them at 20 ps input slew, without
-a driver at the pin (H2). The middle of the minimum and maximum is the
-block's mean register arrival.
+a driver at the pin (H2). The block's mean register arrival is given
+below them. The middle of the minimum and maximum is not that mean, since
+a path to an SRAM clock pin can be the fastest.
 
 .. list-table::
    :header-rows: 1
@@ -244,9 +245,9 @@ block's mean register arrival.
 Balancing:
 
 * The chip's tree takes the block's ``clk`` pin as a sink whose insertion
-  delay is the middle of the view's clock tree paths at each corner,
-  scaled by the chip's late derate, as the top's own flow takes each
-  slice's.
+  delay is the block's mean register arrival at each corner. The top's
+  own flow takes each slice's mean from the slice's abstract, measured on
+  the routed slice, and adds the pin slew's share from the view.
 * The classifier's and the replication engine's registers that meet the
   ``ig*`` and ``eg*`` ports are balanced to the block's mean register
   arrival, not to its ``clk`` pin. Balanced to the pin, they clock about
@@ -488,10 +489,10 @@ Known limits and listed misses
        as don't care
      - CI's equivalence step
    * - cells against the estimate (DR-29)
-     - 402,339 cells as placed (6 x 56,671 + 62,313) against about
+     - 402,312 cells as placed (6 x 56,671 + 62,286) against about
        225,000; the slice about 2.2 times its estimate of 26,000, the
        top's own logic about 3.7 times its 17,000
-     - L16
+     - L18
    * - last-fragment latency (DR-80 to DR-86)
      - 280 cycles worst over every legal shape against 18: 256 pieces
        completed by a walk over 255 successors, 1 cycle per successor;
@@ -525,37 +526,32 @@ Known limits and listed misses
        102 fail the ``orders`` and ``eco_orders`` runs when made by hand.
        M10's draws left slice 19, 92 and 106 and top 0, all in logic of
        R45's mends (the completion hold, the parked command, the short
-       mark, the record of the fragment in write). M12's draws at the
-       slice and the top left none (30 of 30 and 20 of 20 at each).
+       mark, the record of the fragment in write). M12's and M13's draws at
+       the slice and the top left none (30 of 30 and 20 of 20 at each).
        ``eco`` top 22 holds ``tail_short`` at 1 wherever the writer
        takes no body beat; the reader uses it only in a fragment's tail
        cycle, where both values agree, and through ``sn_fill_ok`` while
        a frame is open, where ``in_frame`` masks it; read, not proved
-     - M6, M9, M10, M12; R35, R38, R41, R42
+     - M6, M9, M10, M12, M13; R35, R38, R41, R42
    * - top setup and hold
-     - setup +26.5 ps at SS, hold +13.5 ps at FF (``base``); the flow's own
-       final report gives +19.2 ps and +13.8 ps
-     - M12
-   * - flat timing
-     - setup -0.8 ps at SS from ``eg0_tready`` to
-       ``u_egress.fifo_count[0][2]``: the port's budget counts from the
-       flat design's mean flop arrival (474.8 ps), the egress flop clocks
-       at 389.9 ps, and hold repair put 119 ps of delay cells on the path;
-       +26.5 ps at the top alone; listed in signoff/pending
-     - M12
+     - setup +20.1 ps at SS on a path from ``eg1_tready`` through three
+       hold buffers, hold +13.5 ps at FF (``base``); flat timing +20.4 ps
+       and +13.3 ps; the flow's own final report gives +12.7 ps and
+       +13.7 ps
+     - M13
    * - IR shares
      - the split was set after measurement, 0.6 % slice and 2.4 % top
-       (DR-32); top 1.644 %, slice 0.328 %
-     - M12
+       (DR-32); top 1.646 %, slice 0.328 %
+     - M13
    * - egress chained grant (DR-56)
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,
        section "Egress protocol")
      - ``review``, order checked, commit af052bf
    * - the top's stage global route
-     - 229 gcell edges over the reduced capacity (by 1 to 4 tracks);
-       detailed routing ends with 0 violations
-     - L14
+     - 236 gcell edges over the reduced capacity; detailed routing ends
+       with 0 violations
+     - L18
 
 Estimates from the SRAMs' typical view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -563,6 +563,59 @@ answer (exit 2; log line in *Tool log excerpts*, section "M5"). The end of
     handoff manifest: signoff/kells_slice.toml: build/signoff/kells_slice/report.json: PASS, release
     handoff manifest: signoff/kells_slice_eco.toml: build/signoff/kells_slice_eco/report.json: PASS, release
 
+M13: every step of make signoff on L18 (commits 61cb519 and 1a78dbc)
+----------------------------------------------------------------------
+
+Verdicts::
+
+    SIGNOFF PASS kells_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN kells_fra (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS kells_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN kells_fra_eco (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+    flat: SS PASS func: insertion 462.6 ps (limit 595), skew 37.9 ps (limit 100), setup +20.4 ps, hold +37.0 ps
+    flat: FF PASS func: insertion 303.4 ps (limit 595), skew 25.4 ps (limit 100), setup +214.0 ps, hold +13.3 ps
+    idle_power: PASS idle power 13.63 % of full load
+    vt-share: PASS SLVT 30,204 of 402,312 cells = 7.51 %, limit 35 %
+    utilization: PASS final 54.89 %, target 52 % +- 3 points
+
+The top's open goal::
+
+    OPEN  goals        2 of 3 items passed
+            fail bench_max_last_fragment_latency_cycles: 280 (at most 18) [open: 280 cycles worst over every legal shape ...]
+
+Worst paths::
+
+    kells_slice     setup/func/SS 0.052409 ns, d_data[8] to in_data[8]$_DFF_P_/D
+    kells_slice     hold/func/FF  0.012085 ns, u_order.or_fields[28]$_DFF_P_/QN to u_ctx.u_way0.u_macro/wd_in[123]
+    kells_fra       setup/func/SS 0.020127 ns, eg1_tready to u_egress.fifo_count[1][2]$_DFF_P_/D
+    kells_fra       hold/func/FF  0.01348 ns, u_parser3.source[9]$_DFFE_PP_/QN to u_parser3.source[10]$_DFFE_PP_/SI
+    kells_slice_eco setup/func/SS 0.053093 ns, d_data[8] to in_data[8]$_DFF_P_/D
+    flat            setup/func/SS +20.4 ps; egress inputs +20.4 ps, ingress inputs +91.6 ps, egress outputs +104.3 ps
+
+Clock balance of the flat layout (SS, late arrival)::
+
+      kells_fra late           10316    445.4    450.2    461.8    16.4
+      u_slice0 late            14432    434.1    448.8    462.6    28.6
+      all flops late           96908    427.6    446.1    462.6    35.1
+      top flops' mean late arrival minus the slices' mean: +4.6 ps
+
+IR drop and mutants::
+
+    kells_slice drop/VDD 0.32757 % (at most 3), 2.29 mV at clkbuf_leaf_5__15394_ (142.668, 65.07)
+    kells_fra   drop/VDD 1.646 % (at most 3), 11.5 mV at input88 (1.782, 167.13)
+    kells_slice     30 of 30 caught, 20 of 20
+    kells_fra       30 of 30 caught, 20 of 20
+    kells_slice_eco 30 of 30 caught, 20 of 20
+    kells_fra_eco   30 of 30 caught, 19 of 20; survivor 91
+
+ECO frozen check of the slice::
+
+    placement 0 changes, clock_tree 0 changes, ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
+    cells_added 62 (at most 150), cells_moved 0 (at most 300)
+
+Global route of the top (L18): 236 gcell edges over the reduced capacity
+(congestion report markers); detailed routing ended with 0 violations.
+
 M12: make signoff on L16 (commit a6cb525)
 -----------------------------------------
 
