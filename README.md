@@ -8,7 +8,7 @@ port of the datagram's first fragment.
 The block is a dispatch top (`kells_fra`) over six identical hardened slices
 (`kells_slice`, seven SRAM macros each), in ASAP7 at 1.0 GHz.
 
-![Routed top with six slices, layout L16 (this commit's RTL and flow)](runs/kells_fra_final.png)
+![Routed top with six slices, layout L18 (this commit's RTL and flow)](runs/kells_fra_final.png)
 
 The congestion maps of the top's placement stand in runs/ (L8: `runs/kells_fra_congestion.png`; L5 to L7 in records R23 and R25).
 
@@ -21,82 +21,87 @@ This commit's RTL is release 1.0's design with these changes since:
 - the mends of four slice faults (R45): a cut frame's short mark at its last beat, ahead of any read of the word that beat completes (DR-70 to DR-72); the fetch's next-block request only once its word is written (DR-71); an eviction that waits only for its own datagram's fragment in write, and a parked eviction or set-full drop (DR-75); walks that start without job-queue room, with a 4-entry hold for their completions (DR-76, DR-77).
 
 The layout's hold repair takes the kit's delay cells (R48), and no scan chain ends on a synchroniser's first stage reached through an inverter (R52).
+The top's clock tree balances its registers to the slices' register mean as the slice's abstract measures it (R54), and flat timing passes.
 The last-fragment latency is measured over every legal datagram shape, up to 256 pieces (R46, R49): it misses its target of 18 cycles, at 280 cycles worst.
 
-Run M12, `make signoff SIGNOFF_RUN_FLAGS=--record` on a clean clone of commit a6cb525, rebuilt every level and ran every step in one run (layout L16).
+Run M13 ran every step of `make signoff SIGNOFF_RUN_FLAGS=--record` on layout L18, as separate make calls in two chains side by side, on a clean clone of commit 61cb519 with M12's build copied in.
+The stages rebuilt what their inputs' content asked: both levels' layouts from the floorplan (the slice's final DEF is L16's byte for byte), the slice abstract, the ECO stage and the ECO top's GDS.
+The slice's sign-off and the ECO slice's were run again on a clean clone of commit 1a78dbc, whose slice bench holds one case more (R55); runs/signoff.csv takes their figures.
 It gave SIGNOFF PASS at the slice (28 checks) and SIGNOFF OPEN at the top (28 checks pass; `goals` fails on the latency, a listed miss).
-The ECO steps ran in the same run: the ECO stage added 62 cells and moved none, its netlist proof and both ECO proofs passed, the ECO slice gave SIGNOFF PASS (29 checks) and the ECO top SIGNOFF OPEN (28 checks pass; `goals` fails on the same latency miss).
-Its own checks passed, except flat timing: setup -0.8 ps at SS on the path from `eg0_tready`, listed in signoff/pending.
-runs/signoff.csv holds M12's figures.
-CI (`make ci`) on a clean clone of commit a6cb525 (later commits change documents, signoff/pending and runs/signoff.csv only): 13 passed, 0 failed, 44 min; its mutant checks catch 30 of 30 and 20 of 20 at the slice and at the top.
+The ECO stage added 62 cells and moved none, its netlist proof and both ECO proofs passed, the ECO slice gave SIGNOFF PASS (29 checks) and the ECO top SIGNOFF OPEN (28 checks pass; `goals` fails on the same latency miss).
+Every one of the project's own checks passed, flat timing among them.
+The first top sign-off of M13 was killed at the machine's memory limit, with three sign-off runs side by side; it ran again with only the ECO top's sign-off beside it.
+CI (`make ci`) on a clean clone of commit 1a78dbc (later commits change documents, runs/ and runs/signoff.csv only): 13 passed, 0 failed, 51 min; its mutant checks catch 30 of 30 and 20 of 20 at the slice and at the top.
 Release 1.0 stays commit ab31e54 (run M5); no `make release` ran on later RTL.
 
 Runs named in the table (runs/README.rst keeps the run table and the records):
 
-- M12: `make signoff SIGNOFF_RUN_FLAGS=--record` on a clean clone of commit a6cb525, 8 threads, every step in one run.
-- L16: both levels of commit a6cb525 (the slice is L15's, byte for byte), built by M12.
+- M13: every step of `make signoff SIGNOFF_RUN_FLAGS=--record` on commit 61cb519 (layout L18), in two chains of make calls; the slice and ECO slice sign-offs again on commit 1a78dbc.
+- L18: both levels of commit 61cb519 (the slice is L15's, byte for byte), built by M13.
 - R49: the latency runs with completions by a walk over up to 255 successors (`make bench-misses`, the listed `latency` run).
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C: slice | 1.000 ns | setup +52.4 ps, hold +12.1 ps (FF); shift setup +799.9 ps (M12) |
-| Core clock: top | 1.000 ns | setup +26.5 ps, hold +13.5 ps (FF); shift setup +822.1 ps (M12) |
-| Core clock: flat | 1.000 ns | **missed**: setup -0.8 ps (SS, `eg0_tready` to `u_egress.fifo_count[0][2]`), hold +10.4 ps (FF); shift setup +819.2 ps (M12) |
-| Core clock: ECO slice | 1.000 ns | setup +53.1 ps, hold +12.2 ps (FF); shift setup +799.9 ps (M12) |
-| Core clock: ECO top | 1.000 ns | setup +26.5 ps, hold +13.5 ps (FF); shift setup +822.1 ps (M12) |
-| Modes | functional and scan shift | both timed at SS, TT and FF at both levels and flat; every mode's constraints pass the constraint check (M12) |
-| Clock uncertainty | 30 ps setup, 8 ps hold | on every clock of both levels in both modes (M12, constraint check) |
-| Ring clock | 100 MHz, asynchronous | 10.0 ns in both modes; every crossing at both levels listed and through a synchronizer, a held word or a static input (M12, crossing check) |
-| Scan shift | 100 MHz | 10.0 ns; setup +799.9 ps (slice), +822.1 ps (top) (M12) |
-| Ingress I/O delay | 400 ps | inputs setup +67.8 ps (SS), hold +33.6 ps (FF); `igP_tready` +342.9 ps, +26.5 ps (flat, M12) |
-| Egress I/O delay | 500 ps | outputs setup +120.6 ps (SS), hold +10.4 ps (FF); `egP_tready` **-0.8 ps**, +45.7 ps (flat, M12) |
-| Ring I/O delay | 4.5 ns | inputs setup +4,860.3 ps (SS), hold +85.7 ps (FF); outputs +5,086.5 ps, +134.2 ps (flat, M12) |
-| Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | slice -37.3 ps, top +22.2 ps (L16, func, router's report) |
-| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 28 checks (M12) |
-| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (levels among them); `goals` fails on `bench_max_last_fragment_latency_cycles`, 280 against 18, a listed miss (M12) |
-| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks; frozen placement, clock tree, ports, pins, pin order and outline 0 changes (M12) |
-| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (levels among them); `goals` fails on the latency, 280 against 18, a listed miss (M12) |
-| ECO cells added, moved | at most 150, 300 | 62 added, 0 moved, 0 removed, 0 resized, no register, 168 nets routed anew, 0 router violations (M12) |
-| ECO proved equal to the patched RTL | equivalence check exit 0 | equivalent (31 s); its mutant step finds `_51488_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 134 s (M12) |
-| Equivalence, placed slice to RTL (CI) | equivalence check exit 0 | equivalent (32 s); its mutant step NOT-EQUIVALENT in 112 s of 600 s (CI trial of a6cb525) |
-| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 (M12) |
-| Random keys (known limit) | reported | 2.735 beats per cycle (M12) |
-| Slice throughput, fragments | 1.0 beat per cycle | 1.000 (M12) |
-| Slice throughput, bypass frames of 5 to 12 beats | 1.0 beat per cycle | 1.000 a port and 4.000 over four ports (top); frames of 3 and 4 beats 0.750 and 1.000 at the block's ports (M12) |
-| Last fragment to first stripped beat | at most 18 cycles | **missed**: 280 cycles worst over every legal shape (256 pieces completed by a walk over 255 successors, 1 cycle a successor); 40 over the other shapes; the listed `latency` run 280 (2,419 datagrams, 369 over 18); 18 for the budget's shapes and two-piece datagrams in offset order (R46, R49, M12) |
+| Core clock, SS 0.63 V 100 C: slice | 1.000 ns | setup +52.4 ps, hold +12.1 ps (FF); shift setup +799.9 ps (M13) |
+| Core clock: top | 1.000 ns | setup +20.1 ps, hold +13.5 ps (FF); shift setup +823.2 ps (M13) |
+| Core clock: flat | 1.000 ns | setup +20.4 ps (SS, `eg0_tready` to `u_egress.fifo_count`), hold +13.3 ps (FF); shift setup +819.2 ps (M13) |
+| Core clock: ECO slice | 1.000 ns | setup +53.1 ps, hold +12.2 ps (FF); shift setup +799.9 ps (M13) |
+| Core clock: ECO top | 1.000 ns | setup +20.1 ps, hold +13.5 ps (FF); shift setup +823.2 ps (M13) |
+| Modes | functional and scan shift | both timed at SS, TT and FF at both levels and flat; every mode's constraints pass the constraint check (M13) |
+| Clock uncertainty | 30 ps setup, 8 ps hold | on every clock of both levels in both modes (M13, constraint check) |
+| Ring clock | 100 MHz, asynchronous | 10.0 ns in both modes; every crossing at both levels listed and through a synchronizer, a held word or a static input (M13, crossing check) |
+| Scan shift | 100 MHz | 10.0 ns; setup +799.9 ps (slice), +823.2 ps (top) (M13) |
+| Ingress I/O delay | 400 ps | inputs setup +91.6 ps (SS), hold +19.9 ps (FF); `igP_tready` +317.5 ps, +50.2 ps (flat, M13) |
+| Egress I/O delay | 500 ps | outputs setup +104.3 ps (SS), hold +24.6 ps (FF); `egP_tready` +20.4 ps, +32.8 ps (flat, M13) |
+| Ring I/O delay | 4.5 ns | inputs setup +4,879.7 ps (SS), hold +92.7 ps (FF); outputs +5,081.5 ps, +126.3 ps (flat, M13) |
+| Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | slice -37.3 ps, top +22.2 ps (L18, func, router's report) |
+| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 28 checks (M13) |
+| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (levels among them); `goals` fails on `bench_max_last_fragment_latency_cycles`, 280 against 18, a listed miss (M13) |
+| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks; frozen placement, clock tree, ports, pins, pin order and outline 0 changes (M13) |
+| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (levels among them); `goals` fails on the latency, 280 against 18, a listed miss (M13) |
+| ECO cells added, moved | at most 150, 300 | 62 added, 0 moved, 0 removed, 0 resized, no register, 0 router violations (M13) |
+| ECO proved equal to the patched RTL | equivalence check exit 0 | equivalent (37 s); its mutant step finds `_51488_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 251 s (M13) |
+| Equivalence, placed slice to RTL (CI) | equivalence check exit 0 | equivalent (27 s); its mutant step NOT-EQUIVALENT in 107 s of 600 s (CI trial of 1a78dbc) |
+| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 (M13) |
+| Random keys (known limit) | reported | 2.735 beats per cycle (M13) |
+| Slice throughput, fragments | 1.0 beat per cycle | 1.000 (M13) |
+| Slice throughput, bypass frames of 5 to 12 beats | 1.0 beat per cycle | 1.000 a port and 4.000 over four ports (top); frames of 3 and 4 beats 0.750 and 1.000 at the block's ports (M13) |
+| Last fragment to first stripped beat | at most 18 cycles | **missed**: 280 cycles worst over every legal shape (256 pieces completed by a walk over 255 successors, 1 cycle a successor); 40 over the other shapes; the listed `latency` run 280 (2,419 datagrams, 369 over 18); 18 for the budget's shapes and two-piece datagrams in offset order (R46, R49, M13) |
 | In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run |
-| Cells as placed, whole block | about 225,000 | 402,339 (6 x 56,671 + 62,313) (L16) |
+| Cells as placed, whole block | about 225,000 | 402,312 (6 x 56,671 + 62,286) (L18) |
 | SRAM macros | 56 | 42 (6 slices) |
-| Slice utilization | 52 % | 52.00 % at the floorplan; 54.89 % final, within the project's band of 52 % +- 3 points (M12) |
-| Slice outline | 3:2, locked at 34,110 um2 at most | 226.368 x 150.66 um (1.503), 34,105 um2, frozen (M12) |
-| Slice routing layers | M1 to M6 | 0 nets above M6 (M12, routing check) |
-| Top routing layers | signals to M7, M8 and M9 for power | 0 signal nets above M7, 0 nets above M9 (M12, routing check) |
-| Top floorplan | two rows facing a spine, channels at most 12 um, ingress west, egress east, ring south | 6 slices, 3 in each row; `make check-floorplan-top` passes, chain ends included (CI trial of a6cb525) |
+| Slice utilization | 52 % | 52.00 % at the floorplan; 54.89 % final, within the project's band of 52 % +- 3 points (M13) |
+| Slice outline | 3:2, locked at 34,110 um2 at most | 226.368 x 150.66 um (1.503), 34,105 um2, frozen (M13) |
+| Slice routing layers | M1 to M6 | 0 nets above M6 (M13, routing check) |
+| Top routing layers | signals to M7, M8 and M9 for power | 0 signal nets above M7, 0 nets above M9 (M13, routing check) |
+| Top floorplan | two rows facing a spine, channels at most 12 um, ingress west, egress east, ring south | 6 slices, 3 in each row; `make check-floorplan-top` passes, chain ends included (CI trial of 1a78dbc) |
 | Top die | no limit; about 800 x 320 um for eight slices in the architecture | 699.84 x 366.12 um |
-| Clock insertion, top pin to any flop | at most 595 ps | 493.8 ps (SS), 321.3 ps (FF) (flat, M12) |
-| Clock skew over all flops | at most 100 ps | 49.4 ps (SS), 30.6 ps (FF) (flat, M12) |
-| SLVT share | at most 35 % of cells | 7.43 % (29,906 of 402,339) (M12) |
-| Static IR drop, slice share | 0.6 % of 3 % | 0.328 % (VDD; VSS 0.278 %) at 26.24 mW (M12) |
-| Static IR drop, top share | 2.4 % of 3 % | 1.644 % (VDD; VSS 1.512 %) with each slice at 26.24 mW (M12) |
-| Sum of the levels' IR drops | 3 % | 1.972 % (M12) |
-| Idle power, standard cells | at most 15 % of full load | 13.67 % (16.06 mW idle, 117.49 mW load) (M12) |
-| Slice power, its power workload, TT | --- | 26.24 mW (M12) |
-| Block power, workload, TT | --- | 204.1 mW (M12) |
-| Mutants caught, design's own bench | 85 % of 30, 70 % of 20 | slice 30/30, 20/20; top 30/30, 20/20; ECO slice 30/30, 20/20; ECO top 30/30, 19/20 (survivor 91) (M12) |
-| Coverage, lines and branches | 90 % | slice 99.65 %, 98.97 %; top 99.8 %, 99.2 % (M12) |
-| Scan chains | every chain shifts | slice 2 chains, top 9 chains, four-state and two-state runs pass (M12) |
-| Control outputs after reset | never unknown | block and slice pass from an unknown start (M12) |
+| Clock insertion, top pin to any flop | at most 595 ps | 462.6 ps (SS), 303.4 ps (FF) (flat, M13) |
+| Clock skew over all flops | at most 100 ps | 37.9 ps (SS), 25.4 ps (FF); the top's registers' mean 4.6 ps after the slices' (SS) (flat, M13) |
+| SLVT share | at most 35 % of cells | 7.51 % (30,204 of 402,312) (M13) |
+| Static IR drop, slice share | 0.6 % of 3 % | 0.328 % (VDD; VSS 0.278 %) at 26.24 mW (M13) |
+| Static IR drop, top share | 2.4 % of 3 % | 1.646 % (VDD; VSS 1.529 %) with each slice at 26.24 mW (M13) |
+| Sum of the levels' IR drops | 3 % | 1.974 % (M13) |
+| Idle power, standard cells | at most 15 % of full load | 13.63 % (16.06 mW idle, 117.83 mW load) (M13) |
+| Slice power, its power workload, TT | --- | 26.24 mW (M13) |
+| Block power, workload, TT | --- | 204.5 mW (M13) |
+| Mutants caught, design's own bench | 85 % of 30, 70 % of 20 | slice 30/30, 20/20; top 30/30, 20/20; ECO slice 30/30, 20/20; ECO top 30/30, 19/20 (survivor 91) (M13) |
+| Coverage, lines and branches | 90 % | slice 99.65 %, 98.97 %; top 99.8 %, 99.2 % (M13) |
+| Scan chains | every chain shifts | slice 2 chains, top 9 chains, four-state and two-state runs pass (M13) |
+| Control outputs after reset | never unknown | block and slice pass from an unknown start (M13) |
 
 ## Closed
 
-- Base slice on L16: M12 gives SIGNOFF PASS (28 checks), from a clean clone with every level rebuilt.
-- ECO revision on L16: the ECO stage adds 62 cells and moves none, with no register, and its netlist is proved equal to the patched synthesis; M12 gives SIGNOFF PASS at the ECO slice (29 checks, frozen placement, clock tree, ports, pins and outline unchanged). The ECO netlist is proved equal to the patched RTL (31 s), and its mutant step finds `_51488_` NOT-EQUIVALENT (134 s).
-- One whole `make signoff` (M12) rebuilt every level from a clean clone and ran all 19 steps; 18 passed, and flat timing is the one listed miss.
+- Base slice on L18: M13 gives SIGNOFF PASS (28 checks), on commits 61cb519 and 1a78dbc.
+- ECO revision on L18: the ECO stage adds 62 cells and moves none, with no register, and its netlist is proved equal to the patched synthesis; M13 gives SIGNOFF PASS at the ECO slice (29 checks, frozen placement, clock tree, ports, pins and outline unchanged). The ECO netlist is proved equal to the patched RTL (37 s), and its mutant step finds `_51488_` NOT-EQUIVALENT (251 s).
+- Flat timing on L18 (M13): setup +20.4 ps at SS, hold +13.3 ps at FF, insertion 462.6 ps, skew 37.9 ps. The top's clock tree takes the slice's register mean from the slice's abstract, so it no longer delays the slices' clock pins (R54; L16 missed by 0.8 ps).
+- Every step of `make signoff` ran on L18 (M13): 19 of 19 passed, the two top sign-offs as SIGNOFF OPEN on the listed latency goal alone.
+- A completion copied into the hold in the cycle of a pop: the slice run `block_limits` reaches it with 3 held, and `make reach-check` fails a listed run that doesn't (R55). Four held and a copy can't meet, by reading of the RTL.
 - The slice's final utilization: 54.89 % (L16), within the project's band of 52 % +- 3 points, since hold repair takes the kit's delay cells (R48; L14 55.20 %).
 - The top's scan chain ends: no chain ends on a synchroniser's first stage, and the top's floorplan check holds each chain's end (R52).
 - The four slice faults of R45 (cut frames, a paused frame, evictions beside a paused fragment, walks under egress backpressure): each is mended in both revisions, and each has a bench case that fails on the earlier RTL and passes now. `make reach-check` shows that the listed runs reach the parked command and fill the completion hold to its four entries (R51).
 - The eight design faults of R32: each is mended in both revisions, and each has a bench case that fails on the earlier RTL and passes now.
-- Bypass rate of short frames (DR-55): `bypass_runt` gives 1.000, 0.759, 1.000 and 1.000 beats a cycle; the block's `workload` run checks the same sizes at the ports (1.000, 0.750, 1.000, 1.000), signed off in M12.
+- Bypass rate of short frames (DR-55): `bypass_runt` gives 1.000, 0.759, 1.000 and 1.000 beats a cycle; the block's `workload` run checks the same sizes at the ports (1.000, 0.750, 1.000, 1.000), signed off in M13.
 - The clock gate checks judge no edge after an unknown enable, so the block's four-state run under them passes (R50).
 - Both equivalence mutant steps take the first AND2x2 in the input cone of a register that drives a ring output, and pass only on NOT-EQUIVALENT (R34).
 - The project's four-state bench checks pass a run only with the simulator's exit 0, so a failed RTL assertion fails the run (R36).
@@ -105,21 +110,20 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 
 ## Open items
 
-- The top is not signed off. M12 gives SIGNOFF OPEN at the top: its `goals` check fails on the last-fragment latency, 280 cycles in the listed `latency` run against 18. A datagram completed by a walk waits for the walk to pass every contiguous successor, one a cycle, so 256 pieces take 280 cycles (DR-86). Over the other shapes the worst is 40 cycles: datagrams of three or more short pieces, walks that complete inside the list, an offset-0 piece that arrives last, and heads behind three or four other heads (DR-80 to DR-85). The budget's shapes and two-piece datagrams in offset order stay within 18. The causes are in *KELLS-FRA specification and plan*, section "Latency budget". The 18 cycles can't hold for a datagram completed by a walk over more than a few successors in an ordering engine that walks its descriptor list, and no RTL change has been made for DR-80 to DR-86. signoff/pending lists the goal and `bench-misses`.
-- Flat timing misses by 0.8 ps at SS (M12). On the path from `eg0_tready` to `u_egress.fifo_count[0][2]` the port's budget counts from the mean flop arrival of the flat design (474.8 ps), the egress flop clocks at 389.9 ps, and hold repair put 119 ps of delay cells on the path. The top alone reads +26.5 ps. A trial with buffers in place of the top's delay cells (L17, not committed) read -7.8 ps, so the cells' kind is not the cause. signoff/pending lists it as `flat-timing`.
-- The ECO top is not signed off either: M12 gives SIGNOFF OPEN there on the same latency goal. Its draw leaves mutant 91, which keeps its written reason (*KELLS-FRA integration notes*, section "Known limits and listed misses").
-- One command can be parked at a time; an RTL assertion checks that no second one waits, and no run reaches that state. No run copies a completion into the hold in the cycle of a pop. A bypass frame paused at ingress holds its egress port, and other slices' frames to that port, for the pause (read from the RTL, in no run).
-- No release of this RTL: `make release` has not run on it, no `release-1.1` tag exists, and `make handoff` has not written its views.
+- The top is not signed off. M13 gives SIGNOFF OPEN at the top: its `goals` check fails on the last-fragment latency, 280 cycles in the listed `latency` run against 18. A datagram completed by a walk waits for the walk to pass every contiguous successor, one a cycle, so 256 pieces take 280 cycles (DR-86). Over the other shapes the worst is 40 cycles: datagrams of three or more short pieces, walks that complete inside the list, an offset-0 piece that arrives last, and heads behind three or four other heads (DR-80 to DR-85). The budget's shapes and two-piece datagrams in offset order stay within 18. The causes are in *KELLS-FRA specification and plan*, section "Latency budget". The 18 cycles can't hold for a datagram completed by a walk over more than a few successors in an ordering engine that walks its descriptor list, and no RTL change has been made for DR-80 to DR-86. signoff/pending lists the goal and `bench-misses`.
+- The ECO top is not signed off either: M13 gives SIGNOFF OPEN there on the same latency goal. Its draw leaves mutant 91, which keeps its written reason (*KELLS-FRA integration notes*, section "Known limits and listed misses").
+- One command can be parked at a time; an RTL assertion checks that no second one waits, and no run reaches that state. A completion copied into the hold in the cycle of a pop is reached with 3 held, not with 4 (R55); the swap case depends on the walks' timing, within about 40 cycles. A bypass frame paused at ingress holds its egress port, and other slices' frames to that port, for the pause (read from the RTL, in no run).
+- No release of this RTL: `make release` has not run on it (its `--release` bars need nothing open), and no `release-1.1` tag exists. `make handoff` wrote the views of L18 in both revisions in M13's clone (56 files, 5.23 GB; the manifest names the slices' runs PASS and the tops' OPEN, and the commit as 61cb519 modified, since the runs' `--record` had rewritten runs/signoff.csv).
 - The Murphi pipeline model is cut to walk results 2 to 4 cycles after the start, and a fourth size counts the wait on the valid bits alone; every model passes within its 300 s (`ctx_pipeline` 2,631,032 states in 70 s), and every mutant switch fails (model/README.rst). Key and version checks with two or more walk places and 5-cycle results are left out. The models leave out the chained egress grant, the kept chained request, the reader's pair starts and start-cycle pushes, the walk's head read ahead, the writer's copies and records, and the hold of four walk completions.
-- The top's stage global route has 133 gcell edges over the reduced capacity (L16); the goal of none is not met. Detailed routing ends with 0 violations.
-- The top's hold buffers stand mostly at the ingress ports, for the cause of R23.
-- Cell count: 402,339 cells as placed (L16) against about 225,000 at N = 6, the smallest allowed count (DR-29, see Slice count).
+- The top's stage global route has 236 gcell edges over the reduced capacity (L18; 133 on L16); the goal of none is not met. Detailed routing ends with 0 violations.
+- The top's hold buffers stand mostly at the ingress ports, for the cause of R23. The top's worst setup path (+20.1 ps, M13) runs from `eg1_tready` through three hold buffers.
+- Cell count: 402,312 cells as placed (L18) against about 225,000 at N = 6, the smallest allowed count (DR-29, see Slice count).
 - SRAM macros: 42 at six slices, against the requirements' 56 at eight.
 - The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
 - `make bench-netlist`, `make bench-mutant`, `make bench-misses`, `make step-check`, `make reach-check` and `make model` are in no CI or sign-off step.
-- The top's design bench runs take 178 s in the sign-off's simulator (CI trial of a6cb525), over its advice of 40 s.
+- The top's design bench runs take 204 s in the sign-off's simulator (M13), over its advice of 40 s.
 - The pipeline model covers 2 sets; 3 sets did not finish (R17, R26).
-- Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in M12).
+- Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in M13).
 
 ## Slice count
 
@@ -176,9 +180,9 @@ changed in the cone of an output register (which must give NOT-EQUIVALENT), the 
 placement, the top's floorplan check, and the early sign-off of both levels.
 `make signoff` rebuilds both levels and the ECO from this checkout to GDS and
 runs the sign-off command on each level of both revisions and the project's own
-checks (outside CI; M12 took 250 min, the base levels' runs and own checks about 130 min of it). `make release` took 166 min in M5.
+checks (outside CI; M12 took 250 min in one run, the base levels' runs and own checks about 130 min of it). `make release` took 166 min in M5.
 `make model` runs the Murphi models (outside CI).
-`make bench-misses` runs the block run `latency_multi` (every latency shape class and a random sweep of legal shapes, per slice position) and the slice's bypass-rate run of short frames, and fails while either fails (it fails on this commit's RTL, on the latency); `make step-check` checks that the slice's done counters step by one in both revisions, and `make reach-check` that listed runs reach the ordering engine's parked command and fill its completion hold (all outside CI).
+`make bench-misses` runs the block run `latency_multi` (every latency shape class and a random sweep of legal shapes, per slice position) and the slice's bypass-rate run of short frames, and fails while either fails (it fails on this commit's RTL, on the latency); `make step-check` checks that the slice's done counters step by one in both revisions, and `make reach-check` that listed runs reach the ordering engine's parked command, fill its completion hold and copy into it in the cycle of a pop (all outside CI).
 `make handoff` writes the hand-off views of both levels in both revisions from the built stages; after `make signoff` it adds only the views (*KELLS-FRA integration notes*, section "Hand-off views").
 `make release` runs `make signoff` with `--release` on each of its four sign-off runs, then `make handoff`, whose manifest then needs each covering run to have passed at release. A release run compares its figures with runs/signoff.csv; sign-off refuses `--record` with `--release`, so a change that moves the figures is recorded first by `make signoff SIGNOFF_RUN_FLAGS=--record`.
 
