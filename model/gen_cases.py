@@ -848,8 +848,9 @@ def fra_latency(rng):
     fragment sent once the first is in, and in each slice position four datagrams whose
     last fragment goes on the port after the offset-0 fragment's; unfragmented frames
     between them. Then every shape of the latency_multi run and its random sweep; the
-    walk over many successors with LONG_WALK_RUN_COUNT pieces in every slice position and
-    the largest count in slice position LONG_WALK_RUN_LARGEST_SLICE.
+    walk over many successors and the walk over every piece under a 36-byte tunnel, each
+    with LONG_WALK_RUN_COUNT pieces in every slice position and the largest count in slice
+    position LONG_WALK_RUN_LARGEST_SLICE.
     Last fragments carry tags 1 to 7; each is counted against the specification's limit
     in the bench's summary of its shape, and the run's worst is its figure. A shape
     that the budget covers is judged against the limit too; a shape outside it is not,
@@ -913,7 +914,8 @@ def fra_latency(rng):
     # every shape of the latency_multi run, into every slice position, each marked with
     # its index in LATENCY_MULTI_SHAPES and judged against the limit where the budget
     # covers it
-    sender = LatencySender(harness, tags=7, sweep=LATENCY_SWEEP_RUN, long_walks=long_walk_counts("latency"))
+    sender = LatencySender(harness, tags=7, sweep=LATENCY_SWEEP_RUN, long_walks=long_walk_counts("latency"),
+                           span_walks=span_walk_counts("latency"))
     for send_shape in LATENCY_RUN_SENDERS:
         shape = LATENCY_MULTI_SENDERS.index(send_shape)
         bound = 0 if send_shape in LATENCY_OUTSIDE_BUDGET else LATENCY_LIMIT
@@ -950,6 +952,7 @@ LATENCY_MULTI_SHAPES = (
     "two pieces, the MF-0 piece first, then an offset-0 piece with 64 or 200 inner bytes",
     "random sweep: 2 to 8 pieces, random cuts and order, 0 to 4 other heads",
     "completion by a walk over many contiguous successors: 8 to 256 pieces of 8 bytes, offset-0 piece last",
+    "completion by a walk over every piece, 36-byte tunnel, 8-byte pieces, completed by [8,16), [0,8) or the last but one piece",
 )
 # IHL of the last fragment: 32, 36 and 40 option bytes make IHL 13, 14 and 15
 LATENCY_WIDE_OPTIONS = {13: bytes([0x01] * 32), 14: bytes([0x01] * 36), 15: bytes([0x01] * 40)}
@@ -959,7 +962,7 @@ class LatencySender:
     """Fragments of the latency runs, one at a time, each drained before the next. Tags
     run from 1 to the last tag given."""
 
-    def __init__(self, harness, tags=15, sweep=LATENCY_SWEEP_MULTI, long_walks=None):
+    def __init__(self, harness, tags=15, sweep=LATENCY_SWEEP_MULTI, long_walks=None, span_walks=None):
         self.harness = harness
         self.tags = tags
         self.tag = 0
@@ -968,6 +971,9 @@ class LatencySender:
         # walk over many successors: piece counts by slice position, latency_multi's unless
         # given
         self.long_walks = long_walks or long_walk_counts("latency_multi")
+        # walk over every piece under a 36-byte tunnel: piece counts by slice position,
+        # latency_multi's unless given
+        self.span_walks = span_walks or span_walk_counts("latency_multi")
 
     def next_tag(self):
         self.tag = self.tag % self.tags + 1
@@ -1411,24 +1417,78 @@ def multi_long_walk(sender, rng, slice_index, port):
         harness.model.sync()
 
 
+# Completion by a walk over every piece with the first stripped beat behind the fifth to
+# seventh pieces: a 36-byte tunnel, the offset-0 piece of 8 bytes (tunnel bytes only) and
+# every other piece of 8 bytes, one descriptor and one 64-byte block each. Under this tunnel
+# the first stripped beat needs datagram bytes 36 to 51, in the fifth to seventh pieces, which
+# the reader reaches by the walk from the head.
+SPAN_WALK_KIND = "erspan3o_cks"
+
+
+def span_walk_counts(run):
+    """Piece counts of the span-walk shape by slice position, in the order sent: the
+    latency run's long-walk counts, and 256 in every slice position in latency_multi."""
+    if run == "latency_multi":
+        return [(LONG_WALK_COUNTS[-1],)] * km.SLICES
+    return long_walk_counts("latency")
+
+
+def send_walk_pieces(sender, slice_index, port, kind, count, head, completing, order="offset",
+                     last_ihl=5):
+    """One datagram of count pieces under kind's tunnel: the offset-0 piece of head bytes,
+    every other piece of 8 bytes. Every piece but the completing one (its index in offset
+    order) goes first, in offset order or in reverse, alone, each followed by LATENCY_QUIET
+    cycles and LONG_WALK_QUIET_STEP more per older piece, so the slice has finished with
+    it before the next; then the completing piece (tagged, IHL last_ihl), followed by
+    LATENCY_QUIET and LONG_WALK_LAST_STEP cycles per piece, so its frame leaves before the
+    next datagram starts."""
+    harness = sender.harness
+    header = tunnel_length(kind)
+    _, datagram = sender.datagram(kind, head - header + 8 * (count - 1), slice_index)
+    pieces = cut(datagram.data, [head] + [8] * (count - 2))
+    assert len(pieces) == count and len(pieces[-1][1]) == 8
+    others = [index for index in range(count) if index != completing]
+    if order == "reverse":
+        others.reverse()
+    for older, index in enumerate(others):
+        harness.send(port, datagram.frame(*pieces[index]))
+        harness.script.idle(LATENCY_QUIET + LONG_WALK_QUIET_STEP * older)
+        harness.model.sync()
+    harness.send(port, datagram.frame(*pieces[completing], options=LATENCY_OPTIONS[last_ihl]),
+                 tag=sender.next_tag())
+    harness.script.idle(LATENCY_QUIET + LONG_WALK_LAST_STEP * count)
+    harness.model.sync()
+
+
+def multi_span_walk(sender, rng, slice_index, port):
+    """For each piece count of sender.span_walks in the slice position, three datagrams of
+    SPAN_WALK_KIND with 8-byte pieces (send_walk_pieces), completed by [8,16), by [0,8),
+    and by the last but one piece: arrival positions 1, 0 and n - 2 in offset order. Each
+    completing piece's walk passes every other piece of its datagram."""
+    for count in sender.span_walks[slice_index]:
+        for completing in (1, 0, count - 2):
+            send_walk_pieces(sender, slice_index, port, SPAN_WALK_KIND, count, 8, completing)
+
+
 LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head,
                          multi_short_head, multi_walk_completion, multi_two_ports,
                          multi_four_pieces, multi_five_pieces, multi_behind_walk,
                          multi_hint_window, multi_four_paced, multi_two_heads_between, multi_six_pieces,
                          multi_five_paced, multi_many_heads, multi_eight_pieces, multi_walk_in_list,
                          multi_walk_in_list_short, multi_head_last, multi_long_head_last, multi_sweep,
-                         multi_long_walk)
+                         multi_long_walk, multi_span_walk)
 # the shapes that the budget does not cover (KELLS-FRA specification and plan, section
 # "Latency budget"): the latency run reports them against the limit and does not judge them
 LATENCY_OUTSIDE_BUDGET = (multi_many_heads, multi_eight_pieces, multi_walk_in_list, multi_walk_in_list_short,
-                          multi_head_last, multi_long_head_last, multi_sweep, multi_long_walk)
+                          multi_head_last, multi_long_head_last, multi_sweep, multi_long_walk,
+                          multi_span_walk)
 # the order in which the latency run sends the shapes of LATENCY_MULTI_SENDERS
 LATENCY_RUN_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head, multi_short_head,
                        multi_walk_completion, multi_four_pieces, multi_five_pieces, multi_six_pieces,
                        multi_hint_window, multi_four_paced, multi_five_paced, multi_two_heads_between,
                        multi_behind_walk, multi_two_ports, multi_many_heads, multi_eight_pieces,
                        multi_walk_in_list, multi_walk_in_list_short, multi_head_last, multi_long_head_last,
-                       multi_sweep, multi_long_walk)
+                       multi_sweep, multi_long_walk, multi_span_walk)
 # Shapes of the latency run: those of latency_multi, then its own two-piece shapes
 LATENCY_RUN_SHAPES = LATENCY_MULTI_SHAPES + (
     "two pieces in offset order, every tunnel length, offset-0 pieces of 1 to 256 inner bytes",
@@ -1460,6 +1520,78 @@ def fra_latency_multi(rng):
             send_shape(sender, rng, slice_index, slice_index % 4)
     harness.finish()
     return script
+
+
+# The walk sweep of make latency-walks, outside CI and the sign-off: completion by a walk
+# with 8-byte pieces at every arrival position of the completing piece. Its runs are
+# generated into the target's folder, not committed. Long runs: WALK_SWEEP_COUNT pieces,
+# the offset-0 piece of 8 bytes, every tunnel kind at IHL 5 and SPAN_WALK_KIND at IHL 15
+# too, WALK_SWEEP_PART arrival positions a run (each datagram takes about 41,000 cycles,
+# and the bench stops at 2,000,000). Short runs: WALK_SWEEP_SHORT_COUNT pieces, every
+# tunnel kind, IHL 5 and 15, offset-0 pieces of WALK_SWEEP_HEADS bytes, the other pieces
+# in offset order or in reverse.
+WALK_SWEEP_COUNT = 256
+WALK_SWEEP_PART = 32
+WALK_SWEEP_SHORT_COUNT = 16
+WALK_SWEEP_HEADS = (8, 16, 24, 40)
+# one line per datagram of a sweep run in the order sent, written beside its cases
+WALK_SWEEP_NOTES = []
+
+
+def walk_sweep_datagrams(rng, items):
+    """A sweep run: items of (slice position, kind, IHL, pieces, head bytes, completing
+    piece, order), one datagram each, one at a time with no other traffic."""
+    WALK_SWEEP_NOTES.clear()
+    harness = TopHarness(rng)
+    script = harness.script
+    harness.prologue()
+    script.latency_limit(LATENCY_LIMIT, judged=False)
+    sender = LatencySender(harness, tags=15)
+    for slice_index, kind, ihl, count, head, completing, order in items:
+        WALK_SWEEP_NOTES.append("{} ({}-byte tunnel), IHL {}, {} pieces, offset-0 piece {} bytes, "
+                                "completed by piece {} ([{},{})), others in {} order, slice {}".format(
+                                    kind, tunnel_length(kind), ihl, count, head, completing,
+                                    0 if completing == 0 else head + 8 * (completing - 1),
+                                    head if completing == 0 else head + 8 * completing, order, slice_index))
+        send_walk_pieces(sender, slice_index, slice_index % 4, kind, count, head, completing, order, ihl)
+    harness.finish()
+    return script
+
+
+def walk_sweep_runs():
+    """The sweep's runs, name: generator."""
+    runs = {}
+    for number, kind in enumerate(LATENCY_KINDS):
+        for ihl in ((5, 15) if kind == SPAN_WALK_KIND else (5,)):
+            # a slice position for each kind and IHL, every position in turn
+            slice_index = (number + (ihl == 15) * len(LATENCY_KINDS)) % km.SLICES
+            for part in range(WALK_SWEEP_COUNT // WALK_SWEEP_PART):
+                items = [(slice_index, kind, ihl, WALK_SWEEP_COUNT, 8, completing, "offset")
+                         for completing in range(part * WALK_SWEEP_PART, (part + 1) * WALK_SWEEP_PART)]
+                runs["walks_{}_ihl{}_{}".format(kind, ihl, part)] = \
+                    lambda rng, items=items: walk_sweep_datagrams(rng, items)
+    for head in WALK_SWEEP_HEADS:
+        for order in ("offset", "reverse"):
+            items = []
+            for number, kind in enumerate(LATENCY_KINDS):
+                for ihl in LATENCY_OPTIONS:
+                    for completing in range(WALK_SWEEP_SHORT_COUNT):
+                        items.append(((number + completing) % km.SLICES, kind, ihl, WALK_SWEEP_SHORT_COUNT,
+                                      head, completing, order))
+            runs["walks_short_head{}_{}".format(head, order)] = lambda rng, items=items: walk_sweep_datagrams(rng, items)
+    return runs
+
+
+def write_walk_sweep(out, seed):
+    """Writes every sweep run's cases and notes into out."""
+    for name, function in walk_sweep_runs().items():
+        script = generate("fra", name, function, seed)
+        script.write(out, name, seed)
+        with open(os.path.join(out, "fra_{}_notes.txt".format(name)), "w") as handle:
+            handle.write("\n".join(WALK_SWEEP_NOTES) + "\n")
+        print("fra_{}: {} commands, {} expected frames, {} datagrams".format(
+            name, len(script.commands), len(script.expected), len(WALK_SWEEP_NOTES)))
+    return 0
 
 
 def fra_orders(rng):
@@ -5309,10 +5441,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rev", choices=km.REVISIONS, default="base")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--walks", action="store_true",
+                        help="write the walk sweep's runs (make latency-walks) into --out, and nothing else")
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
     REVISION = args.rev
     os.makedirs(args.out, exist_ok=True)
+    if args.walks:
+        return write_walk_sweep(args.out, args.seed)
     for level, runs in (("fra", FRA_RUNS), ("slice", SLICE_RUNS)):
         for name, function in runs.items():
             run = "{}_{}".format(level, name)

@@ -154,6 +154,42 @@ bench-misses:
 	echo "bench-misses: $$failed failed"; \
 	test $$failed -eq 0
 
+# The walk sweep of the last-fragment latency (KELLS-FRA specification and plan, section
+# "Latency budget"): completion by a walk with 8-byte pieces at every arrival position of the
+# completing piece, 256 pieces under every tunnel kind and 16 pieces with offset-0 pieces of 8
+# to 40 bytes (model/gen_cases.py, walk_sweep_runs). The generator writes the runs into the
+# target's folder; they are not committed. Each runs in the four-state simulator on the base
+# revision with the quiet check built in (each fragment taken with every slice's writer,
+# ordering engine and reader idle), LATENCY_WALKS_JOBS runs at once.
+# scripts/latency_walks.py prints the worst by shape and over the sweep, names the worst
+# datagrams, and fails on a run without BENCH PASS, a simulator exit other than 0, a quiet line
+# that is missing, counts a fragment taken while a slice was busy or another number of
+# fragments than were sent, a latency line count other than the datagrams sent, or a datagram
+# over 18 cycles: the target fails on this RTL, on the latency. It is in no CI or sign-off step.
+.PHONY: latency-walks latency-walks-runs
+
+LATENCY_WALKS_OUT = $(BUILD)/checks/latency_walks
+LATENCY_WALKS_JOBS ?= 7
+
+latency-walks:
+	@rm -rf $(LATENCY_WALKS_OUT)
+	@mkdir -p $(LATENCY_WALKS_OUT)/cases
+	@python3 model/gen_cases.py --walks --out $(LATENCY_WALKS_OUT)/cases > $(LATENCY_WALKS_OUT)/cases.log
+	@echo "latency-walks: $$(ls $(LATENCY_WALKS_OUT)/cases/*_cmd.hex | wc -l) runs generated"
+	@$(MAKE) --no-print-directory -j$(LATENCY_WALKS_JOBS) latency-walks-runs LATENCY_WALKS_DIR=$(LATENCY_WALKS_OUT) \
+	    LATENCY_WALKS_RUNS="$$(cd $(LATENCY_WALKS_OUT)/cases && ls *_cmd.hex | sed 's/^fra_//; s/_cmd\.hex$$//')"
+	@python3 scripts/latency_walks.py $(LATENCY_WALKS_OUT)
+
+# the runs, in a make of their own that is given the folder on its command line, since a rule's
+# target is expanded where it is read, ahead of BUILD
+ifdef LATENCY_WALKS_DIR
+latency-walks-runs: $(patsubst %,$(LATENCY_WALKS_DIR)/%.log,$(LATENCY_WALKS_RUNS))
+
+$(LATENCY_WALKS_DIR)/%.log:
+	@$(call walks_simulate,$*,$(LATENCY_WALKS_DIR)/cases,$@)
+	@echo "latency-walks: $* $$(tail -1 $@) (exit $$(cat $@.status))"
+endif
+
 # Step check of wr_done_seq and oc_done_idx (tb/kells_step_check.sv) in the four-state simulator,
 # in both revisions: the runs that complete datagrams in order and by walks, evict, discard and
 # refuse. Each counter must step by exactly one, since the flags of waiting commands and

@@ -472,6 +472,31 @@ module kells_fra_tb;
     end
 `endif
 
+`ifdef KELLS_QUIET_CHECKS
+    // Quiet check of the latency runs' spacing (make latency-walks): when an ingress port
+    // takes the first beat of a frame, the writer, the ordering engine and the reader of
+    // every slice must be idle, so the slice has finished with every fragment before it.
+    // It reads inside the six slices, so only make latency-walks builds it. Its counts are
+    // declared in tb/kells_tb_common.svh, which prints them at the end.
+    wire quiet_slices_busy = dut.u_slice0.writer_busy | dut.u_slice0.order_busy | dut.u_slice0.reader_busy
+                             | dut.u_slice1.writer_busy | dut.u_slice1.order_busy | dut.u_slice1.reader_busy
+                             | dut.u_slice2.writer_busy | dut.u_slice2.order_busy | dut.u_slice2.reader_busy
+                             | dut.u_slice3.writer_busy | dut.u_slice3.order_busy | dut.u_slice3.reader_busy
+                             | dut.u_slice4.writer_busy | dut.u_slice4.order_busy | dut.u_slice4.reader_busy
+                             | dut.u_slice5.writer_busy | dut.u_slice5.order_busy | dut.u_slice5.reader_busy;
+
+    task automatic quiet_check_fragment(input integer tag);
+        quiet_fragments = quiet_fragments + 1;
+        if (tag != 0) begin
+            quiet_tagged = quiet_tagged + 1;
+        end
+        if (quiet_slices_busy !== 1'b0) begin
+            quiet_busy = quiet_busy + 1;
+            report_error($sformatf("quiet check: a frame's first beat (tag %0d) taken while a slice is busy", tag));
+        end
+    endtask
+`endif
+
 `ifdef KELLS_REACH_CHECKS
     // Reach check of the parked command and the completion hold in every slice
     // (tb/kells_reach_check.sv). It reads inside the slice, so only make reach-check builds it.

@@ -45,6 +45,8 @@ reg [167:0] command [0:CMD_DEPTH-1];
 reg [167:0] expect_word [0:EXP_DEPTH-1];
 
 string test_name;
+// folder of the case files: tests/cases, or +cases=FOLDER (the walk sweep's generated runs)
+string cases_folder;
 string command_file;
 string expect_file;
 real period_ns;
@@ -86,6 +88,13 @@ reg [31:0] rx_hash [0:3];
 longint rx_first_cycle [0:3];
 longint last_egress_cycle;
 
+`ifdef KELLS_QUIET_CHECKS
+// quiet check (block bench only): fragments whose first beat was taken, those of them tagged, and
+// those taken while a slice was busy
+integer quiet_fragments = 0;
+integer quiet_tagged = 0;
+integer quiet_busy = 0;
+`endif
 // latency marks
 longint tag_start_cycle [0:TAGS-1];
 integer latency_limit;
@@ -327,8 +336,11 @@ task automatic load_files(input string prefix);
     integer beat;
     integer fd;
     reg [31:0] hash;
-    command_file = {"tests/cases/", prefix, "_", test_name, "_cmd.hex"};
-    expect_file = {"tests/cases/", prefix, "_", test_name, "_exp.hex"};
+    if (!$value$plusargs("cases=%s", cases_folder)) begin
+        cases_folder = "tests/cases";
+    end
+    command_file = {cases_folder, "/", prefix, "_", test_name, "_cmd.hex"};
+    expect_file = {cases_folder, "/", prefix, "_", test_name, "_exp.hex"};
     fd = $fopen(command_file, "r");
     if (fd == 0) begin
         bench_fail({"missing file ", command_file});
@@ -421,6 +433,12 @@ task automatic mark_accepted(input integer port, input integer index);
     if (tag != 4'd0) begin
         tag_start_cycle[tag] = cycle;
     end
+`ifdef KELLS_QUIET_CHECKS
+    // bit 3 of the beat's argument marks a frame's first beat
+    if (command[index][131]) begin
+        quiet_check_fragment(tag);
+    end
+`endif
 endtask
 
 // One beat seen at an egress port
@@ -1100,6 +1118,11 @@ task automatic final_checks();
     if (kells_step_pkg::steps == 0) begin
         report_error("step check: no step of wr_done_seq or oc_done_idx seen");
     end
+`endif
+`ifdef KELLS_QUIET_CHECKS
+    // judged by make latency-walks
+    $display("bench %s: quiet check: %0d fragments, %0d tagged, %0d taken while a slice was busy",
+             test_name, quiet_fragments, quiet_tagged, quiet_busy);
 `endif
 `ifdef KELLS_REACH_CHECKS
     // judged by make reach-check, against the states that the run is listed for
