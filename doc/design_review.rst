@@ -33,7 +33,9 @@ come from faults seen in mixed traffic, DR-72 from the slice bench's check
 of cut frames, DR-75 to DR-77 from evictions beside a paused fragment and
 under egress backpressure; their runs are in the four-state simulator. DR-80 to DR-86
 come from the ``latency`` and ``latency_multi`` runs over every legal shape
-class and a random sweep of legal shapes; the RTL keeps them.
+class and a random sweep of legal shapes; the RTL keeps them. DR-87 comes
+from 256-piece datagrams under a 36-byte tunnel and from the figure's
+definition, which left the spacing of a datagram's fragments open.
 
 A row's state is ``pass`` where a run of the named test or check passed,
 and names the commit of that run. It is ``open`` where no run shows the
@@ -1364,3 +1366,30 @@ runs them in the four-state simulator.
        (``make bench-misses``, 8 to 256 pieces in every slice position):
        32 to 280 cycles, 36 of 36 over 18; 1.00 cycle per successor
      - open, not fixed: documented (commit 54a5f52, both revisions)
+   * - DR-87
+     - The listed worst of 280 cycles came from the long-walk shape under
+       a 16-byte tunnel alone. Under a 36-byte tunnel, with 256 pieces of
+       8 bytes from offset 0 (an 8-byte offset-0 piece of tunnel bytes
+       only), a datagram completed by [8,16), by [0,8) or by the last but
+       one piece takes 290 to 291 cycles: the completing walk passes the
+       other 255 pieces, and the first stripped beat then needs the fifth
+       to seventh pieces, which the walk from the head reaches at one
+       descriptor in 2 cycles. The figure's definition left the spacing of
+       a datagram's own fragments open: 256 pieces each sent 32 cycles
+       after the one before it is taken queue their walks, and the last
+       fragment's first beat leaves after 2,536 cycles (probe run, R56).
+     - high
+     - None in the RTL (as DR-86). The plan's definition of
+       ``last_fragment_latency_cycles`` sends each fragment once the
+       slice has finished with the one before it, and ``make
+       latency-walks`` checks that spacing for every fragment of its
+       sweep. Both latency runs send the 36-byte shape; the walk sweep
+       measures every arrival position of the completing piece among 256
+       under each tunnel kind. The plan lists the worst, 291 cycles, under
+       "Legal shapes over 18 cycles".
+     - ``kells_fra_tb +test=latency`` and ``+test=latency_multi``: 291
+       cycles; ``make latency-walks`` (base revision): 5,376 datagrams, 15
+       to 291 cycles, 291 at arrival positions 1 to 251 of 256 under the
+       36-byte tunnel, IHL 5 and 15; quiet check 761,856 fragments, none
+       taken while a slice was busy
+     - open, not fixed: documented (commit 8126b53)

@@ -493,16 +493,22 @@ Known limits and listed misses
        225,000; the slice about 2.2 times its estimate of 26,000, the
        top's own logic about 3.7 times its 17,000
      - L18
-   * - last-fragment latency (DR-80 to DR-86)
-     - 280 cycles worst over every legal shape against 18: 256 pieces
-       completed by a walk over 255 successors, 1 cycle per successor;
-       40 over the other shapes; 18 for the budget's shapes and two-piece
-       datagrams in offset order; a walk that completes a datagram passes
-       every contiguous successor, pieces after the third are reached by
-       a walk from the head, a head in no copy is read from the banks, a
-       walk that does not stop ahead finishes after its pool writes
-       (*KELLS-FRA specification and plan*, section "Latency budget")
-     - ``latency`` and ``latency_multi`` at commit 54a5f52; M10; R46
+   * - last-fragment latency (DR-80 to DR-87)
+     - 291 cycles worst over every legal shape against 18, each fragment
+       sent once the slice has finished with the one before it: 256
+       pieces of 8 bytes under a 36-byte tunnel, completed by a walk over
+       the other 255, 1 cycle per piece, with the first stripped beat
+       behind the fifth to seventh pieces; 40 over the shapes of up to 8
+       pieces; 18 for the budget's shapes and two-piece datagrams in
+       offset order; a walk that completes a datagram passes every
+       contiguous successor, pieces after the third are reached by a walk
+       from the head, a head in no copy is read from the banks, a walk
+       that does not stop ahead finishes after its pool writes
+       (*KELLS-FRA specification and plan*, section "Latency budget").
+       Fragments sent closer queue behind their own datagram's walks
+       (2,536 cycles for 256 pieces 32 cycles apart, probe run)
+     - ``latency``, ``latency_multi`` and ``make latency-walks`` at commit
+       8126b53; R56
    * - SRAM macros
      - 42 at six slices, against 56 at eight
      - M4

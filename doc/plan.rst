@@ -864,6 +864,20 @@ at most 18 cycles after the header of its last fragment is accepted at
 ingress, without contention, for every slice position. Cycle 0 is the
 clock edge at which that header beat is accepted at ``igP``.
 
+Without contention means: one datagram at a time, no other traffic,
+``egP_tready`` held high, and each fragment sent once the slice has
+finished with the one before it, that is with every slice's writer,
+ordering engine and reader idle. Fragments that come closer queue their
+work in the slice, and the last fragment's work waits behind that of its
+own datagram's earlier fragments: with the long-walk shape below, 256
+pieces each sent 32 cycles after the one before it is taken, the first
+beat leaves 2,536 cycles after the last header (probe run, R56). The
+runs also send shapes beyond this definition and measure them the same
+way: budget shapes whose last fragment comes closer (right behind a
+walking offset-0 fragment, one fragment every 4 cycles, inside the walk
+hint's window), which meet 18 cycles, and shapes with other datagrams'
+offset-0 fragments between a datagram's fragments, listed below.
+
 The parser decides on beats 0 to 2 whatever the IHL, because the key, the
 offset and MF lie in the first 34 bytes and the payload start follows from
 IHL alone. When the datagram's offset-0 piece holds the inner frame's first
@@ -1022,11 +1036,12 @@ and 15 on the last fragment and a last fragment of one byte or of 64 to
 200 bytes; four datagrams per position whose last fragment arrives on the
 port after the offset-0 fragment's; every shape of ``latency_multi`` below
 and of table "Legal shapes over 18 cycles", the completion by a walk over
-many contiguous successors with 32 pieces in every slice position and 256
-pieces in slice position 5; and 12 datagrams per position of the random
-sweep. Each fragment goes alone, with 32 cycles of quiet after it; in the
-long-walk shape, 1 cycle more per older piece that its walk passes, and
-after the completing fragment 2 cycles more per piece of the datagram.
+many contiguous successors and the completion by a walk over every piece
+under a 36-byte tunnel, each with 32 pieces in every slice position and
+256 pieces in slice position 5; and 12 datagrams per position of the
+random sweep. Each fragment goes alone, with 32 cycles of quiet after it;
+in the walk shapes, 1 cycle more per older piece that its walk passes,
+and after the completing fragment 2 cycles more per piece of the datagram.
 The run prints a line per datagram and each shape's worst. It judges the
 shapes that the budget covers against 18 cycles, and counts the shapes
 outside it against 18 cycles without judging them; its figure is the
@@ -1045,14 +1060,15 @@ hold the second and third pieces, whether or not the third piece's append
 has run.
 
 The legal shapes below lie outside the budget and miss the requirement by
-up to 262 cycles: one at a time, without contention, the first stripped
-beat leaves up to 280 cycles after the last fragment's header is accepted,
-for a datagram of 256 pieces completed by a walk over 255 successors. The
-other shapes leave it up to 40 cycles after that header. Each run
-measures the same figures in both revisions, and each listed shape the
-same in every slice position (``latency`` and ``latency_multi`` runs,
-four-state simulator, commit 2443ea9; the long-walk shape at commit
-54a5f52). Tunnels of 12, 16 and 36 bytes, IHL 5 and 15, unless a row says
+up to 273 cycles: one at a time, without contention, the first stripped
+beat leaves up to 291 cycles after the last fragment's header is accepted,
+for a datagram of 256 pieces of 8 bytes under a 36-byte tunnel completed
+by a walk over the other 255. The other shapes leave it up to 40 cycles
+after that header. Each run measures the same figures in both revisions,
+and each listed shape the same in every slice position (``latency`` and
+``latency_multi`` runs, four-state simulator, commit 2443ea9; the
+long-walk shape at commit 54a5f52; the walk over every piece and ``make
+latency-walks`` at commit 8126b53, the sweep on the base revision only). Tunnels of 12, 16 and 36 bytes, IHL 5 and 15, unless a row says
 otherwise; inner bytes of an offset-0 piece are rounded up to whole 8-byte
 units:
 
@@ -1116,11 +1132,45 @@ units:
        carries on over every contiguous successor, one descriptor a
        cycle, to the MF-0 piece; the completion reaches the reader at the
        walk's end
+   * - completion by a walk over every piece: a 36-byte tunnel, n pieces
+       of 8 bytes, the offset-0 piece of 8 bytes (tunnel bytes only), the
+       others first in offset order, then [8,16), [0,8) or the last but one
+       piece; n = 256 in every slice position in ``latency_multi``, 32 and
+       256 in ``latency``
+     - 290 to 291 (n = 256), 66 to 67 (n = 32): n + 35
+     - as above, and the first stripped beat needs datagram bytes 36 to
+       51, in the fifth to seventh pieces, which the walk from the head
+       reaches at one descriptor in 2 cycles
+   * - walk sweep (``make latency-walks``): n = 256, the offset-0 piece of
+       8 bytes, the completing piece at each of the 256 arrival positions,
+       the others first in offset order, each of the ten tunnel kinds (12
+       to 36 bytes) at IHL 5 and the 36-byte kind at IHL 15 too; and n =
+       16, offset-0 pieces of 8, 16, 24 and 40 bytes, every tunnel kind,
+       IHL 5 and 15, the others in offset order or in reverse; 5,376
+       datagrams
+     - n = 256: 291 (36-byte tunnel), 289 (20 to 32 bytes), 285 (12 and
+       16 bytes), at arrival positions 1 to 251; 1 cycle less at
+       positions 0 and 252 to 254; 27 to 33 at position 255, which
+       completes in order. n = 16: 45 to 51; 2 cycles less for an
+       offset-0 piece of 16 bytes, 4 for 24 and 7 for 40. IHL and the
+       order of the other pieces change nothing
+     - the completing walk passes the other n - 1 pieces, one a cycle,
+       wherever the completing piece lies; a shorter offset-0 piece and
+       a longer tunnel leave more pieces to the walk from the head
 
 The RTL keeps these misses (DR-80 to DR-86).
 ``scripts/latency_shapes.py`` prints each shape's worst by slice
 position from either run's log, names the sweep's worst datagrams and
-lists the long-walk shape by piece count.
+lists the long-walk shape by piece count. ``make latency-walks`` generates
+the walk sweep's 96 runs into its build folder and runs them with a quiet
+check built into the block bench: when an ingress port takes a frame's
+first beat, every slice's writer, ordering engine and reader must be idle.
+At commit 8126b53 all 761,856 fragments of the sweep pass it, so each
+came once the slice had finished with the one before it (123,174,160
+cycles, 10.5 minutes at 7 runs side by side). ``latency_multi`` built with
+the check fails it: 663 of its 14,687 fragments come while a slice is
+busy, in its closer shapes and the other datagrams' fragments sent back
+to back.
 
 A walk that completes a datagram carries on over every contiguous
 successor of the fragment that it links, to the MF-0 piece, and the
@@ -1128,15 +1178,17 @@ completion reaches the reader at the walk's end. The first stripped beat
 of such a datagram leaves about 1 cycle per successor after the last
 fragment's header: 25 cycles and 1.00 cycle per successor, from 7 to 255
 successors (long-walk shape, 8-byte pieces, both runs, both revisions,
-commit 54a5f52). On this walk the ordering engine passes one descriptor a
-cycle, as the requirements' ordering engine walks its list and as table
-"Stage budgets (estimates)" plans. A slice with no other traffic holds at
+commit 54a5f52); n + 35 cycles under a 36-byte tunnel with pieces of 8
+bytes from offset 0 (walk sweep, commit 8126b53). On this walk the
+ordering engine passes one descriptor a cycle, as the requirements'
+ordering engine walks its list and as table "Stage budgets (estimates)"
+plans. A slice with no other traffic holds at
 most 256 pieces of a datagram: an 8-byte piece takes one of its 256
 descriptors and one of its 256 blocks. No walk or queue limit binds
 first: a walk has no step limit (an RTL assertion flags a walk over 300
 steps), and one fragment at a time takes one of the 8 command queue
-entries and one of the four open walks. A walk over 255 successors leaves
-the first beat 280 cycles after the last fragment's header. The 18-cycle
+entries and one of the four open walks. A walk over 255 other pieces
+leaves the first beat up to 291 cycles after the last fragment's header. The 18-cycle
 target can't hold for a datagram completed by a walk over more than a few
 successors in an ordering engine that walks its descriptor list. This RTL
 meets it in the walk-completion shape of ``latency_multi``, a walk over
@@ -1592,14 +1644,16 @@ these figures, each on a line ``FIGURE name value``.
    * - ``last_fragment_latency_cycles``
      - top bench, ``latency`` run: every legal datagram, one at a time
        into each slice position with no other traffic and ``egP_tready``
-       held high: cycles from the edge that accepts the first beat of the
-       datagram's last fragment at ``igP`` to the first edge at which
+       held high, each fragment sent once the slice has finished with the
+       one before it: cycles from the edge that accepts the first beat of
+       the datagram's last fragment at ``igP`` to the first edge at which
        ``egP_tvalid`` is high with the frame's first beat; a line per
        datagram, a line per shape with its worst, and the figure line, the
        run's worst, at its end
-     - at most 18, worst over the run; not met: measured 15 to 280 over
-       2,419 datagrams, 369 over 18 (four-state simulator, both
-       revisions, commit 54a5f52; `Latency budget`_)
+     - at most 18, worst over the run; not met: measured 15 to 291 over
+       2,440 datagrams, 390 over 18 (four-state simulator, both
+       revisions, commit 8126b53); 291 over the 5,376 datagrams of the
+       walk sweep (`Latency budget`_)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
