@@ -158,12 +158,13 @@ bench-misses:
 # "Latency budget"): completion by a walk with 8-byte pieces at every arrival position of the
 # completing piece, 256 pieces under every tunnel kind and 16 pieces with offset-0 pieces of 8
 # to 40 bytes (model/gen_cases.py, walk_sweep_runs). The generator writes the runs into the
-# target's folder; they are not committed. Each runs in the four-state simulator on the base
-# revision with the quiet check built in (each fragment taken with every slice's writer,
-# ordering engine and reader idle), LATENCY_WALKS_JOBS runs at once.
-# scripts/latency_walks.py prints the worst by shape and over the sweep, names the worst
-# datagrams, and fails on a run without BENCH PASS, a simulator exit other than 0, a quiet line
-# that is missing, counts a fragment taken while a slice was busy or another number of
+# target's folder; they are not committed. Each runs in the four-state simulator in both
+# revisions (the ECO revision from make eco-src's tree) with the quiet check built in (each
+# fragment taken with every slice's writer, ordering engine and reader idle),
+# LATENCY_WALKS_JOBS runs at once.
+# scripts/latency_walks.py prints each revision's worst by shape and over the sweep, names the
+# worst datagrams, and fails on a run without BENCH PASS, a simulator exit other than 0, a quiet
+# line that is missing, counts a fragment taken while a slice was busy or another number of
 # fragments than were sent, a latency line count other than the datagrams sent, or a datagram
 # over 18 cycles: the target fails on this RTL, on the latency. It is in no CI or sign-off step.
 .PHONY: latency-walks latency-walks-runs
@@ -171,23 +172,32 @@ bench-misses:
 LATENCY_WALKS_OUT = $(BUILD)/checks/latency_walks
 LATENCY_WALKS_JOBS ?= 7
 
-latency-walks:
+latency-walks: eco-src
 	@rm -rf $(LATENCY_WALKS_OUT)
-	@mkdir -p $(LATENCY_WALKS_OUT)/cases
+	@mkdir -p $(LATENCY_WALKS_OUT)/cases $(LATENCY_WALKS_OUT)/base $(LATENCY_WALKS_OUT)/eco
 	@python3 model/gen_cases.py --walks --out $(LATENCY_WALKS_OUT)/cases > $(LATENCY_WALKS_OUT)/cases.log
-	@echo "latency-walks: $$(ls $(LATENCY_WALKS_OUT)/cases/*_cmd.hex | wc -l) runs generated"
-	@$(MAKE) --no-print-directory -j$(LATENCY_WALKS_JOBS) latency-walks-runs LATENCY_WALKS_DIR=$(LATENCY_WALKS_OUT) \
-	    LATENCY_WALKS_RUNS="$$(cd $(LATENCY_WALKS_OUT)/cases && ls *_cmd.hex | sed 's/^fra_//; s/_cmd\.hex$$//')"
-	@python3 scripts/latency_walks.py $(LATENCY_WALKS_OUT)
+	@echo "latency-walks: $$(ls $(LATENCY_WALKS_OUT)/cases/*_cmd.hex | wc -l) runs generated, each in both revisions"
+	@runs=$$(cd $(LATENCY_WALKS_OUT)/cases && ls *_cmd.hex | sed 's/^fra_//; s/_cmd\.hex$$//'); \
+	$(MAKE) --no-print-directory -j$(LATENCY_WALKS_JOBS) latency-walks-runs LATENCY_WALKS_DIR=$(CURDIR)/$(LATENCY_WALKS_OUT) \
+	    LATENCY_WALKS_ECO_TREE=$(CURDIR)/$(ECO_SRC) LATENCY_WALKS_RUNS="$$runs"
+	@failed=0; \
+	for revision in base eco; do \
+	    python3 scripts/latency_walks.py $(LATENCY_WALKS_OUT) --revision $$revision || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
 
-# the runs, in a make of their own that is given the folder on its command line, since a rule's
-# target is expanded where it is read, ahead of BUILD
+# the runs, in a make of their own that is given the folders on its command line, since a
+# rule's target is expanded where it is read, ahead of BUILD; each runs from its revision's tree
 ifdef LATENCY_WALKS_DIR
-latency-walks-runs: $(patsubst %,$(LATENCY_WALKS_DIR)/%.log,$(LATENCY_WALKS_RUNS))
+latency-walks-runs: $(foreach revision,base eco,$(patsubst %,$(LATENCY_WALKS_DIR)/$(revision)/%.log,$(LATENCY_WALKS_RUNS)))
 
-$(LATENCY_WALKS_DIR)/%.log:
-	@$(call walks_simulate,$*,$(LATENCY_WALKS_DIR)/cases,$@)
-	@echo "latency-walks: $* $$(tail -1 $@) (exit $$(cat $@.status))"
+$(LATENCY_WALKS_DIR)/base/%.log:
+	@$(call walks_simulate,$(CURDIR),$*,$(LATENCY_WALKS_DIR)/cases,$@)
+	@echo "latency-walks: base $* $$(tail -1 $@) (exit $$(cat $@.status))"
+
+$(LATENCY_WALKS_DIR)/eco/%.log:
+	@$(call walks_simulate,$(LATENCY_WALKS_ECO_TREE),$*,$(LATENCY_WALKS_DIR)/cases,$@)
+	@echo "latency-walks: eco $* $$(tail -1 $@) (exit $$(cat $@.status))"
 endif
 
 # Step check of wr_done_seq and oc_done_idx (tb/kells_step_check.sv) in the four-state simulator,

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-# Summary of the walk sweep (make latency-walks): the last-fragment latency of each datagram of
-# every generated run, read from the run's log and named from the generator's notes beside its
-# cases. Prints the worst by tunnel kind, by IHL and over the sweep, the latency by arrival
+# Summary of the walk sweep (make latency-walks) in one revision: the last-fragment latency of
+# each datagram of every generated run, read from the run's log in FOLDER/REVISION and named from
+# the generator's notes beside its cases in FOLDER/cases. Prints the worst by tunnel kind, by IHL and over the sweep, the latency by arrival
 # position of the completing piece where it differs from the worst, and the worst datagrams.
 # Exit 1 when a run has no log, no BENCH PASS, a simulator exit other than 0, no single quiet
 # line, a quiet line that counts a fragment taken while a slice was busy, or another number
@@ -21,12 +21,12 @@ NOTE = re.compile(r"^(\w+) \((\d+)-byte tunnel\), IHL (\d+), (\d+) pieces, offse
 NAMED = 5
 
 
-def read_run(folder, name):
+def read_run(folder, revision, name):
     """(faults, [(latency, note fields, note)]) of one run."""
     faults = []
     with open(os.path.join(folder, "cases", "fra_{}_notes.txt".format(name))) as handle:
         notes = [line.rstrip("\n") for line in handle if line.strip()]
-    log = os.path.join(folder, name + ".log")
+    log = os.path.join(folder, revision, name + ".log")
     if not os.path.exists(log):
         return ["no log"], []
     status_path = log + ".status"
@@ -75,6 +75,7 @@ def read_run(folder, name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
+    parser.add_argument("--revision", default="base")
     parser.add_argument("--limit", type=int, default=18)
     args = parser.parse_args()
 
@@ -86,10 +87,10 @@ def main():
     unjudged = 0
     datagrams = []
     for name in names:
-        faults, measured = read_run(args.folder, name)
+        faults, measured = read_run(args.folder, args.revision, name)
         if faults:
             unjudged += 1
-            print("latency-walks: {} FAIL: {}".format(name, "; ".join(faults)))
+            print("latency-walks: {} {} FAIL: {}".format(args.revision, name, "; ".join(faults)))
         datagrams.extend(measured)
 
     # worst by (pieces, tunnel kind, IHL, offset-0 piece, order)
@@ -104,7 +105,7 @@ def main():
         worst = max(latency for latency, _ in values)
         at_worst = sorted(completing for latency, completing in values if latency == worst)
         others = sorted({(latency, completing) for latency, completing in values if latency != worst})
-        print("latency-walks: {} pieces, {} ({}-byte tunnel), IHL {}, offset-0 piece {} bytes, {} order: "
+        print("latency-walks: " + args.revision + " {} pieces, {} ({}-byte tunnel), IHL {}, offset-0 piece {} bytes, {} order: "
               "{} arrival positions, worst {} cycles at {} of them ({} to {}); others: {}".format(
                   count, kind, header, ihl, head, order, len(values), worst, len(at_worst),
                   at_worst[0], at_worst[-1],
@@ -113,11 +114,11 @@ def main():
     if datagrams:
         ranked = sorted(datagrams, key=lambda item: -item[0])
         for latency, _, note in ranked[:NAMED]:
-            print("latency-walks: {} cycles: {}".format(latency, note))
-        print("latency-walks: {} datagrams in {} runs, {} to {} cycles, {} over {}".format(
+            print("latency-walks: " + args.revision + " {} cycles: {}".format(latency, note))
+        print("latency-walks: " + args.revision + " {} datagrams in {} runs, {} to {} cycles, {} over {}".format(
             len(datagrams), len(names), min(item[0] for item in datagrams), ranked[0][0], over, args.limit))
-        print("FIGURE walk_sweep_latency_cycles {}".format(ranked[0][0]))
-    print("latency-walks: {} of {} runs without a full measurement".format(unjudged, len(names)))
+        print("FIGURE walk_sweep_latency_cycles " + args.revision + " {}".format(ranked[0][0]))
+    print("latency-walks: " + args.revision + " {} of {} runs without a full measurement".format(unjudged, len(names)))
     return 1 if unjudged or over or not datagrams else 0
 
 

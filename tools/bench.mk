@@ -35,10 +35,11 @@ bench_mutant_netlist = python3 tools/mutant_netlist.py --rule $(1) --netlist $(2
 	$(if $(filter port-cone,$(1)),$(foreach glob,$(EQ_MUTANT_PORTS),--port '$(glob)')) > $(4) 2>&1 \
 	|| { cat $(4); exit 1; }; cat $(4)
 
-# One run of the walk sweep (make latency-walks) in the four-state simulator, with the quiet check
-# of tb/kells_fra_tb.sv built in, its cases read from a folder of generated runs; the simulator's
-# exit status goes to LOG.status: $(call walks_simulate,RUN,CASES,LOG)
+# One run of the walk sweep (make latency-walks) in the four-state simulator, from the root of a
+# source tree, with the quiet check of tb/kells_fra_tb.sv built in, its cases read from a folder
+# of generated runs; the simulator's exit status goes to LOG.status:
+# $(call walks_simulate,TREE,RUN,CASES,LOG)
 WALKS_THREADS ?= 2
-walks_simulate = status=0; poppy sim -f tb/kells_fra_tb.f -D KELLS_QUIET_CHECKS --top kells_fra_tb --seed 1 \
-	--threads $(WALKS_THREADS) +test=$(1) +cases=$(2) +error_limit=100000 < /dev/null > $(3) 2>&1 || status=$$?; \
-	echo $$status > $(3).status
+walks_simulate = status=0; (cd $(1) && poppy sim -f tb/kells_fra_tb.f -D KELLS_QUIET_CHECKS --top kells_fra_tb --seed 1 \
+	--threads $(WALKS_THREADS) +test=$(2) +cases=$(3) +error_limit=100000) < /dev/null > $(4) 2>&1 || status=$$?; \
+	echo $$status > $(4).status
