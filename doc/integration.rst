@@ -20,12 +20,13 @@ each: the release's views are the files that H2 measured. The slack, IR
 drop, power, clock insertion, skew and scan chain figures quoted here from
 M4 are the same in M5 to the digits printed.
 
-Later commits change the RTL (clock gates of the macros and storage, and
-the mends of R32) and the egress protocol (chained grants). Run M9 signs off
-the RTL of commit d7cdec3 on layout L10; later commits change the slice's
-latency logic (R40) and have no whole sign-off. No release and no hand-off
-views have been made from either, so the views and figures below are
-release 1.0's. *KELLS-FRA
+Later commits change the RTL (clock gates of the macros and storage, the
+mends of R32 and R45, the latency logic of R40) and the egress protocol
+(chained grants). Run M13 ran every step of the sign-off on the RTL of
+commit 61cb519 (layout L18): the slices pass, and both tops give SIGNOFF
+OPEN on the listed latency goal alone. No release has been made from
+later commits, so the views and figures below are release 1.0's unless a
+row names a later run. *KELLS-FRA
 interface* states the current protocol.
 
 Ports
@@ -507,8 +508,8 @@ Known limits and listed misses
        (*KELLS-FRA specification and plan*, section "Latency budget").
        Fragments sent closer queue behind their own datagram's walks
        (2,536 cycles for 256 pieces 32 cycles apart, probe run)
-     - ``latency``, ``latency_multi`` and ``make latency-walks`` at commit
-       8126b53; R56
+     - ``latency`` and ``latency_multi`` at commit 8126b53, ``make
+       latency-walks`` at commit 4d7e6a7; M14, R56
    * - SRAM macros
      - 42 at six slices, against 56 at eight
      - M4

@@ -1067,9 +1067,9 @@ by a walk over the other 255. The other shapes leave it up to 40 cycles
 after that header. Each run measures the same figures in both revisions,
 and each listed shape the same in every slice position (``latency`` and
 ``latency_multi`` runs, four-state simulator, commit 2443ea9; the
-long-walk shape at commit 54a5f52; the walk over every piece and ``make
-latency-walks`` at commit 8126b53, the sweep on the base revision only). Tunnels of 12, 16 and 36 bytes, IHL 5 and 15, unless a row says
-otherwise; inner bytes of an offset-0 piece are rounded up to whole 8-byte
+long-walk shape at commit 54a5f52; the walk over every piece at commit
+8126b53; ``make latency-walks`` at commit 4d7e6a7). Tunnels of 12, 16 and
+36 bytes, IHL 5 and 15, unless a row says otherwise; inner bytes of an offset-0 piece are rounded up to whole 8-byte
 units:
 
 .. list-table:: Legal shapes over 18 cycles
@@ -1158,16 +1158,18 @@ units:
        wherever the completing piece lies; a shorter offset-0 piece and
        a longer tunnel leave more pieces to the walk from the head
 
-The RTL keeps these misses (DR-80 to DR-86).
+The RTL keeps these misses (DR-80 to DR-87).
 ``scripts/latency_shapes.py`` prints each shape's worst by slice
 position from either run's log, names the sweep's worst datagrams and
 lists the long-walk shape by piece count. ``make latency-walks`` generates
-the walk sweep's 96 runs into its build folder and runs them with a quiet
-check built into the block bench: when an ingress port takes a frame's
-first beat, every slice's writer, ordering engine and reader must be idle.
-At commit 8126b53 all 761,856 fragments of the sweep pass it, so each
-came once the slice had finished with the one before it (123,174,160
-cycles, 10.5 minutes at 7 runs side by side). ``latency_multi`` built with
+the walk sweep's 96 runs into its build folder and runs each in both
+revisions with a quiet check built into the block bench: when an ingress
+port takes a frame's first beat, every slice's writer, ordering engine
+and reader must be idle. At commit 4d7e6a7 all 761,856 fragments of the
+sweep pass it in each revision, so each came once the slice had finished
+with the one before it, and both revisions give the same latency for
+every datagram (123,174,160 cycles a revision; 57 minutes at 5 runs side
+by side). ``latency_multi`` built with
 the check fails it: 663 of its 14,687 fragments come while a slice is
 busy, in its closer shapes and the other datagrams' fragments sent back
 to back.

@@ -3,7 +3,7 @@ kells_fra,bench_bypass_beats_per_cycle,4
 kells_fra,bench_idle_end_ns,6173.5
 kells_fra,bench_idle_start_ns,4173.5
 kells_fra,bench_ingress_beats_per_cycle,4
-kells_fra,bench_last_fragment_latency_cycles,280
+kells_fra,bench_last_fragment_latency_cycles,291
 kells_fra,bench_load_end_ns,3370.5
 kells_fra,bench_load_start_ns,970.5
 kells_fra,bench_other_port_beats_per_cycle,3
@@ -30,7 +30,7 @@ kells_fra_eco,bench_bypass_beats_per_cycle,4
 kells_fra_eco,bench_idle_end_ns,6173.5
 kells_fra_eco,bench_idle_start_ns,4173.5
 kells_fra_eco,bench_ingress_beats_per_cycle,4
-kells_fra_eco,bench_last_fragment_latency_cycles,280
+kells_fra_eco,bench_last_fragment_latency_cycles,291
 kells_fra_eco,bench_load_end_ns,3370.5
 kells_fra_eco,bench_load_start_ns,970.5
 kells_fra_eco,bench_other_port_beats_per_cycle,3

@@ -22,7 +22,7 @@ This commit's RTL is release 1.0's design with these changes since:
 
 The layout's hold repair takes the kit's delay cells (R48), and no scan chain ends on a synchroniser's first stage reached through an inverter (R52).
 The top's clock tree balances its registers to the slices' register mean as the slice's abstract measures it (R54), and flat timing passes.
-The last-fragment latency is measured over every legal datagram shape, up to 256 pieces (R46, R49): it misses its target of 18 cycles, at 280 cycles worst.
+The last-fragment latency is measured over every legal datagram shape, up to 256 pieces, each fragment sent once the slice has finished with the one before it (R46, R49, R56): it misses its target of 18 cycles, at 291 cycles worst.
 
 Run M13 ran every step of `make signoff SIGNOFF_RUN_FLAGS=--record` on layout L18, as separate make calls in two chains side by side, on a clean clone of commit 61cb519 with M12's build copied in.
 The stages rebuilt what their inputs' content asked: both levels' layouts from the floorplan (the slice's final DEF is L16's byte for byte), the slice abstract, the ECO stage and the ECO top's GDS.
@@ -32,13 +32,17 @@ The ECO stage added 62 cells and moved none, its netlist proof and both ECO proo
 Every one of the project's own checks passed, flat timing among them.
 The first top sign-off of M13 was killed at the machine's memory limit, with three sign-off runs side by side; it ran again with only the ECO top's sign-off beside it.
 CI (`make ci`) on a clean clone of commit 1a78dbc (later commits change documents, runs/ and runs/signoff.csv only): 13 passed, 0 failed, 51 min; its mutant checks catch 30 of 30 and 20 of 20 at the slice and at the top.
+Run M14 ran the four sign-off runs again with `--record` on a clean clone of commit 8126b53 (same RTL and layouts; the block bench's latency runs send the 36-byte walk shape) with M13's build: slice and ECO slice SIGNOFF PASS (28 and 29 checks), top and ECO top SIGNOFF OPEN (28 checks pass; `goals` fails on the latency, 291 against 18, a listed miss); runs/signoff.csv takes its figures. Flat timing and the own checks are M13's; their inputs are unchanged.
+CI (`make ci`) on a clean clone of commit 1ff3b36 (later commits change `make latency-walks`, documents and runs/ only): 13 passed, 0 failed; mutants 30 of 30 and 20 of 20 at both levels.
 Release 1.0 stays commit ab31e54 (run M5); no `make release` ran on later RTL.
 
 Runs named in the table (runs/README.rst keeps the run table and the records):
 
+- M14: the four sign-off runs with `--record` on commit 8126b53 (layout L18).
 - M13: every step of `make signoff SIGNOFF_RUN_FLAGS=--record` on commit 61cb519 (layout L18), in two chains of make calls; the slice and ECO slice sign-offs again on commit 1a78dbc.
 - L18: both levels of commit 61cb519 (the slice is L15's, byte for byte), built by M13.
 - R49: the latency runs with completions by a walk over up to 255 successors (`make bench-misses`, the listed `latency` run).
+- R56: the walk over every piece under a 36-byte tunnel in both latency runs, and `make latency-walks`, the walk sweep at every arrival position in both revisions.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
@@ -56,9 +60,9 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 | Ring I/O delay | 4.5 ns | inputs setup +4,879.7 ps (SS), hold +92.7 ps (FF); outputs +5,081.5 ps, +126.3 ps (flat, M13) |
 | Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | slice -37.3 ps, top +22.2 ps (L18, func, router's report) |
 | Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 28 checks (M13) |
-| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (levels among them); `goals` fails on `bench_max_last_fragment_latency_cycles`, 280 against 18, a listed miss (M13) |
+| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (levels among them); `goals` fails on `bench_max_last_fragment_latency_cycles`, 291 against 18, a listed miss (M14) |
 | Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks; frozen placement, clock tree, ports, pins, pin order and outline 0 changes (M13) |
-| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (levels among them); `goals` fails on the latency, 280 against 18, a listed miss (M13) |
+| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (levels among them); `goals` fails on the latency, 291 against 18, a listed miss (M14) |
 | ECO cells added, moved | at most 150, 300 | 62 added, 0 moved, 0 removed, 0 resized, no register, 0 router violations (M13) |
 | ECO proved equal to the patched RTL | equivalence check exit 0 | equivalent (37 s); its mutant step finds `_51488_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 251 s (M13) |
 | Equivalence, placed slice to RTL (CI) | equivalence check exit 0 | equivalent (27 s); its mutant step NOT-EQUIVALENT in 107 s of 600 s (CI trial of 1a78dbc) |
@@ -66,7 +70,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 | Random keys (known limit) | reported | 2.735 beats per cycle (M13) |
 | Slice throughput, fragments | 1.0 beat per cycle | 1.000 (M13) |
 | Slice throughput, bypass frames of 5 to 12 beats | 1.0 beat per cycle | 1.000 a port and 4.000 over four ports (top); frames of 3 and 4 beats 0.750 and 1.000 at the block's ports (M13) |
-| Last fragment to first stripped beat | at most 18 cycles | **missed**: 280 cycles worst over every legal shape (256 pieces completed by a walk over 255 successors, 1 cycle a successor); 40 over the other shapes; the listed `latency` run 280 (2,419 datagrams, 369 over 18); 18 for the budget's shapes and two-piece datagrams in offset order (R46, R49, M13) |
+| Last fragment to first stripped beat | at most 18 cycles, each fragment sent once the slice has finished with the one before it | **missed**: 291 cycles worst over every legal shape (256 pieces of 8 bytes under a 36-byte tunnel completed by a walk over the other 255, 1 cycle a piece); `make latency-walks` 291 over 5,376 datagrams at every arrival position, both revisions; 40 over the shapes of up to 8 pieces; the listed `latency` run 291 (2,440 datagrams, 390 over 18); 18 for the budget's shapes and two-piece datagrams in offset order (R56, M14) |
 | In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run |
 | Cells as placed, whole block | about 225,000 | 402,312 (6 x 56,671 + 62,286) (L18) |
 | SRAM macros | 56 | 42 (6 slices) |
@@ -85,7 +89,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 | Idle power, standard cells | at most 15 % of full load | 13.63 % (16.06 mW idle, 117.83 mW load) (M13) |
 | Slice power, its power workload, TT | --- | 26.24 mW (M13) |
 | Block power, workload, TT | --- | 204.5 mW (M13) |
-| Mutants caught, design's own bench | 85 % of 30, 70 % of 20 | slice 30/30, 20/20; top 30/30, 20/20; ECO slice 30/30, 20/20; ECO top 30/30, 19/20 (survivor 91) (M13) |
+| Mutants caught, design's own bench | 85 % of 30, 70 % of 20 | slice 30/30, 20/20; top 30/30, 20/20; ECO slice 30/30, 20/20; ECO top 30/30, 19/20 (survivor 91) (M14) |
 | Coverage, lines and branches | 90 % | slice 99.65 %, 98.97 %; top 99.8 %, 99.2 % (M13) |
 | Scan chains | every chain shifts | slice 2 chains, top 9 chains, four-state and two-state runs pass (M13) |
 | Control outputs after reset | never unknown | block and slice pass from an unknown start (M13) |
@@ -110,8 +114,8 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 
 ## Open items
 
-- The top is not signed off. M13 gives SIGNOFF OPEN at the top: its `goals` check fails on the last-fragment latency, 280 cycles in the listed `latency` run against 18. A datagram completed by a walk waits for the walk to pass every contiguous successor, one a cycle, so 256 pieces take 280 cycles (DR-86). Over the other shapes the worst is 40 cycles: datagrams of three or more short pieces, walks that complete inside the list, an offset-0 piece that arrives last, and heads behind three or four other heads (DR-80 to DR-85). The budget's shapes and two-piece datagrams in offset order stay within 18. The causes are in *KELLS-FRA specification and plan*, section "Latency budget". The 18 cycles can't hold for a datagram completed by a walk over more than a few successors in an ordering engine that walks its descriptor list, and no RTL change has been made for DR-80 to DR-86. signoff/pending lists the goal and `bench-misses`.
-- The ECO top is not signed off either: M13 gives SIGNOFF OPEN there on the same latency goal. Its draw leaves mutant 91, which keeps its written reason (*KELLS-FRA integration notes*, section "Known limits and listed misses").
+- The top is not signed off. M14 gives SIGNOFF OPEN at the top: its `goals` check fails on the last-fragment latency, 291 cycles in the listed `latency` run against 18. A datagram completed by a walk waits for the walk to pass every contiguous successor, one a cycle, so 256 pieces take up to 291 cycles; under a 36-byte tunnel with 8-byte pieces the first stripped beat then needs the fifth to seventh pieces, reached by the walk from the head (DR-86, DR-87). Fragments sent closer than the definition queue behind their own datagram's walks (2,536 cycles for 256 pieces 32 cycles apart, probe run, R56). Over the other shapes the worst is 40 cycles: datagrams of three or more short pieces, walks that complete inside the list, an offset-0 piece that arrives last, and heads behind three or four other heads (DR-80 to DR-85). The budget's shapes and two-piece datagrams in offset order stay within 18. The causes are in *KELLS-FRA specification and plan*, section "Latency budget". The 18 cycles can't hold for a datagram completed by a walk over more than a few successors in an ordering engine that walks its descriptor list, and no RTL change has been made for DR-80 to DR-87. signoff/pending lists the goal, `bench-misses` and `latency-walks`.
+- The ECO top is not signed off either: M14 gives SIGNOFF OPEN there on the same latency goal. Its draw leaves mutant 91, which keeps its written reason (*KELLS-FRA integration notes*, section "Known limits and listed misses").
 - One command can be parked at a time; an RTL assertion checks that no second one waits, and no run reaches that state. A completion copied into the hold in the cycle of a pop is reached with 3 held, not with 4 (R55); the swap case depends on the walks' timing, within about 40 cycles. A bypass frame paused at ingress holds its egress port, and other slices' frames to that port, for the pause (read from the RTL, in no run).
 - No release of this RTL: `make release` has not run on it (its `--release` bars need nothing open), and no `release-1.1` tag exists. `make handoff` wrote the views of L18 in both revisions in M13's clone (56 files, 5.23 GB; the manifest names the slices' runs PASS and the tops' OPEN, and the commit as 61cb519 modified, since the runs' `--record` had rewritten runs/signoff.csv).
 - The Murphi pipeline model is cut to walk results 2 to 4 cycles after the start, and a fourth size counts the wait on the valid bits alone; every model passes within its 300 s (`ctx_pipeline` 2,631,032 states in 70 s), and every mutant switch fails (model/README.rst). Key and version checks with two or more walk places and 5-cycle results are left out. The models leave out the chained egress grant, the kept chained request, the reader's pair starts and start-cycle pushes, the walk's head read ahead, the writer's copies and records, and the hold of four walk completions.
@@ -120,8 +124,8 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 - Cell count: 402,312 cells as placed (L18) against about 225,000 at N = 6, the smallest allowed count (DR-29, see Slice count).
 - SRAM macros: 42 at six slices, against the requirements' 56 at eight.
 - The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
-- `make bench-netlist`, `make bench-mutant`, `make bench-misses`, `make step-check`, `make reach-check` and `make model` are in no CI or sign-off step.
-- The top's design bench runs take 204 s in the sign-off's simulator (M13), over its advice of 40 s.
+- `make bench-netlist`, `make bench-mutant`, `make bench-misses`, `make latency-walks`, `make step-check`, `make reach-check` and `make model` are in no CI or sign-off step.
+- The top's design bench runs take 187 s in the sign-off's simulator (M14), over its advice of 40 s.
 - The pipeline model covers 2 sets; 3 sets did not finish (R17, R26).
 - Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in M13).
 
@@ -182,7 +186,7 @@ placement, the top's floorplan check, and the early sign-off of both levels.
 runs the sign-off command on each level of both revisions and the project's own
 checks (outside CI; M12 took 250 min in one run, the base levels' runs and own checks about 130 min of it). `make release` took 166 min in M5.
 `make model` runs the Murphi models (outside CI).
-`make bench-misses` runs the block run `latency_multi` (every latency shape class and a random sweep of legal shapes, per slice position) and the slice's bypass-rate run of short frames, and fails while either fails (it fails on this commit's RTL, on the latency); `make step-check` checks that the slice's done counters step by one in both revisions, and `make reach-check` that listed runs reach the ordering engine's parked command, fill its completion hold and copy into it in the cycle of a pop (all outside CI).
+`make bench-misses` runs the block run `latency_multi` (every latency shape class and a random sweep of legal shapes, per slice position) and the slice's bypass-rate run of short frames, and fails while either fails (it fails on this commit's RTL, on the latency); `make latency-walks` generates the walk sweep (completion by a walk at every arrival position of 256 pieces under every tunnel kind, and 16 pieces with longer offset-0 pieces), runs it in both revisions with a check that every fragment is taken with every slice idle, and fails while a datagram is over 18 cycles (it fails on this commit's RTL, on the latency; 57 min at 5 runs side by side); `make step-check` checks that the slice's done counters step by one in both revisions, and `make reach-check` that listed runs reach the ordering engine's parked command, fill its completion hold and copy into it in the cycle of a pop (all outside CI).
 `make handoff` writes the hand-off views of both levels in both revisions from the built stages; after `make signoff` it adds only the views (*KELLS-FRA integration notes*, section "Hand-off views").
 `make release` runs `make signoff` with `--release` on each of its four sign-off runs, then `make handoff`, whose manifest then needs each covering run to have passed at release. A release run compares its figures with runs/signoff.csv; sign-off refuses `--record` with `--release`, so a change that moves the figures is recorded first by `make signoff SIGNOFF_RUN_FLAGS=--record`.
 
