@@ -4059,9 +4059,14 @@ def slice_overlap(rng):
     # payload, inside its last half, one byte short, and whole. A 56-byte piece cut 1 or
     # 2 bytes short ends in the beat that brings its last half, after the fetch has read
     # the next piece's first word.
+    # An offset-0 fragment of 104 or 208 bytes starts on the copy's first 64 bytes as
+    # they are written, and the rest of it is fetched from its chain: cut inside the
+    # copy, at its end, and in the words after it.
     for kind, head, cuts in (("erspan3o_cks", 40, (None, 0, 8, 16, 20, 32, 39)),
                              ("erspan2_bare", 24, (None, 0, 8, 16, 17, 20, 23)),
-                             ("erspan2_bare", 56, (48, 54, 55))):
+                             ("erspan2_bare", 56, (48, 54, 55)),
+                             ("erspan3o_cks", 104, (None, 0, 16, 40, 48, 63, 64, 65, 72, 88, 103)),
+                             ("vxlan", 208, (8, 40, 63, 64, 80, 128, 207))):
         for received in cuts:
             protocol, data = tunnel_datagram(rng, kind, 200)
             datagram = keys.next(protocol, data, apart=False)

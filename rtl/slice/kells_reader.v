@@ -468,12 +468,12 @@ module kells_reader (
     wire        job_ready    = ~queue_empty | cc_valid | wc_valid | bp_valid;
     wire        frame_room   = frame_count != 3'd4;
     wire        walk_free    = ((walk_state == W_IDLE) | ((walk_state == W_FINAL) & piece_room)) & ~free_owed;
-    // A walk pair whose head is the fragment that the copy is still taking, at
-    // most 64 bytes, starts on the copy when the walker and the data path are
-    // idle: each copied word enters the packer once the writer has written it.
-    // Otherwise it waits for the copy: its last words are at most four cycles
-    // away, and the copy's words then start the frame.
-    wire        hit_fill     = (next_kind == KIND_WP) & ~next_discard & sn_filling & sn_whole
+    // A walk pair whose head is the fragment that the copy is still taking
+    // starts on the copy when the walker and the data path are idle: each
+    // copied word enters the packer once the writer has written it, and a head
+    // longer than 64 bytes is fetched from its fifth word on, behind the writer.
+    // Otherwise it waits until they are idle or the copy is done.
+    wire        hit_fill     = (next_kind == KIND_WP) & ~next_discard & sn_filling
                                & (sn_desc == next_head);
     wire        copy_wait    = hit_fill & ~(path_idle & (walk_state == W_IDLE));
     wire        job_start    = walk_free & job_ready & (frame_room | next_discard) & ~copy_wait;
