@@ -33,7 +33,8 @@ come from faults seen in mixed traffic, DR-72 from the slice bench's check
 of cut frames, DR-75 to DR-77 from evictions beside a paused fragment and
 under egress backpressure; their runs are in the four-state simulator. DR-80 to DR-86
 come from the ``latency`` and ``latency_multi`` runs over every legal shape
-class and a random sweep of legal shapes; the RTL keeps them. DR-87 comes
+class and a random sweep of legal shapes; the RTL keeps them, but for
+DR-84, fixed at commit fe70d35. DR-87 comes
 from 256-piece datagrams under a 36-byte tunnel and from the figure's
 definition, which left the spacing of a datagram's fragments open.
 
@@ -1320,12 +1321,17 @@ runs them in the four-state simulator.
        36-byte tunnel. The walk-completion shape of ``latency_multi``
        sends offset-0 pieces of at most 64 bytes and meets 18 cycles.
      - high
-     - None this round: the RTL is unchanged. The plan lists the shape
-       under "Legal shapes over 18 cycles".
-     - ``kells_fra_tb +test=latency``; ``kells_fra_tb
-       +test=latency_multi`` (``make bench-misses``): 20 to 23 cycles, 72
-       of 72 datagrams over 18
-     - open, not fixed: documented (commit 2443ea9, both revisions)
+     - A walk pair whose head is the fragment that the copy is still
+       taking starts on the copy whatever the head's length. A head longer
+       than the copy's 64 bytes is pushed in the next cycle as a piece
+       that starts after the copy, fetched behind the writer, and the last
+       piece follows it.
+     - ``kells_fra_tb +test=latency`` and ``+test=latency_multi``: 18
+       cycles, 0 of 72 datagrams over 18 in each; ``kells_slice_tb
+       +test=overlap`` (both revisions): walk pairs with offset-0 pieces of
+       104 and 208 bytes cut short inside the copy, at its end and after
+       it
+     - pass at commit fe70d35 (both revisions)
    * - DR-85
      - Random legal datagrams, one at a time with no other traffic: 2 to 8
        pieces cut on the 8-byte grid, random arrival order and ports, IHL
@@ -1336,11 +1342,13 @@ runs them in the four-state simulator.
        offset order meet the causes of DR-81 and DR-82 in one datagram;
        not probed apart.
      - high
-     - None this round: the RTL is unchanged. The plan lists the sweep
-       under "Legal shapes over 18 cycles".
-     - ``kells_fra_tb +test=latency``: 15 to 38 cycles, 62 of 72
+     - None for the causes of DR-80 to DR-83; DR-84's fix takes 10
+       datagrams of the sweep to 18 cycles or less. The plan lists the
+       sweep under "Legal shapes over 18 cycles".
+     - ``kells_fra_tb +test=latency``: 15 to 38 cycles, 58 of 72
        datagrams over 18; ``kells_fra_tb +test=latency_multi`` (``make
-       bench-misses``): 15 to 40 cycles, 212 of 240 over 18
+       bench-misses``): 15 to 40 cycles, 206 of 240 over 18 (commit
+       fe70d35)
      - open, not fixed: documented (commit 2443ea9, both revisions)
    * - DR-86
      - A datagram of n pieces under a 16-byte tunnel, no other traffic:

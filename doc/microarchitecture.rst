@@ -566,16 +566,21 @@ Slice operation
    tail) reads no descriptor: the head comes from the copy or from its
    first block and length, the piece from its block and length, and both
    descriptors are freed once ``wc_open`` is low. A walk pair whose head is
-   the fragment that the copy is still taking, at most 64 bytes, starts on
-   the copy when the walker and the data path are idle, and waits for the
-   copy otherwise. A copied word then enters the packer once the writer has
-   written it, while the frame goes on or once it has ended with its
-   payload (``sn_fill_ok``). The fetch of the last piece waits until every
-   copied word is written and whole, or until the writer produces the
-   copy's last word, a half, at a beat other than a short fragment's last
-   beat: that half then enters in the next cycle with the fetched word.
-   When the fragment ends short, the frame is cut where the copy ends, and
-   a fetched word of that cycle is dropped.
+   the fragment that the copy is still taking starts on the copy when the
+   walker and the data path are idle, and otherwise waits until they are
+   idle or the copy is done. A copied word then enters the packer once the
+   writer has written it, while the frame goes on or once it has ended with
+   its payload (``sn_fill_ok``). A head of at most 64 bytes lies wholly in
+   the copy, and the last piece is pushed in the start cycle. A longer head
+   is pushed in the next cycle as a piece that starts after the copy, and
+   the fetch reads its fifth word on behind the writer; the last piece
+   follows it. The fetch waits until every copied word is written and
+   whole, or until the writer produces the copy's last word, a half, at a
+   beat other than a short fragment's last beat: that half then enters in
+   the next cycle with the fetched word. When the fragment ends short while
+   copied words are still to enter, the frame is cut after the copied
+   words that have entered, and a fetched word of that cycle is dropped; a head that ends short after
+   the copy is cut by its chain's short mark.
    Under a 36-byte tunnel header the first beat leaves with datagram word 2
    when the first 4 bytes of word 3 wait in the packer as a half word, as
    word 2 reaches the strip or while the strip holds it, or when the copy

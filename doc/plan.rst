@@ -1068,7 +1068,8 @@ after that header. Each run measures the same figures in both revisions,
 and each listed shape the same in every slice position (``latency`` and
 ``latency_multi`` runs, four-state simulator, commit 2443ea9; the
 long-walk shape at commit 54a5f52; the walk over every piece at commit
-8126b53; ``make latency-walks`` at commit 4d7e6a7). Tunnels of 12, 16 and
+8126b53; ``make latency-walks`` at commit 4d7e6a7; the random sweep's
+counts at commit fe70d35). Tunnels of 12, 16 and
 36 bytes, IHL 5 and 15, unless a row says otherwise; inner bytes of an offset-0 piece are rounded up to whole 8-byte
 units:
 
@@ -1105,17 +1106,11 @@ units:
      - 21 to 22 (64-byte pieces), 27 to 29 (8-byte pieces)
      - the walk of the offset-0 piece does not stop ahead; with 8-byte
        pieces the first stripped beat needs pieces behind the head
-   * - two pieces, the MF-0 piece first, then an offset-0 piece of 80 to
-       104 bytes (64 inner bytes) or 216 to 240 bytes (200 inner bytes),
-       whose walk completes the datagram
-     - 20 to 21 (12- and 16-byte tunnels), 22 to 23 (36-byte tunnel)
-     - the head does not lie wholly in the writer's copy of four words,
-       so the reader does not take the walk pair without descriptor reads
    * - random sweep: 2 to 8 pieces cut on the 8-byte grid, random arrival
        order and ports, IHL 5 or 15, 0 to 4 other datagrams' offset-0
        fragments into the same slice before the completing fragment, every
        tunnel kind; 72 datagrams in ``latency``, 240 in ``latency_multi``
-     - 15 to 38 in ``latency``, 15 to 40 in ``latency_multi``; 274 of 312
+     - 15 to 38 in ``latency``, 15 to 40 in ``latency_multi``; 264 of 312
        over 18
      - many pieces of 8 bytes out of offset order: completion inside the
        list and pieces after the third, as above, not probed apart. The
@@ -1653,9 +1648,9 @@ these figures, each on a line ``FIGURE name value``.
        datagram, a line per shape with its worst, and the figure line, the
        run's worst, at its end
      - at most 18, worst over the run; not met: measured 15 to 291 over
-       2,440 datagrams, 390 over 18 (four-state simulator, both
-       revisions, commit 8126b53); 291 over the 5,376 datagrams of the
-       walk sweep (`Latency budget`_)
+       2,440 datagrams, 314 over 18 (four-state simulator, commit
+       fe70d35); 291 over the 5,376 datagrams of the walk sweep
+       (`Latency budget`_)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
