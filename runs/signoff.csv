@@ -13,19 +13,19 @@ kells_fra,bench_runt_gre_beats_per_cycle,0.75
 kells_fra,bench_runt_vxlan_beats_per_cycle,1
 kells_fra,bench_two_beat_bypass_beats_per_cycle,1
 kells_fra,bench_two_beat_gre_beats_per_cycle,1
-kells_fra,cell_area_um2,9259.86
+kells_fra,cell_area_um2,9394.89
 kells_fra,core_area_um2,256225
 kells_fra,die_area_um2,256225
 kells_fra,excepted_endpoints,256
 kells_fra,exceptions,14
-kells_fra,hold_slack_ns,0.01348
+kells_fra,hold_slack_ns,0.01379
 kells_fra,max_delays_ns,1
 kells_fra,period_ns,1
-kells_fra,power_mw,204.496
-kells_fra,setup_slack_ns,0.020127
-kells_fra,synth_cells,38534
+kells_fra,power_mw,204.361
+kells_fra,setup_slack_ns,0.042905
+kells_fra,synth_cells,38978
 kells_fra,timed_endpoints,46608
-kells_fra,wire_length_um,1.66345e+06
+kells_fra,wire_length_um,1.60088e+06
 kells_fra_eco,bench_bypass_beats_per_cycle,4
 kells_fra_eco,bench_idle_end_ns,6173.5
 kells_fra_eco,bench_idle_start_ns,4173.5
@@ -40,52 +40,52 @@ kells_fra_eco,bench_runt_gre_beats_per_cycle,0.75
 kells_fra_eco,bench_runt_vxlan_beats_per_cycle,1
 kells_fra_eco,bench_two_beat_bypass_beats_per_cycle,1
 kells_fra_eco,bench_two_beat_gre_beats_per_cycle,1
-kells_fra_eco,cell_area_um2,9259.86
+kells_fra_eco,cell_area_um2,9394.89
 kells_fra_eco,core_area_um2,256225
 kells_fra_eco,die_area_um2,256225
 kells_fra_eco,excepted_endpoints,256
 kells_fra_eco,exceptions,14
-kells_fra_eco,hold_slack_ns,0.01348
+kells_fra_eco,hold_slack_ns,0.01379
 kells_fra_eco,max_delays_ns,1
 kells_fra_eco,period_ns,1
-kells_fra_eco,power_mw,204.538
-kells_fra_eco,setup_slack_ns,0.020127
-kells_fra_eco,synth_cells,38534
+kells_fra_eco,power_mw,204.498
+kells_fra_eco,setup_slack_ns,0.042905
+kells_fra_eco,synth_cells,38978
 kells_fra_eco,timed_endpoints,46608
-kells_fra_eco,wire_length_um,1.66345e+06
+kells_fra_eco,wire_length_um,1.60088e+06
 kells_slice,bench_last_fragment_latency_cycles,12
 kells_slice,bench_load_end_ns,9781.5
 kells_slice,bench_slice_beats_per_cycle,1
 kells_slice,bench_slice_bypass_beats_per_cycle,1
 kells_slice,bench_slice_swapped_beats_per_cycle,1
-kells_slice,cell_area_um2,9460.35
+kells_slice,cell_area_um2,9468.59
 kells_slice,core_area_um2,34104.6
 kells_slice,die_area_um2,34104.6
 kells_slice,excepted_endpoints,320
 kells_slice,exceptions,14
-kells_slice,hold_slack_ns,0.012085
+kells_slice,hold_slack_ns,0.011553
 kells_slice,max_delays_ns,1
 kells_slice,period_ns,1
-kells_slice,power_mw,26.2397
-kells_slice,setup_slack_ns,0.052409
-kells_slice,synth_cells,44178
+kells_slice,power_mw,26.2714
+kells_slice,setup_slack_ns,0.046688
+kells_slice,synth_cells,44629
 kells_slice,timed_endpoints,61070
-kells_slice,wire_length_um,493804
+kells_slice,wire_length_um,482416
 kells_slice_eco,bench_last_fragment_latency_cycles,12
 kells_slice_eco,bench_load_end_ns,9781.5
 kells_slice_eco,bench_slice_beats_per_cycle,1
 kells_slice_eco,bench_slice_bypass_beats_per_cycle,1
 kells_slice_eco,bench_slice_swapped_beats_per_cycle,1
-kells_slice_eco,cell_area_um2,9466.82
+kells_slice_eco,cell_area_um2,9477.51
 kells_slice_eco,core_area_um2,34104.6
 kells_slice_eco,die_area_um2,34104.6
 kells_slice_eco,excepted_endpoints,320
 kells_slice_eco,exceptions,14
-kells_slice_eco,hold_slack_ns,0.012238
+kells_slice_eco,hold_slack_ns,0.011553
 kells_slice_eco,max_delays_ns,1
 kells_slice_eco,period_ns,1
-kells_slice_eco,power_mw,26.2466
-kells_slice_eco,setup_slack_ns,0.053093
-kells_slice_eco,synth_cells,44401
+kells_slice_eco,power_mw,26.2941
+kells_slice_eco,setup_slack_ns,0.032747
+kells_slice_eco,synth_cells,44461
 kells_slice_eco,timed_endpoints,61070
-kells_slice_eco,wire_length_um,495264
+kells_slice_eco,wire_length_um,485227
