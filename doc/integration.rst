@@ -21,10 +21,10 @@ drop, power, clock insertion, skew and scan chain figures quoted here from
 M4 are the same in M5 to the digits printed.
 
 Later commits change the RTL (clock gates of the macros and storage, the
-mends of R32 and R45, the latency logic of R40) and the egress protocol
-(chained grants). Run M13 ran every step of the sign-off on the RTL of
-commit 61cb519 (layout L18): the slices pass, and both tops give SIGNOFF
-OPEN on the listed latency goal alone. No release has been made from
+mends of R32 and R45, the latency logic of R40 and R57) and the egress
+protocol (chained grants). Run M15 ran every step of the sign-off on the
+RTL of commit c735dd2 (layout L19): the slices pass, and both tops give
+SIGNOFF OPEN on the listed latency goal alone. No release has been made from
 later commits, so the views and figures below are release 1.0's unless a
 row names a later run. *KELLS-FRA
 interface* states the current protocol.
@@ -490,26 +490,26 @@ Known limits and listed misses
        as don't care
      - CI's equivalence step
    * - cells against the estimate (DR-29)
-     - 402,312 cells as placed (6 x 56,671 + 62,286) against about
+     - 406,108 cells as placed (6 x 56,978 + 64,240) against about
        225,000; the slice about 2.2 times its estimate of 26,000, the
-       top's own logic about 3.7 times its 17,000
-     - L18
-   * - last-fragment latency (DR-80 to DR-87)
+       top's own logic about 3.8 times its 17,000
+     - L19
+   * - last-fragment latency (DR-80 to DR-83, DR-85 to DR-87)
      - 291 cycles worst over every legal shape against 18, each fragment
        sent once the slice has finished with the one before it: 256
        pieces of 8 bytes under a 36-byte tunnel, completed by a walk over
        the other 255, 1 cycle per piece, with the first stripped beat
        behind the fifth to seventh pieces; 40 over the shapes of up to 8
-       pieces; 18 for the budget's shapes and two-piece datagrams in
-       offset order; a walk that completes a datagram passes every
+       pieces; 18 for the budget's shapes, two-piece datagrams in
+       offset order and two pieces with the MF-0 piece first; a walk that completes a datagram passes every
        contiguous successor, pieces after the third are reached by a walk
        from the head, a head in no copy is read from the banks, a walk
        that does not stop ahead finishes after its pool writes
        (*KELLS-FRA specification and plan*, section "Latency budget").
        Fragments sent closer queue behind their own datagram's walks
        (2,536 cycles for 256 pieces 32 cycles apart, probe run)
-     - ``latency`` and ``latency_multi`` at commit 8126b53, ``make
-       latency-walks`` at commit 4d7e6a7; M14, R56
+     - ``latency`` and ``latency_multi`` at commit fe70d35, ``make
+       latency-walks`` at commit 4d7e6a7; M15, R56, R57
    * - SRAM macros
      - 42 at six slices, against 56 at eight
      - M4
@@ -533,32 +533,33 @@ Known limits and listed misses
        102 fail the ``orders`` and ``eco_orders`` runs when made by hand.
        M10's draws left slice 19, 92 and 106 and top 0, all in logic of
        R45's mends (the completion hold, the parked command, the short
-       mark, the record of the fragment in write). M12's and M13's draws at
-       the slice and the top left none (30 of 30 and 20 of 20 at each).
+       mark, the record of the fragment in write). M12's, M13's and M15's
+       draws at the slice and the top left none (30 of 30 and 20 of 20 at
+       each).
        ``eco`` top 22 holds ``tail_short`` at 1 wherever the writer
        takes no body beat; the reader uses it only in a fragment's tail
        cycle, where both values agree, and through ``sn_fill_ok`` while
        a frame is open, where ``in_frame`` masks it; read, not proved
-     - M6, M9, M10, M12, M13; R35, R38, R41, R42
+     - M6, M9, M10, M12, M13, M15; R35, R38, R41, R42
    * - top setup and hold
-     - setup +20.1 ps at SS on a path from ``eg1_tready`` through three
-       hold buffers, hold +13.5 ps at FF (``base``); flat timing +20.4 ps
-       and +13.3 ps; the flow's own final report gives +12.7 ps and
-       +13.7 ps
-     - M13
+     - setup +42.9 ps at SS on a path from ``ig3_tvalid`` to
+       ``u_parser3.skid``, hold +13.8 ps at FF (``base``); flat timing
+       +45.6 ps and +12.1 ps; the flow's own final report gives +41.1 ps
+       and +13.9 ps
+     - M15
    * - IR shares
      - the split was set after measurement, 0.6 % slice and 2.4 % top
-       (DR-32); top 1.646 %, slice 0.328 %
-     - M13
+       (DR-32); top 1.658 %, slice 0.222 %
+     - M15
    * - egress chained grant (DR-56)
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,
        section "Egress protocol")
      - ``review``, order checked, commit af052bf
    * - the top's stage global route
-     - 236 gcell edges over the reduced capacity; detailed routing ends
+     - 29 gcell edges over the reduced capacity; detailed routing ends
        with 0 violations
-     - L18
+     - L19
 
 Estimates from the SRAMs' typical view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -563,6 +563,57 @@ answer (exit 2; log line in *Tool log excerpts*, section "M5"). The end of
     handoff manifest: signoff/kells_slice.toml: build/signoff/kells_slice/report.json: PASS, release
     handoff manifest: signoff/kells_slice_eco.toml: build/signoff/kells_slice_eco/report.json: PASS, release
 
+M15: the four sign-off runs and the own checks on L19 (commit c735dd2)
+-----------------------------------------------------------------------
+
+Verdicts::
+
+    SIGNOFF PASS kells_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kells_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN kells_fra (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN kells_fra_eco (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Worst paths::
+
+    kells_slice     setup/func/SS 0.046688 ns (at least 0), d_meta[15] to in_meta[15]$_DFF_P_/D
+    kells_slice     hold/func/FF 0.011553 ns (at least 0), ring_in[4] to u_ring.write_bytes[20]$_DFFE_PP_/D
+    kells_fra       setup/func/SS 0.042905 ns (at least 0), ig3_tvalid to u_parser3.skid[75]$_DFFE_PP_/D
+    kells_fra       hold/func/FF 0.01379 ns (at least 0), u_parser3.stage[1][76]$_DFFE_PP_/QN to u_parser3.stage[1][49]$_DFFE_PP_/SI
+    kells_slice_eco setup/func/SS 0.032747 ns (at least 0), in_meta[116]$_DFF_P_/QN to u_order.u_cg_complete.u_cell/ENA
+
+Goals, IR drop and mutants::
+
+    kells_fra goals bench_max_last_fragment_latency_cycles fail 291 (at most 18)
+    kells_slice drop/VDD 0.22186 % (at most 3), 1.55 mV at input70 (105.84, 150.39)
+    kells_fra   drop/VDD 1.6584 % (at most 3), 11.6 mV at clkbuf_leaf_0__11436_ (2.43, 163.89)
+    kells_fra_eco mutants control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    91,control,survived,,"rtl/slice/kells_reader.v:970: u_slice0.u_reader.word_first inverted in 'word_first & skip_odd', in the logic of u_slice0.u_reader.word_hi"
+
+ECO slice, frozen check and counts::
+
+    placement 0 changes, clock_tree 0 changes, ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
+    cells_added 87 (at most 150), cells_moved 0 (at most 300)
+
+Slice placement, func mode, SS, ideal clocks (a session of the flow's
+``report_mode.tcl`` on ``3_place.odb``, not kept): worst -86.3 ps, from
+the reader's job queue through the copy compare and the piece push to
+``halves_left``::
+
+    u_reader.queue_read[1]$_DFFE_PP_/QN       76.9
+    rebuffer1550, fanout3705, rebuffer1806    404.8
+    OA331, OA332, OA332, AO32, AO332          680.2
+    rebuffer2946, fanout4004                  955.7
+    u_reader.halves_left[7]$_DFFE_PP_/D       1032.1 arrival, 945.8 required, -86.3 slack
+
+Flat timing (``make flat-timing``)::
+
+    flat: SS PASS func: insertion 461.9 ps (limit 595), skew 31.6 ps (limit 100), setup +45.6 ps, hold +34.7 ps
+    flat: FF PASS func: insertion 304.7 ps (limit 595), skew 24.6 ps (limit 100), setup +222.8 ps, hold +12.1 ps
+    top flops' mean late arrival minus the slices' mean: +7.4 ps
+
+Global route: 29 entries in the top's congestion report and 3 in the
+slice's; detailed routing ended with 0 violations at both levels.
+
 M13: every step of make signoff on L18 (commits 61cb519 and 1a78dbc)
 ----------------------------------------------------------------------
 

@@ -8,7 +8,7 @@ port of the datagram's first fragment.
 The block is a dispatch top (`kells_fra`) over six identical hardened slices
 (`kells_slice`, seven SRAM macros each), in ASAP7 at 1.0 GHz.
 
-![Routed top with six slices, layout L18 (this commit's RTL and flow)](runs/kells_fra_final.png)
+![Routed top with six slices, layout L19 (this commit's RTL and flow)](runs/kells_fra_final.png)
 
 The congestion maps of the top's placement stand in runs/ (L8: `runs/kells_fra_congestion.png`; L5 to L7 in records R23 and R25).
 
@@ -18,94 +18,92 @@ This commit's RTL is release 1.0's design with these changes since:
 
 - the clock gates of the SRAM macros and of 330 seldom-written storage groups of the slice (*KELLS-FRA specification and plan*, section "Storage and macro clock gates");
 - the mends of eight design faults (runs/README.rst, R32) and the last-fragment latency and bypass-rate changes of design review DR-50 to DR-55 and DR-63 to DR-67 (R37, R40);
-- the mends of four slice faults (R45): a cut frame's short mark at its last beat, ahead of any read of the word that beat completes (DR-70 to DR-72); the fetch's next-block request only once its word is written (DR-71); an eviction that waits only for its own datagram's fragment in write, and a parked eviction or set-full drop (DR-75); walks that start without job-queue room, with a 4-entry hold for their completions (DR-76, DR-77).
+- the mends of four slice faults (R45): a cut frame's short mark at its last beat, ahead of any read of the word that beat completes (DR-70 to DR-72); the fetch's next-block request only once its word is written (DR-71); an eviction that waits only for its own datagram's fragment in write, and a parked eviction or set-full drop (DR-75); walks that start without job-queue room, with a 4-entry hold for their completions (DR-76, DR-77);
+- a walk pair whose offset-0 head is longer than 64 bytes starts on the writer's copy while the head is still written (R57, DR-84): two pieces with the MF-0 piece first now take 18 cycles, from 20 to 23.
 
 The layout's hold repair takes the kit's delay cells (R48), and no scan chain ends on a synchroniser's first stage reached through an inverter (R52).
 The top's clock tree balances its registers to the slices' register mean as the slice's abstract measures it (R54), and flat timing passes.
 The last-fragment latency is measured over every legal datagram shape, up to 256 pieces, each fragment sent once the slice has finished with the one before it (R46, R49, R56): it misses its target of 18 cycles, at 291 cycles worst.
 
-Run M13 ran every step of `make signoff SIGNOFF_RUN_FLAGS=--record` on layout L18, as separate make calls in two chains side by side, on a clean clone of commit 61cb519 with M12's build copied in.
-The stages rebuilt what their inputs' content asked: both levels' layouts from the floorplan (the slice's final DEF is L16's byte for byte), the slice abstract, the ECO stage and the ECO top's GDS.
-The slice's sign-off and the ECO slice's were run again on a clean clone of commit 1a78dbc, whose slice bench holds one case more (R55); runs/signoff.csv takes their figures.
-It gave SIGNOFF PASS at the slice (28 checks) and SIGNOFF OPEN at the top (28 checks pass; `goals` fails on the latency, a listed miss).
-The ECO stage added 62 cells and moved none, its netlist proof and both ECO proofs passed, the ECO slice gave SIGNOFF PASS (29 checks) and the ECO top SIGNOFF OPEN (28 checks pass; `goals` fails on the same latency miss).
-Every one of the project's own checks passed, flat timing among them.
-The first top sign-off of M13 was killed at the machine's memory limit, with three sign-off runs side by side; it ran again with only the ECO top's sign-off beside it.
-CI (`make ci`) on a clean clone of commit 1a78dbc (later commits change documents, runs/ and runs/signoff.csv only): 13 passed, 0 failed, 51 min; its mutant checks catch 30 of 30 and 20 of 20 at the slice and at the top.
-Run M14 ran the four sign-off runs again with `--record` on a clean clone of commit 8126b53 (same RTL and layouts; the block bench's latency runs send the 36-byte walk shape) with M13's build: slice and ECO slice SIGNOFF PASS (28 and 29 checks), top and ECO top SIGNOFF OPEN (28 checks pass; `goals` fails on the latency, 291 against 18, a listed miss); runs/signoff.csv takes its figures. Flat timing and the own checks are M13's; their inputs are unchanged.
-CI (`make ci`) on a clean clone of commit 1ff3b36 (later commits change `make latency-walks`, documents and runs/ only): 13 passed, 0 failed; mutants 30 of 30 and 20 of 20 at both levels.
+Run M15 built layout L19 from commit c735dd2 (the slice and the top from synthesis, then the ECO stage) and ran every step of `make signoff` as separate make calls, the four sign-off runs with `--record`.
+It gave SIGNOFF PASS at the slice (28 checks) and at the ECO slice (29 checks), and SIGNOFF OPEN at the top and the ECO top (28 checks pass; `goals` fails on the latency, 291 against 18, a listed miss).
+The ECO stage added 87 cells and moved none; its netlist proof and both ECO proofs passed.
+Flat timing and every one of the project's own checks passed; `make bench-misses` fails as listed.
+runs/signoff.csv takes the four runs' figures.
+CI (`make ci`) on a clean clone of commit b7218ed: see the Test command section.
 Release 1.0 stays commit ab31e54 (run M5); no `make release` ran on later RTL.
 
 Runs named in the table (runs/README.rst keeps the run table and the records):
 
-- M14: the four sign-off runs with `--record` on commit 8126b53 (layout L18).
-- M13: every step of `make signoff SIGNOFF_RUN_FLAGS=--record` on commit 61cb519 (layout L18), in two chains of make calls; the slice and ECO slice sign-offs again on commit 1a78dbc.
-- L18: both levels of commit 61cb519 (the slice is L15's, byte for byte), built by M13.
+- M15: layout L19 and every step of `make signoff` with `--record` on commit c735dd2, in separate make calls.
+- L19: both levels of commit fe70d35's RTL (the same RTL as c735dd2), built by M15.
+- R57: the walk pair whose offset-0 head is longer than the writer's copy (DR-84).
 - R49: the latency runs with completions by a walk over up to 255 successors (`make bench-misses`, the listed `latency` run).
 - R56: the walk over every piece under a 36-byte tunnel in both latency runs, and `make latency-walks`, the walk sweep at every arrival position in both revisions.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C: slice | 1.000 ns | setup +52.4 ps, hold +12.1 ps (FF); shift setup +799.9 ps (M13) |
-| Core clock: top | 1.000 ns | setup +20.1 ps, hold +13.5 ps (FF); shift setup +823.2 ps (M13) |
-| Core clock: flat | 1.000 ns | setup +20.4 ps (SS, `eg0_tready` to `u_egress.fifo_count`), hold +13.3 ps (FF); shift setup +819.2 ps (M13) |
-| Core clock: ECO slice | 1.000 ns | setup +53.1 ps, hold +12.2 ps (FF); shift setup +799.9 ps (M13) |
-| Core clock: ECO top | 1.000 ns | setup +20.1 ps, hold +13.5 ps (FF); shift setup +823.2 ps (M13) |
-| Modes | functional and scan shift | both timed at SS, TT and FF at both levels and flat; every mode's constraints pass the constraint check (M13) |
-| Clock uncertainty | 30 ps setup, 8 ps hold | on every clock of both levels in both modes (M13, constraint check) |
-| Ring clock | 100 MHz, asynchronous | 10.0 ns in both modes; every crossing at both levels listed and through a synchronizer, a held word or a static input (M13, crossing check) |
-| Scan shift | 100 MHz | 10.0 ns; setup +799.9 ps (slice), +823.2 ps (top) (M13) |
-| Ingress I/O delay | 400 ps | inputs setup +91.6 ps (SS), hold +19.9 ps (FF); `igP_tready` +317.5 ps, +50.2 ps (flat, M13) |
-| Egress I/O delay | 500 ps | outputs setup +104.3 ps (SS), hold +24.6 ps (FF); `egP_tready` +20.4 ps, +32.8 ps (flat, M13) |
-| Ring I/O delay | 4.5 ns | inputs setup +4,879.7 ps (SS), hold +92.7 ps (FF); outputs +5,081.5 ps, +126.3 ps (flat, M13) |
-| Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | slice -37.3 ps, top +22.2 ps (L18, func, router's report) |
-| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 28 checks (M13) |
-| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (levels among them); `goals` fails on `bench_max_last_fragment_latency_cycles`, 291 against 18, a listed miss (M14) |
-| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks; frozen placement, clock tree, ports, pins, pin order and outline 0 changes (M13) |
-| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (levels among them); `goals` fails on the latency, 291 against 18, a listed miss (M14) |
-| ECO cells added, moved | at most 150, 300 | 62 added, 0 moved, 0 removed, 0 resized, no register, 0 router violations (M13) |
-| ECO proved equal to the patched RTL | equivalence check exit 0 | equivalent (37 s); its mutant step finds `_51488_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 251 s (M13) |
+| Core clock, SS 0.63 V 100 C: slice | 1.000 ns | setup +46.7 ps, hold +11.6 ps (FF); shift setup +793.3 ps (M15) |
+| Core clock: top | 1.000 ns | setup +42.9 ps (`ig3_tvalid` to `u_parser3.skid`), hold +13.8 ps (FF); shift setup +827.2 ps (M15) |
+| Core clock: flat | 1.000 ns | setup +45.6 ps (SS, `ig2_tkeep[3]` to `u_parser2.skid`), hold +12.1 ps (FF); shift setup +823.4 ps (M15) |
+| Core clock: ECO slice | 1.000 ns | setup +32.7 ps, hold +11.6 ps (FF); shift setup +793.3 ps (M15) |
+| Core clock: ECO top | 1.000 ns | setup +42.9 ps, hold +13.8 ps (FF); shift setup +827.2 ps (M15) |
+| Modes | functional and scan shift | both timed at SS, TT and FF at both levels and flat; every mode's constraints pass the constraint check (M15) |
+| Clock uncertainty | 30 ps setup, 8 ps hold | on every clock of both levels in both modes (M15, constraint check) |
+| Ring clock | 100 MHz, asynchronous | 10.0 ns in both modes; every crossing at both levels listed and through a synchronizer, a held word or a static input (M15, crossing check) |
+| Scan shift | 100 MHz | 10.0 ns; setup +793.3 ps (slice), +827.2 ps (top) (M15) |
+| Ingress I/O delay | 400 ps | inputs setup +45.6 ps (SS), hold +19.3 ps (FF); `igP_tready` +333.6 ps, +43.5 ps (flat, M15) |
+| Egress I/O delay | 500 ps | outputs setup +72.5 ps (SS), hold +28.3 ps (FF); `egP_tready` +53.1 ps, +16.7 ps (flat, M15) |
+| Ring I/O delay | 4.5 ns | inputs setup +4,847.0 ps (SS), hold +85.2 ps (FF); outputs +5,095.9 ps, +132.6 ps (flat, M15) |
+| Placed setup, SS, ideal clocks (5 % of the period) | at worst -50 ps | **missed** at the slice: -86.3 ps (the reader's job queue to `halves_left`; +37.1 ps after the tree, +42.6 ps final); top +16.3 ps (L19, func, router's report) |
+| Slice sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 28 checks (M15) |
+| Top sign-off, base revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (levels among them); `goals` fails on `bench_max_last_fragment_latency_cycles`, 291 against 18, a listed miss (M15) |
+| Slice sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks; frozen placement, clock tree, ports, pins, pin order and outline 0 changes (M15) |
+| Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (levels among them); `goals` fails on the latency, 291 against 18, a listed miss (M15) |
+| ECO cells added, moved | at most 150, 300 | 87 added, 0 moved, 0 removed, no register, 0 router violations (M15) |
+| ECO proved equal to the patched RTL | equivalence check exit 0 | equivalent (46 s); its mutant step finds `_49340_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 160 s (M15) |
 | Equivalence, placed slice to RTL (CI) | equivalence check exit 0 | equivalent (27 s); its mutant step NOT-EQUIVALENT in 107 s of 600 s (CI trial of 1a78dbc) |
-| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 (M13) |
-| Random keys (known limit) | reported | 2.735 beats per cycle (M13) |
-| Slice throughput, fragments | 1.0 beat per cycle | 1.000 (M13) |
-| Slice throughput, bypass frames of 5 to 12 beats | 1.0 beat per cycle | 1.000 a port and 4.000 over four ports (top); frames of 3 and 4 beats 0.750 and 1.000 at the block's ports (M13) |
-| Last fragment to first stripped beat | at most 18 cycles, each fragment sent once the slice has finished with the one before it | **missed**: 291 cycles worst over every legal shape (256 pieces of 8 bytes under a 36-byte tunnel completed by a walk over the other 255, 1 cycle a piece); `make latency-walks` 291 over 5,376 datagrams at every arrival position, both revisions; 40 over the shapes of up to 8 pieces; the listed `latency` run 291 (2,440 datagrams, 390 over 18); 18 for the budget's shapes and two-piece datagrams in offset order (R56, M14) |
+| Ingress throughput, balanced | 4.0 beats per cycle | 4.000 (M15) |
+| Random keys (known limit) | reported | 2.735 beats per cycle (M15) |
+| Slice throughput, fragments | 1.0 beat per cycle | 1.000 (M15) |
+| Slice throughput, bypass frames of 5 to 12 beats | 1.0 beat per cycle | 1.000 a port and 4.000 over four ports (top); frames of 3 and 4 beats 0.750 and 1.000 at the block's ports (M15) |
+| Last fragment to first stripped beat | at most 18 cycles, each fragment sent once the slice has finished with the one before it | **missed**: 291 cycles worst over every legal shape (256 pieces of 8 bytes under a 36-byte tunnel completed by a walk over the other 255, 1 cycle a piece); `make latency-walks` 291 over 5,376 datagrams at every arrival position, both revisions (commit 4d7e6a7); 40 over the shapes of up to 8 pieces; the listed `latency` run 291 (2,440 datagrams, 314 over 18); 18 for the budget's shapes, two-piece datagrams in offset order and two pieces with the MF-0 piece first (R56, R57, M15) |
 | In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run |
-| Cells as placed, whole block | about 225,000 | 402,312 (6 x 56,671 + 62,286) (L18) |
+| Cells as placed, whole block | about 225,000 | 406,108 (6 x 56,978 + 64,240) (L19) |
 | SRAM macros | 56 | 42 (6 slices) |
-| Slice utilization | 52 % | 52.00 % at the floorplan; 54.89 % final, within the project's band of 52 % +- 3 points (M13) |
-| Slice outline | 3:2, locked at 34,110 um2 at most | 226.368 x 150.66 um (1.503), 34,105 um2, frozen (M13) |
-| Slice routing layers | M1 to M6 | 0 nets above M6 (M13, routing check) |
-| Top routing layers | signals to M7, M8 and M9 for power | 0 signal nets above M7, 0 nets above M9 (M13, routing check) |
+| Slice utilization | 52 % | 52.10 % at the floorplan; 54.92 % final, within the project's band of 52 % +- 3 points (M15) |
+| Slice outline | 3:2, locked at 34,110 um2 at most | 226.368 x 150.66 um (1.503), 34,105 um2, frozen (M15) |
+| Slice routing layers | M1 to M6 | 0 nets above M6 (M15, routing check) |
+| Top routing layers | signals to M7, M8 and M9 for power | 0 signal nets above M7, 0 nets above M9 (M15, routing check) |
 | Top floorplan | two rows facing a spine, channels at most 12 um, ingress west, egress east, ring south | 6 slices, 3 in each row; `make check-floorplan-top` passes, chain ends included (CI trial of 1a78dbc) |
 | Top die | no limit; about 800 x 320 um for eight slices in the architecture | 699.84 x 366.12 um |
-| Clock insertion, top pin to any flop | at most 595 ps | 462.6 ps (SS), 303.4 ps (FF) (flat, M13) |
-| Clock skew over all flops | at most 100 ps | 37.9 ps (SS), 25.4 ps (FF); the top's registers' mean 4.6 ps after the slices' (SS) (flat, M13) |
-| SLVT share | at most 35 % of cells | 7.51 % (30,204 of 402,312) (M13) |
-| Static IR drop, slice share | 0.6 % of 3 % | 0.328 % (VDD; VSS 0.278 %) at 26.24 mW (M13) |
-| Static IR drop, top share | 2.4 % of 3 % | 1.646 % (VDD; VSS 1.529 %) with each slice at 26.24 mW (M13) |
-| Sum of the levels' IR drops | 3 % | 1.974 % (M13) |
-| Idle power, standard cells | at most 15 % of full load | 13.63 % (16.06 mW idle, 117.83 mW load) (M13) |
-| Slice power, its power workload, TT | --- | 26.24 mW (M13) |
-| Block power, workload, TT | --- | 204.5 mW (M13) |
-| Mutants caught, design's own bench | 85 % of 30, 70 % of 20 | slice 30/30, 20/20; top 30/30, 20/20; ECO slice 30/30, 20/20; ECO top 30/30, 19/20 (survivor 91) (M14) |
-| Coverage, lines and branches | 90 % | slice 99.65 %, 98.97 %; top 99.8 %, 99.2 % (M13) |
-| Scan chains | every chain shifts | slice 2 chains, top 9 chains, four-state and two-state runs pass (M13) |
-| Control outputs after reset | never unknown | block and slice pass from an unknown start (M13) |
+| Clock insertion, top pin to any flop | at most 595 ps | 461.9 ps (SS), 304.7 ps (FF) (flat, M15) |
+| Clock skew over all flops | at most 100 ps | 31.6 ps (SS), 24.6 ps (FF); the top's registers' mean 7.4 ps after the slices' (SS) (flat, M15) |
+| SLVT share | at most 35 % of cells | 7.34 % (29,795 of 406,108) (M15) |
+| Static IR drop, slice share | 0.6 % of 3 % | 0.222 % (VDD; VSS 0.212 %) at 26.27 mW (M15) |
+| Static IR drop, top share | 2.4 % of 3 % | 1.658 % (VDD; VSS 1.530 %) with each slice at 26.27 mW (M15) |
+| Sum of the levels' IR drops | 3 % | 1.880 % (M15) |
+| Idle power, standard cells | at most 15 % of full load | 13.51 % (15.93 mW idle, 117.96 mW load) (M15) |
+| Slice power, its power workload, TT | --- | 26.27 mW (M15) |
+| Block power, workload, TT | --- | 204.4 mW (M15) |
+| Mutants caught, design's own bench | 85 % of 30, 70 % of 20 | slice 30/30, 20/20; top 30/30, 20/20; ECO slice 30/30, 20/20; ECO top 30/30, 19/20 (survivor 91) (M15) |
+| Coverage, lines and branches | 90 % | slice 99.65 %, 99.07 %; top 99.83 %, 99.19 % (M15) |
+| Scan chains | every chain shifts | slice 2 chains, top 9 chains, four-state and two-state runs pass (M15) |
+| Control outputs after reset | never unknown | block and slice pass from an unknown start (M15) |
 
 ## Closed
 
-- Base slice on L18: M13 gives SIGNOFF PASS (28 checks), on commits 61cb519 and 1a78dbc.
-- ECO revision on L18: the ECO stage adds 62 cells and moves none, with no register, and its netlist is proved equal to the patched synthesis; M13 gives SIGNOFF PASS at the ECO slice (29 checks, frozen placement, clock tree, ports, pins and outline unchanged). The ECO netlist is proved equal to the patched RTL (37 s), and its mutant step finds `_51488_` NOT-EQUIVALENT (251 s).
-- Flat timing on L18 (M13): setup +20.4 ps at SS, hold +13.3 ps at FF, insertion 462.6 ps, skew 37.9 ps. The top's clock tree takes the slice's register mean from the slice's abstract, so it no longer delays the slices' clock pins (R54; L16 missed by 0.8 ps).
-- Every step of `make signoff` ran on L18 (M13): 19 of 19 passed, the two top sign-offs as SIGNOFF OPEN on the listed latency goal alone.
+- Base slice on L19: M15 gives SIGNOFF PASS (28 checks) on commit c735dd2.
+- ECO revision on L19: the ECO stage adds 87 cells and moves none, with no register, and its netlist is proved equal to the patched synthesis; M15 gives SIGNOFF PASS at the ECO slice (29 checks, frozen placement, clock tree, ports, pins and outline unchanged). The ECO netlist is proved equal to the patched RTL (46 s), and its mutant step finds `_49340_` NOT-EQUIVALENT (160 s).
+- Flat timing on L19 (M15): setup +45.6 ps at SS, hold +12.1 ps at FF, insertion 461.9 ps, skew 31.6 ps. The top's clock tree takes the slice's register mean from the slice's abstract, so it no longer delays the slices' clock pins (R54).
+- Every step of `make signoff` ran on L19 (M15): 19 of 19 passed, the two top sign-offs as SIGNOFF OPEN on the listed latency goal alone.
+- Two pieces with the MF-0 piece first and an offset-0 piece of 80 to 240 bytes (DR-84): 18 cycles, from 20 to 23; the `latency` run judges the shape against 18 cycles, and fails on the earlier reader (R57).
 - A completion copied into the hold in the cycle of a pop: the slice run `block_limits` reaches it with 3 held, and `make reach-check` fails a listed run that doesn't (R55). Four held and a copy can't meet, by reading of the RTL.
-- The slice's final utilization: 54.89 % (L16), within the project's band of 52 % +- 3 points, since hold repair takes the kit's delay cells (R48; L14 55.20 %).
+- The slice's final utilization: 54.92 % (L19), within the project's band of 52 % +- 3 points, since hold repair takes the kit's delay cells (R48; L14 55.20 %).
 - The top's scan chain ends: no chain ends on a synchroniser's first stage, and the top's floorplan check holds each chain's end (R52).
 - The four slice faults of R45 (cut frames, a paused frame, evictions beside a paused fragment, walks under egress backpressure): each is mended in both revisions, and each has a bench case that fails on the earlier RTL and passes now. `make reach-check` shows that the listed runs reach the parked command and fill the completion hold to its four entries (R51).
 - The eight design faults of R32: each is mended in both revisions, and each has a bench case that fails on the earlier RTL and passes now.
-- Bypass rate of short frames (DR-55): `bypass_runt` gives 1.000, 0.759, 1.000 and 1.000 beats a cycle; the block's `workload` run checks the same sizes at the ports (1.000, 0.750, 1.000, 1.000), signed off in M13.
+- Bypass rate of short frames (DR-55): `bypass_runt` gives 1.000, 0.759, 1.000 and 1.000 beats a cycle; the block's `workload` run checks the same sizes at the ports (1.000, 0.750, 1.000, 1.000), signed off in M15.
 - The clock gate checks judge no edge after an unknown enable, so the block's four-state run under them passes (R50).
 - Both equivalence mutant steps take the first AND2x2 in the input cone of a register that drives a ring output, and pass only on NOT-EQUIVALENT (R34).
 - The project's four-state bench checks pass a run only with the simulator's exit 0, so a failed RTL assertion fails the run (R36).
@@ -114,20 +112,21 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 
 ## Open items
 
-- The top is not signed off. M14 gives SIGNOFF OPEN at the top: its `goals` check fails on the last-fragment latency, 291 cycles in the listed `latency` run against 18. A datagram completed by a walk waits for the walk to pass every contiguous successor, one a cycle, so 256 pieces take up to 291 cycles; under a 36-byte tunnel with 8-byte pieces the first stripped beat then needs the fifth to seventh pieces, reached by the walk from the head (DR-86, DR-87). Fragments sent closer than the definition queue behind their own datagram's walks (2,536 cycles for 256 pieces 32 cycles apart, probe run, R56). Over the other shapes the worst is 40 cycles: datagrams of three or more short pieces, walks that complete inside the list, an offset-0 piece that arrives last, and heads behind three or four other heads (DR-80 to DR-85). The budget's shapes and two-piece datagrams in offset order stay within 18. The causes are in *KELLS-FRA specification and plan*, section "Latency budget". The 18 cycles can't hold for a datagram completed by a walk over more than a few successors in an ordering engine that walks its descriptor list, and no RTL change has been made for DR-80 to DR-87. signoff/pending lists the goal, `bench-misses` and `latency-walks`.
-- The ECO top is not signed off either: M14 gives SIGNOFF OPEN there on the same latency goal. Its draw leaves mutant 91, which keeps its written reason (*KELLS-FRA integration notes*, section "Known limits and listed misses").
+- The top is not signed off. M15 gives SIGNOFF OPEN at the top: its `goals` check fails on the last-fragment latency, 291 cycles in the listed `latency` run against 18. A datagram completed by a walk waits for the walk to pass every contiguous successor, one a cycle, so 256 pieces take up to 291 cycles; under a 36-byte tunnel with 8-byte pieces the first stripped beat then needs the fifth to seventh pieces, reached by the walk from the head (DR-86, DR-87). Fragments sent closer than the definition queue behind their own datagram's walks (2,536 cycles for 256 pieces 32 cycles apart, probe run, R56). Over the other shapes the worst is 40 cycles: datagrams of three or more short pieces, walks that complete inside the list, an offset-0 piece that arrives last, and heads behind three or four other heads (DR-80 to DR-83, DR-85). The budget's shapes, two-piece datagrams in offset order and two pieces with the MF-0 piece first stay within 18. The causes are in *KELLS-FRA specification and plan*, section "Latency budget". The 18 cycles can't hold for a datagram completed by a walk over more than a few successors in an ordering engine that walks its descriptor list, and the RTL is unchanged for DR-80 to DR-83 and DR-85 to DR-87 (DR-84 is fixed, R57). signoff/pending lists the goal, `bench-misses` and `latency-walks`.
+- The ECO top is not signed off either: M15 gives SIGNOFF OPEN there on the same latency goal. Its draw leaves mutant 91, which keeps its written reason (*KELLS-FRA integration notes*, section "Known limits and listed misses").
 - One command can be parked at a time; an RTL assertion checks that no second one waits, and no run reaches that state. A completion copied into the hold in the cycle of a pop is reached with 3 held, not with 4 (R55); the swap case depends on the walks' timing, within about 40 cycles. A bypass frame paused at ingress holds its egress port, and other slices' frames to that port, for the pause (read from the RTL, in no run).
-- No release of this RTL: `make release` has not run on it (its `--release` bars need nothing open), and no `release-1.1` tag exists. `make handoff` wrote the views of L18 in both revisions in M13's clone (56 files, 5.23 GB; the manifest names the slices' runs PASS and the tops' OPEN, and the commit as 61cb519 modified, since the runs' `--record` had rewritten runs/signoff.csv).
+- No release of this RTL: `make release` has not run on it (its `--release` bars need nothing open), and no `release-1.1` tag exists. `make handoff` on L19: see run M15 in runs/README.rst.
 - The Murphi pipeline model is cut to walk results 2 to 4 cycles after the start, and a fourth size counts the wait on the valid bits alone; every model passes within its 300 s (`ctx_pipeline` 2,631,032 states in 70 s), and every mutant switch fails (model/README.rst). Key and version checks with two or more walk places and 5-cycle results are left out. The models leave out the chained egress grant, the kept chained request, the reader's pair starts and start-cycle pushes, the walk's head read ahead, the writer's copies and records, and the hold of four walk completions.
-- The top's stage global route has 236 gcell edges over the reduced capacity (L18; 133 on L16); the goal of none is not met. Detailed routing ends with 0 violations.
-- The top's hold buffers stand mostly at the ingress ports, for the cause of R23. The top's worst setup path (+20.1 ps, M13) runs from `eg1_tready` through three hold buffers.
-- Cell count: 402,312 cells as placed (L18) against about 225,000 at N = 6, the smallest allowed count (DR-29, see Slice count).
+- The top's stage global route has 29 gcell edges over the reduced capacity (L19; 236 on L18), and the slice's 3; the goal of none is not met. Detailed routing ends with 0 violations.
+- The top's hold buffers stand mostly at the ingress ports, for the cause of R23. The top's worst setup path (+42.9 ps, M15) runs from `ig3_tvalid` to `u_parser3.skid`.
+- The slice's placement misses the project's own judge of -50 ps at ideal clocks: -86.3 ps on L19, on the reader's path from its job queue through the copy compare and the piece push to `halves_left`; the tree and repair close it (+37.1 ps, +42.6 ps final).
+- Cell count: 406,108 cells as placed (L19) against about 225,000 at N = 6, the smallest allowed count (DR-29, see Slice count).
 - SRAM macros: 42 at six slices, against the requirements' 56 at eight.
 - The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
 - `make bench-netlist`, `make bench-mutant`, `make bench-misses`, `make latency-walks`, `make step-check`, `make reach-check` and `make model` are in no CI or sign-off step.
-- The top's design bench runs take 187 s in the sign-off's simulator (M14), over its advice of 40 s.
+- The top's design bench runs take 201 s in the sign-off's simulator (M15), over its advice of 40 s.
 - The pipeline model covers 2 sets; 3 sets did not finish (R17, R26).
-- Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in M13).
+- Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in M15).
 
 ## Slice count
 
