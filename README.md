@@ -30,7 +30,7 @@ It gave SIGNOFF PASS at the slice (28 checks) and at the ECO slice (29 checks), 
 The ECO stage added 87 cells and moved none; its netlist proof and both ECO proofs passed.
 Flat timing and every one of the project's own checks passed; `make bench-misses` fails as listed.
 runs/signoff.csv takes the four runs' figures.
-CI (`make ci`) on a clean clone of commit b7218ed: see the Test command section.
+CI (`make ci`) on a clean clone of commit b7218ed (later commits change documents and runs/ only): 13 passed, 0 failed, 41 min; its mutant checks catch 30 of 30 and 20 of 20 at the slice and at the top.
 Release 1.0 stays commit ab31e54 (run M5); no `make release` ran on later RTL.
 
 Runs named in the table (runs/README.rst keeps the run table and the records):
@@ -62,7 +62,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 | Top sign-off, ECO revision | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (levels among them); `goals` fails on the latency, 291 against 18, a listed miss (M15) |
 | ECO cells added, moved | at most 150, 300 | 87 added, 0 moved, 0 removed, no register, 0 router violations (M15) |
 | ECO proved equal to the patched RTL | equivalence check exit 0 | equivalent (46 s); its mutant step finds `_49340_` (cone of `ring_out[0]`) NOT-EQUIVALENT in 160 s (M15) |
-| Equivalence, placed slice to RTL (CI) | equivalence check exit 0 | equivalent (27 s); its mutant step NOT-EQUIVALENT in 107 s of 600 s (CI trial of 1a78dbc) |
+| Equivalence, placed slice to RTL (CI) | equivalence check exit 0 | equivalent (31 s); its mutant step NOT-EQUIVALENT in 130 s of 600 s (CI trial of b7218ed) |
 | Ingress throughput, balanced | 4.0 beats per cycle | 4.000 (M15) |
 | Random keys (known limit) | reported | 2.735 beats per cycle (M15) |
 | Slice throughput, fragments | 1.0 beat per cycle | 1.000 (M15) |
@@ -75,7 +75,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 | Slice outline | 3:2, locked at 34,110 um2 at most | 226.368 x 150.66 um (1.503), 34,105 um2, frozen (M15) |
 | Slice routing layers | M1 to M6 | 0 nets above M6 (M15, routing check) |
 | Top routing layers | signals to M7, M8 and M9 for power | 0 signal nets above M7, 0 nets above M9 (M15, routing check) |
-| Top floorplan | two rows facing a spine, channels at most 12 um, ingress west, egress east, ring south | 6 slices, 3 in each row; `make check-floorplan-top` passes, chain ends included (CI trial of 1a78dbc) |
+| Top floorplan | two rows facing a spine, channels at most 12 um, ingress west, egress east, ring south | 6 slices, 3 in each row; `make check-floorplan-top` passes, chain ends included (CI trial of b7218ed) |
 | Top die | no limit; about 800 x 320 um for eight slices in the architecture | 699.84 x 366.12 um |
 | Clock insertion, top pin to any flop | at most 595 ps | 461.9 ps (SS), 304.7 ps (FF) (flat, M15) |
 | Clock skew over all flops | at most 100 ps | 31.6 ps (SS), 24.6 ps (FF); the top's registers' mean 7.4 ps after the slices' (SS) (flat, M15) |
@@ -115,7 +115,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 - The top is not signed off. M15 gives SIGNOFF OPEN at the top: its `goals` check fails on the last-fragment latency, 291 cycles in the listed `latency` run against 18. A datagram completed by a walk waits for the walk to pass every contiguous successor, one a cycle, so 256 pieces take up to 291 cycles; under a 36-byte tunnel with 8-byte pieces the first stripped beat then needs the fifth to seventh pieces, reached by the walk from the head (DR-86, DR-87). Fragments sent closer than the definition queue behind their own datagram's walks (2,536 cycles for 256 pieces 32 cycles apart, probe run, R56). Over the other shapes the worst is 40 cycles: datagrams of three or more short pieces, walks that complete inside the list, an offset-0 piece that arrives last, and heads behind three or four other heads (DR-80 to DR-83, DR-85). The budget's shapes, two-piece datagrams in offset order and two pieces with the MF-0 piece first stay within 18. The causes are in *KELLS-FRA specification and plan*, section "Latency budget". The 18 cycles can't hold for a datagram completed by a walk over more than a few successors in an ordering engine that walks its descriptor list, and the RTL is unchanged for DR-80 to DR-83 and DR-85 to DR-87 (DR-84 is fixed, R57). signoff/pending lists the goal, `bench-misses` and `latency-walks`.
 - The ECO top is not signed off either: M15 gives SIGNOFF OPEN there on the same latency goal. Its draw leaves mutant 91, which keeps its written reason (*KELLS-FRA integration notes*, section "Known limits and listed misses").
 - One command can be parked at a time; an RTL assertion checks that no second one waits, and no run reaches that state. A completion copied into the hold in the cycle of a pop is reached with 3 held, not with 4 (R55); the swap case depends on the walks' timing, within about 40 cycles. A bypass frame paused at ingress holds its egress port, and other slices' frames to that port, for the pause (read from the RTL, in no run).
-- No release of this RTL: `make release` has not run on it (its `--release` bars need nothing open), and no `release-1.1` tag exists. `make handoff` on L19: see run M15 in runs/README.rst.
+- No release of this RTL: `make release` has not run on it (its `--release` bars need nothing open), and no `release-1.1` tag exists. `make handoff` wrote the views of L19 in both revisions after M15 (56 files, 5.14 GB; the manifest names commit 236445b, the slices' runs PASS and the tops' OPEN).
 - The Murphi pipeline model is cut to walk results 2 to 4 cycles after the start, and a fourth size counts the wait on the valid bits alone; every model passes within its 300 s (`ctx_pipeline` 2,631,032 states in 70 s), and every mutant switch fails (model/README.rst). Key and version checks with two or more walk places and 5-cycle results are left out. The models leave out the chained egress grant, the kept chained request, the reader's pair starts and start-cycle pushes, the walk's head read ahead, the writer's copies and records, and the hold of four walk completions.
 - The top's stage global route has 29 gcell edges over the reduced capacity (L19; 236 on L18), and the slice's 3; the goal of none is not met. Detailed routing ends with 0 violations.
 - The top's hold buffers stand mostly at the ingress ports, for the cause of R23. The top's worst setup path (+42.9 ps, M15) runs from `ig3_tvalid` to `u_parser3.skid`.
