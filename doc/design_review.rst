@@ -1396,7 +1396,7 @@ runs them in the four-state simulator.
        under each tunnel kind. The plan lists the worst, 291 cycles, under
        "Legal shapes over 18 cycles".
      - ``kells_fra_tb +test=latency`` and ``+test=latency_multi``: 291
-       cycles (commit 8126b53); ``make latency-walks`` (commit 4d7e6a7,
+       cycles (commit 8126b53); ``make latency-walks`` (commits 4d7e6a7 and 236445b,
        both revisions alike): 5,376 datagrams, 15 to 291 cycles, 291 at
        arrival positions 1 to 251 of 256 under the 36-byte tunnel, IHL 5
        and 15; quiet check 761,856 fragments a revision, none taken while

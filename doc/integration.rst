@@ -509,7 +509,7 @@ Known limits and listed misses
        Fragments sent closer queue behind their own datagram's walks
        (2,536 cycles for 256 pieces 32 cycles apart, probe run)
      - ``latency`` and ``latency_multi`` at commit fe70d35, ``make
-       latency-walks`` at commit 4d7e6a7; M15, R56, R57
+       latency-walks`` at commits 4d7e6a7 and 236445b; M15, R56, R57
    * - SRAM macros
      - 42 at six slices, against 56 at eight
      - M4

@@ -1068,7 +1068,7 @@ after that header. Each run measures the same figures in both revisions,
 and each listed shape the same in every slice position (``latency`` and
 ``latency_multi`` runs, four-state simulator, commit 2443ea9; the
 long-walk shape at commit 54a5f52; the walk over every piece at commit
-8126b53; ``make latency-walks`` at commit 4d7e6a7; the random sweep's
+8126b53; ``make latency-walks`` at commits 4d7e6a7 and 236445b; the random sweep's
 counts at commit fe70d35). Tunnels of 12, 16 and
 36 bytes, IHL 5 and 15, unless a row says otherwise; inner bytes of an offset-0 piece are rounded up to whole 8-byte
 units:
@@ -1160,7 +1160,7 @@ lists the long-walk shape by piece count. ``make latency-walks`` generates
 the walk sweep's 96 runs into its build folder and runs each in both
 revisions with a quiet check built into the block bench: when an ingress
 port takes a frame's first beat, every slice's writer, ordering engine
-and reader must be idle. At commit 4d7e6a7 all 761,856 fragments of the
+and reader must be idle. At commits 4d7e6a7 and 236445b all 761,856 fragments of the
 sweep pass it in each revision, so each came once the slice had finished
 with the one before it, and both revisions give the same latency for
 every datagram (123,174,160 cycles a revision; 57 minutes at 5 runs side

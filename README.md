@@ -67,7 +67,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 | Random keys (known limit) | reported | 2.735 beats per cycle (M15) |
 | Slice throughput, fragments | 1.0 beat per cycle | 1.000 (M15) |
 | Slice throughput, bypass frames of 5 to 12 beats | 1.0 beat per cycle | 1.000 a port and 4.000 over four ports (top); frames of 3 and 4 beats 0.750 and 1.000 at the block's ports (M15) |
-| Last fragment to first stripped beat | at most 18 cycles, each fragment sent once the slice has finished with the one before it | **missed**: 291 cycles worst over every legal shape (256 pieces of 8 bytes under a 36-byte tunnel completed by a walk over the other 255, 1 cycle a piece); `make latency-walks` 291 over 5,376 datagrams at every arrival position, both revisions (commit 4d7e6a7); 40 over the shapes of up to 8 pieces; the listed `latency` run 291 (2,440 datagrams, 314 over 18); 18 for the budget's shapes, two-piece datagrams in offset order and two pieces with the MF-0 piece first (R56, R57, M15) |
+| Last fragment to first stripped beat | at most 18 cycles, each fragment sent once the slice has finished with the one before it | **missed**: 291 cycles worst over every legal shape (256 pieces of 8 bytes under a 36-byte tunnel completed by a walk over the other 255, 1 cycle a piece); `make latency-walks` 291 over 5,376 datagrams at every arrival position, both revisions (commits 4d7e6a7 and 236445b); 40 over the shapes of up to 8 pieces; the listed `latency` run 291 (2,440 datagrams, 314 over 18); 18 for the budget's shapes, two-piece datagrams in offset order and two pieces with the MF-0 piece first (R56, R57, M15) |
 | In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run |
 | Cells as placed, whole block | about 225,000 | 406,108 (6 x 56,978 + 64,240) (L19) |
 | SRAM macros | 56 | 42 (6 slices) |
