@@ -28,7 +28,7 @@ The last-fragment latency is measured over every legal datagram shape, up to 256
 Run M15 built layout L19 from commit c735dd2 (the slice and the top from synthesis, then the ECO stage) and ran every step of `make signoff` as separate make calls, the four sign-off runs with `--record`.
 It gave SIGNOFF PASS at the slice (28 checks) and at the ECO slice (29 checks), and SIGNOFF OPEN at the top and the ECO top (28 checks pass; `goals` fails on the latency, 291 against 18, a listed miss).
 The ECO stage added 87 cells and moved none; its netlist proof and both ECO proofs passed.
-Flat timing and every one of the project's own checks passed; `make bench-misses` fails as listed.
+Flat timing and every one of the project's own checks passed; `make bench-misses` and `make latency-walks` fail as listed, on the latency.
 runs/signoff.csv takes the four runs' figures.
 CI (`make ci`) on a clean clone of commit b7218ed (later commits change documents and runs/ only): 13 passed, 0 failed, 41 min; its mutant checks catch 30 of 30 and 20 of 20 at the slice and at the top.
 Release 1.0 stays commit ab31e54 (run M5); no `make release` ran on later RTL.
