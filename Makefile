@@ -52,6 +52,9 @@ stream = klayout -zz -r flow/gds.py -rd def=$(1) -rd out=$(2) -rd tech=$(PLATFOR
 # A routed block's own metal in its pin-access band, into its abstract: $(call band_metal,GDS,LEF)
 band_metal = klayout -zz -r flow/band_metal.py -rd gds=$(1) -rd lef=$(2) -rd setup=flow/kells_slice/setup.tcl
 
+# A routed block's metal beyond its outline, into its abstract: $(call edge_metal,GDS,LEF)
+edge_metal = klayout -zz -r flow/edge_metal.py -rd gds=$(1) -rd lef=$(2)
+
 # Environment of every layout session
 layout_env = FLOW_PLATFORM=$(PLATFORM_DIR) \
 	FLOW_TECH_LEF=$(KIT_TECH_LEF) \
@@ -155,13 +158,14 @@ $(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/6_final.odb flow/gds.py
 # placed slice (ABSTRACT_STAGE=3_place).
 ABSTRACT_STAGE ?= 6_final
 
-# The routed slice's metal in the pin-access band goes into the LEF from its GDS (band_metal); a
-# placed slice has none.
+# The routed slice's metal in the pin-access band (band_metal) and beyond its outline (edge_metal)
+# goes into the LEF from its GDS; a placed slice has no routed metal, and the top's flow ends at
+# placement where the placed slice's abstract is used.
 ABSTRACT_BAND_GDS = $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(SLICE_OUT)/6_final.gds)
 
 $(SLICE_OUT)/abstract.inputs: $(SLICE_OUT)/$(ABSTRACT_STAGE).odb $(ABSTRACT_BAND_GDS) FORCE
 	$(call fingerprint,$< constraints/kells_slice_func.sdc $(FLOW_LIBS) flow/kells_slice/setup.tcl flow/abstract.tcl \
-	$(if $(ABSTRACT_BAND_GDS),flow/band_metal.py))
+	$(if $(ABSTRACT_BAND_GDS),flow/band_metal.py flow/edge_metal.py))
 
 $(SLICE_OUT)/abstract/kells_slice.lef: $(SLICE_OUT)/abstract.inputs
 	@mkdir -p $(@D)
@@ -172,6 +176,7 @@ $(SLICE_OUT)/abstract/kells_slice.lef: $(SLICE_OUT)/abstract.inputs
 	$(call layout,flow/abstract.tcl,$(SLICE_OUT)/abstract/$$corner.log) || exit 1; \
 	done
 	$(if $(ABSTRACT_BAND_GDS),@$(call band_metal,$(ABSTRACT_BAND_GDS),$@))
+	$(if $(ABSTRACT_BAND_GDS),@$(call edge_metal,$(ABSTRACT_BAND_GDS),$@))
 
 # ---------------------------------------------------------------- top
 
@@ -350,7 +355,7 @@ runs-pictures: $(SLICE_OUT)/3_place.def $(TOP_OUT)/3_place.def $(SLICE_OUT)/6_fi
 
 # What CI runs. Every step runs even after one fails, and the last line counts them.
 CI_STEPS := signoff-design-slice signoff-design-top signoff-design-eco reset-release ring-check slice equivalence equivalence-mutant check-floorplan \
-	top check-floorplan-top early-slice early-top
+	top check-floorplan-top early-slice early-top metal-space-test
 
 ci:
 	@passed=0; failed=0; listed=""; \
@@ -380,7 +385,7 @@ signoff-design-eco: eco-src
 # Every step runs even after one fails; the last line counts them. A step that fails and has a row
 # in signoff/pending is a listed miss, counted apart, as in make ci.
 SIGNOFF_STEPS := slice-final top-final signoff-slice signoff-top flat-timing scan-flush idle-power \
-	vt-share utilization fourstate eco-layout eco-netlist-proof eco-gds eco-abstract eco-top-gds \
+	vt-share utilization fourstate eco-layout eco-netlist-proof eco-gds eco-abstract eco-top-gds metal-space \
 	signoff-slice-eco signoff-top-eco eco-equivalence eco-equivalence-mutant
 
 .PHONY: signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco signoff-design-eco release

@@ -104,6 +104,7 @@ eco-abstract:
 	done
 	@test -f $(ECO_SLICE)/6_final.gds || { echo "eco-abstract: $(ECO_SLICE)/6_final.gds is missing; run eco-gds first"; exit 1; }
 	@$(call band_metal,$(ECO_SLICE)/6_final.gds,$(ECO_SLICE)/abstract/kells_slice.lef)
+	@$(call edge_metal,$(ECO_SLICE)/6_final.gds,$(ECO_SLICE)/abstract/kells_slice.lef)
 
 # The ECO's final netlist against the new synthesized netlist, register by register; only a proof passes
 eco-netlist-proof:
