@@ -180,7 +180,7 @@ Severity:
      - ``make flat-timing`` over every flop of the top and its slices, at
        SS and FF: the top's registers' mean minus the slices' mean, skew,
        and hold on the paths across the slice boundary
-     - pass on layout L19: +7.4 ps, skew 31.6 ps (SS); hold +12.1 ps (FF)
+     - pass on layout L20: +3.8 ps, skew 36.2 ps (SS); hold +12.1 ps (FF)
    * - DR-11
      - Ports 0 and 1 start 95-beat fragments to one slice in one cycle;
        port 1 stops for 95 cycles. Random keys saturate at about 3.3 beats

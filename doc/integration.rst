@@ -22,8 +22,8 @@ M4 are the same in M5 to the digits printed.
 
 Later commits change the RTL (clock gates of the macros and storage, the
 mends of R32 and R45, the latency logic of R40 and R57) and the egress
-protocol (chained grants). Run M15 ran every step of the sign-off on the
-RTL of commit c735dd2 (layout L19): the slices pass, and both tops give
+protocol (chained grants). Run M16 ran every step of the sign-off on the
+RTL of commit dfa06e1 (layout L20): the slices pass, and both tops give
 SIGNOFF OPEN on the listed latency goal alone. No release has been made from
 later commits, so the views and figures below are release 1.0's unless a
 row names a later run. *KELLS-FRA
@@ -490,10 +490,10 @@ Known limits and listed misses
        as don't care
      - CI's equivalence step
    * - cells against the estimate (DR-29)
-     - 406,108 cells as placed (6 x 56,978 + 64,240) against about
+     - 406,390 cells as placed (6 x 56,978 + 64,522) against about
        225,000; the slice about 2.2 times its estimate of 26,000, the
        top's own logic about 3.8 times its 17,000
-     - L19
+     - L20
    * - last-fragment latency (DR-80 to DR-83, DR-85 to DR-87)
      - 291 cycles worst over every legal shape against 18, each fragment
        sent once the slice has finished with the one before it: 256
@@ -518,6 +518,15 @@ Known limits and listed misses
        windows of 10 um in each run; on L5 a second draw of 518 (seed 2)
        passed too; the overlap of the two draws is not known
      - M4; S9, R20
+   * - metal spacing at short edges
+     - the deck's M1 to M3 spacing rules drop every gap at an edge of
+       36 nm or less, so a line end facing other metal is not measured
+       there; ``make metal-space`` measures every facing edge pair of M1
+       to M9 on the whole die of the top and the ECO top against each
+       layer's minimum spacing: 0 gaps on L20 (L19: 3 edge pairs at
+       14.0 nm on M3, R58). The deck's other rules (end-of-line, corner,
+       area) are judged only in sign-off's sampled windows
+     - M16, R58
    * - surviving mutants without a test
      - ``eco`` top 91 of M6's draw (``word_first`` inverted in the
        reader's ``word_hi``): it changes only a piece whose chain skip is
@@ -542,24 +551,24 @@ Known limits and listed misses
        a frame is open, where ``in_frame`` masks it; read, not proved
      - M6, M9, M10, M12, M13, M15; R35, R38, R41, R42
    * - top setup and hold
-     - setup +42.9 ps at SS on a path from ``ig3_tvalid`` to
-       ``u_parser3.skid``, hold +13.8 ps at FF (``base``); flat timing
-       +45.6 ps and +12.1 ps; the flow's own final report gives +41.1 ps
-       and +13.9 ps
-     - M15
+     - setup +35.6 ps at SS on a path from ``eg3_tready`` to
+       ``u_egress.fifo_count[3][2]``, hold +13.5 ps at FF (``base``); flat
+       timing +38.1 ps and +12.1 ps; the flow's own final report gives
+       +37.2 ps and +13.6 ps
+     - M16
    * - IR shares
      - the split was set after measurement, 0.6 % slice and 2.4 % top
-       (DR-32); top 1.658 %, slice 0.222 %
-     - M15
+       (DR-32); top 1.731 %, slice 0.222 %
+     - M16
    * - egress chained grant (DR-56)
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,
        section "Egress protocol")
      - ``review``, order checked, commit af052bf
    * - the top's stage global route
-     - 29 gcell edges over the reduced capacity; detailed routing ends
-       with 0 violations
-     - L19
+     - 344 gcell edges over the reduced capacity (L19 29); detailed
+       routing ends with 0 violations
+     - L20
 
 Estimates from the SRAMs' typical view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -611,7 +620,9 @@ with the release bars on each of its four runs, then ``make handoff``.
        pin-access band in which the slice's own metal stands as the
        touching pin's port or as obstructions, supply pins on its M6
        straps (with the rails' and straps' ends on M1, M2 and M5 at its
-       edges)
+       edges); the metal outside its outline (the edge rails' outer
+       halves and the supply via landings on them, up to 23 nm past the
+       north and south edges, M1 to M5) stands as obstructions
    * - timing
      - ``DESIGN_ss.lib``, ``DESIGN_tt.lib``, ``DESIGN_ff.lib``
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C; each written in a

@@ -563,6 +563,47 @@ answer (exit 2; log line in *Tool log excerpts*, section "M5"). The end of
     handoff manifest: signoff/kells_slice.toml: build/signoff/kells_slice/report.json: PASS, release
     handoff manifest: signoff/kells_slice_eco.toml: build/signoff/kells_slice_eco/report.json: PASS, release
 
+M16: the four sign-off runs and the own checks on L20 (commit dfa06e1)
+-----------------------------------------------------------------------
+
+Verdicts::
+
+    SIGNOFF PASS kells_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kells_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN kells_fra (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN kells_fra_eco (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Worst paths::
+
+    kells_fra       setup/func/SS 0.035557 ns (at least 0), eg3_tready to u_egress.fifo_count[3][2]$_DFF_P_/D
+    kells_fra       hold/func/FF 0.013473 ns (at least 0), u_parser0.stage[1][35]$_DFFE_PP_/QN to u_parser0.stage[2][35]$_DFFE_PP_/SI
+    kells_fra       setup/shift/SS 0.82194 ns (at least 0), u_ring.hold_wdata[12]$_DFFE_PP_/QN to u_ring.reg_wdata[12]$_DFFE_PP_/D
+    kells_slice_eco setup/func/SS 0.032747 ns (at least 0), in_meta[116]$_DFF_P_/QN to u_order.u_cg_complete.u_cell/ENA
+
+IR drop and drc windows of the top::
+
+    kells_fra   drop/VDD 1.731 % (at most 3), 12.1 mV at clkbuf_leaf_0__11435_ (3.294, 173.61)
+    kells_fra   drop/VSS 1.5797 % (at most 3), 11.1 mV at _56146_ (1.782, 197.64)
+    kells_fra   the deck ran on 518 of the die's 2590 windows; --seed draws others
+
+Metal spacing of the top (``make metal-space``; the ECO top's report is
+the same)::
+
+    metal-space: build/flow/kells_fra/6_final.gds, top cell kells_fra
+    M3: 0 gaps under 18 nm (narrowest none)
+    M4: 0 gaps under 24 nm (narrowest none)
+    metal-space: PASS, 0 gaps under the minimum spacing on 9 layers
+
+Flat timing and own checks::
+
+    flat: SS PASS func: insertion 461.7 ps (limit 595), skew 36.2 ps (limit 100), setup +38.1 ps, hold +30.2 ps
+    flat: FF PASS func: insertion 304.8 ps (limit 595), skew 25.0 ps (limit 100), setup +214.9 ps, hold +12.1 ps
+    vt-share: PASS SLVT 30,137 of 406,390 cells = 7.42 %, limit 35 %
+    utilization: PASS final 54.92 %, target 52 % +- 3 points
+
+Global route: 344 entries in the top's congestion report (L19 29);
+detailed routing ended with 0 violations.
+
 M15: the four sign-off runs and the own checks on L19 (commit c735dd2)
 -----------------------------------------------------------------------
 

@@ -13,19 +13,19 @@ kells_fra,bench_runt_gre_beats_per_cycle,0.75
 kells_fra,bench_runt_vxlan_beats_per_cycle,1
 kells_fra,bench_two_beat_bypass_beats_per_cycle,1
 kells_fra,bench_two_beat_gre_beats_per_cycle,1
-kells_fra,cell_area_um2,9394.89
+kells_fra,cell_area_um2,9262.7
 kells_fra,core_area_um2,256225
 kells_fra,die_area_um2,256225
 kells_fra,excepted_endpoints,256
 kells_fra,exceptions,14
-kells_fra,hold_slack_ns,0.01379
+kells_fra,hold_slack_ns,0.013473
 kells_fra,max_delays_ns,1
 kells_fra,period_ns,1
-kells_fra,power_mw,204.361
-kells_fra,setup_slack_ns,0.042905
+kells_fra,power_mw,203.993
+kells_fra,setup_slack_ns,0.035557
 kells_fra,synth_cells,38978
 kells_fra,timed_endpoints,46608
-kells_fra,wire_length_um,1.60088e+06
+kells_fra,wire_length_um,1.58485e+06
 kells_fra_eco,bench_bypass_beats_per_cycle,4
 kells_fra_eco,bench_idle_end_ns,6173.5
 kells_fra_eco,bench_idle_start_ns,4173.5
@@ -40,19 +40,19 @@ kells_fra_eco,bench_runt_gre_beats_per_cycle,0.75
 kells_fra_eco,bench_runt_vxlan_beats_per_cycle,1
 kells_fra_eco,bench_two_beat_bypass_beats_per_cycle,1
 kells_fra_eco,bench_two_beat_gre_beats_per_cycle,1
-kells_fra_eco,cell_area_um2,9394.89
+kells_fra_eco,cell_area_um2,9262.7
 kells_fra_eco,core_area_um2,256225
 kells_fra_eco,die_area_um2,256225
 kells_fra_eco,excepted_endpoints,256
 kells_fra_eco,exceptions,14
-kells_fra_eco,hold_slack_ns,0.01379
+kells_fra_eco,hold_slack_ns,0.013473
 kells_fra_eco,max_delays_ns,1
 kells_fra_eco,period_ns,1
-kells_fra_eco,power_mw,204.498
-kells_fra_eco,setup_slack_ns,0.042905
+kells_fra_eco,power_mw,204.129
+kells_fra_eco,setup_slack_ns,0.035557
 kells_fra_eco,synth_cells,38978
 kells_fra_eco,timed_endpoints,46608
-kells_fra_eco,wire_length_um,1.60088e+06
+kells_fra_eco,wire_length_um,1.58485e+06
 kells_slice,bench_last_fragment_latency_cycles,12
 kells_slice,bench_load_end_ns,9781.5
 kells_slice,bench_slice_beats_per_cycle,1
