@@ -249,7 +249,9 @@ $(ECO_TOP)/handoff/kells_fra.pwr.v: $(TOP_OUT)/handoff/kells_fra.pwr.v
 # its supply on its M6 straps; the top's ingress on the west and egress on the east edge on M4 and M6,
 # the rest on the south edge on M7, and its supply as one bump port on M9 for each of the 14 bump
 # sites of each net
-SLICE_LEF_RULES := --edge 'N:*:M5' --supply-layer M6
+# The slice's edge rails and the supply via landings on them reach 23 nm past its south and
+# north edges (M5 landings; M1 and M2 rails 9 nm), read from its routed GDS
+SLICE_LEF_RULES := --edge 'N:*:M5' --supply-layer M6 --rail-overhang 0.023
 TOP_LEF_RULES := --edge 'W:ig*:M4,M6' --edge 'E:eg*:M4,M6' --edge 'S:*:M7' --bumps VDD:14 --bumps VSS:14
 
 handoff_commit = $(shell git rev-parse --short=12 HEAD)$(shell git diff --quiet HEAD || echo +modified)

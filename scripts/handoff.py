@@ -266,8 +266,11 @@ def check_lef(args):
     supplies = [net for net, (use, _) in pins.items() if use in ("POWER", "GROUND")]
     if sorted(supplies) != ["VDD", "VSS"]:
         faults.append(f"supply pins {supplies}, not VDD and VSS")
+    # The first and last rows' supply rails straddle the south and north edges, and the supply
+    # vias on them land up to --rail-overhang past the edge: that metal stands as obstructions.
+    overhang = args.rail_overhang + 1e-6
     for layer, (x0, y0, x1, y1) in obs:
-        if x0 < 0 or y0 < 0 or x1 > width + 1e-6 or y1 > height + 1e-6:
+        if x0 < 0 or x1 > width + 1e-6 or y0 < -overhang or y1 > height + overhang:
             faults.append(f"obstruction on {layer} {x0} {y0} {x1} {y1} reaches out of the die")
     for (side, layers), count in sorted(counts.items()):
         print(f"handoff lef: {count} signal pins on the {side} edge, {'/'.join(layers)}")
@@ -476,6 +479,7 @@ def main():
     lef.add_argument("--bumps", action="append", default=[])
     lef.add_argument("--bump-layer", default="M9")
     lef.add_argument("--supply-layer")
+    lef.add_argument("--rail-overhang", type=float, default=0.0)
 
     libs = commands.add_parser("libs")
     for corner in ("ss", "tt", "ff"):

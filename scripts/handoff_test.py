@@ -205,6 +205,15 @@ def main():
         cases.append(("lef: a supply port that is no bump", False, ["lef", write(folder, "supply.lef", lef(supply=extra))] + LEF_RULES))
         cases.append(("lef: an obstruction past the die", False,
                       ["lef", write(folder, "obs.lef", lef(obs="     RECT  0 -0.023 100 50.023 ;\n"))] + LEF_RULES))
+        cases.append(("lef: edge rail metal within the overhang", True,
+                      ["lef", write(folder, "rails.lef", lef(obs="     RECT  0 -0.023 100 50.023 ;\n"))] + LEF_RULES
+                      + ["--rail-overhang", "0.023"]))
+        cases.append(("lef: an obstruction past the overhang", False,
+                      ["lef", write(folder, "overhang.lef", lef(obs="     RECT  0 -0.030 100 50 ;\n"))] + LEF_RULES
+                      + ["--rail-overhang", "0.023"]))
+        cases.append(("lef: an obstruction past the west edge", False,
+                      ["lef", write(folder, "west.lef", lef(obs="     RECT  -0.010 0 100 50 ;\n"))] + LEF_RULES
+                      + ["--rail-overhang", "0.023"]))
         cases.append(("lef: fewer bump ports than sites", False,
                       ["lef", write(folder, "bumps.lef", lef())] + LEF_RULES[:-4] + ["--bumps", "VDD:14", "--bumps", "VSS:1"]))
 
