@@ -124,7 +124,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 - The top is not signed off. M16 gives SIGNOFF OPEN at the top: its `goals` check fails on the last-fragment latency, 291 cycles in the listed `latency` run against 18. A datagram completed by a walk waits for the walk to pass every contiguous successor, one a cycle, so 256 pieces take up to 291 cycles; under a 36-byte tunnel with 8-byte pieces the first stripped beat then needs the fifth to seventh pieces, reached by the walk from the head (DR-86, DR-87). Fragments sent closer than the definition queue behind their own datagram's walks (2,536 cycles for 256 pieces 32 cycles apart, probe run, R56). Over the other shapes the worst is 40 cycles: datagrams of three or more short pieces, walks that complete inside the list, an offset-0 piece that arrives last, and heads behind three or four other heads (DR-80 to DR-83, DR-85). The budget's shapes, two-piece datagrams in offset order and two pieces with the MF-0 piece first stay within 18. The causes are in *KELLS-FRA specification and plan*, section "Latency budget". The 18 cycles can't hold for a datagram completed by a walk over more than a few successors in an ordering engine that walks its descriptor list, and the RTL is unchanged for DR-80 to DR-83 and DR-85 to DR-87 (DR-84 is fixed, R57). signoff/pending lists the goal, `bench-misses` and `latency-walks`.
 - The ECO top is not signed off either: M16 gives SIGNOFF OPEN there on the same latency goal. Its draw leaves mutant 91, which keeps its written reason (*KELLS-FRA integration notes*, section "Known limits and listed misses").
 - One command can be parked at a time; an RTL assertion checks that no second one waits, and no run reaches that state. A completion copied into the hold in the cycle of a pop is reached with 3 held, not with 4 (R55); the swap case depends on the walks' timing, within about 40 cycles. A bypass frame paused at ingress holds its egress port, and other slices' frames to that port, for the pause (read from the RTL, in no run).
-- No release of this RTL: `make release` has not run on it (its `--release` bars need nothing open), and no `release-1.1` tag exists. `make handoff` wrote the views of L19 in both revisions after M15 (56 files, 5.14 GB; the manifest names commit 236445b, the slices' runs PASS and the tops' OPEN); it has not run on L20.
+- No release of this RTL: `make release` has not run on it (its `--release` bars need nothing open), and no `release-1.1` tag exists. `make handoff` wrote the views of L20 in both revisions after M16 (56 files, 5.09 GB; the manifest names commit 8b87534, the slices' runs PASS and the tops' OPEN).
 - The Murphi pipeline model is cut to walk results 2 to 4 cycles after the start, and a fourth size counts the wait on the valid bits alone; every model passes within its 300 s (`ctx_pipeline` 2,631,032 states in 70 s), and every mutant switch fails (model/README.rst). Key and version checks with two or more walk places and 5-cycle results are left out. The models leave out the chained egress grant, the kept chained request, the reader's pair starts and start-cycle pushes, the walk's head read ahead, the writer's copies and records, and the hold of four walk completions.
 - The top's stage global route has 344 gcell edges over the reduced capacity (L20; 29 on L19), and the slice's 3; the goal of none is not met. Detailed routing ends with 0 violations.
 - The top's hold buffers stand mostly at the ingress ports, for the cause of R23. The top's worst setup path (+35.6 ps, M16) runs from `eg3_tready` to `u_egress.fifo_count[3][2]`.
