@@ -195,6 +195,14 @@ module kells_reader (
     reg  [2:0]  queue_write;
     reg  [2:0]  queue_read;
     reg  [3:0]  queue_count;
+    // The read index again, one-hot, in three copies that select the head's
+    // fields: the kind, head and discard bit that decide a start; the tail,
+    // last descriptor and tunnel; the last piece and the length. Each copy
+    // drives few loads, so the start decision and the piece that it pushes
+    // need no decoder or buffer tree behind queue_read.
+    reg  [7:0]  read_sel_start;
+    reg  [7:0]  read_sel_list;
+    reg  [7:0]  read_sel_piece;
 
     wire [2:0]  slot_wc = queue_write + {2'd0, cc_valid};
     wire [2:0]  slot_bp = slot_wc + {2'd0, wc_valid};
@@ -307,12 +315,18 @@ module kells_reader (
         if (rst) begin
             queue_write <= 3'd0;
             queue_read  <= 3'd0;
+            read_sel_start <= 8'd1;
+            read_sel_list  <= 8'd1;
+            read_sel_piece <= 8'd1;
             queue_count <= 4'd0;
             rq_space    <= 1'b1;
         end else begin
             queue_write <= queue_write + {1'b0, queue_adds};
             if (queue_pop) begin
                 queue_read <= queue_read + 3'd1;
+                read_sel_start <= {read_sel_start[6:0], read_sel_start[7]};
+                read_sel_list  <= {read_sel_list[6:0], read_sel_list[7]};
+                read_sel_piece <= {read_sel_piece[6:0], read_sel_piece[7]};
             end
             queue_count <= queue_count_next;
             rq_space    <= queue_count_next <= 4'd5;
@@ -333,15 +347,25 @@ module kells_reader (
     reg         next_append_done;
 
     always @(*) begin
-        next_kind    = queue_kind[queue_read];
-        next_head    = queue_head[queue_read];
-        next_tail    = queue_tail[queue_read];
-        next_last    = queue_last[queue_read];
-        next_word    = queue_word[queue_read];
-        next_bytes   = queue_bytes[queue_read];
+        next_kind    = 2'd0;
+        next_head    = 8'd0;
+        next_discard = 1'b0;
+        next_tail    = 8'd0;
+        next_last    = 8'd0;
+        next_tunnel  = 2'd0;
+        next_word    = 23'd0;
+        next_bytes   = 15'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            next_kind    = next_kind    | ({2{read_sel_start[i]}} & queue_kind[i]);
+            next_head    = next_head    | ({8{read_sel_start[i]}} & queue_head[i]);
+            next_discard = next_discard | (read_sel_start[i] & queue_discard[i]);
+            next_tail    = next_tail    | ({8{read_sel_list[i]}} & queue_tail[i]);
+            next_last    = next_last    | ({8{read_sel_list[i]}} & queue_last[i]);
+            next_tunnel  = next_tunnel  | ({2{read_sel_list[i]}} & queue_tunnel[i]);
+            next_word    = next_word    | ({23{read_sel_piece[i]}} & queue_word[i]);
+            next_bytes   = next_bytes   | ({15{read_sel_piece[i]}} & queue_bytes[i]);
+        end
         next_port    = queue_port[queue_read];
-        next_tunnel  = queue_tunnel[queue_read];
-        next_discard = queue_discard[queue_read];
         next_prior   = queue_prior[queue_read];
         next_prior_done  = queue_prior_now[queue_read];
         next_append_done = queue_append_now[queue_read];
@@ -1838,6 +1862,9 @@ module kells_reader (
                 else $error("kells_reader: empty beat without eof");
             assert (!(chain_asked & hinted))
                 else $error("kells_reader: chained request on a hinted grant");
+            assert ((read_sel_start == (8'd1 << queue_read)) & (read_sel_list == (8'd1 << queue_read))
+                    & (read_sel_piece == (8'd1 << queue_read)))
+                else $error("kells_reader: a one-hot read select differs from queue_read");
         end
     end
 
