@@ -781,10 +781,12 @@ is placed. A command in the same cycle as the hinted header counts.
 Walk hint (``u_ctx`` to ``u_reader``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``wh_valid`` is high in the update cycle of an offset-0 header, not
-refused, that finds its key; ``wh_port[1:0]`` is the entry's egress port.
-Such a header opens a walk (or appends to an empty list) and may complete
-its datagram; ``lh_valid`` does not rise for it, since its MF is set.
+``wh_valid`` is high in the update cycle of a header, not refused, that
+finds its key and is at offset 0, or has MF set and finds the gap set with
+its offset at or below the count; ``wh_port[1:0]`` is the entry's egress
+port. Such a header opens a walk (or, at offset 0, appends to an empty
+list) that joins the run from offset 0, and may complete its datagram;
+``lh_valid`` does not rise for it, since its MF is set.
 
 Head read ahead (``u_ctx`` to ``u_order``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

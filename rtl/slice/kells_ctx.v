@@ -620,8 +620,15 @@ module kells_ctx (
     // Walk hint: an offset-0 fragment that finds its key opens a walk (or, on
     // an empty list, appends), and may complete its datagram, so the reader
     // may ask for the entry's egress port in the update cycle, as early as an
-    // in-order completion's.
-    wire         c_hint = c_header & ~c_refused & (c_offset == 13'd0) & (c_hit0 | c_hit1);
+    // in-order completion's. So may a fragment with MF set that finds its key
+    // with the gap set and starts at or below the count: its walk joins the
+    // run from offset 0 and completes the datagram when the pieces beyond the
+    // gap close it. A fragment with MF clear has the writer's last-fragment
+    // hint.
+    wire         c_join0 = c_hit0 & c_data0[89] & (~c_beyond0 | c_equal0);
+    wire         c_join1 = c_hit1 & c_data1[89] & (~c_beyond1 | c_equal1);
+    wire         c_hint = c_header & ~c_refused
+                          & (((c_offset == 13'd0) & (c_hit0 | c_hit1)) | (c_mf & (c_join0 | c_join1)));
     // A header that will walk sends its list's head in the update cycle, so
     // that the ordering engine, when idle, reads it before the command comes.
     wire         c_walk = c_header & ~c_refused
