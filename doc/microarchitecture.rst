@@ -796,7 +796,10 @@ with ``pk_idx[7:0]``, its entry's head. ``u_order`` reads that descriptor
 then when its sequencer is idle, its command queue empty and no command
 arrives; nothing writes the pool before the walk's command arrives in the
 next cycle. A walk that starts from idle in that cycle with that head
-fills its fetch queue from the read at once (``peek_hit``).
+fills its fetch queue from the read at once (``peek_hit``) and, when the
+head is not the list's tail and the port is granted, reads the head's
+successor in that cycle from the link of the word read ahead
+(``peek_fetch``).
 
 Commands (``u_ctx`` to ``u_order``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

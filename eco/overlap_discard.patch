@@ -9,7 +9,7 @@
  // The descriptor free map sits in flops with a prefetched allocation offer.
  module kells_order (
      input  wire         clk,
-@@ -442,6 +444,8 @@
+@@ -478,6 +480,8 @@
      wire         overlap_encloses = piece_before & piece_passes & ~piece_empty;
      wire         overlap_covered = ~piece_before & ~piece_after & ~piece_passes & ~piece_empty;
      wire         overlap_back = ~piece_before & ~piece_after & piece_passes & ~piece_empty;
@@ -18,7 +18,7 @@
  
      // trimmed words
      wire [14:0]  back_len = piece_end[14:0] - frag_end[14:0];
-@@ -474,7 +478,7 @@
+@@ -510,7 +514,7 @@
      wire         no_split = emit_piece & ~inserted & overlap_encloses & ~spare_ready;
      wire         emit = eval & (emit_frag | emit_second | emit_piece);
      // the emitted element marks the datagram for discard

@@ -448,7 +448,12 @@ module kells_order (
     wire         peek_hit = peek_wait & (state == ST_IDLE) & queue_empty & oc_valid & (oc_type == CMD_WALK)
                             & ~park_ready & ~oc_empty & (oc_entry[105:98] == peek_idx);
     wire         start_fetch = start_walk & ~peek_hit;
-    wire         fetch_issue = (((state == ST_WALK) & (write_count == 2'd0) & fetch_req) | start_fetch) & seq_gnt;
+    // A walk whose head was read ahead reads the head's successor in its start
+    // cycle, from the link of the word read ahead, when the head is not the
+    // list's tail: the second piece reaches the fetch queue a cycle earlier.
+    wire         peek_fetch = peek_hit & (peek_idx != oc_entry[113:106]);
+    wire         fetch_issue = (((state == ST_WALK) & (write_count == 2'd0) & fetch_req) | start_fetch | peek_fetch)
+                               & seq_gnt;
     wire         exhausted = ~fetch_more & ~fetch_wait & (queue_count == 2'd0);
     wire         have_piece = (queue_count != 2'd0);
 
@@ -784,7 +789,7 @@ module kells_order (
         end
 
         if (fetch_issue) begin
-            fetch_wait_idx <= start_fetch ? next_head : fetch_addr;
+            fetch_wait_idx <= start_fetch ? next_head : (peek_fetch ? pool_rdata[54:47] : fetch_addr);
         end
 
         // walk state
@@ -921,8 +926,8 @@ module kells_order (
                 end
             end
             default: begin
-                seq_req = start_fetch | peek_req;
-                seq_addr = peek_req ? pk_idx : next_head;
+                seq_req = start_fetch | peek_req | peek_fetch;
+                seq_addr = peek_req ? pk_idx : (peek_fetch ? pool_rdata[54:47] : next_head);
             end
         endcase
     end
