@@ -559,6 +559,12 @@ Slice operation
    descriptors before the old tail, whose pieces then have length 0 but for
    the recorded pieces. A walk of a job that pushed recorded pieces pushes
    them again with nothing to send or free.
+   A walk reads the next descriptor in the cycle that the one before it
+   returns, from its link (``walk_next``), when the piece FIFO is empty, the
+   returned descriptor is not the job's old tail and the job pushed no old
+   tail early, so it reads one descriptor a cycle while the ordering
+   engine's sequencer leaves the port free; otherwise it reads one in two
+   cycles.
    The last piece of an in-order completion is fetched as soon as the job
    reaches it, and its descriptors are freed once its append has run. A
    walk's list is read once ``wc_open`` is low. A walk pair (the new

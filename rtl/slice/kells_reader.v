@@ -559,8 +559,13 @@ module kells_reader (
                               & ((next_kind == KIND_CC) ? next_prior_done : ((next_kind == KIND_WC) & ~wc_open));
     wire        start_early = start_three;
 
-    assign pr_req = ((walk_state == W_READ) & prior_reached & walk_written & piece_room) | start_read;
-    assign pr_idx = start_read ? (start_early ? next_tail : next_head) : job_cur;
+    // A walk reads the next descriptor in the cycle that the one before it
+    // returns, from its link, when the FIFO is empty, so that the next push has
+    // room; a job that pushed its old tail early reads one a cycle in two.
+    wire        walk_next = (walk_state == W_WAIT) & pr_rvalid & ~job_early & (job_cur != job_tail)
+                            & prior_reached & walk_written & (piece_count == 2'd0);
+    assign pr_req = ((walk_state == W_READ) & prior_reached & walk_written & piece_room) | start_read | walk_next;
+    assign pr_idx = start_read ? (start_early ? next_tail : next_head) : (walk_next ? pr_rdata[54:47] : job_cur);
 
     // descriptor fields
     wire [14:0] desc_len  = pr_rdata[27:13];
@@ -747,7 +752,7 @@ module kells_reader (
                             walk_state <= (job_kind == KIND_CC) ? W_LAST : W_FINAL;
                         end else begin
                             job_cur    <= desc_link;
-                            walk_state <= W_READ;
+                            walk_state <= (walk_next & pr_gnt) ? W_WAIT : W_READ;
                         end
                     end
                 end
