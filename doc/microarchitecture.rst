@@ -491,7 +491,17 @@ Slice operation
    ahead when the new fragment (MF set) joins the run and the queued piece
    behind it starts where the run ends, clear of the fragment, or in its
    start cycle for a one-descriptor list whose head was read ahead: an
-   offset-0 fragment that ends where the only piece starts. The completion
+   offset-0 fragment that ends where the only piece starts. It also
+   completes in its start cycle from the run record (``rr_``): the list
+   that the last append to an empty list created, at a nonzero offset,
+   while every later command on its set is a walk whose fragment starts
+   where the list ends, becomes its tail and changes, splits or discards no
+   older piece. Such a list is a run of pieces as written, each starting
+   where the one before it ends. A walk of an offset-0 fragment with MF set
+   whose length is the run's start, on a closed run (last piece MF clear)
+   of two or more pieces, that starts from idle with no result waiting,
+   completes the datagram then (``run_complete``); any other command on the
+   set drops the record. The completion
    ``wc_`` goes in the next cycle, before the result write. A walk that the
    new fragment or a split's second piece completes sends ``wc_`` in the
    cycle after its result write. ``wc_open`` is high from an early
@@ -571,7 +581,8 @@ Slice operation
    fragment at the head, one older piece as written behind it, the list's
    tail) reads no descriptor: the head comes from the copy or from its
    first block and length, the piece from its block and length, and both
-   descriptors are freed once ``wc_open`` is low. A walk pair whose head is
+   descriptors are freed once ``wc_open`` is low. A walk pair or a walk's
+   completion whose head is
    the fragment that the copy is still taking starts on the copy when the
    walker and the data path are idle, and otherwise waits until they are
    idle or the copy is done. A copied word then enters the packer once the

@@ -612,7 +612,38 @@ module kells_order (
                                 & (one_start == oc_end) & (pool_rdata[27:13] != 15'd0) & ~pool_rdata[55]
                                 & (pool_rdata[46:36] == 11'd0) & pool_rdata[56];
     wire         piece_complete = emit & emit_piece & inserted & counts & joins & ~element_mf & ~early_sent;
-    wire         early_complete = one_complete | ahead_complete | piece_complete;
+    // Run record: the list that the last append to an empty list created,
+    // while every later command on its set is a walk that places a fragment
+    // after the list's tail, starting where the list ends, and changes no
+    // older piece. The list is then a run of pieces as written, from
+    // rr_start to rr_end, each starting where the one before it ends; rr_open
+    // is the last piece's MF. A walk of an offset-0 fragment with MF set that
+    // ends where a closed run starts, on a list of two or more pieces, starts
+    // from idle and finds no result waiting completes the datagram in its
+    // start cycle: the fragment and the run are every byte of it.
+    reg          rr_valid;
+    reg          rr_pending;
+    reg  [7:0]   rr_set;
+    reg          rr_way;
+    reg  [7:0]   rr_head;
+    reg  [7:0]   rr_tail;
+    reg  [15:0]  rr_start;
+    reg  [15:0]  rr_end;
+    reg          rr_open;
+    wire [7:0]   next_set = next_command[CQ_SET +: 8];
+    wire         next_way = next_command[CQ_WAY];
+    wire [7:0]   next_tail = next_command[CQ_ENTRY + EF_TAIL +: 8];
+    wire [7:0]   next_desc = next_command[CQ_DESC +: 8];
+    wire [12:0]  next_offset = next_command[CQ_OFFSET +: 13];
+    wire         next_mf = next_command[CQ_MF];
+    wire         rr_list = rr_valid & (rr_set == next_set) & (rr_way == next_way)
+                           & (rr_head == next_head) & (rr_tail == next_tail);
+    // at offset 0 the fragment ends at its length
+    wire         run_complete = start_walk & ~or_valid & rr_list & ~rr_open & (rr_head != rr_tail)
+                                & (next_offset == 13'd0) & next_mf
+                                & ({1'b0, next_command[CQ_LEN +: 15]} == rr_start);
+    wire         rr_extend = rr_list & rr_open & ({next_offset, 3'd0} == rr_end);
+    wire         early_complete = one_complete | ahead_complete | piece_complete | run_complete;
     // The pair: the new fragment is the head, the piece the second and last
     // element, as written (no skip, its own chain), so the completion carries
     // the head's first block and the piece's block and length, and the reader
@@ -782,7 +813,7 @@ module kells_order (
             end
 
             if (start) begin
-                early_sent <= one_complete;
+                early_sent <= one_complete | run_complete;
             end else if (early_complete) begin
                 early_sent <= 1'b1;
             end
@@ -1035,6 +1066,47 @@ module kells_order (
         frag_end <= start ? next_end : frag_start + {1'b0, cur_len};
     end
 
+    // Run record (see run_complete). An append to an empty list starts it. A
+    // walk that may extend it is pending until it stops: it extends the run
+    // when the fragment became the tail and no older piece changed or split
+    // and nothing marked discard; anything else on the set drops the record.
+    always @(posedge clk) begin
+        if (rst) begin
+            rr_valid <= 1'b0;
+            rr_pending <= 1'b0;
+        end else if (start) begin
+            rr_pending <= 1'b0;
+            if ((next_type == CMD_APPEND) & next_empty) begin
+                rr_valid <= (next_offset != 13'd0);
+                rr_set <= next_set;
+                rr_way <= next_way;
+                rr_head <= next_desc;
+                rr_tail <= next_desc;
+                rr_start <= {next_offset, 3'd0};
+                rr_end <= next_end;
+                rr_open <= next_mf;
+            end else if ((next_type == CMD_WALK) & rr_extend & ~run_complete) begin
+                rr_pending <= 1'b1;
+            end else if (rr_set == next_set) begin
+                rr_valid <= 1'b0;
+            end
+        end else if (rr_pending & (state == ST_WALK)) begin
+            if (tp_valid | (eval & (do_split | mark_discard)) | stop_ahead) begin
+                rr_pending <= 1'b0;
+                rr_valid <= 1'b0;
+            end else if (result_write) begin
+                rr_pending <= 1'b0;
+                if (result_tail == cur_desc) begin
+                    rr_tail <= cur_desc;
+                    rr_end <= frag_end;
+                    rr_open <= cur_mf;
+                end else begin
+                    rr_valid <= 1'b0;
+                end
+            end
+        end
+    end
+
     // The walk's result and the current command, each on a clock gate open in
     // the cycle that writes it
     wire         complete_write = ~rst & (early_complete | (result_write & ~early_sent));
@@ -1081,6 +1153,17 @@ module kells_order (
             // a held completion goes as a walk completion that reads its list
             {wc_head, wc_tail, wc_bytes, wc_port, wc_proto, wc_discard} <= hold_word[hold_head];
             wc_pair <= 1'b0;
+        end else if (run_complete) begin
+            wc_head <= next_desc;
+            wc_tail <= next_tail;
+            wc_bytes <= rr_end[14:0];
+            wc_port <= next_command[CQ_ENTRY + EF_PORT +: 2];
+            wc_proto <= next_command[CQ_ENTRY + EF_PROTO +: 8];
+            wc_discard <= next_command[CQ_ENTRY + EF_DISCARD];
+            wc_pair <= 1'b0;
+            wc_last <= next_tail;
+            wc_last_word <= 23'd0;
+            wc_head_blk <= next_command[CQ_BLK +: 8];
         end else if (one_complete) begin
             wc_head <= oc_desc;
             wc_tail <= peek_idx;
@@ -1100,7 +1183,7 @@ module kells_order (
             wc_last_word <= {piece[35:28], piece[27:13]};
             wc_head_blk <= cur_blk;
         end
-        if (one_complete | hold_pop) begin
+        if (one_complete | hold_pop | run_complete) begin
         end else if (early_complete) begin
             wc_tail <= cur_tail;
             wc_bytes <= ahead_complete ? ahead_end[14:0] : run_next[14:0];

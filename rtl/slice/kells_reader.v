@@ -468,12 +468,13 @@ module kells_reader (
     wire        job_ready    = ~queue_empty | cc_valid | wc_valid | bp_valid;
     wire        frame_room   = frame_count != 3'd4;
     wire        walk_free    = ((walk_state == W_IDLE) | ((walk_state == W_FINAL) & piece_room)) & ~free_owed;
-    // A walk pair whose head is the fragment that the copy is still taking
-    // starts on the copy when the walker and the data path are idle: each
-    // copied word enters the packer once the writer has written it, and a head
-    // longer than 64 bytes is fetched from its fifth word on, behind the writer.
-    // Otherwise it waits until they are idle or the copy is done.
-    wire        hit_fill     = (next_kind == KIND_WP) & ~next_discard & sn_filling
+    // A walk pair or a walk's completion whose head is the fragment that the
+    // copy is still taking starts on the copy when the walker and the data
+    // path are idle: each copied word enters the packer once the writer has
+    // written it, and a head longer than 64 bytes is fetched from its fifth
+    // word on, behind the writer. Otherwise it waits until they are idle or
+    // the copy is done.
+    wire        hit_fill     = ((next_kind == KIND_WP) | (next_kind == KIND_WC)) & ~next_discard & sn_filling
                                & (sn_desc == next_head);
     wire        copy_wait    = hit_fill & ~(path_idle & (walk_state == W_IDLE));
     wire        job_start    = walk_free & job_ready & (frame_room | next_discard) & ~copy_wait;
