@@ -492,16 +492,21 @@ Slice operation
    behind it starts where the run ends, clear of the fragment, or in its
    start cycle for a one-descriptor list whose head was read ahead: an
    offset-0 fragment that ends where the only piece starts. It also
-   completes in its start cycle from the run record (``rr_``): the list
-   that the last append to an empty list created, at a nonzero offset,
-   while every later command on its set is a walk whose fragment starts
-   where the list ends, becomes its tail and changes, splits or discards no
-   older piece. Such a list is a run of pieces as written, each starting
-   where the one before it ends. A walk of an offset-0 fragment with MF set
-   whose length is the run's start, on a closed run (last piece MF clear)
-   of two or more pieces, that starts from idle with no result waiting,
-   completes the datagram then (``run_complete``); any other command on the
-   set drops the record. The completion
+   completes in its start cycle from the run record (``rr_``): the pieces
+   that the last append above the count of a list with the gap clear (an
+   empty list, or the run from offset 0) put behind that run, while every
+   later command on its set is a walk whose fragment starts where the list
+   ends, becomes its tail and changes, splits or discards no older piece.
+   The list is then the run from offset 0 (none for an empty list) and a
+   run of pieces as written, each starting where the one before it ends. A
+   walk of a fragment with MF set that starts at the count and ends where a
+   closed run (last piece MF clear) starts, on a list other than a single
+   piece, that starts from idle with no result waiting, completes the
+   datagram then (``run_complete``); any other command on the set drops the
+   record. Such a walk's only pool writes are the fragment and the link of
+   the piece before it: ``wc_open`` falls once an element after the
+   fragment is out and those writes are done (``run_written``), while the
+   walk goes on over the run. The completion
    ``wc_`` goes in the next cycle, before the result write. A walk that the
    new fragment or a split's second piece completes sends ``wc_`` in the
    cycle after its result write. ``wc_open`` is high from an early

@@ -612,15 +612,20 @@ module kells_order (
                                 & (one_start == oc_end) & (pool_rdata[27:13] != 15'd0) & ~pool_rdata[55]
                                 & (pool_rdata[46:36] == 11'd0) & pool_rdata[56];
     wire         piece_complete = emit & emit_piece & inserted & counts & joins & ~element_mf & ~early_sent;
-    // Run record: the list that the last append to an empty list created,
-    // while every later command on its set is a walk that places a fragment
-    // after the list's tail, starting where the list ends, and changes no
-    // older piece. The list is then a run of pieces as written, from
-    // rr_start to rr_end, each starting where the one before it ends; rr_open
-    // is the last piece's MF. A walk of an offset-0 fragment with MF set that
-    // ends where a closed run starts, on a list of two or more pieces, starts
-    // from idle and finds no result waiting completes the datagram in its
-    // start cycle: the fragment and the run are every byte of it.
+    // Run record: the pieces that the last append above the count of a list
+    // with the gap clear (an empty list, or the run from offset 0) put behind
+    // that run, while every later command on its set is a walk that places a
+    // fragment after the list's tail, starting where the list ends, and
+    // changes no older piece. The list is then the run from offset 0 to
+    // rr_base (8-byte units, none for an empty list) and a run of pieces as
+    // written from rr_start to rr_end, each starting where the one before it
+    // ends; rr_open is the last piece's MF. A walk of a fragment with MF set
+    // that starts at rr_base and ends where a closed run starts, on a list
+    // other than a single piece, from idle and with no result waiting,
+    // completes the datagram in its start cycle: the run from offset 0, the
+    // fragment and the run are every byte of it. Its only pool writes are the
+    // fragment and the link of the piece before it, so its list may be read
+    // once they are done (run_written).
     reg          rr_valid;
     reg          rr_pending;
     reg  [7:0]   rr_set;
@@ -630,6 +635,9 @@ module kells_order (
     reg  [15:0]  rr_start;
     reg  [15:0]  rr_end;
     reg          rr_open;
+    reg  [11:0]  rr_base;
+    reg  [15:0]  rr_gap;
+    reg          run_walk;
     wire [7:0]   next_set = next_command[CQ_SET +: 8];
     wire         next_way = next_command[CQ_WAY];
     wire [7:0]   next_tail = next_command[CQ_ENTRY + EF_TAIL +: 8];
@@ -638,10 +646,13 @@ module kells_order (
     wire         next_mf = next_command[CQ_MF];
     wire         rr_list = rr_valid & (rr_set == next_set) & (rr_way == next_way)
                            & (rr_head == next_head) & (rr_tail == next_tail);
-    // at offset 0 the fragment ends at its length
-    wire         run_complete = start_walk & ~or_valid & rr_list & ~rr_open & (rr_head != rr_tail)
-                                & (next_offset == 13'd0) & next_mf
-                                & ({1'b0, next_command[CQ_LEN +: 15]} == rr_start);
+    wire [11:0]  next_count = next_command[CQ_ENTRY + EF_COUNT +: 12];
+    wire         next_gap = next_command[CQ_ENTRY + EF_GAP];
+    // the fragment fills the gap from rr_base to rr_start: rr_gap bytes
+    wire         run_complete = start_walk & ~or_valid & rr_list & ~rr_open
+                                & ~((rr_base == 12'd0) & (rr_head == rr_tail))
+                                & (next_offset == {1'b0, rr_base}) & next_mf
+                                & ({1'b0, next_command[CQ_LEN +: 15]} == rr_gap);
     wire         rr_extend = rr_list & rr_open & ({next_offset, 3'd0} == rr_end);
     wire         early_complete = one_complete | ahead_complete | piece_complete | run_complete;
     // The pair: the new fragment is the head, the piece the second and last
@@ -657,6 +668,11 @@ module kells_order (
     wire         walk_finish = (state == ST_WALK) & walk_done & ~fetch_wait
                                & ((write_count == 2'd0) | ((write_count == 2'd1) & write_pop));
     wire         result_write = ~rst & (state == ST_WALK) & eval & stop;
+    // a walk completed from the run record has written the fragment and the
+    // piece before it once an element after the fragment is out and the
+    // write queue is empty or pops its last entry
+    wire         run_written = run_walk & (state == ST_WALK) & inserted & ~last_was_frag & prev_valid
+                               & ((write_count == 2'd0) | ((write_count == 2'd1) & write_pop));
     // Stop ahead: the new fragment, MF set, at offset 0 and emitted as the new
     // head, with the list's last piece alone behind it in the fetch queue,
     // that piece holding data, MF set and starting where the fragment ends.
@@ -970,6 +986,7 @@ module kells_order (
             or_valid <= 1'b0;
             wc_valid <= 1'b0;
             wc_open <= 1'b0;
+            run_walk <= 1'b0;
             ec_valid <= 1'b0;
             chase_wait <= 1'b0;
             append_step <= STEP_TAIL_READ;
@@ -981,8 +998,11 @@ module kells_order (
             wc_valid <= wc_direct | hold_pop;
             if (early_complete) begin
                 wc_open <= 1'b1;
-            end else if (walk_finish) begin
+            end else if (walk_finish | run_written) begin
                 wc_open <= 1'b0;
+            end
+            if (start) begin
+                run_walk <= run_complete;
             end
             if (or_valid & or_ready) begin
                 or_valid <= 1'b0;
@@ -1076,15 +1096,17 @@ module kells_order (
             rr_pending <= 1'b0;
         end else if (start) begin
             rr_pending <= 1'b0;
-            if ((next_type == CMD_APPEND) & next_empty) begin
-                rr_valid <= (next_offset != 13'd0);
+            if ((next_type == CMD_APPEND) & ~next_gap & (next_offset > {1'b0, next_count})) begin
+                rr_valid <= 1'b1;
                 rr_set <= next_set;
                 rr_way <= next_way;
-                rr_head <= next_desc;
+                rr_head <= next_empty ? next_desc : next_head;
                 rr_tail <= next_desc;
                 rr_start <= {next_offset, 3'd0};
                 rr_end <= next_end;
                 rr_open <= next_mf;
+                rr_base <= next_count;
+                rr_gap <= {next_offset - {1'b0, next_count}, 3'd0};
             end else if ((next_type == CMD_WALK) & rr_extend & ~run_complete) begin
                 rr_pending <= 1'b1;
             end else if (rr_set == next_set) begin
@@ -1154,7 +1176,7 @@ module kells_order (
             {wc_head, wc_tail, wc_bytes, wc_port, wc_proto, wc_discard} <= hold_word[hold_head];
             wc_pair <= 1'b0;
         end else if (run_complete) begin
-            wc_head <= next_desc;
+            wc_head <= (rr_base == 12'd0) ? next_desc : next_head;
             wc_tail <= next_tail;
             wc_bytes <= rr_end[14:0];
             wc_port <= next_command[CQ_ENTRY + EF_PORT +: 2];
