@@ -34,7 +34,8 @@ of cut frames, DR-75 to DR-77 from evictions beside a paused fragment and
 under egress backpressure; their runs are in the four-state simulator. DR-80 to DR-86
 come from the ``latency`` and ``latency_multi`` runs over every legal shape
 class and a random sweep of legal shapes; the RTL keeps them, but for
-DR-84, fixed at commit fe70d35. DR-87 comes
+DR-84, fixed at commit fe70d35, and the shapes of DR-82, DR-83 and DR-86
+that commit 1fbf4d5 takes to 18 or 25 cycles. DR-87 comes
 from 256-piece datagrams under a 36-byte tunnel and from the figure's
 definition, which left the spacing of a datagram's fragments open.
 
@@ -1265,10 +1266,15 @@ runs them in the four-state simulator.
        15.
      - high
      - None this round: the RTL is unchanged. The plan lists the shape
-       under "Legal shapes over 18 cycles".
+       under "Legal shapes over 18 cycles". At commit 1fbf4d5 the shape
+       takes the same cycles: the in-order completion reaches the reader
+       in cycle 10, the head's descriptor is read then, the fetch asks
+       for word 0 in cycle 12 and meets the writer's write of the last
+       fragment in that bank, and words 0 to 3 are read in cycles 13 to
+       16 (36-byte tunnel, IHL 15).
      - ``kells_fra_tb +test=latency`` (listed, reported, not judged);
        ``kells_fra_tb +test=latency_multi`` (``make bench-misses``): 18
-       to 21 cycles, 48 of 72 datagrams over 18
+       to 21 cycles, 48 of 72 datagrams over 18 (also at commit 1fbf4d5)
      - open, not fixed: documented (commit 2443ea9, both revisions)
    * - DR-81
      - Seven pieces of 8 bytes in offset order from offset 0, then the
@@ -1277,11 +1283,16 @@ runs them in the four-state simulator.
        in 2 cycles: 27 to 28 cycles under 12- and 16-byte tunnels, 33
        under a 36-byte tunnel.
      - high
-     - None this round: the RTL is unchanged. The plan lists the shape
-       under "Legal shapes over 18 cycles".
+     - Shorter at commit 1275b99: the reader's walk reads the next
+       descriptor from the link of the one that returns while its piece
+       FIFO is empty, one a cycle. It still reads the head and the
+       recorded pieces again, and the sequencer's append takes the port
+       in two of its first cycles. The plan lists the shape under "Legal
+       shapes over 18 cycles".
      - ``kells_fra_tb +test=latency``; ``kells_fra_tb
        +test=latency_multi`` (``make bench-misses``): 27 to 33 cycles, 36
-       of 36 datagrams over 18
+       of 36 datagrams over 18; at commit 1fbf4d5 25 to 26 cycles (12-
+       and 16-byte tunnels), 28 to 30 (36-byte tunnel), 36 of 36 over 18
      - open, not fixed: documented (commit 2443ea9, both revisions)
    * - DR-82
      - [0,a) with 64 inner bytes, [a+64,a+128), the MF-0 piece, then
@@ -1291,12 +1302,22 @@ runs them in the four-state simulator.
        first stripped beat also needs the completing fragment's payload,
        28 cycles. Tunnels of 12, 16 and 36 bytes, IHL 5 and 15.
      - high
-     - None this round: the RTL is unchanged. The plan lists both shapes
-       under "Legal shapes over 18 cycles".
+     - The walk hint also rises for a fragment with MF set that joins the
+       run from offset 0 across the gap (commit 5a36fbb). The ordering
+       engine's run record completes the walk in its start cycle, as
+       [a+64,a+128) and the MF-0 piece came in offset order behind the
+       run [0,a); the reader reads the list once the walk has written the
+       fragment and the link before it (commit 1fbf4d5). With 64 inner
+       bytes the shape takes 18 cycles, and the ``latency`` run judges it
+       against 18 cycles; with 8 inner bytes,
+       24 cycles, listed under "Legal shapes over 18 cycles".
      - ``kells_fra_tb +test=latency``; ``kells_fra_tb
        +test=latency_multi`` (``make bench-misses``): 25 and 28 cycles,
-       72 of 72 datagrams over 18
-     - open, not fixed: documented (commit 2443ea9, both revisions)
+       72 of 72 datagrams over 18; at commit 1fbf4d5 18 and 24 cycles, 36
+       of 72 over 18; the ``latency`` run's judged shape fails on commit
+       57b96cd's RTL (36 datagrams at 25 cycles)
+     - 64 inner bytes: pass at commit 1fbf4d5; 8 inner bytes: open, not
+       fixed (both revisions)
    * - DR-83
      - Four pieces whose offset-0 piece arrives last, the other three in
        offset order, no other traffic. The offset-0 piece's walk does not
@@ -1305,12 +1326,21 @@ runs them in the four-state simulator.
        past the tunnel and two 8-byte pieces, where the first stripped
        beat needs the pieces behind the head, 27 to 29.
      - high
-     - None this round: the RTL is unchanged. The plan lists the shape
-       under "Legal shapes over 18 cycles".
+     - The ordering engine keeps a run record of the three pieces that
+       came in offset order into an empty list; the offset-0 piece's walk
+       completes the datagram in its start cycle, and the reader starts
+       the completion on the copy that the writer is still taking
+       (commit 6b26882). [0,64) and two 64-byte pieces take 18 cycles.
+       With 8-byte pieces the first beat needs the pieces behind the
+       head, read once the walk has written the offset-0 piece (commit
+       1fbf4d5): 23 to 24 cycles, listed under "Legal shapes over 18
+       cycles".
      - ``kells_fra_tb +test=latency``; ``kells_fra_tb
        +test=latency_multi`` (``make bench-misses``): 21 to 29 cycles, 72
-       of 72 datagrams over 18
-     - open, not fixed: documented (commit 2443ea9, both revisions)
+       of 72 datagrams over 18; at commit 1fbf4d5 18 cycles (64-byte
+       pieces) and 23 to 24 (8-byte pieces), 36 of 72 over 18
+     - 64-byte pieces: pass at commit 1fbf4d5, not judged by a listed run;
+       8-byte pieces: open, not fixed (both revisions)
    * - DR-84
      - Two pieces, the MF-0 piece first, then an offset-0 piece of 80 to
        104 bytes (64 inner bytes) or 216 to 240 bytes (200 inner bytes),
@@ -1348,7 +1378,8 @@ runs them in the four-state simulator.
      - ``kells_fra_tb +test=latency``: 15 to 38 cycles, 58 of 72
        datagrams over 18; ``kells_fra_tb +test=latency_multi`` (``make
        bench-misses``): 15 to 40 cycles, 206 of 240 over 18 (commit
-       fe70d35)
+       fe70d35); at commit 1fbf4d5 15 to 34 cycles, 54 of 72 and 200 of
+       240 over 18
      - open, not fixed: documented (commit 2443ea9, both revisions)
    * - DR-86
      - A datagram of n pieces under a 16-byte tunnel, no other traffic:
@@ -1372,8 +1403,14 @@ runs them in the four-state simulator.
        256 in slice position 5; reported, not judged): 56 and 280 cycles,
        7 of 7 datagrams over 18; ``kells_fra_tb +test=latency_multi``
        (``make bench-misses``, 8 to 256 pieces in every slice position):
-       32 to 280 cycles, 36 of 36 over 18; 1.00 cycle per successor
-     - open, not fixed: documented (commit 54a5f52, both revisions)
+       32 to 280 cycles, 36 of 36 over 18; 1.00 cycle per successor. At
+       commit 1fbf4d5, whose run record (DR-83) knows the completion
+       when the walk starts: 25 cycles for every n in both runs, 43 of 43
+       over 18; the first beat needs the second and third pieces, read
+       from their descriptors
+     - open, not fixed: documented (commit 54a5f52, both revisions); this
+       shape 25 cycles at commit 1fbf4d5, a completing piece with pieces
+       out of offset order before it still walks
    * - DR-87
      - The listed worst of 280 cycles came from the long-walk shape under
        a 16-byte tunnel alone. Under a 36-byte tunnel, with 256 pieces of
@@ -1400,5 +1437,11 @@ runs them in the four-state simulator.
        both revisions alike): 5,376 datagrams, 15 to 291 cycles, 291 at
        arrival positions 1 to 251 of 256 under the 36-byte tunnel, IHL 5
        and 15; quiet check 761,856 fragments a revision, none taken while
-       a slice was busy
+       a slice was busy; at commit 1fbf4d5 in ``latency`` and ``latency_multi``: 35 to 36
+       cycles for [8,16) and [0,8), and for the last but one piece 282 (n
+       = 256) and 58 (n = 32): the run record completes it as the walk
+       starts, but the list is read only once the walk has written the
+       completing piece and the link before it, after passing the 254
+       pieces before it. ``make latency-walks`` has not run on commit
+       1fbf4d5
      - open, not fixed: documented (commit 8126b53)

@@ -495,21 +495,25 @@ Known limits and listed misses
        top's own logic about 3.8 times its 17,000
      - L20
    * - last-fragment latency (DR-80 to DR-83, DR-85 to DR-87)
-     - 291 cycles worst over every legal shape against 18, each fragment
+     - 282 cycles worst over every legal shape against 18, each fragment
        sent once the slice has finished with the one before it: 256
-       pieces of 8 bytes under a 36-byte tunnel, completed by a walk over
-       the other 255, 1 cycle per piece, with the first stripped beat
-       behind the fifth to seventh pieces; 40 over the shapes of up to 8
-       pieces; 18 for the budget's shapes, two-piece datagrams in
-       offset order and two pieces with the MF-0 piece first; a walk that completes a datagram passes every
-       contiguous successor, pieces after the third are reached by a walk
-       from the head, a head in no copy is read from the banks, a walk
-       that does not stop ahead finishes after its pool writes
-       (*KELLS-FRA specification and plan*, section "Latency budget").
-       Fragments sent closer queue behind their own datagram's walks
-       (2,536 cycles for 256 pieces 32 cycles apart, probe run)
-     - ``latency`` and ``latency_multi`` at commit fe70d35, ``make
-       latency-walks`` at commits 4d7e6a7 and 236445b; M15, R56, R57
+       pieces of 8 bytes under a 36-byte tunnel, completed by the last
+       but one piece, whose walk passes the other 254 before the list is
+       read, with the first stripped beat behind the fifth to seventh
+       pieces; 34 over the shapes of up to 8 pieces; 18 for the budget's
+       shapes, two-piece datagrams in offset order, two pieces with the
+       MF-0 piece first and a walk completion inside the list with 64
+       inner bytes; a walk that completes a datagram out of offset order
+       passes every contiguous successor, pieces after the third are
+       reached by a walk from the head, a head in no copy is read from
+       the banks, pieces behind a head whose walk completes are read
+       once the walk has written (*KELLS-FRA specification and plan*,
+       section "Latency budget"). Fragments sent closer queue behind
+       their own datagram's walks (2,536 cycles for 256 pieces 32 cycles
+       apart, probe run). ``make latency-walks`` gave 291 at commits
+       4d7e6a7 and 236445b and has not run since
+     - ``latency`` and ``latency_multi`` at commit 1fbf4d5 (both
+       revisions); M15, R56, R57
    * - SRAM macros
      - 42 at six slices, against 56 at eight
      - M4

@@ -1001,8 +1001,25 @@ third piece ends. With no third-piece record the old tail follows in the
 next cycle when it starts where the second piece ends. Without the record
 the start cycle reads the old tail, which follows the head when it starts
 where the head ends. An old tail that the start cycle does not read is
-reached by the walk from the head, one descriptor in 2 cycles beside the
-sequencer.
+reached by the walk from the head, which reads the next descriptor from
+the link of the one that returns while its piece FIFO is empty: one
+descriptor a cycle while the ordering engine's sequencer leaves the port
+free, and otherwise one in 2 cycles.
+
+A datagram whose pieces behind the run from offset 0 (or behind an empty
+list) came in offset order completes without a walk over them. The
+ordering engine keeps a run record of the last list that an append above
+the count started, while every later command on its set is a walk that
+places its fragment after the list's tail, where the list ends. A walk of
+a fragment with MF set that fills the gap between the run from offset 0
+and a closed run of recorded pieces completes the datagram in its start
+cycle, in cycle 11, and the reader may read the list once the fragment
+and the link before it are written. A walk's completion whose head is the
+offset-0 fragment that the copy is still taking starts on the copy, as a
+walk pair does. When the first stripped beat lies in the copy, the beat
+then leaves in 18 cycles; when it needs pieces behind the head, they are
+read from their descriptors after those writes, and the beat leaves in
+23 to 24 cycles (``latency`` and ``latency_multi`` runs at commit 1fbf4d5).
 
 The writer keeps three copies: the last stored offset-0 fragment's, the
 one before it and the one before that. A new offset-0 fragment of another
@@ -1048,7 +1065,9 @@ outside it against 18 cycles without judging them; its figure is the
 worst over every shape.
 
 The budget covers a datagram that completes in order, or by a walk whose
-list holds the offset-0 fragment and one older piece, whose head piece is
+list holds the offset-0 fragment and one older piece, or by a walk that
+fills the gap between the run from offset 0 and a closed run of pieces
+that came in offset order, whose head piece is
 the offset-0 fragment in one of the writer's three copies, whose first
 stripped beat needs no piece after the third but an old tail that follows
 the recorded pieces, and whose egress port the hint names. A walk of the
@@ -1060,16 +1079,16 @@ hold the second and third pieces, whether or not the third piece's append
 has run.
 
 The legal shapes below lie outside the budget and miss the requirement by
-up to 273 cycles: one at a time, without contention, the first stripped
-beat leaves up to 291 cycles after the last fragment's header is accepted,
+up to 264 cycles: one at a time, without contention, the first stripped
+beat leaves up to 282 cycles after the last fragment's header is accepted,
 for a datagram of 256 pieces of 8 bytes under a 36-byte tunnel completed
-by a walk over the other 255. The other shapes leave it up to 40 cycles
-after that header. Each run measures the same figures in both revisions,
-and each listed shape the same in every slice position (``latency`` and
-``latency_multi`` runs, four-state simulator, commit 2443ea9; the
-long-walk shape at commit 54a5f52; the walk over every piece at commit
-8126b53; ``make latency-walks`` at commits 4d7e6a7 and 236445b; the random sweep's
-counts at commit fe70d35). Tunnels of 12, 16 and
+by the last but one piece, whose walk passes the other 254 before it
+writes. The other shapes leave it up to 34 cycles after that header. Each
+run measures the same figures in both revisions (``latency`` and
+``latency_multi`` runs, four-state simulator, commit 1fbf4d5), and each
+listed shape the same in every slice position but where a row says
+otherwise. ``make latency-walks`` has not run on commit 1fbf4d5; its row
+keeps the figures of commits 4d7e6a7 and 236445b. Tunnels of 12, 16 and
 36 bytes, IHL 5 and 15, unless a row says otherwise; inner bytes of an offset-0 piece are rounded up to whole 8-byte
 units:
 
@@ -1089,32 +1108,35 @@ units:
        the banks; the cycle more at IHL 15 is not probed
    * - seven pieces of 8 bytes in offset order from offset 0, then the
        rest
-     - 27 to 28 (12- and 16-byte tunnels), 33 (36-byte tunnel)
+     - 25 to 26 (12- and 16-byte tunnels), 28 to 30 (36-byte tunnel; 28
+       to 29 in ``latency``), by slice position
      - the first stripped beat needs pieces after the third, which the
-       walk from the head reaches at one descriptor in 2 cycles
-   * - [0,a) with 64 inner bytes, [a+64,a+128), the MF-0 piece, then
-       [a,a+64), whose walk completes the datagram inside the list
-     - 25
-     - the walk does not stop ahead and finishes after its pool writes
-   * - the same with 8 inner bytes in the offset-0 piece
-     - 28
-     - as above, and the first stripped beat also needs the completing
-       fragment's payload
-   * - four pieces, the offset-0 piece last: [0,64) and two pieces of 64
-       bytes, or the offset-0 piece one byte past the tunnel and two pieces
-       of 8 bytes
-     - 21 to 22 (64-byte pieces), 27 to 29 (8-byte pieces)
-     - the walk of the offset-0 piece does not stop ahead; with 8-byte
-       pieces the first stripped beat needs pieces behind the head
+       walk from the head reaches after reading the head and the recorded
+       pieces again; it reads one descriptor a cycle, but in cycles in
+       which the sequencer's append takes the port
+   * - [0,a) with 8 inner bytes, [a+64,a+128), the MF-0 piece, then
+       [a,a+64), whose walk completes the datagram inside the list (with
+       64 inner bytes in [0,a) the shape takes 18 cycles)
+     - 24
+     - the first stripped beat needs the completing fragment's payload;
+       its descriptor is read once the walk has written it and the link
+       before it
+   * - four pieces, the offset-0 piece last, one byte past the tunnel,
+       and two pieces of 8 bytes ([0,64) and two pieces of 64 bytes take
+       18 cycles)
+     - 23 to 24
+     - the first stripped beat needs the pieces behind the head, read
+       from their descriptors once the walk has written the offset-0
+       piece
    * - random sweep: 2 to 8 pieces cut on the 8-byte grid, random arrival
        order and ports, IHL 5 or 15, 0 to 4 other datagrams' offset-0
        fragments into the same slice before the completing fragment, every
        tunnel kind; 72 datagrams in ``latency``, 240 in ``latency_multi``
-     - 15 to 38 in ``latency``, 15 to 40 in ``latency_multi``; 264 of 312
-       over 18
+     - 15 to 34 in ``latency`` and in ``latency_multi``; 254 of 312 over
+       18
      - many pieces of 8 bytes out of offset order: completion inside the
        list and pieces after the third, as above, not probed apart. The
-       worst, 40 cycles: a 24-byte tunnel, 58 bytes in seven pieces of 8
+       worst, 34 cycles: a 24-byte tunnel, 58 bytes in seven pieces of 8
        bytes and one of 2 bytes, completed by [32,40), the fifth piece in
        offset order
    * - completion by a walk over many contiguous successors: a 16-byte
@@ -1122,20 +1144,23 @@ units:
        order, each a walk while the gap at offset 0 is open, then the
        offset-0 piece of 24 bytes (8 inner bytes, IHL 5); n = 8, 16, 32,
        64, 128 and 256 in ``latency_multi``, 32 and 256 in ``latency``
-     - 32, 40, 56, 88, 152 and 280: n + 24, 1 cycle per successor
-     - the offset-0 piece's walk links it ahead of the list's head and
-       carries on over every contiguous successor, one descriptor a
-       cycle, to the MF-0 piece; the completion reaches the reader at the
-       walk's end
+     - 25 for every n
+     - the run record completes the datagram in the walk's start cycle;
+       the first stripped beat needs the second and third pieces, read
+       from their descriptors once the walk has written the offset-0
+       piece
    * - completion by a walk over every piece: a 36-byte tunnel, n pieces
        of 8 bytes, the offset-0 piece of 8 bytes (tunnel bytes only), the
        others first in offset order, then [8,16), [0,8) or the last but one
        piece; n = 256 in every slice position in ``latency_multi``, 32 and
        256 in ``latency``
-     - 290 to 291 (n = 256), 66 to 67 (n = 32): n + 35
-     - as above, and the first stripped beat needs datagram bytes 36 to
-       51, in the fifth to seventh pieces, which the walk from the head
-       reaches at one descriptor in 2 cycles
+     - 35 to 36 for [8,16) and [0,8); the last but one piece: 282 (n =
+       256), 58 (n = 32)
+     - the run record completes the datagram in the walk's start cycle,
+       but the list is read only once the walk has written the completing
+       piece and the link before it, after passing every piece before it;
+       the first stripped beat needs datagram bytes 36 to 51, in the fifth
+       to seventh pieces, read from their descriptors
    * - walk sweep (``make latency-walks``): n = 256, the offset-0 piece of
        8 bytes, the completing piece at each of the 256 arrival positions,
        the others first in offset order, each of the ten tunnel kinds (12
@@ -1153,7 +1178,8 @@ units:
        wherever the completing piece lies; a shorter offset-0 piece and
        a longer tunnel leave more pieces to the walk from the head
 
-The RTL keeps these misses (DR-80 to DR-87).
+The RTL keeps these misses (DR-80 to DR-83, DR-85 to DR-87), some of
+them shorter.
 ``scripts/latency_shapes.py`` prints each shape's worst by slice
 position from either run's log, names the sweep's worst datagrams and
 lists the long-walk shape by piece count. ``make latency-walks`` generates

@@ -1479,7 +1479,7 @@ LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleave
                          multi_long_walk, multi_span_walk)
 # the shapes that the budget does not cover (KELLS-FRA specification and plan, section
 # "Latency budget"): the latency run reports them against the limit and does not judge them
-LATENCY_OUTSIDE_BUDGET = (multi_many_heads, multi_eight_pieces, multi_walk_in_list, multi_walk_in_list_short,
+LATENCY_OUTSIDE_BUDGET = (multi_many_heads, multi_eight_pieces, multi_walk_in_list_short,
                           multi_head_last, multi_sweep, multi_long_walk, multi_span_walk)
 # the order in which the latency run sends the shapes of LATENCY_MULTI_SENDERS
 LATENCY_RUN_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head, multi_short_head,

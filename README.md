@@ -19,11 +19,14 @@ This commit's RTL is release 1.0's design with these changes since:
 - the clock gates of the SRAM macros and of 330 seldom-written storage groups of the slice (*KELLS-FRA specification and plan*, section "Storage and macro clock gates");
 - the mends of eight design faults (runs/README.rst, R32) and the last-fragment latency and bypass-rate changes of design review DR-50 to DR-55 and DR-63 to DR-67 (R37, R40);
 - the mends of four slice faults (R45): a cut frame's short mark at its last beat, ahead of any read of the word that beat completes (DR-70 to DR-72); the fetch's next-block request only once its word is written (DR-71); an eviction that waits only for its own datagram's fragment in write, and a parked eviction or set-full drop (DR-75); walks that start without job-queue room, with a 4-entry hold for their completions (DR-76, DR-77);
-- a walk pair whose offset-0 head is longer than 64 bytes starts on the writer's copy while the head is still written (R57, DR-84): two pieces with the MF-0 piece first now take 18 cycles, from 20 to 23.
+- a walk pair whose offset-0 head is longer than 64 bytes starts on the writer's copy while the head is still written (R57, DR-84): two pieces with the MF-0 piece first now take 18 cycles, from 20 to 23;
+- shorter walk completions (commits 5a36fbb to 1fbf4d5, DR-81 to DR-83, DR-85 to DR-87): the walk hint for a fragment that joins the run from offset 0 across the gap; the walk's read of the head's successor in its start cycle; the reader's walk at one descriptor a cycle; the ordering engine's run record, which completes a walk that fills the gap before a closed run of pieces that came in offset order in its start cycle; a walk's completion that starts on a copy still being written. Four pieces with a 64-byte offset-0 piece last and a walk completion inside the list with 64 inner bytes take 18 cycles, from 21 to 25; the `latency` run judges the second against 18.
+
+The RTL of commits 5a36fbb to 1fbf4d5 has not been laid out or signed off: layout L20 and run M16 below are of commit dfa06e1's RTL.
 
 The layout's hold repair takes the kit's delay cells (R48), and no scan chain ends on a synchroniser's first stage reached through an inverter (R52).
 The top's clock tree balances its registers to the slices' register mean as the slice's abstract measures it (R54), and flat timing passes.
-The last-fragment latency is measured over every legal datagram shape, up to 256 pieces, each fragment sent once the slice has finished with the one before it (R46, R49, R56): it misses its target of 18 cycles, at 291 cycles worst.
+The last-fragment latency is measured over every legal datagram shape, up to 256 pieces, each fragment sent once the slice has finished with the one before it (R46, R49, R56): it misses its target of 18 cycles, at 282 cycles worst in the `latency` and `latency_multi` runs at commit 1fbf4d5 (291 at commit dfa06e1).
 The slice's abstract obstructs the slice's metal outside its outline, the supply via landings on its edge rails among it, so the top's wires keep the minimum spacing from them (R58).
 `make metal-space` measures the minimum spacing of M1 to M9 at every facing edge over the whole die of the top and the ECO top.
 
@@ -75,7 +78,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 | Random keys (known limit) | reported | 2.735 beats per cycle (M16) |
 | Slice throughput, fragments | 1.0 beat per cycle | 1.000 (M16) |
 | Slice throughput, bypass frames of 5 to 12 beats | 1.0 beat per cycle | 1.000 a port and 4.000 over four ports (top); frames of 3 and 4 beats 0.750 and 1.000 at the block's ports (M16) |
-| Last fragment to first stripped beat | at most 18 cycles, each fragment sent once the slice has finished with the one before it | **missed**: 291 cycles worst over every legal shape (256 pieces of 8 bytes under a 36-byte tunnel completed by a walk over the other 255, 1 cycle a piece); `make latency-walks` 291 over 5,376 datagrams at every arrival position, both revisions (commits 4d7e6a7 and 236445b); 40 over the shapes of up to 8 pieces; the listed `latency` run 291 (2,440 datagrams, 314 over 18); 18 for the budget's shapes, two-piece datagrams in offset order and two pieces with the MF-0 piece first (R56, R57, M15, M16) |
+| Last fragment to first stripped beat | at most 18 cycles, each fragment sent once the slice has finished with the one before it | **missed**: 282 cycles worst over every legal shape in the `latency` and `latency_multi` runs at commit 1fbf4d5, both revisions alike (256 pieces of 8 bytes under a 36-byte tunnel completed by the last but one piece, whose walk passes the other 254 before the list is read); 34 over the shapes of up to 8 pieces; the listed `latency` run 282 (2,440 datagrams, 238 over 18); 18 for the budget's shapes, two-piece datagrams in offset order, two pieces with the MF-0 piece first and a walk completion inside the list with 64 inner bytes; `make latency-walks` 291 over 5,376 datagrams at every arrival position, both revisions (commits 4d7e6a7 and 236445b), not run since; M16's sign-off figure 291 is of commit dfa06e1 (R56, R57, M15, M16) |
 | In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run |
 | Cells as placed, whole block | about 225,000 | 406,390 (6 x 56,978 + 64,522) (L20) |
 | SRAM macros | 56 | 42 (6 slices) |
@@ -121,7 +124,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 
 ## Open items
 
-- The top is not signed off. M16 gives SIGNOFF OPEN at the top: its `goals` check fails on the last-fragment latency, 291 cycles in the listed `latency` run against 18. A datagram completed by a walk waits for the walk to pass every contiguous successor, one a cycle, so 256 pieces take up to 291 cycles; under a 36-byte tunnel with 8-byte pieces the first stripped beat then needs the fifth to seventh pieces, reached by the walk from the head (DR-86, DR-87). Fragments sent closer than the definition queue behind their own datagram's walks (2,536 cycles for 256 pieces 32 cycles apart, probe run, R56). Over the other shapes the worst is 40 cycles: datagrams of three or more short pieces, walks that complete inside the list, an offset-0 piece that arrives last, and heads behind three or four other heads (DR-80 to DR-83, DR-85). The budget's shapes, two-piece datagrams in offset order and two pieces with the MF-0 piece first stay within 18. The causes are in *KELLS-FRA specification and plan*, section "Latency budget". The 18 cycles can't hold for a datagram completed by a walk over more than a few successors in an ordering engine that walks its descriptor list, and the RTL is unchanged for DR-80 to DR-83 and DR-85 to DR-87 (DR-84 is fixed, R57). signoff/pending lists the goal, `bench-misses` and `latency-walks`.
+- The top is not signed off. M16 gives SIGNOFF OPEN at the top: its `goals` check fails on the last-fragment latency, 291 cycles in the listed `latency` run against 18. A datagram completed by a walk waits for the walk to pass every contiguous successor, one a cycle, so 256 pieces take up to 291 cycles; under a 36-byte tunnel with 8-byte pieces the first stripped beat then needs the fifth to seventh pieces, reached by the walk from the head (DR-86, DR-87). Fragments sent closer than the definition queue behind their own datagram's walks (2,536 cycles for 256 pieces 32 cycles apart, probe run, R56). Over the other shapes the worst is 40 cycles: datagrams of three or more short pieces, walks that complete inside the list, an offset-0 piece that arrives last, and heads behind three or four other heads (DR-80 to DR-83, DR-85). At commit 1fbf4d5 (`latency` and `latency_multi` runs, not signed off) the worst is 282 cycles, 256 pieces completed by the last but one, and 34 over the other shapes; the shapes of up to 8 pieces that still miss need pieces behind the head read from their descriptors, or a head in none of the writer's copies. The budget's shapes, two-piece datagrams in offset order and two pieces with the MF-0 piece first stay within 18. The causes are in *KELLS-FRA specification and plan*, section "Latency budget". The 18 cycles can't hold for a datagram completed by a walk over more than a few successors in an ordering engine that walks its descriptor list, and the RTL keeps DR-80 to DR-83 and DR-85 to DR-87, shorter but for DR-80 (DR-84 is fixed, R57). signoff/pending lists the goal, `bench-misses` and `latency-walks`.
 - The ECO top is not signed off either: M16 gives SIGNOFF OPEN there on the same latency goal. Its draw leaves mutant 91, which keeps its written reason (*KELLS-FRA integration notes*, section "Known limits and listed misses").
 - One command can be parked at a time; an RTL assertion checks that no second one waits, and no run reaches that state. A completion copied into the hold in the cycle of a pop is reached with 3 held, not with 4 (R55); the swap case depends on the walks' timing, within about 40 cycles. A bypass frame paused at ingress holds its egress port, and other slices' frames to that port, for the pause (read from the RTL, in no run).
 - No release of this RTL: `make release` has not run on it (its `--release` bars need nothing open), and no `release-1.1` tag exists. `make handoff` wrote the views of L19 in both revisions after M15 (56 files, 5.14 GB; the manifest names commit 236445b, the slices' runs PASS and the tops' OPEN); it has not run on L20.
