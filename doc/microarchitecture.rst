@@ -501,9 +501,9 @@ Slice operation
    run of pieces as written, each starting where the one before it ends. A
    walk of a fragment with MF set that starts at the count and ends where a
    closed run (last piece MF clear) starts, on a list other than a single
-   piece, that starts from idle with no result waiting, completes the
-   datagram then (``run_complete``); any other command on the set drops the
-   record. Such a walk's only pool writes are the fragment and the link of
+   piece, that starts from idle with no result waiting and no completion
+   held, completes the datagram then (``run_complete``); any other command
+   on the set drops the record. Such a walk's only pool writes are the fragment and the link of
    the piece before it: ``wc_open`` falls once an element after the
    fragment is out and those writes are done (``run_written``), while the
    walk goes on over the run. The completion

@@ -648,8 +648,10 @@ module kells_order (
                            & (rr_head == next_head) & (rr_tail == next_tail);
     wire [11:0]  next_count = next_command[CQ_ENTRY + EF_COUNT +: 12];
     wire         next_gap = next_command[CQ_ENTRY + EF_GAP];
-    // the fragment fills the gap from rr_base to rr_start: rr_gap bytes
-    wire         run_complete = start_walk & ~or_valid & rr_list & ~rr_open
+    // the fragment fills the gap from rr_base to rr_start: rr_gap bytes; no
+    // completion is held, so none leaves the hold in this cycle
+    wire         hold_empty;
+    wire         run_complete = start_walk & ~or_valid & hold_empty & rr_list & ~rr_open
                                 & ~((rr_base == 12'd0) & (rr_head == rr_tail))
                                 & (next_offset == {1'b0, rr_base}) & next_mf
                                 & ({1'b0, next_command[CQ_LEN +: 15]} == rr_gap);
@@ -1109,7 +1111,7 @@ module kells_order (
                 rr_gap <= {next_offset - {1'b0, next_count}, 3'd0};
             end else if ((next_type == CMD_WALK) & rr_extend & ~run_complete) begin
                 rr_pending <= 1'b1;
-            end else if (rr_set == next_set) begin
+            end else if (rr_valid & (rr_set == next_set)) begin
                 rr_valid <= 1'b0;
             end
         end else if (rr_pending & (state == ST_WALK)) begin
@@ -1311,6 +1313,7 @@ module kells_order (
     reg  [2:0]   hold_count;
     reg          hold_copy;
     wire         hold_any = (hold_count != 3'd0) | hold_copy;
+    assign       hold_empty = ~hold_any;
     assign       wc_direct = wc_new & rq_space & ~hold_any;
     assign       hold_pop = ~rst & rq_space & (hold_count != 3'd0) & (state != ST_WALK) & ~peek_wait & ~or_valid;
     wire [1:0]   hold_tail = hold_head + hold_count[1:0];
