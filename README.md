@@ -20,9 +20,10 @@ This commit's RTL is release 1.0's design with these changes since:
 - the mends of eight design faults (runs/README.rst, R32) and the last-fragment latency and bypass-rate changes of design review DR-50 to DR-55 and DR-63 to DR-67 (R37, R40);
 - the mends of four slice faults (R45): a cut frame's short mark at its last beat, ahead of any read of the word that beat completes (DR-70 to DR-72); the fetch's next-block request only once its word is written (DR-71); an eviction that waits only for its own datagram's fragment in write, and a parked eviction or set-full drop (DR-75); walks that start without job-queue room, with a 4-entry hold for their completions (DR-76, DR-77);
 - a walk pair whose offset-0 head is longer than 64 bytes starts on the writer's copy while the head is still written (R57, DR-84): two pieces with the MF-0 piece first now take 18 cycles, from 20 to 23;
-- shorter walk completions (commits 5a36fbb to 1fbf4d5, DR-81 to DR-83, DR-85 to DR-87): the walk hint for a fragment that joins the run from offset 0 across the gap; the walk's read of the head's successor in its start cycle; the reader's walk at one descriptor a cycle; the ordering engine's run record, which completes a walk that fills the gap before a closed run of pieces that came in offset order in its start cycle; a walk's completion that starts on a copy still being written. Four pieces with a 64-byte offset-0 piece last and a walk completion inside the list with 64 inner bytes take 18 cycles, from 21 to 25; the `latency` run judges the second against 18.
+- shorter walk completions (commits 5a36fbb to 1941540, DR-81 to DR-83, DR-85 to DR-87): the walk hint for a fragment that joins the run from offset 0 across the gap; the walk's read of the head's successor in its start cycle; the reader's walk at one descriptor a cycle; the ordering engine's run record, which completes a walk that fills the gap before a closed run of pieces that came in offset order in its start cycle; a walk's completion that starts on a copy still being written. Four pieces with a 64-byte offset-0 piece last and a walk completion inside the list with 64 inner bytes take 18 cycles, from 21 to 25; the `latency` run judges the second against 18.
 
-The RTL of commits 5a36fbb to 1fbf4d5 has not been laid out or signed off: layout L20 and run M16 below are of commit dfa06e1's RTL.
+The RTL of commits 5a36fbb to 1941540 has not been laid out or signed off: layout L20 and run M16 below are of commit dfa06e1's RTL.
+The `latency` and `latency_multi` runs give the same figure for every datagram at commits 1fbf4d5 and 1941540, in both revisions.
 
 The layout's hold repair takes the kit's delay cells (R48), and no scan chain ends on a synchroniser's first stage reached through an inverter (R52).
 The top's clock tree balances its registers to the slices' register mean as the slice's abstract measures it (R54), and flat timing passes.
