@@ -129,7 +129,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 - The ECO top is not signed off either: M16 gives SIGNOFF OPEN there on the same latency goal. Its draw leaves mutant 91, which keeps its written reason (*KELLS-FRA integration notes*, section "Known limits and listed misses").
 - One command can be parked at a time; an RTL assertion checks that no second one waits, and no run reaches that state. A completion copied into the hold in the cycle of a pop is reached with 3 held, not with 4 (R55); the swap case depends on the walks' timing, within about 40 cycles. A bypass frame paused at ingress holds its egress port, and other slices' frames to that port, for the pause (read from the RTL, in no run).
 - No release of this RTL: `make release` has not run on it (its `--release` bars need nothing open), and no `release-1.1` tag exists. `make handoff` wrote the views of L19 in both revisions after M15 (56 files, 5.14 GB; the manifest names commit 236445b, the slices' runs PASS and the tops' OPEN); it has not run on L20.
-- The Murphi pipeline model is cut to walk results 2 to 4 cycles after the start, and a fourth size counts the wait on the valid bits alone; every model passes within its 300 s (`ctx_pipeline` 2,631,032 states in 70 s), and every mutant switch fails (model/README.rst). Key and version checks with two or more walk places and 5-cycle results are left out. The models leave out the chained egress grant, the kept chained request, the reader's pair starts and start-cycle pushes, the walk's head read ahead, the writer's copies and records, and the hold of four walk completions.
+- The Murphi pipeline model is cut to walk results 2 to 4 cycles after the start, and a fourth size counts the wait on the valid bits alone; every model passes within its 300 s (`ctx_pipeline` 2,631,032 states in 70 s), and every mutant switch fails (model/README.rst). Key and version checks with two or more walk places and 5-cycle results are left out. The models leave out the chained egress grant, the kept chained request, the reader's pair starts and start-cycle pushes, the walk's head read ahead, the writer's copies and records, the ordering engine's run record and the reader's walk at one descriptor a cycle, and the hold of four walk completions.
 - The top's stage global route has 344 gcell edges over the reduced capacity (L20; 29 on L19), and the slice's 3; the goal of none is not met. Detailed routing ends with 0 violations.
 - The top's hold buffers stand mostly at the ingress ports, for the cause of R23. The top's worst setup path (+35.6 ps, M16) runs from `eg3_tready` to `u_egress.fifo_count[3][2]`.
 - The slice's placement misses the project's own judge of -50 ps at ideal clocks: -86.3 ps on L19, on the reader's path from its job queue through the copy compare and the piece push to `halves_left`; the tree and repair close it (+37.1 ps, +42.6 ps final).
