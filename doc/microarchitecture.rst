@@ -491,7 +491,22 @@ Slice operation
    ahead when the new fragment (MF set) joins the run and the queued piece
    behind it starts where the run ends, clear of the fragment, or in its
    start cycle for a one-descriptor list whose head was read ahead: an
-   offset-0 fragment that ends where the only piece starts. The completion
+   offset-0 fragment that ends where the only piece starts. It also
+   completes in its start cycle from the run record (``rr_``): the pieces
+   that the last append above the count of a list with the gap clear (an
+   empty list, or the run from offset 0) put behind that run, while every
+   later command on its set is a walk whose fragment starts where the list
+   ends, becomes its tail and changes, splits or discards no older piece.
+   The list is then the run from offset 0 (none for an empty list) and a
+   run of pieces as written, each starting where the one before it ends. A
+   walk of a fragment with MF set that starts at the count and ends where a
+   closed run (last piece MF clear) starts, on a list other than a single
+   piece, that starts from idle with no result waiting and no completion
+   held, completes the datagram then (``run_complete``); any other command
+   on the set drops the record. Such a walk's only pool writes are the fragment and the link of
+   the piece before it: ``wc_open`` falls once an element after the
+   fragment is out and those writes are done (``run_written``), while the
+   walk goes on over the run. The completion
    ``wc_`` goes in the next cycle, before the result write. A walk that the
    new fragment or a split's second piece completes sends ``wc_`` in the
    cycle after its result write. ``wc_open`` is high from an early
@@ -559,13 +574,20 @@ Slice operation
    descriptors before the old tail, whose pieces then have length 0 but for
    the recorded pieces. A walk of a job that pushed recorded pieces pushes
    them again with nothing to send or free.
+   A walk reads the next descriptor in the cycle that the one before it
+   returns, from its link (``walk_next``), when the piece FIFO is empty, the
+   returned descriptor is not the job's old tail and the job pushed no old
+   tail early, so it reads one descriptor a cycle while the ordering
+   engine's sequencer leaves the port free; otherwise it reads one in two
+   cycles.
    The last piece of an in-order completion is fetched as soon as the job
    reaches it, and its descriptors are freed once its append has run. A
    walk's list is read once ``wc_open`` is low. A walk pair (the new
    fragment at the head, one older piece as written behind it, the list's
    tail) reads no descriptor: the head comes from the copy or from its
    first block and length, the piece from its block and length, and both
-   descriptors are freed once ``wc_open`` is low. A walk pair whose head is
+   descriptors are freed once ``wc_open`` is low. A walk pair or a walk's
+   completion whose head is
    the fragment that the copy is still taking starts on the copy when the
    walker and the data path are idle, and otherwise waits until they are
    idle or the copy is done. A copied word then enters the packer once the
@@ -781,10 +803,12 @@ is placed. A command in the same cycle as the hinted header counts.
 Walk hint (``u_ctx`` to ``u_reader``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``wh_valid`` is high in the update cycle of an offset-0 header, not
-refused, that finds its key; ``wh_port[1:0]`` is the entry's egress port.
-Such a header opens a walk (or appends to an empty list) and may complete
-its datagram; ``lh_valid`` does not rise for it, since its MF is set.
+``wh_valid`` is high in the update cycle of a header, not refused, that
+finds its key and is at offset 0, or has MF set and finds the gap set with
+its offset at or below the count; ``wh_port[1:0]`` is the entry's egress
+port. Such a header opens a walk (or, at offset 0, appends to an empty
+list) that joins the run from offset 0, and may complete its datagram;
+``lh_valid`` does not rise for it, since its MF is set.
 
 Head read ahead (``u_ctx`` to ``u_order``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -794,7 +818,10 @@ with ``pk_idx[7:0]``, its entry's head. ``u_order`` reads that descriptor
 then when its sequencer is idle, its command queue empty and no command
 arrives; nothing writes the pool before the walk's command arrives in the
 next cycle. A walk that starts from idle in that cycle with that head
-fills its fetch queue from the read at once (``peek_hit``).
+fills its fetch queue from the read at once (``peek_hit``) and, when the
+head is not the list's tail and the port is granted, reads the head's
+successor in that cycle from the link of the word read ahead
+(``peek_fetch``).
 
 Commands (``u_ctx`` to ``u_order``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -448,7 +448,12 @@ module kells_order (
     wire         peek_hit = peek_wait & (state == ST_IDLE) & queue_empty & oc_valid & (oc_type == CMD_WALK)
                             & ~park_ready & ~oc_empty & (oc_entry[105:98] == peek_idx);
     wire         start_fetch = start_walk & ~peek_hit;
-    wire         fetch_issue = (((state == ST_WALK) & (write_count == 2'd0) & fetch_req) | start_fetch) & seq_gnt;
+    // A walk whose head was read ahead reads the head's successor in its start
+    // cycle, from the link of the word read ahead, when the head is not the
+    // list's tail: the second piece reaches the fetch queue a cycle earlier.
+    wire         peek_fetch = peek_hit & (peek_idx != oc_entry[113:106]);
+    wire         fetch_issue = (((state == ST_WALK) & (write_count == 2'd0) & fetch_req) | start_fetch | peek_fetch)
+                               & seq_gnt;
     wire         exhausted = ~fetch_more & ~fetch_wait & (queue_count == 2'd0);
     wire         have_piece = (queue_count != 2'd0);
 
@@ -607,7 +612,51 @@ module kells_order (
                                 & (one_start == oc_end) & (pool_rdata[27:13] != 15'd0) & ~pool_rdata[55]
                                 & (pool_rdata[46:36] == 11'd0) & pool_rdata[56];
     wire         piece_complete = emit & emit_piece & inserted & counts & joins & ~element_mf & ~early_sent;
-    wire         early_complete = one_complete | ahead_complete | piece_complete;
+    // Run record: the pieces that the last append above the count of a list
+    // with the gap clear (an empty list, or the run from offset 0) put behind
+    // that run, while every later command on its set is a walk that places a
+    // fragment after the list's tail, starting where the list ends, and
+    // changes no older piece. The list is then the run from offset 0 to
+    // rr_base (8-byte units, none for an empty list) and a run of pieces as
+    // written from rr_start to rr_end, each starting where the one before it
+    // ends; rr_open is the last piece's MF. A walk of a fragment with MF set
+    // that starts at rr_base and ends where a closed run starts, on a list
+    // other than a single piece, from idle and with no result waiting,
+    // completes the datagram in its start cycle: the run from offset 0, the
+    // fragment and the run are every byte of it. Its only pool writes are the
+    // fragment and the link of the piece before it, so its list may be read
+    // once they are done (run_written).
+    reg          rr_valid;
+    reg          rr_pending;
+    reg  [7:0]   rr_set;
+    reg          rr_way;
+    reg  [7:0]   rr_head;
+    reg  [7:0]   rr_tail;
+    reg  [15:0]  rr_start;
+    reg  [15:0]  rr_end;
+    reg          rr_open;
+    reg  [11:0]  rr_base;
+    reg  [15:0]  rr_gap;
+    reg          run_walk;
+    wire [7:0]   next_set = next_command[CQ_SET +: 8];
+    wire         next_way = next_command[CQ_WAY];
+    wire [7:0]   next_tail = next_command[CQ_ENTRY + EF_TAIL +: 8];
+    wire [7:0]   next_desc = next_command[CQ_DESC +: 8];
+    wire [12:0]  next_offset = next_command[CQ_OFFSET +: 13];
+    wire         next_mf = next_command[CQ_MF];
+    wire         rr_list = rr_valid & (rr_set == next_set) & (rr_way == next_way)
+                           & (rr_head == next_head) & (rr_tail == next_tail);
+    wire [11:0]  next_count = next_command[CQ_ENTRY + EF_COUNT +: 12];
+    wire         next_gap = next_command[CQ_ENTRY + EF_GAP];
+    // the fragment fills the gap from rr_base to rr_start: rr_gap bytes; no
+    // completion is held, so none leaves the hold in this cycle
+    wire         hold_empty;
+    wire         run_complete = start_walk & ~or_valid & hold_empty & rr_list & ~rr_open
+                                & ~((rr_base == 12'd0) & (rr_head == rr_tail))
+                                & (next_offset == {1'b0, rr_base}) & next_mf
+                                & ({1'b0, next_command[CQ_LEN +: 15]} == rr_gap);
+    wire         rr_extend = rr_list & rr_open & ({next_offset, 3'd0} == rr_end);
+    wire         early_complete = one_complete | ahead_complete | piece_complete | run_complete;
     // The pair: the new fragment is the head, the piece the second and last
     // element, as written (no skip, its own chain), so the completion carries
     // the head's first block and the piece's block and length, and the reader
@@ -621,6 +670,11 @@ module kells_order (
     wire         walk_finish = (state == ST_WALK) & walk_done & ~fetch_wait
                                & ((write_count == 2'd0) | ((write_count == 2'd1) & write_pop));
     wire         result_write = ~rst & (state == ST_WALK) & eval & stop;
+    // a walk completed from the run record has written the fragment and the
+    // piece before it once an element after the fragment is out and the
+    // write queue is empty or pops its last entry
+    wire         run_written = run_walk & (state == ST_WALK) & inserted & ~last_was_frag & prev_valid
+                               & ((write_count == 2'd0) | ((write_count == 2'd1) & write_pop));
     // Stop ahead: the new fragment, MF set, at offset 0 and emitted as the new
     // head, with the list's last piece alone behind it in the fetch queue,
     // that piece holding data, MF set and starting where the fragment ends.
@@ -777,14 +831,14 @@ module kells_order (
             end
 
             if (start) begin
-                early_sent <= one_complete;
+                early_sent <= one_complete | run_complete;
             end else if (early_complete) begin
                 early_sent <= 1'b1;
             end
         end
 
         if (fetch_issue) begin
-            fetch_wait_idx <= start_fetch ? next_head : fetch_addr;
+            fetch_wait_idx <= start_fetch ? next_head : (peek_fetch ? pool_rdata[54:47] : fetch_addr);
         end
 
         // walk state
@@ -921,8 +975,8 @@ module kells_order (
                 end
             end
             default: begin
-                seq_req = start_fetch | peek_req;
-                seq_addr = peek_req ? pk_idx : next_head;
+                seq_req = start_fetch | peek_req | peek_fetch;
+                seq_addr = peek_req ? pk_idx : (peek_fetch ? pool_rdata[54:47] : next_head);
             end
         endcase
     end
@@ -934,6 +988,7 @@ module kells_order (
             or_valid <= 1'b0;
             wc_valid <= 1'b0;
             wc_open <= 1'b0;
+            run_walk <= 1'b0;
             ec_valid <= 1'b0;
             chase_wait <= 1'b0;
             append_step <= STEP_TAIL_READ;
@@ -945,8 +1000,11 @@ module kells_order (
             wc_valid <= wc_direct | hold_pop;
             if (early_complete) begin
                 wc_open <= 1'b1;
-            end else if (walk_finish) begin
+            end else if (walk_finish | run_written) begin
                 wc_open <= 1'b0;
+            end
+            if (start) begin
+                run_walk <= run_complete;
             end
             if (or_valid & or_ready) begin
                 or_valid <= 1'b0;
@@ -1030,6 +1088,49 @@ module kells_order (
         frag_end <= start ? next_end : frag_start + {1'b0, cur_len};
     end
 
+    // Run record (see run_complete). An append to an empty list starts it. A
+    // walk that may extend it is pending until it stops: it extends the run
+    // when the fragment became the tail and no older piece changed or split
+    // and nothing marked discard; anything else on the set drops the record.
+    always @(posedge clk) begin
+        if (rst) begin
+            rr_valid <= 1'b0;
+            rr_pending <= 1'b0;
+        end else if (start) begin
+            rr_pending <= 1'b0;
+            if ((next_type == CMD_APPEND) & ~next_gap & (next_offset > {1'b0, next_count})) begin
+                rr_valid <= 1'b1;
+                rr_set <= next_set;
+                rr_way <= next_way;
+                rr_head <= next_empty ? next_desc : next_head;
+                rr_tail <= next_desc;
+                rr_start <= {next_offset, 3'd0};
+                rr_end <= next_end;
+                rr_open <= next_mf;
+                rr_base <= next_count;
+                rr_gap <= {next_offset - {1'b0, next_count}, 3'd0};
+            end else if ((next_type == CMD_WALK) & rr_extend & ~run_complete) begin
+                rr_pending <= 1'b1;
+            end else if (rr_valid & (rr_set == next_set)) begin
+                rr_valid <= 1'b0;
+            end
+        end else if (rr_pending & (state == ST_WALK)) begin
+            if (tp_valid | (eval & (do_split | mark_discard)) | stop_ahead) begin
+                rr_pending <= 1'b0;
+                rr_valid <= 1'b0;
+            end else if (result_write) begin
+                rr_pending <= 1'b0;
+                if (result_tail == cur_desc) begin
+                    rr_tail <= cur_desc;
+                    rr_end <= frag_end;
+                    rr_open <= cur_mf;
+                end else begin
+                    rr_valid <= 1'b0;
+                end
+            end
+        end
+    end
+
     // The walk's result and the current command, each on a clock gate open in
     // the cycle that writes it
     wire         complete_write = ~rst & (early_complete | (result_write & ~early_sent));
@@ -1076,6 +1177,17 @@ module kells_order (
             // a held completion goes as a walk completion that reads its list
             {wc_head, wc_tail, wc_bytes, wc_port, wc_proto, wc_discard} <= hold_word[hold_head];
             wc_pair <= 1'b0;
+        end else if (run_complete) begin
+            wc_head <= (rr_base == 12'd0) ? next_desc : next_head;
+            wc_tail <= next_tail;
+            wc_bytes <= rr_end[14:0];
+            wc_port <= next_command[CQ_ENTRY + EF_PORT +: 2];
+            wc_proto <= next_command[CQ_ENTRY + EF_PROTO +: 8];
+            wc_discard <= next_command[CQ_ENTRY + EF_DISCARD];
+            wc_pair <= 1'b0;
+            wc_last <= next_tail;
+            wc_last_word <= 23'd0;
+            wc_head_blk <= next_command[CQ_BLK +: 8];
         end else if (one_complete) begin
             wc_head <= oc_desc;
             wc_tail <= peek_idx;
@@ -1095,7 +1207,7 @@ module kells_order (
             wc_last_word <= {piece[35:28], piece[27:13]};
             wc_head_blk <= cur_blk;
         end
-        if (one_complete | hold_pop) begin
+        if (one_complete | hold_pop | run_complete) begin
         end else if (early_complete) begin
             wc_tail <= cur_tail;
             wc_bytes <= ahead_complete ? ahead_end[14:0] : run_next[14:0];
@@ -1201,6 +1313,7 @@ module kells_order (
     reg  [2:0]   hold_count;
     reg          hold_copy;
     wire         hold_any = (hold_count != 3'd0) | hold_copy;
+    assign       hold_empty = ~hold_any;
     assign       wc_direct = wc_new & rq_space & ~hold_any;
     assign       hold_pop = ~rst & rq_space & (hold_count != 3'd0) & (state != ST_WALK) & ~peek_wait & ~or_valid;
     wire [1:0]   hold_tail = hold_head + hold_count[1:0];

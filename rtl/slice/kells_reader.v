@@ -492,12 +492,13 @@ module kells_reader (
     wire        job_ready    = ~queue_empty | cc_valid | wc_valid | bp_valid;
     wire        frame_room   = frame_count != 3'd4;
     wire        walk_free    = ((walk_state == W_IDLE) | ((walk_state == W_FINAL) & piece_room)) & ~free_owed;
-    // A walk pair whose head is the fragment that the copy is still taking
-    // starts on the copy when the walker and the data path are idle: each
-    // copied word enters the packer once the writer has written it, and a head
-    // longer than 64 bytes is fetched from its fifth word on, behind the writer.
-    // Otherwise it waits until they are idle or the copy is done.
-    wire        hit_fill     = (next_kind == KIND_WP) & ~next_discard & sn_filling
+    // A walk pair or a walk's completion whose head is the fragment that the
+    // copy is still taking starts on the copy when the walker and the data
+    // path are idle: each copied word enters the packer once the writer has
+    // written it, and a head longer than 64 bytes is fetched from its fifth
+    // word on, behind the writer. Otherwise it waits until they are idle or
+    // the copy is done.
+    wire        hit_fill     = ((next_kind == KIND_WP) | (next_kind == KIND_WC)) & ~next_discard & sn_filling
                                & (sn_desc == next_head);
     wire        copy_wait    = hit_fill & ~(path_idle & (walk_state == W_IDLE));
     wire        job_start    = walk_free & job_ready & (frame_room | next_discard) & ~copy_wait;
@@ -583,8 +584,13 @@ module kells_reader (
                               & ((next_kind == KIND_CC) ? next_prior_done : ((next_kind == KIND_WC) & ~wc_open));
     wire        start_early = start_three;
 
-    assign pr_req = ((walk_state == W_READ) & prior_reached & walk_written & piece_room) | start_read;
-    assign pr_idx = start_read ? (start_early ? next_tail : next_head) : job_cur;
+    // A walk reads the next descriptor in the cycle that the one before it
+    // returns, from its link, when the FIFO is empty, so that the next push has
+    // room; a job that pushed its old tail early reads one a cycle in two.
+    wire        walk_next = (walk_state == W_WAIT) & pr_rvalid & ~job_early & (job_cur != job_tail)
+                            & prior_reached & walk_written & (piece_count == 2'd0);
+    assign pr_req = ((walk_state == W_READ) & prior_reached & walk_written & piece_room) | start_read | walk_next;
+    assign pr_idx = start_read ? (start_early ? next_tail : next_head) : (walk_next ? pr_rdata[54:47] : job_cur);
 
     // descriptor fields
     wire [14:0] desc_len  = pr_rdata[27:13];
@@ -771,7 +777,7 @@ module kells_reader (
                             walk_state <= (job_kind == KIND_CC) ? W_LAST : W_FINAL;
                         end else begin
                             job_cur    <= desc_link;
-                            walk_state <= W_READ;
+                            walk_state <= (walk_next & pr_gnt) ? W_WAIT : W_READ;
                         end
                     end
                 end
