@@ -2,6 +2,11 @@
 # memory word starting at X: $(call bench_simulate,BENCH,RUN,LOG)
 bench_simulate = poppy sim -f tb/$(1).f --top $(1) --seed 1 +test=$(2) > $(3) 2>&1
 
+# The block bench's run in the four-state simulator with the quiet check of tb/kells_fra_tb.sv built
+# in (each fragment taken with every slice's writer, ordering engine and reader idle), from the
+# project's root: $(call quiet_simulate,RUN,LOG)
+quiet_simulate = poppy sim -f tb/kells_fra_tb.f -D KELLS_QUIET_CHECKS --top kells_fra_tb --seed 1 +test=$(1) > $(2) 2>&1
+
 # The same with the ring stations' read-word crossing check bound in (tb/kells_ring_check.sv), from
 # the root of a source tree: $(call ring_check_simulate,TREE,BENCH,RUN,LOG)
 ring_check_simulate = (cd $(1) && poppy sim -f tb/$(2).f tb/kells_ring_check.sv -D KELLS_RING_CHECKS --top $(2) --seed 1 \
