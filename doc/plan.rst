@@ -1180,9 +1180,59 @@ units:
 
 The RTL keeps these misses (DR-80 to DR-83, DR-85 to DR-87), some of
 them shorter.
+
+The block bench's ``latency_idle`` run sends the rows above of at most
+8 pieces with 100 idle cycles before the last fragment: one datagram at
+a time into each slice position in turn, ``egP_tready`` high, IHL 5,
+tunnels of 12, 16 and 36 bytes, each fragment but the last alone with 32
+idle cycles after it is taken, and the last fragment 100 idle cycles
+after the one before it is taken. ``make bench-misses`` builds it with
+the quiet check and judges every datagram against 18 cycles. Four-state
+simulator, commit 5bc2baf: all 1,512 fragments are taken with every
+slice idle, and each shape gives the same figure in every slice
+position. Each shape sends one datagram per tunnel with up to 192 bytes
+after its last cut point and one with 193 to 199 (one to three 64-byte
+blocks, and four). The figures are those of ``latency_multi`` at IHL 5, where the
+last fragment comes 32 idle cycles after the one before it, but for the
+28 cycles, which ``latency_multi`` does not reach (``latency`` reaches it
+in slice positions 1 and 2, sign-off bench, two-state):
+
+.. list-table:: Shapes of the ``latency_idle`` run
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Shape
+     - Cycles
+   * - seven pieces of 8 bytes in offset order from offset 0, then the
+       rest
+     - 27 (12- and 16-byte tunnels, a rest of 192 bytes or fewer), 28
+       (193 bytes or more), 33 (36-byte tunnel)
+   * - [0,a) with 64 inner bytes, [a+64,a+128), the MF-0 piece, then
+       [a,a+64)
+     - 25
+   * - the same with 8 inner bytes in the offset-0 piece
+     - 28
+   * - four pieces, the offset-0 piece last: [0,64) and two pieces of 64
+       bytes
+     - 21 (12- and 16-byte tunnels), 22 (36-byte tunnel)
+   * - four pieces, the offset-0 piece last: the offset-0 piece one byte
+       past the tunnel and two pieces of 8 bytes
+     - 29 (12- and 36-byte tunnels), 27 (16-byte tunnel)
+   * - offset-0 piece with 64 inner bytes, then three or four other
+       datagrams' offset-0 fragments into the same slice on the next port,
+       then the last fragment
+     - 18 (12- and 16-byte tunnels), 20 (36-byte tunnel)
+
+204 of its 252 datagrams are over 18 cycles. The shapes of 256 pieces
+are in ``latency_multi`` with the walk shapes' spacing, in every slice
+position, and are not repeated there.
+
 ``scripts/latency_shapes.py`` prints each shape's worst by slice
-position from either run's log, names the sweep's worst datagrams and
-lists the long-walk shape by piece count. ``make latency-walks`` generates
+position from the log of ``latency``, ``latency_multi`` or
+``latency_idle``, names the sweep's worst datagrams, lists the
+long-walk shape by piece count and the walk over every piece by
+completing piece, each by slice position, and in ``latency_idle``'s log
+reads the quiet check's line. ``make latency-walks`` generates
 the walk sweep's 96 runs into its build folder and runs each in both
 revisions with a quiet check built into the block bench: when an ingress
 port takes a frame's first beat, every slice's writer, ordering engine

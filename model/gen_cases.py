@@ -1521,6 +1521,170 @@ def fra_latency_multi(rng):
     return script
 
 
+# The latency_idle run: the shapes over 18 cycles of table "Legal shapes over 18 cycles"
+# (KELLS-FRA specification and plan, section "Latency budget") that latency_multi sends with
+# its last fragment 32 cycles after the one before it, sent here as the fault report on the
+# 18-cycle requirement gives them. One datagram at a time into each slice position in turn,
+# egP_tready high, IHL 5, tunnels of 12, 16 and 36 bytes. Each fragment but the last goes
+# alone on one port, with LATENCY_QUIET idle cycles after it is taken; the last fragment
+# (tagged) follows LATENCY_IDLE_BEFORE_LAST idle cycles after the one before it is taken.
+# The shapes of 256 pieces are in latency_multi as the report gives them (multi_long_walk,
+# multi_span_walk) and are not repeated here. make bench-misses builds the bench with the quiet
+# check for this run: every fragment must be taken with every slice's writer, ordering
+# engine and reader idle.
+LATENCY_IDLE_BEFORE_LAST = 100
+# Bytes of the datagram after the shape's cut points, [low, high): up to 192 bytes, three
+# 64-byte blocks, and 193 to 199, four. Each shape sends one datagram in each range per tunnel:
+# under 12- and 16-byte tunnels, seven 8-byte pieces and a last fragment of 193 bytes or more
+# take 28 cycles at IHL 5, and 27 with 192 or fewer (a probe of every length from 64 to 399
+# bytes in slice position 0, four-state simulator, not kept).
+LATENCY_IDLE_RESTS = ((64, 193), (193, 200))
+LATENCY_IDLE_SHAPES = (
+    "eight pieces: seven of 8 bytes in offset order from offset 0, then the rest",
+    "walk completion inside the list, offset-0 piece with 64 inner bytes",
+    "walk completion inside the list, offset-0 piece with 8 inner bytes",
+    "four pieces, the offset-0 piece last: [0,64) and two pieces of 64 bytes",
+    "four pieces, the offset-0 piece last: offset-0 piece one byte past the tunnel and two pieces of 8 bytes",
+    "offset-0 piece with 64 inner bytes, three or four other datagrams' offset-0 fragments on the next port, then the last fragment",
+)
+
+
+class IdleSender:
+    """Fragments of the latency_idle run, one at a time: LATENCY_QUIET idle cycles after
+    each fragment is taken, LATENCY_IDLE_BEFORE_LAST before the tagged last fragment.
+    Tags run from 1 to 15."""
+
+    def __init__(self, harness):
+        self.harness = harness
+        self.tag = 0
+
+    def send(self, port, frame, quiet=LATENCY_QUIET, tag=0):
+        self.harness.send(port, frame, tag=tag)
+        self.harness.script.idle(quiet)
+        self.harness.model.sync()
+
+    def send_datagram(self, port, datagram, pieces, order):
+        """The pieces in the given order of indices; the last of them completes the
+        datagram and is tagged, IHL 5."""
+        for index in order[:-1]:
+            quiet = LATENCY_IDLE_BEFORE_LAST if index == order[-2] else LATENCY_QUIET
+            self.send(port, datagram.frame(*pieces[index]), quiet=quiet)
+        self.tag = self.tag % 15 + 1
+        self.send(port, datagram.frame(*pieces[order[-1]]), tag=self.tag)
+
+    def datagram(self, kind, inner_bytes, slice_index):
+        protocol, head = tunnel_datagram(self.harness.rng, kind, 0)
+        data = head + inner_frame(self.harness.rng, inner_bytes)
+        return self.harness.keys.next(protocol, data, slice_index=slice_index)
+
+
+def idle_eight_pieces(sender, rng, slice_index, port):
+    """Seven pieces of 8 bytes in offset order from offset 0, then the rest, of each range
+    of LATENCY_IDLE_RESTS. The first stripped beat needs the fourth to seventh pieces."""
+    for kind in LATENCY_SPAN_KINDS:
+        header = tunnel_length(kind)
+        for rest in LATENCY_IDLE_RESTS:
+            datagram = sender.datagram(kind, 56 - header + rng.randrange(*rest), slice_index)
+            pieces = cut(datagram.data, [8] * 7)
+            sender.send_datagram(port, datagram, pieces, list(range(8)))
+
+
+def idle_walk_in_list(sender, rng, slice_index, port, inner):
+    """[0,a) with the tunnel and inner bytes (a rounded up to 8), [a+64,a+128), the MF-0
+    piece from a+128 (of each range of LATENCY_IDLE_RESTS), then [a,a+64), whose walk
+    completes the datagram inside the list."""
+    for kind in LATENCY_SPAN_KINDS:
+        header = tunnel_length(kind)
+        first = head_bytes(header, inner)
+        for rest in LATENCY_IDLE_RESTS:
+            datagram = sender.datagram(kind, first - header + 128 + rng.randrange(*rest), slice_index)
+            pieces = cut(datagram.data, [first, 64, 64])
+            sender.send_datagram(port, datagram, pieces, [0, 2, 3, 1])
+
+
+def idle_walk_in_list_long(sender, rng, slice_index, port):
+    """idle_walk_in_list with 64 inner bytes in the offset-0 piece."""
+    idle_walk_in_list(sender, rng, slice_index, port, 64)
+
+
+def idle_walk_in_list_short(sender, rng, slice_index, port):
+    """idle_walk_in_list with 8 inner bytes in the offset-0 piece."""
+    idle_walk_in_list(sender, rng, slice_index, port, 8)
+
+
+def idle_head_last(sender, rng, slice_index, port, first, middle):
+    """Four pieces: the offset-0 piece of first bytes and two pieces of middle bytes, the
+    three after the offset-0 piece in offset order (the MF-0 piece of each range of
+    LATENCY_IDLE_RESTS), then the offset-0 piece, whose walk completes the datagram."""
+    for kind in LATENCY_SPAN_KINDS:
+        header = tunnel_length(kind)
+        size = first(header)
+        for rest in LATENCY_IDLE_RESTS:
+            datagram = sender.datagram(kind, size - header + 2 * middle + rng.randrange(*rest), slice_index)
+            pieces = cut(datagram.data, [size, middle, middle])
+            sender.send_datagram(port, datagram, pieces, [1, 2, 3, 0])
+
+
+def idle_head_last_long(sender, rng, slice_index, port):
+    """idle_head_last with [0,64) and two pieces of 64 bytes."""
+    idle_head_last(sender, rng, slice_index, port, lambda header: 64, 64)
+
+
+def idle_head_last_short(sender, rng, slice_index, port):
+    """idle_head_last with the offset-0 piece one byte past the tunnel (rounded up to 8)
+    and two pieces of 8 bytes."""
+    idle_head_last(sender, rng, slice_index, port, lambda header: head_bytes(header, 1), 8)
+
+
+def idle_many_heads(sender, rng, slice_index, port):
+    """Datagram A's offset-0 fragment with 64 inner bytes (rounded up to 8), then the
+    offset-0 fragments of three or four other datagrams into the same slice on the next
+    port, which stay open, then A's last fragment (tagged, of each range of
+    LATENCY_IDLE_RESTS). A's head is in none of the writer's three copies. The others'
+    last fragments follow once A's frame has left, each alone."""
+    for kind in LATENCY_SPAN_KINDS:
+        header = tunnel_length(kind)
+        first = head_bytes(header, 64)
+        for count, rest in itertools.product((3, 4), LATENCY_IDLE_RESTS):
+            datagram = sender.datagram(kind, first - header + rng.randrange(*rest), slice_index)
+            pieces = cut(datagram.data, [first])
+            others = []
+            for _ in range(count):
+                other = sender.datagram("vxlan", 48 + rng.randrange(64, 200), slice_index)
+                others.append((other, cut(other.data, [64])))
+            sender.send(port, datagram.frame(*pieces[0]))
+            for number, (other, other_pieces) in enumerate(others):
+                quiet = LATENCY_IDLE_BEFORE_LAST if number + 1 == count else LATENCY_QUIET
+                sender.send((port + 1) % 4, other.frame(*other_pieces[0]), quiet=quiet)
+            sender.tag = sender.tag % 15 + 1
+            sender.send(port, datagram.frame(*pieces[1]), tag=sender.tag)
+            for other, other_pieces in others:
+                sender.send((port + 1) % 4, other.frame(*other_pieces[1]))
+
+
+LATENCY_IDLE_SENDERS = (idle_eight_pieces, idle_walk_in_list_long, idle_walk_in_list_short,
+                        idle_head_last_long, idle_head_last_short, idle_many_heads)
+
+
+def fra_latency_idle(rng):
+    """The shapes of LATENCY_IDLE_SHAPES, each into every slice position, one datagram at a
+    time: every fragment but the last alone with LATENCY_QUIET idle cycles after it, the
+    last LATENCY_IDLE_BEFORE_LAST idle cycles after the one before it, IHL 5. Every tagged
+    last fragment is judged against the limit, so the run fails while one datagram misses
+    it; it is kept out of the sign-off's bench lists and run by make bench-misses."""
+    assert len(LATENCY_IDLE_SHAPES) == len(LATENCY_IDLE_SENDERS)
+    harness = TopHarness(rng)
+    script = harness.script
+    harness.prologue()
+    script.latency_limit(LATENCY_LIMIT)
+    sender = IdleSender(harness)
+    for shape, send_shape in enumerate(LATENCY_IDLE_SENDERS):
+        for slice_index in range(km.SLICES):
+            script.mark(shape, slice_index)
+            send_shape(sender, rng, slice_index, slice_index % 4)
+    harness.finish()
+    return script
+
 # The walk sweep of make latency-walks, outside CI and the sign-off: completion by a walk
 # with 8-byte pieces at every arrival position of the completing piece. Its runs are
 # generated into the target's folder, not committed. Long runs: WALK_SWEEP_COUNT pieces,
@@ -5374,6 +5538,7 @@ FRA_RUNS = {
     "random": fra_random,
     "latency": fra_latency,
     "latency_multi": fra_latency_multi,
+    "latency_idle": fra_latency_idle,
     "orders": fra_orders,
     "tunnels": fra_tunnels,
     "exhaust": fra_exhaust,

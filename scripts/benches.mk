@@ -121,12 +121,15 @@ bench-netlist bench-mutant:
 
 # The runs that measure the last-fragment latency shapes (KELLS-FRA specification and plan,
 # section "Latency budget") and the slice's bypass rate of short frames: the block
-# bench's latency_multi and the slice bench's bypass_runt, in the four-state simulator, every
-# error listed. They are in no design description, so neither the sign-off nor CI runs them;
-# the block bench's workload run, which the sign-off runs, checks the same bypass rates at
-# the block's ports. The target prints each shape's
-# worst latency by slice position and each rate figure, and fails while either run fails; a run
-# that ends without a verdict line, or a shape with no latency line, fails too.
+# bench's latency_multi and latency_idle and the slice bench's bypass_runt, in the four-state
+# simulator, every error listed. latency_idle sends the shapes over 18 cycles with the last
+# fragment 100 idle cycles after the one before it, and is built with the quiet check, which
+# fails a fragment taken while a slice is busy. They are in no design description, so neither
+# the sign-off nor CI runs them; the block bench's workload run, which the sign-off runs,
+# checks the same bypass rates at the block's ports. The target prints each shape's
+# worst latency by slice position and each rate figure, and fails while any run fails; a run
+# that ends without a verdict line, a shape with no latency line, or a latency_idle log without
+# a quiet line that counts every fragment sent and none taken while a slice was busy, fails too.
 .PHONY: bench-misses
 
 BENCH_MISSES_OUT = $(BUILD)/checks/bench_misses
@@ -135,11 +138,16 @@ bench-misses:
 	@rm -rf $(BENCH_MISSES_OUT)
 	@mkdir -p $(BENCH_MISSES_OUT)
 	@failed=0; \
-	for item in kells_fra_tb:latency_multi kells_slice_tb:bypass_runt; do \
+	for item in kells_fra_tb:latency_multi kells_fra_tb:latency_idle kells_slice_tb:bypass_runt; do \
 	    bench=$${item%%:*}; run=$${item##*:}; \
 	    log=$(BENCH_MISSES_OUT)/$${bench}_$$run.log; \
-	    status=0; $(call bench_simulate,$$bench,$$run +error_limit=100000,$$log) || status=$$?; \
-	    if [ "$$run" = latency_multi ]; then \
+	    status=0; \
+	    if [ "$$run" = latency_idle ]; then \
+	        $(call quiet_simulate,$$run +error_limit=100000,$$log) || status=$$?; \
+	    else \
+	        $(call bench_simulate,$$bench,$$run +error_limit=100000,$$log) || status=$$?; \
+	    fi; \
+	    if [ "$$run" = latency_multi ] || [ "$$run" = latency_idle ]; then \
 	        python3 scripts/latency_shapes.py $$log || failed=$$((failed + 1)); \
 	    fi; \
 	    grep -h "^FIGURE" $$log | sed "s/^/bench-misses: $$bench $$run /"; \

@@ -196,7 +196,7 @@ edges and pass the same shapes at the minimum (`make metal-space-test`).
 runs the sign-off command on each level of both revisions and the project's own
 checks (outside CI; M12 took 250 min in one run, the base levels' runs and own checks about 130 min of it). `make release` took 166 min in M5.
 `make model` runs the Murphi models (outside CI).
-`make bench-misses` runs the block run `latency_multi` (every latency shape class and a random sweep of legal shapes, per slice position) and the slice's bypass-rate run of short frames, and fails while either fails (it fails on this commit's RTL, on the latency); `make latency-walks` generates the walk sweep (completion by a walk at every arrival position of 256 pieces under every tunnel kind, and 16 pieces with longer offset-0 pieces), runs it in both revisions with a check that every fragment is taken with every slice idle, and fails while a datagram is over 18 cycles (it fails on this commit's RTL, on the latency; 57 min at 5 runs side by side); `make step-check` checks that the slice's done counters step by one in both revisions, and `make reach-check` that listed runs reach the ordering engine's parked command, fill its completion hold and copy into it in the cycle of a pop (all outside CI).
+`make bench-misses` runs the block runs `latency_multi` (every latency shape class and a random sweep of legal shapes, per slice position) and `latency_idle` (the shapes over 18 cycles of at most 8 pieces, the last fragment 100 idle cycles after the one before it, with a check that every fragment is taken with every slice idle) and the slice's bypass-rate run of short frames, and fails while any of them fails (it fails on this commit's RTL, on the latency); `make latency-walks` generates the walk sweep (completion by a walk at every arrival position of 256 pieces under every tunnel kind, and 16 pieces with longer offset-0 pieces), runs it in both revisions with a check that every fragment is taken with every slice idle, and fails while a datagram is over 18 cycles (it fails on this commit's RTL, on the latency; 57 min at 5 runs side by side); `make step-check` checks that the slice's done counters step by one in both revisions, and `make reach-check` that listed runs reach the ordering engine's parked command, fill its completion hold and copy into it in the cycle of a pop (all outside CI).
 `make handoff` writes the hand-off views of both levels in both revisions from the built stages; after `make signoff` it adds only the views (*KELLS-FRA integration notes*, section "Hand-off views").
 `make release` runs `make signoff` with `--release` on each of its four sign-off runs, then `make handoff`, whose manifest then needs each covering run to have passed at release. A release run compares its figures with runs/signoff.csv; sign-off refuses `--record` with `--release`, so a change that moves the figures is recorded first by `make signoff SIGNOFF_RUN_FLAGS=--record`.
 
