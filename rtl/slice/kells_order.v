@@ -1090,8 +1090,10 @@ module kells_order (
 
     // Run record (see run_complete). An append to an empty list starts it. A
     // walk that may extend it is pending until it stops: it extends the run
-    // when the fragment became the tail and no older piece changed or split
-    // and nothing marked discard; anything else on the set drops the record.
+    // when the fragment became the tail and no older piece changed or split;
+    // anything else on the set drops the record. An overlapped piece is
+    // always a changed one (tp_valid), and a split without a spare descriptor
+    // drops it too, so the record needs no discard mark of its own.
     always @(posedge clk) begin
         if (rst) begin
             rr_valid <= 1'b0;
@@ -1115,7 +1117,7 @@ module kells_order (
                 rr_valid <= 1'b0;
             end
         end else if (rr_pending & (state == ST_WALK)) begin
-            if (tp_valid | (eval & (do_split | mark_discard)) | stop_ahead) begin
+            if (tp_valid | (eval & (do_split | no_split)) | stop_ahead) begin
                 rr_pending <= 1'b0;
                 rr_valid <= 1'b0;
             end else if (result_write) begin
@@ -1507,6 +1509,9 @@ module kells_order (
                 else $error("second eviction or drop waits for the writer while one is parked");
             assert (!(write_push & write_slot[1]))
                 else $error("walk write queue overflow");
+            // the run record's drop: every overlapped piece is emitted changed
+            assert (!(eval & emit_piece & piece_reaches & ~piece_after & ~piece_empty & ~tp_valid & ~no_split))
+                else $error("overlapped piece emitted unchanged");
             assert (!(oc_valid & ((|oc_entry[97:91]) | (|oc_entry[87:24]) | (|oc_entry[15:0]))))
                 else $error("command entry carries key or timestamp bits");
             assert (!(oc_valid & oc_len[15]))
