@@ -1442,6 +1442,7 @@ runs them in the four-state simulator.
        = 256) and 58 (n = 32): the run record completes it as the walk
        starts, but the list is read only once the walk has written the
        completing piece and the link before it, after passing the 254
-       pieces before it. ``make latency-walks`` has not run on commit
-       1fbf4d5
+       pieces before it. ``make latency-walks`` on commit 9cd8089 (the
+       RTL of 1941540): 15 to 282 cycles, 5,212 of 5,376 datagrams over
+       18, both revisions alike
      - open, not fixed: documented (commit 8126b53)

@@ -510,8 +510,8 @@ Known limits and listed misses
        once the walk has written (*KELLS-FRA specification and plan*,
        section "Latency budget"). Fragments sent closer queue behind
        their own datagram's walks (2,536 cycles for 256 pieces 32 cycles
-       apart, probe run). ``make latency-walks`` gave 291 at commits
-       4d7e6a7 and 236445b and has not run since
+       apart, probe run). ``make latency-walks`` gives 282 (commit
+       9cd8089, the RTL of 1941540)
      - ``latency`` and ``latency_multi`` at commit 1fbf4d5 (both
        revisions); M15, R56, R57
    * - SRAM macros

@@ -1083,12 +1083,13 @@ up to 264 cycles: one at a time, without contention, the first stripped
 beat leaves up to 282 cycles after the last fragment's header is accepted,
 for a datagram of 256 pieces of 8 bytes under a 36-byte tunnel completed
 by the last but one piece, whose walk passes the other 254 before it
-writes. The other shapes leave it up to 34 cycles after that header. Each
+writes. The shapes of up to 8 pieces leave it up to 34 cycles after
+that header, and the walk sweep's datagrams of 16 pieces up to 44. Each
 run measures the same figures in both revisions (``latency`` and
 ``latency_multi`` runs, four-state simulator, commit 1fbf4d5), and each
 listed shape the same in every slice position but where a row says
-otherwise. ``make latency-walks`` has not run on commit 1fbf4d5; its row
-keeps the figures of commits 4d7e6a7 and 236445b. Tunnels of 12, 16 and
+otherwise. ``make latency-walks`` on commit 9cd8089 (the RTL of 1941540)
+gives 15 to 282 cycles over its 5,376 datagrams in both revisions. Tunnels of 12, 16 and
 36 bytes, IHL 5 and 15, unless a row says otherwise; inner bytes of an offset-0 piece are rounded up to whole 8-byte
 units:
 
@@ -1168,15 +1169,16 @@ units:
        16, offset-0 pieces of 8, 16, 24 and 40 bytes, every tunnel kind,
        IHL 5 and 15, the others in offset order or in reverse; 5,376
        datagrams
-     - n = 256: 291 (36-byte tunnel), 289 (20 to 32 bytes), 285 (12 and
-       16 bytes), at arrival positions 1 to 251; 1 cycle less at
-       positions 0 and 252 to 254; 27 to 33 at position 255, which
-       completes in order. n = 16: 45 to 51; 2 cycles less for an
-       offset-0 piece of 16 bytes, 4 for 24 and 7 for 40. IHL and the
-       order of the other pieces change nothing
-     - the completing walk passes the other n - 1 pieces, one a cycle,
-       wherever the completing piece lies; a shorter offset-0 piece and
-       a longer tunnel leave more pieces to the walk from the head
+     - n = 256: 282 (36-byte tunnel), 281 (20 to 32 bytes), 279 (12 and
+       16 bytes) at arrival position 254; one cycle more for each
+       position from 29 to 35 at position 0; 25 to 28 at position 255,
+       which completes in order. n = 16: 15 to 44, the most with the
+       pieces in reverse order (make
+       latency-walks, commit 9cd8089, both revisions alike)
+     - the run record completes the datagram as the completing walk
+       starts, but the list is read only once that walk has written the
+       completing piece and the link before it, one descriptor a cycle
+       from the head
 
 The RTL keeps these misses (DR-80 to DR-83, DR-85 to DR-87), some of
 them shorter.
@@ -1188,14 +1190,11 @@ tunnels of 12, 16 and 36 bytes, each fragment but the last alone with 32
 idle cycles after it is taken, and the last fragment 100 idle cycles
 after the one before it is taken. ``make bench-misses`` builds it with
 the quiet check and judges every datagram against 18 cycles. Four-state
-simulator, commit 5bc2baf: all 1,512 fragments are taken with every
+simulator, commit 2f4501c: all 1,512 fragments are taken with every
 slice idle, and each shape gives the same figure in every slice
 position. Each shape sends one datagram per tunnel with up to 192 bytes
 after its last cut point and one with 193 to 199 (one to three 64-byte
-blocks, and four). The figures are those of ``latency_multi`` at IHL 5, where the
-last fragment comes 32 idle cycles after the one before it, but for the
-28 cycles, which ``latency_multi`` does not reach (``latency`` reaches it
-in slice positions 1 and 2, sign-off bench, two-state):
+blocks, and four):
 
 .. list-table:: Shapes of the ``latency_idle`` run
    :header-rows: 1
@@ -1205,25 +1204,24 @@ in slice positions 1 and 2, sign-off bench, two-state):
      - Cycles
    * - seven pieces of 8 bytes in offset order from offset 0, then the
        rest
-     - 27 (12- and 16-byte tunnels, a rest of 192 bytes or fewer), 28
-       (193 bytes or more), 33 (36-byte tunnel)
+     - 25 to 29
    * - [0,a) with 64 inner bytes, [a+64,a+128), the MF-0 piece, then
        [a,a+64)
-     - 25
+     - 18
    * - the same with 8 inner bytes in the offset-0 piece
-     - 28
+     - 24
    * - four pieces, the offset-0 piece last: [0,64) and two pieces of 64
        bytes
-     - 21 (12- and 16-byte tunnels), 22 (36-byte tunnel)
+     - 18
    * - four pieces, the offset-0 piece last: the offset-0 piece one byte
        past the tunnel and two pieces of 8 bytes
-     - 29 (12- and 36-byte tunnels), 27 (16-byte tunnel)
+     - 23 to 24
    * - offset-0 piece with 64 inner bytes, then three or four other
        datagrams' offset-0 fragments into the same slice on the next port,
        then the last fragment
-     - 18 (12- and 16-byte tunnels), 20 (36-byte tunnel)
+     - 18 to 20
 
-204 of its 252 datagrams are over 18 cycles. The shapes of 256 pieces
+132 of its 252 datagrams are over 18 cycles. The shapes of 256 pieces
 are in ``latency_multi`` with the walk shapes' spacing, in every slice
 position, and are not repeated there.
 
@@ -1261,12 +1259,13 @@ descriptors and one of its 256 blocks. No walk or queue limit binds
 first: a walk has no step limit (an RTL assertion flags a walk over 300
 steps), and one fragment at a time takes one of the 8 command queue
 entries and one of the four open walks. A walk over 255 other pieces
-leaves the first beat up to 291 cycles after the last fragment's header. The 18-cycle
-target can't hold for a datagram completed by a walk over more than a few
-successors in an ordering engine that walks its descriptor list. This RTL
-meets it in the walk-completion shape of ``latency_multi``, a walk over
-one successor (18 cycles), and misses it over three successors (four
-pieces, the offset-0 piece last, 21 to 29 cycles).
+leaves the first beat up to 282 cycles after the last fragment's header.
+The run record completes a datagram without the walk when the completing
+piece closes the gap from offset 0 to a run built in offset order, but the
+list is read only once the completing walk has written. This RTL meets 18
+cycles for a walk over one successor and for four pieces of 64 bytes whose
+offset-0 piece comes last, and misses it when the pieces behind the head
+are of 8 bytes (23 to 24 cycles).
 
 The block bench's ``latency_multi`` run sends the shapes below and those of
 table "Legal shapes over 18 cycles" into every slice position, one
@@ -1723,9 +1722,9 @@ these figures, each on a line ``FIGURE name value``.
        ``egP_tvalid`` is high with the frame's first beat; a line per
        datagram, a line per shape with its worst, and the figure line, the
        run's worst, at its end
-     - at most 18, worst over the run; not met: measured 15 to 291 over
-       2,440 datagrams, 314 over 18 (four-state simulator, commit
-       fe70d35); 291 over the 5,376 datagrams of the walk sweep
+     - at most 18, worst over the run; not met: measured 15 to 282 over
+       2,440 datagrams, 238 over 18 (commit 1941540); 282 over the 5,376
+       datagrams of the walk sweep
        (`Latency budget`_)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
