@@ -3945,6 +3945,38 @@ def slice_orders(rng):
     return script
 
 
+def run_record_completions(harness, rng):
+    """Run record: four pieces of 64 bytes, [64,128), [128,192) and [192,256) first in
+    offset order (an append to the empty list, then two walks that extend the run),
+    then the offset-0 piece, which the run record completes in its walk's start cycle.
+    The offset-0 piece is judged against the slice's budget (SLICE_LATENCY_LIMIT). A
+    record that the extending walks do not extend leaves the completion to the walk
+    over the three pieces."""
+    for index, kind in enumerate(("vxlan", "erspan3")):
+        protocol, data = sized_datagram(rng, kind, 256)
+        datagram = harness.keys.next(protocol, data, apart=False)
+        pieces = even_cut(data, 64)
+        for piece in pieces[1:]:
+            harness.send(index, datagram.frame(*piece))
+        harness.sync()
+        tag = 10 + index
+        harness.script.latency_bound(tag, SLICE_LATENCY_LIMIT)
+        harness.send(index, datagram.frame(*pieces[0]), tag=tag)
+        harness.sync()
+
+
+def slice_run_record(rng):
+    """The run record's completions against the slice's budget. Not in the design
+    description's bench runs: the offset-0 piece takes 13 cycles against the bound of 12
+    (a listed miss)."""
+    harness = SliceHarness(rng)
+    script = harness.script
+    harness.prologue()
+    run_record_completions(harness, rng)
+    harness.finish()
+    return script
+
+
 # Overlap layouts: (start, end) byte ranges in arrival order; the final piece ends the datagram
 OVERLAP_LAYOUTS = [
     # newer fragment overlapping the tail of an older one
@@ -5574,6 +5606,7 @@ SLICE_RUNS = {
     "hazards": slice_hazards,
     "orders": slice_orders,
     "overlap": slice_overlap,
+    "run_record": slice_run_record,
     "evict": slice_evict,
     "reset": slice_reset,
     "ring": slice_ring,
