@@ -532,7 +532,15 @@ Known limits and listed misses
        area) are judged only in sign-off's sampled windows
      - M16, R58
    * - surviving mutants without a test
-     - ``eco`` top 91 of M6's draw (``word_first`` inverted in the
+     - ``eco`` slice 104 of M17's draw (the run record's pending-walk
+       condition inverted): the record then loses its extensions, and a
+       datagram that the record would complete is completed by the walk
+       over its pieces instead, 2 cycles later; frames, bytes and counters
+       are the same. The slice run ``run_record`` shows it (15 cycles on
+       the mutant, 13 on the RTL, both revisions, made by hand), but the
+       RTL misses the slice's own budget of 12 cycles there too, so no run
+       in the design's bench separates them (``make bench-misses``).
+       ``eco`` top 91 of M6's draw (``word_first`` inverted in the
        reader's ``word_hi``): it changes only a piece whose chain skip is
        odd, and in ``eco`` only a discarded datagram has one; read, not
        proved. M6's other survivors (slice and ``eco`` slice 94; top 90,

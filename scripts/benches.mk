@@ -124,7 +124,9 @@ bench-netlist bench-mutant:
 # bench's latency_multi and latency_idle and the slice bench's bypass_runt, in the four-state
 # simulator, every error listed. latency_idle sends the shapes over 18 cycles with the last
 # fragment 100 idle cycles after the one before it, and is built with the quiet check, which
-# fails a fragment taken while a slice is busy. They are in no design description, so neither
+# fails a fragment taken while a slice is busy. The slice bench's run_record sends a run of three
+# 64-byte pieces in offset order from offset 64 and then the offset-0 piece, judged against the
+# slice's own latency budget. They are in no design description, so neither
 # the sign-off nor CI runs them; the block bench's workload run, which the sign-off runs,
 # checks the same bypass rates at the block's ports. The target prints each shape's
 # worst latency by slice position and each rate figure, and fails while any run fails; a run
@@ -138,7 +140,7 @@ bench-misses:
 	@rm -rf $(BENCH_MISSES_OUT)
 	@mkdir -p $(BENCH_MISSES_OUT)
 	@failed=0; \
-	for item in kells_fra_tb:latency_multi kells_fra_tb:latency_idle kells_slice_tb:bypass_runt; do \
+	for item in kells_fra_tb:latency_multi kells_fra_tb:latency_idle kells_slice_tb:bypass_runt kells_slice_tb:run_record; do \
 	    bench=$${item%%:*}; run=$${item##*:}; \
 	    log=$(BENCH_MISSES_OUT)/$${bench}_$$run.log; \
 	    status=0; \
