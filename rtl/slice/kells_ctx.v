@@ -890,8 +890,8 @@ module kells_ctx (
     wire [5:0]   slot_grants = {clearing, w_valid, hdr_issue, evict_now, or_write, sv_take};
     wire [127:0] u_view0 = {u_entry0[127:89], u_valid0 & u_entry0[88], u_entry0[87:0]};
     wire [127:0] u_view1 = {u_entry1[127:89], u_valid1 & u_entry1[88], u_entry1[87:0]};
-    // a result still offered in the update cycle is written in this cycle or
-    // the next, after the shadow's view; the header saw it forwarded
+    // a result still offered in the update cycle is not yet in the shadow's
+    // view; the header saw it forwarded
     wire         u_result = or_valid & (or_set == u_set);
     wire [7:0]   u_expect0 = (u_result & ~or_way) ? signature(or_merged) : shadow0[u_set];
     wire [7:0]   u_expect1 = (u_result & or_way) ? signature(or_merged) : shadow1[u_set];
@@ -948,7 +948,10 @@ module kells_ctx (
         if (expired1) begin
             shadow1[c_set] <= 8'd0;
         end
-        if (or_write) begin
+        // A header that updates the result's set and way in the result's write
+        // cycle holds the result (forwarded) and writes its entry back a cycle
+        // later, so the table ends with the header's entry.
+        if (or_write & ~(u_valid & u_write & (u_set == or_set) & (u_way == or_way))) begin
             if (or_way) begin
                 shadow1[or_set] <= signature(or_merged);
             end else begin
