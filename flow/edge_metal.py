@@ -7,6 +7,10 @@
 # only them keeps its spacing from the outline, not from these landings. Each piece of metal
 # outside the outline, on every metal layer, is added to the OBS section here, so that the parent
 # keeps its spacing from the metal that is there.
+# The parent's router kept a wire's end 14 nm from such an obstruction on M3, where the minimum
+# spacing is 18 nm (make metal-space on the top's GDS). Each rectangle is grown by MARGIN_UM on
+# every side and kept within the outline's x range, where no metal lies beyond the outline, so
+# that the same 14 nm from the obstruction is 20 nm from the metal.
 # GDS layer numbers are the kit's (its KLayout layer properties).
 import re
 import sys
@@ -57,6 +61,9 @@ def to_dbu(value):
     return int(round(value / dbu))
 
 
+MARGIN_UM = 0.006
+
+
 outline = pya.Region(pya.Box(0, 0, to_dbu(size[0]), to_dbu(size[1])))
 
 outside = {}
@@ -70,7 +77,9 @@ for name, (gds_layer, datatype) in KIT_LAYERS.items():
         for piece in polygon.decompose_trapezoids(pya.Polygon.TD_htrapezoids):
             box = piece.bbox()
             if box.width() > 0 and box.height() > 0:
-                found.append(box)
+                grown = box.enlarged(to_dbu(MARGIN_UM), to_dbu(MARGIN_UM))
+                found.append(pya.Box(max(grown.left, 0), grown.bottom,
+                                     min(grown.right, to_dbu(size[0])), grown.top))
     if found:
         outside[name] = found
 

@@ -250,8 +250,9 @@ $(ECO_TOP)/handoff/kells_fra.pwr.v: $(TOP_OUT)/handoff/kells_fra.pwr.v
 # the rest on the south edge on M7, and its supply as one bump port on M9 for each of the 14 bump
 # sites of each net
 # The slice's edge rails and the supply via landings on them reach 23 nm past its south and
-# north edges (M5 landings; M1 and M2 rails 9 nm), read from its routed GDS
-SLICE_LEF_RULES := --edge 'N:*:M5' --supply-layer M6 --rail-overhang 0.023
+# north edges (M5 landings; M1 and M2 rails 9 nm), read from its routed GDS; the abstract's
+# obstructions of that metal carry a margin of 6 nm more (flow/edge_metal.py)
+SLICE_LEF_RULES := --edge 'N:*:M5' --supply-layer M6 --rail-overhang 0.029
 TOP_LEF_RULES := --edge 'W:ig*:M4,M6' --edge 'E:eg*:M4,M6' --edge 'S:*:M7' --bumps VDD:14 --bumps VSS:14
 
 handoff_commit = $(shell git rev-parse --short=12 HEAD)$(shell git diff --quiet HEAD || echo +modified)
