@@ -902,6 +902,12 @@ set) are high in the walk's stop or stop-ahead cycle, the cycle before a
 result that completes no datagram is offered; ``u_ctx`` may issue a header
 of that set then or while the result is offered (step 4).
 
+An eviction write may take the cycle after such a header's read; the result
+is then written in the header's update cycle, and the header's write-back a
+cycle later leaves the header's entry in the table. The slice bench's
+``forward_evict`` run reaches this order, and ``make ctx-check`` fails it
+when fewer than 4 headers read the set after it.
+
 Completions (to ``u_reader``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

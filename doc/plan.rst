@@ -1530,6 +1530,12 @@ the walk's result is offered or in the cycle before, if that result
 completes no datagram (DR-2, DR-63). The compare stage forwards that result, which is
 written in one of the next two cycles, before the header's write-back. No
 other write needs forwarding.
+The slice bench's ``forward_evict`` run delays such a result by an eviction
+write into the update cycle of a header of its set and way, then reads the
+set with the next header: 9 such headers in the four-state simulator
+(``make ctx-check``) and 8 in Verilator (the sign-off's extra bench's files
+and define, built by hand outside the sign-off), against a bar of 4, on the
+RTL of commit cf3499e.
 
 A slot may go when its set is not pending and no older slot holds its set.
 The oldest slot that may go is issued. A header with MF set may pass an

@@ -20,6 +20,7 @@ OP_RALIGN = 0x22
 OP_RPHASE = 0x23
 OP_STRICT = 0x24
 OP_RCOVER = 0x25
+OP_CCOVER = 0x26
 OP_RST_ON = 0x30
 OP_READY = 0x31
 OP_RCLK = 0x32
@@ -163,6 +164,12 @@ class Script:
         """The ring check, where the bench builds it, must see at least count read words
         loaded by the ring side with a core reset between the acknowledge and the load."""
         self.command(OP_RCOVER, count)
+
+    def ctx_cover(self, count):
+        """The context order check, where the bench builds it, must see at least count
+        headers read a set after a walk result write that an eviction write delayed into
+        the update cycle of a header of that set and way."""
+        self.command(OP_CCOVER, count)
 
     def ring_read(self, station, address, value, **extra):
         self.ring(station, address, value, **extra)
@@ -5601,6 +5608,121 @@ def slice_block_limits(rng):
     return harness.script
 
 
+
+# slice_forward_evict: the context pipeline's order of a walk result that an eviction write
+# delays into the update cycle of a header of its set that took it forwarded (KELLS-FRA
+# specification and plan, section "Context-port schedule"). The parameters were chosen with
+# the context order check built in (make ctx-check): three traffic sets with one datagram open
+# in each give the most such headers over the seeds tried.
+FORWARD_SETS = (252, 253, 254)      # traffic sets, swept after every orphan set
+FORWARD_ORPHAN_SETS = range(0, 240, 4)
+FORWARD_PIECES = (3, 12)            # pieces of a traffic datagram, least and most
+FORWARD_PER_SET = 1                 # traffic datagrams open in a set at a time
+FORWARD_SWAP = 0.5                  # share of neighbour pairs sent in reverse order
+FORWARD_ROUNDS = 3                  # orphan bursts, each with traffic through its sweep
+# Traffic beats of a round: each beat takes a cycle at least, so the traffic lasts past the
+# latest eviction of the round's orphans, (timeout + 2) ticks and 64 cycles after the last
+# of them (KELLS-FRA interface, section "Timeout"), 12,352 cycles at a timeout of 1 tick.
+FORWARD_BEATS = 13000
+# Headers that must read a set after a delayed result write (the context order check). The
+# run gives 9 (make ctx-check, RTL of commit cf3499e); the bar leaves room for a shift of the
+# walks' or the sweep's timing.
+FORWARD_COVER = 4
+
+
+def forward_datagram(rng, keys, pieces_range):
+    """A datagram of pieces of 8 to 64 bytes (the offset-0 piece 24 to 64) and the order
+    of its pieces: offset order in which some pairs of neighbours are swapped. The second
+    piece of a pair opens a walk, since its context holds a gap; the walk's result clears
+    the gap, and the piece after the pair, which waits for that result, appends."""
+    count = rng.randrange(pieces_range[0], pieces_range[1] + 1)
+    sizes = [8 * rng.randrange(3, 9)] + [8 * rng.randrange(1, 9) for _ in range(count - 1)]
+    protocol, data = sized_datagram(rng, "vxlan", sum(sizes))
+    datagram = keys.next(protocol, data, apart=False)
+    pieces = cut(datagram.data, sizes[:-1])
+    order = []
+    index = 0
+    while index < count:
+        if index + 1 < count and rng.random() < FORWARD_SWAP:
+            order += [index + 1, index]
+            index += 2
+        else:
+            order.append(index)
+            index += 1
+    return datagram, pieces, order
+
+
+def forward_orphans(harness, rng, sets):
+    """One fragment of a new datagram in each set, offset 0, MF set, 64 payload bytes (one
+    block): the scanner evicts each two or three ticks later, at a timeout of one tick.
+    Returns their keys by set."""
+    keys = {}
+    for set_index in sets:
+        datagram = slice_datagram(rng, harness.keys, length_range=(100, 200))
+        harness.send(0, datagram.frame(*cut(datagram.data, [64])[0]), set_index=set_index)
+        keys[set_index] = datagram.key
+    return keys
+
+
+def forward_traffic(harness, rng, sets, beats, pieces_range, per_set):
+    """per_set datagrams open in each set at a time, their pieces interleaved over the sets
+    at random; new datagrams start until the pieces sent hold the given number of beats."""
+    open_lists = {set_index: [] for set_index in sets}
+    sent = 0
+    while True:
+        for set_index in sets:
+            while len(open_lists[set_index]) < per_set and sent < beats:
+                open_lists[set_index].append(list(forward_datagram(rng, harness.keys, pieces_range)) + [0])
+        active = [(set_index, item) for set_index in sets for item in open_lists[set_index]]
+        if not active:
+            break
+        set_index, item = rng.choice(active)
+        datagram, pieces, order, position = item
+        frame = datagram.frame(*pieces[order[position]])
+        harness.send(rng.randrange(4), frame, set_index=set_index, ordered=False)
+        sent += len(km.beats(frame))
+        item[3] = position + 1
+        if item[3] == len(order):
+            open_lists[set_index].remove(item)
+
+
+def forward_evict_case(harness, rng, orphan_sets=FORWARD_ORPHAN_SETS, pieces_range=FORWARD_PIECES,
+                       rounds=FORWARD_ROUNDS, beats=FORWARD_BEATS, sets=FORWARD_SETS, per_set=FORWARD_PER_SET):
+    """Rounds of orphan fragments, then traffic that lasts past their eviction, at a tick
+    period of 4,096 cycles and a timeout of one tick, egress ready in half of the cycles."""
+    script = harness.script
+    script.wait(SERVE_AFTER_RESET)
+    harness.configure_timeout(1)
+    script.ready(0xF, RANDOM_READY)
+    for _ in range(rounds):
+        orphans = forward_orphans(harness, rng, orphan_sets)
+        forward_traffic(harness, rng, sets, beats, pieces_range, per_set)
+        harness.sync()
+        # the scanner has evicted every orphan during the traffic; the traffic's datagrams
+        # are all complete
+        for set_index, key in orphans.items():
+            harness.model.expire_key(key, set_index)
+        harness.counters(full=False)
+    script.ready(0xF, READY)
+
+
+def slice_forward_evict(rng):
+    """Walk results that an eviction write delays into the update cycle of a header of their
+    set that took them forwarded, then another header of that set, which reads the
+    header's entry (KELLS-FRA specification and plan, section "Context-port schedule").
+    Each of three rounds sends one orphan fragment to each of 60 sets, which the scanner
+    evicts two or three ticks later, then 13,000 beats of datagrams in three other sets,
+    one open in each, with neighbour pieces swapped: walks that clear a gap, and the
+    appends that wait for their results, meet the sweep's eviction writes. The context
+    order check, where the bench builds it, must count FORWARD_COVER such headers."""
+    harness = SliceHarness(rng)
+    harness.prologue()
+    forward_evict_case(harness, rng)
+    harness.script.ctx_cover(FORWARD_COVER)
+    harness.finish()
+    return harness.script
+
+
 SLICE_RUNS = {
     "throughput": slice_throughput,
     "hazards": slice_hazards,
@@ -5616,6 +5738,7 @@ SLICE_RUNS = {
     "reader_hold": slice_reader_hold,
     "block_limits": slice_block_limits,
     "bypass_runt": slice_bypass_runt,
+    "forward_evict": slice_forward_evict,
 }
 
 

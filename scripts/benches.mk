@@ -334,3 +334,40 @@ reach-check: eco-src
 	done; \
 	echo "reach-check: $$failed of $$runs runs failed"; \
 	test $$failed -eq 0
+
+# Order check of the context pipeline (tb/kells_ctx_check.sv) in the four-state simulator, in both
+# revisions: a walk result that an eviction write delays into the update cycle of a header of its
+# set that took it forwarded, then the next header of that set, whose stale-entry check compares
+# the header's entry with the shadow (KELLS-FRA microarchitecture, section "Result write"). The
+# run's case file sets the least count of such headers (OP_CCOVER), which the bench judges.
+# A run passes on BENCH PASS with the simulator's exit 0 (an RTL assertion's $error makes it 1)
+# and one order line that counts at least one such header; a line that is missing, repeated or
+# not of its form fails the run.
+.PHONY: ctx-check
+
+CTX_CHECK_RUNS := kells_slice_tb:forward_evict
+
+ctx-check: eco-src
+	@rm -rf $(BUILD)/checks/ctx_check
+	@mkdir -p $(BUILD)/checks/ctx_check
+	@failed=0; runs=0; \
+	for tree in base:. eco:$(ECO_SRC); do \
+	    revision=$${tree%%:*}; root=$${tree##*:}; \
+	    for item in $(CTX_CHECK_RUNS); do \
+	        bench=$${item%%:*}; run=$${item##*:}; runs=$$((runs + 1)); \
+	        log=$(CURDIR)/$(BUILD)/checks/ctx_check/$${revision}_$${bench}_$$run.log; \
+	        status=0; $(call ctx_check_simulate,$$root,$$bench,$$run,$$log) || status=$$?; \
+	        line=$$(grep -h "^bench [A-Za-z0-9_]*: context order check: " $$log | sed 's/.*context order check: //'); \
+	        reads=$$(echo "$$line" | sed -n 's/^[0-9][0-9]* result writes delayed by an eviction write into a header.s update of their set and way, \([0-9][0-9]*\) headers of those sets read after them$$/\1/p'); \
+	        if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
+	           && [ "$$(grep -c "^bench [A-Za-z0-9_]*: context order check: " $$log)" -eq 1 ] && [ -n "$$reads" ] && [ $$reads -gt 0 ]; then \
+	            echo "ctx-check: $$revision $$bench $$run PASS: $$line"; \
+	        else \
+	            failed=$$((failed + 1)); \
+	            echo "ctx-check: $$revision $$bench $$run FAIL (simulator exit $$status): $${line:-no order line}, see $$log"; \
+	            grep -h "ERROR" $$log | head -4; \
+	        fi; \
+	    done; \
+	done; \
+	echo "ctx-check: $$failed of $$runs runs failed"; \
+	test $$failed -eq 0

@@ -13,6 +13,7 @@ localparam [7:0] OP_RALIGN = 8'h22;
 localparam [7:0] OP_RPHASE = 8'h23;
 localparam [7:0] OP_STRICT = 8'h24;
 localparam [7:0] OP_RCOVER = 8'h25;
+localparam [7:0] OP_CCOVER = 8'h26;
 localparam [7:0] OP_RST_ON = 8'h30;
 localparam [7:0] OP_READY  = 8'h31;
 localparam [7:0] OP_RCLK   = 8'h32;
@@ -189,6 +190,9 @@ reg [1:0] ready_mode [0:3];
 // Read words of the ring stations' crossing that the run must see loaded with a reset
 // between the acknowledge and the load (OP_RCOVER); judged where the ring check is built.
 integer ring_cover_min;
+// Headers that the run must see read a set after a walk result that an eviction write delayed into
+// the update cycle of a header of that set (OP_CCOVER); judged where the context order check is built.
+integer ctx_cover_min;
 reg [31:0] lfsr;
 
 // $finish ends the run at the end of the time step: hold the caller until then
@@ -279,6 +283,7 @@ task automatic init_common();
     ring_frames_kept_unserved = 0;
     ring_strict = 1'b0;
     ring_cover_min = 0;
+    ctx_cover_min = 0;
     ring_send_slot = -1;
     ring_shift_ns = 0.0;
     ring_serve_from_ns = 0.0;
@@ -1113,6 +1118,22 @@ task automatic final_checks();
                  test_name, ring_cover_min);
     end
 `endif
+`ifdef KELLS_CTX_CHECKS
+    $display("bench %s: context order check: %0d result writes delayed by an eviction write into a header's update of their set and way, %0d headers of those sets read after them",
+             test_name, kells_ctx_pkg::delayed, kells_ctx_pkg::read);
+    if (kells_ctx_pkg::errors != 0) begin
+        report_error($sformatf("context order check: %0d unknown values (lines above)", kells_ctx_pkg::errors));
+    end
+    if (kells_ctx_pkg::read < ctx_cover_min) begin
+        report_error($sformatf("context order check: %0d headers read a set after a delayed result write, fewer than %0d",
+                               kells_ctx_pkg::read, ctx_cover_min));
+    end
+`else
+    if (ctx_cover_min > 0) begin
+        $display("bench %s: context order check not built in this bench: the %0d headers read after a delayed result write are not judged here",
+                 test_name, ctx_cover_min);
+    end
+`endif
 `ifdef KELLS_STEP_CHECKS
     $display("bench %s: step check: %0d steps of wr_done_seq and oc_done_idx", test_name, kells_step_pkg::steps);
     if (kells_step_pkg::steps == 0) begin
@@ -1205,6 +1226,9 @@ task automatic run_script();
             end
             OP_RCOVER: begin
                 ring_cover_min = int'(arg);
+            end
+            OP_CCOVER: begin
+                ctx_cover_min = int'(arg);
             end
             OP_RST_ON: begin
                 bench_reset_on(arg);

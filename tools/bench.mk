@@ -22,6 +22,11 @@ step_check_simulate = (cd $(1) && poppy sim -f tb/$(2).f tb/kells_step_check.sv 
 reach_check_simulate = (cd $(1) && poppy sim -f tb/$(2).f tb/kells_reach_check.sv -D KELLS_REACH_CHECKS --top $(2) --seed 1 \
 	+test=$(3)) > $(4) 2>&1
 
+# The same with the context pipeline's order check bound in (tb/kells_ctx_check.sv), from the root
+# of a source tree: $(call ctx_check_simulate,TREE,BENCH,RUN,LOG)
+ctx_check_simulate = (cd $(1) && poppy sim -f tb/$(2).f tb/kells_ctx_check.sv -D KELLS_CTX_CHECKS --top $(2) --seed 1 \
+	+test=$(3)) > $(4) 2>&1
+
 # Gate-level bench runs: zero-delay cell models from the kit's Liberty (as the scan flush makes
 # them, tools/scan.mk) and one run in the four-state simulator, every register and memory word
 # starting at X, specify blocks off. A run ends after BENCH_TIME_LIMIT seconds.

@@ -132,7 +132,8 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 - Cell count: 406,390 cells as placed (L20) against about 225,000 at N = 6, the smallest allowed count (DR-29, see Slice count).
 - SRAM macros: 42 at six slices, against the requirements' 56 at eight.
 - The RTL reads an undriven bit, the diagonal of the context unit's same-set matrix (DR-33); the equivalence proof takes open values of the RTL as don't care.
-- `make bench-netlist`, `make bench-mutant`, `make bench-misses`, `make latency-walks`, `make step-check`, `make reach-check` and `make model` are in no CI or sign-off step.
+- `make bench-netlist`, `make bench-mutant`, `make bench-misses`, `make latency-walks`, `make step-check`, `make reach-check`, `make ctx-check` and `make model` are in no CI or sign-off step.
+- The slice's design bench holds the sign-off's limit of 12 runs. The slice run `forward_evict` (a walk result delayed by an eviction write into the update cycle of a header of its set, then the next header of that set) stands as an extra bench in both slice sign-off configurations, so the sign-off's bench check, the gate-level runs and `make bench-netlist` do not run it. The sign-off's mutant and coverage checks take extra benches on the RTL; no sign-off has run with this one yet. `make ctx-check` runs it in both revisions.
 - The top's design bench runs take 222 s in the sign-off's simulator (M16), over its advice of 40 s.
 - The pipeline model covers 2 sets; 3 sets did not finish (R17, R26).
 - Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in M16), and the kit's deck that it runs drops every M1 to M3 spacing gap at an edge of 36 nm or less. `make metal-space` stands in for the minimum spacing over the whole die at every edge (0 gaps on L20, M16); the deck's other rules are judged in the sampled windows alone.
@@ -196,7 +197,7 @@ edges and pass the same shapes at the minimum (`make metal-space-test`).
 runs the sign-off command on each level of both revisions and the project's own
 checks (outside CI; M12 took 250 min in one run, the base levels' runs and own checks about 130 min of it). `make release` took 166 min in M5.
 `make model` runs the Murphi models (outside CI).
-`make bench-misses` runs the block runs `latency_multi` (every latency shape class and a random sweep of legal shapes, per slice position) and `latency_idle` (the shapes over 18 cycles of at most 8 pieces, the last fragment 100 idle cycles after the one before it, with a check that every fragment is taken with every slice idle) and the slice's bypass-rate run of short frames, and fails while any of them fails (it fails on this commit's RTL, on the latency); `make latency-walks` generates the walk sweep (completion by a walk at every arrival position of 256 pieces under every tunnel kind, and 16 pieces with longer offset-0 pieces), runs it in both revisions with a check that every fragment is taken with every slice idle, and fails while a datagram is over 18 cycles (it fails on this commit's RTL, on the latency; 57 min at 5 runs side by side); `make step-check` checks that the slice's done counters step by one in both revisions, and `make reach-check` that listed runs reach the ordering engine's parked command, fill its completion hold and copy into it in the cycle of a pop (all outside CI).
+`make bench-misses` runs the block runs `latency_multi` (every latency shape class and a random sweep of legal shapes, per slice position) and `latency_idle` (the shapes over 18 cycles of at most 8 pieces, the last fragment 100 idle cycles after the one before it, with a check that every fragment is taken with every slice idle) and the slice's bypass-rate run of short frames, and fails while any of them fails (it fails on this commit's RTL, on the latency); `make latency-walks` generates the walk sweep (completion by a walk at every arrival position of 256 pieces under every tunnel kind, and 16 pieces with longer offset-0 pieces), runs it in both revisions with a check that every fragment is taken with every slice idle, and fails while a datagram is over 18 cycles (it fails on this commit's RTL, on the latency; 57 min at 5 runs side by side); `make step-check` checks that the slice's done counters step by one in both revisions, `make reach-check` that listed runs reach the ordering engine's parked command, fill its completion hold and copy into it in the cycle of a pop, and `make ctx-check` that the slice run `forward_evict` reaches a walk result delayed by an eviction write into a header's update of its set and way, then the next header of that set, in both revisions (all outside CI).
 `make handoff` writes the hand-off views of both levels in both revisions from the built stages; after `make signoff` it adds only the views (*KELLS-FRA integration notes*, section "Hand-off views").
 `make release` runs `make signoff` with `--release` on each of its four sign-off runs, then `make handoff`, whose manifest then needs each covering run to have passed at release. A release run compares its figures with runs/signoff.csv; sign-off refuses `--record` with `--release`, so a change that moves the figures is recorded first by `make signoff SIGNOFF_RUN_FLAGS=--record`.
 
