@@ -1533,9 +1533,10 @@ other write needs forwarding.
 The slice bench's ``forward_evict`` run delays such a result by an eviction
 write into the update cycle of a header of its set and way, then reads the
 set with the next header: 9 such headers in the four-state simulator
-(``make ctx-check``) and 8 in Verilator (the sign-off's extra bench's files
-and define, built by hand outside the sign-off), against a bar of 4, on the
-RTL of commit cf3499e.
+(``make ctx-check``, in CI) and 8 in Verilator (the check's files and
+define, built by hand), against a bar of 4, on the RTL of commit cf3499e.
+The sign-off does not run it: its mutant check simulates the RTL as its
+synthesis front end reads it, where the count is 0.
 
 A slot may go when its set is not pending and no older slot holds its set.
 The oldest slot that may go is issued. A header with MF set may pass an

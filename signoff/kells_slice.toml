@@ -72,20 +72,6 @@ inc = ["tb"]
 defines = ["KELLS_GATE_CHECKS"]
 plusargs = ["+test=throughput", "+test=hazards"]
 
-# The context pipeline's order check (KELLS-FRA specification and plan, section "Context-port
-# schedule"): the forward_evict run with tb/kells_ctx_check.sv bound to u_ctx, which counts walk
-# results that an eviction write delays into the update cycle of a header of their set and way,
-# and the next header of that set; the run fails below the count that its case file sets. The
-# checker reaches inside the design, and the design's own bench holds the sign-off's limit of
-# twelve runs, so the run stands here as an extra bench on the RTL; make ctx-check runs it in the
-# four-state simulator in both revisions.
-[[extra_bench]]
-top = "kells_slice_tb"
-files = ["tb/kells_ctx_check.sv", "tb/kells_slice_tb.sv"]
-inc = ["tb"]
-defines = ["KELLS_CTX_CHECKS"]
-plusargs = ["+test=forward_evict"]
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]

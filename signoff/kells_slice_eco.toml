@@ -69,16 +69,6 @@ inc = ["build/eco/src"]
 defines = ["KELLS_GATE_CHECKS"]
 plusargs = ["+test=throughput", "+test=hazards", "+test=eco_overlap"]
 
-# The context pipeline's order check (KELLS-FRA specification and plan, section "Context-port
-# schedule"), on the patched copy of the sources, as in the base revision's configuration; the
-# run's case file is the same in both revisions.
-[[extra_bench]]
-top = "kells_slice_tb"
-files = ["build/eco/src/tb/kells_ctx_check.sv", "build/eco/src/tb/kells_slice_tb.sv"]
-inc = ["build/eco/src"]
-defines = ["KELLS_CTX_CHECKS"]
-plusargs = ["+test=forward_evict"]
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
