@@ -633,8 +633,10 @@ with the release bars on each of its four runs, then ``make handoff``.
        touching pin's port or as obstructions, supply pins on its M6
        straps (with the rails' and straps' ends on M1, M2 and M5 at its
        edges); the metal outside its outline (the edge rails' outer
-       halves and the supply via landings on them, up to 23 nm past the
-       north and south edges, M1 to M5) stands as obstructions
+       halves and the supply via landings on them, which reach up to
+       23 nm past the north and south edges, M1 to M5) stands as
+       obstructions, each grown by 6 nm on every side within the
+       outline's x range, so up to 29 nm past those edges
    * - timing
      - ``DESIGN_ss.lib``, ``DESIGN_tt.lib``, ``DESIGN_ff.lib``
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C; each written in a

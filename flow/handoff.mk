@@ -245,7 +245,7 @@ $(ECO_TOP)/handoff/kells_fra.pwr.v: $(TOP_OUT)/handoff/kells_fra.pwr.v
 	@mkdir -p $(@D)
 	@cp $< $@
 
-# Pin sides and layers of the abstracts (doc/integration.rst): the slice's on its north edge on M5 with
+# Pin sides and layers of the abstracts (KELLS-FRA integration notes, "Hand-off views"): the slice's on its north edge on M5 with
 # its supply on its M6 straps; the top's ingress on the west and egress on the east edge on M4 and M6,
 # the rest on the south edge on M7, and its supply as one bump port on M9 for each of the 14 bump
 # sites of each net

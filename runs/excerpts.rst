@@ -563,6 +563,63 @@ answer (exit 2; log line in *Tool log excerpts*, section "M5"). The end of
     handoff manifest: signoff/kells_slice.toml: build/signoff/kells_slice/report.json: PASS, release
     handoff manifest: signoff/kells_slice_eco.toml: build/signoff/kells_slice_eco/report.json: PASS, release
 
+M17: the four sign-off runs and the own checks on L21 (commits 2f4501c and 5eb6e9e)
+-------------------------------------------------------------------------------------
+
+Verdicts::
+
+    SIGNOFF PASS kells_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kells_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN kells_fra (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+    kells_fra_eco: no verdict (the run was stopped before its end)
+
+Worst paths::
+
+    kells_slice     setup/func/SS 0.054905 ns (at least 0), d_data[21] to in_data[21]$_DFF_P_/D
+    kells_slice     hold/func/FF 0.007007 ns (at least 0), scan_in[1] to u_ring.hold_wdata[1]$_DFFE_PP_/SI
+    kells_slice_eco setup/func/SS 0.041461 ns (at least 0), u_ctx.oc_offset[0]$_DFF_P_/QN to u_order.wc_discard$_DFF_P_/D
+    kells_fra       setup/func/SS 0.03228 ns (at least 0), eg3_tready to u_egress.fifo_count[3][2]$_DFF_P_/D
+    kells_fra       hold/func/FF 0.013886 ns (at least 0), u_parser2.skid[60]$_DFFE_PP_/QN to u_parser2.stage[1][17]$_DFFE_PP_/SI
+
+Goals, IR drop and mutants::
+
+    kells_fra goals bench_max_last_fragment_latency_cycles fail 282 (at most 18)
+    kells_slice drop/VDD 0.32557 % (at most 3), 2.28 mV at in_data[64]$_DFF_P_ (143.775, 149.85)
+    kells_fra   drop/VDD 1.6369 % (at most 3), 11.5 mV at clkbuf_2_0__f__11436_ (8.586, 162.81)
+    kells_slice_eco mutants control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    104,control,survived,,"kells_order.v:1124: 'rr_pending & (state == ST_WALK)' inverted ..., in the logic of u_order.rr_open"
+
+ECO stage and frozen check of the slice::
+
+    eco-changes: 2 points differ
+    eco: cells added 97, cells moved 0, registers added 0
+    placement 0 changes, clock_tree 0 changes, ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
+
+Slice placement, func mode, SS, ideal clocks (the flow's ``3_place``
+report)::
+
+    flow: 3_place ss setup WNS -45.0 ps TNS -386.1 ps, hold WNS 13.3 ps TNS 0.0 ps
+    Startpoint: u_order.read_ptr[1]$_DFFE_PP_   Endpoint: u_order.run_end[1]$_DFFE_PP_   -45.0 slack (VIOLATED)
+
+Flat timing (``make flat-timing``)::
+
+    flat: SS PASS func: insertion 460.2 ps (limit 595), skew 32.6 ps (limit 100), setup +30.3 ps, hold +26.5 ps
+    flat: FF PASS func: insertion 302.1 ps (limit 595), skew 23.5 ps (limit 100), setup +213.1 ps, hold +8.5 ps
+    top flops' mean late arrival minus the slices' mean: +3.1 ps
+
+Own checks::
+
+    idle_power: PASS idle power 13.84 % of full load
+    vt-share: PASS SLVT 31,000 of 392,195 cells = 7.90 %, limit 35 %
+    utilization: PASS final 54.85 %, target 52 % +- 3 points
+    metal-space: PASS, 0 gaps under the minimum spacing on 9 layers
+    scan_flush: PASS both levels
+    FOURSTATE PASS: no unknown control output after reset
+
+Global route: 438 entries in the top's congestion report (L20 344, L19
+29) and 1 in the slice's; detailed routing ended with 0 violations at
+both levels.
+
 M16: the four sign-off runs and the own checks on L20 (commit dfa06e1)
 -----------------------------------------------------------------------
 

@@ -3,7 +3,7 @@ kells_fra,bench_bypass_beats_per_cycle,4
 kells_fra,bench_idle_end_ns,6173.5
 kells_fra,bench_idle_start_ns,4173.5
 kells_fra,bench_ingress_beats_per_cycle,4
-kells_fra,bench_last_fragment_latency_cycles,291
+kells_fra,bench_last_fragment_latency_cycles,282
 kells_fra,bench_load_end_ns,3370.5
 kells_fra,bench_load_start_ns,970.5
 kells_fra,bench_other_port_beats_per_cycle,3
@@ -13,24 +13,24 @@ kells_fra,bench_runt_gre_beats_per_cycle,0.75
 kells_fra,bench_runt_vxlan_beats_per_cycle,1
 kells_fra,bench_two_beat_bypass_beats_per_cycle,1
 kells_fra,bench_two_beat_gre_beats_per_cycle,1
-kells_fra,cell_area_um2,9262.7
+kells_fra,cell_area_um2,9294.25
 kells_fra,core_area_um2,256225
 kells_fra,die_area_um2,256225
 kells_fra,excepted_endpoints,256
 kells_fra,exceptions,14
-kells_fra,hold_slack_ns,0.013473
+kells_fra,hold_slack_ns,0.013886
 kells_fra,max_delays_ns,1
 kells_fra,period_ns,1
-kells_fra,power_mw,203.993
-kells_fra,setup_slack_ns,0.035557
-kells_fra,synth_cells,38978
+kells_fra,power_mw,204.892
+kells_fra,setup_slack_ns,0.03228
+kells_fra,synth_cells,38600
 kells_fra,timed_endpoints,46608
-kells_fra,wire_length_um,1.58485e+06
+kells_fra,wire_length_um,1.64789e+06
 kells_fra_eco,bench_bypass_beats_per_cycle,4
 kells_fra_eco,bench_idle_end_ns,6173.5
 kells_fra_eco,bench_idle_start_ns,4173.5
 kells_fra_eco,bench_ingress_beats_per_cycle,4
-kells_fra_eco,bench_last_fragment_latency_cycles,291
+kells_fra_eco,bench_last_fragment_latency_cycles,282
 kells_fra_eco,bench_load_end_ns,3370.5
 kells_fra_eco,bench_load_start_ns,970.5
 kells_fra_eco,bench_other_port_beats_per_cycle,3
@@ -40,52 +40,51 @@ kells_fra_eco,bench_runt_gre_beats_per_cycle,0.75
 kells_fra_eco,bench_runt_vxlan_beats_per_cycle,1
 kells_fra_eco,bench_two_beat_bypass_beats_per_cycle,1
 kells_fra_eco,bench_two_beat_gre_beats_per_cycle,1
-kells_fra_eco,cell_area_um2,9262.7
+kells_fra_eco,cell_area_um2,9182.62
 kells_fra_eco,core_area_um2,256225
 kells_fra_eco,die_area_um2,256225
 kells_fra_eco,excepted_endpoints,256
 kells_fra_eco,exceptions,14
-kells_fra_eco,hold_slack_ns,0.013473
+kells_fra_eco,hold_slack_ns,0.013612
 kells_fra_eco,max_delays_ns,1
 kells_fra_eco,period_ns,1
-kells_fra_eco,power_mw,204.129
-kells_fra_eco,setup_slack_ns,0.035557
-kells_fra_eco,synth_cells,38978
+kells_fra_eco,setup_slack_ns,0.046879
+kells_fra_eco,synth_cells,38600
 kells_fra_eco,timed_endpoints,46608
-kells_fra_eco,wire_length_um,1.58485e+06
+kells_fra_eco,wire_length_um,1.65361e+06
 kells_slice,bench_last_fragment_latency_cycles,12
-kells_slice,bench_load_end_ns,9781.5
+kells_slice,bench_load_end_ns,9929.5
 kells_slice,bench_slice_beats_per_cycle,1
 kells_slice,bench_slice_bypass_beats_per_cycle,1
-kells_slice,bench_slice_swapped_beats_per_cycle,1
-kells_slice,cell_area_um2,9468.59
+kells_slice,bench_slice_swapped_beats_per_cycle,0.958
+kells_slice,cell_area_um2,9445.84
 kells_slice,core_area_um2,34104.6
 kells_slice,die_area_um2,34104.6
 kells_slice,excepted_endpoints,320
 kells_slice,exceptions,14
-kells_slice,hold_slack_ns,0.011553
+kells_slice,hold_slack_ns,0.007007
 kells_slice,max_delays_ns,1
 kells_slice,period_ns,1
-kells_slice,power_mw,26.2714
-kells_slice,setup_slack_ns,0.046688
-kells_slice,synth_cells,44629
-kells_slice,timed_endpoints,61070
-kells_slice,wire_length_um,482416
+kells_slice,power_mw,26.3039
+kells_slice,setup_slack_ns,0.054905
+kells_slice,synth_cells,44685
+kells_slice,timed_endpoints,61458
+kells_slice,wire_length_um,454315
 kells_slice_eco,bench_last_fragment_latency_cycles,12
-kells_slice_eco,bench_load_end_ns,9781.5
+kells_slice_eco,bench_load_end_ns,9929.5
 kells_slice_eco,bench_slice_beats_per_cycle,1
 kells_slice_eco,bench_slice_bypass_beats_per_cycle,1
-kells_slice_eco,bench_slice_swapped_beats_per_cycle,1
-kells_slice_eco,cell_area_um2,9477.51
+kells_slice_eco,bench_slice_swapped_beats_per_cycle,0.958
+kells_slice_eco,cell_area_um2,9456.02
 kells_slice_eco,core_area_um2,34104.6
 kells_slice_eco,die_area_um2,34104.6
 kells_slice_eco,excepted_endpoints,320
 kells_slice_eco,exceptions,14
-kells_slice_eco,hold_slack_ns,0.011553
+kells_slice_eco,hold_slack_ns,0.007
 kells_slice_eco,max_delays_ns,1
 kells_slice_eco,period_ns,1
-kells_slice_eco,power_mw,26.2941
-kells_slice_eco,setup_slack_ns,0.032747
-kells_slice_eco,synth_cells,44461
-kells_slice_eco,timed_endpoints,61070
-kells_slice_eco,wire_length_um,485227
+kells_slice_eco,power_mw,26.3208
+kells_slice_eco,setup_slack_ns,0.041461
+kells_slice_eco,synth_cells,44804
+kells_slice_eco,timed_endpoints,61458
+kells_slice_eco,wire_length_um,456732
