@@ -922,7 +922,7 @@ def fra_latency(rng):
     # its index in LATENCY_MULTI_SHAPES and judged against the limit where the budget
     # covers it
     sender = LatencySender(harness, tags=7, sweep=LATENCY_SWEEP_RUN, long_walks=long_walk_counts("latency"),
-                           span_walks=span_walk_counts("latency"))
+                           span_walks=span_walk_counts("latency"), span_run="latency")
     for send_shape in LATENCY_RUN_SENDERS:
         shape = LATENCY_MULTI_SENDERS.index(send_shape)
         bound = 0 if send_shape in LATENCY_OUTSIDE_BUDGET else LATENCY_LIMIT
@@ -959,7 +959,8 @@ LATENCY_MULTI_SHAPES = (
     "two pieces, the MF-0 piece first, then an offset-0 piece with 64 or 200 inner bytes",
     "random sweep: 2 to 8 pieces, random cuts and order, 0 to 4 other heads",
     "completion by a walk over many contiguous successors: 8 to 256 pieces of 8 bytes, offset-0 piece last",
-    "completion by a walk over every piece, 36-byte tunnel, 8-byte pieces, completed by [8,16), [0,8) or the last but one piece",
+    "completion by a walk over every piece, 36-byte tunnel, 8-byte pieces, completed by [8,16), [0,8) or the last but one piece"
+    " (in latency_multi also by [8,16) after the others in reverse order from [0,8))",
 )
 # IHL of the last fragment: 32, 36 and 40 option bytes make IHL 13, 14 and 15
 LATENCY_WIDE_OPTIONS = {13: bytes([0x01] * 32), 14: bytes([0x01] * 36), 15: bytes([0x01] * 40)}
@@ -969,7 +970,8 @@ class LatencySender:
     """Fragments of the latency runs, one at a time, each drained before the next. Tags
     run from 1 to the last tag given."""
 
-    def __init__(self, harness, tags=15, sweep=LATENCY_SWEEP_MULTI, long_walks=None, span_walks=None):
+    def __init__(self, harness, tags=15, sweep=LATENCY_SWEEP_MULTI, long_walks=None, span_walks=None,
+                 span_run="latency_multi"):
         self.harness = harness
         self.tags = tags
         self.tag = 0
@@ -981,6 +983,8 @@ class LatencySender:
         # walk over every piece under a 36-byte tunnel: piece counts by slice position,
         # latency_multi's unless given
         self.span_walks = span_walks or span_walk_counts("latency_multi")
+        # the run whose span-walk completions are sent (span_walk_completions)
+        self.span_run = span_run
 
     def next_tag(self):
         self.tag = self.tag % self.tags + 1
@@ -1440,11 +1444,32 @@ def span_walk_counts(run):
     return long_walk_counts("latency")
 
 
+def span_walk_completions(run, count):
+    """(completing piece, order of the others) of the span-walk datagrams of count pieces,
+    in the order sent: [8,16), [0,8) and the last but one piece, the others in offset
+    order; in latency_multi then [8,16) once more, the others in reverse offset order after
+    the offset-0 piece, whose walk passes every piece and completes the datagram at the MF-0
+    piece, the bound of the last-fragment latency (KELLS-FRA specification and plan,
+    section "Latency budget"). The latency run, which the sign-off runs, keeps its three."""
+    sends = [(1, "offset"), (0, "offset"), (count - 2, "offset")]
+    if run == "latency_multi":
+        sends.append((1, "head_reverse"))
+    return sends
+
+
+# Arrival orders of the pieces before the completing one (send_walk_pieces): in offset
+# order, in reverse offset order, or the offset-0 piece first and then the others in reverse
+# offset order or in random order (the run's generator). Out of offset order no run record
+# completes the datagram, and the completing walk passes every piece of its list
+# (KELLS-FRA specification and plan, section "Latency budget").
+WALK_ORDERS = ("offset", "reverse", "head_reverse", "head_random")
+
+
 def send_walk_pieces(sender, slice_index, port, kind, count, head, completing, order="offset",
                      last_ihl=5):
     """One datagram of count pieces under kind's tunnel: the offset-0 piece of head bytes,
     every other piece of 8 bytes. Every piece but the completing one (its index in offset
-    order) goes first, in offset order or in reverse, alone, each followed by LATENCY_QUIET
+    order) goes first, in the order of WALK_ORDERS, alone, each followed by LATENCY_QUIET
     cycles and LONG_WALK_QUIET_STEP more per older piece, so the slice has finished with
     it before the next; then the completing piece (tagged, IHL last_ihl), followed by
     LATENCY_QUIET and LONG_WALK_LAST_STEP cycles per piece, so its frame leaves before the
@@ -1454,9 +1479,16 @@ def send_walk_pieces(sender, slice_index, port, kind, count, head, completing, o
     _, datagram = sender.datagram(kind, head - header + 8 * (count - 1), slice_index)
     pieces = cut(datagram.data, [head] + [8] * (count - 2))
     assert len(pieces) == count and len(pieces[-1][1]) == 8
+    assert order in WALK_ORDERS and not (order.startswith("head_") and completing == 0)
     others = [index for index in range(count) if index != completing]
-    if order == "reverse":
+    if order in ("reverse", "head_reverse"):
         others.reverse()
+    elif order == "head_random":
+        harness.rng.shuffle(others)
+    if order.startswith("head_"):
+        # the offset-0 piece first, the others in the order above
+        others.remove(0)
+        others.insert(0, 0)
     for older, index in enumerate(others):
         harness.send(port, datagram.frame(*pieces[index]))
         harness.script.idle(LATENCY_QUIET + LONG_WALK_QUIET_STEP * older)
@@ -1468,13 +1500,14 @@ def send_walk_pieces(sender, slice_index, port, kind, count, head, completing, o
 
 
 def multi_span_walk(sender, rng, slice_index, port):
-    """For each piece count of sender.span_walks in the slice position, three datagrams of
-    SPAN_WALK_KIND with 8-byte pieces (send_walk_pieces), completed by [8,16), by [0,8),
-    and by the last but one piece: arrival positions 1, 0 and n - 2 in offset order. Each
-    completing piece's walk passes every other piece of its datagram."""
+    """For each piece count of sender.span_walks in the slice position, the datagrams of
+    span_walk_completions of SPAN_WALK_KIND with 8-byte pieces (send_walk_pieces): completed
+    by [8,16), by [0,8) and by the last but one piece, arrival positions 1, 0 and n - 2 in
+    offset order, and in latency_multi by [8,16) after the others in reverse order from the
+    offset-0 piece. Each completing piece's walk passes every other piece of its datagram."""
     for count in sender.span_walks[slice_index]:
-        for completing in (1, 0, count - 2):
-            send_walk_pieces(sender, slice_index, port, SPAN_WALK_KIND, count, 8, completing)
+        for completing, order in span_walk_completions(sender.span_run, count):
+            send_walk_pieces(sender, slice_index, port, SPAN_WALK_KIND, count, 8, completing, order)
 
 
 LATENCY_MULTI_SENDERS = (multi_short_middle, multi_long_middle, multi_interleaved_head,
@@ -1699,11 +1732,19 @@ def fra_latency_idle(rng):
 # too, WALK_SWEEP_PART arrival positions a run (each datagram takes about 41,000 cycles,
 # and the bench stops at 2,000,000). Short runs: WALK_SWEEP_SHORT_COUNT pieces, every
 # tunnel kind, IHL 5 and 15, offset-0 pieces of WALK_SWEEP_HEADS bytes, the other pieces
-# in offset order or in reverse.
+# in offset order or in reverse. Out-of-order runs: WALK_SWEEP_COUNT pieces, the offset-0
+# piece of 8 bytes, every tunnel kind at IHL 5 and SPAN_WALK_KIND at IHL 15 too, each
+# (order, completing piece) of WALK_SWEEP_SHUFFLED: the others in reverse offset order, or
+# the offset-0 piece first and then the others in reverse or in random order, so that no
+# run record completes the datagram and the completing walk passes every piece of its list;
+# the completing piece first in offset order, in the middle, among the last three.
 WALK_SWEEP_COUNT = 256
 WALK_SWEEP_PART = 32
 WALK_SWEEP_SHORT_COUNT = 16
 WALK_SWEEP_HEADS = (8, 16, 24, 40)
+WALK_SWEEP_SHUFFLED = (("reverse", 0), ("head_reverse", 1), ("head_reverse", 2), ("head_reverse", 128),
+                       ("head_reverse", 253), ("head_reverse", 254), ("head_reverse", 255),
+                       ("head_random", 1), ("head_random", 128), ("head_random", 253))
 # one line per datagram of a sweep run in the order sent, written beside its cases
 WALK_SWEEP_NOTES = []
 
@@ -1740,6 +1781,10 @@ def walk_sweep_runs():
                          for completing in range(part * WALK_SWEEP_PART, (part + 1) * WALK_SWEEP_PART)]
                 runs["walks_{}_ihl{}_{}".format(kind, ihl, part)] = \
                     lambda rng, items=items: walk_sweep_datagrams(rng, items)
+            items = [(slice_index, kind, ihl, WALK_SWEEP_COUNT, 8, completing, order)
+                     for order, completing in WALK_SWEEP_SHUFFLED]
+            runs["walks_shuffled_{}_ihl{}".format(kind, ihl)] = \
+                lambda rng, items=items: walk_sweep_datagrams(rng, items)
     for head in WALK_SWEEP_HEADS:
         for order in ("offset", "reverse"):
             items = []

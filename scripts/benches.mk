@@ -167,7 +167,9 @@ bench-misses:
 # The walk sweep of the last-fragment latency (KELLS-FRA specification and plan, section
 # "Latency budget"): completion by a walk with 8-byte pieces at every arrival position of the
 # completing piece, 256 pieces under every tunnel kind and 16 pieces with offset-0 pieces of 8
-# to 40 bytes (model/gen_cases.py, walk_sweep_runs). The generator writes the runs into the
+# to 40 bytes, and 256 pieces with the others out of offset order (in reverse, or the offset-0
+# piece first and then the rest in reverse or in random order), whose completing walk passes
+# every piece (model/gen_cases.py, walk_sweep_runs). The generator writes the runs into the
 # target's folder; they are not committed. Each runs in the four-state simulator in both
 # revisions (the ECO revision from make eco-src's tree) with the quiet check built in (each
 # fragment taken with every slice's writer, ordering engine and reader idle),

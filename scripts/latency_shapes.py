@@ -2,8 +2,8 @@
 # Worst last-fragment latency per shape and slice position, from a log of the block bench's
 # latency, latency_multi or latency_idle run; the worst datagrams of the random sweep are named
 # from the generator's notes. The long-walk shape's datagrams are listed by piece count, with
-# the latency's rise per successor, and the span-walk shape's by piece count and completing
-# piece, each with its figure by slice position. Exit 1 when a datagram is over the limit, a
+# the latency's rise per successor, and the span-walk shape's by piece count, completing
+# piece and order of the others, each with its figure by slice position. Exit 1 when a datagram is over the limit, a
 # shape or slice position has no latency line, a slice position's long-walk or span-walk
 # datagrams are not all measured, or the log can't be read. A latency_idle log must also hold
 # one quiet line (the bench built with the quiet check) that counts every fragment of the
@@ -195,15 +195,16 @@ def main():
         print("latency-shapes: {} long walk: {:.2f} cycles per successor from {} to {} pieces".format(
             run, (high - low) / (walk_sizes[-1] - walk_sizes[0]), walk_sizes[0], walk_sizes[-1]))
 
-    # the span-walk shape by piece count and completing piece: the generator sends, for each
-    # count of a slice position, one datagram completed by [8,16), one by [0,8) and one by the
-    # last but one piece, in that order (multi_span_walk)
+    # the span-walk shape by piece count, completing piece and order of the others: the
+    # generator sends, for each count of a slice position, the datagrams of
+    # span_walk_completions in their order (multi_span_walk)
     span_shape = gen_cases.LATENCY_MULTI_SENDERS.index(gen_cases.multi_span_walk)
     span_counts = gen_cases.span_walk_counts(run)
     by_completing = {}
     for index in range(km.SLICES):
         measured = measured_all.get((span_shape, index), [])
-        sent = [(count, completing) for count in span_counts[index] for completing in (1, 0, count - 2)]
+        sent = [(count, completing, order) for count in span_counts[index]
+                for completing, order in gen_cases.span_walk_completions(run, count)]
         if len(measured) != len(sent):
             print("latency-shapes: {} span walk slice {}: {} latency lines against {} datagrams sent".format(
                 run, index, len(measured), len(sent)))
@@ -211,12 +212,12 @@ def main():
             continue
         for item, latency in zip(sent, measured):
             by_completing.setdefault(item, {})[index] = latency
-    for count, completing in sorted(by_completing):
-        latencies = list(by_completing[(count, completing)].values())
-        print("latency-shapes: {} span walk, {} pieces, completed by piece {} ([{},{})): by slice {}; "
-              "{} to {} cycles, {} over {}".format(
-                  run, count, completing, 8 * completing, 8 * completing + 8,
-                  by_slice(by_completing[(count, completing)]), min(latencies), max(latencies),
+    for count, completing, order in sorted(by_completing):
+        latencies = list(by_completing[(count, completing, order)].values())
+        print("latency-shapes: {} span walk, {} pieces, completed by piece {} ([{},{})), others in {} order: "
+              "by slice {}; {} to {} cycles, {} over {}".format(
+                  run, count, completing, 8 * completing, 8 * completing + 8, order,
+                  by_slice(by_completing[(count, completing, order)]), min(latencies), max(latencies),
                   sum(int(latency > args.limit) for latency in latencies), args.limit))
 
     # (latency, slice, place in the sweep's slice position) of every sweep datagram
