@@ -1745,6 +1745,15 @@ WALK_SWEEP_HEADS = (8, 16, 24, 40)
 WALK_SWEEP_SHUFFLED = (("reverse", 0), ("head_reverse", 1), ("head_reverse", 2), ("head_reverse", 128),
                        ("head_reverse", 253), ("head_reverse", 254), ("head_reverse", 255),
                        ("head_random", 1), ("head_random", 128), ("head_random", 253))
+# A base-only run (its name starts with WALK_SWEEP_BASE_ONLY; the eco revision discards a datagram
+# whose fragments overlap, so make latency-walks runs it in base alone): a completing fragment that
+# covers older pieces, send_covering_pieces, under the tunnel kinds of WALK_SWEEP_COVERING_KINDS at
+# IHL 5 and SPAN_WALK_KIND at IHL 15 too, covering each count of WALK_SWEEP_COVERED. 225 is the
+# most: the head, the covered pieces, the MF-0 piece and the covering fragment's
+# ceil((8 + 8 x 225) / 64) = 29 blocks take all 256 blocks.
+WALK_SWEEP_BASE_ONLY = "walks_base_"
+WALK_SWEEP_COVERING_KINDS = ("erspan2_bare", "vxlan", "erspan3o_cks")
+WALK_SWEEP_COVERED = (225, 112, 1)
 # one line per datagram of a sweep run in the order sent, written beside its cases
 WALK_SWEEP_NOTES = []
 
@@ -1765,6 +1774,54 @@ def walk_sweep_datagrams(rng, items):
                                     0 if completing == 0 else head + 8 * (completing - 1),
                                     head if completing == 0 else head + 8 * completing, order, slice_index))
         send_walk_pieces(sender, slice_index, slice_index % 4, kind, count, head, completing, order, ihl)
+    harness.finish()
+    return script
+
+
+def send_covering_pieces(sender, slice_index, port, kind, covered, last_ihl=5):
+    """A datagram whose completing fragment covers older pieces (base revision: the bytes of
+    the fragment that arrived last win, KELLS-FRA interface, section "Overlapping
+    fragments"): [0,8), then the MF-0 piece [16 + 8c, 80 + 8c) (one block) and the c = covered
+    pieces of 8 bytes from [16,24) in reverse offset order, each alone with LATENCY_QUIET cycles and
+    LONG_WALK_QUIET_STEP more per older piece after it; then [8, 16 + 8c), MF set (tagged, IHL
+    last_ihl), which fills the gap at 8 and covers the c pieces, followed by LATENCY_QUIET
+    and WALK_SWEEP_COVERING_STEP cycles per fragment, so its frame leaves before the next
+    datagram starts. Its walk rewrites each covered piece as empty."""
+    harness = sender.harness
+    last = 16 + 8 * covered
+    _, datagram = sender.datagram(kind, last + 64 - tunnel_length(kind), slice_index)
+    data = datagram.data
+    others = [(offset, data[offset:offset + 8], 1) for offset in range(16, last, 8)] + [(last, data[last:], 0)]
+    for older, piece in enumerate([(0, data[0:8], 1)] + others[::-1]):
+        harness.send(port, datagram.frame(*piece))
+        harness.script.idle(LATENCY_QUIET + LONG_WALK_QUIET_STEP * older)
+        harness.model.sync()
+    harness.send(port, datagram.frame(8, data[8:16 + 8 * covered], 1, options=LATENCY_OPTIONS[last_ihl]),
+                 tag=sender.next_tag())
+    harness.script.idle(LATENCY_QUIET + WALK_SWEEP_COVERING_STEP * (covered + 3))
+    harness.model.sync()
+
+
+# quiet after a covering fragment, per fragment of its datagram: its walk takes about 2 cycles
+# a covered piece, and its frame up to 114 beats more
+WALK_SWEEP_COVERING_STEP = 4
+
+
+def walk_sweep_covering(rng, items):
+    """The base-only sweep run: items of (slice position, kind, IHL, covered pieces), one
+    datagram each (send_covering_pieces), one at a time with no other traffic."""
+    WALK_SWEEP_NOTES.clear()
+    harness = TopHarness(rng)
+    script = harness.script
+    harness.prologue()
+    script.latency_limit(LATENCY_LIMIT, judged=False)
+    sender = LatencySender(harness, tags=15)
+    for slice_index, kind, ihl, covered in items:
+        WALK_SWEEP_NOTES.append("{} ({}-byte tunnel), IHL {}, {} pieces, offset-0 piece 8 bytes, "
+                                "completed by piece 1 ([8,{})), others in reverse order, covering {} of them, "
+                                "slice {}".format(kind, tunnel_length(kind), ihl, covered + 3, 16 + 8 * covered,
+                                                  covered, slice_index))
+        send_covering_pieces(sender, slice_index, slice_index % 4, kind, covered, ihl)
     harness.finish()
     return script
 
@@ -1794,6 +1851,10 @@ def walk_sweep_runs():
                         items.append(((number + completing) % km.SLICES, kind, ihl, WALK_SWEEP_SHORT_COUNT,
                                       head, completing, order))
             runs["walks_short_head{}_{}".format(head, order)] = lambda rng, items=items: walk_sweep_datagrams(rng, items)
+    items = [(kind, 5, covered) for kind in WALK_SWEEP_COVERING_KINDS for covered in WALK_SWEEP_COVERED]
+    items.append((SPAN_WALK_KIND, 15, WALK_SWEEP_COVERED[0]))
+    items = [(number % km.SLICES,) + item for number, item in enumerate(items)]
+    runs[WALK_SWEEP_BASE_ONLY + "covering"] = lambda rng, items=items: walk_sweep_covering(rng, items)
     return runs
 
 

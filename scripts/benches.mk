@@ -173,7 +173,8 @@ bench-misses:
 # target's folder; they are not committed. Each runs in the four-state simulator in both
 # revisions (the ECO revision from make eco-src's tree) with the quiet check built in (each
 # fragment taken with every slice's writer, ordering engine and reader idle),
-# LATENCY_WALKS_JOBS runs at once.
+# LATENCY_WALKS_JOBS runs at once; the runs named walks_base_* (a completing fragment that covers
+# older pieces, whose datagram the ECO revision discards) run in the base revision alone.
 # scripts/latency_walks.py prints each revision's worst by shape and over the sweep, names the
 # worst datagrams, and fails on a run without BENCH PASS, a simulator exit other than 0, a quiet
 # line that is missing, counts a fragment taken while a slice was busy or another number of
@@ -201,7 +202,8 @@ latency-walks: eco-src
 # the runs, in a make of their own that is given the folders on its command line, since a
 # rule's target is expanded where it is read, ahead of BUILD; each runs from its revision's tree
 ifdef LATENCY_WALKS_DIR
-latency-walks-runs: $(foreach revision,base eco,$(patsubst %,$(LATENCY_WALKS_DIR)/$(revision)/%.log,$(LATENCY_WALKS_RUNS)))
+latency-walks-runs: $(patsubst %,$(LATENCY_WALKS_DIR)/base/%.log,$(LATENCY_WALKS_RUNS)) \
+	$(patsubst %,$(LATENCY_WALKS_DIR)/eco/%.log,$(filter-out walks_base_%,$(LATENCY_WALKS_RUNS)))
 
 $(LATENCY_WALKS_DIR)/base/%.log:
 	@$(call walks_simulate,$(CURDIR),$*,$(LATENCY_WALKS_DIR)/cases,$@)

@@ -3,6 +3,8 @@
 # each datagram of every generated run, read from the run's log in FOLDER/REVISION and named from
 # the generator's notes beside its cases in FOLDER/cases. Prints the worst by tunnel kind, by IHL and over the sweep, the latency by arrival
 # position of the completing piece where it differs from the worst, and the worst datagrams.
+# The base-only runs (names that start with gen_cases.WALK_SWEEP_BASE_ONLY: a completing fragment
+# that covers older pieces, whose datagram the eco revision discards) are read in base alone.
 # Exit 1 when a run has no log, no BENCH PASS, a simulator exit other than 0, no single quiet
 # line, a quiet line that counts a fragment taken while a slice was busy, or another number
 # of fragments or tagged fragments than were sent, another number of latency lines than the datagrams sent, or an unparsed
@@ -13,10 +15,14 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
+import gen_cases  # noqa: E402
+
 LATENCY_LINE = re.compile(r"^latency tag \d+: (\d+) cycles$")
 QUIET_LINE = re.compile(r"^bench \w+: quiet check: (\d+) fragments, (\d+) tagged, (\d+) taken while a slice was busy$")
 NOTE = re.compile(r"^(\w+) \((\d+)-byte tunnel\), IHL (\d+), (\d+) pieces, offset-0 piece (\d+) bytes, "
-                  r"completed by piece (\d+) \(\[\d+,\d+\)\), others in (\w+) order, slice (\d+)$")
+                  r"completed by piece (\d+) \(\[\d+,\d+\)\), others in (\w+ order(?:, covering \d+ of them)?), "
+                  r"slice (\d+)$")
 # worst datagrams named
 NAMED = 5
 
@@ -81,6 +87,11 @@ def main():
 
     names = sorted(os.path.basename(path)[len("fra_"):-len("_cmd.hex")]
                    for path in glob.glob(os.path.join(args.folder, "cases", "fra_*_cmd.hex")))
+    if args.revision != "base":
+        skipped = [name for name in names if name.startswith(gen_cases.WALK_SWEEP_BASE_ONLY)]
+        names = [name for name in names if name not in skipped]
+        if skipped:
+            print("latency-walks: {} {} base-only runs not read: {}".format(args.revision, len(skipped), " ".join(skipped)))
     if not names:
         print("latency-walks: no generated run in " + args.folder)
         return 1
@@ -105,7 +116,7 @@ def main():
         worst = max(latency for latency, _ in values)
         at_worst = sorted(completing for latency, completing in values if latency == worst)
         others = sorted({(latency, completing) for latency, completing in values if latency != worst})
-        print("latency-walks: " + args.revision + " {} pieces, {} ({}-byte tunnel), IHL {}, offset-0 piece {} bytes, {} order: "
+        print("latency-walks: " + args.revision + " {} pieces, {} ({}-byte tunnel), IHL {}, offset-0 piece {} bytes, {}: "
               "{} arrival positions, worst {} cycles at {} of them ({} to {}); others: {}".format(
                   count, kind, header, ihl, head, order, len(values), worst, len(at_worst),
                   at_worst[0], at_worst[-1],
