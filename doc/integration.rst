@@ -495,25 +495,32 @@ Known limits and listed misses
        top's own logic about 3.8 times its 17,000
      - L20
    * - last-fragment latency (DR-80 to DR-83, DR-85 to DR-87)
-     - 282 cycles worst over every legal shape against 18, each fragment
-       sent once the slice has finished with the one before it: 256
-       pieces of 8 bytes under a 36-byte tunnel, completed by the last
-       but one piece, whose walk passes the other 254 before the list is
-       read, with the first stripped beat behind the fifth to seventh
-       pieces; 34 over the shapes of up to 8 pieces; 18 for the budget's
-       shapes, two-piece datagrams in offset order, two pieces with the
-       MF-0 piece first and a walk completion inside the list with 64
-       inner bytes; a walk that completes a datagram out of offset order
-       passes every contiguous successor, pieces after the third are
-       reached by a walk from the head, a head in no copy is read from
-       the banks, pieces behind a head whose walk completes are read
-       once the walk has written (*KELLS-FRA specification and plan*,
-       section "Latency budget"). Fragments sent closer queue behind
+     - 284 cycles worst over every legal shape without overlapping
+       fragments against 18, each fragment sent once the slice has
+       finished with the one before it, and no such datagram takes more
+       (the bound, argued from the RTL in *KELLS-FRA specification and
+       plan*, section "Latency budget"): 256 pieces of 8 bytes under a
+       36-byte tunnel, the others out of offset order (as [0,8), then
+       [2040,2048) down to [16,24), then [8,16)), so no run record holds
+       and the completing walk completes the datagram only at the MF-0
+       piece after passing all 256 pieces, one a cycle;
+       the reader then reads the head and six more pieces, to the first
+       stripped beat's last byte in the seventh; 34 over the shapes of up
+       to 8 pieces; 18 for the budget's shapes, two-piece datagrams in
+       offset order, two pieces with the MF-0 piece first and a walk
+       completion inside the list with 64 inner bytes; pieces after the
+       third are reached by a walk from the head, a head in no copy is
+       read from the banks, pieces behind a head whose walk completes are
+       read once the walk has written. In ``base``, where a last fragment
+       covers older pieces, up to 477 cycles: [0,8), then the MF-0 piece
+       and 225 pieces of 8 bytes in reverse order, then [8,1816), whose
+       walk rewrites each covered piece as empty, 2 cycles a piece (``eco``
+       discards such a datagram). Fragments sent closer queue behind
        their own datagram's walks (2,536 cycles for 256 pieces 32 cycles
-       apart, probe run). ``make latency-walks`` gives 282 (commit
-       9cd8089, the RTL of 1941540)
-     - ``latency`` and ``latency_multi`` at commit 1fbf4d5 (both
-       revisions); M15, R56, R57
+       apart, probe run)
+     - ``latency_multi`` (``make bench-misses``) at commit c235a0c, ``make
+       latency-walks`` at commit 8d823d5 (both revisions, its overlap run
+       in ``base``); M15, R56, R57
    * - SRAM macros
      - 42 at six slices, against 56 at eight
      - M4

@@ -1054,11 +1054,14 @@ and 15 on the last fragment and a last fragment of one byte or of 64 to
 port after the offset-0 fragment's; every shape of ``latency_multi`` below
 and of table "Legal shapes over 18 cycles", the completion by a walk over
 many contiguous successors and the completion by a walk over every piece
-under a 36-byte tunnel, each with 32 pieces in every slice position and
-256 pieces in slice position 5; and 12 datagrams per position of the
-random sweep. Each fragment goes alone, with 32 cycles of quiet after it;
-in the walk shapes, 1 cycle more per older piece that its walk passes,
-and after the completing fragment 2 cycles more per piece of the datagram.
+under a 36-byte tunnel, the others in offset order, each with 32 pieces
+in every slice position and 256 pieces in slice position 5 (the
+completion with the others out of offset order, which reaches the bound
+below, is sent by ``latency_multi`` and the walk sweep alone); and 12
+datagrams per position of the random sweep. Each fragment goes alone,
+with 32 cycles of quiet after it; in the walk shapes, 1 cycle more per
+older piece that its walk passes, and after the completing fragment 2
+cycles more per piece of the datagram.
 The run prints a line per datagram and each shape's worst. It judges the
 shapes that the budget covers against 18 cycles, and counts the shapes
 outside it against 18 cycles without judging them; its figure is the
@@ -1078,20 +1081,103 @@ first beat that needs the third piece meets it when the writer's records
 hold the second and third pieces, whether or not the third piece's append
 has run.
 
+No legal datagram whose fragments don't overlap, one at a time and
+without contention, leaves its first stripped beat later than 284 cycles
+after its last fragment's header is accepted; ``eco`` sends no other
+datagram, since it discards any whose fragments overlap. In ``base`` a
+last fragment that covers older pieces takes up to 477 cycles in the
+runs (last item below). The bound follows from the RTL term by term:
+
+* Pieces: a fragment with MF set carries a multiple of 8 bytes, so at
+  least 8 (*KELLS-FRA interface*, section "Parser checks"), and each
+  stored fragment takes one of the slice's 256 descriptors and at least
+  one of its 256 blocks (a split's second piece a descriptor more), so a
+  datagram has at most 256 pieces. 255 pieces of 8 bytes and a last
+  piece of up to 64 bytes, 2,041 to 2,104 bytes, lie well within the
+  largest datagram stored, 16,384 bytes (table "Main sizes"). Other
+  datagrams' fragments in the slice take descriptors from the same 256.
+* Start: the completing fragment's header enters the context pipeline in
+  cycle 8 and its command starts the idle ordering engine in cycle 11,
+  whatever its IHL, size and slice position; the walk evaluates its first
+  element in cycle 12.
+* Walk: the walk evaluates one element of the new list a cycle from the
+  head, each a descriptor of the datagram (the older pieces and the
+  fragment), so at most 256. Without overlaps it trims and splits
+  nothing, and its only pool writes are the fragment and the link of the
+  piece before it. They stop the fetch from the pool for their cycles,
+  and the fetch queue makes up all but one of them, so the last element
+  is evaluated by cycle 11 + 256 + 1 = 268.
+* Order: the walk stops once the datagram is complete. When the pieces
+  before the completing one came in offset order behind the run from
+  offset 0, the run record completes the datagram in the walk's start
+  cycle and the list is read from the cycle after the walk's last pool
+  write, in cycle 269 with 254 pieces before the completing one (282
+  cycles). An MF-0 piece that comes last is appended in order (28
+  cycles). Any other completing piece completes the datagram only when
+  its walk reaches the MF-0 piece, the list's last element, so the walk
+  evaluates all 256 elements whichever piece completes it: the result
+  write and the completion to the reader follow in cycle 269, the walk's
+  pool writes are done in 270, and the reader reads the head's
+  descriptor in 271. The last but one and last but two pieces in offset
+  order write after the fetch's last read and take a cycle less (283).
+* Reader: the reader reads one descriptor a cycle from the head, the
+  sequencer being idle, up to the piece that holds datagram byte h + 15,
+  the last byte of the first stripped beat under a tunnel of h bytes.
+  Since no piece but the last is shorter than 8 bytes, that is at most
+  the seventh piece, under a 36-byte tunnel with every piece before it of
+  8 bytes: the seven reads end in cycle 277, that piece's bank word, the
+  packer and strip and the ``x_`` flop put the first beat out of the
+  slice in cycle 282, and the egress spine and register bring it to
+  ``egP`` in cycle 284. Larger pieces, a longer offset-0 piece or a
+  shorter tunnel need fewer reads. A head in none of the writer's copies
+  is read from the banks beside the descriptor reads, at no cost here,
+  while the other datagrams' offset-0 fragments that push it out take
+  descriptors: with three of them, 253 pieces take 281 cycles (probe run,
+  commit c235a0c).
+* Overlaps, ``base`` only: a completing fragment that covers older pieces
+  makes the walk rewrite each as empty, and each such pool write stops
+  the fetch for a cycle, so a covered piece costs 2 cycles. The covering
+  fragment fills a gap of at least 8 bytes and takes ceil((8 + 8c) / 64)
+  blocks for c covered pieces of 8 bytes, so beside the head and the MF-0
+  piece the blocks allow c = 225: the walk's 228 elements and 225 writes
+  end in cycle 11 + 228 + 225 = 464, and the first beat, from the head
+  and the covering fragment, reaches ``egP`` in cycle 477. A piece that
+  the fragment trims at either edge costs nothing more (the head's
+  rewrite is its link's, the MF-0 piece's comes after the fetch's last
+  read). Each element is evaluated once and written at most once, so no
+  walk takes more than 2 cycles an element: under 550 cycles for 256
+  elements (estimate). Shapes whose covered pieces share blocks through
+  earlier splits, which would fit more of them beside the covering
+  fragment, are not built.
+
+Without overlaps, 11 + 256 + 1 + 3 + 6 + 5 + 2 = 284 cycles, reached by
+256 pieces of 8 bytes under a 36-byte tunnel, the offset-0 piece of
+tunnel bytes only, any of the first 253 pieces in offset order
+completing and the others out of offset order: [0,8), then [2040,2048)
+down to [16,24), then [8,16); or [0,8) and the others in random order; or
+the others in reverse order, completed by [0,8). These take 284 cycles in
+every slice position (``latency_multi``, commit c235a0c) and in both
+revisions (the walk sweep, commit 8d823d5), with 6 slices and with 8 (the
+36-byte run of the walk sweep on the block built with 8 slices, a probe,
+not a project run). With overlaps in ``base``, [0,8), then [1816,1880)
+and the 225 pieces of 8 bytes from [16,24) in reverse offset order, then
+[8,1816): 477 cycles under a 36-byte tunnel, 476 under 12 and 16 bytes
+(the walk sweep's base-only run, commit 8d823d5).
+
 The legal shapes below lie outside the budget and miss the requirement by
-up to 264 cycles: one at a time, without contention, the first stripped
-beat leaves up to 282 cycles after the last fragment's header is accepted,
-for a datagram of 256 pieces of 8 bytes under a 36-byte tunnel completed
-by the last but one piece, whose walk passes the other 254 before it
-writes. The shapes of up to 8 pieces leave it up to 34 cycles after
-that header, and the walk sweep's datagrams of 16 pieces up to 44. Each
-run measures the same figures in both revisions (``latency`` and
-``latency_multi`` runs, four-state simulator, commit 1fbf4d5), and each
-listed shape the same in every slice position but where a row says
-otherwise. ``make latency-walks`` on commit 9cd8089 (the RTL of 1941540)
-gives 15 to 282 cycles over its 5,376 datagrams in both revisions. Tunnels of 12, 16 and
-36 bytes, IHL 5 and 15, unless a row says otherwise; inner bytes of an offset-0 piece are rounded up to whole 8-byte
-units:
+up to 266 cycles without overlaps, the 256-piece walks above, and by up
+to 459 with them in ``base``. The shapes of up to 8 pieces leave the
+first beat up to 34 cycles after the last fragment's header, and the walk
+sweep's datagrams of 16 pieces up to 44. Each run measures the same
+figures in both revisions (``latency`` and ``latency_multi`` runs,
+four-state simulator, commit 1fbf4d5; the shapes added since in the walk
+sweep, commit 8d823d5), and each listed shape the same in every slice
+position but where a row says otherwise. ``make latency-walks`` on commit
+8d823d5 gives 15 to 284 cycles over its 5,486 datagrams without
+overlaps in both revisions, 5,322 of them over 18, and 29 to 477 over the
+10 of its base-only run. Tunnels of 12, 16 and 36 bytes, IHL 5 and 15,
+unless a row says otherwise; inner bytes of an offset-0 piece are rounded
+up to whole 8-byte units:
 
 .. list-table:: Legal shapes over 18 cycles
    :header-rows: 1
@@ -1154,31 +1240,55 @@ units:
        of 8 bytes, the offset-0 piece of 8 bytes (tunnel bytes only), the
        others first in offset order, then [8,16), [0,8) or the last but one
        piece; n = 256 in every slice position in ``latency_multi``, 32 and
-       256 in ``latency``
+       256 in ``latency``; and in ``latency_multi`` [0,8), then the others
+       in reverse offset order, then [8,16)
      - 35 to 36 for [8,16) and [0,8); the last but one piece: 282 (n =
-       256), 58 (n = 32)
-     - the run record completes the datagram in the walk's start cycle,
-       but the list is read only once the walk has written the completing
-       piece and the link before it, after passing every piece before it;
-       the first stripped beat needs datagram bytes 36 to 51, in the fifth
-       to seventh pieces, read from their descriptors
+       256), 58 (n = 32); [8,16) after the others in reverse order: 284,
+       the bound
+     - in offset order the run record completes the datagram in the
+       walk's start cycle, but the list is read only once the walk has
+       written the completing piece and the link before it, after passing
+       every piece before it; out of offset order the walk completes the
+       datagram only at the MF-0 piece, after passing all 256; the first
+       stripped beat needs datagram bytes 36 to 51, in the fifth to
+       seventh pieces, read from their descriptors
    * - walk sweep (``make latency-walks``): n = 256, the offset-0 piece of
        8 bytes, the completing piece at each of the 256 arrival positions,
        the others first in offset order, each of the ten tunnel kinds (12
-       to 36 bytes) at IHL 5 and the 36-byte kind at IHL 15 too; and n =
-       16, offset-0 pieces of 8, 16, 24 and 40 bytes, every tunnel kind,
-       IHL 5 and 15, the others in offset order or in reverse; 5,376
-       datagrams
-     - n = 256: 282 (36-byte tunnel), 281 (20 to 32 bytes), 279 (12 and
-       16 bytes) at arrival position 254; one cycle more for each
-       position from 29 to 35 at position 0; 25 to 28 at position 255,
-       which completes in order. n = 16: 15 to 44, the most with the
-       pieces in reverse order (make
-       latency-walks, commit 9cd8089, both revisions alike)
-     - the run record completes the datagram as the completing walk
-       starts, but the list is read only once that walk has written the
-       completing piece and the link before it, one descriptor a cycle
-       from the head
+       to 36 bytes) at IHL 5 and the 36-byte kind at IHL 15 too; the same
+       kinds with the others out of offset order: in reverse, completed by
+       [0,8), or [0,8) first and then the rest in reverse, completed by
+       pieces 1, 2, 128, 253, 254 and 255, or in random order, completed
+       by pieces 1, 128 and 253; and n = 16, offset-0 pieces of 8, 16, 24
+       and 40 bytes, every tunnel kind, IHL 5 and 15, the others in offset
+       order or in reverse; 5,486 datagrams
+     - n = 256 out of offset order: 284 (36-byte tunnel, IHL 5 and 15),
+       283 (20 to 32 bytes), 281 (12 and 16 bytes), completed by pieces
+       0, 1, 2 and 128; a cycle less by pieces 253 and 254; 25 to 28 by
+       piece 255, which is appended in order. In offset order:
+       282 (36-byte tunnel), 281 (20 to 32 bytes), 279 (12 and 16 bytes)
+       at arrival position 254; one cycle more for each position from 29
+       to 35 at position 0; 25 to 28 at position 255, which completes in
+       order. n = 16: 15 to 44, the most with the pieces in reverse order
+       (make latency-walks, commit 8d823d5, both revisions alike)
+     - out of offset order the completing walk passes all 256 pieces to
+       the MF-0 piece before the datagram is complete; in offset order the
+       run record completes the datagram as the completing walk starts,
+       but the list is read only once that walk has written the completing
+       piece and the link before it; then one descriptor a cycle from the
+       head
+   * - ``base`` only, a last fragment that covers older pieces (the walk
+       sweep's base-only run): [0,8), then the MF-0 piece [16 + 8c,
+       80 + 8c) and c pieces of 8 bytes from [16,24) in reverse offset
+       order, then [8, 16 + 8c); c = 225 (the most that the blocks allow),
+       112 and 1, tunnels of 12, 16 and 36 bytes at IHL 5, and 225 under
+       36 bytes at IHL 15
+     - 477 (36-byte tunnel), 476 (12 and 16 bytes) for c = 225; 249 to
+       250 for c = 112; 29 to 30 for c = 1 (make latency-walks, commit
+       8d823d5)
+     - the completing walk passes every piece and rewrites each covered
+       piece as empty, a pool write that stops its fetch for a cycle: 2
+       cycles a covered piece
 
 The RTL keeps these misses (DR-80 to DR-83, DR-85 to DR-87), some of
 them shorter.
@@ -1229,40 +1339,39 @@ position, and are not repeated there.
 position from the log of ``latency``, ``latency_multi`` or
 ``latency_idle``, names the sweep's worst datagrams, lists the
 long-walk shape by piece count and the walk over every piece by
-completing piece, each by slice position, and in ``latency_idle``'s log
-reads the quiet check's line. ``make latency-walks`` generates
-the walk sweep's 96 runs into its build folder and runs each in both
-revisions with a quiet check built into the block bench: when an ingress
-port takes a frame's first beat, every slice's writer, ordering engine
-and reader must be idle. At commits 4d7e6a7 and 236445b all 761,856 fragments of the
-sweep pass it in each revision, so each came once the slice had finished
-with the one before it, and both revisions give the same latency for
-every datagram (123,174,160 cycles a revision; 57 minutes at 5 runs side
-by side). ``latency_multi`` built with
-the check fails it: 663 of its 14,687 fragments come while a slice is
-busy, in its closer shapes and the other datagrams' fragments sent back
-to back.
+completing piece and order of the others, each by slice position, and in
+``latency_idle``'s log reads the quiet check's line. ``make
+latency-walks`` generates
+the walk sweep's 108 runs into its build folder and runs each in both
+revisions, but the base-only run in ``base`` alone, with a quiet check
+built into the block bench: when an ingress port takes a frame's first
+beat, every slice's writer, ordering engine and reader must be idle. At
+commit 8d823d5 all 791,285 fragments of the sweep pass it in ``base``
+and all 790,016 of its 107 runs in ``eco``, so each came once the slice
+had finished with the one before it, and both revisions give the same
+latency for every datagram that both run (127,711,160 cycles in
+``base``; 71 minutes at 4 runs side by side). ``latency_multi`` built
+with the check fails it: 648 of its 16,223 fragments come while a slice
+is busy, in its closer shapes and the other datagrams' fragments sent
+back to back (commit c235a0c).
 
 A walk that completes a datagram carries on over every contiguous
 successor of the fragment that it links, to the MF-0 piece, and the
-completion reaches the reader at the walk's end. The first stripped beat
-of such a datagram leaves about 1 cycle per successor after the last
-fragment's header: 25 cycles and 1.00 cycle per successor, from 7 to 255
-successors (long-walk shape, 8-byte pieces, both runs, both revisions,
-commit 54a5f52); n + 35 cycles under a 36-byte tunnel with pieces of 8
-bytes from offset 0 (walk sweep, commit 8126b53). On this walk the
+completion reaches the reader at the walk's end. On this walk the
 ordering engine passes one descriptor a cycle, as the requirements'
 ordering engine walks its list and as table "Stage budgets (estimates)"
-plans. A slice with no other traffic holds at
-most 256 pieces of a datagram: an 8-byte piece takes one of its 256
-descriptors and one of its 256 blocks. No walk or queue limit binds
-first: a walk has no step limit (an RTL assertion flags a walk over 300
-steps), and one fragment at a time takes one of the 8 command queue
-entries and one of the four open walks. A walk over 255 other pieces
-leaves the first beat up to 282 cycles after the last fragment's header.
-The run record completes a datagram without the walk when the completing
-piece closes the gap from offset 0 to a run built in offset order, but the
-list is read only once the completing walk has written. This RTL meets 18
+plans: under a 36-byte tunnel with n pieces of 8 bytes from offset 0,
+the others out of offset order, the first stripped beat leaves n + 28
+cycles after the last fragment's header (n = 16 and 256, walk sweep,
+commit 8d823d5; the bound above). No walk or queue limit binds before
+the slice's 256 descriptors: a walk has no step limit (an RTL assertion
+flags a walk over 300 steps), and one fragment at a time takes one of
+the 8 command queue entries and one of the four open walks. The run
+record completes a datagram without the walk when the completing piece
+closes the gap from offset 0 to a run built in offset order, but the
+list is read only once the completing walk has written: the long-walk
+shape takes 25 cycles for every n from 8 to 256 (``latency_multi``,
+commit c235a0c). This RTL meets 18
 cycles for a walk over one successor and for four pieces of 64 bytes whose
 offset-0 piece comes last, and misses it when the pieces behind the head
 are of 8 bytes (23 to 24 cycles).
@@ -1730,9 +1839,11 @@ these figures, each on a line ``FIGURE name value``.
        datagram, a line per shape with its worst, and the figure line, the
        run's worst, at its end
      - at most 18, worst over the run; not met: measured 15 to 282 over
-       2,440 datagrams, 238 over 18 (commit 1941540); 282 over the 5,376
-       datagrams of the walk sweep
-       (`Latency budget`_)
+       2,440 datagrams, 238 over 18 (commit c235a0c); the worst legal
+       datagram without overlaps takes 284, the bound, which
+       ``latency_multi`` (commit c235a0c) and the walk sweep (commit
+       8d823d5) reach, and in ``base`` a last fragment that covers older
+       pieces takes up to 477 in the walk sweep (`Latency budget`_)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
