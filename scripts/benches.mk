@@ -167,11 +167,14 @@ bench-misses:
 # The walk sweep of the last-fragment latency (KELLS-FRA specification and plan, section
 # "Latency budget"): completion by a walk with 8-byte pieces at every arrival position of the
 # completing piece, 256 pieces under every tunnel kind and 16 pieces with offset-0 pieces of 8
-# to 40 bytes (model/gen_cases.py, walk_sweep_runs). The generator writes the runs into the
+# to 40 bytes, and 256 pieces with the others out of offset order (in reverse, or the offset-0
+# piece first and then the rest in reverse or in random order), whose completing walk passes
+# every piece (model/gen_cases.py, walk_sweep_runs). The generator writes the runs into the
 # target's folder; they are not committed. Each runs in the four-state simulator in both
 # revisions (the ECO revision from make eco-src's tree) with the quiet check built in (each
 # fragment taken with every slice's writer, ordering engine and reader idle),
-# LATENCY_WALKS_JOBS runs at once.
+# LATENCY_WALKS_JOBS runs at once; the runs named walks_base_* (a completing fragment that covers
+# older pieces, whose datagram the ECO revision discards) run in the base revision alone.
 # scripts/latency_walks.py prints each revision's worst by shape and over the sweep, names the
 # worst datagrams, and fails on a run without BENCH PASS, a simulator exit other than 0, a quiet
 # line that is missing, counts a fragment taken while a slice was busy or another number of
@@ -199,7 +202,8 @@ latency-walks: eco-src
 # the runs, in a make of their own that is given the folders on its command line, since a
 # rule's target is expanded where it is read, ahead of BUILD; each runs from its revision's tree
 ifdef LATENCY_WALKS_DIR
-latency-walks-runs: $(foreach revision,base eco,$(patsubst %,$(LATENCY_WALKS_DIR)/$(revision)/%.log,$(LATENCY_WALKS_RUNS)))
+latency-walks-runs: $(patsubst %,$(LATENCY_WALKS_DIR)/base/%.log,$(LATENCY_WALKS_RUNS)) \
+	$(patsubst %,$(LATENCY_WALKS_DIR)/eco/%.log,$(filter-out walks_base_%,$(LATENCY_WALKS_RUNS)))
 
 $(LATENCY_WALKS_DIR)/base/%.log:
 	@$(call walks_simulate,$(CURDIR),$*,$(LATENCY_WALKS_DIR)/cases,$@)
