@@ -490,10 +490,10 @@ Known limits and listed misses
        as don't care
      - CI's equivalence step
    * - cells against the estimate (DR-29)
-     - 406,390 cells as placed (6 x 56,978 + 64,522) against about
-       225,000; the slice about 2.2 times its estimate of 26,000, the
-       top's own logic about 3.8 times its 17,000
-     - L20
+     - 390,093 cells as placed (6 x 54,591 + 62,547) against about
+       225,000; the slice about 2.1 times its estimate of 26,000, the
+       top's own logic about 3.7 times its 17,000
+     - L23
    * - last-fragment latency (DR-80 to DR-83, DR-85 to DR-87)
      - 284 cycles worst over every legal shape without overlapping
        fragments against 18, each fragment sent once the slice has
@@ -534,20 +534,21 @@ Known limits and listed misses
        36 nm or less, so a line end facing other metal is not measured
        there; ``make metal-space`` measures every facing edge pair of M1
        to M9 on the whole die of the top and the ECO top against each
-       layer's minimum spacing: 0 gaps on L20 (L19: 3 edge pairs at
-       14.0 nm on M3, R58). The deck's other rules (end-of-line, corner,
+       layer's minimum spacing: 0 gaps on L23 (L22: 7 edge pairs at
+       14.0 nm on M3, R63; L19: 3, R58). The deck's other rules (end-of-line, corner,
        area) are judged only in sign-off's sampled windows
-     - M16, R58
+     - M18, R58, R63
    * - surviving mutants without a test
-     - ``eco`` slice 104 of M17's draw (the run record's pending-walk
-       condition inverted): the record then loses its extensions, and a
+     - slice and ``eco`` slice 104 of M18's draws (``eco`` slice in
+       M17's; the run record's pending-walk condition inverted): the record then loses its extensions, and a
        datagram that the record would complete is completed by the walk
        over its pieces instead, 2 cycles later; frames, bytes and counters
        are the same. The slice run ``run_record`` shows it (15 cycles on
        the mutant, 13 on the RTL, both revisions, made by hand), but the
        RTL misses the slice's own budget of 12 cycles there too, so no run
        in the design's bench separates them (``make bench-misses``).
-       ``eco`` top 91 of M6's draw (``word_first`` inverted in the
+       ``eco`` top 91 of M6's draw, again in M16's and M18's
+       (``word_first`` inverted in the
        reader's ``word_hi``): it changes only a piece whose chain skip is
        odd, and in ``eco`` only a discarded datagram has one; read, not
        proved. M6's other survivors (slice and ``eco`` slice 94; top 90,
@@ -568,26 +569,26 @@ Known limits and listed misses
        takes no body beat; the reader uses it only in a fragment's tail
        cycle, where both values agree, and through ``sn_fill_ok`` while
        a frame is open, where ``in_frame`` masks it; read, not proved
-     - M6, M9, M10, M12, M13, M15; R35, R38, R41, R42
+     - M6, M9, M10, M12, M13, M15, M17, M18; R35, R38, R41, R42
    * - top setup and hold
-     - setup +35.6 ps at SS on a path from ``eg3_tready`` to
-       ``u_egress.fifo_count[3][2]``, hold +13.5 ps at FF (``base``); flat
-       timing +38.1 ps and +12.1 ps; the flow's own final report gives
-       +37.2 ps and +13.6 ps
-     - M16
+     - setup +46.9 ps at SS on a path from ``eg0_tready`` to
+       ``u_egress.fifo_count[0][2]``, hold +13.6 ps at FF (``base``); flat
+       timing +43.2 ps and +8.5 ps; the flow's own final report gives
+       +43.2 ps and +13.7 ps
+     - M18
    * - IR shares
      - the split was set after measurement, 0.6 % slice and 2.4 % top
-       (DR-32); top 1.731 %, slice 0.222 %
-     - M16
+       (DR-32); top 1.660 %, slice 0.328 % (VSS; VDD 0.326 %)
+     - M18
    * - egress chained grant (DR-56)
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,
        section "Egress protocol")
      - ``review``, order checked, commit af052bf
    * - the top's stage global route
-     - 344 gcell edges over the reduced capacity (L19 29); detailed
-       routing ends with 0 violations
-     - L20
+     - 365 gcell edges over the reduced capacity (L20 344, L19 29);
+       detailed routing ends with 0 violations
+     - L23
 
 Estimates from the SRAMs' typical view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

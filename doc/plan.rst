@@ -1802,8 +1802,9 @@ these figures, each on a line ``FIGURE name value``.
        ``slice_swapped_beats_per_cycle`` with one swapped pair per
        datagram, which holds while no header meets its own set with a walk
        open (see "Context-port schedule")
-     - at least 1.0; measured 1.000 in order and 1.000 with one swapped
-       pair
+     - at least 1.0; measured 1.000 in order and 0.958 with one swapped
+       pair (M18; 1.000 with one swapped pair in M16, on the RTL of commit
+       dfa06e1)
    * - ``slice_bypass_beats_per_cycle``
      - slice bench, ``bypass_rate`` run: beats accepted at the slice's
        ``d_`` pins over 2,000 cycles after 300 cycles of warm-up, with

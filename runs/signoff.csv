@@ -13,19 +13,19 @@ kells_fra,bench_runt_gre_beats_per_cycle,0.75
 kells_fra,bench_runt_vxlan_beats_per_cycle,1
 kells_fra,bench_two_beat_bypass_beats_per_cycle,1
 kells_fra,bench_two_beat_gre_beats_per_cycle,1
-kells_fra,cell_area_um2,9294.25
+kells_fra,cell_area_um2,9182.62
 kells_fra,core_area_um2,256225
 kells_fra,die_area_um2,256225
 kells_fra,excepted_endpoints,256
 kells_fra,exceptions,14
-kells_fra,hold_slack_ns,0.013886
+kells_fra,hold_slack_ns,0.013612
 kells_fra,max_delays_ns,1
 kells_fra,period_ns,1
-kells_fra,power_mw,204.892
-kells_fra,setup_slack_ns,0.03228
+kells_fra,power_mw,204.279
+kells_fra,setup_slack_ns,0.046879
 kells_fra,synth_cells,38600
 kells_fra,timed_endpoints,46608
-kells_fra,wire_length_um,1.64789e+06
+kells_fra,wire_length_um,1.65361e+06
 kells_fra_eco,bench_bypass_beats_per_cycle,4
 kells_fra_eco,bench_idle_end_ns,6173.5
 kells_fra_eco,bench_idle_start_ns,4173.5
