@@ -48,6 +48,7 @@ kells_fra_eco,exceptions,14
 kells_fra_eco,hold_slack_ns,0.013612
 kells_fra_eco,max_delays_ns,1
 kells_fra_eco,period_ns,1
+kells_fra_eco,power_mw,204.38
 kells_fra_eco,setup_slack_ns,0.046879
 kells_fra_eco,synth_cells,38600
 kells_fra_eco,timed_endpoints,46608
