@@ -354,7 +354,7 @@ runs-pictures: $(SLICE_OUT)/3_place.def $(TOP_OUT)/3_place.def $(SLICE_OUT)/6_fi
 	@test -f $@
 
 # What CI runs. Every step runs even after one fails, and the last line counts them.
-CI_STEPS := signoff-design-slice signoff-design-top signoff-design-eco reset-release ring-check ctx-check slice equivalence equivalence-mutant check-floorplan \
+CI_STEPS := signoff-design-slice signoff-design-top signoff-design-eco reset-release ring-check ctx-check fifo-check slice equivalence equivalence-mutant check-floorplan \
 	top check-floorplan-top early-slice early-top metal-space-test
 
 ci:

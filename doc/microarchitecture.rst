@@ -535,7 +535,14 @@ Slice operation
    that shift moved). When a datagram's head piece is the fragment of any
    copy, the copied words enter the reader's packer one a cycle from the
    start of the job, and the fetch of the piece starts at word 4. A fetched word may enter the packer in the cycle of the copy's
-   last half word, behind it. The writer also records the second piece:
+   last half word, behind it. The copied words enter with no look at the
+   reader's output FIFO of 8 entries and bring up to three beats, so a job
+   that would start on a copy, with the walker and the data path idle,
+   waits until the FIFO holds at most two entries (``fast_wait``), the fill
+   at which the fetch asks for a word (``out_room``). The slice run
+   ``reader_hold`` holds egress with 6 beats in the FIFO and the fetch idle
+   as such a job completes by a walk, 8 times in each revision
+   (``make fifo-check``, in CI, which fails the run below that count). The writer also records the second piece:
    the fragment of the copy's key with MF set that it stores after the
    copied one and that starts where the copied one ends (descriptor, first
    block, length), or, with no such record, the piece stored before the

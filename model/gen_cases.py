@@ -21,6 +21,7 @@ OP_RPHASE = 0x23
 OP_STRICT = 0x24
 OP_RCOVER = 0x25
 OP_CCOVER = 0x26
+OP_FCOVER = 0x27
 OP_RST_ON = 0x30
 OP_READY = 0x31
 OP_RCLK = 0x32
@@ -170,6 +171,11 @@ class Script:
         headers read a set after a walk result write that an eviction write delayed into
         the update cycle of a header of that set and way."""
         self.command(OP_CCOVER, count)
+
+    def fifo_cover(self, count):
+        """The reader's FIFO check, where the bench builds it, must see at least count
+        fast-start states with 6 or more entries in the reader's output FIFO."""
+        self.command(OP_FCOVER, count)
 
     def ring_read(self, station, address, value, **extra):
         self.ring(station, address, value, **extra)
@@ -3383,8 +3389,59 @@ def slice_reader_hold(rng):
         script.gap(0, 2 * (len(datagram.data) // 16))
     harness.sync()
     script.ready(0xF, READY)
+    harness.sync()
+    harness.counters()
+
+    fast_start_full_fifo(harness, rng)
     harness.finish()
     return script
+
+
+def fast_start_full_fifo(harness, rng):
+    """A fast start while egress holds six beats in the reader's output FIFO of 8 entries
+    (KELLS-FRA interface, "Output frames"). Egress port 0 is held. A bypass frame of 2 beats
+    and a datagram of 4 beats behind it are wholly fetched: the datagram's 24-byte head
+    leaves a half in the packer, so its last two words and its final record are in flight
+    as the fetch takes its last look at the FIFO (at most two entries) and bring 4 beats.
+    Then a datagram whose 64-byte offset-0 piece lies wholly in the writer's copy completes
+    by a walk (a walk pair, or a walk's completion by its middle piece) with the data path
+    and the walker idle: the state in which a fast start would inject three copied words
+    into a FIFO that holds six. Egress port 0 is then ready again, and every frame leaves
+    whole. The FIFO check (make fifo-check) must count each of these states."""
+    script = harness.script
+    keys = harness.keys
+    variants = [(kind, bypass_bytes, walk_pair)
+                for kind in ("vxlan", "erspan2_bare")
+                for bypass_bytes in (40, 48)
+                for walk_pair in (True, False)]
+    script.fifo_cover(len(variants))
+    for kind, bypass_bytes, walk_pair in variants:
+        script.ready(0x1, STALLED)
+        protocol, data = sized_datagram(rng, kind, 112)
+        walked = keys.next(protocol, data, apart=False)
+        if walk_pair:
+            # the last piece first; the offset-0 piece completes a walk pair
+            harness.send(0, walked.frame(64, data[64:], 0))
+            completing = walked.frame(0, data[0:64], 1)
+        else:
+            # the offset-0 and the last piece first; the middle piece completes by a walk
+            harness.send(0, walked.frame(0, data[0:64], 1))
+            harness.send(0, walked.frame(96, data[96:], 0))
+            completing = walked.frame(64, data[64:96], 1)
+        protocol, data = sized_datagram(rng, "vxlan", bypass_bytes)
+        bypass = keys.next(protocol, data, apart=False)
+        harness.send(0, bypass.frame(0, data, 0))
+        # 20-byte tunnel header, 52 inner bytes: 4 beats, the last from the packer's half
+        protocol, data = sized_datagram(rng, "erspan2_ks", 72)
+        behind = keys.next(protocol, data, apart=False)
+        harness.send_datagram(0, behind, cut(data, [24]))
+        script.drain()
+        script.wait(100)
+        harness.send(0, completing)
+        script.drain()
+        script.wait(100)
+        script.ready(0x1, READY)
+        harness.sync()
 
 
 def discard_held_case(harness, rng):

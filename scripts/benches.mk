@@ -375,3 +375,38 @@ ctx-check: eco-src
 	done; \
 	echo "ctx-check: $$failed of $$runs runs failed"; \
 	test $$failed -eq 0
+
+# The reader's FIFO check (tb/kells_fifo_check.sv) in the four-state simulator, in both revisions:
+# jobs that the reader's fast start would take while egress holds 6 or more beats in its output
+# FIFO of 8 entries (KELLS-FRA microarchitecture, section "Slice operation", the reader). The
+# run's case file sets the least count of such states (OP_FCOVER), which the bench judges. A run
+# passes on BENCH PASS with the simulator's exit 0 (an RTL assertion's $error, such as the FIFO's
+# overflow, makes it 1) and one FIFO line that counts at least one such state and no fast start
+# taken in one; a line that is missing, repeated or not of its form fails the run.
+.PHONY: fifo-check
+
+# revision:tree:run; the ECO revision's run of the slice bench has its own case files (a recursive
+# variable: ECO_SRC is set after this file is read)
+FIFO_CHECK_RUNS = base:.:reader_hold eco:$(ECO_SRC):eco_reader_hold
+
+fifo-check: eco-src
+	@rm -rf $(BUILD)/checks/fifo_check
+	@mkdir -p $(BUILD)/checks/fifo_check
+	@failed=0; runs=0; \
+	for item in $(FIFO_CHECK_RUNS); do \
+	    revision=$${item%%:*}; rest=$${item#*:}; root=$${rest%%:*}; run=$${rest##*:}; runs=$$((runs + 1)); \
+	    log=$(CURDIR)/$(BUILD)/checks/fifo_check/$${revision}_kells_slice_tb_$$run.log; \
+	    status=0; $(call fifo_check_simulate,$$root,kells_slice_tb,$$run,$$log) || status=$$?; \
+	    line=$$(grep -h "^bench [A-Za-z0-9_]*: fifo check: " $$log | sed 's/.*fifo check: //'); \
+	    full=$$(echo "$$line" | sed -n 's/^\([0-9][0-9]*\) fast-start states with 6 or more entries in the output FIFO, 0 fast starts taken there$$/\1/p'); \
+	    if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
+	       && [ "$$(grep -c "^bench [A-Za-z0-9_]*: fifo check: " $$log)" -eq 1 ] && [ -n "$$full" ] && [ $$full -gt 0 ]; then \
+	        echo "fifo-check: $$revision kells_slice_tb $$run PASS: $$line"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "fifo-check: $$revision kells_slice_tb $$run FAIL (simulator exit $$status): $${line:-no fifo line}, see $$log"; \
+	        grep -h "ERROR" $$log | head -4; \
+	    fi; \
+	done; \
+	echo "fifo-check: $$failed of $$runs runs failed"; \
+	test $$failed -eq 0

@@ -14,6 +14,7 @@ localparam [7:0] OP_RPHASE = 8'h23;
 localparam [7:0] OP_STRICT = 8'h24;
 localparam [7:0] OP_RCOVER = 8'h25;
 localparam [7:0] OP_CCOVER = 8'h26;
+localparam [7:0] OP_FCOVER = 8'h27;
 localparam [7:0] OP_RST_ON = 8'h30;
 localparam [7:0] OP_READY  = 8'h31;
 localparam [7:0] OP_RCLK   = 8'h32;
@@ -193,6 +194,9 @@ integer ring_cover_min;
 // Headers that the run must see read a set after a walk result that an eviction write delayed into
 // the update cycle of a header of that set (OP_CCOVER); judged where the context order check is built.
 integer ctx_cover_min;
+// Jobs that the reader's fast start would take, its output FIFO's room aside, met with 6 or more
+// entries in that FIFO, that the run must see (OP_FCOVER); judged where the FIFO check is built.
+integer fifo_cover_min;
 reg [31:0] lfsr;
 
 // $finish ends the run at the end of the time step: hold the caller until then
@@ -284,6 +288,7 @@ task automatic init_common();
     ring_strict = 1'b0;
     ring_cover_min = 0;
     ctx_cover_min = 0;
+    fifo_cover_min = 0;
     ring_send_slot = -1;
     ring_shift_ns = 0.0;
     ring_serve_from_ns = 0.0;
@@ -1134,6 +1139,22 @@ task automatic final_checks();
                  test_name, ctx_cover_min);
     end
 `endif
+`ifdef KELLS_FIFO_CHECKS
+    $display("bench %s: fifo check: %0d fast-start states with 6 or more entries in the output FIFO, %0d fast starts taken there",
+             test_name, kells_fifo_pkg::full, kells_fifo_pkg::fast);
+    if (kells_fifo_pkg::errors != 0) begin
+        report_error($sformatf("fifo check: %0d unknown values (lines above)", kells_fifo_pkg::errors));
+    end
+    if (kells_fifo_pkg::full < fifo_cover_min) begin
+        report_error($sformatf("fifo check: %0d fast-start states with 6 or more entries in the output FIFO, fewer than %0d",
+                               kells_fifo_pkg::full, fifo_cover_min));
+    end
+`else
+    if (fifo_cover_min > 0) begin
+        $display("bench %s: fifo check not built in this bench: the %0d fast-start states with 6 or more entries in the output FIFO are not judged here",
+                 test_name, fifo_cover_min);
+    end
+`endif
 `ifdef KELLS_STEP_CHECKS
     $display("bench %s: step check: %0d steps of wr_done_seq and oc_done_idx", test_name, kells_step_pkg::steps);
     if (kells_step_pkg::steps == 0) begin
@@ -1229,6 +1250,9 @@ task automatic run_script();
             end
             OP_CCOVER: begin
                 ctx_cover_min = int'(arg);
+            end
+            OP_FCOVER: begin
+                fifo_cover_min = int'(arg);
             end
             OP_RST_ON: begin
                 bench_reset_on(arg);

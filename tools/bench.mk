@@ -12,6 +12,11 @@ quiet_simulate = poppy sim -f tb/kells_fra_tb.f -D KELLS_QUIET_CHECKS --top kell
 ring_check_simulate = (cd $(1) && poppy sim -f tb/$(2).f tb/kells_ring_check.sv -D KELLS_RING_CHECKS --top $(2) --seed 1 \
 	+test=$(3)) > $(4) 2>&1
 
+# The same with the reader's FIFO check bound in (tb/kells_fifo_check.sv), from the root of a
+# source tree: $(call fifo_check_simulate,TREE,BENCH,RUN,LOG)
+fifo_check_simulate = (cd $(1) && poppy sim -f tb/$(2).f tb/kells_fifo_check.sv -D KELLS_FIFO_CHECKS --top $(2) --seed 1 \
+	+test=$(3)) > $(4) 2>&1
+
 # The same with the done-counter step check bound in (tb/kells_step_check.sv), from the root of a
 # source tree: $(call step_check_simulate,TREE,BENCH,RUN,LOG)
 step_check_simulate = (cd $(1) && poppy sim -f tb/$(2).f tb/kells_step_check.sv -D KELLS_STEP_CHECKS --top $(2) --seed 1 \

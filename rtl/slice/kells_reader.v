@@ -6,7 +6,8 @@
 // parsed from the first 32 bytes and stripped, and the inner frame is sent in
 // 16-byte beats against egress grants and credits. When the head piece is the
 // offset-0 fragment whose first four words (or all, if fewer) the writer kept,
-// those words enter the packer at once and the fetch starts at word 4. An
+// those words enter the packer from the job's start, which waits until the
+// output FIFO holds at most two entries, and the fetch starts at word 4. An
 // in-order completion of two pieces whose head lies wholly in the copy reads
 // no descriptor, and the last piece is fetched before its append has run.
 // Descriptors are freed as they are read, but for the last two of an in-order
@@ -487,6 +488,9 @@ module kells_reader (
     reg  [14:0] inject_bytes;
     reg  [1:0]  inject_tunnel;
     wire        path_idle;
+    // a job that would start fast waits for room in the output FIFO
+    wire        fast_wait;
+    wire        out_room;
 
     wire        piece_room   = piece_count != 2'd2;
     wire        job_ready    = ~queue_empty | cc_valid | wc_valid | bp_valid;
@@ -501,7 +505,7 @@ module kells_reader (
     wire        hit_fill     = ((next_kind == KIND_WP) | (next_kind == KIND_WC)) & ~next_discard & sn_filling
                                & (sn_desc == next_head);
     wire        copy_wait    = hit_fill & ~(path_idle & (walk_state == W_IDLE));
-    wire        job_start    = walk_free & job_ready & (frame_room | next_discard) & ~copy_wait;
+    wire        job_start    = walk_free & job_ready & (frame_room | next_discard) & ~copy_wait & ~fast_wait;
     assign queue_pop = job_start;
 
     // the job's indices, judged as in the queue: flags loaded with the job, then
@@ -546,6 +550,12 @@ module kells_reader (
     wire        rec_valid      = sp_valid & hit_new;
     wire        start_fast     = job_start & ~next_discard & start_needs & (hit_new | hit_old | hit_third | hit_fill)
                                  & path_idle & (walk_state == W_IDLE);
+    // The copied words enter the packer one a cycle from the start cycle on,
+    // whatever the output FIFO holds: up to three beats. A job that would
+    // start fast waits until the FIFO holds at most two entries (out_room),
+    // the fill at which the fetch asks for a word.
+    assign fast_wait = ~next_discard & start_needs & (hit_new | hit_old | hit_third | hit_fill)
+                       & path_idle & (walk_state == W_IDLE) & ~out_room;
     wire        start_pair;
     wire        start_last  = (next_kind == KIND_BP) | ~start_needs | start_pair;
 
@@ -963,7 +973,7 @@ module kells_reader (
     wire [14:0] head_bytes  = piece_empty ? entry_bytes : piece_bytes[piece_read];
     wire [1:0]  head_tunnel = piece_empty ? entry_tunnel : piece_tunnel[piece_read];
     wire        piece_ready = ~piece_empty | piece_push;
-    wire        out_room    = out_count <= 4'd2;
+    assign      out_room    = out_count <= 4'd2;
     wire        free_room   = free_count != 3'd4;
 
     // Two pieces, the head wholly in the copy: no descriptor is read. The head's
@@ -1862,6 +1872,8 @@ module kells_reader (
                 else $error("kells_reader: a pair started with the last pair's head chain still owed");
             assert (!(push_valid & (out_count == 4'd8)))
                 else $error("kells_reader: output FIFO overflow");
+            assert (!(start_fast & ~out_room))
+                else $error("kells_reader: fast start with more than two entries in the output FIFO");
             assert (!(hinted & (egress_state == E_SEND) & ~out_empty))
                 else $error("kells_reader: beats queued behind a hinted grant");
             assert (!(out_valid & (out_keep == 16'd0) & ~out_eof))
