@@ -1749,8 +1749,8 @@ WALK_SWEEP_SHUFFLED = (("reverse", 0), ("head_reverse", 1), ("head_reverse", 2),
 # whose fragments overlap, so make latency-walks runs it in base alone): a completing fragment that
 # covers older pieces, send_covering_pieces, under the tunnel kinds of WALK_SWEEP_COVERING_KINDS at
 # IHL 5 and SPAN_WALK_KIND at IHL 15 too, covering each count of WALK_SWEEP_COVERED. 225 is the
-# most: the head, the covered pieces, the MF-0 piece and the covering fragment's
-# ceil((8 + 8 x 225) / 64) = 29 blocks take all 256 blocks.
+# most covered pieces of a block each: the head, the covered pieces, the MF-0 piece and the
+# covering fragment's ceil((8 + 8 x 225) / 64) = 29 blocks take all 256 blocks.
 WALK_SWEEP_BASE_ONLY = "walks_base_"
 WALK_SWEEP_COVERING_KINDS = ("erspan2_bare", "vxlan", "erspan3o_cks")
 WALK_SWEEP_COVERED = (225, 112, 1)
@@ -1826,6 +1826,159 @@ def walk_sweep_covering(rng, items):
     return script
 
 
+# A second base-only run: the covered pieces share blocks through earlier splits, so that the
+# slice's 256 descriptors, not its 256 blocks, set how many the completing fragment covers
+# (send_split_covering_pieces). Each item is (slice position, kind, IHL, pieces before the gap,
+# bytes of the MF-0 piece that the covering fragment trims). With p pieces before the gap the
+# datagram's older pieces take every descriptor but the covering fragment's: p, the MF-0 piece
+# and 254 - p covered pieces.
+WALK_SWEEP_SPLIT_DESCRIPTORS = 256
+WALK_SWEEP_SPLIT_ITEMS = (("erspan3o_cks", 5, 2, 0), ("erspan3o_cks", 5, 2, 8), ("erspan3o_cks", 15, 2, 8),
+                          ("erspan3o_cks", 5, 1, 0), ("erspan3o_cks", 5, 1, 8), ("erspan3o_cks", 5, 4, 8),
+                          ("erspan3o_cks", 5, 6, 8), ("erspan3o_cks", 5, 0, 8), ("vxlan", 5, 2, 8),
+                          ("erspan2_bare", 5, 2, 8))
+# bytes of the MF-0 piece
+WALK_SWEEP_SPLIT_LAST = 64
+
+
+def split_covering_plan(before):
+    """The fragments of send_split_covering_pieces with before pieces of 8 bytes ahead of the
+    gap, as (start, end, MF) in bytes in the order sent but the last (the covering fragment):
+    the pieces before the gap in offset order, the MF-0 piece, the wide piece F = [g + 8,
+    g + 8 + 8K) (g = 8 x before, the gap's start), then for an even covered count one more
+    piece of 8 bytes behind F, then m fragments of 8 bytes at F's odd 8-byte units from
+    the highest down, each inside the part of F that is the list's piece there, so each
+    splits that piece in three: its front, the fragment and a second piece that shares F's
+    blocks. Returns (fragments, covered pieces, gap start, end of the covered run)."""
+    covered = WALK_SWEEP_SPLIT_DESCRIPTORS - 2 - before
+    units = covered if covered % 2 else covered - 1
+    splits = (units - 1) // 2
+    gap = 8 * before
+    wide_start = gap + 8
+    wide_end = wide_start + 8 * units
+    run_end = wide_start + 8 * covered
+    fragments = [(8 * index, 8 * index + 8, 1) for index in range(before)]
+    fragments.append((run_end, run_end + WALK_SWEEP_SPLIT_LAST, 0))
+    fragments.append((wide_start, wide_end, 1))
+    if run_end != wide_end:
+        fragments.append((wide_end, run_end, 1))
+    for split in range(splits, 0, -1):
+        start = wide_start + 8 * (2 * split - 1)
+        fragments.append((start, start + 8, 1))
+    # descriptors: one a fragment, one more a split's second piece, the covering fragment's
+    assert len(fragments) + splits + 1 == WALK_SWEEP_SPLIT_DESCRIPTORS
+    assert 2 * splits + 1 + (run_end != wide_end) == covered
+    return fragments, covered, gap, run_end
+
+
+def send_split_covering_pieces(sender, slice_index, port, kind, ihl, before, trim):
+    """A datagram whose completing fragment covers 254 - before older pieces that share blocks
+    through earlier splits (split_covering_plan), each older fragment alone with LATENCY_QUIET
+    cycles and LONG_WALK_QUIET_STEP more per descriptor of the datagram after it; then the
+    covering fragment [g, run end + trim), MF set (tagged, IHL ihl), which fills the gap at g,
+    covers every piece between the gap and the MF-0 piece and trims trim bytes off the MF-0
+    piece's front. The older pieces and the covering fragment take every descriptor of the
+    slice; its walk rewrites each covered piece as empty."""
+    harness = sender.harness
+    fragments, covered, gap, run_end = split_covering_plan(before)
+    last_end = run_end + WALK_SWEEP_SPLIT_LAST
+    _, datagram = sender.datagram(kind, last_end - tunnel_length(kind), slice_index)
+    data = datagram.data
+    assert len(data) == last_end
+    for sent, (start, end, mf) in enumerate(fragments):
+        harness.send(port, datagram.frame(start, data[start:end], mf))
+        harness.script.idle(LATENCY_QUIET + LONG_WALK_QUIET_STEP * 2 * (sent + 1))
+        harness.model.sync()
+    end = run_end + trim
+    harness.send(port, datagram.frame(gap, data[gap:end], 1, options=LATENCY_OPTIONS[ihl]),
+                 tag=sender.next_tag())
+    harness.script.idle(LATENCY_QUIET + WALK_SWEEP_COVERING_STEP * WALK_SWEEP_SPLIT_DESCRIPTORS)
+    harness.model.sync()
+    return len(fragments) + 1, covered, gap, end
+
+
+def walk_sweep_split_covering(rng, items):
+    """The base-only sweep run of covered pieces that share blocks: items of (slice position,
+    kind, IHL, pieces before the gap, trim), one datagram each (send_split_covering_pieces), one
+    at a time with no other traffic."""
+    WALK_SWEEP_NOTES.clear()
+    harness = TopHarness(rng)
+    script = harness.script
+    harness.prologue()
+    script.latency_limit(LATENCY_LIMIT, judged=False)
+    sender = LatencySender(harness, tags=15)
+    for slice_index, kind, ihl, before, trim in items:
+        sent, covered, gap, end = send_split_covering_pieces(sender, slice_index, slice_index % 4, kind, ihl,
+                                                             before, trim)
+        WALK_SWEEP_NOTES.append("{} ({}-byte tunnel), IHL {}, {} pieces, offset-0 piece {} bytes, "
+                                "completed by piece {} ([{},{})), others in split order, covering {} of them, "
+                                "slice {}".format(kind, tunnel_length(kind), ihl, sent, 8 if before else end,
+                                                  before, gap, end, covered, slice_index))
+    harness.finish()
+    return script
+
+
+# A third base-only run: older copies of a piece, each left empty in the list by the copy sent
+# after it, ahead of the first stripped beat's last byte (send_copies_pieces). The walk passes an
+# empty piece without rewriting it, but the reader reads its descriptor. Each item is (slice
+# position, kind, IHL, shape): "covering", [0,8), then [8,16) sent 250 times, [16,24), [24,32),
+# [32,40) and the MF-0 piece [48,112), then [8,48), which fills the gap at 40 and covers the
+# newest copy of [8,16) and the three pieces after it; "filling", [0,8), then [8,16) sent 253
+# times and the MF-0 piece [24,88), then [16,24), which fills the gap and covers nothing. Either
+# datagram's older pieces and last fragment take every descriptor of the slice.
+WALK_SWEEP_COPIES = {
+    "covering": ([(0, 8, 1)] + [(8, 16, 1)] * 250 + [(16, 24, 1), (24, 32, 1), (32, 40, 1), (48, 112, 0)], (8, 48), 4),
+    "filling": ([(0, 8, 1)] + [(8, 16, 1)] * 253 + [(24, 88, 0)], (16, 24), 0),
+}
+WALK_SWEEP_COPIES_ITEMS = (("erspan3o_cks", 5, "covering"), ("erspan3o_cks", 15, "covering"),
+                           ("erspan3o_cks", 5, "filling"), ("vxlan", 5, "filling"), ("erspan2_bare", 5, "filling"))
+# quiet after an older fragment, per fragment sent before it: a copy's walk passes every older
+# copy
+WALK_SWEEP_COPIES_STEP = 4
+
+
+def send_copies_pieces(sender, slice_index, port, kind, ihl, shape):
+    """The datagram of WALK_SWEEP_COPIES[shape]: each older fragment alone with LATENCY_QUIET
+    cycles and WALK_SWEEP_COPIES_STEP more per fragment sent before it, then the last fragment,
+    MF set (tagged, IHL ihl), followed by LATENCY_QUIET and WALK_SWEEP_COVERING_STEP cycles per
+    descriptor of the slice. Returns (fragments sent, pieces covered, last fragment)."""
+    harness = sender.harness
+    fragments, last, covered = WALK_SWEEP_COPIES[shape]
+    assert len(fragments) + 1 == WALK_SWEEP_SPLIT_DESCRIPTORS
+    end = max(stop for _, stop, _ in fragments)
+    _, datagram = sender.datagram(kind, end - tunnel_length(kind), slice_index)
+    data = datagram.data
+    for sent, (start, stop, mf) in enumerate(fragments):
+        harness.send(port, datagram.frame(start, data[start:stop], mf))
+        harness.script.idle(LATENCY_QUIET + WALK_SWEEP_COPIES_STEP * (sent + 1))
+        harness.model.sync()
+    start, stop = last
+    harness.send(port, datagram.frame(start, data[start:stop], 1, options=LATENCY_OPTIONS[ihl]),
+                 tag=sender.next_tag())
+    harness.script.idle(LATENCY_QUIET + WALK_SWEEP_COVERING_STEP * WALK_SWEEP_SPLIT_DESCRIPTORS)
+    harness.model.sync()
+    return len(fragments) + 1, covered, last
+
+
+def walk_sweep_copies(rng, items):
+    """The base-only sweep run of older copies left empty: items of (slice position, kind, IHL,
+    shape), one datagram each (send_copies_pieces), one at a time with no other traffic."""
+    WALK_SWEEP_NOTES.clear()
+    harness = TopHarness(rng)
+    script = harness.script
+    harness.prologue()
+    script.latency_limit(LATENCY_LIMIT, judged=False)
+    sender = LatencySender(harness, tags=15)
+    for slice_index, kind, ihl, shape in items:
+        sent, covered, (start, stop) = send_copies_pieces(sender, slice_index, slice_index % 4, kind, ihl, shape)
+        WALK_SWEEP_NOTES.append("{} ({}-byte tunnel), IHL {}, {} pieces, offset-0 piece 8 bytes, "
+                                "completed by piece {} ([{},{})), others in copies order, covering {} of them, "
+                                "slice {}".format(kind, tunnel_length(kind), ihl, sent, start // 8, start, stop,
+                                                  covered, slice_index))
+    harness.finish()
+    return script
+
+
 def walk_sweep_runs():
     """The sweep's runs, name: generator."""
     runs = {}
@@ -1855,6 +2008,10 @@ def walk_sweep_runs():
     items.append((SPAN_WALK_KIND, 15, WALK_SWEEP_COVERED[0]))
     items = [(number % km.SLICES,) + item for number, item in enumerate(items)]
     runs[WALK_SWEEP_BASE_ONLY + "covering"] = lambda rng, items=items: walk_sweep_covering(rng, items)
+    items = [(number % km.SLICES,) + item for number, item in enumerate(WALK_SWEEP_SPLIT_ITEMS)]
+    runs[WALK_SWEEP_BASE_ONLY + "split_covering"] = lambda rng, items=items: walk_sweep_split_covering(rng, items)
+    items = [(number % km.SLICES,) + item for number, item in enumerate(WALK_SWEEP_COPIES_ITEMS)]
+    runs[WALK_SWEEP_BASE_ONLY + "copies"] = lambda rng, items=items: walk_sweep_copies(rng, items)
     return runs
 
 

@@ -169,12 +169,15 @@ bench-misses:
 # completing piece, 256 pieces under every tunnel kind and 16 pieces with offset-0 pieces of 8
 # to 40 bytes, and 256 pieces with the others out of offset order (in reverse, or the offset-0
 # piece first and then the rest in reverse or in random order), whose completing walk passes
-# every piece (model/gen_cases.py, walk_sweep_runs). The generator writes the runs into the
-# target's folder; they are not committed. Each runs in the four-state simulator in both
+# every piece, and in base datagrams whose fragments overlap: a completing fragment that covers
+# older pieces, of a block each or sharing blocks through earlier splits, and older copies of a
+# piece left empty ahead of the first stripped beat's last byte (model/gen_cases.py,
+# walk_sweep_runs). The generator writes the runs into the target's folder; they are not
+# committed. Each runs in the four-state simulator in both
 # revisions (the ECO revision from make eco-src's tree) with the quiet check built in (each
 # fragment taken with every slice's writer, ordering engine and reader idle),
-# LATENCY_WALKS_JOBS runs at once; the runs named walks_base_* (a completing fragment that covers
-# older pieces, whose datagram the ECO revision discards) run in the base revision alone.
+# LATENCY_WALKS_JOBS runs at once; the runs named walks_base_* (datagrams whose fragments overlap,
+# which the ECO revision discards) run in the base revision alone.
 # scripts/latency_walks.py prints each revision's worst by shape and over the sweep, names the
 # worst datagrams, and fails on a run without BENCH PASS, a simulator exit other than 0, a quiet
 # line that is missing, counts a fragment taken while a slice was busy or another number of
@@ -198,6 +201,25 @@ latency-walks: eco-src
 	    python3 scripts/latency_walks.py $(LATENCY_WALKS_OUT) --revision $$revision || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
+
+# The walk sweep's base-only runs alone (walks_base_*, datagrams whose fragments overlap), in the
+# base revision: the same generator, runs and summary as latency-walks, in a folder of their own.
+# It fails as latency-walks does, and when the generator writes no base-only run.
+.PHONY: latency-walks-base
+
+LATENCY_WALKS_BASE_OUT = $(BUILD)/checks/latency_walks_base
+
+latency-walks-base:
+	@rm -rf $(LATENCY_WALKS_BASE_OUT)
+	@mkdir -p $(LATENCY_WALKS_BASE_OUT)/all $(LATENCY_WALKS_BASE_OUT)/cases $(LATENCY_WALKS_BASE_OUT)/base
+	@python3 model/gen_cases.py --walks --out $(LATENCY_WALKS_BASE_OUT)/all > $(LATENCY_WALKS_BASE_OUT)/cases.log
+	@cp $(LATENCY_WALKS_BASE_OUT)/all/fra_walks_base_* $(LATENCY_WALKS_BASE_OUT)/cases/
+	@runs=$$(cd $(LATENCY_WALKS_BASE_OUT)/cases && ls *_cmd.hex | sed 's/^fra_//; s/_cmd\.hex$$//'); \
+	test -n "$$runs" || exit 1; \
+	echo "latency-walks-base: runs $$runs"; \
+	$(MAKE) --no-print-directory -j$(LATENCY_WALKS_JOBS) latency-walks-runs \
+	    LATENCY_WALKS_DIR=$(CURDIR)/$(LATENCY_WALKS_BASE_OUT) LATENCY_WALKS_RUNS="$$runs"
+	@python3 scripts/latency_walks.py $(LATENCY_WALKS_BASE_OUT) --revision base
 
 # the runs, in a make of their own that is given the folders on its command line, since a
 # rule's target is expanded where it is read, ahead of BUILD; each runs from its revision's tree

@@ -3,8 +3,8 @@
 # each datagram of every generated run, read from the run's log in FOLDER/REVISION and named from
 # the generator's notes beside its cases in FOLDER/cases. Prints the worst by tunnel kind, by IHL and over the sweep, the latency by arrival
 # position of the completing piece where it differs from the worst, and the worst datagrams.
-# The base-only runs (names that start with gen_cases.WALK_SWEEP_BASE_ONLY: a completing fragment
-# that covers older pieces, whose datagram the eco revision discards) are read in base alone.
+# The base-only runs (names that start with gen_cases.WALK_SWEEP_BASE_ONLY: datagrams whose
+# fragments overlap, which the eco revision discards) are read in base alone.
 # Exit 1 when a run has no log, no BENCH PASS, a simulator exit other than 0, no single quiet
 # line, a quiet line that counts a fragment taken while a slice was busy, or another number
 # of fragments or tagged fragments than were sent, another number of latency lines than the datagrams sent, or an unparsed
