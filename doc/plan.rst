@@ -1084,9 +1084,10 @@ has run.
 No legal datagram whose fragments don't overlap, one at a time and
 without contention, leaves its first stripped beat later than 284 cycles
 after its last fragment's header is accepted; ``eco`` sends no other
-datagram, since it discards any whose fragments overlap. In ``base`` a
-last fragment that covers older pieces takes up to 477 cycles in the
-runs (last item below). The bound follows from the RTL term by term:
+datagram, since it discards any whose fragments overlap. In ``base``,
+where fragments overlap, no legal datagram leaves it later than 800
+cycles, and the runs measure up to 784 (last item below). The bounds
+follow from the RTL term by term:
 
 * Pieces: a fragment with MF set carries a multiple of 8 bytes, so at
   least 8 (*KELLS-FRA interface*, section "Parser checks"), and each
@@ -1134,21 +1135,47 @@ runs (last item below). The bound follows from the RTL term by term:
   while the other datagrams' offset-0 fragments that push it out take
   descriptors: with three of them, 253 pieces take 281 cycles (probe run,
   commit c235a0c).
-* Overlaps, ``base`` only: a completing fragment that covers older pieces
-  makes the walk rewrite each as empty, and each such pool write stops
-  the fetch for a cycle, so a covered piece costs 2 cycles. The covering
-  fragment fills a gap of at least 8 bytes and takes ceil((8 + 8c) / 64)
-  blocks for c covered pieces of 8 bytes, so beside the head and the MF-0
-  piece the blocks allow c = 225: the walk's 228 elements and 225 writes
-  end in cycle 11 + 228 + 225 = 464, and the first beat, from the head
-  and the covering fragment, reaches ``egP`` in cycle 477. A piece that
-  the fragment trims at either edge costs nothing more (the head's
-  rewrite is its link's, the MF-0 piece's comes after the fetch's last
-  read). Each element is evaluated once and written at most once, so no
-  walk takes more than 2 cycles an element: under 550 cycles for 256
-  elements (estimate). Shapes whose covered pieces share blocks through
-  earlier splits, which would fit more of them beside the covering
-  fragment, are not built.
+* Overlaps, ``base`` only. A fragment that covers an older piece makes
+  its walk rewrite the piece as empty; a fragment inside an older piece
+  splits it, and the second piece takes a descriptor and no block; a
+  newer copy of a piece leaves the older copy empty in the list. An empty
+  piece keeps its descriptor and its place in the list. So the slice's
+  256 descriptors, not its blocks, bound the list: 255 older pieces and
+  the completing fragment.
+* Walk, with overlaps: the pool port does one access a cycle, a rewrite
+  before a fetch. The walk reads the 254 older descriptors after the
+  head (read ahead in cycle 10) and rewrites W elements, each at most
+  once: the fragment, the piece before it, and each piece that it
+  covers or trims. It passes an empty piece without a rewrite. The port
+  is idle in at most 8 of its cycles: 1 while the fetch reads (its
+  queue fills only in the cycle that emits the fragment), and after the
+  fetch's last read at most 4 elements emitted without an access, the
+  wait for that read's data, the stop and the cycle after the last
+  write. The reader reads the head's descriptor in cycle 11 + 254 + W +
+  I, I the idle cycles.
+* Reader, with overlaps: it reads one descriptor in at most 2 cycles
+  (request, then data; the next request in the data's cycle only while
+  its piece queue is empty), empty pieces included, from the head to the
+  piece that holds byte h + 15, r descriptors. Its fetch reads one data
+  word a cycle behind a piece queue of 2, so each word of a piece ahead
+  of byte h + 15 beyond the piece's first can hold the next read a
+  cycle more: at most 3, since those pieces hold bytes 0 to 47. The
+  first beat reaches ``egP`` 8 + w cycles after the last of these reads,
+  w the piece's word that holds byte h + 15 (7 + w when that read
+  followed the one before it in the data's cycle).
+* The worst, with overlaps: 11 + 254 + W + I + 2 x (r - 1) + 3 + 8 + w.
+  The reader reads every element only when byte h + 15 lies beyond the
+  completing fragment, so the fragment ends by byte 48 and, filling a gap
+  of at least 8 bytes behind [0,8), covers at most 4 pieces: W + w is at
+  most 6, and 11 + 254 + 6 + 8 + 2 x 255 + 3 + 8 = 800 cycles. When the
+  fragment holds byte h + 15 the reader stops at it, and the a elements
+  ahead of it and the c pieces that it covers share the 254 other
+  descriptors: W + 2 x (r - 1) + w is at most 3 + c + 2a + 2 <= 513, and
+  the worst is 797. The 2 cycles a covered piece cost the walk
+  (a rewrite stops the fetch for a cycle) and the 2 cycles an empty piece
+  cost the reader are the same per descriptor, so older copies left
+  empty ahead of byte h + 15 make the worst: the walk passes each in a
+  cycle and the reader reads each in 2.
 
 Without overlaps, 11 + 256 + 1 + 3 + 6 + 5 + 2 = 284 cycles, reached by
 256 pieces of 8 bytes under a 36-byte tunnel, the offset-0 piece of
@@ -1159,24 +1186,36 @@ the others in reverse order, completed by [0,8). These take 284 cycles in
 every slice position (``latency_multi``, commit c235a0c) and in both
 revisions (the walk sweep, commit 8d823d5), with 6 slices and with 8 (the
 36-byte run of the walk sweep on the block built with 8 slices, a probe,
-not a project run). With overlaps in ``base``, [0,8), then [1816,1880)
-and the 225 pieces of 8 bytes from [16,24) in reverse offset order, then
-[8,1816): 477 cycles under a 36-byte tunnel, 476 under 12 and 16 bytes
-(the walk sweep's base-only run, commit 8d823d5).
+not a project run). With overlaps in ``base`` the bound is 800 cycles
+and the runs measure up to 784, under a 36-byte tunnel at IHL 5 and 15:
+[0,8), then [8,16) sent 250 times, [16,24), [24,32), [32,40) and the
+MF-0 piece [48,112), then [8,48), which fills the gap at 40 and covers
+the newest copy of [8,16) and the three pieces after it. The walk passes
+the 249 older copies, empty, one a cycle, and its 6 rewrites and 1 idle
+cycle bring the reader's first read to cycle 272; the reader reads all
+256 descriptors, 8 of them in the data's cycle of the one before, one
+held 2 cycles more by the fragment's 3 data words, the rest one in 2
+cycles (last read in cycle 776), and the first beat reaches ``egP`` in
+cycle 784 (the walk sweep's base-only run ``walks_base_copies``, ``make
+latency-walks-base``, commit 6f224ef; idle and read cycles from a trace
+of the same shape, a probe). The bound's allowances make the 16 cycles
+between them: 8 idle cycles against 1, no read in the data's cycle
+against 8, and 3 cycles for data words against 2.
 
 The legal shapes below lie outside the budget and miss the requirement by
 up to 266 cycles without overlaps, the 256-piece walks above, and by up
-to 459 with them in ``base``. The shapes of up to 8 pieces leave the
-first beat up to 34 cycles after the last fragment's header, and the walk
-sweep's datagrams of 16 pieces up to 44. Each run measures the same
+to 766 measured with them in ``base`` (782 at the bound). The shapes of
+up to 8 pieces leave the first beat up to 34 cycles after the last
+fragment's header, and the walk sweep's datagrams of 16 pieces up to 44. Each run measures the same
 figures in both revisions (``latency`` and ``latency_multi`` runs,
 four-state simulator, commit 1fbf4d5; the shapes added since in the walk
 sweep, commit 8d823d5), and each listed shape the same in every slice
 position but where a row says otherwise. ``make latency-walks`` on commit
 8d823d5 gives 15 to 284 cycles over its 5,486 datagrams without
-overlaps in both revisions, 5,322 of them over 18, and 29 to 477 over the
-10 of its base-only run. Tunnels of 12, 16 and 36 bytes, IHL 5 and 15,
-unless a row says otherwise; inner bytes of an offset-0 piece are rounded
+overlaps in both revisions, 5,322 of them over 18; ``make
+latency-walks-base`` on commit 6f224ef gives 29 to 784 cycles over the 25
+datagrams of its three base-only runs, all over 18. Tunnels of 12, 16
+and 36 bytes, IHL 5 and 15, unless a row says otherwise; inner bytes of an offset-0 piece are rounded
 up to whole 8-byte units:
 
 .. list-table:: Legal shapes over 18 cycles
@@ -1277,18 +1316,39 @@ up to whole 8-byte units:
        but the list is read only once that walk has written the completing
        piece and the link before it; then one descriptor a cycle from the
        head
-   * - ``base`` only, a last fragment that covers older pieces (the walk
-       sweep's base-only run): [0,8), then the MF-0 piece [16 + 8c,
-       80 + 8c) and c pieces of 8 bytes from [16,24) in reverse offset
-       order, then [8, 16 + 8c); c = 225 (the most that the blocks allow),
-       112 and 1, tunnels of 12, 16 and 36 bytes at IHL 5, and 225 under
-       36 bytes at IHL 15
+   * - ``base`` only, a last fragment that covers older pieces of a block
+       each (``walks_base_covering``): [0,8), then the MF-0 piece
+       [16 + 8c, 80 + 8c) and c pieces of 8 bytes from [16,24) in reverse
+       offset order, then [8, 16 + 8c); c = 225 (the most of a block
+       each), 112 and 1, tunnels of 12, 16 and 36 bytes at IHL 5, and 225
+       under 36 bytes at IHL 15
      - 477 (36-byte tunnel), 476 (12 and 16 bytes) for c = 225; 249 to
-       250 for c = 112; 29 to 30 for c = 1 (make latency-walks, commit
-       8d823d5)
+       250 for c = 112; 29 to 30 for c = 1
      - the completing walk passes every piece and rewrites each covered
        piece as empty, a pool write that stops its fetch for a cycle: 2
        cycles a covered piece
+   * - ``base`` only, covered pieces that share blocks through earlier
+       splits (``walks_base_split_covering``): p pieces of 8 bytes from
+       offset 0, the MF-0 piece, a wide piece behind an 8-byte gap, split
+       by 8-byte fragments at its odd 8-byte units from the highest down,
+       then the fragment that fills the gap and covers every piece up to
+       the MF-0 piece, or 8 bytes into it; 254 - p covered pieces, every
+       descriptor taken; p = 0 to 6
+     - 533 for p = 2 under a 36-byte tunnel, IHL 5 and 15; 532 for p = 1;
+       531 for p = 4 and for p = 2 under 12 and 16 bytes; 529 for p = 6;
+       528 for p = 0
+     - the walk takes 2 cycles an older piece (510 cycles for p up to 2,
+       3 fewer for each 3 pieces ahead of the fragment); the reader reads
+       p + 1 descriptors and the fragment's words to byte h + 15
+   * - ``base`` only, older copies left empty ahead of byte h + 15
+       (``walks_base_copies``): [0,8), then [8,16) sent 250 times, [16,24),
+       [24,32), [32,40) and the MF-0 piece [48,112), then [8,48); or [0,8),
+       [8,16) sent 253 times and the MF-0 piece [24,88), then [16,24)
+     - 784 under a 36-byte tunnel at IHL 5 and 15, the most measured; 780
+       (36 bytes), 779 (12 and 16 bytes) for the second shape
+     - the walk passes each empty copy in a cycle, and the reader reads
+       its descriptor in 2: 3 cycles a descriptor (``make
+       latency-walks-base``, commit 6f224ef, for the three rows)
 
 The RTL keeps these misses (DR-80 to DR-83, DR-85 to DR-87), some of
 them shorter.
@@ -1843,8 +1903,9 @@ these figures, each on a line ``FIGURE name value``.
        2,440 datagrams, 238 over 18 (commit c235a0c); the worst legal
        datagram without overlaps takes 284, the bound, which
        ``latency_multi`` (commit c235a0c) and the walk sweep (commit
-       8d823d5) reach, and in ``base`` a last fragment that covers older
-       pieces takes up to 477 in the walk sweep (`Latency budget`_)
+       8d823d5) reach, and in ``base``, where fragments overlap, no legal
+       datagram takes more than 800, the bound, and the walk sweep's
+       base-only runs measure up to 784 (`Latency budget`_)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
