@@ -1921,16 +1921,21 @@ def walk_sweep_split_covering(rng, items):
 # A third base-only run: older copies of a piece, each left empty in the list by the copy sent
 # after it, ahead of the first stripped beat's last byte (send_copies_pieces). The walk passes an
 # empty piece without rewriting it, but the reader reads its descriptor. Each item is (slice
-# position, kind, IHL, shape): "covering", [0,8), then [8,16) sent 250 times, [16,24), [24,32),
-# [32,40) and the MF-0 piece [48,112), then [8,48), which fills the gap at 40 and covers the
-# newest copy of [8,16) and the three pieces after it; "filling", [0,8), then [8,16) sent 253
-# times and the MF-0 piece [24,88), then [16,24), which fills the gap and covers nothing. Either
-# datagram's older pieces and last fragment take every descriptor of the slice.
+# position, kind, IHL, shape): "head", [0,8) sent 250 times, then [8,16), [16,24), [24,32),
+# [32,40) and the MF-0 piece [48,112), then [0,48), which fills the gap at 40 and covers the
+# newest copy of [0,8) and the four pieces after it; "covering", [0,8), then [8,16) sent 250
+# times, [16,24), [24,32), [32,40) and the MF-0 piece [48,112), then [8,48), which fills the gap
+# at 40 and covers the newest copy of [8,16) and the three pieces after it; "filling", [0,8),
+# then [8,16) sent 253 times and the MF-0 piece [24,88), then [16,24), which fills the gap and
+# covers nothing. Each datagram's older pieces and last fragment take every descriptor of the
+# slice.
 WALK_SWEEP_COPIES = {
+    "head": ([(0, 8, 1)] * 250 + [(8, 16, 1), (16, 24, 1), (24, 32, 1), (32, 40, 1), (48, 112, 0)], (0, 48), 5),
     "covering": ([(0, 8, 1)] + [(8, 16, 1)] * 250 + [(16, 24, 1), (24, 32, 1), (32, 40, 1), (48, 112, 0)], (8, 48), 4),
     "filling": ([(0, 8, 1)] + [(8, 16, 1)] * 253 + [(24, 88, 0)], (16, 24), 0),
 }
-WALK_SWEEP_COPIES_ITEMS = (("erspan3o_cks", 5, "covering"), ("erspan3o_cks", 15, "covering"),
+WALK_SWEEP_COPIES_ITEMS = (("erspan3o_cks", 5, "head"), ("erspan3o_cks", 15, "head"),
+                           ("erspan3o_cks", 5, "covering"), ("erspan3o_cks", 15, "covering"),
                            ("erspan3o_cks", 5, "filling"), ("vxlan", 5, "filling"), ("erspan2_bare", 5, "filling"))
 # quiet after an older fragment, per fragment sent before it: a copy's walk passes every older
 # copy
@@ -1971,10 +1976,10 @@ def walk_sweep_copies(rng, items):
     sender = LatencySender(harness, tags=15)
     for slice_index, kind, ihl, shape in items:
         sent, covered, (start, stop) = send_copies_pieces(sender, slice_index, slice_index % 4, kind, ihl, shape)
-        WALK_SWEEP_NOTES.append("{} ({}-byte tunnel), IHL {}, {} pieces, offset-0 piece 8 bytes, "
+        WALK_SWEEP_NOTES.append("{} ({}-byte tunnel), IHL {}, {} pieces, offset-0 piece {} bytes, "
                                 "completed by piece {} ([{},{})), others in copies order, covering {} of them, "
-                                "slice {}".format(kind, tunnel_length(kind), ihl, sent, start // 8, start, stop,
-                                                  covered, slice_index))
+                                "slice {}".format(kind, tunnel_length(kind), ihl, sent, stop if start == 0 else 8,
+                                                  start // 8, start, stop, covered, slice_index))
     harness.finish()
     return script
 
