@@ -1433,7 +1433,7 @@ runs them in the four-state simulator.
        under each tunnel kind, and the other pieces out of offset order.
        The plan lists the worst under "Legal shapes over 18 cycles": 284
        cycles for a datagram without overlapping fragments, and in
-       ``base``, where fragments overlap, 800, the bound (784 measured).
+       ``base``, where fragments overlap, 800, the bound (785 measured).
      - ``kells_fra_tb +test=latency`` and ``+test=latency_multi``: 291
        cycles (commit 8126b53); ``make latency-walks`` (commits 4d7e6a7 and 236445b,
        both revisions alike): 5,376 datagrams, 15 to 291 cycles, 291 at

@@ -514,10 +514,10 @@ Known limits and listed misses
        read once the walk has written. In ``base``, where fragments
        overlap, 800 cycles, the bound argued from the RTL (*KELLS-FRA
        specification and plan*, section "Latency budget"), and no such
-       datagram takes more; 784 measured, the most of the runs, under a
-       36-byte tunnel: [0,8), then [8,16) sent 250 times, [16,24),
-       [24,32), [32,40) and the MF-0 piece [48,112), then [8,48): the
-       walk passes the 249 older copies of [8,16), each left empty by the
+       datagram takes more; 785 measured, the most of the runs, under a
+       36-byte tunnel: [0,8) sent 250 times, then [8,16), [16,24),
+       [24,32), [32,40) and the MF-0 piece [48,112), then [0,48): the
+       walk passes the 249 older copies of [0,8), each left empty by the
        copy after it, one a cycle, and the reader reads each one's
        descriptor in 2 cycles ahead of the first stripped beat's last
        byte (``eco`` discards such a datagram). Fragments sent closer
@@ -525,7 +525,7 @@ Known limits and listed misses
        pieces 32 cycles apart, probe run)
      - ``latency_multi`` (``make bench-misses``) at commit c235a0c, ``make
        latency-walks`` at commit 8d823d5 (both revisions), ``make
-       latency-walks-base`` at commit 6f224ef (its three runs of
+       latency-walks-base`` at commit d3eb298 (its three runs of
        overlapping fragments, in ``base``); M15, R56, R57, R64
    * - SRAM macros
      - 42 at six slices, against 56 at eight

@@ -1086,7 +1086,7 @@ without contention, leaves its first stripped beat later than 284 cycles
 after its last fragment's header is accepted; ``eco`` sends no other
 datagram, since it discards any whose fragments overlap. In ``base``,
 where fragments overlap, no legal datagram leaves it later than 800
-cycles, and the runs measure up to 784 (last item below). The bounds
+cycles, and the runs measure up to 785 (last item below). The bounds
 follow from the RTL term by term:
 
 * Pieces: a fragment with MF set carries a multiple of 8 bytes, so at
@@ -1187,24 +1187,24 @@ every slice position (``latency_multi``, commit c235a0c) and in both
 revisions (the walk sweep, commit 8d823d5), with 6 slices and with 8 (the
 36-byte run of the walk sweep on the block built with 8 slices, a probe,
 not a project run). With overlaps in ``base`` the bound is 800 cycles
-and the runs measure up to 784, under a 36-byte tunnel at IHL 5 and 15:
-[0,8), then [8,16) sent 250 times, [16,24), [24,32), [32,40) and the
-MF-0 piece [48,112), then [8,48), which fills the gap at 40 and covers
-the newest copy of [8,16) and the three pieces after it. The walk passes
-the 249 older copies, empty, one a cycle, and its 6 rewrites and 1 idle
-cycle bring the reader's first read to cycle 272; the reader reads all
-256 descriptors, 8 of them in the data's cycle of the one before, one
-held 2 cycles more by the fragment's 3 data words, the rest one in 2
-cycles (last read in cycle 776), and the first beat reaches ``egP`` in
-cycle 784 (the walk sweep's base-only run ``walks_base_copies``, ``make
-latency-walks-base``, commit 6f224ef; idle and read cycles from a trace
-of the same shape, a probe). The bound's allowances make the 16 cycles
-between them: 8 idle cycles against 1, no read in the data's cycle
-against 8, and 3 cycles for data words against 2.
+and the runs measure up to 785, under a 36-byte tunnel at IHL 5 and 15:
+[0,8) sent 250 times, then [8,16), [16,24), [24,32), [32,40) and the
+MF-0 piece [48,112), then [0,48), which fills the gap at 40 and covers
+the newest copy of [0,8) and the four pieces after it. The walk passes
+the 249 older copies, empty, one a cycle, and its 6 rewrites and 4 idle
+cycles bring the reader's first read to cycle 275; the reader reads all
+256 descriptors, 8 of them in the data's cycle of the one before and the
+rest one in 2 cycles (last read in cycle 777), and the first beat
+reaches ``egP`` in cycle 785 (the walk sweep's base-only run
+``walks_base_copies``, ``make latency-walks-base``, commit d3eb298; idle
+and read cycles from a trace of the same shape, a probe). The bound's
+allowances make the 15 cycles between them: 8 idle cycles against 4, no
+read in the data's cycle against 8, and 3 cycles for data words against
+none.
 
 The legal shapes below lie outside the budget and miss the requirement by
 up to 266 cycles without overlaps, the 256-piece walks above, and by up
-to 766 measured with them in ``base`` (782 at the bound). The shapes of
+to 767 measured with them in ``base`` (782 at the bound). The shapes of
 up to 8 pieces leave the first beat up to 34 cycles after the last
 fragment's header, and the walk sweep's datagrams of 16 pieces up to 44. Each run measures the same
 figures in both revisions (``latency`` and ``latency_multi`` runs,
@@ -1213,7 +1213,7 @@ sweep, commit 8d823d5), and each listed shape the same in every slice
 position but where a row says otherwise. ``make latency-walks`` on commit
 8d823d5 gives 15 to 284 cycles over its 5,486 datagrams without
 overlaps in both revisions, 5,322 of them over 18; ``make
-latency-walks-base`` on commit 6f224ef gives 29 to 784 cycles over the 25
+latency-walks-base`` on commit d3eb298 gives 29 to 785 cycles over the 27
 datagrams of its three base-only runs, all over 18. Tunnels of 12, 16
 and 36 bytes, IHL 5 and 15, unless a row says otherwise; inner bytes of an offset-0 piece are rounded
 up to whole 8-byte units:
@@ -1341,14 +1341,17 @@ up to whole 8-byte units:
        3 fewer for each 3 pieces ahead of the fragment); the reader reads
        p + 1 descriptors and the fragment's words to byte h + 15
    * - ``base`` only, older copies left empty ahead of byte h + 15
-       (``walks_base_copies``): [0,8), then [8,16) sent 250 times, [16,24),
-       [24,32), [32,40) and the MF-0 piece [48,112), then [8,48); or [0,8),
-       [8,16) sent 253 times and the MF-0 piece [24,88), then [16,24)
-     - 784 under a 36-byte tunnel at IHL 5 and 15, the most measured; 780
-       (36 bytes), 779 (12 and 16 bytes) for the second shape
+       (``walks_base_copies``): [0,8) sent 250 times, then [8,16),
+       [16,24), [24,32), [32,40) and the MF-0 piece [48,112), then [0,48);
+       [0,8), then [8,16) sent 250 times, the same three pieces and MF-0
+       piece, then [8,48); or [0,8), [8,16) sent 253 times and the MF-0
+       piece [24,88), then [16,24)
+     - 785 for the first shape under a 36-byte tunnel at IHL 5 and 15,
+       the most measured; 784 for the second; 780 (36 bytes), 779 (12
+       and 16 bytes) for the third
      - the walk passes each empty copy in a cycle, and the reader reads
        its descriptor in 2: 3 cycles a descriptor (``make
-       latency-walks-base``, commit 6f224ef, for the three rows)
+       latency-walks-base``, commit d3eb298, for the three rows)
 
 The RTL keeps these misses (DR-80 to DR-83, DR-85 to DR-87), some of
 them shorter.
@@ -1905,7 +1908,7 @@ these figures, each on a line ``FIGURE name value``.
        ``latency_multi`` (commit c235a0c) and the walk sweep (commit
        8d823d5) reach, and in ``base``, where fragments overlap, no legal
        datagram takes more than 800, the bound, and the walk sweep's
-       base-only runs measure up to 784 (`Latency budget`_)
+       base-only runs measure up to 785 (`Latency budget`_)
 
 An unfragmented frame leaves as one frame per frame taken in, so its
 grant must cost the slice no output cycles. A frame's inner bytes are at
