@@ -1175,7 +1175,10 @@ follow from the RTL term by term:
   (a rewrite stops the fetch for a cycle) and the 2 cycles an empty piece
   cost the reader are the same per descriptor, so older copies left
   empty ahead of byte h + 15 make the worst: the walk passes each in a
-  cycle and the reader reads each in 2.
+  cycle and the reader reads each in 2. The idle allowance and the
+  reader's cycles a read, for data words and to ``egP`` are read from
+  the RTL and from traces of the runs (R64), not proven over every
+  arrangement of pieces.
 
 Without overlaps, 11 + 256 + 1 + 3 + 6 + 5 + 2 = 284 cycles, reached by
 256 pieces of 8 bytes under a 36-byte tunnel, the offset-0 piece of
