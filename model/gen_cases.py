@@ -4054,8 +4054,44 @@ def slice_orders(rng):
     short_head_after_other_tunnel(harness, rng, 1)
     # walk pairs that start on the copy while the writer fills it, each head under each tunnel
     walk_pairs_on_filling_copy(harness, rng, 1, slice_indices=(None,) * len(FILL_KINDS))
+    # a late copy of the second piece right behind the completing fragment, each copy
+    # a datagram of its own that times out
+    harness.configure_timeout(1)
+    late_second_piece_copies(harness, rng, 0)
+    harness.expire(1)
     harness.finish()
     return script
+
+
+# Late copies of the second piece (late_second_piece_copies): inner frame length in bytes,
+# the sizes of the pieces before the last one, their arrival order (piece indices), and
+# the piece sent again right behind the last arriving one.
+LATE_COPY_CASES = (
+    # [0,24), [24,368), [368,680), [680,736), [736,832), [832,952), [952,975)
+    (975 - 16, (24, 344, 312, 56, 96, 120), (4, 5, 1, 3, 2, 0, 6), 1),
+    # [0,24), [24,88), [88,152), [152,192)
+    (192 - 16, (24, 64, 64), (1, 2, 0, 3), 1),
+)
+
+
+def late_second_piece_copies(harness, rng, port):
+    """A datagram under a VXLAN tunnel (16-byte header), IHL 5, egress ready, its
+    fragments back to back on one port, then a copy of its second piece [24, ...) on the
+    same port right behind the fragment that completes it. The second piece arrives
+    before the offset-0 piece, so the writer's copy of the offset-0 piece has no record
+    of it; the late copy starts where the offset-0 piece ends. The datagram's frame is
+    the inner frame, whole and sent once (interface, "Output frames"). The copy comes
+    after its datagram completed: it opens a new datagram, which completes only if its
+    other fragments come again, and otherwise times out (interface, "Where requests
+    meet"); the caller's expiry judges that drop. Each case starts with the slice idle."""
+    for inner_length, sizes, order, again in LATE_COPY_CASES:
+        harness.sync()
+        protocol, data = tunnel_datagram(rng, "vxlan", inner_length)
+        datagram = harness.keys.next(protocol, data, apart=False)
+        pieces = cut(data, list(sizes))
+        harness.send_datagram(port, datagram, pieces, order)
+        harness.send(port, datagram.frame(*pieces[again]))
+    harness.sync()
 
 
 def run_record_completions(harness, rng):
