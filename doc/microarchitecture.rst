@@ -542,7 +542,10 @@ Slice operation
    copied fragment that the copied fragment's walk links behind it as it
    stops ahead; and the third piece: the fragment of the key with MF set
    that it stores after the second and that starts where the second ends.
-   The records belong to the last copy only.
+   The records belong to the last copy only, and name pieces of the copy's
+   own datagram: a record whose fragment is not placed when that datagram
+   completes is dropped, and the copy takes no record after it
+   (`Second-piece record (u_bufwr to u_reader)`_).
    A job that starts from an idle walker acts in its start cycle:
 
    * a bypass frame, an in-order completion of two pieces whose head lies
@@ -764,15 +767,47 @@ trims, covers or splits it. While the record is live, the recorded
 fragment is the piece after the copied head, as written, with only pieces
 of length 0 between them.
 
+The copy's datagram is the one whose list has the copied fragment as its
+head. The writer takes the completions to the reader as inputs: ``cc_valid``
+with ``cc_head`` (``u_ctx``) and ``wc_valid`` with ``wc_head``
+(``u_order``). ``copy_complete`` is high in the cycle of a completion
+whose head is ``sn_desc``. From the next cycle the copy is closed
+(``snoop_closed``) until a new copy starts. ``sp_take``, ``s3_take``
+take no fragment while the copy is closed or in the ``copy_complete``
+cycle. ``sp_placed`` is set by the command (append or walk, ``oc_valid``
+with ``oc_type[1]`` low) whose ``oc_desc`` is ``sp_desc``, and by
+``sp_link``; ``sp_take`` clears it. ``s3_placed`` is the same for
+``s3_desc``. In the ``copy_complete`` cycle a record whose fragment is not
+placed is void (``sp_void``, ``s3_void``): ``sp_valid`` and ``s3_valid``
+are low in that cycle, for a job that starts on the completion in it, and
+the record is dropped at its end.
+
+The rule rests on order. Fragments reach the context pipeline and the
+ordering engine in arrival order. Each piece of a datagram has its command
+before the datagram's completion goes out; the completing fragment of an
+in-order completion has MF clear and is never a record. A fragment of the
+key stored after the completing fragment belongs to a later datagram, and
+its command comes after the completion: a header of the same set issues at
+least 4 cycles after the completing header, whose ``cc_valid`` comes 2
+cycles after its issue; after a walk that completes, a header of the set
+issues only once the walk's result is written, and the completion goes out
+in the next cycle or waits in the hold, during which ``wc_held`` stops
+every header. So a record names a piece of the copy's datagram exactly
+when its fragment was placed before ``copy_complete``. A copied fragment
+whose datagram is evicted or dropped sees no completion; its records are
+never used, since a completion with ``sn_desc`` as its head needs that
+descriptor taken again, which drops the copy.
+
 The third-piece record: ``s3_valid`` (the record and the second-piece
 record are live), ``s3_desc``, ``s3_blk``, ``s3_len[14:0]`` and
 ``s3_end[15:0]``. The writer takes a stored fragment with the copy's key
 and MF set whose offset is ``sp_end`` (``s3_take``). A drop of the
 second-piece record, a new second-piece record (``sp_take`` or
-``sp_link``), ``sp_changed``, a later fragment of the key that starts
-before ``s3_end``, or a fragment that takes ``s3_desc`` again drops it.
-While it is live, the recorded fragment is the piece after the recorded
-second piece, as written, with only pieces of length 0 between them.
+``sp_link``), ``sp_changed``, ``sp_void``, ``s3_void``, a later fragment
+of the key that starts before ``s3_end``, or a fragment that takes
+``s3_desc`` again drops it. While it is live, the recorded fragment is the
+piece after the recorded second piece, as written, with only pieces of
+length 0 between them.
 
 Stop ahead and changed pieces (``u_order`` to ``u_bufwr``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1055,7 +1090,7 @@ Gate              Enable
 ``u_cg_in``       ``in_valid``, the pin register of ``d_valid`` (no beat in the
                   clearing after reset)
 ``u_cg_wr``       ``core_rst | ff_valid | writer_busy | order_busy | oc_valid |
-                  pk_valid | pr_req | fd_valid | fc_valid | rd_req``
+                  pk_valid | pr_req | fd_valid | fc_valid | rd_req | cc_valid``
 ``u_cg_rd``       ``core_rst | cc_valid | wc_valid | bp_valid | lh_valid |
                   wh_valid | reader_busy | grant_in | credit_in``
 ``u_cg_ctx``      ``core_rst | hdr_valid | or_valid | sv_valid | ctx_busy``

@@ -984,7 +984,10 @@ first stripped beat needs the next pieces' first words too. The writer
 records the fragment that it stores after the copied offset-0 fragment,
 where that fragment starts at the copied fragment's end (its descriptor,
 first block and length), and the fragment that it stores after that one,
-where it starts at that one's end. With no second-piece record, the copied
+where it starts at that one's end. A record names a piece of the copied
+fragment's own datagram: one whose fragment has no append or walk command
+yet when that datagram completes is dropped, and no fragment is recorded
+after the completion. With no second-piece record, the copied
 fragment's walk that stops ahead names the one older piece behind it,
 which starts at the copied fragment's end and stays as written; the writer
 records that piece as the second piece in the next cycle, and a later walk

@@ -151,6 +151,13 @@ module kells_bufwr (
     input  wire         tp_valid,
     input  wire [7:0]   tp_idx,
 
+    // completions to the reader, for the records: the in-order and the walk
+    // completion, each with its list's head
+    input  wire         cc_valid,
+    input  wire [7:0]   cc_head,
+    input  wire         wc_valid,
+    input  wire [7:0]   wc_head,
+
     output reg  [8:0]   free_blocks,
     output reg          init_done,
     output wire         busy,
@@ -448,11 +455,43 @@ module kells_bufwr (
         end
     end
 
+    // The copy's datagram: the one whose list has the copied fragment as its
+    // head. It completes when an in-order or a walk completion names that head
+    // (copy_complete); the copy is then closed until a new copy starts.
+    // Fragments reach the context pipeline and the ordering engine in arrival
+    // order, and a datagram's completion goes out after the command (append or
+    // walk) of each of its pieces, the completing fragment's aside, which has
+    // MF clear for an in-order completion and so is never a record. A fragment
+    // of the key stored after the completing fragment belongs to a later
+    // datagram, and its command comes after the completion: a header of the
+    // set issues at least four cycles after the completing header; after a
+    // walk that completes, only once its result is written and its completion
+    // is sent or held (wc_held stops the headers). So a record belongs to the
+    // copy's datagram exactly when its fragment was placed (append or walk
+    // command of its descriptor) before the completion. At the completion a
+    // record not placed is dropped, in that cycle for the reader as well, and
+    // a closed copy takes no record.
+    reg         snoop_closed;
+    wire        copy_complete = (cc_valid & (cc_head == sn_desc)) | (wc_valid & (wc_head == sn_desc));
+    wire        copy_closed   = snoop_closed | copy_complete;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            snoop_closed <= 1'b0;
+        end else if (snoop_start) begin
+            snoop_closed <= 1'b0;
+        end else if (copy_complete) begin
+            snoop_closed <= 1'b1;
+        end
+    end
+
     // Record of the second piece: the fragment stored after the copied one, with
-    // its key and MF set, that starts where the copied fragment ends. While the
-    // copy is live it is the piece after the copied head, as written, until a
+    // its key and MF set, that starts where the copied fragment ends, while the
+    // copy is open. It is the piece after the copied head, as written, until a
     // later fragment of the key overlaps it or its descriptor is taken again.
-    // A new offset-0 fragment or a drop of the copy drops it too.
+    // A new offset-0 fragment or a drop of the copy drops it too, and so does
+    // the completion of the copy's datagram before the record's fragment is
+    // placed (sp_void).
     // With no record, a stop ahead that links the copied fragment to a piece
     // stored before it (sp_link: no skip, its own chain, MF set, starting where
     // the copied fragment ends) records that piece. A fragment of the key stored
@@ -468,11 +507,25 @@ module kells_bufwr (
                                                       | (da_idx == sp_desc)));
     wire        sa_copy = sa_valid & (sa_head == sn_desc);
     wire        sp_take = snoop_live & stored_frag & key_match & meta_mf & ({meta_offset, 3'b000} == snoop_len)
-                          & ~sp_drop & ~sa_copy;
+                          & ~sp_drop & ~sa_copy & ~copy_closed;
     wire        sp_link = snoop_live & sa_copy & ~sp_live & ~sp_drop;
     wire        sp_changed = sp_live & tp_valid & (tp_idx == sp_desc);
+    // the record's fragment is placed: its command, or a stop ahead that links
+    // the copied fragment to it in the list
+    reg         sp_placed;
+    wire        sp_void = copy_complete & ~sp_placed;
 
-    assign sp_valid = sp_live & sn_valid;
+    assign sp_valid = sp_live & sn_valid & ~sp_void;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            sp_placed <= 1'b0;
+        end else if (sp_take) begin
+            sp_placed <= 1'b0;
+        end else if (sp_link | (oc_valid & ~oc_type[1] & (oc_desc == sp_desc))) begin
+            sp_placed <= 1'b1;
+        end
+    end
 
     kells_icg u_cg_sp_fields (
         .clk     (clk),
@@ -495,7 +548,7 @@ module kells_bufwr (
             sp_live <= 1'b0;
         end else if (sp_take | sp_link) begin
             sp_live <= 1'b1;
-        end else if (sp_changed) begin
+        end else if (sp_changed | sp_void) begin
             sp_live <= 1'b0;
         end
     end
@@ -585,17 +638,30 @@ module kells_bufwr (
 
     // Record of the third piece: the fragment stored after the recorded second
     // piece, with the copy's key and MF set, that starts where the second piece
-    // ends. Its drops are the second piece's, and those of its own end and
-    // descriptor.
+    // ends, while the copy is open. Its drops are the second piece's, those of
+    // its own end and descriptor, and the completion of the copy's datagram
+    // before its fragment is placed (s3_void).
     reg         s3_live;
+    reg         s3_placed;
     wire        s3_fields_clk;
-    wire        s3_drop = sp_drop | sp_take | sp_link | sp_changed
+    wire        s3_void = copy_complete & ~s3_placed;
+    wire        s3_drop = sp_drop | sp_take | sp_link | sp_changed | sp_void | s3_void
                           | (s3_live & stored_frag & ((key_match & ({meta_offset, 3'b000} < s3_end))
                                                       | (da_idx == s3_desc)));
     wire        s3_take = sp_live & stored_frag & key_match & meta_mf & ({meta_offset, 3'b000} == sp_end)
-                          & ~s3_drop;
+                          & ~s3_drop & ~copy_closed;
 
-    assign s3_valid = s3_live & sp_valid;
+    assign s3_valid = s3_live & sp_valid & ~s3_void;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            s3_placed <= 1'b0;
+        end else if (s3_take) begin
+            s3_placed <= 1'b0;
+        end else if (oc_valid & ~oc_type[1] & (oc_desc == s3_desc)) begin
+            s3_placed <= 1'b1;
+        end
+    end
 
     kells_icg u_cg_s3_fields (
         .clk     (clk),

@@ -351,8 +351,9 @@ module kells_slice (
     wire [15:0]  out_keep;
 
     // clock enables: a unit's clock runs in reset, and while it has work or an input for it
+    // (the writer's records take the in-order completion, cc_valid; wc_valid is in order_busy)
     assign enable_wr  = core_rst | ff_valid | writer_busy | order_busy | oc_valid | pk_valid | pr_req | fd_valid
-                        | fc_valid | rd_req;
+                        | fc_valid | rd_req | cc_valid;
     assign enable_rd  = core_rst | cc_valid | wc_valid | bp_valid | lh_valid | wh_valid | reader_busy | grant_in
                         | credit_in;
     assign enable_ctx = core_rst | hdr_valid | or_valid | sv_valid | ctx_busy;
@@ -497,6 +498,10 @@ module kells_slice (
         .sa_end          (sa_end),
         .tp_valid        (tp_valid),
         .tp_idx          (tp_idx),
+        .cc_valid        (cc_valid),
+        .cc_head         (cc_head),
+        .wc_valid        (wc_valid),
+        .wc_head         (wc_head),
         .free_blocks     (free_blocks),
         .init_done       (buffer_ready),
         .busy            (writer_busy),
