@@ -4063,34 +4063,51 @@ def slice_orders(rng):
     return script
 
 
-# Late copies of the second piece (late_second_piece_copies): inner frame length in bytes,
-# the sizes of the pieces before the last one, their arrival order (piece indices), and
-# the piece sent again right behind the last arriving one.
+# Late pieces right behind the completing fragment (late_second_piece_copies): inner frame
+# length in bytes, the sizes of the pieces before the last one, their arrival order (piece
+# indices), the piece sent again behind the last arriving one, its bytes: "copy" (the
+# piece's own) or "other" (a later datagram's under the same key), and the idle cycles
+# before it.
 LATE_COPY_CASES = (
     # [0,24), [24,368), [368,680), [680,736), [736,832), [832,952), [952,975)
-    (975 - 16, (24, 344, 312, 56, 96, 120), (4, 5, 1, 3, 2, 0, 6), 1),
+    (975 - 16, (24, 344, 312, 56, 96, 120), (4, 5, 1, 3, 2, 0, 6), 1, "copy", 0),
     # [0,24), [24,88), [88,152), [152,192)
-    (192 - 16, (24, 64, 64), (1, 2, 0, 3), 1),
+    (192 - 16, (24, 64, 64), (1, 2, 0, 3), 1, "copy", 0),
+    # [0,24), [24,88), [88,152), [152,216), [216,256): the second piece comes after the
+    # offset-0 piece and is recorded; the third came before it, and the late [88,152)
+    # starts where the recorded second piece ends, right behind the last fragment and one
+    # cycle later, so that the record is taken an odd and an even number of cycles before
+    # the completion
+    (256 - 16, (24, 64, 64, 64), (2, 3, 0, 1, 4), 2, "other", 0),
+    (256 - 16, (24, 64, 64, 64), (2, 3, 0, 1, 4), 2, "other", 1),
 )
 
 
 def late_second_piece_copies(harness, rng, port):
     """A datagram under a VXLAN tunnel (16-byte header), IHL 5, egress ready, its
-    fragments back to back on one port, then a copy of its second piece [24, ...) on the
-    same port right behind the fragment that completes it. The second piece arrives
-    before the offset-0 piece, so the writer's copy of the offset-0 piece has no record
-    of it; the late copy starts where the offset-0 piece ends. The datagram's frame is
-    the inner frame, whole and sent once (interface, "Output frames"). The copy comes
-    after its datagram completed: it opens a new datagram, which completes only if its
-    other fragments come again, and otherwise times out (interface, "Where requests
-    meet"); the caller's expiry judges that drop. Each case starts with the slice idle."""
-    for inner_length, sizes, order, again in LATE_COPY_CASES:
+    fragments back to back on one port, then a fragment of its key on the same port
+    right behind the fragment that completes it. In the first two cases that fragment
+    is a copy of the second piece [24, ...), which arrived before the offset-0 piece, so
+    the writer's copy of the offset-0 piece has no record of it; the late copy starts
+    where the offset-0 piece ends. In the third the second piece is recorded and the
+    late fragment starts where it ends, with other bytes: the third-piece record must
+    not take it. The datagram's frame is the inner frame, whole and sent once
+    (interface, "Output frames"). The late fragment comes after its datagram completed:
+    it opens a new datagram, which completes only if its other fragments come again, and
+    otherwise times out (interface, "Where requests meet"); the caller's expiry judges
+    that drop. Each case starts with the slice idle."""
+    for inner_length, sizes, order, again, late_bytes, late_gap in LATE_COPY_CASES:
         harness.sync()
         protocol, data = tunnel_datagram(rng, "vxlan", inner_length)
         datagram = harness.keys.next(protocol, data, apart=False)
         pieces = cut(data, list(sizes))
         harness.send_datagram(port, datagram, pieces, order)
-        harness.send(port, datagram.frame(*pieces[again]))
+        offset, payload, mf = pieces[again]
+        if late_bytes == "other":
+            payload = inner_frame(rng, len(payload))
+        if late_gap:
+            harness.script.gap(0, late_gap)
+        harness.send(port, datagram.frame(offset, payload, mf))
     harness.sync()
 
 
