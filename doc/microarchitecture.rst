@@ -789,14 +789,21 @@ in-order completion has MF clear and is never a record. A fragment of the
 key stored after the completing fragment belongs to a later datagram, and
 its command comes after the completion: a header of the same set issues at
 least 4 cycles after the completing header, whose ``cc_valid`` comes 2
-cycles after its issue; after a walk that completes, a header of the set
-issues only once the walk's result is written, and the completion goes out
-in the next cycle or waits in the hold, during which ``wc_held`` stops
-every header. So a record names a piece of the copy's datagram exactly
-when its fragment was placed before ``copy_complete``. A copied fragment
-whose datagram is evicted or dropped sees no completion; its records are
-never used, since a completion with ``sn_desc`` as its head needs that
-descriptor taken again, which drops the copy.
+cycles after its issue. After a walk that completes, a header of the set
+issues at the earliest in the cycle after the walk's result write, the
+cycle of a completion that is not held, and its command follows 3 cycles
+later; while a completion is held, ``wc_held`` stops every header. So a
+record names a piece of the copy's datagram exactly when its fragment was
+placed before ``copy_complete``. A copied fragment whose datagram is
+evicted or dropped sees no completion; its records are never used, since a
+completion with ``sn_desc`` as its head needs that descriptor taken again,
+which drops the copy.
+
+The slice run ``orders`` sends fragments of a completed datagram's key
+right behind its completing fragment: a copy of its second piece, twice,
+where the second piece came before the offset-0 piece, and a later
+datagram's fragment where the recorded second piece ends, right behind
+the last fragment and one cycle later.
 
 The third-piece record: ``s3_valid`` (the record and the second-piece
 record are live), ``s3_desc``, ``s3_blk``, ``s3_len[14:0]`` and
@@ -952,6 +959,9 @@ three entries are free; while it is low, ``u_ctx`` issues no header,
 ``u_order`` sends no walk completion and ``u_bufwr`` starts no bypass
 frame. Each source sends at most one completion after a cycle with
 ``rq_space`` high, so the queue never holds more than 8.
+
+``u_bufwr`` takes ``cc_valid``, ``cc_head``, ``wc_valid`` and ``wc_head``
+too, for its records (`Second-piece record (u_bufwr to u_reader)`_).
 
 * ``cc_`` from ``u_ctx``, in-order completion in the header's update cycle,
   one cycle before its append command reaches ``u_order``. No eviction

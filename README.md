@@ -146,6 +146,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 - `make bench-netlist`, `make bench-mutant`, `make bench-misses`, `make latency-walks`, `make step-check`, `make reach-check` and `make model` are in no CI or sign-off step. `make model`, `make step-check` and `make reach-check` did not run in M18 (last on commit 1941540, R60).
 - The slice's design bench holds the sign-off's limit of 12 runs. The slice run `forward_evict` is in neither slice sign-off configuration: the sign-off's mutants check runs an extra bench without the checks block that counts its writes, so the run failed there on the unmutated RTL (R62). `make ctx-check` runs it in CI in both revisions; the sign-off's bench, coverage, mutants and gate-level checks do not.
 - The top's design bench runs take 307 s in the sign-off's simulator (M18), over its advice of 40 s.
+- The root clock gate checks (the slice sign-off's extra bench, runs `throughput` and `hazards`) fail in the slice run `orders` when built in by hand: the ordering engine's completion gate opens on a held completion's pop (`hold_pop`), which the checker's write term for that gate leaves out (one error, at 67,437 ns, on the RTL of commit f0dfc5b and on the writer's record mend alike; with `hold_pop` added to a copy of the checker, the run passes). `orders` is not among the extra bench's runs, so no sign-off run sees it; the checker is not changed.
 - The pipeline model covers 2 sets; 3 sets did not finish (R17, R26).
 - Sign-off's drc check samples about a fifth of the top's windows in each run (518 of 2,590 in M18), and the kit's deck that it runs drops every M1 to M3 spacing gap at an edge of 36 nm or less (a pending row whose reason starts with 'tool:'; the deck of sign-off 1.6d, run by hand on the drawn gaps of `make metal-space-test`, reports none). `make metal-space` stands in for the minimum spacing over the whole die at every edge (0 gaps on L23, M18); the deck's other rules are judged in the sampled windows alone.
 
