@@ -356,7 +356,9 @@ class KeySource:
         self.ident = rng.randrange(1, 0x8000)
         self.recent = []
 
-    def next(self, protocol, data, slice_index=None, set_index=None, source=None, apart=True):
+    def next(self, protocol, data, slice_index=None, set_index=None, source=None, apart=True,
+             new_set=False):
+        """new_set: the key's set differs from the set of the key drawn before it."""
         while True:
             self.ident = (self.ident + 1) & 0xFFFF
             src = source if source is not None else 0x0A000000 | self.rng.getrandbits(16)
@@ -368,6 +370,8 @@ class KeySource:
             if set_index is not None and set_found != set_index:
                 continue
             if apart and set_index is None and (slice_found, set_found) in self.recent:
+                continue
+            if new_set and self.recent and set_found == self.recent[-1][1]:
                 continue
             self.recent.append((slice_found, set_found))
             self.recent = self.recent[-32:]
@@ -3221,6 +3225,14 @@ def slice_datagram(rng, keys, kind="vxlan", length_range=(200, 600)):
     return keys.next(protocol, data, apart=False)
 
 
+# The slice bench's window with one swapped pair per datagram: cycles of warm-up, cycles
+# counted, and datagrams of 16 beats queued, which last past the window at one beat a cycle
+# (the bench fails a window whose port runs out of traffic).
+SWAPPED_WARM_UP = 300
+SWAPPED_WINDOW = 2500
+SWAPPED_DATAGRAMS = 200
+
+
 def slice_throughput(rng):
     harness = SliceHarness(rng)
     script = harness.script
@@ -3240,13 +3252,18 @@ def slice_throughput(rng):
     script.window_end(FIG_SLICE, ports=0x1)
     harness.sync()
 
-    for _ in range(150):
-        datagram, pieces = small_datagram()
-        harness.send_datagram(rng.randrange(4), datagram, pieces, order=(0, 2, 1, 3))
-    script.wait(400)
+    # One swapped pair per datagram (KELLS-FRA specification and plan, sections "Throughput" and
+    # "Context-port schedule"): four pieces of 24 payload bytes under VXLAN, each a 4-beat
+    # fragment, sent back to back in the order 0, 2, 1, 3, each datagram in another set than
+    # the one before it. The beats of 2,500 cycles after 300 are judged against 1.0 a cycle.
+    for _ in range(SWAPPED_DATAGRAMS):
+        protocol, data = tunnel_datagram(rng, "vxlan", 4 * 24 - 16)
+        datagram = harness.keys.next(protocol, data, apart=False, new_set=True)
+        harness.send_datagram(rng.randrange(4), datagram, cut(data, [24, 24, 24]), order=(0, 2, 1, 3))
+    script.wait(SWAPPED_WARM_UP)
     script.window_start()
-    script.wait(1000)
-    script.window_end(FIG_SLICE_SWAPPED, ports=0x1)
+    script.wait(SWAPPED_WINDOW)
+    script.window_end(FIG_SLICE_SWAPPED, ports=0x1, minimum=1.0)
     harness.sync()
 
     # last fragment in order on an idle slice, with the offset-0 fragment's first
