@@ -77,6 +77,7 @@ module kells_order (
 
     // descriptor reads and frees from the reader
     input  wire         pr_req,
+    input  wire         pr_walk,
     input  wire [7:0]   pr_idx,
     output wire         pr_gnt,
     output reg          pr_rvalid,
@@ -297,7 +298,15 @@ module kells_order (
     reg          peek_wait;
     reg  [7:0]   peek_idx;
 
-    assign pr_gnt = pr_req & ~rst & (~seq_req | reader_turn);
+    // The reader and the sequencer alternate when both want the port, but an
+    // append (three accesses in a row) with a command queued behind it wins
+    // over a walk's read of the reader (pr_walk): such a read would push the
+    // append and the commands behind it into the cycles that a walk of the
+    // engine leaves idle, where the reader could have read. The reader's turn
+    // is kept until the append has finished. An append with no command behind
+    // it still alternates, so a walk read waits only where commands queue.
+    wire         append_first = pr_walk & (state == ST_APPEND) & ~queue_empty;
+    assign pr_gnt = pr_req & ~rst & (~seq_req | (reader_turn & ~append_first));
     wire         seq_gnt = seq_req & ~pr_gnt;
 
     wire         pool_ce = pr_gnt | seq_gnt;

@@ -57,6 +57,7 @@ module kells_reader (
 
     // descriptor reads and frees
     output wire         pr_req,
+    output wire         pr_walk,
     output wire [7:0]   pr_idx,
     input  wire         pr_gnt,
     input  wire         pr_rvalid,
@@ -589,7 +590,11 @@ module kells_reader (
     // room; a job that pushed its old tail early reads one a cycle in two.
     wire        walk_next = (walk_state == W_WAIT) & pr_rvalid & ~job_early & (job_cur != job_tail)
                             & prior_reached & walk_written & (piece_count == 2'd0);
-    assign pr_req = ((walk_state == W_READ) & prior_reached & walk_written & piece_room) | start_read | walk_next;
+    // A walk's read (pr_walk) waits while an append of the ordering engine
+    // with a command queued behind it needs the port; the job's first read
+    // (start_read) does not.
+    assign pr_walk = ((walk_state == W_READ) & prior_reached & walk_written & piece_room) | walk_next;
+    assign pr_req = pr_walk | start_read;
     assign pr_idx = start_read ? (start_early ? next_tail : next_head) : (walk_next ? pr_rdata[54:47] : job_cur);
 
     // descriptor fields

@@ -220,6 +220,7 @@ module kells_slice (
 
     // descriptor reads and frees
     wire         pr_req;
+    wire         pr_walk;
     wire [7:0]   pr_idx;
     wire         pr_gnt;
     wire         pr_rvalid;
@@ -628,6 +629,7 @@ module kells_slice (
         .wr_done_seq   (wr_done_seq),
         .wr_done_any   (wr_done_any),
         .pr_req        (pr_req),
+        .pr_walk       (pr_walk),
         .pr_idx        (pr_idx),
         .pr_gnt        (pr_gnt),
         .pr_rvalid     (pr_rvalid),
@@ -674,6 +676,7 @@ module kells_slice (
         .rq_space        (rq_space),
         .oc_done_idx     (oc_done_idx),
         .pr_req          (pr_req),
+        .pr_walk         (pr_walk),
         .pr_idx          (pr_idx),
         .pr_gnt          (pr_gnt),
         .pr_rvalid       (pr_rvalid),
