@@ -451,7 +451,10 @@ Slice operation
    it is parked and runs later (see `Commands (u_ctx to u_order)`_). An
    append takes three accesses (tail read, descriptor write, tail write),
    or one (descriptor write) to an empty list. The reader's descriptor reads
-   and the sequencer alternate when both want the port. An idle engine with
+   and the sequencer alternate when both want the port, but an append with
+   a command queued behind it wins over a walk read of the reader
+   (``pr_walk``), which keeps its turn until the append ends; a job's first
+   read still alternates. An idle engine with
    no command queued or arriving reads the list head of a header that will
    walk in the header's update cycle (``pk_``); a walk that starts from idle
    reads its head in its start cycle otherwise.
@@ -579,7 +582,8 @@ Slice operation
    returned descriptor is not the job's old tail and the job pushed no old
    tail early, so it reads one descriptor a cycle while the ordering
    engine's sequencer leaves the port free; otherwise it reads one in two
-   cycles.
+   cycles, and none while an append with a command queued behind it
+   takes the port.
    The last piece of an in-order completion is fetched as soon as the job
    reaches it, and its descriptors are freed once its append has run. A
    walk's list is read once ``wc_open`` is low. A walk pair (the new

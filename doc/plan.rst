@@ -1661,15 +1661,22 @@ A header with MF set that passes an older one and completes its datagram by
 a walk can still complete ahead of the older one, so the order of frames of
 different datagrams is free (DR-27). At most four walks are open, and a
 header issues only while fewer than four are open. With other sets'
-headers passing one that waits on an open walk, the slice bench's
-``throughput`` run keeps 1.000 beats a cycle with one swapped pair per
-datagram (commit ba82249).
+headers passing one that waits on an open walk, the slice keeps 1.000
+beats a cycle with one swapped pair per datagram (slice bench
+``throughput`` run on commit 8c1f66f, both revisions).
 
 The descriptor pool has one port. An append takes three accesses (tail
 read, descriptor write, tail rewrite). The fourth access of every 4 cycles,
 and every access that a longer fragment leaves free, serves the reader,
 walks and evictions. The descriptor free list is a 256-bit map in flops, so
 allocation and freeing take no pool access (DR-9).
+The reader and the ordering engine's sequencer alternate when both want
+the port. An append with a command queued behind it wins over a walk read
+of the reader, which keeps its turn until the append ends. A walk read in
+an append's cycle pushes the append and the commands behind it into the
+idle cycles of the engine's walks: with that, 0.950 beats a cycle with
+one swapped pair per datagram (slice bench ``throughput`` run on commit
+4b87bbd, whose RTL is that of f0dfc5b).
 
 Context protocol rules
 ----------------------
@@ -1798,13 +1805,18 @@ these figures, each on a line ``FIGURE name value``.
      - slice bench, ``throughput`` run: beats accepted at the slice's
        ``d_`` pins over a window of at least 2,000 cycles, with a 4-beat
        fragment sent whenever a credit allows and the reader draining,
-       divided by the window's cycles; the run also prints
+       divided by the window's cycles; the run also judges
        ``slice_swapped_beats_per_cycle`` with one swapped pair per
-       datagram, which holds while no header meets its own set with a walk
-       open (see "Context-port schedule")
-     - at least 1.0; measured 1.000 in order and 0.958 with one swapped
-       pair (M18; 1.000 with one swapped pair in M16, on the RTL of commit
-       dfa06e1)
+       datagram: four pieces of 24 payload bytes under VXLAN, 4-beat
+       fragments back to back in the order 0, 2, 1, 3, each datagram in
+       another set than the one before it, beats counted over 2,500 cycles
+       after 300 (see "Context-port schedule"); the slice's power
+       workload, the run up to its ``load_end_ns``, holds 200 such
+       datagrams from commit 4b87bbd on, 150 before
+     - at least 1.0; measured 1.000 in order (M18) and 1.000 with one
+       swapped pair (slice bench ``throughput`` run on commit 8c1f66f;
+       0.958 in M17 and M18 over 1,000 cycles, 1.000 in M16 on the RTL of
+       commit dfa06e1)
    * - ``slice_bypass_beats_per_cycle``
      - slice bench, ``bypass_rate`` run: beats accepted at the slice's
        ``d_`` pins over 2,000 cycles after 300 cycles of warm-up, with

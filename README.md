@@ -15,7 +15,7 @@ The congestion maps of the top's placement stand in runs/ (L8: `runs/kells_fra_c
 ## State
 
 The delivered layout is L23, built by run M18 on commit e982c25 from synthesis at both levels.
-This commit's RTL, constraints and flow are those of L23: later commits change documents, runs/, the latency runs and their cases, and the pending list.
+This commit's constraints and flow are those of L23. Its RTL is L23's with the descriptor pool port's arbitration of commit 8c1f66f, which is not laid out or signed off.
 This commit's RTL is release 1.0's design with these changes since:
 
 - the clock gates of the SRAM macros and of 330 seldom-written storage groups of the slice (*KELLS-FRA specification and plan*, section "Storage and macro clock gates");
@@ -27,7 +27,8 @@ This commit's RTL is release 1.0's design with these changes since:
 - the walk hint also for a fragment with MF set that joins the run from offset 0 across the gap (R60);
 - the successor read in a walk's start cycle when the walk's head was read ahead (R60);
 - the reader's walk at one descriptor a cycle, each read from the link of the one that returns (R60);
-- the context pipeline's checks block, which synthesis removes: the shadow skips a result write to the set and way that a header updates in that cycle (R62).
+- the context pipeline's checks block, which synthesis removes: the shadow skips a result write to the set and way that a header updates in that cycle (R62);
+- an append with a command queued behind it wins the descriptor pool port over a walk read of the reader (commit 8c1f66f).
 
 The ECO revision's patch in eco/ follows the same RTL.
 
@@ -83,7 +84,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 | Equivalence, placed slice to RTL (CI) | equivalence check exit 0 | equivalent (68 s); its mutant step NOT-EQUIVALENT in 218 s (CI trial of 4c6e4a4) |
 | Ingress throughput, balanced | 4.0 beats per cycle | 4.000 (M18) |
 | Random keys (known limit) | reported | 2.735 beats per cycle (M18) |
-| Slice throughput, fragments | 1.0 beat per cycle | 1.000 in order; 0.958 with one swapped pair of pieces per datagram (M18) |
+| Slice throughput, fragments | 1.0 beat per cycle | 1.000 in order (M18); 1.000 with one swapped pair of pieces per datagram (slice bench `throughput` run on commit 8c1f66f, both revisions; 0.958 in M18) |
 | Slice throughput, bypass frames of 5 to 12 beats | 1.0 beat per cycle | 1.000 (slice); 1.000 a port and 4.000 over four ports (top); frames of 3 and 4 beats 0.750 and 1.000 at the block's ports (M18) |
 | Last fragment to first stripped beat | at most 18 cycles, each fragment sent once the slice has finished with the one before it | **missed**: 284 cycles for a datagram without overlapping fragments, the bound argued from the RTL and reached by 256 pieces of 8 bytes under a 36-byte tunnel, [0,8), then [2040,2048) down to [16,24), then [8,16): the completing walk passes all 256 pieces, one a cycle, before the datagram is complete, and the reader then reads seven pieces; both revisions alike. `make latency-walks` (commit 8d823d5): 5,322 of 5,486 datagrams over 18, 15 to 284 cycles, in each revision; in base, a last fragment that covers 225 older pieces: 477 cycles (argued bound for overlaps: under 550). `latency_multi` (commit c235a0c): 416 of 1,536 over 18, 34 worst over the shapes of up to 8 pieces. The sign-off's `latency` run: 282 (M18). 18 for the budget's shapes |
 | In-order header to context write-back | at most 6 cycles | RTL assertion in the context pipeline, holds in every run |
@@ -111,6 +112,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 
 ## Closed
 
+- Slice throughput with one swapped pair of pieces per datagram: 0.958 beats a cycle in M17 and M18, and 0.950 in the slice bench's `throughput` run on commit 4b87bbd (L23's RTL), which judges the window against 1.0. The reader's walk read one descriptor a cycle and took the pool port from appends in alternate cycles, which pushed the appends into the idle cycles of the ordering engine's walks. An append with a command queued behind it now wins over a walk read: 1.000 on commit 8c1f66f in both revisions, with every datagram of `latency_multi`, `latency_idle` and `run_record` at its former latency.
 - Placed setup at ideal clocks: the slice places at -45.0 ps on L23 (L19 -86.3 ps), within the project's judge of -50 ps, since the reader's queue head is selected by one-hot read indices (R59); the worst placed path is now the ordering engine's, `u_order.read_ptr[1]` to `u_order.run_end[1]`. The top places at -1.5 ps.
 - Base slice and ECO slice on L23: M18 gives SIGNOFF PASS at both (28 and 29 checks), the ECO slice with frozen placement, clock tree, ports, pins and outline unchanged.
 - Metal spacing at the slices' edges (R58, R63): on L22 seven of the top's M3 wire ends stood 14.0 nm from the slices' edge via landings, against 18 nm, 14 nm from the abstract's obstruction of them. The abstract's edge obstructions now carry a 6 nm margin, and `make metal-space` finds 0 gaps under the minimum on M1 to M9 over the whole die of L23's top and ECO top (M18). It fails drawn gaps at short edges and passes the same shapes at the minimum (`make metal-space-test`, in CI).
@@ -134,7 +136,6 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 - The last-fragment latency misses its target of 18 cycles, in both revisions. A datagram completed by a walk waits for the walk to pass the pieces before the MF-0 piece, one a cycle, unless the run record completes it; 256 pieces of 8 bytes whose others came out of offset order take 284 cycles, the bound for datagrams without overlapping fragments (*KELLS-FRA specification and plan*, section "Latency budget"). In base, a last fragment that covers older pieces costs 2 cycles for each covered piece: 477 cycles with 225 covered pieces; the bound argued for such datagrams is under 550 cycles, and no built shape reaches it (shapes whose covered pieces share blocks through earlier splits are not built). Over the shapes of up to 8 pieces the worst is 34 cycles: pieces after the third come by the walk from the head, pieces behind a head whose walk completes come from their descriptors once the walk has written, heads in no copy are read from the banks (DR-80 to DR-83, DR-85). The budget's shapes, two-piece datagrams in offset order and two pieces with the MF-0 piece first stay within 18. The RTL's changes since L20 (R60) shorten these waits and remove none of their causes; the 18 cycles can't hold for a datagram completed by a walk over more than a few successors in an ordering engine that walks its descriptor list. signoff/pending lists the goal, `bench-misses` and `latency-walks`. Fragments sent closer than the definition queue behind their own datagram's walks (2,536 cycles for 256 pieces 32 cycles apart, probe run, R56).
 - The top is not signed off: M18 gives SIGNOFF OPEN at the top, where `goals` fails on the last-fragment latency alone, 282 cycles in the sign-off's `latency` run against 18 (its datagrams' other pieces come in offset order). The ECO top is not signed off either: M18 gives SIGNOFF OPEN there on the same goal. Its draw leaves mutant 91, which keeps its written reason (*KELLS-FRA integration notes*, section "Known limits and listed misses").
 - The slice run `run_record` (three 64-byte pieces in offset order from offset 64, then the offset-0 piece) takes 13 cycles against the slice's own budget of 12, in both revisions; it is a listed miss in `make bench-misses`. Mutant 104 of the slice's and the ECO slice's draws in M18 (the run record's pending-walk condition inverted) only delays such a datagram (15 cycles), so no run of the design's bench separates it (*KELLS-FRA integration notes*, section "Known limits and listed misses").
-- The slice's throughput with one swapped pair of pieces per datagram is 0.958 beats per cycle in M17 and M18 (1.000 in M16, on commit dfa06e1's RTL); the in-order figure, which the goal judges, is 1.000. The cause is not analysed.
 - One command can be parked at a time; an RTL assertion checks that no second one waits, and no run reaches that state. A completion copied into the hold in the cycle of a pop is reached with 3 held, not with 4 (R55); the swap case depends on the walks' timing, within about 40 cycles. A bypass frame paused at ingress holds its egress port, and other slices' frames to that port, for the pause (read from the RTL, in no run).
 - No release of this RTL: `make release` has not run on it (its `--release` bars need nothing open), and no `release-1.1` tag exists.
 - The Murphi pipeline model is cut to walk results 2 to 4 cycles after the start, and a fourth size counts the wait on the valid bits alone; every model passes within its 300 s, and every mutant switch fails (model/README.rst). Key and version checks with two or more walk places and 5-cycle results are left out. The models leave out the chained egress grant, the kept chained request, the reader's pair starts and start-cycle pushes, the walk's head read ahead, the writer's copies and records, the run record and the hold of four walk completions.
