@@ -1662,8 +1662,10 @@ a walk can still complete ahead of the older one, so the order of frames of
 different datagrams is free (DR-27). At most four walks are open, and a
 header issues only while fewer than four are open. With other sets'
 headers passing one that waits on an open walk, the slice keeps 1.000
-beats a cycle with one swapped pair per datagram (slice bench
-``throughput`` run on commit 8c1f66f, both revisions).
+beats a cycle with one swapped pair per datagram, four 4-beat pieces in
+the order 0, 2, 1, 3 (slice bench ``throughput`` run on commit 8c1f66f,
+both revisions). The last pair swapped (0, 1, 3, 2), where the MF-0
+piece comes before the piece that closes the gap, is not judged.
 
 The descriptor pool has one port. An append takes three accesses (tail
 read, descriptor write, tail rewrite). The fourth access of every 4 cycles,

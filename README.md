@@ -136,6 +136,7 @@ Runs named in the table (runs/README.rst keeps the run table and the records):
 - The last-fragment latency misses its target of 18 cycles, in both revisions. A datagram completed by a walk waits for the walk to pass the pieces before the MF-0 piece, one a cycle, unless the run record completes it; 256 pieces of 8 bytes whose others came out of offset order take 284 cycles, the bound for datagrams without overlapping fragments (*KELLS-FRA specification and plan*, section "Latency budget"). In base, a last fragment that covers older pieces costs 2 cycles for each covered piece: 477 cycles with 225 covered pieces; the bound argued for such datagrams is under 550 cycles, and no built shape reaches it (shapes whose covered pieces share blocks through earlier splits are not built). Over the shapes of up to 8 pieces the worst is 34 cycles: pieces after the third come by the walk from the head, pieces behind a head whose walk completes come from their descriptors once the walk has written, heads in no copy are read from the banks (DR-80 to DR-83, DR-85). The budget's shapes, two-piece datagrams in offset order and two pieces with the MF-0 piece first stay within 18. The RTL's changes since L20 (R60) shorten these waits and remove none of their causes; the 18 cycles can't hold for a datagram completed by a walk over more than a few successors in an ordering engine that walks its descriptor list. signoff/pending lists the goal, `bench-misses` and `latency-walks`. Fragments sent closer than the definition queue behind their own datagram's walks (2,536 cycles for 256 pieces 32 cycles apart, probe run, R56).
 - The top is not signed off: M18 gives SIGNOFF OPEN at the top, where `goals` fails on the last-fragment latency alone, 282 cycles in the sign-off's `latency` run against 18 (its datagrams' other pieces come in offset order). The ECO top is not signed off either: M18 gives SIGNOFF OPEN there on the same goal. Its draw leaves mutant 91, which keeps its written reason (*KELLS-FRA integration notes*, section "Known limits and listed misses").
 - The slice run `run_record` (three 64-byte pieces in offset order from offset 64, then the offset-0 piece) takes 13 cycles against the slice's own budget of 12, in both revisions; it is a listed miss in `make bench-misses`. Mutant 104 of the slice's and the ECO slice's draws in M18 (the run record's pending-walk condition inverted) only delays such a datagram (15 cycles), so no run of the design's bench separates it (*KELLS-FRA integration notes*, section "Known limits and listed misses").
+- The slice's rate with the last pair of pieces swapped (four 4-beat pieces in the order 0, 1, 3, 2, each datagram in another set than the one before it, 2,500 cycles after 300) is 0.853 beats a cycle on the RTL of commits f0dfc5b and 8c1f66f alike, and 0.898 with the order 2, 0, 1, 3 on 8c1f66f (0.812 on f0dfc5b); probe runs built from model/gen_cases.py's functions by hand, in no bench. The slice bench's `throughput` run judges the order 0, 2, 1, 3 alone.
 - One command can be parked at a time; an RTL assertion checks that no second one waits, and no run reaches that state. A completion copied into the hold in the cycle of a pop is reached with 3 held, not with 4 (R55); the swap case depends on the walks' timing, within about 40 cycles. A bypass frame paused at ingress holds its egress port, and other slices' frames to that port, for the pause (read from the RTL, in no run).
 - No release of this RTL: `make release` has not run on it (its `--release` bars need nothing open), and no `release-1.1` tag exists.
 - The Murphi pipeline model is cut to walk results 2 to 4 cycles after the start, and a fourth size counts the wait on the valid bits alone; every model passes within its 300 s, and every mutant switch fails (model/README.rst). Key and version checks with two or more walk places and 5-cycle results are left out. The models leave out the chained egress grant, the kept chained request, the reader's pair starts and start-cycle pushes, the walk's head read ahead, the writer's copies and records, the run record and the hold of four walk completions.
