@@ -57,8 +57,12 @@ if {$stage eq "5_2_route"} {
 
     # Repair on extracted parasitics: slew and load limits, then setup and hold, each round routed
     # and extracted again
+    # A block's setup may give the routed round a hold margin of its own (routed_hold_margin)
     set rules [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
-    flow_with_hold_cells {flow_repair_routed $setup_margin $hold_margin $rules $route_time_limit}
+    if {![info exists routed_hold_margin]} {
+        set routed_hold_margin $hold_margin
+    }
+    flow_with_hold_cells {flow_repair_routed $setup_margin $routed_hold_margin $rules $route_time_limit}
     file delete $check
     flow_route_check $check
     set left [count_violations $check]

@@ -93,6 +93,12 @@ set clock_sram_buffer BUFx4_ASAP7_75t_SL
 # Repair after the tree and after the global route
 set setup_margin 10
 set hold_margin 10
+# Hold repair on the routed and extracted layout keeps 6 ps. The global route's repair leaves most
+# scan-in paths at the 10 ps margin, and routing takes a few ps off some of them: a 10 ps margin
+# there put 1,677 delay cells on scan-in paths for 17 endpoints at 6.4 ps (L24's first build), 0.5
+# points of utilization. The constraints hold 8 ps of hold uncertainty besides this margin, and
+# flat timing judges hold across the levels.
+set routed_hold_margin 6
 
 # Global and detailed route
 set route_adjustment 0.25
