@@ -1755,6 +1755,17 @@ WALK_SWEEP_HEADS = (8, 16, 24, 40)
 WALK_SWEEP_SHUFFLED = (("reverse", 0), ("head_reverse", 1), ("head_reverse", 2), ("head_reverse", 128),
                        ("head_reverse", 253), ("head_reverse", 254), ("head_reverse", 255),
                        ("head_random", 1), ("head_random", 128), ("head_random", 253))
+# Slice-position run: the out-of-order shapes of WALK_SWEEP_POSITIONS under SPAN_WALK_KIND at
+# IHL 5, WALK_SWEEP_COUNT pieces, the offset-0 piece of 8 bytes, in every slice position, as
+# the fault report on the 18-cycle requirement gives them: the offset-0 piece first, then
+# the others in random order, completed by [8,16); and the offset-0 piece first, then the
+# others in reverse or in random offset order, completed by the piece before the MF-0 piece.
+# latency_multi sends the same with the others in reverse order, completed by [8,16), in
+# every slice position. These 18 datagrams take 775,985 cycles and are not added to
+# latency_multi: with its 1,706,815 cycles they would pass the bench's limit of 2,000,000.
+WALK_SWEEP_POSITIONS_RUN = "walks_positions_shuffled"
+WALK_SWEEP_POSITIONS = (("head_random", 1), ("head_reverse", WALK_SWEEP_COUNT - 2),
+                        ("head_random", WALK_SWEEP_COUNT - 2))
 # A base-only run (its name starts with WALK_SWEEP_BASE_ONLY; the eco revision discards a datagram
 # whose fragments overlap, so make latency-walks runs it in base alone): a completing fragment that
 # covers older pieces, send_covering_pieces, under the tunnel kinds of WALK_SWEEP_COVERING_KINDS at
@@ -2010,6 +2021,9 @@ def walk_sweep_runs():
                      for order, completing in WALK_SWEEP_SHUFFLED]
             runs["walks_shuffled_{}_ihl{}".format(kind, ihl)] = \
                 lambda rng, items=items: walk_sweep_datagrams(rng, items)
+    items = [(slice_index, SPAN_WALK_KIND, 5, WALK_SWEEP_COUNT, 8, completing, order)
+             for slice_index in range(km.SLICES) for order, completing in WALK_SWEEP_POSITIONS]
+    runs[WALK_SWEEP_POSITIONS_RUN] = lambda rng, items=items: walk_sweep_datagrams(rng, items)
     for head in WALK_SWEEP_HEADS:
         for order in ("offset", "reverse"):
             items = []

@@ -169,10 +169,11 @@ bench-misses:
 # completing piece, 256 pieces under every tunnel kind and 16 pieces with offset-0 pieces of 8
 # to 40 bytes, and 256 pieces with the others out of offset order (in reverse, or the offset-0
 # piece first and then the rest in reverse or in random order), whose completing walk passes
-# every piece, and in base datagrams whose fragments overlap: a completing fragment that covers
-# older pieces, of a block each or sharing blocks through earlier splits, and older copies of a
-# piece left empty ahead of the first stripped beat's last byte (model/gen_cases.py,
-# walk_sweep_runs). The generator writes the runs into the target's folder; they are not
+# every piece, in one slice position for each tunnel kind and IHL, and under a 36-byte tunnel
+# at IHL 5 in every slice position too (run walks_positions_shuffled), and in base datagrams
+# whose fragments overlap: a completing fragment that covers older pieces, of a block each or
+# sharing blocks through earlier splits, and older copies of a piece left empty ahead of the
+# first stripped beat's last byte (model/gen_cases.py, walk_sweep_runs). The generator writes the runs into the target's folder; they are not
 # committed. Each runs in the four-state simulator in both
 # revisions (the ECO revision from make eco-src's tree) with the quiet check built in (each
 # fragment taken with every slice's writer, ordering engine and reader idle),
