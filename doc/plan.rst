@@ -1306,7 +1306,12 @@ up to whole 8-byte units:
        pieces 1, 2, 128, 253, 254 and 255, or in random order, completed
        by pieces 1, 128 and 253; and n = 16, offset-0 pieces of 8, 16, 24
        and 40 bytes, every tunnel kind, IHL 5 and 15, the others in offset
-       order or in reverse; 5,486 datagrams
+       order or in reverse; 5,486 datagrams. Run
+       ``walks_positions_shuffled``: n = 256 under a 36-byte tunnel, IHL
+       5, in every slice position, [0,8) first, then the others in random
+       order, completed by [8,16); or in reverse or random order,
+       completed by [2032,2040), the piece before the MF-0 piece; 18
+       datagrams
      - n = 256 out of offset order: 284 (36-byte tunnel, IHL 5 and 15),
        283 (20 to 32 bytes), 281 (12 and 16 bytes), completed by pieces
        0, 1, 2 and 128; a cycle less by pieces 253 and 254; 25 to 28 by
@@ -1315,7 +1320,10 @@ up to whole 8-byte units:
        at arrival position 254; one cycle more for each position from 29
        to 35 at position 0; 25 to 28 at position 255, which completes in
        order. n = 16: 15 to 44, the most with the pieces in reverse order
-       (make latency-walks, commit 8d823d5, both revisions alike)
+       (make latency-walks, commit 8d823d5, both revisions alike).
+       ``walks_positions_shuffled``: 284 for [8,16), 283 for
+       [2032,2040), in every slice position and both revisions (the run
+       alone, commit c8d3226)
      - out of offset order the completing walk passes all 256 pieces to
        the MF-0 piece before the datagram is complete; in offset order the
        run record completes the datagram as the completing walk starts,
@@ -1401,8 +1409,65 @@ blocks, and four):
      - 18 to 20
 
 132 of its 252 datagrams are over 18 cycles. The shapes of 256 pieces
-are in ``latency_multi`` with the walk shapes' spacing, in every slice
-position, and are not repeated there.
+are in ``latency_multi`` and in the walk sweep with the walk shapes'
+spacing, in every slice position, and are not repeated there.
+
+The shapes over 18 cycles listed against the requirement are sent by
+the runs below, each shape by one run, in every slice position, IHL 5,
+``egP_tready`` high. In ``latency_idle`` each fragment but the last goes
+alone with 32 idle cycles after it is taken, and the last fragment 100
+idle cycles after the one before it. In the 256-piece shapes of
+``latency_multi`` and the walk sweep each piece goes alone; after a piece is taken come 32
+idle cycles and 1 more per piece older than it, so the completing piece
+comes 286 idle cycles after the one before it. Four-state simulator,
+commit c8d3226 (``make bench-misses``, and ``walks_positions_shuffled``
+run alone through ``make latency-walks-runs`` in both revisions):
+
+.. list-table:: Runs of the listed shapes over 18 cycles
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - Shape
+     - Run
+     - Cycles
+   * - offset-0 piece with 64 inner bytes, then the offset-0 fragments of
+       three or four other datagrams into the same slice on the next
+       port, left open, then the last fragment
+     - ``latency_idle``, shape 5
+     - 20 (36-byte tunnel, GRE with ERSPAN III); 18 (12- and 16-byte
+       tunnels)
+   * - seven pieces of 8 bytes in offset order from offset 0, then the
+       rest
+     - ``latency_idle``, shape 0
+     - 25 (12- and 16-byte tunnels); 28 and 29 (36-byte tunnel, up to 192
+       and 193 to 199 bytes after the seventh piece)
+   * - [0,a) with 8 inner bytes, [a+64,a+128), the MF-0 piece, then
+       [a,a+64)
+     - ``latency_idle``, shape 2
+     - 24
+   * - 256 pieces of 8 bytes, 36-byte tunnel: [0,8), the others in
+       reverse offset order, then [8,16)
+     - ``latency_multi``, shape 22
+     - 284
+   * - the same with the others in random order
+     - walk sweep, ``walks_positions_shuffled``
+     - 284, both revisions
+   * - [0,8), the others in reverse or in random offset order, then
+       [2032,2040), the piece before the MF-0 piece
+     - walk sweep, ``walks_positions_shuffled``
+     - 283, both revisions
+   * - [0,8) to [2024,2032) in offset order, the MF-0 piece, then
+       [2032,2040)
+     - ``latency_multi``, shape 22
+     - 282
+
+The piece before the MF-0 piece takes 283 cycles after the others out
+of offset order: no run record holds, and its walk passes all 256 pieces
+to the MF-0 piece. After the others in offset order the run record
+completes the datagram in the walk's start cycle: 282. The quiet check
+passes for all 1,512 fragments of ``latency_idle`` and for all 4,608 of
+``walks_positions_shuffled`` in each revision. ``latency_multi`` is not
+built with it.
 
 ``scripts/latency_shapes.py`` prints each shape's worst by slice
 position from the log of ``latency``, ``latency_multi`` or
@@ -1411,8 +1476,8 @@ long-walk shape by piece count and the walk over every piece by
 completing piece and order of the others, each by slice position, and in
 ``latency_idle``'s log reads the quiet check's line. ``make
 latency-walks`` generates
-the walk sweep's 108 runs into its build folder and runs each in both
-revisions, but the base-only run in ``base`` alone, with a quiet check
+the walk sweep's 111 runs (commit c8d3226) into its build folder and runs
+each in both revisions, but the three base-only runs in ``base`` alone, with a quiet check
 built into the block bench: when an ingress port takes a frame's first
 beat, every slice's writer, ordering engine and reader must be idle. At
 commit 8d823d5 all 791,285 fragments of the sweep pass it in ``base``
