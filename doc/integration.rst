@@ -490,10 +490,10 @@ Known limits and listed misses
        as don't care
      - CI's equivalence step
    * - cells against the estimate (DR-29)
-     - 390,093 cells as placed (6 x 54,591 + 62,547) against about
+     - 397,283 cells as placed (6 x 55,529 + 64,109) against about
        225,000; the slice about 2.1 times its estimate of 26,000, the
-       top's own logic about 3.7 times its 17,000
-     - L23
+       top's own logic about 3.8 times its 17,000
+     - L24
    * - last-fragment latency (DR-80 to DR-83, DR-85 to DR-87)
      - 284 cycles worst over every legal shape without overlapping
        fragments against 18, each fragment sent once the slice has
@@ -513,8 +513,9 @@ Known limits and listed misses
        read from the banks, pieces behind a head whose walk completes are
        read once the walk has written. In ``base``, where fragments
        overlap, 800 cycles, the bound argued from the RTL (*KELLS-FRA
-       specification and plan*, section "Latency budget"), and no such
-       datagram takes more; 785 measured, the most of the runs, under a
+       specification and plan*, section "Latency budget"; some of its
+       terms rest on the RTL's reading and the runs' traces, not on a
+       proof); 785 measured, the most of the runs, under a
        36-byte tunnel: [0,8) sent 250 times, then [8,16), [16,24),
        [24,32), [32,40) and the MF-0 piece [48,112), then [0,48): the
        walk passes the 249 older copies of [0,8), each left empty by the
@@ -523,10 +524,9 @@ Known limits and listed misses
        byte (``eco`` discards such a datagram). Fragments sent closer
        queue behind their own datagram's walks (2,536 cycles for 256
        pieces 32 cycles apart, probe run)
-     - ``latency_multi`` (``make bench-misses``) at commit c235a0c, ``make
-       latency-walks`` at commit 8d823d5 (both revisions), ``make
-       latency-walks-base`` at commit d3eb298 (its three runs of
-       overlapping fragments, in ``base``); M15, R56, R57, R64
+     - ``make bench-misses`` and ``make latency-walks`` (both
+       revisions, ``latency-walks-base`` among its runs) at commit
+       fec5aae; M15, R56, R57, R64
    * - SRAM macros
      - 42 at six slices, against 56 at eight
      - M4
@@ -540,20 +540,20 @@ Known limits and listed misses
        36 nm or less, so a line end facing other metal is not measured
        there; ``make metal-space`` measures every facing edge pair of M1
        to M9 on the whole die of the top and the ECO top against each
-       layer's minimum spacing: 0 gaps on L23 (L22: 7 edge pairs at
+       layer's minimum spacing: 0 gaps on L24 (L22: 7 edge pairs at
        14.0 nm on M3, R63; L19: 3, R58). The deck's other rules (end-of-line, corner,
        area) are judged only in sign-off's sampled windows
-     - M18, R58, R63
+     - M19, R58, R63
    * - surviving mutants without a test
-     - slice and ``eco`` slice 104 of M18's draws (``eco`` slice in
-       M17's; the run record's pending-walk condition inverted): the record then loses its extensions, and a
+     - slice and ``eco`` slice 104 of M18's and M19's draws (``eco`` slice
+       in M17's; the run record's pending-walk condition inverted): the record then loses its extensions, and a
        datagram that the record would complete is completed by the walk
        over its pieces instead, 2 cycles later; frames, bytes and counters
        are the same. The slice run ``run_record`` shows it (15 cycles on
        the mutant, 13 on the RTL, both revisions, made by hand), but the
        RTL misses the slice's own budget of 12 cycles there too, so no run
        in the design's bench separates them (``make bench-misses``).
-       ``eco`` top 91 of M6's draw, again in M16's and M18's
+       ``eco`` top 91 of M6's draw, again in M16's, M18's and M19's
        (``word_first`` inverted in the
        reader's ``word_hi``): it changes only a piece whose chain skip is
        odd, and in ``eco`` only a discarded datagram has one; read, not
@@ -575,26 +575,28 @@ Known limits and listed misses
        takes no body beat; the reader uses it only in a fragment's tail
        cycle, where both values agree, and through ``sn_fill_ok`` while
        a frame is open, where ``in_frame`` masks it; read, not proved
-     - M6, M9, M10, M12, M13, M15, M17, M18; R35, R38, R41, R42
+     - M6, M9, M10, M12, M13, M15, M17, M18, M19; R35, R38, R41, R42
    * - top setup and hold
-     - setup +46.9 ps at SS on a path from ``eg0_tready`` to
-       ``u_egress.fifo_count[0][2]``, hold +13.6 ps at FF (``base``); flat
-       timing +43.2 ps and +8.5 ps; the flow's own final report gives
-       +43.2 ps and +13.7 ps
-     - M18
+     - setup +44.8 ps at SS on a path from ``u_top_regs.seed[9]`` to
+       ``u_parser2.crc_partial[5]``, hold +13.9 ps at FF (``base``); flat
+       timing +39.2 ps and +6.4 ps; the flow's own final report gives
+       +39.2 ps and +14.1 ps
+     - M19
    * - IR shares
      - the split was set after measurement, 0.6 % slice and 2.4 % top
-       (DR-32); top 1.660 %, slice 0.328 % (VSS; VDD 0.326 %)
-     - M18
+       (DR-32); top 1.676 % (VDD; VSS 1.584 %), slice 0.282 % (VDD;
+       VSS 0.269 %)
+     - M19
    * - egress chained grant (DR-56)
      - a slice that asks for a port after its owner's chained grant waits
        for the owner's current and next frames (*KELLS-FRA interface*,
        section "Egress protocol")
      - ``review``, order checked, commit af052bf
    * - the top's stage global route
-     - 365 gcell edges over the reduced capacity (L20 344, L19 29);
-       detailed routing ends with 0 violations
-     - L23
+     - 308 gcell edges over the reduced capacity (L23 365, L20 344, L19
+       29), the slice's 35 (L23 1); detailed routing ends with 0
+       violations at both levels
+     - L24
 
 Estimates from the SRAMs' typical view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1949,10 +1949,8 @@ these figures, each on a line ``FIGURE name value``.
        after 300 (see "Context-port schedule"); the slice's power
        workload, the run up to its ``load_end_ns``, holds 200 such
        datagrams from commit 4b87bbd on, 150 before
-     - at least 1.0; measured 1.000 in order (M18) and 1.000 with one
-       swapped pair (slice bench ``throughput`` run on commit 8c1f66f;
-       0.958 in M17 and M18 over 1,000 cycles, 1.000 in M16 on the RTL of
-       commit dfa06e1)
+     - at least 1.0; measured 1.000 in order and 1.000 with one swapped
+       pair (M19, L24's RTL)
    * - ``slice_bypass_beats_per_cycle``
      - slice bench, ``bypass_rate`` run: beats accepted at the slice's
        ``d_`` pins over 2,000 cycles after 300 cycles of warm-up, with
