@@ -14,8 +14,8 @@ The congestion maps of the top's placement stand in runs/ (L8: `runs/kells_fra_c
 
 ## State
 
-The delivered layout is L24, built by run M19 on commit fec5aae from synthesis at both levels.
-This commit's RTL, constraints and flow are those of L24: later commits change documents, runs/, the pending list and the latency runs' generator.
+The delivered layout is L24, built by run M19 from synthesis at both levels on commit ae76b41.
+This commit's RTL, constraints and flow are those of L24: commits after ae76b41 change documents, runs/, the pending list and the latency runs' generator.
 This commit's RTL is release 1.0's design with these changes since:
 
 - the clock gates of the SRAM macros and of 330 seldom-written storage groups of the slice (*KELLS-FRA specification and plan*, section "Storage and macro clock gates");
@@ -45,6 +45,7 @@ They gave SIGNOFF PASS at the slice (28 checks) and at the ECO slice (29 checks)
 The ECO stage added 87 cells and moved none; its netlist proof and both ECO proofs passed.
 Flat timing and the project's own checks (scan flush, four-state, idle power, Vt share, floorplan, metal spacing) passed on L24; the slice's utilization is 55.04 % final, 0.04 points over the project's band (a listed miss).
 runs/signoff.csv takes the four runs' figures.
+`make handoff` wrote the views of L24 in both revisions after the four sign-off runs (56 files, 5.12 GB; the manifest names commit 341aa14 with an uncommitted README change, the slices' runs PASS and the tops' OPEN).
 CI (`make ci`) on a clean clone of commit fec5aae with an empty environment (later commits change documents, runs/ and the pending list only): 16 passed, 0 failed, 34 min beside the sign-off runs; its mutant checks catch 30 of 30 and 19 of 20 at the slice (survivor 104) and 30 of 30 and 20 of 20 at the top.
 Release 1.0 stays commit ab31e54 (run M5); no `make release` ran on later RTL.
 
